@@ -280,6 +280,12 @@ yet and state the synchronizer their unit must use.
      - count adjust from the time base
      - none needed, both in ``chan``
      - ``timebase``, ``chan_join``
+   * - 16
+     - pin to ``sys``
+     - ``phy_mdio``
+     - two-stage ``sync_bit``, sampled at least 196 ns after a PHY within the 300 ns output
+       delay of clause 22 has changed it
+     - ``mdio_master``
 
 A ``cdc_bus`` takes a new value only when the previous one has been acknowledged, so its
 held register is still for at least two destination cycles before the destination samples
@@ -313,25 +319,24 @@ Resets
      - Asserted by
      - Released on
    * - ``sys``
-     - PLL not locked (power-up), register bit
+     - PLL not locked (power-up), held register request
      - ``sys``, three cycles after the sources drop
    * - monitor
      - PLL not locked (power-up)
      - ``sys``
    * - ``chan``
-     - PLL not locked (power-up), register bit
+     - PLL not locked (power-up), held register request
      - ``chan``
    * - ``cap_a``, ``cap_b``
-     - monitor reset, loss of the ADC clock, register bit
+     - monitor reset, loss of the ADC clock, held register request
      - the ADC clock
    * - ``eth_rx``
-     - monitor reset, loss of ``rgmii_rxc``, register bit
+     - monitor reset, loss of ``rgmii_rxc``, held register request
      - ``rgmii_rxc``
 
-The register bits come from ``sys`` flip-flops, so a one-cycle request is enough. The
-monitor has its own reset, which only the PLL drives, so a ``sys`` reset does not reset the
-capture or receive domains through a false clock loss. A stopped clock holds its domain in
-reset until the monitor has seen it again.
+The monitor has its own reset, which only the PLL drives, so a ``sys`` reset does not reset
+the capture or receive domains through a false clock loss. A stopped clock holds its domain
+in reset until the monitor has seen it again.
 
 Each reset alone has these effects at the crossings of this area.
 
@@ -360,9 +365,45 @@ The two sides of an ``async_fifo`` see each other's reset through a two-stage sy
 so a side can stay blocked for two of its cycles after its own reset ends. A read or write
 in the first cycle after a reset is refused in that case and taken in the next cycle that
 the FIFO allows. ``io-capture`` resets ``cap`` and ``chan`` in mid-traffic and reads in
-every cycle across the release, ``io-clocks`` pulses each register bit alone and stops
-the ADC A clock for 50 µs, and ``io-timebase`` resets ``sys`` and ``chan`` alone while
-armed.
+every cycle across the release, ``io-clocks`` requests each reset alone and stops the ADC A
+clock for 50 µs, and ``io-timebase`` resets ``sys`` and ``chan`` alone while armed.
+
+Register-requested resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file sends each requested reset to ``clock_reset`` as a request of one ``sys``
+cycle, after the reply of its request has left. ``clock_reset`` holds the request in a
+five-bit register with a four-bit counter for 16 ``sys`` cycles, and the held bit drives the
+asynchronous input of that domain's ``reset_sync``. The hold is clocked by ``sys`` and reset
+only by the monitor reset, so a ``sys`` reset that it requests cannot cut it short, and it
+starts and ends on a ``sys`` edge. A request that arrives while one is held adds its domains
+and restarts the count.
+
+The register file itself is reset by ``sys``. If it held the request, a ``sys`` reset would
+clear its own source within the same cycle, and the result would be a pulse whose length
+depends on the routing, shorter than the recovery time of the synchronizer and seen by one
+part of the domain and not another. No reset request may therefore come from logic that the
+requested reset clears. The ``reset-loop`` test elaborates the whole design as
+``synth_ecp5`` does up to its check pass and fails on any logic loop that Yosys reports,
+which includes a path through an asynchronous reset. ``reset-loop-bad`` runs the same check
+on a request flip-flop that its own reset clears and must see the loop reported.
+
+.. list-table:: Length of a register-requested reset
+   :header-rows: 1
+
+   * - Domain
+     - Asserted
+     - Length
+   * - ``sys``
+     - on the ``sys`` edge after the request
+     - 19 ``sys`` cycles (152 ns), 16 held and 3 to release
+   * - ``chan``, ``cap_a``, ``cap_b``, ``eth_rx``
+     - on the same ``sys`` edge, asynchronously to the domain
+     - 16 ``sys`` cycles (128 ns) and then 2 to 3 cycles of the domain clock
+
+``io-clocks`` sends each request for one cycle from a flip-flop that the ``sys`` reset
+clears, as the register file does, and checks that only the requested domain resets and
+that each length lies within the table.
 
 Port summary
 ------------
@@ -389,7 +430,7 @@ Port summary
    * - ``*_rst_req``
      - in
      - ``sys``
-     - reset request per domain
+     - reset request per domain, one cycle is enough, held here for 16 cycles
    * - ``cap_a_lost``, ``cap_b_lost``, ``eth_rx_lost``
      - in
      - ``sys``

@@ -182,10 +182,12 @@ Register protocol
 The host reads and writes registers with UDP requests to port 5000 of the device. Each
 request carries a session number, a sequence number and a list of up to 64 operations,
 which are executed in order. The reply goes to the source MAC address, IP address and UDP
-port of the request, from port 5000. The device handles one request at a time, from its
-arrival until its reply has left the transmitter. A frame that arrives meanwhile is
-dropped and counted in ``RX_DROPPED``, so the host must retry a request that gets no
-reply.
+port of the request, from port 5000. The device executes one request at a time, from its
+arrival until its reply has left the transmitter. One more frame for the device (a request
+or an ARP request) that arrives meanwhile is held and handled as soon as that reply has
+left. A frame for the device that arrives while one request executes and another frame is
+held is dropped and counted in ``RX_DROPPED``, so the host must retry a request that gets
+no reply. Frames that are not for the device are never counted there.
 
 Request format
 ~~~~~~~~~~~~~~
@@ -231,8 +233,11 @@ Request format
      - value to write, ignored for a read
 
 The UDP payload must hold at least ``16 + 8n`` bytes. Bytes after the last operation are
-ignored. A frame whose UDP payload exceeds 1,024 bytes is dropped without a reply. The UDP
-checksum of a request is not checked, because the Ethernet CRC already covers the frame.
+ignored. A frame whose UDP payload exceeds 1,024 bytes is dropped without a reply. A
+request with a UDP checksum other than zero is checked over the IPv4 pseudo-header and the
+whole datagram, and one whose checksum is wrong is dropped without a reply and counted in
+``BAD_CHECKSUMS``. A checksum of zero means that the host computed none, as UDP over IPv4
+allows, and the request is accepted.
 
 Reply format
 ~~~~~~~~~~~~
@@ -307,8 +312,9 @@ operations.
    * - 0
      - the address is not in the register map, a read returns 0
    * - 1
-     - the write was refused because the register is read-only or the value is out of range,
-       the register keeps its value
+     - the write was refused because the register is read-only, the value is out of range or
+       a PHY management command is still running (``MDIO_COMMAND``), and the register keeps
+       its value
    * - 2
      - the kind is neither read nor write, the operation is skipped and its value is 0
 
@@ -360,21 +366,25 @@ Resets written over the network
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reset bits of ``CONTROL`` are collected while a request executes and take effect only
-after its reply has left the transmitter. The whole request, including operations after
-the write to ``CONTROL``, executes before the reset. Each requested reset is a pulse of 16
-``sys`` cycles to the clock and reset unit, which stretches it. A reset of ``sys`` clears
-the session state, so a retry of the same request gets status 2 with the new epoch and is
-not executed again. A host that retries a request which resets ``sys`` must treat status 2
-with a newer epoch than its session's as success. Resets of the other domains leave the
-session state alone, and a retry gets the stored reply.
+after its reply has left the transmitter. The whole request, including operations after the
+write to ``CONTROL``, executes before the reset. The clock and reset unit holds each
+requested reset for 16 ``sys`` cycles and releases it on the clock of its domain, so a
+``sys`` reset lasts 19 ``sys`` cycles (*Clocks and resets*, section "Register-requested
+resets"). A frame held behind the request is lost with a ``sys`` reset. A reset of ``sys``
+clears the session state, so a retry of the same request gets status 2 with the new epoch
+and is not executed again. A host that retries a request which resets ``sys`` must treat
+status 2 with a newer epoch than its session's as success. Resets of the other domains
+leave the session state alone, and a retry gets the stored reply.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 Requests are executed one at a time in the order their frames arrive, and the operations of
-one request are never interleaved with those of another. Two hosts that write the same
-register therefore leave the value of the request that arrived last. A read-only counter
-keeps counting while a request executes, so two reads of it in one request can differ.
+one request are never interleaved with those of another. A held request is executed after
+the reply of the one before it has left, so it sees every write of that request. Two hosts
+that write the same register therefore leave the value of the request that arrived last. A
+read-only counter keeps counting while a request executes, so two reads of it in one
+request can differ.
 
 The search settings (``THRESHOLD``, ``K_W0`` to ``K_W6``, ``TRIAL_GAP``, ``CUTOUT_LEN``
 and ``NORM_SHIFT``) are copied to the search units at the next block boundary, never within
@@ -626,7 +636,8 @@ counters kept in other units.
      - bits 31:16 early and bits 15:0 late PPS edges, 16-bit counts
    * - 0x48
      - ``RX_DROPPED``
-     - frames that arrived while a request was in progress
+     - requests and ARP requests for the device dropped because one request was executing
+       and another frame was held
    * - 0x49, 0x4A
      - ``ORIGIN_HI``, ``ORIGIN_LO``
      - time origin, ADC sample count at the armed PPS edge, 64 bits
@@ -637,6 +648,68 @@ counters kept in other units.
      - ``FREQ_CAP_A``, ``FREQ_CAP_B``, ``FREQ_CHAN``, ``FREQ_ETH_RX``
      - measured clock frequency in kHz, updated by the clock monitor, 0 for a clock that
        is not monitored (``chan``)
+   * - 0x50
+     - ``BAD_CHECKSUMS``
+     - requests for the device dropped for a wrong UDP checksum
+
+PHY management
+~~~~~~~~~~~~~~
+
+The PHY's management interface (IEEE 802.3 clause 22) is reached through two registers. A
+write to ``MDIO_COMMAND`` starts one read or write of a PHY register, and ``MDIO_STATUS``
+shows when it has finished and what was read. A command takes 65 periods of ``phy_mdc``
+(33.3 µs), so the host polls ``MDIO_STATUS`` in a later request. A command written while
+another runs is refused with flag 1 and is not queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x51
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - Bits 15:0 data to write, 20:16 PHY register, 25:21 PHY address, 26 read when set.
+       Bits 31:27 must be 0. A write starts the command, and a read returns the last
+       command taken.
+   * - 0x52
+     - ``MDIO_STATUS``
+     - RO
+     - 0
+     - see below
+
+.. list-table:: ``MDIO_STATUS`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 15:0
+     - data of the last read command, valid when bit 17 is set and bit 18 is clear
+   * - 16
+     - busy, a command is running
+   * - 17
+     - done, the last command taken has finished
+   * - 18
+     - no answer, the line was high in the second turnaround bit of the last read, so no
+       PHY drove it and bits 15:0 are not valid
+   * - 31:19
+     - 0
+
+``phy_mdc`` is the ``sys`` clock divided by 64 (1.95 MHz, high and low for 256 ns) and runs
+only during a command. It is low when idle. Each command sends a preamble of 32 ones, the
+start bits 01, the operation (10 read, 01 write), the PHY and register addresses, and the
+turnaround (10 on a write). The device then sends or receives 16 data bits, most
+significant first, and adds one period with the line released. The device changes
+``phy_mdio`` on the falling edge of ``phy_mdc``, 256 ns before and after the rising edge on
+which the PHY samples it. It releases the line from the first turnaround bit of a read and
+samples each bit the PHY drives 16 ns before the next rising edge, so a PHY output delay
+of up to 480 ns after the rising edge is read correctly, against 300 ns allowed by the
+clause. The pin has its own pull-up, so a line that no PHY drives reads as ones. A ``sys``
+reset abandons a running command, stops ``phy_mdc`` and releases the line.
 
 ARP
 ---

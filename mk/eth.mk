@@ -4,7 +4,7 @@ ETH_SIM_MODELS := rtl/io/ecp5_models.v
 ETH_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
 	-DFRB_SIM --timescale 1ps/1ps -Irtl/include -Irtl/lib -Irtl/eth
 
-.PHONY: lint-eth-run eth-dev-run eth-dev-bad-run model-eth ooc-eth
+.PHONY: lint-eth-run eth-dev-run eth-dev-bad-run eth-mdio-run eth-mdio-bad-run model-eth ooc-eth
 
 lint-eth-run:
 	$(ETH_LINT) --top-module eth_top $(ETH_SIM_MODELS) $(ETH_RTL)
@@ -33,7 +33,29 @@ eth-dev-bad-run: $(ETH_TB)
 	grep -q '^FAIL eth_dev' $(ETH_BUILD)/eth-dev-bad.log
 	grep -q 'candidate payload differs from the model' $(ETH_BUILD)/eth-dev-bad.log
 
-CI_TESTS += lint-eth eth-dev eth-dev-bad
+# phy management against a phy model, at a short and the longest phy output delay
+ETH_MDIO_TB := $(ETH_BUILD)/tb_mdio.vvp
+
+$(ETH_MDIO_TB): tb/eth_dev/tb_mdio.v rtl/eth/mdio_master.v rtl/eth/eth_mdio_pad.v rtl/eth/reg_file.v \
+		rtl/lib/sync_bit.v
+	@mkdir -p $(ETH_BUILD)
+	iverilog -g2005 -Wall -Wno-timescale -Irtl/include -o $@ $^
+
+eth-mdio-run: $(ETH_MDIO_TB)
+	set -e; for delay in 10000 300000; do \
+		vvp -n $< +phy_delay_ps=$$delay > $(ETH_BUILD)/eth-mdio-$$delay.log; \
+		cat $(ETH_BUILD)/eth-mdio-$$delay.log; \
+		grep -q '^PASS mdio_master' $(ETH_BUILD)/eth-mdio-$$delay.log; \
+		if grep -q '^ERROR' $(ETH_BUILD)/eth-mdio-$$delay.log; then exit 1; fi; \
+	done
+
+# a phy that drives each bit 520 ns after the rising edge, past the sample point, must fail
+eth-mdio-bad-run: $(ETH_MDIO_TB)
+	vvp -n $< +phy_delay_ps=520000 > $(ETH_BUILD)/eth-mdio-bad.log; cat $(ETH_BUILD)/eth-mdio-bad.log
+	grep -q '^FAIL mdio_master' $(ETH_BUILD)/eth-mdio-bad.log
+	grep -q '^ERROR read data of register 4' $(ETH_BUILD)/eth-mdio-bad.log
+
+CI_TESTS += lint-eth eth-dev eth-dev-bad eth-mdio eth-mdio-bad
 
 result-lint-eth:
 	scripts/run_test.sh lint-eth $(MAKE) --no-print-directory lint-eth-run
@@ -43,6 +65,12 @@ result-eth-dev:
 
 result-eth-dev-bad:
 	scripts/run_test.sh eth-dev-bad $(MAKE) --no-print-directory eth-dev-bad-run
+
+result-eth-mdio:
+	scripts/run_test.sh eth-mdio $(MAKE) --no-print-directory eth-mdio-run
+
+result-eth-mdio-bad:
+	scripts/run_test.sh eth-mdio-bad $(MAKE) --no-print-directory eth-mdio-bad-run
 
 # register protocol model, outside CI. Each design choice turned off must give its
 # counterexample.

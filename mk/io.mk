@@ -6,7 +6,7 @@ IO_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT -Wn
 IVERILOG := iverilog -g2005 -Wall -Wno-timescale -Irtl/include
 
 .PHONY: lint-io-run pins-run pins-bad-run io-capture-run io-capture-bad-run io-clocks-run io-timebase-run \
-	io-capture-time-run
+	io-capture-time-run reset-loop-run reset-loop-bad-run
 
 lint-io-run:
 	for top in adc_capture clock_reset clock_monitor timebase; do \
@@ -68,7 +68,34 @@ io-capture-time-run: $(IO_BUILD)/tb_capture_time.vvp
 	vvp -n $< > $(IO_BUILD)/io-capture-time.log; cat $(IO_BUILD)/io-capture-time.log
 	grep -q '^PASS' $(IO_BUILD)/io-capture-time.log && ! grep -q '^ERROR' $(IO_BUILD)/io-capture-time.log
 
-CI_TESTS += lint-io pins pins-bad io-capture io-capture-bad io-clocks io-timebase io-capture-time
+# Loops through asynchronous resets, found by the check pass that synth_ecp5 runs after
+# flattening. The passes are those of its coarse stage up to that check, which takes seconds
+# where the whole stage takes a minute.
+IO_LOOP_RTL ?= rtl
+IO_LOOP_SOURCES = $(shell find $(IO_LOOP_RTL) -name '*.v' -not -path '*/include/*' | sort)
+IO_LOOP_CHECK = yosys -q -l $(2) -p "read_verilog -D SYNTHESIS -I $(IO_LOOP_RTL)/include $(1); \
+	synth_ecp5 -nowidelut -top $(3) -run begin:coarse; proc -latches warn; flatten; tribuf -logic; \
+	deminout; opt_expr; opt_clean; check" > /dev/null
+
+reset-loop-run:
+	mkdir -p $(IO_BUILD)
+	rm -f $(IO_BUILD)/reset-loop.log
+	$(call IO_LOOP_CHECK,$(IO_LOOP_SOURCES),$(IO_BUILD)/reset-loop.log,frb_top)
+	grep -q 'Executing CHECK pass' $(IO_BUILD)/reset-loop.log
+	grep -q '^End of script' $(IO_BUILD)/reset-loop.log
+	! grep -A12 'found logic loop' $(IO_BUILD)/reset-loop.log
+
+# a request flop cleared by the reset that it requests must be reported
+reset-loop-bad-run:
+	mkdir -p $(IO_BUILD)
+	rm -f $(IO_BUILD)/reset-loop-bad.log
+	$(call IO_LOOP_CHECK,tests/cases/reset_loop.v rtl/lib/reset_sync.v,$(IO_BUILD)/reset-loop-bad.log,reset_loop)
+	grep -q '^End of script' $(IO_BUILD)/reset-loop-bad.log
+	grep -A6 'found logic loop' $(IO_BUILD)/reset-loop-bad.log
+	grep -A6 'found logic loop' $(IO_BUILD)/reset-loop-bad.log | grep -q 'sync.arst'
+
+CI_TESTS += lint-io pins pins-bad io-capture io-capture-bad io-clocks io-timebase io-capture-time \
+	reset-loop reset-loop-bad
 
 result-lint-io:
 	scripts/run_test.sh lint-io $(MAKE) --no-print-directory lint-io-run
@@ -93,6 +120,12 @@ result-io-timebase:
 
 result-io-capture-time:
 	scripts/run_test.sh io-capture-time $(MAKE) --no-print-directory io-capture-time-run
+
+result-reset-loop:
+	scripts/run_test.sh reset-loop $(MAKE) --no-print-directory reset-loop-run
+
+result-reset-loop-bad:
+	scripts/run_test.sh reset-loop-bad $(MAKE) --no-print-directory reset-loop-bad-run
 
 # place and route of the io units alone, outside ci
 .PHONY: io-pnr

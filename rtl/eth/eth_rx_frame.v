@@ -10,19 +10,20 @@ module eth_rx_frame (
     input  wire [47:0] dev_mac,
     input  wire [31:0] dev_ip,
 
-    output reg         frame_valid,
+    output wire        frame_valid,
     input  wire        frame_done,
-    output reg         frame_arp,
-    output reg  [47:0] frame_mac,
-    output reg  [31:0] frame_ip,
-    output reg  [15:0] frame_port,
-    output reg  [10:0] frame_length,
+    output wire        frame_arp,
+    output wire [47:0] frame_mac,
+    output wire [31:0] frame_ip,
+    output wire [15:0] frame_port,
+    output wire [10:0] frame_length,
 
     input  wire [9:0]  payload_raddr,
     output reg  [7:0]  payload_rdata,
 
     output reg         bad_frame,
-    output reg         dropped_frame
+    output reg         dropped_frame,
+    output reg         bad_checksum
 );
 
     localparam [15:0] REG_PORT = 16'd5000;
@@ -41,11 +42,27 @@ module eth_rx_frame (
         else
             rd_valid <= !fifo_empty;
 
-    // payload buffer
-    reg [7:0] payload [0:1023];
-    reg       payload_we;
-    reg [9:0] payload_waddr;
-    reg [7:0] payload_wdata;
+    // two frame slots, one for the request in the engine and one for the next frame
+    reg [1:0]  slot_full;
+    reg        write_slot, read_slot;
+    reg [1:0]  slot_arp;
+    reg [95:0] slot_mac;
+    reg [63:0] slot_ip;
+    reg [31:0] slot_port;
+    reg [21:0] slot_length;
+
+    assign frame_valid = slot_full[read_slot];
+    assign frame_arp = slot_arp[read_slot];
+    assign frame_mac = read_slot ? slot_mac[95:48] : slot_mac[47:0];
+    assign frame_ip = read_slot ? slot_ip[63:32] : slot_ip[31:0];
+    assign frame_port = read_slot ? slot_port[31:16] : slot_port[15:0];
+    assign frame_length = read_slot ? slot_length[21:11] : slot_length[10:0];
+
+    // payload buffer, one half per slot
+    reg [7:0]  payload [0:2047];
+    reg        payload_we;
+    reg [10:0] payload_waddr;
+    reg [7:0]  payload_wdata;
 
     // two-cycle read to keep the EBR output off the engine's logic
     reg [7:0] payload_read;
@@ -53,7 +70,7 @@ module eth_rx_frame (
     always @(posedge clk) begin
         if (payload_we)
             payload[payload_waddr] <= payload_wdata;
-        payload_read <= payload[payload_raddr];
+        payload_read <= payload[{read_slot, payload_raddr}];
         payload_rdata <= payload_read;
     end
 
@@ -77,7 +94,8 @@ module eth_rx_frame (
     reg [47:0] at;
     /* verilator lint_on UNUSEDSIGNAL */
     reg        in_dst, in_src, in_ip_header, in_ip_src, in_arp_sha, in_arp_spa, in_ip_target;
-    reg        in_body;
+    reg        in_body, in_udp;
+    reg [15:0] udp_last;
     reg [9:0]  body_addr;
     reg [7:0]  mac_expect, ip_expect;
 
@@ -95,6 +113,7 @@ module eth_rx_frame (
             at <= 48'd0;
             {in_dst, in_src, in_ip_header, in_ip_src, in_arp_sha, in_arp_spa, in_ip_target} <= 7'd0;
             in_body <= 1'b0;
+            in_udp <= 1'b0;
             body_addr <= 10'd0;
             mac_expect <= 8'd0;
             ip_expect <= 8'd0;
@@ -119,6 +138,7 @@ module eth_rx_frame (
             in_ip_target <= (in_index >= 11'd30 && in_index < 11'd34)
                             || (in_index >= 11'd38 && in_index < 11'd42);
             in_body <= in_index >= 11'd42 && !in_payload[10];
+            in_udp <= in_index >= 11'd26 && {5'd0, in_index} <= udp_last;
             body_addr <= in_payload[9:0];
             mac_expect <= byte_of(dev_mac, in_index[2:0]);
             ip_expect <= dev_ip[31 - 8 * in_ip_byte -: 8];
@@ -126,7 +146,7 @@ module eth_rx_frame (
     end
 
     // header checks
-    reg        active;
+    reg        active, storing;
     reg        to_dev, to_all;
     reg [47:0] src_mac;
     reg [15:0] ethertype;
@@ -145,16 +165,25 @@ module eth_rx_frame (
     reg [15:0] udp_expected, end_index;
     reg [16:0] ip_fold;
     reg        is_arp_type, is_ip_type;
-    reg        verdict_arp, verdict_ip;
+    reg        verdict_arp, verdict_ip, verdict_store;
+
+    // udp checksum over the pseudo-header (addresses, protocol, length) and the datagram
+    reg [25:0] udp_sum;
+    reg        udp_zero, udp_good;
+    reg [16:0] udp_fold;
+    wire [25:0] udp_word = byte_index[0] ? {18'd0, byte_data} : {10'd0, byte_data, 8'd0};
 
     wire [7:0] data = byte_data;
     wire       first = byte_valid && byte_first;
     wire       last = byte_valid && byte_last;
     wire       at_end = end_index[15:11] == 5'd0 && byte_index == end_index[10:0];
+    wire       request_good = !first && is_ip_type && ip_ok && to_dev && sum_good && lengths_good
+                              && (reached || at_end);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             active <= 1'b0;
+            storing <= 1'b0;
             to_dev <= 1'b0;
             to_all <= 1'b0;
             src_mac <= 48'd0;
@@ -181,48 +210,70 @@ module eth_rx_frame (
             is_ip_type <= 1'b0;
             verdict_arp <= 1'b0;
             verdict_ip <= 1'b0;
+            verdict_store <= 1'b0;
+            udp_sum <= 26'd0;
+            udp_last <= 16'd0;
+            udp_zero <= 1'b0;
+            udp_fold <= 17'd0;
+            udp_good <= 1'b0;
             payload_we <= 1'b0;
-            payload_waddr <= 10'd0;
+            payload_waddr <= 11'd0;
             payload_wdata <= 8'd0;
-            frame_valid <= 1'b0;
-            frame_arp <= 1'b0;
-            frame_mac <= 48'd0;
-            frame_ip <= 32'd0;
-            frame_port <= 16'd0;
-            frame_length <= 11'd0;
+            slot_full <= 2'b00;
+            write_slot <= 1'b0;
+            read_slot <= 1'b0;
+            slot_arp <= 2'b00;
+            slot_mac <= 96'd0;
+            slot_ip <= 64'd0;
+            slot_port <= 32'd0;
+            slot_length <= 22'd0;
             bad_frame <= 1'b0;
             dropped_frame <= 1'b0;
+            bad_checksum <= 1'b0;
         end else begin
             payload_we <= 1'b0;
             bad_frame <= 1'b0;
             dropped_frame <= 1'b0;
+            bad_checksum <= 1'b0;
             verdict_arp <= 1'b0;
             verdict_ip <= 1'b0;
 
-            if (frame_done)
-                frame_valid <= 1'b0;
+            // the sum is folded in two steps, done before the fcs has passed
+            udp_fold <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
+            udp_good <= udp_zero || udp_fold[15:0] + {15'd0, udp_fold[16]} == 16'hFFFF;
 
-            if (verdict_arp) begin
-                frame_valid <= 1'b1;
-                frame_arp <= 1'b1;
-                frame_mac <= arp_mac;
-                frame_ip <= arp_ip;
+            if (frame_done) begin
+                slot_full[read_slot] <= 1'b0;
+                read_slot <= !read_slot;
             end
-            if (verdict_ip) begin
-                frame_valid <= 1'b1;
-                frame_arp <= 1'b0;
-                frame_mac <= src_mac;
-                frame_ip <= src_ip;
-                frame_port <= src_port;
-                frame_length <= udp_length[10:0] - 11'd8;
+
+            // a frame for the device that found both slots taken is dropped and counted
+            if ((verdict_arp || verdict_ip) && !verdict_store)
+                dropped_frame <= 1'b1;
+            if ((verdict_arp || verdict_ip) && verdict_store) begin
+                slot_full[write_slot] <= 1'b1;
+                write_slot <= !write_slot;
+                slot_arp[write_slot] <= verdict_arp;
+                if (write_slot) begin
+                    slot_mac[95:48] <= verdict_arp ? arp_mac : src_mac;
+                    slot_ip[63:32] <= verdict_arp ? arp_ip : src_ip;
+                    slot_port[31:16] <= src_port;
+                    slot_length[21:11] <= udp_length[10:0] - 11'd8;
+                end else begin
+                    slot_mac[47:0] <= verdict_arp ? arp_mac : src_mac;
+                    slot_ip[31:0] <= verdict_arp ? arp_ip : src_ip;
+                    slot_port[15:0] <= src_port;
+                    slot_length[10:0] <= udp_length[10:0] - 11'd8;
+                end
             end
 
             if (eth_rx_rst_sys) begin
                 active <= 1'b0;
             end else if (first || (byte_valid && active)) begin
                 if (first) begin
-                    active <= !frame_valid;
-                    dropped_frame <= frame_valid;
+                    active <= 1'b1;
+                    storing <= !slot_full[write_slot];
+                    udp_sum <= 26'd17;
                     to_dev <= data == mac_expect;
                     to_all <= data == 8'hFF;
                     arp_ok <= 1'b1;
@@ -298,6 +349,14 @@ module eth_rx_frame (
                     if (at[38] || at[39])
                         udp_length <= {udp_length[7:0], data};
 
+                    // the udp length counts twice, in the pseudo-header and in the udp header
+                    if (in_udp)
+                        udp_sum <= udp_sum + ((at[38] || at[39]) ? {udp_word[24:0], 1'b0} : udp_word);
+                    if (at[40])
+                        udp_zero <= data == 8'd0;
+                    if (at[41] && data != 8'd0)
+                        udp_zero <= 1'b0;
+
                     if (at[14]) begin
                         is_arp_type <= ethertype == 16'h0806;
                         is_ip_type <= ethertype == 16'h0800;
@@ -306,6 +365,7 @@ module eth_rx_frame (
                         ip_long <= ip_length >= 16'd28;
                         udp_expected <= ip_length - 16'd20;
                         end_index <= ip_length + 16'd17;
+                        udp_last <= ip_length + 16'd13;
                     end
                     if (at[34])
                         ip_fold <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
@@ -318,9 +378,9 @@ module eth_rx_frame (
                     if (at[45])
                         arp_long <= 1'b1;
 
-                    if (in_body) begin
+                    if (in_body && storing) begin
                         payload_we <= 1'b1;
-                        payload_waddr <= body_addr;
+                        payload_waddr <= {write_slot, body_addr};
                         payload_wdata <= data;
                     end
                 end
@@ -333,8 +393,9 @@ module eth_rx_frame (
                     else begin
                         verdict_arp <= !first && is_arp_type && arp_ok && (arp_long || at[45])
                                        && (to_dev || to_all);
-                        verdict_ip <= !first && is_ip_type && ip_ok && to_dev && sum_good
-                                      && lengths_good && (reached || at_end);
+                        verdict_ip <= request_good && udp_good;
+                        bad_checksum <= request_good && !udp_good;
+                        verdict_store <= storing;
                     end
                 end
             end

@@ -9,6 +9,8 @@ module eth_top (
     output wire         rgmii_txc,
     output wire [3:0]   rgmii_txd,
     output wire         rgmii_tx_ctl,
+    output wire         phy_mdc,
+    inout  wire         phy_mdio,
 
     input  wire         cand_valid,
     output wire         cand_ready,
@@ -88,7 +90,7 @@ module eth_top (
     wire [10:0] frame_length;
     wire [9:0]  payload_raddr;
     wire [7:0]  payload_rdata;
-    wire        bad_frame, dropped_frame;
+    wire        bad_frame, dropped_frame, bad_checksum;
 
     eth_rx_frame rx_frame (
         .clk(sys_clk), .rst(sys_rst), .eth_rx_rst(eth_rx_rst),
@@ -98,7 +100,7 @@ module eth_top (
         .frame_mac(frame_mac), .frame_ip(frame_ip), .frame_port(frame_port),
         .frame_length(frame_length),
         .payload_raddr(payload_raddr), .payload_rdata(payload_rdata),
-        .bad_frame(bad_frame), .dropped_frame(dropped_frame)
+        .bad_frame(bad_frame), .dropped_frame(dropped_frame), .bad_checksum(bad_checksum)
     );
 
     // register protocol
@@ -137,6 +139,9 @@ module eth_top (
     wire [3:0]  health_index;
     wire [31:0] health_data;
     wire        count_candidate, count_cutout, count_datagram;
+    wire        mdio_start, mdio_busy, mdio_done, mdio_no_answer;
+    wire [26:0] mdio_command;
+    wire [15:0] mdio_read_data;
 
     reg_file registers (
         .clk(sys_clk), .rst(sys_rst),
@@ -150,14 +155,29 @@ module eth_top (
         .dev_mac(dev_mac), .dev_ip(dev_ip), .host_mac(host_mac), .host_ip(host_ip),
         .host_port(host_port), .rate_limit(rate_limit),
         .lane_trim_a(lane_trim_a), .lane_trim_b(lane_trim_b),
+        .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy),
+        .mdio_done(mdio_done), .mdio_no_answer(mdio_no_answer), .mdio_read_data(mdio_read_data),
         .status(status), .parity_errors(parity_errors), .dropped_clusters(dropped_clusters),
         .pps_alarms(pps_alarms), .time_origin(time_origin), .pps_count(pps_count),
         .freq_cap_a(freq_cap_a), .freq_cap_b(freq_cap_b), .freq_chan(freq_chan),
         .freq_eth_rx(freq_eth_rx),
         .count_candidate(count_candidate), .count_cutout(count_cutout),
         .count_datagram(count_datagram), .count_bad_frame(bad_frame),
-        .count_rx_dropped(dropped_frame)
+        .count_rx_dropped(dropped_frame), .count_bad_checksum(bad_checksum)
     );
+
+    // phy management
+    wire mdio_out, mdio_drive, mdio_in;
+
+    mdio_master management (
+        .clk(sys_clk), .rst(sys_rst),
+        .start(mdio_start), .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
+        .register_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
+        .busy(mdio_busy), .done(mdio_done), .no_answer(mdio_no_answer), .read_data(mdio_read_data),
+        .mdc(phy_mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_in)
+    );
+
+    eth_mdio_pad mdio_pad (.o(mdio_out), .drive(mdio_drive), .i(mdio_in), .pad(phy_mdio));
 
     // transmit side
     wire        tx_start, tx_busy, tx_done, tx_ip;

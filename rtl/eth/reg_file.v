@@ -35,6 +35,13 @@ module reg_file (
     output wire [47:0]  lane_trim_a,
     output wire [47:0]  lane_trim_b,
 
+    output reg          mdio_start,
+    output reg  [26:0]  mdio_command,
+    input  wire         mdio_busy,
+    input  wire         mdio_done,
+    input  wire         mdio_no_answer,
+    input  wire [15:0]  mdio_read_data,
+
     input  wire [31:0]  status,
     input  wire [31:0]  parity_errors,
     input  wire [31:0]  dropped_clusters,
@@ -50,7 +57,8 @@ module reg_file (
     input  wire         count_cutout,
     input  wire         count_datagram,
     input  wire         count_bad_frame,
-    input  wire         count_rx_dropped
+    input  wire         count_rx_dropped,
+    input  wire         count_bad_checksum
 );
 
     localparam [31:0] ID = 32'h46524231;
@@ -98,9 +106,8 @@ module reg_file (
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [4:0]   reset_held;
-    reg [3:0]   reset_timer;
 
-    reg [31:0]  candidates, cutouts, datagrams, bad_frames, rx_dropped;
+    reg [31:0]  candidates, cutouts, datagrams, bad_frames, rx_dropped, bad_checksums;
 
     // epoch survives every reset, it counts reset releases since configuration
     reg rst_seen = 1'b1;
@@ -162,6 +169,9 @@ module reg_file (
                 16'h4D: read_value = freq_cap_b;
                 16'h4E: read_value = freq_chan;
                 16'h4F: read_value = freq_eth_rx;
+                16'h50: read_value = bad_checksums;
+                16'h51: read_value = {5'd0, mdio_command};
+                16'h52: read_value = {13'd0, mdio_no_answer, mdio_done, mdio_busy, mdio_read_data};
                 default: read_value = 32'd0;
             endcase
         end
@@ -170,14 +180,14 @@ module reg_file (
     function known;
         input [15:0] address;
         known = address <= 16'h05 || address == 16'h10 || (address >= 16'h20 && address <= 16'h2A)
-                || (address >= 16'h30 && address <= 16'h3B) || (address >= 16'h40 && address <= 16'h4F);
+                || (address >= 16'h30 && address <= 16'h3B) || (address >= 16'h40 && address <= 16'h52);
     endfunction
 
     // write checks in two steps
-    function [9:0] write_class;
+    function [10:0] write_class;
         input [15:0] address;
         begin
-            write_class = 10'd0;
+            write_class = 11'd0;
             case (address)
                 16'h10: write_class[0] = 1'b1;
                 16'h20: write_class[1] = 1'b1;
@@ -189,12 +199,13 @@ module reg_file (
                 16'h37: write_class[7] = 1'b1;
                 16'h31, 16'h32, 16'h34, 16'h35: write_class[8] = 1'b1;
                 16'h38, 16'h39, 16'h3A, 16'h3B: write_class[9] = 1'b1;
+                16'h51: write_class[10] = 1'b1;
                 default: ;
             endcase
         end
     endfunction
 
-    function [9:0] value_class;
+    function [10:0] value_class;
         input [31:0] value;
         begin
             value_class[0] = (value & ~32'h0000011F) == 32'd0;
@@ -212,14 +223,15 @@ module reg_file (
                              && (value[23:21] == 3'b000 || value[23:21] == 3'b111)
                              && (value[15:13] == 3'b000 || value[15:13] == 3'b111)
                              && (value[7:5] == 3'b000 || value[7:5] == 3'b111);
+            value_class[10] = ~|value[31:27];
         end
     endfunction
 
     // one bit per writable register, decoded with the request
-    function [23:0] write_select;
+    function [24:0] write_select;
         input [15:0] address;
         begin
-            write_select = 24'd0;
+            write_select = 25'd0;
             case (address)
                 16'h10: write_select[0] = 1'b1;
                 16'h20: write_select[1] = 1'b1;
@@ -245,15 +257,16 @@ module reg_file (
                 16'h39: write_select[21] = 1'b1;
                 16'h3A: write_select[22] = 1'b1;
                 16'h3B: write_select[23] = 1'b1;
+                16'h51: write_select[24] = 1'b1;
                 default: ;
             endcase
         end
     endfunction
 
     reg        request;
-    reg [23:0] request_select, select;
+    reg [24:0] request_select, select;
     reg        request_known;
-    reg [9:0]  request_class, request_values;
+    reg [10:0] request_class, request_values;
     reg        request_we;
     reg [15:0] request_addr;
     reg [31:0] request_data;
@@ -267,22 +280,24 @@ module reg_file (
     reg [15:0] checked_addr;
     reg [31:0] checked_data;
 
-    wire       accept = checked && checked_we && checked_ok;
+    // a command written while the management interface is busy is refused
+    wire       mdio_refused = select[24] && (mdio_busy || mdio_start);
+    wire       accept = checked && checked_we && checked_ok && !mdio_refused;
 
     reg        group_valid;
-    reg [9:0]  group_select;
-    reg [31:0] group_word [0:9];
+    reg [10:0] group_select;
+    reg [31:0] group_word [0:10];
     reg [31:0] group_merge;
     integer    group, merged;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             request <= 1'b0;
-            request_select <= 24'd0;
-            select <= 24'd0;
+            request_select <= 25'd0;
+            select <= 25'd0;
             request_known <= 1'b0;
-            request_class <= 10'd0;
-            request_values <= 10'd0;
+            request_class <= 11'd0;
+            request_values <= 11'd0;
             request_we <= 1'b0;
             request_addr <= 16'd0;
             request_data <= 32'd0;
@@ -295,8 +310,8 @@ module reg_file (
             checked_addr <= 16'd0;
             checked_data <= 32'd0;
             group_valid <= 1'b0;
-            group_select <= 10'd0;
-            for (group = 0; group < 10; group = group + 1)
+            group_select <= 11'd0;
+            for (group = 0; group < 11; group = group + 1)
                 group_word[group] <= 32'd0;
             health_index_q <= 4'd0;
             health_data <= 32'd0;
@@ -321,11 +336,11 @@ module reg_file (
             checked_ok <= |(request_class & request_values);
 
             if (checked)
-                bus_flags <= {checked_we && !checked_ok && checked_known, !checked_known};
+                bus_flags <= {checked_we && (!checked_ok || mdio_refused) && checked_known, !checked_known};
 
             // reads in two steps, eight registers a group and then the group
             group_valid <= checked;
-            for (group = 0; group < 10; group = group + 1) begin
+            for (group = 0; group < 11; group = group + 1) begin
                 group_select[group] <= checked_addr[15:3] == group[12:0];
                 group_word[group] <= read_value({group[12:0], checked_addr[2:0]});
             end
@@ -336,7 +351,7 @@ module reg_file (
 
     always @(*) begin
         group_merge = 32'd0;
-        for (merged = 0; merged < 10; merged = merged + 1)
+        for (merged = 0; merged < 11; merged = merged + 1)
             group_merge = group_merge | (group_select[merged] ? group_word[merged] : 32'd0);
     end
 
@@ -357,8 +372,11 @@ module reg_file (
             trim <= 96'd0;
             reset_held <= 5'd0;
             arm <= 1'b0;
+            mdio_start <= 1'b0;
+            mdio_command <= 27'd0;
         end else begin
             arm <= 1'b0;
+            mdio_start <= 1'b0;
 
             if (reset_commit)
                 reset_held <= 5'd0;
@@ -391,6 +409,10 @@ module reg_file (
                 if (select[21]) trim[47:24] <= trim_lanes(checked_data);
                 if (select[22]) trim[71:48] <= trim_lanes(checked_data);
                 if (select[23]) trim[95:72] <= trim_lanes(checked_data);
+                if (select[24]) begin
+                    mdio_command <= checked_data[26:0];
+                    mdio_start <= 1'b1;
+                end
             end
         end
     end
@@ -412,19 +434,13 @@ module reg_file (
         end
     end
 
-    // resets leave only after the reply of their request. The sys pulse is cut short by the
-    // sys reset itself, and clock_reset must hold that reset on its own.
+    // resets leave only after the reply of their request, as one-cycle requests that
+    // clock_reset holds for a fixed time
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             reset_request <= 5'd0;
-            reset_timer <= 4'd0;
-        end else if (reset_commit && reset_held != 5'd0) begin
-            reset_request <= reset_held;
-            reset_timer <= 4'd15;
-        end else if (reset_timer != 4'd0)
-            reset_timer <= reset_timer - 1'b1;
         else
-            reset_request <= 5'd0;
+            reset_request <= reset_commit ? reset_held : 5'd0;
     end
 
     // counters
@@ -435,12 +451,14 @@ module reg_file (
             datagrams <= 32'd0;
             bad_frames <= 32'd0;
             rx_dropped <= 32'd0;
+            bad_checksums <= 32'd0;
         end else begin
             candidates <= candidates + {31'd0, count_candidate};
             cutouts <= cutouts + {31'd0, count_cutout};
             datagrams <= datagrams + {31'd0, count_datagram};
             bad_frames <= bad_frames + {31'd0, count_bad_frame};
             rx_dropped <= rx_dropped + {31'd0, count_rx_dropped};
+            bad_checksums <= bad_checksums + {31'd0, count_bad_checksum};
         end
     end
 

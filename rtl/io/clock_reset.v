@@ -99,14 +99,34 @@ module clock_reset (
     assign pll_locked = lock;
 `endif
 
+    // register-requested resets, held for 16 sys cycles. The hold runs on the monitor reset,
+    // which only the pll drives, so a sys reset that it requests cannot cut its own request short.
+    localparam [3:0] HOLD_LAST = 4'd15;
+
+    reg [4:0] held = 5'd0;
+    reg [3:0] hold_count = 4'd0;
+
+    always @(posedge sys_clk or posedge mon_rst) begin
+        if (mon_rst) begin
+            held <= 5'd0;
+            hold_count <= 4'd0;
+        end else if ({eth_rx_rst_req, cap_b_rst_req, cap_a_rst_req, chan_rst_req, sys_rst_req} != 5'd0) begin
+            held <= held | {eth_rx_rst_req, cap_b_rst_req, cap_a_rst_req, chan_rst_req, sys_rst_req};
+            hold_count <= HOLD_LAST;
+        end else if (hold_count != 4'd0)
+            hold_count <= hold_count - 1'b1;
+        else
+            held <= 5'd0;
+    end
+
     // one synchronizer per domain, asserted at once and released on the clock of the domain
     reset_sync monitor_reset (.clk(sys_clk), .arst(!pll_locked), .rst(mon_rst));
-    reset_sync sys_reset (.clk(sys_clk), .arst(!pll_locked || sys_rst_req), .rst(sys_rst));
-    reset_sync chan_reset (.clk(chan_clk), .arst(!pll_locked || chan_rst_req), .rst(chan_rst));
+    reset_sync sys_reset (.clk(sys_clk), .arst(!pll_locked || held[0]), .rst(sys_rst));
+    reset_sync chan_reset (.clk(chan_clk), .arst(!pll_locked || held[1]), .rst(chan_rst));
 
     // a stopped clock holds its domain in reset until the monitor sees it again
-    reset_sync cap_a_reset (.clk(cap_a_clk), .arst(mon_rst || cap_a_lost || cap_a_rst_req), .rst(cap_a_rst));
-    reset_sync cap_b_reset (.clk(cap_b_clk), .arst(mon_rst || cap_b_lost || cap_b_rst_req), .rst(cap_b_rst));
-    reset_sync eth_rx_reset (.clk(eth_rx_clk), .arst(mon_rst || eth_rx_lost || eth_rx_rst_req), .rst(eth_rx_rst));
+    reset_sync cap_a_reset (.clk(cap_a_clk), .arst(mon_rst || cap_a_lost || held[2]), .rst(cap_a_rst));
+    reset_sync cap_b_reset (.clk(cap_b_clk), .arst(mon_rst || cap_b_lost || held[3]), .rst(cap_b_rst));
+    reset_sync eth_rx_reset (.clk(eth_rx_clk), .arst(mon_rst || eth_rx_lost || held[4]), .rst(eth_rx_rst));
 
 endmodule

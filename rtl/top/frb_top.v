@@ -730,6 +730,8 @@ module frb_top (
         .rgmii_txc(rgmii_txc),
         .rgmii_txd(rgmii_txd),
         .rgmii_tx_ctl(rgmii_tx_ctl),
+        .phy_mdc(phy_mdc),
+        .phy_mdio(phy_mdio),
         .cand_valid(cand_valid),
         .cand_ready(cand_ready),
         .cand_d(cand_d),
@@ -778,9 +780,6 @@ module frb_top (
         .freq_eth_rx({14'd0, clock_khz[53:36]})
     );
 
-    // the phy is strapped for rgmii with internal delays, so management is idle
-    assign phy_mdc = 1'b0;
-    assign phy_mdio = 1'bz;
     assign phy_rst_n = pll_locked;
 
 endmodule

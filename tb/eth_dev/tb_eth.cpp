@@ -81,9 +81,20 @@ static Bytes wire_frame(Bytes frame, bool bad_crc = false) {
     return wire;
 }
 
+enum class UdpSum { kNone, kGood, kBad };
+
+// ones-complement sum over the pseudo-header and the datagram, 0 sent as 0xFFFF
+static uint16_t udp_checksum(uint32_t src_ip, uint32_t dst_ip, const uint8_t* udp, size_t length) {
+    uint32_t sum = (src_ip >> 16) + (src_ip & 0xFFFF) + (dst_ip >> 16) + (dst_ip & 0xFFFF) + 17 + length;
+    for (size_t i = 0; i < length; i += 2) sum += (udp[i] << 8) | (i + 1 < length ? udp[i + 1] : 0);
+    while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+    uint16_t result = static_cast<uint16_t>(~sum);
+    return result ? result : 0xFFFF;
+}
+
 static Bytes udp_frame(uint64_t src_mac, uint32_t src_ip, uint16_t src_port, const Bytes& payload,
                        uint64_t dst_mac = kDevMac, uint32_t dst_ip = kDevIp,
-                       uint16_t dst_port = 5000) {
+                       uint16_t dst_port = 5000, UdpSum udp_sum = UdpSum::kNone) {
     Bytes frame;
     put(&frame, dst_mac, 6);
     put(&frame, src_mac, 6);
@@ -105,6 +116,12 @@ static Bytes udp_frame(uint64_t src_mac, uint32_t src_ip, uint16_t src_port, con
     put(&frame, 8 + payload.size(), 2);
     put(&frame, 0, 2);
     frame.insert(frame.end(), payload.begin(), payload.end());
+    if (udp_sum != UdpSum::kNone) {
+        uint16_t sum = udp_checksum(src_ip, dst_ip, &frame[ip + 20], 8 + payload.size());
+        if (udp_sum == UdpSum::kBad) sum ^= 0x0100;
+        frame[ip + 26] = static_cast<uint8_t>(sum >> 8);
+        frame[ip + 27] = static_cast<uint8_t>(sum);
+    }
     return frame;
 }
 
@@ -284,9 +301,10 @@ public:
             if (rising) {
                 ++sys_cycles;
                 top->co_rdata = chunk[co_raddr_seen & 1023];
+                // clock_reset holds a requested sys reset for 16 cycles and releases it 3 later
                 if (follow_reset_request && (top->reset_request & 1)) {
                     top->sys_rst = 1;
-                    sys_reset_hold = 3;
+                    sys_reset_hold = 19;
                 } else if (sys_reset_hold > 0 && --sys_reset_hold == 0) {
                     top->sys_rst = 0;
                 }
@@ -590,6 +608,42 @@ int main(int argc, char** argv) {
     }
     std::printf("session rules done\n");
 
+    // udp checksum: a good or a zero one is executed, a wrong one is dropped and counted, with
+    // odd payload lengths and ethernet padding behind a short datagram
+    {
+        s1 = open(0x5555);
+        auto exchange_sum = [&](const Bytes& payload, UdpSum sum) {
+            size_t from = bench.mark();
+            bench.send(udp_frame(kHostMac, kHostIp, host_port, payload, kDevMac, kDevIp, 5000, sum));
+            Reply r;
+            if (bench.wait_frames(from, 1, 20000)) r = decode_reply(bench.tx_frames[from]);
+            bench.cycles(50);
+            return r;
+        };
+        uint64_t writes = bench.bus_writes;
+        Reply r = exchange_sum(request(s1, 1, {{1, 0x28, 31}}), UdpSum::kGood);
+        CHECK(r.present && r.status == OK, "request with a good udp checksum");
+        size_t from = bench.mark();
+        bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 2, {{1, 0x28, 32}}), kDevMac, kDevIp,
+                             5000, UdpSum::kBad));
+        bench.cycles(3000);
+        CHECK(bench.tx_frames.size() == from, "reply to a request with a wrong udp checksum");
+        CHECK(bench.bus_writes - writes == 1, "request with a wrong udp checksum executed");
+        r = exchange(request(s1, 2, {{0, 0x28, 0}, {0, 0x50, 0}}));
+        CHECK(r.present && r.status == OK && r.ops.size() == 2, "request without a udp checksum");
+        if (r.ops.size() == 2) {
+            CHECK(r.ops[0].data == 31, "value after the dropped request %u", r.ops[0].data);
+            CHECK(r.ops[1].data == 1, "BAD_CHECKSUMS %u", r.ops[1].data);
+        }
+        Bytes odd = request(s1, 3, {{0, 0x28, 0}});
+        odd.push_back(0xA5);
+        r = exchange_sum(odd, UdpSum::kGood);
+        CHECK(r.present && r.status == OK, "odd payload with a good udp checksum");
+        r = exchange_sum(request(s1, 4, {}), UdpSum::kGood);
+        CHECK(r.present && r.status == OK && r.ops.empty(), "padded frame with a good udp checksum");
+    }
+    std::printf("udp checksum done\n");
+
     // candidate ahead of cutout, both against the model payloads
     frb::Candidate candidate;
     candidate.number = 0;
@@ -819,6 +873,49 @@ int main(int argc, char** argv) {
         }
         s1 = open(0x4444);
         CHECK((s1 >> 16) == 3, "epoch after three sys resets %08x", s1);
+    }
+
+    // a request that arrives while another executes waits for it, and a third is dropped and
+    // counted in RX_DROPPED
+    {
+        std::vector<Op> reads(64, Op{0, 0x00, 0});
+        size_t from = bench.mark();
+        bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 1, reads)));
+        bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 2, {{1, 0x28, 41}})));
+        bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 3, {{1, 0x28, 42}})));
+        bench.wait_frames(from, 2, 20000);
+        bench.cycles(4000);
+        CHECK(bench.tx_frames.size() == from + 2, "%zu replies to three requests, two expected",
+              bench.tx_frames.size() - from);
+        if (bench.tx_frames.size() >= from + 2) {
+            Reply first = decode_reply(bench.tx_frames[from]);
+            Reply second = decode_reply(bench.tx_frames[from + 1]);
+            CHECK(first.present && first.seq == 1 && first.status == OK && first.ops.size() == 64,
+                  "long request executed first");
+            CHECK(second.present && second.seq == 2 && second.status == OK, "waiting request executed second");
+        }
+        Reply r = exchange(request(s1, 3, {{1, 0x28, 42}, {0, 0x48, 0}}));
+        CHECK(r.present && r.status == OK && r.ops.size() == 2, "retry of the dropped request");
+        if (r.ops.size() == 2)
+            CHECK(r.ops[0].data == 42 && r.ops[1].data == 1, "retry wrote %u, RX_DROPPED %u", r.ops[0].data,
+                  r.ops[1].data);
+    }
+    std::printf("waiting request done\n");
+
+    // phy management over the register port: busy, a refused second command, then done
+    {
+        uint32_t command = (1u << 26) | (1u << 21) | (2u << 16);
+        Reply r = exchange(request(s1, 4, {{1, 0x51, command}, {0, 0x52, 0}, {1, 0x51, command}}));
+        CHECK(r.present && r.status == OK && r.ops.size() == 3, "mdio request");
+        if (r.ops.size() == 3) {
+            CHECK(r.flags[0] == 0 && r.ops[0].data == command, "mdio command taken");
+            CHECK(((r.ops[1].data >> 16) & 3) == 1, "mdio status %08x while busy", r.ops[1].data);
+            CHECK(r.flags[2] == 2, "second mdio command not refused, flags %u", r.flags[2]);
+        }
+        bench.cycles(5000);
+        r = exchange(request(s1, 5, {{0, 0x52, 0}}));
+        CHECK(r.present && r.ops.size() == 1 && ((r.ops[0].data >> 16) & 3) == 2, "mdio status after the command");
+        s1 = open(0x8888);
     }
 
     // self-reset: the reply leaves before the reset; a retry finds the new epoch

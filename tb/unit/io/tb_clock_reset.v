@@ -17,17 +17,29 @@ module tb_clock_reset;
     always #3201 cap_b_clk = ~cap_b_clk;
     always #(eth_half_ps) eth_rx_clk = ~eth_rx_clk;
 
-    reg sys_rst_req = 1'b0;
-    reg chan_rst_req = 1'b0;
-    reg cap_a_rst_req = 1'b0;
-    reg cap_b_rst_req = 1'b0;
-    reg eth_rx_rst_req = 1'b0;
-
     wire        sys, chan, pll_locked, mon_rst;
     wire        sys_rst, chan_rst, cap_a_rst, cap_b_rst, eth_rx_rst;
     wire [2:0]  lost, lost_event;
     wire [53:0] frequency_khz;
     wire        frequency_update;
+
+    // requests leave a sys flop that the sys reset clears, as in the register file
+    reg [4:0] request_next = 5'd0;
+    reg [4:0] request = 5'd0;
+
+    always @(posedge sys or posedge sys_rst)
+        if (sys_rst)
+            request <= 5'd0;
+        else begin
+            request <= request_next;
+            request_next <= 5'd0;
+        end
+
+    wire sys_rst_req = request[0];
+    wire chan_rst_req = request[1];
+    wire cap_a_rst_req = request[2];
+    wire cap_b_rst_req = request[3];
+    wire eth_rx_rst_req = request[4];
 
     clock_reset clocks (
         .osc_25m(1'b0),
@@ -96,21 +108,36 @@ module tb_clock_reset;
         end
     endtask
 
-    // pulse one register bit for a sys cycle and watch which domains reset
-    task pulse_request(input integer which);
+    // one-cycle request per domain: the reset must be that domain's alone, held for 16 sys
+    // cycles and released within three cycles of its own clock after that
+    task pulse_request(input integer which, input integer period_ps);
+        time asserted, length, hold;
+        integer domain_rst;
         begin
             @(negedge sys);
-            case (which)
-                0: sys_rst_req = 1'b1;
-                1: chan_rst_req = 1'b1;
-                2: cap_a_rst_req = 1'b1;
-                3: cap_b_rst_req = 1'b1;
-                default: eth_rx_rst_req = 1'b1;
-            endcase
+            request_next = 5'b00001 << which;
+            @(posedge sys);
+            @(posedge sys);
             #1000;
             expect_resets(5'b00001 << which, "register reset request");
-            @(negedge sys);
-            {eth_rx_rst_req, cap_b_rst_req, cap_a_rst_req, chan_rst_req, sys_rst_req} = 5'b0;
+            asserted = $time;
+            domain_rst = 1;
+            while (domain_rst) begin
+                #100;
+                domain_rst = {eth_rx_rst, cap_b_rst, cap_a_rst, chan_rst, sys_rst} >> which & 1;
+                if ({eth_rx_rst, cap_b_rst, cap_a_rst, chan_rst, sys_rst} & ~(5'b00001 << which)) begin
+                    $display("ERROR register reset %0d reached another domain", which);
+                    errors = errors + 1;
+                end
+            end
+            length = $time - asserted + 1000;
+            hold = 16 * 8000;
+            $display("register reset %0d held %0d ps", which, length);
+            if (which == 0 ? (length < hold + 3 * 8000 - 100 || length > hold + 3 * 8000 + 100)
+                           : (length <= hold + 2 * period_ps - 1100 || length > hold + 3 * period_ps + 1100)) begin
+                $display("ERROR register reset %0d lasted %0d ps", which, length);
+                errors = errors + 1;
+            end
             #100000;
             expect_resets(5'b00000, "release after request");
         end
@@ -143,8 +170,11 @@ module tb_clock_reset;
         expect_frequency(2, 124938, 8);
 
         // each register reset alone
-        for (which = 0; which < 5; which = which + 1)
-            pulse_request(which);
+        pulse_request(0, 8000);
+        pulse_request(1, 9334);
+        pulse_request(2, 6400);
+        pulse_request(3, 6402);
+        pulse_request(4, 2 * eth_half_ps);
 
         // adc A clock stops, and only its domain resets, within a few microseconds
         @(posedge cap_a_clk);
