@@ -333,9 +333,20 @@ widths w = 2^i, i = 0 to 6 (the width code). For t from t0 to t0 + TBLOCK − 1:
 #. ``snr_w = sat16((D' · K_w) >>> 13)``, in units of 1/256 of S/N.
 
 ``K_w`` is an 18-bit signed register, nominal ``round(65536 / sqrt(w))``, calibrated from the
-model so that pure noise gives unit S/N. A raw candidate is formed at t when the largest
-``snr_w`` (the smallest w on a tie) is at least the threshold register, and its sweep start
-``t − w + 1 − δ_255(d)`` is not before the valid-from index.
+model so that pure noise gives unit S/N.
+
+A width takes part in the choice at t only when its sweep start ``t − w + 1 − δ_255(d)`` is
+not before the valid-from index, that is when ``r = t + 1 − δ_255(d) − v`` is at least w, with
+v the valid-from index taken at the first group of the block and r the 32-bit difference read
+as a signed number. A raw candidate is formed at t when the largest ``snr_w`` among these
+widths (the smallest w on a tie) is at least the threshold register. No candidate is formed
+at a t where no width takes part.
+
+The widths are limited before the choice, not after it, because the samples written just
+after a sys reset are formed from empty statistics and clip to 255 in every channel. A
+64-sample box that reaches them would win the choice at every t of the next 64 samples, and
+a test of the winner alone would then drop a burst whose own sweep lies wholly after
+valid-from. With the limit, such a burst is found at its own width.
 
 Sifting
 -------
@@ -416,9 +427,9 @@ in reset, and both sides leave reset together.
    * - chan
      - Both FIRs, FFTs and integrations drop their partial frames and integrations.
        The sample count keeps its value (it is held, not cleared), so no timestamp
-       rewinds. Both polarizations rejoin and the first integration that starts after
-       the reset is the first valid one. The normalization sees no integrated samples
-       meanwhile, as when both clocks stop.
+       rewinds. Both polarizations rejoin, and the first integration whose FIR history
+       lies wholly after the reset is the first valid one. The normalization sees no
+       integrated samples meanwhile, as when both clocks stop.
    * - sys
      - Normalization statistics, the ring writer, the engine, the sifter, the cutout
        reader and the transmit side restart. The valid-from index is set again, so no
@@ -429,6 +440,93 @@ in reset, and both sides leave reset together.
    * - eth_rx
      - A frame being received is dropped. Register requests already passed to sys are
        still executed and answered.
+
+After a chan reset
+~~~~~~~~~~~~~~~~~~
+
+A word whose strobe was issued when the reset was asserted is lost, and its count is spent,
+so the first word after the reset may carry a count up to two words above the one that was
+due. The count never moves back. The first word after the reset restarts the FIR history,
+as a gap word does, so the first valid integration is the first one whose eight frames of
+history follow the reset. An integrated sample that was not yet published to sys when the
+reset was asserted is lost. One that sys had started to read is completed. The written
+index then jumps, so valid-from moves to the first warm sample after the reset. The time
+base loses its arming, so every later candidate carries ``time_invalid`` with origin 0
+until the next arm.
+
+After a sys reset
+~~~~~~~~~~~~~~~~~
+
+The integrated samples that sys had not taken before the reset are lost, and normalization
+restarts from empty statistics with the first integrated sample published after it. The
+ring writer, the engine, the sifter and the cutout reader restart, and the search registers
+(threshold, K_w, trial gap, cutout length) return to their reset values. Candidates are
+numbered from 0 again, and their datagrams carry the new reset epoch. A sample whose byte
+writes were in progress may be left partly written in the SRAM. Its bytes, like every byte
+written before the reset, lie before the new valid-from index.
+
+A sample normalized while a polarization in use is not warm moves valid-from past itself,
+so valid-from settles on the first warm sample. With ``NORM_SHIFT`` = A, that is the
+(2^A + 1)-th sample after the reset.
+
+After a count restore
+~~~~~~~~~~~~~~~~~~~~~
+
+When both ADC clocks have stopped while the device was armed, the count is restored at the
+first PPS edge that arrives with data. The count jumps so that the edge falls on its
+expected count, one gap word with neither polarization present is sent at the new count,
+and both polarizations continue with their next words. The time stays flagged invalid,
+with the armed origin, until the next arm. Sys learns of the jump through the time base,
+and the first sample committed after that is taken as a jump of the written index, so the
+first warm sample from there on becomes valid-from.
+
+Replay in the model
+~~~~~~~~~~~~~~~~~~~
+
+The model replays these events from the event list of the top-level testbench. Where the
+outcome depends on the clock at which a reset or a crossing lands relative to the sample
+stream, the event carries the value that the testbench observed, and everything after it
+is compared bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What the model does
+     - Taken from the testbench
+   * - chan reset
+     - FIR, FFT and integrations restart before the word at count C, and integrated samples
+       after J that were formed before C are dropped
+     - C, the count of the first word after the reset, and J, the last integrated sample
+       that normalization took before the reset ended
+   * - sys reset
+     - samples up to W are written to the ring, normalization and the back end restart
+       with integrated sample F, and the samples between reach the SRAM only in the
+       channels recorded for them
+     - W, the last committed sample, F, the first integrated sample taken after the
+       reset, and the channels of samples W − 1 to W + 2 that reached the SRAM
+   * - count restore
+     - the count jumps from C to N with one gap word at N
+     - C and N
+   * - jump of the written index
+     - sample J is written as after a jump
+     - J, the first sample committed after sys saw the jump
+   * - cutout marking
+     - each word of a cutout is marked against the valid-from index that the reader saw
+       when the word came back
+     - every change of valid-from, with the cutout, channel and word that the reader
+       was at
+   * - time state
+     - the candidate datagram carries the invalid flag and origin in force when the
+       packetizer took the candidate
+     - the flag and origin at each take
+
+The testbench compares every list (normalized samples, trial sums, raw and released
+candidates, candidate and cutout datagrams) epoch by epoch, an epoch ending at each sys
+reset. Within an epoch the device's list must be a leading part of the model's, and must
+hold everything that the model had released a margin of 96 samples before the epoch's end.
+The model forms blocks and cutouts as soon as their data is written, so near a sys reset it
+may hold outputs that the device did not finish.
 
 Derived sizes and margins
 -------------------------

@@ -41,17 +41,30 @@ TOP_LOCKED_BUILD := mkdir -p $(TOP_BUILD) && flock $(TOP_BUILD)/build.lock $(MAK
 TOP_RUN := python3 tb/top/run_top.py --bin $(TOP_BIN) --stimulus $(TOP_STIMULUS) \
 	--model $(MODEL_BUILD)/bin/frb_model --work $(TOP_BUILD)
 
+# the replay comparison must fail when the model gets one event a step off, on the records of
+# the run just made, and it must be a comparison that fails
+TOP_COMPARED := ^FAIL (normalized samples|trial sums|raw candidates|released candidates|candidate datagrams|cutout datagrams)
+define top_wrong
+	if $(TOP_RUN) $(1) --compare-only --wrong-event $(2) > $(TOP_BUILD)/$(1)-wrong-$(2).log 2>&1; then \
+		echo "a wrong $(2) event went unnoticed"; exit 1; fi
+	grep -m 2 -E '$(TOP_COMPARED)' $(TOP_BUILD)/$(1)-wrong-$(2).log
+endef
+
 top-smoke-run:
 	$(TOP_LOCKED_BUILD)
 	$(TOP_RUN) smoke
+	$(call top_wrong,smoke,time)
 
 top-modes-run:
 	$(TOP_LOCKED_BUILD)
 	$(TOP_RUN) modes
+	$(call top_wrong,modes,jump)
 
 top-resets-run:
 	$(TOP_LOCKED_BUILD)
 	$(TOP_RUN) resets
+	$(call top_wrong,resets,sys_reset)
+	$(call top_wrong,resets,chan_reset)
 
 CI_TESTS += top-smoke top-modes top-resets
 result-top-smoke:

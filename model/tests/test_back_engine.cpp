@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <random>
 #include <vector>
 
@@ -158,9 +159,25 @@ static void valid_from_rules() {
     CHECK(ring.valid_from() == 101, "valid-from is the first warm sample, got %u", ring.valid_from());
     ring.write(110, spectrum, false, true);
     CHECK(ring.valid_from() == 110, "valid-from moves to a jump, got %u", ring.valid_from());
+    ring.write(111, spectrum, false, false);
+    ring.write(112, spectrum, false, true);
+    CHECK(ring.valid_from() == 112, "a sample that is not warm moves valid-from past it, got %u", ring.valid_from());
+    ring.mark_jump();
+    ring.write(113, spectrum, false, true);
+    ring.write(114, spectrum, false, true);
+    CHECK(ring.valid_from() == 113, "a marked jump moves valid-from, got %u", ring.valid_from());
     ring.reset();
     ring.write(111, spectrum, false, true);
     CHECK(ring.valid_from() == 111 && ring.written() == 111, "valid-from after a reset");
+
+    // a sample cut short keeps the old bytes of the channels it did not reach
+    uint8_t ones[256], reached[256] = {};
+    std::fill(ones, ones + 256, 1);
+    reached[3] = 1;
+    ring.store(140, ones, reached);
+    bool bad = false;
+    CHECK(ring.read(3, 140, &bad) == 1 && ring.read(4, 140, &bad) == 0 && ring.written() == 111,
+          "partial store");
 
     for (uint32_t sample : {200u, 201u, 205u, 210u, 211u, 220u, 230u}) ring.write(sample, spectrum, true, true);
     const auto& runs = ring.degraded_runs();

@@ -37,17 +37,16 @@ static void boxcars() {
         int mismatches = 0;
         std::vector<RawCandidate> expected;
         for (int i = 0; i < config.tblock; ++i) {
-            int best_code = 0;
+            uint32_t t = 5000 + static_cast<uint32_t>(i);
+            int best_code = -1;
             int32_t best = INT32_MIN;
             for (int code = 0; code < kWidthCodes; ++code) {
                 int32_t value = direct_snr(sums, static_cast<int>(config.warm) + i, code, settings.k[code]);
                 mismatches += snr[code * config.tblock + i] != value;
-                if (value > best) best = value, best_code = code;
+                uint32_t sweep_start = t - (1u << code) + 1 - channel_delay(255, 700);
+                if (value > best && !index_before(sweep_start, 5000 - 700 - 30)) best = value, best_code = code;
             }
-            uint32_t t = 5000 + static_cast<uint32_t>(i);
-            uint32_t sweep_start = t - (1u << best_code) + 1 - channel_delay(255, 700);
-            if (best >= settings.threshold && !index_before(sweep_start, 5000 - 700 - 30))
-                expected.push_back({700, t, best_code, best});
+            if (best_code >= 0 && best >= settings.threshold) expected.push_back({700, t, best_code, best});
         }
         CHECK(mismatches == 0, "round %d: %d s/n values differ from direct boxcars", round, mismatches);
 
@@ -174,6 +173,42 @@ static void valid_from_suppression() {
     CHECK(unsuppressed.size() > 100, "random SRAM gives only %zu candidates unsuppressed", unsuppressed.size());
 }
 
+// after a restart the samples before valid-from clip to 255 in every channel. A burst 20
+// samples after valid-from must still be found at its own width, because boxes that reach
+// back before valid-from take no part in the width choice.
+static void burst_after_restart() {
+    const Config& config = kReduced;
+    SearchSettings settings = SearchSettings::nominal(config);
+    settings.cutout_len = 0;
+    std::vector<Candidate> released;
+    Backend backend(config, settings, 2);
+    backend.ring().fill_random(4);
+    backend.on_candidate = [&](const Candidate& candidate) { released.push_back(candidate); };
+
+    const uint32_t valid_from = 1208, arrival = valid_from + 20;
+    std::vector<uint8_t> spectrum(256);
+    for (uint32_t sample = 1200; sample < 1400; ++sample) {
+        bool warm = sample >= valid_from;
+        for (int channel = 0; channel < 256; ++channel)
+            spectrum[channel] = !warm ? 255 : sample == arrival ? kMu0 + 48 : kMu0;
+        backend.push(sample, spectrum.data(), false, warm);
+    }
+    CHECK(backend.ring().valid_from() == valid_from, "valid-from %u", backend.ring().valid_from());
+    bool found = false;
+    for (const auto& candidate : released) {
+        const RawCandidate& best = candidate.cluster.best;
+        found = found || (best.trial == 0 && best.t == arrival && best.width_code == 0);
+        CHECK(!index_before(best.t - (1u << best.width_code) + 1 - channel_delay(255, best.trial), valid_from),
+              "candidate t %u width code %d reaches before valid-from", best.t, best.width_code);
+    }
+    CHECK(found, "burst 20 samples after valid-from not found, %zu candidates", released.size());
+
+    // widths allowed at the edges
+    CHECK(eligible_widths(arrival, 0, valid_from) == 5 && eligible_widths(arrival, 30, valid_from) == 0 &&
+          eligible_widths(valid_from, 0, valid_from) == 1 && eligible_widths(valid_from + 63, 0, valid_from) == 7,
+          "eligible widths");
+}
+
 // a dispersed top-hat in mean data, found at its own trial, time and width
 static void burst_search() {
     const Config& config = kReduced;
@@ -250,6 +285,7 @@ int main() {
     boxcars();
     sifting();
     valid_from_suppression();
+    burst_after_restart();
     burst_search();
     estimators();
     return finish("test_back_search");

@@ -17,11 +17,44 @@ using namespace frb;
 
 namespace {
 
-struct JoinEvent {
+// events of the chan domain, in the order of the joined count
+enum class CountKind { join, leave, jump, chan_reset };
+
+struct CountEvent {
     uint64_t count;
+    CountKind kind;
     int pol;
-    bool join;
-    uint64_t index;
+    uint64_t index;  // source index of a join, new count of a jump, last sample of a chan reset
+};
+
+// a sys reset, with the samples committed to the ring before it and the first after it
+struct SysReset {
+    uint32_t written;
+    uint32_t first;
+    std::vector<std::pair<uint32_t, std::vector<uint8_t>>> partial;
+};
+
+struct TimeEvent {
+    uint32_t epoch;
+    uint32_t number;
+    TimeOrigin time;
+};
+
+// a new valid-from index as the cutout reader saw it, from a word of a cutout on
+struct ReaderEvent {
+    uint32_t epoch;
+    uint32_t number;
+    int channel;
+    int word;
+    uint32_t valid_from;
+};
+
+struct Schedule {
+    std::vector<CountEvent> counts;
+    std::vector<SysReset> sys_resets;
+    std::vector<uint32_t> ring_jumps;
+    std::vector<TimeEvent> times;
+    std::vector<ReaderEvent> reader;
 };
 
 struct ParityEvent {
@@ -182,13 +215,13 @@ Options parse(int argc, char** argv) {
     return options;
 }
 
-// joined-count schedule of each polarization: the source index it takes from a count on
-std::vector<JoinEvent> read_joins(const std::string& path) {
-    std::vector<JoinEvent> events;
+// join and reset schedule, the event list of the testbench
+Schedule read_schedule(const std::string& path) {
+    Schedule schedule;
     if (path.empty()) {
-        events.push_back({0, 0, true, 0});
-        events.push_back({0, 1, true, 0});
-        return events;
+        schedule.counts.push_back({0, CountKind::join, 0, 0});
+        schedule.counts.push_back({0, CountKind::join, 1, 0});
+        return schedule;
     }
     std::ifstream file(path);
     if (!file) usage("cannot read " + path);
@@ -198,22 +231,83 @@ std::vector<JoinEvent> read_joins(const std::string& path) {
         ++number;
         if (auto hash = line.find('#'); hash != std::string::npos) line.erase(hash);
         std::stringstream stream(line);
-        std::string action, pol;
-        JoinEvent event{};
+        std::string action;
         if (!(stream >> action)) continue;
-        if (!(stream >> event.count >> pol) || (pol != "a" && pol != "b") || (action != "join" && action != "leave"))
-            usage(path + ":" + std::to_string(number) + ": expected 'join COUNT a|b INDEX' or 'leave COUNT a|b'");
-        event.pol = pol == "b";
-        event.join = action == "join";
-        if (event.join && !(stream >> event.index)) usage(path + ":" + std::to_string(number) + ": join needs an index");
+        const std::string where = path + ":" + std::to_string(number) + ": ";
+        bool good = true;
+        if (action == "join" || action == "leave") {
+            CountEvent event{};
+            std::string pol;
+            event.kind = action == "join" ? CountKind::join : CountKind::leave;
+            good = static_cast<bool>(stream >> event.count >> pol) && (pol == "a" || pol == "b");
+            event.pol = pol == "b";
+            if (good && event.kind == CountKind::join) good = static_cast<bool>(stream >> event.index);
+            if (good) schedule.counts.push_back(event);
+        } else if (action == "jump" || action == "chan_reset") {
+            CountEvent event{};
+            event.kind = action == "jump" ? CountKind::jump : CountKind::chan_reset;
+            good = static_cast<bool>(stream >> event.count >> event.index);
+            if (good && event.kind == CountKind::jump && (event.index % 3 || event.index <= event.count))
+                usage(where + "a jump goes forward to a multiple of 3");
+            if (good) schedule.counts.push_back(event);
+        } else if (action == "sys_reset") {
+            SysReset reset{};
+            good = static_cast<bool>(stream >> reset.written >> reset.first);
+            if (good && !schedule.sys_resets.empty() &&
+                index_before(reset.written, schedule.sys_resets.back().first))
+                usage(where + "sys resets must follow each other");
+            if (good) schedule.sys_resets.push_back(reset);
+        } else if (action == "partial") {
+            uint32_t sample = 0;
+            std::string mask;
+            good = static_cast<bool>(stream >> sample >> mask) && mask.size() == kBins / 4 &&
+                   mask.find_first_not_of("0123456789abcdefABCDEF") == std::string::npos;
+            if (good && schedule.sys_resets.empty()) usage(where + "partial must follow its sys_reset");
+            if (good) {
+                std::vector<uint8_t> channels(kBins);
+                for (int channel = 0; channel < kBins; ++channel) {
+                    char digit = mask[mask.size() - 1 - channel / 4];
+                    int value = std::stoi(std::string(1, digit), nullptr, 16);
+                    channels[channel] = (value >> (channel % 4)) & 1;
+                }
+                schedule.sys_resets.back().partial.push_back({sample, channels});
+            }
+        } else if (action == "ring_jump") {
+            uint32_t sample = 0;
+            good = static_cast<bool>(stream >> sample);
+            if (good) schedule.ring_jumps.push_back(sample);
+        } else if (action == "reader_view") {
+            ReaderEvent event{};
+            good = static_cast<bool>(stream >> event.epoch >> event.number >> event.channel >> event.word >>
+                                     event.valid_from);
+            if (good) schedule.reader.push_back(event);
+        } else if (action == "time") {
+            TimeEvent event{};
+            int invalid = 0;
+            good = static_cast<bool>(stream >> event.epoch >> event.number >> invalid >> event.time.origin);
+            event.time.armed = invalid == 0;
+            if (good) schedule.times.push_back(event);
+        } else {
+            good = false;
+        }
         std::string rest;
-        if (stream >> rest) usage(path + ":" + std::to_string(number) + ": extra text '" + rest + "'");
-        if (event.count % 3) usage(path + ":" + std::to_string(number) + ": counts are multiples of 3");
-        if (!events.empty() && event.count < events.back().count)
-            usage(path + ":" + std::to_string(number) + ": counts must not decrease");
-        events.push_back(event);
+        if (!good || (stream >> rest))
+            usage(where + "expected 'join COUNT a|b INDEX', 'leave COUNT a|b', 'jump COUNT NEW', "
+                          "'chan_reset COUNT LAST', 'sys_reset WRITTEN FIRST', 'partial J MASK', "
+                          "'ring_jump J', 'reader_view EPOCH NUMBER CHANNEL WORD VALID_FROM' or "
+                          "'time EPOCH NUMBER INVALID ORIGIN'");
+        if (action == "join" || action == "leave" || action == "jump" || action == "chan_reset") {
+            const CountEvent& event = schedule.counts.back();
+            if (event.count % 3) usage(where + "counts are multiples of 3");
+            size_t size = schedule.counts.size();
+            if (size > 1) {
+                const CountEvent& before = schedule.counts[size - 2];
+                uint64_t floor = before.kind == CountKind::jump ? before.index : before.count;
+                if (event.count < floor) usage(where + "counts must not decrease");
+            }
+        }
     }
-    return events;
+    return schedule;
 }
 
 // ADC codes of one polarization by source index, from the injector or a file of int8 codes
@@ -283,7 +377,7 @@ int main(int argc, char** argv) {
     }
     CodeReader readers[2] = {CodeReader(&injector, 0, options.adc_file[0]),
                              CodeReader(&injector, 1, options.adc_file[1])};
-    std::vector<JoinEvent> joins = read_joins(options.joins);
+    Schedule schedule = read_schedule(options.joins);
 
     FrontEnd front(config);
     front.keep_spectra = false;
@@ -310,16 +404,37 @@ int main(int argc, char** argv) {
     back.on_raw = [&](uint32_t t0, const RawCandidate& candidate) {
         std::fprintf(raw, "%u %d %u %d %d\n", t0, candidate.trial, candidate.t, candidate.width_code, candidate.snr);
     };
+
+    // the time state that each candidate met on its way out, by sys epoch and number
+    uint32_t epoch = 0;
+    auto time_of = [&](uint32_t number) {
+        for (const auto& event : schedule.times)
+            if (event.epoch == epoch && event.number == number) return event.time;
+        return options.origin;
+    };
     back.on_candidate = [&](const Candidate& candidate) {
         const Cluster& cluster = candidate.cluster;
         std::fprintf(candidates, "%u %u %d %u %d %d %d %d %u %u %u %u\n", candidate.number, candidate.block_t0,
                      cluster.best.trial, cluster.best.t, cluster.best.width_code, cluster.best.snr, cluster.d_lo,
                      cluster.d_hi, cluster.t_lo, cluster.t_hi, cluster.count, candidate.flags);
-        auto payload = candidate_payload(candidate, config, options.origin);
+        auto payload = candidate_payload(candidate, config, time_of(candidate.number));
         std::fprintf(datagrams, "1 %u ", candidate.number);
         hex(datagrams, payload.data(), payload.size());
         std::fprintf(datagrams, "\n");
     };
+    // the reader reads channels from 255 down and the words of each channel in order
+    if (!schedule.reader.empty()) {
+        back.reader_valid_from = [&](uint32_t number, int channel, int word) {
+            uint32_t limit = back.ring().valid_from();
+            for (const auto& event : schedule.reader) {
+                if (event.epoch != epoch) continue;
+                bool reached = event.number != number ? event.number < number
+                             : event.channel != channel ? event.channel > channel : event.word <= word;
+                if (reached) limit = event.valid_from;
+            }
+            return limit;
+        };
+    }
     back.on_cutout = [&](const Candidate& candidate, const std::vector<CutoutChunk>& chunks) {
         for (const auto& chunk : chunks) {
             auto payload = cutout_payload(chunk);
@@ -329,28 +444,93 @@ int main(int argc, char** argv) {
         }
     };
 
+    // integrated samples that a chan reset cut off before they reached sys are dropped, and
+    // the statistics restart before the first sample after a sys reset
+    size_t next_event = 0, next_restart = 0;
+    front.accept = [&](const IntegratedSpectrum& spectrum) {
+        if (next_restart < schedule.sys_resets.size() &&
+            !index_before(spectrum.j, schedule.sys_resets[next_restart].first)) {
+            front.normalizer().reset();
+            ++next_restart;
+        }
+        for (size_t i = next_event; i < schedule.counts.size(); ++i)
+            if (schedule.counts[i].kind == CountKind::chan_reset)
+                return !index_before(static_cast<uint32_t>(schedule.counts[i].index), spectrum.j);
+        return true;
+    };
+
+    // a sys reset restarts normalization at its first sample. Samples before that reach the
+    // ring when they were committed, or in the channels given for a sample cut short.
+    size_t next_reset = 0;
+    auto ring_share = [&](uint32_t j) -> const std::vector<uint8_t>* {
+        for (const auto& [sample, channels] : schedule.sys_resets[next_reset].partial)
+            if (sample == j) return &channels;
+        return nullptr;
+    };
+    auto deliver = [&](const NormalizedSample& sample) {
+        if (next_reset < schedule.sys_resets.size() && !index_before(sample.j, schedule.sys_resets[next_reset].first)) {
+            for (FILE* file : {normalized, sums, raw, candidates, datagrams}) std::fprintf(file, "reset sys\n");
+            back.sys_reset();
+            back.set_settings(SearchSettings::nominal(config));
+            ++epoch;
+            ++next_reset;
+            return false;
+        }
+
+        const char mode = sample.mode == Mode::dual ? 'd' : sample.mode == Mode::single_a ? 'a' : 'b';
+        std::fprintf(normalized, "%u %c %d %d ", sample.j, mode, sample.degraded, sample.warm);
+        hex(normalized, sample.x.data(), sample.x.size());
+        std::fprintf(normalized, "\n");
+
+        for (uint32_t jump : schedule.ring_jumps)
+            if (jump == sample.j) back.ring().mark_jump();
+        if (next_reset < schedule.sys_resets.size()) {
+            const SysReset& reset = schedule.sys_resets[next_reset];
+            const std::vector<uint8_t>* channels = ring_share(sample.j);
+            if (!index_before(reset.written, sample.j)) {
+                back.push(sample.j, sample.x.data(), sample.degraded, sample.warm, channels ? channels->data() : nullptr);
+            } else if (channels) {
+                back.ring().store(sample.j, sample.x.data(), channels->data());
+            }
+            return true;
+        }
+        back.push(sample.j, sample.x.data(), sample.degraded, sample.warm);
+        return true;
+    };
+
     // joined words until enough normalized samples
     bool present[2] = {false, false};
     uint64_t source_index[2] = {0, 0};
-    size_t next_event = 0;
     uint64_t count = 0;
     uint32_t produced = 0;
     bool exhausted = false;
+    const auto& events = schedule.counts;
     while (produced < options.samples && !exhausted) {
-        while (next_event < joins.size() && joins[next_event].count <= count) {
-            const JoinEvent& event = joins[next_event++];
-            present[event.pol] = event.join;
-            source_index[event.pol] = event.index;
+        bool gap_word = false;
+        while (next_event < events.size() && events[next_event].count <= count) {
+            const CountEvent& event = events[next_event++];
+            if (event.kind == CountKind::join || event.kind == CountKind::leave) {
+                present[event.pol] = event.kind == CountKind::join;
+                source_index[event.pol] = event.index;
+            } else if (event.kind == CountKind::chan_reset) {
+                front.chan_reset();
+                present[0] = present[1] = false;
+            } else {
+                // a count restore sends one word with neither polarization at the new count
+                count = event.index;
+                gap_word = true;
+                break;
+            }
         }
-        if (!present[0] && !present[1]) {
-            if (next_event == joins.size()) break;
-            count = joins[next_event].count;
+        if (!gap_word && !present[0] && !present[1]) {
+            if (next_event == events.size()) break;
+            count = events[next_event].count;
             continue;
         }
 
         JoinedWord word;
         word.n = count;
-        for (int pol = 0; pol < 2 && !exhausted; ++pol) {
+        for (int pol = 0; pol < 2 && !exhausted && !gap_word; ++pol) {
             if (!present[pol]) continue;
             bool all = true;
             int8_t* codes = pol == 0 ? word.a : word.b;
@@ -368,13 +548,7 @@ int main(int argc, char** argv) {
         count += 3;
 
         while (!front.samples.empty() && produced < options.samples) {
-            const NormalizedSample& sample = front.samples.front();
-            const char mode = sample.mode == Mode::dual ? 'd' : sample.mode == Mode::single_a ? 'a' : 'b';
-            std::fprintf(normalized, "%u %c %d %d ", sample.j, mode, sample.degraded, sample.warm);
-            hex(normalized, sample.x.data(), sample.x.size());
-            std::fprintf(normalized, "\n");
-
-            back.push(sample.j, sample.x.data(), sample.degraded, sample.warm);
+            if (!deliver(front.samples.front())) continue;
             front.samples.pop_front();
             ++produced;
         }

@@ -121,10 +121,10 @@ module boxcar_snr (
         end
     endfunction
 
-    // times before t0 are warm-up and never scored, and the sweep start is measured from
-    // the valid-from index, each in two steps
+    // times before t0 are warm-up and never scored, and the room between the valid-from
+    // index and the sweep start t + 1 - dmax decides which widths may compete
     localparam PASS  = 32 + 15 + 15 + 32 + 3;
-    localparam SCORE = 4 + 32 + 16;
+    localparam SCORE = 4 + 16;
 
     reg  [31:0] lead_1, reach_part_1, valid_from_1;
     reg  [15:0] threshold_1;
@@ -146,7 +146,6 @@ module boxcar_snr (
     // and the record fields until the result is queued
     wire [PASS-1:0] pass_head;
     wire [3:0]      scored_head;
-    wire [31:0]     reach_head;
     wire [15:0]     threshold_head;
     wire            score_take, pass_take;
     wire [4:0]      unused_score_level, unused_pass_level;
@@ -159,8 +158,8 @@ module boxcar_snr (
 
     search_fifo #(.WIDTH(SCORE), .DEPTH(DEPTH)) score_fifo (
         .clk(clk), .rst(rst),
-        .push(v1), .push_data({scored_1, reach_1, threshold_1}),
-        .pop(score_take), .pop_data({scored_head, reach_head, threshold_head}),
+        .push(v1), .push_data({scored_1, threshold_1}),
+        .pop(score_take), .pop_data({scored_head, threshold_head}),
         .level(unused_score_level));
 
     always @(posedge clk) begin
@@ -254,6 +253,38 @@ module boxcar_snr (
         end
         if (v2_2)
             start_3 <= start_2;
+    end
+
+    // width w may compete at lane i when reach + i, taken as a signed number, is at least w.
+    // the lane sums are reduced to a sign, a high-bit flag and six low bits first, so that
+    // the carry chain and the wide OR sit in different clocks
+    reg  [31:0] reach_2;
+    reg  [3:0]  room_sign, room_high;
+    reg  [5:0]  room_low [0:3];
+    reg  [27:0] room_mask;
+    reg  [27:0] lane_widths;
+
+    always @(posedge clk) begin : widths_allowed
+        integer i, code;
+        reg [31:0] room;
+
+        if (v1)
+            reach_2 <= reach_1;
+        if (v2) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                room = reach_2 + i;
+                room_sign[i] <= room[31];
+                room_high[i] <= |room[30:6];
+                room_low[i] <= room[5:0];
+            end
+        end
+        if (v2_1)
+            for (i = 0; i < 4; i = i + 1)
+                for (code = 0; code < WIDTHS; code = code + 1)
+                    room_mask[WIDTHS*i + code] <= !room_sign[i] &&
+                                                 (room_high[i] || (room_low[i] >> code) != 6'd0);
+        if (v3)
+            lane_widths <= room_mask;
     end
 
     // D' = sat18((B - 16384 w) >>> 3), the mean of a box being 2^14 per sample
@@ -356,6 +387,23 @@ module boxcar_snr (
         slot_p <= slot_a;
     end
 
+    // widths allowed for each product, following the operands to the tree
+    reg [9:0] allowed_a, allowed_p, allowed_s;
+
+    always @(posedge clk) begin : allowed_widths
+        integer m;
+        reg [1:0] lane;
+
+        lane = slot == 2'd3 ? 2'd2 : slot;
+        for (m = 0; m < WIDTHS; m = m + 1)
+            allowed_a[m] <= lane_widths[WIDTHS*lane + m];
+        allowed_a[7] <= lane_widths[WIDTHS*3 + lane];
+        allowed_a[8] <= lane_widths[WIDTHS*3 + lane + 3];
+        allowed_a[9] <= lane_widths[WIDTHS*3 + 6];
+        allowed_p <= allowed_a;
+        allowed_s <= allowed_p;
+    end
+
     /* verilator lint_off UNUSEDSIGNAL */
     function [15:0] scale_snr;
         input [35:0] value;
@@ -383,14 +431,16 @@ module boxcar_snr (
             scaled[m] <= scale_snr(product[m]);
     end
 
-    // largest s/n over the widths, the smaller width on a tie. a key of the s/n in offset
-    // binary above the inverted width code orders both in one unsigned compare. lanes 0 to 2
-    // pass a tree one per clock, lane 3 is gathered over the three clocks of its group
+    // largest s/n over the allowed widths, the smaller width on a tie. a key of the s/n in
+    // offset binary above the inverted width code orders both in one unsigned compare, and a
+    // width that is not allowed gets key 0, below every real key. lanes 0 to 2 pass a tree
+    // one per clock, lane 3 is gathered over the three clocks of its group
     function [18:0] key;
+        input        allow;
         input [15:0] snr_value;
         input [2:0]  code;
         begin
-            key = {~snr_value[15], snr_value[14:0], ~code};
+            key = allow ? {~snr_value[15], snr_value[14:0], ~code} : 19'd0;
         end
     endfunction
 
@@ -416,10 +466,10 @@ module boxcar_snr (
         quad_lane <= pair_lane;
         best_lane <= quad_lane;
 
-        pair[0] <= stronger(key(scaled[0], 3'd0), key(scaled[1], 3'd1));
-        pair[1] <= stronger(key(scaled[2], 3'd2), key(scaled[3], 3'd3));
-        pair[2] <= stronger(key(scaled[4], 3'd4), key(scaled[5], 3'd5));
-        pair[3] <= key(scaled[6], 3'd6);
+        pair[0] <= stronger(key(allowed_s[0], scaled[0], 3'd0), key(allowed_s[1], scaled[1], 3'd1));
+        pair[1] <= stronger(key(allowed_s[2], scaled[2], 3'd2), key(allowed_s[3], scaled[3], 3'd3));
+        pair[2] <= stronger(key(allowed_s[4], scaled[4], 3'd4), key(allowed_s[5], scaled[5], 3'd5));
+        pair[3] <= key(allowed_s[6], scaled[6], 3'd6);
         quad[0] <= stronger(pair[0], pair[1]);
         quad[1] <= stronger(pair[2], pair[3]);
         best <= stronger(quad[0], quad[1]);
@@ -432,29 +482,25 @@ module boxcar_snr (
     always @(posedge clk) begin : lane_three
         last_valid <= issue_s & ~rst;
         last_slot <= slot_s;
-        last_pair <= stronger(key(scaled[7], {1'b0, slot_s}), key(scaled[8], {1'b0, slot_s} + 3'd3));
-        last_widest <= key(scaled[9], 3'd6);
+        last_pair <= stronger(key(allowed_s[7], scaled[7], {1'b0, slot_s}),
+                              key(allowed_s[8], scaled[8], {1'b0, slot_s} + 3'd3));
+        last_widest <= key(allowed_s[9], scaled[9], 3'd6);
 
         last_done <= last_valid && last_slot == 2'd2 && !rst;
         if (last_valid)
             last_best <= stronger(last_slot == 2'd0 ? last_widest : last_best, last_pair);
     end
 
-    // threshold, warm-up and the valid-from limit on the sweep start t - w + 1 - dmax. the
-    // limits leave their queue in the clock before lane 0, so that its slow read meets no adder
+    // threshold and warm-up. the limits leave their queue in the clock before lane 0, so
+    // that its slow read meets no adder. a key of 0 means that no width was allowed
     wire       score_now = issue_s && slot_s == 2'd2;
-    reg [31:0] reach, reach_last;
     reg [3:0]  scored;
     reg [15:0] threshold_key;
 
     always @(posedge clk) begin
         if (score_now) begin
-            reach <= reach_head;
-            reach_last <= reach_head + 32'd3;
             scored <= scored_head;
             threshold_key <= {~threshold_head[15], threshold_head[14:0]};
-        end else if (best_valid) begin
-            reach <= reach + 32'd1;
         end
     end
 
@@ -464,9 +510,9 @@ module boxcar_snr (
     wire [15:0] best_snr   = {~best[18], best[17:3]};
     wire [2:0]  last_code  = ~last_best[2:0];
     wire [15:0] last_snr   = {~last_best[18], last_best[17:3]};
-    wire        early      = earlier(reach, 32'd1 << best_code);
+    wire        no_width   = best[2:0] == 3'd0;
     wire        above      = best[18:3] >= threshold_key;
-    wire        last_early = earlier(reach_last, 32'd1 << last_code);
+    wire        last_none  = last_best[2:0] == 3'd0;
     wire        last_above = last_best[18:3] >= threshold_key;
 
     reg [3:0]  hit;
@@ -477,12 +523,12 @@ module boxcar_snr (
     always @(posedge clk) begin
         v9 <= best_valid && best_lane == 2'd2 && !rst;
         if (best_valid) begin
-            hit[best_lane] <= scored[best_lane] && !early && above;
+            hit[best_lane] <= scored[best_lane] && !no_width && above;
             hit_code[3*best_lane +: 3] <= best_code;
             hit_snr[16*best_lane +: 16] <= best_snr;
         end
         if (last_done) begin
-            hit[3] <= scored[3] && !last_early && last_above;
+            hit[3] <= scored[3] && !last_none && last_above;
             hit_code[11:9] <= last_code;
             hit_snr[63:48] <= last_snr;
         end

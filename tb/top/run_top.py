@@ -13,8 +13,8 @@ NTRIAL = 40
 PPS_SAMPLES = 31250
 SAMPLE_NS = 3.2
 
-# whatever the model releases this many samples before the end of a run must have left the
-# device by then, because a reduced block takes about 20 samples in the engine and a cutout of
+# whatever the model releases this many samples before the end of a run or of a reset epoch
+# must have left the device by then, because a reduced block takes about 20 samples in the engine and a cutout of
 # 16 datagrams about 50 at the rate limit
 SHORT_MARGIN = 96
 
@@ -158,27 +158,83 @@ def run(command, timeout, log, cwd=None):
     return True
 
 
-# join schedule from the recorded first words
+# sys reset spans after power-up, each as (asserted, released) in microseconds
+def reset_spans(events, domain):
+    asserted = [t / 1000.0 for t, f in events if f[:3] == ["reset", domain, "1"]]
+    released = [t / 1000.0 for t, f in events if f[:3] == ["reset", domain, "0"]]
+    return list(zip(asserted, released[1:]))
 
-def join_schedule(joins, adc_files):
+
+# join and reset schedule for the model: the joins from their recorded first words, the
+# count events as the testbench saw them, and what sys observed around each reset. Times
+# that the model cannot know are taken from the records and said so in the specification.
+def replay_schedule(joins, adc_files, events, wrong=None):
     codes = [path.read_bytes() for path in adc_files]
-    lines, gap = [], None
+    spectra = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "spectrum"]
+    chan_spans = reset_spans(events, "chan")
+    sys_spans = reset_spans(events, "sys")
+    counted, chan_restarts = [], []
     for line in joins:
         fields = line.split()
-        if fields[0] == "gap":
-            gap = int(fields[1])
-            break
         if fields[0] == "leave":
-            lines.append(f"leave {fields[1]} {fields[2]}")
-            continue
-        pol = 0 if fields[2] == "a" else 1
-        head = bytes.fromhex(fields[3])
-        index = codes[pol].find(head)
-        if index < 0 or codes[pol].find(head, index + 1) >= 0:
-            check(f"join {fields[1]} {fields[2]}", False, "first words not found once in the ADC codes")
-            return None, gap
-        lines.append(f"join {fields[1]} {fields[2]} {index}")
-    return lines, gap
+            counted.append((int(fields[1]), f"leave {fields[1]} {fields[2]}"))
+        elif fields[0] == "jump":
+            new = int(fields[2]) + (3 if wrong == "jump" else 0)
+            counted.append((int(fields[1]), f"jump {fields[1]} {new}"))
+        elif fields[0] == "chan_reset":
+            number = len(chan_restarts)
+            chan_restarts.append((int(fields[1]), int(fields[2])))
+            if number >= len(chan_spans):
+                check("chan reset seen for every restart", False, line)
+                return None
+            last = max([j for t, j in spectra if t < chan_spans[number][1]], default=-1)
+            last -= 1 if wrong == "chan_reset" else 0
+            counted.append((int(fields[1]), f"chan_reset {fields[1]} {last}"))
+        elif fields[0] == "join":
+            pol = 0 if fields[2] == "a" else 1
+            head = bytes.fromhex(fields[3])
+            index = codes[pol].find(head)
+            if index < 0 or codes[pol].find(head, index + 1) >= 0:
+                check(f"join {fields[1]} {fields[2]}", False, "first words not found once in the ADC codes")
+                return None
+            counted.append((int(fields[1]), f"join {fields[1]} {fields[2]} {index}"))
+        else:
+            check("join record", False, f"unknown line: {line}")
+            return None
+    lines = [text for _, text in sorted(counted, key=lambda item: item[0])]
+
+    rings = [f for _, f in events if f[0] == "sys_ring"]
+    if len(rings) != len(sys_spans):
+        check("ring state recorded at every sys reset", False, f"{len(rings)} records, {len(sys_spans)} resets")
+        return None
+    full_mask = (1 << 256) - 1
+    resets = []
+    for (_, released), ring in zip(sys_spans, rings):
+        first = next((j for t, j in spectra if t > released), None)
+        if first is None:
+            check("normalization resumes after the sys reset", False, f"no spectrum after {released:.2f} us")
+            return None
+        written = int(ring[1])
+        first += 1 if wrong == "sys_reset" else 0
+        lines.append(f"sys_reset {written} {first}")
+        for sample, mask in zip(ring[2::2], ring[3::2]):
+            value = int(mask, 16)
+            if value != full_mask and (value or int(sample) <= written):
+                lines.append(f"partial {sample} {mask}")
+        resets.append(dict(written=written, first=first, released=released))
+    for _, f in events:
+        if f[0] == "ring_jump":
+            lines.append(f"ring_jump {int(f[1]) + (1 if wrong == 'ring_jump' else 0)}")
+    for t, f in events:
+        if f[0] == "reader_view":
+            epoch = sum(1 for asserted, _ in sys_spans if asserted < t / 1000.0)
+            lines.append(f"reader_view {epoch} {' '.join(f[1:5])}")
+    for t, f in events:
+        if f[0] == "cand_take":
+            epoch = sum(1 for asserted, _ in sys_spans if asserted < t / 1000.0)
+            origin = int(f[5]) + (1 if wrong == "time" else 0)
+            lines.append(f"time {epoch} {f[1]} {f[3]} {origin}")
+    return dict(lines=lines, resets=resets, chan_restarts=chan_restarts, sys_spans=sys_spans)
 
 
 def model_run(args, work, name, joins_path, samples, options):
@@ -196,24 +252,6 @@ def show(entry):
     if isinstance(entry, tuple):
         return " ".join(item.hex() if isinstance(item, bytes) else str(item) for item in entry)[:160]
     return str(entry)[:160]
-
-
-# the rtl's list must extend the short model run and lie within the full one. When the
-# comparison stops before the end of the run, the rtl's list may go on past the full one.
-def prefix_check(name, rtl, short, full, truncated=False):
-    if truncated:
-        rtl = rtl[:len(full)]
-    if rtl[:len(full)] != full[:len(rtl)] or len(rtl) > len(full):
-        for index, (got, want) in enumerate(zip(rtl, full)):
-            if got != want:
-                check(name, False, f"first difference at entry {index}: rtl {show(got)} model {show(want)}")
-                return
-        check(name, False, f"{len(rtl)} from the rtl, at most {len(full)} expected")
-        return
-    if len(rtl) < len(short):
-        check(name, False, f"{len(rtl)} from the rtl, at least {len(short)} expected")
-        return
-    check(name, True, f"{len(rtl)} compared, model gives {len(short)} to {len(full)}")
 
 
 # scenarios
@@ -249,14 +287,14 @@ def scenario_modes():
     host.send(150, session, 1, [write(0x10, 1 << ARM_BIT)], dict(status=OK))
     host.send(2450, session, 2, [read(0x47), read(0x4B)], dict(status=OK))
     return dict(
-        samples=1_000_000,
-        bursts=["0.01,125,0.01,30"],
+        samples=1_120_000,
+        bursts=["0.01,125,0.01,30", "0.01,345,0.01,30"],
         gain_steps=[f"0,{850 * 312},1.02"],
-        seed=23, sram_seed=5, run_us=2800,
+        seed=23, sram_seed=5, run_us=3300,
         plusargs=dict(ppm_a=-15, ppm_b=-15, ppm_osc=20, ppm_phy=30, adc_b_start_ps=2500, pps_first_us=50,
                       stop_a_us=700, start_a_us=1000, stop_a2_us=1700, start_a2_us=1900,
                       stop_b_us=1700, start_b_us=1900),
-        host=host, trials=[0, 5, 39], armed=True, compare_until_us=1690, extra=modes_checks)
+        host=host, trials=[0, 5, 39], armed=True, extra=modes_checks)
 
 
 def modes_checks(context):
@@ -295,12 +333,17 @@ def modes_checks(context):
     check("valid-from moved past the gap", any(int(f[1]) > (stopped_written or 0) + 1 for _, f in moved),
           f"{len(moved)} changes after the return")
     jump = next((int(f[1]) for t, f in events if resumed is not None and t / 1000.0 > resumed and f[0] == "jump"), None)
-    steps = [int(f[2]) - int(f[1]) for f in (line.split() for line in context["joins"]) if f[0] == "gap"]
+    steps = [int(f[2]) - int(f[1]) for f in (line.split() for line in context["joins"]) if f[0] == "jump"]
     late_pps = [f for t, f in events if resumed is not None and t / 1000.0 > resumed + 150 and f[0] == "pps"]
     check("sample count restored at the first pps after the return", jump is not None and steps == [jump],
           f"jump reported {jump}, steps of the joined count {steps}")
     check("pps in window after the restore", late_pps and all(abs(int(f[4])) <= 6 for f in late_pps),
           ", ".join(f[4] for f in late_pps[:6]))
+
+
+# a burst a few samples after the valid-from index that the sys reset of top-resets sets, in
+# integrated samples of adc time, which the joined count trails by about 11
+RESTART_BURST = 210
 
 
 def scenario_resets():
@@ -319,18 +362,19 @@ def scenario_resets():
     host.send(1115, session, 7, [read(0x00), read(0x05)], dict(status=OK, epoch=1))
 
     # sys: the session, the epoch and every register restart
-    host.send(1300, session, 8, [write(0x10, reset["sys"])], dict(status=OK, epoch=1))
-    host.send(1301.5, session, 9, [read(0x00)], dict(optional=True, statuses=[BAD_SESSION]), pad=1000)
+    host.send(1304, session, 8, [write(0x10, reset["sys"])], dict(status=OK, epoch=1))
+    host.send(1305.5, session, 9, [read(0x00)], dict(optional=True, statuses=[BAD_SESSION]), pad=1000)
     host.send(1315, 0, 0xF00D, [], dict(status=OPENED, reply_session=0x00020001, epoch=2))
     host.send(1325, 0x00020001, 1, [read(0x05), read(0x20), read(0x4A)],
               dict(status=OK, epoch=2, values={0x20: 2048}))
-    host.send(2800, 0x00020001, 2, [write(0x10, reset["chan"])], dict(status=OK, epoch=2))
+    host.send(2450, 0x00020001, 2, [write(0x10, reset["chan"])], dict(status=OK, epoch=2))
     return dict(
-        samples=1_000_000,
-        bursts=["0.01,90.7,0.01,25", "0.01,193,0.01,30", "0.01,286,0.01,30"],
-        seed=31, sram_seed=9, run_us=3000,
+        samples=1_150_000,
+        bursts=["0.01,90.7,0.01,25", "0.01,193,0.01,30", f"0.01,{RESTART_BURST},0.01,25", "0.01,286,0.01,30",
+                "0.01,396,0.01,30"],
+        seed=31, sram_seed=9, run_us=3500,
         plusargs=dict(ppm_a=10, ppm_b=10, ppm_osc=-25, ppm_phy=60, adc_b_start_ps=800, pps_first_us=50),
-        host=host, trials=[0, 39], threshold=2100, armed=True, compare_until_us=1295,
+        host=host, trials=[0, 39], threshold=2100, armed=True,
         bad_frames_allowed=1, extra=resets_checks)
 
 
@@ -364,9 +408,10 @@ def resets_checks(context):
               f"{len(left)} leaves, {len(came)} joins")
 
     # chan reset: the count is held, the arming is lost
-    steps = [(int(f[1]), int(f[2])) for f in joins if f[0] == "gap"]
-    check("chan reset: sample count held", not any(new < old for old, new in steps),
-          ", ".join(f"{old} to {new}" for old, new in steps) or "no step")
+    restarts = context["replay"]["chan_restarts"]
+    check("chan reset: sample count held", len(restarts) == len(spans["chan"]) and
+          not any(after < due for after, due in restarts),
+          ", ".join(f"due {due}, first word after the reset {after}" for after, due in restarts) or "no restart")
     if spans["chan"]:
         start = spans["chan"][0][0]
         unarmed = [f for t, f in events if t / 1000.0 > start and f[0] == "time" and f[2] == "0"]
@@ -395,6 +440,22 @@ def resets_checks(context):
                 early.append(f"t {t} sweep {sweep} valid-from {limit[-1] if limit else '-'} epoch {d['epoch']}")
         check("sys reset: no candidate from data before the reset", bool(after_reset) and not early,
               "; ".join(early) or f"{len(after_reset)} candidates after the reset")
+
+        # a burst whose sweep lies wholly after valid-from is found, although the wider boxes
+        # ending on it reach the clipped samples before valid-from
+        settled = [int(f[1]) for t, f in events if f[0] == "valid_from" and end < t / 1000.0 < later_reset]
+        restart_from = settled[-1] if settled else None
+        offset = next((int(f[3]) - int(f[1]) for f in reversed([line.split() for line in context["replay"]["lines"]])
+                       if f[0] == "join" and f[2] == "a" and int(f[1]) < (restart_from or 0) << INT_LOG2), 0)
+        burst_j = ((RESTART_BURST << INT_LOG2) - offset) >> INT_LOG2
+        found = []
+        for d in after_reset:
+            trial, code, t = struct.unpack(">H", d["body"][0:2])[0], d["body"][2], struct.unpack(">I", d["body"][8:12])[0]
+            if abs(t - burst_j) <= 2 and trial <= 2:
+                found.append(f"d {trial} t {t} width code {code}")
+        check("sys reset: burst within 64 samples after valid-from found",
+              restart_from is not None and 0 <= burst_j - restart_from < 64 and bool(found),
+              f"burst at {burst_j}, valid-from {restart_from}: " + ("; ".join(found) or "not found"))
 
     # an access offered in the first cycle after each release, or the second for chan,
     # because the capture writes two words in three of its cycles
@@ -514,6 +575,8 @@ def main():
                         help="compare the files of an earlier run without simulating again")
     parser.add_argument("--corrupt-expected", action="store_true",
                         help="change one byte of the expected datagrams, to see the comparison fail")
+    parser.add_argument("--wrong-event", choices=["chan_reset", "sys_reset", "jump", "ring_jump", "time"],
+                        help="give the model one event a step off, to see the comparison fail")
     args = parser.parse_args()
 
     scenario = SCENARIOS[args.scenario]()
@@ -569,88 +632,138 @@ def compare(args, scenario, work):
     check("phy saw no bad frame", int(summary["phy_bad"]) <= scenario.get("bad_frames_allowed", 0),
           f"{summary['phy_bad']} bad frames")
 
-    # join schedule for the model
-    joins, gap = join_schedule(read_lines(work / "rtl_joins.txt") or [], [work / "adc_a.bin", work / "adc_b.bin"])
-    if joins is None:
+    # join and reset schedule for the model
+    replay = replay_schedule(read_lines(work / "rtl_joins.txt") or [], [work / "adc_a.bin", work / "adc_b.bin"],
+                             events, args.wrong_event)
+    if replay is None:
         return finish()
-    (work / "joins.txt").write_text("".join(line + "\n" for line in joins))
-    check("joins recorded", len(joins) >= 2, f"{len(joins)} events")
+    (work / "joins.txt").write_text("".join(line + "\n" for line in replay["lines"]))
+    check("joins recorded", sum(1 for line in replay["lines"] if line.startswith("join")) >= 2,
+          f"{len(replay['lines'])} events")
+    sys_spans = replay["sys_spans"]
+
+    def epoch_at(time_us):
+        return sum(1 for asserted, _ in sys_spans if asserted < time_us)
 
     rtl_norm = read_lines(work / "rtl_normalized.txt") or []
-    # j can repeat after a reset, so times go with the lines in order
     norm_times = [float(line.split()[1]) / 1000.0 for line in read_lines(work / "rtl_normalized_times.txt") or []]
     timed_norm = list(zip(rtl_norm, norm_times))
-    all_norm = timed_norm
-    truncated = gap is not None or "compare_until_us" in scenario
-    if gap is not None:
-        step_us = next(t / 1000.0 for t, f in events if f[0] == "count_step")
-        rtl_norm = [line for line, time_us in timed_norm
-                    if time_us < step_us and int(line.split()[0]) < (gap >> INT_LOG2) - 1]
-    if "compare_until_us" in scenario:
-        rtl_norm = [line for line, time_us in timed_norm if time_us < scenario["compare_until_us"]]
     if not rtl_norm:
         check("normalized samples from the rtl", False, "none")
         return finish()
     last_j = int(rtl_norm[-1].split()[0])
 
-    # model runs: one to find the length, then the full and the short length
+    # model runs: one to find the length, then the full length, and one that ends a margin
+    # before the end of each reset epoch, whose lists the rtl must have sent by then
     options = []
     if scenario.get("threshold") is not None:
         options += ["--threshold", str(scenario["threshold"])]
     options += ["--sram-seed", str(scenario["sram_seed"]), "--trials", ",".join(str(d) for d in scenario["trials"])]
     if scenario.get("parity"):
         options += ["--parity", ",".join(str(v) for v in scenario["parity"])]
-    origin = None
     if scenario.get("armed"):
         armed = [fields for _, fields in events if fields[0] == "time" and fields[2] == "1"]
         if not armed:
             check("device armed", False, "sys_armed never rose")
         else:
-            origin = int(armed[0][8])
-            options += ["--origin", str(origin)]
-    probe = model_run(args, work, "model_probe", work / "joins.txt", last_j + 8, options)
+            options += ["--origin", armed[0][8]]
+    probe = model_run(args, work, "model_probe", work / "joins.txt", len(rtl_norm) + 8 * len(sys_spans) + 8, options)
     if probe is None:
         return finish()
-    model_j = [int(line.split()[0]) for line in read_lines(probe / "normalized.txt")]
+    model_j = [int(line.split()[0]) for line in read_lines(probe / "normalized.txt") if line != "reset sys"]
     if last_j not in model_j:
         check("model reaches the last rtl sample", False, f"j {last_j} not in the model output")
         return finish()
     full_count = model_j.index(last_j) + 1
-    short_count = max(1, full_count - SHORT_MARGIN)
     full = model_run(args, work, "model_full", work / "joins.txt", full_count, options)
-    short = model_run(args, work, "model_short", work / "joins.txt", short_count, options)
-    if full is None or short is None:
+    if full is None:
         return finish()
+    ends = [sum(1 for j in model_j[:full_count] if j <= reset["written"] - SHORT_MARGIN) for reset in replay["resets"]]
+    ends.append(full_count - SHORT_MARGIN)
+    shorts = []
+    for number, count in enumerate(ends):
+        short = model_run(args, work, f"model_short{number}", work / "joins.txt", max(1, count), options)
+        if short is None:
+            return finish()
+        shorts.append(short)
 
-    # normalized samples, all of them
-    model_norm = {line.split()[0]: line for line in read_lines(full / "normalized.txt")}
-    rtl_by_j = {line.split()[0]: line for line in rtl_norm}
-    missing = [j for j in model_norm if j not in rtl_by_j and int(j) >= int(rtl_norm[0].split()[0])]
-    wrong = [j for j, line in rtl_by_j.items() if model_norm.get(j) != line]
-    check("normalized samples", not missing and not wrong,
-          f"{len(rtl_by_j)} compared, {len(missing)} missing, {len(wrong)} differ"
-          + (f", first at j {wrong[0]}" if wrong else ""))
+    def epochs(lines):
+        parts = [[]]
+        for line in lines:
+            if line == "reset sys":
+                parts.append([])
+            else:
+                parts[-1].append(line)
+        return parts
+
+    # every list is compared epoch by epoch. An rtl epoch must extend the list of the model
+    # run that ended a margin before the epoch's end and lie within the full run.
+    def epoch_check(name, rtl_parts, model_parts):
+        count = len(sys_spans) + 1
+        full_parts = model_parts(full)
+        if len(rtl_parts) > count or len(full_parts) != count:
+            check(name, False, f"{len(rtl_parts)} rtl and {len(full_parts)} model epochs, {count} expected")
+            return
+        compared = []
+        for number in range(count):
+            rtl = rtl_parts[number] if number < len(rtl_parts) else []
+            full_part = full_parts[number]
+            short_parts = model_parts(shorts[number])
+            short_part = short_parts[number] if number < len(short_parts) else []
+            if rtl[:len(full_part)] != full_part[:len(rtl)] or len(rtl) > len(full_part):
+                for index, (got, want) in enumerate(zip(rtl, full_part)):
+                    if got != want:
+                        check(name, False, f"epoch {number + 1}, first difference at entry {index}: "
+                                           f"rtl {show(got)} model {show(want)}")
+                        return
+                check(name, False, f"epoch {number + 1}: {len(rtl)} from the rtl, at most {len(full_part)} expected")
+                return
+            if len(rtl) < len(short_part):
+                check(name, False, f"epoch {number + 1}: {len(rtl)} from the rtl, at least {len(short_part)} expected")
+                return
+            compared.append(f"{len(rtl)} ({len(short_part)} to {len(full_part)})")
+        check(name, True, "by epoch " + ", ".join(compared))
+
+    # normalized samples: each epoch in order, with every sample committed before a reset
+    model_norm = epochs(read_lines(full / "normalized.txt"))
+    rtl_norm_parts = [[] for _ in range(len(sys_spans) + 1)]
+    for line, time_us in timed_norm:
+        rtl_norm_parts[epoch_at(time_us)].append(line)
+    problems = []
+    if len(model_norm) != len(rtl_norm_parts):
+        problems.append(f"{len(model_norm)} model epochs")
+    for number, (rtl, model) in enumerate(zip(rtl_norm_parts, model_norm)):
+        if rtl != model[:len(rtl)]:
+            index = next(i for i, (a, b) in enumerate(zip(rtl, model + [None] * len(rtl))) if a != b)
+            problems.append(f"epoch {number + 1} differs at j {rtl[index].split()[0]}")
+            continue
+        last_needed = replay["resets"][number]["written"] if number < len(replay["resets"]) else last_j
+        needed = [line for line in model if int(line.split()[0]) <= last_needed]
+        if len(rtl) < len(needed):
+            problems.append(f"epoch {number + 1} ends after {len(rtl)} of {len(needed)} samples")
+    check("normalized samples", not problems,
+          "; ".join(problems) or f"{len(rtl_norm)} compared in {len(rtl_norm_parts)} epochs")
 
     final_valid_from = max([int(f[1]) for _, f in events if f[0] == "valid_from"][-1:] or [0])
     check_ring(work, [line for line, _ in timed_norm], scenario, final_valid_from)
 
     # sums of the chosen trials
-    prefix_check("trial sums", read_lines(work / "rtl_sums.txt") or [],
-                 read_lines(short / "sums.txt"), read_lines(full / "sums.txt"), truncated)
+    epoch_check("trial sums", epochs(read_lines(work / "rtl_sums.txt") or []),
+                lambda run: epochs(read_lines(run / "sums.txt")))
+
+    # raw candidates at the boxcar output
+    epoch_check("raw candidates", epochs(read_lines(work / "rtl_raw.txt") or []),
+                lambda run: epochs(read_lines(run / "raw.txt")))
 
     # released candidates at the sifter output (flags bit 0 only, the rest is added later)
-    def model_candidates(path):
-        rows = []
-        for line in read_lines(path):
-            f = line.split()
-            rows.append((f[2], f[3], f[4], f[5], f[6], f[7], f[8], f[9], f[10], str(int(f[11]) & 1)))
-        return rows
-    rtl_candidates = []
-    for line in read_lines(work / "rtl_candidates.txt") or []:
+    def candidate_fields(line, offset):
         f = line.split()
-        rtl_candidates.append(tuple(f[:9]) + (str(int(f[9]) & 1),))
-    prefix_check("released candidates", rtl_candidates, model_candidates(short / "candidates.txt"),
-                 model_candidates(full / "candidates.txt"), truncated)
+        return tuple(f[offset:offset + 9]) + (str(int(f[offset + 9]) & 1),)
+    rtl_candidates = [[candidate_fields(line, 0) for line in part]
+                      for part in epochs(read_lines(work / "rtl_candidates.txt") or [])]
+    epoch_check("released candidates", rtl_candidates,
+                lambda run: [[candidate_fields(line, 2) for line in part]
+                             for part in epochs(read_lines(run / "candidates.txt"))])
 
     # datagrams
     datagrams = read_datagrams(work / "phy_recv.txt")
@@ -667,58 +780,39 @@ def compare(args, scenario, work):
           f"{len(stream)} datagrams of types 1 to 3" + (f", broken in epochs {broken_runs}" if broken_runs else ""))
     check("health datagrams", any(d["kind"] == 3 for d in stream))
 
-    arm_time = None
-    if origin is not None:
-        arm_time = next(t for t, fields in events if fields[0] == "time" and fields[2] == "1") / 1000.0
-
-    def model_datagrams(path, kind):
-        rows = []
-        for line in read_lines(path):
-            f = line.split()
-            if f[0] == str(kind):
-                rows.append((int(f[1]), bytes.fromhex(f[2])))
-        return rows
+    # payloads by epoch. The bytes of a word marked lost are not defined, so a lost cutout
+    # datagram is compared by its header.
+    def lost_blank(kind, body):
+        return body[:12] if kind == 2 and body[6] & 4 else body
 
     def rtl_payloads(kind):
-        rows = []
+        parts = [[] for _ in range(len(sys_spans) + 1)]
         for d in stream:
-            if d["kind"] != kind:
-                continue
-            body = bytearray(d["body"])
-            if kind == 1 and body[3] & 2 and origin is not None and arm_time is not None and d["time_us"] < arm_time + 50:
-                # sent before the arm took effect, so the time is flagged and its stamp not compared
-                body[3] &= ~2
-                body[12:20] = b"\xff" * 8
-            rows.append((d["number"], bytes(body)))
-        return rows
+            if d["kind"] == kind:
+                parts[epoch_at(d["time_us"])].append((d["number"], lost_blank(kind, bytes(d["body"]))))
+        return parts
 
-    def blank_unarmed(rows, rtl_rows):
-        blanked = []
-        for index, (number, body) in enumerate(rows):
-            if index < len(rtl_rows) and rtl_rows[index][1][12:20] == b"\xff" * 8:
-                body = body[:12] + b"\xff" * 8 + body[20:]
-            blanked.append((number, body))
-        return blanked
+    def model_payloads(run, kind):
+        parts = [[]]
+        for line in read_lines(run / "datagrams.txt"):
+            f = line.split()
+            if f[0] == "reset":
+                parts.append([])
+            elif f[0] == str(kind):
+                parts[-1].append((int(f[1]), lost_blank(kind, bytes.fromhex(f[2]))))
+        if args.corrupt_expected and kind == 1:
+            for part in parts:
+                if part:
+                    number, body = part[0]
+                    part[0] = (number, body[:5] + bytes([body[5] ^ 1]) + body[6:])
+                    break
+        return parts
 
     rtl_cands = rtl_payloads(1)
-    model_short = blank_unarmed(model_datagrams(short / "datagrams.txt", 1), rtl_cands)
-    model_full = blank_unarmed(model_datagrams(full / "datagrams.txt", 1), rtl_cands)
-    rtl_cutouts = rtl_payloads(2)
-    cut_short = model_datagrams(short / "datagrams.txt", 2)
-    cut_full = model_datagrams(full / "datagrams.txt", 2)
-
-    # bytes of a word marked lost are not defined, so a lost datagram is compared by its header
-    def lost_blank(rows):
-        return [(n, body[:12] + (b"" if body[6] & 4 else body[12:])) for n, body in rows]
-    if args.corrupt_expected and model_full:
-        number, body = model_full[0]
-        model_full[0] = (number, body[:5] + bytes([body[5] ^ 1]) + body[6:])
-        if model_short:
-            model_short[0] = model_full[0]
-    prefix_check("candidate datagrams", rtl_cands, model_short, model_full, truncated)
-    prefix_check("cutout datagrams", lost_blank(rtl_cutouts), lost_blank(cut_short), lost_blank(cut_full), truncated)
+    epoch_check("candidate datagrams", rtl_cands, lambda run: model_payloads(run, 1))
+    epoch_check("cutout datagrams", rtl_payloads(2), lambda run: model_payloads(run, 2))
     if scenario.get("widths"):
-        widths = {body[2] for _, body in rtl_cands}
+        widths = {body[2] for part in rtl_cands for _, body in part}
         check("candidate widths", scenario["widths"] <= widths, f"width codes {sorted(widths)}")
 
     groups = next((f for _, f in events if f[0] == "groups"), None)
@@ -747,9 +841,10 @@ def compare(args, scenario, work):
         check("parity error planted", summary["parity_done"] == "1")
 
     if scenario.get("extra"):
-        scenario["extra"](dict(events=events, timed_norm=all_norm,
+        scenario["extra"](dict(events=events, timed_norm=timed_norm,
                                joins=read_lines(work / "rtl_joins.txt") or [],
-                               rtl_candidates=rtl_candidates, datagrams=datagrams))
+                               rtl_candidates=[c for part in rtl_candidates for c in part],
+                               datagrams=datagrams, replay=replay))
     return finish()
 
 

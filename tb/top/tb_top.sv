@@ -211,7 +211,7 @@ module tb_top;
     end
 
     // output files
-    int events_fd, joins_fd, norm_fd, norm_times_fd, sums_fd, cand_fd;
+    int events_fd, joins_fd, norm_fd, norm_times_fd, sums_fd, cand_fd, raw_fd;
 
     task automatic open_files();
         events_fd = $fopen({out_dir, "/rtl_events.txt"}, "w");
@@ -220,7 +220,8 @@ module tb_top;
         norm_times_fd = $fopen({out_dir, "/rtl_normalized_times.txt"}, "w");
         sums_fd = $fopen({out_dir, "/rtl_sums.txt"}, "w");
         cand_fd = $fopen({out_dir, "/rtl_candidates.txt"}, "w");
-        if (events_fd == 0 || joins_fd == 0 || norm_fd == 0 || sums_fd == 0 || cand_fd == 0) begin
+        raw_fd = $fopen({out_dir, "/rtl_raw.txt"}, "w");
+        if (events_fd == 0 || joins_fd == 0 || norm_fd == 0 || sums_fd == 0 || cand_fd == 0 || raw_fd == 0) begin
             $display("ERROR tb_top: cannot write into %s", out_dir);
             $fatal(1);
         end
@@ -252,6 +253,7 @@ module tb_top;
     logic        sys_rst_q = 1'b1, chan_rst_q = 1'b1, cap_a_rst_q = 1'b1, cap_b_rst_q = 1'b1;
     logic        eth_rx_rst_q = 1'b1;
     logic [31:0] written_before_reset = 32'd0;
+    logic        sys_rst_q_ring = 1'b1;
 
     always @(posedge sys_clk) begin
         if (sys_rst_q && !dut.sys_rst)
@@ -293,19 +295,24 @@ module tb_top;
         eth_rx_rst_q <= dut.eth_rx_rst;
     end
 
-    // joins, with the first words of each joining polarization
+    // joins, with the first words of each joining polarization. A chan reset is written with
+    // the count of the first word after it and the count that was due, and a count restore
+    // as a jump, whose gap word is no leave.
     bit        was_present [2];
     int        head_left [2];
     string     head_text [2];
     longint    head_count [2];
     logic [63:0] last_n;
-    bit        any_word = 1'b0;
+    bit        any_word = 1'b0, chan_restart = 1'b0;
 
     always @(posedge chan_clk) begin
+        if (dut.chan_rst && any_word)
+            chan_restart = 1'b1;
         if (dut.u_join.word_valid) begin
             logic [23:0] words [2];
             bit          present [2];
             bit          joined [2];
+            bit          jumped;
             words[0] = dut.u_join.word_a;
             words[1] = dut.u_join.word_b;
             present[0] = dut.u_join.present_a;
@@ -313,14 +320,26 @@ module tb_top;
             joined[0] = dut.u_join.join_valid && dut.u_join.join_pol[0];
             joined[1] = dut.u_join.join_valid && dut.u_join.join_pol[1];
 
-            if (any_word && dut.u_join.word_n != last_n + 3) begin
-                $fwrite(joins_fd, "gap %0d %0d\n", last_n + 3, dut.u_join.word_n);
+            jumped = 1'b0;
+            if (chan_restart) begin
+                $fwrite(joins_fd, "chan_reset %0d %0d\n", dut.u_join.word_n, last_n + 3);
+                event_line($sformatf("chan_restart %0d %0d", dut.u_join.word_n, last_n + 3));
+                chan_restart = 1'b0;
+                was_present[0] = 1'b0;
+                was_present[1] = 1'b0;
+                head_left[0] = 0;
+                head_left[1] = 0;
+            end else if (any_word && dut.u_join.word_n != last_n + 3) begin
+                $fwrite(joins_fd, "jump %0d %0d\n", last_n + 3, dut.u_join.word_n);
                 event_line($sformatf("count_step %0d %0d", last_n + 3, dut.u_join.word_n));
+                jumped = 1'b1;
             end
             last_n = dut.u_join.word_n;
             any_word = 1'b1;
 
             for (int p = 0; p < 2; p++) begin
+                if (jumped)
+                    continue;
                 if (joined[p]) begin
                     head_left[p] = head_words;
                     head_count[p] = dut.u_join.word_n;
@@ -347,8 +366,10 @@ module tb_top;
     logic [1:0]  mode_of [int unsigned];
 
     always @(posedge sys_clk) begin
-        if (dut.u_norm.mode_valid)
+        if (dut.u_norm.mode_valid) begin
             mode_of[dut.u_norm.mode_j] = dut.u_norm.mode;
+            event_line($sformatf("spectrum %0d mode %0d", dut.u_norm.mode_j, dut.u_norm.mode));
+        end
 
         // a sys reset drops the spectrum in progress
         if (dut.sys_rst)
@@ -405,7 +426,16 @@ module tb_top;
         end
     end
 
+    logic sys_rst_seen = 1'b1;
+
     always @(posedge sys_clk) begin
+        if (dut.sys_rst && !sys_rst_seen) begin
+            $fwrite(sums_fd, "reset sys\n");
+            $fwrite(cand_fd, "reset sys\n");
+            $fwrite(raw_fd, "reset sys\n");
+            sum_open = 1'b0;
+        end
+        sys_rst_seen <= dut.sys_rst;
         if (dut.u_engine.g_valid && dut.u_engine.g_ready && keep_trial.exists(int'(dut.u_engine.g_d))) begin
             if (dut.u_engine.g_first) begin
                 sum_line = $sformatf("%0d %0d", dut.u_engine.g_t0, dut.u_engine.g_d);
@@ -445,6 +475,16 @@ module tb_top;
             held = 1'b0;
         end
         since_group++;
+    end
+
+    // raw candidates as the boxcar unit gives them, in the model's format
+    always @(posedge sys_clk) begin
+        if (dut.u_boxcar.raw_valid && dut.u_boxcar.raw_ready)
+            for (int i = 0; i < 4; i++)
+                if (dut.u_boxcar.raw_hit[i])
+                    $fwrite(raw_fd, "%0d %0d %0d %0d %0d\n", dut.u_boxcar.raw_t0, dut.u_boxcar.raw_d,
+                            dut.u_boxcar.raw_t + 32'(i), dut.u_boxcar.raw_wcode[3 * i +: 3],
+                            $signed(dut.u_boxcar.raw_snr[16 * i +: 16]));
     end
 
     // released candidates as the sifter gives them
@@ -500,6 +540,109 @@ module tb_top;
         end
     end
 
+    // time state of each candidate as the packetizer takes it: the invalid flag in the cycle
+    // of the take, the origin in the cycle after, when the timestamp is formed
+    bit          cand_taken = 1'b0;
+    logic [31:0] cand_taken_number;
+    bit          cand_taken_invalid;
+
+    always @(posedge sys_clk) begin
+        if (cand_taken)
+            event_line($sformatf("cand_take %0d invalid %0d origin %0d", cand_taken_number, cand_taken_invalid,
+                                 dut.time_origin));
+        cand_taken <= dut.cand_valid && dut.cand_ready && !dut.sys_rst;
+        cand_taken_number <= dut.cand_number;
+        cand_taken_invalid <= dut.time_invalid;
+    end
+
+    // each new valid-from index with the position of the cutout reader, so that the model can
+    // mark the words that the reader checks after the change. The position is the cutout,
+    // the channel and the word that come back next.
+    logic [31:0] reader_valid_from = 32'd0;
+
+    always @(posedge sys_clk) begin
+        if (!dut.sys_rst && dut.u_ring.valid_from != reader_valid_from) begin
+            logic [31:0] number;
+            int          channel, word;
+            number = dut.u_cutout.cutout_number;
+            channel = int'(dut.u_cutout.channel);
+            word = 0;
+            // states of cutout_reader: FETCH, the lookup of the next channel, HANDOFF
+            case (dut.u_cutout.state)
+                4'd7: word = int'(dut.u_cutout.returned);
+                4'd3, 4'd4, 4'd5, 4'd6, 4'd10: ;
+                4'd8:
+                    if (channel == 0) begin
+                        number = number + 1;
+                        channel = 255;
+                    end else begin
+                        channel = channel - 1;
+                    end
+                default: channel = 255;
+            endcase
+            event_line($sformatf("reader_view %0d %0d %0d %0d", number, channel, word, dut.u_ring.valid_from));
+        end
+        reader_valid_from <= dut.sys_rst ? 32'd0 : dut.u_ring.valid_from;
+    end
+
+    // commits that take a count restore as a jump of the written index
+    always @(posedge sys_clk) begin
+        if (!dut.sys_rst && dut.u_ring.commit && dut.u_ring.jump_pending)
+            event_line($sformatf("ring_jump %0d", dut.u_ring.close_j));
+    end
+
+    // channels of each sample that reached the sram, kept for the samples around a sys reset,
+    // which may cut a sample short. A slot is cleared four samples ahead of the writer.
+    localparam RING_SAMPLES = 1 << `FRB_RING_LOG2;
+    localparam WORD_BITS = `FRB_RING_LOG2 - 2;
+    logic [255:0] reached [RING_SAMPLES];
+    logic [31:0]  reset_written = 32'd0, latest_written = 32'd0;
+    int           reset_wait = -1;
+
+    // the reset clears ring_written in the step it is asserted, so the last value is kept here
+    always @(dut.u_ring.ring_written or dut.u_ring.ring_any)
+        if (!dut.sys_rst && dut.u_ring.ring_any)
+            latest_written = dut.u_ring.ring_written;
+
+    initial
+        for (int i = 0; i < RING_SAMPLES; i++) reached[i] = '0;
+
+    task automatic note_write(input int device, input logic [19:0] address, input logic [3:0] lanes);
+        for (int lane = 0; lane < 4; lane++)
+            if (lanes[lane])
+                reached[((int'(address) & ((1 << WORD_BITS) - 1)) << 2) | lane]
+                       [((int'(address) >> WORD_BITS) << 1) | device] = 1'b1;
+    endtask
+
+    always @(posedge sram_t_clk)
+        if (sram_t.cmd2_valid && sram_t.cmd2_write)
+            note_write(0, 20'(sram_t.cmd2_addr), sram_t.cmd2_bw);
+
+    always @(posedge sram_b_clk)
+        if (sram_b.cmd2_valid && sram_b.cmd2_write)
+            note_write(1, 20'(sram_b.cmd2_addr), sram_b.cmd2_bw);
+
+    always @(posedge sys_clk) begin
+        if (!dut.sys_rst && dut.u_ring.ring_any)
+            reached[(int'(dut.u_ring.ring_written) + 4) % RING_SAMPLES] <= '0;
+        if (dut.sys_rst && sys_rst_q_ring == 1'b0) begin
+            reset_written = latest_written;
+            reset_wait = 16;
+        end
+        sys_rst_q_ring <= dut.sys_rst;
+        if (reset_wait > 0 && !dut.sys_rst)
+            reset_wait--;
+        if (reset_wait == 0) begin
+            string line;
+            line = $sformatf("sys_ring %0d", reset_written);
+            for (int j = -1; j <= 2; j++)
+                line = {line, $sformatf(" %0d %064x", int'(reset_written) + j,
+                                        reached[(int'(reset_written) + j + RING_SAMPLES) % RING_SAMPLES])};
+            event_line(line);
+            reset_wait = -1;
+        end
+    end
+
     // planted parity error: one stored parity bit inverted once the ring has written sample J
     int  parity_sample = -1, parity_device, parity_address, parity_lane;
     bit  parity_done = 1'b0;
@@ -547,6 +690,7 @@ module tb_top;
         $fclose(norm_times_fd);
         $fclose(sums_fd);
         $fclose(cand_fd);
+        $fclose(raw_fd);
         $finish;
     end
 

@@ -34,14 +34,20 @@ struct DegradedRun {
     uint32_t last;
 };
 
-// reset() clears only the status, because the external SRAM keeps its contents
+// reset() clears only the status, because the external SRAM keeps its contents. A
+// channel mask (one byte per channel, nonzero to write) leaves the other channels' bytes
+// as they were, for a sample that a sys reset cut short.
 class Ring {
 public:
     explicit Ring(const Config& config);
 
     void fill_random(uint64_t seed);
     void reset();
-    void write(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm);
+    void write(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm,
+               const uint8_t* channels = nullptr);
+    void store(uint32_t sample, const uint8_t* spectrum, const uint8_t* channels);
+    // the next write is taken as a jump of the written index, as after a count restore
+    void mark_jump() { jump_marked_ = true; }
     void inject_parity_error(int device, uint32_t address, int lane);
 
     uint8_t read(int channel, uint32_t sample, bool* parity_error) const;
@@ -62,6 +68,7 @@ private:
     bool any_ = false;
     bool run_open_ = false;
     bool valid_set_ = false;
+    bool jump_marked_ = false;
     uint32_t written_ = 0;
     uint32_t valid_from_ = 0;
     std::vector<DegradedRun> runs_;
@@ -100,6 +107,8 @@ struct RawCandidate {
 int32_t box_snr(int64_t box, int width_code, int32_t k);
 void trial_snr(const uint16_t* sums, const Config& config, const SearchSettings& settings,
                int32_t* snr);
+// number of width codes, from 0 up, whose sweep t - w + 1 - reach starts at or after valid_from
+int eligible_widths(uint32_t t, uint32_t reach, uint32_t valid_from);
 void find_candidates(const uint16_t* sums, uint32_t t0, int trial, const Config& config,
                      const SearchSettings& settings, uint32_t valid_from,
                      std::vector<RawCandidate>* out);
@@ -122,6 +131,7 @@ public:
     void add(const RawCandidate& candidate);
     void release(int trial, bool block_end, uint32_t t0, int tblock, std::vector<Cluster>* out);
     void reset();
+    void set_gap(int gap) { gap_ = gap; }
     void keep_members(bool keep) { keep_members_ = keep; }
     const std::vector<Cluster>& table() const { return table_; }
     uint64_t dropped() const { return dropped_; }
@@ -175,7 +185,11 @@ struct CutoutChunk {
     std::vector<uint8_t> data;
 };
 
-std::vector<CutoutChunk> read_cutout(const Ring& ring, const Candidate& candidate, int length);
+// valid_from, when given, is the valid-from index that the reader saw at each word (channel,
+// word of the channel), for a device whose reader lags the writer
+using ReaderView = std::function<uint32_t(int channel, int word)>;
+std::vector<CutoutChunk> read_cutout(const Ring& ring, const Candidate& candidate, int length,
+                                     const ReaderView& valid_from = ReaderView());
 
 // datagram payloads, the bytes after the 16-byte header
 struct TimeOrigin {
@@ -193,8 +207,10 @@ class Backend {
 public:
     Backend(const Config& config, const SearchSettings& settings, int threads);
 
-    void push(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm);
+    void push(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm,
+              const uint8_t* channels = nullptr);
     void sys_reset();
+    void set_settings(const SearchSettings& settings);
 
     Ring& ring() { return ring_; }
     const Sifter& sifter() const { return sifter_; }
@@ -208,6 +224,7 @@ public:
     std::function<void(uint32_t t0, const RawCandidate&)> on_raw;
     std::function<void(const Candidate&)> on_candidate;
     std::function<void(const Candidate&, const std::vector<CutoutChunk>&)> on_cutout;
+    std::function<uint32_t(uint32_t number, int channel, int word)> reader_valid_from;
 
 private:
     void run_block(uint32_t t0);

@@ -2,6 +2,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <vector>
 
 #include "frb_config.h"
@@ -205,6 +206,9 @@ public:
     std::deque<IntegratedSpectrum> spectra;
     std::deque<NormalizedSample> samples;
     bool keep_spectra = true;
+    // called with every integrated spectrum before it is normalized; false drops it, as a
+    // crossing to sys does when a reset lands on it
+    std::function<bool(const IntegratedSpectrum&)> accept;
 
     Channelizer& channelizer(int pol) { return channelizers_[pol]; }
     Normalizer& normalizer() { return normalizer_; }

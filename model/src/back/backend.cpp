@@ -21,8 +21,14 @@ void Backend::sys_reset() {
     cutout_queue_.clear();
 }
 
-void Backend::push(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm) {
-    ring_.write(sample, spectrum, degraded, warm);
+void Backend::set_settings(const SearchSettings& settings) {
+    settings_ = settings;
+    sifter_.set_gap(settings.gap);
+}
+
+void Backend::push(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm,
+                   const uint8_t* channels) {
+    ring_.write(sample, spectrum, degraded, warm, channels);
     if (on_written) on_written(sample);
 
     // next block start, moved up to the valid-from index after a reset or a jump
@@ -99,7 +105,10 @@ void Backend::serve_cutouts() {
     while (served < cutout_queue_.size()) {
         const Candidate& head = cutout_queue_[served];
         if (!ring_.any() || index_before(ring_.written(), cutout_end(head, length))) break;
-        std::vector<CutoutChunk> chunks = read_cutout(ring_, head, length);
+        ReaderView view;
+        if (reader_valid_from)
+            view = [&](int channel, int word) { return reader_valid_from(head.number, channel, word); };
+        std::vector<CutoutChunk> chunks = read_cutout(ring_, head, length, view);
         if (on_cutout) on_cutout(head, chunks);
         ++served;
     }

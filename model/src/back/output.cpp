@@ -13,7 +13,8 @@ uint32_t cutout_end(const Candidate& candidate, int length) {
     return cutout_start(candidate, 0, length) + static_cast<uint32_t>(length) - 1;
 }
 
-std::vector<CutoutChunk> read_cutout(const Ring& ring, const Candidate& candidate, int length) {
+std::vector<CutoutChunk> read_cutout(const Ring& ring, const Candidate& candidate, int length,
+                                     const ReaderView& valid_from) {
     const Config& config = ring.config();
     const uint32_t ring_length = 1u << config.ring_log2;
     const int per_chunk = 1024 / length;
@@ -34,7 +35,8 @@ std::vector<CutoutChunk> read_cutout(const Ring& ring, const Candidate& candidat
                 uint32_t word = start + static_cast<uint32_t>(offset);
                 if (index_diff(ring.written(), word) >= static_cast<int32_t>(ring_length))
                     chunk.flags |= kFlagCutoutLost;
-                if (!ring.any() || index_before(word, ring.valid_from()) ||
+                uint32_t limit = valid_from ? valid_from(channel, offset / 4) : ring.valid_from();
+                if (!ring.any() || index_before(word, limit) ||
                     index_before(ring.written(), word + 3))
                     chunk.flags |= kFlagCutoutInvalid;
                 for (int lane = 0; lane < 4; ++lane) {

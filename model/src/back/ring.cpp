@@ -44,24 +44,36 @@ void Ring::reset() {
     any_ = false;
     run_open_ = false;
     valid_set_ = false;
+    jump_marked_ = false;
     written_ = 0;
     valid_from_ = 0;
     runs_.clear();
 }
 
-void Ring::write(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm) {
+void Ring::store(uint32_t sample, const uint8_t* spectrum, const uint8_t* channels) {
     int lane = sample & 3;
     for (int channel = 0; channel < config_.nchan; ++channel) {
+        if (channels && !channels[channel]) continue;
         uint64_t& word = words_[sram_device(channel)][sram_address(config_, channel, sample)];
         uint64_t field = spectrum[channel] | (parity_of(spectrum[channel]) << 8);
         word = (word & ~(uint64_t{0x1ff} << (9 * lane))) | (field << (9 * lane));
     }
+}
 
-    bool jump = !any_ || sample != written_ + 1;
-    if (jump) valid_set_ = false;
-    if (!valid_set_) {
-        valid_from_ = warm ? sample : sample + 1;
-        valid_set_ = warm;
+void Ring::write(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm,
+                 const uint8_t* channels) {
+    store(sample, spectrum, channels);
+
+    // a sample that is not warm moves valid-from past itself, and the first warm sample
+    // after a reset or a jump becomes valid-from
+    bool jump = !any_ || sample != written_ + 1 || jump_marked_;
+    jump_marked_ = false;
+    if (!warm) {
+        valid_from_ = sample + 1;
+        valid_set_ = false;
+    } else if (!valid_set_ || jump) {
+        valid_from_ = sample;
+        valid_set_ = true;
     }
 
     if (degraded && run_open_ && !jump) {

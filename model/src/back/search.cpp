@@ -58,6 +58,13 @@ static int64_t threshold_box(int code, int32_t k, int32_t threshold) {
     return low;
 }
 
+int eligible_widths(uint32_t t, uint32_t reach, uint32_t valid_from) {
+    int32_t room = index_diff(t + 1 - reach, valid_from);
+    int codes = 0;
+    while (codes < kWidthCodes && room >= (1 << codes)) ++codes;
+    return codes;
+}
+
 void find_candidates(const uint16_t* sums, uint32_t t0, int trial, const Config& config,
                      const SearchSettings& settings, uint32_t valid_from,
                      std::vector<RawCandidate>* out) {
@@ -76,24 +83,26 @@ void find_candidates(const uint16_t* sums, uint32_t t0, int trial, const Config&
     uint32_t reach = channel_delay(static_cast<int>(config.nchan - 1), trial);
     for (int i = 0; i < tblock; ++i) {
         int index = warm + i;
+        uint32_t t = t0 + static_cast<uint32_t>(i);
+
+        // only boxes whose sweep starts at or after valid-from take part in the width choice
+        int codes = eligible_widths(t, reach, valid_from);
+        if (codes == 0) continue;
+
         if (monotonic) {
             bool any = false;
-            for (int code = 0; code < kWidthCodes && !any; ++code)
+            for (int code = 0; code < codes && !any; ++code)
                 any = box_at(prefix, index, code) >= bound[code];
             if (!any) continue;
         }
 
         int best_code = 0;
         int32_t best = INT32_MIN;
-        for (int code = 0; code < kWidthCodes; ++code) {
+        for (int code = 0; code < codes; ++code) {
             int32_t snr = box_snr(box_at(prefix, index, code), code, settings.k[code]);
             if (snr > best) best = snr, best_code = code;
         }
         if (best < settings.threshold) continue;
-
-        uint32_t t = t0 + static_cast<uint32_t>(i);
-        uint32_t sweep_start = t - (1u << best_code) + 1 - reach;
-        if (index_before(sweep_start, valid_from)) continue;
         out->push_back({trial, t, best_code, best});
     }
 }

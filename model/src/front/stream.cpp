@@ -99,6 +99,7 @@ void FrontEnd::sample(uint64_t n, int8_t a, int8_t b, bool present_a, bool prese
     spectrum.valid_b = integrators_[1].valid();
     spectrum.ia = integrators_[0].sums();
     spectrum.ib = integrators_[1].sums();
+    if (accept && !accept(spectrum)) return;
     NormalizedSample normalized;
     if (normalizer_.process(spectrum, &normalized)) samples.push_back(normalized);
     if (keep_spectra) spectra.push_back(spectrum);
