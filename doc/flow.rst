@@ -14,9 +14,10 @@ and nothing it produces is committed.
      - ``flow/synth.sh``: every file under ``rtl`` with ``SYNTHESIS`` defined, then
        ``synth_ecp5 -nowidelut`` to ``build/flow/frb_top.json``
    * - ``make pnr SEED=n``
-     - ``flow/pnr.sh n``: nextpnr with the static placer, ``constraints/frb.lpf`` and seed n,
-       then ``scripts/pnr_report.py``, ``scripts/check_crossings.py`` and a placement
-       picture, all in ``build/flow/seed<n>``
+     - ``flow/pnr.sh n``: nextpnr with ``constraints/frb.lpf``, the floorplan
+       ``flow/floorplan.py``, the static placer, router2 and seed n, then
+       ``scripts/pnr_report.py``, ``scripts/check_crossings.py`` and a placement picture, all
+       in ``build/flow/seed<n>``
    * - ``make bit SEED=n``
      - ``ecppack --compress`` of the routed configuration of seed n
    * - ``make full``
@@ -42,6 +43,52 @@ so no run time of a complete seed is known yet.
 CI stops after packing because placing and routing the whole design takes far longer than
 the CI budget of the project. Packing still maps every cell to the device, checks that the
 design fits its resources and places every port on its LPF site.
+
+Floorplan
+---------
+
+``flow/floorplan.py`` runs inside nextpnr before placement. It confines the multipliers and
+block RAMs of the large units to regions of the die, and the placer then gathers the logic
+of each unit around its hard blocks. The logic itself is not constrained. Without the
+regions, 144 of the 156 multipliers left each channelizer whatever multiplier sites were
+free in the three DSP rows, and the first placements spread both channelizers over the
+whole height of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Hard blocks of
+   * - ``chan_a``
+     - 0 to 60
+     - 0 to 59
+     - ``u_fir_a``, ``u_fft_a``
+   * - ``chan_b``
+     - 61 to 126
+     - 0 to 59
+     - ``u_fir_b``, ``u_fft_b``
+   * - ``centre``
+     - 30 to 96
+     - 0 to 59
+     - ``u_coef``, ``u_power``, ``u_norm``, ``u_boxcar``
+   * - ``engine``
+     - 0 to 126
+     - 64 to 95
+     - ``u_engine``
+
+The DSP rows lie at rows 10, 34 and 58, with 26 multipliers on each half of every row, and
+the EBR rows at rows 22, 46, 70 and 82, with 52 blocks each. ADC A enters on the left edge
+and ADC B on the right, so each channelizer takes the upper half of its own side, and the
+power unit, which sums both polarizations, sits between them. The engine takes the two
+lower EBR rows (104 blocks for its 88). The flow check fails when ``flow/pnr.sh`` runs
+nextpnr without the floorplan, or when the floorplan names a unit that is not an instance
+of ``frb_top``.
+
+Synthesis keeps ``pfb_fir`` and ``fft_real512`` as modules of their own. Flattened, the two
+polarizations had identical control registers, which Yosys merged, so one register drove
+logic on both sides of the die.
 
 Place and route report
 ----------------------
@@ -106,6 +153,9 @@ documents, and fails on any of these faults, each reported with its tag.
    * - ``seed``
      - a fixed seed other than the committed one, a committed seed that differs from this
        document or is not run by ``make full``, or a full run that does not require it
+   * - ``floorplan``
+     - a full run without ``--pre-place``, a floorplan that is missing or assigns no unit,
+       or a unit of the floorplan that is not an instance of ``frb_top``
    * - ``widelut``
      - ``synth_ecp5`` without ``-nowidelut``
    * - ``allow``

@@ -13,7 +13,8 @@ rm -f "$out"/report.json "$out"/pnr.log "$out"/frb_top.config "$out"/placed.json
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$flow/frb_top.json" --lpf constraints/frb.lpf \
-    --placer static --seed "$seed" --threads "${THREADS:-2}" \
+    --pre-place flow/floorplan.py --placer static --router router2 \
+    --seed "$seed" --threads "${THREADS:-4}" \
     --report "$out/report.json" --write "$out/placed.json" \
     --textcfg "$out/frb_top.config" -l "$out/pnr.log" -q || status=$?
 

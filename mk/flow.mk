@@ -24,7 +24,7 @@ synth-check:
 
 # the committed flow must pass, and every planted fault of the bad flow must be reported
 FLOW_BAD := tests/cases/flow_bad
-FLOW_BAD_TAGS := device package speed placer seed widelut allow frequency unplanned unclocked
+FLOW_BAD_TAGS := device package speed placer seed widelut allow frequency unplanned unclocked floorplan
 flow-settings-run:
 	mkdir -p $(FLOW_DIR)
 	python3 scripts/check_flow.py

@@ -73,6 +73,31 @@ def check_nextpnr(path, number, words, committed_seed):
         error("seed", f"{where}: nextpnr with fixed seed {seed}, the committed seed is {committed_seed}")
 
 
+def check_floorplan(pnr, top):
+    runs = [tokens(p) for _, p in commands(pnr) if "nextpnr-ecp5" in [pathlib.PurePath(w).name for w in tokens(p)]]
+    scripts = [option(words, "--pre-place") for words in runs]
+    if not runs or not all(scripts):
+        error("floorplan", f"{pnr.name}: nextpnr without --pre-place")
+        return
+    for script in set(scripts):
+        path = root / script
+        if not path.is_file():
+            error("floorplan", f"{pnr.name}: floorplan {script} not found")
+            continue
+        units = re.findall(r'^\s*"(u_\w+)"\s*:', path.read_text(), re.M)
+        if not units:
+            error("floorplan", f"{script}: no unit is assigned a region")
+        try:
+            instances = set(re.findall(r"^\s*(?:\w+\s+)(?:#\(.*\)\s*)?(u_\w+)\s*\(", top.read_text(), re.M))
+            instances |= set(re.findall(r"^\s*\)\s*(u_\w+)\s*\(", top.read_text(), re.M))
+        except OSError as err:
+            error("missing", f"cannot read {top}: {err}")
+            return
+        for unit in units:
+            if unit not in instances:
+                error("floorplan", f"{script}: unit {unit} is not an instance of {top.name}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scripts", default=str(root / "flow"), help="folder of the flow scripts")
@@ -80,6 +105,7 @@ def main():
     parser.add_argument("--lpf", default=str(root / "constraints" / "frb.lpf"))
     parser.add_argument("--clocks", default=str(root / "doc" / "clocks_resets.rst"))
     parser.add_argument("--flow-doc", default=str(root / "doc" / "flow.rst"))
+    parser.add_argument("--top", default=str(root / "rtl" / "top" / "frb_top.v"))
     args = parser.parse_args()
 
     scripts = pathlib.Path(args.scripts)
@@ -140,6 +166,9 @@ def main():
         if not any("nextpnr-ecp5" in [pathlib.PurePath(w).name for w in tokens(p)]
                    for _, p in commands(scripts / "pnr.sh")):
             error("missing", "pnr.sh runs no nextpnr-ecp5")
+    # the full run places the hard blocks by the floorplan, whose units must exist in the top level
+    if (scripts / "pnr.sh").is_file():
+        check_floorplan(scripts / "pnr.sh", pathlib.Path(args.top))
     if (scripts / "synth.sh").is_file() and "synth_ecp5" not in (scripts / "synth.sh").read_text():
         error("missing", "synth.sh runs no synth_ecp5")
 

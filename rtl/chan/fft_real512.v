@@ -1,3 +1,6 @@
+// kept whole so that synthesis cannot merge the control registers of the two polarizations,
+// which are placed on opposite sides of the die
+(* keep_hierarchy *)
 module fft_real512 #(
     parameter TWIDDLE_FILE = "gen/tables/fft_twiddles.hex",
     parameter UNPACK_FILE = "gen/tables/fft_unpack.hex"

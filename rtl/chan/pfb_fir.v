@@ -1,3 +1,6 @@
+// kept whole so that synthesis cannot merge the control registers of the two polarizations,
+// which are placed on opposite sides of the die
+(* keep_hierarchy *)
 module pfb_fir (
     input  wire         clk,
     input  wire         rst,

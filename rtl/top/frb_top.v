@@ -50,7 +50,7 @@ module frb_top (
 
     // clocks and resets
     wire       sys_clk, chan_clk;
-    wire       sys_rst, chan_rst, cap_a_rst, cap_b_rst, eth_rx_rst, mon_rst;
+    wire       sys_rst_root, chan_rst_root, cap_a_rst, cap_b_rst, eth_rx_rst, mon_rst;
     wire       pll_locked;
     wire [4:0] reset_request;
     wire [2:0] clock_lost, clock_lost_event;
@@ -78,12 +78,47 @@ module frb_top (
         .chan_clk(chan_clk),
         .pll_locked(pll_locked),
         .mon_rst(mon_rst),
-        .sys_rst(sys_rst),
-        .chan_rst(chan_rst),
+        .sys_rst(sys_rst_root),
+        .chan_rst(chan_rst_root),
         .cap_a_rst(cap_a_rst),
         .cap_b_rst(cap_b_rst),
         .eth_rx_rst(eth_rx_rst)
     );
+
+    // one registered copy of the sys and chan resets for each unit, so that no reset net
+    // spans the die. every copy leaves reset on the same clock, one after the root.
+    wire sys_rst, sys_rst_cap_a, sys_rst_cap_b, sys_rst_time, sys_rst_power, sys_rst_norm,
+         sys_rst_sram_t, sys_rst_sram_b, sys_rst_ring, sys_rst_engine, sys_rst_boxcar,
+         sys_rst_sifter, sys_rst_cutout, sys_rst_eth;
+    wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time, chan_rst_coef,
+         chan_rst_fir_a, chan_rst_fir_b, chan_rst_fft_a, chan_rst_fft_b, chan_rst_power;
+
+    reset_copy u_sys_rst_top (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst));
+    reset_copy u_sys_rst_cap_a (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cap_a));
+    reset_copy u_sys_rst_cap_b (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cap_b));
+    reset_copy u_sys_rst_time (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_time));
+    reset_copy u_sys_rst_power (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_power));
+    reset_copy u_sys_rst_norm (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_norm));
+    reset_copy u_sys_rst_sram_t (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_sram_t));
+    reset_copy u_sys_rst_sram_b (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_sram_b));
+    reset_copy u_sys_rst_ring (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_ring));
+    reset_copy u_sys_rst_engine (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_engine));
+    reset_copy u_sys_rst_boxcar (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_boxcar));
+    reset_copy u_sys_rst_sifter (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_sifter));
+    reset_copy u_sys_rst_cutout (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cutout));
+    reset_copy u_sys_rst_eth (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_eth));
+
+    reset_copy u_chan_rst_top (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst));
+    reset_copy u_chan_rst_cap_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_cap_a));
+    reset_copy u_chan_rst_cap_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_cap_b));
+    reset_copy u_chan_rst_join (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_join));
+    reset_copy u_chan_rst_time (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_time));
+    reset_copy u_chan_rst_coef (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_coef));
+    reset_copy u_chan_rst_fir_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_a));
+    reset_copy u_chan_rst_fir_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_b));
+    reset_copy u_chan_rst_fft_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fft_a));
+    reset_copy u_chan_rst_fft_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fft_b));
+    reset_copy u_chan_rst_power (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_power));
 
     clock_monitor u_mon (
         .clk(sys_clk),
@@ -118,7 +153,7 @@ module frb_top (
         .adc_frame(adc_a_frame),
         .cap_rst(cap_a_rst),
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_cap_a),
         .sys_trim(lane_trim_a[47:0]),
         .sys_realign(1'b0),
         .sys_aligned(a_sys_aligned),
@@ -130,7 +165,7 @@ module frb_top (
         .sys_scan_failures(),
         .sys_direction_fault(),
         .chan_clk(chan_clk),
-        .chan_rst(chan_rst),
+        .chan_rst(chan_rst_cap_a),
         .rd_en(a_rd_en),
         .rd_data(a_rd_data),
         .rd_level(a_rd_level),
@@ -143,7 +178,7 @@ module frb_top (
         .adc_frame(adc_b_frame),
         .cap_rst(cap_b_rst),
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_cap_b),
         .sys_trim(lane_trim_b[47:0]),
         .sys_realign(1'b0),
         .sys_aligned(b_sys_aligned),
@@ -155,7 +190,7 @@ module frb_top (
         .sys_scan_failures(),
         .sys_direction_fault(),
         .chan_clk(chan_clk),
-        .chan_rst(chan_rst),
+        .chan_rst(chan_rst_cap_b),
         .rd_en(b_rd_en),
         .rd_data(b_rd_data),
         .rd_level(b_rd_level),
@@ -177,7 +212,7 @@ module frb_top (
     // no word is taken until the coefficient table has been copied after reset
     chan_join u_join (
         .clk(chan_clk),
-        .rst(chan_rst),
+        .rst(chan_rst_join),
         .enable(coef_ready),
         .a_rd_en(a_rd_en),
         .a_rd_data(a_rd_data),
@@ -215,14 +250,14 @@ module frb_top (
 
     timebase u_time (
         .chan_clk(chan_clk),
-        .chan_rst(chan_rst),
+        .chan_rst(chan_rst_time),
         .pps_in(pps_in),
         .word_valid(word_valid),
         .word_n(word_n),
         .count_adjust(count_adjust),
         .count_jump(count_jump),
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_time),
         .sys_arm(arm),
         .sys_armed(armed),
         .sys_time_invalid(time_invalid),
@@ -239,7 +274,7 @@ module frb_top (
     // polyphase fir
     pfb_coeffs u_coef (
         .clk(chan_clk),
-        .rst(chan_rst),
+        .rst(chan_rst_coef),
         .word_valid(word_valid),
         .word_branch(word_n[8:0]),
         .coef(coef),
@@ -254,7 +289,7 @@ module frb_top (
 
     pfb_fir u_fir_a (
         .clk(chan_clk),
-        .rst(chan_rst),
+        .rst(chan_rst_fir_a),
         .word_valid(word_valid),
         .word(word_a),
         .present(present_a),
@@ -269,7 +304,7 @@ module frb_top (
 
     pfb_fir u_fir_b (
         .clk(chan_clk),
-        .rst(chan_rst),
+        .rst(chan_rst_fir_b),
         .word_valid(word_valid),
         .word(word_b),
         .present(present_b),
@@ -291,7 +326,7 @@ module frb_top (
 
     fft_real512 u_fft_a (
         .clk(chan_clk),
-        .rst(chan_rst),
+        .rst(chan_rst_fft_a),
         .fir_valid(a_fir_valid),
         .fir_y(a_fir_y),
         .fir_branch(a_fir_branch),
@@ -308,7 +343,7 @@ module frb_top (
 
     fft_real512 u_fft_b (
         .clk(chan_clk),
-        .rst(chan_rst),
+        .rst(chan_rst_fft_b),
         .fir_valid(b_fir_valid),
         .fir_y(b_fir_y),
         .fir_branch(b_fir_branch),
@@ -332,7 +367,7 @@ module frb_top (
 
     power_integrate u_power (
         .chan_clk(chan_clk),
-        .chan_rst(chan_rst),
+        .chan_rst(chan_rst_power),
         .a_out_valid(a_out_valid),
         .a_out_k0(a_out_k0),
         .a_out_k1(a_out_k1),
@@ -349,7 +384,7 @@ module frb_top (
         .b_out_ok(b_out_ok),
         .status_dropped(spec_dropped),
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_power),
         .spec_valid(spec_valid),
         .spec_ready(spec_ready),
         .spec_k(spec_k),
@@ -373,7 +408,7 @@ module frb_top (
 
     normalize u_norm (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_norm),
         .norm_shift(norm_shift),
         .spec_valid(spec_valid),
         .spec_ready(spec_ready),
@@ -416,7 +451,7 @@ module frb_top (
 
     sram_ctrl u_sram_t (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_sram_t),
         .c0_req(t0_req), .c0_gnt(t0_gnt), .c0_we(t0_we), .c0_addr(t0_addr),
         .c0_wdata(t0_wdata), .c0_be(t0_be), .c0_rvalid(t0_rvalid), .c0_rdata(t0_rdata),
         .c0_rperr(t0_rperr),
@@ -441,7 +476,7 @@ module frb_top (
 
     sram_ctrl u_sram_b (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_sram_b),
         .c0_req(b0_req), .c0_gnt(b0_gnt), .c0_we(b0_we), .c0_addr(b0_addr),
         .c0_wdata(b0_wdata), .c0_be(b0_be), .c0_rvalid(b0_rvalid), .c0_rdata(b0_rdata),
         .c0_rperr(b0_rperr),
@@ -472,7 +507,7 @@ module frb_top (
 
     ring_writer u_ring (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_ring),
         .norm_valid(norm_valid),
         .norm_ready(norm_ready),
         .norm_k(norm_k),
@@ -510,7 +545,7 @@ module frb_top (
 
     dedisp_engine u_engine (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_engine),
         .enable(1'b1),
         .top_req(t1_req), .top_gnt(t1_gnt), .top_we(t1_we), .top_addr(t1_addr),
         .top_wdata(t1_wdata), .top_be(t1_be), .top_rvalid(t1_rvalid), .top_rdata(t1_rdata),
@@ -549,7 +584,7 @@ module frb_top (
 
     boxcar_snr u_boxcar (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_boxcar),
         .g_valid(g_valid),
         .g_ready(g_ready),
         .g_sum(g_sum),
@@ -587,7 +622,7 @@ module frb_top (
 
     sifter u_sifter (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_sifter),
         .raw_valid(raw_valid),
         .raw_ready(raw_ready),
         .raw_hit(raw_hit),
@@ -636,7 +671,7 @@ module frb_top (
 
     cutout_reader u_cutout (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(sys_rst_cutout),
         .cand_valid(sift_valid),
         .cand_ready(sift_ready),
         .cand_d(sift_d),
@@ -722,7 +757,7 @@ module frb_top (
     // ethernet, registers and packetizer
     eth_top u_eth (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_eth),
         .eth_rx_clk(rgmii_rxc),
         .eth_rx_rst(eth_rx_rst),
         .rgmii_rxd(rgmii_rxd),

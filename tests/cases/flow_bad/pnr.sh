@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# flow with planted faults for the flow check: speed grade 6, heap placer, a fixed seed of 3
-# and timing failures allowed
+# flow with planted faults for the flow check: speed grade 6, heap placer, a fixed seed of 3,
+# no floorplan and timing failures allowed
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
