@@ -13,9 +13,32 @@ RATES_CAPTURE_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.
 RATES_CAPTURE := $(RATES_BUILD)/capture/Vcapture_rates
 RATES_CAPTURE_MS ?= 100
 
-RATES_RUNS := back-block back-cutout256 back-cutout512 capture-0ppm capture-p100ppm capture-m100ppm
+RATES_LATENCY_RTL := $(RATES_BACK_RTL) $(sort $(wildcard rtl/search/*.v))
+RATES_LATENCY := $(RATES_BUILD)/latency/Vback_latency
+RATES_LATENCY_MS ?= 500
+
+RATES_FRONT_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/cdc_bus.v \
+	rtl/io/cdc_pulse.v rtl/io/clock_reset.v rtl/io/clock_monitor.v rtl/lib/sync_bit.v rtl/lib/reset_sync.v \
+	rtl/lib/gray_to_bin.v rtl/lib/async_fifo.v rtl/lib/ram_sdp.v $(sort $(wildcard rtl/chan/*.v)) \
+	$(sort $(wildcard rtl/sys/*.v))
+RATES_FRONT := $(RATES_BUILD)/front/Vfront_resume
+RATES_RESUME_MS ?= 10
+
+RATES_RUNS := back-block back-cutout256 back-cutout512 capture-0ppm capture-p100ppm capture-m100ppm \
+	latency-worst latency-first latency-early latency-bright resume
 
 .PHONY: rates rates-bad $(addprefix rates-,$(RATES_RUNS))
+
+$(RATES_LATENCY): tb/rates/back_latency.sv tb/models/sram_model.v $(RATES_LATENCY_RTL) rtl/include/frb_config.vh \
+		gen/tables/delay_table.hex
+	mkdir -p $(RATES_BUILD)/latency
+	$(RATES_VERILATOR) --timescale 1ns/1ps --top-module back_latency -Mdir $(RATES_BUILD)/latency/obj \
+		-o ../Vback_latency tb/rates/back_latency.sv tb/models/sram_model.v $(RATES_LATENCY_RTL)
+
+$(RATES_FRONT): tb/rates/front_resume.sv $(RATES_FRONT_RTL) rtl/include/frb_config.vh
+	mkdir -p $(RATES_BUILD)/front
+	$(RATES_VERILATOR) -DFRB_SIM --timescale 1ps/1fs --top-module front_resume -Mdir $(RATES_BUILD)/front/obj \
+		-o ../Vfront_resume tb/rates/front_resume.sv $(RATES_FRONT_RTL)
 
 $(RATES_BACK): tb/rates/back_rates.sv tb/models/sram_model.v $(RATES_BACK_RTL) rtl/include/frb_config.vh
 	mkdir -p $(RATES_BUILD)/back
@@ -40,6 +63,23 @@ rates-capture-0ppm rates-capture-p100ppm rates-capture-m100ppm: $(RATES_CAPTURE)
 		$(RATES_CAPTURE) +ppm=$$ppm +ms=$(RATES_CAPTURE_MS) > $(RATES_BUILD)/$(@:rates-%=%).log 2>&1; \
 		echo "exit $$?" >> $(RATES_BUILD)/$(@:rates-%=%).log
 
+# a burst at DM 1,000 whose cluster is carried into the next block (the worst point), one at
+# the first sample of a block, and the latest one that is released in its own block
+rates-latency-worst rates-latency-first rates-latency-early: $(RATES_LATENCY)
+	offset=$(if $(findstring worst,$@),441,$(if $(findstring first,$@),0,440)); \
+		$(RATES_LATENCY) +offset=$$offset +target_ms=$(RATES_LATENCY_MS) > $(RATES_BUILD)/$(@:rates-%=%).log 2>&1; \
+		echo "exit $$?" >> $(RATES_BUILD)/$(@:rates-%=%).log
+
+# a burst at the clipping level 150 trials below the top, whose cluster reaches 175 samples
+# past it, placed two samples later than the earliest carried one
+rates-latency-bright: $(RATES_LATENCY)
+	$(RATES_LATENCY) +offset=331 +trial=18083 +height=191 +target_ms=$(RATES_LATENCY_MS) \
+		> $(RATES_BUILD)/$(@:rates-%=%).log 2>&1; echo "exit $$?" >> $(RATES_BUILD)/$(@:rates-%=%).log
+
+rates-resume: $(RATES_FRONT)
+	$(RATES_FRONT) +limit_ms=$(RATES_RESUME_MS) > $(RATES_BUILD)/$(@:rates-%=%).log 2>&1; \
+		echo "exit $$?" >> $(RATES_BUILD)/$(@:rates-%=%).log
+
 rates: $(addprefix rates-,$(RATES_RUNS))
 	@status=0; for run in $(RATES_RUNS); do \
 		log=$(RATES_BUILD)/$$run.log; \
@@ -49,8 +89,9 @@ rates: $(addprefix rates-,$(RATES_RUNS))
 	done; exit $$status
 
 # bad inputs that every check must reject: a changed ring byte, spectra faster than the
-# writer can store them, a cutout queue cut short and ADC clocks 3 % fast
-rates-bad: $(RATES_BACK) $(RATES_CAPTURE)
+# writer can store them, a cutout queue cut short, ADC clocks 3 % fast, and latency and resume
+# limits below the figures (the resume case warms its statistics after one sample)
+rates-bad: $(RATES_BACK) $(RATES_CAPTURE) $(RATES_LATENCY) $(RATES_FRONT)
 	! $(RATES_BACK) +mode=block +corrupt +limit=200000 > $(RATES_BUILD)/bad-corrupt.log 2>&1
 	grep -q '^ERROR.*S(0, 32700)' $(RATES_BUILD)/bad-corrupt.log
 	! $(RATES_BACK) +mode=block +period=200 +limit=200000 > $(RATES_BUILD)/bad-period.log 2>&1
@@ -59,4 +100,8 @@ rates-bad: $(RATES_BACK) $(RATES_CAPTURE)
 	grep -q '^ERROR.*queue of cutouts did not finish' $(RATES_BUILD)/bad-queue.log
 	! $(RATES_CAPTURE) +ppm=30000 +ms=2 > $(RATES_BUILD)/bad-capture.log 2>&1
 	grep -q '^RATE FIFO overflows.*MISSED' $(RATES_BUILD)/bad-capture.log
+	! $(RATES_LATENCY) +offset=440 +target_ms=50 > $(RATES_BUILD)/bad-latency.log 2>&1
+	grep -q '^RATE candidate latency.*MISSED' $(RATES_BUILD)/bad-latency.log
+	! $(RATES_FRONT) +shift=0 +rounds=1 +first_off_ms=2 +limit_ms=1 > $(RATES_BUILD)/bad-resume.log 2>&1
+	grep -q '^RATE resume.*MISSED' $(RATES_BUILD)/bad-resume.log
 	@echo "rates-bad: every bad input rejected"

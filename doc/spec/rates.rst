@@ -2,11 +2,13 @@ Rate runs
 =========
 
 The rate runs drive the RTL of the capture and of the back end at full size in Verilator and
-measure the rates of the requirements. ``make rates`` builds two testbenches in the full
-configuration and runs six cases outside CI (``make -j3 rates`` runs three at a time, about
-eight minutes). Each case prints one ``RATE`` line per figure with its target, and exits non-zero
-when a target is missed, a check fails or a figure could not be measured. The recipe then
-lists every figure and fails unless every case passed.
+measure the rates, the candidate latency and the resume time of the requirements. ``make rates``
+builds four testbenches in the full configuration and runs eleven cases outside CI
+(``make -j3 rates`` runs three at a time, about 30 minutes). Each case prints one ``RATE`` line
+per figure with its target, and exits non-zero when a target is missed, a check fails or a
+figure could not be measured. The recipe then lists every figure and fails unless every case
+passed. The latency and resume limits can be changed with ``RATES_LATENCY_MS`` and
+``RATES_RESUME_MS``.
 
 Back end
 --------
@@ -115,6 +117,94 @@ Verilator passes the input of the ``DELAYF`` model straight through, so the tap 
 an eye of all 128 taps and the placing of the eye is not exercised here. It is covered by the
 Icarus testbench of the capture.
 
+Candidate latency
+-----------------
+
+``tb/rates/back_latency.sv`` holds every unit between the normalizer and the pins: ``ring_writer``,
+both ``sram_ctrl`` units with their SRAM models, ``dedisp_engine``, ``boxcar_snr``, ``sifter``,
+``cutout_reader`` and ``eth_top``, wired as in ``frb_top`` on one 125 MHz clock. The registers
+keep their reset values (threshold S/N 8, nominal ``K_w``, trial gap 8, cutout length 256). The
+health tick is not driven.
+
+Every normalized sample passes through the ring writer. Noise samples are the sum of four
+uniform draws from 0 to 27 plus 10 (mean 64, 16.2 codes rms), and the burst adds a one-sample
+pulse of 100 codes in every channel k at ``t_b − δ_k(d_b)``, which gives an S/N of about 99 at
+width 1 and 12 at width 64. Samples 0 to ``t_b − 5`` are written back to back, so the ring holds
+the whole sweep without simulating its 3.8 s. From ``t_b − 4`` on, one sample is offered every
+26,214.4 clocks, 41.2 µs after the end of its integration, which is the largest delay from the
+end of an integration to its last normalized channel in the resume run. Its 256 channels then
+take a few microseconds more to write, while the normalizer of the device spreads them over the
+integration, so the figure is slightly pessimistic. The engine's
+``enable`` input is held low until the block before the measured one has been skipped, so the
+fill starts no engine run. The block grid starts at sample 0, and the measured block has
+t0 = 19,008.
+
+The latency runs from the end of integrated sample ``t_b`` to the cycle after the last nibble of
+the candidate datagram on ``rgmii_txd``. The run also checks that exactly one candidate is
+released and that its best member is the burst (``d_b``, ``t_b``, width 1). When the best S/N is
+saturated (128), every saturated member ties and the earliest one wins, so then only the
+cluster's ranges must hold the burst.
+
+A block starts when sample t0 + 575 has been written, and a cluster is released in its own block
+only when ``t_hi + G + 64 < t0 + 576``, that is when ``t_hi ≤ t0 + 503``. Otherwise it is
+carried and released during the next block, which starts when sample t0 + 1,151 has been
+written. For a short pulse at the top trial, the last member of the cluster is the widest
+boxcar that still contains the pulse, so ``t_hi = t_b + 63``. The earliest carried burst,
+``t_b = t0 + 441``, is therefore the worst point, and it waits 710 samples (148.9 ms) for the
+next block plus that block's engine run. A pulse at a trial below the top also forms members
+at higher trials, where its sweep is over-corrected and lies later in time, so ``t_hi``
+reaches further past ``t_b`` and the worst point moves earlier in the block. The bright case
+is such a pulse. Its cluster reached 175 samples past ``t_b`` when it was placed at t0 + 374, so
+it is placed at t0 + 331, two samples later than the earliest carried position, to keep it
+carried when the noise moves the cluster's end by a sample or two.
+
+.. list-table:: Latency cases
+   :header-rows: 1
+
+   * - Case
+     - Burst
+     - Expected release
+   * - ``latency-worst``
+     - ``t_b = t0 + 441``, ``d_b = 18,233``
+     - carried, end of the next block
+   * - ``latency-first``
+     - ``t_b = t0``, ``d_b = 18,233``
+     - end of its own block
+   * - ``latency-early``
+     - ``t_b = t0 + 440``, ``d_b = 18,233``
+     - end of its own block, the latest burst that is not carried
+   * - ``latency-bright``
+     - ``t_b = t0 + 331``, ``d_b = 18,083``, 191 codes (the clipping level)
+     - carried, end of the next block
+
+The target is the specification's 500 ms for every case.
+
+Resume
+------
+
+``tb/rates/front_resume.sv`` holds the front end of ``frb_top`` from the pins to the normalizer:
+``clock_reset`` (simulation clocks), ``clock_monitor``, both ``adc_capture`` units, ``chan_join``,
+``pfb_coeffs``, both ``pfb_fir`` and ``fft_real512`` units, ``power_integrate`` and
+``normalize``. The normalizer's output is always ready. The ADC clocks, data timing and
+phases are those of the capture run at 0 ppm, and the codes are Gaussian with 16 codes rms from
+a table of 65,521 entries per polarization. ``NORM_SHIFT`` is 10, its reset value, so both
+polarizations are warm after 1,024 samples (215 ms).
+
+Clock A is then stopped 16 times, 50 ms the first time and 2 ms later, and each return is
+13.1 µs (a sixteenth of an integration) later in the integration than the one before. A returns
+at 1.25 times its former amplitude on even rounds and at its first amplitude on odd ones. Each
+round checks that the loss is declared, that only single mode B is written while A is absent,
+that A's first valid integration and the 15 after it are written in single mode B, that dual
+mode starts with the next sample and that the rescale factor is within 5 % of the square of the
+gain step. The resume time runs from the first rising edge of the returned clock to the last
+channel of the first dual sample leaving the normalizer, and the largest of the 16 rounds is
+compared with the specification's 10 ms. The resume time of the worst return phase is at most
+13.1 µs above that figure.
+
+The timebase is left out, because a count restore happens only when both clocks stop. The
+ring writer after the normalizer is left out as well. It commits a sample a few cycles after
+taking its last channel.
+
 Bad inputs
 ----------
 
@@ -134,11 +224,18 @@ does.
      - the queue of cutouts did not finish, no cutout figures
    * - ADC clocks 3 % fast (``+ppm=30000``)
      - FIFO overflows, lost samples, strobe duty of 100 %
+   * - latency limit of 50 ms (``+target_ms=50``), burst at t0 + 440
+     - candidate latency missed
+   * - resume limit of 1 ms (``+limit_ms=1``), one round, statistics warm after one sample
+       (``+shift=0``)
+     - resume time missed
 
 Not covered
 -----------
 
-The channelizer, the normalization, the boxcars and the sifter are not in these runs. The
-rate into the SRAM is shown from a synthetic spectrum source at the integrated-sample period,
-and the trial sums leave into a sink that is always ready. The SRAM devices are behavioural
-models with assumed timing, so the runs show cycle counts and not pin timing.
+No run holds the whole chain. The back-end rate runs take a synthetic spectrum source at the
+integrated-sample period and a trial-sum sink that is always ready. The latency run starts at
+the normalizer output with a fixed front-end delay, and the resume run ends at the normalizer
+output. The SRAM devices are behavioural models with assumed timing, so the runs show cycle
+counts and not pin timing. Under Verilator the ``DELAYF`` model passes its input through, so
+the tap scan of a returning capture runs its full length but always finds an eye of all taps.
