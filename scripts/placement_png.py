@@ -49,6 +49,12 @@ def main():
     if not points:
         sys.exit(f"placement_png: no placed cells in {placed}")
 
+    # units of a few cells (reset and pipeline copies) are drawn with the top level, so that
+    # the palette is not used up by them
+    sizes = {}
+    for point in points:
+        sizes[point[3]] = sizes.get(point[3], 0) + 1
+    points = [(x, y, kind, unit if sizes[unit] >= 100 else "top") for x, y, kind, unit in points]
     units = sorted({p[3] for p in points if p[2] not in special})
     colours = {unit: palette[i % len(palette)] for i, unit in enumerate(units)}
     width = (max(p[0] for p in points) + 2) * scale

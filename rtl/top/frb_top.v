@@ -271,12 +271,31 @@ module frb_top (
         .sys_jump_valid(sys_jump_valid)
     );
 
+    // the joined words reach the coefficient table and both firs through a register of their
+    // own, placed next to each, because the two firs sit on opposite sides of the die
+    wire        coef_word_valid, a_word_valid, b_word_valid;
+    wire [8:0]  coef_word_branch;
+    wire [23:0] a_word, b_word;
+    wire        a_present, b_present;
+    wire [63:0] a_word_n, b_word_n;
+
+    pipe_copy #(.WIDTH(10)) u_pipe_coef (
+        .clk(chan_clk), .d({word_valid, word_n[8:0]}), .q({coef_word_valid, coef_word_branch}));
+    pipe_copy #(.WIDTH(90)) u_pipe_fir_a (
+        .clk(chan_clk),
+        .d({word_valid, present_a, word_a, word_n}),
+        .q({a_word_valid, a_present, a_word, a_word_n}));
+    pipe_copy #(.WIDTH(90)) u_pipe_fir_b (
+        .clk(chan_clk),
+        .d({word_valid, present_b, word_b, word_n}),
+        .q({b_word_valid, b_present, b_word, b_word_n}));
+
     // polyphase fir
     pfb_coeffs u_coef (
         .clk(chan_clk),
         .rst(chan_rst_coef),
-        .word_valid(word_valid),
-        .word_branch(word_n[8:0]),
+        .word_valid(coef_word_valid),
+        .word_branch(coef_word_branch),
         .coef(coef),
         .ready(coef_ready)
     );
@@ -290,10 +309,10 @@ module frb_top (
     pfb_fir u_fir_a (
         .clk(chan_clk),
         .rst(chan_rst_fir_a),
-        .word_valid(word_valid),
-        .word(word_a),
-        .present(present_a),
-        .word_n(word_n),
+        .word_valid(a_word_valid),
+        .word(a_word),
+        .present(a_present),
+        .word_n(a_word_n),
         .coef(coef),
         .fir_valid(a_fir_valid),
         .fir_y(a_fir_y),
@@ -305,10 +324,10 @@ module frb_top (
     pfb_fir u_fir_b (
         .clk(chan_clk),
         .rst(chan_rst_fir_b),
-        .word_valid(word_valid),
-        .word(word_b),
-        .present(present_b),
-        .word_n(word_n),
+        .word_valid(b_word_valid),
+        .word(b_word),
+        .present(b_present),
+        .word_n(b_word_n),
         .coef(coef),
         .fir_valid(b_fir_valid),
         .fir_y(b_fir_y),
