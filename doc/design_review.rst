@@ -31,9 +31,9 @@ whether that test exists and passes at the commit named in the README.
      - Capture runs on the forwarded clock with no PLL, and both channelizers run on a clock
        from the oscillator PLL with a word strobe, so no lock lies in the resume path.
      - ``top-modes`` (clock A stopped and returned: dual mode 204 µs after the return against
-       312.5 µs, the 10 ms budget scaled to the reduced integration); the full-size figure
-       (4.1 ms) is derived, not simulated
-     - passes (reduced size)
+       312.5 µs, the 10 ms budget scaled to the reduced integration); ``make rates``, case
+       ``resume`` (full-size front end, clock A returned 16 times: 3.70 to 3.90 ms)
+     - passes
    * - R3
      - With one polarization lost, doubled statistics clip every output to zero, and a sum
        of two copies gives 22.6 codes of spread, so threshold 8 acts as 5.66σ.

@@ -94,7 +94,9 @@ word taken from the capture FIFOs (one word holds three consecutive samples of e
 present polarization). Sample n belongs to frame ``m = n >> 9`` at branch ``b = n & 511``
 and to integrated sample ``j = n >> INT_LOG2``. Integrated sample indices are 32-bit and
 wrap after 10.4 days. Every comparison between two of them takes the difference modulo
-2^32 as a signed number.
+2^32 as a signed number. That order is right only while the two indices are less than 2^31
+apart, which is why the valid-from index of the ring follows the written index at a bounded
+distance (see SRAM ring).
 
 The counter never rewinds. An arm request latches the count at the next PPS edge as the
 time origin, and every timestamp is ``(j << INT_LOG2) − origin``. The origin is quantized
@@ -298,6 +300,12 @@ The ring keeps a valid-from index. It is set at power-up and at every sys reset 
 sample written after all polarizations in use are warm, and it moves forward whenever the
 written index jumps. A sum, candidate or cutout sample before it is not trusted.
 
+Valid-from never trails the newest written sample by more than 2^24 samples. A commit of
+sample j that would leave it further behind sets it to exactly j − 2^24. The ring holds only
+2^RING_LOG2 samples, so no sum, candidate or cutout reaches back that far and the move
+changes no result. Without it, a valid-from left alone for 2^31 samples (5.2 days) would
+appear to lie after every new sample, and the search and the cutouts would stop.
+
 De-dispersion
 -------------
 
@@ -338,9 +346,10 @@ model so that pure noise gives unit S/N.
 A width takes part in the choice at t only when its sweep start ``t − w + 1 − δ_255(d)`` is
 not before the valid-from index, that is when ``r = t + 1 − δ_255(d) − v`` is at least w, with
 v the valid-from index taken at the first group of the block and r the 32-bit difference read
-as a signed number. A raw candidate is formed at t when the largest ``snr_w`` among these
-widths (the smallest w on a tie) is at least the threshold register. No candidate is formed
-at a t where no width takes part.
+as a signed number. Because v is never more than 2^24 samples behind the written index, r
+keeps its sign however long v stays unchanged. A raw candidate is formed at t when the
+largest ``snr_w`` among these widths (the smallest w on a tie) is at least the threshold
+register. No candidate is formed at a t where no width takes part.
 
 The widths are limited before the choice, not after it, because the samples written just
 after a sys reset are formed from empty statistics and clip to 255 in every channel. A
@@ -435,8 +444,10 @@ in reset, and both sides leave reset together.
        reader and the transmit side restart. The valid-from index is set again, so no
        sum, candidate or cutout uses data from before the reset. A datagram being
        transmitted is cut short and its frame check sequence is made bad, so the host
-       drops it. The register file keeps its contents except where the register map
-       says otherwise, and the reset epoch in every reply advances.
+       drops it. A request frame that is held while another request executes is lost
+       without a reply, and the host must retry it. The register file keeps its contents
+       except where the register map says otherwise, and the reset epoch in every reply
+       advances.
    * - eth_rx
      - A frame being received is dropped. Register requests already passed to sys are
        still executed and answered.
@@ -568,9 +579,15 @@ Candidate latency
 A block starts when its last sample has been written, and its clusters are released while
 the engine passes their trials, at the latest during the next block. A burst that reaches
 the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the block's
-data and up to 70.7 ms for the engine. A burst within 72 samples of the block's end is
-carried into the next block and waits at most 15.1 ms + 120.8 ms + 70.7 ms. The worst case
-is 206.6 ms, plus the output queue, within the 500 ms limit. At DM 1,100 it is 213.6 ms.
+data and up to 70.7 ms for the engine. A cluster is released in its own block only if its
+time range ends at t0 + 503 or earlier. The time range of a cluster ends up to 63 samples
+after the burst, because the widest boxcar still contains the pulse, and further out when a
+bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore carried
+into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all. The
+full-size run of *Rate runs* measures 219.6 ms for a narrow pulse at the top trial and
+242.7 ms for a pulse at the clipping level whose cluster ended 174 samples after it. A
+cluster that ends more than about 1,400 samples after its burst would miss the 500 ms
+limit.
 
 Cutout deadline
 ~~~~~~~~~~~~~~~

@@ -72,8 +72,10 @@ Frames are decoded from ``rgmii_txd`` and ``rgmii_tx_ctl`` and matched in order 
      - see below
 
 The cutout limits are the deadlines of *Search backend specification*, section "Cutout
-deadline" (3.032 s at L = 256, 3.018 s at L = 512, both for w = 64), less the worst candidate
-latency of 206.6 ms from section "Candidate latency".
+deadline" (3.032 s at L = 256, 3.018 s at L = 512, both for w = 64), less the candidate
+latency of 206.6 ms that the section "Candidate latency" first derived. The simulated worst
+latency of 242.7 ms lowers the limits to 2.789 s and 2.775 s, far above the measured
+readout times.
 
 All reads of each device, by the loader and the cutout reader together, are printed as
 well, over the run and in the busiest 10,000 clocks, without a target.

@@ -245,6 +245,68 @@ static void burst_search() {
     }
 }
 
+// the counters forced to 300 samples short of 2^24, 2^31 and 2^32 samples past valid-from,
+// with a burst 100 samples either side of each crossing. Every burst must be found with a
+// clean cutout, because valid-from follows kValidReach behind the written index and no
+// signed difference against it changes sign.
+static void bursts_long_after_valid_from() {
+    const Config& config = kReduced;
+    const uint32_t valid_from = 1000;
+    const int trial = 23, width = 8;
+    for (uint64_t distance : {uint64_t{kValidReach}, uint64_t{1} << 31, uint64_t{1} << 32}) {
+        SearchSettings settings = SearchSettings::nominal(config);
+        settings.cutout_len = 64;
+        std::vector<Candidate> released;
+        std::vector<CutoutChunk> chunks;
+        Backend backend(config, settings, 2);
+        backend.on_candidate = [&](const Candidate& candidate) { released.push_back(candidate); };
+        backend.on_cutout = [&](const Candidate&, const std::vector<CutoutChunk>& read) {
+            chunks.insert(chunks.end(), read.begin(), read.end());
+        };
+
+        std::vector<uint8_t> spectrum(256, kMu0);
+        uint32_t sample = valid_from;
+        for (; sample != valid_from + 1100; ++sample) backend.push(sample, spectrum.data(), false, true);
+
+        uint32_t crossing = valid_from + static_cast<uint32_t>(distance);
+        uint32_t resume = crossing - 300;
+        const uint32_t arrivals[2] = {crossing - 100, crossing + 100};
+        backend.advance(resume - sample);
+        int moved_wrong = 0;
+        uint32_t expected = valid_from;
+        for (sample = resume; sample != resume + 600; ++sample) {
+            for (int channel = 0; channel < 256; ++channel) {
+                uint32_t at = sample + channel_delay(channel, trial);
+                bool on = false;
+                for (uint32_t arrival : arrivals) on = on || (index_diff(at, arrival) >= 0 && index_diff(at, arrival) < width);
+                spectrum[channel] = kMu0 + (on ? 24 : 0);
+            }
+            backend.push(sample, spectrum.data(), false, true);
+            if (sample - expected >= kValidReach) expected = sample - kValidReach;
+            moved_wrong += backend.ring().valid_from() != expected;
+        }
+        CHECK(backend.ring().valid_from() == sample - 1 - kValidReach, "distance %llu: valid-from %u at the end",
+              static_cast<unsigned long long>(distance), backend.ring().valid_from());
+        CHECK(moved_wrong == 0, "distance %llu: %d samples with the wrong valid-from",
+              static_cast<unsigned long long>(distance), moved_wrong);
+
+        for (uint32_t arrival : arrivals) {
+            bool found = false;
+            for (const auto& candidate : released) {
+                const RawCandidate& best = candidate.cluster.best;
+                found = found || (best.trial == trial && best.t == arrival + width - 1 && best.width_code == 3 &&
+                                  candidate.flags == 0);
+            }
+            CHECK(found, "distance %llu: burst at crossing %+d not found, %zu candidates",
+                  static_cast<unsigned long long>(distance), index_diff(arrival, crossing), released.size());
+        }
+        int flagged = 0;
+        for (const auto& chunk : chunks) flagged += chunk.flags != 0;
+        CHECK(chunks.size() == 2 * 16 && flagged == 0, "distance %llu: %d of %zu cutout chunks flagged",
+              static_cast<unsigned long long>(distance), flagged, chunks.size());
+    }
+}
+
 // a cluster whose trial profile is S/N 12 sqrt(8 / (8 + |d - 100.5|)), with weaker members
 // a sample either side and one width code off
 static void estimators() {
@@ -287,6 +349,7 @@ int main() {
     valid_from_suppression();
     burst_after_restart();
     burst_search();
+    bursts_long_after_valid_from();
     estimators();
     return finish("test_back_search");
 }

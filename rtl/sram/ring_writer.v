@@ -110,6 +110,11 @@ module ring_writer #(
     wire [31:0] next_expected = ring_written + 32'd1;
     wire jumped = ring_any & (close_j != next_expected);
 
+    // valid-from is kept within 2^24 samples of the written index, because every unit
+    // orders indices by their signed difference, which turns over 2^31 samples after a
+    // valid-from that is left alone
+    wire far_behind = close_j - valid_from >= 32'h0100_0000;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             sample_warm <= 1'b1;
@@ -167,6 +172,8 @@ module ring_writer #(
                 end else if (!valid_set || jump_pending || jumped) begin
                     valid_set <= 1'b1;
                     valid_from <= close_j;
+                end else if (far_behind) begin
+                    valid_from <= {close_j[31:24] - 8'd1, close_j[23:0]};
                 end
                 if (!jump)
                     jump_pending <= 1'b0;

@@ -13,6 +13,8 @@ constexpr int kWidthCodes = 7;
 constexpr int kMaxWidth = 64;
 constexpr uint8_t kMu0 = 64;
 constexpr int kDevices = 2;
+// valid-from never trails the written index by more than this
+constexpr uint32_t kValidReach = 1u << 24;
 
 // sample indices are 32 bits and wrap, so order is taken from the signed difference
 inline int32_t index_diff(uint32_t a, uint32_t b) { return static_cast<int32_t>(a - b); }
@@ -48,6 +50,9 @@ public:
     void store(uint32_t sample, const uint8_t* spectrum, const uint8_t* channels);
     // the next write is taken as a jump of the written index, as after a count restore
     void mark_jump() { jump_marked_ = true; }
+    // for tests of long runs: the written index moves on as if samples had been written
+    // with no jump, and valid-from stays where it is
+    void advance(uint32_t samples) { written_ += samples; }
     void inject_parity_error(int device, uint32_t address, int lane);
 
     uint8_t read(int channel, uint32_t sample, bool* parity_error) const;
@@ -211,6 +216,8 @@ public:
               const uint8_t* channels = nullptr);
     void sys_reset();
     void set_settings(const SearchSettings& settings);
+    // for tests of long runs: the written index and the next block start move on together
+    void advance(uint32_t samples);
 
     Ring& ring() { return ring_; }
     const Sifter& sifter() const { return sifter_; }

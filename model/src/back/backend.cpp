@@ -26,6 +26,11 @@ void Backend::set_settings(const SearchSettings& settings) {
     sifter_.set_gap(settings.gap);
 }
 
+void Backend::advance(uint32_t samples) {
+    ring_.advance(samples);
+    next_t0_ += samples;
+}
+
 void Backend::push(uint32_t sample, const uint8_t* spectrum, bool degraded, bool warm,
                    const uint8_t* channels) {
     ring_.write(sample, spectrum, degraded, warm, channels);

@@ -64,8 +64,8 @@ void Ring::write(uint32_t sample, const uint8_t* spectrum, bool degraded, bool w
                  const uint8_t* channels) {
     store(sample, spectrum, channels);
 
-    // a sample that is not warm moves valid-from past itself, and the first warm sample
-    // after a reset or a jump becomes valid-from
+    // a sample that is not warm moves valid-from past itself, the first warm sample after
+    // a reset or a jump becomes valid-from, and valid-from follows kValidReach behind
     bool jump = !any_ || sample != written_ + 1 || jump_marked_;
     jump_marked_ = false;
     if (!warm) {
@@ -74,6 +74,8 @@ void Ring::write(uint32_t sample, const uint8_t* spectrum, bool degraded, bool w
     } else if (!valid_set_ || jump) {
         valid_from_ = sample;
         valid_set_ = true;
+    } else if (sample - valid_from_ >= kValidReach) {
+        valid_from_ = sample - kValidReach;
     }
 
     if (degraded && run_open_ && !jump) {
