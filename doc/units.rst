@@ -211,8 +211,12 @@ SRAM client port (sys), three per controller
 --------------------------------------------
 
 Client 0 is the ring writer, 1 the staging loader and 2 the cutout reader, in falling
-priority. Requests are carried out in the order accepted, so a read accepted after a write
-to the same word returns the new data. Read data returns in request order per client.
+priority. ``gnt`` is a register of the controller and does not depend on ``req`` or any other
+client input of the same cycle. A request is accepted in every cycle in which ``req`` and
+``gnt`` are both high. The requests of one client are carried out in the order accepted,
+and a request is carried out after every request that a higher client accepted in the same
+cycle or earlier. A read accepted with or after a write of client 0 to the same word
+therefore returns the new data. Read data returns in request order per client.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +232,7 @@ to the same word returns the new data. Read data returns in request order per cl
    * - ``gnt``
      - out
      - 1
-     - request accepted in this cycle
+     - a request can be accepted in this cycle
    * - ``we``
      - in
      - 1

@@ -4,7 +4,7 @@ SRAM_TB := tb/models/sram_model.v tb/sram_dev/sram_dev_tb.v
 SRAM_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/include
 SRAM_SEED ?= 1
 
-.PHONY: lint-sram sram-dev sram-dev-run sram-dev-ivl sram-model ooc-sram
+.PHONY: lint-sram sram-gnt sram-dev sram-dev-run sram-dev-ivl sram-model ooc-sram
 
 CI_TESTS += lint-sram
 result-lint-sram:
@@ -20,6 +20,22 @@ lint-sram:
 	iverilog -g2012 -Wall -o $(SRAM_BUILD)/lint/model.vvp -s sram_model tb/models/sram_model.v
 	yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
 		read_verilog rtl/sram/sram_io.v rtl/sram/sram_ctrl.v; hierarchy -check -top sram_ctrl"
+
+# every gnt is a flip-flop output with no client input in its cone
+CI_TESTS += sram-gnt
+result-sram-gnt:
+	scripts/run_test.sh sram-gnt $(MAKE) --no-print-directory sram-gnt
+
+SRAM_GNT_SOURCE ?= rtl/sram/sram_ctrl.v
+
+sram-gnt:
+	yosys -q -p "read_verilog -DFRB_OOC rtl/sram/sram_io.v $(SRAM_GNT_SOURCE); hierarchy -check -top sram_ctrl; \
+		proc; flatten; opt_clean; \
+		select -assert-count 3 o:c?_gnt; \
+		select -assert-none w:c?_gnt %cie* i:c?_* %i; \
+		select -assert-none w:c?_gnt %cie* c:* %i; \
+		select -assert-count 3 w:c?_gnt %cie* %ci1 t:\$$adff %i"
+	@echo "sram-gnt: every gnt is registered"
 
 CI_TESTS += sram-dev
 result-sram-dev:

@@ -9,8 +9,17 @@ interface document. Every figure below is for the full configuration unless it s
 Controller pipeline
 -------------------
 
-A request is granted in the cycle it is presented (cycle n) and moves through fixed stages.
-Nothing inside the pipeline stalls, so read data returns in request order for every client.
+Every client has its own two-entry request slot (``sram_slot``). The slot's ``gnt`` is a
+register and is high whenever the slot can take a request in the present cycle, whether the
+client requests or not. A request is accepted in a cycle in which ``req`` and ``gnt`` are
+both high (cycle n), and one request is accepted in every such cycle. ``gnt`` depends on no
+input of the same cycle, so no path runs from one unit's request registers through the
+controller and back into a unit's grant logic. The second entry lets a client be accepted in
+every cycle while its slot issues one command per cycle.
+
+The arbiter works on the heads of the three slots and issues at most one command per cycle.
+A command issued in cycle m (m ≥ n + 1) moves through fixed stages. Nothing after the issue
+stalls, so read data returns in request order for every client.
 
 .. list-table::
    :header-rows: 1
@@ -19,45 +28,66 @@ Nothing inside the pipeline stalls, so read data returns in request order for ev
      - Stage
      - Content
    * - n
+     - slot
+     - request accepted into the client's slot
+   * - m
      - arbitration
-     - highest-priority request granted, or none
-   * - n+1
+     - the head of the highest occupied slot issued, or none
+   * - m+1
      - ``p1``
      - command, write data, client number
-   * - n+2
+   * - m+2
      - pad registers
      - address, ``ce_n``, ``we_n``, ``bw_n`` on the pins, sampled by the device in mid-cycle
-   * - n+3
+   * - m+3
      - ``d1``
      - write data with parity
-   * - n+4
+   * - m+4
      - pad registers
      - write data and output enable on ``dq``, sampled by the device in mid-cycle
-   * - n+5
+   * - m+5
      - input pad registers
      - read word captured
-   * - n+6
+   * - m+6
      - return
-     - ``rvalid``, ``rdata`` and ``rperr`` of the read granted in cycle n
+     - ``rvalid``, ``rdata`` and ``rperr`` of the read issued in cycle m
+
+A request that finds its slot empty and no higher slot occupied is issued in cycle n + 1,
+and its read data returns in cycle n + 7.
+
+A slot can still hold two requests accepted before a window of cycles begins, so up to two
+more commands of a client can be issued in the window than were accepted from it. The
+staging loader paces its accepted requests to at most 7,000 in any 10,000 cycles, so the
+device can see up to 7,002 of its reads in such a window. The full-size rate runs show
+7,001.
 
 Arbitration and stalls
 ----------------------
 
-Client 0 has the highest priority and client 2 the lowest. A grant goes to the highest
-client that requests, or to nobody. A lower client is never granted in place of a stalled
-higher one, so the ring writer cannot be starved. Writes are never stalled. A read is held
-in two cases:
+Client 0 has the highest priority and client 2 the lowest. The arbiter issues the head of
+the highest slot that holds a request, or nothing. A lower slot is never issued in place of
+a stalled higher one, so the ring writer cannot be starved. Writes are never stalled. A read
+is held in two cases:
 
-* The previous cycle granted a write (bus turnaround, see below).
-* The write granted two cycles earlier is to the same word. Its data reaches the device on
+* The previous cycle issued a write (bus turnaround, see below).
+* The write issued two cycles earlier is to the same word. Its data reaches the device on
   the edge where the read would be sampled, and the device is not relied on to forward it.
+  The word compare is made one cycle ahead, between the write in ``p1`` and every slot head,
+  so that it stays off the issue path. A read that entered the head of its slot in that
+  cycle has not been compared, and is held after a write to any word.
 
-Both holds last one cycle, so a request with nothing above it waits at most two cycles.
-Together they give the ordering rule of the unit interface: a read accepted after a write
-to the same word returns the new data, whatever the clients.
+Both holds last one cycle, so a head with no higher slot occupied waits at most two cycles.
 
-The grant depends combinationally on ``req`` and ``addr`` of the clients. A client must hold
-its request unchanged until it sees ``gnt``.
+Requests of one client are carried out in the order they were accepted. A request is also
+carried out after every request that a higher client had accepted in the same cycle or
+earlier, because a slot is issued only when every higher slot is empty. A request that a
+lower client accepted earlier can be overtaken by a later one of a higher client, so the
+order between those two is free. Only client 0 writes in the design, so the ordering rule
+of the unit interface holds: a read accepted in the same cycle as a write to the same word,
+or later, returns the new data.
+
+A request presented while ``gnt`` is low is not taken, and the client may keep it or
+withdraw it.
 
 I/O registers and bus turnaround
 --------------------------------
@@ -94,13 +124,15 @@ the sys reset) counts it. Lanes that are not written keep their stored parity.
 Reset
 -----
 
-The sys reset blocks every grant at once. A command granted before the reset still reaches
-the device, and a write still gets its data two cycles later, because the command and data
-stages have no reset. This keeps the device from taking a write from an undriven bus.
-Read returns are tracked by registers that the reset clears, so no word read before the
-reset is delivered after it. The first request after the reset is granted in the first
-cycle in which ``rst`` is low. The reset is expected from a reset synchronizer, so that it
-is asserted for at least one clock edge.
+The sys reset clears every ``gnt`` at once, so no request is accepted in reset. Requests
+already accepted still reach the device, because the slots keep issuing in reset and the
+slot entries and the command and data stages have no reset. This also keeps the device from
+taking a write from an undriven bus. Read returns are tracked by registers that the reset
+clears, in the slots and after the issue, so no word read before the reset is delivered
+after it, whether its command was still in a slot or already in flight. ``gnt`` is set at
+the first clock edge after the reset, so the first request after it is accepted in the
+second cycle in which ``rst`` is low. The reset is expected from a reset synchronizer, so
+that it is asserted for at least one clock edge.
 
 Ring writer
 -----------
@@ -169,10 +201,10 @@ Readout time
 ------------
 
 The reader spends 19 cycles per channel on the delay and one cycle per word, and the reads
-return six cycles after their grant. With the staging loader at its 70 % cap, a channel of
-L = 256 takes about 240 cycles, so a whole cutout is read from the SRAM in 0.5 ms. The
-packetizer is slower. At 40 % of the link, 1,024-byte chunks leave at 20.5 µs each, so a
-cutout takes 1.3 ms at L = 256 and 2.6 ms at L = 512.
+return seven cycles after they are accepted. With the staging loader at its 70 % cap, a
+channel of L = 256 takes about 240 cycles, so a whole cutout is read from the SRAM in
+0.5 ms. The packetizer is slower. At 40 % of the link, 1,024-byte chunks leave at 20.5 µs
+each, so a cutout takes 1.3 ms at L = 256 and 2.6 ms at L = 512.
 
 The oldest sample of a cutout is the start of channel 255's window, and it is overwritten
 when the writer reaches ``s_255 + 32,768``. At DM 1,000 (d = 18,233, δ_255 = 18,182) this is
@@ -233,6 +265,10 @@ An earlier version of the model also found that a read in the pad registers at a
 tracked after it and returned to the new client. The reset now clears the read tracking from
 the grant onward, and the testbench resets the controller with two reads in flight.
 
+The model issues a request in the cycle it is granted. It has not been extended by the
+request slots, so the slots, the registered ``gnt`` and the order between clients described
+under "Arbitration and stalls" are covered by the testbench alone.
+
 Verification
 ------------
 
@@ -246,6 +282,10 @@ Verification
      - ``make lint-sram``
      - Verilator lint of the RTL in both configurations, the SRAM model under Icarus, and
        the synthesis branch of the I/O cells under Yosys
+   * - ``sram-gnt``
+     - ``make sram-gnt``
+     - a Yosys check of the controller that every ``gnt`` is driven by a flip-flop, with no
+       combinational cell and no client input in its input cone
    * - ``sram-dev``
      - ``make sram-dev-run``
      - both controllers with the SRAM models in the reduced configuration, see below
@@ -259,22 +299,34 @@ Verification
      - ``make ooc-sram``
      - out-of-context place and route at 167 MHz
 
-The ``sram-dev`` testbench checks every read of every client against the writes accepted
-before it, and runs: the model's counterexamples as directed cases, byte writes merged in
-one word, stored bits flipped to give parity errors and their count, random traffic from
-all clients on eight words and on the whole array, sys resets in mid-traffic with an access
-in the first cycle after them, and the ring writer and cutout reader on a sample stream.
-The cutouts are checked against windows computed from the specification's formula: widths
-1 and 64, L = 64, 256 and 512, a low-DM candidate at the newest data, an overwritten
-window, windows before valid-from after power-up, after a reset and after a jump, and a
-bad parity byte. Every chunk without lost or invalid is compared byte by byte. With seed 1
-it checks about 390,000 reads and 432 chunks in 20 s. The SRAM models stop the simulation
-on any protocol violation, including bus contention.
+The ``sram-dev`` testbench follows the commands that leave the slots inside each controller.
+It checks every read of every client against the writes issued before it, every issued
+command against the oldest request accepted from its client, that no request is issued ahead
+of an older one of a higher client, that no slot holds more than two requests, and that no
+``gnt`` changes between clock edges while the clients change their requests at the falling
+edge. It runs: the model's counterexamples as directed cases, byte writes merged in one
+word, stored bits flipped to give parity errors and their count, random traffic from all
+clients on eight words and on the whole array, sys resets in mid-traffic with an access
+presented in the first cycle after them and accepted in the second, and the ring writer and
+cutout reader on a sample stream. ``+traffic_seed=N`` changes the random traffic. The
+cutouts are checked against windows computed from the specification's formula: widths 1 and
+64, L = 64, 256 and 512, a low-DM candidate at the newest data, an overwritten window,
+windows before valid-from after power-up, after a reset and after a jump, and a bad parity
+byte. Every chunk without lost or invalid is compared byte by byte. With seed 1 it checks
+about 390,000 reads and 432 chunks in 20 s. The SRAM models stop the simulation on any
+protocol violation, including bus contention.
 
 The testbench was run on three faulty copies of the RTL, outside the repository. It failed
 on each: without the same-word hold (read data differs), without the turnaround hold (bus
 contention in the SRAM model) and with the lost check removed (unmarked cutout bytes
-differ from the ring).
+differ from the ring). The first two were run again on the controller with slots, with the
+same result. Three more faulty copies of the controller failed as well: clients 1 and 2
+swapped in priority (a request issued ahead of an older one of a higher client), ``gnt``
+held high (more than two requests waiting), and the earlier controller with the grant
+formed from the requests, with one probe wire added (``gnt`` changed between clock edges).
+``make sram-gnt SRAM_GNT_SOURCE=...`` on that earlier controller fails and lists
+``c0_req`` to ``c2_req``, ``c0_we`` to ``c2_we`` and ``c0_addr`` to ``c2_addr`` in the cone
+of the grants.
 
 Out-of-context timing, seed 1, static placer, with the I/O cells as fabric registers:
 
@@ -287,9 +339,9 @@ Out-of-context timing, seed 1, static placer, with the I/O cells as fabric regis
      - Registers
      - RAM
    * - ``sram_ctrl``
-     - 217.2 MHz
-     - 290
-     - 312
+     - 184.3 MHz
+     - 475
+     - 670
      - none
    * - ``cutout_reader``
      - 189.7 MHz
@@ -298,11 +350,16 @@ Out-of-context timing, seed 1, static placer, with the I/O cells as fabric regis
      - 2 EBR, 13 LUT RAM
 
 The controller's register count includes the pad registers, which are fabric registers in
-this build. The first runs of the cutout reader reached 136, 148 and 165 MHz. The delay table
-output was then registered before the multiplier, the fetch ends were kept in registers, the
-queue head was registered before the window origin is formed, and the rounded delay was
-given its own cycle. The run record is in
-``runs/``.
+this build, and the slot registers for the write data of clients 1 and 2, whose inputs are
+constant in the design. In the same flow the controller without slots reached 198.3 MHz with
+267 logic cells and 312 registers. The first version of the slots compared the word of the
+write in the pads with the slot heads in the issue cycle and reached 152.0 MHz, below the
+167 MHz target, so the compare was moved a cycle ahead.
+
+The first runs of the cutout reader reached 136, 148 and 165 MHz. The delay table output was
+then registered before the multiplier, the fetch ends were kept in registers, the queue head
+was registered before the window origin is formed, and the rounded delay was given its own
+cycle. The run record is in ``runs/``.
 
 The controller was also synthesized with its I/O cells and packed by nextpnr against the
 board's pins for the top and the bottom SRAM. Every pin register was packed into the I/O

@@ -152,9 +152,9 @@ module ring_writer #(
                 end
             end
 
-            if (t_gnt & t_last)
+            if (t_valid & t_gnt & t_last)
                 t_done <= 1'b1;
-            if (b_gnt & b_last)
+            if (b_valid & b_gnt & b_last)
                 b_done <= 1'b1;
 
             if (jump)

@@ -48,28 +48,35 @@ module sram_ctrl (
     output wire        sram_zz
 );
 
-    // fixed priority
-    wire [1:0] top = c0_req ? 2'd0 : c1_req ? 2'd1 : 2'd2;
-    wire any_req = c0_req | c1_req | c2_req;
+    // one slot per client
+    wire        head_valid [0:2];
+    wire        head_we    [0:2];
+    wire [19:0] head_addr  [0:2];
+    wire [31:0] head_wdata [0:2];
+    wire [3:0]  head_be    [0:2];
+    wire        head_track [0:2];
+    wire [2:0]  pop;
 
-    reg        sel_we;
-    reg [19:0] sel_addr;
-    reg [31:0] sel_wdata;
-    reg [3:0]  sel_be;
+    sram_slot slot0 (
+        .clk(clk), .rst(rst),
+        .req(c0_req), .gnt(c0_gnt), .we(c0_we), .addr(c0_addr), .wdata(c0_wdata), .be(c0_be),
+        .pop(pop[0]), .head_valid(head_valid[0]), .head_we(head_we[0]), .head_addr(head_addr[0]),
+        .head_wdata(head_wdata[0]), .head_be(head_be[0]), .head_track(head_track[0])
+    );
 
-    always @(*) begin
-        case (top)
-            2'd0: begin
-                sel_we = c0_we; sel_addr = c0_addr; sel_wdata = c0_wdata; sel_be = c0_be;
-            end
-            2'd1: begin
-                sel_we = c1_we; sel_addr = c1_addr; sel_wdata = c1_wdata; sel_be = c1_be;
-            end
-            default: begin
-                sel_we = c2_we; sel_addr = c2_addr; sel_wdata = c2_wdata; sel_be = c2_be;
-            end
-        endcase
-    end
+    sram_slot slot1 (
+        .clk(clk), .rst(rst),
+        .req(c1_req), .gnt(c1_gnt), .we(c1_we), .addr(c1_addr), .wdata(c1_wdata), .be(c1_be),
+        .pop(pop[1]), .head_valid(head_valid[1]), .head_we(head_we[1]), .head_addr(head_addr[1]),
+        .head_wdata(head_wdata[1]), .head_be(head_be[1]), .head_track(head_track[1])
+    );
+
+    sram_slot slot2 (
+        .clk(clk), .rst(rst),
+        .req(c2_req), .gnt(c2_gnt), .we(c2_we), .addr(c2_addr), .wdata(c2_wdata), .be(c2_be),
+        .pop(pop[2]), .head_valid(head_valid[2]), .head_we(head_we[2]), .head_addr(head_addr[2]),
+        .head_wdata(head_wdata[2]), .head_be(head_be[2]), .head_track(head_track[2])
+    );
 
     // command stage (p1) and command registers in the pads (s2 is their copy in the fabric)
     reg        p1_valid = 1'b0;
@@ -81,24 +88,58 @@ module sram_ctrl (
 
     reg        s2_valid = 1'b0;
     reg        s2_we = 1'b0;
-    reg [19:0] s2_addr = 20'd0;
     reg [31:0] s2_wdata = 32'd0;
     reg [1:0]  s2_client = 2'd0;
+
+    // fixed priority over the slot heads
+    wire [1:0] top = head_valid[0] ? 2'd0 : head_valid[1] ? 2'd1 : 2'd2;
+    wire any_head = head_valid[0] | head_valid[1] | head_valid[2];
+
+    reg        sel_we, sel_hit, sel_track;
+    reg [19:0] sel_addr;
+    reg [31:0] sel_wdata;
+    reg [3:0]  sel_be;
 
     // a read is held for one cycle after a write, because the device drives read data half a
     // cycle before the write data is released. It is held once more when the write in the pads
     // is to the same word, because that write's data reaches the device on the read's edge.
+    // The word compare is made a cycle ahead against the write in p1, to keep it off the
+    // issue path. A head loaded at that edge has not been compared and counts as a hit.
+    reg [2:0] hits = 3'b000;
+
+    always @(posedge clk) begin
+        hits[0] <= p1_valid & p1_we & (~head_valid[0] | pop[0] | (p1_addr == head_addr[0]));
+        hits[1] <= p1_valid & p1_we & (~head_valid[1] | pop[1] | (p1_addr == head_addr[1]));
+        hits[2] <= p1_valid & p1_we & (~head_valid[2] | pop[2] | (p1_addr == head_addr[2]));
+    end
+
+    always @(*) begin
+        case (top)
+            2'd0: begin
+                sel_we = head_we[0]; sel_addr = head_addr[0]; sel_wdata = head_wdata[0];
+                sel_be = head_be[0]; sel_hit = hits[0]; sel_track = head_track[0];
+            end
+            2'd1: begin
+                sel_we = head_we[1]; sel_addr = head_addr[1]; sel_wdata = head_wdata[1];
+                sel_be = head_be[1]; sel_hit = hits[1]; sel_track = head_track[1];
+            end
+            default: begin
+                sel_we = head_we[2]; sel_addr = head_addr[2]; sel_wdata = head_wdata[2];
+                sel_be = head_be[2]; sel_hit = hits[2]; sel_track = head_track[2];
+            end
+        endcase
+    end
+
     wire turnaround = p1_valid & p1_we;
-    wire same_word = s2_valid & s2_we & (s2_addr == sel_addr);
-    wire stall = ~sel_we & (turnaround | same_word);
-    wire grant = any_req & ~stall & ~rst;
+    wire stall = ~sel_we & (turnaround | sel_hit);
 
-    assign c0_gnt = grant & (top == 2'd0);
-    assign c1_gnt = grant & (top == 2'd1);
-    assign c2_gnt = grant & (top == 2'd2);
+    // slots keep issuing under reset, so that every accepted write reaches the device
+    wire issue = any_head & ~stall;
 
-    // granted commands always reach the device, with their write data. Only the read returns
-    // are tracked under reset, so that no word read before a reset is delivered after it.
+    assign pop = {3{issue}} & {top == 2'd2, top == 2'd1, top == 2'd0};
+
+    // only the read returns are tracked under reset, so that no word read before a reset
+    // is delivered after it
     reg p1_track = 1'b0, s2_track = 1'b0;
 
     always @(posedge clk or posedge rst) begin
@@ -106,16 +147,16 @@ module sram_ctrl (
             p1_track <= 1'b0;
             s2_track <= 1'b0;
         end else begin
-            p1_track <= grant & ~sel_we;
+            p1_track <= issue & sel_track;
             s2_track <= p1_track;
         end
     end
 
     always @(posedge clk)
-        p1_valid <= grant;
+        p1_valid <= issue;
 
     always @(posedge clk) begin
-        if (grant) begin
+        if (issue) begin
             p1_we <= sel_we;
             p1_addr <= sel_addr;
             p1_wdata <= sel_wdata;
@@ -129,7 +170,6 @@ module sram_ctrl (
     always @(posedge clk) begin
         s2_valid <= p1_valid;
         s2_we <= p1_we;
-        s2_addr <= p1_addr;
         s2_wdata <= p1_wdata;
         s2_client <= p1_client;
     end
@@ -238,6 +278,84 @@ module sram_ctrl (
             perr_count <= 32'd0;
         else if (r_valid)
             perr_count <= perr_sum[32] ? 32'hffff_ffff : perr_sum[31:0];
+    end
+
+endmodule
+
+module sram_slot (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        req,
+    output reg         gnt = 1'b0,
+    input  wire        we,
+    input  wire [19:0] addr,
+    input  wire [31:0] wdata,
+    input  wire [3:0]  be,
+
+    input  wire        pop,
+    output reg         head_valid = 1'b0,
+    output reg         head_we = 1'b0,
+    output reg  [19:0] head_addr = 20'd0,
+    output reg  [31:0] head_wdata = 32'd0,
+    output reg  [3:0]  head_be = 4'd0,
+    output reg         head_track = 1'b0
+);
+
+    reg        spare_valid = 1'b0;
+    reg        spare_we = 1'b0;
+    reg [19:0] spare_addr = 20'd0;
+    reg [31:0] spare_wdata = 32'd0;
+    reg [3:0]  spare_be = 4'd0;
+    reg        spare_track = 1'b0;
+
+    // gnt is only high with the spare entry empty
+    wire take = req & gnt;
+    wire head_free = ~head_valid | pop;
+    wire spare_next = ~head_free & (spare_valid | take);
+
+    // the entries have no reset, so an accepted command is never lost
+    always @(posedge clk) begin
+        if (head_free)
+            head_valid <= spare_valid | take;
+        spare_valid <= spare_next;
+    end
+
+    // gnt is a register, so that no client input reaches a grant in the same cycle. The
+    // spare entry lets a client be accepted in every cycle while its head is issued.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            gnt <= 1'b0;
+        else
+            gnt <= ~spare_next;
+    end
+
+    always @(posedge clk) begin
+        if (gnt) begin
+            spare_we <= we;
+            spare_addr <= addr;
+            spare_wdata <= wdata;
+            spare_be <= be;
+        end
+        if (head_free) begin
+            head_we <= spare_valid ? spare_we : we;
+            head_addr <= spare_valid ? spare_addr : addr;
+            head_wdata <= spare_valid ? spare_wdata : wdata;
+            head_be <= spare_valid ? spare_be : be;
+        end
+    end
+
+    // reads accepted before a reset are carried out but not returned
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            spare_track <= 1'b0;
+            head_track <= 1'b0;
+        end else begin
+            if (gnt)
+                spare_track <= ~we;
+            if (head_free)
+                head_track <= spare_valid ? spare_track : ~we;
+        end
     end
 
 endmodule

@@ -55,6 +55,7 @@ module back_rates;
     wire [31:0] c_rdata [0:1][0:2];
     wire [3:0]  c_rperr [0:1][0:2];
     wire [31:0] perr_count [0:1];
+    wire        loader_issue [0:1];
 
     genvar dev;
     generate
@@ -80,6 +81,9 @@ module back_rates;
                 .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_bw_n(sram_bw_n),
                 .sram_oe_n(sram_oe_n), .sram_adv_ld_n(sram_adv_ld_n), .sram_zz(sram_zz)
             );
+
+            // loader commands leaving the controller for the device
+            assign loader_issue[dev] = controller.pop[1];
 
             sram_model #(.ABITS(ABITS), .NAME(dev ? "bottom" : "top"), .SALT(dev)) device (
                 .clk(sram_clk), .cen_n(sram_cen_n), .ce_n(sram_ce_n), .we_n(sram_we_n),
@@ -253,6 +257,9 @@ module back_rates;
     bit     loader_history [0:1][0:WINDOW-1];
     integer loader_in_window [0:1];
     integer loader_window_max [0:1];
+    bit     issue_history [0:1][0:WINDOW-1];
+    integer issue_in_window [0:1];
+    integer issue_window_max [0:1];
     bit     reads_history [0:1][0:WINDOW-1];
     integer reads_in_window [0:1];
     integer reads_window_max [0:1];
@@ -266,10 +273,13 @@ module back_rates;
             end
             for (int i = 0; i < WINDOW; i++) begin
                 loader_history[device][i] = 1'b0;
+                issue_history[device][i] = 1'b0;
                 reads_history[device][i] = 1'b0;
             end
             loader_in_window[device] = 0;
             loader_window_max[device] = 0;
+            issue_in_window[device] = 0;
+            issue_window_max[device] = 0;
             reads_in_window[device] = 0;
             reads_window_max[device] = 0;
         end
@@ -280,18 +290,26 @@ module back_rates;
         if (!rst) begin
             for (int device = 0; device < 2; device++) begin
                 for (int client = 0; client < 3; client++) begin
-                    if (c_gnt[device][client])
+                    if (c_req[device][client] && c_gnt[device][client])
                         grants[device][client] += 1;
                     if (c_rvalid[device][client])
                         read_words[device][client] += 1;
                 end
-                loader_in_window[device] += int'(c_gnt[device][1]) - int'(loader_history[device][window_slot]);
-                loader_history[device][window_slot] = c_gnt[device][1];
-                if (loader_in_window[device] > loader_window_max[device])
-                    loader_window_max[device] = loader_in_window[device];
+                begin
+                    bit accepted;
+                    accepted = c_req[device][1] & c_gnt[device][1];
+                    loader_in_window[device] += int'(accepted) - int'(loader_history[device][window_slot]);
+                    loader_history[device][window_slot] = accepted;
+                    if (loader_in_window[device] > loader_window_max[device])
+                        loader_window_max[device] = loader_in_window[device];
+                end
+                issue_in_window[device] += int'(loader_issue[device]) - int'(issue_history[device][window_slot]);
+                issue_history[device][window_slot] = loader_issue[device];
+                if (issue_in_window[device] > issue_window_max[device])
+                    issue_window_max[device] = issue_in_window[device];
                 begin
                     bit read;
-                    read = c_gnt[device][1] | c_gnt[device][2];
+                    read = (c_req[device][1] & c_gnt[device][1]) | (c_req[device][2] & c_gnt[device][2]);
                     reads_in_window[device] += int'(read) - int'(reads_history[device][window_slot]);
                     reads_history[device][window_slot] = read;
                     if (reads_in_window[device] > reads_window_max[device])
@@ -607,6 +625,8 @@ module back_rates;
             string name = device ? "bottom" : "top";
             report({name, " loader share, busiest 10,000 clocks"}, share(loader_window_max[device], WINDOW), "<=",
                    70.0, "%");
+            $display("RATE %-44s %16.9g    (commands leaving the slot, no target)",
+                     {name, " loader device cycles, busiest 10,000"}, share(issue_window_max[device], WINDOW));
             $display("RATE %-44s %16.9g    (loader and cutout reader, no target)", {name, " all reads, share over the run"},
                      share(grants[device][1] + grants[device][2], clocks));
             $display("RATE %-44s %16.9g    (loader and cutout reader, no target)",

@@ -54,6 +54,12 @@ module sram_dev_tb;
     wire [3:0]  rperr [0:1][0:2];
     wire [31:0] perr_count [0:1];
 
+    // commands leaving the slots, seen inside the controllers
+    wire        issue [0:1];
+    wire [1:0]  issue_client [0:1];
+    wire        issue_we [0:1];
+    wire [19:0] issue_addr [0:1];
+
     // ring writer and cutout reader
     wire        rw_req [0:1];
     wire        rw_we [0:1];
@@ -106,6 +112,11 @@ module sram_dev_tb;
                 .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_bw_n(sram_bw_n),
                 .sram_oe_n(sram_oe_n), .sram_adv_ld_n(sram_adv_ld_n), .sram_zz(sram_zz)
             );
+
+            assign issue[dev] = controller.issue;
+            assign issue_client[dev] = controller.top;
+            assign issue_we[dev] = controller.sel_we;
+            assign issue_addr[dev] = controller.sel_addr;
 
             sram_model #(.ABITS(ABITS), .NAME(dev ? "bottom" : "top"), .SALT(dev)) device (
                 .clk(sram_clk), .cen_n(sram_cen_n), .ce_n(sram_ce_n), .we_n(sram_we_n),
@@ -193,7 +204,7 @@ module sram_dev_tb;
         .co_rdata(co_rdata), .co_done(co_done)
     );
 
-    // reference contents in accepted order, and expected reads per client
+    // reference contents in issue order, and expected reads per client
     reg [31:0] ref_data  [0:1][0:NWORDS-1];
     reg [3:0]  ref_known [0:1][0:NWORDS-1];
     reg [3:0]  ref_bad   [0:1][0:NWORDS-1];
@@ -205,7 +216,16 @@ module sram_dev_tb;
     integer    exp_rd [0:1][0:2];
     integer    reads_checked = 0;
     reg        taken [0:1][0:2];
-    reg        raw_flag [0:1][0:2];
+
+    // requests accepted and not yet issued, per client
+    reg        wait_we    [0:1][0:2][0:7];
+    reg [19:0] wait_addr  [0:1][0:2][0:7];
+    reg [31:0] wait_wdata [0:1][0:2][0:7];
+    reg [3:0]  wait_be    [0:1][0:2][0:7];
+    reg        wait_track [0:1][0:2][0:7];
+    integer    wait_cycle [0:1][0:2][0:7];
+    integer    wait_in [0:1][0:2];
+    integer    wait_out [0:1][0:2];
 
     integer d, c, n;
     initial begin
@@ -218,6 +238,8 @@ module sram_dev_tb;
             for (c = 0; c < 3; c = c + 1) begin
                 exp_wr[d][c] = 0;
                 exp_rd[d][c] = 0;
+                wait_in[d][c] = 0;
+                wait_out[d][c] = 0;
                 gen_req[d][c] = 1'b0;
                 gen_we[d][c] = 1'b0;
                 gen_addr[d][c] = 20'd0;
@@ -228,30 +250,61 @@ module sram_dev_tb;
         end
     end
 
+    // the command issued in this cycle must be the oldest one of its client, and no higher
+    // client may hold a request accepted in the same cycle or earlier
+    task issued(input integer dv);
+        integer cl, hi, slot, lane, entry;
+        begin
+            cl = issue_client[dv];
+            if (wait_out[dv][cl] == wait_in[dv][cl]) begin
+                fail("command issued with nothing accepted");
+            end else begin
+                slot = wait_out[dv][cl] % 8;
+                if (issue_we[dv] !== wait_we[dv][cl][slot] || issue_addr[dv] !== wait_addr[dv][cl][slot])
+                    fail("issued command differs from the accepted one");
+                for (hi = 0; hi < cl; hi = hi + 1)
+                    if (wait_out[dv][hi] != wait_in[dv][hi] &&
+                        wait_cycle[dv][hi][wait_out[dv][hi] % 8] <= wait_cycle[dv][cl][slot])
+                        fail("request issued ahead of an older one of a higher client");
+                if (wait_we[dv][cl][slot]) begin
+                    for (lane = 0; lane < 4; lane = lane + 1) begin
+                        if (wait_be[dv][cl][slot][lane]) begin
+                            ref_data[dv][wait_addr[dv][cl][slot]][8*lane +: 8] = wait_wdata[dv][cl][slot][8*lane +: 8];
+                            ref_known[dv][wait_addr[dv][cl][slot]][lane] = 1'b1;
+                            ref_bad[dv][wait_addr[dv][cl][slot]][lane] = 1'b0;
+                        end
+                    end
+                end else if (wait_track[dv][cl][slot] && !rst) begin
+                    entry = exp_wr[dv][cl] % 64;
+                    exp_data[dv][cl][entry] = ref_data[dv][wait_addr[dv][cl][slot]];
+                    exp_mask[dv][cl][entry] = ref_known[dv][wait_addr[dv][cl][slot]];
+                    exp_bad[dv][cl][entry] = ref_bad[dv][wait_addr[dv][cl][slot]];
+                    exp_wr[dv][cl] = exp_wr[dv][cl] + 1;
+                end
+                wait_out[dv][cl] = wait_out[dv][cl] + 1;
+            end
+        end
+    endtask
+
     task observe(input integer dv, input integer cl);
         reg [31:0] wanted;
         reg [31:0] got_mask;
         integer slot, lane;
         begin
             taken[dv][cl] = req[dv][cl] & gnt[dv][cl];
-            if (gnt[dv][cl] && !req[dv][cl])
-                fail("grant without request");
             if (gnt[dv][cl] && rst)
                 fail("grant during reset");
-            if (gnt[dv][cl] && we[dv][cl]) begin
-                for (lane = 0; lane < 4; lane = lane + 1) begin
-                    if (be[dv][cl][lane]) begin
-                        ref_data[dv][addr[dv][cl]][8*lane +: 8] = wdata[dv][cl][8*lane +: 8];
-                        ref_known[dv][addr[dv][cl]][lane] = 1'b1;
-                        ref_bad[dv][addr[dv][cl]][lane] = 1'b0;
-                    end
-                end
-            end else if (gnt[dv][cl]) begin
-                slot = exp_wr[dv][cl] % 64;
-                exp_data[dv][cl][slot] = ref_data[dv][addr[dv][cl]];
-                exp_mask[dv][cl][slot] = ref_known[dv][addr[dv][cl]];
-                exp_bad[dv][cl][slot] = ref_bad[dv][addr[dv][cl]];
-                exp_wr[dv][cl] = exp_wr[dv][cl] + 1;
+            if (taken[dv][cl]) begin
+                if (wait_in[dv][cl] - wait_out[dv][cl] == 2)
+                    fail("more than two requests accepted and waiting");
+                slot = wait_in[dv][cl] % 8;
+                wait_we[dv][cl][slot] = we[dv][cl];
+                wait_addr[dv][cl][slot] = addr[dv][cl];
+                wait_wdata[dv][cl][slot] = wdata[dv][cl];
+                wait_be[dv][cl][slot] = be[dv][cl];
+                wait_track[dv][cl][slot] = 1'b1;
+                wait_cycle[dv][cl][slot] = cycle;
+                wait_in[dv][cl] = wait_in[dv][cl] + 1;
             end
             if (rvalid[dv][cl]) begin
                 if (rst) begin
@@ -272,7 +325,7 @@ module sram_dev_tb;
                     if ((rdata[dv][cl] & got_mask) !== (wanted & got_mask)) begin
                         $display("  device %0d client %0d read %h expected %h mask %h", dv, cl,
                                  rdata[dv][cl], wanted, got_mask);
-                        fail("read data differs from the accepted order");
+                        fail("read data differs from the issue order");
                     end
                     if ((rperr[dv][cl] & exp_mask[dv][cl][slot]) !== exp_bad[dv][cl][slot])
                         fail("parity flags differ");
@@ -283,15 +336,44 @@ module sram_dev_tb;
         end
     endtask
 
+    // a reset drops the reads in flight and those accepted but not yet issued
     always @(posedge clk) begin : scoreboard
-        integer dv, cl;
+        integer dv, cl, k;
         for (dv = 0; dv < 2; dv = dv + 1) begin
+            if (issue[dv])
+                issued(dv);
             for (cl = 0; cl < 3; cl = cl + 1) begin
                 observe(dv, cl);
-                if (rst)
+                if (rst) begin
                     exp_rd[dv][cl] = exp_wr[dv][cl];
+                    for (k = 0; k < 8; k = k + 1)
+                        wait_track[dv][cl][k] = 1'b0;
+                end
             end
         end
+    end
+
+    // gnt is a register, so it must not move between clock edges when the clients change
+    // their requests at the falling edge
+    reg gnt_after_edge [0:1][0:2];
+
+    always @(posedge clk) begin : gnt_sample
+        integer dv, cl;
+        #1;
+        for (dv = 0; dv < 2; dv = dv + 1)
+            for (cl = 0; cl < 3; cl = cl + 1)
+                gnt_after_edge[dv][cl] = gnt[dv][cl];
+    end
+
+    always @(negedge clk) begin : gnt_stable
+        integer dv, cl;
+        #1;
+        for (dv = 0; dv < 2; dv = dv + 1)
+            for (cl = 0; cl < 3; cl = cl + 1)
+                if (!rst && gnt[dv][cl] !== gnt_after_edge[dv][cl]) begin
+                    $display("  device %0d client %0d", dv, cl);
+                    fail("gnt changed between clock edges");
+                end
     end
 
     // random traffic, driven at the falling edge
@@ -299,6 +381,11 @@ module sram_dev_tb;
     integer addr_span = 8;
     reg random_on = 1'b0;
     reg [31:0] rng = 32'h1234_5678;
+    reg [31:0] traffic_seed;
+
+    initial
+        if ($value$plusargs("traffic_seed=%d", traffic_seed))
+            rng = 32'h1234_5678 ^ (traffic_seed * 32'h9e37_79b9);
 
     function [31:0] next_random(input [31:0] value);
         reg [31:0] x;
@@ -330,7 +417,8 @@ module sram_dev_tb;
         end
     end
 
-    // one directed access; returns once it is granted
+    // one directed access, started at a falling edge; returns at the falling edge after the
+    // rising edge that accepts it
     task automatic access(input integer dv, input integer cl, input write, input [19:0] word,
                 input [31:0] data, input [3:0] lanes);
         begin
@@ -339,9 +427,8 @@ module sram_dev_tb;
             gen_addr[dv][cl] = word;
             gen_wdata[dv][cl] = data;
             gen_be[dv][cl] = lanes;
-            @(posedge clk);
             while (!gnt[dv][cl])
-                @(posedge clk);
+                @(negedge clk);
             @(negedge clk);
             gen_req[dv][cl] = 1'b0;
         end
@@ -371,14 +458,13 @@ module sram_dev_tb;
         end
     endtask
 
-    // grant cycle of the last directed access
-    integer granted_at [0:1][0:2];
-    always @(posedge clk) begin : grant_times
-        integer dv, cl;
+    // issue cycle of the last directed access
+    integer issued_at [0:1][0:2];
+    always @(posedge clk) begin : issue_times
+        integer dv;
         for (dv = 0; dv < 2; dv = dv + 1)
-            for (cl = 0; cl < 3; cl = cl + 1)
-                if (gnt[dv][cl])
-                    granted_at[dv][cl] <= cycle;
+            if (issue[dv])
+                issued_at[dv][issue_client[dv]] <= cycle;
     end
 
     task controller_cases;
@@ -393,9 +479,9 @@ module sram_dev_tb;
                     access(0, 1, 1'b0, 20'd5, 32'd0, 4'hf);
                 end
             join
-            if (granted_at[0][1] - granted_at[0][0] != 2)
-                fail("read after write not held for the turnaround");
             drain;
+            if (issued_at[0][1] - issued_at[0][0] != 2)
+                fail("read after write not held for the turnaround");
 
             // write then read of the same word: one more cycle for the write data edge
             fork
@@ -405,9 +491,9 @@ module sram_dev_tb;
                     access(1, 2, 1'b0, 20'd9, 32'd0, 4'hf);
                 end
             join
-            if (granted_at[1][2] - granted_at[1][0] != 3)
-                fail("read of a word just written not held for its data edge");
             drain;
+            if (issued_at[1][2] - issued_at[1][0] != 3)
+                fail("read of a word just written not held for its data edge");
 
             // byte writes merged in one word, read back by every client
             access(0, 2, 1'b1, 20'd12, 32'haaaa_aaaa, 4'b1000);
@@ -436,15 +522,13 @@ module sram_dev_tb;
             gen_wdata[1][0] = 32'h5566_7788;
             gen_be[1][0] = 4'hf;
             rst = 1'b0;
-            @(posedge clk);
-            if (!gnt[1][0])
-                fail("no grant in the first cycle after reset");
+            if (gnt[1][0] || gnt[1][1])
+                fail("grant in the first cycle after reset");
+            @(negedge clk);
+            if (!gnt[1][0] || !gnt[1][1])
+                fail("no grant in the second cycle after reset");
             @(negedge clk);
             gen_req[1][0] = 1'b0;
-            @(posedge clk);
-            while (!gnt[1][1])
-                @(posedge clk);
-            @(negedge clk);
             gen_req[1][1] = 1'b0;
             access(1, 2, 1'b0, 20'd21, 32'd0, 4'hf);
             drain;
@@ -771,6 +855,54 @@ module sram_dev_tb;
         end
     endtask
 
+    // valid-from checked at every commit while the counters are forced far ahead of it
+    reg        follow_on = 1'b0;
+    reg [31:0] follow_from = 32'd0;
+
+    always @(posedge clk) begin
+        if (follow_on && deg_valid) begin
+            if (deg_j - follow_from >= 32'd1 << 24)
+                follow_from = deg_j - (32'd1 << 24);
+            if (valid_from != follow_from) begin
+                $display("  written %0d valid-from %0d expected %0d", deg_j, valid_from, follow_from);
+                fail("valid-from does not follow 2^24 samples behind");
+            end
+        end
+    end
+
+    // the written index forced to 300 samples short of a distance past valid-from, then a
+    // cutout 100 samples either side of the crossing
+    task long_run(input [32:0] distance);
+        reg [31:0] crossing;
+        begin
+            @(negedge clk);
+            while (norm_k != 8'd0 || gap_left == 0)
+                @(negedge clk);
+            stream_on = 1'b0;
+            while (ring_written != next_j - 32'd1)
+                @(negedge clk);
+            repeat (4) @(negedge clk);
+            follow_from = valid_from;
+            crossing = valid_from + distance[31:0];
+            next_j = crossing - 32'd300;
+            writer.ring_written = next_j - 32'd1;
+            warm_from = 32'd0;
+            degraded_from = 32'd0;
+            degraded_to = 32'd0;
+            report_seen = 1'b0;
+            follow_on = 1'b1;
+            stream_on = 1'b1;
+
+            wait_written(crossing - 32'd100);
+            submit(15'd20, crossing - 32'd100, 3'd3, CLEAN);
+            wait_written(crossing + 32'd100);
+            submit(15'd20, crossing + 32'd100, 3'd3, CLEAN);
+            wait_written(crossing + 32'd200);
+            wait_cutouts;
+            follow_on = 1'b0;
+        end
+    endtask
+
     task ring_cases;
         reg [31:0] j0, t;
         begin
@@ -875,6 +1007,13 @@ module sram_dev_tb;
             submit(15'd40, t + 32'd10, 3'd0, INVALID);
             submit(15'd20, ring_written - 32'd5, 3'd0, CLEAN);
             wait_cutouts;
+
+            // 2^24, 2^31 and 2^32 samples after valid-from was set
+            sample_gap = 100;
+            long_run(33'd1 << 24);
+            long_run(33'd1 << 31);
+            long_run(33'd1 << 32);
+            sample_gap = 600;
 
             stream_on = 1'b0;
             random_on = 1'b0;
