@@ -405,6 +405,44 @@ on a request flip-flop that its own reset clears and must see the loop reported.
 clears, as the register file does, and checks that only the requested domain resets and
 that each length lies within the table.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The ``sys`` and ``chan`` resets of ``clock_reset`` are roots that drive no unit directly.
+``frb_top`` gives every unit its own registered copy of each reset it uses, a
+``reset_copy`` instance named ``u_sys_rst_<unit>`` or ``u_chan_rst_<unit>``. A copy is one
+flip-flop that the root sets asynchronously and that clears on the next edge of its clock
+after the root has cleared. Every copy therefore asserts with the root and leaves reset
+exactly one clock after it, so all units of a domain still leave reset on the same edge.
+The ``sys_rst`` and ``chan_rst`` nets of ``frb_top``, which its own logic and the top-level
+testbench use, are copies as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - Copies
+   * - ``sys``
+     - ``top``, ``cap_a``, ``cap_b``, ``time``, ``power``, ``norm``, ``sram_t``, ``sram_b``,
+       ``ring``, ``engine``, ``boxcar``, ``sifter``, ``cutout``, ``eth``
+   * - ``chan``
+     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``, ``coef``, ``fir_a``, ``fir_b``,
+       ``fft_a``, ``fft_b``, ``power``
+
+As single nets the two resets had 5,759 and 1,411 loads spread over the die, and nextpnr
+times the release at the LSR input of each flip-flop like a data input within one clock
+period. With the copies the root drives 14 or 11 flip-flops, and each copy drives the
+flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its register
+``keep``, because Yosys would otherwise merge the identical copies back into one register.
+
+The units thus see each reset one ``sys`` or ``chan`` cycle longer than the root. A
+register-requested ``sys`` reset lasts 20 ``sys`` cycles at the units, against the 19 of the
+table above, and every unit leaves a ``sys`` or ``chan`` reset four cycles of its clock
+after the sources drop. A crossing takes the reset of its other side through a synchronizer,
+so a lag of one cycle on each side changes nothing that the crossing relies on. The
+``cap_a``, ``cap_b`` and ``eth_rx`` resets are not copied, because each drives only the
+logic of one small unit.
+
 Port summary
 ------------
 

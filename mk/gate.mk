@@ -22,8 +22,8 @@ gate-netlist: $(GATE_NETLIST)
 # RAM model loops through its data input, so those four warnings are waived for the whole run.
 # The C++ of the netlist is compiled at -O1 in small functions, because at -Os a first build had
 # compiled 3 of its 123 files after four minutes.
-# The library's DP16KD has ports and no behaviour, so the gate models are read ahead of it and
-# Verilator keeps the first definition.
+# The library's DP16KD has ports and no behaviour, and Verilator rejects its TRELLIS_IO, so the
+# gate models are read ahead of it and Verilator keeps the first definition.
 $(GATE_BIN): $(GATE_NETLIST) $(GATE_TB) mk/gate.mk
 	test -f $(YOSYS_ECP5)/cells_sim.v
 	rm -rf $(GATE_BUILD)/obj
@@ -34,7 +34,13 @@ $(GATE_BIN): $(GATE_NETLIST) $(GATE_TB) mk/gate.mk
 		$(GATE_TB) $(GATE_NETLIST) $(GATE_RTL)/sram/sram_io.v $(GATE_RTL)/io/ecp5_models.v \
 		$(YOSYS_ECP5)/cells_sim.v --Mdir $(GATE_BUILD)/obj -o Vtb_top
 
+GATE_RUN = python3 tb/top/run_top.py --bin $(GATE_BIN) --stimulus $(TOP_STIMULUS) \
+	--model $(MODEL_BUILD)/bin/frb_model --work $(GATE_BUILD) --timeout $(GATE_TIMEOUT)
+
+# as in top-smoke, the replay comparison on the netlist's records must fail on a wrong event
 gate-smoke: $(GATE_BIN)
 	$(MAKE) --no-print-directory $(TOP_STIMULUS) $(MODEL_BUILD)/bin/frb_model
-	python3 tb/top/run_top.py --bin $(GATE_BIN) --stimulus $(TOP_STIMULUS) --model $(MODEL_BUILD)/bin/frb_model \
-		--work $(GATE_BUILD) --timeout $(GATE_TIMEOUT) smoke
+	$(GATE_RUN) smoke
+	if $(GATE_RUN) smoke --compare-only --wrong-event time > $(GATE_BUILD)/smoke-wrong-time.log 2>&1; then \
+		echo "a wrong time event went unnoticed"; exit 1; fi
+	grep -m 2 -E '$(TOP_COMPARED)' $(GATE_BUILD)/smoke-wrong-time.log

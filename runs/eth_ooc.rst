@@ -156,3 +156,58 @@ have the same path.
 The unit uses 4,088 LUT4 and 573 CCU2C cells, about 5,200 LUTs in all, above the 4,000
 estimated for it in the requirements. The largest parts are the register read groups, the
 384-bit header register of the packetizer and its loading, and the 64-bit timestamp.
+
+After the MDIO master and the checksum
+--------------------------------------
+
+``mdio_master``, the UDP checksum check and the second frame slot of ``eth_rx_frame`` were
+then added, and the unit was run again with ``flow/ooc_eth.sh`` on two threads. A run on an
+earlier state of ``eth_rx_frame`` met both clocks with seed 1:
+
+::
+
+    Info: Max frequency for clock 'eth_rx_clk': 208.07 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock    'sys_clk': 176.15 MHz (PASS at 167.00 MHz)
+
+The same run on the present RTL misses ``sys_clk`` by 0.03 ns with seed 1, and a second run
+of seed 1 gave the same figures and the same placement checksum:
+
+::
+
+    Info: Max frequency for clock 'eth_rx_clk': 239.01 MHz (PASS at 167.00 MHz)
+    ERROR: Max frequency for clock    'sys_clk': 166.17 MHz (FAIL at 167.00 MHz)
+
+The longest path starts at the first-byte flag of the FIFO word, passes the byte index
+multiplexer of ``eth_rx_frame`` (0 on a first byte, otherwise the count) and ends in a
+register of the byte decode that is formed a cycle ahead of the checks, 6.02 ns in six LUTs,
+of which 4.54 ns are routing. The flag and the count could be decoded separately and
+combined in the last LUT, which was not tried. The miss stands until a run of seed 1 meets
+the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``sys_clk`` MHz, run 22
+     - ``sys_clk`` MHz, now
+     - ``eth_rx_clk`` MHz, run 22
+     - ``eth_rx_clk`` MHz, now
+   * - 1
+     - 175.9
+     - 166.2 (missed)
+     - 191.8
+     - 239.0
+   * - 2
+     - 159.8 (missed)
+     - 169.1
+     - 210.8
+     - 190.3
+   * - 3
+     - 182.0
+     - 177.4
+     - 225.3
+     - 217.6
+
+The unit now uses 4,447 LUT4, 630 CCU2C, 4,817 flip-flops and 2 DP16KD, against 4,088 LUT4
+and 573 CCU2C before. No run of the unit inside the whole design was made for these
+figures.

@@ -18,11 +18,13 @@ Structure
      - Role
    * - ``Ring``
      - both SRAM devices as 36-bit words with byte parity, the ring writer, the ring status
-       (written index, valid-from index) and the degraded runs
+       (written index, valid-from index) and the degraded runs. ``store`` writes chosen
+       channels of a sample only, for a sample that a sys reset cut short.
    * - ``load_block``, ``trial_sums``
      - the staging loader and the channel sums of one trial
-   * - ``find_candidates``, ``trial_snr``
-     - prefix sums, boxcars, S/N and raw candidates of one trial
+   * - ``find_candidates``, ``trial_snr``, ``eligible_widths``
+     - prefix sums, boxcars, S/N and raw candidates of one trial, with the widths whose
+       sweep starts at or after the valid-from index
    * - ``Sifter``
      - the cluster table with its join, replace and release rules
    * - ``estimate``
@@ -49,10 +51,12 @@ Decisions
 The specification leaves the points below open. The model settles them as follows, and
 the RTL must do the same.
 
-* **Valid-from index.** Until the first warm sample after power-up, a sys reset or a jump
-  of the written index, the valid-from index is one past the newest written sample. The
-  first warm sample then becomes the valid-from index. A sample that is not warm after
-  that does not move it.
+* **Valid-from index.** A written sample that is not warm moves the valid-from index one
+  past itself. The first warm sample after power-up, a sys reset, a jump of the written
+  index or a sample that was not warm becomes the valid-from index. A jump is a sample that
+  does not follow the newest written one, or the first sample committed after a count
+  restore (``Ring::mark_jump``). A written warm sample j that would leave the index more
+  than 2^24 samples (``kValidReach``) behind moves it to j − 2^24.
 * **Block start.** The start of the next block is ``max(t0 + TBLOCK, valid-from rounded up
   to a multiple of 4)``, evaluated while the engine waits for the block, so that a jump of
   the valid-from index during the wait is taken into account. The block starts when
@@ -73,7 +77,8 @@ the RTL must do the same.
   of channel 0's window. Each fetched word (four samples from ``s``) is marked lost when
   ``ring_written − s`` is at least the ring length, and invalid when ``s`` is before the
   valid-from index or ``s + 3`` is after ``ring_written``. The bytes of a lost word are
-  not defined and must not be compared.
+  not defined and must not be compared. A replay marks each word against the valid-from
+  index that the device's reader saw when the word came back (``reader_view``).
 * **Candidate number.** Released candidates are numbered from 0 after each sys reset.
 * **Parity errors.** An injected parity error inverts the stored parity bit of one byte
   lane. A later write to that lane stores fresh parity and clears the error.
@@ -104,7 +109,7 @@ either configuration and writes the files below into the output folder.
    * - ``--adc-a FILE``, ``--adc-b FILE``
      - ADC codes from files of signed bytes instead of the injector
    * - ``--joins FILE``
-     - join schedule, see below
+     - replay schedule, see below
    * - ``--sram-seed N``
      - seed of the random SRAM contents at power-up, default 1
    * - ``--parity J,DEVICE,ADDRESS,LANE``
@@ -122,12 +127,14 @@ The random SRAM contents are made by ``Ring::fill_random``. A testbench must fil
 SRAM model from the same function to compare sums and cutouts that reach before the
 valid-from index.
 
-Join schedule
-~~~~~~~~~~~~~
+Replay schedule
+~~~~~~~~~~~~~~~
 
 The RTL decides at run time when each polarization joins the channelizer and which of its
-samples comes first, so the testbench records these events and the tool replays them.
-Each line holds one event, and ``#`` starts a comment.
+samples comes first, and where resets and count restores land in the sample stream. The
+top-level testbench records these events and the tool replays them (*Search backend
+specification*, section "Replay in the model"). Each line holds one event, and ``#`` starts
+a comment.
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +146,40 @@ Each line holds one event, and ``#`` starts a comment.
        INDEX + 1 and so on
    * - ``leave COUNT a|b``
      - from COUNT on, the polarization is absent and contributes zeros
+   * - ``jump COUNT NEW``
+     - a count restore: the count goes from COUNT to NEW, which is sent as one gap word
+       with neither polarization present, and both polarizations go on with their next
+       samples
+   * - ``chan_reset COUNT LAST``
+     - a chan reset before the word at COUNT: FIR, FFT and integrations restart, both
+       polarizations leave until their next join, and integrated samples after LAST that
+       were formed before COUNT are dropped
+   * - ``sys_reset WRITTEN FIRST``
+     - samples up to WRITTEN reach the ring, and normalization and the back end restart
+       with integrated sample FIRST
+   * - ``partial J MASK``
+     - after its ``sys_reset``: sample J reached the SRAM only in the channels set in MASK,
+       64 hex digits with channel 0 in the lowest bit
+   * - ``ring_jump J``
+     - sample J is written as a jump of the written index
+   * - ``reader_view EPOCH NUMBER CHANNEL WORD VALID_FROM``
+     - in sys epoch EPOCH, the cutout reader sees VALID_FROM from word WORD of channel
+       CHANNEL of cutout NUMBER on
+   * - ``time EPOCH NUMBER INVALID ORIGIN``
+     - the invalid flag and the origin that candidate NUMBER of sys epoch EPOCH carries
 
-Counts are multiples of 3 and do not decrease. While neither polarization is present the
-count stands still, so the next join carries the same count as the last leave. Without a
-schedule both polarizations join at count 0 with index 0.
+Counts are multiples of 3 and do not decrease, and a jump goes forward. While neither
+polarization is present the count stands still, so the next join carries the same count as
+the last leave. Without a schedule both polarizations join at count 0 with index 0. A
+candidate without a ``time`` line carries ``--origin``. At each sys reset the search
+registers return to their reset values, whatever the options gave.
 
 Output files
 ~~~~~~~~~~~~
 
 Every file holds one record per line, fields separated by spaces, numbers in decimal.
+``normalized.txt``, ``sums.txt``, ``raw.txt``, ``candidates.txt`` and ``datagrams.txt`` hold
+a line ``reset sys`` at each replayed sys reset.
 
 .. list-table::
    :header-rows: 1
@@ -182,15 +214,19 @@ Tests
      - Content
    * - ``model-back-engine``
      - word layout and parity, delays against repeated addition for every trial, the
-       valid-from and degraded-run rules, every trial of two reduced blocks and eight trials
-       of a full block against a direct sum, parity substitution
+       valid-from rules (a sample that is not warm, a jump, a marked jump) and the
+       degraded-run rules, a partial store, every trial of two reduced blocks and eight
+       trials of a full block against a direct sum, parity substitution
    * - ``model-back-search``
      - S/N of all widths against direct boxcars, raw candidates against an exhaustive
        search, sifting (join at trial distance G, new entries, release at the end of a
        trial and of a block at both time edges, table full, cross-block join), no
        candidate from a randomly initialized SRAM while the same windows give more than
-       100 without the valid-from rule, a burst found at its own trial, time and width, the
-       estimators on that burst and on a cluster with a known trial profile
+       100 without the valid-from rule, a burst 20 samples after valid-from behind clipped
+       samples found at its own width, the eligible widths at the edges, bursts with clean
+       cutouts on either side of 2^24, 2^31 and 2^32 samples past valid-from, a burst found
+       at its own trial, time and width, the estimators on that burst and on a cluster with
+       a known trial profile
    * - ``model-back-cutout``
      - payload bytes, lost, invalid and parity marking, the degraded flag, cutout windows
        of widths 1 and 64 with L/4 lead-in, and a low-trial burst late in a block whose

@@ -25,7 +25,7 @@ implementation in ``rtl/eth`` and the decisions behind it.
      - crossing of received bytes to ``sys``
    * - ``eth_rx_frame``
      - sys
-     - FIFO read, header checks, payload buffer
+     - FIFO read, header and checksum checks, two frame slots, payload buffer
    * - ``reg_engine``
      - sys
      - register protocol, session state, stored reply
@@ -38,9 +38,12 @@ implementation in ``rtl/eth`` and the decisions behind it.
    * - ``eth_tx``
      - sys
      - frame builder, IPv4 checksum, FCS, RGMII transmit
-   * - ``eth_iddr``, ``eth_oddr``, ``eth_crc32``
+   * - ``mdio_master``
+     - sys
+     - PHY management (clause 22), ``phy_mdc`` and the ``phy_mdio`` bit stream
+   * - ``eth_iddr``, ``eth_oddr``, ``eth_crc32``, ``eth_mdio_pad``
      - 
-     - DDR cells and the byte-wide CRC step
+     - DDR cells, the byte-wide CRC step and the ``phy_mdio`` pin (``BBPU``)
 
 Receive path
 ------------
@@ -76,22 +79,35 @@ shared ``async_fifo`` but registers its empty and full flags from a compare of G
 pointers. The shared FIFO forms ``empty`` through a Gray decode and a subtraction, and that
 path alone missed 167 MHz in this unit. A frame is accepted only when its
 first and last words arrive in order. A first word in the middle of a frame, or an
-``eth_rx`` reset seen through a synchronizer, abandons the frame in progress. The UDP payload
-goes to a 1,024-byte buffer as it arrives, and the buffer is read with two registers after
-the EBR. The byte position is decoded a cycle ahead of the checks. Checks that need a whole
-field (IPv4 header checksum, IP and UDP lengths, the frame length) are formed a few bytes
-after the field, and the verdict at the last byte is registered before the frame's fields
-are handed to the engine.
+``eth_rx`` reset seen through a synchronizer, abandons the frame in progress. The byte
+position is decoded a cycle ahead of the checks. Checks that need a whole field (IPv4 header
+checksum, IP and UDP lengths, the frame length) are formed a few bytes after the field, and
+the verdict at the last byte is registered before the frame's fields are handed to the
+engine.
+
+The UDP checksum of a request is summed byte by byte over the pseudo-header and the
+datagram as the frame streams in, with the UDP length added twice because it appears in both.
+The sum is folded in two steps while the FCS bytes still stream in, so it is ready at the
+last byte. A checksum field of zero passes. A request that
+passes every other check but fails the checksum is dropped and pulses ``bad_checksum``.
+
+``eth_rx_frame`` holds up to two frames for the engine in two slots, one being executed and
+one waiting. Each slot keeps the fields of its frame and owns one half of a 2,048-byte
+payload buffer, so a UDP payload can take 1,024 bytes. A frame is stored when the slot that
+the next frame goes to is free at its first byte. The payload is written as it arrives, and
+the buffer is read with two registers after the EBR. A frame for the device (a request or an
+ARP request) that finds both slots taken is dropped at its last byte and pulses
+``dropped_frame``. Frames that are not for the device are never counted.
 
 Register engine
 ---------------
 
-``reg_engine`` owns an accepted frame from its last byte until the reply has left the
-transmitter, and ``eth_rx_frame`` drops any frame that starts meanwhile. The engine reads the
-16-byte request header from the payload buffer, registers its comparisons against the
-session state in one cycle and decides in the next. An executed request writes its reply
-into a 1,024-byte reply buffer. The buffer is kept as the stored reply and is sent again for
-a repeat.
+``reg_engine`` owns the frame of the read slot from its last byte until the reply has left
+the transmitter, and then frees the slot with ``frame_done``, so a waiting frame is taken
+next. The engine reads the 16-byte request header from the payload buffer, registers its
+comparisons against the session state in one cycle and decides in the next. An executed
+request writes its reply into a 1,024-byte reply buffer. The buffer is kept as the stored
+reply and is sent again for a repeat.
 
 Each operation takes 10 cycles to fetch, 7 on the register bus and 8 to store its reply
 entry, so 64 operations take about 1,600 cycles (13 µs). On the bus every operation is a
@@ -117,8 +133,20 @@ Register file
 
 The search settings are held twice. The written copy answers reads, and the copy on the
 outputs follows it at ``block_start``. Every other register drives its output directly.
-``reset_request`` bits are collected from writes to ``CONTROL`` and fire as 16-cycle pulses
-at ``reset_commit``, which the engine raises after the reply of the request has been sent.
+``reset_request`` bits are collected from writes to ``CONTROL`` and leave as a request of
+one cycle at ``reset_commit``, which the engine raises after the reply of the request has
+been sent. ``clock_reset`` holds the request for 16 ``sys`` cycles, because the register
+file is itself cleared by a ``sys`` reset (*Clocks and resets*, section
+"Register-requested resets").
+
+A write to ``MDIO_COMMAND`` that is accepted starts ``mdio_master`` with a pulse of
+``mdio_start``. While the master is busy, the write check refuses the register with flag 1.
+``mdio_master`` divides ``sys`` by 64 for ``phy_mdc`` and shifts the 63 frame bits after the
+first preamble bit out of one register, changing ``phy_mdio`` at the falling edge. On a read
+it releases the line from the first turnaround bit and samples ``phy_mdio`` through a
+``sync_bit`` at phase 31 of the 64, the cycle of the rising edge, so a bit that the PHY drives
+up to 480 ns after the previous rising edge is taken. The line level in the second
+turnaround bit is kept as the no-answer bit of ``MDIO_STATUS``.
 
 The reset epoch is a 16-bit counter with no reset. It relies on the configuration value of
 its flip-flops (0) and counts every falling edge of the ``sys`` reset. Session numbers are
@@ -148,8 +176,9 @@ and no cutout is started for three cycles, because a registered chunk source dro
 384-bit register when the frame starts. The rest comes from the cutout chunk buffer, the
 reply buffer or the health registers. The addresses of the two RAMs (``co_raddr`` and the
 reply buffer) are registered, and so are their outputs before any multiplexer, because an
-EBR read alone takes most of a cycle. The IPv4 header checksum is formed during the preamble. The FCS follows the
-last byte, and frames shorter than 60 bytes are padded with zeros.
+EBR read alone takes most of a cycle. The IPv4 header checksum is formed during the
+preamble. The FCS follows the last byte, and frames shorter than 60 bytes are padded with
+zeros.
 
 The token bucket is updated from registered terms only. The cost of a frame is charged two
 cycles after its start and the upper and lower limits act a cycle late, so the count can
@@ -175,7 +204,9 @@ asynchronous assertion of the reset, and the second stage gives it a cycle to se
      - Registers, counters, session state, stored reply and every queue return to reset.
        A frame being sent ends with an error symbol. A frame being received is lost, because
        the FIFO refuses writes until both sides have left reset and the MAC then drops the
-       rest of the frame. The epoch advances when the reset ends.
+       rest of the frame. A frame waiting in its slot is lost as well, and a running PHY
+       management command is abandoned with ``phy_mdc`` low and the line released. The
+       epoch advances when the reset ends.
    * - ``eth_rx``
      - The MAC and the FIFO are cleared and ``eth_rx_frame`` abandons the frame in progress.
        The MAC waits for the end of the frame on the wire. Registers and session state are
@@ -203,6 +234,11 @@ Clock crossings
      - each other
      - FIFO resets
      - inside ``eth_rx_fifo``, two flip-flops each way
+   * - pin
+     - sys
+     - ``phy_mdio``
+     - ``sync_bit``, two flip-flops, sampled at least 196 ns after a PHY within the 300 ns
+       of clause 22 has changed it
 
 The routed delay of each crossing is bounded only at the top level, which this unit does not
 check.
@@ -234,7 +270,9 @@ counterexample, which takes under a minute more.
 The model leaves out: more than one lost and one duplicated message, retries while a copy is
 still in flight beyond the one duplicate, a third host, the wrap of the epoch and of the
 session count, the register values themselves, and resets that do not come from a request.
-Frames dropped while a request is in progress are covered by the loss of a message.
+The device takes one message at a time and the network delivers in any order, so a frame
+held while a request executes is a later delivery. A frame dropped because both slots are
+taken, or held when a ``sys`` reset clears it, is covered by the loss of a message.
 
 Findings
 ~~~~~~~~
@@ -310,11 +348,27 @@ payload check fails.
        ``cand_ready`` low during reset
    * - self-reset and its retry
      - reply before the reset, retry gets status 2 with the new epoch
+   * - good, zero and wrong UDP checksums, odd payload length, padded frame
+     - the wrong one gets no reply, makes no bus write and counts in ``BAD_CHECKSUMS``
+   * - three requests back to back, the first with 64 operations
+     - the first two are answered in order, the third counts in ``RX_DROPPED`` and its retry
+       is executed
+   * - ``MDIO_COMMAND`` and ``MDIO_STATUS`` over the register port
+     - busy after the command, a second command refused with flag 1, done later
+
+``make eth-mdio-run`` simulates ``mdio_master``, ``eth_mdio_pad`` and ``reg_file`` under
+Icarus against a clause-22 PHY model whose output follows the rising edge of ``phy_mdc`` by
+10 ns and by 300 ns. It writes and reads PHY registers, reads from an absent PHY, has a
+command refused while busy and one refused for its reserved bits, and checks the frame bits,
+the ``phy_mdc`` period and its high and low times, and the setup and hold of ``phy_mdio``
+around each rising edge. ``make eth-mdio-bad-run`` moves the PHY output to 520 ns, past
+the sample point, and passes only when the read data check fails.
 
 ``make ooc-eth`` (``flow/ooc_eth.sh``) synthesizes ``eth_top`` and places it alone against
 167 MHz. The build defines ``FRB_OOC``, which puts fabric flip-flops in place of the DDR
-cells because nextpnr places those only at pads. The run record lists the steps that led to
-the present design.
+cells because nextpnr places those only at pads, and drives ``phy_mdio`` from the fabric
+because nextpnr takes no tristate out of context. The run record lists the steps that led
+to the present design.
 
 .. list-table:: Out-of-context timing, MHz
    :header-rows: 1
@@ -323,16 +377,19 @@ the present design.
      - ``sys_clk`` (target 167)
      - ``eth_rx_clk`` (target 125)
    * - 1
-     - 175.9
-     - 191.8
+     - 166.2 (missed)
+     - 239.0
    * - 2
-     - 159.8 (missed)
-     - 210.8
+     - 169.1
+     - 190.3
    * - 3
-     - 182.0
-     - 225.3
+     - 177.4
+     - 217.6
 
-Seed 2 misses by 0.27 ns in the header compares of ``eth_rx_frame``.
+Seed 1 misses by 0.03 ns in the byte position decode of ``eth_rx_frame``, from the first-byte
+flag of the FIFO word through the index multiplexer.
 
-Not run: line coverage, a four-state Icarus run, the gate-level netlist, and the RGMII pins
-of the routed design. The receive insertion delay of the timing budget is therefore open.
+The unit is part of the top-level testbench, its line coverage and its smoke test on the
+synthesized netlist, which send register requests but do not use PHY management. Not run:
+a four-state Icarus run of the unit alone and the RGMII pins of the routed design. The
+receive insertion delay of the timing budget is therefore open.

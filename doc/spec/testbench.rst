@@ -123,32 +123,78 @@ Records
    * - File
      - Content
    * - ``rtl_joins.txt``
-     - each join with its count and the first 16 words of the joining polarization, each
-       leave, and any step of the joined count that is not 3
+     - the schedule of the joined count: each join with its count and the first 16 words of
+       the joining polarization, each leave, ``jump FROM TO`` for a count restore and
+       ``chan_reset NEXT DUE`` for the first word after a ``chan`` reset (its count and the
+       count that was due)
    * - ``rtl_normalized.txt``
      - normalized samples in the model's format, with the mode of each sample
+   * - ``rtl_normalized_times.txt``
+     - the time at which each normalized sample was complete
    * - ``rtl_sums.txt``
      - trial sums of the chosen trials in the model's format
+   * - ``rtl_raw.txt``
+     - raw candidates at the boxcar output
    * - ``rtl_candidates.txt``
      - released candidates at the sifter output
    * - ``rtl_events.txt``
-     - resets, the first cycle after each release, time base, PPS, count jumps, valid-from,
-       mode changes, the planted parity error, group holds and the end of the run
+     - one timed event per line, listed below
    * - ``rtl_sram.txt``
      - both SRAM arrays at the end of the run
    * - ``phy_recv.txt``
      - every frame the device sent, with its time
 
+``rtl_sums.txt``, ``rtl_raw.txt`` and ``rtl_candidates.txt`` hold a line ``reset sys`` where
+a ``sys`` reset was asserted, as the model's files do.
+
+.. list-table:: Events
+   :header-rows: 1
+
+   * - Event
+     - Written
+   * - ``reset``, ``first_cycle``
+     - every edge of each domain reset, and whether an access was offered in the first cycle
+       of the domain after a release
+   * - ``clock_stop``, ``clock_start``
+     - each stop and start of an ADC clock
+   * - ``chan_restart``, ``count_step``
+     - the same as the ``chan_reset`` and ``jump`` lines of the schedule
+   * - ``spectrum``
+     - each integrated spectrum that normalization takes, with its mode
+   * - ``time``, ``pps``, ``jump``
+     - changes of the time base status and of the PPS counters, and each count jump that
+       ``sys`` learns of
+   * - ``valid_from``, ``mode``
+     - each change of the valid-from index and of the normalization mode
+   * - ``sys_ring``
+     - the last sample committed before a ``sys`` reset, and for that sample, the one before
+       and the two after, the channels whose bytes reached the SRAM
+   * - ``ring_jump``
+     - a commit that the ring writer takes as a jump of the written index
+   * - ``reader_view``
+     - each new valid-from index with the cutout, channel and word that the cutout reader
+       gets back next
+   * - ``cand_take``
+     - the number, invalid flag and origin of each candidate that the packetizer takes
+   * - ``parity_planted``, ``groups``, ``end``
+     - the planted parity error, the group holds of the engine and the end of the run with
+       its totals
+
 Comparison
 ----------
 
-The joins are turned into a join schedule for ``frb_model`` by finding the first words of
-each join in the ADC codes, where they must occur exactly once. The model then runs three
-times on the same codes: once to find how many samples reach the last complete sample of
-the RTL, once with that length (the full run) and once with 96 samples fewer (the short
-run). A reduced block takes about 20 samples in the engine and a cutout of 16 datagrams
-about 50 samples at the rate limit, so everything the short run releases must have left
-the device by the end of the simulation.
+The joins are found in the ADC codes by their first words, which must occur exactly once,
+and the join schedule, the reset events and the events above become the replay schedule of
+``frb_model`` (*Search backend specification*, section "Replay in the model"). The model
+then runs on the same codes: once to find how many samples reach the last complete sample
+of the RTL, once with that length (the full run), and once for each ``sys`` reset epoch,
+ending 96 samples before the last sample committed in that epoch (the short runs). A
+reduced block takes about 20 samples in the engine and a cutout of 16 datagrams about 50
+samples at the rate limit, so everything a short run releases must have left the device by
+the end of its epoch.
+
+Every list is split into epochs at the ``reset sys`` lines, or for datagrams and normalized
+samples by the time of each ``sys`` reset, and compared epoch by epoch.
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +203,17 @@ the device by the end of the simulation.
      - Rule
    * - normalized samples
      - Every RTL sample equals the model's sample of the same j, mode, degraded and warm
-       flags included, and no model sample in the range is missing.
+       flags included, and the RTL holds every model sample up to the last one committed
+       in the epoch.
    * - ring contents
      - Every sample still in the ring from the final valid-from index on holds its byte
        with even parity, except the planted error.
-   * - trial sums, released candidates
-     - The RTL's list starts with the short run's list and is a leading part of the full
-       run's list. Candidates are compared on all fields, and their flags on bit 0.
+   * - trial sums, raw candidates, released candidates
+     - The RTL's list of each epoch starts with the short run's list and is a leading part
+       of the full run's list. Candidates are compared on all fields, and their flags on
+       bit 0.
    * - candidate datagrams
-     - Payloads follow the same rule. A candidate sent before the arm took effect must carry
-       ``time_invalid``, and its timestamp is not compared.
+     - Payloads follow the same rule, with the time state that the packetizer met.
    * - cutout datagrams
      - Payloads follow the same rule. A datagram marked lost is compared on its first 12
        bytes, because the bytes of a lost word are not defined.
@@ -178,15 +225,12 @@ the device by the end of the simulation.
        its status, epoch, echoed operations and the values that are known. A frame that must
        be dropped gets no reply, and no reply is left over.
 
-The model cannot replay a ``chan`` or ``sys`` reset or a step of the joined count. A
-scenario with one of them compares only up to it and checks the later behaviour against
-the rules of *Search backend specification*, section "Resets", and of *Interface*, section
-"Register protocol". When the comparison stops early, the RTL's lists may go on past the
-full run.
-
-``--compare-only`` repeats the comparison on the records of an earlier run, and
-``--corrupt-expected`` changes one byte of the first expected candidate payload, which must
-make the run fail.
+``--compare-only`` repeats the comparison on the records of an earlier run.
+``--corrupt-expected`` changes one byte of the first expected candidate payload, and
+``--wrong-event`` gives the model one replay event a step off (a ``chan`` reset, a ``sys``
+reset, a count jump, a ring jump or a candidate's origin). Each must make the run fail. Every
+``top-*`` recipe runs the comparison again with one or two wrong events on the records just
+made and fails unless one of the compared lists fails.
 
 Scenarios
 ---------
@@ -206,14 +250,15 @@ Scenarios
        edge
      - R1, R4, R7, R8, R9, S2
    * - ``top-modes``
-     - 2.8 ms. Clock A stops at 0.7 ms and returns at 1.0 ms with a gain step of 2 % and a
+     - 3.3 ms. Clock A stops at 0.7 ms and returns at 1.0 ms with a gain step of 2 % and a
        burst during the absence. Both clocks stop from 1.7 to 1.9 ms.
      - R2, R3, R6, S1, S3, S4
    * - ``top-resets``
-     - 3.0 ms. ``cap_a`` (0.5 ms), ``cap_b`` (0.8 ms), ``eth_rx`` (1.1 ms), ``sys``
-       (1.3 ms) and ``chan`` (2.8 ms) are reset one at a time through ``CONTROL``, with a
+     - 3.5 ms. ``cap_a`` (0.5 ms), ``cap_b`` (0.8 ms), ``eth_rx`` (1.1 ms), ``sys``
+       (1.3 ms) and ``chan`` (2.45 ms) are reset one at a time through ``CONTROL``, with a
        1,000-byte frame in flight across the ``eth_rx`` and ``sys`` releases, a burst
-       just before the ``sys`` reset and one after it
+       just before the ``sys`` reset, one a few samples after the valid-from index that it
+       sets, and one after the ``chan`` reset
      - R4, R5
    * - ``top-xcheck``
      - Icarus, 30 µs after power-up with noise-like ADC codes
@@ -232,7 +277,7 @@ allows the same number of integrated samples. It checks single mode on B while A
 and while A is measured (at least 16 samples), a degraded flag on the candidate found
 during the absence, time marked invalid while both clocks are stopped, valid-from moved past
 the gap, a step of the joined count equal to the reported jump at the first PPS after the
-return, and PPS offsets within ±6 samples after it. The model comparison stops at 1.69 ms.
+return, and PPS offsets within ±6 samples after it.
 
 ``top-resets`` checks that each domain was reset once and alone and that an access was
 offered in the first cycle of each domain after its release. The access is data at the
@@ -242,10 +287,10 @@ frame byte on the wire for ``sys`` and ``eth_rx``. It further checks that each c
 reset makes its polarization leave and rejoin, that the frame across the ``eth_rx`` release
 gets no reply, that valid-from is set past every sample written before the ``sys`` reset,
 that the candidates after the ``sys`` reset are numbered from 0, carry epoch 2 and have no
-sweep start before valid-from, that a new session is issued with epoch 2 and the threshold
-reads its reset value as the register map says, and that the joined count does not step
-back and the arming is lost at the ``chan`` reset. The model comparison stops at 1.295 ms,
-before the ``sys`` reset, and covers both capture resets.
+sweep start before valid-from, that the burst within 64 samples after valid-from is found,
+that a new session is issued with epoch 2 and the threshold reads its reset value as the
+register map says, and that the joined count does not step back and the arming is lost at
+the ``chan`` reset.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and
@@ -254,48 +299,41 @@ that every domain has left reset by the end.
 Results
 -------
 
-The Verilator build keeps warnings fatal for the RTL, and at the time of writing it stops at
-one width warning in ``frb_top`` (the 27 bits of the status word assigned to 32). The
-results below were taken with that warning waived (``TOP_VFLAGS=-Wno-fatal``).
+The Verilator build keeps warnings fatal for the RTL and needs no waiver. The results below
+are those of ``make test`` on the RTL as integrated.
 
 .. list-table:: Results on the RTL as integrated
    :header-rows: 1
 
    * - Test
      - Result
-     - Cause of a failure
    * - ``top-smoke``
-     - passes 29 checks, 473 normalized samples, 3 candidates with 48 cutout datagrams
-     -
+     - passes 30 checks, 473 normalized samples, 1,098 raw candidates, 3 released candidates
+       with 48 cutout datagrams
    * - ``top-modes``
-     - fails 2 of 27 checks, dual mode 204 µs after clock A's return
-     - ``chan_join`` has no input for the count jump, so the reported jump never reaches
-       the sample count and the PPS edges after the return fall outside the window
+     - passes 28 checks, dual mode 204 µs after clock A's return, 441 normalized samples,
+       2 released candidates with 30 cutout datagrams
    * - ``top-resets``
-     - fails 1 of 47 checks
-     - ``chan_join`` clears its sample count at a ``chan`` reset instead of holding it
+     - passes 49 checks, 509 normalized samples in two epochs, the burst after the ``sys``
+       reset found 3 samples after valid-from at width code 1
    * - ``top-xcheck``
-     - does not build
-     - Icarus rejects signals used before their declaration in ``power_integrate`` and
-       ``normalize``. With the declarations moved in a private copy the run passes.
+     - passes, 7,250 samples of 70 control outputs known from 1 µs to 30 µs
 
-The comparison was seen to fail with ``--corrupt-expected`` (one candidate payload, exit
-status 1), and the four-state check with ``sram_t_we_n`` forced to high impedance after
-10 µs.
+Each recipe's wrong event made the comparison fail as required: the origin of a candidate in
+``top-smoke`` (candidate datagrams), the count jump in ``top-modes`` (normalized samples from
+j 304 on), and the ``sys`` and ``chan`` resets in ``top-resets`` (normalized samples from
+j 187 and j 361 on). The comparison was also seen to fail with ``--corrupt-expected`` (one
+candidate payload, exit status 1), and the four-state check with ``sram_t_we_n`` forced to
+high impedance after 10 µs.
 
-Two observations concern the specification rather than the RTL. In ``top-smoke`` the
-sifter held the boxcar unit for about 6,600 cycles while it took clusters of about 1,000
-members, and the engine waited meanwhile. After a
-``sys`` reset the first normalized samples are formed with empty statistics and clip to 255
-in every channel. Because a raw candidate takes the width with the largest S/N first and
-tests its sweep start against valid-from afterwards, every 64-sample boxcar that still
-reaches these samples wins and is then discarded, so a burst within about 64 samples of the
-restart is not found at all. In ``top-resets`` a burst 25 samples after valid-from gave no
-raw candidate, while the model found it at S/N 27 on the same codes without the reset. The
-same rule applies after power-up, which was not tried.
+In ``top-smoke`` the sifter held the boxcar unit for about 6,600 cycles while it took
+clusters of about 1,000 members, and the engine waited meanwhile. This concerns the
+specification's sizing of the sifter rather than the RTL.
 
-Not covered: the sums and candidates after a ``chan`` or ``sys`` reset against the model,
-the bytes of lost cutout words, the eye scan with real
-lane skew (the ``DELAYF`` model passes its input through under Verilator), PHY management,
-and any run of the full configuration. Line coverage is measured by ``make coverage`` and the
-smoke test on the synthesized netlist by ``make gate-smoke`` (their records are in runs/).
+The replay takes from the device the points at which each reset or count restore lands
+(*Search backend specification*, section "Replay in the model"), so these points are checked
+only against the rules above and not against the model. Not covered: the bytes of lost
+cutout words, a request frame held at a ``sys`` reset, the eye scan with real lane skew (the
+``DELAYF`` model passes its input through under Verilator), PHY management, and any run of
+the full configuration. Line coverage is measured by ``make coverage`` and the smoke test on
+the synthesized netlist by ``make gate-smoke`` (their records are in runs/).

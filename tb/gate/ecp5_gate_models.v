@@ -427,4 +427,28 @@ module DP16KD #(
 
 endmodule
 
+// the installed model compares T with z, which verilator takes for a tristate port of the design
+module TRELLIS_IO #(
+    parameter DIR = "INPUT"
+) (
+    inout  wire B,
+    input  wire I,
+    input  wire T,
+    output wire O
+);
+
+    generate
+        if (DIR == "INPUT") begin : input_only
+            assign O = B;
+        end else if (DIR == "OUTPUT") begin : output_only
+            assign B = T ? 1'bz : I;
+            assign O = 1'b0;
+        end else begin : bidirectional
+            assign B = T ? 1'bz : I;
+            assign O = B;
+        end
+    endgenerate
+
+endmodule
+
 `endif
