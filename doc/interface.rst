@@ -369,8 +369,9 @@ The reset bits of ``CONTROL`` are collected while a request executes and take ef
 after its reply has left the transmitter. The whole request, including operations after the
 write to ``CONTROL``, executes before the reset. The clock and reset unit holds each
 requested reset for 16 ``sys`` cycles and releases it on the clock of its domain, so a
-``sys`` reset lasts 19 ``sys`` cycles (*Clocks and resets*, section "Register-requested
-resets"). A frame held behind the request is lost with a ``sys`` reset. A reset of ``sys``
+``sys`` reset lasts 19 ``sys`` cycles at its root and 20 at the units, which take a
+registered copy of it (*Clocks and resets*, sections "Register-requested resets" and
+"Reset distribution"). A frame held behind the request is lost with a ``sys`` reset. A reset of ``sys``
 clears the session state, so a retry of the same request gets status 2 with the new epoch
 and is not executed again. A host that retries a request which resets ``sys`` must treat
 status 2 with a newer epoch than its session's as success. Resets of the other domains
