@@ -394,9 +394,14 @@ module boxcar_snr (
         integer m;
         reg [1:0] lane;
 
+        // the lane picks its slice by a mux, because an index times WIDTHS became a multiplier
         lane = slot == 2'd3 ? 2'd2 : slot;
         for (m = 0; m < WIDTHS; m = m + 1)
-            allowed_a[m] <= lane_widths[WIDTHS*lane + m];
+            case (lane)
+                2'd0:    allowed_a[m] <= lane_widths[m];
+                2'd1:    allowed_a[m] <= lane_widths[WIDTHS + m];
+                default: allowed_a[m] <= lane_widths[2*WIDTHS + m];
+            endcase
         allowed_a[7] <= lane_widths[WIDTHS*3 + lane];
         allowed_a[8] <= lane_widths[WIDTHS*3 + lane + 3];
         allowed_a[9] <= lane_widths[WIDTHS*3 + 6];
