@@ -21,7 +21,7 @@ and nothing it produces is committed.
    * - ``make bit SEED=n``
      - ``ecppack --compress`` of the routed configuration of seed n
    * - ``make full``
-     - synthesis, seeds 1 to 4 side by side on one core each, the report and crossing check
+     - synthesis, seeds 1 to 4 side by side on three threads each, the report and crossing check
        of each seed, and the bitstream of the committed seed
    * - ``make synth-check``
      - synthesis, the pin check and ``nextpnr --pack-only`` in ``build/flow/check``, for CI
@@ -36,9 +36,9 @@ passes. A seed passes when nextpnr exits normally and both its report and its cr
 check pass. All four results are printed either way.
 
 nextpnr runs without ``--lpf-allow-unconstrained`` and without ``--timing-allow-fail``, so
-an unplaced port, a missed clock or a hold violation makes it fail. The first run of the
-whole design did not get past placement (run record *First full place and route, seed 1*),
-so no run time of a complete seed is known yet.
+an unplaced port, a missed clock or a hold violation makes it fail. A seed takes about
+35 minutes on three threads, 20 for placement and 12 for routing (run record *Full place
+and route with the hard-block floorplan*).
 
 CI stops after packing because placing and routing the whole design takes far longer than
 the CI budget of the project. Packing still maps every cell to the device, checks that the
@@ -73,16 +73,15 @@ whole height of the die.
      - 30 to 96
      - 0 to 59
      - ``u_coef``, ``u_power``, ``u_norm``, ``u_boxcar``
-   * - ``engine``
-     - 0 to 126
-     - 64 to 95
-     - ``u_engine``
 
 The DSP rows lie at rows 10, 34 and 58, with 26 multipliers on each half of every row, and
 the EBR rows at rows 22, 46, 70 and 82, with 52 blocks each. ADC A enters on the left edge
 and ADC B on the right, so each channelizer takes the upper half of its own side, and the
-power unit, which sums both polarizations, sits between them. The engine takes the two
-lower EBR rows (104 blocks for its 88). The flow check fails when ``flow/pnr.sh`` runs
+power unit, which sums both polarizations, sits between them. The engine has no region
+and takes the lower half of the die. Confined to the two lower EBR rows, its logic was
+packed so densely that routing did not converge, while without a region the whole design
+routed (run record *Full place and route with the hard-block floorplan*). The flow check
+fails when ``flow/pnr.sh`` runs
 nextpnr without the floorplan, or when the floorplan names a unit that is not an instance
 of ``frb_top``.
 

@@ -1,14 +1,15 @@
 # hard-block floorplan, run by nextpnr before placement
 #
 # the multipliers are nearly all used, so without regions each channelizer takes whatever
-# multiplier sites are left anywhere on the die. every multiplier and block ram is confined
-# to the area of its unit, and the logic follows them during placement.
+# multiplier sites are left anywhere on the die. the multipliers and block rams of the
+# channelizers and the centre units are confined to their areas, and the logic follows them
+# during placement. the engine is left free: confined to the lower ram rows, its logic was
+# packed too densely to route.
 
 regions = {
     "chan_a": (0, 0, 60, 59),
     "chan_b": (61, 0, 126, 59),
     "centre": (30, 0, 96, 59),
-    "engine": (0, 64, 126, 95),
 }
 
 unit_region = {
@@ -20,7 +21,6 @@ unit_region = {
     "u_power": "centre",
     "u_norm": "centre",
     "u_boxcar": "centre",
-    "u_engine": "engine",
 }
 
 for name, box in regions.items():

@@ -59,7 +59,7 @@ result-flow-reports-bad:
 
 # the committed seed must pass, and so must one of the other three
 $(addprefix flow-seed-,$(FULL_SEEDS)): flow-seed-%:
-	THREADS=1 flow/pnr.sh $* > $(FLOW_DIR)/seed$*.out 2>&1; echo $$? > $(FLOW_DIR)/seed$*.rc
+	THREADS=3 flow/pnr.sh $* > $(FLOW_DIR)/seed$*.out 2>&1; echo $$? > $(FLOW_DIR)/seed$*.rc
 
 flow-full:
 	flow/synth.sh
