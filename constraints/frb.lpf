@@ -93,7 +93,7 @@ IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy_mdc" SITE "B22";
 IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy_mdio" SITE "C22";
-IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS25;
+IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS25 PULLMODE=UP;
 LOCATE COMP "phy_rst_n" SITE "D22";
 IOBUF PORT "phy_rst_n" IO_TYPE=LVCMOS25;
 
