@@ -65,6 +65,33 @@ result-norm-dev:
 result-norm-dev-full:
 	scripts/run_test.sh norm-dev-full $(MAKE) --no-print-directory norm-dev-full-run
 
+# the capture read sides sit at opposite edges of the die, so no path may run from their
+# levels, flags or data through the join to a read enable within one cycle
+JOIN_CUT_CHECK = yosys -q -l $(3) -p "read_verilog -D SYNTHESIS $(1); hierarchy -top $(2); proc; flatten; \
+	opt_clean; select -set capture i:a_rd_level i:b_rd_level i:a_aligned i:b_aligned i:a_rd_data \
+	i:b_rd_data %u %u %u %u %u; select -assert-count 6 @capture; \
+	select -assert-count 2 o:a_rd_en o:b_rd_en %u; select -assert-none @capture %coe* o:a_rd_en o:b_rd_en %u %i"
+
+.PHONY: join-cut-run join-cut-bad-run
+
+join-cut-run:
+	@mkdir -p $(CHAN_BUILD)
+	$(call JOIN_CUT_CHECK,rtl/chan/chan_join.v,chan_join,$(CHAN_BUILD)/join-cut.log)
+	grep -q '^End of script' $(CHAN_BUILD)/join-cut.log
+
+# a join that reads both fifos in the cycle that their levels show a word must be refused
+join-cut-bad-run:
+	@mkdir -p $(CHAN_BUILD)
+	! $(call JOIN_CUT_CHECK,tests/cases/join_same_cycle.v,join_same_cycle,$(CHAN_BUILD)/join-cut-bad.log)
+	grep -q 'Assertion failed: selection is not empty' $(CHAN_BUILD)/join-cut-bad.log
+	grep -q 'join_same_cycle/a_rd_en' $(CHAN_BUILD)/join-cut-bad.log
+
+CI_TESTS += join-cut join-cut-bad
+result-join-cut:
+	scripts/run_test.sh join-cut $(MAKE) --no-print-directory join-cut-run
+result-join-cut-bad:
+	scripts/run_test.sh join-cut-bad $(MAKE) --no-print-directory join-cut-bad-run
+
 # out-of-context timing of each unit, not in ci
 ooc-chan:
 	flow/ooc_chan.sh

@@ -18,10 +18,23 @@ Polarization joining
 decides which polarizations take part in the next word: a present polarization stays
 unless it is lost, and an absent one joins when it is ready. A word is taken (the word
 strobe) when at least one polarization takes part and the FIFO of every one that takes
-part holds a word. The read data arrives in the next cycle, and the joined word leaves
-one cycle later, so ``word_valid`` follows the strobe by two cycles. The sample count
-``word_n`` advances by three per word. It starts at 0 when the device is configured and has
-no reset, so it keeps its value through a chan reset and never rewinds.
+part holds a word. The sample count ``word_n`` advances by three per word. It starts at 0
+when the device is configured and has no reset, so it keeps its value through a chan reset
+and never rewinds.
+
+The two captures are placed at opposite edges of the die, next to their pins. Their levels
+and ``aligned`` flags are therefore registered as they enter ``chan_join``, and the read
+enables leave it from registers, so no path runs from one capture's read side through the
+join to either capture within one cycle. The read is issued in the cycle after the strobe,
+its data arrives one cycle later and the joined word leaves one cycle after that, so
+``word_valid`` follows the strobe by three cycles and the read enable by two.
+
+The level seen in the decision cycle is that of the cycle before and does not yet show the
+reads of the last two cycles. The join therefore counts the words held, the level seen less
+the reads issued in those two cycles and never below zero, and every FIFO test below is made
+on the words held. Writes show up late as well, so the figure can only be too low. A read
+is issued only when at least one word is held, so no read meets an empty FIFO unless the
+FIFO was reset after the level was seen.
 
 .. list-table:: Joining rules
    :header-rows: 1
@@ -29,33 +42,50 @@ no reset, so it keeps its value through a chan reset and never rewinds.
    * - Event
      - Condition
    * - loss
-     - present, and either ``aligned`` is low or the own FIFO is empty while the other
+     - present, and either ``aligned`` is low or no own word is held while the other
        FIFO holds at least 8 words
    * - drain
-     - absent and not yet flushed: a word is read and dropped whenever the FIFO holds one
+     - absent and not yet flushed: a word is read and dropped whenever one is held
    * - flushed
-     - absent, aligned and the FIFO seen empty, cleared while ``aligned`` or ``enable``
-       is low
+     - absent, aligned and no word held, cleared while ``aligned`` or ``enable`` is low
    * - rejoin
      - ``enable`` high, absent, flushed, aligned and at least 4 words held, at a strobe
    * - gap word
      - the cycle after the last present polarization is lost, or after a jump
 
-The 8-word test uses the other FIFO's level whether or not the other polarization is
-present, so a polarization that is ready to rejoin can take over from a stalled one.
+The 8-word test uses the words held in the other FIFO whether or not the other
+polarization is present, so a polarization that is ready to rejoin can take over from a stalled one.
 ``enable`` must be driven by ``ready`` of ``pfb_coeffs``. While it is low no
 polarization joins and nothing is drained, and a flush done before it rose does not
 count, because the FIFO may have overflowed while it waited.
 
-A rejoined polarization keeps about four words more in its FIFO than the other one.
-The level that the reader sees lags the writes by two or three cycles, so the margin to
-the 8-word loss test is about three words of jitter between the two capture paths.
+A rejoined polarization keeps a few words more in its FIFO than the other one. The level
+that the join sees lags the writes by three or four cycles in both captures, and while both
+polarizations are present they are read by the same strobes, so the difference of the words
+held moves only with the write phases of the two captures. Over the 16 rejoins of the resume
+rate run the rejoined polarization held 1 to 4 words more than the other, which leaves at
+least 4 words to the 8-word loss test. That figure came from a monitor of the words held
+that is not part of the committed testbench. The capture rate runs at 0 and ±100 ppm showed
+levels of 2 to 4 words with both polarizations present.
 
-When ``count_adjust`` is asserted, ``count_jump`` is added to the count in that cycle and no
-word is taken. A jump with bit 63 set would move the count back and is ignored. The time
-base issues a jump only after the count has stood still for at least 64 cycles, so a real
-jump is always forward. A strobe cut short by a chan reset has already advanced the count,
-so the count can step by 6 across a chan reset.
+When ``count_adjust`` is asserted, no word is taken in that cycle, and ``count_jump`` is
+added to the count after the words taken before it have left. A jump with bit 63 set would
+move the count back and is ignored. The time base issues a jump only after the count has
+stood still for at least 64 cycles, so a real jump is always forward. The count advances
+as a word leaves, and a word cut short by a chan reset has already advanced it, so the
+count can step by 6 across a chan reset.
+
+Late loss
+~~~~~~~~~
+
+A capture whose FIFO is reset refuses the reads that are already on their way, and the
+join sees ``aligned`` fall one cycle late. A polarization's part of a word is therefore
+kept only if ``aligned`` of its capture stayed high from the cycle whose flag the decision
+used to the cycle of the read. Otherwise that polarization is absent in the word, with
+zero data. A word that loses its last polarization in this way is dropped and takes no
+count. At most the two words in flight are affected, and the loss is declared in the next
+decision, so the stream is the same as if the loss had been seen at once. ``join_valid`` and the join counters count only a rejoin whose first word is
+kept.
 
 .. list-table:: Ports of ``chan_join`` beyond *Unit interfaces*
    :header-rows: 1
@@ -546,9 +576,11 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
      - ``chan_join``, ``pfb_coeffs`` and two ``pfb_fir`` on two modelled capture FIFOs
        (a word every 36/35 cycles, visible two or three cycles late), full sizes,
        240,000 cycles: start, loss by capture reset, loss by the 8-word rule, alignment
-       lost with stale words left behind, both lost at once, a forward and a backward
-       count jump, a chan reset
-     - no read of an empty FIFO, count steps of 3 or the jump, one gap word after each
+       lost with stale words left behind, ``aligned`` low for one cycle with the FIFO
+       kept and with the FIFO reset, both lost at once, a forward and a backward count
+       jump, a chan reset
+     - no read of an empty FIFO except in the cycle of a FIFO reset and the one after,
+       every present word read, count steps of 3 or the jump, one gap word after each
        loss of both and each forward jump and none otherwise, present words consecutive and never
        stale after a rejoin, absent words zero, join pulses, every y whose taps were all
        present equal to the model, frame ok equal to the model for every frame
@@ -585,7 +617,26 @@ with the warm test changed from ≥ to > and with the lower clamp of c removed.
 the jump, and the gap words were missing), ``norm-dev`` with the M delay line read one
 entry late, and ``norm-dev-full`` with a record every 9 cycles to the single root unit.
 The model test ``test_front_stream`` failed on a bare count jump with the history
-presence left in place.
+presence left in place. ``fir-dev`` failed on three copies of ``chan_join``: with the reads
+in flight not subtracted from the level (a read from an empty FIFO), with a word kept
+without the ``aligned`` test (a present word that was never read) and with only the
+``aligned`` of the read cycle tested (caught only by the one-cycle reset).
+
+``join-cut`` elaborates ``chan_join`` in Yosys and fails if any path through combinational
+cells runs from ``a_rd_level``, ``b_rd_level``, ``a_aligned``, ``b_aligned``, ``a_rd_data``
+or ``b_rd_data`` to ``a_rd_en`` or ``b_rd_en``. ``join-cut-bad`` runs the same check on a
+join that reads in the cycle that the levels show a word and must see it fail. The check
+also failed on the ``chan_join`` that issued its reads from the levels of the same cycle.
+
+Out of context, with the read side of one ``async_fifo`` confined to a column near the left
+edge and the other near the right edge and ``chan_join`` placed freely, nextpnr reached
+123.7, 122.7 and 127.4 MHz on seeds 1 to 3 against 107.14 MHz. The same run with the join
+that read in the same cycle reached 93.9, 92.6 and 94.3 MHz, its worst path running from
+``rbin`` of one FIFO through the join back to the read enables. With the registered join the
+worst path is the read loop inside one FIFO (``rbin`` to its level and empty test and back
+to the read pointer enable), 8.08 ns, whose level logic was placed next to the join's
+threshold compares. No flow script covers this case. It was run by hand and is not in CI.
+
 ``lint-chan`` fails on an unused signal, and its Icarus step failed on the first versions
 of ``power_integrate`` and ``normalize``. No planted fault is kept in CI for these units.
 

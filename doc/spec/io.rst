@@ -152,6 +152,18 @@ Capture ports
      - ``chan``
      - FIFO read side of *Unit interfaces*
 
+The FIFO takes a read at the edge that ends the cycle in which ``rd_en`` is high, and
+``rd_data`` holds the word from the next cycle on. ``rd_level`` and ``aligned`` are formed
+from registers of the read side and depend on no input of the same cycle. A read is
+refused when the FIFO is empty or blocked, which it is while either side is in reset, and
+a refused read leaves ``rd_data`` unchanged. ``aligned`` is the synchronized state of the
+writer and is held low in every cycle in which the FIFO is blocked. A reader that issues
+reads ahead of the level it sees can therefore tell a taken read from a refused one by
+``aligned`` in the cycle of the read. ``io-capture`` fails if ``aligned`` is high in any
+cycle in which the FIFO is blocked, or if the FIFO was never blocked, and it failed on a
+copy of ``adc_capture`` whose ``aligned`` was the synchronized writer state alone, during
+the chan reset.
+
 Time base
 ---------
 

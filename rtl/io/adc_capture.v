@@ -178,12 +178,19 @@ module adc_capture #(
     end
 
     // crossing to chan
+    wire blocked, writing_chan;
+
     async_fifo #(.WIDTH(24), .ABITS(4)) fifo (
         .wclk(clk), .wrst(cap_rst), .we(write), .wdata(word), .full(full), .wlevel(),
-        .rclk(chan_clk), .rrst(chan_rst), .re(rd_en), .rdata(rd_data), .empty(), .rlevel(rd_level)
+        .rclk(chan_clk), .rrst(chan_rst), .re(rd_en), .rdata(rd_data), .empty(), .rlevel(rd_level),
+        .rblocked(blocked)
     );
 
-    sync_bit #(.STAGES(2)) aligned_sync (.clk(chan_clk), .d(writing), .q(aligned));
+    sync_bit #(.STAGES(2)) aligned_sync (.clk(chan_clk), .d(writing), .q(writing_chan));
+
+    // the reader sees a read refused by a blocked fifo only through aligned, which is
+    // therefore low in every cycle that the fifo is blocked
+    assign aligned = writing_chan & ~blocked;
 
     // status to sys
     wire [64:0] status = {direction_fault, scan_failures, align_count, overflows, frame_errors,

@@ -14,7 +14,8 @@ module async_fifo #(
     input  wire             re,
     output wire [WIDTH-1:0] rdata,
     output wire             empty,
-    output wire [ABITS:0]   rlevel
+    output wire [ABITS:0]   rlevel,
+    output wire             rblocked
 );
 
     // both sides refuse traffic while either side is in reset: the reset of the far side
@@ -103,5 +104,6 @@ module async_fifo #(
     end
 
     assign rdata = rdata_q;
+    assign rblocked = rblock;
 
 endmodule

@@ -47,6 +47,7 @@ struct CaptureFifo {
     uint64_t next_word = 0;
     uint64_t last_visible_at = 0;
     uint64_t dropped = 0;
+    uint64_t reset_at = ~0ull;
 
     unsigned level() const { return unsigned(visible.size()); }
 
@@ -68,9 +69,10 @@ struct CaptureFifo {
         }
     }
 
-    void reset() {
+    void reset(uint64_t cycle) {
         visible.clear();
         pending.clear();
+        reset_at = cycle;
     }
 };
 
@@ -116,7 +118,7 @@ int main(int argc, char** argv) {
             for (auto& f : fifo) f.writing = f.aligned = true;
         if (cycle == 60000) {
             fifo[0].writing = fifo[0].aligned = false;
-            fifo[0].reset();
+            fifo[0].reset(cycle);
         }
         if (cycle == 80000) fifo[0].writing = fifo[0].aligned = true;
         if (cycle == 110000) fifo[1].writing = false;
@@ -124,17 +126,25 @@ int main(int argc, char** argv) {
         // alignment lost without a FIFO reset: the words left behind are stale
         if (cycle == 130000) fifo[0].writing = fifo[0].aligned = false;
         if (cycle == 131000) fifo[0].writing = fifo[0].aligned = true;
+        // aligned low for one cycle, once with the fifo kept and once with the fifo reset
+        if (cycle == 135000) fifo[1].aligned = false;
+        if (cycle == 135001) fifo[1].aligned = true;
+        if (cycle == 140000) {
+            fifo[0].aligned = false;
+            fifo[0].reset(cycle);
+        }
+        if (cycle == 140001) fifo[0].aligned = true;
         if (cycle == 150000)
             for (auto& f : fifo) {
                 f.writing = f.aligned = false;
-                f.reset();
+                f.reset(cycle);
             }
         if (cycle == 160000)
             for (auto& f : fifo) f.writing = f.aligned = true;
         if (cycle == 190000)
             for (auto& f : fifo) {
                 f.writing = f.aligned = false;
-                f.reset();
+                f.reset(cycle);
             }
 
         // count jumps at a restore of the time base, the second one backwards and ignored
@@ -164,7 +174,8 @@ int main(int argc, char** argv) {
             int64_t index = -1;
             if (read_en[p] && !reset) {
                 if (fifo[p].visible.empty()) {
-                    fail(cycle, "read from an empty FIFO");
+                    // reads issued before the join sees aligned fall are refused by a fifo in reset
+                    if (cycle - fifo[p].reset_at > 1) fail(cycle, "read from an empty FIFO");
                 } else {
                     read_word[p] = fifo[p].visible.front();
                     read_data[p] = adc_word(p, read_word[p]);

@@ -151,6 +151,20 @@ module tb_adc_capture;
         end
     end
 
+    // a reader learns of a read refused by a blocked fifo only through aligned
+    integer blocked_cycles = 0;
+
+    always @(posedge chan_clk) begin
+        if (dut.fifo.rblocked) begin
+            blocked_cycles = blocked_cycles + 1;
+            if (aligned) begin
+                if (errors < 10)
+                    $display("ERROR aligned high while the fifo is blocked");
+                errors = errors + 1;
+            end
+        end
+    end
+
     task wait_aligned(input integer limit_us);
         integer t;
         begin
@@ -276,6 +290,10 @@ module tb_adc_capture;
         end
         if (sys_frame_errors != 0)
             $display("note: %0d frame errors counted", sys_frame_errors);
+        if (blocked_cycles == 0) begin
+            $display("ERROR the fifo was never blocked");
+            errors = errors + 1;
+        end
 
         if (errors == 0)
             $display("PASS adc_capture: %0d words checked in the last run", words);
