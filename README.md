@@ -55,57 +55,71 @@ Figures are from the runs named, at the commit given in each record. This sectio
 the tree at the commit that contains it.
 
 Every unit of the plan is built in RTL at full size and runs under the self-checking
-top-level testbench against the bit-exact model. Timing closure of the whole device is not
-reached: the design places, but its clocks are far from their targets (below).
+top-level testbench against the bit-exact model, which now also replays chan resets, sys
+resets and count restores. The whole design places and routes with no overused wire and no
+hold violation on three of four seeds, and its bitstream packs, but only the Ethernet
+receive clock meets its target on every routed seed (below).
 
 | Requirement | Target | Result | Source |
 | --- | --- | --- | --- |
-| Whole chain, RTL against the model | bit for bit | top-smoke: 473 samples, trial sums, 3 candidates, 48 cutout datagrams, register replies, all equal | CI, reduced size |
+| Whole chain, RTL against the model | bit for bit | top-smoke, top-modes and top-resets: normalized samples, trial sums, raw and released candidates, candidate and cutout datagrams all equal, across resets and count restores | CI, reduced size |
 | Input rate | 5 Gb/s | 312.5 MS/s per polarization, 5.0000001 Gb/s, no FIFO fault in 100 ms at 0 and ±100 ppm | runs/rates-20261221 |
-| Samples into SRAM | 1.22 M/s | 1,220,722 byte writes/s, 0.49 % of each device | runs/rates-20261221 |
-| Trial sums | about 87 M/s | 148.5 M/s capacity, a full block of 18,234 trials in 8,840,615 clocks (duty 58.55 %) | runs/rates-20261221 |
-| SRAM reads | within 70 % of 8 Gb/s | loader 3.9 % over a block, at most 70.00 % of a device in any 10,000 clocks | runs/rates-20261221 |
-| Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261221 |
-| Cutout readout at DM 1,000 | within 3 s | 16 queued cutouts in 23.0 ms (L = 256), 45.9 ms (L = 512); deadline 3.03 s | runs/rates-20261221 |
-| Candidate latency | 500 ms | 206.6 ms worst case, derived | doc/specification.rst |
-| Resume after a clock returns | 10 ms | 204 µs against the 312.5 µs scaled budget in the reduced size; 4.1 ms derived at full size | top-modes, doc/specification.rst |
+| Samples into SRAM | 1.22 M/s | 1,220,722 byte writes/s, 0.49 % of each device | runs/rates-sram-slots-20261221 |
+| Trial sums | about 87 M/s | 148.5 M/s capacity, a full block of 18,234 trials in 8,840,614 clocks (duty 58.55 %) | runs/rates-sram-slots-20261221 |
+| SRAM reads | within 70 % of 8 Gb/s | loader 3.9 % over a block; 70.00 % of a device in the busiest 10,000 clocks at its port, 70.01 % at the device | runs/rates-sram-slots-20261221 |
+| Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-sram-slots-20261221 |
+| Cutout readout at DM 1,000 | within 3 s | 16 queued cutouts in 23.0 ms (L = 256), 45.9 ms (L = 512); deadline 3.03 s | runs/rates-sram-slots-20261221 |
+| Candidate latency | 500 ms | 219.6 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, back end from the ring writer to the pins | runs/fullsize-20261221 |
+| Resume after a clock returns | 10 ms | 3.70 to 3.90 ms over 16 return points, full-size front end from the ADC pins to the normalizer | runs/fullsize-20261221 |
 | Timestamps from PPS | ±6 samples | PPS offsets −5 to +1 over 16 periods with drifting clocks, early PPS flagged | top-smoke, io-capture-time |
-| Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 9.9 % (dual, 464 bursts), 12.5 % (single, 256); best estimator 19.1 %; bound 27.7 % | runs/detect-2026-12-21 |
-| False candidates at S/N 8 | ≤ 1 per minute | 0 in 5.15 min (dual) and 6.70 min (single), short of 10 min each | runs/detect-2026-12-21 |
+| Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual, all 1,024 bursts), 12.5 % (single, 256); best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221, runs/detect-2026-12-21 |
+| False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
 | Line coverage of the top-level testbench | 90 % | 97.09 % (3,673 of 3,783 lines) | runs/coverage-20261221, commit 5c531fc |
-| Smoke test on the synthesized netlist | passes | passes, 29 checks | runs/gate-smoke-20261221, commit 5c531fc |
+| Smoke test on the synthesized netlist | passes | passes, 30 checks, every record equal to the RTL run | runs/gate-smoke-20261221-probes, commit 83e8030 |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
-| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met: placement estimate sys 60.4, chan 49.5, cap_a 123.1, cap_b 147.9, eth_rx 165.9 MHz; routing did not finish | runs/pnr-full-20261221-try3 |
-| Four seeds, hold, crossings, bitstream | all | not run | |
+| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met: seeds 2 to 4 routed, sys 79.5 to 93.2, chan 72.9 to 75.6, cap_a 123.9 to 133.6, cap_b 150.5 to 170.5, eth_rx 141.5 to 198.9 MHz; seed 1 did not route | runs/pnr-full-20261221-seeds, commit 912edda |
+| Four seeds, hold, crossings, bitstream | all | seeds 2 to 4: no hold violation, bitstream packs; the sys and chan crossings exceed their bound; seed 1 not routed | runs/pnr-full-20261221-seeds |
 
-Resources of the full design (synth_ecp5 -nowidelut and nextpnr packing, commit 11f1757):
-63,715 logic cells of 83,640 (76 %, including 1,209 distributed RAMs and 9,691 carry
-cells), 47,841 flip-flops (57 %), 145 of 208 EBRs, 144 of 156 multipliers, one PLL, 171
-I/O. The customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the
-de-dispersion engine (about 18,000 LUT4 equivalents and 709 distributed RAMs against
-12,000), the two FFTs (about 6,800 cells each against 5,500) and the search units.
+Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 912edda): 65,333
+logic cells of 83,640 (78.1 %, including distributed RAMs and carry cells), 49,724
+flip-flops (59.5 %), 145 of 208 EBRs, 144 of 156 multipliers, one PLL, 171 I/O. The
+customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the de-dispersion
+engine (about 22,000 logic cells and 709 distributed RAMs against 12,000 LUTs), the two FFTs
+(about 6,400 cells each against 5,500) and the normalization (about 5,000 cells, and 1,700
+for power and integration, against 2,500 for the three).
 
-Every unit meets a third above its clock when placed alone (runs/ooc-dedisp-2026-12-21,
-runs/ffdiet-*, runs/eth_ooc.rst, runs/sram_ooc.rst, runs/io_pnr.rst, doc/spec/*). The
-protocol models pass with `make model`: the register protocol in 3,412,080 states and the
-SRAM ordering in 3,831,628 states, each failing as expected when one of its rules is
-turned off.
+Every unit met a third above its clock when placed alone in the runs named
+(runs/ooc-dedisp-2026-12-21, runs/ffdiet-*, runs/eth_ooc.rst, runs/sram_ooc.rst,
+runs/io_pnr.rst, doc/spec/*). After this session's changes the Ethernet unit reaches
+166.2 MHz on seed 1 against its 167 MHz margin (169.1 and 177.4 MHz on seeds 2 and 3), the
+SRAM controller 184.3 and 199.6 MHz, and the boxcar unit and the join were not placed alone
+again. The protocol models passed `make model` at the commit of their record: the register
+protocol in 3,412,080 states and the SRAM ordering in 3,831,628 states, each failing as
+expected when one of its rules is turned off. Neither was rerun after the held request
+frame and the SRAM request slots, which they do not model.
 
-The CI suite (`make test`, 40 tests, about 8 minutes on 15 cores from a clean clone)
+The CI suite (`make test`, 47 tests, about 10 minutes on 15 cores from a clean clone)
 passes at this commit except where the known issues say otherwise.
 
 ## Known issues
 
-1. **Timing closure of the whole device is not met.** The first placement at 91.7 % of
-   the flip-flops stalled in legalisation (runs/pnr-full-20261221-seed1). After the
-   flip-flop cuts (77,004 to 47,841) the design places in about 20 minutes, but nextpnr's
-   estimate after placement is sys 60.4 MHz and chan 49.5 MHz against 125 and 107.14, and
-   routing was still far from legal when the session's runs were stopped
-   (runs/pnr-full-20261221-try3). Every unit meets its clock alone, so the limit is
-   placement across the die: 144 of 156 multipliers and 145 EBRs are spread over every
-   DSP and RAM row, and the engine's trees gather 86 staging EBRs. The next steps are
-   the routed critical-path report, region constraints for the engine and the two
-   channelizers, registered hand-offs between units, and fewer FFT multipliers.
+1. **Timing closure of the whole device is not met.** The design routes with the hard-block
+   floorplan of `flow/floorplan.py` (runs/pnr-full-20261221-floorplan), and on commit
+   912edda seeds 2 to 4 routed with no hold violation: sys 79.5 to 93.2 MHz against 125,
+   chan 72.9 to 75.6 against 107.14, cap_a 123.9 to 133.6 and cap_b 150.5 to 170.5 against
+   156.25, eth_rx met (runs/pnr-full-20261221-seeds). Seed 1, the committed seed, did not
+   route: router2's overuse fell to 575 and then rose again. The worst sys paths are single
+   nets routed far around short distances in the engine's area and next to the multiplier
+   rows, where the wiring is most used (78 % of the logic cells are in use); the chan paths
+   ran through the join's read loop, which commit c556870 registered after that run, and
+   through the timebase; cap_a is limited by the aligner's compare. nextpnr also reports
+   sys and chan crossings of 8.0 to 11.1 ns against the 8 ns bound, on paths that start and
+   end in one domain's units (norm and FFT B) and end at a multiplier input; why it assigns
+   them to the other clock was not found. Each unit met a third above its clock when last
+   placed alone, except the Ethernet unit on seed 1 (166.2 MHz against 167).
+   The next steps are fewer logic cells in the engine and the normalization, a pipeline
+   stage in the aligner's compare, the capture reset synchronizers next to the captures,
+   and the SRAM controllers' slots placed next to their clients.
 2. **Burst recovery within one trial is far below 95 %.** Every injected burst is found
    inside a released cluster, but the S/N of the population (median ideal boxcar of 38
    samples) is flat over several trials (finding R11). Three estimators of the trial were
@@ -115,14 +129,16 @@ passes at this commit except where the known issues say otherwise.
    of this population (median 3.37 trials) allows at most 27.7 % within one trial, so the
    target cannot be met with one-sample trial spacing on it. The target stays; the
    arithmetic is in runs/detect-2026-12-21. The datagram still carries the best member.
-3. **Detection runs are shorter than required.** With the calibrated K_w the noise runs
-   reached 5.15 minutes (dual) and 6.70 minutes (single) with no candidate (7.7 and 11.7
-   minutes with the earlier runs at a slightly higher K_w), against 10 minutes per mode;
-   the burst runs used 464 (dual) and 256 (single) bursts against 1,000. A 10-minute
-   noise run needs about 3.6 hours on 2 threads.
-4. **Full-size figures that are derived, not simulated:** the 10 ms resume (4.1 ms derived)
-   and the 500 ms candidate latency (206.6 ms derived). The top-level testbench runs the
-   reduced size only.
+3. **Burst runs are shorter than required in single mode.** Every burst of the population
+   of 1,024 has been run in dual mode (bursts 256 to 463 only at an earlier K_w), but single
+   mode covers 256 bursts against 1,000.
+4. **Latency and resume are simulated at full size in two slices, not the whole chain.**
+   `make rates` runs the back end from the ring writer to the pins and the front end from
+   the ADC pins to the normalizer. The whole chain at full size would take about 2.5 hours
+   in Verilator and was not run. Only clock A was stopped, at 0 ppm; a loss of both clocks
+   was not run at full size. A cluster that ends more than about 1,400 samples after its
+   burst would miss the 500 ms limit (derived, not simulated). The top-level testbench runs
+   the reduced size only.
 5. **Interface timing rests on assumed figures.** SRAM, ECP5 I/O register, PLL range, PLL
    lock (15 ms) and DELAYF tap (25 ps) figures could not be checked against the data
    sheets and are marked assumed in doc/interface.rst and doc/clocks_resets.rst. With those
@@ -133,21 +149,23 @@ passes at this commit except where the known issues say otherwise.
    product registers inside the block, and nextpnr does not time the path between them;
    the bound rests on the 3.07 ns figure of the Trellis database against periods of 7.0
    and 6.0 ns.
-7. **Combined SRAM reads peak above 70 % in short windows.** The loader stays at or below
-   70 %, but loader and cutout reader together reach 77.7 % of one device in the busiest
-   10,000 clocks of a refill (8.9 % over a block).
-8. **After a chan or sys reset, or a count restore, the model is not replayed.** The
-   top-level testbench checks the specification's rules there instead of comparing bit for
-   bit. After a sys reset the widest boxcar over the first clipped samples wins the width
-   choice and is then suppressed, so a burst within about 64 samples of valid-from was not
-   found in top-resets.
+7. **SRAM reads reach 70 % by one command in short windows.** The loader is paced to 70 % of
+   the cycles of a device at its port, but its request slot can release two requests
+   accepted earlier, so the device sees 70.01 % in the busiest 10,000 clocks; loader and
+   cutout reader together reach 70.1 % (77.7 % before the slots).
+8. **Replay limits.** Values that depend on where a reset lands (the first word after a
+   chan reset, the samples either side of a sys reset) are taken from the device's own
+   records and are not themselves checked against the model. The gate-level smoke test runs
+   `top-smoke` only, so the reset and restore probes are compiled but not exercised there.
 9. **Reduced-size trials take about 274 clocks instead of 99**, because the delay stepper
    visits 256 channels one per clock. The full size (483 clocks per trial) is not affected.
 10. **Smaller gaps:** the DELAYF model passes its input through under Verilator, so the eye
-   scan is exercised only by the Icarus unit testbench; MDIO management is not built (the
-   PHY is strapped); frames that arrive while a register request is executing are dropped;
-   the UDP checksum of requests is not checked; timestamps wrap after 10.4 days; Yosys
-   reports a logic loop through the sys reset request, which was not simulated at gate
-   level; the sifter stalls the engine through back-pressure when a cluster has about a
-   thousand members.
+   scan is exercised only by the Icarus unit testbench; timestamps wrap after 10.4 days,
+   and the sifter's history of degraded runs aliases after 2^32 samples (the same 10.4
+   days); S/N saturates at 128, so saturated members tie and the earliest wins, which put a
+   bright burst one trial and one width step off; the sifter stalls the engine through
+   back-pressure when a cluster has about a thousand members; a request frame held at a sys
+   reset is lost (documented, not tested); the MDIO pull-up was seen in the netlist but not
+   in the bitstream, and MDIO is tested only at unit level; the SRAM ordering model still
+   grants a request in the cycle it is raised.
 11. **Not built:** the later release (DM 1,100).
