@@ -185,8 +185,9 @@ operation are these.
      - about 4.1 ms, against the limit of 10 ms
 
 The first two steps are measured by the ``io-clocks`` testbench (6.6 µs) and the scan time
-by ``io-capture``. The later steps follow from the specification and were not simulated
-end to end.
+by ``io-capture``. The full-size front end, from the ADC pins to the normalizer, was run
+with clock A stopped and returned at 16 points of an integration and resumed dual mode
+after 3.70 to 3.90 ms (*Rate runs*, section "Resume").
 
 Clock-domain crossings
 ----------------------

@@ -608,6 +608,7 @@ returns, the monitor sees it within 10 µs, alignment scans the delay taps in ab
 polarization rejoins within microseconds and its first valid integration ends at most two
 integrated samples later (0.42 ms). The gain measurement takes 16 integrated samples
 (3.36 ms) and the rescale one more (0.21 ms). Full operation therefore resumes within about
-4.1 ms of the clock's return, inside the 10 ms limit. The oscillator PLL locks only at
+4.1 ms of the clock's return, inside the 10 ms limit, and the full-size run of *Rate runs*
+measures 3.70 to 3.90 ms. The oscillator PLL locks only at
 power-up. Its lock time is taken as 15 ms at most (an assumed figure, ECP5 and ECP5-5G Family
 Data Sheet, sysCLOCK PLL timing table, not confirmed here).
