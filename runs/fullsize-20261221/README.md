@@ -132,3 +132,13 @@ by up to about 22 µs at 40 % (estimated, not run). Only clock A was stopped, at
 of both clocks with its count restore was not run at full size. The `DELAYF` model passes its
 input through under Verilator, so the tap scan always found an eye of all taps. The SRAM
 devices are behavioural models, so the latency run shows cycle counts and not pin timing.
+
+## Resume rerun after the join change
+
+The resume case was run again on commit c556870, which registers the join's read loop,
+with `make rates-resume` from a `git archive` snapshot. It passed with every per-round
+check:
+
+```
+RATE resume, clock return to first dual sample           3.8969304 <= 10             ms        met
+```
