@@ -2,7 +2,7 @@
 
 `make full` ran on commit 912edda from a `git archive` snapshot with an empty build folder.
 Seeds 2, 3 and 4 routed with no overused wire and no hold violation, and their bitstreams
-packed. Seed 1, the committed seed, had not routed when this record was written (below).
+packed. Seed 1, the committed seed, did not route (below).
 No seed meets sys, chan or cap_a, so the run fails as it must. The registered SRAM grant
 and the boxcar fix raised sys from 64.2 MHz (runs/pnr-full-20261221-floorplan, seed 1 on
 7f2308c) to 79.5 to 93.2 MHz, and cap_b now meets its clock on two seeds.
@@ -23,7 +23,7 @@ configurations of seeds 2 to 4, because `make full` packs only a passing committ
 
 | Seed | sys | chan | cap_a | cap_b | rgmii_rxc | Hold | Placement, routing | Bitstream |
 |---|---|---|---|---|---|---|---|---|
-| 1 | not routed | | | | | | see below | |
+| 1 | not routed | | | | | | 15.6 min + stopped | none |
 | 2 | 79.49 | 75.55 | 127.94 | 170.47 | 198.85 | 0 | 13.0 + 14.7 min | 1,707,028 bytes |
 | 3 | 84.51 | 74.50 | 133.62 | 150.53 | 141.52 | 0 | 15.5 + 16.7 min | 1,711,089 bytes |
 | 4 | 93.21 | 72.93 | 123.92 | 164.93 | 195.96 | 0 | 13.2 + 13.1 min | 1,707,282 bytes |
@@ -68,7 +68,16 @@ area and next to the multiplier rows, where the wiring is most used.
 
 ## What failed or went unchecked
 
-Seed 1 was still in router2 at 18:05 UTC with 5,528 overused wires at iteration 69, after
-coming down to 575 at iteration 55. No seed meets sys, chan or cap_a, and the sys and chan
+Seed 1 did not route. Router2 brought its overuse down to 278 wires at iteration 40 and
+then up again, to 12,651 at iteration 73, when the run was stopped at 18:19 UTC:
+
+```
+Info:     iter=40 wires=1340092 overused=278 overuse=278 archfail=NA
+Info:     iter=60 wires=1349285 overused=1040 overuse=1043 archfail=NA
+Info:     iter=73 wires=1393221 overused=12651 overuse=12849 archfail=NA
+```
+
+Its placement estimate was sys 66.5, chan 76.5, cap_a 119.6, cap_b 150.5 and eth_rx
+160.6 MHz. No seed meets sys, chan or cap_a, and the sys and chan
 crossings exceed their bound on every seed. The join change of c556870 and the SRAM
 controller's own placement were not placed and routed in the whole design.
