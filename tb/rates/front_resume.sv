@@ -303,7 +303,7 @@ module front_resume;
             integration_end[longint'(word_n >> 16)] = $realtime;
     end
 
-    // milestones of the lost polarization
+    // loss and return of polarization a
     always @(posedge sys_clk) begin
         if (phase == STOPPED && lost_time < 0.0 && clock_lost[0])
             lost_time = $realtime;
