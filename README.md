@@ -98,8 +98,9 @@ protocol in 3,412,080 states and the SRAM ordering in 3,831,628 states, each fai
 expected when one of its rules is turned off. Neither was rerun after the held request
 frame and the SRAM request slots, which they do not model.
 
-The CI suite (`make test`, 47 tests, about 10 minutes on 15 cores from a clean clone)
-passes at this commit except where the known issues say otherwise.
+The CI suite (`make test`, 47 tests) passed in 7 minutes through `.ci/run` from a clean
+clone with an empty HOME on 15 cores, at commit 57970a7. The commits after it change
+documents, run records and one testbench comment.
 
 ## Known issues
 
