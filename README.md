@@ -109,7 +109,9 @@ documents, run records and one testbench comment.
    912edda seeds 2 to 4 routed with no hold violation: sys 79.5 to 93.2 MHz against 125,
    chan 72.9 to 75.6 against 107.14, cap_a 123.9 to 133.6 and cap_b 150.5 to 170.5 against
    156.25, eth_rx met (runs/pnr-full-20261221-seeds). Seed 1, the committed seed, did not
-   route: router2's overuse fell to 278 wires and then rose to 12,651 before it was stopped. The worst sys paths are single
+   route: router2's overuse fell to 278 wires and then rose to 12,651 before it was stopped.
+   On c556870, which registers the join's read loop, seeds 2 and 4 turned the same way and
+   were stopped unrouted, so routing converges on some seeds only. The worst sys paths are single
    nets routed far around short distances in the engine's area and next to the multiplier
    rows, where the wiring is most used (78 % of the logic cells are in use); the chan paths
    ran through the join's read loop, which commit c556870 registered after that run, and

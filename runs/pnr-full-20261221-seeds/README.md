@@ -86,9 +86,9 @@ controller's own placement were not placed and routed in the whole design.
 
 Seeds 2 and 4 were placed and routed once more on the RTL of c556870, which registers the
 join's read loop, with `flow/pnr.sh` on four threads each from a `git archive` snapshot.
-The placement estimate of chan rose from 72.9 to 75.6 MHz routed (and 65 to 66 MHz
-estimated on earlier netlists) to 86.6 and 85.5 MHz estimated; sys was estimated at 68.5
-and 67.9 MHz, cap_a at 108.9 and 108.6 MHz. Neither seed routed in the time left: router2
+The placement estimate of chan was 86.6 and 85.5 MHz, against 65.9 to 76.5 MHz estimated
+on the earlier netlists (72.9 to 75.6 MHz routed); sys was estimated at 68.5 and 67.9 MHz,
+cap_a at 108.9 and 108.6 MHz. Neither seed routed in the time left: router2
 brought the overuse down to 2,697 (seed 2) and 872 wires (seed 4) and then up again, to
 3,857 and 3,070 when both runs were stopped at 18:53 UTC. The join change has therefore no
 routed figure.
