@@ -188,6 +188,11 @@ Tests
    * - ``synth-check``
      - the design
      - synthesis, pin check and packing succeed
+   * - ``shared-builds``
+     - the make rules, then ``tests/cases/shared_builds_bad``
+     - every file that the sub-makes of two CI tests can build is a prerequisite of both
+       result targets, so the top-level make builds it once before either runs; the bad
+       rules fail on their undeclared binary
 
 The bad cases are cut-down logs and copies of the flow files with faults planted by hand.
 They test the checks, not the design.

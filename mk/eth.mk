@@ -60,16 +60,16 @@ CI_TESTS += lint-eth eth-dev eth-dev-bad eth-mdio eth-mdio-bad
 result-lint-eth:
 	scripts/run_test.sh lint-eth $(MAKE) --no-print-directory lint-eth-run
 
-result-eth-dev:
+result-eth-dev: $(ETH_TB)
 	scripts/run_test.sh eth-dev $(MAKE) --no-print-directory eth-dev-run
 
-result-eth-dev-bad:
+result-eth-dev-bad: $(ETH_TB)
 	scripts/run_test.sh eth-dev-bad $(MAKE) --no-print-directory eth-dev-bad-run
 
-result-eth-mdio:
+result-eth-mdio: $(ETH_MDIO_TB)
 	scripts/run_test.sh eth-mdio $(MAKE) --no-print-directory eth-mdio-run
 
-result-eth-mdio-bad:
+result-eth-mdio-bad: $(ETH_MDIO_TB)
 	scripts/run_test.sh eth-mdio-bad $(MAKE) --no-print-directory eth-mdio-bad-run
 
 # register protocol model, outside CI. Each design choice turned off must give its

@@ -4,7 +4,7 @@ SEED ?= $(COMMITTED_SEED)
 FULL_SEEDS := 1 2 3 4
 export FLOW_DIR
 
-.PHONY: synth pnr bit synth-check flow-full flow-settings-run flow-reports-bad-run \
+.PHONY: synth pnr bit synth-check flow-full flow-settings-run flow-reports-bad-run shared-builds-run \
 	$(addprefix flow-seed-,$(FULL_SEEDS))
 
 synth:
@@ -47,7 +47,16 @@ flow-reports-bad-run:
 	grep -q "^ERROR clock .*spi_clk has no constraint" $(FLOW_DIR)/pnr_report_bad.log
 	grep -q "^ERROR hold violations after routing: 2" $(FLOW_DIR)/pnr_report_bad.log
 
-CI_TESTS += synth-check flow-settings flow-reports-bad
+# a binary that two tests build in their own sub-makes must be built once, before both
+shared-builds-run:
+	mkdir -p $(FLOW_DIR)
+	python3 scripts/check_shared_builds.py
+	! python3 scripts/check_shared_builds.py --makefile tests/cases/shared_builds_bad/Makefile \
+		> $(FLOW_DIR)/shared_builds_bad.log
+	cat $(FLOW_DIR)/shared_builds_bad.log
+	grep -q '^SHARED build/tb/sim: built inside result-run-b' $(FLOW_DIR)/shared_builds_bad.log
+
+CI_TESTS += synth-check flow-settings flow-reports-bad shared-builds
 result-synth-check:
 	scripts/run_test.sh synth-check $(MAKE) --no-print-directory synth-check
 
@@ -56,6 +65,9 @@ result-flow-settings:
 
 result-flow-reports-bad:
 	scripts/run_test.sh flow-reports-bad $(MAKE) --no-print-directory flow-reports-bad-run
+
+result-shared-builds:
+	scripts/run_test.sh shared-builds $(MAKE) --no-print-directory shared-builds-run
 
 # the committed seed must pass, and so must one of the other three
 $(addprefix flow-seed-,$(FULL_SEEDS)): flow-seed-%:

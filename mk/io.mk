@@ -106,10 +106,10 @@ result-pins:
 result-pins-bad:
 	scripts/run_test.sh pins-bad $(MAKE) --no-print-directory pins-bad-run
 
-result-io-capture:
+result-io-capture: $(IO_BUILD)/tb_adc_capture.vvp
 	scripts/run_test.sh io-capture $(MAKE) --no-print-directory io-capture-run
 
-result-io-capture-bad:
+result-io-capture-bad: $(IO_BUILD)/tb_adc_capture.vvp
 	scripts/run_test.sh io-capture-bad $(MAKE) --no-print-directory io-capture-bad-run
 
 result-io-clocks:
