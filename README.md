@@ -98,9 +98,8 @@ protocol in 3,412,080 states and the SRAM ordering in 3,831,628 states, each fai
 expected when one of its rules is turned off. Neither was rerun after the held request
 frame and the SRAM request slots, which they do not model.
 
-The CI suite (`make test`, 47 tests) passed in 7 minutes through `.ci/run` from a clean
-clone with an empty HOME on 15 cores, at commit 57970a7. The commits after it change
-documents, run records and one testbench comment.
+The CI suite (`make test`, 48 tests) passed in 7.5 minutes through `.ci/run` from a clean
+clone with an empty HOME on 15 cores, at commit cbff6ad.
 
 ## Known issues
 
