@@ -128,10 +128,44 @@ Clock crossings
 ``scripts/check_crossings.py`` reads the log of a routed run. For every ordered pair of
 clocks it takes the worst routed delay that nextpnr prints after routing, maps each clock
 net to its domain in the clock table of *Clocks and resets*, and compares the delay with
-the shorter of the two periods. It fails when the log has no end of routing or no delays
-after it, when a clock net cannot be traced to a domain, when a delay reaches its bound, or
-when a pair of domains has a routed path but no row in the crossing table of *Clocks and
-resets*. Paths from or to a port (``<async>``) are listed and not checked.
+the shorter of the two periods. Paths from or to a port (``<async>``) are listed and not
+checked.
+
+When the log shows that nextpnr moved a multiplier clock inside a DSP block, the check also
+reads the routed netlist (``placed.json`` next to the log, or ``--netlist``), because
+nextpnr then times those multipliers against the wrong clock (*Clocks and resets*,
+section *Routed delay bound*). The ends of the reported path of each pair are traced to
+their real clocks, and a path that stays inside one domain is checked against that
+domain's period. Each failure is reported with its tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Fault
+   * - ``log``
+     - no end of routing, no timing analysis or delays after it, or no reported path for a
+       pair that a mistimed multiplier can take part in
+   * - ``plan``, ``clock``
+     - a clock table that cannot be read, or a clock net that cannot be traced to a domain
+   * - ``bound``
+     - a crossing whose delay reaches the shorter of the two periods
+   * - ``unlisted``
+     - a routed crossing between two domains that no row of the crossing table lists
+   * - ``netlist``
+     - moved multiplier clocks without a readable routed netlist of the same run
+   * - ``untimed``
+     - a multiplier whose clock pin is not timed and whose ``CLK0`` has no clock of the plan
+   * - ``intra``
+     - a reported path inside one domain that is longer than that domain's period, or two
+       connected multipliers of one domain that nextpnr times as another clock whose worst
+       path is longer than their own period
+   * - ``masked``
+     - a reported path that is not a crossing of its pair and reaches the pair's bound, so
+       the crossings behind it are not bounded
+   * - ``hidden``
+     - a register of another domain that reaches a mistimed multiplier through logic, a
+       crossing that nextpnr times as one domain
 
 Flow settings
 -------------
@@ -181,10 +215,15 @@ Tests
      - the committed flow, then ``tests/cases/flow_bad``
      - the committed flow passes, the bad flow fails with each of its ten tags
    * - ``flow-reports-bad``
-     - ``tests/cases/crossings_bad.log``, ``crossings_unrouted.log``, ``pnr_bad``
-     - the crossing check fails on a delay over its bound, an unlisted pair, an unknown
-       clock and a log without routing, and the report fails on a clock without a
-       constraint and on two hold violations
+     - ``tests/cases/crossings_bad.log``, ``crossings_unrouted.log``, ``crossings_remap``,
+       ``crossings_remap_bad``, ``pnr_bad``
+     - The crossing check fails on a delay over its bound, an unlisted pair, an unknown
+       clock and a log without routing. With moved multiplier clocks it passes two paths
+       inside ``sys`` and ``chan`` that nextpnr reports as crossings and fails without the
+       netlist. It fails on an over-long path inside ``sys``, the crossings that this path
+       hides, a real crossing over its bound, a crossing into a mistimed multiplier and two
+       ``sys`` multipliers that nextpnr times as ``chan``. The
+       report fails on a clock without a constraint and on two hold violations.
    * - ``synth-check``
      - the design
      - synthesis, pin check and packing succeed

@@ -41,6 +41,18 @@ flow-reports-bad-run:
 	for tag in bound unlisted clock; do grep -q "^ERROR \[$$tag\]" $(FLOW_DIR)/crossings_bad.log || { echo "not reported: $$tag"; exit 1; }; done
 	! python3 scripts/check_crossings.py tests/cases/crossings_unrouted.log > $(FLOW_DIR)/crossings_unrouted.log
 	grep -q "^ERROR \[log\] .* no end of routing" $(FLOW_DIR)/crossings_unrouted.log
+	python3 scripts/check_crossings.py tests/cases/crossings_remap.log --netlist tests/cases/crossings_remap.json \
+		> $(FLOW_DIR)/crossings_remap.log
+	grep -Eq "^sys +sys +6\.90 .*one domain .*PASS$$" $(FLOW_DIR)/crossings_remap.log
+	grep -Eq "^chan +chan +7\.40 .*one domain .*PASS$$" $(FLOW_DIR)/crossings_remap.log
+	! python3 scripts/check_crossings.py tests/cases/crossings_remap.log > $(FLOW_DIR)/crossings_remap_alone.log
+	grep -q "^ERROR \[netlist\]" $(FLOW_DIR)/crossings_remap_alone.log
+	! python3 scripts/check_crossings.py tests/cases/crossings_remap_bad.log --netlist tests/cases/crossings_remap_bad.json \
+		> $(FLOW_DIR)/crossings_remap_bad.log
+	cat $(FLOW_DIR)/crossings_remap_bad.log
+	for tag in intra masked hidden bound; do grep -q "^ERROR \[$$tag\]" $(FLOW_DIR)/crossings_remap_bad.log || { echo "not reported: $$tag"; exit 1; }; done
+	! grep -q "^ERROR \[bound\] sys -> chan" $(FLOW_DIR)/crossings_remap_bad.log
+	grep -q "^ERROR \[intra\] paths between multipliers" $(FLOW_DIR)/crossings_remap_bad.log
 	! python3 scripts/pnr_report.py --log tests/cases/pnr_bad/pnr.log tests/cases/pnr_bad/report.json \
 		> $(FLOW_DIR)/pnr_report_bad.log
 	cat $(FLOW_DIR)/pnr_report_bad.log

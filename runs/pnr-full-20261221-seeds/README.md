@@ -44,10 +44,11 @@ hold violations after routing: 0
 sys 9.65 ns, sys to chan 11.10 ns, bound 8.00 ns; seed 4 sys to chan 9.88 ns). The paths
 nextpnr prints for these pairs start and end in one unit of one domain: on seed 2 from
 `u_norm.var_mult_1` to the input of `u_norm.again_mult_1`, both in sys, and from the FFT B
-input buffer to an FFT B twiddle multiplier, both in chan. In the routed netlist of seed 2
-every multiplier of these units has its `CLK0` on its own domain's global clock, and no
-pair of multipliers that shares a DSP slice has two clocks. Why nextpnr assigns the capturing register of these
-multiplier inputs to the other clock was not found.
+input buffer to an FFT B twiddle multiplier, both in chan. Why nextpnr assigns the capturing register of these multiplier inputs to the other clock
+was not found in this run. This record first said that every multiplier of these units has
+its `CLK0` on its own domain's clock in the routed netlist; that is wrong. nextpnr moved 15
+multipliers of mixed DSP blocks to `CLK1` on seed 2 and still timed them from `CLK0`
+(runs/crossings-20261221-s6).
 
 ## Limiting paths
 
