@@ -58,21 +58,27 @@ whole height of the die.
    :header-rows: 1
 
    * - Region
-     - Columns
-     - Rows
-     - Hard blocks of
-   * - ``chan_a``
-     - 0 to 60
-     - 0 to 59
+     - Block RAMs of
+     - Multipliers of
+   * - ``chan_a``, columns 0 to 60, rows 0 to 59
      - ``u_fir_a``, ``u_fft_a``
-   * - ``chan_b``
-     - 61 to 126
-     - 0 to 59
+     - ``u_fir_a``, ``u_fft_a`` in ``mult_chan_a``
+   * - ``chan_b``, columns 61 to 126, rows 0 to 59
      - ``u_fir_b``, ``u_fft_b``
-   * - ``centre``
-     - 30 to 96
-     - 0 to 59
+     - ``u_fir_b``, ``u_fft_b`` in ``mult_chan_b``
+   * - ``centre``, columns 30 to 96, rows 0 to 59
      - ``u_coef``, ``u_power``, ``u_norm``, ``u_boxcar``
+     - ``u_norm``, ``u_boxcar`` in ``mult_sys``, ``u_power`` in ``mult_chan``
+
+The multiplier regions are made of whole DSP blocks. A DSP block holds four multipliers
+that share four clock lines, and when it holds two clocks nextpnr moves one of them to
+``CLK1`` while it still times every multiplier register from ``CLK0``, so a mixed block
+gives wrong timing on both clocks (run record *sys and chan crossings reported on multiplier
+inputs*). ``mult_sys`` is seven blocks in the middle of the die (those starting at columns
+49, 58 and 69 in rows 34 and 58, and the one at column 58 in row 10), 28 sites for the 24
+``sys`` multipliers. The other 32 blocks are ``chan`` blocks: ``mult_chan_a`` those that
+start at column 49 or less, ``mult_chan_b`` the rest, 64 sites each for 56 multipliers, and
+``mult_chan`` both, for the power unit.
 
 The DSP rows lie at rows 10, 34 and 58, with 26 multipliers on each half of every row, and
 the EBR rows at rows 22, 46, 70 and 82, with 52 blocks each. ADC A enters on the left edge

@@ -40,14 +40,14 @@ module pfb_fir (
     reg         valid_1;
     reg [23:0]  word_1;
     reg [7:0]   ptr_1;
-    reg [49:0]  n_1;
+    reg [63:0]  n_1;
     reg [167:0] delay_q;
 
     always @(posedge clk) begin
         delay_q <= delay_ram[read_ptr];
         word_1 <= word;
         ptr_1 <= read_ptr;
-        n_1 <= word_n[49:0];
+        n_1 <= word_n;
     end
 
     // this read and the one before
@@ -61,7 +61,7 @@ module pfb_fir (
     always @(posedge clk) begin
         word_2 <= word_1;
         ptr_2 <= ptr_1;
-        n_2 <= n_1;
+        n_2 <= n_1[49:0];
         if (valid_1) begin
             now_2 <= delay_q;
             for (lane = 0; lane < 7; lane = lane + 1)
@@ -148,30 +148,57 @@ module pfb_fir (
     endfunction
 
     // every sample from the start of frame m - 7 must be present, m being the frame of the
-    // last lane
-    reg  [54:0] ok_frame;
+    // last lane. the check runs two clocks behind the word, adds first and compares second,
+    // and keeps ok_frame in its second clock, where every earlier restart has been written.
     reg         started;
-    wire [54:0] last_frame = word_n[63:9] + {54'd0, word_n[8:0] >= 9'd510};
-    wire [63:0] clean_n = word_n + (present ? 64'd0 : 64'd3);
-    wire [54:0] clean_frame = clean_n[63:9] + {54'd0, |clean_n[8:0]} + 55'd7;
     wire        restart = word_valid & (~present | ~started);
-    reg         ok_1, ok_2, ok_3, ok_4, ok_5, ok_6, ok_7;
+    reg         present_1, restart_1;
 
-    // the delay RAM is not cleared by reset, so history before the first word counts as absent
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            ok_frame <= {55{1'b1}};
             started <= 1'b0;
-        end else if (restart) begin
-            ok_frame <= clean_frame;
-            started <= 1'b1;
+            restart_1 <= 1'b0;
+        end else begin
+            if (restart)
+                started <= 1'b1;
+            restart_1 <= restart;
         end
     end
 
+    always @(posedge clk)
+        present_1 <= present;
+
+    // frame numbers
+    wire [63:0] clean_n = n_1 + (present_1 ? 64'd0 : 64'd3);
+    reg  [54:0] last_frame_2, clean_frame_2;
+    reg         present_2, restart_2;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            restart_2 <= 1'b0;
+        else
+            restart_2 <= restart_1;
+    end
+
     always @(posedge clk) begin
-        ok_1 <= present & (last_frame >= (restart ? clean_frame : ok_frame));
-        ok_2 <= ok_1;
-        ok_3 <= ok_2;
+        last_frame_2 <= n_1[63:9] + {54'd0, n_1[8:0] >= 9'd510};
+        clean_frame_2 <= clean_n[63:9] + {54'd0, |clean_n[8:0]} + 55'd7;
+        present_2 <= present_1;
+    end
+
+    // the delay RAM is not cleared by reset, so history before the first word counts as absent
+    reg  [54:0] ok_frame;
+    reg         ok_3, ok_4, ok_5, ok_6, ok_7;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            ok_frame <= {55{1'b1}};
+        else if (restart_2)
+            ok_frame <= clean_frame_2;
+    end
+
+    always @(posedge clk) begin
+        ok_3 <= present_2 & (last_frame_2 >= (restart_2 ? clean_frame_2 : ok_frame));
         ok_4 <= ok_3;
         ok_5 <= ok_4;
         ok_6 <= ok_5;

@@ -403,8 +403,6 @@ module power_integrate #(
     reg  [7:0] issued_k;
     reg  [71:0] record_2;
     reg  [1:0] queue_count;
-    reg  [71:0] queue [0:1];
-    reg        queue_head;
 
     sync_bit #(.WIDTH(2)) write_gray_sync (.clk(sys_clk), .d(write_gray), .q(write_gray_s));
     sync_bit clear_req_sync (.clk(sys_clk), .d(clear_req), .q(clear_req_s));
@@ -480,25 +478,49 @@ module power_integrate #(
         record_2 <= read_record;
     end
 
+    // the head of the queue is a register of its own, so normalize sees no multiplexer
+    reg         head_valid, spare_valid;
+    reg  [71:0] head, spare;
+
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
             queue_count <= 2'd0;
-            queue_head <= 1'b0;
+            head_valid <= 1'b0;
+            spare_valid <= 1'b0;
         end else begin
             queue_count <= queue_count + {1'b0, issued_2} - {1'b0, pop};
-            if (pop)
-                queue_head <= ~queue_head;
+            if (~head_valid | pop) begin
+                head_valid <= spare_valid | issued_2;
+                spare_valid <= spare_valid & issued_2;
+            end else if (issued_2) begin
+                spare_valid <= 1'b1;
+            end
         end
     end
 
     always @(posedge sys_clk) begin
-        if (issued_2)
-            queue[queue_head ^ (queue_count == 2'd1)] <= record_2;
+        if (~head_valid | pop) begin
+            if (spare_valid)
+                head <= spare;
+            else if (issued_2)
+                head <= record_2;
+            if (spare_valid & issued_2)
+                spare <= record_2;
+        end else if (issued_2) begin
+            spare <= record_2;
+        end
     end
 
-    assign spec_valid = queue_count != 2'd0;
-    assign spec_k = queue[queue_head][71:64];
-    assign spec_ib = queue[queue_head][63:32];
-    assign spec_ia = queue[queue_head][31:0];
+`ifndef SYNTHESIS
+    // the issue limit keeps at most two records between the RAM read and normalize
+    always @(posedge sys_clk)
+        if (head_valid & ~pop & issued_2 & spare_valid)
+            $error("power_integrate: output queue overflow");
+`endif
+
+    assign spec_valid = head_valid;
+    assign spec_k = head[71:64];
+    assign spec_ib = head[63:32];
+    assign spec_ia = head[31:0];
 
 endmodule

@@ -18,15 +18,19 @@ module clock_monitor #(
     localparam LOST_BITS = $clog2(LOST_CYCLES + 1);
     localparam PRESENT_BITS = $clog2(PRESENT_EDGES + 1);
 
-    // gate of exactly GATE_CYCLES sys cycles, 1 ms at 125 MHz
+    // gate of exactly GATE_CYCLES sys cycles, 1 ms at 125 MHz. gate_end is registered a
+    // count early because it enables every frequency register of the monitor.
     reg [GATE_BITS-1:0] gate;
-    wire                gate_end = (gate == GATE_CYCLES - 1);
+    reg                 gate_end;
 
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
             gate <= 0;
-        else
+            gate_end <= 1'b0;
+        end else begin
             gate <= gate_end ? {GATE_BITS{1'b0}} : gate + 1'b1;
+            gate_end <= (gate == GATE_CYCLES - 2);
+        end
 
     genvar c;
     generate

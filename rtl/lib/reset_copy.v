@@ -6,13 +6,19 @@ module reset_copy (
     output wire rst
 );
 
+    // two flip-flops, so that the placer can put the first one halfway between the root and
+    // the unit and neither net crosses the whole die
+    (* keep *) reg near_root = 1'b1;
     (* keep *) reg copy = 1'b1;
 
     always @(posedge clk or posedge rst_in) begin
-        if (rst_in)
+        if (rst_in) begin
+            near_root <= 1'b1;
             copy <= 1'b1;
-        else
-            copy <= 1'b0;
+        end else begin
+            near_root <= 1'b0;
+            copy <= near_root;
+        end
     end
 
     assign rst = copy;

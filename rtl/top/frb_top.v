@@ -762,10 +762,14 @@ module frb_top (
         end
     end
 
+    // the lock output of the pll has no clock
+    wire pll_locked_sys;
+    sync_bit lock_sync (.clk(sys_clk), .d(pll_locked), .q(pll_locked_sys));
+
     // status word
     wire [31:0] status = {
         13'd0,
-        time_stopped, time_invalid, armed, pll_locked,
+        time_stopped, time_invalid, armed, pll_locked_sys,
         norm_measuring, norm_frozen, mode_warm, mode,
         clock_lost,
         b_sys_aligned, a_sys_aligned,
