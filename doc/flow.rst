@@ -61,13 +61,13 @@ whole height of the die.
      - Block RAMs of
      - Multipliers of
    * - ``chan_a``, columns 0 to 60, rows 0 to 59
-     - ``u_fir_a``, ``u_fft_a``
+     - ``u_fir_a``, ``u_fft_a``, ``u_coef_a``
      - ``u_fir_a``, ``u_fft_a`` in ``mult_chan_a``
    * - ``chan_b``, columns 61 to 126, rows 0 to 59
-     - ``u_fir_b``, ``u_fft_b``
+     - ``u_fir_b``, ``u_fft_b``, ``u_coef_b``
      - ``u_fir_b``, ``u_fft_b`` in ``mult_chan_b``
    * - ``centre``, columns 30 to 96, rows 0 to 59
-     - ``u_coef``, ``u_power``, ``u_norm``, ``u_boxcar``
+     - ``u_power``, ``u_norm``, ``u_boxcar``
      - ``u_norm``, ``u_boxcar`` in ``mult_sys``, ``u_power`` in ``mult_chan``
 
 The multiplier regions are made of whole DSP blocks. A DSP block holds four multipliers

@@ -7,13 +7,16 @@ flow=${FLOW_DIR:-build/flow}
 out=$flow/seed$seed
 mkdir -p "$out"
 rm -f "$out"/report.json "$out"/pnr.log "$out"/frb_top.config "$out"/placed.json "$out"/placement.png \
-    "$out"/summary.txt "$out"/crossings.txt
+    "$out"/summary.txt "$out"/crossings.txt "$out"/congestion.png
+rm -rf "$out"/heat
+mkdir -p "$out"/heat
 
 # nextpnr exits non-zero on a missed clock or a hold violation, but the reports are still read
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$flow/frb_top.json" --lpf constraints/frb.lpf \
     --pre-place flow/floorplan.py --placer static --router router2 \
+    --router2-heatmap "$out/heat/router2" \
     --seed "$seed" --threads "${THREADS:-4}" \
     --report "$out/report.json" --write "$out/placed.json" \
     --textcfg "$out/frb_top.config" -l "$out/pnr.log" -q || status=$?
@@ -24,5 +27,11 @@ cat "$out/summary.txt" "$out/crossings.txt"
 
 if [ -f "$out/placed.json" ]; then
     python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png" || status=1
+fi
+
+# wires still overused after ten routing iterations mark the congested areas
+tenth=$out/heat/router2_congestion_by_coordinate_10.csv
+if [ -f "$tenth" ]; then
+    python3 scripts/congestion_png.py "$tenth" "$out/congestion.png" || status=1
 fi
 exit $status

@@ -4,7 +4,7 @@ Channelizer front end and normalization
 The front end joins the two capture FIFOs into one word stream, filters each
 polarization with a polyphase FIR, integrates the power of the FFT output and hands
 the integrated spectra to the sys domain, where they are normalized to 8 bits. The
-units are ``chan_join``, ``pfb_coeffs`` and ``pfb_fir`` (two instances) and
+units are ``chan_join``, ``pfb_coeffs`` and ``pfb_fir`` (two instances each) and
 ``power_integrate`` in ``rtl/chan``, and ``normalize`` in ``rtl/sys``. Their arithmetic
 is that of *Search backend specification* (sections "Sample counting and time",
 "Channelizer clock and polarization joining", "Polyphase filterbank", "Power and
@@ -55,7 +55,7 @@ FIFO was reset after the level was seen.
 
 The 8-word test uses the words held in the other FIFO whether or not the other
 polarization is present, so a polarization that is ready to rejoin can take over from a stalled one.
-``enable`` must be driven by ``ready`` of ``pfb_coeffs``. While it is low no
+``enable`` must be driven by ``ready`` of both ``pfb_coeffs``. While it is low no
 polarization joins and nothing is drained, and a flush done before it rose does not
 count, because the FIFO may have overflowed while it waited.
 
@@ -146,8 +146,10 @@ Coefficient table
 lane needs the eight taps of one branch in one read. ``pfb_coeffs`` therefore copies the
 table once after reset into a RAM of 512 words of 128 bits, one word per branch, which
 takes 4,096 cycles and then asserts ``ready``. The RAM is read at branches b, b + 1 and
-b + 2 of every word, so it is held three times. One ``pfb_coeffs`` serves both FIR
-instances, because their words and branches are the same. ``coef`` belongs to the word
+b + 2 of every word, so it is held three times. Each FIR instance has a
+``pfb_coeffs`` of its own, although their words and branches are the same. One copy would
+save 16 block RAMs, but its 384-bit output would cross the middle of the die to both
+channelizers, where the wiring is most congested. ``coef`` belongs to the word
 presented two cycles earlier, and tap j of lane l is ``coef[128 l + 16 j +: 16]``.
 
 Polyphase FIR
@@ -299,22 +301,77 @@ state.
 
 A measurement lasts 16 samples with both valid and ends with the rescale factor c. The
 factor is formed after the pass from (S_r >> 12) F_s and (S_s >> 12) F_r, each product
-one bit per cycle (32 cycles), and their quotient one bit per two cycles (34 cycles). The
-returning polarization's statistics are rescaled as they are read in the next pass that
-is not dropped, which gives the same values as a rescale in place.
+one bit per cycle from the low bit up (32 cycles), and their quotient one bit per two
+cycles (34 cycles). The returning polarization's statistics are rescaled in the next pass
+that is not dropped, before they are used, which gives the same values as a rescale in
+place.
 
 Schedule
 ~~~~~~~~
 
-A record is taken every third cycle at most in the reduced configuration and every 18th
-cycle in the full one (``SPACING``, set with the number of root units). It becomes an A
-beat and, one cycle later,
-a B beat, so one pipeline serves both polarizations. The statistics RAM holds {V, M} of
-88 bits at address {k, pol} (3 block RAMs). The update count n of each polarization is a
-register, because all channels of a polarization are updated together, and a channel
-reads as zero while its polarization's n is 0. The beat pipeline has 16 stages.
+The two configurations share the pass control, the statistics RAM, the gain ratio and the
+output FIFO, and differ in the datapath. The statistics RAM holds {V, M} of 88 bits at
+address {k, pol} (3 block RAMs). The update count n of each polarization is a register,
+because all channels of a polarization are updated together, and a channel reads as zero
+while its polarization's n is 0.
 
-.. list-table:: Beat pipeline
+The full configuration has about 100 sys cycles per channel and works through one record
+at a time in a serial datapath. The reduced configuration takes a record every third cycle
+into a beat pipeline. In both, a pass takes 256 record spacings plus the drain and setup,
+and the counts advance at its end. A pass that ends a measurement adds about 75 cycles for
+the gain ratio, which the second crossing bank absorbs.
+
+Serial datapath
+~~~~~~~~~~~~~~~
+
+The full configuration takes a record when its datapath is idle. The record is worked
+through in 65 steps, counted from the cycle after it is taken, so records are 66 cycles
+apart. The polarizations are taken in turn through one set of registers, A in steps 0 to
+17 and B in steps 16 to 33, and the output is formed from both from step 19 on. In a pass
+that applies a rescale, each record first rescales the returning polarization of its
+channel in place, in 15 steps, and then reads it back.
+
+.. list-table:: Steps of a record, full configuration
+   :header-rows: 1
+
+   * - Steps (A, B)
+     - Work
+   * - 0 to 2, 16 to 18
+     - statistics RAM read, M and V of the polarization, zero while n is 0
+   * - 3 to 8, 19 to 24
+     - e = sat24(I − (M >> 8)) and the update of M
+   * - 6 to 15, 22 to 31
+     - e² and the update of V
+   * - 17, 33
+     - RAM write
+   * - 3, 19
+     - I, M and V summed over the polarizations of the mode
+   * - 20 to 22
+     - d = sat24(I − (M >> 8)) of the sums, and abs(d)
+   * - 21 to 57
+     - inverse square root of V
+   * - 59 to 64
+     - abs(d) g, the output code and the FIFO write
+
+Both updates shift by a as a product. x >>> a is formed as x times 2^(16 − a), shifted
+right by 16, with the top a bits set to the sign of x. Because a is 0 while n is 0, the
+first update of M gives I << 8 without a case of its own, and V stays 0 as read. A
+polarization that is not updated is written back as read.
+
+Eight multipliers are used: three for an operand of up to 49 bits times a 17-bit factor
+(the shift factor 2^(16 − a) or c), three for e² and two for abs(d) g. Every multiplier
+input is a register, every product leaves its multiplier into a register, and the sum of
+the pieces is registered before it is used, so no path runs from a multiplier through
+logic into another multiplier. The steps are driven from a one-hot timeline of 65 bits,
+so every step decision is a register.
+
+Beat pipeline
+~~~~~~~~~~~~~
+
+In the reduced configuration a taken record becomes an A beat and, one cycle later, a B
+beat, so one pipeline serves both polarizations. The beat pipeline has 18 stages.
+
+.. list-table:: Beat pipeline, reduced configuration
    :header-rows: 1
 
    * - Stages
@@ -323,26 +380,26 @@ reads as zero while its polarization's n is 0. The beat pipeline has 16 stages.
      - statistics RAM read and one register
    * - 3
      - zero while n is 0
-   * - 4 to 8
-     - rescale of the returning polarization
+   * - 4 to 9
+     - rescale of the returning polarization, M by stage 7 and V by stage 9
    * - 9
      - e = sat24(I − (M >> 8)), with both saturation bounds prepared in stage 8
    * - 10 to 12
      - deviation d and variance of the output, on the B beat with the held A beat
-   * - 10 to 15
+   * - 10 to 17
      - update of M and V
-   * - 16
+   * - 18
      - RAM write
 
 Every product uses ``norm_mult``, a MULT18X18D with its operand and product registers
 inside. A multiplier takes the value that the stage register before it takes, so the
 product is there one stage later, as with a register between. Wide products are formed
 from 17-bit pieces whose sum has a stage of its own. There are 14 multipliers: nine for
-the rescale, three for e² and two for abs(d) g.
-
-A pass takes 256 record spacings plus about 21 cycles of drain and setup, and the
-counts advance at its end. A pass that ends a measurement adds about 75 cycles for the
-gain ratio, which the second crossing bank absorbs.
+the rescale, three for e² and two for abs(d) g. The second product of the V rescale, e²
+and abs(d) g take registered operands, and the products of e² and abs(d) g are
+registered before their sum. The rescale products are summed as they leave their
+multipliers, and the first two take the statistics through the zero test, because the beat
+pipeline has no stage to spare there without growing.
 
 .. list-table:: Pass time against the sample period
    :header-rows: 1
@@ -356,15 +413,16 @@ gain ratio, which the second crossing bank absorbs.
      - 2,048 / 312.5 MHz × 125 MHz = 819.2
      - 3
      - 6
-     - 791.4
+     - 793.4
    * - full
      - 65,536 / 312.5 MHz × 125 MHz = 26,214.4
-     - 18
+     - 66
      - 1
-     - 4,616.4
+     - 17,096.4
 
 The passes were measured over twenty samples offered back to back, one of them ending a
-measurement.
+measurement. In the full configuration a pass that applies a rescale takes 15 cycles more
+per record, about 21,000 cycles in all.
 
 Inverse square root
 ~~~~~~~~~~~~~~~~~~~
@@ -376,27 +434,32 @@ r = (2^52 − g_i² W) / 4^i and T = (2 g_i / 2^i + 1) W. Bit i is set when r �
 * r ← 4 (r − T) and T ← 2 T + 3 W when the bit is set,
 * r ← 4 r and T ← 2 T − W when it is not.
 
-Both stay below 2^53, W and 3 W are fixed, and each step is one subtraction and two
-additions of 53 bits. Bit 17 is decided when the job is handed out (r = 2^18, T = W).
-Each of the other 17 bits takes two cycles, the subtraction and additions in the first
-and the selection in the second, and a unit keeps two jobs in flight, one in each half.
-A unit finishes a job in 35 or 36 cycles and can take a new one every 18 cycles. The
-units take the outputs in turn, six of them in the reduced configuration (one output
-every third cycle) and one in the full configuration, where a channel has about 100
-cycles. A job that arrives while its unit's free half is in the wrong place waits one
-cycle, which the job registers allow because they hold their value until the next output.
-A single unit was seen to keep up with a record every 17 cycles and to fail with one every
-9 cycles. d g is formed as abs(d) g in two pieces,
-then the sign is applied, and 64 + rnd(d g, 22) is one addition of 2^21 + 64 · 2^22
-before the shift.
+Both stay below 2^53 and W and 3 W are fixed. In the reduced configuration each step is
+one subtraction and two additions of 53 bits, and bit 17 is decided when the job is
+handed out (r = 2^18, T = W). Each of the other 17 bits takes two cycles, the subtraction
+and additions in the first and the selection in the second, and a unit keeps two jobs in
+flight, one in each half. A unit finishes a job in 35 or 36 cycles and can take a new
+one every 18 cycles, and six units take the outputs in turn. A job that arrives while
+its unit's free half is in the wrong place waits one cycle, which the job registers allow
+because they hold their value until the next output.
+
+The serial datapath has one root. It starts above bit 17 with r = 2^18 and T = W, so
+bit 17 is an ordinary step, and its 18 bits take two cycles each. 2 T − W is formed as
+(2 T + 1) + ~W, so one adder of 53 bits serves both choices.
+
+d g is formed as abs(d) g in two pieces, then the sign is applied, and
+64 + rnd(d g, 22) is one addition of 2^21 + 64 · 2^22 before the shift. The serial
+datapath forms the negative case as the complement of the sum of abs(d) g and the
+complement of the bias.
 
 Outputs
 ~~~~~~~
 
-Outputs leave through a 32-entry FIFO. A record is taken only while fewer than 32 outputs
-are reserved, so ``norm_ready`` can stall the unit without loss. About 19 outputs are in
-flight at the full record rate. ``norm_j`` is ``spec_j``
-of the sample, so the index jumps over a sample without output. ``mode_valid`` pulses
+Outputs leave through a FIFO of 32 entries in the reduced configuration and 16 in the
+full one. A record is taken only while fewer outputs than the FIFO holds are reserved, so
+``norm_ready`` can stall the unit without loss. About 19 outputs are in flight at the
+record rate of the reduced configuration, and one in the full configuration. ``norm_j``
+is ``spec_j`` of the sample, so the index jumps over a sample without output. ``mode_valid`` pulses
 once per sample, dropped ones included, with ``mode_j``, ``mode`` (0 none, 1 dual,
 2 single A, 3 single B) and ``mode_warm``.
 
@@ -454,7 +517,7 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 384
      - 0
      - 0
-   * - ``pfb_coeffs`` (one for both)
+   * - ``pfb_coeffs`` (each of two)
      - chan, 143 MHz
      - 180.2 MHz
      - 462
@@ -603,7 +666,7 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
      - every output, every g, every mode and the rescale factor equal to the model, and
        the back-to-back period below 819.2 cycles
    * - ``norm-dev-full``
-     - the same on the full-size build (one root unit), with the reduced time constant
+     - the same on the full-size build (serial datapath), with the reduced time constant
        and every sample offered as soon as the one before was taken
      - as ``norm-dev``, with the period below 26,214.4 cycles
 
@@ -615,7 +678,12 @@ the bit-17 test of the root changed from ≤ to < (caught only by the directed v
 with the warm test changed from ≥ to > and with the lower clamp of c removed.
 ``fir-dev`` also failed with the gap word removed (frame ok differed from the model after
 the jump, and the gap words were missing), ``norm-dev`` with the M delay line read one
-entry late, and ``norm-dev-full`` with a record every 9 cycles to the single root unit.
+entry late, and ``norm-dev-full`` with a record every 9 cycles to the single root unit of
+an earlier full-size design. On the serial datapath ``norm-dev-full`` failed with the sign
+fill of the M update inverted, with the write-back of A one step early and with the first
+V rescale product taken one bit off. ``norm-dev`` failed with the V rescale of the beat
+pipeline selected one stage early and with abs(e) formed as the complement of a negative
+e.
 The model test ``test_front_stream`` failed on a bare count jump with the history
 presence left in place. ``fir-dev`` failed on three copies of ``chan_join``: with the reads
 in flight not subtracted from the level (a read from an empty FIFO), with a word kept
