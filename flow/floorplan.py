@@ -21,6 +21,13 @@ ram_regions = {
 sys_blocks = {(49, 34), (58, 34), (69, 34), (49, 58), (58, 58), (69, 58), (58, 10)}
 left_limit = 49
 
+# the power unit squares and integrates each polarization next to its fft, and only its
+# pairing and read-out sit between the channelizers
+part_region = {
+    "u_power.g_pol[0].": ("chan_a", "mult_chan_a"),
+    "u_power.g_pol[1].": ("chan_b", "mult_chan_b"),
+}
+
 # unit: block ram region, multiplier region
 unit_region = {
     "u_fir_a": ("chan_a", "mult_chan_a"),
@@ -61,14 +68,23 @@ for name, cell in ctx.cells:
     if cell.type not in ("MULT18X18D", "DP16KD"):
         continue
     unit = name.split(".")[0]
-    if unit not in unit_region:
+    part = [prefix for prefix in part_region if name.startswith(prefix)]
+    if part:
+        unit = part[0].rstrip(".")
+        ram_region, mult_region = part_region[part[0]]
+    elif unit in unit_region:
+        ram_region, mult_region = unit_region[unit]
+    else:
         continue
-    ram_region, mult_region = unit_region[unit]
     region = ram_region if cell.type == "DP16KD" else mult_region
     if region is None:
         continue
     ctx.constrainCellToRegion(name, region)
     counts[(unit, cell.type, region)] = counts.get((unit, cell.type, region), 0) + 1
+
+for prefix in part_region:
+    if not any(unit == prefix.rstrip(".") for unit, _, _ in counts):
+        raise RuntimeError("floorplan: no hard block matches %s" % prefix)
 
 for name, total in sorted(sites.items()):
     print("floorplan: %s has %d multiplier sites" % (name, total))
