@@ -4,7 +4,7 @@ SRAM_TB := tb/models/sram_model.v tb/sram_dev/sram_dev_tb.v
 SRAM_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/include
 SRAM_SEED ?= 1
 
-.PHONY: lint-sram sram-gnt sram-dev sram-dev-run sram-dev-ivl sram-model ooc-sram
+.PHONY: lint-sram sram-gnt sram-hops sram-dev sram-dev-run sram-dev-ivl sram-model ooc-sram
 
 CI_TESTS += lint-sram
 result-lint-sram:
@@ -36,6 +36,20 @@ sram-gnt:
 		select -assert-none w:c?_gnt %cie* c:* %i; \
 		select -assert-count 3 w:c?_gnt %cie* %ci1 t:\$$adff %i"
 	@echo "sram-gnt: every gnt is registered"
+
+# every way between a client port and the rest of the controller passes at most one LUT
+CI_TESTS += sram-hops
+result-sram-hops:
+	scripts/run_test.sh sram-hops $(MAKE) --no-print-directory sram-hops
+
+SRAM_HOPS_SOURCE ?= rtl/sram/sram_ctrl.v
+
+sram-hops:
+	mkdir -p $(SRAM_BUILD)/hops
+	yosys -q -l $(SRAM_BUILD)/hops/synth.log -p "read_verilog -DFRB_OOC rtl/sram/sram_io.v $(SRAM_HOPS_SOURCE); \
+		hierarchy -check -top sram_ctrl; proc; tribuf -formal; \
+		synth_ecp5 -noflatten -nowidelut -noiopad -top sram_ctrl -json $(SRAM_BUILD)/hops/sram_ctrl.json"
+	python3 tb/sram_dev/check_hops.py $(SRAM_BUILD)/hops/sram_ctrl.json
 
 CI_TESTS += sram-dev
 result-sram-dev:

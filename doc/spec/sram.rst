@@ -9,16 +9,27 @@ interface document. Every figure below is for the full configuration unless it s
 Controller pipeline
 -------------------
 
-Every client has its own two-entry request slot (``sram_slot``). The slot's ``gnt`` is a
-register and is high whenever the slot can take a request in the present cycle, whether the
+Every client has a port (``sram_port``) next to it and a queue (``sram_queue``) next to the
+controller's pads. They are joined by registers alone: the port's request register feeds the
+queue's receive register, the queue's issue pulse goes back through one register in the queue
+and one in the port, and the read return is registered once more in the port. Every path
+between a port and the rest of the controller passes at most one LUT, so the way from a
+client in the centre of the die to the SRAM's edge is a register-to-register hop in each
+direction.
+
+The port's ``gnt`` is a register and is high whenever the port holds a credit, whether the
 client requests or not. A request is accepted in a cycle in which ``req`` and ``gnt`` are
 both high (cycle n), and one request is accepted in every such cycle. ``gnt`` depends on no
-input of the same cycle, so no path runs from one unit's request registers through the
-controller and back into a unit's grant logic. The second entry lets a client be accepted in
-every cycle while its slot issues one command per cycle.
+input of the same cycle. The port starts with eight credits, one per queue entry. An accepted
+request takes one, and the queue returns it when the request is issued. A credit spent in
+cycle n can be spent again in cycle n + 6 at the earliest, so eight credits let a client
+alone be accepted in every cycle.
 
-The arbiter works on the heads of the three slots and issues at most one command per cycle.
-A command issued in cycle m (m ≥ n + 1) moves through fixed stages. Nothing after the issue
+Each queue keeps eight commands in LUT RAM and a registered flag for a valid head. Write
+data and byte enables go into a second LUT RAM, written only for a write, so Yosys removes
+that RAM for a client whose ``we`` is tied low (the staging loader and the cutout reader).
+The arbiter works on the heads of the three queues and issues at most one command per cycle.
+A command issued in cycle m (m ≥ n + 3) moves through fixed stages. Nothing after the issue
 stalls, so read data returns in request order for every client.
 
 .. list-table::
@@ -28,20 +39,27 @@ stalls, so read data returns in request order for every client.
      - Stage
      - Content
    * - n
-     - slot
-     - request accepted into the client's slot
+     - port
+     - request accepted, one credit taken
+   * - n+1
+     - port request register
+     - command, write data and read tracking bit
+   * - n+2
+     - queue receive register
+     - the same, next to the pads
    * - m
      - arbitration
-     - the head of the highest occupied slot issued, or none
+     - the head of the highest occupied queue issued, or none
    * - m+1
      - ``p1``
-     - command, write data, client number
+     - command, write data, client number, and the issue pulse in the queue
    * - m+2
      - pad registers
-     - address, ``ce_n``, ``we_n``, ``bw_n`` on the pins, sampled by the device in mid-cycle
+     - address, ``ce_n``, ``we_n``, ``bw_n`` on the pins, sampled by the device in mid-cycle,
+       and the credit back in the port
    * - m+3
      - ``d1``
-     - write data with parity
+     - write data with parity, ``gnt`` high again if the client had no other credit
    * - m+4
      - pad registers
      - write data and output enable on ``dq``, sampled by the device in mid-cycle
@@ -50,41 +68,46 @@ stalls, so read data returns in request order for every client.
      - read word captured
    * - m+6
      - return
+     - parity checked, client decoded
+   * - m+7
+     - port return register
      - ``rvalid``, ``rdata`` and ``rperr`` of the read issued in cycle m
 
-A request that finds its slot empty and no higher slot occupied is issued in cycle n + 1,
-and its read data returns in cycle n + 7.
+A request that finds its queue empty and no higher queue occupied is issued in cycle n + 3,
+and its read data returns in cycle n + 10. ``rdata`` holds the last word returned to its
+client, and ``rperr`` is zero in a cycle without ``rvalid``.
 
-A slot can still hold two requests accepted before a window of cycles begins, so up to two
-more commands of a client can be issued in the window than were accepted from it. The
+A queue can still hold eight requests accepted before a window of cycles begins, so up to
+eight more commands of a client can be issued in the window than were accepted from it. The
 staging loader paces its accepted requests to at most 7,000 in any 10,000 cycles, so the
-device can see up to 7,002 of its reads in such a window. The full-size rate runs show
-7,001.
+device can see up to 7,008 of its reads in such a window. The full-size rate runs show
+7,004.
 
 Arbitration and stalls
 ----------------------
 
 Client 0 has the highest priority and client 2 the lowest. The arbiter issues the head of
-the highest slot that holds a request, or nothing. A lower slot is never issued in place of
-a stalled higher one, so the ring writer cannot be starved. Writes are never stalled. A read
-is held in two cases:
+the highest queue that holds a request, or nothing. A lower queue is never issued in place
+of a stalled higher one, so the ring writer cannot be starved. Writes are never stalled. A
+read is held in two cases:
 
 * The previous cycle issued a write (bus turnaround, see below).
 * The write issued two cycles earlier is to the same word. Its data reaches the device on
   the edge where the read would be sampled, and the device is not relied on to forward it.
-  The word compare is made one cycle ahead, between the write in ``p1`` and every slot head,
-  so that it stays off the issue path. A read that entered the head of its slot in that
+  The word compare is made one cycle ahead, between the write in ``p1`` and every queue head,
+  so that it stays off the issue path. A read that became the head of its queue in that
   cycle has not been compared, and is held after a write to any word.
 
-Both holds last one cycle, so a head with no higher slot occupied waits at most two cycles.
+Both holds last one cycle, so a head with no higher queue occupied waits at most two cycles.
 
 Requests of one client are carried out in the order they were accepted. A request is also
 carried out after every request that a higher client had accepted in the same cycle or
-earlier, because a slot is issued only when every higher slot is empty. A request that a
-lower client accepted earlier can be overtaken by a later one of a higher client, so the
-order between those two is free. Only client 0 writes in the design, so the ordering rule
-of the unit interface holds: a read accepted in the same cycle as a write to the same word,
-or later, returns the new data.
+earlier, because every request reaches its queue three cycles after it was accepted and a
+queue is issued only when every higher queue is empty. A request that a lower client
+accepted earlier can be overtaken by a later one of a higher client, so the order between
+those two is free. Only client 0 writes in the design, so the ordering rule of the unit
+interface holds: a read accepted in the same cycle as a write to the same word, or later,
+returns the new data.
 
 A request presented while ``gnt`` is low is not taken, and the client may keep it or
 withdraw it.
@@ -125,14 +148,17 @@ Reset
 -----
 
 The sys reset clears every ``gnt`` at once, so no request is accepted in reset. Requests
-already accepted still reach the device, because the slots keep issuing in reset and the
-slot entries and the command and data stages have no reset. This also keeps the device from
-taking a write from an undriven bus. Read returns are tracked by registers that the reset
-clears, in the slots and after the issue, so no word read before the reset is delivered
-after it, whether its command was still in a slot or already in flight. ``gnt`` is set at
-the first clock edge after the reset, so the first request after it is accepted in the
-second cycle in which ``rst`` is low. The reset is expected from a reset synchronizer, so
-that it is asserted for at least one clock edge.
+already accepted still reach the device, because the queues keep issuing in reset, and the
+request and receive registers, the queue entries and pointers, the credit counts and the
+command and data stages have no reset. This also keeps the device from taking a write from
+an undriven bus, and every credit comes back to its port. Read returns are tracked by
+registers that the reset clears, in the ports, in the queues and after the issue, and the
+reset clears ``rvalid`` in the ports, so no word read before the reset is delivered after
+it, wherever its command was. ``gnt`` is set at the first clock edge after the reset when
+the port has a credit, so the first request after it is accepted in the second cycle in
+which ``rst`` is low. A port whose eight credits were all spent before the reset gets its
+grant back three cycles after the queue issues the first of those requests. The reset is
+expected from a reset synchronizer, so that it is asserted for at least one clock edge.
 
 Ring writer
 -----------
@@ -201,7 +227,7 @@ Readout time
 ------------
 
 The reader spends 19 cycles per channel on the delay and one cycle per word, and the reads
-return seven cycles after they are accepted. With the staging loader at its 70 % cap, a
+return ten cycles after they are accepted. With the staging loader at its 70 % cap, a
 channel of L = 256 takes about 240 cycles, so a whole cutout is read from the SRAM in
 0.5 ms. The packetizer is slower. At 40 % of the link, 1,024-byte chunks leave at 20.5 µs
 each, so a cutout takes 1.3 ms at L = 256 and 2.6 ms at L = 512.
@@ -266,8 +292,9 @@ tracked after it and returned to the new client. The reset now clears the read t
 the grant onward, and the testbench resets the controller with two reads in flight.
 
 The model issues a request in the cycle it is granted. It has not been extended by the
-request slots, so the slots, the registered ``gnt`` and the order between clients described
-under "Arbitration and stalls" are covered by the testbench alone.
+ports and queues, so the credits, the registered ``gnt``, the three cycles from a port to its
+queue and the order between clients described under "Arbitration and stalls" are covered by
+the testbench alone.
 
 Verification
 ------------
@@ -286,6 +313,10 @@ Verification
      - ``make sram-gnt``
      - a Yosys check of the controller that every ``gnt`` is driven by a flip-flop, with no
        combinational cell and no client input in its input cone
+   * - ``sram-hops``
+     - ``make sram-hops``
+     - a check of the controller's netlist (``synth_ecp5`` with the hierarchy kept) that every
+       path between a port and the rest of the controller passes at most one logic cell
    * - ``sram-dev``
      - ``make sram-dev-run``
      - both controllers with the SRAM models in the reduced configuration, see below
@@ -299,73 +330,102 @@ Verification
      - ``make ooc-sram``
      - out-of-context place and route at 167 MHz
 
-The ``sram-dev`` testbench follows the commands that leave the slots inside each controller.
-It checks every read of every client against the writes issued before it, every issued
-command against the oldest request accepted from its client, that no request is issued ahead
-of an older one of a higher client, that no slot holds more than two requests, and that no
-``gnt`` changes between clock edges while the clients change their requests at the falling
-edge. It runs: the model's counterexamples as directed cases, byte writes merged in one
-word, stored bits flipped to give parity errors and their count, random traffic from all
-clients on eight words and on the whole array, sys resets in mid-traffic with an access
-presented in the first cycle after them and accepted in the second, and the ring writer and
-cutout reader on a sample stream. ``+traffic_seed=N`` changes the random traffic. The
-cutouts are checked against windows computed from the specification's formula: widths 1 and
-64, L = 64, 256 and 512, a low-DM candidate at the newest data, an overwritten window,
-windows before valid-from after power-up, after a reset and after a jump, and a bad parity
-byte. Every chunk without lost or invalid is compared byte by byte. With seed 1 it checks
-about 390,000 reads and 432 chunks in 20 s. The SRAM models stop the simulation on any
-protocol violation, including bus contention.
+``sram-hops`` reads the netlist into one graph of LUTs, carry cells, LUT RAM and
+flip-flops, takes every net between a cell of a port and a cell outside it, and counts the
+logic cells on the longest path through that net from the register or input before it to
+the register or output after it. LUT RAM counts as logic on its read side and as a register
+on its write side. The check fails if any count is above one, if no port cell is found, or
+if a cell type is not known to it. The clock and the reset are left out, because the reset
+is a plain input that reaches both sides. On the present controller it finds 219 nets, 216
+of them with no logic and three with one LUT (the return strobe into the ports' ``rperr``).
+
+The ``sram-dev`` testbench follows the commands that leave the queues inside each
+controller. It checks every read of every client against the writes issued before it, every
+issued command against the oldest request accepted from its client, that no request is
+issued ahead of an older one of a higher client, that no client has more than eight requests
+accepted and not yet issued, that a read alone returns exactly ten cycles after it was
+accepted, that one client alone is accepted in 64 cycles in a row, and that no ``gnt``
+changes between clock edges while the clients change their requests at the falling edge.
+Before each directed case it waits until every accepted request has been issued and every
+read returned, and fails if that takes more than 120 cycles. It runs: the model's
+counterexamples as directed cases, byte writes merged in one word, stored bits flipped to
+give parity errors and their count, random traffic from all clients on eight words and on
+the whole array, sys resets in mid-traffic with an access presented in the first cycle after
+them and accepted in the second, and the ring writer and cutout reader on a sample stream.
+``+traffic_seed=N`` changes the random traffic. The cutouts are checked against windows
+computed from the specification's formula: widths 1 and 64, L = 64, 256 and 512, a low-DM
+candidate at the newest data, an overwritten window, windows before valid-from after
+power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
+invalid is compared byte by byte. With seed 1 it checks 576,107 reads and 528 chunks in 23 s.
+The SRAM models stop the simulation on any protocol violation, including bus contention.
 
 The testbench was run on three faulty copies of the RTL, outside the repository. It failed
 on each: without the same-word hold (read data differs), without the turnaround hold (bus
 contention in the SRAM model) and with the lost check removed (unmarked cutout bytes
-differ from the ring). The first two were run again on the controller with slots, with the
-same result. Three more faulty copies of the controller failed as well: clients 1 and 2
-swapped in priority (a request issued ahead of an older one of a higher client), ``gnt``
-held high (more than two requests waiting), and the earlier controller with the grant
-formed from the requests, with one probe wire added (``gnt`` changed between clock edges).
-``make sram-gnt SRAM_GNT_SOURCE=...`` on that earlier controller fails and lists
-``c0_req`` to ``c2_req``, ``c0_we`` to ``c2_we`` and ``c0_addr`` to ``c2_addr`` in the cone
-of the grants.
+differ from the ring). Three more faulty copies of the controller with two-entry slots
+failed as well: clients 1 and 2 swapped in priority (a request issued ahead of an older one
+of a higher client), ``gnt`` held high, and the grant formed from the requests with one
+probe wire added (``gnt`` changed between clock edges).
 
-Out-of-context timing, seed 1, static placer, with the I/O cells as fabric registers:
+The controller with ports and queues was run on these faulty copies, with the failures in
+parentheses: without the same-word hold (read data differs), without the turnaround hold
+(bus contention), clients 1 and 2 swapped in priority (a request issued ahead of an older one
+of a higher client), ``gnt`` held high (more than eight requests waiting), five credits per
+port (a client alone not accepted in every cycle), the queues' tracking bits left out of the
+reset (read data with no read outstanding), and the controller with two-entry slots (a read
+not returned ten cycles after it was accepted). ``make sram-gnt SRAM_GNT_SOURCE=...`` fails
+on a copy whose ``gnt`` is its register ORed with the credit refund and ``req``, and lists
+``c0_req`` to ``c2_req``. ``make sram-hops SRAM_HOPS_SOURCE=...`` fails on a copy whose
+credit count takes the queue's issue register without the port's own register (three nets
+with three logic cells) and on the controller with slots (no port cells).
+
+Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric registers:
 
 .. list-table::
    :header-rows: 1
 
    * - Block
-     - Fmax
+     - Fmax, seeds 1, 2, 3
      - Logic cells
      - Registers
      - RAM
    * - ``sram_ctrl``
-     - 184.3 MHz
-     - 475
-     - 670
-     - none
+     - 178.9, 173.5, 182.1 MHz
+     - 689
+     - 856
+     - 45 LUT RAM
    * - ``cutout_reader``
-     - 189.7 MHz
-     - 1,062
-     - 839
+     - 170.6, 186.2, 176.1 MHz
+     - 1,024
+     - 840
      - 2 EBR, 13 LUT RAM
 
-The controller's register count includes the pad registers, which are fabric registers in
-this build, and the slot registers for the write data of clients 1 and 2, whose inputs are
-constant in the design. In the same flow the controller without slots reached 198.3 MHz with
-267 logic cells and 312 registers. The first version of the slots compared the word of the
-write in the pads with the slot heads in the issue cycle and reached 152.0 MHz, below the
-167 MHz target, so the compare was moved a cycle ahead.
+The controller's counts include the pad registers, which are fabric registers in this build,
+and the write data storage of clients 1 and 2, which Yosys removes in the design because
+their ``we`` is tied low. The worst path of the controller runs on every seed from a queue's
+read pointer through the LUT RAM to the word compare and ``hits``, next to the pads. With two-entry request slots the controller reached 184.3, 199.6 and
+198.7 MHz with 475 logic cells and 670 registers. Its worst path on seed 1 ran from a slot
+head through the issue decision into the slot's next ``gnt``, the path that crossed the die
+in the whole design. Before the slots, the controller reached 198.3 MHz on seed 1 with 267
+logic cells and 312 registers. The first version of the slots compared the word of the write
+in the pads with the slot heads in the issue cycle and reached 152.0 MHz, so the compare was
+moved a cycle ahead.
 
 The first runs of the cutout reader reached 136, 148 and 165 MHz. The delay table output was
 then registered before the multiplier, the fetch ends were kept in registers, the queue head
 was registered before the window origin is formed, and the rounded delay was given its own
-cycle. The run record is in ``runs/``.
+cycle. The run record is in ``runs/``. Run again on seeds 1 to 3 before the change below, the
+reader reached 165.1, 179.2 and 161.7 MHz, below the target on two seeds. Its worst path was
+its request, formed from a compare of the words issued with the word count of the cutout
+length. The request is now a flag set when a channel's
+fetch starts and cleared with the grant of its last word, which gives the same request in
+every cycle.
 
 The controller was also synthesized with its I/O cells and packed by nextpnr against the
 board's pins for the top and the bottom SRAM. Every pin register was packed into the I/O
 logic of its pin (63 cells per SRAM). Placement could not finish alone, because the client
 ports then become pins too, so the routed pin timing is left to the top-level flow.
 
-Not done: routed timing of the pads, and confirmation of the SRAM timing figures (see the
-interface document). The ring part of the testbench runs only under Verilator, because it
+Not done: routed timing of the pads, confirmation of the SRAM timing figures (see the
+interface document), and place and route of the whole design with the ports and queues. The ring part of the testbench runs only under Verilator, because it
 takes Icarus more than five minutes.

@@ -168,6 +168,7 @@ module cutout_reader #(
     reg [31:0] popped_t;
     reg [6:0]  popped_width;
     reg [7:0]  issued, returned;
+    reg        fetching;
     reg [4:0]  chunk_channel;
     reg [7:0]  chunk_first;
     reg [31:0] chunk_start;
@@ -197,7 +198,6 @@ module cutout_reader #(
     wire [RING_LOG2-3:0] ring_word = start_word + issued_wide[RING_LOG2-3:0];
     wire [19:0] fetch_addr = ({13'd0, channel[7:1]} << (RING_LOG2 - 2))
                            | {{(22 - RING_LOG2){1'b0}}, ring_word};
-    wire fetching = (state == FETCH) & (issued != words_per_channel);
 
     assign t_req = fetching & ~channel[0];
     assign b_req = fetching & channel[0];
@@ -228,6 +228,7 @@ module cutout_reader #(
             fill_buffer <= 1'b0;
             present_buffer <= 1'b0;
             channel <= 8'd255;
+            fetching <= 1'b0;
         end else begin
             buffer_we <= 1'b0;
             if (co_done)
@@ -297,12 +298,16 @@ module cutout_reader #(
                     end
                     issued <= 8'd0;
                     returned <= 8'd0;
+                    fetching <= 1'b1;
                     state <= FETCH;
                 end
 
                 FETCH: begin
-                    if (fetching && granted)
+                    // the request is a flag, to keep the length decode off its path
+                    if (fetching && granted) begin
                         issued <= issued + 8'd1;
+                        fetching <= issued != words_per_channel - 8'd1;
+                    end
                     if (back) begin
                         fetch_low <= fetch_low + 32'd4;
                         fetch_high <= fetch_high + 32'd4;

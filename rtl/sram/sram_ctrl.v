@@ -48,7 +48,17 @@ module sram_ctrl (
     output wire        sram_zz
 );
 
-    // one slot per client
+    // every client has a port next to it and a queue next to the pads, so that both ways
+    // between them are register-to-register hops
+    localparam [3:0] CREDITS = 4'd8;
+
+    wire        sent_valid [0:2];
+    wire        sent_we    [0:2];
+    wire [19:0] sent_addr  [0:2];
+    wire [31:0] sent_wdata [0:2];
+    wire [3:0]  sent_be    [0:2];
+    wire        sent_track [0:2];
+
     wire        head_valid [0:2];
     wire        head_we    [0:2];
     wire [19:0] head_addr  [0:2];
@@ -56,27 +66,54 @@ module sram_ctrl (
     wire [3:0]  head_be    [0:2];
     wire        head_track [0:2];
     wire [2:0]  pop;
+    wire [2:0]  popped;
 
-    sram_slot slot0 (
+    reg  [2:0]  r_hit = 3'b000;
+    reg  [31:0] r_data = 32'd0;
+    reg  [3:0]  r_perr = 4'd0;
+
+    sram_port #(.CREDITS(CREDITS)) port0 (
         .clk(clk), .rst(rst),
         .req(c0_req), .gnt(c0_gnt), .we(c0_we), .addr(c0_addr), .wdata(c0_wdata), .be(c0_be),
-        .pop(pop[0]), .head_valid(head_valid[0]), .head_we(head_we[0]), .head_addr(head_addr[0]),
-        .head_wdata(head_wdata[0]), .head_be(head_be[0]), .head_track(head_track[0])
+        .rvalid(c0_rvalid), .rdata(c0_rdata), .rperr(c0_rperr),
+        .sent_valid(sent_valid[0]), .sent_we(sent_we[0]), .sent_addr(sent_addr[0]),
+        .sent_wdata(sent_wdata[0]), .sent_be(sent_be[0]), .sent_track(sent_track[0]),
+        .popped(popped[0]), .returned(r_hit[0]), .returned_data(r_data), .returned_perr(r_perr)
     );
 
-    sram_slot slot1 (
+    sram_port #(.CREDITS(CREDITS)) port1 (
         .clk(clk), .rst(rst),
         .req(c1_req), .gnt(c1_gnt), .we(c1_we), .addr(c1_addr), .wdata(c1_wdata), .be(c1_be),
-        .pop(pop[1]), .head_valid(head_valid[1]), .head_we(head_we[1]), .head_addr(head_addr[1]),
-        .head_wdata(head_wdata[1]), .head_be(head_be[1]), .head_track(head_track[1])
+        .rvalid(c1_rvalid), .rdata(c1_rdata), .rperr(c1_rperr),
+        .sent_valid(sent_valid[1]), .sent_we(sent_we[1]), .sent_addr(sent_addr[1]),
+        .sent_wdata(sent_wdata[1]), .sent_be(sent_be[1]), .sent_track(sent_track[1]),
+        .popped(popped[1]), .returned(r_hit[1]), .returned_data(r_data), .returned_perr(r_perr)
     );
 
-    sram_slot slot2 (
+    sram_port #(.CREDITS(CREDITS)) port2 (
         .clk(clk), .rst(rst),
         .req(c2_req), .gnt(c2_gnt), .we(c2_we), .addr(c2_addr), .wdata(c2_wdata), .be(c2_be),
-        .pop(pop[2]), .head_valid(head_valid[2]), .head_we(head_we[2]), .head_addr(head_addr[2]),
-        .head_wdata(head_wdata[2]), .head_be(head_be[2]), .head_track(head_track[2])
+        .rvalid(c2_rvalid), .rdata(c2_rdata), .rperr(c2_rperr),
+        .sent_valid(sent_valid[2]), .sent_we(sent_we[2]), .sent_addr(sent_addr[2]),
+        .sent_wdata(sent_wdata[2]), .sent_be(sent_be[2]), .sent_track(sent_track[2]),
+        .popped(popped[2]), .returned(r_hit[2]), .returned_data(r_data), .returned_perr(r_perr)
     );
+
+    genvar client;
+    generate
+        for (client = 0; client < 3; client = client + 1) begin : g_client
+            sram_queue queue (
+                .clk(clk), .rst(rst),
+                .sent_valid(sent_valid[client]), .sent_we(sent_we[client]),
+                .sent_addr(sent_addr[client]), .sent_wdata(sent_wdata[client]),
+                .sent_be(sent_be[client]), .sent_track(sent_track[client]),
+                .pop(pop[client]), .popped(popped[client]),
+                .head_valid(head_valid[client]), .head_we(head_we[client]),
+                .head_addr(head_addr[client]), .head_wdata(head_wdata[client]),
+                .head_be(head_be[client]), .head_track(head_track[client])
+            );
+        end
+    endgenerate
 
     // command stage (p1) and command registers in the pads (s2 is their copy in the fabric)
     reg        p1_valid = 1'b0;
@@ -91,7 +128,7 @@ module sram_ctrl (
     reg [31:0] s2_wdata = 32'd0;
     reg [1:0]  s2_client = 2'd0;
 
-    // fixed priority over the slot heads
+    // fixed priority over the queue heads
     wire [1:0] top = head_valid[0] ? 2'd0 : head_valid[1] ? 2'd1 : 2'd2;
     wire any_head = head_valid[0] | head_valid[1] | head_valid[2];
 
@@ -104,7 +141,7 @@ module sram_ctrl (
     // cycle before the write data is released. It is held once more when the write in the pads
     // is to the same word, because that write's data reaches the device on the read's edge.
     // The word compare is made a cycle ahead against the write in p1, to keep it off the
-    // issue path. A head loaded at that edge has not been compared and counts as a hit.
+    // issue path. A head that changes at that edge has not been compared and counts as a hit.
     reg [2:0] hits = 3'b000;
 
     always @(posedge clk) begin
@@ -133,7 +170,7 @@ module sram_ctrl (
     wire turnaround = p1_valid & p1_we;
     wire stall = ~sel_we & (turnaround | sel_hit);
 
-    // slots keep issuing under reset, so that every accepted write reaches the device
+    // queues keep issuing under reset, so that every accepted write reaches the device
     wire issue = any_head & ~stall;
 
     assign pop = {3{issue}} & {top == 2'd2, top == 2'd1, top == 2'd0};
@@ -232,10 +269,7 @@ module sram_ctrl (
     end
 
     // parity check and return
-    reg        r_valid = 1'b0;
-    reg [1:0]  r_client = 2'd0;
-    reg [31:0] r_data = 32'd0;
-    reg [3:0]  r_perr = 4'd0;
+    wire r_valid = |r_hit;
 
     genvar lane;
     generate
@@ -248,26 +282,15 @@ module sram_ctrl (
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            r_valid <= 1'b0;
+            r_hit <= 3'b000;
         else
-            r_valid <= t3_valid;
+            r_hit <= {3{t3_valid}} & {t3_client == 2'd2, t3_client == 2'd1, t3_client == 2'd0};
     end
 
     always @(posedge clk) begin
-        r_client <= t3_client;
         r_data <= checked_data;
         r_perr <= t3_valid ? checked_perr : 4'd0;
     end
-
-    assign c0_rvalid = r_valid & (r_client == 2'd0);
-    assign c1_rvalid = r_valid & (r_client == 2'd1);
-    assign c2_rvalid = r_valid & (r_client == 2'd2);
-    assign c0_rdata = r_data;
-    assign c1_rdata = r_data;
-    assign c2_rdata = r_data;
-    assign c0_rperr = r_perr;
-    assign c1_rperr = r_perr;
-    assign c2_rperr = r_perr;
 
     // bad bytes, saturating
     wire [2:0] bad_bytes = {2'd0, r_perr[0]} + {2'd0, r_perr[1]} + {2'd0, r_perr[2]} + {2'd0, r_perr[3]};
@@ -282,7 +305,9 @@ module sram_ctrl (
 
 endmodule
 
-module sram_slot (
+module sram_port #(
+    parameter [3:0] CREDITS = 4'd8
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -292,70 +317,152 @@ module sram_slot (
     input  wire [19:0] addr,
     input  wire [31:0] wdata,
     input  wire [3:0]  be,
+    output reg         rvalid = 1'b0,
+    output reg  [31:0] rdata = 32'd0,
+    output reg  [3:0]  rperr = 4'd0,
 
-    input  wire        pop,
-    output reg         head_valid = 1'b0,
-    output reg         head_we = 1'b0,
-    output reg  [19:0] head_addr = 20'd0,
-    output reg  [31:0] head_wdata = 32'd0,
-    output reg  [3:0]  head_be = 4'd0,
-    output reg         head_track = 1'b0
+    output reg         sent_valid = 1'b0,
+    output reg         sent_we = 1'b0,
+    output reg  [19:0] sent_addr = 20'd0,
+    output reg  [31:0] sent_wdata = 32'd0,
+    output reg  [3:0]  sent_be = 4'd0,
+    output reg         sent_track = 1'b0,
+    input  wire        popped,
+    input  wire        returned,
+    input  wire [31:0] returned_data,
+    input  wire [3:0]  returned_perr
 );
 
-    reg        spare_valid = 1'b0;
-    reg        spare_we = 1'b0;
-    reg [19:0] spare_addr = 20'd0;
-    reg [31:0] spare_wdata = 32'd0;
-    reg [3:0]  spare_be = 4'd0;
-    reg        spare_track = 1'b0;
+    // one credit per queue entry, spent on a request and refunded two cycles after the
+    // queue issues it. The count has no reset, because requests accepted before a reset are
+    // still issued and refund their credits after it.
+    reg        refund = 1'b0;
+    reg  [3:0] credits = CREDITS;
+    wire       take = req & gnt;
+    wire [3:0] credits_next = credits + {3'd0, refund} - {3'd0, take};
 
-    // gnt is only high with the spare entry empty
-    wire take = req & gnt;
-    wire head_free = ~head_valid | pop;
-    wire spare_next = ~head_free & (spare_valid | take);
-
-    // the entries have no reset, so an accepted command is never lost
     always @(posedge clk) begin
-        if (head_free)
-            head_valid <= spare_valid | take;
-        spare_valid <= spare_next;
+        refund <= popped;
+        credits <= credits_next;
     end
 
-    // gnt is a register, so that no client input reaches a grant in the same cycle. The
-    // spare entry lets a client be accepted in every cycle while its head is issued.
+    // gnt is a register, so that no client input reaches a grant in the same cycle
     always @(posedge clk or posedge rst) begin
         if (rst)
             gnt <= 1'b0;
         else
-            gnt <= ~spare_next;
+            gnt <= credits_next != 4'd0;
     end
 
+    // request register
     always @(posedge clk) begin
-        if (gnt) begin
-            spare_we <= we;
-            spare_addr <= addr;
-            spare_wdata <= wdata;
-            spare_be <= be;
-        end
-        if (head_free) begin
-            head_we <= spare_valid ? spare_we : we;
-            head_addr <= spare_valid ? spare_addr : addr;
-            head_wdata <= spare_valid ? spare_wdata : wdata;
-            head_be <= spare_valid ? spare_be : be;
-        end
+        sent_valid <= take;
+        sent_we <= we;
+        sent_addr <= addr;
+        sent_wdata <= wdata;
+        sent_be <= be;
     end
 
     // reads accepted before a reset are carried out but not returned
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            spare_track <= 1'b0;
-            head_track <= 1'b0;
+            sent_track <= 1'b0;
+            rvalid <= 1'b0;
         end else begin
-            if (gnt)
-                spare_track <= ~we;
-            if (head_free)
-                head_track <= spare_valid ? spare_track : ~we;
+            sent_track <= ~we;
+            rvalid <= returned;
         end
+    end
+
+    // read return, one copy per client
+    always @(posedge clk) begin
+        if (returned)
+            rdata <= returned_data;
+        rperr <= returned ? returned_perr : 4'd0;
+    end
+
+endmodule
+
+module sram_queue (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        sent_valid,
+    input  wire        sent_we,
+    input  wire [19:0] sent_addr,
+    input  wire [31:0] sent_wdata,
+    input  wire [3:0]  sent_be,
+    input  wire        sent_track,
+
+    input  wire        pop,
+    output reg         popped = 1'b0,
+    output reg         head_valid = 1'b0,
+    output wire        head_we,
+    output wire [19:0] head_addr,
+    output wire [31:0] head_wdata,
+    output wire [3:0]  head_be,
+    output wire        head_track
+);
+
+    // receive register
+    reg        arrived_valid = 1'b0;
+    reg        arrived_we = 1'b0;
+    reg [19:0] arrived_addr = 20'd0;
+    reg [35:0] arrived_data = 36'd0;
+    reg        arrived_track = 1'b0;
+
+    always @(posedge clk) begin
+        arrived_valid <= sent_valid;
+        arrived_we <= sent_we;
+        arrived_addr <= sent_addr;
+        arrived_data <= {sent_wdata, sent_be};
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            arrived_track <= 1'b0;
+        else
+            arrived_track <= sent_track;
+    end
+
+    // eight entries in LUT RAM, as many as the port has credits. Entries and pointers have
+    // no reset, so an accepted command is never lost. Write data is stored for writes only,
+    // so that Yosys removes its RAM for a client that never writes.
+    (* ram_style = "distributed" *)
+    reg [20:0] commands [0:7];
+    (* ram_style = "distributed" *)
+    reg [35:0] write_data [0:7];
+    reg [7:0]  tracks = 8'd0;
+    reg [2:0]  write_ptr = 3'd0;
+    reg [2:0]  read_ptr = 3'd0;
+    reg [3:0]  count = 4'd0;
+
+    assign {head_we, head_addr} = commands[read_ptr];
+    assign {head_wdata, head_be} = write_data[read_ptr];
+    assign head_track = tracks[read_ptr];
+
+    always @(posedge clk) begin
+        if (arrived_valid) begin
+            commands[write_ptr] <= {arrived_we, arrived_addr};
+            write_ptr <= write_ptr + 3'd1;
+        end
+        if (arrived_valid & arrived_we)
+            write_data[write_ptr] <= arrived_data;
+        if (pop)
+            read_ptr <= read_ptr + 3'd1;
+        count <= count + {3'd0, arrived_valid} - {3'd0, pop};
+        popped <= pop;
+    end
+
+    // count_next != 0, formed so that pop passes one LUT
+    always @(posedge clk)
+        head_valid <= arrived_valid | (count > 4'd1) | (head_valid & ~pop);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            tracks <= 8'd0;
+        else if (arrived_valid)
+            tracks[write_ptr] <= arrived_track;
     end
 
 endmodule

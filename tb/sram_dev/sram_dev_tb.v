@@ -295,8 +295,8 @@ module sram_dev_tb;
             if (gnt[dv][cl] && rst)
                 fail("grant during reset");
             if (taken[dv][cl]) begin
-                if (wait_in[dv][cl] - wait_out[dv][cl] == 2)
-                    fail("more than two requests accepted and waiting");
+                if (wait_in[dv][cl] - wait_out[dv][cl] == 8)
+                    fail("more than eight requests accepted and waiting");
                 slot = wait_in[dv][cl] % 8;
                 wait_we[dv][cl][slot] = we[dv][cl];
                 wait_addr[dv][cl][slot] = addr[dv][cl];
@@ -434,8 +434,29 @@ module sram_dev_tb;
         end
     endtask
 
+    // until every accepted request of the generated traffic has been issued and every read
+    // returned
     task drain;
-        repeat (12) @(negedge clk);
+        integer guard;
+        reg busy;
+        begin
+            guard = 0;
+            busy = 1'b1;
+            while (busy) begin
+                repeat (12) @(negedge clk);
+                busy = 1'b0;
+                for (d = 0; d < 2; d = d + 1)
+                    for (c = 0; c < 3; c = c + 1)
+                        if ((!ring_mode || c == 1) &&
+                            (wait_in[d][c] != wait_out[d][c] || exp_rd[d][c] != exp_wr[d][c]))
+                            busy = 1'b1;
+                guard = guard + 1;
+                if (busy && guard == 10) begin
+                    fail("requests or reads still outstanding after 120 cycles");
+                    busy = 1'b0;
+                end
+            end
+        end
     endtask
 
     task wait_idle;
@@ -467,8 +488,22 @@ module sram_dev_tb;
                 issued_at[dv][issue_client[dv]] <= cycle;
     end
 
+    // cycles of the last accepted request and the last read return
+    integer accepted_at [0:1][0:2];
+    integer returned_at [0:1][0:2];
+    always @(posedge clk) begin : return_times
+        integer dv, cl;
+        for (dv = 0; dv < 2; dv = dv + 1)
+            for (cl = 0; cl < 3; cl = cl + 1) begin
+                if (req[dv][cl] && gnt[dv][cl])
+                    accepted_at[dv][cl] <= cycle;
+                if (rvalid[dv][cl])
+                    returned_at[dv][cl] <= cycle;
+            end
+    end
+
     task controller_cases;
-        integer t0;
+        integer t0, refused;
         begin
             // write then read on the next cycle: the read waits one cycle for the bus
             @(negedge clk);
@@ -502,6 +537,33 @@ module sram_dev_tb;
             access(0, 0, 1'b0, 20'd12, 32'd0, 4'hf);
             access(0, 1, 1'b0, 20'd12, 32'd0, 4'hf);
             access(0, 2, 1'b0, 20'd12, 32'd0, 4'hf);
+            drain;
+
+            // a read alone returns ten cycles after it is accepted
+            access(1, 2, 1'b0, 20'd12, 32'd0, 4'hf);
+            drain;
+            if (returned_at[1][2] - accepted_at[1][2] != 10)
+                fail("read not returned ten cycles after it was accepted");
+
+            // a client alone is accepted in every cycle, so its credits cover the round trip
+            // to its queue
+            @(negedge clk);
+            gen_req[0][1] = 1'b1;
+            gen_we[0][1] = 1'b0;
+            gen_addr[0][1] = 20'd12;
+            gen_req[1][2] = 1'b1;
+            gen_we[1][2] = 1'b0;
+            gen_addr[1][2] = 20'd9;
+            refused = 0;
+            repeat (64) begin
+                if (!gnt[0][1] || !gnt[1][2])
+                    refused = refused + 1;
+                @(negedge clk);
+            end
+            gen_req[0][1] = 1'b0;
+            gen_req[1][2] = 1'b0;
+            if (refused != 0)
+                fail("a client alone not accepted in every cycle");
             drain;
 
             // reads in flight at a reset are dropped, and an access in the first cycle after it
