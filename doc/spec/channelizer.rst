@@ -350,7 +350,7 @@ channel in place, in 15 steps, and then reads it back.
      - d = sat24(I − (M >> 8)) of the sums, and abs(d)
    * - 21 to 57
      - inverse square root of V
-   * - 59 to 64
+   * - 58 to 64
      - abs(d) g, the output code and the FIFO write
 
 Both updates shift by a as a product. x >>> a is formed as x times 2^(16 − a), shifted
@@ -363,7 +363,7 @@ Eight multipliers are used: three for an operand of up to 49 bits times a 17-bit
 input is a register, every product leaves its multiplier into a register, and the sum of
 the pieces is registered before it is used, so no path runs from a multiplier through
 logic into another multiplier. The steps are driven from a one-hot timeline of 65 bits,
-so every step decision is a register.
+so no step decision is decoded from a counter.
 
 Beat pipeline
 ~~~~~~~~~~~~~
@@ -540,18 +540,18 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 8
    * - ``normalize`` (full configuration)
      - sys, 167 MHz
-     - 173.9 MHz
-     - 4,761
-     - 4,750
+     - 185.6 MHz
+     - 3,063
+     - 2,569
      - 3
-     - 14
+     - 8
 
 Logic cells count LUT4, carry halves and distributed RAM LUTs (``TRELLIS_COMB``).
-``normalize`` also has 88 DPR16X4. Its reduced build has six root units and 8,675
-flip-flops in synthesis, and it was not placed. The front end of both
-polarizations takes 37 block RAMs and 70 multipliers. nextpnr gets the highest target
-of a unit for all its clocks and reports a failure for ``power_integrate`` chan at
-167 MHz, so the script checks every clock against its own target from the report.
+``normalize`` also has 13 DPR16X4, its output FIFO. Its reduced build has the beat
+pipeline, six root units and 9,108 flip-flops in synthesis, and it was not placed. The
+front end of both polarizations takes 37 block RAMs and 64 multipliers. nextpnr gets the
+highest target of a unit for all its clocks and reports a failure for ``power_integrate``
+chan at 167 MHz, so the script checks every clock against its own target from the report.
 
 The first complete run left ``normalize`` at 78.4 MHz and ``power_integrate`` at
 118.1 MHz (chan). The causes were products with logic behind them in the same cycle,
@@ -578,8 +578,8 @@ per bit, and the load decision of a root unit is registered.
 
 Placed alone with the first complete run's fixes, ``normalize`` had six root units in
 both configurations and reached 174.8 MHz with 7,411 logic cells and 9,628 flip-flops.
-The full configuration now has one root unit, and the pass-through delays of the beat
-pipeline are in distributed RAM.
+The full configuration then had one root unit, with the pass-through delays of the beat
+pipeline in distributed RAM, and now has the serial datapath.
 
 .. list-table:: Size of ``normalize``, full configuration, ``synth_ecp5 -nowidelut``
    :header-rows: 1
@@ -612,14 +612,23 @@ pipeline are in distributed RAM.
      - 88
      - 4,761
      - 173.9 MHz
+   * - serial datapath
+     - 2,569
+     - 1,551
+     - 638
+     - 13
+     - 3,063
+     - 185.6 MHz
 
-A delay line is written every cycle at a shared pointer and read a fixed distance behind
-it, with a register after the read. It is exact only because the beat pipeline never
-stalls. The lines carry {k, I} from stage 1 to 8 and from 9 to 15, {V, M} from 3 to 7,
-M from 10 to 15 and the updated M from 11 to 15. Lines of two or three stages stay in
-registers, because a DPR16X4 takes four LUT positions. The critical path is now the
-stage 9 saturation test on the power from the stage 8 register. ``normalize`` remains
-well above the estimate for its row.
+In the beat pipeline a delay line is written every cycle at a shared pointer and read a
+fixed distance behind it, with a register after the read. It is exact only because the
+beat pipeline never stalls. The lines carry {k, I} from stage 1 to 8 and from 9 to 17,
+{V, M} from 3 to 7, M from 10 to 17 and the updated M from 11 to 17. Lines of two or
+three stages stay in registers, because a DPR16X4 takes four LUT positions.
+
+The serial datapath was placed on seeds 1 to 3 at 185.6, 175.8 and 177.4 MHz. Seeds 1 and
+3 are limited by the block RAM output into its register (4.44 ns of logic), seed 2 by the
+pass control. ``normalize`` remains above the estimate for its row.
 
 Verification
 ------------
@@ -681,7 +690,7 @@ the jump, and the gap words were missing), ``norm-dev`` with the M delay line re
 entry late, and ``norm-dev-full`` with a record every 9 cycles to the single root unit of
 an earlier full-size design. On the serial datapath ``norm-dev-full`` failed with the sign
 fill of the M update inverted, with the write-back of A one step early and with the first
-V rescale product taken one bit off. ``norm-dev`` failed with the V rescale of the beat
+V rescale product passed on one bit off. ``norm-dev`` failed with the V rescale of the beat
 pipeline selected one stage early and with abs(e) formed as the complement of a negative
 e.
 The model test ``test_front_stream`` failed on a bare count jump with the history
@@ -714,6 +723,9 @@ Not done
 The units have not run together with ``fft_real512`` in a testbench of their own. No
 gate-level or four-state simulation of them was run, and the crossing delays of
 ``power_integrate`` were not checked in a routed full design. The timing figures are
-out of context on one seed. The gap word reaches ``fft_real512`` and ``power_integrate``
-only in the top-level testbench, whose comparison with the model stops at the first count
-jump. The reduced build of ``normalize`` was not placed.
+out of context, on seeds 1 to 3 for ``normalize`` and on one seed for the others. The
+serial datapath of ``normalize`` runs only in ``norm-dev-full`` and in the full-size rate
+runs, because the top-level testbench uses the reduced configuration. The gap word
+reaches ``fft_real512`` and ``power_integrate`` only in the top-level testbench, whose
+comparison with the model stops at the first count jump. The reduced build of
+``normalize`` was not placed.

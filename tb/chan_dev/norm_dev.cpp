@@ -291,7 +291,7 @@ int main(int argc, char** argv) {
             top->eval();
         }
         int k_in = 0;
-        for (int c = 0; c < 8000 && !expected_gain.empty(); ++c) {
+        for (int c = 0; c < int(kSampleCycles) + 8000 && !expected_gain.empty(); ++c) {
             top->spec_valid = k_in < 256;
             top->spec_k = k_in & 255;
             top->spec_ia = spectrum.ia[k_in & 255];
