@@ -15,9 +15,11 @@ and nothing it produces is committed.
        ``synth_ecp5 -nowidelut`` to ``build/flow/frb_top.json``
    * - ``make pnr SEED=n``
      - ``flow/pnr.sh n``: nextpnr with ``constraints/frb.lpf``, the floorplan
-       ``flow/floorplan.py``, the static placer, router2 and seed n, then
-       ``scripts/pnr_report.py``, ``scripts/check_crossings.py`` and a placement picture, all
-       in ``build/flow/seed<n>``
+       ``flow/floorplan.py``, the static placer, router2 with its congestion heatmaps and
+       seed n, then ``scripts/pnr_report.py``, ``scripts/check_crossings.py``,
+       ``scripts/check_pulls.py`` (every ``PULLMODE`` of the LPF set on its pin in the
+       routed configuration), a placement picture and a congestion picture (the wires still
+       overused after ten routing iterations), all in ``build/flow/seed<n>``
    * - ``make bit SEED=n``
      - ``ecppack --compress`` of the routed configuration of seed n
    * - ``make full``
@@ -224,14 +226,15 @@ Tests
      - the committed flow passes, the bad flow fails with each of its ten tags
    * - ``flow-reports-bad``
      - ``tests/cases/crossings_bad.log``, ``crossings_unrouted.log``, ``crossings_remap``,
-       ``crossings_remap_bad``, ``pnr_bad``
+       ``crossings_remap_bad``, ``pnr_bad``, ``pulls_good.config``, ``pulls_bad.config``
      - The crossing check fails on a delay over its bound, an unlisted pair, an unknown
        clock and a log without routing. With moved multiplier clocks it passes two paths
        inside ``sys`` and ``chan`` that nextpnr reports as crossings and fails without the
        netlist. It fails on an over-long path inside ``sys``, the crossings that this path
        hides, a real crossing over its bound, a crossing into a mistimed multiplier and two
        ``sys`` multipliers that nextpnr times as ``chan``. The
-       report fails on a clock without a constraint and on two hold violations.
+       report fails on a clock without a constraint and on two hold violations. The pull
+       check passes the MDIO pin with its pull-up and fails it without.
    * - ``synth-check``
      - the design
      - synthesis, pin check and packing succeed

@@ -7,7 +7,7 @@ flow=${FLOW_DIR:-build/flow}
 out=$flow/seed$seed
 mkdir -p "$out"
 rm -f "$out"/report.json "$out"/pnr.log "$out"/frb_top.config "$out"/placed.json "$out"/placement.png \
-    "$out"/summary.txt "$out"/crossings.txt "$out"/congestion.png
+    "$out"/summary.txt "$out"/crossings.txt "$out"/pulls.txt "$out"/congestion.png
 rm -rf "$out"/heat
 mkdir -p "$out"/heat
 
@@ -23,7 +23,8 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 
 python3 scripts/pnr_report.py --log "$out/pnr.log" "$out/report.json" > "$out/summary.txt" || status=1
 python3 scripts/check_crossings.py "$out/pnr.log" > "$out/crossings.txt" || status=1
-cat "$out/summary.txt" "$out/crossings.txt"
+python3 scripts/check_pulls.py "$out/frb_top.config" > "$out/pulls.txt" || status=1
+cat "$out/summary.txt" "$out/crossings.txt" "$out/pulls.txt"
 
 if [ -f "$out/placed.json" ]; then
     python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png" || status=1

@@ -53,6 +53,10 @@ flow-reports-bad-run:
 	for tag in intra masked hidden bound; do grep -q "^ERROR \[$$tag\]" $(FLOW_DIR)/crossings_remap_bad.log || { echo "not reported: $$tag"; exit 1; }; done
 	! grep -q "^ERROR \[bound\] sys -> chan" $(FLOW_DIR)/crossings_remap_bad.log
 	grep -q "^ERROR \[intra\] paths between multipliers" $(FLOW_DIR)/crossings_remap_bad.log
+	python3 scripts/check_pulls.py tests/cases/pulls_good.config
+	! python3 scripts/check_pulls.py tests/cases/pulls_bad.config > $(FLOW_DIR)/pulls_bad.log
+	cat $(FLOW_DIR)/pulls_bad.log
+	grep -q '^ERROR phy_mdio on C22: PULLMODE UP in the LPF' $(FLOW_DIR)/pulls_bad.log
 	! python3 scripts/pnr_report.py --log tests/cases/pnr_bad/pnr.log tests/cases/pnr_bad/report.json \
 		> $(FLOW_DIR)/pnr_report_bad.log
 	cat $(FLOW_DIR)/pnr_report_bad.log
