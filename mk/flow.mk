@@ -94,7 +94,7 @@ flow-full:
 	$(MAKE) --no-print-directory -j4 $(addprefix flow-seed-,$(FULL_SEEDS))
 	@for s in $(FULL_SEEDS); do \
 		echo "seed $$s exit $$(cat $(FLOW_DIR)/seed$$s.rc)"; \
-		cat $(FLOW_DIR)/seed$$s/summary.txt $(FLOW_DIR)/seed$$s/crossings.txt || true; \
+		cat $(FLOW_DIR)/seed$$s/summary.txt $(FLOW_DIR)/seed$$s/crossings.txt $(FLOW_DIR)/seed$$s/pulls.txt || true; \
 	done
 	test "$$(cat $(FLOW_DIR)/seed$(COMMITTED_SEED).rc)" = 0
 	test "$$(for s in $(filter-out $(COMMITTED_SEED),$(FULL_SEEDS)); do cat $(FLOW_DIR)/seed$$s.rc; done | grep -cx 0)" -ge 1
