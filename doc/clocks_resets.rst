@@ -169,8 +169,8 @@ operation are these.
      - Time
    * - monitor sees the clock again (256 edges)
      - 6.6 µs
-   * - capture reset released (3 cycles)
-     - 20 ns
+   * - capture reset released (4 cycles)
+     - 26 ns
    * - tap scan, 128 taps × 78 cycles, then placing and locking
      - 67 µs
    * - ``chan_join`` rejoin after one drain and 4 words
@@ -184,10 +184,57 @@ operation are these.
    * - total
      - about 4.1 ms, against the limit of 10 ms
 
-The first two steps are measured by the ``io-clocks`` testbench (6.6 µs) and the scan time
-by ``io-capture``. The full-size front end, from the ADC pins to the normalizer, was run
+The first two steps are measured by the ``io-clocks`` testbench (6.6 µs, up to the reset
+output of ``clock_reset``) and the scan time by ``io-capture``. The full-size front end, from the ADC pins to the normalizer, was run
 with clock A stopped and returned at 16 points of an integration and resumed dual mode
 after 3.70 to 3.90 ms (*Rate runs*, section "Resume").
+
+Time base
+---------
+
+``timebase`` runs in ``chan``. It keeps the count of the next sample from the joined words
+and takes each rising edge of ``pps_in`` after a two-stage synchronizer. The count at an
+edge is compared with the count expected for it, which is the count at the armed edge plus
+a whole number of ``PPS_SAMPLES``. An edge within 6 samples of the expected count is in
+its window, is counted, and moves the expected count on by one second. An edge outside the
+window is counted as early and moves nothing. The wide arithmetic is spread over the
+cycles after the edge, and each decision is a one-bit action that the wide registers take
+in the next cycle. The table shows the steps for an edge whose synchronized rise is seen in
+cycle r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - r
+     - the count of the next sample becomes the edge count
+   * - r + 1
+     - edge count minus expected count registered
+   * - r + 2
+     - difference reduced to the window test and a 16-bit offset
+   * - r + 3
+     - edge decided (arm, restore, in window or early)
+   * - r + 4
+     - status, origin and expected count updated
+   * - r + 5
+     - ``count_adjust`` high for one cycle after a restore
+
+The origin latched by an arm is the edge count of cycle r. A rise seen in cycles r + 1 to
+r + 3 of a taken edge is ignored, because that edge's offset must be taken against an
+expected count that no other edge moves. Only a glitch can come so close (28 ns).
+
+When the count passes the expected count by more than 6 samples with no edge, the second is
+counted as late and the expected count moves on. The late test reads a difference that
+trails the count by two cycles, and the expected count moves a cycle after each decision.
+The test is therefore not made in the three cycles after a move has been decided, nor while
+an edge is between cycles r and r + 3, because the edge is decided first.
+
+The count is stopped after 64 ``chan`` cycles without a word. While it is stopped, each edge
+of an armed time base counts as a whole second, and time is flagged invalid until the next
+arm. At the first edge with data after a stop the count is restored, with ``count_jump``
+equal to the expected count minus the edge count. ``io-timebase`` covers arming, edges in
+and out of the window, a missing edge, a stop with its restore, and each reset alone.
 
 Clock-domain crossings
 ----------------------
@@ -310,6 +357,21 @@ The check sees only the worst path of each pair, and paths from or to a port (``
 in the log) are not checked. No MTBF figure for the two-stage synchronizers has been
 computed.
 
+The multipliers of one DSP block share four clock lines. When registered multipliers of
+``sys`` and ``chan`` are placed in one block, nextpnr moves the clock of some of them from
+``CLK0`` to ``CLK1`` and logs each move, but nextpnr-ecp5 0.11.1 still times every
+multiplier register from ``CLK0``, which now carries the other domain's clock. A path
+between such a multiplier and a register of its own domain is then reported as a crossing,
+and a real crossing into it would be reported as a path inside one domain. The check
+therefore reads the routed netlist whenever the log shows a move. It takes the clock of each
+multiplier from its ``REG_*_CLK`` settings, checks a reported path whose two ends share one
+clock against that clock's own period, and fails when a register of another domain reaches
+such a multiplier through logic. Paths between two multipliers moved off the same clock are
+timed as that clock, so they are bounded by its worst path, which must then be within their
+own period. A reported path that is not a crossing hides the real crossings of its pair,
+which are then known only to be no longer than it, so the pair still fails when that delay
+reaches the bound.
+
 Resets
 ------
 
@@ -411,10 +473,12 @@ Reset distribution
 
 The ``sys`` and ``chan`` resets of ``clock_reset`` are roots that drive no unit directly.
 ``frb_top`` gives every unit its own registered copy of each reset it uses, a
-``reset_copy`` instance named ``u_sys_rst_<unit>`` or ``u_chan_rst_<unit>``. A copy is one
-flip-flop that the root sets asynchronously and that clears on the next edge of its clock
-after the root has cleared. Every copy therefore asserts with the root and leaves reset
-exactly one clock after it, so all units of a domain still leave reset on the same edge.
+``reset_copy`` instance named ``u_sys_rst_<unit>`` or ``u_chan_rst_<unit>``. A copy is a chain
+of two flip-flops that the root sets asynchronously and that clear on the next two edges of
+their clock after the root has cleared. Every copy therefore asserts with the root and
+leaves reset exactly two clocks after it, so all units of a domain still leave reset on the
+same edge. The placer puts the first flip-flop of a chain between the root and the unit, so
+that no net of the tree has to cross the whole die in one clock.
 The ``sys_rst`` and ``chan_rst`` nets of ``frb_top``, which its own logic and the top-level
 testbench use, are copies as well.
 
@@ -427,7 +491,7 @@ testbench use, are copies as well.
      - ``top``, ``cap_a``, ``cap_b``, ``time``, ``power``, ``norm``, ``sram_t``, ``sram_b``,
        ``ring``, ``engine``, ``boxcar``, ``sifter``, ``cutout``, ``eth``
    * - ``chan``
-     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``, ``coef``, ``fir_a``, ``fir_b``,
+     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``, ``coef_a``, ``coef_b``, ``fir_a``, ``fir_b``,
        ``fft_a``, ``fft_b``, ``power``
 
 As single nets the two resets had 5,759 and 1,411 loads spread over the die, and nextpnr
@@ -436,13 +500,35 @@ period. With the copies the root drives 14 or 11 flip-flops, and each copy drive
 flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its register
 ``keep``, because Yosys would otherwise merge the identical copies back into one register.
 
-The units thus see each reset one ``sys`` or ``chan`` cycle longer than the root. A
-register-requested ``sys`` reset lasts 20 ``sys`` cycles at the units, against the 19 of the
-table above, and every unit leaves a ``sys`` or ``chan`` reset four cycles of its clock
+The units thus see each reset two ``sys`` or ``chan`` cycles longer than the root. A
+register-requested ``sys`` reset lasts 21 ``sys`` cycles at the units, against the 19 of the
+table above, and every unit leaves a ``sys`` or ``chan`` reset five cycles of its clock
 after the sources drop. A crossing takes the reset of its other side through a synchronizer,
-so a lag of one cycle on each side changes nothing that the crossing relies on. The
-``cap_a``, ``cap_b`` and ``eth_rx`` resets are not copied, because each drives only the
-logic of one small unit.
+so a lag of two cycles on each side changes nothing that the crossing relies on. The
+``eth_rx`` reset is not copied, because it drives only the logic of one small unit.
+
+The ``cap_a`` and ``cap_b`` resets end inside ``adc_capture``, in three flip-flops on the
+ADC clock that the reset from ``clock_reset`` sets asynchronously. Each drives one part of
+the capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Logic
+   * - ``align_rst``
+     - ``adc_align``
+   * - ``word_rst``
+     - word packing, overflow count, write side of the capture FIFO
+   * - ``cross_rst``
+     - receiving side of the trim and realign crossings, sending side of the status crossing
+
+The synchronizer in ``clock_reset`` may be placed far from the capture, which sits next to
+its own pins at one edge of the die. Only the asynchronous assertion then crosses that
+distance, and the release is timed from a flip-flop among its loads. The copies are
+separate processes marked ``keep``, so that Yosys does not merge them. A capture leaves
+reset one cycle of its ADC clock after the ``cap_a_rst`` or ``cap_b_rst`` output of
+``clock_reset``, four cycles after the sources drop.
 
 Port summary
 ------------

@@ -29,7 +29,9 @@ and nothing it produces is committed.
      - synthesis, the pin check and ``nextpnr --pack-only`` in ``build/flow/check``, for CI
    * - ``make io-pnr``
      - ``flow/io_pnr.sh``: the io units alone behind the real ports (``io_pnr_top``), placed
-       and routed like ``make pnr``, in ``build/flow/io``
+       and routed with every clock constraint raised by a third, in ``build/io/pnr``; the
+       crossing check is left to the full flow, because it finds each clock by its planned
+       frequency
 
 A release is judged on seed 1, the committed seed. It is set once, as ``COMMITTED_SEED``
 in ``mk/flow.mk``, and ``make pnr`` uses it when no ``SEED`` is given.

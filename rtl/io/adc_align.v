@@ -59,8 +59,7 @@ module adc_align #(
     reg [1:0]  run_pattern;
     reg [7:0]  best_start, best_length;
     reg [3:0]  bad_run;
-    reg [6:0]  step;
-    reg [6:0]  target [0:LANES];
+    reg [6:0]  remaining [0:LANES];
 
     wire [1:0] pair = {frame_fall, frame_rise};
     wire       pair_good = (pair == first_pair) && (frame_rise != frame_fall);
@@ -83,16 +82,53 @@ module adc_align #(
         end
     endfunction
 
-    // every line starts from tap 0 and climbs with one shared step count until it meets its target
-    wire [LANES:0] off_target;
+    // Every line starts from tap 0 and counts down its own distance to its target, so no step
+    // count is shared across the lanes and each test stays next to its line.
     reg  [LANES:0] below;
+    reg            all_placed;
 
-    genvar g;
-    generate
-        for (g = 0; g <= LANES; g = g + 1) begin : g_target
-            assign off_target[g] = step < target[g];
-        end
-    endgenerate
+    // A flag seen while a line is moved means a wrong direction sense. It is registered per lane
+    // and gathered a cycle later, to keep the or of nine lanes off the flag's own path.
+    reg            step_check, place_check;
+    reg  [LANES:0] lane_fault;
+
+    // the status counters count registered events, a cycle after the decision
+    reg            scan_failed, frame_bad, aligned_now;
+
+    // The scan and placing data is always written before it is read, so it has no reset, which
+    // keeps the aligner's reset net to its control and status flip-flops. The comparison of a
+    // new run with the best one is prepared during the samples of its tap.
+    reg            run_reaches, longer;
+    integer        k;
+
+    always @(posedge clk) begin
+        run_reaches <= run_length >= best_length;
+        for (k = 0; k <= LANES; k = k + 1)
+            below[k] <= remaining[k] != 0;
+        all_placed <= below == 0;
+
+        case (state)
+            S_RECORD: begin
+                run_start <= next_start;
+                longer <= extend ? run_reaches : stable && best_length == 0;
+            end
+            S_BEST:
+                if (longer)
+                    best_start <= run_start;
+            S_CENTRE:
+                centre <= best_start + (best_length >> 1);
+            S_CHOOSE: begin
+                remaining[FRAME] <= centre[6:0];
+                for (k = 0; k < LANES; k = k + 1)
+                    remaining[k] <= trimmed(centre, trim[k*TRIM_BITS +: TRIM_BITS]);
+            end
+            S_PLACE:
+                for (k = 0; k <= LANES; k = k + 1)
+                    if (timer[1:0] == 3 && remaining[k] != 0)
+                        remaining[k] <= remaining[k] - 1'b1;
+            default: ;
+        endcase
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -105,12 +141,9 @@ module adc_align #(
             aligned <= 1'b0;
             first_pair <= 2'b00;
             stable <= 1'b0;
-            run_start <= 0;
             run_length <= 0;
             run_pattern <= 2'b00;
-            best_start <= 0;
             best_length <= 0;
-            centre <= 0;
             eye_open <= 1'b0;
             bad_run <= 0;
             frame_tap <= 0;
@@ -119,15 +152,35 @@ module adc_align #(
             align_count <= 0;
             scan_failures <= 0;
             direction_fault <= 1'b0;
-            step <= 0;
-            below <= 0;
-            for (i = 0; i <= LANES; i = i + 1)
-                target[i] <= 0;
+            step_check <= 1'b0;
+            place_check <= 1'b0;
+            lane_fault <= 0;
+            scan_failed <= 1'b0;
+            frame_bad <= 1'b0;
+            aligned_now <= 1'b0;
         end else begin
             move <= 0;
             loadn <= 1'b1;
             timer <= timer + 1'b1;
-            below <= off_target;
+
+            // direction check, in the first cycle of a scan step and the second of a placing step
+            step_check <= state == S_BEST && tap != 7'd127;
+            place_check <= state == S_PLACE && timer[1:0] == 0;
+            for (i = 0; i <= LANES; i = i + 1)
+                lane_fault[i] <= cflag[i] && (place_check && below[i] || step_check && i == FRAME);
+            if (lane_fault != 0)
+                direction_fault <= 1'b1;
+
+            // status counts
+            scan_failed <= 1'b0;
+            frame_bad <= 1'b0;
+            aligned_now <= 1'b0;
+            if (scan_failed)
+                scan_failures <= scan_failures + (scan_failures != 8'hff);
+            if (frame_bad)
+                frame_errors <= frame_errors + (frame_errors != 16'hffff);
+            if (aligned_now)
+                align_count <= align_count + 1'b1;
 
             case (state)
                 // every line back to tap 0
@@ -161,29 +214,23 @@ module adc_align #(
 
                 S_RECORD: begin
                     run_length <= next_length;
-                    run_start <= next_start;
                     run_pattern <= first_pair;
                     state <= S_BEST;
                 end
 
                 S_BEST: begin
-                    if (run_length > best_length) begin
+                    if (longer)
                         best_length <= run_length;
-                        best_start <= run_start;
-                    end
                     timer <= 0;
                     state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
                 end
 
                 S_CENTRE: begin
-                    centre <= best_start + (best_length >> 1);
                     eye_open <= best_length >= MIN_EYE;
                     state <= S_CHOOSE;
                 end
 
                 S_STEP: begin
-                    if (timer == 0 && cflag[FRAME])
-                        direction_fault <= 1'b1;
                     move[FRAME] <= timer < 2;
                     if (timer == 3) begin
                         timer <= 0;
@@ -196,38 +243,30 @@ module adc_align #(
                 S_CHOOSE: begin
                     timer <= 0;
                     if (!eye_open) begin
-                        scan_failures <= scan_failures + (scan_failures != 8'hff);
+                        scan_failed <= 1'b1;
                         state <= S_LOAD;
                     end else begin
                         frame_tap <= centre[6:0];
                         eye_width <= best_length;
-                        target[FRAME] <= centre[6:0];
-                        for (i = 0; i < LANES; i = i + 1)
-                            target[i] <= trimmed(centre, trim[i*TRIM_BITS +: TRIM_BITS]);
                         state <= S_RELOAD;
                     end
                 end
 
                 S_RELOAD: begin
                     loadn <= 1'b0;
-                    step <= 0;
                     if (timer == 3) begin
                         timer <= 0;
                         state <= S_PLACE;
                     end
                 end
 
-                // one tap per four cycles, with below registered in the first cycle of a step and read after it
+                // One tap per four cycles. below is registered in the first cycle of a step and read
+                // after it, and all_placed a cycle later again.
                 S_PLACE: begin
                     for (i = 0; i <= LANES; i = i + 1)
-                        if (below[i]) begin
+                        if (below[i])
                             move[i] <= timer[1:0] == 1 || timer[1:0] == 2;
-                            if (timer[1:0] == 1 && cflag[i])
-                                direction_fault <= 1'b1;
-                        end
-                    if (timer[1:0] == 3)
-                        step <= step + 1'b1;
-                    if (timer[1:0] == 1 && below == 0) begin
+                    if (timer[1:0] == 2 && all_placed) begin
                         timer <= 0;
                         state <= S_LOCK;
                     end
@@ -244,7 +283,7 @@ module adc_align #(
                             slip <= 1'b1;
                             state <= S_RUN;
                         end else begin
-                            scan_failures <= scan_failures + (scan_failures != 8'hff);
+                            scan_failed <= 1'b1;
                             state <= S_LOAD;
                         end
                         bad_run <= 0;
@@ -253,12 +292,12 @@ module adc_align #(
                 // frame check while running
                 S_RUN: begin
                     if (!aligned)
-                        align_count <= align_count + 1'b1;
+                        aligned_now <= 1'b1;
                     aligned <= 1'b1;
                     if (frame_even && !frame_odd)
                         bad_run <= 0;
                     else begin
-                        frame_errors <= frame_errors + (frame_errors != 16'hffff);
+                        frame_bad <= 1'b1;
                         bad_run <= bad_run + 1'b1;
                     end
                     if (realign || bad_run == LOSS_LIMIT - 1) begin

@@ -31,6 +31,35 @@ module adc_capture #(
     wire       clk = adc_clk;
     wire [8:0] pins = {adc_frame, adc_d};
 
+    // Last stage of the capture reset, one copy for each part of the capture, placed next to it.
+    // The reset comes from its synchronizer in clock_reset, which may be placed far away, so only
+    // the asynchronous assertion crosses that distance and the release is timed from here. The
+    // release takes one cycle more. keep on each process stops Yosys from merging the copies.
+    reg align_rst = 1'b1;
+    reg word_rst = 1'b1;
+    reg cross_rst = 1'b1;
+
+    (* keep *)
+    always @(posedge clk or posedge cap_rst)
+        if (cap_rst)
+            align_rst <= 1'b1;
+        else
+            align_rst <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge cap_rst)
+        if (cap_rst)
+            word_rst <= 1'b1;
+        else
+            word_rst <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge cap_rst)
+        if (cap_rst)
+            cross_rst <= 1'b1;
+        else
+            cross_rst <= 1'b0;
+
     // delay line and ddr register per lane, frame on lane 8
     wire       loadn;
     wire [8:0] move;
@@ -69,12 +98,12 @@ module adc_capture #(
 
     cdc_bus #(.WIDTH(8*TRIM_BITS)) trim_cross (
         .src_clk(sys_clk), .src_rst(sys_rst), .src_data(sys_trim), .src_idle(),
-        .dst_clk(clk), .dst_rst(cap_rst), .dst_data(trim), .dst_update()
+        .dst_clk(clk), .dst_rst(cross_rst), .dst_data(trim), .dst_update()
     );
 
     cdc_pulse realign_cross (
         .src_clk(sys_clk), .src_rst(sys_rst), .src_pulse(sys_realign),
-        .dst_clk(clk), .dst_rst(cap_rst), .dst_pulse(realign)
+        .dst_clk(clk), .dst_rst(cross_rst), .dst_pulse(realign)
     );
 
     // word boundary
@@ -89,8 +118,18 @@ module adc_capture #(
         cflag_seen <= cflag;
     end
 
-    wire [8:0] even = slip ? fall_before : rise;
-    wire [8:0] odd = slip ? rise : fall;
+    wire [7:0] even = slip ? fall_before[7:0] : rise[7:0];
+    wire [7:0] odd = slip ? rise[7:0] : fall[7:0];
+
+    // The frame lane reaches the aligner through one more register, because the aligner's
+    // decisions sit further from the pins than the lanes. The scan and lock wait longer than this.
+    reg frame_rise, frame_fall, frame_fall_before;
+
+    always @(posedge clk) begin
+        frame_rise <= rise[8];
+        frame_fall <= fall[8];
+        frame_fall_before <= fall_before[8];
+    end
 
     // alignment
     wire        lane_aligned;
@@ -107,11 +146,11 @@ module adc_capture #(
         .SAMPLES(SCAN_SAMPLES)
     ) align (
         .clk(clk),
-        .rst(cap_rst),
-        .frame_rise(rise[8]),
-        .frame_fall(fall[8]),
-        .frame_even(even[8]),
-        .frame_odd(odd[8]),
+        .rst(align_rst),
+        .frame_rise(frame_rise),
+        .frame_fall(frame_fall),
+        .frame_even(slip ? frame_fall_before : frame_rise),
+        .frame_odd(slip ? frame_rise : frame_fall),
         .cflag(cflag_seen),
         .trim(trim),
         .realign(realign),
@@ -138,8 +177,8 @@ module adc_capture #(
     reg         refused;
     wire        full;
 
-    always @(posedge clk or posedge cap_rst) begin
-        if (cap_rst) begin
+    always @(posedge clk or posedge word_rst) begin
+        if (word_rst) begin
             phase <= 0;
             carry <= 0;
             write <= 1'b0;
@@ -181,7 +220,7 @@ module adc_capture #(
     wire blocked, writing_chan;
 
     async_fifo #(.WIDTH(24), .ABITS(4)) fifo (
-        .wclk(clk), .wrst(cap_rst), .we(write), .wdata(word), .full(full), .wlevel(),
+        .wclk(clk), .wrst(word_rst), .we(write), .wdata(word), .full(full), .wlevel(),
         .rclk(chan_clk), .rrst(chan_rst), .re(rd_en), .rdata(rd_data), .empty(), .rlevel(rd_level),
         .rblocked(blocked)
     );
@@ -198,7 +237,7 @@ module adc_capture #(
     wire [64:0] status_sys;
 
     cdc_bus #(.WIDTH(65)) status_cross (
-        .src_clk(clk), .src_rst(cap_rst), .src_data(status), .src_idle(),
+        .src_clk(clk), .src_rst(cross_rst), .src_data(status), .src_idle(),
         .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_data(status_sys), .dst_update()
     );
 

@@ -58,39 +58,61 @@ module timebase #(
 
     reg [63:0]          next_n;
     reg [STOP_BITS-1:0] idle;
-    wire                stopped = (idle == STOP_CYCLES);
+    reg                 stopped;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             next_n <= 0;
             idle <= 0;
+            stopped <= 1'b0;
         end else begin
             if (word_valid) begin
                 next_n <= word_n + 64'd3;
                 idle <= 0;
+                stopped <= 1'b0;
             end else if (!stopped) begin
                 idle <= idle + 1'b1;
+                stopped <= idle == STOP_CYCLES - 1;
             end
         end
 
-    // edge checks
+    // Edge checks, in two stages. The decision of a cycle is a set of one-bit actions, and the
+    // wide registers take them in the next cycle, so no decision drives a wide enable directly.
     reg         armed, arm_pending, restore_pending, restored;
     reg  [63:0] origin, expected;
     reg  [31:0] edges;
     reg  [15:0] offset, early_count, late_count;
     reg  [7:0]  jump_count;
-    reg         edge_taken, edge_check;
-    reg  [63:0] edge_n;
-    reg  [63:0] edge_offset;
-    reg  [63:0] running;
-    reg         expected_moved;
 
-    // the wide differences are registered, and only their top bits are reduced in the decision cycle
-    wire        offset_short = &edge_offset[63:15] || !(|edge_offset[63:15]);
-    wire [15:0] offset_saturated = offset_short ? edge_offset[15:0] : (edge_offset[63] ? 16'h8000 : 16'h7fff);
-    wire        in_window = offset_short && $signed(edge_offset[15:0]) >= -TOLERANCE &&
-                            $signed(edge_offset[15:0]) <= TOLERANCE;
-    wire        late = !running[63] && (|running[62:4] || running[3:0] > TOLERANCE);
+    // edge pipeline, the rise being seen in cycle r and decided in r + 3
+    reg         edge_taken, edge_wait, edge_check;
+    reg  [63:0] edge_n, edge_offset;
+    reg         edge_in_window;
+    reg  [15:0] edge_saturated;
+
+    // count against expected, for the late test
+    reg  [63:0] running;
+    reg         running_late;
+
+    // actions, and the moves of expected still to reach the late test
+    reg         do_arm, do_restore, do_window, do_early, do_late, do_stop;
+    reg         moving, moved;
+
+    // A rise while an edge is between r + 1 and r + 3 is dropped, because that edge's offset
+    // must be taken against an expected that no other edge moves. Only a glitch comes so close.
+    wire        edge_busy = edge_taken || edge_wait || edge_check;
+    wire        edge_rise = pps_rise && !edge_busy;
+
+    wire        short = &edge_offset[63:15] || !(|edge_offset[63:15]);
+
+    // decisions
+    wire        decide_arm = edge_check && arm_pending;
+    wire        decide_restore = edge_check && !arm_pending && armed && restore_pending;
+    wire        decide_window = edge_check && !arm_pending && armed && !restore_pending && edge_in_window;
+    wire        decide_early = edge_check && !arm_pending && armed && !restore_pending && !edge_in_window;
+    wire        decide_stop = edge_rise && stopped && armed && !arm_pending;
+    wire        decide_late = armed && !arm_pending && !restore_pending && !stopped && !pps_rise &&
+                              running_late && !moving;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -106,22 +128,51 @@ module timebase #(
             late_count <= 0;
             jump_count <= 0;
             edge_taken <= 1'b0;
+            edge_wait <= 1'b0;
             edge_check <= 1'b0;
             edge_n <= 0;
             edge_offset <= 0;
+            edge_in_window <= 1'b0;
+            edge_saturated <= 0;
             running <= 0;
-            expected_moved <= 1'b0;
+            running_late <= 1'b0;
+            do_arm <= 1'b0;
+            do_restore <= 1'b0;
+            do_window <= 1'b0;
+            do_early <= 1'b0;
+            do_late <= 1'b0;
+            do_stop <= 1'b0;
+            moving <= 1'b0;
+            moved <= 1'b0;
             count_adjust <= 1'b0;
             count_jump <= 0;
         end else begin
-            count_adjust <= 1'b0;
-            edge_taken <= pps_rise && !stopped;
-            edge_check <= edge_taken;
-            if (pps_rise && !stopped)
+            // edge count and its offset from expected
+            edge_taken <= edge_rise && !stopped;
+            edge_wait <= edge_taken;
+            edge_check <= edge_wait;
+            if (edge_rise && !stopped)
                 edge_n <= next_n;
             edge_offset <= edge_n - expected;
+            edge_saturated <= short ? edge_offset[15:0] : (edge_offset[63] ? 16'h8000 : 16'h7fff);
+            edge_in_window <= short && $signed(edge_offset[15:0]) >= -TOLERANCE &&
+                              $signed(edge_offset[15:0]) <= TOLERANCE;
+
+            // The late test reads a difference that trails expected by two cycles and a move by
+            // one more, so running_late is cleared for three cycles after a move is decided. It is
+            // also cleared while an edge is in the pipeline, which is checked first.
             running <= next_n - expected;
-            expected_moved <= 1'b0;
+            running_late <= !running[63] && (|running[62:4] || running[3:0] > TOLERANCE) &&
+                            !moving && !moved && !(edge_rise && !stopped) && !edge_taken && !edge_wait;
+            moved <= moving;
+
+            do_arm <= decide_arm;
+            do_restore <= decide_restore;
+            do_window <= decide_window;
+            do_early <= decide_early;
+            do_stop <= decide_stop;
+            do_late <= decide_late;
+            moving <= decide_arm || decide_restore || decide_window || decide_stop || decide_late;
 
             if (arm)
                 arm_pending <= 1'b1;
@@ -132,50 +183,38 @@ module timebase #(
                 restore_pending <= 1'b1;
             end
 
-            // edges while the count stands still are taken as whole seconds
-            if (pps_rise && stopped && armed && !arm_pending) begin
-                edges <= edges + 1'b1;
-                expected <= expected + PPS_SAMPLES;
-                expected_moved <= 1'b1;
+            if (decide_arm) begin
+                arm_pending <= 1'b0;
+                restore_pending <= 1'b0;
             end
+            if (decide_restore)
+                restore_pending <= 1'b0;
 
-            if (edge_check) begin
-                if (arm_pending) begin
-                    arm_pending <= 1'b0;
-                    armed <= 1'b1;
-                    restored <= 1'b0;
-                    restore_pending <= 1'b0;
-                    origin <= edge_n;
-                    expected <= edge_n + PPS_SAMPLES;
-                    expected_moved <= 1'b1;
-                    edges <= 0;
-                    offset <= 0;
-                end else if (armed && restore_pending) begin
-                    restore_pending <= 1'b0;
-                    count_adjust <= 1'b1;
-                    count_jump <= -edge_offset;
-                    jump_count <= jump_count + 1'b1;
-                    edges <= edges + 1'b1;
-                    expected <= expected + PPS_SAMPLES;
-                    expected_moved <= 1'b1;
-                end else if (armed && in_window) begin
-                    offset <= offset_saturated;
-                    edges <= edges + 1'b1;
-                    expected <= expected + PPS_SAMPLES;
-                    expected_moved <= 1'b1;
-                end else if (armed) begin
-                    offset <= offset_saturated;
-                    early_count <= early_count + (early_count != 16'hffff);
-                end
-            end else if (armed && !arm_pending && !restore_pending && !stopped && !edge_taken && late &&
-                         !expected_moved) begin
-                // no edge by the end of the window, so the second is counted and flagged
-                // running lags expected by a cycle, so it is not trusted in the cycle after expected moves
-                late_count <= late_count + (late_count != 16'hffff);
+            // Actions, at most one per cycle. The arming is shown together with its origin. Neither
+            // expected nor the edge count has moved since the offset was taken.
+            count_adjust <= do_restore;
+            if (do_arm) begin
+                armed <= 1'b1;
+                restored <= 1'b0;
+                origin <= edge_n;
+                expected <= edge_n + PPS_SAMPLES;
+                edges <= 0;
+                offset <= 0;
+            end
+            if (do_restore || do_window || do_late || do_stop) begin
                 edges <= edges + 1'b1;
                 expected <= expected + PPS_SAMPLES;
-                expected_moved <= 1'b1;
             end
+            if (do_restore) begin
+                count_jump <= expected - edge_n;
+                jump_count <= jump_count + 1'b1;
+            end
+            if (do_window || do_early)
+                offset <= edge_saturated;
+            if (do_early)
+                early_count <= early_count + (early_count != 16'hffff);
+            if (do_late)
+                late_count <= late_count + (late_count != 16'hffff);
         end
     end
 

@@ -116,6 +116,7 @@ module tb_adc_capture;
     reg  [7:0] last_sample;
     integer    words = 0;
     integer    errors = 0;
+    integer    even_checks = 0;
 
     assign rd_en = aligned ? rd_level >= 2 : rd_level != 0;
 
@@ -134,14 +135,19 @@ module tb_adc_capture;
     always @(posedge chan_clk) begin
         taken <= rd_en && !chan_rst;
         taken_aligned <= aligned;
-        if (!taken_aligned)
+        // only a new alignment of the capture restarts the words on an even sample; after a chan
+        // reset the stream goes on wherever the fifo takes it up again
+        if (!taken_aligned && !dut.writing)
             expect_even = 1'b1;
         if (!taken_aligned || chan_rst)
             have_last = 1'b0;
         if (taken && taken_aligned) begin
-            if (expect_even && rd_data[0]) begin
-                $display("ERROR first sample %0d after alignment is odd", rd_data[7:0]);
-                errors = errors + 1;
+            if (expect_even) begin
+                even_checks = even_checks + 1;
+                if (rd_data[0]) begin
+                    $display("ERROR first sample %0d after alignment is odd", rd_data[7:0]);
+                    errors = errors + 1;
+                end
             end
             expect_even = 1'b0;
             check_sample(rd_data[7:0]);
@@ -180,6 +186,22 @@ module tb_adc_capture;
             $display("aligned at %0t ps: frame tap %0d, eye %0d taps, scan failures %0d",
                      $time, sys_frame_tap, sys_eye_width, sys_scan_failures);
             check_taps;
+        end
+    endtask
+
+    // the status of the last alignment stays in sys until the capture, out of reset, replaces it
+    task wait_unaligned(input integer limit_us);
+        integer t;
+        begin
+            t = 0;
+            while (sys_aligned && t < limit_us * 100) begin
+                #10000;
+                t = t + 1;
+            end
+            if (sys_aligned) begin
+                $display("ERROR status still aligned %0d us after the capture reset", limit_us);
+                errors = errors + 1;
+            end
         end
     endtask
 
@@ -271,7 +293,12 @@ module tb_adc_capture;
             errors = errors + 1;
         end
         @(negedge adc_clk) cap_rst = 1'b0;
+        wait_unaligned(2);
         wait_aligned(200);
+        if (sys_align_count != 1) begin
+            $display("ERROR align count %0d after the capture reset, expected 1", sys_align_count);
+            errors = errors + 1;
+        end
         read_words(1000);
 
         // chan reset in mid-traffic, the stream going on after it
@@ -290,6 +317,10 @@ module tb_adc_capture;
         end
         if (sys_frame_errors != 0)
             $display("note: %0d frame errors counted", sys_frame_errors);
+        if (even_checks != 3) begin
+            $display("ERROR %0d alignments had their first sample checked, expected 3", even_checks);
+            errors = errors + 1;
+        end
         if (blocked_cycles == 0) begin
             $display("ERROR the fifo was never blocked");
             errors = errors + 1;
