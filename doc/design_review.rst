@@ -2,8 +2,8 @@ Design review
 =============
 
 The architecture was reviewed before any design work by reviewers who had no part in it and
-saw only the requirements and the plan. A second set of cases came from a later reading of
-the plan. Each finding below is covered by the named test or run. The status column says
+saw only the requirements and the plan. A second set of cases (S) came from a later reading
+of the plan, and a third (L) from faults found later in the flow and the rate runs. Each finding below is covered by the named test or run. The status column says
 whether that test exists and passes at the commit named in the README.
 
 .. list-table::
@@ -100,16 +100,15 @@ whether that test exists and passes at the commit named in the README.
      - serious
      - Ideal S/N is defined on the channelized, smeared data with the best boxcar, the
        population is fixed before any run, and any shortfall stays listed.
-     - detection runs on the fixed population: 9.9 % (dual) and 12.5 % (single) within one
-       trial and one width step against 95 %
+     - detection runs on the fixed population (runs/detect-2026-12-21, runs/bursts-20261221,
+       runs/bursts-20261221-s6), within one trial and one width step against 95 %
      - target missed
    * - R12
      - Three FIR lanes need 13 EBRs per polarization, not 6, and integration needs two
        read-modify-writes per clock.
      - moderate
      - RAM budget re-derived at about 160 of 208 EBRs.
-     - utilization of the full-size synthesis and placement (EBR 145 of 208, multipliers 144
-       of 156)
+     - utilization of the full-size synthesis and placement, in the README
      - reported
    * - S1
      - Clock A stops for 1 ms. Its PLL, switched to clock B, needs up to 15 ms to lock, and
@@ -152,4 +151,31 @@ whether that test exists and passes at the commit named in the README.
      - The device issues session numbers and executes only requests that carry the one it
        issued last.
      - ``make model`` (register protocol), ``eth-dev``
+     - passes
+   * - L1
+     - A DSP block holds a ``sys`` and a ``chan`` multiplier. nextpnr moves one clock to
+       ``CLK1`` but times every multiplier register from ``CLK0``, so paths inside one domain
+       are reported as crossings and a real crossing into the moved multiplier is hidden.
+     - serious
+     - ``sys`` and ``chan`` multipliers get DSP blocks of their own in the floorplan, and the
+       crossing check reads each multiplier's clock from the routed netlist when the log
+       shows a move.
+     - ``flow-reports-bad`` (moved multipliers, hidden crossing), ``make full``
+     - passes
+   * - L2
+     - Two CI tests link one testbench binary in their own sub-makes side by side, and one
+       runs it while the other writes it.
+     - moderate
+     - Every binary that two tests can build is a prerequisite of both result targets.
+     - ``shared-builds``
+     - passes
+   * - L3
+     - The loader is paced to 70 % at its port, but the cutout reader reads on top of it, and
+       a device saw 7,714 reads in 10,000 clocks while the rate run printed 70.0 %, counting
+       acceptances at the ports.
+     - serious
+     - Each controller issues at most 7 reads in any 10 of its cycles for all clients, and
+       the rate run counts reads where they leave the controller.
+     - ``sram-dev`` (fails with the pacer forced open), ``make rates`` (7,000 in the
+       busiest 10,000 clocks)
      - passes

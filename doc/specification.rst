@@ -570,8 +570,11 @@ SRAM bandwidth
 In one block the loader reads every word once, 687,126 words (2.75 MB) for the windows of
 all channels across all trials, 22.8 MB/s on average or 2.3 % of the 8 Gb/s of both
 devices. The ring writer makes 1.22 million byte writes per second, 0.5 % of the cycles of
-each device. A cutout of L = 256 reads 256 × 65 words. The loader is paced to 70 % of the
-cycles of each device, which bounds its share as the customer's figure requires.
+each device. A cutout of L = 256 reads 256 × 65 words. Each controller issues at most 7 reads in
+every 10 of its cycles, for all clients together, so any n cycles of a device hold at most
+(7n + 9)/10 reads, rounded down, which keeps every read within the customer's 70 %. Writes
+are not paced. The loader is also paced to 70 % at its own port, so that the cutout reader
+still finds free read cycles during a refill.
 
 Candidate latency
 ~~~~~~~~~~~~~~~~~

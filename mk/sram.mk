@@ -4,7 +4,8 @@ SRAM_TB := tb/models/sram_model.v tb/sram_dev/sram_dev_tb.v
 SRAM_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/include
 SRAM_SEED ?= 1
 
-.PHONY: lint-sram sram-gnt sram-hops sram-dev sram-dev-run sram-dev-ivl sram-model ooc-sram
+.PHONY: lint-sram sram-gnt sram-hops sram-dev sram-dev-run sram-dev-ivl sram-pace-rates-bad sram-model \
+	ooc-sram
 
 CI_TESTS += lint-sram
 result-lint-sram:
@@ -62,8 +63,19 @@ $(SRAM_BUILD)/dev/Vsram_dev_tb: $(SRAM_RTL) $(SRAM_TB) rtl/include/frb_config.vh
 
 sram-dev: $(SRAM_BUILD)/dev/Vsram_dev_tb
 
+# the run with the read pacers opened must fail its window check
 sram-dev-run: sram-dev
 	$(SRAM_BUILD)/dev/Vsram_dev_tb +sram_seed=$(SRAM_SEED)
+	! $(SRAM_BUILD)/dev/Vsram_dev_tb +sram_seed=$(SRAM_SEED) +no_pace > $(SRAM_BUILD)/dev/no_pace.log 2>&1
+	grep -q "reads above 70 % of a window" $(SRAM_BUILD)/dev/no_pace.log
+	@echo "sram-dev: reads above 70 % caught with the pacers opened"
+
+# the same at full size in the rate testbench, outside CI
+sram-pace-rates-bad: $(RATES_BACK)
+	! $(RATES_BACK) +mode=cutout +len=256 +no_pace > $(RATES_BUILD)/back-no-pace.log 2>&1
+	grep -q '^RATE top device reads, busiest 10,000 clocks .*MISSED' $(RATES_BUILD)/back-no-pace.log
+	grep -q '^RATE bottom device reads, busiest 10,000 clocks .*MISSED' $(RATES_BUILD)/back-no-pace.log
+	@echo "sram-pace-rates-bad: reads above 70 % caught"
 
 # four-state run without the ring part
 CI_TESTS += sram-dev-ivl

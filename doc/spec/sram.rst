@@ -77,19 +77,13 @@ A request that finds its queue empty and no higher queue occupied is issued in c
 and its read data returns in cycle n + 10. ``rdata`` holds the last word returned to its
 client, and ``rperr`` is zero in a cycle without ``rvalid``.
 
-A queue can still hold eight requests accepted before a window of cycles begins, so up to
-eight more commands of a client can be issued in the window than were accepted from it. The
-staging loader paces its accepted requests to at most 7,000 in any 10,000 cycles, so the
-device can see up to 7,008 of its reads in such a window. The full-size rate runs show
-7,004.
-
 Arbitration and stalls
 ----------------------
 
 Client 0 has the highest priority and client 2 the lowest. The arbiter issues the head of
 the highest queue that holds a request, or nothing. A lower queue is never issued in place
 of a stalled higher one, so the ring writer cannot be starved. Writes are never stalled. A
-read is held in two cases:
+read is held in three cases:
 
 * The previous cycle issued a write (bus turnaround, see below).
 * The write issued two cycles earlier is to the same word. Its data reaches the device on
@@ -97,8 +91,11 @@ read is held in two cases:
   The word compare is made one cycle ahead, between the write in ``p1`` and every queue head,
   so that it stays off the issue path. A read that became the head of its queue in that
   cycle has not been compared, and is held after a write to any word.
+* The read pacer is closed (see "Read pacing").
 
-Both holds last one cycle, so a head with no higher queue occupied waits at most two cycles.
+Each hold lasts one cycle. The pacer can be closed only in the cycle after a read, and the
+other two holds follow a write, so a head with no higher queue occupied waits at most two
+cycles.
 
 Requests of one client are carried out in the order they were accepted. A request is also
 carried out after every request that a higher client had accepted in the same cycle or
@@ -111,6 +108,31 @@ returns the new data.
 
 A request presented while ``gnt`` is low is not taken, and the client may keep it or
 withdraw it.
+
+Read pacing
+-----------
+
+The specification's limit on SRAM reads, 70 % of the 8 Gb/s of both devices, is applied to
+each device at the point where its reads are issued: at most 7,000 read commands in every
+window of 10,000 cycles, whichever clients make them. Writes are not paced.
+
+The pacer holds a level that gains 7 in every cycle and is capped at 16. A read is issued
+only in a cycle in which the level is at least 10, and it spends 10. The level therefore
+stays between 7 and 16 and is below 10 only in the cycle after a read, so any n consecutive
+cycles hold at most (7n + 9)/10 reads, rounded down. This gives 7 in any 10 cycles and 7,000 in any
+10,000, with bursts of up to three reads in a row. When reads wait in every cycle, seven of
+every ten cycles issue one. A lower cap would lose credit in that pattern and pass fewer
+than 70 %. The pacer has no reset, because the queues also issue under reset, and the bound
+holds across a reset.
+
+A closed pacer holds the read at the head of the highest occupied queue, and a lower queue
+is never issued in its place. While the staging loader refills at its own cap of 7,000
+accepted requests in 10,000 cycles, it therefore takes nearly every read the pacer allows,
+and the cutout reader waits until the refill ends (about 29,000 cycles, once per block).
+
+The next level and the pacer's next state are formed from the level register alone, and
+the issue only selects between them. The turnaround hold and a closed pacer are merged into
+one register (``read_hold``), so the stall decision is still one LUT after the queue heads.
 
 I/O registers and bus turnaround
 --------------------------------
@@ -227,9 +249,10 @@ Readout time
 ------------
 
 The reader spends 19 cycles per channel on the delay and one cycle per word, and the reads
-return ten cycles after they are accepted. With the staging loader at its 70 % cap, a
-channel of L = 256 takes about 240 cycles, so a whole cutout is read from the SRAM in
-0.5 ms. The packetizer is slower. At 40 % of the link, 1,024-byte chunks leave at 20.5 µs
+return ten cycles after they are accepted. While the staging loader refills at its 70 % cap
+the reader gets almost no reads (see "Read pacing"). Outside the refill a channel of
+L = 256 takes about 93 cycles, so the SRAM alone could deliver a whole cutout in 0.2 ms. The
+packetizer is slower. At 40 % of the link, 1,024-byte chunks leave at 20.5 µs
 each, so a cutout takes 1.3 ms at L = 256 and 2.6 ms at L = 512.
 
 The oldest sample of a cutout is the start of channel 255's window, and it is overwritten
@@ -292,9 +315,9 @@ tracked after it and returned to the new client. The reset now clears the read t
 the grant onward, and the testbench resets the controller with two reads in flight.
 
 The model issues a request in the cycle it is granted. It has not been extended by the
-ports and queues, so the credits, the registered ``gnt``, the three cycles from a port to its
-queue and the order between clients described under "Arbitration and stalls" are covered by
-the testbench alone.
+ports and queues or by the read pacer, so the credits, the registered ``gnt``, the three
+cycles from a port to its queue, the pacer's hold and the order between clients described
+under "Arbitration and stalls" are covered by the testbench alone.
 
 Verification
 ------------
@@ -344,20 +367,25 @@ controller. It checks every read of every client against the writes issued befor
 issued command against the oldest request accepted from its client, that no request is
 issued ahead of an older one of a higher client, that no client has more than eight requests
 accepted and not yet issued, that a read alone returns exactly ten cycles after it was
-accepted, that one client alone is accepted in 64 cycles in a row, and that no ``gnt``
-changes between clock edges while the clients change their requests at the falling edge.
+accepted, that one client alone writing is accepted in 64 cycles in a row, that no window
+of 100 cycles issues more than 70 reads to a device, and that no ``gnt`` changes between
+clock edges while the clients change their requests at the falling edge.
 Before each directed case it waits until every accepted request has been issued and every
 read returned, and fails if that takes more than 120 cycles. It runs: the model's
 counterexamples as directed cases, byte writes merged in one word, stored bits flipped to
-give parity errors and their count, random traffic from all clients on eight words and on
-the whole array, sys resets in mid-traffic with an access presented in the first cycle after
-them and accepted in the second, and the ring writer and cutout reader on a sample stream.
+give parity errors and their count, every client reading in every cycle for 1,000 cycles
+(the busiest 100 cycles must hold exactly 70 reads), random traffic from all clients on
+eight words and on the whole array, sys resets in mid-traffic with an access presented in
+the first cycle after them and accepted in the second, and the ring writer and cutout reader
+on a sample stream.
 ``+traffic_seed=N`` changes the random traffic. The cutouts are checked against windows
 computed from the specification's formula: widths 1 and 64, L = 64, 256 and 512, a low-DM
 candidate at the newest data, an overwritten window, windows before valid-from after
 power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
-invalid is compared byte by byte. With seed 1 it checks 576,107 reads and 528 chunks in 23 s.
+invalid is compared byte by byte. With seed 1 it checks 579,239 reads and 528 chunks in 35 s.
 The SRAM models stop the simulation on any protocol violation, including bus contention.
+``make sram-dev-run`` then runs the testbench again with ``+no_pace``, which forces both
+pacers open, and fails unless the window check reports reads above 70 %.
 
 The testbench was run on three faulty copies of the RTL, outside the repository. It failed
 on each: without the same-word hold (read data differs), without the turnaround hold (bus
@@ -390,20 +418,24 @@ Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric
      - Registers
      - RAM
    * - ``sram_ctrl``
-     - 178.9, 173.5, 182.1 MHz
-     - 689
-     - 856
+     - 192.5, 195.9, 181.4 MHz
+     - 723
+     - 862
      - 45 LUT RAM
    * - ``cutout_reader``
-     - 170.6, 186.2, 176.1 MHz
-     - 1,024
+     - 186.7, 185.8, 181.5 MHz
+     - 1,022
      - 840
      - 2 EBR, 13 LUT RAM
 
 The controller's counts include the pad registers, which are fabric registers in this build,
 and the write data storage of clients 1 and 2, which Yosys removes in the design because
 their ``we`` is tied low. The worst path of the controller runs on every seed from a queue's
-read pointer through the LUT RAM to the word compare and ``hits``, next to the pads. With two-entry request slots the controller reached 184.3, 199.6 and
+read pointer through the LUT RAM and the head multiplexer, into ``hits`` or ``read_hold``,
+next to the pads. Without the read pacer the controller reached 178.9, 173.5 and 182.1 MHz
+with 689 logic cells and 856 registers. With the pacer's state as a separate input of the
+stall it reached 167.9 MHz on seed 3, so the turnaround and the pacer were merged into
+``read_hold``. With two-entry request slots the controller reached 184.3, 199.6 and
 198.7 MHz with 475 logic cells and 670 registers. Its worst path on seed 1 ran from a slot
 head through the issue decision into the slot's next ``gnt``, the path that crossed the die
 in the whole design. Before the slots, the controller reached 198.3 MHz on seed 1 with 267

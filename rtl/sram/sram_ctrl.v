@@ -167,13 +167,32 @@ module sram_ctrl (
         endcase
     end
 
-    wire turnaround = p1_valid & p1_we;
-    wire stall = ~sel_we & (turnaround | sel_hit);
+    // read pacing at the device. The level gains 7 in every cycle, capped at 16, and a read
+    // needs 10 and spends it. The level stays within 7 to 16, so n cycles hold at most
+    // (7 n + 9) / 10 reads, 7,000 in 10,000. The cap is the least that still passes 7 reads
+    // in every 10 cycles. The pacer has no reset, because the queues keep issuing under reset.
+    reg [4:0] pace_level = 5'd16;
+
+    // the turnaround and an empty pacer share one register, to keep the stall to one LUT
+    reg read_hold = 1'b0;
+
+    wire stall = ~sel_we & (read_hold | sel_hit);
 
     // queues keep issuing under reset, so that every accepted write reaches the device
     wire issue = any_head & ~stall;
 
     assign pop = {3{issue}} & {top == 2'd2, top == 2'd1, top == 2'd0};
+
+    // both next levels are formed from the register alone, so issue only selects between them
+    wire       read_issue = issue & ~sel_we;
+    wire [4:0] level_spent = pace_level - 5'd3;
+    wire [4:0] level_gained = pace_level > 5'd9 ? 5'd16 : pace_level + 5'd7;
+    wire       pace_open_next = read_issue ? pace_level >= 5'd13 : pace_level >= 5'd3;
+
+    always @(posedge clk) begin
+        pace_level <= read_issue ? level_spent : level_gained;
+        read_hold <= (issue & sel_we) | ~pace_open_next;
+    end
 
     // only the read returns are tracked under reset, so that no word read before a reset
     // is delivered after it

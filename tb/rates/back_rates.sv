@@ -14,6 +14,8 @@ module back_rates;
     localparam real SAMPLE_CLOCKS = 26214.4;
     localparam real BLOCK_CLOCKS = 15099494.0;
     localparam integer WINDOW = 10000;
+    // the pacer's level stays within 7 to 16, so n clocks hold at most (7 n + 9) / 10 reads
+    localparam longint READ_SLACK = 9;
     localparam [31:0] T0 = 32'd32700;
 
     reg clk = 1'b0;
@@ -56,6 +58,7 @@ module back_rates;
     wire [3:0]  c_rperr [0:1][0:2];
     wire [31:0] perr_count [0:1];
     wire        loader_issue [0:1];
+    wire        read_issue [0:1];
 
     genvar dev;
     generate
@@ -84,6 +87,7 @@ module back_rates;
 
             // loader commands leaving the controller for the device
             assign loader_issue[dev] = controller.pop[1];
+            assign read_issue[dev] = controller.issue & ~controller.sel_we;
 
             sram_model #(.ABITS(ABITS), .NAME(dev ? "bottom" : "top"), .SALT(dev)) device (
                 .clk(sram_clk), .cen_n(sram_cen_n), .ce_n(sram_ce_n), .we_n(sram_we_n),
@@ -92,6 +96,13 @@ module back_rates;
             );
         end
     endgenerate
+
+    // +no_pace opens both pacers, to show the read checks failing
+    initial
+        if ($test$plusargs("no_pace")) begin
+            force devices[0].controller.pace_open_next = 1'b1;
+            force devices[1].controller.pace_open_next = 1'b1;
+        end
 
     // ring contents, every byte with good parity
     function automatic [35:0] ring_word(input longint seed);
@@ -263,6 +274,7 @@ module back_rates;
     bit     reads_history [0:1][0:WINDOW-1];
     integer reads_in_window [0:1];
     integer reads_window_max [0:1];
+    longint device_reads [0:1];
     integer window_slot = 0;
 
     initial begin
@@ -282,6 +294,7 @@ module back_rates;
             issue_window_max[device] = 0;
             reads_in_window[device] = 0;
             reads_window_max[device] = 0;
+            device_reads[device] = 0;
         end
     end
 
@@ -307,14 +320,12 @@ module back_rates;
                 issue_history[device][window_slot] = loader_issue[device];
                 if (issue_in_window[device] > issue_window_max[device])
                     issue_window_max[device] = issue_in_window[device];
-                begin
-                    bit read;
-                    read = (c_req[device][1] & c_gnt[device][1]) | (c_req[device][2] & c_gnt[device][2]);
-                    reads_in_window[device] += int'(read) - int'(reads_history[device][window_slot]);
-                    reads_history[device][window_slot] = read;
-                    if (reads_in_window[device] > reads_window_max[device])
-                        reads_window_max[device] = reads_in_window[device];
-                end
+                // read commands as the queues issue them to the device, of every client
+                device_reads[device] += longint'(read_issue[device]);
+                reads_in_window[device] += int'(read_issue[device]) - int'(reads_history[device][window_slot]);
+                reads_history[device][window_slot] = read_issue[device];
+                if (reads_in_window[device] > reads_window_max[device])
+                    reads_window_max[device] = reads_in_window[device];
             end
             window_slot = window_slot == WINDOW - 1 ? 0 : window_slot + 1;
         end
@@ -620,17 +631,21 @@ module back_rates;
             end
         end
 
-        // the loader is held to 70 %, and cutout reads take what the loader and writer leave
+        // the loader is held to 70 % at its port, and every read command to 70 % at the device
         for (int device = 0; device < 2; device++) begin
             string name = device ? "bottom" : "top";
             report({name, " loader share, busiest 10,000 clocks"}, share(loader_window_max[device], WINDOW), "<=",
                    70.0, "%");
-            $display("RATE %-44s %16.9g    (commands leaving the slot, no target)",
+            $display("RATE %-44s %16.9g    (loader commands at the device, no target)",
                      {name, " loader device cycles, busiest 10,000"}, share(issue_window_max[device], WINDOW));
-            $display("RATE %-44s %16.9g    (loader and cutout reader, no target)", {name, " all reads, share over the run"},
-                     share(grants[device][1] + grants[device][2], clocks));
-            $display("RATE %-44s %16.9g    (loader and cutout reader, no target)",
-                     {name, " all reads, busiest 10,000 clocks"}, share(reads_window_max[device], WINDOW));
+            report({name, " device reads, busiest 10,000 clocks"}, real'(reads_window_max[device]), "<=",
+                   real'((7 * WINDOW + READ_SLACK) / 10), "reads");
+            report({name, " device reads over the run"}, real'(device_reads[device]), "<=",
+                   real'((7 * clocks + READ_SLACK) / 10), "reads");
+            $display("RATE %-44s %16.9g    (no target)", {name, " device read share, busiest 10,000"},
+                     share(reads_window_max[device], WINDOW));
+            $display("RATE %-44s %16.9g    (no target)", {name, " device read share over the run"},
+                     share(device_reads[device], clocks));
         end
 
         begin

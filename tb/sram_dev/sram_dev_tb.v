@@ -353,6 +353,46 @@ module sram_dev_tb;
         end
     end
 
+    // reads issued to each device in every window of 100 cycles, at most 70. +no_pace opens
+    // the pacer to show the check failing.
+    localparam PACE_WINDOW = 100;
+    localparam PACE_LIMIT = 70;
+    reg     pace_history [0:1][0:PACE_WINDOW-1];
+    integer pace_count [0:1];
+    integer pace_max [0:1];
+    integer pace_slot = 0;
+
+    initial begin : pace_init
+        integer dv, k;
+        for (dv = 0; dv < 2; dv = dv + 1) begin
+            pace_count[dv] = 0;
+            pace_max[dv] = 0;
+            for (k = 0; k < PACE_WINDOW; k = k + 1)
+                pace_history[dv][k] = 1'b0;
+        end
+        if ($test$plusargs("no_pace")) begin
+            force g_dev[0].controller.pace_open_next = 1'b1;
+            force g_dev[1].controller.pace_open_next = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin : read_pace
+        integer dv;
+        reg read;
+        for (dv = 0; dv < 2; dv = dv + 1) begin
+            read = issue[dv] & ~issue_we[dv];
+            pace_count[dv] = pace_count[dv] + read - pace_history[dv][pace_slot];
+            pace_history[dv][pace_slot] = read;
+            if (pace_count[dv] > pace_max[dv])
+                pace_max[dv] = pace_count[dv];
+            if (pace_count[dv] > PACE_LIMIT) begin
+                $display("  device %0d: %0d reads in %0d cycles", dv, pace_count[dv], PACE_WINDOW);
+                fail("reads above 70 % of a window");
+            end
+        end
+        pace_slot = pace_slot == PACE_WINDOW - 1 ? 0 : pace_slot + 1;
+    end
+
     // gnt is a register, so it must not move between clock edges when the clients change
     // their requests at the falling edge
     reg gnt_after_edge [0:1][0:2];
@@ -503,7 +543,7 @@ module sram_dev_tb;
     end
 
     task controller_cases;
-        integer t0, refused;
+        integer t0, refused, dv, cl;
         begin
             // write then read on the next cycle: the read waits one cycle for the bus
             @(negedge clk);
@@ -546,14 +586,18 @@ module sram_dev_tb;
                 fail("read not returned ten cycles after it was accepted");
 
             // a client alone is accepted in every cycle, so its credits cover the round trip
-            // to its queue
+            // to its queue. Writes are used because reads are paced below one per cycle.
             @(negedge clk);
             gen_req[0][1] = 1'b1;
-            gen_we[0][1] = 1'b0;
+            gen_we[0][1] = 1'b1;
             gen_addr[0][1] = 20'd12;
+            gen_wdata[0][1] = 32'h1357_9bdf;
+            gen_be[0][1] = 4'hf;
             gen_req[1][2] = 1'b1;
-            gen_we[1][2] = 1'b0;
+            gen_we[1][2] = 1'b1;
             gen_addr[1][2] = 20'd9;
+            gen_wdata[1][2] = 32'h2468_ace0;
+            gen_be[1][2] = 4'hf;
             refused = 0;
             repeat (64) begin
                 if (!gnt[0][1] || !gnt[1][2])
@@ -565,6 +609,25 @@ module sram_dev_tb;
             if (refused != 0)
                 fail("a client alone not accepted in every cycle");
             drain;
+
+            // every client reading at once on both devices
+            @(negedge clk);
+            for (dv = 0; dv < 2; dv = dv + 1) begin
+                pace_max[dv] = 0;
+                for (cl = 0; cl < 3; cl = cl + 1) begin
+                    gen_req[dv][cl] = 1'b1;
+                    gen_we[dv][cl] = 1'b0;
+                    gen_addr[dv][cl] = 20'd12 + cl;
+                    gen_be[dv][cl] = 4'hf;
+                end
+            end
+            repeat (1000) @(negedge clk);
+            for (dv = 0; dv < 2; dv = dv + 1)
+                for (cl = 0; cl < 3; cl = cl + 1)
+                    gen_req[dv][cl] = 1'b0;
+            drain;
+            if (pace_max[0] < PACE_WINDOW * 7 / 10 || pace_max[1] < PACE_WINDOW * 7 / 10)
+                fail("reads paced below 70 % with every client reading");
 
             // reads in flight at a reset are dropped, and an access in the first cycle after it
             // is carried out
@@ -1122,6 +1185,8 @@ module sram_dev_tb;
 
         $display("reads checked %0d, chunks checked %0d (%0d unflagged), samples reported %0d",
                  reads_checked, chunks_checked, clean_chunks, reports);
+        $display("busiest %0d cycles since the paced case: %0d reads top, %0d bottom", PACE_WINDOW, pace_max[0],
+                 pace_max[1]);
         if (reads_checked < 10000 || (chunks_checked < 50 && !$test$plusargs("no_ring")))
             fail("too little traffic checked");
         if (errors != 0)
