@@ -90,9 +90,13 @@ or 257, so it is never written and its funnel output is forced to zero.
 Within a block, ring words are numbered from the first word of the block's windows, so word
 ``u`` holds samples ``t0 − 64 + 4u`` to ``t0 − 61 + 4u``. Word ``u`` of a channel is kept in
 slot ``u mod 170`` of its region, taking the non-negative remainder (word −1 is in slot 169).
-Only 32 of the 36 bits are used. The EBR is instantiated directly with its output register
-enabled, because inferred EBRs leave it off and their data then leaves the EBR about 4.2 ns
-after the clock. The simulation model in ``dedisp_buffer`` is used without ``SYNTHESIS``.
+Each stage keeps the EBR address of the next word of each phase, and after the last word of a
+region (address 169, 339 or 509) it steps back by 169 instead of forward by one. A flag that
+marks the last word travels with the address and is set one word ahead, so the compare is
+never in series with the adder. Only 32 of the 36 bits are used. The EBR is instantiated
+directly with its output register enabled, because inferred EBRs leave it off and their data
+then leaves the EBR about 4.2 ns after the clock. The simulation model in ``dedisp_buffer`` is
+used without ``SYNTHESIS``.
 
 Windows and the funnel
 ----------------------
@@ -129,13 +133,13 @@ saturates.
    * - Clock
      - Register
    * - 1
-     - group fanout (one register for every eleven stages)
+     - quarter fanout (one register for every quarter of the stages)
    * - 2
-     - local copy of the controls in the stage
+     - group fanout (one register for every five or six stages)
    * - 3
-     - running slot of the phase
+     - local copy of the controls in the stage
    * - 4
-     - EBR address
+     - EBR address, taken from the running address of the phase
    * - 5, 6
      - EBR array and output register
    * - 7
@@ -153,9 +157,50 @@ safe because no group is reserved in the clock before a step, and leaves one of 
 entries unused. The three phases of a step are always issued on consecutive clocks, so
 back-pressure only inserts gaps between steps.
 
-The stages are kept as separate modules in synthesis (``keep_hierarchy``), and the issue,
-phase, chain and write controls reach them through eight group registers. Synthesis
-otherwise merges the 86 identical control registers into one that drives the whole die.
+Control fanout
+--------------
+
+The stages sit on every EBR row of the die, so no control or write net goes from the
+sequencer, the stepper or a loader to them in one clock. Each net passes a register per
+quarter of the stages and then a register per group of five or six stages (16 groups, the
+group ``l`` of a half holding its stages from ``⌈43 l / 8⌉`` up to the first of group
+``l + 1``). The copies are separate modules that synthesis keeps whole
+(``keep_hierarchy``), because it otherwise merges identical registers into one that drives
+the whole die. The stages are kept whole for the same reason and take their own copy of the
+controls.
+
+.. list-table:: Nets through the fanout
+   :header-rows: 1
+
+   * - Net
+     - Bits
+     - Source
+     - Clocks to the stage
+   * - issue, load, phase
+     - 4
+     - sequencer
+     - 3 to the local copy
+   * - chain move (stepper shift or load)
+     - 1
+     - stepper and sequencer
+     - 3 to the local copy
+   * - chain entry
+     - 12
+     - stepper
+     - 3 to stage 85, through three plain registers
+   * - write valid and EBR index
+     - 7
+     - loader of the half
+     - 2 to the group, which decodes the write enables of its own stages
+   * - write address and data
+     - 41
+     - loader of the half
+     - 2 to the EBR
+
+A write reaches its EBR three clocks after the loader's output register, and a read address
+four clocks after the issue register. The last write of a stepping pass lands five clocks
+before the first read of the next trial. The unit testbench still passes with four more
+clocks on the write path and fails with five.
 
 Delay stepping
 --------------
@@ -165,10 +210,13 @@ the fraction of ``d · R_k + 2^19`` below 2^20 (20 bits) in one EBR, and reads `
 second EBR loaded with the delay table. One pass visits ``n`` = 0 to 257, one per clock. It
 adds ``R_k`` to the fraction, adds the carry to δ, and reduces ``c`` modulo 170 by six
 conditional subtractions of 170 · 2^s (s = 5 down to 0), which covers ``c`` below 10,880.
-Each position then sends ``{slot of word −c, h}`` into a 258-stage chain that runs from EBR 85
-down to EBR 0 through the three phase registers of every stage. When the pass ends the chain
-holds the start of every window for the next trial, and every stage copies its three entries
-into its running slot registers during step 0.
+Each position then sends the EBR address of word ``−c`` (the region start plus the slot),
+``h`` and the last-word flag into a 258-stage chain that runs from EBR 85 down to EBR 0
+through the three phase registers of every stage. When the pass ends the chain holds the
+start of every window for the next trial. In step 0 every stage takes each phase's entry from
+the head of its chain and moves the chain on by one, so it needs no multiplexer by phase.
+The chain is left holding nothing of use, which is safe because a trial starts only after
+its pass has ended and the next pass, which rewrites all 258 entries, starts after step 0.
 
 The pass for trial ``d + 1`` starts in step 0 of trial ``d``. It has ended about 274 clocks
 after the start of the trial, about 209 clocks before trial ``d`` ends. The first pass of a
@@ -179,10 +227,11 @@ Loader
 ------
 
 Each device has its own ``dedisp_loader`` with a 128-entry request queue in LUT RAM, a read
-pacer, a queue of destinations for the reads in flight and a write bus to its 43 EBRs. Both
-loaders are fed by the refill at the start of a block and by the stepping passes. A trial
-starts only with both queues empty, and a pass queues at most one word for each of the 128
-channels of a device, so the queue never overflows.
+pacer, a queue of destinations for the reads in flight and a write bus to its 43 EBRs, which
+carries the EBR index, address and data. Both loaders are fed by the refill at the start of a
+block and by the stepping passes. A trial starts only with both queues empty, and a pass
+queues at most one word for each of the 128 channels of a device, so the queue never
+overflows.
 
 At the start of a block the refill queues words 0 to 159 of every channel, 20,480 reads per
 device. Word 160 holds samples from ``t0 + 576`` on, which may not be written yet, and is
@@ -268,8 +317,8 @@ Resources and timing
 Figures are from ``make ooc-dedisp`` in the full configuration, run on 2026-12-21 with Yosys
 0.69 and nextpnr-ecp5 0.11.1 (``--out-of-context``, ``--placer static``, one thread per seed,
 target 167 MHz). The flow passes when seed 1 and one of seeds 2 and 3 reach 167 MHz. The
-records of the runs are kept in ``runs/ooc-dedisp-2026-12-21`` and
-``runs/ffdiet-dedisp-20261221``.
+records of the runs are kept in ``runs/ooc-dedisp-2026-12-21``,
+``runs/ffdiet-dedisp-20261221`` and ``runs/dedisp-20261221-s6``.
 
 .. list-table::
    :header-rows: 1
@@ -278,16 +327,16 @@ records of the runs are kept in ``runs/ooc-dedisp-2026-12-21`` and
      - Used
      - Share of the LFE5U-85F
    * - LUT4 (synthesis)
-     - 11,525
+     - 8,844
      - 
    * - CCU2C (synthesis)
-     - 3,204
+     - 2,602
      - 
    * - logic cells after packing (TRELLIS_COMB)
-     - 24,797
-     - 30 %
+     - 20,224
+     - 24 %
    * - flip-flops
-     - 17,345
+     - 17,775
      - 21 %
    * - DP16KD
      - 88 (86 staging, delay table, delay state)
@@ -296,28 +345,30 @@ records of the runs are kept in ``runs/ooc-dedisp-2026-12-21`` and
      - 709 (older words of the stages, request queues, read destinations, output queue, tags)
      - 
 
-The full design is limited by flip-flops, so a stage keeps its older words in LUT RAM. Each
-DPR16X4 takes about six logic cells after packing. One stage has the following registers.
+A stage keeps its older words in LUT RAM, which was chosen when the full design was limited
+by flip-flops. Each DPR16X4 takes about six logic cells after packing. Out of context, a
+three-word shift register of 24 bits per stage in their place gave 2,928 fewer logic cells
+and 6,192 more flip-flops for the whole engine. One stage has the following registers.
 
 .. list-table:: Flip-flops of one stage
    :header-rows: 1
 
    * - Register
      - Flip-flops
-   * - local copies of issue, load, phase and shift
+   * - local copies of issue, load, phase and move
      - 5
-   * - chain entries, three of ``{slot, h}``
-     - 30
-   * - running slots, three of ``{slot, h}``
-     - 30
-   * - running slot and EBR address with their offset, phase and valid
-     - 27
+   * - chain entries, three of ``{address, h, last}``
+     - 36
+   * - running addresses, three of ``{address, h, last}``
+     - 36
+   * - EBR address with its offset, phase and valid
+     - 14
    * - offset, phase and valid over the EBR latency
      - 10
    * - funnel output
      - 32
    * - total
-     - 134
+     - 133
 
 .. list-table:: Maximum frequency of ``clk``
    :header-rows: 1
@@ -326,25 +377,28 @@ DPR16X4 takes about six logic cells after packing. One stage has the following r
      - Fmax
      - Target 167 MHz
    * - 1
-     - 179.89 MHz
+     - 181.32 MHz
      - met
    * - 2
-     - 174.40 MHz
+     - 190.29 MHz
      - met
    * - 3
-     - 171.82 MHz
+     - 188.25 MHz
      - met
 
-The paths left are a few LUTs deep in the sequencer and the loaders. Their length depends
-on where the placer puts control that talks to every corner of the die, so the same netlist
-can vary by more than 20 MHz between seeds. Paths to and from the ports are not timed
-out of context.
+The limiting paths are in the sequencer: the block-start comparison (``t0`` into
+``t0_stale``) on seeds 1 and 2 and the output-queue room into the step registers on seed 3.
+Their length depends on where the placer puts control that talks to every corner of the die,
+so the same netlist can vary by about 10 MHz between seeds. Paths to
+and from the ports are not timed out of context.
 
-The requirements estimate 12,000 LUTs for this unit, and the engine uses about 18,000 LUT4
-equivalents (a CCU2C counted as two) besides its LUT RAM. Each of the 86 stages takes about
-146, of which the funnel takes 72 and the slot and address arithmetic most of the rest, and
-six DPR16X4. The four trees take about 3,600. The funnel cannot use wide LUTs, because the
-flow synthesizes with ``-nowidelut``. The excess over the estimate is not resolved.
+The requirements estimate 12,000 LUTs for this unit, and the engine uses about 14,000 LUT4
+equivalents (a CCU2C counted as two) besides its LUT RAM. Each of the 86 stages takes 100
+and six DPR16X4, 136 logic cells after packing. The funnel takes 72 of them (40 for the
+two-byte shift and 32 for the one-byte shift), against 80 when it is written as one indexed
+part-select, and one more forces the unused phase to zero. The address arithmetic takes
+the rest. The four trees take about 3,600. The excess over the estimate is not
+resolved.
 
 Verification
 ------------

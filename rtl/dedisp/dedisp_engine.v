@@ -56,7 +56,7 @@ module dedisp_engine #(
     localparam EBRS   = 86;
     localparam HALF   = 43;
 
-    // issue register to funnel output through one fanout register, then the tree levels
+    // issue register to funnel output through two fanout registers, then the tree levels
     localparam STAGE_LAT = 7;
     localparam TREE_LAT  = 7;
     localparam LAT       = STAGE_LAT + TREE_LAT;
@@ -283,8 +283,8 @@ module dedisp_engine #(
 
     // delay stepping
     wire        chain_shift;
-    wire [9:0]  chain_data;
-    reg  [9:0]  chain_entry;
+    wire [11:0] chain_data;
+    reg  [11:0] chain_entry;
     wire        fetch_valid, fetch_bottom;
     wire [19:0] fetch_addr;
     wire [14:0] fetch_dest;
@@ -298,20 +298,23 @@ module dedisp_engine #(
         .dmax(stepper_dmax)
     );
 
-    reg  [9:0]  chain_data_q;
+    // chain data takes as many clocks as the shift through the fanout
+    reg  [11:0] chain_data_q, chain_data_qq;
 
     always @(posedge clk) begin
         chain_data_q <= chain_data;
-        chain_entry <= chain_data_q;
+        chain_data_qq <= chain_data_q;
+        chain_entry <= chain_data_qq;
     end
 
     // ring loaders, even channels from the top device and odd from the bottom
-    wire [HALF-1:0] top_wr_en, bot_wr_en;
+    wire            top_wr_valid, bot_wr_valid;
+    wire [5:0]      top_wr_ebr, bot_wr_ebr;
     wire [8:0]      top_wr_addr, bot_wr_addr;
     wire [31:0]     top_wr_data, bot_wr_data;
     wire [2:0]      top_bad, bot_bad;
 
-    dedisp_loader #(.EBRS(HALF)) top_loader (
+    dedisp_loader top_loader (
         .clk(clk), .rst(rst),
         .push(refill_push || (fetch_valid && !fetch_bottom)),
         .push_addr(refill_run ? refill_addr : fetch_addr),
@@ -319,10 +322,11 @@ module dedisp_engine #(
         .space(top_space), .idle(top_idle),
         .req(top_req), .gnt(top_gnt), .addr(top_addr),
         .rvalid(top_rvalid), .rdata(top_rdata), .rperr(top_rperr),
-        .wr_en(top_wr_en), .wr_addr(top_wr_addr), .wr_data(top_wr_data), .bad_bytes(top_bad)
+        .wr_valid(top_wr_valid), .wr_ebr(top_wr_ebr), .wr_addr(top_wr_addr),
+        .wr_data(top_wr_data), .bad_bytes(top_bad)
     );
 
-    dedisp_loader #(.EBRS(HALF)) bot_loader (
+    dedisp_loader bot_loader (
         .clk(clk), .rst(rst),
         .push(refill_push || (fetch_valid && fetch_bottom)),
         .push_addr(refill_run ? refill_addr : fetch_addr),
@@ -330,7 +334,8 @@ module dedisp_engine #(
         .space(bot_space), .idle(bot_idle),
         .req(bot_req), .gnt(bot_gnt), .addr(bot_addr),
         .rvalid(bot_rvalid), .rdata(bot_rdata), .rperr(bot_rperr),
-        .wr_en(bot_wr_en), .wr_addr(bot_wr_addr), .wr_data(bot_wr_data), .bad_bytes(bot_bad)
+        .wr_valid(bot_wr_valid), .wr_ebr(bot_wr_ebr), .wr_addr(bot_wr_addr),
+        .wr_data(bot_wr_data), .bad_bytes(bot_bad)
     );
 
     always @(posedge clk) begin
@@ -343,32 +348,48 @@ module dedisp_engine #(
     // staging EBRs, chain entered at the last one
     // the chain leaves the first stage unused
     // verilator lint_off UNUSEDSIGNAL
-    wire [(EBRS+1)*10-1:0] chain;
+    wire [(EBRS+1)*12-1:0] chain;
     // verilator lint_on UNUSEDSIGNAL
     wire [EBRS*32-1:0]     samples;
 
-    assign chain[EBRS*10 +: 10] = chain_entry;
+    assign chain[EBRS*12 +: 12] = chain_entry;
 
-    // controls and write buses reach the stages through one register per group of
-    // eleven, kept apart in synthesis so that the copies are not merged
-    localparam GROUP = 11;
+    // controls and write buses reach the stages through two levels of registers, one copy
+    // per quarter of the stages and one per group of five or six, kept apart in synthesis so
+    // that the copies are not merged. each group decodes the write enables of its own stages
     localparam CTL = 5 + 9 + 32;
+    localparam BUS = CTL + 7;
 
-    wire [4:0]       controls = {seq_issue, seq_load, seq_phase, chain_shift};
-    wire [CTL-1:0]   top_ctl = {controls, top_wr_addr, top_wr_data};
-    wire [CTL-1:0]   bot_ctl = {controls, bot_wr_addr, bot_wr_data};
-    wire [8*CTL-1:0] group_ctl;
-    wire [EBRS-1:0]  stage_wr_en;
-
-    dedisp_fanout #(.WIDTH(EBRS)) wr_en_fanout (
-        .clk(clk), .in({bot_wr_en, top_wr_en}), .out(stage_wr_en)
-    );
+    // a load also moves the chain, see dedisp_stage
+    wire [4:0]        controls = {seq_issue, seq_load, seq_phase, chain_shift || seq_load};
+    wire [BUS-1:0]    top_bus = {controls, top_wr_addr, top_wr_data, top_wr_valid, top_wr_ebr};
+    wire [BUS-1:0]    bot_bus = {controls, bot_wr_addr, bot_wr_data, bot_wr_valid, bot_wr_ebr};
+    wire [4*BUS-1:0]  quarter_bus;
+    wire [16*CTL-1:0] group_ctl;
+    wire [EBRS-1:0]   stage_wr_en;
 
     genvar g;
     generate
-        for (g = 0; g < 8; g = g + 1) begin : g_group
-            dedisp_fanout #(.WIDTH(CTL)) fanout (
-                .clk(clk), .in(g < 4 ? top_ctl : bot_ctl), .out(group_ctl[g*CTL +: CTL])
+        for (g = 0; g < 4; g = g + 1) begin : g_quarter
+            dedisp_fanout #(.WIDTH(BUS)) fanout (
+                .clk(clk), .in(g < 2 ? top_bus : bot_bus), .out(quarter_bus[g*BUS +: BUS])
+            );
+        end
+
+        // group l of a half takes its stages l * 43 / 8 rounded up to the next group's first
+        for (g = 0; g < 16; g = g + 1) begin : g_group
+            localparam BOTTOM = g >= 8;
+            localparam FIRST = (HALF * (g % 8) + 7) / 8;
+            localparam COUNT = (HALF * (g % 8 + 1) + 7) / 8 - FIRST;
+            localparam QUARTER = g / 4;
+
+            dedisp_group #(.WIDTH(CTL), .FIRST(FIRST), .COUNT(COUNT)) group (
+                .clk(clk),
+                .in(quarter_bus[QUARTER*BUS + 7 +: CTL]),
+                .write(quarter_bus[QUARTER*BUS + 6]),
+                .ebr(quarter_bus[QUARTER*BUS +: 6]),
+                .out(group_ctl[g*CTL +: CTL]),
+                .wr_en(stage_wr_en[(BOTTOM ? HALF : 0) + FIRST +: COUNT])
             );
         end
     endgenerate
@@ -378,14 +399,14 @@ module dedisp_engine #(
         for (e = 0; e < EBRS; e = e + 1) begin : g_stage
             localparam BOTTOM = e >= HALF;
             localparam LOCAL = BOTTOM ? e - HALF : e;
-            localparam GROUP_INDEX = (BOTTOM ? 4 : 0) + LOCAL / GROUP;
+            localparam GROUP_INDEX = (BOTTOM ? 8 : 0) + LOCAL * 8 / HALF;
             localparam BASE = GROUP_INDEX * CTL;
 
             dedisp_stage #(.UNUSED_PHASE(LOCAL == HALF - 1 ? 2 : 3)) stage (
                 .clk(clk),
                 .issue(group_ctl[BASE+45]), .load(group_ctl[BASE+44]),
-                .phase(group_ctl[BASE+42 +: 2]), .shift(group_ctl[BASE+41]),
-                .chain_in(chain[(e+1)*10 +: 10]), .chain_out(chain[e*10 +: 10]),
+                .phase(group_ctl[BASE+42 +: 2]), .move(group_ctl[BASE+41]),
+                .chain_in(chain[(e+1)*12 +: 12]), .chain_out(chain[e*12 +: 12]),
                 .wr_en(stage_wr_en[e]), .wr_addr(group_ctl[BASE+32 +: 9]),
                 .wr_data(group_ctl[BASE +: 32]),
                 .samples(samples[e*32 +: 32])

@@ -1,6 +1,4 @@
-module dedisp_loader #(
-    parameter EBRS = 43
-) (
+module dedisp_loader (
     input  wire            clk,
     input  wire            rst,
 
@@ -17,7 +15,8 @@ module dedisp_loader #(
     input  wire [31:0]     rdata,
     input  wire [3:0]      rperr,
 
-    output reg  [EBRS-1:0] wr_en,
+    output reg             wr_valid,
+    output reg  [5:0]      wr_ebr,
     output reg  [8:0]      wr_addr,
     output reg  [31:0]     wr_data,
     output reg  [2:0]      bad_bytes
@@ -128,7 +127,7 @@ module dedisp_loader #(
     end
 
     // staging write, registered once before the decode
-    reg         returned, writing;
+    reg         returned;
     reg  [14:0] returned_dest;
     reg  [31:0] returned_data;
     reg  [3:0]  returned_perr;
@@ -136,14 +135,13 @@ module dedisp_loader #(
     always @(posedge clk) begin
         if (rst) begin
             returned <= 1'b0;
-            wr_en <= {EBRS{1'b0}};
-            writing <= 1'b0;
+            wr_valid <= 1'b0;
         end else begin
             returned <= rvalid;
-            wr_en <= returned ? {{(EBRS-1){1'b0}}, 1'b1} << returned_dest[14:9] : {EBRS{1'b0}};
-            writing <= returned;
+            wr_valid <= returned;
         end
         returned_dest <= dest[dest_rp];
+        wr_ebr <= returned_dest[14:9];
         returned_data <= rdata;
         returned_perr <= rvalid ? rperr : 4'd0;
         wr_addr <= returned_dest[8:0];
@@ -153,6 +151,6 @@ module dedisp_loader #(
     end
 
     assign idle = !pushed && queue_count == 8'd0 && !req && inflight == 5'd0 &&
-                  !returned && !writing;
+                  !returned && !wr_valid;
 
 endmodule

@@ -7,10 +7,10 @@ module dedisp_stage #(
     input  wire        issue,
     input  wire        load,
     input  wire [1:0]  phase,
-    input  wire        shift,
+    input  wire        move,
 
-    input  wire [9:0]  chain_in,
-    output wire [9:0]  chain_out,
+    input  wire [11:0] chain_in,
+    output wire [11:0] chain_out,
 
     input  wire        wr_en,
     input  wire [8:0]  wr_addr,
@@ -20,21 +20,24 @@ module dedisp_stage #(
 );
 
     // local copies of the broadcast controls
-    reg       s_issue, s_load, s_shift;
+    reg       s_issue, s_load, s_move;
     reg [1:0] s_phase;
 
     always @(posedge clk) begin
         s_issue <= issue;
         s_load <= load;
         s_phase <= phase;
-        s_shift <= shift;
+        s_move <= move;
     end
 
-    // start slots for the next trial, {slot, shift} per phase
-    reg [9:0] chain0, chain1, chain2;
+    // start addresses for the next trial, {EBR address, shift, last} per phase
+    // the chain also moves on in each of the three loads of step 0, so every phase finds its
+    // entry in chain0. what is left in the chain is never read, because the next stepping
+    // pass refills all of it
+    reg [11:0] chain0, chain1, chain2;
 
     always @(posedge clk) begin
-        if (s_shift) begin
+        if (s_move) begin
             chain2 <= chain_in;
             chain1 <= chain2;
             chain0 <= chain1;
@@ -43,51 +46,32 @@ module dedisp_stage #(
 
     assign chain_out = chain0;
 
-    // running slot of each channel, head is the phase being issued
-    reg  [9:0] run0, run1, run2;
-    reg  [9:0] start;
+    // running address of each channel, head is the phase being issued
+    // an address wraps back by 169 after the last word of its region (169, 339 or 509).
+    // the flag for that is found one word ahead, so that the compare is not in series with
+    // the adder
+    reg  [11:0] run0, run1, run2;
 
-    always @(*) begin
-        case (s_phase)
-            2'd1:    start = chain1;
-            2'd2:    start = chain2;
-            default: start = chain0;
-        endcase
-    end
+    wire [11:0] current = s_load ? chain0 : run0;
+    wire [8:0]  address = current[11:3];
+    wire        last = current[0];
+    wire [8:0]  address_next = address + (last ? 9'd343 : 9'd1);
+    wire        last_next = address == 9'd168 || address == 9'd338 || address == 9'd508;
 
-    wire [9:0] current = s_load ? start : run0;
-    wire [7:0] slot_next = (current[9:2] == 8'd169) ? 8'd0 : current[9:2] + 8'd1;
-
-    reg [7:0] a_slot;
-    reg [1:0] a_offset, a_phase;
-    reg       a_valid;
-
-    always @(posedge clk) begin
-        if (s_issue) begin
-            run0 <= run1;
-            run1 <= run2;
-            run2 <= {slot_next, current[1:0]};
-        end
-        a_slot <= current[9:2];
-        a_offset <= current[1:0];
-        a_phase <= s_phase;
-        a_valid <= s_issue;
-    end
-
-    // region of each phase in the 512-word block
     reg [8:0] raddr;
     reg [1:0] b_offset, b_phase;
     reg       b_valid;
 
     always @(posedge clk) begin
-        case (a_phase)
-            2'd1:    raddr <= {1'b0, a_slot} + 9'd170;
-            2'd2:    raddr <= {1'b0, a_slot} + 9'd340;
-            default: raddr <= {1'b0, a_slot};
-        endcase
-        b_offset <= a_offset;
-        b_phase <= a_phase;
-        b_valid <= a_valid;
+        if (s_issue) begin
+            run0 <= run1;
+            run1 <= run2;
+            run2 <= {address_next, current[2:1], last_next};
+        end
+        raddr <= address;
+        b_offset <= current[2:1];
+        b_phase <= s_phase;
+        b_valid <= s_issue;
     end
 
     // staging buffer with its output register, so the word arrives two clocks after raddr

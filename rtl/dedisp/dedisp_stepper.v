@@ -11,7 +11,7 @@ module dedisp_stepper #(
     output reg           busy,
 
     output reg           chain_shift,
-    output reg  [9:0]    chain_data,
+    output reg  [11:0]   chain_data,
 
     output reg           fetch_valid,
     output reg           fetch_bottom,
@@ -217,13 +217,15 @@ module dedisp_stepper #(
         endcase
     end
 
+    wire [8:0] slot_address = region + {1'b0, slot7};
+
     always @(posedge clk) begin
         chain_shift <= v7 && !rst;
-        chain_data <= {slot7, offset7};
+        chain_data <= {slot_address, offset7, slot7 == 8'd169};
         fetch_valid <= v7 && drop7 && !rst;
         fetch_bottom <= bottom7;
         fetch_addr <= ({13'd0, chan7} << RW) | ({4'd0, word7} & WORD_MASK);
-        fetch_dest <= {ebr7, region + {1'b0, slot7}};
+        fetch_dest <= {ebr7, slot_address};
     end
 
     // busy stays up until the last fetch has reached the loader
