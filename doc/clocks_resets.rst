@@ -491,7 +491,7 @@ testbench use, are copies as well.
      - ``top``, ``cap_a``, ``cap_b``, ``time``, ``power``, ``norm``, ``sram_t``, ``sram_b``,
        ``ring``, ``engine``, ``boxcar``, ``sifter``, ``cutout``, ``eth``
    * - ``chan``
-     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``, ``coef_a``, ``coef_b``, ``fir_a``, ``fir_b``,
+     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``, ``coef``, ``fir_a``, ``fir_b``,
        ``fft_a``, ``fft_b``, ``power``
 
 As single nets the two resets had 5,759 and 1,411 loads spread over the die, and nextpnr

@@ -157,11 +157,12 @@ whether that test exists and passes at the commit named in the README.
        ``CLK1`` but times every multiplier register from ``CLK0``, so paths inside one domain
        are reported as crossings and a real crossing into the moved multiplier is hidden.
      - serious
-     - ``sys`` and ``chan`` multipliers get DSP blocks of their own in the floorplan, and the
-       crossing check reads each multiplier's clock from the routed netlist when the log
-       shows a move.
+     - The crossing check reads each multiplier's clock from the routed netlist when the log
+       shows a move, checks paths between two ends of one clock against that clock, and
+       fails on a register of another domain that reaches a moved multiplier. A floorplan
+       with DSP blocks of one clock each did not route, so mixed blocks remain.
      - ``flow-reports-bad`` (moved multipliers, hidden crossing), ``make full``
-     - passes
+     - check passes; routed seeds in the README
    * - L2
      - Two CI tests link one testbench binary in their own sub-makes side by side, and one
        runs it while the other writes it.

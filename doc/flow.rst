@@ -62,40 +62,42 @@ whole height of the die.
    :header-rows: 1
 
    * - Region
-     - Block RAMs of
-     - Multipliers of
-   * - ``chan_a``, columns 0 to 60, rows 0 to 59
-     - ``u_fir_a``, ``u_fft_a``, ``u_coef_a``, polarization A of ``u_power``
-     - the same, in ``mult_chan_a``
-   * - ``chan_b``, columns 61 to 126, rows 0 to 59
-     - ``u_fir_b``, ``u_fft_b``, ``u_coef_b``, polarization B of ``u_power``
-     - the same, in ``mult_chan_b``
-   * - ``centre``, columns 30 to 96, rows 0 to 59
-     - ``u_norm``, ``u_boxcar``
-     - ``u_norm``, ``u_boxcar`` in ``mult_sys``
-
-The multiplier regions are made of whole DSP blocks. A DSP block holds four multipliers
-that share four clock lines, and when it holds two clocks nextpnr moves one of them to
-``CLK1`` while it still times every multiplier register from ``CLK0``, so a mixed block
-gives wrong timing on both clocks (run record *sys and chan crossings reported on multiplier
-inputs*). ``mult_sys`` is seven blocks in the middle of the die (those starting at columns
-49, 58 and 69 in rows 34 and 58, and the one at column 58 in row 10), 28 sites for the 24
-``sys`` multipliers. The other 32 blocks are ``chan`` blocks: ``mult_chan_a`` those that
-start at column 49 or less, ``mult_chan_b`` the rest, 64 sites each for 56 multipliers, and
-``mult_chan`` both. The power unit squares and integrates each polarization (``g_pol[0]``
-and ``g_pol[1]``) next to its FFT, so that only the integrated spectra, read at a low rate,
-cross to the pairing logic between the channelizers.
+     - Columns
+     - Rows
+     - Hard blocks of
+   * - ``chan_a``
+     - 0 to 60
+     - 0 to 59
+     - ``u_fir_a``, ``u_fft_a``
+   * - ``chan_b``
+     - 61 to 126
+     - 0 to 59
+     - ``u_fir_b``, ``u_fft_b``
+   * - ``centre``
+     - 30 to 96
+     - 0 to 59
+     - ``u_coef``, ``u_power``, ``u_norm``, ``u_boxcar``
 
 The DSP rows lie at rows 10, 34 and 58, with 26 multipliers on each half of every row, and
 the EBR rows at rows 22, 46, 70 and 82, with 52 blocks each. ADC A enters on the left edge
 and ADC B on the right, so each channelizer takes the upper half of its own side, and the
-normalizer and the boxcar unit sit between them. The engine has no region
+power unit, which sums both polarizations, sits between them. The engine has no region
 and takes the lower half of the die. Confined to the two lower EBR rows, its logic was
 packed so densely that routing did not converge, while without a region the whole design
 routed (run record *Full place and route with the hard-block floorplan*). The flow check
 fails when ``flow/pnr.sh`` runs
 nextpnr without the floorplan, or when the floorplan names a unit that is not an instance
 of ``frb_top``.
+
+The centre region overlaps both channelizer regions, so a DSP block can hold a ``sys``
+multiplier of the normalizer or the boxcar unit next to a ``chan`` multiplier of an FFT.
+nextpnr then moves one of the two clocks to ``CLK1`` but still times every multiplier
+register of the block from ``CLK0``, and ``scripts/check_crossings.py`` reads each moved
+multiplier's real clock from the routed netlist (run record *sys and chan crossings reported
+on multiplier inputs*). Floorplans that kept the two clocks in DSP blocks of their own, with
+the ``sys`` multipliers in the middle of the die or in its lowest DSP row, did not route in
+any of fourteen runs (run record *Full place and route after the DSP-block split and the area
+cuts*), so the mixed blocks remain.
 
 Synthesis keeps ``pfb_fir`` and ``fft_real512`` as modules of their own. Flattened, the two
 polarizations had identical control registers, which Yosys merged, so one register drove

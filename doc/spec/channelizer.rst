@@ -4,7 +4,7 @@ Channelizer front end and normalization
 The front end joins the two capture FIFOs into one word stream, filters each
 polarization with a polyphase FIR, integrates the power of the FFT output and hands
 the integrated spectra to the sys domain, where they are normalized to 8 bits. The
-units are ``chan_join``, ``pfb_coeffs`` and ``pfb_fir`` (two instances each) and
+units are ``chan_join``, ``pfb_coeffs`` and ``pfb_fir`` (two instances) and
 ``power_integrate`` in ``rtl/chan``, and ``normalize`` in ``rtl/sys``. Their arithmetic
 is that of *Search backend specification* (sections "Sample counting and time",
 "Channelizer clock and polarization joining", "Polyphase filterbank", "Power and
@@ -55,7 +55,7 @@ FIFO was reset after the level was seen.
 
 The 8-word test uses the words held in the other FIFO whether or not the other
 polarization is present, so a polarization that is ready to rejoin can take over from a stalled one.
-``enable`` must be driven by ``ready`` of both ``pfb_coeffs``. While it is low no
+``enable`` must be driven by ``ready`` of ``pfb_coeffs``. While it is low no
 polarization joins and nothing is drained, and a flush done before it rose does not
 count, because the FIFO may have overflowed while it waited.
 
@@ -146,10 +146,11 @@ Coefficient table
 lane needs the eight taps of one branch in one read. ``pfb_coeffs`` therefore copies the
 table once after reset into a RAM of 512 words of 128 bits, one word per branch, which
 takes 4,096 cycles and then asserts ``ready``. The RAM is read at branches b, b + 1 and
-b + 2 of every word, so it is held three times. Each FIR instance has a
-``pfb_coeffs`` of its own, although their words and branches are the same. One copy would
-save 16 block RAMs, but its 384-bit output would cross the middle of the die to both
-channelizers, where the wiring is most congested. ``coef`` belongs to the word
+b + 2 of every word, so it is held three times. One ``pfb_coeffs`` serves both FIR
+instances, because their words and branches are the same. A copy per FIR was tried to keep
+the 384-bit bus on its own side of the die, but its 16 block RAMs and their logic made both
+channelizer regions so dense that routing did not converge (run record *Full place and route
+after the DSP-block split and the area cuts*). ``coef`` belongs to the word
 presented two cycles earlier, and tap j of lane l is ``coef[128 l + 16 j +: 16]``.
 
 Polyphase FIR
@@ -517,7 +518,7 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 384
      - 0
      - 0
-   * - ``pfb_coeffs`` (each of two)
+   * - ``pfb_coeffs`` (one for both)
      - chan, 143 MHz
      - 180.2 MHz
      - 462

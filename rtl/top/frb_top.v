@@ -90,8 +90,8 @@ module frb_top (
     wire sys_rst, sys_rst_cap_a, sys_rst_cap_b, sys_rst_time, sys_rst_power, sys_rst_norm,
          sys_rst_sram_t, sys_rst_sram_b, sys_rst_ring, sys_rst_engine, sys_rst_boxcar,
          sys_rst_sifter, sys_rst_cutout, sys_rst_eth;
-    wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time, chan_rst_coef_a,
-         chan_rst_coef_b, chan_rst_fir_a, chan_rst_fir_b, chan_rst_fft_a, chan_rst_fft_b, chan_rst_power;
+    wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time, chan_rst_coef,
+         chan_rst_fir_a, chan_rst_fir_b, chan_rst_fft_a, chan_rst_fft_b, chan_rst_power;
 
     reset_copy u_sys_rst_top (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst));
     reset_copy u_sys_rst_cap_a (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cap_a));
@@ -113,8 +113,7 @@ module frb_top (
     reset_copy u_chan_rst_cap_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_cap_b));
     reset_copy u_chan_rst_join (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_join));
     reset_copy u_chan_rst_time (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_time));
-    reset_copy u_chan_rst_coef_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_coef_a));
-    reset_copy u_chan_rst_coef_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_coef_b));
+    reset_copy u_chan_rst_coef (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_coef));
     reset_copy u_chan_rst_fir_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_a));
     reset_copy u_chan_rst_fir_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_b));
     reset_copy u_chan_rst_fft_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fft_a));
@@ -198,9 +197,8 @@ module frb_top (
         .aligned(b_aligned)
     );
 
-    wire [383:0] coef_a, coef_b;
-    wire         coef_ready_a, coef_ready_b;
-    wire         coef_ready = coef_ready_a & coef_ready_b;
+    wire [383:0] coef;
+    wire         coef_ready;
 
     // polarization joining
     wire        word_valid;
@@ -273,18 +271,16 @@ module frb_top (
         .sys_jump_valid(sys_jump_valid)
     );
 
-    // the joined words reach both coefficient tables and both firs through a register of
-    // their own, placed next to each, because the two firs sit on opposite sides of the die
-    wire        coef_a_word_valid, coef_b_word_valid, a_word_valid, b_word_valid;
-    wire [8:0]  coef_a_word_branch, coef_b_word_branch;
+    // the joined words reach the coefficient table and both firs through a register of their
+    // own, placed next to each, because the two firs sit on opposite sides of the die
+    wire        coef_word_valid, a_word_valid, b_word_valid;
+    wire [8:0]  coef_word_branch;
     wire [23:0] a_word, b_word;
     wire        a_present, b_present;
     wire [63:0] a_word_n, b_word_n;
 
-    pipe_copy #(.WIDTH(10)) u_pipe_coef_a (
-        .clk(chan_clk), .d({word_valid, word_n[8:0]}), .q({coef_a_word_valid, coef_a_word_branch}));
-    pipe_copy #(.WIDTH(10)) u_pipe_coef_b (
-        .clk(chan_clk), .d({word_valid, word_n[8:0]}), .q({coef_b_word_valid, coef_b_word_branch}));
+    pipe_copy #(.WIDTH(10)) u_pipe_coef (
+        .clk(chan_clk), .d({word_valid, word_n[8:0]}), .q({coef_word_valid, coef_word_branch}));
     pipe_copy #(.WIDTH(90)) u_pipe_fir_a (
         .clk(chan_clk),
         .d({word_valid, present_a, word_a, word_n}),
@@ -294,24 +290,14 @@ module frb_top (
         .d({word_valid, present_b, word_b, word_n}),
         .q({b_word_valid, b_present, b_word, b_word_n}));
 
-    // polyphase fir. each polarization reads its own copy of the coefficients, so that the
-    // 384-bit coefficient bus stays on its own side of the die.
-    pfb_coeffs u_coef_a (
+    // polyphase fir
+    pfb_coeffs u_coef (
         .clk(chan_clk),
-        .rst(chan_rst_coef_a),
-        .word_valid(coef_a_word_valid),
-        .word_branch(coef_a_word_branch),
-        .coef(coef_a),
-        .ready(coef_ready_a)
-    );
-
-    pfb_coeffs u_coef_b (
-        .clk(chan_clk),
-        .rst(chan_rst_coef_b),
-        .word_valid(coef_b_word_valid),
-        .word_branch(coef_b_word_branch),
-        .coef(coef_b),
-        .ready(coef_ready_b)
+        .rst(chan_rst_coef),
+        .word_valid(coef_word_valid),
+        .word_branch(coef_word_branch),
+        .coef(coef),
+        .ready(coef_ready)
     );
 
     wire        a_fir_valid, b_fir_valid;
@@ -327,7 +313,7 @@ module frb_top (
         .word(a_word),
         .present(a_present),
         .word_n(a_word_n),
-        .coef(coef_a),
+        .coef(coef),
         .fir_valid(a_fir_valid),
         .fir_y(a_fir_y),
         .fir_branch(a_fir_branch),
@@ -342,7 +328,7 @@ module frb_top (
         .word(b_word),
         .present(b_present),
         .word_n(b_word_n),
-        .coef(coef_b),
+        .coef(coef),
         .fir_valid(b_fir_valid),
         .fir_y(b_fir_y),
         .fir_branch(b_fir_branch),
