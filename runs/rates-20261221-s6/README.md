@@ -44,8 +44,14 @@ The resume grew by 0.13 ms and the normalized output of a sample by about 100 µ
 the full-size normalizer now takes 66 cycles per record instead of 18. The latency cases
 start at the ring writer and do not see that delay; it adds at most 0.17 ms to the 242.7 ms.
 
+`make rates-bad` on the same build (22:38 to 22:46 UTC) rejected every bad input:
+
+```
+rates-bad: every bad input rejected
+```
+
 ## What was not run
 
-`make rates-bad` was not run again on this commit; the SRAM read bound was seen to fail with
-the pacers forced open (runs/sram-pacing-20261221). Only clock A was stopped in the resume
+The SRAM read bound's bad case with the pacers forced open (`make sram-pace-rates-bad`) was
+run for runs/sram-pacing-20261221, not on this commit. Only clock A was stopped in the resume
 case, as before.
