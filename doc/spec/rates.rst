@@ -57,6 +57,9 @@ Frames are decoded from ``rgmii_txd`` and ``rgmii_tx_ctl`` and matched in order 
    * - loader reads of both devices
      - at most 5.6 Gb/s (70 % of 8 Gb/s)
      - 32 bits per grant, over the engine run and over the block period
+   * - read commands per device
+     - at most 7,000 in every 10,000 clocks, and (7n + 9)/10 in a run of n clocks
+     - reads of every client as the controller issues them, sliding window of 10,000 clocks
    * - ring writer byte writes
      - at least 1,220,703 per second (256 × 125 MHz / 26,214.4)
      - 256 per committed spectrum, every spectrum committed before the next is offered
@@ -77,8 +80,11 @@ latency of 206.6 ms that the section "Candidate latency" first derived. The simu
 latency of 242.7 ms lowers the limits to 2.789 s and 2.775 s, far above the measured
 readout times.
 
-All reads of each device, by the loader and the cutout reader together, are printed as
-well, over the run and in the busiest 10,000 clocks, without a target.
+The read commands are counted where the controller issues them to the device, and not where
+the clients' requests are accepted. The limit over a run is the most
+that the read pacer of *SRAM controllers, ring writer and cutout reader*, section "Read
+pacing", lets through. ``+no_pace`` forces both pacers open, and ``make sram-pace-rates-bad``
+checks that both device figures then fail.
 
 The output share leaves out the first nine frames, because the token bucket stores up to
 two frames of credit while the output is idle and spends it at the start of the stream.
