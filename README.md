@@ -102,7 +102,9 @@ states, each failing as expected when one of its rules is turned off. Neither wa
 after the held request frame and the SRAM ports, queues and read pacing, which they do not
 model.
 
-The CI suite (`make test`, 48 tests) CIRESULT
+The CI suite (`make test`, 49 tests) passed in 7.4 minutes through `.ci/run` from a clean
+clone with an empty HOME on 15 cores, at commit cc2db86. The commits after it change the
+README only.
 
 ## Known issues
 
