@@ -497,7 +497,7 @@ testbench use, are copies as well.
 As single nets the two resets had 5,759 and 1,411 loads spread over the die, and nextpnr
 times the release at the LSR input of each flip-flop like a data input within one clock
 period. With the copies the root drives 14 or 11 flip-flops, and each copy drives the
-flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its register
+flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its registers
 ``keep``, because Yosys would otherwise merge the identical copies back into one register.
 
 The units thus see each reset two ``sys`` or ``chan`` cycles longer than the root. A
