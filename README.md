@@ -103,8 +103,8 @@ after the held request frame and the SRAM ports, queues and read pacing, which t
 model.
 
 The CI suite (`make test`, 49 tests) passed in 7.4 minutes through `.ci/run` from a clean
-clone with an empty HOME on 15 cores, at commit cc2db86. The commits after it change the
-README only.
+clone with an empty HOME on 15 cores, at commit cc2db86. The commits after it change
+documents only.
 
 ## Known issues
 
