@@ -66,7 +66,9 @@ The PLL's lock output also reached the status register without a synchronizer.
 - `flow/pnr.sh` now writes router2's heatmaps and draws iteration 10 as `congestion.png`.
 
 Changes to the SRAM controller's slots, the captures, the timebase, the normalizer and the
-engine were made alongside and are recorded with their units.
+engine were made alongside and are recorded with their units. The second coefficient table,
+the split power unit and the DSP blocks of one clock each were dropped again after fourteen
+runs with them did not route (runs/pnr-full-20261221-s6); the registered paths stayed.
 
 ## What was not checked
 
