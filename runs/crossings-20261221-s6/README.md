@@ -106,7 +106,8 @@ domain is reported in their place. nextpnr's detailed timing report was tried on
 experiment, but it labels each net with the launch clock of its first endpoint only, so it
 was not used. Keeping the registered multipliers of `sys` and `chan` in separate DSP blocks
 in `flow/floorplan.py` would remove the moves, and with them the wrong timing. That change
-has not been made, and the design has not been placed and routed again.
+was tried afterwards in three block layouts, and none of fourteen runs routed
+(runs/pnr-full-20261221-s6), so the mixed blocks remain and this check bounds them.
 
 The netlist tracing follows logic cells, distributed RAM, block RAM, multipliers and I/O
 registers. Its clock for a block RAM port is taken from the port's letter as nextpnr does,
