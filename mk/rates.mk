@@ -24,10 +24,18 @@ RATES_FRONT_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v 
 RATES_FRONT := $(RATES_BUILD)/front/Vfront_resume
 RATES_RESUME_MS ?= 10
 
+# the whole chain from the ADC pins to the RGMII pins, with the model's injector on DPI
+RATES_CHAIN_DIRS := top io chan sys sram dedisp search eth lib
+RATES_CHAIN_RTL := $(foreach dir,$(RATES_CHAIN_DIRS),$(wildcard rtl/$(dir)/*.v))
+RATES_CHAIN := $(RATES_BUILD)/chain/obj/Vchain_full
+RATES_CHAIN_FRAMES := $(RATES_BUILD)/chain/frames.txt
+RATES_CHAIN_DM ?= 1000
+RATES_CHAIN_ARGS ?=
+
 RATES_RUNS := back-block back-cutout256 back-cutout512 capture-0ppm capture-p100ppm capture-m100ppm \
 	latency-worst latency-first latency-early latency-bright resume
 
-.PHONY: rates rates-bad $(addprefix rates-,$(RATES_RUNS))
+.PHONY: rates rates-bad rates-chain rates-chain-bad $(addprefix rates-,$(RATES_RUNS))
 
 $(RATES_LATENCY): tb/rates/back_latency.sv tb/models/sram_model.v $(RATES_LATENCY_RTL) rtl/include/frb_config.vh \
 		gen/tables/delay_table.hex
@@ -49,6 +57,19 @@ $(RATES_CAPTURE): tb/rates/capture_rates.sv $(RATES_CAPTURE_RTL)
 	mkdir -p $(RATES_BUILD)/capture
 	$(RATES_VERILATOR) --timescale 1ps/1fs --top-module capture_rates -Mdir $(RATES_BUILD)/capture/obj \
 		-o ../Vcapture_rates tb/rates/capture_rates.sv $(RATES_CAPTURE_RTL)
+
+$(RATES_CHAIN): tb/rates/chain_full.sv tb/rates/chain_stimulus.cpp tb/models/sram_model.v $(RATES_CHAIN_RTL) \
+		rtl/include/frb_config.vh gen/tables/delay_table.hex $(MODEL_LIB)
+	mkdir -p $(RATES_BUILD)/chain
+	verilator --binary --timing -O3 --threads 1 -j 2 --timescale-override 1ns/1fs -DFRB_SIM -Irtl/include \
+		-Wno-fatal -Wno-lint -Wno-style --top-module chain_full $(foreach dir,$(RATES_CHAIN_DIRS),-y rtl/$(dir)) \
+		tb/rates/chain_full.sv tb/models/sram_model.v rtl/io/ecp5_models.v rtl/sram/sram_io.v \
+		tb/rates/chain_stimulus.cpp -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)" \
+		-LDFLAGS "$(abspath $(MODEL_LIB)) -pthread" --Mdir $(RATES_BUILD)/chain/obj -o Vchain_full
+
+$(RATES_CHAIN_FRAMES): tb/rates/chain_host.py tb/top/run_top.py
+	mkdir -p $(dir $@)
+	python3 tb/rates/chain_host.py --out $@
 
 # each run keeps its log and exit status, and the summary decides
 rates-back-block: $(RATES_BACK)
@@ -80,6 +101,18 @@ rates-resume: $(RATES_FRONT)
 	$(RATES_FRONT) +limit_ms=$(RATES_RESUME_MS) > $(RATES_BUILD)/$(@:rates-%=%).log 2>&1; \
 		echo "exit $$?" >> $(RATES_BUILD)/$(@:rates-%=%).log
 
+# one burst near the top DM through the whole chain, then clock A stopped for 50 ms and
+# returned at 1.25 times its amplitude; hours at full size (see the rate runs document). The
+# candidates are then compared with the model's on the same codes.
+rates-chain: $(RATES_CHAIN) $(RATES_CHAIN_FRAMES) $(MODEL_BUILD)/bin/frb_model
+	stdbuf -oL $(RATES_CHAIN) +dm=$(RATES_CHAIN_DM) +frames=$(RATES_CHAIN_FRAMES) +latency_ms=$(RATES_LATENCY_MS) \
+		+resume_ms=$(RATES_RESUME_MS) $(RATES_CHAIN_ARGS) > $(RATES_BUILD)/chain.log 2>&1; simulated=$$?; \
+		python3 tb/rates/chain_model.py --log $(RATES_BUILD)/chain.log --model $(MODEL_BUILD)/bin/frb_model \
+		--work $(RATES_BUILD)/chain/model >> $(RATES_BUILD)/chain.log 2>&1; compared=$$?; \
+		echo "exit $$((simulated | compared))" >> $(RATES_BUILD)/chain.log
+	grep -a '^RATE\|^ERROR\|^FAIL\|^PASS' $(RATES_BUILD)/chain.log
+	grep -q '^PASS chain_full' $(RATES_BUILD)/chain.log && grep -q '^exit 0$$' $(RATES_BUILD)/chain.log
+
 rates: $(addprefix rates-,$(RATES_RUNS))
 	@status=0; for run in $(RATES_RUNS); do \
 		log=$(RATES_BUILD)/$$run.log; \
@@ -105,3 +138,15 @@ rates-bad: $(RATES_BACK) $(RATES_CAPTURE) $(RATES_LATENCY) $(RATES_FRONT)
 	! $(RATES_FRONT) +shift=0 +rounds=1 +first_off_ms=2 +limit_ms=1 > $(RATES_BUILD)/bad-resume.log 2>&1
 	grep -q '^RATE resume.*MISSED' $(RATES_BUILD)/bad-resume.log
 	@echo "rates-bad: every bad input rejected"
+
+# the whole chain with a burst at DM 30, a stop of 20 ms and limits below its figures, about
+# 1.5 hours, then its model comparison given the burst one sample late
+rates-chain-bad: $(RATES_CHAIN) $(RATES_CHAIN_FRAMES) $(MODEL_BUILD)/bin/frb_model
+	! $(RATES_CHAIN) +dm=30 +off_ms=20 +frames=$(RATES_CHAIN_FRAMES) +latency_ms=50 +resume_ms=1 \
+		> $(RATES_BUILD)/bad-chain.log 2>&1
+	grep -q '^RATE candidate latency, sweep.*MISSED' $(RATES_BUILD)/bad-chain.log
+	grep -q '^RATE resume.*MISSED' $(RATES_BUILD)/bad-chain.log
+	! python3 tb/rates/chain_model.py --log $(RATES_BUILD)/bad-chain.log --model $(MODEL_BUILD)/bin/frb_model \
+		--work $(RATES_BUILD)/chain/model-wrong --wrong > $(RATES_BUILD)/bad-chain-model.log 2>&1
+	grep -q '^FAIL candidate 0' $(RATES_BUILD)/bad-chain-model.log
+	@echo "rates-chain-bad: every bad input rejected"

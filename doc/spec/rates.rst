@@ -4,7 +4,8 @@ Rate runs
 The rate runs drive the RTL of the capture and of the back end at full size in Verilator and
 measure the rates, the candidate latency and the resume time of the requirements. ``make rates``
 builds four testbenches in the full configuration and runs eleven cases outside CI
-(``make -j3 rates`` runs three at a time, about 30 minutes). Each case prints one ``RATE`` line
+(``make -j3 rates`` runs three at a time, about 30 minutes). ``make rates-chain`` runs the
+whole chain, which takes hours (see "Whole chain"). Each case prints one ``RATE`` line
 per figure with its target, and exits non-zero when a target is missed, a check fails or a
 figure could not be measured. The recipe then lists every figure and fails unless every case
 passed. The latency and resume limits can be changed with ``RATES_LATENCY_MS`` and
@@ -213,6 +214,65 @@ The timebase is left out, because a count restore happens only when both clocks 
 ring writer after the normalizer is left out as well. It commits a sample a few cycles after
 taking its last channel.
 
+Whole chain
+-----------
+
+``tb/rates/chain_full.sv`` holds ``frb_top`` in the full configuration with both SRAM models,
+from the ADC pins to the RGMII pins. The ADC codes come from the model's injector through DPI
+(``tb/rates/chain_stimulus.cpp``), Gaussian noise of 16 codes rms in both polarizations and one
+dispersed burst of 1 ms intrinsic width, placed by its ideal S/N in dual mode (40) as the model's
+burst runs place theirs. ``sys`` runs at 125 MHz, ``chan`` at 107.142857 MHz and both ADC clocks at
+156.25 MHz, all at 0 ppm, and ``rgmii_rxc`` is in phase with ``sys``. The host opens a session at
+30 µs and arms the time base at 50 µs (``tb/rates/chain_host.py``), and PPS rises at 500 µs and
+every second after. Every other register keeps its reset value (``NORM_SHIFT`` 10, threshold
+S/N 8, cutout length 256).
+
+Three choices save simulation steps. Both ADCs are driven by one loop in phase, each data bit
+changes in the same step as the clock edge that takes it, and ``rgmii_rxc`` shares the steps of
+``sys``. Verilator evaluates the capture after the testbench in a step, so every edge takes the
+new bit. The alignment itself is not exercised, because the ``DELAYF`` model passes its input
+through under Verilator.
+
+The burst is placed 470 samples into the first block whose sweep, widest boxcar included, lies
+after valid-from, so that its cluster is carried into the next block. The testbench predicts the
+block grid from the first warm sample, ``2^NORM_SHIFT + 1`` rounded up to a multiple of 4 (1,028),
+and the device count from the join of the captures 22,566 ADC samples after the first code, and
+reports where the burst landed. Sample j of the device covers ADC samples 22,566 + 65,536 j onward.
+
+The sweep reaches the band bottom when the burst's centre reaches 625 MHz, at ADC sample
+``arrival`` of the injector, ``96 ns + 3.2 ns · arrival`` after the start of the run. It reaches
+the top of the band ``4.149 ms · DM · (0.625^−2 − 0.78125^−2)`` = 3.8237 ms · DM earlier, and
+trial ``d = round(DM / 0.054846)`` is the nearest trial. The candidate latency runs from that
+moment to the ``sys`` edge at which the last nibble of the candidate datagram leaves the pins.
+The testbench reads the transmit DDR registers on the edge that replaces them, so each byte is
+seen when its last nibble has left. The latency from the end of the integrated sample that holds
+the burst at 625 MHz is printed as well, for comparison with the back-end cases.
+
+A candidate datagram must leave before clock A is stopped for every candidate that the sifter
+released. The first must hold the burst's trial and sample in its cluster, its degraded and
+time-invalid flags must be clear, and its timestamp must be
+``((t − w + 1) << 16) − origin``. The origin must lie within 256 samples of the count of the
+sample at the ADC pins at the first PPS edge, because it trails that count by the capture FIFO
+and the PPS synchronizer. No SRAM byte may read with bad parity, no integrated spectrum may be
+dropped, and both polarizations must join at the same count offset.
+
+One millisecond after the candidate has left, clock A stops at a falling edge for 50 ms and
+returns at 1.25 times its amplitude. The checks are those of the resume case. The resume time
+runs from the first rising edge of the returned clock to the ``sys`` edge at which the ring
+writer commits the first dual sample, which is a few cycles after its last channel leaves the
+normalizer.
+
+After the run, ``tb/rates/chain_model.py`` runs the model on the same codes and joins up to the
+last integrated sample before clock A stopped, and every candidate datagram must equal the
+model's, S/N to the two decimals printed. The recipe fails when either the simulation or the
+comparison fails.
+
+At full size the testbench simulates about 0.15 ms per second on one core of a loaded machine
+(0.14 ms/s while the engine runs), so a burst at DM 1,000 (4.34 s of simulated time) takes about
+8 hours. ``RATES_CHAIN_DM`` sets the DM (1,000 by default) and ``RATES_CHAIN_ARGS`` passes further
+plusargs (``+seed``, ``+snr``, ``+width_ms``, ``+offset``, ``+off_ms``, ``+gain``, ``+max_ms``). The
+model comparison assumes the default seed.
+
 Bad inputs
 ----------
 
@@ -237,13 +297,22 @@ does.
    * - resume limit of 1 ms (``+limit_ms=1``), one round, statistics warm after one sample
        (``+shift=0``)
      - resume time missed
+   * - whole chain with a burst at DM 30, clock A off for 20 ms, limits of 50 ms and 1 ms
+       (``make rates-chain-bad``, about 1.5 hours)
+     - candidate latency and resume time missed
+   * - the same run compared with the model given the burst one integrated sample late
+       (``--wrong``, also in ``make rates-chain-bad``)
+     - candidate datagram differs
 
 Not covered
 -----------
 
-No run holds the whole chain. The back-end rate runs take a synthetic spectrum source at the
-integrated-sample period and a trial-sum sink that is always ready. The latency run starts at
-the normalizer output with a fixed front-end delay, and the resume run ends at the normalizer
-output. The SRAM devices are behavioural models with assumed timing, so the runs show cycle
+The back-end rate runs take a synthetic spectrum source at the integrated-sample period and a
+trial-sum sink that is always ready. The latency cases start at the normalizer output with a
+fixed front-end delay, and the resume case ends at the normalizer output. The whole-chain case
+has been run at DM 430 only, so the release of a cluster near the top trial at the end of the
+next block is simulated only in the back-end cases. It drives both ADCs in phase at 0 ppm with
+the data changing on the edge, so it does not exercise the alignment or the drift of the capture
+FIFOs, and its SRAM devices start all zero. The SRAM devices are behavioural models with assumed timing, so the runs show cycle
 counts and not pin timing. Under Verilator the ``DELAYF`` model passes its input through, so
 the tap scan of a returning capture runs its full length but always finds an eye of all taps.

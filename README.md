@@ -31,6 +31,7 @@ reference for every testbench.
 | `make model` | Murphi models of the register protocol and the SRAM ordering (Debian package rumur) |
 | `make full` | full-size synthesis, place and route on seeds 1 to 4, reports, crossing check, bitstream |
 | `make rates` | full-length Verilator runs of the stated rates; `make rates-bad` shows their checks failing |
+| `make rates-chain` | the whole chain at full size, a burst and a clock stop (hours); `make rates-chain-bad` shows its checks failing |
 | `make coverage`, `make gate-smoke` | line coverage of the top-level testbench, its smoke test on the synthesized netlist |
 | `make detect` | K_w calibration, burst and false-candidate runs of the model |
 | `make ooc-dedisp` and the other `flow/ooc_*.sh` | each unit placed and routed alone |
@@ -69,8 +70,8 @@ bitstream packs, but only the Ethernet receive clock meets its target (below).
 | SRAM reads | within 70 % of 8 Gb/s | 7,000 reads at each device in the busiest 10,000 clocks, with and without cutouts; 3.9 % (block) and 8.8 % (cutouts) over the run | runs/rates-20261221-s6, runs/sram-pacing-20261221 |
 | Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261221-s6 |
 | Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.0 and 45.9 ms; deadline 2.81 s at least | runs/rates-20261221-s6 |
-| Candidate latency | 500 ms | 219.6 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, back end from the ring writer to the pins | runs/rates-20261221-s6 |
-| Resume after a clock returns | 10 ms | 4.03 ms, full-size front end from the ADC pins to the normalizer | runs/rates-20261221-s6 |
+| Candidate latency | 500 ms | 219.6 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, back end from the ring writer to the pins; 174.8 ms for a burst at DM 430 through the whole chain from the ADC pins, about 214 ms derived for DM 1,000 in the same position | runs/rates-20261221-s6, runs/chain-fullsize-20261221 |
+| Resume after a clock returns | 10 ms | 4.03 ms, full-size front end from the ADC pins to the normalizer; 3.76 to 3.83 ms through the whole chain to the ring on 30c8dad, before the serial normalizer | runs/rates-20261221-s6, runs/chain-fullsize-20261221 |
 | Timestamps from PPS | ±6 samples | PPS offsets −6 to −1 over 16 periods with drifting clocks (−5 to +1 before the capture reset gained a cycle in d37c20e), early PPS flagged | top-smoke on dd8a41c, io-capture-time |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
@@ -138,13 +139,18 @@ documents only.
    one trial, so the target cannot be met with one-sample trial spacing on it. The target
    stays; the arithmetic is in runs/detect-2026-12-21. One single-mode burst (595) lay
    outside every released cluster.
-3. **Latency and resume are simulated at full size in two slices, not the whole chain.**
-   `make rates` runs the back end from the ring writer to the pins and the front end from
-   the ADC pins to the normalizer (runs/rates-20261221-s6). The whole chain at full size was
-   not run to a candidate. Only clock A was stopped, at 0 ppm; a loss of both clocks was not
-   run at full size. A cluster that ends more than about 1,400 samples after its burst would
-   miss the 500 ms limit (derived, not simulated). The top-level testbench runs the reduced
-   size only.
+3. **The whole chain has not been simulated to a candidate at DM 1,000.** `make rates`
+   runs the back end from the ring writer to the pins and the front end from the ADC pins to
+   the normalizer (runs/rates-20261221-s6). The whole chain at full size runs at about
+   0.15 ms per second, so a burst at DM 1,000 would take about 8 hours; a burst at DM 430
+   left the pins 174.8 ms after its sweep reached the band bottom, on commit 30c8dad
+   (runs/chain-fullsize-20261221), and DM 1,000 in the same block position is derived at
+   about 214 ms. That run met its figures and equalled the model's datagrams but failed its
+   own check, which expected one candidate where the burst and the model gave two; the
+   corrected testbench has not been run to the end. The chain ran at 0 ppm with both ADCs in
+   phase, and only clock A was stopped; a loss of both clocks was not run at full size. A
+   cluster that ends more than about 1,400 samples after its burst would miss the 500 ms
+   limit (derived, not simulated). The top-level testbench runs the reduced size only.
 4. **Interface timing rests on assumed figures.** SRAM, ECP5 I/O register, PLL range, PLL
    lock (15 ms) and DELAYF tap (25 ps) figures could not be checked against the data
    sheets and are marked assumed in doc/interface.rst and doc/clocks_resets.rst. With those
