@@ -104,29 +104,28 @@ after the held request frame and the SRAM ports, queues and read pacing, which t
 model.
 
 The CI suite (`make test`, 49 tests) passed in 7.4 minutes through `.ci/run` from a clean
-clone with an empty HOME on 15 cores, at commit cc2db86. The commits after it change
-documents only.
+clone with an empty HOME on 15 cores, at commit 9af956f. The commit after it changes the
+README only.
 
 ## Known issues
 
 1. **Timing closure of the whole device is not met.** On commit dd8a41c seeds 1 (the
    committed seed), 2 and 3 route with no hold violation and seed 4 does not: sys 80.9 to
    90.7 MHz against 125, chan 80.6 to 91.9 against 107.14, cap_a 135.6 to 144.4 and cap_b
-   146.1 to 150.4 against 156.25, eth_rx met (runs/pnr-full-20261221-s6). The limiting paths are control
-   paths of one to three logic levels whose routing takes most of the period: the SRAM read
-   pacer in both controllers and the boxcar-to-sifter hand-off in sys, the power unit's
-   pairing flags and the reset copy of FFT A in chan, and the aligner's lane counters in the
-   captures. The engine (20,224 cells) fills
-   most of the left and lower half of the die, and the other units spread around it.
-   Three kinds of attempt this session: registers on the long paths of the placed design
-   and per-unit cuts (the engine by 4,573 cells, the normalizer by 1,698), which raised chan
-   from 72.9 to 75.6 MHz to 80.6 to 91.9 MHz and made the committed seed route; floorplans
-   that gave sys and chan multipliers DSP blocks of their own, with a second coefficient
-   table and the power unit split by polarization, none of which routed in fourteen runs;
-   and per-unit timing out of context, where every unit but cap_a and the Ethernet unit
-   meets a third above its clock. The next steps are logic regions for the units around the
-   engine, the power unit's pairing logic registered on each side, and fewer cells in the
-   Ethernet unit (about 5,900).
+   146.1 to 150.4 against 156.25, eth_rx met (runs/pnr-full-20261221-s6). The limiting
+   paths are control paths of one to three logic levels whose routing takes most of the
+   period: the SRAM read pacer in both controllers and the boxcar-to-sifter hand-off in sys,
+   the power unit's pairing flags and the reset copy of FFT A in chan, and the aligner's lane
+   counters in the captures. The engine (20,224 cells) fills most of the left and lower half
+   of the die, and the other units spread around it. Three kinds of attempt have been made:
+   registers on the long paths of the placed design with cuts per unit (the engine by 4,573
+   cells, the normalizer by 1,698), which raised chan from 72.9 to 75.6 MHz to 80.6 to
+   91.9 MHz and made the committed seed route; floorplans that gave sys and chan multipliers
+   DSP blocks of their own, with a second coefficient table and the power unit split by
+   polarization, none of which routed in fourteen runs; and timing per unit out of context,
+   where every unit but cap_a and the Ethernet unit meets a third above its clock. The next
+   steps are logic regions for the units around the engine, the power unit's pairing logic
+   registered on each side, and fewer cells in the Ethernet unit (about 5,900).
 2. **Burst recovery within one trial is far below 95 %.** Every injected burst but one is
    found inside a released cluster, but the S/N of the population (median ideal boxcar of 38
    samples) is flat over several trials (finding R11). Over the whole population at the
