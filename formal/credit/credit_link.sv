@@ -51,6 +51,8 @@ module credit_link #(
                       + tx.credit_q;
 
     always @(posedge clk) begin
+        if (rst)
+            assert (!in_ready);
         if (!rst) begin
             assert (rx.level <= DEPTH);
             assert (held == CREDITS);

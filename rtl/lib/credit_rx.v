@@ -23,7 +23,9 @@ module credit_rx #(
     reg             in_valid_q;
     reg [WIDTH-1:0] in_data_q;
 
-    (* ram_style = "distributed" *) reg [WIDTH-1:0] store [0:DEPTH-1];
+    // the store has a word for every pointer value, so a depth that is not a power of two
+    // still wraps right
+    (* ram_style = "distributed" *) reg [WIDTH-1:0] store [0:(1 << ABITS) - 1];
     reg [ABITS-1:0] head, tail;
     reg [ABITS:0]   level;
 

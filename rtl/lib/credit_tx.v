@@ -23,7 +23,7 @@ module credit_tx #(
     reg             credit_q;
     reg [CBITS-1:0] count;
 
-    assign in_ready = count != {CBITS{1'b0}};
+    assign in_ready = !rst && count != {CBITS{1'b0}};
     wire send = in_valid && in_ready;
 
     always @(posedge clk) begin
