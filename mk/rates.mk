@@ -31,6 +31,7 @@ RATES_CHAIN := $(RATES_BUILD)/chain/obj/Vchain_full
 RATES_CHAIN_FRAMES := $(RATES_BUILD)/chain/frames.txt
 RATES_CHAIN_DM ?= 1000
 RATES_CHAIN_ARGS ?=
+RATES_CHAIN_THREADS ?= 1
 
 RATES_RUNS := back-block back-cutout256 back-cutout512 capture-0ppm capture-p100ppm capture-m100ppm \
 	latency-worst latency-first latency-early latency-bright resume
@@ -61,7 +62,7 @@ $(RATES_CAPTURE): tb/rates/capture_rates.sv $(RATES_CAPTURE_RTL)
 $(RATES_CHAIN): tb/rates/chain_full.sv tb/rates/chain_stimulus.cpp tb/models/sram_model.v $(RATES_CHAIN_RTL) \
 		rtl/include/frb_config.vh gen/tables/delay_table.hex $(MODEL_LIB)
 	mkdir -p $(RATES_BUILD)/chain
-	verilator --binary --timing -O3 --threads 1 -j 2 --timescale-override 1ns/1fs -DFRB_SIM -Irtl/include \
+	verilator --binary --timing -O3 --threads $(RATES_CHAIN_THREADS) -j 2 --timescale-override 1ns/1fs -DFRB_SIM -Irtl/include \
 		-Wno-fatal -Wno-lint -Wno-style --top-module chain_full $(foreach dir,$(RATES_CHAIN_DIRS),-y rtl/$(dir)) \
 		tb/rates/chain_full.sv tb/models/sram_model.v rtl/io/ecp5_models.v rtl/sram/sram_io.v \
 		tb/rates/chain_stimulus.cpp -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)" \
