@@ -26,9 +26,10 @@ module credit_tx #(
     assign in_ready = !rst && count != {CBITS{1'b0}};
     wire send = in_valid && in_ready;
 
+    // the data register loads every clock, because an enable would fan out to every bit and
+    // the sink reads it only with out_valid
     always @(posedge clk) begin
-        if (send)
-            out_data <= in_data;
+        out_data <= in_data;
         if (rst) begin
             credit_q <= 1'b0;
             count <= CREDITS[CBITS-1:0];
