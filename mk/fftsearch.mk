@@ -1,7 +1,8 @@
 FFT_RTL := rtl/lib/ram_sdp.v rtl/chan/fft_mult.v rtl/chan/fft_delay.v rtl/chan/fft_commute.v rtl/chan/fft_stage.v \
 	rtl/chan/fft_input.v rtl/chan/fft_split.v rtl/chan/fft_unpack.v rtl/chan/fft_real512.v
-SEARCH_RTL := rtl/search/search_fifo.v rtl/search/search_mult.v rtl/search/degraded_runs.v \
-	rtl/search/boxcar_snr.v rtl/search/sifter.v
+SEARCH_RTL := rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_tx.v rtl/lib/credit_rx.v \
+	rtl/search/search_fifo.v rtl/search/search_mult.v rtl/search/degraded_runs.v rtl/search/boxcar_snr.v \
+	rtl/search/sifter.v
 SEARCH_DEV_DIR := $(BUILD)/fftsearch/search_dev
 SEARCH_DEV := $(SEARCH_DEV_DIR)/tb_search
 
@@ -12,11 +13,14 @@ lint-fft-run:
 	verilator --lint-only -Wall -Irtl/include --top-module fft_real512 $(FFT_RTL)
 	verilator --lint-only -Wall -DFRB_REDUCED -Irtl/include --top-module fft_real512 $(FFT_RTL)
 
+# the reset copies start in reset and are set asynchronously
+SEARCH_LINT := verilator --lint-only -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Irtl/include
+
 lint-search-run:
-	verilator --lint-only -Wall -Irtl/include --top-module boxcar_snr $(SEARCH_RTL)
-	verilator --lint-only -Wall -DFRB_REDUCED -Irtl/include --top-module boxcar_snr $(SEARCH_RTL)
-	verilator --lint-only -Wall -Irtl/include --top-module sifter $(SEARCH_RTL)
-	verilator --lint-only -Wall -DFRB_REDUCED -Irtl/include --top-module sifter $(SEARCH_RTL)
+	$(SEARCH_LINT) --top-module boxcar_snr $(SEARCH_RTL)
+	$(SEARCH_LINT) -DFRB_REDUCED --top-module boxcar_snr $(SEARCH_RTL)
+	$(SEARCH_LINT) --top-module sifter $(SEARCH_RTL)
+	$(SEARCH_LINT) -DFRB_REDUCED --top-module sifter $(SEARCH_RTL)
 
 CI_TESTS += lint-fft lint-search search-dev
 result-lint-fft:
@@ -33,7 +37,8 @@ $(SEARCH_DEV): tb/search_dev/tb_search.cpp tb/search_dev/search_dev_top.v $(SEAR
 		-LDFLAGS "$(CURDIR)/$(BUILD)/model/libfrbmodel.a -pthread" \
 		tb/search_dev/search_dev_top.v $(SEARCH_RTL) $(CURDIR)/tb/search_dev/tb_search.cpp
 
-# the last run plants one wrong trial sum and must fail
+# the cluster run must run the group credits out, and the same run without the cluster
+# must fail that check. the last run plants one wrong trial sum and must fail
 search-dev-run: $(SEARCH_DEV)
 	status=0; \
 	$(SEARCH_DEV) --seed=1 || status=1; \
@@ -42,6 +47,12 @@ search-dev-run: $(SEARCH_DEV)
 	$(SEARCH_DEV) --seed=4 --reset --group-gap=-1 || status=1; \
 	$(SEARCH_DEV) --seed=6 --gap=1 || status=1; \
 	$(SEARCH_DEV) --seed=7 --gap=0 --blocks=20 || status=1; \
+	$(SEARCH_DEV) --seed=8 --group-gap=3 --noise-only --flat --blocks=3 --cluster --expect-stall || status=1; \
+	if $(SEARCH_DEV) --seed=8 --group-gap=3 --noise-only --flat --blocks=3 --expect-stall > $(SEARCH_DEV_DIR)/no-stall.log; then \
+		echo "a run without back-pressure passed the stall check"; status=1; \
+	else \
+		echo "run without back-pressure caught:"; tail -n 4 $(SEARCH_DEV_DIR)/no-stall.log; \
+	fi; \
 	if $(SEARCH_DEV) --seed=5 --blocks=6 --corrupt > $(SEARCH_DEV_DIR)/corrupt.log; then \
 		echo "a corrupted trial sum went unnoticed"; status=1; \
 	else \

@@ -1,11 +1,14 @@
 `include "frb_config.vh"
 
-module boxcar_snr (
+module boxcar_snr #(
+    parameter G_QUEUE = 16,
+    parameter RAW_CREDITS = 8
+) (
     input  wire         clk,
     input  wire         rst,
 
     input  wire         g_valid,
-    output wire         g_ready,
+    output wire         g_credit,
     input  wire [63:0]  g_sum,
     input  wire [31:0]  g_t,
     input  wire [14:0]  g_d,
@@ -20,7 +23,7 @@ module boxcar_snr (
     input  wire [125:0] k_width,
 
     output wire         raw_valid,
-    input  wire         raw_ready,
+    input  wire         raw_credit,
     output wire [3:0]   raw_hit,
     output wire [11:0]  raw_wcode,
     output wire [63:0]  raw_snr,
@@ -35,19 +38,58 @@ module boxcar_snr (
 
     localparam WIDTHS = 7;
     localparam DEPTH  = 16;
+    localparam GROUP  = 64 + 32 + 15 + 15 + 32 + 3;
 
-    // group spacing and output credit, ready is registered and one group conservative
-    reg  [1:0] spacing;
-    reg  [3:0] in_flight;
-    reg        ready;
-    wire [4:0] out_level;
-    wire       accept = g_valid & ready;
-    wire       group_done;
+    genvar copy;
 
-    assign g_ready = ready;
+    // local reset tree
+    wire rst_queue, rst_front, rst_back;
+
+    reset_copy reset_queue (.clk(clk), .rst_in(rst), .rst(rst_queue));
+    reset_copy reset_front (.clk(clk), .rst_in(rst), .rst(rst_front));
+    reset_copy reset_back (.clk(clk), .rst_in(rst), .rst(rst_back));
+
+    // settings enter a register and are taken at the first group of a block
+    reg [31:0]  valid_from_in;
+    reg [15:0]  threshold_in;
+    reg [125:0] k_width_in;
 
     always @(posedge clk) begin
-        if (rst) begin
+        valid_from_in <= valid_from;
+        threshold_in <= threshold;
+        k_width_in <= k_width;
+    end
+
+    // group queue. a group leaves it, and its credit returns to the engine, only when the
+    // result queue has room for every group in flight and this one
+    wire             queue_valid;
+    wire [GROUP-1:0] queue_group;
+    reg              ready;
+
+    credit_rx #(.WIDTH(GROUP), .DEPTH(G_QUEUE)) group_queue (
+        .clk(clk), .rst(rst_queue),
+        .in_valid(g_valid),
+        .in_data({g_sum, g_t, g_d, g_dmax, g_t0, g_first, g_last, g_block_last}),
+        .credit(g_credit),
+        .out_valid(queue_valid), .out_ready(ready), .out_data(queue_group));
+
+    wire [63:0] head_sum;
+    wire [31:0] head_t, head_t0;
+    wire [14:0] head_d, head_dmax;
+    wire        head_first, head_last, head_block_last;
+
+    assign {head_sum, head_t, head_d, head_dmax, head_t0, head_first, head_last, head_block_last} =
+        queue_group;
+
+    // group spacing and result room, ready is registered and one group conservative
+    reg  [1:0] spacing;
+    reg  [3:0] in_flight;
+    wire [4:0] out_level;
+    wire       accept = queue_valid & ready;
+    wire       group_done;
+
+    always @(posedge clk) begin
+        if (rst_queue) begin
             spacing <= 0;
             in_flight <= 0;
             ready <= 1'b0;
@@ -61,10 +103,26 @@ module boxcar_snr (
         end
     end
 
+    // stage valids, each copy enabling one group of registers
+    wire        v0_pass;
+    wire [1:0]  v0;
+    wire [2:0]  block_start;
+
+    pipe_copy v0_pass_copy (.clk(clk), .d(accept & ~rst_front), .q(v0_pass));
+
+    generate
+        for (copy = 0; copy < 2; copy = copy + 1) begin : g_v0
+            pipe_copy stage (.clk(clk), .d(accept & ~rst_front), .q(v0[copy]));
+        end
+        for (copy = 0; copy < 3; copy = copy + 1) begin : g_block_start
+            pipe_copy stage (.clk(clk), .d(accept & head_first & head_d == 15'd0 & ~rst_front),
+                             .q(block_start[copy]));
+        end
+    endgenerate
+
     // input group, loaded on every clock and used only after an accept
-    reg         v0;
     reg [15:0]  sum0 [0:3];
-    reg         start_1, start_2, start_3;
+    reg         start_1, start_2;
     reg [31:0]  t_0, t0_0;
     reg [14:0]  d_0, dmax_0;
     reg         first_0, last_0, block_last_0, start_0;
@@ -72,41 +130,36 @@ module boxcar_snr (
     always @(posedge clk) begin : input_group
         integer i;
 
-        v0 <= accept & ~rst;
         for (i = 0; i < 4; i = i + 1)
-            sum0[i] <= g_sum[16*i +: 16];
-        t_0 <= g_t;
-        d_0 <= g_d;
-        dmax_0 <= g_dmax;
-        t0_0 <= g_t0;
-        first_0 <= g_first;
-        last_0 <= g_last;
-        block_last_0 <= g_block_last;
-        start_0 <= g_first && g_d == 0;
+            sum0[i] <= head_sum[16*i +: 16];
+        t_0 <= head_t;
+        d_0 <= head_d;
+        dmax_0 <= head_dmax;
+        t0_0 <= head_t0;
+        first_0 <= head_first;
+        last_0 <= head_last;
+        block_last_0 <= head_block_last;
+        start_0 <= head_first && head_d == 0;
     end
 
-    // block settings, taken with the first group of a block
+    // block settings. no group is scored before the first group of a block, so they need
+    // no reset, and the next block start is at least a trial later than their last use
     reg  [31:0]  block_valid_from;
     reg  [15:0]  block_threshold;
     reg  [125:0] block_k;
-    wire         block_start = v0 & start_0;
-    wire [31:0]  group_valid_from = block_start ? valid_from : block_valid_from;
-    wire [15:0]  group_threshold = block_start ? threshold : block_threshold;
 
     always @(posedge clk) begin
-        if (rst) begin
-            block_valid_from <= 0;
-            block_threshold <= 16'h7fff;
-            block_k <= 0;
-        end else if (block_start) begin
-            block_valid_from <= valid_from;
-            block_threshold <= threshold;
-            block_k <= k_width;
+        if (block_start[0]) begin
+            block_valid_from <= valid_from_in;
+            block_threshold <= threshold_in;
         end
+        if (block_start[1])
+            block_k[62:0] <= k_width_in[62:0];
+        if (block_start[2])
+            block_k[125:63] <= k_width_in[125:63];
     end
 
     // local prefix sums and the group context
-    reg        v1;
     reg [17:0] local1 [0:3];
     reg        first_1;
 
@@ -126,21 +179,48 @@ module boxcar_snr (
     localparam PASS  = 32 + 15 + 15 + 32 + 3;
     localparam SCORE = 4 + 16;
 
-    reg  [31:0] lead_1, reach_part_1, valid_from_1;
-    reg  [15:0] threshold_1;
+    reg  [31:0] lead_1, reach_part_1;
 
     always @(posedge clk) begin
-        if (v0) begin
+        if (v0[0]) begin
             lead_1 <= t_0 - t0_0;
             reach_part_1 <= t_0 + 32'd1 - {17'd0, dmax_0};
-            valid_from_1 <= group_valid_from;
-            threshold_1 <= group_threshold;
         end
     end
 
     wire [3:0]  scored_1 = {~earlier(lead_1 + 32'd3, 32'd0), ~earlier(lead_1 + 32'd2, 32'd0),
                             ~earlier(lead_1 + 32'd1, 32'd0), ~earlier(lead_1, 32'd0)};
-    wire [31:0] reach_1  = reach_part_1 - valid_from_1;
+    wire [31:0] reach_1  = reach_part_1 - block_valid_from;
+
+    // v1 to v3 and their copies
+    wire       v1_score;
+    wire [6:0] v1;
+    wire [2:0] v2;
+    wire [2:0] v2_1;
+    wire [10:0] v2_2;
+    wire [14:0] v3;
+    wire [1:0] k_load;
+
+    pipe_copy v1_score_copy (.clk(clk), .d(v0_pass & ~rst_front), .q(v1_score));
+
+    generate
+        for (copy = 0; copy < 7; copy = copy + 1) begin : g_v1
+            pipe_copy stage (.clk(clk), .d(v0_pass & ~rst_front), .q(v1[copy]));
+        end
+        for (copy = 0; copy < 3; copy = copy + 1) begin : g_v2
+            pipe_copy stage (.clk(clk), .d(v1[0] & ~rst_front), .q(v2[copy]));
+            pipe_copy stage_1 (.clk(clk), .d(v2[0] & ~rst_front), .q(v2_1[copy]));
+        end
+        for (copy = 0; copy < 11; copy = copy + 1) begin : g_v2_2
+            pipe_copy stage (.clk(clk), .d(v2_1[0] & ~rst_front), .q(v2_2[copy]));
+        end
+        for (copy = 0; copy < 15; copy = copy + 1) begin : g_v3
+            pipe_copy stage (.clk(clk), .d(v2_2[0] & ~rst_front), .q(v3[copy]));
+        end
+        for (copy = 0; copy < 2; copy = copy + 1) begin : g_k_load
+            pipe_copy stage (.clk(clk), .d(v2_2[0] & start_2 & ~rst_front), .q(k_load[copy]));
+        end
+    endgenerate
 
     // the group context waits in two queues, the scoring limits until the lanes are scored
     // and the record fields until the result is queued
@@ -151,20 +231,19 @@ module boxcar_snr (
     wire [4:0]      unused_score_level, unused_pass_level;
 
     search_fifo #(.WIDTH(PASS), .DEPTH(DEPTH)) pass_fifo (
-        .clk(clk), .rst(rst),
-        .push(v0), .push_data({t_0, d_0, dmax_0, t0_0, start_0, last_0, last_0 & block_last_0}),
+        .clk(clk), .rst(rst_front),
+        .push(v0_pass), .push_data({t_0, d_0, dmax_0, t0_0, start_0, last_0, last_0 & block_last_0}),
         .pop(pass_take), .pop_data(pass_head),
         .level(unused_pass_level));
 
     search_fifo #(.WIDTH(SCORE), .DEPTH(DEPTH)) score_fifo (
-        .clk(clk), .rst(rst),
-        .push(v1), .push_data({scored_1, threshold_1}),
+        .clk(clk), .rst(rst_front),
+        .push(v1_score), .push_data({scored_1, block_threshold}),
         .pop(score_take), .pop_data({scored_head, threshold_head}),
         .level(unused_score_level));
 
     always @(posedge clk) begin
-        v1 <= v0 & ~rst;
-        if (v0) begin
+        if (v0[1]) begin
             local1[0] <= {2'd0, sum0[0]};
             local1[1] <= {1'b0, pair_low};
             local1[2] <= {1'b0, pair_low} + {2'd0, sum0[2]};
@@ -176,7 +255,6 @@ module boxcar_snr (
 
     // prefix sums modulo 2^22, enough for a box of 64 full-scale sums, with the two previous
     // groups in registers and older ones in a 16-word distributed RAM
-    reg        v2;
     reg [21:0] prefix [0:3];
     reg [21:0] recent [0:1][0:3];
     reg [3:0]  far_write;
@@ -187,19 +265,21 @@ module boxcar_snr (
     always @(posedge clk) begin : prefix_sums
         integer i;
 
-        v2 <= v1 & ~rst;
-        if (rst)
+        if (rst_front)
             far_write <= 0;
-        else if (v1)
+        else if (v1[0])
             far_write <= far_write + 1'b1;
-        if (v1) begin
+        if (v1[0]) begin
             far[far_write] <= {recent[1][3], recent[1][2], recent[1][1], recent[1][0]};
-            for (i = 0; i < 4; i = i + 1) begin
-                recent[1][i] <= recent[0][i];
-                recent[0][i] <= prefix[i];
-                prefix[i] <= base + {4'd0, local1[i]};
-            end
             start_2 <= start_1;
+        end
+        for (i = 0; i < 4; i = i + 1) begin
+            if (v1[1 + i / 2])
+                prefix[i] <= base + {4'd0, local1[i]};
+            if (v1[3 + i / 2])
+                recent[0][i] <= prefix[i];
+            if (v1[5 + i / 2])
+                recent[1][i] <= recent[0][i];
         end
     end
 
@@ -219,40 +299,34 @@ module boxcar_snr (
         end
     endfunction
 
-    reg         v2_1, v2_2, v3;
     reg  [3:0]  far_read;
     wire [87:0] far_word = far[far_read];
     reg  [21:0] box [0:WIDTHS-1][0:3];
 
     // the read address is set a clock ahead, the group pointer moving on with the first read
     always @(posedge clk) begin
-        if (v1)
+        if (v1[0])
             far_read <= far_write + 4'd3;
-        else if (v2)
+        else if (v2[0])
             far_read <= far_write + 4'd10;
-        else if (v2_1)
+        else if (v2_1[0])
             far_read <= far_write + 4'd14;
     end
 
     always @(posedge clk) begin : boxes
         integer i, code;
 
-        v2_1 <= v2 & ~rst;
-        v2_2 <= v2_1 & ~rst;
-        v3 <= v2_2 & ~rst;
         for (i = 0; i < 4; i = i + 1) begin
-            if (v2)
+            if (v2[1 + i / 2])
                 box[6][i] <= prefix[i] - far_word[22*i +: 22];
-            if (v2_1)
+            if (v2_1[1 + i / 2])
                 box[5][i] <= prefix[i] - far_word[22*i +: 22];
-            if (v2_2)
+            if (v2_2[1 + i / 2])
                 box[4][i] <= prefix[i] - far_word[22*i +: 22];
-            if (v2_2)
-                for (code = 0; code < 4; code = code + 1)
+            for (code = 0; code < 4; code = code + 1)
+                if (v2_2[3 + 2 * code + i / 2])
                     box[code][i] <= prefix[i] - back(i, 1 << code);
         end
-        if (v2_2)
-            start_3 <= start_2;
     end
 
     // width w may compete at lane i when reach + i, taken as a signed number, is at least w.
@@ -268,9 +342,9 @@ module boxcar_snr (
         integer i, code;
         reg [31:0] room;
 
-        if (v1)
+        if (v1[0])
             reach_2 <= reach_1;
-        if (v2) begin
+        if (v2[0]) begin
             for (i = 0; i < 4; i = i + 1) begin
                 room = reach_2 + i;
                 room_sign[i] <= room[31];
@@ -278,12 +352,12 @@ module boxcar_snr (
                 room_low[i] <= room[5:0];
             end
         end
-        if (v2_1)
+        if (v2_1[0])
             for (i = 0; i < 4; i = i + 1)
                 for (code = 0; code < WIDTHS; code = code + 1)
                     room_mask[WIDTHS*i + code] <= !room_sign[i] &&
                                                  (room_high[i] || (room_low[i] >> code) != 6'd0);
-        if (v3)
+        if (v3[0])
             lane_widths <= room_mask;
     end
 
@@ -311,29 +385,36 @@ module boxcar_snr (
     always @(posedge clk) begin : excesses
         integer i, code;
 
-        if (v3) begin
-            for (code = 0; code < WIDTHS; code = code + 1) begin
-                for (i = 0; i < 4; i = i + 1)
+        for (code = 0; code < WIDTHS; code = code + 1) begin
+            for (i = 0; i < 4; i = i + 1)
+                if (v3[1 + 2 * code + i / 2])
                     dev[code][i] <= excess(box[code][i], code);
-                if (start_3)
-                    k4[code] <= block_k[18*code +: 18];
-            end
+            if (k_load[code / 4])
+                k4[code] <= block_k[18*code +: 18];
         end
     end
 
     // 28 products on 10 multipliers over three clocks: multiplier w takes width w for
     // lanes 0 to 2, and multipliers 7 to 9 share lane 3 of every width. the slot is set a
-    // clock ahead because it selects every operand
-    reg [1:0] slot;
-    reg       issue;
+    // clock ahead because it selects every operand, and each multiplier has its own copy
+    reg  [1:0]  slot;
+    reg         issue;
+    wire [1:0]  slot_next = v3[0] ? 2'd0 : slot + 1'b1;
+    wire [1:0]  slot_copy [0:10];
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_back)
             issue <= 1'b0;
         else
-            issue <= v3 | (issue && slot != 2'd2);
-        slot <= v3 ? 2'd0 : slot + 1'b1;
+            issue <= v3[0] | (issue && slot != 2'd2);
+        slot <= slot_next;
     end
+
+    generate
+        for (copy = 0; copy < 11; copy = copy + 1) begin : g_slot
+            pipe_copy #(.WIDTH(2)) stage (.clk(clk), .d(slot_next), .q(slot_copy[copy]));
+        end
+    endgenerate
 
     reg  [17:0] operand_a [0:9];
     reg  [17:0] operand_b [0:9];
@@ -345,25 +426,33 @@ module boxcar_snr (
         integer m;
 
         for (m = 0; m < WIDTHS; m = m + 1) begin
-            operand_a[m] = dev[m][slot];
+            operand_a[m] = dev[m][slot_copy[m]];
             operand_b[m] = k4[m];
         end
-        case (slot)
+        case (slot_copy[7])
             2'd0: begin
                 operand_a[7] = dev[0][3];
                 operand_b[7] = k4[0];
-                operand_a[8] = dev[3][3];
-                operand_b[8] = k4[3];
             end
             2'd1: begin
                 operand_a[7] = dev[1][3];
                 operand_b[7] = k4[1];
-                operand_a[8] = dev[4][3];
-                operand_b[8] = k4[4];
             end
             default: begin
                 operand_a[7] = dev[2][3];
                 operand_b[7] = k4[2];
+            end
+        endcase
+        case (slot_copy[8])
+            2'd0: begin
+                operand_a[8] = dev[3][3];
+                operand_b[8] = k4[3];
+            end
+            2'd1: begin
+                operand_a[8] = dev[4][3];
+                operand_b[8] = k4[4];
+            end
+            default: begin
                 operand_a[8] = dev[5][3];
                 operand_b[8] = k4[5];
             end
@@ -381,8 +470,8 @@ module boxcar_snr (
     endgenerate
 
     always @(posedge clk) begin
-        issue_a <= issue & ~rst;
-        issue_p <= issue_a & ~rst;
+        issue_a <= issue & ~rst_back;
+        issue_p <= issue_a & ~rst_back;
         slot_a <= slot;
         slot_p <= slot_a;
     end
@@ -392,18 +481,19 @@ module boxcar_snr (
 
     always @(posedge clk) begin : allowed_widths
         integer m;
-        reg [1:0] lane;
+        reg [1:0] lane, lane_three;
 
         // the lane picks its slice by a mux, because an index times WIDTHS became a multiplier
-        lane = slot == 2'd3 ? 2'd2 : slot;
+        lane = slot_copy[9] == 2'd3 ? 2'd2 : slot_copy[9];
+        lane_three = slot_copy[10] == 2'd3 ? 2'd2 : slot_copy[10];
         for (m = 0; m < WIDTHS; m = m + 1)
             case (lane)
                 2'd0:    allowed_a[m] <= lane_widths[m];
                 2'd1:    allowed_a[m] <= lane_widths[WIDTHS + m];
                 default: allowed_a[m] <= lane_widths[2*WIDTHS + m];
             endcase
-        allowed_a[7] <= lane_widths[WIDTHS*3 + lane];
-        allowed_a[8] <= lane_widths[WIDTHS*3 + lane + 3];
+        allowed_a[7] <= lane_widths[WIDTHS*3 + lane_three];
+        allowed_a[8] <= lane_widths[WIDTHS*3 + lane_three + 3];
         allowed_a[9] <= lane_widths[WIDTHS*3 + 6];
         allowed_p <= allowed_a;
         allowed_s <= allowed_p;
@@ -430,7 +520,7 @@ module boxcar_snr (
     always @(posedge clk) begin : scale
         integer m;
 
-        issue_s <= issue_p & ~rst;
+        issue_s <= issue_p & ~rst_back;
         slot_s <= slot_p;
         for (m = 0; m < 10; m = m + 1)
             scaled[m] <= scale_snr(product[m]);
@@ -464,9 +554,9 @@ module boxcar_snr (
     reg        pair_valid, quad_valid, best_valid;
 
     always @(posedge clk) begin : tree
-        pair_valid <= issue_s & ~rst;
-        quad_valid <= pair_valid & ~rst;
-        best_valid <= quad_valid & ~rst;
+        pair_valid <= issue_s & ~rst_back;
+        quad_valid <= pair_valid & ~rst_back;
+        best_valid <= quad_valid & ~rst_back;
         pair_lane <= slot_s;
         quad_lane <= pair_lane;
         best_lane <= quad_lane;
@@ -485,13 +575,13 @@ module boxcar_snr (
     reg        last_valid, last_done;
 
     always @(posedge clk) begin : lane_three
-        last_valid <= issue_s & ~rst;
+        last_valid <= issue_s & ~rst_back;
         last_slot <= slot_s;
         last_pair <= stronger(key(allowed_s[7], scaled[7], {1'b0, slot_s}),
                               key(allowed_s[8], scaled[8], {1'b0, slot_s} + 3'd3));
         last_widest <= key(allowed_s[9], scaled[9], 3'd6);
 
-        last_done <= last_valid && last_slot == 2'd2 && !rst;
+        last_done <= last_valid && last_slot == 2'd2 && !rst_back;
         if (last_valid)
             last_best <= stronger(last_slot == 2'd0 ? last_widest : last_best, last_pair);
     end
@@ -526,7 +616,7 @@ module boxcar_snr (
     reg        v9;
 
     always @(posedge clk) begin
-        v9 <= best_valid && best_lane == 2'd2 && !rst;
+        v9 <= best_valid && best_lane == 2'd2 && !rst_back;
         if (best_valid) begin
             hit[best_lane] <= scored[best_lane] && !no_width && above;
             hit_code[3*best_lane +: 3] <= best_code;
@@ -539,22 +629,38 @@ module boxcar_snr (
         end
     end
 
-    assign pass_take = v9;
+    // the record fields leave their queue a clock before the result, so that the queue read
+    // does not reach the result queue's level
+    reg [PASS-1:0] pass_record;
+
+    assign pass_take = best_valid && best_lane == 2'd2;
+
+    always @(posedge clk)
+        if (pass_take)
+            pass_record <= pass_head;
+
     assign group_done = v9;
 
     // groups with a hit or a trial or block boundary go to the sifter
     localparam RESULT = 4 + 12 + 64 + PASS;
 
-    wire keep = v9 && (hit != 0 || pass_head[2] || pass_head[1]);
+    wire              keep = v9 && (hit != 0 || pass_record[2] || pass_record[1]);
+    wire [RESULT-1:0] result_head;
+    wire              result_valid = out_level != 0;
+    wire              raw_room;
 
     search_fifo #(.WIDTH(RESULT), .DEPTH(DEPTH)) result_fifo (
-        .clk(clk), .rst(rst),
-        .push(keep), .push_data({hit, hit_code, hit_snr, pass_head}),
-        .pop(raw_valid & raw_ready),
-        .pop_data({raw_hit, raw_wcode, raw_snr, raw_t, raw_d, raw_dmax, raw_t0,
-                   raw_block_start, raw_trial_end, raw_block_end}),
+        .clk(clk), .rst(rst_back),
+        .push(keep), .push_data({hit, hit_code, hit_snr, pass_record}),
+        .pop(result_valid & raw_room & ~rst_back), .pop_data(result_head),
         .level(out_level));
 
-    assign raw_valid = out_level != 0;
+    credit_tx #(.WIDTH(RESULT), .CREDITS(RAW_CREDITS)) raw_out (
+        .clk(clk), .rst(rst_back),
+        .in_valid(result_valid & ~rst_back), .in_ready(raw_room), .in_data(result_head),
+        .out_valid(raw_valid),
+        .out_data({raw_hit, raw_wcode, raw_snr, raw_t, raw_d, raw_dmax, raw_t0,
+                   raw_block_start, raw_trial_end, raw_block_end}),
+        .credit(raw_credit));
 
 endmodule

@@ -62,10 +62,8 @@ module degraded_runs (
     reg        flag;
     reg [31:0] j;
     reg        extend, to_wait;
-    reg        live_push, live_full, live_extend, wait_push, wait_join;
+    reg        live_push, live_full, wait_push, wait_join;
 
-    wire [31:0] new_first = drain ? wait_oldest[31:0] : j;
-    wire [31:0] new_last  = drain ? wait_oldest[63:32] : j;
     wire        apply     = state == APPLY;
     wire        drain_now = horizon_valid && wait_count != 0 && !earlier(horizon, wait_oldest[31:0]);
     wire        wait_full = wait_count == WAIT_DEPTH;
@@ -77,9 +75,53 @@ module degraded_runs (
             waiting[wait_tail] <= {j, j};
     end
 
-    always @(posedge clk) begin : apply_runs
-        integer i;
+    // the run table is written through enables planned a clock ahead, one set per run, with
+    // copies of the drain select, so that no decoded enable drives all four runs
+    wire       plan_push   = drain || (flag && !extend && !to_wait);
+    wire       plan_full   = live_count == 3'd4;
+    wire       plan_extend = !drain && flag && extend && wait_count == 0;
+    wire [1:0] drain_copy;
+    wire [2:0] run_write [0:3];
 
+    genvar run;
+    generate
+        for (run = 0; run < 2; run = run + 1) begin : g_drain
+            pipe_copy stage (.clk(clk), .d(drain), .q(drain_copy[run]));
+        end
+        for (run = 0; run < 4; run = run + 1) begin : g_run_write
+            pipe_copy #(.WIDTH(3)) stage (
+                .clk(clk),
+                .d({state == PLAN && plan_push && (plan_full ? run != 0 : live_count == run),
+                    state == PLAN && ((plan_push && (plan_full || live_count == run)) ||
+                                      (plan_extend && live_count == run + 1)),
+                    plan_push && plan_full && run != 3}),
+                .q(run_write[run]));
+        end
+    endgenerate
+
+    wire [31:0] new_first = drain_copy[0] ? wait_oldest[31:0] : j;
+    wire [31:0] new_last  = drain_copy[1] ? wait_oldest[63:32] : j;
+
+    // a full table shifts every run down by one and merges the two oldest
+    always @(posedge clk) begin
+        if (run_write[3][2])
+            run_first[3] <= new_first;
+        if (run_write[3][1])
+            run_last[3] <= new_last;
+    end
+
+    generate
+        for (run = 0; run < 3; run = run + 1) begin : g_shift
+            always @(posedge clk) begin
+                if (run_write[run][2])
+                    run_first[run] <= run_write[run][0] ? run_first[run+1] : new_first;
+                if (run_write[run][1])
+                    run_last[run] <= run_write[run][0] ? run_last[run+1] : new_last;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin : apply_runs
         if (rst) begin
             state <= IDLE;
             settled <= 1'b0;
@@ -110,9 +152,8 @@ module degraded_runs (
                 end
 
                 PLAN: begin
-                    live_push <= drain || (flag && !extend && !to_wait);
-                    live_full <= live_count == 4;
-                    live_extend <= !drain && flag && extend && wait_count == 0;
+                    live_push <= plan_push;
+                    live_full <= plan_full;
                     wait_push <= !drain && flag && !extend && to_wait && !wait_full;
                     wait_join <= !drain && flag && ((extend && wait_count != 0) ||
                                                     (!extend && to_wait && wait_full));
@@ -122,24 +163,8 @@ module degraded_runs (
                 APPLY: begin
                     state <= REST;
 
-                    // live table, full means the two oldest runs merge
-                    if (live_push && !live_full) begin
-                        run_first[live_count[1:0]] <= new_first;
-                        run_last[live_count[1:0]] <= new_last;
+                    if (live_push && !live_full)
                         live_count <= live_count + 1'b1;
-                    end else if (live_push) begin
-                        run_last[0] <= run_last[1];
-                        for (i = 1; i < 3; i = i + 1) begin
-                            run_first[i] <= run_first[i+1];
-                            run_last[i] <= run_last[i+1];
-                        end
-                        run_first[3] <= new_first;
-                        run_last[3] <= new_last;
-                    end
-
-                    // the open run is the newest one, waiting or live
-                    if (live_extend)
-                        run_last[live_count[1:0] - 2'd1] <= j;
 
                     if (drain) begin
                         wait_head <= wait_head + 1'b1;

@@ -1,11 +1,14 @@
 `include "frb_config.vh"
 
-module sifter (
+module sifter #(
+    parameter RAW_QUEUE = 8,
+    parameter CAND_CREDITS = 4
+) (
     input  wire         clk,
     input  wire         rst,
 
     input  wire         raw_valid,
-    output wire         raw_ready,
+    output wire         raw_credit,
     input  wire [3:0]   raw_hit,
     input  wire [11:0]  raw_wcode,
     input  wire [63:0]  raw_snr,
@@ -24,8 +27,8 @@ module sifter (
     input  wire [31:0]  deg_j,
     input  wire         deg_flag,
 
-    output reg          cand_valid,
-    input  wire         cand_ready,
+    output wire         cand_valid,
+    input  wire         cand_credit,
     output wire [14:0]  cand_d,
     output wire [14:0]  cand_dlo,
     output wire [14:0]  cand_dhi,
@@ -35,7 +38,7 @@ module sifter (
     output wire [2:0]   cand_wcode,
     output wire [15:0]  cand_snr,
     output wire [15:0]  cand_count,
-    output reg  [7:0]   cand_flags,
+    output wire [7:0]   cand_flags,
 
     output reg  [31:0]  dropped
 );
@@ -50,7 +53,55 @@ module sifter (
                      RELEASE_CHECK = 4'd9, RELEASE_PICK = 4'd10, RELEASE_WAIT = 4'd11,
                      DONE = 4'd12, COMPARE = 4'd13, RELEASE_TEST = 4'd14;
 
+    localparam RAW  = 4 + 12 + 64 + 32 + 15 + 15 + 32 + 3;
+    localparam CAND = 15 + 15 + 15 + 32 + 32 + 32 + 3 + 16 + 16 + 8;
+
+    genvar copy;
+
     reg [3:0] state;
+
+    // local reset tree
+    wire rst_table, rst_runs, rst_ports;
+
+    reset_copy reset_table (.clk(clk), .rst_in(rst), .rst(rst_table));
+    reset_copy reset_runs (.clk(clk), .rst_in(rst), .rst(rst_runs));
+    reset_copy reset_ports (.clk(clk), .rst_in(rst), .rst(rst_ports));
+
+    // settings and degraded reports enter a register
+    reg [7:0]  gap_in;
+    reg        time_invalid_in;
+    reg        deg_valid_in;
+    reg [31:0] deg_j_in;
+    reg        deg_flag_in;
+
+    always @(posedge clk) begin
+        gap_in <= gap;
+        time_invalid_in <= time_invalid;
+        deg_j_in <= deg_j;
+        deg_flag_in <= deg_flag;
+        deg_valid_in <= deg_valid & ~rst_runs;
+    end
+
+    // result records wait in the queue and are read from its head until the record is done
+    wire           head_valid;
+    wire [RAW-1:0] head;
+    wire [3:0]     head_hit;
+    wire [11:0]    head_wcode;
+    wire [63:0]    head_snr;
+    wire [31:0]    head_t, head_t0;
+    wire [14:0]    head_d, head_dmax;
+    wire           head_block_start, head_trial_end, head_block_end;
+
+    credit_rx #(.WIDTH(RAW), .DEPTH(RAW_QUEUE)) raw_queue (
+        .clk(clk), .rst(rst_ports),
+        .in_valid(raw_valid),
+        .in_data({raw_hit, raw_wcode, raw_snr, raw_t, raw_d, raw_dmax, raw_t0,
+                  raw_block_start, raw_trial_end, raw_block_end}),
+        .credit(raw_credit),
+        .out_valid(head_valid), .out_ready(state == DONE), .out_data(head));
+
+    assign {head_hit, head_wcode, head_snr, head_t, head_d, head_dmax, head_t0,
+            head_block_start, head_trial_end, head_block_end} = head;
 
     // cluster rows, with the used bits kept apart so that reset clears them
     (* ram_style = "distributed" *) reg [ROW-1:0] rows [0:ENTRIES-1];
@@ -115,7 +166,7 @@ module sifter (
     reg [3:0]  lanes;
     wire [1:0] lane = lanes[0] ? 2'd0 : lanes[1] ? 2'd1 : lanes[2] ? 2'd2 : 2'd3;
     reg [14:0] c_d;
-    reg [31:0] c_t, c_start, c_sweep, c_width;
+    reg [31:0] c_t, c_start, c_sweep;
     reg [2:0]  c_code;
     reg [15:0] c_snr;
 
@@ -158,14 +209,37 @@ module sifter (
     wire [IBITS-1:0] read_index = state == SCAN ? pick_index : state == LOAD ? join_index : release_index;
     wire [ROW-1:0]   read_row = rows[read_index];
 
+    // the row register is loaded in LOAD and RELEASE_CHECK, through four copies of a flag
+    // set on the way into them
+    wire       scan_done = scan_pick[IBITS] && !pick_valid && !a_valid && !b_valid && !j_valid;
+    wire       release_next = !release_pick[IBITS];
+    wire [3:0] row_load;
+
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : g_row_load
+            pipe_copy stage (
+                .clk(clk),
+                .d(!rst_table && ((state == SCAN && scan_done) || (state == RELEASE_READ && release_next))),
+                .q(row_load[copy]));
+        end
+    endgenerate
+
+    always @(posedge clk) begin : row_register
+        integer part;
+
+        for (part = 0; part < 4; part = part + 1)
+            if (row_load[part])
+                held_row[52*part +: 52] <= read_row[52*part +: 52];
+    end
+
     // degraded runs
     wire         runs_settled;
     wire [2:0]   run_count;
     wire [127:0] run_first, run_last;
 
     degraded_runs runs (
-        .clk(clk), .rst(rst),
-        .report_valid(deg_valid), .report_j(deg_j), .report_flag(deg_flag),
+        .clk(clk), .rst(rst_runs),
+        .report_valid(deg_valid_in), .report_j(deg_j_in), .report_flag(deg_flag_in),
         .horizon(horizon), .horizon_valid(horizon_valid), .settled(runs_settled),
         .live_count(run_count), .live_first(run_first), .live_last(run_last));
 
@@ -178,8 +252,22 @@ module sifter (
     // new values of a joined row
     wire [15:0]    join_count = `ROW_COUNT(held_row);
     wire [IBITS:0] free_pick = lowest(~used);
-    reg            lower_d, higher_d, lower_t, later_t, better, stronger, count_full;
+    reg            lower_d, higher_d, lower_t, later_t, stronger, count_full;
     reg            table_full;
+
+    // the best-member and joined-row selects each drive a whole row, so they come from
+    // copies that are formed in COMPARE and read in DECIDE
+    wire [1:0] better;
+    wire [3:0] joined;
+
+    generate
+        for (copy = 0; copy < 2; copy = copy + 1) begin : g_better
+            pipe_copy stage (.clk(clk), .d($signed(c_snr) > $signed(`ROW_SNR(held_row))), .q(better[copy]));
+        end
+        for (copy = 0; copy < 4; copy = copy + 1) begin : g_joined
+            pipe_copy stage (.clk(clk), .d(found), .q(joined[copy]));
+        end
+    endgenerate
 
     // release tests
     wire [14:0] release_dhi = `ROW_D_HI(held_row);
@@ -187,14 +275,15 @@ module sifter (
     reg         release_trials, release_times;
     reg  [3:0]  overlap;
 
-    assign raw_ready = state == DONE;
+    // released candidates leave through the credit register
+    wire cand_room;
+    wire cand_send = state == RELEASE_WAIT && release_now && cand_room;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_table) begin
             state <= IDLE;
             used <= 0;
             horizon_valid <= 1'b0;
-            cand_valid <= 1'b0;
             dropped <= 0;
             pick_valid <= 1'b0;
             a_valid <= 1'b0;
@@ -249,14 +338,14 @@ module sifter (
 
             case (state)
                 IDLE: begin
-                    if (raw_valid) begin
-                        if (raw_block_start) begin
-                            horizon <= raw_t0 + TBLOCK - 1;
+                    if (head_valid) begin
+                        if (head_block_start) begin
+                            horizon <= head_t0 + TBLOCK - 1;
                             horizon_valid <= 1'b1;
-                            block_gap <= gap;
-                            time_limit <= raw_t0 + TBLOCK - 64 - {24'd0, gap};
+                            block_gap <= gap_in;
+                            time_limit <= head_t0 + TBLOCK - 64 - {24'd0, gap_in};
                         end
-                        lanes <= raw_hit;
+                        lanes <= head_hit;
                         state <= NEXT;
                     end
                 end
@@ -264,13 +353,12 @@ module sifter (
                 NEXT: begin
                     if (lanes != 0) begin
                         lanes[lane] <= 1'b0;
-                        c_d <= raw_d;
-                        c_t <= raw_t + {30'd0, lane};
-                        c_code <= raw_wcode[3*lane +: 3];
-                        c_snr <= raw_snr[16*lane +: 16];
-                        c_width <= 32'd1 << raw_wcode[3*lane +: 3];
+                        c_d <= head_d;
+                        c_t <= head_t + {30'd0, lane};
+                        c_code <= head_wcode[3*lane +: 3];
+                        c_snr <= head_snr[16*lane +: 16];
                         state <= PREPARE;
-                    end else if (raw_trial_end) begin
+                    end else if (head_trial_end) begin
                         settle_wait <= 0;
                         state <= SETTLE;
                     end else begin
@@ -279,12 +367,12 @@ module sifter (
                 end
 
                 PREPARE: begin
-                    c_start <= c_t - c_width + 32'd1;
+                    c_start <= c_t - (32'd1 << c_code) + 32'd1;
                     state <= SWEEP;
                 end
 
                 SWEEP: begin
-                    c_sweep <= c_start - {17'd0, raw_dmax};
+                    c_sweep <= c_start - {17'd0, head_dmax};
                     scan_mask <= used;
                     found <= 1'b0;
                     weak_valid <= 1'b0;
@@ -292,12 +380,11 @@ module sifter (
                 end
 
                 SCAN: begin
-                    if (scan_pick[IBITS] && !pick_valid && !a_valid && !b_valid && !j_valid)
+                    if (scan_done)
                         state <= LOAD;
                 end
 
                 LOAD: begin
-                    held_row <= read_row;
                     state <= COMPARE;
                 end
 
@@ -306,7 +393,6 @@ module sifter (
                     higher_d <= c_d > `ROW_D_HI(held_row);
                     lower_t <= earlier(c_start, `ROW_T_LO(held_row));
                     later_t <= earlier(`ROW_T_HI(held_row), c_t);
-                    better <= $signed(c_snr) > $signed(`ROW_SNR(held_row));
                     stronger <= $signed(c_snr) > $signed(weak_snr);
                     count_full <= `ROW_COUNT(held_row) == 16'hffff;
                     table_full <= free_pick[IBITS];
@@ -332,7 +418,7 @@ module sifter (
                 end
 
                 RELEASE_READ: begin
-                    if (release_pick[IBITS]) begin
+                    if (!release_next) begin
                         state <= DONE;
                     end else begin
                         release_index <= release_pick[IBITS-1:0];
@@ -342,14 +428,13 @@ module sifter (
                 end
 
                 RELEASE_CHECK: begin
-                    held_row <= read_row;
                     state <= RELEASE_TEST;
                 end
 
                 RELEASE_TEST: begin : release_test
                     integer r;
 
-                    release_trials <= raw_block_end || release_reach <= {1'b0, raw_d};
+                    release_trials <= head_block_end || release_reach <= {1'b0, head_d};
                     release_times <= earlier(`ROW_T_HI(held_row), time_limit);
                     for (r = 0; r < 4; r = r + 1)
                         overlap[r] <= r < run_count && !earlier(run_last[32*r +: 32], `ROW_SWEEP(held_row)) &&
@@ -364,16 +449,10 @@ module sifter (
                 end
 
                 RELEASE_WAIT: begin
-                    if (!release_now) begin
+                    if (!release_now || cand_room)
                         state <= RELEASE_READ;
-                    end else if (!cand_valid) begin
-                        cand_valid <= 1'b1;
-                        cand_flags <= {6'd0, time_invalid, release_degraded};
+                    if (cand_send)
                         used[release_index] <= 1'b0;
-                    end else if (cand_ready) begin
-                        cand_valid <= 1'b0;
-                        state <= RELEASE_READ;
-                    end
                 end
 
                 DONE: begin
@@ -392,31 +471,39 @@ module sifter (
         higher_d ? c_d : `ROW_D_HI(held_row),
         lower_t ? c_start : `ROW_T_LO(held_row),
         later_t ? c_t : `ROW_T_HI(held_row),
-        better ? c_d : `ROW_BEST_D(held_row),
-        better ? c_t : `ROW_BEST_T(held_row),
-        better ? c_code : `ROW_CODE(held_row),
-        better ? c_sweep : `ROW_SWEEP(held_row),
-        better ? c_snr : `ROW_SNR(held_row),
+        better[0] ? c_d : `ROW_BEST_D(held_row),
+        better[0] ? c_t : `ROW_BEST_T(held_row),
+        better[0] ? c_code : `ROW_CODE(held_row),
+        better[1] ? c_sweep : `ROW_SWEEP(held_row),
+        better[1] ? c_snr : `ROW_SNR(held_row),
         count_full ? join_count : join_count + 16'd1);
     wire [ROW-1:0] fresh_row = pack(c_d, c_d, c_start, c_t, c_d, c_t, c_code, c_sweep, c_snr, 16'd1);
 
     assign write_enable = state == DECIDE && (found || !table_full || stronger);
 
+    wire [ROW-1:0] new_row;
+
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : g_new_row
+            assign new_row[52*copy +: 52] = joined[copy] ? joined_row[52*copy +: 52] : fresh_row[52*copy +: 52];
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (write_enable)
-            rows[write_index] <= found ? joined_row : fresh_row;
+            rows[write_index] <= new_row;
     end
 
-    // the released row stays in its register until the handshake is done
-    assign cand_d = `ROW_BEST_D(held_row);
-    assign cand_dlo = `ROW_D_LO(held_row);
-    assign cand_dhi = `ROW_D_HI(held_row);
-    assign cand_t = `ROW_BEST_T(held_row);
-    assign cand_tlo = `ROW_T_LO(held_row);
-    assign cand_thi = `ROW_T_HI(held_row);
-    assign cand_wcode = `ROW_CODE(held_row);
-    assign cand_snr = `ROW_SNR(held_row);
-    assign cand_count = `ROW_COUNT(held_row);
+    credit_tx #(.WIDTH(CAND), .CREDITS(CAND_CREDITS)) cand_out (
+        .clk(clk), .rst(rst_ports),
+        .in_valid(cand_send), .in_ready(cand_room),
+        .in_data({`ROW_BEST_D(held_row), `ROW_D_LO(held_row), `ROW_D_HI(held_row), `ROW_BEST_T(held_row),
+                  `ROW_T_LO(held_row), `ROW_T_HI(held_row), `ROW_CODE(held_row), `ROW_SNR(held_row),
+                  `ROW_COUNT(held_row), 6'd0, time_invalid_in, release_degraded}),
+        .out_valid(cand_valid),
+        .out_data({cand_d, cand_dlo, cand_dhi, cand_t, cand_tlo, cand_thi, cand_wcode, cand_snr,
+                   cand_count, cand_flags}),
+        .credit(cand_credit));
 
     `undef ROW_D_LO
     `undef ROW_D_HI

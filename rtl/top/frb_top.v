@@ -592,8 +592,38 @@ module frb_top (
 
     wire block_start = g_valid & g_ready & g_first & (g_d == 15'd0);
 
+    // the engine still hands its groups over with valid and ready, so a credit source stands
+    // at its output, reset through a copy as deep as the boxcar unit's own
+    localparam G_QUEUE = 16;
+    localparam GROUP = 64 + 32 + 15 + 15 + 32 + 3;
+
+    wire             group_rst, group_valid, g_credit, group_room;
+    wire [GROUP-1:0] group;
+    wire [63:0]      group_sum;
+    wire [31:0]      group_t, group_t0;
+    wire [14:0]      group_d, group_dmax;
+    wire             group_first, group_last, group_block_last;
+
+    assign g_ready = group_room & ~group_rst;
+
+    reset_copy u_group_source_rst (.clk(sys_clk), .rst_in(sys_rst_engine), .rst(group_rst));
+
+    credit_tx #(.WIDTH(GROUP), .CREDITS(G_QUEUE)) u_group_source (
+        .clk(sys_clk),
+        .rst(group_rst),
+        .in_valid(g_valid & ~group_rst),
+        .in_ready(group_room),
+        .in_data({g_sum, g_t, g_d, g_dmax, g_t0, g_first, g_last, g_block_last}),
+        .out_valid(group_valid),
+        .out_data(group),
+        .credit(g_credit)
+    );
+
+    assign {group_sum, group_t, group_d, group_dmax, group_t0, group_first, group_last,
+            group_block_last} = group;
+
     // boxcars, s/n and sifting
-    wire         raw_valid, raw_ready;
+    wire         raw_valid, raw_credit;
     wire [3:0]   raw_hit;
     wire [11:0]  raw_wcode;
     wire [63:0]  raw_snr;
@@ -601,24 +631,24 @@ module frb_top (
     wire [14:0]  raw_d, raw_dmax;
     wire         raw_block_start, raw_trial_end, raw_block_end;
 
-    boxcar_snr u_boxcar (
+    boxcar_snr #(.G_QUEUE(G_QUEUE)) u_boxcar (
         .clk(sys_clk),
         .rst(sys_rst_boxcar),
-        .g_valid(g_valid),
-        .g_ready(g_ready),
-        .g_sum(g_sum),
-        .g_t(g_t),
-        .g_d(g_d),
-        .g_dmax(g_dmax),
-        .g_t0(g_t0),
-        .g_first(g_first),
-        .g_last(g_last),
-        .g_block_last(g_block_last),
+        .g_valid(group_valid),
+        .g_credit(g_credit),
+        .g_sum(group_sum),
+        .g_t(group_t),
+        .g_d(group_d),
+        .g_dmax(group_dmax),
+        .g_t0(group_t0),
+        .g_first(group_first),
+        .g_last(group_last),
+        .g_block_last(group_block_last),
         .valid_from(valid_from),
         .threshold(threshold),
         .k_width(k_w),
         .raw_valid(raw_valid),
-        .raw_ready(raw_ready),
+        .raw_credit(raw_credit),
         .raw_hit(raw_hit),
         .raw_wcode(raw_wcode),
         .raw_snr(raw_snr),
@@ -631,7 +661,7 @@ module frb_top (
         .raw_block_end(raw_block_end)
     );
 
-    wire        sift_valid, sift_ready;
+    wire        sift_valid, cand_credit;
     wire [14:0] sift_d, sift_dlo, sift_dhi;
     wire [31:0] sift_t, sift_tlo, sift_thi;
     wire [2:0]  sift_wcode;
@@ -643,7 +673,7 @@ module frb_top (
         .clk(sys_clk),
         .rst(sys_rst_sifter),
         .raw_valid(raw_valid),
-        .raw_ready(raw_ready),
+        .raw_credit(raw_credit),
         .raw_hit(raw_hit),
         .raw_wcode(raw_wcode),
         .raw_snr(raw_snr),
@@ -660,7 +690,7 @@ module frb_top (
         .deg_j(deg_j),
         .deg_flag(deg_flag),
         .cand_valid(sift_valid),
-        .cand_ready(sift_ready),
+        .cand_credit(cand_credit),
         .cand_d(sift_d),
         .cand_dlo(sift_dlo),
         .cand_dhi(sift_dhi),
@@ -672,6 +702,32 @@ module frb_top (
         .cand_count(sift_count),
         .cand_flags(sift_flags),
         .dropped(dropped_clusters)
+    );
+
+    // the cutout reader still takes candidates with valid and ready, so a credit queue stands
+    // at its input, reset through a copy as deep as the sifter's own
+    localparam CAND = 15 + 15 + 15 + 32 + 32 + 32 + 3 + 16 + 16 + 8;
+
+    wire        released_rst, released_valid, released_ready;
+    wire [14:0] released_d, released_dlo, released_dhi;
+    wire [31:0] released_t, released_tlo, released_thi;
+    wire [2:0]  released_wcode;
+    wire [15:0] released_snr, released_count;
+    wire [7:0]  released_flags;
+
+    reset_copy u_cand_queue_rst (.clk(sys_clk), .rst_in(sys_rst_cutout), .rst(released_rst));
+
+    credit_rx #(.WIDTH(CAND), .DEPTH(4)) u_cand_queue (
+        .clk(sys_clk),
+        .rst(released_rst),
+        .in_valid(sift_valid),
+        .in_data({sift_d, sift_dlo, sift_dhi, sift_t, sift_tlo, sift_thi, sift_wcode, sift_snr,
+                  sift_count, sift_flags}),
+        .credit(cand_credit),
+        .out_valid(released_valid),
+        .out_ready(released_ready),
+        .out_data({released_d, released_dlo, released_dhi, released_t, released_tlo, released_thi,
+                   released_wcode, released_snr, released_count, released_flags})
     );
 
     // cutouts
@@ -691,18 +747,18 @@ module frb_top (
     cutout_reader u_cutout (
         .clk(sys_clk),
         .rst(sys_rst_cutout),
-        .cand_valid(sift_valid),
-        .cand_ready(sift_ready),
-        .cand_d(sift_d),
-        .cand_dlo(sift_dlo),
-        .cand_dhi(sift_dhi),
-        .cand_t(sift_t),
-        .cand_tlo(sift_tlo),
-        .cand_thi(sift_thi),
-        .cand_wcode(sift_wcode),
-        .cand_snr(sift_snr),
-        .cand_count(sift_count),
-        .cand_flags(sift_flags),
+        .cand_valid(released_valid),
+        .cand_ready(released_ready),
+        .cand_d(released_d),
+        .cand_dlo(released_dlo),
+        .cand_dhi(released_dhi),
+        .cand_t(released_t),
+        .cand_tlo(released_tlo),
+        .cand_thi(released_thi),
+        .cand_wcode(released_wcode),
+        .cand_snr(released_snr),
+        .cand_count(released_count),
+        .cand_flags(released_flags),
         .cp_valid(cand_valid),
         .cp_ready(cand_ready),
         .cp_num(cand_number),

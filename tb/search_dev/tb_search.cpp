@@ -27,6 +27,10 @@ struct Options {
     bool time_invalid = false;
     bool reset = false;       // a reset in the middle of one block
     bool corrupt = false;     // one sum differs between the model and the rtl
+    bool noise_only = false;  // no swept bursts
+    bool cluster = false;     // one block holds a bright burst across every trial
+    bool flat = false;        // threshold 8 and nominal K_w in every block
+    bool expect_stall = false;  // the group credits must run out at least once
     int gap = 8;
 };
 
@@ -81,6 +85,7 @@ struct Bench {
     size_t reset_group = 0;
 
     size_t raw_index = 0, released_index = 0;
+    uint64_t credit_stalls = 0;
     int errors = 0;
     uint64_t cycle = 0;
     int current_block = 0;
@@ -115,8 +120,11 @@ struct Bench {
             double value = 16384.0 + noise(local);
             int offset = i - centre_time;
             int spread = std::abs(trial - centre_trial);
-            if (offset >= 0 && offset < width + spread) value += peak / (1.0 + 0.3 * spread);
+            if (!options.noise_only && offset >= 0 && offset < width + spread) value += peak / (1.0 + 0.3 * spread);
             if (block % 5 == 3 && local() % 61 == 0) value = local() % 2 ? 65535.0 : 0.0;
+            // a burst of 12 samples at 4 sigma per sample in every trial of block 0, which
+            // forms one cluster of about a thousand members
+            if (options.cluster && block == 0 && i >= 80 && i < 92) value += 1024.0;
             (*sums)[i] = static_cast<uint16_t>(std::clamp(value, 0.0, 65535.0));
         }
     }
@@ -139,10 +147,10 @@ struct Bench {
             plan.t0 = options.start + static_cast<uint32_t>(block * config.tblock);
             plan.valid_from = block % 4 == 2 ? plan.t0 - 20 : options.start - 500;
             const int32_t thresholds[] = {8 * 256, 5 * 256, 3 * 256, 6 * 256};
-            plan.threshold = thresholds[block % 4];
+            plan.threshold = options.flat ? thresholds[0] : thresholds[block % 4];
             SearchSettings settings = SearchSettings::nominal(config);
             settings.gap = options.gap;
-            if (block % 3 == 1)
+            if (block % 3 == 1 && !options.flat)
                 for (auto& k : settings.k) k = k * 3 / 2;
             settings.threshold = plan.threshold;
             plan.k = settings.k;
@@ -237,7 +245,7 @@ struct Bench {
     }
 
     void check_raw() {
-        if (!(dut->raw_valid && dut->raw_ready)) return;
+        if (!dut->raw_valid) return;
         for (int lane = 0; lane < 4; ++lane) {
             if (!(dut->raw_hit >> lane & 1)) continue;
             RawCandidate got;
@@ -325,6 +333,7 @@ struct Bench {
         uint64_t last_report = 0;
         size_t last_seen = 0;
         int reset_left = -1;
+        uint64_t quiet_until = cycle + 4;
         const uint64_t limit = 4000000;
         while (cycle < limit) {
             // drive inputs for this cycle
@@ -364,6 +373,7 @@ struct Bench {
 
             // observe the transfers of this cycle
             bool took_group = dut->g_valid && dut->g_ready;
+            if (!in_reset && cycle > quiet_until && dut->g_valid && !dut->g_ready) ++credit_stalls;
             bool took_report = dut->deg_valid;
             if (!in_reset) {
                 check_raw();
@@ -373,6 +383,7 @@ struct Bench {
 
             if (in_reset) {
                 if (--reset_left < 0) skip_reset_block();
+                quiet_until = cycle + 4;
                 continue;
             }
             if (took_report) reports.pop_front();
@@ -409,12 +420,19 @@ struct Bench {
             error("%s: %ld of %ld", "released candidates seen", long(released_index), long(expected_released.size()));
         if (dut->dropped != expected_dropped)
             error("%s: %ld, model %ld", "dropped count", long(dut->dropped), long(expected_dropped));
+        if (options.expect_stall && credit_stalls == 0)
+            error("%s", "the group credits never ran out", 0, 0);
+
+        size_t largest = 0;
+        for (const auto& r : expected_released) largest = std::max<size_t>(largest, r.cluster.count);
 
         long flagged = 0;
         for (const auto& r : expected_released) flagged += r.flags & kFlagDegraded;
         std::printf("seed %llu: %zu raw and %zu released candidates (%ld degraded), %llu dropped, %llu cycles\n",
                     (unsigned long long)options.seed, expected_raw.size(), expected_released.size(), flagged,
                     (unsigned long long)expected_dropped, (unsigned long long)cycle);
+        std::printf("largest cluster %zu members, %llu cycles without a group credit\n", largest,
+                    (unsigned long long)credit_stalls);
         std::printf("%s: %d errors\n", errors ? "FAIL" : "PASS", errors);
         return errors ? 1 : 0;
     }
@@ -439,6 +457,10 @@ int main(int argc, char** argv) {
         else if (arg == "--time-invalid") options.time_invalid = true;
         else if (arg == "--reset") options.reset = true;
         else if (arg == "--corrupt") options.corrupt = true;
+        else if (arg == "--noise-only") options.noise_only = true;
+        else if (arg == "--cluster") options.cluster = true;
+        else if (arg == "--flat") options.flat = true;
+        else if (arg == "--expect-stall") options.expect_stall = true;
         else {
             std::printf("unknown option %s\n", arg.c_str());
             return 2;

@@ -458,7 +458,7 @@ module tb_top;
 
     always @(posedge sys_clk) begin
         since_sifter++;
-        if (dut.u_boxcar.raw_valid && !dut.u_boxcar.raw_ready)
+        if (dut.u_boxcar.result_valid && !dut.u_boxcar.raw_room)
             since_sifter = 0;
         if (dut.u_engine.g_valid && !dut.u_engine.g_ready) begin
             held = 1'b1;
@@ -479,7 +479,7 @@ module tb_top;
 
     // raw candidates as the boxcar unit gives them, in the model's format
     always @(posedge sys_clk) begin
-        if (dut.u_boxcar.raw_valid && dut.u_boxcar.raw_ready)
+        if (dut.u_boxcar.raw_valid)
             for (int i = 0; i < 4; i++)
                 if (dut.u_boxcar.raw_hit[i])
                     $fwrite(raw_fd, "%0d %0d %0d %0d %0d\n", dut.u_boxcar.raw_t0, dut.u_boxcar.raw_d,
@@ -489,7 +489,7 @@ module tb_top;
 
     // released candidates as the sifter gives them
     always @(posedge sys_clk) begin
-        if (dut.u_sifter.cand_valid && dut.u_sifter.cand_ready) begin
+        if (dut.u_sifter.cand_valid) begin
             $fwrite(cand_fd, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", dut.u_sifter.cand_d,
                     dut.u_sifter.cand_t, dut.u_sifter.cand_wcode, $signed(dut.u_sifter.cand_snr),
                     dut.u_sifter.cand_dlo, dut.u_sifter.cand_dhi, dut.u_sifter.cand_tlo,
