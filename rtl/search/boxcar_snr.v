@@ -199,7 +199,7 @@ module boxcar_snr #(
     wire [2:0] v2_1;
     wire [10:0] v2_2;
     wire [14:0] v3;
-    wire [1:0] k_load;
+    wire [3:0] k_load;
 
     pipe_copy v1_score_copy (.clk(clk), .d(v0_pass & ~rst_front), .q(v1_score));
 
@@ -217,7 +217,7 @@ module boxcar_snr #(
         for (copy = 0; copy < 15; copy = copy + 1) begin : g_v3
             pipe_copy stage (.clk(clk), .d(v2_2[0] & ~rst_front), .q(v3[copy]));
         end
-        for (copy = 0; copy < 2; copy = copy + 1) begin : g_k_load
+        for (copy = 0; copy < 4; copy = copy + 1) begin : g_k_load
             pipe_copy stage (.clk(clk), .d(v2_2[0] & start_2 & ~rst_front), .q(k_load[copy]));
         end
     endgenerate
@@ -389,7 +389,7 @@ module boxcar_snr #(
             for (i = 0; i < 4; i = i + 1)
                 if (v3[1 + 2 * code + i / 2])
                     dev[code][i] <= excess(box[code][i], code);
-            if (k_load[code / 4])
+            if (k_load[code / 2])
                 k4[code] <= block_k[18*code +: 18];
         end
     end
@@ -636,8 +636,7 @@ module boxcar_snr #(
     assign pass_take = best_valid && best_lane == 2'd2;
 
     always @(posedge clk)
-        if (pass_take)
-            pass_record <= pass_head;
+        pass_record <= pass_head;
 
     assign group_done = v9;
 

@@ -121,7 +121,59 @@ module degraded_runs (
         end
     endgenerate
 
-    always @(posedge clk) begin : apply_runs
+    always @(posedge clk) begin
+        can_drain <= drain_now;
+        settled <= state == IDLE && !can_drain && !have;
+
+        case (state)
+            IDLE: begin
+                drain <= can_drain;
+                flag <= report[32];
+                j <= report[31:0];
+                if (can_drain || have)
+                    state <= DECIDE;
+            end
+
+            DECIDE: begin
+                extend <= flag && open && any && j == next_j;
+                to_wait <= !horizon_valid || wait_count != 0 || earlier(horizon, j);
+                state <= PLAN;
+            end
+
+            PLAN: begin
+                live_push <= plan_push;
+                live_full <= plan_full;
+                wait_push <= !drain && flag && !extend && to_wait && !wait_full;
+                wait_join <= !drain && flag && ((extend && wait_count != 0) ||
+                                                (!extend && to_wait && wait_full));
+                state <= APPLY;
+            end
+
+            APPLY: begin
+                state <= REST;
+
+                if (live_push && !live_full)
+                    live_count <= live_count + 1'b1;
+
+                if (drain) begin
+                    wait_head <= wait_head + 1'b1;
+                    wait_count <= wait_count - 1'b1;
+                end else begin
+                    if (wait_push) begin
+                        wait_tail <= wait_tail + 1'b1;
+                        wait_count <= wait_count + 1'b1;
+                    end
+                    any <= 1'b1;
+                    open <= flag;
+                    next_j <= j + 32'd1;
+                end
+            end
+
+            default: begin
+                state <= IDLE;
+            end
+        endcase
+
         if (rst) begin
             state <= IDLE;
             settled <= 1'b0;
@@ -132,58 +184,6 @@ module degraded_runs (
             wait_count <= 0;
             any <= 1'b0;
             open <= 1'b0;
-        end else begin
-            can_drain <= drain_now;
-            settled <= state == IDLE && !can_drain && !have;
-
-            case (state)
-                IDLE: begin
-                    drain <= can_drain;
-                    flag <= report[32];
-                    j <= report[31:0];
-                    if (can_drain || have)
-                        state <= DECIDE;
-                end
-
-                DECIDE: begin
-                    extend <= flag && open && any && j == next_j;
-                    to_wait <= !horizon_valid || wait_count != 0 || earlier(horizon, j);
-                    state <= PLAN;
-                end
-
-                PLAN: begin
-                    live_push <= plan_push;
-                    live_full <= plan_full;
-                    wait_push <= !drain && flag && !extend && to_wait && !wait_full;
-                    wait_join <= !drain && flag && ((extend && wait_count != 0) ||
-                                                    (!extend && to_wait && wait_full));
-                    state <= APPLY;
-                end
-
-                APPLY: begin
-                    state <= REST;
-
-                    if (live_push && !live_full)
-                        live_count <= live_count + 1'b1;
-
-                    if (drain) begin
-                        wait_head <= wait_head + 1'b1;
-                        wait_count <= wait_count - 1'b1;
-                    end else begin
-                        if (wait_push) begin
-                            wait_tail <= wait_tail + 1'b1;
-                            wait_count <= wait_count + 1'b1;
-                        end
-                        any <= 1'b1;
-                        open <= flag;
-                        next_j <= j + 32'd1;
-                    end
-                end
-
-                default: begin
-                    state <= IDLE;
-                end
-            endcase
         end
     end
 

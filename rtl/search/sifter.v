@@ -103,6 +103,25 @@ module sifter #(
     assign {head_hit, head_wcode, head_snr, head_t, head_d, head_dmax, head_t0,
             head_block_start, head_trial_end, head_block_end} = head;
 
+    // the head holds until the record is done, so a copy taken on every clock equals it from
+    // the clock after IDLE on and keeps the queue read out of the adders
+    reg [11:0] record_wcode;
+    reg [63:0] record_snr;
+    reg [31:0] record_t;
+    reg [14:0] record_d, record_dmax;
+    reg        record_block_start, record_trial_end, record_block_end;
+
+    always @(posedge clk) begin
+        record_wcode <= head_wcode;
+        record_snr <= head_snr;
+        record_t <= head_t;
+        record_d <= head_d;
+        record_dmax <= head_dmax;
+        record_block_start <= head_block_start;
+        record_trial_end <= head_trial_end;
+        record_block_end <= head_block_end;
+    end
+
     // cluster rows, with the used bits kept apart so that reset clears them
     (* ram_style = "distributed" *) reg [ROW-1:0] rows [0:ENTRIES-1];
     reg [ENTRIES-1:0] used;
@@ -137,6 +156,15 @@ module sifter #(
         input [31:0] b;
         begin
             earlier = $signed(a - b) < 32'sd0;
+        end
+    endfunction
+
+    // s/n order in offset binary, one unsigned compare on a single carry chain
+    function above;
+        input [15:0] a;
+        input [15:0] b;
+        begin
+            above = {~a[15], a[14:0]} > {~b[15], b[14:0]};
         end
     endfunction
 
@@ -262,7 +290,7 @@ module sifter #(
 
     generate
         for (copy = 0; copy < 2; copy = copy + 1) begin : g_better
-            pipe_copy stage (.clk(clk), .d($signed(c_snr) > $signed(`ROW_SNR(held_row))), .q(better[copy]));
+            pipe_copy stage (.clk(clk), .d(above(c_snr, `ROW_SNR(held_row))), .q(better[copy]));
         end
         for (copy = 0; copy < 4; copy = copy + 1) begin : g_joined
             pipe_copy stage (.clk(clk), .d(found), .q(joined[copy]));
@@ -280,6 +308,180 @@ module sifter #(
     wire cand_send = state == RELEASE_WAIT && release_now && cand_room;
 
     always @(posedge clk) begin
+        // the release mask holds still for a clock before each use of its pick
+        release_pick <= lowest(release_mask);
+
+        // scan pipeline, one used row per clock
+        pick_valid <= state == SCAN && !scan_pick[IBITS];
+        pick_index <= scan_pick[IBITS-1:0];
+        if (state == SCAN)
+            scan_mask <= scan_mask & (scan_mask - 1'b1);
+
+        a_valid <= state == SCAN && pick_valid;
+        a_index <= pick_index;
+        a_d_lo <= `ROW_D_LO(read_row);
+        a_d_hi <= `ROW_D_HI(read_row);
+        a_t_lo <= `ROW_T_LO(read_row);
+        a_t_hi <= `ROW_T_HI(read_row);
+        a_snr <= `ROW_SNR(read_row);
+
+        b_valid <= a_valid;
+        b_index <= a_index;
+        b_snr <= a_snr;
+        b_dist <= a_dist;
+        b_above <= a_t_hi + 32'd1 - c_start;
+        b_below <= c_t - a_t_lo + 32'd1;
+
+        // running minimum of the best s/n, compared a clock ahead against both the
+        // current minimum and the row that may replace it
+        j_valid <= b_valid;
+        j_index <= b_index;
+        j_join <= b_join;
+        j_snr <= b_snr;
+        j_below_weak <= !weak_valid || above(weak_snr, b_snr);
+        j_below_last <= above(j_snr, b_snr);
+        last_taken <= j_weaker;
+
+        if (j_valid) begin
+            if (j_join && !found) begin
+                found <= 1'b1;
+                join_index <= j_index;
+            end
+            if (j_weaker) begin
+                weak_valid <= 1'b1;
+                weak_index <= j_index;
+                weak_snr <= j_snr;
+            end
+        end
+
+        case (state)
+            IDLE: begin
+                if (head_valid) begin
+                    if (head_block_start) begin
+                        horizon <= head_t0 + TBLOCK - 1;
+                        horizon_valid <= 1'b1;
+                        block_gap <= gap_in;
+                    end
+                    lanes <= head_hit;
+                    state <= NEXT;
+                end
+            end
+
+            NEXT: begin
+                if (record_block_start)
+                    time_limit <= horizon - 32'd63 - {24'd0, block_gap};
+                if (lanes != 0) begin
+                    lanes[lane] <= 1'b0;
+                    c_d <= record_d;
+                    c_t <= record_t + {30'd0, lane};
+                    c_code <= record_wcode[3*lane +: 3];
+                    c_snr <= record_snr[16*lane +: 16];
+                    state <= PREPARE;
+                end else if (record_trial_end) begin
+                    settle_wait <= 0;
+                    state <= SETTLE;
+                end else begin
+                    state <= DONE;
+                end
+            end
+
+            PREPARE: begin
+                c_start <= c_t - (32'd1 << c_code) + 32'd1;
+                state <= SWEEP;
+            end
+
+            SWEEP: begin
+                c_sweep <= c_start - {17'd0, record_dmax};
+                scan_mask <= used;
+                found <= 1'b0;
+                weak_valid <= 1'b0;
+                state <= SCAN;
+            end
+
+            SCAN: begin
+                if (scan_done)
+                    state <= LOAD;
+            end
+
+            LOAD: begin
+                state <= COMPARE;
+            end
+
+            COMPARE: begin
+                lower_d <= c_d < `ROW_D_LO(held_row);
+                higher_d <= c_d > `ROW_D_HI(held_row);
+                lower_t <= earlier(c_start, `ROW_T_LO(held_row));
+                later_t <= earlier(`ROW_T_HI(held_row), c_t);
+                stronger <= above(c_snr, weak_snr);
+                count_full <= `ROW_COUNT(held_row) == 16'hffff;
+                table_full <= free_pick[IBITS];
+                write_index <= found ? join_index : !free_pick[IBITS] ? free_pick[IBITS-1:0] : weak_index;
+                state <= DECIDE;
+            end
+
+            DECIDE: begin
+                if (!found && table_full)
+                    dropped <= dropped + 1'b1;
+                if (write_enable && !found)
+                    used[write_index] <= 1'b1;
+                state <= NEXT;
+            end
+
+            // the run table reports settled three clocks after a new horizon at the latest
+            SETTLE: begin
+                release_mask <= used;
+                if (settle_wait != 2'd3)
+                    settle_wait <= settle_wait + 1'b1;
+                else if (runs_settled)
+                    state <= RELEASE_READ;
+            end
+
+            RELEASE_READ: begin
+                if (!release_next) begin
+                    state <= DONE;
+                end else begin
+                    release_index <= release_pick[IBITS-1:0];
+                    release_mask[release_pick[IBITS-1:0]] <= 1'b0;
+                    state <= RELEASE_CHECK;
+                end
+            end
+
+            RELEASE_CHECK: begin
+                state <= RELEASE_TEST;
+            end
+
+            RELEASE_TEST: begin : release_test
+                integer r;
+
+                release_trials <= record_block_end || release_reach <= {1'b0, record_d};
+                release_times <= earlier(`ROW_T_HI(held_row), time_limit);
+                for (r = 0; r < 4; r = r + 1)
+                    overlap[r] <= r < run_count && !earlier(run_last[32*r +: 32], `ROW_SWEEP(held_row)) &&
+                                  !earlier(`ROW_BEST_T(held_row), run_first[32*r +: 32]);
+                state <= RELEASE_PICK;
+            end
+
+            RELEASE_PICK: begin
+                release_now <= release_trials && release_times;
+                release_degraded <= overlap != 0;
+                state <= RELEASE_WAIT;
+            end
+
+            RELEASE_WAIT: begin
+                if (!release_now || cand_room)
+                    state <= RELEASE_READ;
+                if (cand_send)
+                    used[release_index] <= 1'b0;
+            end
+
+            DONE: begin
+                state <= IDLE;
+            end
+
+            default: state <= IDLE;
+        endcase
+
+        // control state only, so that no datapath register waits on the reset
         if (rst_table) begin
             state <= IDLE;
             used <= 0;
@@ -289,179 +491,6 @@ module sifter #(
             a_valid <= 1'b0;
             b_valid <= 1'b0;
             j_valid <= 1'b0;
-        end else begin
-            // the release mask holds still for a clock before each use of its pick
-            release_pick <= lowest(release_mask);
-
-            // scan pipeline, one used row per clock
-            pick_valid <= state == SCAN && !scan_pick[IBITS];
-            pick_index <= scan_pick[IBITS-1:0];
-            if (state == SCAN)
-                scan_mask <= scan_mask & (scan_mask - 1'b1);
-
-            a_valid <= state == SCAN && pick_valid;
-            a_index <= pick_index;
-            a_d_lo <= `ROW_D_LO(read_row);
-            a_d_hi <= `ROW_D_HI(read_row);
-            a_t_lo <= `ROW_T_LO(read_row);
-            a_t_hi <= `ROW_T_HI(read_row);
-            a_snr <= `ROW_SNR(read_row);
-
-            b_valid <= a_valid;
-            b_index <= a_index;
-            b_snr <= a_snr;
-            b_dist <= a_dist;
-            b_above <= a_t_hi + 32'd1 - c_start;
-            b_below <= c_t - a_t_lo + 32'd1;
-
-            // running minimum of the best s/n, compared a clock ahead against both the
-            // current minimum and the row that may replace it
-            j_valid <= b_valid;
-            j_index <= b_index;
-            j_join <= b_join;
-            j_snr <= b_snr;
-            j_below_weak <= !weak_valid || $signed(b_snr) < $signed(weak_snr);
-            j_below_last <= $signed(b_snr) < $signed(j_snr);
-            last_taken <= j_weaker;
-
-            if (j_valid) begin
-                if (j_join && !found) begin
-                    found <= 1'b1;
-                    join_index <= j_index;
-                end
-                if (j_weaker) begin
-                    weak_valid <= 1'b1;
-                    weak_index <= j_index;
-                    weak_snr <= j_snr;
-                end
-            end
-
-            case (state)
-                IDLE: begin
-                    if (head_valid) begin
-                        if (head_block_start) begin
-                            horizon <= head_t0 + TBLOCK - 1;
-                            horizon_valid <= 1'b1;
-                            block_gap <= gap_in;
-                            time_limit <= head_t0 + TBLOCK - 64 - {24'd0, gap_in};
-                        end
-                        lanes <= head_hit;
-                        state <= NEXT;
-                    end
-                end
-
-                NEXT: begin
-                    if (lanes != 0) begin
-                        lanes[lane] <= 1'b0;
-                        c_d <= head_d;
-                        c_t <= head_t + {30'd0, lane};
-                        c_code <= head_wcode[3*lane +: 3];
-                        c_snr <= head_snr[16*lane +: 16];
-                        state <= PREPARE;
-                    end else if (head_trial_end) begin
-                        settle_wait <= 0;
-                        state <= SETTLE;
-                    end else begin
-                        state <= DONE;
-                    end
-                end
-
-                PREPARE: begin
-                    c_start <= c_t - (32'd1 << c_code) + 32'd1;
-                    state <= SWEEP;
-                end
-
-                SWEEP: begin
-                    c_sweep <= c_start - {17'd0, head_dmax};
-                    scan_mask <= used;
-                    found <= 1'b0;
-                    weak_valid <= 1'b0;
-                    state <= SCAN;
-                end
-
-                SCAN: begin
-                    if (scan_done)
-                        state <= LOAD;
-                end
-
-                LOAD: begin
-                    state <= COMPARE;
-                end
-
-                COMPARE: begin
-                    lower_d <= c_d < `ROW_D_LO(held_row);
-                    higher_d <= c_d > `ROW_D_HI(held_row);
-                    lower_t <= earlier(c_start, `ROW_T_LO(held_row));
-                    later_t <= earlier(`ROW_T_HI(held_row), c_t);
-                    stronger <= $signed(c_snr) > $signed(weak_snr);
-                    count_full <= `ROW_COUNT(held_row) == 16'hffff;
-                    table_full <= free_pick[IBITS];
-                    write_index <= found ? join_index : !free_pick[IBITS] ? free_pick[IBITS-1:0] : weak_index;
-                    state <= DECIDE;
-                end
-
-                DECIDE: begin
-                    if (!found && table_full)
-                        dropped <= dropped + 1'b1;
-                    if (write_enable && !found)
-                        used[write_index] <= 1'b1;
-                    state <= NEXT;
-                end
-
-                // the run table reports settled three clocks after a new horizon at the latest
-                SETTLE: begin
-                    release_mask <= used;
-                    if (settle_wait != 2'd3)
-                        settle_wait <= settle_wait + 1'b1;
-                    else if (runs_settled)
-                        state <= RELEASE_READ;
-                end
-
-                RELEASE_READ: begin
-                    if (!release_next) begin
-                        state <= DONE;
-                    end else begin
-                        release_index <= release_pick[IBITS-1:0];
-                        release_mask[release_pick[IBITS-1:0]] <= 1'b0;
-                        state <= RELEASE_CHECK;
-                    end
-                end
-
-                RELEASE_CHECK: begin
-                    state <= RELEASE_TEST;
-                end
-
-                RELEASE_TEST: begin : release_test
-                    integer r;
-
-                    release_trials <= head_block_end || release_reach <= {1'b0, head_d};
-                    release_times <= earlier(`ROW_T_HI(held_row), time_limit);
-                    for (r = 0; r < 4; r = r + 1)
-                        overlap[r] <= r < run_count && !earlier(run_last[32*r +: 32], `ROW_SWEEP(held_row)) &&
-                                      !earlier(`ROW_BEST_T(held_row), run_first[32*r +: 32]);
-                    state <= RELEASE_PICK;
-                end
-
-                RELEASE_PICK: begin
-                    release_now <= release_trials && release_times;
-                    release_degraded <= overlap != 0;
-                    state <= RELEASE_WAIT;
-                end
-
-                RELEASE_WAIT: begin
-                    if (!release_now || cand_room)
-                        state <= RELEASE_READ;
-                    if (cand_send)
-                        used[release_index] <= 1'b0;
-                end
-
-                DONE: begin
-                    state <= IDLE;
-                end
-
-                default: state <= IDLE;
-            endcase
-
         end
     end
 
