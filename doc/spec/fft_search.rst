@@ -221,7 +221,10 @@ Boxcars and S/N
 ``boxcar_snr`` takes a group of four trial sums every three clocks, back to back, and
 delivers one result record per group that holds a raw candidate or a trial or block
 boundary. ``sifter`` takes these records in order. ``search_fifo.v`` holds the queues
-and ``degraded_runs.v`` the degraded-run table of the sifter.
+and ``degraded_runs.v`` the degraded-run table of the sifter. Every stream between these
+units and their neighbours is a credit stream (``credit_tx`` at the source, ``credit_rx``
+at the sink), so every signal that crosses a unit boundary leaves a register and enters
+one.
 
 .. list-table:: Ports of ``boxcar_snr``
    :header-rows: 1
@@ -231,9 +234,10 @@ and ``degraded_runs.v`` the degraded-run table of the sifter.
      - Width
      - Meaning
    * - ``g_*``
-     - in, ``g_ready`` out
+     - in, ``g_credit`` out
      -
-     - trial-sum stream of *Unit interfaces*
+     - trial-sum stream of *Unit interfaces*, one credit returned per group taken from
+       the group queue
    * - ``valid_from``
      - in
      - 32
@@ -246,10 +250,11 @@ and ``degraded_runs.v`` the degraded-run table of the sifter.
      - in
      - 126
      - K_w for width code w on bits [18w + 17 : 18w], signed
-   * - ``raw_valid``, ``raw_ready``
+   * - ``raw_valid``, ``raw_credit``
      - out, in
      - 1
-     - result record handshake
+     - one result record in each clock with ``raw_valid``, one credit back per record
+       taken by the sifter
    * - ``raw_hit``
      - out
      - 4
@@ -268,8 +273,22 @@ and ``degraded_runs.v`` the degraded-run table of the sifter.
      - 1 each
      - first group of a block, last group of a trial, last group of a block
 
-The settings (``valid_from``, ``threshold``, ``k_width``) are taken with the first group of
-each block, the one with ``g_first`` set and ``g_d`` = 0.
+.. list-table:: Parameters of ``boxcar_snr``
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Content
+   * - ``G_QUEUE``
+     - 16
+     - depth of the group queue, equal to the engine's credits (``G_QUEUE`` of
+       ``frb_top``)
+   * - ``RAW_CREDITS``
+     - 8
+     - credits for the result stream, equal to ``RAW_QUEUE`` of the sifter
+
+The settings (``valid_from``, ``threshold``, ``k_width``) enter a register and are taken
+from it with the first group of each block, the one with ``g_first`` set and ``g_d`` = 0.
 
 Prefix sums and boxes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -345,12 +364,55 @@ the record is queued.
 Rate and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A group passes the unit in 17 clocks, from the clock in which it is taken to the clock
-in which its record can leave, so at most six groups are in flight. Only records
-with a hit or a boundary enter the 16-entry result queue. ``g_ready`` is registered and is
-high when three clocks have passed since the last group and the groups in flight plus the
-queued records leave at least two free entries. With an idle sifter this never stops a
-group that comes every three clocks.
+Groups enter a ``credit_rx`` queue of ``G_QUEUE`` entries. A group is taken from the queue
+into the pipeline, and its credit returns to the engine, when the registered ``ready`` is
+set. ``ready`` is set when three clocks have passed since the last group and the groups in
+the pipeline plus the queued results leave at least two of the 16 result entries free. A
+group passes the pipeline in 17 clocks, from the clock in which it is taken to the clock
+in which its record is queued, so at most six groups are in the pipeline. Because each
+group queues at most one record, and ``ready`` counts every group taken but not yet
+queued, the groups in the pipeline plus the queued records never exceed 15 and the result
+queue never overflows. Only records with a hit or a boundary are queued.
+
+The slack of the three boundaries is derived below. A credit stream has a round trip of
+six clocks: an entry sent in clock 0 is in the sink's input register in clock 1, can be
+taken from its queue in clock 3, and the credit of a take in clock 3 is registered at the
+sink in clock 4, at the source in clock 5 and can be spent in clock 6.
+
+.. list-table:: Boundaries of the search units
+   :header-rows: 1
+
+   * - Stream
+     - Source, sink
+     - Credits
+     - Slack
+   * - groups (``g_*``)
+     - engine ``credit_tx``, ``boxcar_snr`` queue
+     - 16
+     - The engine decides to issue a group L clocks before the group reaches its output
+       register (L = 19). A credit spent at a decision in clock c returns to the engine's
+       count in clock c + L + 6 and to its room register a clock later, and the next issue
+       slot that can use it is c + L + 8. At one group every three clocks that loop holds
+       (L + 8) / 3 groups, 9 for L = 19, and the engine keeps one credit unused, so 10
+       credits sustain the rate. 16 credits sustain it for L up to 37.
+   * - results (``raw_*``)
+     - ``boxcar_snr`` result queue and ``credit_tx``, ``sifter`` queue
+     - 8
+     - The sifter takes at most one record in three clocks (a record with a hit takes at
+       least 15), so two credits cover the round trip of six clocks and the other six
+       absorb bursts of records.
+   * - released candidates (``cand_*``)
+     - ``sifter`` ``credit_tx``, cutout reader queue
+     - 4
+     - Two releases are at least five clocks apart, so two credits cover the round trip
+       and 4 credits hold the sifter back only when the cutout reader has candidates
+       waiting.
+
+A slow sifter stops the engine without loss: its queue fills and returns no credits, the
+result queue then fills until ``ready`` stays low, the group queue fills with the groups
+that the engine had already issued, and the engine holds with no credit left. No stage
+sends without a credit or a free entry, so no entry is lost or repeated, and every stage
+resumes as credits return.
 
 Sifter
 ------
@@ -363,9 +425,9 @@ Sifter
      - Width
      - Meaning
    * - ``raw_*``
-     - in, ``raw_ready`` out
+     - in, ``raw_credit`` out
      -
-     - result records of ``boxcar_snr``
+     - result records of ``boxcar_snr``, one credit back per record done
    * - ``gap``
      - in
      - 8
@@ -379,13 +441,31 @@ Sifter
      - 1, 32, 1
      - one report per normalized sample: its index j and whether it is degraded
    * - ``cand_*``
-     - out, ``cand_ready`` in
+     - out, ``cand_credit`` in
      -
-     - released-candidate stream of *Unit interfaces*
+     - released-candidate stream of *Unit interfaces*, one candidate in each clock with
+       ``cand_valid``
    * - ``dropped``
      - out
      - 32
      - candidates dropped on a full table since reset
+
+.. list-table:: Parameters of ``sifter``
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Content
+   * - ``RAW_QUEUE``
+     - 8
+     - depth of the result queue, equal to ``RAW_CREDITS`` of ``boxcar_snr``
+   * - ``CAND_CREDITS``
+     - 4
+     - credits for the candidate stream, equal to the cutout reader's queue depth
+
+``gap``, ``time_invalid`` and the degraded reports enter a register before use. A record
+stays at the head of the result queue until the sifter is done with it, and its credit
+returns then.
 
 Table and candidate processing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,13 +482,11 @@ used rows, at most 27.
 
 At the end of a trial the sifter waits for the degraded-run table to settle, then reads
 each used row in index order into the same row register. A row that meets both release
-conditions leaves on the ``cand_*`` stream with its degraded flag and is freed. The stream
-fields other than ``cand_valid`` and ``cand_flags`` are taken from the row register, which
-holds until the handshake ends, so they are defined only while ``cand_valid`` is asserted. This takes five clocks per used row
-plus the output handshake. A record without hits or boundary costs nothing, and one with
-only a boundary costs three clocks plus its release pass. A full-size trial lasts 480
-clocks, so with a full table the engine is held back only when a trial yields more than
-about 14 candidates.
+conditions is copied with its flags into the output register of the candidate stream,
+when a credit is left, and is freed. This takes five clocks per used row. A record
+without hits or boundary costs nothing, and one with only a boundary costs three clocks
+plus its release pass. A full-size trial lasts 480 clocks, so with a full table the
+engine is held back only when a trial yields more than about 14 candidates.
 
 Degraded runs
 ~~~~~~~~~~~~~
@@ -421,6 +499,36 @@ a 16-entry queue and enters the live table of four runs when a later block moves
 horizon past its start. Applying the waiting runs one by one gives the same table as
 applying them as they came. The table handles one report or one waiting run every five
 clocks.
+
+Resets and fanout
+~~~~~~~~~~~~~~~~~
+
+Each unit resets from three local copies of its ``rst`` input (``reset_copy``, two
+registers each, kept through synthesis): in ``boxcar_snr`` one for the group queue and
+its ``ready``, one for the stage valids and the context queues, and one for the scoring
+valids, the result queue and the result ``credit_tx``, and in ``sifter`` one for the
+table state, one for the degraded-run table and one for the two stream ends. The units
+therefore leave reset two clocks after their copy in ``frb_top``. Only control state is
+reset: queue pointers and levels, credit counts, stage valids, the state machines, the
+used bits, ``dropped``, the run table's counts and pointers and the report valid. Sums,
+boxes, products, keys, the block settings, the cluster rows and the queue contents are
+not, because no group is scored before the first group of a block and no row or entry is
+read before it is written.
+
+Both ends of a credit stream must leave reset together. An entry sent in the first clock
+after the source leaves reset reaches the sink's input register one clock later, so the
+sink may leave reset at most one clock after the source. Every unit of the back end
+resets through a ``frb_top`` copy and a local ``reset_copy``, so the ends leave reset on
+the same edge. The engine also issues no group until a whole block has been written after
+the reset, many clocks later.
+
+A control net with more than about 64 loads is driven from kept copies (``pipe_copy``).
+In ``boxcar_snr`` these are the stage valids v0 to v3, the block-start load of the
+settings, the K_w load and the multiplier slot. Each copy enables or selects one lane
+pair or one width. In ``sifter`` they are the load of the row register (four copies of a
+flag set on the way into LOAD and RELEASE_CHECK), the joined-row and best-member selects
+(formed in COMPARE, read in DECIDE), and in the degraded-run table the drain select and
+one set of write enables per run, planned in PLAN and applied in APPLY.
 
 Decisions
 ---------
@@ -436,7 +544,8 @@ The contract leaves the points below open. They are settled as follows.
   processing.
 * ``time_invalid`` is an input of the sifter and sets flag bit 1 at release. The other
   flag bits are left to the packetizer.
-* The settings and G take effect at the first group of a block. G has 8 bits.
+* The settings and G take effect at the first group of a block, from the register that
+  they enter one clock earlier. G has 8 bits.
 * A block starts at the group with ``g_first`` set and ``g_d`` = 0.
 
 Verification
@@ -462,11 +571,19 @@ Verification
 The ``search-dev`` testbench drives bursts swept over nearby trials in noise of one
 sigma, thresholds of 3, 5, 6 and 8 sigma, scaled K_w, saturated sums, a valid-from index
 inside the sweeps, and degraded runs that first stay apart and later merge, with reports
-sent ahead of the sifter. Its runs cover groups every three clocks and with random gaps,
-random ``cand_ready``, a start near the 32-bit wrap of the time index, G of 0, 1 and 8
-(table full, replacement and drops), ``time_invalid`` and a reset in mid-block followed by
-a group in the first clock after it. A last run changes one trial sum on the RTL side
-only and must fail.
+sent ahead of the sifter. A ``credit_tx`` with 16 credits stands for the engine and a
+4-entry ``credit_rx`` for the cutout reader, each reset through its own ``reset_copy``.
+Its runs cover groups offered in every clock, every three clocks and with random gaps,
+random ready at the candidate queue, a start near the 32-bit wrap of the time index, G of
+0, 1 and 8 (table full, replacement and drops), ``time_invalid`` and a reset in mid-block
+followed by a group in the first clock in which the source takes one.
+
+The cluster run offers a group every three clocks, noise only, threshold 8 and nominal
+K_w in every block, and a burst of 12 samples at 4 sigma per sample in every trial of the
+first block. The burst forms one cluster of 950 members, the sifter holds the boxcar unit
+back, and the run must see the group credits run out while every raw and released
+candidate still equals the model's. The same run without the burst must fail that check.
+A last run changes one trial sum on the RTL side only and must fail.
 
 Not run here: the search units behind the real engine, a full-size block in simulation,
 a four-state simulation, and a case with more than 16 waiting runs.
@@ -474,55 +591,54 @@ a four-state simulation, and a case with more than 16 waiting runs.
 Resources and timing
 --------------------
 
-Each unit was synthesized and placed alone on 2026-12-21 by ``flow/ooc_fft.sh 1``,
-``flow/ooc_fft.sh 2``, ``flow/ooc_search.sh 1`` and ``flow/ooc_search.sh 2`` (Yosys
-``synth_ecp5 -nowidelut``, nextpnr-ecp5 0.11.1 ``--out-of-context --placer static``, two
-threads) in the full configuration. The target is 143 MHz for the FFT (a third above
-107.14 MHz) and 167 MHz for the search units. The resource figures are the same for both
-seeds.
+Each unit was synthesized and placed alone in the full configuration (Yosys
+``synth_ecp5 -nowidelut``, nextpnr-ecp5 0.11.1 ``--out-of-context --placer static``). The
+FFT was placed on 2026-12-21 by ``flow/ooc_fft.sh 1`` and ``flow/ooc_fft.sh 2`` on two
+threads, and the search units with their credit boundaries on 2026-12-22 by
+``flow/ooc_search.sh 1 2 3``, one thread per seed. The target is 143 MHz for the FFT (a
+third above 107.14 MHz) and 167 MHz for the search units. The resource figures are the
+same for every seed.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Fmax, seed 1 (MHz)
-     - Fmax, seed 2 (MHz)
+     - Fmax, seeds 1, 2, 3 (MHz)
      - Logic cells
      - Registers
      - RAM write cells
      - Block RAM
      - MULT18X18D
    * - ``fft_real512``
-     - 154.5
-     - 144.2
+     - 154.5, 144.2, not run
      - 6,757
      - 3,485
      - 92
      - 8
      - 32
    * - ``boxcar_snr``
-     - 175.6
-     - 174.0
-     - 3,530
-     - 2,536
-     - 105
+     - 175.1, 180.7, 183.4
+     - 3,906
+     - 3,276
+     - 138
      - 0
      - 10
    * - ``sifter``
-     - 177.1
-     - 179.0
-     - 3,022
-     - 1,188
-     - 77
+     - 181.3, 173.6, 173.0
+     - 3,190
+     - 1,764
+     - 122
      - 0
      - 0
 
 Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes both halves of every
 carry cell and the cells of distributed RAM. Two FFTs take about 13,500 logic cells,
-6,970 registers and 64 multipliers, and the two search units about 6,550 logic cells and
-3,724 registers. The register counts were halved from the first closure (7,847, 6,079 and
-2,268) by the memories and in-block multiplier registers described above, at a cost of
-261 logic cells in the FFT and none in the search units.
+6,970 registers and 64 multipliers, and the two search units about 7,100 logic cells and
+5,040 registers. The register counts of the FFT were halved from the first closure (7,847
+against 3,485) by the memories and in-block multiplier registers described above. The
+credit boundaries, the input registers of the settings and the copied control nets added
+649 registers and 41 RAM write cells to ``boxcar_snr`` and 576 registers and 45 RAM write
+cells to ``sifter`` (``runs/search-20261222``).
 
 The search units needed several placements to reach 167 MHz, first in their original form
 and again after the register reduction. Every run used seed 1 and the settings above, and
@@ -645,3 +761,44 @@ that were decoded in the clock that used them.
 The routing failure came with every unused multiplier input tied to a constant. Which pin
 could not be reached was not isolated, because the final form leaves the unused cascade,
 clock and reset inputs unconnected as Yosys does.
+
+The credit boundaries were placed in a second round, on seeds 1 to 3 side by side. The
+design before it already missed 167 MHz in ``boxcar_snr`` on seeds 1 and 3. Its seed 2
+ran on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fmax, seeds 1, 2, 3 (MHz)
+     - Limiting path
+     - Fix for the next run
+   * - ``boxcar_snr``
+     - 163.9, 180.1, 164.6
+     - context queue read into the result queue's level
+     - record fields read from the queue a clock before the result
+   * - ``boxcar_snr``
+     - 173.9, 168.9, 170.3
+     - product saturation into the S/N register, reach into the room bits, S/N into the
+       width tree
+     - none for timing, K_w load and record read without enables
+   * - ``boxcar_snr``
+     - 175.1, 180.7, 183.4
+     -
+     -
+   * - ``sifter``
+     - 177.1, 179.0, 172.3
+     - priority encoder of the scan mask, release tests
+     - none, the unit became a credit sink
+   * - ``sifter``
+     - 150.5, 162.2, 158.2
+     - result queue read through two adders into the time limit
+     - queue head copied into registers on every clock, time limit formed from the horizon
+   * - ``sifter``
+     - 170.1, 167.0, 177.2
+     - signed S/N compare into the best-member copies
+     - compare in offset binary on one carry chain
+   * - ``sifter``
+     - 181.3, 173.6, 173.0
+     -
+     -
