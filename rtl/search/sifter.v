@@ -122,6 +122,19 @@ module sifter #(
         record_block_end <= head_block_end;
     end
 
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst_table && state != IDLE &&
+            {record_wcode, record_snr, record_t, record_d, record_dmax, record_block_start,
+             record_trial_end, record_block_end} !=
+            {head_wcode, head_snr, head_t, head_d, head_dmax, head_block_start, head_trial_end,
+             head_block_end}) begin
+            $error("%m: record copy differs from the queue head");
+            $stop;
+        end
+    end
+`endif
+
     // cluster rows, with the used bits kept apart so that reset clears them
     (* ram_style = "distributed" *) reg [ROW-1:0] rows [0:ENTRIES-1];
     reg [ENTRIES-1:0] used;
