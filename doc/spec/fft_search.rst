@@ -375,9 +375,10 @@ queued, the groups in the pipeline plus the queued records never exceed 15 and t
 queue never overflows. Only records with a hit or a boundary are queued.
 
 The slack of the three boundaries is derived below. A credit stream has a round trip of
-six clocks: an entry sent in clock 0 is in the sink's input register in clock 1, can be
-taken from its queue in clock 3, and the credit of a take in clock 3 is registered at the
-sink in clock 4, at the source in clock 5 and can be spent in clock 6.
+six clocks: an entry sent in clock 0 is on the wire in clock 1, in the sink's input
+register in clock 2 and can be taken from its queue in clock 3, and the credit of a take
+in clock 3 is registered at the sink in clock 4, at the source in clock 5 and can be spent
+in clock 6.
 
 .. list-table:: Boundaries of the search units
    :header-rows: 1
@@ -399,7 +400,7 @@ sink in clock 4, at the source in clock 5 and can be spent in clock 6.
      - ``boxcar_snr`` result queue and ``credit_tx``, ``sifter`` queue
      - 8
      - The sifter takes at most one record in three clocks (a record with a hit takes at
-       least 15), so two credits cover the round trip of six clocks and the other six
+       least ten), so two credits cover the round trip of six clocks and the other six
        absorb bursts of records.
    * - released candidates (``cand_*``)
      - ``sifter`` ``credit_tx``, cutout reader queue
@@ -516,11 +517,12 @@ not, because no group is scored before the first group of a block and no row or 
 read before it is written.
 
 Both ends of a credit stream must leave reset together. An entry sent in the first clock
-after the source leaves reset reaches the sink's input register one clock later, so the
-sink may leave reset at most one clock after the source. Every unit of the back end
-resets through a ``frb_top`` copy and a local ``reset_copy``, so the ends leave reset on
-the same edge. The engine also issues no group until a whole block has been written after
-the reset, many clocks later.
+after the source leaves reset is taken into the sink's input register at the end of the
+next clock, so the sink may leave reset at most one clock after the source. The engine and
+the cutout reader must therefore take their stream ends through the same depth of reset
+copies, a ``frb_top`` copy and a local ``reset_copy``, so that every end leaves reset on the
+same edge. The engine also issues no group until a whole block has been written after the
+reset, many clocks later.
 
 A control net with more than about 64 loads is driven from kept copies (``pipe_copy``).
 In ``boxcar_snr`` these are the stage valids v0 to v3, the block-start load of the
@@ -537,7 +539,8 @@ The contract leaves the points below open. They are settled as follows.
 
 * A report must come before the ring writer reports its sample as written, and reports
   must be at least five clocks apart. A tap of the normalizer output at channel 0 meets
-  both.
+  both, also with the input register of the sifter, because the ring reports a sample
+  written only after its other 255 channels.
 * If more than 16 runs wait beyond the horizon, a new run is joined to the newest waiting
   run. This only widens an interval, so it can add a degraded flag but never remove one.
   The model does not do this, and it needs more than 16 degraded runs within one block of
@@ -583,7 +586,9 @@ K_w in every block, and a burst of 12 samples at 4 sigma per sample in every tri
 first block. The burst forms one cluster of 950 members, the sifter holds the boxcar unit
 back, and the run must see the group credits run out while every raw and released
 candidate still equals the model's. The same run without the burst must fail that check.
-A last run changes one trial sum on the RTL side only and must fail.
+A last run changes one trial sum on the RTL side only and must fail. In every simulation
+the sifter stops with an error when its record copy differs from the queue head in any
+state but IDLE, and each ``credit_rx`` when an entry arrives at a full queue.
 
 Not run here: the search units behind the real engine, a full-size block in simulation,
 a four-state simulation, and a case with more than 16 waiting runs.
