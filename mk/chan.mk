@@ -3,6 +3,7 @@ CHAN_MODEL := $(BUILD)/model/libfrbmodel.a
 CHAN_LINT_MODULES := chan/chan_join chan/pfb_coeffs chan/pfb_fir chan/power_integrate sys/normalize \
                      sys/norm_mult
 CHAN_VFLAGS := -Irtl/include -Irtl/lib -Irtl/chan -Irtl/sys
+CHAN_LIB := rtl/lib/credit_rx.v rtl/lib/credit_tx.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v
 
 .PHONY: lint-chan fir-dev-run power-dev-run norm-dev-run norm-dev-full-run ooc-chan
 
@@ -12,8 +13,9 @@ lint-chan:
 	set -e; for config in "" "-DFRB_REDUCED"; do \
 		for module in $(CHAN_LINT_MODULES); do \
 			echo "lint $$module $$config"; \
-			files=$$(printf '%s\n' rtl/$$module.v rtl/lib/sync_bit.v rtl/sys/norm_mult.v | sort -u); \
-			verilator --lint-only -Wall $$config $(CHAN_VFLAGS) --top-module $$(basename $$module) $$files; \
+			files=$$(printf '%s\n' rtl/$$module.v rtl/lib/sync_bit.v rtl/sys/norm_mult.v $(CHAN_LIB) | sort -u); \
+			verilator --lint-only -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET $$config $(CHAN_VFLAGS) \
+				--top-module $$(basename $$module) $$files; \
 			iverilog -g2005 $$config -Irtl/include -s $$(basename $$module) -o $(CHAN_BUILD)/lint.vvp $$files; \
 		done; \
 	done
@@ -35,7 +37,7 @@ endef
 
 FIR_DEV_RTL := rtl/chan/chan_join.v rtl/chan/pfb_coeffs.v rtl/chan/pfb_fir.v
 POWER_DEV_RTL := rtl/chan/power_integrate.v rtl/lib/sync_bit.v
-NORM_DEV_RTL := rtl/sys/normalize.v rtl/sys/norm_mult.v
+NORM_DEV_RTL := rtl/sys/normalize.v rtl/sys/norm_mult.v $(CHAN_LIB)
 
 $(eval $(call chan_tb,fir_dev,fir_dev,$(FIR_DEV_RTL),))
 $(eval $(call chan_tb,power_dev,power_dev,$(POWER_DEV_RTL),-DFRB_REDUCED))

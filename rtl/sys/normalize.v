@@ -6,7 +6,7 @@ module normalize (
     input  wire [4:0]  norm_shift,
 
     input  wire        spec_valid,
-    output wire        spec_ready,
+    output wire        spec_credit,
     input  wire [7:0]  spec_k,
     input  wire [31:0] spec_ia,
     input  wire [31:0] spec_ib,
@@ -15,7 +15,7 @@ module normalize (
     input  wire        spec_valid_b,
 
     output wire        norm_valid,
-    input  wire        norm_ready,
+    input  wire        norm_credit,
     output wire [7:0]  norm_k,
     output wire [7:0]  norm_x,
     output wire [31:0] norm_j,
@@ -28,19 +28,43 @@ module normalize (
     output reg         mode_warm,
 
     output wire [1:0]  status_frozen,
-    output wire        status_measuring,
+    output reg         status_measuring,
     output reg  [16:0] status_factor
 );
 
     localparam [1:0] MODE_NONE = 2'd0, MODE_DUAL = 2'd1, MODE_A = 2'd2, MODE_B = 2'd3;
     localparam [2:0] IDLE = 3'd0, PASS = 3'd1, DRAIN = 3'd2, FINISH = 3'd3, MULTIPLY = 3'd4,
                      DIVIDE = 3'd5, SETTLE = 3'd6;
-    // the full configuration has about 100 cycles per channel and works through one record
-    // at a time with a shared datapath. the reduced one takes a record every third cycle
-    // into a beat pipeline with six root units.
-    localparam SERIAL = `FRB_INT_LOG2 >= 14;
-    localparam OUT_LOG2 = SERIAL ? 4 : 5;
+    // a root unit takes a job every 18 cycles. the reduced configuration takes a record
+    // every third cycle and needs six units, the full one has about 100 cycles per record
+    // and one unit.
+    localparam UNITS = (`FRB_INT_LOG2 >= 14) ? 1 : 6;
+    localparam OUT_LOG2 = (UNITS > 1) ? 5 : 4;
     localparam OUT_DEPTH = 1 << OUT_LOG2;
+
+    // local reset copies
+    wire control_rst, pipe_rst, root_rst;
+
+    reset_copy u_control_rst (.clk(clk), .rst_in(rst), .rst(control_rst));
+    reset_copy u_pipe_rst (.clk(clk), .rst_in(rst), .rst(pipe_rst));
+    reset_copy u_root_rst (.clk(clk), .rst_in(rst), .rst(root_rst));
+
+    // input queue. its credit end takes the unit's reset as it enters, like the power
+    // unit's end, so that both leave reset on the same edge.
+    wire        spec_take;
+    wire        record_valid;
+    wire [7:0]  record_k;
+    wire [31:0] record_ia, record_ib, record_j;
+    wire        record_valid_a, record_valid_b;
+
+    credit_rx #(.WIDTH(106), .DEPTH(8)) u_input (
+        .clk(clk), .rst(rst),
+        .in_valid(spec_valid),
+        .in_data({spec_valid_b, spec_valid_a, spec_j, spec_ib, spec_ia, spec_k}),
+        .credit(spec_credit),
+        .out_valid(record_valid), .out_ready(spec_take),
+        .out_data({record_valid_b, record_valid_a, record_j, record_ib, record_ia, record_k})
+    );
 
     // polarization state
     reg  [15:0] count_a, count_b;
@@ -54,7 +78,6 @@ module normalize (
     reg  [39:0] mean_returning, mean_surviving;
 
     assign status_frozen = frozen;
-    assign status_measuring = measured != 5'd0;
 
     function [4:0] bit_length;
         input [15:0] value;
@@ -68,7 +91,8 @@ module normalize (
     endfunction
 
     // derived from the counts over two register stages, so a pass starts at least three
-    // cycles after the counts change
+    // cycles after the counts change. the register value takes one stage more.
+    reg  [4:0]  shift_in;
     reg  [4:0]  length_a, length_b;
     reg  [16:0] warm_level;
     reg  [4:0]  shift_now;
@@ -77,8 +101,11 @@ module normalize (
     reg         warm_a, warm_b;
     reg         none_a, none_b;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk)
+        shift_in <= norm_shift;
+
+    always @(posedge clk) begin
+        if (control_rst) begin
             length_a <= 5'd0;
             length_b <= 5'd0;
             warm_level <= 17'h1ffff;
@@ -94,8 +121,8 @@ module normalize (
         end else begin
             length_a <= bit_length(count_a);
             length_b <= bit_length(count_b);
-            warm_level <= (norm_shift <= 5'd16) ? (17'd1 << norm_shift) : 17'h1ffff;
-            shift_now <= norm_shift;
+            warm_level <= (shift_in <= 5'd16) ? (17'd1 << shift_in) : 17'h1ffff;
+            shift_now <= shift_in;
             count_a_q <= count_a;
             count_b_q <= count_b;
 
@@ -109,7 +136,7 @@ module normalize (
     end
 
     // mode of the next integrated sample
-    wire       both = spec_valid_a & spec_valid_b;
+    wire       both = record_valid_a & record_valid_b;
     wire       start_measure = both & (measured == 5'd0) & (frozen[0] != frozen[1]);
     wire       returning_next = start_measure ? frozen[1] : returning;
     wire       measure_mode = start_measure | (both & (measured != 5'd0));
@@ -130,10 +157,10 @@ module normalize (
                 mode_next = warm_a ? MODE_A : MODE_B;
                 refresh_next = 2'b11;
             end
-        end else if (spec_valid_a) begin
+        end else if (record_valid_a) begin
             mode_next = MODE_A;
             refresh_next = 2'b01;
-        end else if (spec_valid_b) begin
+        end else if (record_valid_b) begin
             mode_next = MODE_B;
             refresh_next = 2'b10;
         end else begin
@@ -165,16 +192,17 @@ module normalize (
     wire        pipe_busy;
     wire        record_ready;
 
-    wire decide = (state == IDLE) & spec_valid & (spec_k == 8'd0);
-    wire stray = (state == IDLE) & spec_valid & (spec_k != 8'd0);
+    wire decide = (state == IDLE) & record_valid & (record_k == 8'd0);
+    wire stray = (state == IDLE) & record_valid & (record_k != 8'd0);
     wire skipping = (state == PASS) & (pass_mode == MODE_NONE);
-    wire take = (state == PASS) & (pass_mode != MODE_NONE) & spec_valid & record_ready &
+    wire take = (state == PASS) & (pass_mode != MODE_NONE) & record_valid & record_ready &
                 (reserved < OUT_DEPTH);
     wire output_pop;
 
-    assign spec_ready = stray | (skipping & spec_valid) | take;
+    // nothing is taken from the queue while the pass control is in reset
+    assign spec_take = ~control_rst & (stray | (skipping & record_valid) | take);
 
-    wire accept_last = spec_ready & spec_valid & (spec_k == 8'd255) & (state == PASS);
+    wire accept_last = spec_take & (record_k == 8'd255) & (state == PASS);
 
     // gain ratio of a finished measurement
     reg  [71:0] product_n, product_d;
@@ -192,8 +220,8 @@ module normalize (
     wire [40:0] next_d = {1'b0, product_d[71:32]} +
                          (multiplier_d[0] ? {1'b0, mean_returning} : 41'd0);
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (control_rst) begin
             state <= IDLE;
             frozen <= 2'b00;
             measured <= 5'd0;
@@ -201,9 +229,11 @@ module normalize (
             pending <= 1'b0;
             pass_mode <= MODE_NONE;
             mode_valid <= 1'b0;
+            status_measuring <= 1'b0;
             status_factor <= 17'd0;
         end else begin
             mode_valid <= 1'b0;
+            status_measuring <= measured != 5'd0;
 
             case (state)
                 IDLE: if (decide) begin
@@ -216,9 +246,9 @@ module normalize (
                     measuring <= measuring_next;
                     final_pass <= final_next;
                     pass_warm <= warm_next;
-                    pass_j <= spec_j;
+                    pass_j <= record_j;
                     mode_valid <= 1'b1;
-                    mode_j <= spec_j;
+                    mode_j <= record_j;
                     mode <= mode_next;
                     mode_warm <= warm_next;
 
@@ -236,11 +266,11 @@ module normalize (
                             if (final_next)
                                 frozen[returning_next] <= 1'b0;
                         end
-                    end else if (spec_valid_a | spec_valid_b) begin
+                    end else if (record_valid_a | record_valid_b) begin
                         measured <= 5'd0;
-                        frozen[spec_valid_b] <= 1'b0;
-                        if (spec_valid_a ? warm_b : warm_a)
-                            frozen[spec_valid_a] <= 1'b1;
+                        frozen[record_valid_b] <= 1'b0;
+                        if (record_valid_a ? warm_b : warm_a)
+                            frozen[record_valid_a] <= 1'b1;
                     end
                 end
 
@@ -288,8 +318,8 @@ module normalize (
     // update counts, saturating, once per pass
     reg grow_a, grow_b;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (control_rst) begin
             grow_a <= 1'b0;
             grow_b <= 1'b0;
             count_a <= 16'd0;
@@ -403,885 +433,578 @@ module normalize (
     wire        result_valid;
     wire [49:0] result_entry;
 
-    generate
-    if (!SERIAL) begin : g_pipeline
-        // a root unit takes a job every 18 cycles, so six units serve a record every third
-        // cycle
-        localparam UNITS = 6;
-        localparam [4:0] SPACING = 18 / UNITS - 1;
-
-        reg  [4:0]  spacing;
-
-        always @(posedge clk or posedge rst) begin
-            if (rst)
-                spacing <= 5'd0;
-            else if (take)
-                spacing <= SPACING;
-            else if (spacing != 5'd0)
-                spacing <= spacing - 1'b1;
-        end
-
-        assign record_ready = spacing == 5'd0;
-
-        // beats: every taken record becomes an A beat and, one cycle later, a B beat
-        reg         second;
-        reg  [7:0]  hold_k;
-        reg  [31:0] hold_ib;
-
-        always @(posedge clk or posedge rst) begin
-            if (rst)
-                second <= 1'b0;
-            else
-                second <= take;
-        end
-
-        always @(posedge clk) begin
-            if (take) begin
-                hold_k <= spec_k;
-                hold_ib <= spec_ib;
-            end
-        end
-
-        wire        beat_0 = take | second;
-        wire        pol_0 = second;
-        wire [7:0]  k_0 = second ? hold_k : spec_k;
-        wire [31:0] power_0 = second ? hold_ib : spec_ia;
-
-        // beat pipeline
-        localparam LAST = 18;
-
-        reg  [LAST:1] valid;
-        reg         pol [1:LAST];
-        reg  [7:0]  k_1, k_8, k_9, k_17;
-        reg  [31:0] power_1, power_8, power_9, power_17;
-
-        integer stage;
-
-        // long pass-through delays are lines in distributed RAM, to save flip-flops. a line is
-        // written every cycle and read D - 1 entries behind the write, with a register after
-        // the read, so it delays by exactly D cycles only because the beat pipeline never stalls.
-        reg  [3:0]  line_write;
-
-        always @(posedge clk or posedge rst) begin
-            if (rst)
-                line_write <= 4'd0;
-            else
-                line_write <= line_write + 1'b1;
-        end
-
-        reg  [39:0] early_line [0:15];
-        reg  [39:0] late_line [0:15];
-
-        always @(posedge clk) begin
-            early_line[line_write] <= {k_1, power_1};
-            {k_8, power_8} <= early_line[line_write - 4'd6];
-            k_9 <= k_8;
-            power_9 <= power_8;
-            late_line[line_write] <= {k_9, power_9};
-            {k_17, power_17} <= late_line[line_write - 4'd7];
-        end
-
-        always @(posedge clk or posedge rst) begin
-            if (rst)
-                valid <= {LAST{1'b0}};
-            else
-                valid <= {valid[LAST-1:1], beat_0};
-        end
-
-        always @(posedge clk) begin
-            pol[1] <= pol_0;
-            k_1 <= k_0;
-            power_1 <= power_0;
-            for (stage = 2; stage <= LAST; stage = stage + 1)
-                pol[stage] <= pol[stage-1];
-        end
-
-        assign pipe_busy = beat_0 | (|valid) | write_en;
-        assign sum_valid = valid[1];
-        assign sum_pol = pol[1];
-        assign sum_power = power_1;
-        assign stats_addr = {k_0, pol_0};
-        assign statistics_written = valid[LAST];
-
-        // stages 2 and 3: statistics as stored, zero before the first update
-        reg  [87:0] stats_2;
-        reg  [39:0] mean_3;
-        reg  [47:0] var_3;
-        reg         rescale_3;
-
-        wire [39:0] mean_2 = empty[pol[2]] ? 40'd0 : stats_2[39:0];
-        wire [47:0] var_2 = empty[pol[2]] ? 48'd0 : stats_2[87:40];
-
-        always @(posedge clk) begin
-            stats_2 <= stats_q;
-            mean_3 <= mean_2;
-            var_3 <= var_2;
-            rescale_3 <= rescaling & (pol[2] == rescale_pol);
-        end
-
-        // stages 4 to 9, rescale in 17-bit pieces. a multiplier takes the value that its stage
-        // register takes, so its product is there one stage later.
-        reg  [39:0] mean_7;
-        reg  [47:0] var_7;
-        reg  [87:0] held_line [0:15];
-        reg         rescale_4, rescale_5, rescale_6, rescale_7;
-        wire [35:0] mean_part_4 [0:2];
-        wire [35:0] var_part_4 [0:2];
-        reg  [56:0] mean_c_5;
-        reg  [39:0] mean_r_6, mean_r_7;
-        wire [35:0] var_part_7 [0:2];
-        reg  [39:0] mean_8;
-        reg  [32:0] above_8;
-        reg  signed [33:0] below_8;
-        wire [39:0] mean_7_pick = rescale_7 ? mean_r_7 : mean_7;
-        reg  [47:0] var_8;
-        reg         rescale_8;
-        reg  [64:0] var_c_5;
-        reg  [65:0] var_cc_8;
-
-        norm_mult mean_mult_0 (.clk(clk), .a({1'b0, mean_2[16:0]}), .b({1'b0, factor}), .p(mean_part_4[0]));
-        norm_mult mean_mult_1 (.clk(clk), .a({1'b0, mean_2[33:17]}), .b({1'b0, factor}), .p(mean_part_4[1]));
-        norm_mult mean_mult_2 (.clk(clk), .a({12'd0, mean_2[39:34]}), .b({1'b0, factor}), .p(mean_part_4[2]));
-        norm_mult var_mult_0 (.clk(clk), .a({1'b0, var_2[16:0]}), .b({1'b0, factor}), .p(var_part_4[0]));
-        norm_mult var_mult_1 (.clk(clk), .a({1'b0, var_2[33:17]}), .b({1'b0, factor}), .p(var_part_4[1]));
-        norm_mult var_mult_2 (.clk(clk), .a({4'd0, var_2[47:34]}), .b({1'b0, factor}), .p(var_part_4[2]));
-        // the second V product takes the registered sum of the first, so its product is there
-        // two stages after that sum
-        norm_mult again_mult_0 (.clk(clk), .a({1'b0, var_c_5[32:16]}), .b({1'b0, factor}), .p(var_part_7[0]));
-        norm_mult again_mult_1 (.clk(clk), .a({1'b0, var_c_5[49:33]}), .b({1'b0, factor}), .p(var_part_7[1]));
-        norm_mult again_mult_2 (.clk(clk), .a({3'd0, var_c_5[64:50]}), .b({1'b0, factor}), .p(var_part_7[2]));
-
-        always @(posedge clk) begin
-            held_line[line_write] <= {var_3, mean_3};
-            {var_7, mean_7} <= held_line[line_write - 4'd3];
-
-            rescale_4 <= rescale_3;
-
-            rescale_5 <= rescale_4;
-            mean_c_5 <= {23'd0, mean_part_4[0][33:0]} + {6'd0, mean_part_4[1][33:0], 17'd0} +
-                        {mean_part_4[2][22:0], 34'd0};
-            var_c_5 <= {31'd0, var_part_4[0][33:0]} + {14'd0, var_part_4[1][33:0], 17'd0} +
-                       {var_part_4[2][30:0], 34'd0};
-
-            rescale_6 <= rescale_5;
-            mean_r_6 <= mean_c_5[56] ? {40{1'b1}} : mean_c_5[55:16];
-
-            rescale_7 <= rescale_6;
-            mean_r_7 <= mean_r_6;
-
-            mean_8 <= mean_7_pick;
-            // e saturates when I >= M/256 + 2^23 or I < M/256 - 2^23. both bounds are found
-            // here, so stage 9 needs no second carry chain after its subtraction.
-            above_8 <= {1'b0, mean_7_pick[39:8]} + 33'h800000;
-            below_8 <= $signed({2'b0, mean_7_pick[39:8]}) - 34'sh800000;
-            var_8 <= var_7;
-            rescale_8 <= rescale_7;
-            var_cc_8 <= {32'd0, var_part_7[0][33:0]} + {15'd0, var_part_7[1][33:0], 17'd0} +
-                        {var_part_7[2][31:0], 34'd0};
-        end
-
-        // stage 9
-
-        reg  [39:0] mean_9;
-        reg  [47:0] var_9;
-        reg  signed [23:0] error_9;
-        reg  signed [40:0] mean_step_9;
-        wire [23:0] error_low = power_8[23:0] - mean_8[31:8];
-
-        always @(posedge clk) begin
-            mean_9 <= mean_8;
-            var_9 <= !rescale_8 ? var_8 :
-                     (var_cc_8[65:64] != 2'd0) ? {48{1'b1}} : var_cc_8[63:16];
-            error_9 <= ({1'b0, power_8} >= above_8) ? 24'sh7fffff :
-                       ($signed({2'b0, power_8}) < below_8) ? 24'sh800000 : error_low;
-            mean_step_9 <= $signed({1'b0, power_8, 8'd0}) - $signed({1'b0, mean_8});
-        end
-
-        // stages 10 and 11: output of the channel, formed on the B beat with the held A beat
-        reg  [31:0] power_a;
-        reg  [39:0] mean_a;
-        reg  [47:0] var_a;
-        reg  signed [23:0] error_a;
-        reg         out_10, out_11;
-        reg  [7:0]  out_k_10, out_k_11;
-        reg  [32:0] power_sum_10;
-        reg  [40:0] mean_sum_10;
-        reg  signed [23:0] error_a_10, error_b_10;
-        reg  [48:0] variance_10;
-        reg  [49:0] root_in_11;
-        reg  [51:0] root_in3_11;
-        reg         first_11, first_12;
-        reg  signed [34:0] dual_11;
-        reg  signed [23:0] error_a_11, error_b_11, deviation_12;
-        reg         out_12;
-        reg  [7:0]  out_k_12;
-        reg  [49:0] root_in_12;
-        reg  [51:0] root_in3_12;
-        wire signed [34:0] dual_wide = $signed({2'b0, power_sum_10}) - $signed({2'b0, mean_sum_10[40:8]});
-
-        always @(posedge clk) begin
-            if (valid[9] & ~pol[9]) begin
-                power_a <= power_9;
-                mean_a <= mean_9;
-                var_a <= var_9;
-                error_a <= error_9;
-            end
-
-            out_10 <= valid[9] & pol[9];
-            out_k_10 <= k_9;
-            power_sum_10 <= {1'b0, power_a} + {1'b0, power_9};
-            mean_sum_10 <= {1'b0, mean_a} + {1'b0, mean_9};
-            error_a_10 <= error_a;
-            error_b_10 <= error_9;
-            case (pass_mode)
-                MODE_A: variance_10 <= {1'b0, var_a};
-                MODE_B: variance_10 <= {1'b0, var_9};
-                default: variance_10 <= {1'b0, var_a} + {1'b0, var_9};
-            endcase
-
-            out_11 <= out_10;
-            out_k_11 <= out_k_10;
-            root_in_11 <= (variance_10 == 49'd0) ? 50'd1 : {1'b0, variance_10};
-            root_in3_11 <= (variance_10 == 49'd0) ? 52'd3 : {2'b0, variance_10, 1'b0} + {3'b0, variance_10};
-            first_11 <= variance_10 <= 49'h40000;
-            dual_11 <= dual_wide;
-            error_a_11 <= error_a_10;
-            error_b_11 <= error_b_10;
-
-            out_12 <= out_11;
-            out_k_12 <= out_k_11;
-            root_in_12 <= root_in_11;
-            root_in3_12 <= root_in3_11;
-            first_12 <= first_11;
-            case (pass_mode)
-                MODE_A: deviation_12 <= error_a_11;
-                MODE_B: deviation_12 <= error_b_11;
-                default: deviation_12 <= sat24(dual_11);
-            endcase
-        end
-
-        // stages 10 to 17: update
-        reg  [39:0] mean_10, mean_17;
-        reg  [39:0] mean_line [0:15];
-        reg  [39:0] mean_new_line [0:15];
-        reg  [47:0] var_10, var_11, var_12, var_13, var_14, var_15, var_16, var_17;
-        reg  signed [40:0] mean_shifted_10;
-        reg  [23:0] magnitude_10;
-        wire [35:0] square_part_12 [0:2];
-        reg  [33:0] square_low_13;
-        reg  [23:0] square_cross_13;
-        reg  [12:0] square_high_13;
-        reg  [46:0] square_14;
-        reg  [39:0] mean_new_11, mean_new_17;
-        reg  signed [48:0] var_step_15;
-        reg  signed [48:0] var_shifted_16;
-        reg  [47:0] var_new_17;
-
-        reg  [4:0]  shift_9, shift_15;
-
-        // e^2 from |e| = 2^17 h + l
-        norm_mult square_mult_0 (.clk(clk), .a({1'b0, magnitude_10[16:0]}), .b({1'b0, magnitude_10[16:0]}),
-                                 .p(square_part_12[0]));
-        norm_mult square_mult_1 (.clk(clk), .a({11'd0, magnitude_10[23:17]}), .b({1'b0, magnitude_10[16:0]}),
-                                 .p(square_part_12[1]));
-        norm_mult square_mult_2 (.clk(clk), .a({11'd0, magnitude_10[23:17]}), .b({11'd0, magnitude_10[23:17]}),
-                                 .p(square_part_12[2]));
-
-        always @(posedge clk) begin
-            shift_9 <= shift[pol[8]];
-            shift_15 <= shift[pol[14]];
-
-            mean_10 <= mean_9;
-            var_10 <= var_9;
-            mean_shifted_10 <= mean_step_9 >>> shift_9;
-            magnitude_10 <= error_9[23] ? 24'd0 - error_9 : error_9;
-            mean_line[line_write] <= mean_10;
-            mean_17 <= mean_line[line_write - 4'd6];
-
-            var_11 <= var_10;
-            mean_new_11 <= mean_10 + mean_shifted_10[39:0];
-            mean_new_line[line_write] <= mean_new_11;
-            mean_new_17 <= mean_new_line[line_write - 4'd5];
-
-            var_12 <= var_11;
-
-            var_13 <= var_12;
-            square_low_13 <= square_part_12[0][33:0];
-            square_cross_13 <= square_part_12[1][23:0];
-            square_high_13 <= square_part_12[2][12:0];
-
-            var_14 <= var_13;
-            square_14 <= {13'd0, square_low_13} + {5'd0, square_cross_13, 18'd0} + {square_high_13, 34'd0};
-
-            var_15 <= var_14;
-            var_step_15 <= $signed({2'b0, square_14}) - $signed({1'b0, var_14});
-
-            var_16 <= var_15;
-            var_shifted_16 <= var_step_15 >>> shift_15;
-
-            var_17 <= var_16;
-            var_new_17 <= var_16 + var_shifted_16[47:0];
-        end
-
-        // write back
-        wire        fresh_17 = refresh[pol[17]];
-        wire [39:0] mean_write = !fresh_17 ? mean_17 : empty[pol[17]] ? {power_17, 8'd0} : mean_new_17;
-        wire [47:0] var_write = !fresh_17 ? var_17 : empty[pol[17]] ? 48'd0 : var_new_17;
-
-        always @(posedge clk or posedge rst) begin
-            if (rst)
-                write_en <= 1'b0;
-            else
-                write_en <= valid[17];
-        end
-
-        always @(posedge clk) begin
-            write_addr <= {k_17, pol[17]};
-            write_data <= {var_write, mean_write};
-        end
-        // inverse square root. with r = (2^52 - g^2 W) / 4^i and T = (2 g / 2^i + 1) W, bit i
-        // of g is set when r >= T. a step takes two cycles and every unit keeps two jobs in
-        // flight, one in each half, so a unit takes a job every 18 cycles.
-        reg  [49:0] root_in_13;
-        reg  [51:0] root_in3_13;
-        reg  [17:0] gain_13;
-        reg  [52:0] rest_13, term_13;
-        reg  [66:0] job_13;
-        reg         start_13;
-        reg  [2:0]  next_unit;
-        reg  [UNITS-1:0] chosen;
-        wire [2:0]  next_unit_next = !start_13 ? next_unit :
-                                     (next_unit == UNITS - 1) ? 3'd0 : next_unit + 1'b1;
-        wire [UNITS-1:0] unit_first = 1;
-        wire [UNITS-1:0] chosen_next = {UNITS{out_12}} & (unit_first << next_unit_next);
-
-        // held until the next output, so a unit may take the job a cycle late
-        always @(posedge clk) begin
-            if (out_12) begin
-                // bit 17 is decided here for every unit: r = 2^18 and T = W
-                root_in_13 <= root_in_12;
-                gain_13 <= {first_12, 17'd0};
-                rest_13 <= first_12 ? {32'd0, 19'h40000 - root_in_12[18:0], 2'b0} : {33'd1, 20'd0};
-                term_13 <= first_12 ? {32'd0, {root_in_12[18:0], 2'b0} + root_in_12[20:0]} :
-                                      {3'd0, root_in_12};
-                root_in3_13 <= root_in3_12;
-                job_13 <= {pass_warm, pass_mode != MODE_DUAL, pass_j, out_k_12, deviation_12[23],
-                           deviation_12[23] ? 24'd0 - deviation_12 : deviation_12};
-            end
-        end
-
-        always @(posedge clk or posedge rst) begin
-            if (rst) begin
-                start_13 <= 1'b0;
-                next_unit <= 3'd0;
-                chosen <= {UNITS{1'b0}};
-            end else begin
-                start_13 <= out_12;
-                next_unit <= next_unit_next;
-                chosen <= chosen_next;
-            end
-        end
-
-        wire [UNITS-1:0]  unit_done;
-        wire [17:0]       unit_gain [0:UNITS-1];
-        wire [66:0]       unit_job [0:UNITS-1];
-
-        genvar u;
-        for (u = 0; u < UNITS; u = u + 1) begin : g_unit
-            // head: the job before its subtraction
-            reg         head_busy;
-            reg  [52:0] head_rest, head_term;
-            reg  [49:0] head_w;
-            reg  [51:0] head_w3;
-            reg  [17:0] head_gain;
-            reg  [4:0]  head_index;
-            reg  [66:0] head_job;
-
-            // tail: the job after its subtraction
-            reg         tail_busy;
-            reg  [53:0] tail_diff;
-            reg  [52:0] tail_up, tail_down;
-            reg  [50:0] tail_rest;
-            reg  [49:0] tail_w;
-            reg  [51:0] tail_w3;
-            reg  [17:0] tail_gain;
-            reg  [4:0]  tail_index;
-            reg  [66:0] tail_job;
-
-            reg         load;
-            reg         done;
-            reg  [17:0] done_gain;
-            reg  [66:0] done_job;
-
-            // the load decision is registered, because it selects every head register
-            reg         tail_free;
-            wire        tail_free_next = ~head_busy | (head_index == 5'd0);
-            wire        accept = ~tail_diff[53];
-            wire [17:0] gain_bit = {17'd0, accept} << tail_index;
-
-            always @(posedge clk) begin
-                tail_diff <= {1'b0, head_rest} - {1'b0, head_term};
-                tail_up <= {head_term[51:0], 1'b0} + {1'b0, head_w3};
-                tail_down <= {head_term[51:0], 1'b0} - {3'b0, head_w};
-                tail_rest <= head_rest[50:0];
-                tail_w <= head_w;
-                tail_w3 <= head_w3;
-                tail_gain <= head_gain;
-                tail_index <= head_index;
-                tail_job <= head_job;
-
-                if (load) begin
-                    head_rest <= rest_13;
-                    head_term <= term_13;
-                    head_w <= root_in_13;
-                    head_w3 <= root_in3_13;
-                    head_gain <= gain_13;
-                    head_index <= 5'd16;
-                    head_job <= job_13;
-                end else begin
-                    head_rest <= {accept ? tail_diff[50:0] : tail_rest, 2'b0};
-                    head_term <= accept ? tail_up : tail_down;
-                    head_w <= tail_w;
-                    head_w3 <= tail_w3;
-                    head_gain <= tail_gain | gain_bit;
-                    head_index <= tail_index - 1'b1;
-                    head_job <= tail_job;
-                end
-
-                done_gain <= tail_gain | gain_bit;
-                done_job <= tail_job;
-            end
-
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
-                    head_busy <= 1'b0;
-                    tail_busy <= 1'b0;
-                    tail_free <= 1'b1;
-                    load <= 1'b0;
-                    done <= 1'b0;
-                end else begin
-                    tail_busy <= head_busy;
-                    tail_free <= tail_free_next;
-                    head_busy <= load | (tail_busy & (tail_index != 5'd0));
-                    load <= (chosen_next[u] & tail_free_next) | (chosen[u] & ~tail_free);
-                    done <= tail_busy & (tail_index == 5'd0);
-                end
-            end
-
-            wire [1:0] unused_diff = tail_diff[52:51];
-
-            assign unit_done[u] = done;
-            assign unit_gain[u] = done_gain;
-            assign unit_job[u] = done_job;
-        end
-
-        // output value. the chosen gain and |d| are registered in front of their multipliers,
-        // and the products behind them.
-        reg         out_valid_2, out_valid_3, out_valid_4, out_valid_5, out_valid_6, out_valid_7;
-        reg  [7:0]  out_k_2, out_k_3, out_k_4, out_k_5, out_k_6, out_k_7;
-        reg  [31:0] out_j_1, out_j_2, out_j_3, out_j_4, out_j_5, out_j_6, out_j_7;
-        reg  [1:0]  out_flags_1, out_flags_2, out_flags_3, out_flags_4, out_flags_5, out_flags_6,
-                    out_flags_7;
-        reg         negative_1, negative_2, negative_3, negative_4, negative_5;
-        reg  [17:0] gain_1;
-        reg  [23:0] magnitude_1;
-        wire [35:0] scaled_part_3 [0:1];
-        reg  [34:0] scaled_low_4;
-        reg  [24:0] scaled_high_4;
-        reg  [41:0] scaled_5;
-        reg  signed [42:0] signed_6;
-        reg  [7:0]  out_x_7;
-        integer select;
-
-        // at most one unit finishes in a cycle, so the selection is an OR of the finished ones
-        reg  [66:0] pick_job;
-
-        always @(*) begin
-            pick_gain = 18'd0;
-            pick_job = 67'd0;
-            for (select = 0; select < UNITS; select = select + 1) begin
-                pick_gain = pick_gain | ({18{unit_done[select]}} & unit_gain[select]);
-                pick_job = pick_job | ({67{unit_done[select]}} & unit_job[select]);
-            end
-        end
-
-        norm_mult scaled_mult_0 (.clk(clk), .a({1'b0, magnitude_1[16:0]}), .b(gain_1), .p(scaled_part_3[0]));
-        norm_mult scaled_mult_1 (.clk(clk), .a({11'd0, magnitude_1[23:17]}), .b(gain_1), .p(scaled_part_3[1]));
-
-        wire signed [42:0] biased_6 = signed_6 + 43'sh10200000;
-        wire signed [20:0] level_6 = biased_6[42:22];
-
-        always @(posedge clk) begin
-            {out_flags_1, out_j_1, out_k_1, negative_1, magnitude_1} <= pick_job[66:0];
-            gain_1 <= pick_gain;
-
-            {out_k_2, out_j_2, out_flags_2, negative_2} <= {out_k_1, out_j_1, out_flags_1, negative_1};
-            {out_k_3, out_j_3, out_flags_3, negative_3} <= {out_k_2, out_j_2, out_flags_2, negative_2};
-            {out_k_4, out_j_4, out_flags_4, negative_4} <= {out_k_3, out_j_3, out_flags_3, negative_3};
-            scaled_low_4 <= scaled_part_3[0][34:0];
-            scaled_high_4 <= scaled_part_3[1][24:0];
-
-            {out_k_5, out_j_5, out_flags_5, negative_5} <= {out_k_4, out_j_4, out_flags_4, negative_4};
-            scaled_5 <= {7'd0, scaled_low_4} + {scaled_high_4, 17'd0};
-
-            {out_k_6, out_j_6, out_flags_6} <= {out_k_5, out_j_5, out_flags_5};
-            signed_6 <= negative_5 ? -$signed({1'b0, scaled_5}) : $signed({1'b0, scaled_5});
-
-            {out_k_7, out_j_7, out_flags_7} <= {out_k_6, out_j_6, out_flags_6};
-            out_x_7 <= level_6[20] ? 8'd0 : (|level_6[19:8]) ? 8'd255 : level_6[7:0];
-        end
-
-        always @(posedge clk or posedge rst) begin
-            if (rst) begin
-                out_valid_1 <= 1'b0;
-                out_valid_2 <= 1'b0;
-                out_valid_3 <= 1'b0;
-                out_valid_4 <= 1'b0;
-                out_valid_5 <= 1'b0;
-                out_valid_6 <= 1'b0;
-                out_valid_7 <= 1'b0;
-            end else begin
-                out_valid_1 <= |unit_done;
-                out_valid_2 <= out_valid_1;
-                out_valid_3 <= out_valid_2;
-                out_valid_4 <= out_valid_3;
-                out_valid_5 <= out_valid_4;
-                out_valid_6 <= out_valid_5;
-                out_valid_7 <= out_valid_6;
-            end
-        end
-
-        wire unused_bits = &{mean_c_5[15:0], var_c_5[15:0], var_cc_8[15:0], mean_sum_10[7:0],
-                             mean_shifted_10[40], var_shifted_16[48], biased_6[21:0],
-                             mean_part_4[0][35:34], mean_part_4[1][35:34], mean_part_4[2][35:23],
-                             var_part_4[0][35:34], var_part_4[1][35:34], var_part_4[2][35:31],
-                             var_part_7[0][35:34], var_part_7[1][35:34], var_part_7[2][35:32],
-                             square_part_12[0][35:34], square_part_12[1][35:24],
-                             square_part_12[2][35:13], scaled_part_3[0][35], scaled_part_3[1][35:25]};
-
-        assign result_valid = out_valid_7;
-        assign result_entry = {out_flags_7, out_j_7, out_x_7, out_k_7};
+    // record spacing, so that the root units take the outputs in turn
+    localparam [4:0] SPACING = 18 / UNITS - 1;
+
+    reg  [4:0]  spacing;
+
+    always @(posedge clk) begin
+        if (pipe_rst)
+            spacing <= 5'd0;
+        else if (take)
+            spacing <= SPACING;
+        else if (spacing != 5'd0)
+            spacing <= spacing - 1'b1;
     end
-    if (SERIAL) begin : g_serial
-        // a record takes 65 steps, A in steps 0 to 16 and B from step 16 on, with the output
-        // formed from step 19. in a pass that applies a rescale, 15 steps come first and
-        // rescale the returning polarization of the channel in place. both updates shift by
-        // a as a product with 2^(16 - a).
-        localparam RESCALE_LAST = 14, MAIN_LAST = 64;
 
-        // one-hot timelines, main_at[s] is high in step s of a record and rescale_at[s] in
-        // step s of the rescale before it
-        reg  [MAIN_LAST:0]    main_at;
-        reg  [RESCALE_LAST:0] rescale_at;
-        reg         active, rescale_step, second;
-        reg  [7:0]  record_k;
-        reg  [31:0] power_a, power_b;
-        wire [31:0] power = second ? power_b : power_a;
-        wire        start_main = (take & ~rescaling) | rescale_at[RESCALE_LAST];
+    assign record_ready = spacing == 5'd0;
 
-        always @(posedge clk or posedge rst) begin
-            if (rst) begin
-                main_at <= {(MAIN_LAST + 1){1'b0}};
-                rescale_at <= {(RESCALE_LAST + 1){1'b0}};
-                active <= 1'b0;
-                rescale_step <= 1'b0;
-                second <= 1'b0;
-            end else begin
-                main_at <= {main_at[MAIN_LAST-1:0], start_main};
-                rescale_at <= {rescale_at[RESCALE_LAST-1:0], take & rescaling};
-                if (take)
-                    active <= 1'b1;
-                else if (main_at[MAIN_LAST])
-                    active <= 1'b0;
-                if (take)
-                    rescale_step <= rescaling;
-                else if (rescale_at[RESCALE_LAST])
-                    rescale_step <= 1'b0;
-                if (main_at[15])
-                    second <= 1'b1;
-                else if (main_at[MAIN_LAST])
-                    second <= 1'b0;
-            end
-        end
+    // beats: every taken record becomes an A beat and, one cycle later, a B beat
+    reg         second;
+    reg  [7:0]  hold_k;
+    reg  [31:0] hold_ib;
 
-        // strobes of the steps that A and B share, registered a step ahead
-        reg         sum_strobe, load_read, load_zero, update_mean, update_var;
-        reg         operand_mean_step, operand_var_step, sums_load, sums_add, write_record;
-
-        always @(posedge clk or posedge rst) begin
-            if (rst) begin
-                sum_strobe <= 1'b0;
-                load_read <= 1'b0;
-                load_zero <= 1'b0;
-                update_mean <= 1'b0;
-                update_var <= 1'b0;
-                operand_mean_step <= 1'b0;
-                operand_var_step <= 1'b0;
-                sums_load <= 1'b0;
-                sums_add <= 1'b0;
-                write_record <= 1'b0;
-            end else begin
-                sum_strobe <= main_at[1] | main_at[17];
-                load_read <= (main_at[1] & ~empty[0]) | (main_at[17] & ~empty[1]);
-                load_zero <= (main_at[1] & empty[0]) | (main_at[17] & empty[1]);
-                operand_mean_step <= main_at[2] | main_at[18];
-                sums_load <= main_at[2] | (main_at[18] & (pass_mode == MODE_B));
-                sums_add <= main_at[18] & (pass_mode == MODE_DUAL);
-                // a is 0 while n is 0, so the update leaves M = I << 8
-                update_mean <= (main_at[7] & refresh[0]) | (main_at[23] & refresh[1]);
-                operand_var_step <= main_at[9] | main_at[25];
-                // V stays 0 on the first update, as it was read
-                update_var <= (main_at[14] & refresh[0] & ~empty[0]) |
-                              (main_at[30] & refresh[1] & ~empty[1]);
-                write_record <= main_at[15] | main_at[31];
-            end
-        end
-
-        always @(posedge clk) begin
-            if (take) begin
-                record_k <= spec_k;
-                power_a <= spec_ia;
-                power_b <= spec_ib;
-            end
-        end
-
-        assign record_ready = ~active;
-        assign pipe_busy = take | active;
-        assign sum_valid = sum_strobe;
-        assign sum_pol = second;
-        assign sum_power = power;
-        assign stats_addr = {record_k, rescale_step ? rescale_pol : second};
-        assign statistics_written = write_en & ~rescale_step;
-
-        // shift of the polarization in hand as a factor 2^(16 - a), and the sign fill of the
-        // top 15 bits that the product leaves out
-        reg  [16:0] scale;
-        reg  [14:0] fill;
-        reg  [17:0] factor_in;
-        wire [4:0]  pol_shift = shift[second];
-        integer position;
-
-        always @(posedge clk) begin
-            scale <= 17'd1 << (5'd16 - pol_shift);
-            for (position = 0; position < 15; position = position + 1)
-                fill[position] <= |(scale[14:0] & (15'h7fff >> (14 - position)));
-            factor_in <= rescale_step ? {1'b0, factor} : {1'b0, scale};
-        end
-
-        // statistics of the polarization in hand, zero before the first update
-        reg  [87:0] stats_2;
-        reg  [39:0] mean_now;
-        reg  [47:0] var_now;
-        reg  signed [33:0] offset;
-        reg  signed [23:0] error;
-        reg  [23:0] magnitude;
-        reg         step_negative;
-        wire [39:0] mean_read = stats_2[39:0];
-        wire [47:0] var_read = stats_2[87:40];
-        wire signed [40:0] mean_step = $signed({1'b0, power, 8'd0}) - $signed({1'b0, mean_now});
-
-        // operand times a 17-bit factor, in three pieces
-        reg  [48:0] operand;
-        wire [35:0] scale_part [0:2];
-        reg  [33:0] scale_part_0, scale_part_1;
-        reg  [31:0] scale_part_2;
-        reg  [65:0] scaled;
-        wire [39:0] mean_shifted = scaled[55:16] | {fill & {15{step_negative}}, 25'd0};
-        wire [47:0] var_shifted = scaled[63:16] | {fill & {15{step_negative}}, 33'd0};
-
-        // e^2 from |e| = 2^17 h + l
-        wire [35:0] square_part [0:2];
-        reg  [33:0] square_part_0;
-        reg  [23:0] square_part_1;
-        reg  [12:0] square_part_2;
-        reg  [46:0] square;
-        wire signed [48:0] var_step = $signed({2'b0, square}) - $signed({1'b0, var_now});
-
-        // output of the channel
-        reg  [32:0] power_sum;
-        reg  [40:0] mean_sum;
-        reg  [48:0] variance;
-        reg  signed [34:0] deviation_wide;
-        reg  signed [23:0] deviation;
-        reg  [23:0] deviation_magnitude;
-        reg         negative;
-        wire [35:0] gain_part [0:1];
-        reg  [34:0] gain_part_0;
-        reg  [24:0] gain_part_1;
-        reg  [41:0] gained;
-        reg  [42:0] level;
-        reg  [7:0]  level_x;
-        reg         record_done;
-        wire [42:0] level_signed = level ^ {43{negative}};
-        wire [20:0] level_code = level_signed[42:22];
-
-        // root
-        reg  [49:0] root_w;
-        reg  [51:0] root_w3;
-        reg  [52:0] root_rest, root_term;
-        reg  [53:0] root_diff;
-        reg  [17:0] root_gain;
-        reg  [4:0]  root_index;
-        reg         root_busy, root_half;
-        wire        root_accept = ~root_diff[53];
-
-        norm_mult scale_mult_0 (.clk(clk), .a({1'b0, operand[16:0]}), .b(factor_in), .p(scale_part[0]));
-        norm_mult scale_mult_1 (.clk(clk), .a({1'b0, operand[33:17]}), .b(factor_in), .p(scale_part[1]));
-        norm_mult scale_mult_2 (.clk(clk), .a({3'b0, operand[48:34]}), .b(factor_in), .p(scale_part[2]));
-        norm_mult square_mult_0 (.clk(clk), .a({1'b0, magnitude[16:0]}), .b({1'b0, magnitude[16:0]}),
-                                 .p(square_part[0]));
-        norm_mult square_mult_1 (.clk(clk), .a({11'd0, magnitude[23:17]}), .b({1'b0, magnitude[16:0]}),
-                                 .p(square_part[1]));
-        norm_mult square_mult_2 (.clk(clk), .a({11'd0, magnitude[23:17]}), .b({11'd0, magnitude[23:17]}),
-                                 .p(square_part[2]));
-        norm_mult gain_mult_0 (.clk(clk), .a({1'b0, deviation_magnitude[16:0]}), .b(root_gain),
-                               .p(gain_part[0]));
-        norm_mult gain_mult_1 (.clk(clk), .a({11'd0, deviation_magnitude[23:17]}), .b(root_gain),
-                               .p(gain_part[1]));
-
-        // every product is registered before its sum, and every sum before it is used
-        always @(posedge clk) begin
-            scale_part_0 <= scale_part[0][33:0];
-            scale_part_1 <= scale_part[1][33:0];
-            scale_part_2 <= scale_part[2][31:0];
-            scaled <= {32'd0, scale_part_0} + {15'd0, scale_part_1, 17'd0} + {scale_part_2, 34'd0};
-
-            square_part_0 <= square_part[0][33:0];
-            square_part_1 <= square_part[1][23:0];
-            square_part_2 <= square_part[2][12:0];
-            square <= {13'd0, square_part_0} + {5'd0, square_part_1, 18'd0} + {square_part_2, 34'd0};
-
-            gain_part_0 <= gain_part[0][34:0];
-            gain_part_1 <= gain_part[1][24:0];
-            gained <= {7'd0, gain_part_0} + {gain_part_1, 17'd0};
-        end
-
-        always @(posedge clk) begin
-            stats_2 <= stats_q;
-            offset <= $signed({2'b0, power}) - $signed({2'b0, mean_now[39:8]});
-            error <= sat24({offset[33], offset});
-            magnitude <= error[23] ? 24'd0 - error : error;
-
-            if (rescale_at[2] | rescale_at[3] | rescale_at[8] | operand_mean_step | operand_var_step)
-                operand <= ({49{rescale_at[2]}} & {9'd0, mean_read}) |
-                           ({49{rescale_at[3]}} & {1'b0, var_read}) |
-                           ({49{rescale_at[8]}} & scaled[64:16]) |
-                           ({49{operand_mean_step}} & {8'd0, mean_step}) |
-                           ({49{operand_var_step}} & var_step);
-            if (operand_mean_step | operand_var_step)
-                step_negative <= operand_mean_step ? mean_step[40] : var_step[48];
-
-            if (load_read | load_zero | update_mean)
-                mean_now <= ({40{load_read}} & mean_read) |
-                            ({40{update_mean}} & (mean_now + mean_shifted));
-            if (load_read | load_zero | update_var)
-                var_now <= ({48{load_read}} & var_read) | ({48{update_var}} & (var_now + var_shifted));
-
-            // d and V of the mode, from A alone, B alone or both
-            if (sums_load | sums_add) begin
-                power_sum <= ({33{sums_add}} & power_sum) + {1'b0, power};
-                mean_sum <= ({41{sums_add}} & mean_sum) + {1'b0, mean_now};
-                variance <= ({49{sums_add}} & variance) + {1'b0, var_now};
-            end
-            deviation_wide <= $signed({2'b0, power_sum}) - $signed({2'b0, mean_sum[40:8]});
-            deviation <= sat24(deviation_wide);
-            negative <= deviation[23];
-            deviation_magnitude <= deviation[23] ? 24'd0 - deviation : deviation;
-
-            // 64 + rnd(d g, 22) as 2^21 + 64 * 2^22 +- |d| g. the negative sum is formed as
-            // the complement of |d| g plus the complement of the bias.
-            level <= {1'b0, gained} + (negative ? ~43'h10200000 : 43'h10200000);
-            level_x <= level_code[20] ? 8'd0 : (|level_code[19:8]) ? 8'd255 : level_code[7:0];
-        end
-
-        // inverse square root. with r = (2^52 - g^2 W) / 4^i and T = (2 g / 2^i + 1) W, bit i
-        // of g is set when r >= T. the root starts above bit 17 with r = 2^18 and T = W, and
-        // every bit takes two steps, the subtraction and the choice. 2 T - W is formed as
-        // (2 T + 1) + ~W, so one adder serves both choices.
-        always @(posedge clk) begin
-            root_w <= (variance == 49'd0) ? 50'd1 : {1'b0, variance};
-            root_w3 <= (variance == 49'd0) ? 52'd3 : {2'b0, variance, 1'b0} + {3'b0, variance};
-            root_diff <= {1'b0, root_rest} - {1'b0, root_term};
-
-            if (main_at[21]) begin
-                root_gain <= 18'd0;
-                root_rest <= 53'h40000;
-                root_term <= {3'd0, root_w};
-                root_index <= 5'd17;
-            end else if (root_busy & root_half) begin
-                root_rest <= {root_accept ? root_diff[50:0] : root_rest[50:0], 2'b0};
-                root_term <= {root_term[51:0], ~root_accept} +
-                             (root_accept ? {1'b0, root_w3} : ~{3'd0, root_w});
-                root_gain <= root_gain | ({17'd0, root_accept} << root_index);
-                root_index <= root_index - 1'b1;
-            end
-        end
-
-        always @(posedge clk or posedge rst) begin
-            if (rst) begin
-                root_busy <= 1'b0;
-                root_half <= 1'b0;
-                out_valid_1 <= 1'b0;
-                record_done <= 1'b0;
-                write_en <= 1'b0;
-            end else begin
-                if (main_at[21]) begin
-                    root_busy <= 1'b1;
-                    root_half <= 1'b0;
-                end else if (root_busy) begin
-                    root_half <= ~root_half;
-                    if (root_half & (root_index == 5'd0))
-                        root_busy <= 1'b0;
-                end
-                out_valid_1 <= main_at[58];
-                record_done <= main_at[63];
-                write_en <= rescale_at[13] | main_at[16] | main_at[32];
-            end
-        end
-
-        // write back: the rescaled statistics of the returning polarization, then each
-        // polarization of the record
-        always @(posedge clk) begin
-            if (rescale_at[7])
-                write_data[39:0] <= scaled[56] ? {40{1'b1}} : scaled[55:16];
-            if (rescale_at[13])
-                write_data[87:40] <= (scaled[65:64] != 2'd0) ? {48{1'b1}} : scaled[63:16];
-            if (write_record)
-                write_data <= {var_now, mean_now};
-            write_addr <= {record_k, rescale_step ? rescale_pol : main_at[32]};
-        end
-
-        always @(*) begin
-            pick_gain = root_gain;
-            out_k_1 = record_k;
-        end
-
-        assign result_valid = record_done;
-        assign result_entry = {pass_warm, pass_mode != MODE_DUAL, pass_j, level_x, record_k};
-
-        // pick_gain, out_valid_1 and out_k_1 are observed by the testbench only
-        wire unused_serial = &{level_signed[21:0], root_diff[52:51], mean_sum[7:0], scaled[15:0],
-                               pick_gain, out_valid_1, out_k_1, scale_part[0][35:34],
-                               scale_part[1][35:34], scale_part[2][35:32], square_part[0][35:34],
-                               square_part[1][35:24], square_part[2][35:13], gain_part[0][35],
-                               gain_part[1][35:25]};
+    always @(posedge clk) begin
+        if (pipe_rst)
+            second <= 1'b0;
+        else
+            second <= take;
     end
-    endgenerate
+
+    always @(posedge clk) begin
+        if (take) begin
+            hold_k <= record_k;
+            hold_ib <= record_ib;
+        end
+    end
+
+    wire        beat_0 = take | second;
+    wire        pol_0 = second;
+    wire [7:0]  k_0 = second ? hold_k : record_k;
+    wire [31:0] power_0 = second ? hold_ib : record_ia;
+
+    // beat pipeline
+    localparam LAST = 18;
+
+    reg  [LAST:1] valid;
+    reg         pol [1:LAST];
+    reg  [7:0]  k_1, k_8, k_9, k_17;
+    reg  [31:0] power_1, power_8, power_9, power_17;
+
+    integer stage;
+
+    // long pass-through delays are lines in distributed RAM, to save flip-flops. a line is
+    // written every cycle and read D - 1 entries behind the write, with a register after
+    // the read, so it delays by exactly D cycles only because the beat pipeline never stalls.
+    reg  [3:0]  line_write;
+
+    always @(posedge clk) begin
+        if (pipe_rst)
+            line_write <= 4'd0;
+        else
+            line_write <= line_write + 1'b1;
+    end
+
+    reg  [39:0] early_line [0:15];
+    reg  [39:0] late_line [0:15];
+
+    always @(posedge clk) begin
+        early_line[line_write] <= {k_1, power_1};
+        {k_8, power_8} <= early_line[line_write - 4'd6];
+        k_9 <= k_8;
+        power_9 <= power_8;
+        late_line[line_write] <= {k_9, power_9};
+        {k_17, power_17} <= late_line[line_write - 4'd7];
+    end
+
+    always @(posedge clk) begin
+        if (pipe_rst)
+            valid <= {LAST{1'b0}};
+        else
+            valid <= {valid[LAST-1:1], beat_0};
+    end
+
+    always @(posedge clk) begin
+        pol[1] <= pol_0;
+        k_1 <= k_0;
+        power_1 <= power_0;
+        for (stage = 2; stage <= LAST; stage = stage + 1)
+            pol[stage] <= pol[stage-1];
+    end
+
+    assign pipe_busy = beat_0 | (|valid) | write_en;
+    assign sum_valid = valid[1];
+    assign sum_pol = pol[1];
+    assign sum_power = power_1;
+    assign stats_addr = {k_0, pol_0};
+    assign statistics_written = valid[LAST];
+
+    // stages 2 and 3: statistics as stored, zero before the first update
+    reg  [87:0] stats_2;
+    reg  [39:0] mean_3;
+    reg  [47:0] var_3;
+    reg         rescale_3;
+
+    wire [39:0] mean_2 = empty[pol[2]] ? 40'd0 : stats_2[39:0];
+    wire [47:0] var_2 = empty[pol[2]] ? 48'd0 : stats_2[87:40];
+
+    always @(posedge clk) begin
+        stats_2 <= stats_q;
+        mean_3 <= mean_2;
+        var_3 <= var_2;
+        rescale_3 <= rescaling & (pol[2] == rescale_pol);
+    end
+
+    // stages 4 to 9, rescale in 17-bit pieces. a multiplier takes the value that its stage
+    // register takes, so its product is there one stage later.
+    reg  [39:0] mean_7;
+    reg  [47:0] var_7;
+    reg  [87:0] held_line [0:15];
+    reg         rescale_4, rescale_5, rescale_6, rescale_7;
+    wire [35:0] mean_part_4 [0:2];
+    wire [35:0] var_part_4 [0:2];
+    reg  [56:0] mean_c_5;
+    reg  [39:0] mean_r_6, mean_r_7;
+    wire [35:0] var_part_7 [0:2];
+    reg  [39:0] mean_8;
+    reg  [32:0] above_8;
+    reg  signed [33:0] below_8;
+    wire [39:0] mean_7_pick = rescale_7 ? mean_r_7 : mean_7;
+    reg  [47:0] var_8;
+    reg         rescale_8;
+    reg  [64:0] var_c_5;
+    reg  [65:0] var_cc_8;
+
+    norm_mult mean_mult_0 (.clk(clk), .a({1'b0, mean_2[16:0]}), .b({1'b0, factor}), .p(mean_part_4[0]));
+    norm_mult mean_mult_1 (.clk(clk), .a({1'b0, mean_2[33:17]}), .b({1'b0, factor}), .p(mean_part_4[1]));
+    norm_mult mean_mult_2 (.clk(clk), .a({12'd0, mean_2[39:34]}), .b({1'b0, factor}), .p(mean_part_4[2]));
+    norm_mult var_mult_0 (.clk(clk), .a({1'b0, var_2[16:0]}), .b({1'b0, factor}), .p(var_part_4[0]));
+    norm_mult var_mult_1 (.clk(clk), .a({1'b0, var_2[33:17]}), .b({1'b0, factor}), .p(var_part_4[1]));
+    norm_mult var_mult_2 (.clk(clk), .a({4'd0, var_2[47:34]}), .b({1'b0, factor}), .p(var_part_4[2]));
+    // the second V product takes the registered sum of the first, so its product is there
+    // two stages after that sum
+    norm_mult again_mult_0 (.clk(clk), .a({1'b0, var_c_5[32:16]}), .b({1'b0, factor}), .p(var_part_7[0]));
+    norm_mult again_mult_1 (.clk(clk), .a({1'b0, var_c_5[49:33]}), .b({1'b0, factor}), .p(var_part_7[1]));
+    norm_mult again_mult_2 (.clk(clk), .a({3'd0, var_c_5[64:50]}), .b({1'b0, factor}), .p(var_part_7[2]));
+
+    always @(posedge clk) begin
+        held_line[line_write] <= {var_3, mean_3};
+        {var_7, mean_7} <= held_line[line_write - 4'd3];
+
+        rescale_4 <= rescale_3;
+
+        rescale_5 <= rescale_4;
+        mean_c_5 <= {23'd0, mean_part_4[0][33:0]} + {6'd0, mean_part_4[1][33:0], 17'd0} +
+                    {mean_part_4[2][22:0], 34'd0};
+        var_c_5 <= {31'd0, var_part_4[0][33:0]} + {14'd0, var_part_4[1][33:0], 17'd0} +
+                   {var_part_4[2][30:0], 34'd0};
+
+        rescale_6 <= rescale_5;
+        mean_r_6 <= mean_c_5[56] ? {40{1'b1}} : mean_c_5[55:16];
+
+        rescale_7 <= rescale_6;
+        mean_r_7 <= mean_r_6;
+
+        mean_8 <= mean_7_pick;
+        // e saturates when I >= M/256 + 2^23 or I < M/256 - 2^23. both bounds are found
+        // here, so stage 9 needs no second carry chain after its subtraction.
+        above_8 <= {1'b0, mean_7_pick[39:8]} + 33'h800000;
+        below_8 <= $signed({2'b0, mean_7_pick[39:8]}) - 34'sh800000;
+        var_8 <= var_7;
+        rescale_8 <= rescale_7;
+        var_cc_8 <= {32'd0, var_part_7[0][33:0]} + {15'd0, var_part_7[1][33:0], 17'd0} +
+                    {var_part_7[2][31:0], 34'd0};
+    end
+
+    // stage 9
+
+    reg  [39:0] mean_9;
+    reg  [47:0] var_9;
+    reg  signed [23:0] error_9;
+    reg  signed [40:0] mean_step_9;
+    wire [23:0] error_low = power_8[23:0] - mean_8[31:8];
+
+    always @(posedge clk) begin
+        mean_9 <= mean_8;
+        var_9 <= !rescale_8 ? var_8 :
+                 (var_cc_8[65:64] != 2'd0) ? {48{1'b1}} : var_cc_8[63:16];
+        error_9 <= ({1'b0, power_8} >= above_8) ? 24'sh7fffff :
+                   ($signed({2'b0, power_8}) < below_8) ? 24'sh800000 : error_low;
+        mean_step_9 <= $signed({1'b0, power_8, 8'd0}) - $signed({1'b0, mean_8});
+    end
+
+    // stages 10 and 11: output of the channel, formed on the B beat with the held A beat
+    reg  [31:0] power_a;
+    reg  [39:0] mean_a;
+    reg  [47:0] var_a;
+    reg  signed [23:0] error_a;
+    reg         out_10, out_11;
+    reg  [7:0]  out_k_10, out_k_11;
+    reg  [32:0] power_sum_10;
+    reg  [40:0] mean_sum_10;
+    reg  signed [23:0] error_a_10, error_b_10;
+    reg  [48:0] variance_10;
+    reg  [49:0] root_in_11;
+    reg  [51:0] root_in3_11;
+    reg         first_11, first_12;
+    reg  signed [34:0] dual_11;
+    reg  signed [23:0] error_a_11, error_b_11, deviation_12;
+    reg         out_12;
+    reg  [7:0]  out_k_12;
+    reg  [49:0] root_in_12;
+    reg  [51:0] root_in3_12;
+    wire signed [34:0] dual_wide = $signed({2'b0, power_sum_10}) - $signed({2'b0, mean_sum_10[40:8]});
+
+    always @(posedge clk) begin
+        if (valid[9] & ~pol[9]) begin
+            power_a <= power_9;
+            mean_a <= mean_9;
+            var_a <= var_9;
+            error_a <= error_9;
+        end
+
+        out_10 <= valid[9] & pol[9];
+        out_k_10 <= k_9;
+        power_sum_10 <= {1'b0, power_a} + {1'b0, power_9};
+        mean_sum_10 <= {1'b0, mean_a} + {1'b0, mean_9};
+        error_a_10 <= error_a;
+        error_b_10 <= error_9;
+        case (pass_mode)
+            MODE_A: variance_10 <= {1'b0, var_a};
+            MODE_B: variance_10 <= {1'b0, var_9};
+            default: variance_10 <= {1'b0, var_a} + {1'b0, var_9};
+        endcase
+
+        out_11 <= out_10;
+        out_k_11 <= out_k_10;
+        root_in_11 <= (variance_10 == 49'd0) ? 50'd1 : {1'b0, variance_10};
+        root_in3_11 <= (variance_10 == 49'd0) ? 52'd3 : {2'b0, variance_10, 1'b0} + {3'b0, variance_10};
+        first_11 <= variance_10 <= 49'h40000;
+        dual_11 <= dual_wide;
+        error_a_11 <= error_a_10;
+        error_b_11 <= error_b_10;
+
+        out_12 <= out_11;
+        out_k_12 <= out_k_11;
+        root_in_12 <= root_in_11;
+        root_in3_12 <= root_in3_11;
+        first_12 <= first_11;
+        case (pass_mode)
+            MODE_A: deviation_12 <= error_a_11;
+            MODE_B: deviation_12 <= error_b_11;
+            default: deviation_12 <= sat24(dual_11);
+        endcase
+    end
+
+    // stages 10 to 17: update
+    reg  [39:0] mean_10, mean_17;
+    reg  [39:0] mean_line [0:15];
+    reg  [39:0] mean_new_line [0:15];
+    reg  [47:0] var_10, var_11, var_12, var_13, var_14, var_15, var_16, var_17;
+    reg  signed [40:0] mean_shifted_10;
+    reg  [23:0] magnitude_10;
+    wire [35:0] square_part_12 [0:2];
+    reg  [33:0] square_low_13;
+    reg  [23:0] square_cross_13;
+    reg  [12:0] square_high_13;
+    reg  [46:0] square_14;
+    reg  [39:0] mean_new_11, mean_new_17;
+    reg  signed [48:0] var_step_15;
+    reg  signed [48:0] var_shifted_16;
+    reg  [47:0] var_new_17;
+
+    reg  [4:0]  shift_9, shift_15;
+
+    // e^2 from |e| = 2^17 h + l
+    norm_mult square_mult_0 (.clk(clk), .a({1'b0, magnitude_10[16:0]}), .b({1'b0, magnitude_10[16:0]}),
+                             .p(square_part_12[0]));
+    norm_mult square_mult_1 (.clk(clk), .a({11'd0, magnitude_10[23:17]}), .b({1'b0, magnitude_10[16:0]}),
+                             .p(square_part_12[1]));
+    norm_mult square_mult_2 (.clk(clk), .a({11'd0, magnitude_10[23:17]}), .b({11'd0, magnitude_10[23:17]}),
+                             .p(square_part_12[2]));
+
+    always @(posedge clk) begin
+        shift_9 <= shift[pol[8]];
+        shift_15 <= shift[pol[14]];
+
+        mean_10 <= mean_9;
+        var_10 <= var_9;
+        mean_shifted_10 <= mean_step_9 >>> shift_9;
+        magnitude_10 <= error_9[23] ? 24'd0 - error_9 : error_9;
+        mean_line[line_write] <= mean_10;
+        mean_17 <= mean_line[line_write - 4'd6];
+
+        var_11 <= var_10;
+        mean_new_11 <= mean_10 + mean_shifted_10[39:0];
+        mean_new_line[line_write] <= mean_new_11;
+        mean_new_17 <= mean_new_line[line_write - 4'd5];
+
+        var_12 <= var_11;
+
+        var_13 <= var_12;
+        square_low_13 <= square_part_12[0][33:0];
+        square_cross_13 <= square_part_12[1][23:0];
+        square_high_13 <= square_part_12[2][12:0];
+
+        var_14 <= var_13;
+        square_14 <= {13'd0, square_low_13} + {5'd0, square_cross_13, 18'd0} + {square_high_13, 34'd0};
+
+        var_15 <= var_14;
+        var_step_15 <= $signed({2'b0, square_14}) - $signed({1'b0, var_14});
+
+        var_16 <= var_15;
+        var_shifted_16 <= var_step_15 >>> shift_15;
+
+        var_17 <= var_16;
+        var_new_17 <= var_16 + var_shifted_16[47:0];
+    end
+
+    // write back
+    wire        fresh_17 = refresh[pol[17]];
+    wire [39:0] mean_write = !fresh_17 ? mean_17 : empty[pol[17]] ? {power_17, 8'd0} : mean_new_17;
+    wire [47:0] var_write = !fresh_17 ? var_17 : empty[pol[17]] ? 48'd0 : var_new_17;
+
+    always @(posedge clk) begin
+        if (pipe_rst)
+            write_en <= 1'b0;
+        else
+            write_en <= valid[17];
+    end
+
+    always @(posedge clk) begin
+        write_addr <= {k_17, pol[17]};
+        write_data <= {var_write, mean_write};
+    end
+    // inverse square root. with r = (2^52 - g^2 W) / 4^i and T = (2 g / 2^i + 1) W, bit i
+    // of g is set when r >= T. a step takes two cycles and every unit keeps two jobs in
+    // flight, one in each half, so a unit takes a job every 18 cycles.
+    reg  [49:0] root_in_13;
+    reg  [51:0] root_in3_13;
+    reg  [17:0] gain_13;
+    reg  [52:0] rest_13, term_13;
+    reg  [66:0] job_13;
+    reg         start_13;
+    reg  [2:0]  next_unit;
+    reg  [UNITS-1:0] chosen;
+    wire [2:0]  next_unit_next = !start_13 ? next_unit :
+                                 (next_unit == UNITS - 1) ? 3'd0 : next_unit + 1'b1;
+    wire [UNITS-1:0] unit_first = 1;
+    wire [UNITS-1:0] chosen_next = {UNITS{out_12}} & (unit_first << next_unit_next);
+
+    // held until the next output, so a unit may take the job a cycle late
+    always @(posedge clk) begin
+        if (out_12) begin
+            // bit 17 is decided here for every unit: r = 2^18 and T = W
+            root_in_13 <= root_in_12;
+            gain_13 <= {first_12, 17'd0};
+            rest_13 <= first_12 ? {32'd0, 19'h40000 - root_in_12[18:0], 2'b0} : {33'd1, 20'd0};
+            term_13 <= first_12 ? {32'd0, {root_in_12[18:0], 2'b0} + root_in_12[20:0]} :
+                                  {3'd0, root_in_12};
+            root_in3_13 <= root_in3_12;
+            job_13 <= {pass_warm, pass_mode != MODE_DUAL, pass_j, out_k_12, deviation_12[23],
+                       deviation_12[23] ? 24'd0 - deviation_12 : deviation_12};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (root_rst) begin
+            start_13 <= 1'b0;
+            next_unit <= 3'd0;
+            chosen <= {UNITS{1'b0}};
+        end else begin
+            start_13 <= out_12;
+            next_unit <= next_unit_next;
+            chosen <= chosen_next;
+        end
+    end
+
+    wire [UNITS-1:0]  unit_done;
+    wire [17:0]       unit_gain [0:UNITS-1];
+    wire [66:0]       unit_job [0:UNITS-1];
+
+    genvar u;
+    for (u = 0; u < UNITS; u = u + 1) begin : g_unit
+        // head: the job before its subtraction
+        reg         head_busy;
+        reg  [52:0] head_rest, head_term;
+        reg  [49:0] head_w;
+        reg  [51:0] head_w3;
+        reg  [17:0] head_gain;
+        reg  [4:0]  head_index;
+        reg  [66:0] head_job;
+
+        // tail: the job after its subtraction
+        reg         tail_busy;
+        reg  [53:0] tail_diff;
+        reg  [52:0] tail_up, tail_down;
+        reg  [50:0] tail_rest;
+        reg  [49:0] tail_w;
+        reg  [51:0] tail_w3;
+        reg  [17:0] tail_gain;
+        reg  [4:0]  tail_index;
+        reg  [66:0] tail_job;
+
+        reg         load;
+        reg         done;
+        reg  [17:0] done_gain;
+        reg  [66:0] done_job;
+
+        // the load decision is registered, because it selects every head register
+        reg         tail_free;
+        wire        tail_free_next = ~head_busy | (head_index == 5'd0);
+        wire        accept = ~tail_diff[53];
+        wire [17:0] gain_bit = {17'd0, accept} << tail_index;
+
+        always @(posedge clk) begin
+            tail_diff <= {1'b0, head_rest} - {1'b0, head_term};
+            tail_up <= {head_term[51:0], 1'b0} + {1'b0, head_w3};
+            tail_down <= {head_term[51:0], 1'b0} - {3'b0, head_w};
+            tail_rest <= head_rest[50:0];
+            tail_w <= head_w;
+            tail_w3 <= head_w3;
+            tail_gain <= head_gain;
+            tail_index <= head_index;
+            tail_job <= head_job;
+
+            if (load) begin
+                head_rest <= rest_13;
+                head_term <= term_13;
+                head_w <= root_in_13;
+                head_w3 <= root_in3_13;
+                head_gain <= gain_13;
+                head_index <= 5'd16;
+                head_job <= job_13;
+            end else begin
+                head_rest <= {accept ? tail_diff[50:0] : tail_rest, 2'b0};
+                head_term <= accept ? tail_up : tail_down;
+                head_w <= tail_w;
+                head_w3 <= tail_w3;
+                head_gain <= tail_gain | gain_bit;
+                head_index <= tail_index - 1'b1;
+                head_job <= tail_job;
+            end
+
+            done_gain <= tail_gain | gain_bit;
+            done_job <= tail_job;
+        end
+
+        always @(posedge clk) begin
+            if (root_rst) begin
+                head_busy <= 1'b0;
+                tail_busy <= 1'b0;
+                tail_free <= 1'b1;
+                load <= 1'b0;
+                done <= 1'b0;
+            end else begin
+                tail_busy <= head_busy;
+                tail_free <= tail_free_next;
+                head_busy <= load | (tail_busy & (tail_index != 5'd0));
+                load <= (chosen_next[u] & tail_free_next) | (chosen[u] & ~tail_free);
+                done <= tail_busy & (tail_index == 5'd0);
+            end
+        end
+
+        wire [1:0] unused_diff = tail_diff[52:51];
+
+        assign unit_done[u] = done;
+        assign unit_gain[u] = done_gain;
+        assign unit_job[u] = done_job;
+    end
+
+    // output value. the chosen gain and |d| are registered in front of their multipliers,
+    // and the products behind them.
+    reg         out_valid_2, out_valid_3, out_valid_4, out_valid_5, out_valid_6, out_valid_7;
+    reg  [7:0]  out_k_2, out_k_3, out_k_4, out_k_5, out_k_6, out_k_7;
+    reg  [31:0] out_j_1, out_j_2, out_j_3, out_j_4, out_j_5, out_j_6, out_j_7;
+    reg  [1:0]  out_flags_1, out_flags_2, out_flags_3, out_flags_4, out_flags_5, out_flags_6,
+                out_flags_7;
+    reg         negative_1, negative_2, negative_3, negative_4, negative_5;
+    reg  [17:0] gain_1;
+    reg  [23:0] magnitude_1;
+    wire [35:0] scaled_part_3 [0:1];
+    reg  [34:0] scaled_low_4;
+    reg  [24:0] scaled_high_4;
+    reg  [41:0] scaled_5;
+    reg  signed [42:0] signed_6;
+    reg  [7:0]  out_x_7;
+    integer select;
+
+    // at most one unit finishes in a cycle, so the selection is an OR of the finished ones
+    reg  [66:0] pick_job;
+
+    always @(*) begin
+        pick_gain = 18'd0;
+        pick_job = 67'd0;
+        for (select = 0; select < UNITS; select = select + 1) begin
+            pick_gain = pick_gain | ({18{unit_done[select]}} & unit_gain[select]);
+            pick_job = pick_job | ({67{unit_done[select]}} & unit_job[select]);
+        end
+    end
+
+    norm_mult scaled_mult_0 (.clk(clk), .a({1'b0, magnitude_1[16:0]}), .b(gain_1), .p(scaled_part_3[0]));
+    norm_mult scaled_mult_1 (.clk(clk), .a({11'd0, magnitude_1[23:17]}), .b(gain_1), .p(scaled_part_3[1]));
+
+    wire signed [42:0] biased_6 = signed_6 + 43'sh10200000;
+    wire signed [20:0] level_6 = biased_6[42:22];
+
+    always @(posedge clk) begin
+        {out_flags_1, out_j_1, out_k_1, negative_1, magnitude_1} <= pick_job[66:0];
+        gain_1 <= pick_gain;
+
+        {out_k_2, out_j_2, out_flags_2, negative_2} <= {out_k_1, out_j_1, out_flags_1, negative_1};
+        {out_k_3, out_j_3, out_flags_3, negative_3} <= {out_k_2, out_j_2, out_flags_2, negative_2};
+        {out_k_4, out_j_4, out_flags_4, negative_4} <= {out_k_3, out_j_3, out_flags_3, negative_3};
+        scaled_low_4 <= scaled_part_3[0][34:0];
+        scaled_high_4 <= scaled_part_3[1][24:0];
+
+        {out_k_5, out_j_5, out_flags_5, negative_5} <= {out_k_4, out_j_4, out_flags_4, negative_4};
+        scaled_5 <= {7'd0, scaled_low_4} + {scaled_high_4, 17'd0};
+
+        {out_k_6, out_j_6, out_flags_6} <= {out_k_5, out_j_5, out_flags_5};
+        signed_6 <= negative_5 ? -$signed({1'b0, scaled_5}) : $signed({1'b0, scaled_5});
+
+        {out_k_7, out_j_7, out_flags_7} <= {out_k_6, out_j_6, out_flags_6};
+        out_x_7 <= level_6[20] ? 8'd0 : (|level_6[19:8]) ? 8'd255 : level_6[7:0];
+    end
+
+    always @(posedge clk) begin
+        if (root_rst) begin
+            out_valid_1 <= 1'b0;
+            out_valid_2 <= 1'b0;
+            out_valid_3 <= 1'b0;
+            out_valid_4 <= 1'b0;
+            out_valid_5 <= 1'b0;
+            out_valid_6 <= 1'b0;
+            out_valid_7 <= 1'b0;
+        end else begin
+            out_valid_1 <= |unit_done;
+            out_valid_2 <= out_valid_1;
+            out_valid_3 <= out_valid_2;
+            out_valid_4 <= out_valid_3;
+            out_valid_5 <= out_valid_4;
+            out_valid_6 <= out_valid_5;
+            out_valid_7 <= out_valid_6;
+        end
+    end
+
+    wire unused_bits = &{mean_c_5[15:0], var_c_5[15:0], var_cc_8[15:0], mean_sum_10[7:0],
+                         mean_shifted_10[40], var_shifted_16[48], biased_6[21:0],
+                         mean_part_4[0][35:34], mean_part_4[1][35:34], mean_part_4[2][35:23],
+                         var_part_4[0][35:34], var_part_4[1][35:34], var_part_4[2][35:31],
+                         var_part_7[0][35:34], var_part_7[1][35:34], var_part_7[2][35:32],
+                         square_part_12[0][35:34], square_part_12[1][35:24],
+                         square_part_12[2][35:13], scaled_part_3[0][35], scaled_part_3[1][35:25]};
+
+    assign result_valid = out_valid_7;
+    assign result_entry = {out_flags_7, out_j_7, out_x_7, out_k_7};
 
     // output fifo, a record is taken only while its output has a place reserved
     reg  [49:0] out_ram [0:OUT_DEPTH-1];
     reg  [OUT_LOG2-1:0] out_write, out_read;
     reg  [5:0]  out_count;
 
-    assign output_pop = norm_valid & norm_ready;
+    wire        out_ready;
+    wire        out_valid = out_count != 6'd0;
+
+    assign output_pop = out_valid & out_ready;
 
     always @(posedge clk) begin
         if (result_valid)
             out_ram[out_write] <= result_entry;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (pipe_rst) begin
             out_write <= {OUT_LOG2{1'b0}};
             out_read <= {OUT_LOG2{1'b0}};
             out_count <= 6'd0;
@@ -1296,14 +1019,14 @@ module normalize (
         end
     end
 
-    wire [49:0] out_head = out_ram[out_read];
-
-    assign norm_valid = out_count != 6'd0;
-    assign norm_k = out_head[7:0];
-    assign norm_x = out_head[15:8];
-    assign norm_j = out_head[47:16];
-    assign norm_degraded = out_head[48];
-    assign norm_warm = out_head[49];
+    // output to the ring writer, reset as it enters like the input queue
+    credit_tx #(.WIDTH(50), .CREDITS(8)) u_output (
+        .clk(clk), .rst(rst),
+        .in_valid(out_valid), .in_ready(out_ready), .in_data(out_ram[out_read]),
+        .out_valid(norm_valid),
+        .out_data({norm_warm, norm_degraded, norm_j, norm_x, norm_k}),
+        .credit(norm_credit)
+    );
 
 endmodule
 

@@ -414,6 +414,17 @@ module frb_top (
         .spec_valid_b(spec_valid_b)
     );
 
+    // credit end standing in for the power unit's, which still sends with a ready
+    wire         spec_link_valid, spec_credit;
+    wire [105:0] spec_link;
+
+    credit_tx #(.WIDTH(106), .CREDITS(8)) u_spec_link (
+        .clk(sys_clk), .rst(sys_rst_power),
+        .in_valid(spec_valid), .in_ready(spec_ready),
+        .in_data({spec_valid_b, spec_valid_a, spec_j, spec_ib, spec_ia, spec_k}),
+        .out_valid(spec_link_valid), .out_data(spec_link), .credit(spec_credit)
+    );
+
     // normalization
     wire        norm_valid, norm_ready;
     wire [7:0]  norm_k, norm_x;
@@ -424,26 +435,28 @@ module frb_top (
     wire [1:0]  mode;
     wire [1:0]  norm_frozen;
     wire        norm_measuring;
+    wire        norm_link_valid, norm_credit;
+    wire [49:0] norm_link;
 
     normalize u_norm (
         .clk(sys_clk),
         .rst(sys_rst_norm),
         .norm_shift(norm_shift),
-        .spec_valid(spec_valid),
-        .spec_ready(spec_ready),
-        .spec_k(spec_k),
-        .spec_ia(spec_ia),
-        .spec_ib(spec_ib),
-        .spec_j(spec_j),
-        .spec_valid_a(spec_valid_a),
-        .spec_valid_b(spec_valid_b),
-        .norm_valid(norm_valid),
-        .norm_ready(norm_ready),
-        .norm_k(norm_k),
-        .norm_x(norm_x),
-        .norm_j(norm_j),
-        .norm_degraded(norm_degraded),
-        .norm_warm(norm_warm),
+        .spec_valid(spec_link_valid),
+        .spec_credit(spec_credit),
+        .spec_k(spec_link[7:0]),
+        .spec_ia(spec_link[39:8]),
+        .spec_ib(spec_link[71:40]),
+        .spec_j(spec_link[103:72]),
+        .spec_valid_a(spec_link[104]),
+        .spec_valid_b(spec_link[105]),
+        .norm_valid(norm_link_valid),
+        .norm_credit(norm_credit),
+        .norm_k(norm_link[7:0]),
+        .norm_x(norm_link[15:8]),
+        .norm_j(norm_link[47:16]),
+        .norm_degraded(norm_link[48]),
+        .norm_warm(norm_link[49]),
         .mode_valid(mode_valid),
         .mode_j(mode_j),
         .mode(mode),
@@ -451,6 +464,14 @@ module frb_top (
         .status_frozen(norm_frozen),
         .status_measuring(norm_measuring),
         .status_factor()
+    );
+
+    // credit end standing in for the ring writer's, which still takes with a ready
+    credit_rx #(.WIDTH(50), .DEPTH(8)) u_norm_link (
+        .clk(sys_clk), .rst(sys_rst_ring),
+        .in_valid(norm_link_valid), .in_data(norm_link), .credit(norm_credit),
+        .out_valid(norm_valid), .out_ready(norm_ready),
+        .out_data({norm_warm, norm_degraded, norm_j, norm_x, norm_k})
     );
 
     // sram client ports: 0 ring writer, 1 staging loader, 2 cutout reader

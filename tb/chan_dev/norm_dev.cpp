@@ -254,7 +254,15 @@ int main(int argc, char** argv) {
         top->clk = 1;
         top->eval();
     }
+    // the unit's own reset copies hold it two cycles longer
     top->rst = 0;
+    for (int cycle_release = 0; cycle_release < 2; ++cycle_release) {
+        top->spec_valid = 0;
+        top->clk = 0;
+        top->eval();
+        top->clk = 1;
+        top->eval();
+    }
     model.reset();
     model.set_shift(shift);
     expected_gain.clear();
