@@ -51,20 +51,38 @@ module normalize (
 
     // input queue. its credit end takes the unit's reset as it enters, like the power
     // unit's end, so that both leave reset on the same edge.
-    wire        spec_take;
-    wire        record_valid;
-    wire [7:0]  record_k;
-    wire [31:0] record_ia, record_ib, record_j;
-    wire        record_valid_a, record_valid_b;
+    wire         queue_valid, queue_pop;
+    wire [105:0] queue_data;
 
     credit_rx #(.WIDTH(106), .DEPTH(8)) u_input (
         .clk(clk), .rst(rst),
         .in_valid(spec_valid),
         .in_data({spec_valid_b, spec_valid_a, spec_j, spec_ib, spec_ia, spec_k}),
         .credit(spec_credit),
-        .out_valid(record_valid), .out_ready(spec_take),
-        .out_data({record_valid_b, record_valid_a, record_j, record_ib, record_ia, record_k})
+        .out_valid(queue_valid), .out_ready(queue_pop), .out_data(queue_data)
     );
+
+    // the queue head is registered before the pass control sees it
+    wire        spec_take;
+    reg         record_valid;
+    reg  [7:0]  record_k;
+    reg  [31:0] record_ia, record_ib, record_j;
+    reg         record_valid_a, record_valid_b;
+    reg         record_first, record_last;
+
+    assign queue_pop = ~control_rst & queue_valid & (~record_valid | spec_take);
+
+    always @(posedge clk) begin
+        if (queue_pop) begin
+            {record_valid_b, record_valid_a, record_j, record_ib, record_ia, record_k} <= queue_data;
+            record_first <= queue_data[7:0] == 8'd0;
+            record_last <= queue_data[7:0] == 8'd255;
+        end
+        if (control_rst)
+            record_valid <= 1'b0;
+        else
+            record_valid <= queue_pop | (record_valid & ~spec_take);
+    end
 
     // polarization state
     reg  [15:0] count_a, count_b;
@@ -185,24 +203,25 @@ module normalize (
     reg         pass_warm;
     reg  [31:0] pass_j;
 
-    // control
+    // control. the head of the queue is judged only by flags registered a cycle ahead:
+    // idle, a pass that takes records or one that skips them, the record spacing and a
+    // place in the output fifo.
     reg  [2:0]  state;
     reg  [5:0]  reserved;
     reg  [5:0]  work;
+    reg  [4:0]  spacing;
+    reg         idle, taking, skipping, spaced, room, busy, divide_last;
     wire        pipe_busy;
-    wire        record_ready;
+    wire        output_pop;
 
-    wire decide = (state == IDLE) & record_valid & (record_k == 8'd0);
-    wire stray = (state == IDLE) & record_valid & (record_k != 8'd0);
-    wire skipping = (state == PASS) & (pass_mode == MODE_NONE);
-    wire take = (state == PASS) & (pass_mode != MODE_NONE) & record_valid & record_ready &
-                (reserved < OUT_DEPTH);
-    wire output_pop;
+    wire decide = idle & record_valid & record_first;
+    wire stray = idle & record_valid & ~record_first;
+    wire take = taking & spaced & room & record_valid;
 
-    // nothing is taken from the queue while the pass control is in reset
-    assign spec_take = ~control_rst & (stray | (skipping & record_valid) | take);
+    // record_valid stays low while the pass control is in reset, so nothing is taken then
+    assign spec_take = stray | (skipping & record_valid) | take;
 
-    wire accept_last = spec_take & (record_k == 8'd255) & (state == PASS);
+    wire accept_last = record_last & ((skipping & record_valid) | take);
 
     // gain ratio of a finished measurement
     reg  [71:0] product_n, product_d;
@@ -223,6 +242,11 @@ module normalize (
     always @(posedge clk) begin
         if (control_rst) begin
             state <= IDLE;
+            idle <= 1'b1;
+            taking <= 1'b0;
+            skipping <= 1'b0;
+            busy <= 1'b0;
+            divide_last <= 1'b0;
             frozen <= 2'b00;
             measured <= 5'd0;
             returning <= 1'b0;
@@ -234,10 +258,16 @@ module normalize (
         end else begin
             mode_valid <= 1'b0;
             status_measuring <= measured != 5'd0;
+            busy <= pipe_busy;
+            divide_last <= (state == DIVIDE) &
+                           ((work == 6'd1 && (no_divisor || too_large)) || work == 6'd36);
 
             case (state)
                 IDLE: if (decide) begin
                     state <= PASS;
+                    idle <= 1'b0;
+                    taking <= mode_next != MODE_NONE;
+                    skipping <= mode_next == MODE_NONE;
                     pass_mode <= mode_next;
                     refresh <= refresh_next;
                     shift[0] <= shift_a;
@@ -274,10 +304,15 @@ module normalize (
                     end
                 end
 
-                PASS: if (accept_last)
+                PASS: if (accept_last) begin
                     state <= skipping ? IDLE : DRAIN;
+                    idle <= skipping;
+                    taking <= 1'b0;
+                    skipping <= 1'b0;
+                end
 
-                DRAIN: if (!pipe_busy)
+                // busy is a cycle late, which is safe because no record enters in DRAIN
+                DRAIN: if (!busy)
                     state <= FINISH;
 
                 FINISH: begin
@@ -287,8 +322,10 @@ module normalize (
 
                 SETTLE: begin
                     work <= work + 1'b1;
-                    if (work == 6'd1)
+                    if (work == 6'd1) begin
                         state <= IDLE;
+                        idle <= 1'b1;
+                    end
                 end
 
                 MULTIPLY: begin
@@ -301,16 +338,20 @@ module normalize (
 
                 DIVIDE: begin
                     work <= work + 1'b1;
-                    if ((work == 6'd2 && (no_divisor || too_large)) || work == 6'd37) begin
+                    if (divide_last) begin
                         pending_factor <= factor_next;
                         status_factor <= factor_next;
                         pending <= 1'b1;
                         pending_pol <= returning;
                         state <= IDLE;
+                        idle <= 1'b1;
                     end
                 end
 
-                default: state <= IDLE;
+                default: begin
+                    state <= IDLE;
+                    idle <= 1'b1;
+                end
             endcase
         end
     end
@@ -325,8 +366,8 @@ module normalize (
             count_a <= 16'd0;
             count_b <= 16'd0;
         end else begin
-            grow_a <= (state == DRAIN) & ~pipe_busy & refresh[0] & (count_a != 16'hffff);
-            grow_b <= (state == DRAIN) & ~pipe_busy & refresh[1] & (count_b != 16'hffff);
+            grow_a <= (state == DRAIN) & ~busy & refresh[0] & (count_a != 16'hffff);
+            grow_b <= (state == DRAIN) & ~busy & refresh[1] & (count_b != 16'hffff);
             if (grow_a)
                 count_a <= count_a + 1'b1;
             if (grow_b)
@@ -433,21 +474,23 @@ module normalize (
     wire        result_valid;
     wire [49:0] result_entry;
 
-    // record spacing, so that the root units take the outputs in turn
+    // record spacing, so that the root units take the outputs in turn. spaced is high
+    // while spacing is 0.
     localparam [4:0] SPACING = 18 / UNITS - 1;
 
-    reg  [4:0]  spacing;
-
     always @(posedge clk) begin
-        if (pipe_rst)
+        if (pipe_rst) begin
             spacing <= 5'd0;
-        else if (take)
+            spaced <= 1'b1;
+        end else if (take) begin
             spacing <= SPACING;
-        else if (spacing != 5'd0)
-            spacing <= spacing - 1'b1;
+            spaced <= 1'b0;
+        end else begin
+            if (spacing != 5'd0)
+                spacing <= spacing - 1'b1;
+            spaced <= spacing <= 5'd1;
+        end
     end
-
-    assign record_ready = spacing == 5'd0;
 
     // beats: every taken record becomes an A beat and, one cycle later, a B beat
     reg         second;
@@ -1009,6 +1052,7 @@ module normalize (
             out_read <= {OUT_LOG2{1'b0}};
             out_count <= 6'd0;
             reserved <= 6'd0;
+            room <= 1'b1;
         end else begin
             if (result_valid)
                 out_write <= out_write + 1'b1;
@@ -1016,6 +1060,8 @@ module normalize (
                 out_read <= out_read + 1'b1;
             out_count <= out_count + {5'd0, result_valid} - {5'd0, output_pop};
             reserved <= reserved + {5'd0, take} - {5'd0, output_pop};
+            // from the count before this cycle's take, so one place is left unused
+            room <= reserved < OUT_DEPTH - 1;
         end
     end
 

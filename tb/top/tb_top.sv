@@ -375,7 +375,8 @@ module tb_top;
         if (dut.sys_rst)
             filled = 0;
 
-        if (dut.u_norm.norm_valid && dut.u_norm.norm_ready) begin
+        // an entry on the wire when the reset starts is dropped by the ring writer's input
+        if (dut.u_norm.norm_valid && !dut.sys_rst) begin
             if (dut.u_norm.norm_k != 8'(filled)) begin
                 $display("ERROR tb_top: normalized channel %0d where %0d was due", dut.u_norm.norm_k, filled);
                 event_line("error normalized channel order");
