@@ -43,11 +43,12 @@ module normalize (
     localparam OUT_DEPTH = 1 << OUT_LOG2;
 
     // local reset copies
-    wire control_rst, pipe_rst, root_rst;
+    wire control_rst, pipe_rst, root_rst, output_rst;
 
     reset_copy u_control_rst (.clk(clk), .rst_in(rst), .rst(control_rst));
     reset_copy u_pipe_rst (.clk(clk), .rst_in(rst), .rst(pipe_rst));
     reset_copy u_root_rst (.clk(clk), .rst_in(rst), .rst(root_rst));
+    reset_copy u_output_rst (.clk(clk), .rst_in(rst), .rst(output_rst));
 
     // input queue. its credit end takes the unit's reset as it enters, like the power
     // unit's end, so that both leave reset on the same edge.
@@ -122,35 +123,22 @@ module normalize (
     always @(posedge clk)
         shift_in <= norm_shift;
 
+    // these follow the counts, which are reset, and settle long before a reset ends, so
+    // they have no reset of their own
     always @(posedge clk) begin
-        if (control_rst) begin
-            length_a <= 5'd0;
-            length_b <= 5'd0;
-            warm_level <= 17'h1ffff;
-            shift_now <= 5'd0;
-            count_a_q <= 16'd0;
-            count_b_q <= 16'd0;
-            shift_a <= 5'd0;
-            shift_b <= 5'd0;
-            warm_a <= 1'b0;
-            warm_b <= 1'b0;
-            none_a <= 1'b1;
-            none_b <= 1'b1;
-        end else begin
-            length_a <= bit_length(count_a);
-            length_b <= bit_length(count_b);
-            warm_level <= (shift_in <= 5'd16) ? (17'd1 << shift_in) : 17'h1ffff;
-            shift_now <= shift_in;
-            count_a_q <= count_a;
-            count_b_q <= count_b;
+        length_a <= bit_length(count_a);
+        length_b <= bit_length(count_b);
+        warm_level <= (shift_in <= 5'd16) ? (17'd1 << shift_in) : 17'h1ffff;
+        shift_now <= shift_in;
+        count_a_q <= count_a;
+        count_b_q <= count_b;
 
-            shift_a <= (shift_now < length_a) ? shift_now : length_a;
-            shift_b <= (shift_now < length_b) ? shift_now : length_b;
-            warm_a <= {1'b0, count_a_q} >= warm_level;
-            warm_b <= {1'b0, count_b_q} >= warm_level;
-            none_a <= count_a_q == 16'd0;
-            none_b <= count_b_q == 16'd0;
-        end
+        shift_a <= (shift_now < length_a) ? shift_now : length_a;
+        shift_b <= (shift_now < length_b) ? shift_now : length_b;
+        warm_a <= {1'b0, count_a_q} >= warm_level;
+        warm_b <= {1'b0, count_b_q} >= warm_level;
+        none_a <= count_a_q == 16'd0;
+        none_b <= count_b_q == 16'd0;
     end
 
     // mode of the next integrated sample
@@ -375,39 +363,62 @@ module normalize (
         end
     end
 
-    // gain ratio, products and quotient one bit per cycle
-    reg         multiply_load, multiply_step, divide_load, divide_subtract, divide_step;
+    // gain ratio, products and quotient one bit per cycle. each strobe has a copy for every
+    // group of about 70 registers.
+    reg         divide_subtract;
+    wire [2:0]  multiply_load, multiply_step, divide_load;
+    wire [1:0]  divide_step;
+    genvar      copy;
+
+    for (copy = 0; copy < 3; copy = copy + 1) begin : g_ratio_strobe
+        pipe_copy u_multiply_load (.clk(clk), .d((state == FINISH) & final_pass), .q(multiply_load[copy]));
+        pipe_copy u_multiply_step (.clk(clk), .d((state == MULTIPLY) & (work < 6'd32)),
+                                   .q(multiply_step[copy]));
+        pipe_copy u_divide_load (.clk(clk), .d((state == MULTIPLY) & (work == 6'd32)), .q(divide_load[copy]));
+    end
+
+    // each quotient bit takes two cycles, the subtraction and the choice
+    for (copy = 0; copy < 2; copy = copy + 1) begin : g_divide_step
+        pipe_copy u_divide_step (.clk(clk), .d((state == DIVIDE) & ~work[0] & (work != 6'd0) & (work <= 6'd34)),
+                                 .q(divide_step[copy]));
+    end
 
     always @(posedge clk) begin
-        multiply_load <= (state == FINISH) & final_pass;
-        multiply_step <= (state == MULTIPLY) & (work < 6'd32);
-        divide_load <= (state == MULTIPLY) & (work == 6'd32);
-        // each quotient bit takes two cycles, the subtraction and the choice
         divide_subtract <= (state == DIVIDE) & work[0] & (work <= 6'd33);
-        divide_step <= (state == DIVIDE) & ~work[0] & (work != 6'd0) & (work <= 6'd34);
         if (divide_subtract)
             remainder_diff <= remainder - {1'b0, divisor};
 
-        if (multiply_load) begin
+        if (multiply_load[0])
             product_n <= 72'd0;
+        else if (multiply_step[0])
+            product_n <= {next_n, product_n[31:1]};
+
+        if (multiply_load[1])
             product_d <= 72'd0;
+        else if (multiply_step[1])
+            product_d <= {next_d, product_d[31:1]};
+
+        if (multiply_load[2]) begin
             multiplier_n <= sum_returning[43:12];
             multiplier_d <= sum_surviving[43:12];
-        end else if (multiply_step) begin
-            product_n <= {next_n, product_n[31:1]};
-            product_d <= {next_d, product_d[31:1]};
+        end else if (multiply_step[2]) begin
             multiplier_n <= {1'b0, multiplier_n[31:1]};
             multiplier_d <= {1'b0, multiplier_d[31:1]};
         end
 
-        if (divide_load) begin
+        if (divide_load[0])
             remainder <= {1'b0, product_n};
+        else if (divide_step[0])
+            remainder <= {remainder_diff[72] ? remainder[71:0] : remainder_diff[71:0], 1'b0};
+
+        if (divide_load[1])
             divisor <= product_d;
+
+        if (divide_load[2]) begin
             quotient <= 17'd0;
             no_divisor <= product_d == 72'd0;
             too_large <= {1'b0, product_n} >= {product_d, 1'b0};
-        end else if (divide_step) begin
-            remainder <= {remainder_diff[72] ? remainder[71:0] : remainder_diff[71:0], 1'b0};
+        end else if (divide_step[1]) begin
             quotient <= {quotient[15:0], ~remainder_diff[72]};
         end
     end
@@ -521,33 +532,40 @@ module normalize (
 
     reg  [LAST:1] valid;
     reg         pol [1:LAST];
-    reg  [7:0]  k_1, k_8, k_9, k_17;
-    reg  [31:0] power_1, power_8, power_9, power_17;
+    reg  [7:0]  k_1, k_7, k_8, k_9, k_17;
+    reg  [31:0] power_1, power_7, power_8, power_9, power_17;
 
     integer stage;
 
     // long pass-through delays are lines in distributed RAM, to save flip-flops. a line is
     // written every cycle and read D - 1 entries behind the write, with a register after
     // the read, so it delays by exactly D cycles only because the beat pipeline never stalls.
+    // one pointer copy for each line
     reg  [3:0]  line_write;
+    wire [3:0]  line_next = pipe_rst ? 4'd0 : line_write + 1'b1;
+    wire [3:0]  early_write, late_write, held_write, mean_write_at, mean_new_write;
 
-    always @(posedge clk) begin
-        if (pipe_rst)
-            line_write <= 4'd0;
-        else
-            line_write <= line_write + 1'b1;
-    end
+    always @(posedge clk)
+        line_write <= line_next;
+
+    pipe_copy #(.WIDTH(4)) u_early_write (.clk(clk), .d(line_next), .q(early_write));
+    pipe_copy #(.WIDTH(4)) u_late_write (.clk(clk), .d(line_next), .q(late_write));
+    pipe_copy #(.WIDTH(4)) u_held_write (.clk(clk), .d(line_next), .q(held_write));
+    pipe_copy #(.WIDTH(4)) u_mean_write (.clk(clk), .d(line_next), .q(mean_write_at));
+    pipe_copy #(.WIDTH(4)) u_mean_new_write (.clk(clk), .d(line_next), .q(mean_new_write));
 
     reg  [39:0] early_line [0:15];
     reg  [39:0] late_line [0:15];
 
     always @(posedge clk) begin
-        early_line[line_write] <= {k_1, power_1};
-        {k_8, power_8} <= early_line[line_write - 4'd6];
+        early_line[early_write] <= {k_1, power_1};
+        {k_7, power_7} <= early_line[early_write - 4'd5];
+        k_8 <= k_7;
+        power_8 <= power_7;
         k_9 <= k_8;
         power_9 <= power_8;
-        late_line[line_write] <= {k_9, power_9};
-        {k_17, power_17} <= late_line[line_write - 4'd7];
+        late_line[late_write] <= {k_9, power_9};
+        {k_17, power_17} <= late_line[late_write - 4'd7];
     end
 
     always @(posedge clk) begin
@@ -578,8 +596,15 @@ module normalize (
     reg  [47:0] var_3;
     reg         rescale_3;
 
-    wire [39:0] mean_2 = empty[pol[2]] ? 40'd0 : stats_2[39:0];
-    wire [47:0] var_2 = empty[pol[2]] ? 48'd0 : stats_2[87:40];
+    // the pass settings do not change while a beat is in the pipeline, so the zero test
+    // can be taken a stage early, once for M and once for V
+    wire        zero_mean_2, zero_var_2;
+
+    pipe_copy u_zero_mean (.clk(clk), .d(empty[pol[1]]), .q(zero_mean_2));
+    pipe_copy u_zero_var (.clk(clk), .d(empty[pol[1]]), .q(zero_var_2));
+
+    wire [39:0] mean_2 = zero_mean_2 ? 40'd0 : stats_2[39:0];
+    wire [47:0] var_2 = zero_var_2 ? 48'd0 : stats_2[87:40];
 
     always @(posedge clk) begin
         stats_2 <= stats_q;
@@ -600,8 +625,7 @@ module normalize (
     reg  [39:0] mean_r_6, mean_r_7;
     wire [35:0] var_part_7 [0:2];
     reg  [39:0] mean_8;
-    reg  [32:0] above_8;
-    reg  signed [33:0] below_8;
+    reg  signed [33:0] error_wide_8;
     wire [39:0] mean_7_pick = rescale_7 ? mean_r_7 : mean_7;
     reg  [47:0] var_8;
     reg         rescale_8;
@@ -621,8 +645,8 @@ module normalize (
     norm_mult again_mult_2 (.clk(clk), .a({3'd0, var_c_5[64:50]}), .b({1'b0, factor}), .p(var_part_7[2]));
 
     always @(posedge clk) begin
-        held_line[line_write] <= {var_3, mean_3};
-        {var_7, mean_7} <= held_line[line_write - 4'd3];
+        held_line[held_write] <= {var_3, mean_3};
+        {var_7, mean_7} <= held_line[held_write - 4'd3];
 
         rescale_4 <= rescale_3;
 
@@ -639,10 +663,8 @@ module normalize (
         mean_r_7 <= mean_r_6;
 
         mean_8 <= mean_7_pick;
-        // e saturates when I >= M/256 + 2^23 or I < M/256 - 2^23. both bounds are found
-        // here, so stage 9 needs no second carry chain after its subtraction.
-        above_8 <= {1'b0, mean_7_pick[39:8]} + 33'h800000;
-        below_8 <= $signed({2'b0, mean_7_pick[39:8]}) - 34'sh800000;
+        // the whole difference is formed here, so stage 9 only tests its top bits
+        error_wide_8 <= $signed({2'b0, power_7}) - $signed({2'b0, mean_7_pick[39:8]});
         var_8 <= var_7;
         rescale_8 <= rescale_7;
         var_cc_8 <= {32'd0, var_part_7[0][33:0]} + {15'd0, var_part_7[1][33:0], 17'd0} +
@@ -655,14 +677,12 @@ module normalize (
     reg  [47:0] var_9;
     reg  signed [23:0] error_9;
     reg  signed [40:0] mean_step_9;
-    wire [23:0] error_low = power_8[23:0] - mean_8[31:8];
 
     always @(posedge clk) begin
         mean_9 <= mean_8;
         var_9 <= !rescale_8 ? var_8 :
                  (var_cc_8[65:64] != 2'd0) ? {48{1'b1}} : var_cc_8[63:16];
-        error_9 <= ({1'b0, power_8} >= above_8) ? 24'sh7fffff :
-                   ($signed({2'b0, power_8}) < below_8) ? 24'sh800000 : error_low;
+        error_9 <= sat24({error_wide_8[33], error_wide_8});
         mean_step_9 <= $signed({1'b0, power_8, 8'd0}) - $signed({1'b0, mean_8});
     end
 
@@ -686,15 +706,29 @@ module normalize (
     reg  [7:0]  out_k_12;
     reg  [49:0] root_in_12;
     reg  [51:0] root_in3_12;
+    wire [2:0]  hold_a;
+    wire [1:0]  output_mode_10, output_mode_12;
+
+    for (copy = 0; copy < 3; copy = copy + 1) begin : g_hold_a
+        pipe_copy u_hold_a (.clk(clk), .d(valid[8] & ~pol[8]), .q(hold_a[copy]));
+    end
+
+    // copies of the pass mode, a cycle late, which the pipeline allows because it is empty
+    // whenever the mode changes
+    pipe_copy #(.WIDTH(2)) u_output_mode_10 (.clk(clk), .d(pass_mode), .q(output_mode_10));
+    pipe_copy #(.WIDTH(2)) u_output_mode_12 (.clk(clk), .d(pass_mode), .q(output_mode_12));
+
     wire signed [34:0] dual_wide = $signed({2'b0, power_sum_10}) - $signed({2'b0, mean_sum_10[40:8]});
 
     always @(posedge clk) begin
-        if (valid[9] & ~pol[9]) begin
+        if (hold_a[0]) begin
             power_a <= power_9;
-            mean_a <= mean_9;
-            var_a <= var_9;
             error_a <= error_9;
         end
+        if (hold_a[1])
+            mean_a <= mean_9;
+        if (hold_a[2])
+            var_a <= var_9;
 
         out_10 <= valid[9] & pol[9];
         out_k_10 <= k_9;
@@ -702,7 +736,7 @@ module normalize (
         mean_sum_10 <= {1'b0, mean_a} + {1'b0, mean_9};
         error_a_10 <= error_a;
         error_b_10 <= error_9;
-        case (pass_mode)
+        case (output_mode_10)
             MODE_A: variance_10 <= {1'b0, var_a};
             MODE_B: variance_10 <= {1'b0, var_9};
             default: variance_10 <= {1'b0, var_a} + {1'b0, var_9};
@@ -722,7 +756,7 @@ module normalize (
         root_in_12 <= root_in_11;
         root_in3_12 <= root_in3_11;
         first_12 <= first_11;
-        case (pass_mode)
+        case (output_mode_12)
             MODE_A: deviation_12 <= error_a_11;
             MODE_B: deviation_12 <= error_b_11;
             default: deviation_12 <= sat24(dual_11);
@@ -764,13 +798,13 @@ module normalize (
         var_10 <= var_9;
         mean_shifted_10 <= mean_step_9 >>> shift_9;
         magnitude_10 <= error_9[23] ? 24'd0 - error_9 : error_9;
-        mean_line[line_write] <= mean_10;
-        mean_17 <= mean_line[line_write - 4'd6];
+        mean_line[mean_write_at] <= mean_10;
+        mean_17 <= mean_line[mean_write_at - 4'd6];
 
         var_11 <= var_10;
         mean_new_11 <= mean_10 + mean_shifted_10[39:0];
-        mean_new_line[line_write] <= mean_new_11;
-        mean_new_17 <= mean_new_line[line_write - 4'd5];
+        mean_new_line[mean_new_write] <= mean_new_11;
+        mean_new_17 <= mean_new_line[mean_new_write - 4'd5];
 
         var_12 <= var_11;
 
@@ -793,9 +827,14 @@ module normalize (
     end
 
     // write back
-    wire        fresh_17 = refresh[pol[17]];
-    wire [39:0] mean_write = !fresh_17 ? mean_17 : empty[pol[17]] ? {power_17, 8'd0} : mean_new_17;
-    wire [47:0] var_write = !fresh_17 ? var_17 : empty[pol[17]] ? 48'd0 : var_new_17;
+    // the write-back choice is taken a stage early, once for M and once for V
+    wire [1:0]  fresh_17, first_17;
+
+    pipe_copy #(.WIDTH(2)) u_fresh (.clk(clk), .d({2{refresh[pol[16]]}}), .q(fresh_17));
+    pipe_copy #(.WIDTH(2)) u_first (.clk(clk), .d({2{empty[pol[16]]}}), .q(first_17));
+
+    wire [39:0] mean_write = !fresh_17[0] ? mean_17 : first_17[0] ? {power_17, 8'd0} : mean_new_17;
+    wire [47:0] var_write = !fresh_17[1] ? var_17 : first_17[1] ? 48'd0 : var_new_17;
 
     always @(posedge clk) begin
         if (pipe_rst)
@@ -824,19 +863,30 @@ module normalize (
     wire [UNITS-1:0] unit_first = 1;
     wire [UNITS-1:0] chosen_next = {UNITS{out_12}} & (unit_first << next_unit_next);
 
-    // held until the next output, so a unit may take the job a cycle late
+    // held until the next output, so a unit may take the job a cycle late. out_12 has a
+    // copy for each group of job registers.
+    wire [4:0]  job_enable;
+
+    for (copy = 0; copy < 5; copy = copy + 1) begin : g_job_enable
+        pipe_copy u_job_enable (.clk(clk), .d(out_11), .q(job_enable[copy]));
+    end
+
     always @(posedge clk) begin
-        if (out_12) begin
-            // bit 17 is decided here for every unit: r = 2^18 and T = W
+        // bit 17 is decided here for every unit: r = 2^18 and T = W
+        if (job_enable[0]) begin
             root_in_13 <= root_in_12;
             gain_13 <= {first_12, 17'd0};
+        end
+        if (job_enable[1])
             rest_13 <= first_12 ? {32'd0, 19'h40000 - root_in_12[18:0], 2'b0} : {33'd1, 20'd0};
+        if (job_enable[2])
             term_13 <= first_12 ? {32'd0, {root_in_12[18:0], 2'b0} + root_in_12[20:0]} :
                                   {3'd0, root_in_12};
+        if (job_enable[3])
             root_in3_13 <= root_in3_12;
-            job_13 <= {pass_warm, pass_mode != MODE_DUAL, pass_j, out_k_12, deviation_12[23],
+        if (job_enable[4])
+            job_13 <= {pass_warm, output_mode_12 != MODE_DUAL, pass_j, out_k_12, deviation_12[23],
                        deviation_12[23] ? 24'd0 - deviation_12 : deviation_12};
-        end
     end
 
     always @(posedge clk) begin
@@ -878,6 +928,8 @@ module normalize (
         reg  [66:0] tail_job;
 
         reg         load;
+        wire [4:0]  head_load;
+        wire [1:0]  finished;
         reg         done;
         reg  [17:0] done_gain;
         reg  [66:0] done_job;
@@ -885,11 +937,16 @@ module normalize (
         // the load decision is registered, because it selects every head register
         reg         tail_free;
         wire        tail_free_next = ~head_busy | (head_index == 5'd0);
-        wire        accept = ~tail_diff[53];
+        // the sign of the subtraction is kept twice, for the rest and gain and for the term
+        wire [53:0] difference = {1'b0, head_rest} - {1'b0, head_term};
+        wire [1:0]  refused;
+        wire        accept = ~refused[0];
         wire [17:0] gain_bit = {17'd0, accept} << tail_index;
+        wire        load_next = ~root_rst & ((chosen_next[u] & tail_free_next) | (chosen[u] & ~tail_free));
+        wire        done_next = ~root_rst & tail_busy & (tail_index == 5'd0);
 
         always @(posedge clk) begin
-            tail_diff <= {1'b0, head_rest} - {1'b0, head_term};
+            tail_diff <= difference;
             tail_up <= {head_term[51:0], 1'b0} + {1'b0, head_w3};
             tail_down <= {head_term[51:0], 1'b0} - {3'b0, head_w};
             tail_rest <= head_rest[50:0];
@@ -899,23 +956,13 @@ module normalize (
             tail_index <= head_index;
             tail_job <= head_job;
 
-            if (load) begin
-                head_rest <= rest_13;
-                head_term <= term_13;
-                head_w <= root_in_13;
-                head_w3 <= root_in3_13;
-                head_gain <= gain_13;
-                head_index <= 5'd16;
-                head_job <= job_13;
-            end else begin
-                head_rest <= {accept ? tail_diff[50:0] : tail_rest, 2'b0};
-                head_term <= accept ? tail_up : tail_down;
-                head_w <= tail_w;
-                head_w3 <= tail_w3;
-                head_gain <= tail_gain | gain_bit;
-                head_index <= tail_index - 1'b1;
-                head_job <= tail_job;
-            end
+            head_rest <= head_load[0] ? rest_13 : {accept ? tail_diff[50:0] : tail_rest, 2'b0};
+            head_term <= head_load[1] ? term_13 : ~refused[1] ? tail_up : tail_down;
+            head_w <= head_load[2] ? root_in_13 : tail_w;
+            head_index <= head_load[2] ? 5'd16 : tail_index - 1'b1;
+            head_w3 <= head_load[3] ? root_in3_13 : tail_w3;
+            head_gain <= head_load[4] ? gain_13 : tail_gain | gain_bit;
+            head_job <= head_load[4] ? job_13 : tail_job;
 
             done_gain <= tail_gain | gain_bit;
             done_job <= tail_job;
@@ -932,16 +979,26 @@ module normalize (
                 tail_busy <= head_busy;
                 tail_free <= tail_free_next;
                 head_busy <= load | (tail_busy & (tail_index != 5'd0));
-                load <= (chosen_next[u] & tail_free_next) | (chosen[u] & ~tail_free);
-                done <= tail_busy & (tail_index == 5'd0);
+                load <= load_next;
+                done <= done_next;
             end
         end
 
-        wire [1:0] unused_diff = tail_diff[52:51];
+        // copies of load for the head registers and of done for the output selection
+        for (copy = 0; copy < 5; copy = copy + 1) begin : g_head_load
+            pipe_copy u_head_load (.clk(clk), .d(load_next), .q(head_load[copy]));
+        end
+
+        for (copy = 0; copy < 2; copy = copy + 1) begin : g_finished
+            pipe_copy u_finished (.clk(clk), .d(done_next), .q(finished[copy]));
+            pipe_copy u_refused (.clk(clk), .d(difference[53]), .q(refused[copy]));
+        end
+
+        wire [2:0] unused_diff = tail_diff[53:51];
 
         assign unit_done[u] = done;
-        assign unit_gain[u] = done_gain;
-        assign unit_job[u] = done_job;
+        assign unit_gain[u] = {18{finished[0]}} & done_gain;
+        assign unit_job[u] = {67{finished[1]}} & done_job;
     end
 
     // output value. the chosen gain and |d| are registered in front of their multipliers,
@@ -969,8 +1026,8 @@ module normalize (
         pick_gain = 18'd0;
         pick_job = 67'd0;
         for (select = 0; select < UNITS; select = select + 1) begin
-            pick_gain = pick_gain | ({18{unit_done[select]}} & unit_gain[select]);
-            pick_job = pick_job | ({67{unit_done[select]}} & unit_job[select]);
+            pick_gain = pick_gain | unit_gain[select];
+            pick_job = pick_job | unit_job[select];
         end
     end
 
@@ -1047,7 +1104,7 @@ module normalize (
     end
 
     always @(posedge clk) begin
-        if (pipe_rst) begin
+        if (output_rst) begin
             out_write <= {OUT_LOG2{1'b0}};
             out_read <= {OUT_LOG2{1'b0}};
             out_count <= 6'd0;
