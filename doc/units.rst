@@ -163,9 +163,12 @@ Integrated spectra (sys)
    * - Signal
      - Width
      - Meaning
-   * - ``spec_valid``, ``spec_ready``
+   * - ``spec_valid``
      - 1
-     - handshake
+     - a record is sent, against a credit of the power unit (8 credits)
+   * - ``spec_credit``
+     - 1
+     - from ``normalize``, one pulse for each record taken out of its queue of 8
    * - ``spec_k``
      - 8
      - channel, 0 to 255 in order
@@ -188,9 +191,12 @@ Normalized samples (sys)
    * - Signal
      - Width
      - Meaning
-   * - ``norm_valid``, ``norm_ready``
+   * - ``norm_valid``
      - 1
-     - handshake
+     - a sample is sent, against a credit of ``normalize`` (8 credits)
+   * - ``norm_credit``
+     - 1
+     - from the ring writer, one pulse for each sample taken out of its queue of 8
    * - ``norm_k``
      - 8
      - channel, 0 to 255 in order

@@ -19,8 +19,8 @@ RATES_LATENCY_MS ?= 500
 
 RATES_FRONT_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/cdc_bus.v \
 	rtl/io/cdc_pulse.v rtl/io/clock_reset.v rtl/io/clock_monitor.v rtl/lib/sync_bit.v rtl/lib/reset_sync.v \
-	rtl/lib/gray_to_bin.v rtl/lib/async_fifo.v rtl/lib/ram_sdp.v $(sort $(wildcard rtl/chan/*.v)) \
-	$(sort $(wildcard rtl/sys/*.v))
+	rtl/lib/gray_to_bin.v rtl/lib/async_fifo.v rtl/lib/ram_sdp.v rtl/lib/credit_rx.v rtl/lib/credit_tx.v \
+	rtl/lib/reset_copy.v rtl/lib/pipe_copy.v $(sort $(wildcard rtl/chan/*.v)) $(sort $(wildcard rtl/sys/*.v))
 RATES_FRONT := $(RATES_BUILD)/front/Vfront_resume
 RATES_RESUME_MS ?= 10
 

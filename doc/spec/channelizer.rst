@@ -310,87 +310,69 @@ place.
 Schedule
 ~~~~~~~~
 
-The two configurations share the pass control, the statistics RAM, the gain ratio and the
-output FIFO, and differ in the datapath. The statistics RAM holds {V, M} of 88 bits at
-address {k, pol} (3 block RAMs). The update count n of each polarization is a register,
-because all channels of a polarization are updated together, and a channel reads as zero
-while its polarization's n is 0.
+Both configurations build the same unit: the pass control, the statistics RAM, the gain
+ratio, one beat pipeline, the root units and the output FIFO. They differ only in sizes
+that follow the record rate, the number of root units, the record spacing and the depth
+of the output FIFO. The statistics RAM holds {V, M} of 88 bits at address {k, pol} (3
+block RAMs). The update count n of each polarization is a register, because all channels
+of a polarization are updated together, and a channel reads as zero while its
+polarization's n is 0.
 
-The full configuration has about 100 sys cycles per channel and works through one record
-at a time in a serial datapath. The reduced configuration takes a record every third cycle
-into a beat pipeline. In both, a pass takes 256 record spacings plus the drain and setup,
-and the counts advance at its end. A pass that ends a measurement adds about 75 cycles for
-the gain ratio, which the second crossing bank absorbs.
+The reduced configuration has 3.2 sys cycles per record and the full one 102.4. The beat
+pipeline takes a record in one cycle whatever the rate, and only the inverse square root
+needs more than one cycle per output, so the root units are the part that is sized to the
+rate. The beat pipeline ships in both configurations, although a serial datapath that
+works through one record at a time would fit the full rate in fewer cells, because the
+top-level testbench can only afford the reduced configuration and must run the datapath
+that ships. A pass takes 256 record spacings plus the drain and setup, and the counts
+advance at its end. A pass that ends a measurement adds about 75 cycles for the gain
+ratio, which the second crossing bank absorbs.
 
-Serial datapath
-~~~~~~~~~~~~~~~
-
-The full configuration takes a record when its datapath is idle. The record is worked
-through in 65 steps, counted from the cycle after it is taken, so records are 66 cycles
-apart. The polarizations are taken in turn through one set of registers, A in steps 0 to
-17 and B in steps 16 to 33, and the output is formed from both from step 19 on. In a pass
-that applies a rescale, each record first rescales the returning polarization of its
-channel in place, in 15 steps, and then reads it back.
-
-.. list-table:: Steps of a record, full configuration
+.. list-table:: Sizes that follow the record rate
    :header-rows: 1
 
-   * - Steps (A, B)
-     - Work
-   * - 0 to 2, 16 to 18
-     - statistics RAM read, M and V of the polarization, zero while n is 0
-   * - 3 to 8, 19 to 24
-     - e = sat24(I − (M >> 8)) and the update of M
-   * - 6 to 15, 22 to 31
-     - e² and the update of V
-   * - 17, 33
-     - RAM write
-   * - 3, 19
-     - I, M and V summed over the polarizations of the mode
-   * - 20 to 22
-     - d = sat24(I − (M >> 8)) of the sums, and abs(d)
-   * - 21 to 57
-     - inverse square root of V
-   * - 58 to 64
-     - abs(d) g, the output code and the FIFO write
-
-Both updates shift by a as a product. x >>> a is formed as x times 2^(16 − a), shifted
-right by 16, with the top a bits set to the sign of x. Because a is 0 while n is 0, the
-first update of M gives I << 8 without a case of its own, and V stays 0 as read. A
-polarization that is not updated is written back as read.
-
-Eight multipliers are used: three for an operand of up to 49 bits times a 17-bit factor
-(the shift factor 2^(16 − a) or c), three for e² and two for abs(d) g. Every multiplier
-input is a register, every product leaves its multiplier into a register, and the sum of
-the pieces is registered before it is used, so no path runs from a multiplier through
-logic into another multiplier. The steps are driven from a one-hot timeline of 65 bits,
-so no step decision is decoded from a counter.
+   * - Configuration
+     - Cycles per record
+     - Record spacing
+     - Root units
+     - Output FIFO
+   * - reduced
+     - 819.2 / 256 = 3.2
+     - 3
+     - 6
+     - 32
+   * - full
+     - 26,214.4 / 256 = 102.4
+     - 18
+     - 1
+     - 16
 
 Beat pipeline
 ~~~~~~~~~~~~~
 
-In the reduced configuration a taken record becomes an A beat and, one cycle later, a B
-beat, so one pipeline serves both polarizations. The beat pipeline has 18 stages.
+A taken record becomes an A beat and, one cycle later, a B beat, so one pipeline serves
+both polarizations. The beat pipeline has 18 stages and never stalls.
 
-.. list-table:: Beat pipeline, reduced configuration
+.. list-table:: Beat pipeline
    :header-rows: 1
 
    * - Stages
      - Work
    * - 1, 2
      - statistics RAM read and one register
-   * - 3
-     - zero while n is 0
+   * - 2, 3
+     - zero while n is 0, with the test registered in stage 1
    * - 4 to 9
      - rescale of the returning polarization, M by stage 7 and V by stage 9
-   * - 9
-     - e = sat24(I − (M >> 8)), with both saturation bounds prepared in stage 8
+   * - 8, 9
+     - e = sat24(I − (M >> 8)), the whole difference in stage 8 and the saturation on its
+       top bits in stage 9
    * - 10 to 12
      - deviation d and variance of the output, on the B beat with the held A beat
    * - 10 to 17
      - update of M and V
    * - 18
-     - RAM write
+     - RAM write, with the choice of the written value registered in stage 16
 
 Every product uses ``norm_mult``, a MULT18X18D with its operand and product registers
 inside. A multiplier takes the value that the stage register before it takes, so the
@@ -402,28 +384,33 @@ registered before their sum. The rescale products are summed as they leave their
 multipliers, and the first two take the statistics through the zero test, because the beat
 pipeline has no stage to spare there without growing.
 
+Long pass-through delays are lines in distributed RAM, each written every cycle at its own
+copy of a shared pointer and read a fixed distance behind it, with a register after the
+read. They are exact only because the beat pipeline never stalls. The lines carry {k, I}
+from stage 1 to 7 and from 9 to 17, {V, M} from 3 to 7, M from 10 to 17 and the updated
+M from 11 to 17.
+
+The pass settings (mode, shifts, zero flags, rescale) change only at the start of a pass,
+and a pass starts only after the beat pipeline has drained. Registers that hold a setting
+for one stage (the zero test, the write-back choice, the mode at the output) may therefore
+take it a cycle early or late.
+
 .. list-table:: Pass time against the sample period
    :header-rows: 1
 
    * - Configuration
      - Sample period in sys cycles
-     - Record spacing
-     - Root units
      - Back-to-back pass, measured
    * - reduced
      - 2,048 / 312.5 MHz × 125 MHz = 819.2
-     - 3
-     - 6
-     - 793.4
+     - 794.4
    * - full
      - 65,536 / 312.5 MHz × 125 MHz = 26,214.4
-     - 66
-     - 1
-     - 17,096.4
+     - 4,619.4
 
-The passes were measured over twenty samples offered back to back, one of them ending a
-measurement. In the full configuration a pass that applies a rescale takes 15 cycles more
-per record, about 21,000 cycles in all.
+The passes were measured by ``norm-dev`` and ``norm-dev-full`` over twenty samples offered
+back to back, one of them ending a measurement. A pass that applies a rescale takes no
+longer than any other.
 
 Inverse square root
 ~~~~~~~~~~~~~~~~~~~
@@ -435,34 +422,56 @@ r = (2^52 − g_i² W) / 4^i and T = (2 g_i / 2^i + 1) W. Bit i is set when r �
 * r ← 4 (r − T) and T ← 2 T + 3 W when the bit is set,
 * r ← 4 r and T ← 2 T − W when it is not.
 
-Both stay below 2^53 and W and 3 W are fixed. In the reduced configuration each step is
-one subtraction and two additions of 53 bits, and bit 17 is decided when the job is
-handed out (r = 2^18, T = W). Each of the other 17 bits takes two cycles, the subtraction
-and additions in the first and the selection in the second, and a unit keeps two jobs in
-flight, one in each half. A unit finishes a job in 35 or 36 cycles and can take a new
-one every 18 cycles, and six units take the outputs in turn. A job that arrives while
-its unit's free half is in the wrong place waits one cycle, which the job registers allow
-because they hold their value until the next output.
-
-The serial datapath has one root. It starts above bit 17 with r = 2^18 and T = W, so
-bit 17 is an ordinary step, and its 18 bits take two cycles each. 2 T − W is formed as
-(2 T + 1) + ~W, so one adder of 53 bits serves both choices.
+Both stay below 2^53 and W and 3 W are fixed. Each step is one subtraction and two
+additions of 53 bits, and bit 17 is decided when the job is handed out (r = 2^18, T = W).
+Each of the other 17 bits takes two cycles, the subtraction and additions in the first and
+the selection in the second, and a unit keeps two jobs in flight, one in each half. A unit
+finishes a job in 35 or 36 cycles and can take a new one every 18 cycles, so the record
+spacing is 18 divided by the number of units. The units take the outputs in turn. A job
+that arrives while its unit's free half is in the wrong place waits one cycle, which the
+job registers allow because they hold their value until the next output.
 
 d g is formed as abs(d) g in two pieces, then the sign is applied, and
-64 + rnd(d g, 22) is one addition of 2^21 + 64 · 2^22 before the shift. The serial
-datapath forms the negative case as the complement of the sum of abs(d) g and the
-complement of the bias.
+64 + rnd(d g, 22) is one addition of 2^21 + 64 · 2^22 before the shift.
 
-Outputs
+Streams
 ~~~~~~~
 
-Outputs leave through a FIFO of 32 entries in the reduced configuration and 16 in the
-full one. A record is taken only while fewer outputs than the FIFO holds are reserved, so
-``norm_ready`` can stall the unit without loss. About 19 outputs are in flight at the
-record rate of the reduced configuration, and one in the full configuration. ``norm_j``
-is ``spec_j`` of the sample, so the index jumps over a sample without output. ``mode_valid`` pulses
-once per sample, dropped ones included, with ``mode_j``, ``mode`` (0 none, 1 dual,
-2 single A, 3 single B) and ``mode_warm``.
+Both streams of the unit cross with credits (*Unit interfaces*). Every signal between
+``normalize`` and its neighbours leaves a register and enters one, and ``mode_*`` and
+``status_*`` are registers of the unit.
+
+The integrated spectra enter a ``credit_rx`` of depth 8, and the power unit's
+``credit_tx`` holds 8 credits. A record sent in cycle 0 can be taken from the queue in
+cycle 3, and its credit can be spent again in cycle 6, so 6 credits carry one record per
+cycle and the 8 given leave 2 spare. The unit itself takes at most one record per cycle
+(records of a skipped sample or outside a pass) and one per record spacing within a pass.
+The head of the queue is moved into a register before the pass control looks at it, and
+it is moved only when that register is empty or its record is taken. The register is an
+entry outside the credit loop, so it cannot overflow the queue.
+
+Normalized samples leave through a ``credit_tx`` of 8 credits into the ring writer's
+``credit_rx`` of depth 8, by the same round trip. The output FIFO feeds the
+``credit_tx``, and a record is taken only while the FIFO has a place for its output. The
+place is judged from the reservation count of the cycle before, which is exact because
+takes are at least three cycles apart. About 19 outputs are in flight at the record spacing of the reduced
+configuration and 4 in the full one, against FIFOs of 32 and 16, so the ring writer can
+stall the unit without loss. ``norm_j`` is ``spec_j`` of the sample, so the index jumps
+over a sample without output. ``mode_valid`` pulses once per sample, dropped ones
+included, with ``mode_j``, ``mode`` (0 none, 1 dual, 2 single A, 3 single B) and
+``mode_warm``.
+
+Resets
+~~~~~~
+
+The two credit ends take the unit's ``sys`` reset copy as it enters, like the ends of the
+power unit and the ring writer, so that both ends of each stream leave reset on the same
+edge. The rest of the unit is reset from four local ``reset_copy`` instances (pass control,
+beat pipeline, root units, output FIFO), which leave reset two cycles after the credit ends.
+The queue may fill in those two cycles, but its head register is not loaded and the
+output FIFO is empty, so nothing is taken or sent while the unit is in reset. Only control
+state is reset. The statistics RAM, the delay lines, the data of the beat pipeline and the
+settings derived from the counts are not.
 
 .. list-table:: Ports of ``normalize`` beyond *Unit interfaces*
    :header-rows: 1
@@ -474,8 +483,9 @@ once per sample, dropped ones included, with ``mode_j``, ``mode`` (0 none, 1 dua
    * - ``norm_shift``
      - in
      - 5
-     - register A, reset value ``FRB_NORM_SHIFT`` in the register block. A change applies to samples
-       that start three cycles later or more. Above 16 no polarization is warm.
+     - register A, reset value ``FRB_NORM_SHIFT`` in the register block. A change applies to
+       every sample whose record 0 arrives at ``spec_valid`` in the cycle of the change or
+       later. Above 16 no polarization is warm.
    * - ``mode_valid``, ``mode_j``, ``mode``, ``mode_warm``
      - out
      - 1, 32, 2, 1
@@ -487,11 +497,12 @@ once per sample, dropped ones included, with ``mode_j``, ``mode`` (0 none, 1 dua
    * - ``status_measuring``
      - out
      - 1
-     - a gain measurement is running
+     - a gain measurement is running, one cycle after the count of measured samples
    * - ``status_factor``
      - out
      - 17
      - last rescale factor c, 0 before the first
+
 
 Resources and timing
 --------------------
@@ -541,15 +552,16 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 8
    * - ``normalize`` (full configuration)
      - sys, 167 MHz
-     - 185.6 MHz
-     - 3,063
-     - 2,569
+     - 185.4 MHz
+     - 4,678
+     - 5,599
      - 3
-     - 8
+     - 14
 
 Logic cells count LUT4, carry halves and distributed RAM LUTs (``TRELLIS_COMB``).
-``normalize`` also has 13 DPR16X4, its output FIFO. Its reduced build has the beat
-pipeline, six root units and 9,108 flip-flops in synthesis, and it was not placed. The
+``normalize`` also has 102 DPR16X4 for its input queue, its output FIFO and the delay
+lines of the beat pipeline. Its reduced build has six root units and synthesizes to the
+same cells as the full build with six root units in the table below. The
 front end of both polarizations takes 37 block RAMs and 64 multipliers. nextpnr gets the
 highest target of a unit for all its clocks and reports a failure for ``power_integrate``
 chan at 167 MHz, so the script checks every clock against its own target from the report.
@@ -561,8 +573,8 @@ the integration bookkeeping, a saturation test done as a second carry chain and 
 fanout of the root's accept bit and of its load decision. The fixes are in the design as
 described above. Every multiplier is registered inside, every RAM output has a register
 behind it, indices are compared on four bits with the decisions taken one stage early,
-saturation bounds are prepared a stage ahead, the root and the divider take two cycles
-per bit, and the load decision of a root unit is registered.
+saturation is tested on the top bits of a difference formed a stage ahead, the root and
+the divider take two cycles per bit, and the load decision of a root unit is registered.
 
 .. list-table:: Timing closure
    :header-rows: 1
@@ -580,7 +592,9 @@ per bit, and the load decision of a root unit is registered.
 Placed alone with the first complete run's fixes, ``normalize`` had six root units in
 both configurations and reached 174.8 MHz with 7,411 logic cells and 9,628 flip-flops.
 The full configuration then had one root unit, with the pass-through delays of the beat
-pipeline in distributed RAM, and now has the serial datapath.
+pipeline in distributed RAM, and later a serial datapath. It now builds the beat pipeline
+again, with one root unit, credit ends on both streams and the control registered as
+described above.
 
 .. list-table:: Size of ``normalize``, full configuration, ``synth_ecp5 -nowidelut``
    :header-rows: 1
@@ -620,16 +634,45 @@ pipeline in distributed RAM, and now has the serial datapath.
      - 13
      - 3,063
      - 185.6 MHz
+   * - beat pipeline again, credit ends
+     - 5,370
+     - 2,278
+     - 807
+     - 102
+     - 4,704
+     - 157.0 MHz
+   * - and registered queue head and pass flags
+     - 5,479
+     - 2,316
+     - 809
+     - 102
+     - 4,750
+     - 170.1 MHz
+   * - and replicated enables, saturation of e on one difference
+     - 5,599
+     - 2,324
+     - 775
+     - 102
+     - 4,678
+     - 185.4 MHz
+   * - the same with six root units
+     - 9,566
+     - 4,510
+     - 1,196
+     - 115
+     - SIX_CELLS
+     - SIX_FMAX
 
-In the beat pipeline a delay line is written every cycle at a shared pointer and read a
-fixed distance behind it, with a register after the read. It is exact only because the
-beat pipeline never stalls. The lines carry {k, I} from stage 1 to 8 and from 9 to 17,
-{V, M} from 3 to 7, M from 10 to 17 and the updated M from 11 to 17. Lines of two or
-three stages stay in registers, because a DPR16X4 takes four LUT positions.
+Lines of two or three stages stay in registers, because a DPR16X4 takes four LUT
+positions. The serial datapath needed 1,615 logic cells, 3,030 flip-flops and six
+multipliers fewer than the beat pipeline does now, and it was dropped because the
+top-level testbench could not run it.
 
-The serial datapath was placed on seeds 1 to 3 at 185.6, 175.8 and 177.4 MHz. Seeds 1 and
-3 are limited by the block RAM output into its register (4.44 ns of logic), seed 2 by the
-pass control. ``normalize`` remains above the estimate for its row.
+The beat pipeline was placed on seeds 1 to 3 at 185.4, 180.2 and 180.8 MHz. Every seed is
+limited by the block RAM output of the statistics RAM into its register (4.44 ns of logic).
+Before the control was registered the pass control limited the unit (157.0 MHz on seed 1),
+and after it the saturation test of e (162.3 MHz on seed 3). ``normalize`` remains above
+the estimate for its row.
 
 Verification
 ------------
@@ -668,7 +711,8 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
        ``status_dropped``, records in order, ``spec_valid`` low in reset and for four
        cycles after it
    * - ``norm-dev``
-     - ``normalize`` in the reduced configuration, 290 samples: losses and returns of
+     - ``normalize`` in the reduced configuration between library credit ends of the
+       power unit's size and the ring writer's, 290 samples: losses and returns of
        both polarizations with gain steps, a measurement cut short, samples with nothing
        valid, a change of A, a sys reset in the middle of a sample, clamped factors in
        both directions, 20 samples back to back, then 2,048 variances on the boundaries
@@ -676,7 +720,7 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
      - every output, every g, every mode and the rescale factor equal to the model, and
        the back-to-back period below 819.2 cycles
    * - ``norm-dev-full``
-     - the same on the full-size build (serial datapath), with the reduced time constant
+     - the same on the full-size build (one root unit), with the reduced time constant
        and every sample offered as soon as the one before was taken
      - as ``norm-dev``, with the period below 26,214.4 cycles
 
@@ -725,8 +769,12 @@ The units have not run together with ``fft_real512`` in a testbench of their own
 gate-level or four-state simulation of them was run, and the crossing delays of
 ``power_integrate`` were not checked in a routed full design. The timing figures are
 out of context, on seeds 1 to 3 for ``normalize`` and on one seed for the others. The
-serial datapath of ``normalize`` runs only in ``norm-dev-full`` and in the full-size rate
-runs, because the top-level testbench uses the reduced configuration. The gap word
+top-level testbench runs the datapath of ``normalize`` that ships, with six root units
+where the full configuration has one, so the single unit and its record spacing of 18
+cycles run only in ``norm-dev-full``. The credit ends of ``normalize`` have run only
+against library credit ends that stand in for those of the power unit and the ring
+writer. The gap word
 reaches ``fft_real512`` and ``power_integrate`` only in the top-level testbench, whose
 comparison with the model stops at the first count jump. The reduced build of
-``normalize`` was not placed.
+``normalize`` was not placed, only the full build with six root units, which synthesizes
+to the same cells.

@@ -1117,8 +1117,9 @@ module normalize (
                 out_read <= out_read + 1'b1;
             out_count <= out_count + {5'd0, result_valid} - {5'd0, output_pop};
             reserved <= reserved + {5'd0, take} - {5'd0, output_pop};
-            // from the count before this cycle's take, so one place is left unused
-            room <= reserved < OUT_DEPTH - 1;
+            // from the count of the cycle before, which is exact because takes are at least
+            // three cycles apart
+            room <= reserved < OUT_DEPTH;
         end
     end
 

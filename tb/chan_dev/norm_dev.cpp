@@ -42,8 +42,8 @@ void scenario(uint32_t j, bool* va, bool* vb, double* gain_a, double* gain_b) {
     if (j >= 85) *gain_b = 0.7;
     if (j == 92) *vb = false;                       // B drops out while measured
     if (j >= 130 && j < 133) *va = false;
-    // after the sys reset: A alone first, B joins later
-    if (j >= 150 && j < 170) *vb = false;
+    // after the sys reset: A alone first, then B joins with n = 0 while A is still cold
+    if (j >= 148 && j < 170) *vb = false;
     if (j >= 200 && j < 230) *va = false;
     if (j >= 230) *gain_a = 3.0;                    // clamps the rescale factor high
     if (j >= 250 && j < 260) *vb = false;
@@ -132,7 +132,10 @@ int main(int argc, char** argv) {
         top->spec_j = spectrum.j;
         top->spec_valid_a = spectrum.valid_a;
         top->spec_valid_b = spectrum.valid_b;
-        const bool ready = burst || j >= kSamples || (rng() % 10) < 8;
+        // the ring writer stops for 400 cycles at a time during samples 60 to 65, long
+        // enough to fill the output fifo
+        const bool stalled = j >= 60 && j < 66 && (cycle / 400) % 2 == 0;
+        const bool ready = burst || j >= kSamples || (!stalled && (rng() % 10) < 8);
         top->norm_ready = ready;
         top->clk = 0;
         top->eval();

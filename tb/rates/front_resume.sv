@@ -239,6 +239,17 @@ module front_resume;
         .spec_j(spec_j), .spec_valid_a(spec_valid_a), .spec_valid_b(spec_valid_b)
     );
 
+    // credit ends of the link into normalize and of the sink, which takes every entry
+    wire         link_valid, link_credit, norm_credit, sink_valid;
+    wire [105:0] link_data;
+    wire [49:0]  sink_data;
+
+    credit_tx #(.WIDTH(106), .CREDITS(8)) link (
+        .clk(sys_clk), .rst(sys_rst), .in_valid(spec_valid), .in_ready(spec_ready),
+        .in_data({spec_valid_b, spec_valid_a, spec_j, spec_ib, spec_ia, spec_k}),
+        .out_valid(link_valid), .out_data(link_data), .credit(link_credit)
+    );
+
     wire        norm_valid;
     wire [7:0]  norm_k, norm_x;
     wire [31:0] norm_j;
@@ -252,13 +263,22 @@ module front_resume;
 
     normalize normalization (
         .clk(sys_clk), .rst(sys_rst), .norm_shift(norm_shift_arg[4:0]),
-        .spec_valid(spec_valid), .spec_ready(spec_ready), .spec_k(spec_k), .spec_ia(spec_ia), .spec_ib(spec_ib),
-        .spec_j(spec_j), .spec_valid_a(spec_valid_a), .spec_valid_b(spec_valid_b),
-        .norm_valid(norm_valid), .norm_ready(1'b1), .norm_k(norm_k), .norm_x(norm_x), .norm_j(norm_j),
+        .spec_valid(link_valid), .spec_credit(link_credit), .spec_k(link_data[7:0]),
+        .spec_ia(link_data[39:8]), .spec_ib(link_data[71:40]), .spec_j(link_data[103:72]),
+        .spec_valid_a(link_data[104]), .spec_valid_b(link_data[105]),
+        .norm_valid(norm_valid), .norm_credit(norm_credit), .norm_k(norm_k), .norm_x(norm_x), .norm_j(norm_j),
         .norm_degraded(norm_degraded), .norm_warm(norm_warm),
         .mode_valid(mode_valid), .mode_j(mode_j), .mode(mode), .mode_warm(mode_warm),
         .status_frozen(norm_frozen), .status_measuring(norm_measuring), .status_factor(norm_factor)
     );
+
+    credit_rx #(.WIDTH(50), .DEPTH(8)) sink (
+        .clk(sys_clk), .rst(sys_rst), .in_valid(norm_valid),
+        .in_data({norm_warm, norm_degraded, norm_j, norm_x, norm_k}), .credit(norm_credit),
+        .out_valid(sink_valid), .out_ready(1'b1), .out_data(sink_data)
+    );
+
+    wire unused_sink = &{1'b0, sink_valid, sink_data};
 
     localparam [1:0] MODE_NONE = 2'd0, MODE_DUAL = 2'd1, MODE_A = 2'd2, MODE_B = 2'd3;
 
