@@ -552,8 +552,8 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 8
    * - ``normalize`` (full configuration)
      - sys, 167 MHz
-     - 185.4 MHz
-     - 4,678
+     - 178.8 MHz
+     - 4,679
      - 5,599
      - 3
      - 14
@@ -655,20 +655,27 @@ described above.
      - 102
      - 4,678
      - 185.4 MHz
+   * - and the exact room bound
+     - 5,599
+     - 2,339
+     - 771
+     - 102
+     - 4,679
+     - 178.8 MHz
    * - the same with six root units
      - 9,566
      - 4,510
      - 1,196
      - 115
-     - SIX_CELLS
-     - SIX_FMAX
+     - 7,870
+     - 178.0 MHz
 
 Lines of two or three stages stay in registers, because a DPR16X4 takes four LUT
-positions. The serial datapath needed 1,615 logic cells, 3,030 flip-flops and six
+positions. The serial datapath needed 1,616 logic cells, 3,030 flip-flops and six
 multipliers fewer than the beat pipeline does now, and it was dropped because the
 top-level testbench could not run it.
 
-The beat pipeline was placed on seeds 1 to 3 at 185.4, 180.2 and 180.8 MHz. Every seed is
+The beat pipeline was placed on seeds 1 to 3 at 178.8, 180.1 and 180.2 MHz. Every seed is
 limited by the block RAM output of the statistics RAM into its register (4.44 ns of logic).
 Before the control was registered the pass control limited the unit (157.0 MHz on seed 1),
 and after it the saturation test of e (162.3 MHz on seed 3). ``normalize`` remains above

@@ -91,7 +91,7 @@ against 2,500 for the three).
 
 Every unit met a third above its clock when placed alone, except where named: the engine
 at 181.3, 190.3 and 188.3 MHz on seeds 1 to 3 (runs/dedisp-20261221-s6), the normalizer at
-185.6, 175.8 and 177.4 MHz (runs/normalize-20261221-s6), the SRAM controller at 192.5,
+178.8, 180.1 and 180.2 MHz (runs/normalize-20261222), the SRAM controller at 192.5,
 195.9 and 181.4 MHz and the cutout reader at 186.7, 185.8 and 181.5 MHz
 (runs/sram-pacing-20261221), and the io units behind the real pins with chan at 159.0 to
 164.6 MHz and cap_b at 215.5 to 224.4 MHz against their raised targets; cap_a reached 207.5,
@@ -163,11 +163,14 @@ README only.
    moved a multiplier of a mixed DSP block to `CLK1`; the crossing check then reads the
    real clock from the routed netlist, but the reported frequency of the two clocks can
    hide a path of such a multiplier that is longer than its own period (finding L1).
-6. **The full-size normalizer is checked only by its unit testbench.** The full
-   configuration steps through one record at a time, while the reduced configuration of the
-   top-level testbench keeps the beat pipeline, so the full datapath runs only in
-   `norm-dev-full` and the full-size rate runs; the reduced datapath still sums some
-   rescale products straight from the multiplier outputs.
+6. **The full-size normalizer has one root unit, the top-level testbench six.** Both
+   configurations build the same beat pipeline, so `top-smoke`, `top-modes` and
+   `top-resets` run the datapath that ships, but the number of root units follows the
+   record rate, and the single unit of the full configuration runs only in
+   `norm-dev-full`. The beat pipeline takes 4,679 logic cells and 14 multipliers placed
+   alone, 1,616 cells and 6 multipliers more than the serial datapath it replaced, and it
+   still sums some rescale products straight from the multiplier outputs
+   (runs/normalize-20261222).
 7. **Replay limits.** Values that depend on where a reset lands (the first word after a
    chan reset, the samples either side of a sys reset) are taken from the device's own
    records and are not themselves checked against the model. The gate-level smoke test runs
