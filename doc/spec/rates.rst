@@ -194,9 +194,10 @@ Resume
 ``tb/rates/front_resume.sv`` holds the front end of ``frb_top`` from the pins to the normalizer:
 ``clock_reset`` (simulation clocks), ``clock_monitor``, both ``adc_capture`` units, ``chan_join``,
 ``pfb_coeffs``, both ``pfb_fir`` and ``fft_real512`` units, ``power_integrate`` and
-``normalize``. The normalizer's output is always ready. The ADC clocks, data timing and
-phases are those of the capture run at 0 ppm, and the codes are Gaussian with 16 codes rms from
-a table of 65,521 entries per polarization. ``NORM_SHIFT`` is 10, its reset value, so both
+``normalize``. A library ``credit_tx`` of 8 credits stands between ``power_integrate`` and
+``normalize``, and a ``credit_rx`` of depth 8 that takes every entry receives the normalized
+samples. The ADC clocks, data timing and phases are those of the capture run at 0 ppm, and
+the codes are Gaussian with 16 codes rms from a table of 65,521 entries per polarization. ``NORM_SHIFT`` is 10, its reset value, so both
 polarizations are warm after 1,024 samples (215 ms).
 
 Clock A is then stopped 16 times, 50 ms the first time and 2 ms later, and each return is
