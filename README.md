@@ -71,7 +71,7 @@ bitstream packs, but only the Ethernet receive clock meets its target (below).
 | Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261221-s6 |
 | Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.0 and 45.9 ms; deadline 2.81 s at least | runs/rates-20261221-s6 |
 | Candidate latency | 500 ms | 219.6 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, back end from the ring writer to the pins; 174.8 ms for a burst at DM 430 through the whole chain from the ADC pins, about 214 ms derived for DM 1,000 in the same position | runs/rates-20261221-s6, runs/chain-fullsize-20261221 |
-| Resume after a clock returns | 10 ms | 4.03 ms, full-size front end from the ADC pins to the normalizer; 3.76 to 3.83 ms through the whole chain to the ring on 30c8dad, before the serial normalizer | runs/rates-20261221-s6, runs/chain-fullsize-20261221 |
+| Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer; 3.76 to 3.83 ms through the whole chain to the ring on 30c8dad | runs/normalize-20261222, runs/chain-fullsize-20261221 |
 | Timestamps from PPS | ±6 samples | PPS offsets −6 to −1 over 16 periods with drifting clocks (−5 to +1 before the capture reset gained a cycle in d37c20e), early PPS flagged | top-smoke on dd8a41c, io-capture-time |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |

@@ -90,6 +90,24 @@ against 13 (the input queue takes 27, the delay lines 62).
 reduced configuration (limit 819.2) and 4,619.4 in the full one (limit 26,214.4, the
 serial datapath took 17,096.4).
 
+`make rates-resume` (the full-size front end from the ADC pins through the normalizer,
+clock A stopped and returned 16 times) passed on the final RTL in 946 s:
+
+```
+front_resume: warm dual mode at 215.873 ms, 1027 samples written
+RATE resume, clock return to first dual sample            3.896964 <= 10             ms        met
+RATE integration end to last channel normalized         41.2546648    (1740 samples, least 41.247 us, no target)
+PASS front_resume
+```
+
+| Full-size front end | Serial datapath (runs/rates-20261221-s6) | Beat pipeline |
+|---|---|---|
+| resume, clock return to first dual sample | 4.03 ms | 3.90 ms |
+| integration end to last channel normalized | 139.2 to 169.9 µs | 41.2 to 41.3 µs |
+
+The candidate latency cases of `make rates` assume 41.2 µs for the second figure, which
+holds again.
+
 The top-level testbench first failed `top-resets` with "normalized channel 152 where 0
 was due": the output is now a synchronously reset register, so an entry that is on the wire
 in the first cycle of a sys reset is still visible there, and the ring writer's input drops
@@ -115,8 +133,8 @@ reset).
 The credit ends ran only against library credit ends that stand in for the power unit's
 and the ring writer's (in `frb_top` and in `norm-dev`), not against their own RTL, and the
 full design was not placed. The single root unit of the full configuration runs only in
-`norm-dev-full`. The full-size rate runs were not repeated; the front-end testbench of
-`make rates` was only compiled. The record register's enable (119 loads) and the start
+`norm-dev-full`. Of the full-size rate runs only `make rates-resume` was repeated, and
+`make rates-bad` was not run. The record register's enable (119 loads) and the start
 decision of a pass (about 100) are combinational nets above 64 loads. The rescale products
 are still summed as they leave their multipliers. `normalize` remains above the estimate
 of its row.
