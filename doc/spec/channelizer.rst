@@ -311,16 +311,16 @@ Schedule
 ~~~~~~~~
 
 Both configurations build the same unit: the pass control, the statistics RAM, the gain
-ratio, one beat pipeline, the root units and the output FIFO. They differ only in sizes
-that follow the record rate, the number of root units, the record spacing and the depth
-of the output FIFO. The statistics RAM holds {V, M} of 88 bits at address {k, pol} (3
+ratio, one beat pipeline, the root units and the output FIFO. They differ only in three
+sizes that follow the record rate: the number of root units, the record spacing and the
+depth of the output FIFO. The statistics RAM holds {V, M} of 88 bits at address {k, pol} (3
 block RAMs). The update count n of each polarization is a register, because all channels
 of a polarization are updated together, and a channel reads as zero while its
 polarization's n is 0.
 
 The reduced configuration has 3.2 sys cycles per record and the full one 102.4. The beat
-pipeline takes a record in one cycle whatever the rate, and only the inverse square root
-needs more than one cycle per output, so the root units are the part that is sized to the
+pipeline can take a record every second cycle, and only the inverse square root needs
+more, 18 cycles per output and unit, so the root units are the part that is sized to the
 rate. The beat pipeline ships in both configurations, although a serial datapath that
 works through one record at a time would fit the full rate in fewer cells, because the
 top-level testbench can only afford the reduced configuration and must run the datapath
