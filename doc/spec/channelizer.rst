@@ -466,8 +466,9 @@ Resets
 
 The two credit ends take the unit's ``sys`` reset copy as it enters, like the ends of the
 power unit and the ring writer, so that both ends of each stream leave reset on the same
-edge. The rest of the unit is reset from four local ``reset_copy`` instances (pass control,
-beat pipeline, root units, output FIFO), which leave reset two cycles after the credit ends.
+edge. The rest of the unit is reset from five local ``reset_copy`` instances (pass control,
+update counts, beat pipeline, root units, output FIFO), which leave reset two cycles after
+the credit ends.
 The queue may fill in those two cycles, but its head register is not loaded and the
 output FIFO is empty, so nothing is taken or sent while the unit is in reset. Only control
 state is reset. The statistics RAM, the delay lines, the data of the beat pipeline and the
@@ -552,9 +553,9 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 8
    * - ``normalize`` (full configuration)
      - sys, 167 MHz
-     - 178.8 MHz
-     - 4,679
-     - 5,599
+     - 183.0 MHz
+     - 4,673
+     - 5,609
      - 3
      - 14
 
@@ -662,6 +663,13 @@ described above.
      - 102
      - 4,679
      - 178.8 MHz
+   * - and registered clears and adds of the sums, variance split
+     - 5,609
+     - 2,333
+     - 771
+     - 102
+     - 4,673
+     - 183.0 MHz
    * - the same with six root units
      - 9,566
      - 4,510
@@ -671,11 +679,11 @@ described above.
      - 178.0 MHz
 
 Lines of two or three stages stay in registers, because a DPR16X4 takes four LUT
-positions. The serial datapath needed 1,616 logic cells, 3,030 flip-flops and six
+positions. The serial datapath needed 1,610 logic cells, 3,040 flip-flops and six
 multipliers fewer than the beat pipeline does now, and it was dropped because the
 top-level testbench could not run it.
 
-The beat pipeline was placed on seeds 1 to 3 at 178.8, 180.1 and 180.2 MHz. Every seed is
+The beat pipeline was placed on seeds 1 to 3 at 183.0, 181.5 and 185.9 MHz. Every seed is
 limited by the block RAM output of the statistics RAM into its register (4.44 ns of logic).
 Before the control was registered the pass control limited the unit (157.0 MHz on seed 1),
 and after it the saturation test of e (162.3 MHz on seed 3). ``normalize`` remains above

@@ -43,9 +43,10 @@ module normalize (
     localparam OUT_DEPTH = 1 << OUT_LOG2;
 
     // local reset copies
-    wire control_rst, pipe_rst, root_rst, output_rst;
+    wire control_rst, count_rst, pipe_rst, root_rst, output_rst;
 
     reset_copy u_control_rst (.clk(clk), .rst_in(rst), .rst(control_rst));
+    reset_copy u_count_rst (.clk(clk), .rst_in(rst), .rst(count_rst));
     reset_copy u_pipe_rst (.clk(clk), .rst_in(rst), .rst(pipe_rst));
     reset_copy u_root_rst (.clk(clk), .rst_in(rst), .rst(root_rst));
     reset_copy u_output_rst (.clk(clk), .rst_in(rst), .rst(output_rst));
@@ -348,7 +349,7 @@ module normalize (
     reg grow_a, grow_b;
 
     always @(posedge clk) begin
-        if (control_rst) begin
+        if (count_rst) begin
             grow_a <= 1'b0;
             grow_b <= 1'b0;
             count_a <= 16'd0;
@@ -438,32 +439,39 @@ module normalize (
     end
 
     // measured sums
-    wire        sum_valid, sum_pol;
     wire [31:0] sum_power;
     wire        statistics_written;
 
-    always @(posedge clk) begin
-        if (decide & start_measure) begin
-            sum_returning <= 44'd0;
-            sum_surviving <= 44'd0;
-        end else if (sum_valid & measuring) begin
-            if (sum_pol == returning)
-                sum_returning <= sum_returning + {12'd0, sum_power};
-            else
-                sum_surviving <= sum_surviving + {12'd0, sum_power};
-        end
+    // the sums are cleared a cycle after the start of a pass, before the first beat adds to
+    // them, and each sum has its own registered clear and add
+    wire [1:0]  measure_clear, pass_clear;
+    wire        add_returning, add_surviving;
+
+    for (copy = 0; copy < 2; copy = copy + 1) begin : g_sum_clear
+        pipe_copy u_measure_clear (.clk(clk), .d(decide & start_measure), .q(measure_clear[copy]));
+        pipe_copy u_pass_clear (.clk(clk), .d(decide), .q(pass_clear[copy]));
     end
 
     always @(posedge clk) begin
-        if (decide) begin
+        if (measure_clear[0])
+            sum_returning <= 44'd0;
+        else if (add_returning)
+            sum_returning <= sum_returning + {12'd0, sum_power};
+
+        if (measure_clear[1])
+            sum_surviving <= 44'd0;
+        else if (add_surviving)
+            sum_surviving <= sum_surviving + {12'd0, sum_power};
+
+        if (pass_clear[0])
             mean_returning <= 40'd0;
+        else if (statistics_written & final_pass & (write_addr[0] == returning))
+            mean_returning <= mean_returning + {8'd0, write_data[39:8]};
+
+        if (pass_clear[1])
             mean_surviving <= 40'd0;
-        end else if (statistics_written & final_pass) begin
-            if (write_addr[0] == returning)
-                mean_returning <= mean_returning + {8'd0, write_data[39:8]};
-            else
-                mean_surviving <= mean_surviving + {8'd0, write_data[39:8]};
-        end
+        else if (statistics_written & final_pass & (write_addr[0] != returning))
+            mean_surviving <= mean_surviving + {8'd0, write_data[39:8]};
     end
 
     // the range test looks at the top bits only, to keep it off the carry chain
@@ -527,6 +535,9 @@ module normalize (
     wire [7:0]  k_0 = second ? hold_k : record_k;
     wire [31:0] power_0 = second ? hold_ib : record_ia;
 
+    pipe_copy u_add_returning (.clk(clk), .d(beat_0 & measuring & (pol_0 == returning)), .q(add_returning));
+    pipe_copy u_add_surviving (.clk(clk), .d(beat_0 & measuring & (pol_0 != returning)), .q(add_surviving));
+
     // beat pipeline
     localparam LAST = 18;
 
@@ -584,8 +595,6 @@ module normalize (
     end
 
     assign pipe_busy = beat_0 | (|valid) | write_en;
-    assign sum_valid = valid[1];
-    assign sum_pol = pol[1];
     assign sum_power = power_1;
     assign stats_addr = {k_0, pol_0};
     assign statistics_written = valid[LAST];
@@ -707,7 +716,8 @@ module normalize (
     reg  [49:0] root_in_12;
     reg  [51:0] root_in3_12;
     wire [2:0]  hold_a;
-    wire [1:0]  output_mode_10, output_mode_12;
+    wire [1:0]  output_mode_10, output_mode_high, output_mode_12;
+
 
     for (copy = 0; copy < 3; copy = copy + 1) begin : g_hold_a
         pipe_copy u_hold_a (.clk(clk), .d(valid[8] & ~pol[8]), .q(hold_a[copy]));
@@ -716,8 +726,11 @@ module normalize (
     // copies of the pass mode, a cycle late, which the pipeline allows because it is empty
     // whenever the mode changes
     pipe_copy #(.WIDTH(2)) u_output_mode_10 (.clk(clk), .d(pass_mode), .q(output_mode_10));
+    pipe_copy #(.WIDTH(2)) u_output_mode_high (.clk(clk), .d(pass_mode), .q(output_mode_high));
     pipe_copy #(.WIDTH(2)) u_output_mode_12 (.clk(clk), .d(pass_mode), .q(output_mode_12));
 
+    wire [48:0] variance_sum = {1'b0, var_a} + {1'b0, var_9};
+    wire        variance_zero = variance_10 == 49'd0;
     wire signed [34:0] dual_wide = $signed({2'b0, power_sum_10}) - $signed({2'b0, mean_sum_10[40:8]});
 
     always @(posedge clk) begin
@@ -737,15 +750,21 @@ module normalize (
         error_a_10 <= error_a;
         error_b_10 <= error_9;
         case (output_mode_10)
-            MODE_A: variance_10 <= {1'b0, var_a};
-            MODE_B: variance_10 <= {1'b0, var_9};
-            default: variance_10 <= {1'b0, var_a} + {1'b0, var_9};
+            MODE_A: variance_10[24:0] <= var_a[24:0];
+            MODE_B: variance_10[24:0] <= var_9[24:0];
+            default: variance_10[24:0] <= variance_sum[24:0];
+        endcase
+        case (output_mode_high)
+            MODE_A: variance_10[48:25] <= {1'b0, var_a[47:25]};
+            MODE_B: variance_10[48:25] <= {1'b0, var_9[47:25]};
+            default: variance_10[48:25] <= variance_sum[48:25];
         endcase
 
         out_11 <= out_10;
         out_k_11 <= out_k_10;
-        root_in_11 <= (variance_10 == 49'd0) ? 50'd1 : {1'b0, variance_10};
-        root_in3_11 <= (variance_10 == 49'd0) ? 52'd3 : {2'b0, variance_10, 1'b0} + {3'b0, variance_10};
+        // max(V, 1) and 3 max(V, 1) change only their low bits when V is 0
+        root_in_11 <= {1'b0, variance_10[48:1], variance_10[0] | variance_zero};
+        root_in3_11 <= ({2'b0, variance_10, 1'b0} + {3'b0, variance_10}) | {50'd0, {2{variance_zero}}};
         first_11 <= variance_10 <= 49'h40000;
         dual_11 <= dual_wide;
         error_a_11 <= error_a_10;

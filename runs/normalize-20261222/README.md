@@ -5,7 +5,7 @@ runs the datapath that ships. The full configuration keeps one root unit and a 1
 output FIFO, the reduced one six units and 32 entries. Both streams cross with credits
 (`spec_credit`, `norm_credit`), control state is reset from four local reset copies, and
 the wide enables have kept copies. Placed alone the full build meets 167 MHz on seeds 1 to
-3 with 4,679 logic cells and 14 multipliers, against 3,063 cells and 8 multipliers for the
+3 with 4,673 logic cells and 14 multipliers, against 3,063 cells and 8 multipliers for the
 serial datapath that it replaces.
 
 ## Cause
@@ -52,13 +52,16 @@ that enabled or selected more than about 70 flip-flops got kept copies (`pipe_co
 job and head loads of the root, the sign of its subtraction, the gain ratio strobes, the
 hold of the A beat, the zero test, the write-back choice, the mode at the output and the
 delay-line pointers. The settings derived from the counts lost their reset, and the output
-FIFO got a reset copy of its own. Every seed is now limited by the statistics RAM output
-into its register:
+FIFO got a reset copy of its own. A last step registered the clears and adds of the
+measured sums and of the mean sums (each had about 88 loads behind the start decision or
+the polarization compare), split the mode select of the output variance into two copies,
+formed max(V, 1) on the low bits only, and gave the update counts a reset copy. Every seed
+is limited by the statistics RAM output into its register:
 
 ```
-Info: Max frequency for clock 'clk': 178.79 MHz (PASS at 167.00 MHz)
-Info:   clk-to-q  4.26  4.26 Source stats_ram.0.0.DOB7
-Info: 4.44 ns logic, 1.15 ns routing
+Info: Max frequency for clock 'clk': 183.05 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source stats_ram.0.0.DOB17
+Info: 4.44 ns logic, 1.02 ns routing
 ```
 
 ## Runs
@@ -74,24 +77,27 @@ in MHz.
 | beat pipeline, one root unit, credit ends | 5,370 | 2,278 | 807 | 102 | 14 | 4,704 | 157.0 | not run | not run |
 | and registered queue head and pass flags | 5,479 | 2,316 | 809 | 102 | 14 | 4,750 | 170.1 | 177.2 | 162.3 |
 | and copies of the wide enables, e on one difference | 5,599 | 2,324 | 775 | 102 | 14 | 4,678 | 185.4 | 180.2 | 180.8 |
-| and the exact room bound (final) | 5,599 | 2,339 | 771 | 102 | 14 | 4,679 | 178.8 | 180.1 | 180.2 |
-| the row before with six root units | 9,566 | 4,510 | 1,196 | 115 | 14 | 7,870 | 178.0 | not run | not run |
+| and the exact room bound | 5,599 | 2,339 | 771 | 102 | 14 | 4,679 | 178.8 | 180.1 | 180.2 |
+| and registered clears and adds of the sums (final) | 5,609 | 2,333 | 771 | 102 | 14 | 4,673 | 183.0 | 181.5 | 185.9 |
+| the fourth row with six root units | 9,566 | 4,510 | 1,196 | 115 | 14 | 7,870 | 178.0 | not run | not run |
 
-The last row synthesizes to exactly the cells of the reduced build, so it shows what the
-top-level testbench runs. Against it, one root unit saves 3,967 flip-flops, 3,192 logic
-cells and 13 DPR16X4 (the output FIFO of 16 entries). The beat pipeline costs 1,616 logic
-cells, 3,030 flip-flops and 6 multipliers more than the serial datapath, and 102 DPR16X4
+The row with six root units synthesizes to exactly the cells of the reduced build, so it
+shows what the top-level testbench runs. Against it, one root unit saves 3,967 flip-flops, 3,192 logic
+cells and 13 DPR16X4 (the output FIFO of 16 entries). The beat pipeline costs 1,610 logic
+cells, 3,040 flip-flops and 6 multipliers more than the serial datapath, and 102 DPR16X4
 against 13 (the input queue takes 27, the delay lines 62).
 
 ## Checks
 
-`norm-dev`, `norm-dev-full`, `lint-chan`, `top-smoke`, `top-modes`, `top-resets` and
-`top-xcheck` passed on the final RTL. The back-to-back pass takes 794.4 cycles in the
+`norm-dev`, `norm-dev-full`, `lint-chan`, `top-smoke`, `top-modes`, `top-resets`,
+`top-xcheck`, `synth-check`, `flow-settings` and `shared-builds` passed on the final RTL,
+and `SEED=1 flow/ooc_chan.sh normalize` gave the figures of seed 1 above. The back-to-back pass takes 794.4 cycles in the
 reduced configuration (limit 819.2) and 4,619.4 in the full one (limit 26,214.4, the
 serial datapath took 17,096.4).
 
 `make rates-resume` (the full-size front end from the ADC pins through the normalizer,
-clock A stopped and returned 16 times) passed on the final RTL in 946 s:
+clock A stopped and returned 16 times) passed in 946 s on the RTL before the last step,
+which changes no cycle of the output:
 
 ```
 front_resume: warm dual mode at 215.873 ms, 1027 samples written
@@ -117,7 +123,8 @@ counts while the unit's own reset copies still held them at 0; it now waits two 
 
 `norm-dev` gained a stall of the ring writer for 400 cycles at a time during samples 60 to
 65, which fills the output FIFO, and B now returns with n = 0 while A is cold. Faults
-planted by hand in copies of `normalize.v` were caught by `norm-dev`: the difference of e
+planted by hand in copies of `normalize.v` (before the last step) were caught by
+`norm-dev`: the difference of e
 taken a stage late (35,929 errors), a record spacing one cycle short (147,565 errors), the
 room bound raised by one ("j 60 k 164 ... model j 60 k 132", only with the new stall), and
 an input queue of depth 7 behind 8 credits ("entry sent without a credit"). Three planted
@@ -134,7 +141,8 @@ The credit ends ran only against library credit ends that stand in for the power
 and the ring writer's (in `frb_top` and in `norm-dev`), not against their own RTL, and the
 full design was not placed. The single root unit of the full configuration runs only in
 `norm-dev-full`. Of the full-size rate runs only `make rates-resume` was repeated, and
-`make rates-bad` was not run. The record register's enable (119 loads) and the start
-decision of a pass (about 100) are combinational nets above 64 loads. The rescale products
+`make rates-bad` was not run. The enable of the queue head register (118 loads) is a
+combinational net above 64 loads, and the start decision of a pass still enables about 60
+pass settings. The rescale products
 are still summed as they leave their multipliers. `normalize` remains above the estimate
 of its row.
