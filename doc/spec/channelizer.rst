@@ -553,8 +553,8 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 8
    * - ``normalize`` (full configuration)
      - sys, 167 MHz
-     - 183.0 MHz
-     - 4,673
+     - 177.5 MHz
+     - 4,674
      - 5,609
      - 3
      - 14
@@ -668,8 +668,8 @@ described above.
      - 2,333
      - 771
      - 102
-     - 4,673
-     - 183.0 MHz
+     - 4,674
+     - 177.5 MHz
    * - the same with six root units
      - 9,566
      - 4,510
@@ -679,12 +679,14 @@ described above.
      - 178.0 MHz
 
 Lines of two or three stages stay in registers, because a DPR16X4 takes four LUT
-positions. The serial datapath needed 1,610 logic cells, 3,040 flip-flops and six
+positions. The serial datapath needed 1,611 logic cells, 3,040 flip-flops and six
 multipliers fewer than the beat pipeline does now, and it was dropped because the
 top-level testbench could not run it.
 
-The beat pipeline was placed on seeds 1 to 3 at 183.0, 181.5 and 185.9 MHz. Every seed is
-limited by the block RAM output of the statistics RAM into its register (4.44 ns of logic).
+The beat pipeline was placed on seeds 1 to 3 at 177.5, 178.5 and 179.2 MHz. Seeds 2 and 3
+are limited by the block RAM output of the statistics RAM into its register (4.44 ns of
+logic), seed 1 by the subtraction of a root unit into its registered sign (2.50 ns of
+logic, 3.14 ns of routing).
 Before the control was registered the pass control limited the unit (157.0 MHz on seed 1),
 and after it the saturation test of e (162.3 MHz on seed 3). ``normalize`` remains above
 the estimate for its row.

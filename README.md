@@ -91,7 +91,7 @@ against 2,500 for the three).
 
 Every unit met a third above its clock when placed alone, except where named: the engine
 at 181.3, 190.3 and 188.3 MHz on seeds 1 to 3 (runs/dedisp-20261221-s6), the normalizer at
-183.0, 181.5 and 185.9 MHz (runs/normalize-20261222), the SRAM controller at 192.5,
+177.5, 178.5 and 179.2 MHz (runs/normalize-20261222), the SRAM controller at 192.5,
 195.9 and 181.4 MHz and the cutout reader at 186.7, 185.8 and 181.5 MHz
 (runs/sram-pacing-20261221), and the io units behind the real pins with chan at 159.0 to
 164.6 MHz and cap_b at 215.5 to 224.4 MHz against their raised targets; cap_a reached 207.5,
@@ -167,8 +167,8 @@ README only.
    configurations build the same beat pipeline, so `top-smoke`, `top-modes` and
    `top-resets` run the datapath that ships, but the number of root units follows the
    record rate, and the single unit of the full configuration runs only in
-   `norm-dev-full`. The beat pipeline takes 4,673 logic cells and 14 multipliers placed
-   alone, 1,610 cells and 6 multipliers more than the serial datapath it replaced, and it
+   `norm-dev-full`. The beat pipeline takes 4,674 logic cells and 14 multipliers placed
+   alone, 1,611 cells and 6 multipliers more than the serial datapath it replaced, and it
    still sums some rescale products straight from the multiplier outputs
    (runs/normalize-20261222).
 7. **Replay limits.** Values that depend on where a reset lands (the first word after a

@@ -5,7 +5,7 @@ runs the datapath that ships. The full configuration keeps one root unit and a 1
 output FIFO, the reduced one six units and 32 entries. Both streams cross with credits
 (`spec_credit`, `norm_credit`), control state is reset from four local reset copies, and
 the wide enables have kept copies. Placed alone the full build meets 167 MHz on seeds 1 to
-3 with 4,673 logic cells and 14 multipliers, against 3,063 cells and 8 multipliers for the
+3 with 4,674 logic cells and 14 multipliers, against 3,063 cells and 8 multipliers for the
 serial datapath that it replaces.
 
 ## Cause
@@ -55,13 +55,18 @@ delay-line pointers. The settings derived from the counts lost their reset, and 
 FIFO got a reset copy of its own. A last step registered the clears and adds of the
 measured sums and of the mean sums (each had about 88 loads behind the start decision or
 the polarization compare), split the mode select of the output variance into two copies,
-formed max(V, 1) on the low bits only, and gave the update counts a reset copy. Every seed
-is limited by the statistics RAM output into its register:
+formed max(V, 1) on the low bits only, and gave the update counts a reset copy. Seeds 2
+and 3 are limited by the statistics RAM output into its register, seed 1 by the
+subtraction of the root unit into the copy of its sign:
 
 ```
-Info: Max frequency for clock 'clk': 183.05 MHz (PASS at 167.00 MHz)
-Info:   clk-to-q  4.26  4.26 Source stats_ram.0.0.DOB17
-Info: 4.44 ns logic, 1.02 ns routing
+Info: Max frequency for clock 'clk': 177.46 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source g_unit[0].difference_TRELLIS_FF_Q.Q
+Info:   setup  0.00  5.64 Source g_unit[0].g_finished[0].u_refused.q_TRELLIS_FF_Q.M
+Info: 2.50 ns logic, 3.14 ns routing
+Info: Max frequency for clock 'clk': 178.51 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source stats_ram.0.1.DOB16
+Info: 4.44 ns logic, 1.16 ns routing
 ```
 
 ## Runs
@@ -78,12 +83,12 @@ in MHz.
 | and registered queue head and pass flags | 5,479 | 2,316 | 809 | 102 | 14 | 4,750 | 170.1 | 177.2 | 162.3 |
 | and copies of the wide enables, e on one difference | 5,599 | 2,324 | 775 | 102 | 14 | 4,678 | 185.4 | 180.2 | 180.8 |
 | and the exact room bound | 5,599 | 2,339 | 771 | 102 | 14 | 4,679 | 178.8 | 180.1 | 180.2 |
-| and registered clears and adds of the sums (final) | 5,609 | 2,333 | 771 | 102 | 14 | 4,673 | 183.0 | 181.5 | 185.9 |
+| and registered clears and adds of the sums (final) | 5,609 | 2,333 | 771 | 102 | 14 | 4,674 | 177.5 | 178.5 | 179.2 |
 | the fourth row with six root units | 9,566 | 4,510 | 1,196 | 115 | 14 | 7,870 | 178.0 | not run | not run |
 
 The row with six root units synthesizes to exactly the cells of the reduced build, so it
 shows what the top-level testbench runs. Against it, one root unit saves 3,967 flip-flops, 3,192 logic
-cells and 13 DPR16X4 (the output FIFO of 16 entries). The beat pipeline costs 1,610 logic
+cells and 13 DPR16X4 (the output FIFO of 16 entries). The beat pipeline costs 1,611 logic
 cells, 3,040 flip-flops and 6 multipliers more than the serial datapath, and 102 DPR16X4
 against 13 (the input queue takes 27, the delay lines 62).
 
@@ -91,7 +96,10 @@ against 13 (the input queue takes 27, the delay lines 62).
 
 `norm-dev`, `norm-dev-full`, `lint-chan`, `top-smoke`, `top-modes`, `top-resets`,
 `top-xcheck`, `synth-check`, `flow-settings` and `shared-builds` passed on the final RTL,
-and `SEED=1 flow/ooc_chan.sh normalize` gave the figures of seed 1 above. The back-to-back pass takes 794.4 cycles in the
+and `SEED=1 flow/ooc_chan.sh normalize` gave the figures of seed 1 above. The same logic
+with two instances declared before a wire that they use (which Icarus rejects) had placed
+at 183.0, 181.5 and 185.9 MHz with 4,673 cells, so the seeds vary by a few MHz with the
+netlist order alone. The back-to-back pass takes 794.4 cycles in the
 reduced configuration (limit 819.2) and 4,619.4 in the full one (limit 26,214.4, the
 serial datapath took 17,096.4).
 
