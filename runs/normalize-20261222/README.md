@@ -3,7 +3,7 @@
 `normalize` now builds the beat pipeline in both configurations, so the top-level testbench
 runs the datapath that ships. The full configuration keeps one root unit and a 16-entry
 output FIFO, the reduced one six units and 32 entries. Both streams cross with credits
-(`spec_credit`, `norm_credit`), control state is reset from four local reset copies, and
+(`spec_credit`, `norm_credit`), control state is reset from five local reset copies, and
 the wide enables have kept copies. Placed alone the full build meets 167 MHz on seeds 1 to
 3 with 4,674 logic cells and 14 multipliers, against 3,063 cells and 8 multipliers for the
 serial datapath that it replaces.
