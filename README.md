@@ -71,7 +71,7 @@ bitstream packs, but only the Ethernet receive clock meets its target (below).
 | Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261221-s6 |
 | Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.0 and 45.9 ms; deadline 2.81 s at least | runs/rates-20261221-s6 |
 | Candidate latency | 500 ms | 219.6 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, back end from the ring writer to the pins; 174.8 ms for a burst at DM 430 through the whole chain from the ADC pins, about 214 ms derived for DM 1,000 in the same position | runs/rates-20261221-s6, runs/chain-fullsize-20261221 |
-| Resume after a clock returns | 10 ms | 4.03 ms, full-size front end from the ADC pins to the normalizer; 3.76 to 3.83 ms through the whole chain to the ring on 30c8dad, before the serial normalizer | runs/rates-20261221-s6, runs/chain-fullsize-20261221 |
+| Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer; 3.76 to 3.83 ms through the whole chain to the ring on 30c8dad | runs/normalize-20261222, runs/chain-fullsize-20261221 |
 | Timestamps from PPS | ±6 samples | PPS offsets −6 to −1 over 16 periods with drifting clocks (−5 to +1 before the capture reset gained a cycle in d37c20e), early PPS flagged | top-smoke on dd8a41c, io-capture-time |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
@@ -91,7 +91,7 @@ against 2,500 for the three).
 
 Every unit met a third above its clock when placed alone, except where named: the engine
 at 181.3, 190.3 and 188.3 MHz on seeds 1 to 3 (runs/dedisp-20261221-s6), the normalizer at
-185.6, 175.8 and 177.4 MHz (runs/normalize-20261221-s6), the SRAM controller at 192.5,
+177.5, 178.5 and 179.2 MHz (runs/normalize-20261222), the SRAM controller at 192.5,
 195.9 and 181.4 MHz and the cutout reader at 186.7, 185.8 and 181.5 MHz
 (runs/sram-pacing-20261221), and the io units behind the real pins with chan at 159.0 to
 164.6 MHz and cap_b at 215.5 to 224.4 MHz against their raised targets; cap_a reached 207.5,
@@ -163,11 +163,14 @@ README only.
    moved a multiplier of a mixed DSP block to `CLK1`; the crossing check then reads the
    real clock from the routed netlist, but the reported frequency of the two clocks can
    hide a path of such a multiplier that is longer than its own period (finding L1).
-6. **The full-size normalizer is checked only by its unit testbench.** The full
-   configuration steps through one record at a time, while the reduced configuration of the
-   top-level testbench keeps the beat pipeline, so the full datapath runs only in
-   `norm-dev-full` and the full-size rate runs; the reduced datapath still sums some
-   rescale products straight from the multiplier outputs.
+6. **The full-size normalizer has one root unit, the top-level testbench six.** Both
+   configurations build the same beat pipeline, so `top-smoke`, `top-modes` and
+   `top-resets` run the datapath that ships, but the number of root units follows the
+   record rate, and the single unit of the full configuration runs only in
+   `norm-dev-full`. The beat pipeline takes 4,674 logic cells and 14 multipliers placed
+   alone, 1,611 cells and 6 multipliers more than the serial datapath it replaced, and it
+   still sums some rescale products straight from the multiplier outputs
+   (runs/normalize-20261222).
 7. **Replay limits.** Values that depend on where a reset lands (the first word after a
    chan reset, the samples either side of a sys reset) are taken from the device's own
    records and are not themselves checked against the model. The gate-level smoke test runs
