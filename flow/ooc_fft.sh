@@ -7,7 +7,7 @@ out=build/fftsearch/ooc_fft
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "
-read_verilog -D SYNTHESIS -I rtl/include rtl/lib/ram_sdp.v rtl/chan/fft_mult.v rtl/chan/fft_delay.v rtl/chan/fft_commute.v rtl/chan/fft_stage.v rtl/chan/fft_input.v rtl/chan/fft_split.v rtl/chan/fft_unpack.v rtl/chan/fft_real512.v
+read_verilog -D SYNTHESIS -I rtl/include rtl/lib/ram_sdp.v rtl/lib/pipe_copy.v rtl/lib/reset_copy.v rtl/chan/fft_mult.v rtl/chan/fft_delay.v rtl/chan/fft_commute.v rtl/chan/fft_stage.v rtl/chan/fft_input.v rtl/chan/fft_split.v rtl/chan/fft_unpack.v rtl/chan/fft_real512.v
 synth_ecp5 -nowidelut -top fft_real512 -json $out/fft_real512.json
 tee -o $out/stat.txt stat
 "

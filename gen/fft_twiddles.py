@@ -27,6 +27,16 @@ def hex_lines(table):
     return "".join(f"{((im & 0x3ffff) << 18) | (re & 0x3ffff):09x}\n" for re, im in table)
 
 
+# the pipeline stages form a complex product from three real ones, so their table also holds
+# im - re and re + im, which fit 18 bits because their magnitude stays below 65536 sqrt(2)
+def stage_lines(table):
+    words = []
+    for re, im in table:
+        assert abs(im - re) < 1 << 17 and abs(re + im) < 1 << 17
+        words.append((((re + im) & 0x3ffff) << 36) | (((im - re) & 0x3ffff) << 18) | (re & 0x3ffff))
+    return "".join(f"{w:014x}\n" for w in words)
+
+
 def cxx_table(name, table):
     rows = [", ".join(f"{{{re}, {im}}}" for re, im in table[i:i + 4]) for i in range(0, len(table), 4)]
     return [f"constexpr int32_t {name}[{len(table)}][2] = {{", *[f"    {r}," for r in rows], "};", ""]
@@ -46,7 +56,7 @@ h_text = "\n".join([
     "}  // namespace frb",
     "",
 ])
-outputs = {root / "gen/tables/fft_twiddles.hex": f"// {note}\n" + hex_lines(w256),
+outputs = {root / "gen/tables/fft_twiddles.hex": f"// {note}\n" + stage_lines(w256),
            root / "gen/tables/fft_unpack.hex": f"// {note}\n" + hex_lines(w512),
            root / "model/include/frb_fft_tables.h": h_text}
 if "--check" in sys.argv:

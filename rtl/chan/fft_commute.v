@@ -5,7 +5,7 @@ module fft_commute #(
     input  wire        clk,
     input  wire        rst,
     input  wire        in_valid,
-    input  wire [6:0]  in_pos,
+    input  wire [1:0]  in_swap,
     input  wire [35:0] in_u,
     input  wire [35:0] in_v,
     output reg         out_valid,
@@ -14,19 +14,17 @@ module fft_commute #(
     output reg  [35:0] out_b
 );
 
-    localparam BIT = $clog2(HALF);
-
     // lower path delayed, swapped on the second half of each span, upper path delayed;
     // in_v trails in_u by LAG clocks, so its line is that much shorter
     wire [35:0] v_late;
 
-    fft_delay #(.WIDTH(36), .DEPTH(HALF - LAG)) v_line (.clk(clk), .rst(rst), .d(in_v), .q(v_late));
+    fft_delay #(.WIDTH(36), .DEPTH(HALF - LAG)) v_line (.clk(clk), .d(in_v), .q(v_late));
 
-    wire        swap   = in_valid & in_pos[BIT];
-    wire [35:0] top    = swap ? v_late : in_u;
-    wire [35:0] bottom = swap ? in_u : v_late;
+    // in_swap is valid and the half-span bit of the position, once for each side
+    wire [35:0] top    = in_swap[0] ? v_late : in_u;
+    wire [35:0] bottom = in_swap[1] ? in_u : v_late;
 
-    fft_delay #(.WIDTH(36), .DEPTH(HALF + 1)) top_line (.clk(clk), .rst(rst), .d(top), .q(out_a));
+    fft_delay #(.WIDTH(36), .DEPTH(HALF + 1)) top_line (.clk(clk), .d(top), .q(out_a));
 
     always @(posedge clk)
         out_b <= bottom;

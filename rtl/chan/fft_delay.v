@@ -3,7 +3,6 @@ module fft_delay #(
     parameter DEPTH = 4
 ) (
     input  wire             clk,
-    input  wire             rst,
     input  wire [WIDTH-1:0] d,
     output wire [WIDTH-1:0] q
 );
@@ -17,22 +16,18 @@ module fft_delay #(
     generate
         if (DEPTH == 0) begin : g_wire
             wire unused_clk = clk;
-            wire unused_rst = rst;
 
             assign q = d;
         end else if (DEPTH >= 5) begin : g_ram
             // the read trails the write by DEPTH - STAGES places, and a distributed RAM may
             // overwrite the word in the clock that reads it because its read is asynchronous
-            reg  [ABITS-1:0] waddr;
+            // the address needs no reset, because read and write move together
+            reg  [ABITS-1:0] waddr = {ABITS{1'b0}};
             wire [ABITS-1:0] raddr = waddr - OFFSET[ABITS-1:0];
             reg  [WIDTH-1:0] rdata;
 
-            always @(posedge clk) begin
-                if (rst)
-                    waddr <= 0;
-                else
-                    waddr <= waddr + 1'b1;
-            end
+            always @(posedge clk)
+                waddr <= waddr + 1'b1;
 
             if (BLOCK) begin : g_block
                 // the block RAM output is slow, so it passes a register before any logic
@@ -58,7 +53,6 @@ module fft_delay #(
             end
         end else begin : g_shift
             reg [WIDTH-1:0] line [0:DEPTH-1];
-            wire unused_rst = rst;
             integer i;
 
             always @(posedge clk) begin

@@ -62,11 +62,16 @@ module fft_input (
             write_slot <= 1'b0;
         end else if (word_valid) begin
             expect_valid <= 1'b1;
+            good <= ends | good_first;
+            write_slot <= next_slot;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (word_valid) begin
             expect_branch <= word_branch + 9'd3;
             expect_frame <= word_frame + ends;
-            good <= ends | good_first;
             ok_run <= splits ? word_ok : ok_first;
-            write_slot <= next_slot;
             if (!word_branch[0])
                 held <= y2;
         end
@@ -145,6 +150,7 @@ module fft_input (
 
     reg        data_valid, data_valid_q;
     reg        data_odd, data_odd_q;
+    reg [5:0]  data_half, data_half_q;
     reg        second;
     reg [31:0] even_d, odd_d;
     reg [31:0] low_even, low_odd, high_odd;
@@ -155,31 +161,47 @@ module fft_input (
             data_valid_q <= 1'b0;
             second <= 1'b0;
             st_valid <= 1'b0;
-            st_pos <= 0;
         end else begin
             data_valid <= read_active;
             data_valid_q <= data_valid;
             second <= data_valid_q & data_odd_q;
             st_valid <= (data_valid_q & data_odd_q) | second;
-            if (st_valid)
-                st_pos <= st_pos + 1'b1;
         end
+    end
+
+    // the data selects load about 180 flip-flops, so each group has a copy
+    wire [1:0] low_take, second_take;
+    wire [2:0] pair_take;
+
+    pipe_copy #(.WIDTH(2)) low_copy (.clk(clk), .d({2{data_valid & ~data_odd}}), .q(low_take));
+    pipe_copy #(.WIDTH(3)) pair_copy (.clk(clk), .d({3{data_valid & data_odd}}), .q(pair_take));
+    pipe_copy #(.WIDTH(2)) second_copy (.clk(clk), .d({2{data_valid_q & data_odd_q}}), .q(second_take));
+
+    // the position follows the read count, so it needs no reset of its own
+    always @(posedge clk) begin
         data_odd <= read_count[0];
         data_odd_q <= data_odd;
+        data_half <= read_count[6:1];
+        data_half_q <= data_half;
         even_d <= even_q;
         odd_d <= odd_q;
-        if (data_valid_q && !data_odd_q) begin
+        if (low_take[0])
             low_even <= even_d;
+        if (low_take[1])
             low_odd <= odd_d;
-        end
-        if (data_valid_q && data_odd_q) begin
+        if (pair_take[0]) begin
             st_a <= widen(low_even);
-            st_b <= widen(even_d);
-            high_odd <= odd_d;
-        end else if (second) begin
+            st_pos <= {data_half_q, 1'b0};
+        end else if (second_take[0]) begin
             st_a <= widen(low_odd);
-            st_b <= widen(high_odd);
+            st_pos <= {st_pos[6:1], 1'b1};
         end
+        if (pair_take[1])
+            st_b <= widen(even_d);
+        else if (second_take[1])
+            st_b <= widen(high_odd);
+        if (pair_take[2])
+            high_odd <= odd_d;
     end
 
 endmodule

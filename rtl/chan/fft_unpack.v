@@ -67,7 +67,8 @@ module fft_unpack #(
 
     reg        read_valid;
     reg [6:0]  twiddle_count;
-    reg        read_zero, data_zero;
+    reg        read_zero;
+    wire [1:0] data_zero;
     reg [35:0] low_d, high_d;
 
     always @(posedge clk) begin
@@ -77,10 +78,12 @@ module fft_unpack #(
             read_valid <= read_active;
         twiddle_count <= read_count;
         read_zero <= read_count == 0;
-        data_zero <= read_zero;
         low_d <= low_q;
         high_d <= high_q;
     end
+
+    // each split selects 36 bits on it, so each has a copy
+    pipe_copy #(.WIDTH(2)) zero_copy (.clk(clk), .d({2{read_zero}}), .q(data_zero));
 
     // unpacking twiddles for k and 256 - k, with 128 in place of 256, read a clock after
     // the data because the multipliers take them a clock later
@@ -89,28 +92,35 @@ module fft_unpack #(
 
     wire [7:0] k0 = {1'b0, twiddle_count};
     wire [7:0] k1 = (twiddle_count == 0) ? 8'd128 : 8'd0 - k0;
-    reg  [35:0] w0_q, w1_q, w0_d, w1_d;
+    reg  [35:0] w0_q, w1_q;
+    reg  [53:0] w0_d, w1_d;
+
+    // the splits take {re + im, im - re, re}
+    function [53:0] expand;
+        input [35:0] w;
+        begin
+            expand = {w[35:18] + w[17:0], w[35:18] - w[17:0], w[17:0]};
+        end
+    endfunction
 
     always @(posedge clk) begin
-        if (read_valid) begin
-            w0_q <= unpack_table[k0];
-            w1_q <= unpack_table[k1];
-        end
-        w0_d <= w0_q;
-        w1_d <= w1_q;
+        w0_q <= unpack_table[k0];
+        w1_q <= unpack_table[k1];
+        w0_d <= expand(w0_q);
+        w1_d <= expand(w1_q);
     end
 
     // bins 0 and 128 are their own mirrors
     fft_split split0 (
-        .clk(clk), .own(low_d), .mirror(data_zero ? low_d : high_d),
+        .clk(clk), .own(low_d), .mirror(data_zero[0] ? low_d : high_d),
         .twiddle(w0_d), .bin(out_x0));
 
     fft_split split1 (
-        .clk(clk), .own(high_d), .mirror(data_zero ? high_d : low_d),
+        .clk(clk), .own(high_d), .mirror(data_zero[1] ? high_d : low_d),
         .twiddle(w1_d), .bin(out_x1));
 
     // bin numbers count the pairs of a frame, the frame tag follows the data
-    localparam SPLIT_LATENCY = 6;
+    localparam SPLIT_LATENCY = 7;
 
     reg [SPLIT_LATENCY-1:0] valid_line;
     reg [6:0] out_count;

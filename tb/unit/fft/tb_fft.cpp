@@ -18,6 +18,8 @@ namespace {
 
 constexpr double kPi = 3.14159265358979323846;
 constexpr uint64_t kLatencyLimit = 2000;
+// rst is the domain reset, and the unit leaves reset this many clocks after it falls
+constexpr int kResetCopy = 2;
 
 enum Kind { noise, full_scale, impulse, tone, tone_between, dc, nyquist, zeros, small, kinds };
 const char* kKindName[kinds] = {"noise", "full-scale", "impulse", "tone", "tone between bins", "dc", "nyquist",
@@ -138,13 +140,15 @@ struct Bench {
         }
         if (!junk_frame) {
             idle(cycles, true);
+            idle(kResetCopy);
             return;
         }
-        // words offered during reset belong to a frame that is never driven again
-        for (int i = 0; i < cycles; ++i) {
+        // words offered during reset belong to a frame that is never driven again, also in
+        // the clocks in which only the unit's own reset copies still hold it
+        for (int i = 0; i < cycles + kResetCopy; ++i) {
             const uint64_t n = (junk_frame << 9) + uint64_t(3 * i) % 512;
             const int16_t y[3] = {int16_t(random()), int16_t(random()), int16_t(random())};
-            tick(true, true, n, y, true);
+            tick(i < cycles, true, n, y, true);
         }
     }
 
