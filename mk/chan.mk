@@ -3,17 +3,19 @@ CHAN_MODEL := $(BUILD)/model/libfrbmodel.a
 CHAN_LINT_MODULES := chan/chan_join chan/pfb_coeffs chan/pfb_fir chan/power_integrate sys/normalize \
                      sys/norm_mult
 CHAN_VFLAGS := -Irtl/include -Irtl/lib -Irtl/chan -Irtl/sys
+CHAN_LINT_LIB := rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v
 
 .PHONY: lint-chan fir-dev-run power-dev-run norm-dev-run norm-dev-full-run ooc-chan
 
-# every module alone, full and reduced sizes; icarus too, because the four-state run uses it
+# every module alone, full and reduced sizes; icarus too, because the four-state run uses it.
+# the reset copies and address counters start from initial values, which is intended
 lint-chan:
 	@mkdir -p $(CHAN_BUILD)
 	set -e; for config in "" "-DFRB_REDUCED"; do \
 		for module in $(CHAN_LINT_MODULES); do \
 			echo "lint $$module $$config"; \
-			files=$$(printf '%s\n' rtl/$$module.v rtl/lib/sync_bit.v rtl/sys/norm_mult.v | sort -u); \
-			verilator --lint-only -Wall $$config $(CHAN_VFLAGS) --top-module $$(basename $$module) $$files; \
+			files=$$(printf '%s\n' rtl/$$module.v $(CHAN_LINT_LIB) rtl/sys/norm_mult.v | sort -u); \
+			verilator --lint-only -Wall -Wno-PROCASSINIT $$config $(CHAN_VFLAGS) --top-module $$(basename $$module) $$files; \
 			iverilog -g2005 $$config -Irtl/include -s $$(basename $$module) -o $(CHAN_BUILD)/lint.vvp $$files; \
 		done; \
 	done
@@ -33,7 +35,7 @@ $(CHAN_BUILD)/$(1)/tb_$(1): $(3) tb/chan_dev/$(2).cpp tb/chan_dev/$(2).v $(CHAN_
 		tb/chan_dev/$(2).v $(3) $(CURDIR)/tb/chan_dev/$(2).cpp
 endef
 
-FIR_DEV_RTL := rtl/chan/chan_join.v rtl/chan/pfb_coeffs.v rtl/chan/pfb_fir.v
+FIR_DEV_RTL := rtl/chan/chan_join.v rtl/chan/pfb_coeffs.v rtl/chan/pfb_fir.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v
 POWER_DEV_RTL := rtl/chan/power_integrate.v rtl/lib/sync_bit.v
 NORM_DEV_RTL := rtl/sys/normalize.v rtl/sys/norm_mult.v
 

@@ -31,14 +31,19 @@ module pfb_coeffs #(
 
     wire loading = ~load_count[12];
 
+    // rst is the domain reset, copied here for the control registers
+    wire rst_local;
+
+    reset_copy reset_coeffs (.clk(clk), .rst_in(rst), .rst(rst_local));
+
     always @(posedge clk) begin
         load_word <= table_rom[{load_count[2:0], load_count[11:3]}];
         load_branch <= load_count[11:3];
         load_tap <= load_count[2:0];
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local) begin
             load_count <= 13'd0;
             load_valid <= 1'b0;
             load_write <= 1'b0;
@@ -52,9 +57,16 @@ module pfb_coeffs #(
         end
     end
 
+    // the shift register takes 137 enables, so they come from two copies
+    wire [1:0] shift_1;
+
+    pipe_copy #(.WIDTH(2)) shift_copy (.clk(clk), .d({2{loading}}), .q(shift_1));
+
     always @(posedge clk) begin
-        if (load_valid) begin
-            load_shift <= {load_word, load_shift[127:16]};
+        if (shift_1[0])
+            load_shift[63:0] <= load_shift[79:16];
+        if (shift_1[1]) begin
+            load_shift[127:64] <= {load_word, load_shift[127:80]};
             load_addr <= load_branch;
         end
         if (load_write)

@@ -19,6 +19,11 @@ module pfb_fir (
     output reg          fir_ok
 );
 
+    // rst is the domain reset, copied here for the control registers
+    wire rst_local;
+
+    reset_copy reset_fir (.clk(clk), .rst_in(rst), .rst(rst_local));
+
     // seven delay stages of 512 samples, each 170 words plus a rotation by two lanes. one
     // RAM holds the input word of every stage, so one read and one write per strobe move
     // the whole line.
@@ -27,8 +32,8 @@ module pfb_fir (
     reg [167:0] delay_ram [0:DEPTH-1];
     reg [7:0]   read_ptr;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local)
             read_ptr <= 8'd0;
         else if (word_valid)
             read_ptr <= (read_ptr == DEPTH - 1) ? 8'd0 : read_ptr + 1'b1;
@@ -50,21 +55,26 @@ module pfb_fir (
         n_1 <= word_n;
     end
 
-    // this read and the one before
+    // this read and the one before. the strobe loads 280 flip-flops here, so four copies of
+    // it share them.
     reg         valid_2;
     reg [23:0]  word_2;
     reg [7:0]   ptr_2;
     reg [49:0]  n_2;
     reg [167:0] now_2;
     reg [111:0] last_2;
+    wire [3:0]  load_1;
+
+    pipe_copy #(.WIDTH(4)) load_copy (.clk(clk), .d({4{word_valid}}), .q(load_1));
 
     always @(posedge clk) begin
         word_2 <= word_1;
         ptr_2 <= ptr_1;
         n_2 <= n_1[49:0];
-        if (valid_1) begin
-            now_2 <= delay_q;
-            for (lane = 0; lane < 7; lane = lane + 1)
+        for (lane = 0; lane < 7; lane = lane + 1) begin
+            if (load_1[lane / 2])
+                now_2[24*lane +: 24] <= delay_q[24*lane +: 24];
+            if (load_1[lane / 2])
                 last_2[16*lane +: 16] <= now_2[24*lane + 8 +: 16];
         end
     end
@@ -154,8 +164,8 @@ module pfb_fir (
     wire        restart = word_valid & (~present | ~started);
     reg         present_1, restart_1;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local) begin
             started <= 1'b0;
             restart_1 <= 1'b0;
         end else begin
@@ -173,8 +183,8 @@ module pfb_fir (
     reg  [54:0] last_frame_2, clean_frame_2;
     reg         present_2, restart_2;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local)
             restart_2 <= 1'b0;
         else
             restart_2 <= restart_1;
@@ -190,8 +200,8 @@ module pfb_fir (
     reg  [54:0] ok_frame;
     reg         ok_3, ok_4, ok_5, ok_6, ok_7;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local)
             ok_frame <= {55{1'b1}};
         else if (restart_2)
             ok_frame <= clean_frame_2;
@@ -205,8 +215,8 @@ module pfb_fir (
         ok_7 <= ok_6;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local) begin
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
             valid_3 <= 1'b0;
