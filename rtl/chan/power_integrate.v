@@ -40,6 +40,15 @@ module power_integrate #(
     localparam SHIFT = $clog2(INT_FRAMES);
     localparam [23:0] PAIRS = INT_FRAMES * 128;
 
+    // chan_rst is the domain reset. each polarization and the pairing logic have a copy,
+    // because the polarizations are placed near their own FFTs.
+    wire rst_pol [0:1];
+    wire rst_pair;
+
+    reset_copy reset_pol_a (.clk(chan_clk), .rst_in(chan_rst), .rst(rst_pol[0]));
+    reset_copy reset_pol_b (.clk(chan_clk), .rst_in(chan_rst), .rst(rst_pol[1]));
+    reset_copy reset_pair (.clk(chan_clk), .rst_in(chan_rst), .rst(rst_pair));
+
     wire        in_valid [0:1];
     wire [7:0]  in_k0 [0:1];
     wire [7:0]  in_k1 [0:1];
@@ -63,37 +72,12 @@ module power_integrate #(
     assign in_frame[1] = b_out_frame;
     assign in_ok[1] = b_out_ok;
 
-    // crossing state, chan side
-    // the write pointer is left out of the chan reset and cleared only by the handshake, so
-    // the sys side never sees it move before it sees the clear request
-    reg  [1:0]  write_ptr;
-    reg  [1:0]  write_gray;
-    initial begin
-        write_ptr = 2'd0;
-        write_gray = 2'd0;
-    end
-    reg         clear_req;
-    reg         armed;
-    wire [1:0]  read_gray_c;
-    wire        clear_ack_c;
-    wire        sys_rst_c;
-    wire [1:0]  read_ptr_c = {read_gray_c[1], read_gray_c[1] ^ read_gray_c[0]};
-    wire        bank_free = armed & ((write_ptr - read_ptr_c) != 2'd2);
-    wire        write_bank = write_ptr[0];
-
-    // the crossing bank is claimed when the first pair of a final frame enters, three
-    // stages before the first write. integration indices are told apart by their low bits.
-    reg         decided;
-    reg  [31:0] decided_j;
+    // pairing state seen by the polarizations, and their requests, through registers
     reg         cross_en;
-
-    wire        final_pair [0:1];
-    wire [31:0] final_j [0:1];
-    wire        new_final_a = final_pair[0] & ~(decided & decided_j[3:0] == final_j[0][3:0]);
-    wire        new_final_b = final_pair[1] & ~(decided & decided_j[3:0] == final_j[1][3:0]);
-    wire        new_final = new_final_a | new_final_b;
-    wire [31:0] new_final_j = new_final_a ? final_j[0] : final_j[1];
-
+    reg         armed;
+    reg  [1:0]  write_ptr;
+    wire        claim [0:1];
+    wire [3:0]  claim_j [0:1];
     wire        done [0:1];
     wire [31:0] done_j [0:1];
     wire        done_valid [0:1];
@@ -110,27 +94,55 @@ module power_integrate #(
             reg         valid_4, valid_5;
             reg  [6:0]  addr_lo_4, addr_hi_4, addr_lo_5, addr_hi_5;
             reg  [31:0] sum_lo_4, sum_hi_4, sum_lo_5, sum_hi_5, sum_lo_6, sum_hi_6;
-            reg         last_4, ok_4;
+            reg         last_4, last_5, ok_4;
             reg  [31:0] j_4;
 
-            // input
+            // input registers, nothing of the FFT output is used before them
+            reg         valid_0;
+            reg  [7:0]  k0_0;
+            reg  [6:0]  k1_0;
+            reg  [35:0] x0_0, x1_0;
+            reg  [31:0] j_0;
+            reg  [SHIFT-1:0] frame_0;
+            reg         ok_0;
+
+            always @(posedge chan_clk or posedge rst_pol[p]) begin
+                if (rst_pol[p])
+                    valid_0 <= 1'b0;
+                else
+                    valid_0 <= in_valid[p];
+            end
+
+            always @(posedge chan_clk) begin
+                k0_0 <= in_k0[p];
+                k1_0 <= in_k1[p][6:0];
+                x0_0 <= in_x0[p];
+                x1_0 <= in_x1[p];
+                j_0 <= in_frame[p][SHIFT +: 32];
+                frame_0 <= in_frame[p][SHIFT-1:0];
+                ok_0 <= in_ok[p];
+            end
+
+            wire [40-SHIFT-32:0] unused_frame = in_frame[p][40:SHIFT+32];
+            wire                 unused_k1 = in_k1[p][7];
+
+            // low and high memory
             reg         valid_1;
-            reg         enable_2, enable_3, enable_4;
             reg  [6:0]  addr_lo_1, addr_hi_1;
             reg  [35:0] x_lo_1, x_hi_1;
             reg         first_1, last_1, ok_1;
             reg  [31:0] j_1;
-            wire        low_first = ~in_k0[p][7];
+            wire        low_first = ~k0_0[7];
 
             always @(posedge chan_clk) begin
-                addr_lo_1 <= low_first ? in_k0[p][6:0] : in_k1[p][6:0];
-                addr_hi_1 <= low_first ? in_k1[p][6:0] : in_k0[p][6:0];
-                x_lo_1 <= low_first ? in_x0[p] : in_x1[p];
-                x_hi_1 <= low_first ? in_x1[p] : in_x0[p];
-                first_1 <= in_frame[p][SHIFT-1:0] == {SHIFT{1'b0}};
-                last_1 <= in_frame[p][SHIFT-1:0] == {SHIFT{1'b1}};
-                ok_1 <= in_ok[p];
-                j_1 <= in_frame[p][SHIFT +: 32];
+                addr_lo_1 <= low_first ? k0_0[6:0] : k1_0;
+                addr_hi_1 <= low_first ? k1_0 : k0_0[6:0];
+                x_lo_1 <= low_first ? x0_0 : x1_0;
+                x_hi_1 <= low_first ? x1_0 : x0_0;
+                first_1 <= frame_0 == {SHIFT{1'b0}};
+                last_1 <= frame_0 == {SHIFT{1'b1}};
+                ok_1 <= ok_0;
+                j_1 <= j_0;
             end
 
             // accumulators
@@ -149,6 +161,7 @@ module power_integrate #(
             reg         first_2, last_2, ok_2;
             reg  [31:0] j_2;
             reg  [35:0] sq_lo_re_2, sq_lo_im_2, sq_hi_re_2, sq_hi_im_2;
+            reg         claim_2;
 
             always @(posedge chan_clk) begin
                 addr_lo_2 <= addr_lo_1;
@@ -218,6 +231,7 @@ module power_integrate #(
                 sum_lo_6 <= sum_lo_5;
                 sum_hi_6 <= sum_hi_5;
                 last_4 <= last_3;
+                last_5 <= last_4;
                 ok_4 <= ok_3;
                 j_4 <= j_3;
             end
@@ -229,29 +243,35 @@ module power_integrate #(
                 end
             end
 
-            always @(posedge chan_clk or posedge chan_rst) begin
-                if (chan_rst) begin
+            always @(posedge chan_clk or posedge rst_pol[p]) begin
+                if (rst_pol[p]) begin
                     valid_1 <= 1'b0;
                     valid_2 <= 1'b0;
                     valid_3 <= 1'b0;
                     valid_4 <= 1'b0;
                     valid_5 <= 1'b0;
+                    claim_2 <= 1'b0;
                 end else begin
-                    valid_1 <= in_valid[p];
+                    valid_1 <= valid_0;
                     valid_2 <= valid_1;
                     valid_3 <= valid_2;
                     valid_4 <= valid_3;
                     valid_5 <= valid_4;
+                    claim_2 <= valid_1 & last_1;
                 end
             end
 
-            assign final_pair[p] = valid_1 & last_1;
-            assign final_j[p] = j_1;
+            // every pair of a final frame asks for the crossing bank. the answer comes back
+            // as the copy of cross_en, in time for the write in stage 5.
+            assign claim[p] = claim_2;
+            assign claim_j[p] = j_2[3:0];
+
+            reg enable_5, armed_5, bank_5;
 
             always @(posedge chan_clk) begin
-                enable_2 <= new_final ? bank_free : cross_en;
-                enable_3 <= enable_2;
-                enable_4 <= enable_3;
+                enable_5 <= cross_en;
+                armed_5 <= armed;
+                bank_5 <= write_ptr[0];
             end
 
             // crossing RAMs of this polarization
@@ -259,9 +279,9 @@ module power_integrate #(
             reg [31:0] cross_hi [0:255];
 
             always @(posedge chan_clk) begin
-                if (valid_4 & last_4 & enable_4 & armed) begin
-                    cross_lo[{write_bank, addr_lo_4}] <= sum_lo_4;
-                    cross_hi[{write_bank, addr_hi_4}] <= sum_hi_4;
+                if (valid_5 & last_5 & enable_5 & armed_5) begin
+                    cross_lo[{bank_5, addr_lo_5}] <= sum_lo_5;
+                    cross_hi[{bank_5, addr_hi_5}] <= sum_hi_5;
                 end
             end
 
@@ -292,8 +312,8 @@ module power_integrate #(
                 fresh_4 <= ~(active | valid_4) | (j_3[3:0] != latest_j);
             end
 
-            always @(posedge chan_clk or posedge chan_rst) begin
-                if (chan_rst) begin
+            always @(posedge chan_clk or posedge rst_pol[p]) begin
+                if (rst_pol[p]) begin
                     active <= 1'b0;
                     done_q <= 1'b0;
                 end else begin
@@ -319,56 +339,122 @@ module power_integrate #(
         end
     endgenerate
 
-    // publish when both polarizations have finished the same integration
+    // pairing. every request and result of the polarizations enters a register here first,
+    // and every flag below is one or two levels of logic from registers.
+    reg         claim_s [0:1];
+    reg  [3:0]  claim_j_s [0:1];
+    reg         done_s [0:1];
+    reg  [31:0] done_j_s [0:1];
+    reg         done_valid_s [0:1];
+
+    always @(posedge chan_clk or posedge rst_pair) begin
+        if (rst_pair) begin
+            claim_s[0] <= 1'b0;
+            claim_s[1] <= 1'b0;
+            done_s[0] <= 1'b0;
+            done_s[1] <= 1'b0;
+        end else begin
+            claim_s[0] <= claim[0];
+            claim_s[1] <= claim[1];
+            done_s[0] <= done[0];
+            done_s[1] <= done[1];
+        end
+    end
+
+    always @(posedge chan_clk) begin
+        claim_j_s[0] <= claim_j[0];
+        claim_j_s[1] <= claim_j[1];
+        done_j_s[0] <= done_j[0];
+        done_j_s[1] <= done_j[1];
+        done_valid_s[0] <= done_valid[0];
+        done_valid_s[1] <= done_valid[1];
+    end
+
+    // crossing state, chan side
+    // the write pointer is left out of the chan reset and cleared only by the handshake, so
+    // the sys side never sees it move before it sees the clear request
+    reg  [1:0]  write_gray;
+    initial begin
+        write_ptr = 2'd0;
+        write_gray = 2'd0;
+    end
+    reg         clear_req;
+    wire [1:0]  read_gray_c;
+    wire        clear_ack_c;
+    wire        sys_rst_c;
+    wire [1:0]  read_ptr_c = {read_gray_c[1], read_gray_c[1] ^ read_gray_c[0]};
+    wire        bank_free = armed & ((write_ptr - read_ptr_c) != 2'd2);
+
+    // the bank is claimed by the first request of a new integration, told apart by the low
+    // bits of its index
+    reg         decided;
+    reg  [3:0]  decided_j;
+
+    wire        new_final_a = claim_s[0] & ~(decided & decided_j == claim_j_s[0]);
+    wire        new_final_b = claim_s[1] & ~(decided & decided_j == claim_j_s[1]);
+
+    // both polarizations done: the index and bank are checked a clock later, and the header
+    // is written a clock after that
     reg         have [0:1];
     reg  [31:0] have_j [0:1];
     reg         have_valid [0:1];
+    reg         both, same_pol, same_claim, permit;
+    reg         publish, drop;
     reg  [31:0] header_j [0:1];
     reg         header_valid_a [0:1];
     reg         header_valid_b [0:1];
 
-    wire        pair_ready = have[0] & have[1];
-    wire        same_j = (have_j[0] == have_j[1]) & (decided_j == have_j[0]);
-
     wire [1:0]  write_ptr_next = write_ptr + 1'b1;
 
-    always @(posedge chan_clk or posedge chan_rst) begin
-        if (chan_rst) begin
+    always @(posedge chan_clk) begin
+        if (done_s[0]) begin
+            have_j[0] <= done_j_s[0];
+            have_valid[0] <= done_valid_s[0];
+        end
+        if (done_s[1]) begin
+            have_j[1] <= done_j_s[1];
+            have_valid[1] <= done_valid_s[1];
+        end
+        same_pol <= have_j[0][3:0] == have_j[1][3:0];
+        same_claim <= decided_j == have_j[0][3:0];
+        permit <= decided & cross_en;
+        if (publish & armed) begin
+            header_j[write_ptr[0]] <= have_j[0];
+            header_valid_a[write_ptr[0]] <= have_valid[0];
+            header_valid_b[write_ptr[0]] <= have_valid[1];
+        end
+    end
+
+    always @(posedge chan_clk or posedge rst_pair) begin
+        if (rst_pair) begin
             have[0] <= 1'b0;
             have[1] <= 1'b0;
+            both <= 1'b0;
+            publish <= 1'b0;
+            drop <= 1'b0;
             decided <= 1'b0;
             cross_en <= 1'b0;
             clear_req <= 1'b1;
             armed <= 1'b0;
             status_dropped <= 16'd0;
         end else begin
-            if (new_final) begin
+            if (new_final_a | new_final_b) begin
                 decided <= 1'b1;
-                decided_j <= new_final_j;
+                decided_j <= new_final_a ? claim_j_s[0] : claim_j_s[1];
                 cross_en <= bank_free;
             end
 
-            have[0] <= done[0] | (have[0] & ~pair_ready);
-            have[1] <= done[1] | (have[1] & ~pair_ready);
-            if (done[0]) begin
-                have_j[0] <= done_j[0];
-                have_valid[0] <= done_valid[0];
-            end
-            if (done[1]) begin
-                have_j[1] <= done_j[1];
-                have_valid[1] <= done_valid[1];
-            end
+            have[0] <= done_s[0] | (have[0] & ~both);
+            have[1] <= done_s[1] | (have[1] & ~both);
+            both <= have[0] & have[1] & ~both;
+            publish <= both & same_pol & same_claim & permit;
+            drop <= both & ~(same_pol & same_claim & permit);
 
-            if (pair_ready) begin
-                if (armed & cross_en & same_j) begin
-                    header_j[write_bank] <= have_j[0];
-                    header_valid_a[write_bank] <= have_valid[0];
-                    header_valid_b[write_bank] <= have_valid[1];
-                    write_ptr <= write_ptr_next;
-                    write_gray <= write_ptr_next ^ {1'b0, write_ptr_next[1]};
-                end else begin
-                    status_dropped <= status_dropped + 1'b1;
-                end
+            if (publish & armed) begin
+                write_ptr <= write_ptr_next;
+                write_gray <= write_ptr_next ^ {1'b0, write_ptr_next[1]};
+            end else if (publish | drop) begin
+                status_dropped <= status_dropped + 1'b1;
             end
 
             // reset handshake with the sys side

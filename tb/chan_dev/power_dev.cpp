@@ -57,6 +57,7 @@ int main(int argc, char** argv) {
     uint64_t reset_window_until = 0;
     uint64_t invalid = 0, saturated = 0;
     uint64_t sys_reset_at = 0, since_reset = 0;
+    bool sys_reset_before = true;
 
     const uint64_t kChanCycles = 90000;
     while (chan_cycle < kChanCycles) {
@@ -185,13 +186,16 @@ int main(int argc, char** argv) {
             const bool sys_reset = sys_cycle < 12 || (sys_reset_at && sys_cycle < sys_reset_at + 12) || late_reset;
             if (sys_reset) since_reset = 0;
             else ++since_reset;
-            if (since_reset <= 4 && top->spec_valid) fail("spec_valid right after a sys reset");
+            // the outputs seen here are those before this cycle's reset input took effect
+            if (!sys_reset && since_reset <= 4 && top->spec_valid)
+                fail("spec_valid right after a sys reset at sys cycle " + std::to_string(sys_cycle));
             // long stall to overrun the crossing, otherwise ready about 70 % of cycles
             const bool stall = sys_cycle >= 20000 && sys_cycle < 26000;
             // ready in the first cycle after a reset, otherwise about 70 % of cycles
             const bool ready = since_reset == 1 || (!stall && (rng() % 10) < 7);
 
-            if (sys_reset && top->spec_valid) fail("spec_valid during sys reset");
+            if (sys_reset && sys_reset_before && top->spec_valid)
+                fail("spec_valid during sys reset at sys cycle " + std::to_string(sys_cycle));
             if (!sys_reset && top->spec_valid && ready) {
                 const int k = top->spec_k;
                 if (k == 0) {
@@ -246,6 +250,7 @@ int main(int argc, char** argv) {
             }
 
             top->sys_rst = sys_reset;
+            sys_reset_before = sys_reset;
             top->spec_ready = ready;
             top->sys_clk = 1;
             top->eval();
