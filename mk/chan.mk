@@ -3,19 +3,21 @@ CHAN_MODEL := $(BUILD)/model/libfrbmodel.a
 CHAN_LINT_MODULES := chan/chan_join chan/pfb_coeffs chan/pfb_fir chan/power_integrate sys/normalize \
                      sys/norm_mult
 CHAN_VFLAGS := -Irtl/include -Irtl/lib -Irtl/chan -Irtl/sys
-CHAN_LINT_LIB := rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v
+CHAN_LINT_LIB := rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_tx.v \
+                 rtl/lib/credit_rx.v
 
 .PHONY: lint-chan fir-dev-run power-dev-run norm-dev-run norm-dev-full-run ooc-chan
 
 # every module alone, full and reduced sizes; icarus too, because the four-state run uses it.
-# the reset copies and address counters start from initial values, which is intended
+# the reset copies and address counters start from initial values, and the credit ports take
+# a synchronous reset from the same registered copy as the asynchronous resets around them
 lint-chan:
 	@mkdir -p $(CHAN_BUILD)
 	set -e; for config in "" "-DFRB_REDUCED"; do \
 		for module in $(CHAN_LINT_MODULES); do \
 			echo "lint $$module $$config"; \
 			files=$$(printf '%s\n' rtl/$$module.v $(CHAN_LINT_LIB) rtl/sys/norm_mult.v | sort -u); \
-			verilator --lint-only -Wall -Wno-PROCASSINIT $$config $(CHAN_VFLAGS) --top-module $$(basename $$module) $$files; \
+			verilator --lint-only -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET $$config $(CHAN_VFLAGS) --top-module $$(basename $$module) $$files; \
 			iverilog -g2005 $$config -Irtl/include -s $$(basename $$module) -o $(CHAN_BUILD)/lint.vvp $$files; \
 		done; \
 	done
@@ -36,7 +38,8 @@ $(CHAN_BUILD)/$(1)/tb_$(1): $(3) tb/chan_dev/$(2).cpp tb/chan_dev/$(2).v $(CHAN_
 endef
 
 FIR_DEV_RTL := rtl/chan/chan_join.v rtl/chan/pfb_coeffs.v rtl/chan/pfb_fir.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v
-POWER_DEV_RTL := rtl/chan/power_integrate.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v
+POWER_DEV_RTL := rtl/chan/power_integrate.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/credit_tx.v \
+                 rtl/lib/credit_rx.v
 NORM_DEV_RTL := rtl/sys/normalize.v rtl/sys/norm_mult.v
 
 $(eval $(call chan_tb,fir_dev,fir_dev,$(FIR_DEV_RTL),))

@@ -187,30 +187,107 @@ pair {k, 256 − k} and the pair {0, 128} always have one bin in each, so every 
 read-modify-write in each memory. A polarization has two accumulator memories of 128
 words of 32 bits.
 
-The accumulator pipeline reads at stage 1, squares at stage 2, forms p' = (re² + im²) >> 4 at
-stage 3 and writes the saturated sum at stage 4. A read does not see the three newest
-writes, so their values are forwarded, and the address matches for this are found one
-stage early. The first frame of an integration (frame mod ``INT_FRAMES`` = 0) writes p'
-without the old value. An integration of a polarization is valid when it saw exactly
-128 ``INT_FRAMES`` pairs of one integration index, every one with ``out_ok``.
+Both FFT output streams enter registers at the unit's input (stage 0), and nothing of
+them is used before those registers, because each FFT is placed on its own side of the
+die. The accumulator pipeline sorts the bins into the two memories at stage 1, reads at
+stage 1, squares at stage 2, forms p' = (re² + im²) >> 4 at stage 3 and writes the
+saturated sum at stage 4. A read does not see the three newest writes, so their values are
+forwarded, and the address matches for this are found one stage early. The first frame of
+an integration (frame mod ``INT_FRAMES`` = 0) writes p' without the old value. An
+integration of a polarization is valid when it saw exactly 128 ``INT_FRAMES`` pairs of one
+integration index, every one with ``out_ok``.
+
+Each square is one MULT18X18D, eight in all. The two squares of a bin cannot share a
+multiplier at this rate, so the count is the same as before the FFT's products were
+reduced.
 
 Crossing to sys
 ~~~~~~~~~~~~~~~
 
 The crossing is a dual-clock RAM per memory and polarization, 256 words of 32 bits in two
 banks of 128. During the final frame of integration j each pair writes its sums into the
-bank ``write_ptr[0]`` as well. When both polarizations have seen all 128 pairs of the
-final frame, the header (j and both validity bits) is written to registers of that bank
-and ``write_ptr`` advances. The pointers count modulo 4 and cross in Gray code through
-two flip-flops. The sys side reads a bank in channel order, low memories for k below
-128, and releases it after record 255. The header registers are stable from the pointer
-update until the bank is released, so they are read in sys without a synchronizer.
+bank ``write_ptr[0]`` as well, at stage 5. When both polarizations have seen all 128 pairs
+of the final frame, the header (j and both validity bits) is written to registers of that
+bank and ``write_ptr`` advances. The pointers count modulo 4 and cross in Gray code
+through two flip-flops. The sys side reads a bank in channel order, low memories for k
+below 128, and releases it after record 255. The header registers are stable from the
+pointer update until the bank is released, so they are read in sys without a
+synchronizer.
 
-The bank is claimed when the first pair of the final frame enters stage 1, three stages
-before its first write. If both banks are still held by sys at that moment, integration
-j is not written, no record of it is sent and ``status_dropped`` counts it. In the full
-configuration sys has two integrations (419 µs, 52,429 cycles) to read a bank, and the
-normalization reads one in about 790 cycles.
+The bank is claimed by the first pair of a final frame. If both banks are still held by
+sys at that moment, integration j is not written, no record of it is sent and
+``status_dropped`` counts it. In the full configuration sys has two integrations (419 µs,
+52,429 cycles) to read a bank, and the normalization reads one in about 790 cycles.
+
+Pairing
+~~~~~~~
+
+The pairing logic is shared by both polarizations and is placed between them. Every
+signal between a polarization and the pairing logic leaves a register on one side and
+enters a register on the other, and every flag of the pairing logic is at most two levels
+of logic from registers, except the claim (three). Integrations are told apart by the low
+four bits of j in the claim and in the pairing, which is enough because both
+polarizations carry the same frames and the indices compared are at most a few
+integrations apart.
+
+.. list-table:: Pairing, clocks counted from the pair in stage 0
+   :header-rows: 1
+
+   * - Clock
+     - Polarization side
+     - Pairing side
+   * - 2
+     - a pair of a final frame raises its request (``claim``, low bits of j)
+     -
+   * - 3
+     -
+     - request registered; the first request of a new j claims the bank: ``decided_j``
+       and ``cross_en`` (the bank is free and the crossing is armed)
+   * - 5
+     - copies of ``cross_en``, ``armed`` and ``write_ptr[0]``; the pair is written to
+       the crossing RAM
+     -
+   * - 5
+     - after the last final pair, ``done`` with j and the validity bit
+     -
+   * - 6
+     -
+     - ``done`` registered
+   * - 7
+     -
+     - ``have`` and ``have_j`` of the polarization
+   * - 8
+     -
+     - both ``have`` set, the low bits of both j equal, and equal to ``decided_j``, each
+       registered
+   * - 9
+     -
+     - decision registered: publish or drop
+   * - 10
+     -
+     - header, ``write_ptr`` and ``status_dropped`` updated, publishing only while armed
+
+The crossing write in clock 5 uses the answer to its own request, which comes back from
+the pairing side in two registers. The header is written and the pointer advances four
+clocks after the last crossing write of the integration, and sys sees the pointer through
+two more flip-flops.
+
+Boundary to the normalizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sys side reads the crossing RAM into a register, then into a two-entry queue whose
+head feeds ``credit_tx`` (8 credits). ``spec_valid`` and every ``spec_*`` field leave the
+``credit_tx`` output register, and ``spec_credit`` enters its credit register. Each record
+carries its own header (j and both validity bits), because the records of one spectrum can
+still wait in the normalizer's queue when the next spectrum starts.
+
+The normalizer's ``credit_rx`` has 8 entries. A record sent in clock 0 can be popped in
+clock 3 and its credit used again in clock 6, so 6 credits keep one record per clock. The
+record rate is far lower (one in about 3 sys clocks in the reduced configuration, one in
+about 100 in the full one), so 8 credits leave a margin of 2 credits at the full clock rate.
+Both ends take the sys reset through one ``reset_copy`` each in ``frb_top``, so they leave
+reset on the same edge. A record cannot be sent sooner than the clear handshake allows,
+some tens of clocks after the reset.
 
 .. list-table:: Crossings of ``power_integrate``
    :header-rows: 1
@@ -265,7 +342,14 @@ both the request gone and the write pointer at 0. Publishing resumes after that.
 
 Apart from a spectrum that sys finishes, ``spec_valid`` stays low while either side is
 in reset or the handshake runs. The first spectrum after a reset is the first whose
-final frame starts after the handshake, which takes a few tens of cycles.
+final frame starts after the handshake, which takes a few tens of cycles. At a sys reset
+the records already sent are cleared with the normalizer's queue, and ``credit_tx``
+starts again with 8 credits.
+
+``chan_rst`` is the chan domain reset, and the unit copies it through ``reset_copy`` for
+each polarization and for the pairing logic, so its chan side leaves reset with the FFTs.
+``sys_rst`` is the unit's copy of the sys reset. Sums, squares, RAM outputs and the
+record registers have no reset.
 
 Normalization
 -------------

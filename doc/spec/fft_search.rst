@@ -42,7 +42,7 @@ complex multiplier. The files are ``fft_input.v`` (packing and frame buffers),
      - Content
    * - ``TWIDDLE_FILE``
      - ``gen/tables/fft_twiddles.hex``
-     - W256[k] for k = 0 to 127
+     - {re + im, im − re, re} of W256[k] for k = 0 to 127
    * - ``UNPACK_FILE``
      - ``gen/tables/fft_unpack.hex``
      - W512[k] for k = 0 to 255
@@ -76,15 +76,15 @@ Pipeline schedule
 Stage s has the span h = 128 >> s. At stage position p (0 to 127 within a frame) it
 takes the pair (z[g + i], z[g + i + h]) with i = p mod h and multiplies the difference
 by W256[i << s]. The butterfly works directly on the output registers of the commutator
-before it and registers its upper output u one clock later. On stages 0 to 5 the
-difference goes into the operand registers of four MULT18X18D, which also register the
-products, and the rounded sums take one more register, so the lower output v trails u by
-two clocks. Stage 6 registers both outputs together.
+before it and registers its upper output u one clock later. Stage 6 registers both outputs
+together, and the lower output v of the other stages trails u as given below.
 
 The commutator after stage s delays v by h/2 less this lag, swaps the two paths during the
 second half of every span, and delays the upper path by h/2 + 1, the last place being
 the output register of its delay line. The lower path passes one register after the swap.
 This regroups the pairs for span h/2 and keeps the rule i = p mod h at the next stage.
+The swap select drives 72 multiplexers, so the stage registers it twice from its own
+inputs, one copy for each path.
 
 .. list-table:: Stages and delay lines (places)
    :header-rows: 1
@@ -98,37 +98,37 @@ This regroups the pairs for span h/2 and keeps the rule i = p mod h at the next 
    * - 0
      - 128
      - halved
-     - multiplier, W[p]
-     - 62, block RAM
+     - three multipliers, W[p]
+     - 61, block RAM
      - 65, block RAM
    * - 1
      - 64
      - none
-     - multiplier, W[2 (p mod 64)]
-     - 30, distributed RAM
+     - three multipliers, W[2 (p mod 64)]
+     - 29, distributed RAM
      - 33, distributed RAM
    * - 2
      - 32
      - halved
-     - multiplier
-     - 14, distributed RAM
+     - three multipliers
+     - 13, distributed RAM
      - 17, distributed RAM
    * - 3
      - 16
      - none
-     - multiplier
-     - 6, distributed RAM
+     - three multipliers
+     - 5, distributed RAM
      - 9, distributed RAM
    * - 4
      - 8
      - halved
-     - multiplier
-     - 2, registers
+     - three multipliers
+     - 1, register
      - 5, distributed RAM
    * - 5
      - 4
      - none
-     - multiplier
+     - two multipliers
      - none
      - 3, registers
    * - 6
@@ -152,10 +152,39 @@ asynchronous. A block RAM line has a fabric register after the RAM output, becau
 block RAM output is slow (4.3 ns clock to output), and its 64 words never put the read
 and the write on one address.
 
+Stages 0 to 4 form the complex product of the difference (x, y) and the twiddle
+(c, d) from three real products, c (x + y), x (d − c) and y (c + d), with
+re = c (x + y) − y (c + d) and im = c (x + y) + x (d − c). The sums are exact in integers,
+so the rounding by 16 bits sees the same value as with four products. The twiddle table
+holds d − c and c + d next to c. Their magnitude stays below 65,536 √2, so they fit the
+18-bit operand. x + y needs 19 bits, so its multiplier takes the upper 18 bits and the
+lowest bit adds c to the rounding bias instead.
+
+.. list-table:: Lower path of stages 0 to 4, clocks after the butterfly inputs
+   :header-rows: 1
+
+   * - Clock
+     - Work
+   * - 1
+     - x (d − c) and y (c + d) enter their multipliers, x, y and c their registers
+   * - 2
+     - (x + y) >> 1 and c enter the third multiplier, the bias 2^15 + c ((x + y) mod 2) its
+       register
+   * - 3
+     - bias − y (c + d) and bias + x (d − c)
+   * - 4
+     - 2 c ((x + y) >> 1) added to both, v is these sums rounded by 16 bits and saturated
+
+Stage 5 uses W256[0], W256[32] = (c, −c), W256[64] and W256[96] = (−c, −c) with
+c = 46,341, chosen by p mod 4. Two multipliers form c x and c y, and W[32] and W[96] are
+their sum and differences. W[0] and W[64] take no multiplier: their results are the
+delayed difference itself or (y, −x), placed in the register that the sums use. v trails u
+by two clocks.
+
 Stage 6 only uses W256[0] = (65,536, 0) and W256[64] = (0, −65,536). Multiplying by them
 and rounding by 16 bits returns the value itself or (im, −re), so the stage swaps and
 negates with saturation (−(−131,072) becomes 131,071) behind its v register. The twiddle
-tables of stages 0 to 5 are small ROMs in logic, addressed by the position register that
+tables of stages 0 to 4 are small ROMs in logic, addressed by the position register that
 comes with the butterfly inputs.
 
 A rounded difference on an even stage can reach 2^17, which does not fit 18 bits, so the
@@ -198,22 +227,28 @@ clock r = 0 to 127 of a frame the unpacking reads the words below.
      - r and 256 − r, each the mirror of the other
      - W512[r], W512[256 − r]
 
-Two ``fft_split`` units form the two bins, each with four multipliers. The W512 table is
-one ROM with two read ports (two block RAMs of 18-bit halves), read a clock after the data
-because the multipliers take the twiddle a clock after the odd part is formed. Pairs come
-out in the order r = 0 to 127, and ``out_k0`` and ``out_k1`` are formed from a count of
-the pairs since the frame began, so they are defined only while ``out_valid`` is
-asserted. The worst latency, from the word that completes a frame to its last pair, is
-411 clocks.
+Two ``fft_split`` units form the two bins, each with three multipliers arranged as in
+stages 0 to 4, so the sum with the even part comes a clock later than with four. The W512
+table is one ROM with two read ports (two block RAMs of 18-bit halves), read a clock after
+the data because the multipliers take the twiddle a clock after the odd part is formed.
+The register behind the ROM forms d − c and c + d. Pairs come out in the order r = 0 to
+127, and ``out_k0`` and ``out_k1`` are formed from a count of the pairs since the frame
+began, so they are defined only while ``out_valid`` is asserted. The worst latency, from
+the word that completes a frame to its last pair, is 412 clocks.
 
 Reset
 ~~~~~
 
-A reset clears the valid bits of every stage, the frame tracking, both slot pointers and
-the pair count. A frame in the buffers or in the pipeline is lost, and no pair of it comes
-out after the reset. The first frame after the reset is accepted from its branch 0. Delay
-lines and memories keep stale data, which is never read for a valid pair because every
-valid output of a commutator uses only data of its own frame.
+``rst`` is the chan domain reset. The unit copies it through ``reset_copy`` for the input
+buffer, for each stage with its commutator and for the unpacking, so it leaves reset two
+clocks after ``rst`` falls, on the same edge as the other chan units. The copies clear the
+valid bits of every stage, the frame tracking, both slot pointers and the pair count. A
+frame in the buffers or in the pipeline is lost, and no pair of it comes out after the
+reset. The first frame after the reset is accepted from its branch 0. Data registers,
+twiddles, positions, delay lines and their addresses have no reset. They keep stale data,
+which is never read for a valid pair because every valid output of a commutator uses only
+data of its own frame, and the position of the first stage follows the read count of the
+frame buffer.
 
 Boxcars and S/N
 ---------------

@@ -28,13 +28,13 @@ module power_integrate #(
     input  wire        sys_rst,
 
     output wire        spec_valid,
-    input  wire        spec_ready,
+    input  wire        spec_credit,
     output wire [7:0]  spec_k,
     output wire [31:0] spec_ia,
     output wire [31:0] spec_ib,
-    output reg  [31:0] spec_j,
-    output reg         spec_valid_a,
-    output reg         spec_valid_b
+    output wire [31:0] spec_j,
+    output wire        spec_valid_a,
+    output wire        spec_valid_b
 );
 
     localparam SHIFT = $clog2(INT_FRAMES);
@@ -489,6 +489,8 @@ module power_integrate #(
     reg  [7:0] issued_k;
     reg  [71:0] record_2;
     reg  [1:0] queue_count;
+    reg  [31:0] record_j;
+    reg        record_valid_a, record_valid_b;
 
     sync_bit #(.WIDTH(2)) write_gray_sync (.clk(sys_clk), .d(write_gray), .q(write_gray_s));
     sync_bit clear_req_sync (.clk(sys_clk), .d(clear_req), .q(clear_req_s));
@@ -505,8 +507,11 @@ module power_integrate #(
 
     wire       issue = busy & ~issue_k[8] &
                        ({1'b0, queue_count} + {2'b0, issued} + {2'b0, issued_2} < 3'd2);
-    wire       pop = spec_valid & spec_ready;
-    wire       last_pop = pop & (spec_k == 8'd255);
+    wire       send_ready;
+    reg        head_valid;
+    reg [71:0] head;
+    wire       pop = head_valid & send_ready;
+    wire       last_pop = pop & (head[71:64] == 8'd255);
     wire [1:0] read_ptr_next = read_ptr + 1'b1;
 
     assign read_issue = issue;
@@ -542,9 +547,9 @@ module power_integrate #(
                 busy <= 1'b1;
                 bank <= read_ptr[0];
                 issue_k <= 9'd0;
-                spec_j <= header_j[read_ptr[0]];
-                spec_valid_a <= header_valid_a[read_ptr[0]];
-                spec_valid_b <= header_valid_b[read_ptr[0]];
+                record_j <= header_j[read_ptr[0]];
+                record_valid_a <= header_valid_a[read_ptr[0]];
+                record_valid_b <= header_valid_b[read_ptr[0]];
             end else if (last_pop) begin
                 busy <= 1'b0;
                 read_ptr <= read_ptr_next;
@@ -564,9 +569,9 @@ module power_integrate #(
         record_2 <= read_record;
     end
 
-    // the head of the queue is a register of its own, so normalize sees no multiplexer
-    reg         head_valid, spare_valid;
-    reg  [71:0] head, spare;
+    // the head of the queue is a register of its own, in front of the credit boundary
+    reg         spare_valid;
+    reg  [71:0] spare;
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
@@ -604,9 +609,14 @@ module power_integrate #(
             $error("power_integrate: output queue overflow");
 `endif
 
-    assign spec_valid = head_valid;
-    assign spec_k = head[71:64];
-    assign spec_ib = head[63:32];
-    assign spec_ia = head[31:0];
+    // every record carries the header of its spectrum, because records of the spectrum
+    // before can still wait in the normalizer's queue when the next one starts
+    credit_tx #(.WIDTH(106), .CREDITS(8)) spec_out (
+        .clk(sys_clk), .rst(sys_rst),
+        .in_valid(head_valid), .in_ready(send_ready),
+        .in_data({record_valid_b, record_valid_a, record_j, head}),
+        .out_valid(spec_valid),
+        .out_data({spec_valid_b, spec_valid_a, spec_j, spec_k, spec_ib, spec_ia}),
+        .credit(spec_credit));
 
 endmodule

@@ -86,12 +86,13 @@ module frb_top (
     );
 
     // one registered copy of the sys and chan resets for each unit, so that no reset net
-    // spans the die. every copy leaves reset on the same clock, one after the root.
+    // spans the die. every copy leaves reset on the same clock, one after the root. the
+    // coefficient table, firs, ffts and the power unit's chan side take the chan root and
+    // make their own copies, with the same two registers.
     wire sys_rst, sys_rst_cap_a, sys_rst_cap_b, sys_rst_time, sys_rst_power, sys_rst_norm,
          sys_rst_sram_t, sys_rst_sram_b, sys_rst_ring, sys_rst_engine, sys_rst_boxcar,
          sys_rst_sifter, sys_rst_cutout, sys_rst_eth;
-    wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time, chan_rst_coef,
-         chan_rst_fir_a, chan_rst_fir_b, chan_rst_fft_a, chan_rst_fft_b, chan_rst_power;
+    wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time;
 
     reset_copy u_sys_rst_top (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst));
     reset_copy u_sys_rst_cap_a (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cap_a));
@@ -113,12 +114,6 @@ module frb_top (
     reset_copy u_chan_rst_cap_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_cap_b));
     reset_copy u_chan_rst_join (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_join));
     reset_copy u_chan_rst_time (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_time));
-    reset_copy u_chan_rst_coef (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_coef));
-    reset_copy u_chan_rst_fir_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_a));
-    reset_copy u_chan_rst_fir_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_b));
-    reset_copy u_chan_rst_fft_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fft_a));
-    reset_copy u_chan_rst_fft_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fft_b));
-    reset_copy u_chan_rst_power (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_power));
 
     clock_monitor u_mon (
         .clk(sys_clk),
@@ -293,7 +288,7 @@ module frb_top (
     // polyphase fir
     pfb_coeffs u_coef (
         .clk(chan_clk),
-        .rst(chan_rst_coef),
+        .rst(chan_rst_root),
         .word_valid(coef_word_valid),
         .word_branch(coef_word_branch),
         .coef(coef),
@@ -308,7 +303,7 @@ module frb_top (
 
     pfb_fir u_fir_a (
         .clk(chan_clk),
-        .rst(chan_rst_fir_a),
+        .rst(chan_rst_root),
         .word_valid(a_word_valid),
         .word(a_word),
         .present(a_present),
@@ -323,7 +318,7 @@ module frb_top (
 
     pfb_fir u_fir_b (
         .clk(chan_clk),
-        .rst(chan_rst_fir_b),
+        .rst(chan_rst_root),
         .word_valid(b_word_valid),
         .word(b_word),
         .present(b_present),
@@ -345,7 +340,7 @@ module frb_top (
 
     fft_real512 u_fft_a (
         .clk(chan_clk),
-        .rst(chan_rst_fft_a),
+        .rst(chan_rst_root),
         .fir_valid(a_fir_valid),
         .fir_y(a_fir_y),
         .fir_branch(a_fir_branch),
@@ -362,7 +357,7 @@ module frb_top (
 
     fft_real512 u_fft_b (
         .clk(chan_clk),
-        .rst(chan_rst_fft_b),
+        .rst(chan_rst_root),
         .fir_valid(b_fir_valid),
         .fir_y(b_fir_y),
         .fir_branch(b_fir_branch),
@@ -378,7 +373,7 @@ module frb_top (
     );
 
     // power and integration
-    wire        spec_valid, spec_ready;
+    wire        spec_valid, spec_credit;
     wire [7:0]  spec_k;
     wire [31:0] spec_ia, spec_ib, spec_j;
     wire        spec_valid_a, spec_valid_b;
@@ -386,7 +381,7 @@ module frb_top (
 
     power_integrate u_power (
         .chan_clk(chan_clk),
-        .chan_rst(chan_rst_power),
+        .chan_rst(chan_rst_root),
         .a_out_valid(a_out_valid),
         .a_out_k0(a_out_k0),
         .a_out_k1(a_out_k1),
@@ -405,13 +400,30 @@ module frb_top (
         .sys_clk(sys_clk),
         .sys_rst(sys_rst_power),
         .spec_valid(spec_valid),
-        .spec_ready(spec_ready),
+        .spec_credit(spec_credit),
         .spec_k(spec_k),
         .spec_ia(spec_ia),
         .spec_ib(spec_ib),
         .spec_j(spec_j),
         .spec_valid_a(spec_valid_a),
         .spec_valid_b(spec_valid_b)
+    );
+
+    // sink end of the spectrum credit stream, until the normalizer takes it in
+    wire        queue_valid, queue_ready;
+    wire [7:0]  queue_k;
+    wire [31:0] queue_ia, queue_ib, queue_j;
+    wire        queue_valid_a, queue_valid_b;
+
+    credit_rx #(.WIDTH(106), .DEPTH(8)) u_spec_queue (
+        .clk(sys_clk),
+        .rst(sys_rst_norm),
+        .in_valid(spec_valid),
+        .in_data({spec_valid_b, spec_valid_a, spec_j, spec_k, spec_ib, spec_ia}),
+        .credit(spec_credit),
+        .out_valid(queue_valid),
+        .out_ready(queue_ready),
+        .out_data({queue_valid_b, queue_valid_a, queue_j, queue_k, queue_ib, queue_ia})
     );
 
     // normalization
@@ -429,14 +441,14 @@ module frb_top (
         .clk(sys_clk),
         .rst(sys_rst_norm),
         .norm_shift(norm_shift),
-        .spec_valid(spec_valid),
-        .spec_ready(spec_ready),
-        .spec_k(spec_k),
-        .spec_ia(spec_ia),
-        .spec_ib(spec_ib),
-        .spec_j(spec_j),
-        .spec_valid_a(spec_valid_a),
-        .spec_valid_b(spec_valid_b),
+        .spec_valid(queue_valid),
+        .spec_ready(queue_ready),
+        .spec_k(queue_k),
+        .spec_ia(queue_ia),
+        .spec_ib(queue_ib),
+        .spec_j(queue_j),
+        .spec_valid_a(queue_valid_a),
+        .spec_valid_b(queue_valid_b),
         .norm_valid(norm_valid),
         .norm_ready(norm_ready),
         .norm_k(norm_k),

@@ -28,6 +28,10 @@ module power_dev (
     output wire        spec_valid_b
 );
 
+    // the sink end of the credit boundary, as in the normalizer, on the same sys reset
+    wire         link_valid, link_credit;
+    wire [105:0] link_data;
+
     power_integrate unit (
         .chan_clk(chan_clk), .chan_rst(chan_rst),
         .a_out_valid(a_out_valid), .a_out_k0(a_out_k0), .a_out_k1(a_out_k1),
@@ -36,8 +40,14 @@ module power_dev (
         .b_out_x0(b_out_x0), .b_out_x1(b_out_x1), .b_out_frame(b_out_frame), .b_out_ok(b_out_ok),
         .status_dropped(status_dropped),
         .sys_clk(sys_clk), .sys_rst(sys_rst),
-        .spec_valid(spec_valid), .spec_ready(spec_ready), .spec_k(spec_k),
-        .spec_ia(spec_ia), .spec_ib(spec_ib), .spec_j(spec_j),
-        .spec_valid_a(spec_valid_a), .spec_valid_b(spec_valid_b));
+        .spec_valid(link_valid), .spec_credit(link_credit), .spec_k(link_data[71:64]),
+        .spec_ia(link_data[31:0]), .spec_ib(link_data[63:32]), .spec_j(link_data[103:72]),
+        .spec_valid_a(link_data[104]), .spec_valid_b(link_data[105]));
+
+    credit_rx #(.WIDTH(106), .DEPTH(8)) sink (
+        .clk(sys_clk), .rst(sys_rst),
+        .in_valid(link_valid), .in_data(link_data), .credit(link_credit),
+        .out_valid(spec_valid), .out_ready(spec_ready),
+        .out_data({spec_valid_b, spec_valid_a, spec_j, spec_k, spec_ib, spec_ia}));
 
 endmodule
