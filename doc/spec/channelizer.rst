@@ -151,7 +151,9 @@ instances, because their words and branches are the same. A copy per FIR was tri
 the 384-bit bus on its own side of the die, but its 16 block RAMs and their logic made both
 channelizer regions so dense that routing did not converge (run record *Full place and route
 after the DSP-block split and the area cuts*). ``coef`` belongs to the word
-presented two cycles earlier, and tap j of lane l is ``coef[128 l + 16 j +: 16]``.
+presented two cycles earlier, and tap j of lane l is ``coef[128 l + 16 j +: 16]``. The
+128-bit shift register that assembles a branch word takes its enable from two copies of
+the load strobe, one for each half.
 
 Polyphase FIR
 -------------
@@ -167,7 +169,12 @@ stages. The RAM takes 5 block RAMs, and one write and one read per strobe move t
 line.
 
 The 24 products (8 bits by 16 bits) use one multiplier each. Their sum runs through a
-three-level adder tree, and ``fir_y`` follows ``word_valid`` by 8 cycles.
+three-level adder tree, and ``fir_y`` follows ``word_valid`` by 8 cycles. Every tap has
+its own coefficient and sample, and no coefficient is a constant, so no product can be
+shared or replaced by shifts. Packing two 8-bit samples into one 18-bit operand does not
+work either, because the two 24-bit products would overlap in the 36-bit result. The
+280 flip-flops that hold this read and the one before take their enable from four copies
+of the word strobe.
 
 ``fir_ok`` refers to the frame of the last lane (branch b + 2). It is high when the word
 is present and every sample from the start of frame m − 7 on was present, m being that
@@ -177,6 +184,10 @@ reset, so the history before the first word counts as absent and the first eight
 after a reset are not ok. Their y values can differ from the model, whose history starts
 at zero. The same holds after a gap word, because the FIR restarts its history at every
 absent word.
+
+``rst`` of ``pfb_fir`` and ``pfb_coeffs`` is the chan domain reset, copied inside each
+through ``reset_copy``. It clears the read pointer, the valid bits, the history check and
+the copy count. Samples, coefficients, products, sums and the delay RAM have no reset.
 
 Power and integration
 ---------------------

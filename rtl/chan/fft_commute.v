@@ -10,6 +10,7 @@ module fft_commute #(
     input  wire [35:0] in_v,
     output reg         out_valid,
     output reg  [6:0]  out_pos,
+    output wire [20:0] out_index,
     output wire [35:0] out_a,
     output reg  [35:0] out_b
 );
@@ -56,5 +57,8 @@ module fft_commute #(
         end
         out_pos <= count;
     end
+
+    // three copies of the position for the next stage's twiddle table
+    pipe_copy #(.WIDTH(21)) index_copy (.clk(clk), .d({3{count}}), .q(out_index));
 
 endmodule

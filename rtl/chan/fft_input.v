@@ -14,6 +14,7 @@ module fft_input (
 
     output reg         st_valid,
     output reg  [6:0]  st_pos,
+    output wire [20:0] st_index,
     output reg  [35:0] st_a,
     output reg  [35:0] st_b
 );
@@ -24,6 +25,11 @@ module fft_input (
     reg [8:0]  word_branch;
     reg [40:0] word_frame;
     reg        word_ok;
+
+    // copies of branch bit 1, which selects 64 data bits between the banks
+    wire [1:0] odd_point;
+
+    pipe_copy #(.WIDTH(2)) point_copy (.clk(clk), .d({2{fir_branch[1]}}), .q(odd_point));
 
     always @(posedge clk) begin
         word_valid <= fir_valid & ~rst;
@@ -88,10 +94,10 @@ module fft_input (
 
     wire        even_we   = word_valid & (~n_first[0] | two);
     wire [7:0]  even_addr = n_first[0] ? {slot_second, half_second} : {write_slot, n_first[7:1]};
-    wire [31:0] even_data = n_first[0] ? p_second : p_first;
+    wire [31:0] even_data = odd_point[0] ? p_second : p_first;
     wire        odd_we    = word_valid & (n_first[0] | two);
     wire [7:0]  odd_addr  = n_first[0] ? {write_slot, n_first[7:1]} : {slot_second, half_second};
-    wire [31:0] odd_data  = n_first[0] ? p_first : p_second;
+    wire [31:0] odd_data  = odd_point[1] ? p_first : p_second;
 
     // frame buffers, even and odd points, two frames each
     reg        read_active;
@@ -102,11 +108,11 @@ module fft_input (
 
     ram_sdp #(.WIDTH(32), .DEPTH(256), .ABITS(8)) even_bank (
         .wclk(clk), .we(even_we), .waddr(even_addr), .wdata(even_data),
-        .rclk(clk), .re(read_active), .raddr(read_addr), .rdata(even_q));
+        .rclk(clk), .re(1'b1), .raddr(read_addr), .rdata(even_q));
 
     ram_sdp #(.WIDTH(32), .DEPTH(256), .ABITS(8)) odd_bank (
         .wclk(clk), .we(odd_we), .waddr(odd_addr), .wdata(odd_data),
-        .rclk(clk), .re(read_active), .raddr(read_addr), .rdata(odd_q));
+        .rclk(clk), .re(1'b1), .raddr(read_addr), .rdata(odd_q));
 
     // read a completed frame as pairs (n, n + 128)
     always @(posedge clk) begin
@@ -177,7 +183,13 @@ module fft_input (
     pipe_copy #(.WIDTH(3)) pair_copy (.clk(clk), .d({3{data_valid & data_odd}}), .q(pair_take));
     pipe_copy #(.WIDTH(2)) second_copy (.clk(clk), .d({2{data_valid_q & data_odd_q}}), .q(second_take));
 
-    // the position follows the read count, so it needs no reset of its own
+    // the position follows the read count, so it needs no reset of its own. the first
+    // stage's twiddle table takes three copies of it.
+    wire [6:0] st_pos_next = pair_take[0] ? {data_half_q, 1'b0} :
+                             second_take[0] ? {st_pos[6:1], 1'b1} : st_pos;
+
+    pipe_copy #(.WIDTH(21)) index_copy (.clk(clk), .d({3{st_pos_next}}), .q(st_index));
+
     always @(posedge clk) begin
         data_odd <= read_count[0];
         data_odd_q <= data_odd;
@@ -189,13 +201,11 @@ module fft_input (
             low_even <= even_d;
         if (low_take[1])
             low_odd <= odd_d;
-        if (pair_take[0]) begin
+        st_pos <= st_pos_next;
+        if (pair_take[0])
             st_a <= widen(low_even);
-            st_pos <= {data_half_q, 1'b0};
-        end else if (second_take[0]) begin
+        else if (second_take[0])
             st_a <= widen(low_odd);
-            st_pos <= {st_pos[6:1], 1'b1};
-        end
         if (pair_take[1])
             st_b <= widen(even_d);
         else if (second_take[1])

@@ -37,6 +37,7 @@ module fft_real512 #(
 
     wire        stage_valid [0:8];
     wire [6:0]  stage_pos [0:8];
+    wire [20:0] stage_index [0:8];
     wire [35:0] stage_a [0:8];
     wire [35:0] stage_b [0:8];
 
@@ -45,7 +46,7 @@ module fft_real512 #(
         .fir_valid(fir_valid), .fir_y(fir_y), .fir_branch(fir_branch),
         .fir_frame(fir_frame), .fir_ok(fir_ok),
         .frame_done(frame_done), .done_frame(done_frame), .done_ok(done_ok),
-        .st_valid(stage_valid[0]), .st_pos(stage_pos[0]),
+        .st_valid(stage_valid[0]), .st_pos(stage_pos[0]), .st_index(stage_index[0]),
         .st_a(stage_a[0]), .st_b(stage_b[0]));
 
     // eight stages, a commutator between each pair
@@ -61,7 +62,7 @@ module fft_real512 #(
 
             fft_stage #(.STAGE(s), .TWIDDLE_FILE(TWIDDLE_FILE)) butterfly (
                 .clk(clk), .rst(rst_stage[s]),
-                .in_valid(stage_valid[s]), .in_pos(stage_pos[s]),
+                .in_valid(stage_valid[s]), .in_pos(stage_pos[s]), .in_index(stage_index[s]),
                 .in_a(stage_a[s]), .in_b(stage_b[s]),
                 .out_valid(bf_valid), .out_pos(bf_pos), .out_swap(bf_swap),
                 .out_u(bf_u), .out_v(bf_v));
@@ -73,13 +74,14 @@ module fft_real512 #(
                 fft_commute #(.HALF(64 >> s), .LAG(s <= 4 ? 3 : s == 5 ? 2 : 0)) commute (
                     .clk(clk), .rst(rst_stage[s]),
                     .in_valid(bf_valid), .in_swap(bf_swap), .in_u(bf_u), .in_v(bf_v),
-                    .out_valid(stage_valid[s+1]), .out_pos(stage_pos[s+1]),
+                    .out_valid(stage_valid[s+1]), .out_pos(stage_pos[s+1]), .out_index(stage_index[s+1]),
                     .out_a(stage_a[s+1]), .out_b(stage_b[s+1]));
             end else begin : g_last
                 wire [1:0] unused_swap = bf_swap;
 
                 assign stage_valid[8] = bf_valid;
                 assign stage_pos[8] = bf_pos;
+                assign stage_index[8] = 21'd0;
                 assign stage_a[8] = bf_u;
                 assign stage_b[8] = bf_v;
             end

@@ -6,6 +6,7 @@ module fft_stage #(
     input  wire        rst,
     input  wire        in_valid,
     input  wire [6:0]  in_pos,
+    input  wire [20:0] in_index,
     input  wire [35:0] in_a,
     input  wire [35:0] in_b,
     output wire        out_valid,
@@ -79,29 +80,47 @@ module fft_stage #(
     endgenerate
 
     generate
+        if (STAGE > 4) begin : g_no_index
+            wire [20:0] unused_index = in_index;
+        end
+    endgenerate
+
+    generate
         if (STAGE <= 4) begin : g_twiddle
-            // table word {re + im, im - re, re}
+            // table word {re + im, im - re, re}, each part read with its own copy of the
+            // position, because one address would load up to 150 cells
             (* rom_style = "logic" *) reg [53:0] twiddle [0:127];
             initial $readmemh(TWIDDLE_FILE, twiddle);
 
             // the shift drops the group bits, leaving (position mod span) << STAGE
-            wire [6:0]  index = in_pos << STAGE;
-            wire [53:0] w = twiddle[index];
+            wire [6:0]  index_re = in_index[6:0] << STAGE;
+            wire [6:0]  index_diff = in_index[13:7] << STAGE;
+            wire [6:0]  index_sum = in_index[20:14] << STAGE;
+            wire [53:0] w_re = twiddle[index_re];
+            wire [53:0] w_diff = twiddle[index_diff];
+            wire [53:0] w_sum = twiddle[index_sum];
+            wire [17:0] w_c = w_re[17:0];
+            wire [17:0] w_d_minus_c = w_diff[35:18];
+            wire [17:0] w_c_plus_d = w_sum[53:36];
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [107:0] unused_parts = {w_re[53:18], w_diff[53:36], w_diff[17:0], w_sum[35:0]};
+            /* verilator lint_on UNUSEDSIGNAL */
 
             // three products: x (w_im - w_re) and y (w_re + w_im) here, w_re (x + y) a clock
             // later. x + y needs 19 bits, so its product is formed from the upper 18 bits and
             // the lowest bit adds w_re to the rounding bias.
             wire signed [35:0] p_x, p_y, p_sum;
 
-            fft_mult mult_x (.clk(clk), .a(v_re), .b(w[35:18]), .p(p_x));
-            fft_mult mult_y (.clk(clk), .a(v_im), .b(w[53:36]), .p(p_y));
+            fft_mult mult_x (.clk(clk), .a(v_re), .b(w_d_minus_c), .p(p_x));
+            fft_mult mult_y (.clk(clk), .a(v_im), .b(w_c_plus_d), .p(p_y));
 
             reg signed [17:0] x_1, y_1, c_1;
 
             always @(posedge clk) begin
                 x_1 <= v_re;
                 y_1 <= v_im;
-                c_1 <= w[17:0];
+                c_1 <= w_c;
             end
 
             wire signed [18:0] xy_1 = x_1 + y_1;
@@ -135,13 +154,17 @@ module fft_stage #(
             fft_mult mult_x (.clk(clk), .a(v_re), .b(C), .p(p_x));
             fft_mult mult_y (.clk(clk), .a(v_im), .b(C), .p(p_y));
 
-            reg        [1:0]  select_1, select_2;
+            reg        [1:0]  select_1;
+            wire       [1:0]  select_re_2, select_im_2;
             reg signed [17:0] x_1, y_1, x_2, y_2;
             reg signed [18:0] minus_x_2;
 
+            // each select drives 37 multiplexers of its own sum
+            pipe_copy #(.WIDTH(4)) select_copy (
+                .clk(clk), .d({select_1, select_1}), .q({select_im_2, select_re_2}));
+
             always @(posedge clk) begin
                 select_1 <= in_pos[1:0];
-                select_2 <= select_1;
                 x_1 <= v_re;
                 y_1 <= v_im;
                 x_2 <= x_1;
@@ -154,23 +177,17 @@ module fft_stage #(
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk) begin
-                case (select_2)
-                    2'd0: begin
-                        s_re <= {{3{x_2[17]}}, x_2, 16'd0};
-                        s_im <= {{3{y_2[17]}}, y_2, 16'd0};
-                    end
-                    2'd1: begin
-                        s_re <= p_x + p_y + 37'sd32768;
-                        s_im <= p_y - p_x + 37'sd32768;
-                    end
-                    2'd2: begin
-                        s_re <= {{3{y_2[17]}}, y_2, 16'd0};
-                        s_im <= {{2{minus_x_2[18]}}, minus_x_2, 16'd0};
-                    end
-                    default: begin
-                        s_re <= p_y - p_x + 37'sd32768;
-                        s_im <= 37'sd32768 - p_x - p_y;
-                    end
+                case (select_re_2)
+                    2'd0: s_re <= {{3{x_2[17]}}, x_2, 16'd0};
+                    2'd1: s_re <= p_x + p_y + 37'sd32768;
+                    2'd2: s_re <= {{3{y_2[17]}}, y_2, 16'd0};
+                    default: s_re <= p_y - p_x + 37'sd32768;
+                endcase
+                case (select_im_2)
+                    2'd0: s_im <= {{3{y_2[17]}}, y_2, 16'd0};
+                    2'd1: s_im <= p_y - p_x + 37'sd32768;
+                    2'd2: s_im <= {{2{minus_x_2[18]}}, minus_x_2, 16'd0};
+                    default: s_im <= 37'sd32768 - p_x - p_y;
                 endcase
             end
 

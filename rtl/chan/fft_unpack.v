@@ -59,11 +59,11 @@ module fft_unpack #(
 
     ram_sdp #(.WIDTH(36), .DEPTH(256), .ABITS(8)) low_bank (
         .wclk(clk), .we(in_valid), .waddr({write_slot, k_low}), .wdata(in_low),
-        .rclk(clk), .re(read_active), .raddr({read_slot, read_count}), .rdata(low_q));
+        .rclk(clk), .re(1'b1), .raddr({read_slot, read_count}), .rdata(low_q));
 
     ram_sdp #(.WIDTH(36), .DEPTH(256), .ABITS(8)) high_bank (
         .wclk(clk), .we(in_valid), .waddr({write_slot, k_low}), .wdata(in_high),
-        .rclk(clk), .re(read_active), .raddr({read_slot, mirror_count}), .rdata(high_q));
+        .rclk(clk), .re(1'b1), .raddr({read_slot, mirror_count}), .rdata(high_q));
 
     reg        read_valid;
     reg [6:0]  twiddle_count;

@@ -175,11 +175,19 @@ module pfb_fir (
         end
     end
 
-    always @(posedge clk)
-        present_1 <= present;
+    // frame numbers. the first frame whose samples are all clean is the frame of n, or of
+    // n + 3 for an absent word, rounded up, plus 7. the part that depends on the branch is
+    // found a clock early, so each frame number is a single addition.
+    reg  [3:0]  clean_step_1;
+    reg         last_step_1;
 
-    // frame numbers
-    wire [63:0] clean_n = n_1 + (present_1 ? 64'd0 : 64'd3);
+    always @(posedge clk) begin
+        present_1 <= present;
+        clean_step_1 <= 4'd7 + {3'd0, ~present & (word_n[8:0] >= 9'd509)} +
+                        {3'd0, present ? (word_n[8:0] != 9'd0) : (word_n[8:0] != 9'd509)};
+        last_step_1 <= word_n[8:0] >= 9'd510;
+    end
+
     reg  [54:0] last_frame_2, clean_frame_2;
     reg         present_2, restart_2;
 
@@ -191,8 +199,8 @@ module pfb_fir (
     end
 
     always @(posedge clk) begin
-        last_frame_2 <= n_1[63:9] + {54'd0, n_1[8:0] >= 9'd510};
-        clean_frame_2 <= clean_n[63:9] + {54'd0, |clean_n[8:0]} + 55'd7;
+        last_frame_2 <= n_1[63:9] + {54'd0, last_step_1};
+        clean_frame_2 <= n_1[63:9] + {51'd0, clean_step_1};
         present_2 <= present_1;
     end
 
