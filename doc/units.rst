@@ -163,9 +163,9 @@ Integrated spectra (sys)
    * - Signal
      - Width
      - Meaning
-   * - ``spec_valid``, ``spec_ready``
+   * - ``spec_valid``, ``spec_credit``
      - 1
-     - handshake
+     - credit stream of 8 credits, every field below valid with ``spec_valid``
    * - ``spec_k``
      - 8
      - channel, 0 to 255 in order

@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 seed=${1:-1}
-out=build/fftsearch/ooc_fft
+out=build/fftsearch/ooc_fft/seed$seed
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "

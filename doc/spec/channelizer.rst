@@ -622,16 +622,16 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 0
    * - ``pfb_fir`` (each of two)
      - chan, 143 MHz
-     - 160.2 MHz
-     - 1,220
-     - 2,706
+     - 154.8 MHz (154.6, 157.0 on seeds 2, 3)
+     - 1,170
+     - 2,842
      - 5
      - 24
    * - ``power_integrate``
      - chan, 143 MHz / sys, 167 MHz
-     - 157.2 / 176.1 MHz
-     - 1,812
-     - 2,007
+     - 170.7 / 180.1 MHz (170.3 / 180.1, 172.7 / 174.4 on seeds 2, 3)
+     - 1,699
+     - 2,290
      - 8
      - 8
    * - ``normalize`` (full configuration)
@@ -754,14 +754,15 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
        present equal to the model, frame ok equal to the model for every frame
    * - ``power-dev``
      - ``power_integrate`` in the reduced configuration on two free clocks (sys drifting
-       by 0.3 %), pairs in random order with random gaps, every fifth frame starting with
-       the last pairs of the one before, loud frames that saturate, frames not ok, random
-       ``spec_ready``, a sys stall that overruns the crossing, a chan reset, a sys reset
-       in the middle of a spectrum and six short sys resets at scattered phases, with
-       ``spec_ready`` high in the first cycle after each
+       by 0.3 %), with a ``credit_rx`` of depth 8 as the sink. Pairs in random order with
+       random gaps, every fifth frame starting with the last pairs of the one before, loud
+       frames that saturate, frames not ok, a random ready behind the sink's queue, a sys
+       stall that overruns the crossing, a chan reset, a sys reset in the middle of a
+       spectrum and six short sys resets at scattered phases, with ready high in the first
+       cycle after each
      - every complete spectrum equal to the model's, no spectrum lost without a count in
-       ``status_dropped``, records in order, ``spec_valid`` low in reset and for four
-       cycles after it
+       ``status_dropped``, records in order, the queue output low in reset and for four
+       cycles after it, no record sent without a credit
    * - ``norm-dev``
      - ``normalize`` in the reduced configuration, 290 samples: losses and returns of
        both polarizations with gain steps, a measurement cut short, samples with nothing

@@ -528,13 +528,13 @@ seeds.
      - Block RAM
      - MULT18X18D
    * - ``fft_real512``
-     - 154.5
-     - 144.2
-     - 6,757
-     - 3,485
+     - 145.4
+     - 146.9
+     - 7,590
+     - 4,664
      - 92
      - 8
-     - 32
+     - 23
    * - ``boxcar_snr``
      - 175.6
      - 174.0
@@ -553,11 +553,14 @@ seeds.
      - 0
 
 Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes both halves of every
-carry cell and the cells of distributed RAM. Two FFTs take about 13,500 logic cells,
-6,970 registers and 64 multipliers, and the two search units about 6,550 logic cells and
+carry cell and the cells of distributed RAM. Two FFTs take about 15,200 logic cells,
+9,330 registers and 46 multipliers, and the two search units about 6,550 logic cells and
 3,724 registers. The register counts were halved from the first closure (7,847, 6,079 and
 2,268) by the memories and in-block multiplier registers described above, at a cost of
-261 logic cells in the FFT and none in the search units.
+261 logic cells in the FFT and none in the search units. The products from three
+multipliers then took the FFT from 32 multipliers to 23, at a cost of 833 logic cells and
+1,179 registers (the sums and bias of the extra clock), and the FFT reached 147.1 MHz on
+seed 3.
 
 The search units needed several placements to reach 167 MHz, first in their original form
 and again after the register reduction. Every run used seed 1 and the settings above, and

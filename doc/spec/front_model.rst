@@ -314,8 +314,9 @@ Verilator and fails when ``rtl/chan/fft_real512.v`` is missing or does not build
      - ``fft_real512`` against the model bit for bit at the full strobe rate, at about 97 %
        and with long gaps, with words without ``fir_ok``, every kind of frame (noise,
        full-scale random, impulses, tones on and between bins, DC and Nyquist at full scale,
-       zeros, small values), resets in mid-frame with a word in the first cycle after them,
-       words offered during a reset, and a restart in mid-frame
+       zeros, small values), resets in mid-frame with a word in the first cycle after the
+       unit leaves reset (two clocks after ``rst`` falls, through its own reset copies),
+       words offered during a reset and in those two clocks, and a restart in mid-frame
      - passes on 767 frames, 178 bins at the 18-bit limits, worst latency 438 clocks
 
 Each check was seen to fail once. ``test_front_stages`` built against a table in the

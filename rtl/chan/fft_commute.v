@@ -58,7 +58,10 @@ module fft_commute #(
         out_pos <= count;
     end
 
-    // three copies of the position for the next stage's twiddle table
-    pipe_copy #(.WIDTH(21)) index_copy (.clk(clk), .d({3{count}}), .q(out_index));
+    // three copies of the position for the next stage's twiddle table, a clock ahead of
+    // out_pos, because the table output is registered
+    wire [6:0] count_next = rst ? 7'd0 : count + {6'd0, valid_late};
+
+    pipe_copy #(.WIDTH(21)) index_copy (.clk(clk), .d({3{count_next}}), .q(out_index));
 
 endmodule

@@ -87,8 +87,9 @@ module fft_stage #(
 
     generate
         if (STAGE <= 4) begin : g_twiddle
-            // table word {re + im, im - re, re}, each part read with its own copy of the
-            // position, because one address would load up to 150 cells
+            // table word {re + im, im - re, re}. each part is read with its own copy of the
+            // position, which comes a clock ahead, because one address would load up to 150
+            // cells, and the parts are registered before the multipliers.
             (* rom_style = "logic" *) reg [53:0] twiddle [0:127];
             initial $readmemh(TWIDDLE_FILE, twiddle);
 
@@ -99,9 +100,13 @@ module fft_stage #(
             wire [53:0] w_re = twiddle[index_re];
             wire [53:0] w_diff = twiddle[index_diff];
             wire [53:0] w_sum = twiddle[index_sum];
-            wire [17:0] w_c = w_re[17:0];
-            wire [17:0] w_d_minus_c = w_diff[35:18];
-            wire [17:0] w_c_plus_d = w_sum[53:36];
+            reg  [17:0] w_c, w_d_minus_c, w_c_plus_d;
+
+            always @(posedge clk) begin
+                w_c <= w_re[17:0];
+                w_d_minus_c <= w_diff[35:18];
+                w_c_plus_d <= w_sum[53:36];
+            end
 
             /* verilator lint_off UNUSEDSIGNAL */
             wire [107:0] unused_parts = {w_re[53:18], w_diff[53:36], w_diff[17:0], w_sum[35:0]};

@@ -66,7 +66,6 @@ module fft_unpack #(
         .rclk(clk), .re(1'b1), .raddr({read_slot, mirror_count}), .rdata(high_q));
 
     reg        read_valid;
-    reg [6:0]  twiddle_count;
     reg        read_zero;
     wire [1:0] data_zero;
     reg [35:0] low_d, high_d;
@@ -76,7 +75,6 @@ module fft_unpack #(
             read_valid <= 1'b0;
         else
             read_valid <= read_active;
-        twiddle_count <= read_count;
         read_zero <= read_count == 0;
         low_d <= low_q;
         high_d <= high_q;
@@ -85,14 +83,14 @@ module fft_unpack #(
     // each split selects 36 bits on it, so each has a copy
     pipe_copy #(.WIDTH(2)) zero_copy (.clk(clk), .d({2{read_zero}}), .q(data_zero));
 
-    // unpacking twiddles for k and 256 - k, with 128 in place of 256, read a clock after
-    // the data because the multipliers take them a clock later
+    // unpacking twiddles for k and 256 - k, with 128 in place of 256. they reach the
+    // multipliers a clock after the data, as the multipliers take them.
     (* ram_style = "block" *) reg [35:0] unpack_table [0:255];
     initial $readmemh(UNPACK_FILE, unpack_table);
 
-    wire [7:0] k0 = {1'b0, twiddle_count};
-    wire [7:0] k1 = (twiddle_count == 0) ? 8'd128 : 8'd0 - k0;
-    reg  [35:0] w0_q, w1_q;
+    wire [7:0] k0 = {1'b0, read_count};
+    wire [7:0] k1 = (read_count == 0) ? 8'd128 : 8'd0 - k0;
+    reg  [35:0] w0_q, w1_q, w0_r, w1_r;
     reg  [53:0] w0_d, w1_d;
 
     // the splits take {re + im, im - re, re}
@@ -103,11 +101,14 @@ module fft_unpack #(
         end
     endfunction
 
+    // the block RAM output is slow, so it is registered before the sums
     always @(posedge clk) begin
         w0_q <= unpack_table[k0];
         w1_q <= unpack_table[k1];
-        w0_d <= expand(w0_q);
-        w1_d <= expand(w1_q);
+        w0_r <= w0_q;
+        w1_r <= w1_q;
+        w0_d <= expand(w0_r);
+        w1_d <= expand(w1_r);
     end
 
     // bins 0 and 128 are their own mirrors
