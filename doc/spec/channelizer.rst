@@ -596,7 +596,7 @@ routed with nextpnr-ecp5 out of context (``--85k --package CABGA756 --speed 8 --
 static --seed 1``) by ``flow/ooc_chan.sh``. The targets are a third above the unit's
 clock, 143 MHz for chan and 167 MHz for sys.
 
-.. list-table:: Out-of-context results, Yosys 0.69, nextpnr-ecp5 0.11.1, seed 1
+.. list-table:: Out-of-context results, Yosys 0.69, nextpnr-ecp5 0.11.1, seed 1 unless named
    :header-rows: 1
 
    * - Unit
@@ -615,9 +615,9 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 0
    * - ``pfb_coeffs`` (one for both)
      - chan, 143 MHz
-     - 180.2 MHz
-     - 462
-     - 818
+     - 181.1 MHz (181.5, 180.0 on seeds 2, 3)
+     - 459
+     - 822
      - 16
      - 0
    * - ``pfb_fir`` (each of two)

@@ -184,8 +184,9 @@ by two clocks.
 Stage 6 only uses W256[0] = (65,536, 0) and W256[64] = (0, −65,536). Multiplying by them
 and rounding by 16 bits returns the value itself or (im, −re), so the stage swaps and
 negates with saturation (−(−131,072) becomes 131,071) behind its v register. The twiddle
-tables of stages 0 to 4 are small ROMs in logic, addressed by the position register that
-comes with the butterfly inputs.
+tables of stages 0 to 4 are small ROMs in logic with a register behind them. Each of the
+three parts is addressed by its own copy of the position, which the commutator before
+(or the frame buffer, for stage 0) sends a clock ahead of the butterfly inputs.
 
 A rounded difference on an even stage can reach 2^17, which does not fit 18 bits, so the
 specification's sat18 of v is applied after the halving as well.
@@ -231,7 +232,8 @@ Two ``fft_split`` units form the two bins, each with three multipliers arranged 
 stages 0 to 4, so the sum with the even part comes a clock later than with four. The W512
 table is one ROM with two read ports (two block RAMs of 18-bit halves), read a clock after
 the data because the multipliers take the twiddle a clock after the odd part is formed.
-The register behind the ROM forms d − c and c + d. Pairs come out in the order r = 0 to
+The ROM output passes a register first, because the block RAM output is slow, and the
+register after it forms d − c and c + d. Pairs come out in the order r = 0 to
 127, and ``out_k0`` and ``out_k1`` are formed from a count of the pairs since the frame
 began, so they are defined only while ``out_valid`` is asserted. The worst latency, from
 the word that completes a frame to its last pair, is 412 clocks.
@@ -528,10 +530,10 @@ seeds.
      - Block RAM
      - MULT18X18D
    * - ``fft_real512``
-     - 145.4
-     - 146.9
-     - 7,590
-     - 4,664
+     - 152.8
+     - 156.7
+     - 7,646
+     - 4,978
      - 92
      - 8
      - 23
@@ -558,9 +560,10 @@ carry cell and the cells of distributed RAM. Two FFTs take about 15,200 logic ce
 3,724 registers. The register counts were halved from the first closure (7,847, 6,079 and
 2,268) by the memories and in-block multiplier registers described above, at a cost of
 261 logic cells in the FFT and none in the search units. The products from three
-multipliers then took the FFT from 32 multipliers to 23, at a cost of 833 logic cells and
-1,179 registers (the sums and bias of the extra clock), and the FFT reached 147.1 MHz on
-seed 3.
+multipliers then took the FFT from 32 multipliers to 23, at a cost of 889 logic cells and
+1,493 registers (the sums and bias of the extra clock, the registered twiddles and the
+copies of selects and addresses), and the FFT reached 152.6 MHz on seed 3 (run record
+*Channelizer multipliers, power pairing and resets*).
 
 The search units needed several placements to reach 167 MHz, first in their original form
 and again after the register reduction. Every run used seed 1 and the settings above, and

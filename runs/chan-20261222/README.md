@@ -1,0 +1,91 @@
+# Channelizer multipliers, power pairing and resets
+
+The routed full design of dd8a41c missed the chan clock on every seed (80.6 to 91.9 MHz
+against 107.14). Its worst chan paths were `u_power` polarization B enable to the pairing
+header (1.48 ns logic, 10.94 ns routing), `u_power.have_j` to the pairing header flags
+(1.48 / 9.40 ns) and the reset copy `u_chan_rst_fft_a` to an FFT A twiddle register
+(1.48 / 10.42 ns). Every floorplan that gave the sys and chan multipliers DSP blocks of
+their own failed to route, because each channelizer (FIR and FFT) used 56 multipliers
+and the power unit 4 more per polarization, against 64 to 68 sites in its region.
+
+## Cause
+
+The FFT formed every complex product from four multipliers, also in stage 5, whose
+twiddles are all trivial or ±45 degrees. In the power unit the pairing logic read the FFT
+outputs, the per-polarization pipeline and the shared claim and header registers
+directly, so one flag combined signals from both sides of the die, and the header enable
+sat behind a 64-bit compare. The FFT's first twiddle table was addressed by a position
+register with a synchronous reset, which synthesis merged into the table's output
+register, so the chan reset reached the twiddles.
+
+## Fix
+
+- FFT stages 0 to 4 and both unpacking products use three multipliers,
+  c (x + y), x (d − c) and y (c + d). The table holds d − c and c + d beside c, and
+  the lowest bit of the 19-bit x + y adds c to the rounding bias. Stage 5 uses two
+  multipliers by 46,341 for W[32] and W[96] and none for W[0] and W[64]. The result is
+  bit for bit that of four products, so the model is unchanged.
+- The twiddle tables are registered from position copies taken a clock ahead, the
+  positions have no reset, and the unpacking twiddles pass a register behind the block RAM.
+- The power unit registers both FFT streams at its input. Claims and results of each
+  polarization enter the pairing logic through registers, the answer returns through
+  registers, the crossing write moved to stage 5, and the publish decision is registered
+  before the header and pointer update.
+- FIR, coefficient table, FFT and power unit take the chan root and make their own
+  `reset_copy` registers, so the depth from the root is unchanged. Datapath registers,
+  delay-line addresses and twiddles have no reset. Enables and selects of 70 to 280 loads
+  come from `pipe_copy` registers.
+- The spectra leave the power unit through `credit_tx` (8 credits, port `spec_credit`).
+  `frb_top` holds the matching `credit_rx` of depth 8 in front of the normalizer until the
+  normalizer takes it in.
+- The FIR's clean-frame number was two 64-bit additions in one clock. The part that
+  depends on the branch is now found a clock early.
+
+## Results
+
+Multipliers from `yosys` `stat` (`synth_ecp5 -nowidelut`), frequencies from
+`flow/ooc_chan.sh` and `flow/ooc_fft.sh` (nextpnr-ecp5 0.11.1, `--placer static`,
+seeds 1, 2 and 3). Before is 4cb30aa, after is the commit of this record.
+
+| Unit | MULT18X18D before | after | Logic cells before | after | FF before | after | MHz before (seeds 1, 2, 3) | after |
+|---|---|---|---|---|---|---|---|---|
+| `pfb_fir` (each of two) | 24 | 24 | 1,219 | 1,170 | 2,832 | 2,842 | 140.0, 136.3, 130.4 | 154.8, 154.6, 157.0 |
+| `fft_real512` (each of two) | 32 | 23 | 6,757 | 7,646 | 3,485 | 4,978 | 154.5, 144.2, 147.0 | 152.8, 156.7, 152.6 |
+| `power_integrate` chan / sys | 8 | 8 | 1,779 | 1,699 | 2,152 | 2,290 | 152.9 / 177.3, 161.8 / 175.9, 157.5 / 178.9 | 170.7 / 180.1, 170.3 / 180.1, 172.7 / 174.4 |
+
+Per channelizer this is 24 + 23 + 4 = 51 multipliers instead of 60. The FIR keeps 24:
+each tap has its own sample and coefficient, no coefficient is constant, and two 8-bit by
+16-bit products cannot share one 18 by 18 multiplier without overlapping. The power unit
+keeps its eight squares.
+
+```
+fft_real512, seeds 1 to 3
+Info: Max frequency for clock 'clk': 152.81 MHz (PASS at 143.00 MHz)
+Info: Max frequency for clock 'clk': 156.67 MHz (PASS at 143.00 MHz)
+Info: Max frequency for clock 'clk': 152.63 MHz (PASS at 143.00 MHz)
+pfb_fir, seed 1, and power_integrate, seed 3
+Info: Max frequency for clock 'clk': 154.80 MHz (PASS at 143.00 MHz)
+Info: Max frequency for clock  'sys_clk': 174.43 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'chan_clk': 172.71 MHz (PASS at 167.00 MHz)
+```
+
+The FFT is now limited by stage 5's sums behind its multipliers (seeds 1 and 2, 2.0 ns
+logic and 4.6 ns routing) and by a frame-tracking enable of the input buffer (seed 3).
+The first placement of the three-multiplier FFT, before its twiddles were registered,
+reached 145.4, 146.9 and 147.1 MHz, limited by the first table into a multiplier operand
+(5.2 ns routing) and by the unpacking table's block RAM output into the new sums (5.1 ns
+logic). The power unit is limited by its accumulator forwarding (chan) and the crossing
+RAM output (sys), the FIR by a sample register into a multiplier.
+
+The FFT's registers grew by 1,493 and its logic cells by 889, for the sums and bias of
+the extra clock, the registered twiddles and the copies.
+
+## What failed or went unchecked
+
+The FIR missed 143 MHz on all three seeds at 4cb30aa (the documented 160.2 MHz was older);
+its limiting path was the clean-frame addition, now a single carry chain. The claim check
+of the pairing (`same_claim`) can be forced true without `power-dev` failing, because the
+testbench never lets one polarization run an integration ahead of the other. The three
+units were placed alone only. The whole device was not placed and routed with these
+changes, so the chan paths of the routed design are not yet measured. The frequencies of
+`pfb_coeffs` are in the channelizer specification.
