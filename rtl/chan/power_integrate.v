@@ -266,13 +266,10 @@ module power_integrate #(
             assign claim[p] = claim_2;
             assign claim_j[p] = j_2[3:0];
 
-            reg enable_5, armed_5, bank_5;
+            wire enable_5, armed_5, bank_5;
 
-            always @(posedge chan_clk) begin
-                enable_5 <= cross_en;
-                armed_5 <= armed;
-                bank_5 <= write_ptr[0];
-            end
+            pipe_copy #(.WIDTH(3)) state_copy (
+                .clk(chan_clk), .d({cross_en, armed, write_ptr[0]}), .q({enable_5, armed_5, bank_5}));
 
             // crossing RAMs of this polarization
             reg [31:0] cross_lo [0:255];
@@ -339,8 +336,8 @@ module power_integrate #(
         end
     endgenerate
 
-    // pairing. every request and result of the polarizations enters a register here first,
-    // and every flag below is one or two levels of logic from registers.
+    // pairing. every request and result of the polarizations enters a register here first.
+    // the flags below are at most two levels of logic from registers, the claim three.
     reg         claim_s [0:1];
     reg  [3:0]  claim_j_s [0:1];
     reg         done_s [0:1];
