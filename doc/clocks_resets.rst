@@ -491,13 +491,19 @@ testbench use, are copies as well.
      - ``top``, ``cap_a``, ``cap_b``, ``time``, ``power``, ``norm``, ``sram_t``, ``sram_b``,
        ``ring``, ``engine``, ``boxcar``, ``sifter``, ``cutout``, ``eth``
    * - ``chan``
-     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``, ``coef``, ``fir_a``, ``fir_b``,
-       ``fft_a``, ``fft_b``, ``power``
+     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``
+
+The coefficient table, both FIRs, both FFTs and the chan side of the power unit take the
+``chan`` root itself and hold their ``reset_copy`` instances inside: one in each FIR and in
+the coefficient table, ten in each FFT (input buffer, eight stages with their
+commutators, unpacking) and three in the power unit (each polarization and the pairing
+logic). These copies have the same two flip-flops, so every chan unit still leaves reset
+on the same edge.
 
 As single nets the two resets had 5,759 and 1,411 loads spread over the die, and nextpnr
 times the release at the LSR input of each flip-flop like a data input within one clock
-period. With the copies the root drives 14 or 11 flip-flops, and each copy drives the
-flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its registers
+period. With the copies the ``sys`` root drives 14 flip-flops and the ``chan`` root 31, and
+each copy drives the flip-flops of one unit or one part of a unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its registers
 ``keep``, because Yosys would otherwise merge the identical copies back into one register.
 
 The units thus see each reset two ``sys`` or ``chan`` cycles longer than the root. A

@@ -60,7 +60,7 @@ for unit in $units; do
         pfb_fir) ooc pfb_fir "clk=143" rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/chan/pfb_fir.v || status=1 ;;
         power_integrate) ooc power_integrate "chan_clk=143 sys_clk=167" rtl/lib/sync_bit.v \
                              rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_tx.v \
-                             rtl/chan/power_integrate.v || status=1 ;;
+                             rtl/chan/fft_mult.v rtl/chan/power_integrate.v || status=1 ;;
         normalize) ooc normalize "clk=167" rtl/sys/norm_mult.v rtl/sys/normalize.v || status=1 ;;
         *) echo "unknown unit $unit"; status=1 ;;
     esac

@@ -4,7 +4,7 @@ CHAN_LINT_MODULES := chan/chan_join chan/pfb_coeffs chan/pfb_fir chan/power_inte
                      sys/norm_mult
 CHAN_VFLAGS := -Irtl/include -Irtl/lib -Irtl/chan -Irtl/sys
 CHAN_LINT_LIB := rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_tx.v \
-                 rtl/lib/credit_rx.v
+                 rtl/lib/credit_rx.v rtl/chan/fft_mult.v
 
 .PHONY: lint-chan fir-dev-run power-dev-run norm-dev-run norm-dev-full-run ooc-chan
 
@@ -38,8 +38,8 @@ $(CHAN_BUILD)/$(1)/tb_$(1): $(3) tb/chan_dev/$(2).cpp tb/chan_dev/$(2).v $(CHAN_
 endef
 
 FIR_DEV_RTL := rtl/chan/chan_join.v rtl/chan/pfb_coeffs.v rtl/chan/pfb_fir.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v
-POWER_DEV_RTL := rtl/chan/power_integrate.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v \
-                 rtl/lib/credit_tx.v rtl/lib/credit_rx.v
+POWER_DEV_RTL := rtl/chan/power_integrate.v rtl/chan/fft_mult.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v \
+                 rtl/lib/pipe_copy.v rtl/lib/credit_tx.v rtl/lib/credit_rx.v
 NORM_DEV_RTL := rtl/sys/normalize.v rtl/sys/norm_mult.v
 
 $(eval $(call chan_tb,fir_dev,fir_dev,$(FIR_DEV_RTL),))

@@ -790,6 +790,11 @@ fill of the M update inverted, with the write-back of A one step early and with 
 V rescale product passed on one bit off. ``norm-dev`` failed with the V rescale of the beat
 pipeline selected one stage early and with abs(e) formed as the complement of a negative
 e.
+After the pairing was registered and the credit boundary added, ``power-dev`` failed with
+the crossing write enabled without a claim (a spectrum differed from the model) and with
+9 credits against the sink's 8 entries (an entry sent without a credit). It did not fail
+with the pairing's test of the claim index forced true, because its polarizations never
+run an integration apart, so that test is not covered.
 The model test ``test_front_stream`` failed on a bare count jump with the history
 presence left in place. ``fir-dev`` failed on three copies of ``chan_join``: with the reads
 in flight not subtracted from the level (a read from an empty FIFO), with a word kept

@@ -322,7 +322,10 @@ Verilator and fails when ``rtl/chan/fft_real512.v`` is missing or does not build
 Each check was seen to fail once. ``test_front_stages`` built against a table in the
 written coefficient order reports seven failures of the passband and stopband checks. The
 FFT testbench built with one twiddle entry changed reports 6,504 mismatching bins and exits
-with status 1.
+with status 1. On copies of the three-multiplier FFT, run by hand, it reported 59,504 errors
+with the lowest bit of x + y left out of the rounding bias of stages 0 to 4, 59,615 with
+the imaginary part for W[96] in stage 5 negated, and 17,688 with the same bias left out of
+the unpacking (seed 1, four rounds).
 
 Not run: the detection and false-rate runs (they belong to the detection tool), any
 full-configuration run of the whole chain through normalization with bursts, and a

@@ -129,7 +129,6 @@ module power_integrate #(
             // low and high memory
             reg         valid_1;
             reg  [6:0]  addr_lo_1, addr_hi_1;
-            reg  [35:0] x_lo_1, x_hi_1;
             reg         first_1, last_1, ok_1;
             reg  [31:0] j_1;
             wire        low_first = ~k0_0[7];
@@ -137,8 +136,6 @@ module power_integrate #(
             always @(posedge chan_clk) begin
                 addr_lo_1 <= low_first ? k0_0[6:0] : k1_0;
                 addr_hi_1 <= low_first ? k1_0 : k0_0[6:0];
-                x_lo_1 <= low_first ? x0_0 : x1_0;
-                x_hi_1 <= low_first ? x1_0 : x0_0;
                 first_1 <= frame_0 == {SHIFT{1'b0}};
                 last_1 <= frame_0 == {SHIFT{1'b1}};
                 ok_1 <= ok_0;
@@ -160,7 +157,15 @@ module power_integrate #(
             reg  [6:0]  addr_lo_2, addr_hi_2;
             reg         first_2, last_2, ok_2;
             reg  [31:0] j_2;
-            reg  [35:0] sq_lo_re_2, sq_lo_im_2, sq_hi_re_2, sq_hi_im_2;
+            wire [35:0] sq_lo_re_2, sq_lo_im_2, sq_hi_re_2, sq_hi_im_2;
+            wire [35:0] x_lo_0 = low_first ? x0_0 : x1_0;
+            wire [35:0] x_hi_0 = low_first ? x1_0 : x0_0;
+
+            // the multipliers register the bin as stage 1 and the square as stage 2
+            fft_mult square_lo_re (.clk(chan_clk), .a(x_lo_0[17:0]), .b(x_lo_0[17:0]), .p(sq_lo_re_2));
+            fft_mult square_lo_im (.clk(chan_clk), .a(x_lo_0[35:18]), .b(x_lo_0[35:18]), .p(sq_lo_im_2));
+            fft_mult square_hi_re (.clk(chan_clk), .a(x_hi_0[17:0]), .b(x_hi_0[17:0]), .p(sq_hi_re_2));
+            fft_mult square_hi_im (.clk(chan_clk), .a(x_hi_0[35:18]), .b(x_hi_0[35:18]), .p(sq_hi_im_2));
             reg         claim_2;
 
             always @(posedge chan_clk) begin
@@ -170,10 +175,6 @@ module power_integrate #(
                 last_2 <= last_1;
                 ok_2 <= ok_1;
                 j_2 <= j_1;
-                sq_lo_re_2 <= $signed(x_lo_1[17:0]) * $signed(x_lo_1[17:0]);
-                sq_lo_im_2 <= $signed(x_lo_1[35:18]) * $signed(x_lo_1[35:18]);
-                sq_hi_re_2 <= $signed(x_hi_1[17:0]) * $signed(x_hi_1[17:0]);
-                sq_hi_im_2 <= $signed(x_hi_1[35:18]) * $signed(x_hi_1[35:18]);
             end
 
             // p' = |X|^2 >> 4
