@@ -208,9 +208,10 @@ an integration (frame mod ``INT_FRAMES`` = 0) writes p' without the old value. A
 integration of a polarization is valid when it saw exactly 128 ``INT_FRAMES`` pairs of one
 integration index, every one with ``out_ok``.
 
-Each square is one MULT18X18D, eight in all. The two squares of a bin cannot share a
-multiplier at this rate, so the count is the same as before the FFT's products were
-reduced.
+Each square is one MULT18X18D (``fft_mult``), eight in all, which registers the sorted bin
+as its operand in stage 1 and the square as its product in stage 2, so no logic lies
+between a multiplier and a fabric register. The two squares of a bin cannot share a
+multiplier at this rate.
 
 Crossing to sys
 ~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ module fft_commute #(
     input  wire [35:0] in_v,
     output reg         out_valid,
     output reg  [6:0]  out_pos,
-    output wire [20:0] out_index,
+    output wire [41:0] out_index,
     output wire [35:0] out_a,
     output reg  [35:0] out_b
 );
@@ -58,10 +58,11 @@ module fft_commute #(
         out_pos <= count;
     end
 
-    // three copies of the position for the next stage's twiddle table, a clock ahead of
-    // out_pos, because the table output is registered
-    wire [6:0] count_next = rst ? 7'd0 : count + {6'd0, valid_late};
+    // six copies of the position for the next stage's twiddle table, a clock ahead of
+    // out_pos, because the table output is registered. count and valid_late are both zero
+    // in reset, so the copies need no reset term.
+    wire [6:0] count_next = count + {6'd0, valid_late};
 
-    pipe_copy #(.WIDTH(21)) index_copy (.clk(clk), .d({3{count_next}}), .q(out_index));
+    pipe_copy #(.WIDTH(42)) index_copy (.clk(clk), .d({6{count_next}}), .q(out_index));
 
 endmodule

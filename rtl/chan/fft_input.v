@@ -14,7 +14,7 @@ module fft_input (
 
     output reg         st_valid,
     output reg  [6:0]  st_pos,
-    output wire [20:0] st_index,
+    output wire [41:0] st_index,
     output reg  [35:0] st_a,
     output reg  [35:0] st_b
 );
@@ -184,14 +184,14 @@ module fft_input (
     pipe_copy #(.WIDTH(2)) second_copy (.clk(clk), .d({2{data_valid_q & data_odd_q}}), .q(second_take));
 
     // the position follows the read count, so it needs no reset of its own. the first
-    // stage's twiddle table takes three copies of it a clock ahead, because the table
-    // output is registered.
+    // stage's twiddle table takes six copies of it a clock ahead, because the table output
+    // is registered.
     wire [6:0] st_pos_next = pair_take[0] ? {data_half_q, 1'b0} :
                              second_take[0] ? {st_pos[6:1], 1'b1} : st_pos;
     wire [6:0] st_pos_ahead = (data_valid & data_odd) ? {data_half, 1'b0} :
                               (data_valid_q & data_odd_q) ? {st_pos_next[6:1], 1'b1} : st_pos_next;
 
-    pipe_copy #(.WIDTH(21)) index_copy (.clk(clk), .d({3{st_pos_ahead}}), .q(st_index));
+    pipe_copy #(.WIDTH(42)) index_copy (.clk(clk), .d({6{st_pos_ahead}}), .q(st_index));
 
     always @(posedge clk) begin
         data_odd <= read_count[0];

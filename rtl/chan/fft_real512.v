@@ -37,7 +37,7 @@ module fft_real512 #(
 
     wire        stage_valid [0:8];
     wire [6:0]  stage_pos [0:8];
-    wire [20:0] stage_index [0:8];
+    wire [41:0] stage_index [0:8];
     wire [35:0] stage_a [0:8];
     wire [35:0] stage_b [0:8];
 
@@ -81,7 +81,7 @@ module fft_real512 #(
 
                 assign stage_valid[8] = bf_valid;
                 assign stage_pos[8] = bf_pos;
-                assign stage_index[8] = 21'd0;
+                assign stage_index[8] = 42'd0;
                 assign stage_a[8] = bf_u;
                 assign stage_b[8] = bf_v;
             end

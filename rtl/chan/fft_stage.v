@@ -6,7 +6,7 @@ module fft_stage #(
     input  wire        rst,
     input  wire        in_valid,
     input  wire [6:0]  in_pos,
-    input  wire [20:0] in_index,
+    input  wire [41:0] in_index,
     input  wire [35:0] in_a,
     input  wire [35:0] in_b,
     output wire        out_valid,
@@ -81,36 +81,35 @@ module fft_stage #(
 
     generate
         if (STAGE > 4) begin : g_no_index
-            wire [20:0] unused_index = in_index;
+            wire [41:0] unused_index = in_index;
         end
     endgenerate
 
     generate
         if (STAGE <= 4) begin : g_twiddle
-            // table word {re + im, im - re, re}. each part is read with its own copy of the
-            // position, which comes a clock ahead, because one address would load up to 150
-            // cells, and the parts are registered before the multipliers.
+            // table word {re + im, im - re, re}. each half of each part is read with its own
+            // copy of the position, which comes a clock ahead, because one address would load
+            // up to 150 cells, and the parts are registered before the multipliers.
             (* rom_style = "logic" *) reg [53:0] twiddle [0:127];
             initial $readmemh(TWIDDLE_FILE, twiddle);
 
             // the shift drops the group bits, leaving (position mod span) << STAGE
-            wire [6:0]  index_re = in_index[6:0] << STAGE;
-            wire [6:0]  index_diff = in_index[13:7] << STAGE;
-            wire [6:0]  index_sum = in_index[20:14] << STAGE;
-            wire [53:0] w_re = twiddle[index_re];
-            wire [53:0] w_diff = twiddle[index_diff];
-            wire [53:0] w_sum = twiddle[index_sum];
-            reg  [17:0] w_c, w_d_minus_c, w_c_plus_d;
+            wire [6:0] index [0:5];
+            reg [17:0] w_c, w_d_minus_c, w_c_plus_d;
 
-            always @(posedge clk) begin
-                w_c <= w_re[17:0];
-                w_d_minus_c <= w_diff[35:18];
-                w_c_plus_d <= w_sum[53:36];
+            genvar copy;
+            for (copy = 0; copy < 6; copy = copy + 1) begin : g_index
+                assign index[copy] = in_index[7*copy +: 7] << STAGE;
             end
 
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [107:0] unused_parts = {w_re[53:18], w_diff[53:36], w_diff[17:0], w_sum[35:0]};
-            /* verilator lint_on UNUSEDSIGNAL */
+            always @(posedge clk) begin
+                w_c[8:0] <= twiddle[index[0]][8:0];
+                w_c[17:9] <= twiddle[index[1]][17:9];
+                w_d_minus_c[8:0] <= twiddle[index[2]][26:18];
+                w_d_minus_c[17:9] <= twiddle[index[3]][35:27];
+                w_c_plus_d[8:0] <= twiddle[index[4]][44:36];
+                w_c_plus_d[17:9] <= twiddle[index[5]][53:45];
+            end
 
             // three products: x (w_im - w_re) and y (w_re + w_im) here, w_re (x + y) a clock
             // later. x + y needs 19 bits, so its product is formed from the upper 18 bits and

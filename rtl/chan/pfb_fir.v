@@ -29,7 +29,8 @@ module pfb_fir (
     // the whole line.
     localparam DEPTH = 170;
 
-    reg [167:0] delay_ram [0:DEPTH-1];
+    // a write never meets the read of its own address, so no collision logic is built
+    (* no_rw_check *) reg [167:0] delay_ram [0:DEPTH-1];
     reg [7:0]   read_ptr;
 
     always @(posedge clk or posedge rst_local) begin
