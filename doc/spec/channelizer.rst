@@ -166,7 +166,11 @@ of the stage input. One RAM of 170 words of 168 bits holds the input word of eve
 at the same address. Each strobe reads the address once, forms all seven delayed words
 from this read and the one before, and writes them back as the inputs of the next
 stages. The RAM takes 5 block RAMs, and one write and one read per strobe move the whole
-line.
+line. A word is written two clocks after its read, when the read pointer has moved on by
+one or two places, so a write never meets a read of its own address. The RAM is therefore
+marked ``no_rw_check``, which keeps Yosys from building collision logic (184 flip-flops
+and a select of 168 loads). The coefficient RAM is marked the same way, because it is
+written only before ``ready``.
 
 The 24 products (8 bits by 16 bits) use one multiplier each. Their sum runs through a
 three-level adder tree, and ``fir_y`` follows ``word_valid`` by 8 cycles. Every tap has

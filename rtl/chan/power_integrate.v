@@ -158,8 +158,13 @@ module power_integrate #(
             reg         first_2, last_2, ok_2;
             reg  [31:0] j_2;
             wire [35:0] sq_lo_re_2, sq_lo_im_2, sq_hi_re_2, sq_hi_im_2;
-            wire [35:0] x_lo_0 = low_first ? x0_0 : x1_0;
-            wire [35:0] x_hi_0 = low_first ? x1_0 : x0_0;
+            wire [1:0]  high_first;
+
+            // each 36-bit select has a copy of the memory bit of its own
+            pipe_copy #(.WIDTH(2)) first_copy (.clk(chan_clk), .d({2{in_k0[p][7]}}), .q(high_first));
+
+            wire [35:0] x_lo_0 = high_first[0] ? x1_0 : x0_0;
+            wire [35:0] x_hi_0 = high_first[1] ? x0_0 : x1_0;
 
             // the multipliers register the bin as stage 1 and the square as stage 2
             fft_mult square_lo_re (.clk(chan_clk), .a(x_lo_0[17:0]), .b(x_lo_0[17:0]), .p(sq_lo_re_2));
@@ -558,9 +563,13 @@ module power_integrate #(
 
     // two-entry output queue behind the RAM read and one register, which keeps the slow
     // EBR output away from any logic
+    wire [1:0]  issued_high;
+
+    pipe_copy #(.WIDTH(2)) high_copy (.clk(sys_clk), .d({2{issue_k[7]}}), .q(issued_high));
+
     wire [71:0] read_record = {issued_k,
-                               issued_k[7] ? cross_hi_q[1] : cross_lo_q[1],
-                               issued_k[7] ? cross_hi_q[0] : cross_lo_q[0]};
+                               issued_high[1] ? cross_hi_q[1] : cross_lo_q[1],
+                               issued_high[0] ? cross_hi_q[0] : cross_lo_q[0]};
 
     always @(posedge sys_clk) begin
         issued_k <= issue_k[7:0];
