@@ -762,9 +762,10 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
        by 0.3 %), with a ``credit_rx`` of depth 8 as the sink. Pairs in random order with
        random gaps, every fifth frame starting with the last pairs of the one before, loud
        frames that saturate, frames not ok, a random ready behind the sink's queue, a sys
-       stall that overruns the crossing, a chan reset, a sys reset in the middle of a
-       spectrum and six short sys resets at scattered phases, with ready high in the first
-       cycle after each
+       stall that overruns the crossing, polarization B 603 clocks behind A from frame 150
+       to 170 (A claims the next bank before B finishes), a chan reset, a sys reset in the
+       middle of a spectrum and six short sys resets at scattered phases, with ready high
+       in the first cycle after each
      - every complete spectrum equal to the model's, no spectrum lost without a count in
        ``status_dropped``, records in order, the queue output low in reset and for four
        cycles after it, no record sent without a credit
@@ -797,9 +798,10 @@ pipeline selected one stage early and with abs(e) formed as the complement of a 
 e.
 After the pairing was registered and the credit boundary added, ``power-dev`` failed with
 the crossing write enabled without a claim (a spectrum differed from the model) and with
-9 credits against the sink's 8 entries (an entry sent without a credit). It did not fail
-with the pairing's test of the claim index forced true, because its polarizations never
-run an integration apart, so that test is not covered.
+9 credits against the sink's 8 entries (an entry sent without a credit). With the
+pairing's test of the claim index forced true it passed at first, because the
+polarizations never ran an integration apart. The skew of frames 150 to 170 was added for
+this, and the same fault then failed with seven spectra that differed from the model.
 The model test ``test_front_stream`` failed on a bare count jump with the history
 presence left in place. ``fir-dev`` failed on three copies of ``chan_join``: with the reads
 in flight not subtracted from the level (a read from an empty FIFO), with a word kept

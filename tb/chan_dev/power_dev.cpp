@@ -129,9 +129,12 @@ int main(int argc, char** argv) {
                         for (int i = 0; i < 176; ++i) index[i] = int((frame / 5) % 3) + i;
                     std::sort(index.begin(), index.begin() + 128);
                     for (int i = 0; i < 128; ++i) slots[index[i]] = {true, pairs[i]};
-                    // polarization B trails by a few cycles
+                    // polarization B trails by a few cycles, and from frame 150 to 170 by 603,
+                    // so that it finishes each integration after A has claimed the next one
                     if (p == 1 && frame == 0)
                         for (int i = 0; i < 3; ++i) beats[1].push_back({});
+                    if ((p == 1 && frame == 150) || (p == 0 && frame == 170))
+                        for (int i = 0; i < 600; ++i) beats[p].push_back({});
                     for (auto& s : slots) beats[p].push_back(s);
                 }
                 ++frame;

@@ -84,8 +84,9 @@ the extra clock, the registered twiddles and the copies.
 
 The FIR missed 143 MHz on all three seeds at 4cb30aa (the documented 160.2 MHz was older);
 its limiting path was the clean-frame addition, now a single carry chain. The claim check
-of the pairing (`same_claim`) can be forced true without `power-dev` failing, because the
-testbench never lets one polarization run an integration ahead of the other. The three
-units were placed alone only. The whole device was not placed and routed with these
+of the pairing (`same_claim`) could first be forced true without `power-dev` failing,
+because the testbench never let one polarization run an integration ahead of the other.
+A skew of 603 clocks over frames 150 to 170 now makes that fault fail (seven spectra
+differ). The units were placed alone only. The whole device was not placed and routed with these
 changes, so the chan paths of the routed design are not yet measured. The frequencies of
 `pfb_coeffs` are in the channelizer specification.
