@@ -169,8 +169,10 @@ stages. The RAM takes 5 block RAMs, and one write and one read per strobe move t
 line. A word is written two clocks after its read, when the read pointer has moved on by
 one or two places, so a write never meets a read of its own address. The RAM is therefore
 marked ``no_rw_check``, which keeps Yosys from building collision logic (184 flip-flops
-and a select of 168 loads). The coefficient RAM is marked the same way, because it is
-written only before ``ready``.
+and a select of 168 loads). The coefficient RAM could be marked the same way, because it
+is written only before ``ready``, but its netlist without the collision logic (16 block
+RAMs and almost no LUTs) kept the static placer from converging out of context, so it
+keeps the logic and a select of 128 loads.
 
 The 24 products (8 bits by 16 bits) use one multiplier each. Their sum runs through a
 three-level adder tree, and ``fir_y`` follows ``word_valid`` by 8 cycles. Every tap has

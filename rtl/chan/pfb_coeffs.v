@@ -17,8 +17,7 @@ module pfb_coeffs #(
     reg [15:0] table_rom [0:4095];
     initial $readmemh(COEF_FILE, table_rom);
 
-    // the table is written only while no word is read, so no collision logic is built
-    (* no_rw_check *) reg [127:0] branch_ram [0:511];
+    reg [127:0] branch_ram [0:511];
 
     // copy
     reg [12:0]  load_count;
