@@ -629,16 +629,16 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 0
    * - ``pfb_fir`` (each of two)
      - chan, 143 MHz
-     - 154.8 MHz (154.6, 157.0 on seeds 2, 3)
-     - 1,170
-     - 2,842
+     - 160.7 MHz (171.5, 166.5 on seeds 2, 3)
+     - 993
+     - 2,664
      - 5
      - 24
    * - ``power_integrate``
      - chan, 143 MHz / sys, 167 MHz
-     - 170.7 / 180.1 MHz (170.3 / 180.1, 172.7 / 174.4 on seeds 2, 3)
-     - 1,699
-     - 2,290
+     - 170.0 / 180.6 MHz (170.4 / 178.0, 170.9 / 180.0 on seeds 2, 3)
+     - 1,709
+     - 1,867
      - 8
      - 8
    * - ``normalize`` (full configuration)

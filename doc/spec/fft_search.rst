@@ -530,10 +530,10 @@ seeds.
      - Block RAM
      - MULT18X18D
    * - ``fft_real512``
-     - 152.8
-     - 156.7
-     - 7,646
-     - 4,978
+     - 154.7
+     - 153.4
+     - 7,685
+     - 5,094
      - 92
      - 8
      - 23
@@ -555,14 +555,14 @@ seeds.
      - 0
 
 Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes both halves of every
-carry cell and the cells of distributed RAM. Two FFTs take about 15,200 logic cells,
-9,330 registers and 46 multipliers, and the two search units about 6,550 logic cells and
+carry cell and the cells of distributed RAM. Two FFTs take about 15,400 logic cells,
+10,190 registers and 46 multipliers, and the two search units about 6,550 logic cells and
 3,724 registers. The register counts were halved from the first closure (7,847, 6,079 and
 2,268) by the memories and in-block multiplier registers described above, at a cost of
 261 logic cells in the FFT and none in the search units. The products from three
-multipliers then took the FFT from 32 multipliers to 23, at a cost of 889 logic cells and
-1,493 registers (the sums and bias of the extra clock, the registered twiddles and the
-copies of selects and addresses), and the FFT reached 152.6 MHz on seed 3 (run record
+multipliers then took the FFT from 32 multipliers to 23, at a cost of 928 logic cells and
+1,609 registers (the sums and bias of the extra clock, the registered twiddles and the
+copies of selects and addresses), and the FFT reached 153.4 MHz on seed 3 (run record
 *Channelizer multipliers, power pairing and resets*).
 
 The search units needed several placements to reach 167 MHz, first in their original form

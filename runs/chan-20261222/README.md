@@ -39,19 +39,22 @@ register, so the chan reset reached the twiddles.
   `frb_top` holds the matching `credit_rx` of depth 8 in front of the normalizer until the
   normalizer takes it in.
 - The FIR's clean-frame number was two 64-bit additions in one clock. The part that
-  depends on the branch is now found a clock early.
+  depends on the branch is now found a clock early. Its delay RAM is marked
+  `no_rw_check`, because a write never meets the read of its own address.
+- The power unit's squares register their operands and products inside the MULT18X18D.
 
 ## Results
 
-Multipliers from `yosys` `stat` (`synth_ecp5 -nowidelut`), frequencies from
-`flow/ooc_chan.sh` and `flow/ooc_fft.sh` (nextpnr-ecp5 0.11.1, `--placer static`,
-seeds 1, 2 and 3). Before is 4cb30aa, after is the commit of this record.
+Multipliers from `yosys` `stat` (`synth_ecp5 -nowidelut`), logic cells (`TRELLIS_COMB`),
+flip-flops and frequencies from `flow/ooc_chan.sh` and `flow/ooc_fft.sh` (nextpnr-ecp5
+0.11.1, `--placer static`, seeds 1, 2 and 3). Before is 4cb30aa, after is the commit of
+this record.
 
 | Unit | MULT18X18D before | after | Logic cells before | after | FF before | after | MHz before (seeds 1, 2, 3) | after |
 |---|---|---|---|---|---|---|---|---|
-| `pfb_fir` (each of two) | 24 | 24 | 1,219 | 1,170 | 2,832 | 2,842 | 140.0, 136.3, 130.4 | 154.8, 154.6, 157.0 |
-| `fft_real512` (each of two) | 32 | 23 | 6,757 | 7,646 | 3,485 | 4,978 | 154.5, 144.2, 147.0 | 152.8, 156.7, 152.6 |
-| `power_integrate` chan / sys | 8 | 8 | 1,779 | 1,699 | 2,152 | 2,290 | 152.9 / 177.3, 161.8 / 175.9, 157.5 / 178.9 | 170.7 / 180.1, 170.3 / 180.1, 172.7 / 174.4 |
+| `pfb_fir` (each of two) | 24 | 24 | 1,219 | 993 | 2,832 | 2,664 | 140.0, 136.3, 130.4 | 160.7, 171.5, 166.5 |
+| `fft_real512` (each of two) | 32 | 23 | 6,757 | 7,685 | 3,485 | 5,094 | 154.5, 144.2, 147.0 | 154.7, 153.4, 153.4 |
+| `power_integrate` chan / sys | 8 | 8 | 1,779 | 1,709 | 2,152 | 1,867 | 152.9 / 177.3, 161.8 / 175.9, 157.5 / 178.9 | 170.0 / 180.6, 170.4 / 178.0, 170.9 / 180.0 |
 
 Per channelizer this is 24 + 23 + 4 = 51 multipliers instead of 60. The FIR keeps 24:
 each tap has its own sample and coefficient, no coefficient is constant, and two 8-bit by
@@ -60,25 +63,31 @@ keeps its eight squares.
 
 ```
 fft_real512, seeds 1 to 3
-Info: Max frequency for clock 'clk': 152.81 MHz (PASS at 143.00 MHz)
-Info: Max frequency for clock 'clk': 156.67 MHz (PASS at 143.00 MHz)
-Info: Max frequency for clock 'clk': 152.63 MHz (PASS at 143.00 MHz)
-pfb_fir, seed 1, and power_integrate, seed 3
-Info: Max frequency for clock 'clk': 154.80 MHz (PASS at 143.00 MHz)
-Info: Max frequency for clock  'sys_clk': 174.43 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock 'chan_clk': 172.71 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk': 154.70 MHz (PASS at 143.00 MHz)
+Info: Max frequency for clock 'clk': 153.40 MHz (PASS at 143.00 MHz)
+Info: Max frequency for clock 'clk': 153.42 MHz (PASS at 143.00 MHz)
+pfb_fir, seed 1, and power_integrate, seed 1
+Info: Max frequency for clock 'clk': 160.69 MHz (PASS at 143.00 MHz)
+Info: Max frequency for clock  'sys_clk': 180.64 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'chan_clk': 170.01 MHz (PASS at 167.00 MHz)
 ```
 
-The FFT is now limited by stage 5's sums behind its multipliers (seeds 1 and 2, 2.0 ns
-logic and 4.6 ns routing) and by a frame-tracking enable of the input buffer (seed 3).
-The first placement of the three-multiplier FFT, before its twiddles were registered,
-reached 145.4, 146.9 and 147.1 MHz, limited by the first table into a multiplier operand
-(5.2 ns routing) and by the unpacking table's block RAM output into the new sums (5.1 ns
-logic). The power unit is limited by its accumulator forwarding (chan) and the crossing
-RAM output (sys), the FIR by a sample register into a multiplier.
+The FFT is now limited by a commutator output into a multiplier operand through the
+butterfly (seeds 1 and 3, 2.4 ns logic and 4.0 to 4.1 ns routing) and by stage 5's sums
+behind its multipliers (seed 2). The first placement of the three-multiplier FFT, before
+its twiddles were registered, reached 145.4, 146.9 and 147.1 MHz, limited by the first
+table into a multiplier operand (5.2 ns routing) and by the unpacking table's block RAM
+output into the new sums (5.1 ns logic). The power unit is limited by its accumulator
+forwarding (chan) and the crossing RAM output (sys), the FIR by a coefficient register
+into a bare multiplier (3.5 ns logic). One placement of the power unit with its squares
+still in bare multipliers reached only 144.5 MHz (chan), so the squares now register
+their operands and products inside the MULT18X18D.
 
-The FFT's registers grew by 1,493 and its logic cells by 889, for the sums and bias of
-the extra clock, the registered twiddles and the copies.
+The FFT's registers grew by 1,609 and its logic cells by 928, for the sums and bias of
+the extra clock, the registered twiddles and the copies. The FIR lost 184 registers and
+most of its LUTs when its delay RAM was marked `no_rw_check`. The same mark on the
+coefficient RAM kept the static placer from converging (three seeds stopped after eight
+minutes, against about two without it), so that RAM keeps its collision logic.
 
 ## What failed or went unchecked
 
