@@ -834,7 +834,8 @@ Not done
 The units have not run together with ``fft_real512`` in a testbench of their own. No
 gate-level or four-state simulation of them was run, and the crossing delays of
 ``power_integrate`` were not checked in a routed full design. The timing figures are
-out of context, on seeds 1 to 3 for ``normalize`` and on one seed for the others. The
+out of context, on seeds 1 to 3 for ``normalize``, ``pfb_coeffs``, ``pfb_fir`` and
+``power_integrate`` and on one seed for ``chan_join``. The
 serial datapath of ``normalize`` runs only in ``norm-dev-full`` and in the full-size rate
 runs, because the top-level testbench uses the reduced configuration. The gap word
 reaches ``fft_real512`` and ``power_integrate`` only in the top-level testbench, whose

@@ -409,7 +409,7 @@ module frb_top (
         .spec_valid_b(spec_valid_b)
     );
 
-    // sink end of the spectrum credit stream, until the normalizer takes it in
+    // sink end of the spectrum credit stream, in front of the normalizer's ready handshake
     wire        queue_valid, queue_ready;
     wire [7:0]  queue_k;
     wire [31:0] queue_ia, queue_ib, queue_j;
