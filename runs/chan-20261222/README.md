@@ -56,6 +56,10 @@ this record.
 | `fft_real512` (each of two) | 32 | 23 | 6,757 | 7,685 | 3,485 | 5,094 | 154.5, 144.2, 147.0 | 154.7, 153.4, 153.4 |
 | `power_integrate` chan / sys | 8 | 8 | 1,779 | 1,709 | 2,152 | 1,867 | 152.9 / 177.3, 161.8 / 175.9, 157.5 / 178.9 | 170.0 / 180.6, 170.4 / 178.0, 170.9 / 180.0 |
 
+The whole design (`make synth-check`, `synth_ecp5 -nowidelut`) went from 138 to 120
+MULT18X18D, from 49,165 to 51,875 flip-flops, from 29,839 to 29,248 LUT4 and from 9,063
+to 9,806 CCU2C, with 145 DP16KD before and after.
+
 Per channelizer this is 24 + 23 + 4 = 51 multipliers instead of 60. The FIR keeps 24:
 each tap has its own sample and coefficient, no coefficient is constant, and two 8-bit by
 16-bit products cannot share one 18 by 18 multiplier without overlapping. The power unit
