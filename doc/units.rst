@@ -163,12 +163,9 @@ Integrated spectra (sys)
    * - Signal
      - Width
      - Meaning
-   * - ``spec_valid``
+   * - ``spec_valid``, ``spec_credit``
      - 1
-     - a record is sent, against a credit of the power unit (8 credits)
-   * - ``spec_credit``
-     - 1
-     - from ``normalize``, one pulse for each record taken out of its queue of 8
+     - credit stream of 8 credits, every field below valid with ``spec_valid``
    * - ``spec_k``
      - 8
      - channel, 0 to 255 in order

@@ -151,7 +151,9 @@ instances, because their words and branches are the same. A copy per FIR was tri
 the 384-bit bus on its own side of the die, but its 16 block RAMs and their logic made both
 channelizer regions so dense that routing did not converge (run record *Full place and route
 after the DSP-block split and the area cuts*). ``coef`` belongs to the word
-presented two cycles earlier, and tap j of lane l is ``coef[128 l + 16 j +: 16]``.
+presented two cycles earlier, and tap j of lane l is ``coef[128 l + 16 j +: 16]``. The
+128-bit shift register that assembles a branch word takes its enable from two copies of
+the load strobe, one for each half.
 
 Polyphase FIR
 -------------
@@ -164,10 +166,21 @@ of the stage input. One RAM of 170 words of 168 bits holds the input word of eve
 at the same address. Each strobe reads the address once, forms all seven delayed words
 from this read and the one before, and writes them back as the inputs of the next
 stages. The RAM takes 5 block RAMs, and one write and one read per strobe move the whole
-line.
+line. A word is written two clocks after its read, when the read pointer has moved on by
+one or two places, so a write never meets a read of its own address. The RAM is therefore
+marked ``no_rw_check``, which keeps Yosys from building collision logic (184 flip-flops
+and a select of 168 loads). The coefficient RAM could be marked the same way, because it
+is written only before ``ready``, but its netlist without the collision logic (16 block
+RAMs and almost no LUTs) kept the static placer from converging out of context, so it
+keeps the logic and a select of 128 loads.
 
 The 24 products (8 bits by 16 bits) use one multiplier each. Their sum runs through a
-three-level adder tree, and ``fir_y`` follows ``word_valid`` by 8 cycles.
+three-level adder tree, and ``fir_y`` follows ``word_valid`` by 8 cycles. Every tap has
+its own coefficient and sample, and no coefficient is a constant, so no product can be
+shared or replaced by shifts. Packing two 8-bit samples into one 18-bit operand does not
+work either, because the two 24-bit products would overlap in the 36-bit result. The
+280 flip-flops that hold this read and the one before take their enable from four copies
+of the word strobe.
 
 ``fir_ok`` refers to the frame of the last lane (branch b + 2). It is high when the word
 is present and every sample from the start of frame m − 7 on was present, m being that
@@ -178,6 +191,10 @@ after a reset are not ok. Their y values can differ from the model, whose histor
 at zero. The same holds after a gap word, because the FIR restarts its history at every
 absent word.
 
+``rst`` of ``pfb_fir`` and ``pfb_coeffs`` is the chan domain reset, copied inside each
+through ``reset_copy``. It clears the read pointer, the valid bits, the history check and
+the copy count. Samples, coefficients, products, sums and the delay RAM have no reset.
+
 Power and integration
 ---------------------
 
@@ -187,30 +204,108 @@ pair {k, 256 − k} and the pair {0, 128} always have one bin in each, so every 
 read-modify-write in each memory. A polarization has two accumulator memories of 128
 words of 32 bits.
 
-The accumulator pipeline reads at stage 1, squares at stage 2, forms p' = (re² + im²) >> 4 at
-stage 3 and writes the saturated sum at stage 4. A read does not see the three newest
-writes, so their values are forwarded, and the address matches for this are found one
-stage early. The first frame of an integration (frame mod ``INT_FRAMES`` = 0) writes p'
-without the old value. An integration of a polarization is valid when it saw exactly
-128 ``INT_FRAMES`` pairs of one integration index, every one with ``out_ok``.
+Both FFT output streams enter registers at the unit's input (stage 0), and nothing of
+them is used before those registers, because each FFT is placed on its own side of the
+die. The accumulator pipeline sorts the bins into the two memories at stage 1, reads at
+stage 1, squares at stage 2, forms p' = (re² + im²) >> 4 at stage 3 and writes the
+saturated sum at stage 4. A read does not see the three newest writes, so their values are
+forwarded, and the address matches for this are found one stage early. The first frame of
+an integration (frame mod ``INT_FRAMES`` = 0) writes p' without the old value. An
+integration of a polarization is valid when it saw exactly 128 ``INT_FRAMES`` pairs of one
+integration index, every one with ``out_ok``.
+
+Each square is one MULT18X18D (``fft_mult``), eight in all, which registers the sorted bin
+as its operand in stage 1 and the square as its product in stage 2, so no logic lies
+between a multiplier and a fabric register. The two squares of a bin cannot share a
+multiplier at this rate.
 
 Crossing to sys
 ~~~~~~~~~~~~~~~
 
 The crossing is a dual-clock RAM per memory and polarization, 256 words of 32 bits in two
 banks of 128. During the final frame of integration j each pair writes its sums into the
-bank ``write_ptr[0]`` as well. When both polarizations have seen all 128 pairs of the
-final frame, the header (j and both validity bits) is written to registers of that bank
-and ``write_ptr`` advances. The pointers count modulo 4 and cross in Gray code through
-two flip-flops. The sys side reads a bank in channel order, low memories for k below
-128, and releases it after record 255. The header registers are stable from the pointer
-update until the bank is released, so they are read in sys without a synchronizer.
+bank ``write_ptr[0]`` as well, at stage 5. When both polarizations have seen all 128 pairs
+of the final frame, the header (j and both validity bits) is written to registers of that
+bank and ``write_ptr`` advances. The pointers count modulo 4 and cross in Gray code
+through two flip-flops. The sys side reads a bank in channel order, low memories for k
+below 128, and releases it after record 255. The header registers are stable from the
+pointer update until the bank is released, so they are read in sys without a
+synchronizer.
 
-The bank is claimed when the first pair of the final frame enters stage 1, three stages
-before its first write. If both banks are still held by sys at that moment, integration
-j is not written, no record of it is sent and ``status_dropped`` counts it. In the full
-configuration sys has two integrations (419 µs, 52,429 cycles) to read a bank, and the
-normalization reads one in about 790 cycles.
+The bank is claimed by the first pair of a final frame. If both banks are still held by
+sys at that moment, integration j is not written, no record of it is sent and
+``status_dropped`` counts it. In the full configuration sys has two integrations (419 µs,
+52,429 cycles) to read a bank, and the normalization reads one in about 790 cycles.
+
+Pairing
+~~~~~~~
+
+The pairing logic is shared by both polarizations and is placed between them. Every
+signal between a polarization and the pairing logic leaves a register on one side and
+enters a register on the other, and every flag of the pairing logic is at most two levels
+of logic from registers, except the claim (three). Integrations are told apart by the low
+four bits of j in the claim and in the pairing, which is enough because both
+polarizations carry the same frames and the indices compared are at most a few
+integrations apart.
+
+.. list-table:: Pairing, clocks counted from the pair in stage 0
+   :header-rows: 1
+
+   * - Clock
+     - Polarization side
+     - Pairing side
+   * - 2
+     - a pair of a final frame raises its request (``claim``, low bits of j)
+     -
+   * - 3
+     -
+     - request registered; the first request of a new j claims the bank: ``decided_j``
+       and ``cross_en`` (the bank is free and the crossing is armed)
+   * - 5
+     - copies of ``cross_en``, ``armed`` and ``write_ptr[0]``; the pair is written to
+       the crossing RAM
+     -
+   * - 5
+     - after the last final pair, ``done`` with j and the validity bit
+     -
+   * - 6
+     -
+     - ``done`` registered
+   * - 7
+     -
+     - ``have`` and ``have_j`` of the polarization
+   * - 8
+     -
+     - both ``have`` set, the low bits of both j equal, and equal to ``decided_j``, each
+       registered
+   * - 9
+     -
+     - decision registered: publish or drop
+   * - 10
+     -
+     - header, ``write_ptr`` and ``status_dropped`` updated, publishing only while armed
+
+The crossing write in clock 5 uses the answer to its own request, which comes back from
+the pairing side in two registers. The header is written and the pointer advances four
+clocks after the last crossing write of the integration, and sys sees the pointer through
+two more flip-flops.
+
+Boundary to the normalizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sys side reads the crossing RAM into a register, then into a two-entry queue whose
+head feeds ``credit_tx`` (8 credits). ``spec_valid`` and every ``spec_*`` field leave the
+``credit_tx`` output register, and ``spec_credit`` enters its credit register. Each record
+carries its own header (j and both validity bits), because the records of one spectrum can
+still wait in the normalizer's queue when the next spectrum starts.
+
+The normalizer's ``credit_rx`` has 8 entries. A record sent in clock 0 can be popped in
+clock 3 and its credit used again in clock 6, so 6 credits keep one record per clock. The
+record rate is far lower (one in about 3 sys clocks in the reduced configuration, one in
+about 100 in the full one), so 8 credits leave a margin of 2 credits at the full clock rate.
+Both ends take the sys reset through one ``reset_copy`` each in ``frb_top``, so they leave
+reset on the same edge. A record cannot be sent sooner than the clear handshake allows,
+some tens of clocks after the reset.
 
 .. list-table:: Crossings of ``power_integrate``
    :header-rows: 1
@@ -265,7 +360,14 @@ both the request gone and the write pointer at 0. Publishing resumes after that.
 
 Apart from a spectrum that sys finishes, ``spec_valid`` stays low while either side is
 in reset or the handshake runs. The first spectrum after a reset is the first whose
-final frame starts after the handshake, which takes a few tens of cycles.
+final frame starts after the handshake, which takes a few tens of cycles. At a sys reset
+the records already sent are cleared with the normalizer's queue, and ``credit_tx``
+starts again with 8 credits.
+
+``chan_rst`` is the chan domain reset, and the unit copies it through ``reset_copy`` for
+each polarization and for the pairing logic, so its chan side leaves reset with the FFTs.
+``sys_rst`` is the unit's copy of the sys reset. Sums, squares, RAM outputs and the
+record registers have no reset.
 
 Normalization
 -------------
@@ -513,7 +615,7 @@ routed with nextpnr-ecp5 out of context (``--85k --package CABGA756 --speed 8 --
 static --seed 1``) by ``flow/ooc_chan.sh``. The targets are a third above the unit's
 clock, 143 MHz for chan and 167 MHz for sys.
 
-.. list-table:: Out-of-context results, Yosys 0.69, nextpnr-ecp5 0.11.1, seed 1
+.. list-table:: Out-of-context results, Yosys 0.69, nextpnr-ecp5 0.11.1, seed 1 unless named
    :header-rows: 1
 
    * - Unit
@@ -532,23 +634,23 @@ clock, 143 MHz for chan and 167 MHz for sys.
      - 0
    * - ``pfb_coeffs`` (one for both)
      - chan, 143 MHz
-     - 180.2 MHz
-     - 462
-     - 818
+     - 181.1 MHz (181.5, 180.0 on seeds 2, 3)
+     - 459
+     - 822
      - 16
      - 0
    * - ``pfb_fir`` (each of two)
      - chan, 143 MHz
-     - 160.2 MHz
-     - 1,220
-     - 2,706
+     - 160.7 MHz (171.5, 166.5 on seeds 2, 3)
+     - 993
+     - 2,664
      - 5
      - 24
    * - ``power_integrate``
      - chan, 143 MHz / sys, 167 MHz
-     - 157.2 / 176.1 MHz
-     - 1,812
-     - 2,007
+     - 170.0 / 180.6 MHz (170.4 / 178.0, 170.9 / 180.0 on seeds 2, 3)
+     - 1,709
+     - 1,867
      - 8
      - 8
    * - ``normalize`` (full configuration)
@@ -719,14 +821,16 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
        present equal to the model, frame ok equal to the model for every frame
    * - ``power-dev``
      - ``power_integrate`` in the reduced configuration on two free clocks (sys drifting
-       by 0.3 %), pairs in random order with random gaps, every fifth frame starting with
-       the last pairs of the one before, loud frames that saturate, frames not ok, random
-       ``spec_ready``, a sys stall that overruns the crossing, a chan reset, a sys reset
-       in the middle of a spectrum and six short sys resets at scattered phases, with
-       ``spec_ready`` high in the first cycle after each
+       by 0.3 %), with a ``credit_rx`` of depth 8 as the sink. Pairs in random order with
+       random gaps, every fifth frame starting with the last pairs of the one before, loud
+       frames that saturate, frames not ok, a random ready behind the sink's queue, a sys
+       stall that overruns the crossing, polarization B 603 clocks behind A from frame 150
+       to 170 (A claims the next bank before B finishes), a chan reset, a sys reset in the
+       middle of a spectrum and six short sys resets at scattered phases, with ready high
+       in the first cycle after each
      - every complete spectrum equal to the model's, no spectrum lost without a count in
-       ``status_dropped``, records in order, ``spec_valid`` low in reset and for four
-       cycles after it
+       ``status_dropped``, records in order, the queue output low in reset and for four
+       cycles after it, no record sent without a credit
    * - ``norm-dev``
      - ``normalize`` in the reduced configuration between library credit ends of the
        power unit's size and the ring writer's, 290 samples: losses and returns of
@@ -755,6 +859,12 @@ fill of the M update inverted, with the write-back of A one step early and with 
 V rescale product passed on one bit off. ``norm-dev`` failed with the V rescale of the beat
 pipeline selected one stage early and with abs(e) formed as the complement of a negative
 e.
+After the pairing was registered and the credit boundary added, ``power-dev`` failed with
+the crossing write enabled without a claim (a spectrum differed from the model) and with
+9 credits against the sink's 8 entries (an entry sent without a credit). With the
+pairing's test of the claim index forced true it passed at first, because the
+polarizations never ran an integration apart. The skew of frames 150 to 170 was added for
+this, and the same fault then failed with seven spectra that differed from the model.
 The model test ``test_front_stream`` failed on a bare count jump with the history
 presence left in place. ``fir-dev`` failed on three copies of ``chan_join``: with the reads
 in flight not subtracted from the level (a read from an empty FIFO), with a word kept
@@ -785,12 +895,11 @@ Not done
 The units have not run together with ``fft_real512`` in a testbench of their own. No
 gate-level or four-state simulation of them was run, and the crossing delays of
 ``power_integrate`` were not checked in a routed full design. The timing figures are
-out of context, on seeds 1 to 3 for ``normalize`` and on one seed for the others. The
-top-level testbench runs the datapath of ``normalize`` that ships, with six root units
-where the full configuration has one, so the single unit and its record spacing of 18
-cycles run only in ``norm-dev-full``. The credit ends of ``normalize`` have run only
-against library credit ends that stand in for those of the power unit and the ring
-writer. The gap word
+out of context, on seeds 1 to 3 for ``normalize``, ``pfb_coeffs``, ``pfb_fir`` and
+``power_integrate`` and on one seed for ``chan_join``. The top-level testbench runs the
+datapath of ``normalize`` that ships, with six root units where the full configuration has
+one, so the single unit and its record spacing of 18 cycles run only in ``norm-dev-full``.
+The gap word
 reaches ``fft_real512`` and ``power_integrate`` only in the top-level testbench, whose
 comparison with the model stops at the first count jump. The reduced build of
 ``normalize`` was not placed, only the full build with six root units, which synthesizes

@@ -14,6 +14,7 @@ module fft_input (
 
     output reg         st_valid,
     output reg  [6:0]  st_pos,
+    output wire [41:0] st_index,
     output reg  [35:0] st_a,
     output reg  [35:0] st_b
 );
@@ -24,6 +25,11 @@ module fft_input (
     reg [8:0]  word_branch;
     reg [40:0] word_frame;
     reg        word_ok;
+
+    // copies of branch bit 1, which selects 64 data bits between the banks
+    wire [1:0] odd_point;
+
+    pipe_copy #(.WIDTH(2)) point_copy (.clk(clk), .d({2{fir_branch[1]}}), .q(odd_point));
 
     always @(posedge clk) begin
         word_valid <= fir_valid & ~rst;
@@ -62,11 +68,16 @@ module fft_input (
             write_slot <= 1'b0;
         end else if (word_valid) begin
             expect_valid <= 1'b1;
+            good <= ends | good_first;
+            write_slot <= next_slot;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (word_valid) begin
             expect_branch <= word_branch + 9'd3;
             expect_frame <= word_frame + ends;
-            good <= ends | good_first;
             ok_run <= splits ? word_ok : ok_first;
-            write_slot <= next_slot;
             if (!word_branch[0])
                 held <= y2;
         end
@@ -83,10 +94,10 @@ module fft_input (
 
     wire        even_we   = word_valid & (~n_first[0] | two);
     wire [7:0]  even_addr = n_first[0] ? {slot_second, half_second} : {write_slot, n_first[7:1]};
-    wire [31:0] even_data = n_first[0] ? p_second : p_first;
+    wire [31:0] even_data = odd_point[0] ? p_second : p_first;
     wire        odd_we    = word_valid & (n_first[0] | two);
     wire [7:0]  odd_addr  = n_first[0] ? {write_slot, n_first[7:1]} : {slot_second, half_second};
-    wire [31:0] odd_data  = n_first[0] ? p_first : p_second;
+    wire [31:0] odd_data  = odd_point[1] ? p_first : p_second;
 
     // frame buffers, even and odd points, two frames each
     reg        read_active;
@@ -97,11 +108,11 @@ module fft_input (
 
     ram_sdp #(.WIDTH(32), .DEPTH(256), .ABITS(8)) even_bank (
         .wclk(clk), .we(even_we), .waddr(even_addr), .wdata(even_data),
-        .rclk(clk), .re(read_active), .raddr(read_addr), .rdata(even_q));
+        .rclk(clk), .re(1'b1), .raddr(read_addr), .rdata(even_q));
 
     ram_sdp #(.WIDTH(32), .DEPTH(256), .ABITS(8)) odd_bank (
         .wclk(clk), .we(odd_we), .waddr(odd_addr), .wdata(odd_data),
-        .rclk(clk), .re(read_active), .raddr(read_addr), .rdata(odd_q));
+        .rclk(clk), .re(1'b1), .raddr(read_addr), .rdata(odd_q));
 
     // read a completed frame as pairs (n, n + 128)
     always @(posedge clk) begin
@@ -145,6 +156,7 @@ module fft_input (
 
     reg        data_valid, data_valid_q;
     reg        data_odd, data_odd_q;
+    reg [5:0]  data_half, data_half_q;
     reg        second;
     reg [31:0] even_d, odd_d;
     reg [31:0] low_even, low_odd, high_odd;
@@ -155,31 +167,54 @@ module fft_input (
             data_valid_q <= 1'b0;
             second <= 1'b0;
             st_valid <= 1'b0;
-            st_pos <= 0;
         end else begin
             data_valid <= read_active;
             data_valid_q <= data_valid;
             second <= data_valid_q & data_odd_q;
             st_valid <= (data_valid_q & data_odd_q) | second;
-            if (st_valid)
-                st_pos <= st_pos + 1'b1;
         end
+    end
+
+    // the data selects load about 180 flip-flops, so each group has a copy
+    wire [1:0] low_take, second_take;
+    wire [2:0] pair_take;
+
+    pipe_copy #(.WIDTH(2)) low_copy (.clk(clk), .d({2{data_valid & ~data_odd}}), .q(low_take));
+    pipe_copy #(.WIDTH(3)) pair_copy (.clk(clk), .d({3{data_valid & data_odd}}), .q(pair_take));
+    pipe_copy #(.WIDTH(2)) second_copy (.clk(clk), .d({2{data_valid_q & data_odd_q}}), .q(second_take));
+
+    // the position follows the read count, so it needs no reset of its own. the first
+    // stage's twiddle table takes six copies of it a clock ahead, because the table output
+    // is registered.
+    wire [6:0] st_pos_next = pair_take[0] ? {data_half_q, 1'b0} :
+                             second_take[0] ? {st_pos[6:1], 1'b1} : st_pos;
+    wire [6:0] st_pos_ahead = (data_valid & data_odd) ? {data_half, 1'b0} :
+                              (data_valid_q & data_odd_q) ? {st_pos_next[6:1], 1'b1} : st_pos_next;
+
+    pipe_copy #(.WIDTH(42)) index_copy (.clk(clk), .d({6{st_pos_ahead}}), .q(st_index));
+
+    always @(posedge clk) begin
         data_odd <= read_count[0];
         data_odd_q <= data_odd;
+        data_half <= read_count[6:1];
+        data_half_q <= data_half;
         even_d <= even_q;
         odd_d <= odd_q;
-        if (data_valid_q && !data_odd_q) begin
+        if (low_take[0])
             low_even <= even_d;
+        if (low_take[1])
             low_odd <= odd_d;
-        end
-        if (data_valid_q && data_odd_q) begin
+        st_pos <= st_pos_next;
+        if (pair_take[0])
             st_a <= widen(low_even);
-            st_b <= widen(even_d);
-            high_odd <= odd_d;
-        end else if (second) begin
+        else if (second_take[0])
             st_a <= widen(low_odd);
+        if (pair_take[1])
+            st_b <= widen(even_d);
+        else if (second_take[1])
             st_b <= widen(high_odd);
-        end
+        if (pair_take[2])
+            high_odd <= odd_d;
     end
 
 endmodule

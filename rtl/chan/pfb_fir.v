@@ -19,16 +19,22 @@ module pfb_fir (
     output reg          fir_ok
 );
 
+    // rst is the domain reset, copied here for the control registers
+    wire rst_local;
+
+    reset_copy reset_fir (.clk(clk), .rst_in(rst), .rst(rst_local));
+
     // seven delay stages of 512 samples, each 170 words plus a rotation by two lanes. one
     // RAM holds the input word of every stage, so one read and one write per strobe move
     // the whole line.
     localparam DEPTH = 170;
 
-    reg [167:0] delay_ram [0:DEPTH-1];
+    // a write never meets the read of its own address, so no collision logic is built
+    (* no_rw_check *) reg [167:0] delay_ram [0:DEPTH-1];
     reg [7:0]   read_ptr;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local)
             read_ptr <= 8'd0;
         else if (word_valid)
             read_ptr <= (read_ptr == DEPTH - 1) ? 8'd0 : read_ptr + 1'b1;
@@ -50,21 +56,26 @@ module pfb_fir (
         n_1 <= word_n;
     end
 
-    // this read and the one before
+    // this read and the one before. the strobe loads 280 flip-flops here, so four copies of
+    // it share them.
     reg         valid_2;
     reg [23:0]  word_2;
     reg [7:0]   ptr_2;
     reg [49:0]  n_2;
     reg [167:0] now_2;
     reg [111:0] last_2;
+    wire [3:0]  load_1;
+
+    pipe_copy #(.WIDTH(4)) load_copy (.clk(clk), .d({4{word_valid}}), .q(load_1));
 
     always @(posedge clk) begin
         word_2 <= word_1;
         ptr_2 <= ptr_1;
         n_2 <= n_1[49:0];
-        if (valid_1) begin
-            now_2 <= delay_q;
-            for (lane = 0; lane < 7; lane = lane + 1)
+        for (lane = 0; lane < 7; lane = lane + 1) begin
+            if (load_1[lane / 2])
+                now_2[24*lane +: 24] <= delay_q[24*lane +: 24];
+            if (load_1[lane / 2])
                 last_2[16*lane +: 16] <= now_2[24*lane + 8 +: 16];
         end
     end
@@ -154,8 +165,8 @@ module pfb_fir (
     wire        restart = word_valid & (~present | ~started);
     reg         present_1, restart_1;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local) begin
             started <= 1'b0;
             restart_1 <= 1'b0;
         end else begin
@@ -165,24 +176,32 @@ module pfb_fir (
         end
     end
 
-    always @(posedge clk)
-        present_1 <= present;
+    // frame numbers. the first frame whose samples are all clean is the frame of n, or of
+    // n + 3 for an absent word, rounded up, plus 7. the part that depends on the branch is
+    // found a clock early, so each frame number is a single addition.
+    reg  [3:0]  clean_step_1;
+    reg         last_step_1;
 
-    // frame numbers
-    wire [63:0] clean_n = n_1 + (present_1 ? 64'd0 : 64'd3);
+    always @(posedge clk) begin
+        present_1 <= present;
+        clean_step_1 <= 4'd7 + {3'd0, ~present & (word_n[8:0] >= 9'd509)} +
+                        {3'd0, present ? (word_n[8:0] != 9'd0) : (word_n[8:0] != 9'd509)};
+        last_step_1 <= word_n[8:0] >= 9'd510;
+    end
+
     reg  [54:0] last_frame_2, clean_frame_2;
     reg         present_2, restart_2;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local)
             restart_2 <= 1'b0;
         else
             restart_2 <= restart_1;
     end
 
     always @(posedge clk) begin
-        last_frame_2 <= n_1[63:9] + {54'd0, n_1[8:0] >= 9'd510};
-        clean_frame_2 <= clean_n[63:9] + {54'd0, |clean_n[8:0]} + 55'd7;
+        last_frame_2 <= n_1[63:9] + {54'd0, last_step_1};
+        clean_frame_2 <= n_1[63:9] + {51'd0, clean_step_1};
         present_2 <= present_1;
     end
 
@@ -190,8 +209,8 @@ module pfb_fir (
     reg  [54:0] ok_frame;
     reg         ok_3, ok_4, ok_5, ok_6, ok_7;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local)
             ok_frame <= {55{1'b1}};
         else if (restart_2)
             ok_frame <= clean_frame_2;
@@ -205,8 +224,8 @@ module pfb_fir (
         ok_7 <= ok_6;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local) begin
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
             valid_3 <= 1'b0;
