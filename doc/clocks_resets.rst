@@ -104,9 +104,60 @@ Channelizer clock margin
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each capture FIFO delivers words of three samples at 312.5 MS/s / 3 = 104.1667 M words/s.
-At 107.142857 MHz the channelizer takes a word on 35 of every 36 cycles (97.22 %), so 2.86 %
-of its cycles are spare. The spare cycles absorb any frequency difference between the board
-oscillator and the ADC reference up to that amount, far more than two crystal tolerances.
+``chan_join`` can take a word in every ``chan`` cycle, and the only cycles that can take
+none are the cycle of a count adjust and the cycle of a gap word, two for each count restore
+and one for each loss of the last polarization, a few in a second at most. The ``chan``
+clock therefore needs no more than the word rate times (1 + Δ), where Δ is the largest
+offset of the ADC reference from the board oscillator. Neither part is named, and Δ is taken
+as 100 ppm (assumed), the offset of the capture rate runs, so the ``chan`` clock must be at
+least 104.1771 MHz.
+
+The ``sys`` clock fixes the VCO. With 125 MHz on ``CLKOP`` the VCO is 125 MHz × ``CLKOP_DIV``
+and must lie within 400 to 800 MHz, so it is 500, 625 or 750 MHz, and ``CLKOS`` is one of
+these divided by an integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VCO
+     - ``CLKOS_DIV``
+     - ``chan``
+     - Margin over the word rate
+   * - 625 MHz
+     - 6
+     - 104.1667 MHz
+     - none, too slow as soon as the ADC reference runs fast
+   * - 750 MHz
+     - 7
+     - 107.1429 MHz
+     - 2.86 %, a word on 35 of every 36 cycles (97.22 %)
+   * - 500 MHz
+     - 4
+     - 125 MHz
+     - 20 %
+
+No setting of this PLL lies between the word rate and 107.142857 MHz, so the ``chan`` clock
+stays there. A second ``EHXPLLL`` for ``chan`` alone could make 105.0 MHz (``CLKI_DIV`` 5,
+``CLKFB_DIV`` 21, ``CLKOP_DIV`` 6, VCO 630 MHz), 0.8 % above the word rate. It would add a
+PLL and a second lock to the reset plan for a period 0.19 ns longer, and it was not made.
+
+A gap of n cycles without a read leaves about n words more in each FIFO, and the margin
+drains them again in n / 0.0286 cycles, 70 cycles for a count restore.
+
+Capture FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+A FIFO fills most while its polarization waits for the other one, which ``chan_join``
+declares lost when the waiting FIFO holds 8 words by its count (*Channelizer front end and
+normalization*, section "Polarization joining"). That count is low by the reads of the last
+four cycles, the writes that have not yet reached the read side (two synchronizer stages and
+the level register, about 4 words) and the reads that have not yet reached the write side
+(about 2 words). The writer can therefore see 8 + 4 + 4 + 2 = 18 words before the loss
+takes effect, more than a FIFO of 16 words holds. With 16 words and the full test below, the
+clock-stop scenario of ``top-modes`` refused two words of polarization B at a fill of 15, and
+the joined stream then differed from the model. The FIFO holds 32 words, and its write side refuses a word
+when the fill of the cycle before was 31 or more. The fills measured in the rate runs are in
+*Rate runs*, section "Capture".
 
 ADC clocks
 ~~~~~~~~~~
@@ -169,8 +220,8 @@ operation are these.
      - Time
    * - monitor sees the clock again (256 edges)
      - 6.6 µs
-   * - capture reset released (4 cycles)
-     - 26 ns
+   * - capture reset released (5 cycles)
+     - 32 ns
    * - tap scan, 128 taps × 78 cycles, then placing and locking
      - 67 µs
    * - ``chan_join`` rejoin after one drain and 4 words
@@ -254,12 +305,12 @@ yet and state the synchronizer their unit must use.
    * - 1
      - ``cap_a``, ``cap_b`` to ``chan``
      - capture words
-     - ``async_fifo`` of 16 words of 24 bits, Gray pointers through two stages each way
+     - ``capture_fifo`` of 32 words of 24 bits, Gray pointers through two stages each way
      - ``adc_capture``
    * - 2
      - ``cap`` to ``chan``
      - ``aligned``
-     - two-stage ``sync_bit`` on a level
+     - two-stage ``sync_bit`` on a level, then a register with the FIFO's blocked state
      - ``adc_capture``
    * - 3
      - ``sys`` to ``cap``
@@ -274,7 +325,7 @@ yet and state the synchronizer their unit must use.
    * - 5
      - ``cap`` to ``sys``
      - capture status, 65 bits
-     - ``cdc_bus``
+     - two ``cdc_bus`` of 33 and 32 bits, each field whole in one of them
      - ``adc_capture``
    * - 6
      - ``cap_a``, ``cap_b``, ``eth_rx`` to ``sys``
@@ -500,6 +551,15 @@ period. With the copies the root drives 14 or 11 flip-flops, and each copy drive
 flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its registers
 ``keep``, because Yosys would otherwise merge the identical copies back into one register.
 
+``chan_join`` and ``timebase`` split their copies again, with a ``reset_copy`` for each
+group of their registers (control, status counts, the values of the time base, the sending
+and receiving sides of its crossing), so no reset net of theirs reaches more than about 100
+flip-flops but the two ``cdc_bus`` registers of the time base status (262 and 263). These
+two units leave reset two cycles after the other units of their domain. Nothing passes
+between them and the captures or the FIRs while they are in reset, because every stream
+they drive is held idle and every stream into them is taken through a register that they
+clear.
+
 The units thus see each reset two ``sys`` or ``chan`` cycles longer than the root. A
 register-requested ``sys`` reset lasts 21 ``sys`` cycles at the units, against the 19 of the
 table above, and every unit leaves a ``sys`` or ``chan`` reset five cycles of its clock
@@ -507,9 +567,9 @@ after the sources drop. A crossing takes the reset of its other side through a s
 so a lag of two cycles on each side changes nothing that the crossing relies on. The
 ``eth_rx`` reset is not copied, because it drives only the logic of one small unit.
 
-The ``cap_a`` and ``cap_b`` resets end inside ``adc_capture``, in three flip-flops on the
-ADC clock that the reset from ``clock_reset`` sets asynchronously. Each drives one part of
-the capture.
+The ``cap_a`` and ``cap_b`` resets end inside ``adc_capture``, in six ``reset_copy``
+chains on the ADC clock that the reset from ``clock_reset`` sets asynchronously. Each drives
+one part of the capture.
 
 .. list-table::
    :header-rows: 1
@@ -517,18 +577,22 @@ the capture.
    * - Copy
      - Logic
    * - ``align_rst``
-     - ``adc_align``
+     - control of ``adc_align``
+   * - ``status_rst``
+     - status of ``adc_align`` (frame tap, eye width, counts, direction fault)
    * - ``word_rst``
      - word packing, overflow count, write side of the capture FIFO
-   * - ``cross_rst``
-     - receiving side of the trim and realign crossings, sending side of the status crossing
+   * - ``receive_rst``
+     - receiving side of the trim and realign crossings
+   * - ``send_rst``, ``send_eye_rst``
+     - sending sides of the two status crossings
 
 The synchronizer in ``clock_reset`` may be placed far from the capture, which sits next to
 its own pins at one edge of the die. Only the asynchronous assertion then crosses that
-distance, and the release is timed from a flip-flop among its loads. The copies are
-separate processes marked ``keep``, so that Yosys does not merge them. A capture leaves
-reset one cycle of its ADC clock after the ``cap_a_rst`` or ``cap_b_rst`` output of
-``clock_reset``, four cycles after the sources drop.
+distance, and the release is timed from the copies among their loads. A capture leaves
+reset two cycles of its ADC clock after the ``cap_a_rst`` or ``cap_b_rst`` output of
+``clock_reset``, five cycles after the sources drop. The scan, placing and word data of the
+capture have no reset, because each of them is written before it is read.
 
 Port summary
 ------------

@@ -65,19 +65,24 @@ Capture FIFO, read side (chan)
    * - ``rd_en``
      - in
      - 1
-     - take one word
+     - take one word, registered on entry
    * - ``rd_data``
      - out
      - 24
-     - three samples, [7:0] oldest, valid in the cycle after ``rd_en``
+     - three samples, [7:0] oldest, two cycles after ``rd_en``
+   * - ``rd_taken``
+     - out
+     - 1
+     - the read of two cycles before was taken and its word is on ``rd_data``
    * - ``rd_level``
      - out
      - 5
-     - words held
+     - words held, counting every read taken up to the cycle before
    * - ``aligned``
      - out
      - 1
-     - capture is aligned and writing, synchronized to chan
+     - capture is aligned and writing, synchronized to chan, low in the cycle after the
+       FIFO is blocked
 
 Joined sample stream (chan)
 ---------------------------

@@ -10,7 +10,7 @@ rm -f "$out/seed$seed"/{report.json,pnr.log,summary.txt}
 
 if [ "${SYNTH:-1}" = 1 ]; then
     yosys -q -l "$out/synth.log" -p "
-        read_verilog -D SYNTHESIS -I rtl/include rtl/lib/*.v rtl/io/*.v tb/unit/io/io_pnr_top.v
+        read_verilog -D SYNTHESIS -I rtl/include rtl/lib/*.v rtl/io/*.v rtl/chan/chan_join.v tb/unit/io/io_pnr_top.v
         synth_ecp5 -nowidelut -top io_pnr_top -json $out/io_pnr_top.json
         tee -q -o $out/synth_stat.txt stat
     "
@@ -21,9 +21,9 @@ fi
 sed -e 's/^FREQUENCY PORT "osc_25m" 25 MHz;/FREQUENCY PORT "osc_25m" 33.367 MHz;/' \
     -e 's/^\(FREQUENCY PORT "adc_[ab]_clk"\) 156.25 MHz;/\1 208 MHz;/' \
     -e 's/^FREQUENCY PORT "rgmii_rxc" 125 MHz;/FREQUENCY PORT "rgmii_rxc" 167 MHz;/' \
-    constraints/frb.lpf > "$out/margin.lpf"
-raised=$(grep -c '^FREQUENCY PORT "[a-z0-9_]*" \(33.367\|208\|167\) MHz;$' "$out/margin.lpf" || true)
-if [ "$raised" != 4 ] || [ "$(grep -c '^FREQUENCY' "$out/margin.lpf")" != 4 ]; then
+    constraints/frb.lpf > "$out/seed$seed/margin.lpf"
+raised=$(grep -c '^FREQUENCY PORT "[a-z0-9_]*" \(33.367\|208\|167\) MHz;$' "$out/seed$seed/margin.lpf" || true)
+if [ "$raised" != 4 ] || [ "$(grep -c '^FREQUENCY' "$out/seed$seed/margin.lpf")" != 4 ]; then
     echo "io_pnr: the clock constraints of constraints/frb.lpf were not all raised" >&2
     exit 1
 fi
@@ -31,7 +31,7 @@ fi
 # nextpnr exits non-zero on a missed clock or a hold violation, but the reports are still read
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-    --json "$out/io_pnr_top.json" --lpf "$out/margin.lpf" --placer static --router router2 \
+    --json "$out/io_pnr_top.json" --lpf "$out/seed$seed/margin.lpf" --placer static --router router2 \
     --seed "$seed" --threads "${THREADS:-1}" \
     --report "$out/seed$seed/report.json" -l "$out/seed$seed/pnr.log" -q || status=$?
 

@@ -12,8 +12,8 @@ lint-chan:
 	set -e; for config in "" "-DFRB_REDUCED"; do \
 		for module in $(CHAN_LINT_MODULES); do \
 			echo "lint $$module $$config"; \
-			files=$$(printf '%s\n' rtl/$$module.v rtl/lib/sync_bit.v rtl/sys/norm_mult.v | sort -u); \
-			verilator --lint-only -Wall $$config $(CHAN_VFLAGS) --top-module $$(basename $$module) $$files; \
+			files=$$(printf '%s\n' rtl/$$module.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/sys/norm_mult.v | sort -u); \
+			verilator --lint-only -Wall -Wno-PROCASSINIT $$config $(CHAN_VFLAGS) --top-module $$(basename $$module) $$files; \
 			iverilog -g2005 $$config -Irtl/include -s $$(basename $$module) -o $(CHAN_BUILD)/lint.vvp $$files; \
 		done; \
 	done
@@ -33,7 +33,7 @@ $(CHAN_BUILD)/$(1)/tb_$(1): $(3) tb/chan_dev/$(2).cpp tb/chan_dev/$(2).v $(CHAN_
 		tb/chan_dev/$(2).v $(3) $(CURDIR)/tb/chan_dev/$(2).cpp
 endef
 
-FIR_DEV_RTL := rtl/chan/chan_join.v rtl/chan/pfb_coeffs.v rtl/chan/pfb_fir.v
+FIR_DEV_RTL := rtl/chan/chan_join.v rtl/chan/pfb_coeffs.v rtl/chan/pfb_fir.v rtl/lib/reset_copy.v
 POWER_DEV_RTL := rtl/chan/power_integrate.v rtl/lib/sync_bit.v
 NORM_DEV_RTL := rtl/sys/normalize.v rtl/sys/norm_mult.v
 
@@ -65,12 +65,14 @@ result-norm-dev:
 result-norm-dev-full:
 	scripts/run_test.sh norm-dev-full $(MAKE) --no-print-directory norm-dev-full-run
 
-# the capture read sides sit at opposite edges of the die, so no path may run from their
-# levels, flags or data through the join to a read enable within one cycle
+# Every port of the join but its clock and reset is a unit boundary: an input may drive only
+# flip-flops and an output may be driven only by one. Outputs are checked first.
 JOIN_CUT_CHECK = yosys -q -l $(3) -p "read_verilog -D SYNTHESIS $(1); hierarchy -top $(2); proc; flatten; \
-	opt_clean; select -set capture i:a_rd_level i:b_rd_level i:a_aligned i:b_aligned i:a_rd_data \
-	i:b_rd_data %u %u %u %u %u; select -assert-count 6 @capture; \
-	select -assert-count 2 o:a_rd_en o:b_rd_en %u; select -assert-none @capture %coe* o:a_rd_en o:b_rd_en %u %i"
+	opt_clean; select -set inputs i:* i:clk i:rst %u %d; select -set outputs o:*; \
+	select -assert-min 6 @inputs; select -assert-min 2 @outputs; \
+	select -set entry @inputs %co1 c:* %i; select -set exit @outputs %ci1 c:* %i; \
+	select -assert-min 2 @entry; select -assert-min 2 @exit; \
+	select -assert-none @exit t:\$$dff t:\$$adff %u %d; select -assert-none @entry t:\$$dff t:\$$adff %u %d"
 
 .PHONY: join-cut-run join-cut-bad-run
 
@@ -79,12 +81,16 @@ join-cut-run:
 	$(call JOIN_CUT_CHECK,rtl/chan/chan_join.v,chan_join,$(CHAN_BUILD)/join-cut.log)
 	grep -q '^End of script' $(CHAN_BUILD)/join-cut.log
 
-# a join that reads both fifos in the cycle that their levels show a word must be refused
+# a join whose read enables come from logic, and one that compares the levels before their
+# registers, must each be refused
 join-cut-bad-run:
 	@mkdir -p $(CHAN_BUILD)
 	! $(call JOIN_CUT_CHECK,tests/cases/join_same_cycle.v,join_same_cycle,$(CHAN_BUILD)/join-cut-bad.log)
-	grep -q 'Assertion failed: selection is not empty' $(CHAN_BUILD)/join-cut-bad.log
-	grep -q 'join_same_cycle/a_rd_en' $(CHAN_BUILD)/join-cut-bad.log
+	grep -q 'Assertion failed: selection is not empty: @exit' $(CHAN_BUILD)/join-cut-bad.log
+	grep -q 'join_same_cycle/\$$and' $(CHAN_BUILD)/join-cut-bad.log
+	! $(call JOIN_CUT_CHECK,tests/cases/join_entry_compare.v,join_entry_compare,$(CHAN_BUILD)/join-cut-bad-entry.log)
+	grep -q 'Assertion failed: selection is not empty: @entry' $(CHAN_BUILD)/join-cut-bad-entry.log
+	grep -q 'join_entry_compare/\$$ge' $(CHAN_BUILD)/join-cut-bad-entry.log
 
 CI_TESTS += join-cut join-cut-bad
 result-join-cut:

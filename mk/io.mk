@@ -1,6 +1,7 @@
 IO_BUILD := $(BUILD)/io
-IO_LIB := rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/gray_to_bin.v rtl/lib/async_fifo.v
-IO_CAPTURE := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/cdc_bus.v rtl/io/cdc_pulse.v
+IO_LIB := rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/gray_to_bin.v
+IO_CAPTURE := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/capture_fifo.v \
+	rtl/io/cdc_bus.v rtl/io/cdc_pulse.v
 IO_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
 	-DFRB_SIM --timescale 1ps/1ps -Irtl/include -Irtl/lib -Irtl/io rtl/io/ecp5_models.v
 IVERILOG := iverilog -g2005 -Wall -Wno-timescale -Irtl/include

@@ -7,8 +7,8 @@ RATES_BACK_RTL := $(sort $(wildcard rtl/dedisp/*.v)) rtl/sram/sram_io.v rtl/sram
 	rtl/lib/sync_bit.v rtl/io/ecp5_models.v
 RATES_BACK := $(RATES_BUILD)/back/Vback_rates
 
-RATES_CAPTURE_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/cdc_bus.v \
-	rtl/io/cdc_pulse.v rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/gray_to_bin.v rtl/lib/async_fifo.v \
+RATES_CAPTURE_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/capture_fifo.v rtl/io/cdc_bus.v \
+	rtl/io/cdc_pulse.v rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/gray_to_bin.v \
 	rtl/chan/chan_join.v
 RATES_CAPTURE := $(RATES_BUILD)/capture/Vcapture_rates
 RATES_CAPTURE_MS ?= 100
@@ -17,9 +17,9 @@ RATES_LATENCY_RTL := $(RATES_BACK_RTL) $(sort $(wildcard rtl/search/*.v))
 RATES_LATENCY := $(RATES_BUILD)/latency/Vback_latency
 RATES_LATENCY_MS ?= 500
 
-RATES_FRONT_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/cdc_bus.v \
+RATES_FRONT_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/capture_fifo.v rtl/io/cdc_bus.v \
 	rtl/io/cdc_pulse.v rtl/io/clock_reset.v rtl/io/clock_monitor.v rtl/lib/sync_bit.v rtl/lib/reset_sync.v \
-	rtl/lib/gray_to_bin.v rtl/lib/async_fifo.v rtl/lib/ram_sdp.v $(sort $(wildcard rtl/chan/*.v)) \
+	rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/gray_to_bin.v rtl/lib/async_fifo.v rtl/lib/ram_sdp.v $(sort $(wildcard rtl/chan/*.v)) \
 	$(sort $(wildcard rtl/sys/*.v))
 RATES_FRONT := $(RATES_BUILD)/front/Vfront_resume
 RATES_RESUME_MS ?= 10

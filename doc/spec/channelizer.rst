@@ -22,19 +22,24 @@ part holds a word. The sample count ``word_n`` advances by three per word. It st
 when the device is configured and has no reset, so it keeps its value through a chan reset
 and never rewinds.
 
-The two captures are placed at opposite edges of the die, next to their pins. Their levels
-and ``aligned`` flags are therefore registered as they enter ``chan_join``, and the read
-enables leave it from registers, so no path runs from one capture's read side through the
-join to either capture within one cycle. The read is issued in the cycle after the strobe,
-its data arrives one cycle later and the joined word leaves one cycle after that, so
-``word_valid`` follows the strobe by three cycles and the read enable by two.
+The two captures are placed at opposite edges of the die, next to their pins, and the time
+base and the coefficient table are units of their own. Every input of ``chan_join`` therefore
+enters a register of its own and every output leaves one. The read enable of a strobe in
+cycle t leaves in cycle t + 1, the capture executes the read at the end of cycle t + 2, its
+data and taken flag leave the capture in cycle t + 3 and enter the join in cycle t + 4, and
+``word_valid`` follows in cycle t + 5.
 
-The level seen in the decision cycle is that of the cycle before and does not yet show the
-reads of the last two cycles. The join therefore counts the words held, the level seen less
-the reads issued in those two cycles and never below zero, and every FIFO test below is made
-on the words held. Writes show up late as well, so the figure can only be too low. A read
-is issued only when at least one word is held, so no read meets an empty FIFO unless the
-FIFO was reset after the level was seen.
+The level that enters the join lags the capture's level register by a cycle, and a read
+enable reaches that register two cycles after it is set, so the level seen in cycle t lacks
+the reads of cycles t − 3 to t. The join counts the words held as the level seen less those
+reads, never below zero, and every FIFO test below is made on the words held. Three of the
+four reads are taken off in the cycle before the decision, where the level is compared with
+each threshold and with the threshold plus one, and the read enable of the decision cycle
+picks one of the two results. The level used in cycle t is thus that of cycle t − 3 at the
+capture's level register, two cycles older than before the registered read side, and each
+FIFO holds about two words more in steady state. Writes show up late as well, so the figure
+can only be too low. A read is issued only when at least one word is held, so no read meets
+an empty FIFO unless the FIFO was reset after the level was seen.
 
 .. list-table:: Joining rules
    :header-rows: 1
@@ -68,8 +73,9 @@ least 4 words to the 8-word loss test. That figure came from a monitor of the wo
 that is not part of the committed testbench. The capture rate runs at 0 and ±100 ppm showed
 levels of 2 to 4 words with both polarizations present.
 
-When ``count_adjust`` is asserted, no word is taken in that cycle, and ``count_jump`` is
-added to the count after the words taken before it have left. A jump with bit 63 set would
+``count_adjust`` and ``count_jump`` are registered on entry. No word is taken in the cycle in
+which the registered ``count_adjust`` is high, and ``count_jump`` is added to the count after
+the words taken before it have left. A jump with bit 63 set would
 move the count back and is ignored. The time base issues a jump only after the count has
 stood still for at least 64 cycles, so a real jump is always forward. The count advances
 as a word leaves, and a word cut short by a chan reset has already advanced it, so the
@@ -79,13 +85,14 @@ Late loss
 ~~~~~~~~~
 
 A capture whose FIFO is reset refuses the reads that are already on their way, and the
-join sees ``aligned`` fall one cycle late. A polarization's part of a word is therefore
-kept only if ``aligned`` of its capture stayed high from the cycle whose flag the decision
-used to the cycle of the read. Otherwise that polarization is absent in the word, with
-zero data. A word that loses its last polarization in this way is dropped and takes no
-count. At most the two words in flight are affected, and the loss is declared in the next
-decision, so the stream is the same as if the loss had been seen at once. ``join_valid`` and the join counters count only a rejoin whose first word is
-kept.
+join sees ``aligned`` fall two cycles late. A polarization's part of a word is therefore kept
+only if its read was taken (``rd_taken``) and ``aligned`` of its capture stayed high from the
+cycle of the level that the decision used to the cycle of the read, five cycles in all.
+Otherwise that polarization is absent in the word, with zero data. A word that loses its
+last polarization in this way is dropped and takes no count. At most the four words in
+flight are affected, and the loss is declared in the next decision, so the stream is the
+same as if the loss had been seen at once. ``join_valid`` and the join counters count only a
+rejoin whose first word is kept.
 
 .. list-table:: Ports of ``chan_join`` beyond *Unit interfaces*
    :header-rows: 1
@@ -98,6 +105,10 @@ kept.
      - in
      - 1
      - joining allowed, from ``pfb_coeffs`` ``ready``
+   * - ``a_rd_taken``, ``b_rd_taken``
+     - in
+     - 1
+     - the read of three cycles before was taken, with its word on ``*_rd_data``
    * - ``count_adjust``, ``count_jump``
      - in
      - 1, 64
@@ -700,20 +711,16 @@ in flight not subtracted from the level (a read from an empty FIFO), with a word
 without the ``aligned`` test (a present word that was never read) and with only the
 ``aligned`` of the read cycle tested (caught only by the one-cycle reset).
 
-``join-cut`` elaborates ``chan_join`` in Yosys and fails if any path through combinational
-cells runs from ``a_rd_level``, ``b_rd_level``, ``a_aligned``, ``b_aligned``, ``a_rd_data``
-or ``b_rd_data`` to ``a_rd_en`` or ``b_rd_en``. ``join-cut-bad`` runs the same check on a
-join that reads in the cycle that the levels show a word and must see it fail. The check
-also failed on the ``chan_join`` that issued its reads from the levels of the same cycle.
+``join-cut`` elaborates ``chan_join`` in Yosys and fails if an input other than the clock
+and the reset drives anything but a flip-flop, or an output is driven by anything but a
+flip-flop. ``join-cut-bad`` runs the same check on a join that reads in the cycle that the
+levels show a word, which must fail on its outputs, and on one that compares the levels
+before registering them, which must fail on its inputs. The check also failed on the
+``chan_join`` of the previous design, which compared the levels on entry.
 
-Out of context, with the read side of one ``async_fifo`` confined to a column near the left
-edge and the other near the right edge and ``chan_join`` placed freely, nextpnr reached
-123.7, 122.7 and 127.4 MHz on seeds 1 to 3 against 107.14 MHz. The same run with the join
-that read in the same cycle reached 93.9, 92.6 and 94.3 MHz, its worst path running from
-``rbin`` of one FIFO through the join back to the read enables. With the registered join the
-worst path is the read loop inside one FIFO (``rbin`` to its level and empty test and back
-to the read pointer enable), 8.08 ns, whose level logic was placed next to the join's
-threshold compares. No flow script covers this case. It was run by hand and is not in CI.
+The join was last placed alone, behind both captures and their pins, by ``make io-pnr``
+(``flow/io_pnr.sh``). Its worst paths there are the threshold compares of the words held.
+The earlier run by hand, with each capture FIFO confined near one edge, is not repeated.
 
 ``lint-chan`` fails on an unused signal, and its Icarus step failed on the first versions
 of ``power_integrate`` and ``normalize``. No planted fault is kept in CI for these units.

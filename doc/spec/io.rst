@@ -17,7 +17,8 @@ The frame lane tells which of the two bits is the even sample. With ``slip`` cle
 rising bit is even and each pair is ``(Q0, Q1)`` of one cycle. With ``slip`` set the pair is
 ``Q1`` of the cycle before followed by ``Q0`` of this cycle. A gearbox turns three pairs
 into two words of three samples, with the oldest sample in bits [7:0], and writes them to
-the capture FIFO (16 words). The first word after alignment starts with an even sample.
+the capture FIFO (``capture_fifo``, 32 words). The first word after alignment starts with an
+even sample.
 
 Alignment
 ---------
@@ -48,6 +49,15 @@ after eight frame errors in a row.
      - 128 taps × 78 cycles = 9,984 cycles, 64 µs
    * - placing and locking
      - at most 128 × 4 + 12 cycles, 3.4 µs
+
+The aligner's state is one-hot. Each wait (4, 8 and 64 cycles) has a counter that runs only
+in its own states and a registered flag for its last cycle, and the tests that the scan makes
+on its run registers are prepared during the samples of each tap, so every state bit is set
+from flip-flops through at most two LUTs. Each lane copies the eye centre and forms its own
+target (centre plus trim, clamped) in three free-running stages while the lines are held at
+tap 0, and each lane has its own registered ``LOADN`` and load and step strobes
+(``pipe_copy``), so the lanes share no net but the all-placed test. The cycle counts of the
+table do not depend on this structure.
 
 ADC interface budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -146,32 +156,36 @@ Capture ports
      - 1
      - ``sys``
      - a delay line reported its end before tap 127
-   * - ``rd_en``, ``rd_data``, ``rd_level``, ``aligned``
+   * - ``rd_en``, ``rd_data``, ``rd_taken``, ``rd_level``, ``aligned``
      - in, out
-     - 1, 24, 5, 1
+     - 1, 24, 1, 5, 1
      - ``chan``
      - FIFO read side of *Unit interfaces*
 
-The FIFO takes a read at the edge that ends the cycle in which ``rd_en`` is high, and
-``rd_data`` holds the word from the next cycle on. ``rd_level`` and ``aligned`` are formed
-from registers of the read side and depend on no input of the same cycle. A read is
-refused when the FIFO is empty or blocked, which it is while either side is in reset, and
-a refused read leaves ``rd_data`` unchanged. ``aligned`` is the synchronized state of the
-writer and is held low in every cycle in which the FIFO is blocked. A reader that issues
-reads ahead of the level it sees can therefore tell a taken read from a refused one by
-``aligned`` in the cycle of the read. ``io-capture`` fails if ``aligned`` is high in any
-cycle in which the FIFO is blocked, or if the FIFO was never blocked, and it failed on a
-copy of ``adc_capture`` whose ``aligned`` was the synchronized writer state alone, during
-the chan reset.
+The read side is a unit boundary. ``rd_en`` enters a register of the FIFO, and ``rd_data``,
+``rd_taken``, ``rd_level`` and ``aligned`` leave registers, so no logic of the capture lies
+on a path to or from the join. A read enable in cycle n is executed at the end of cycle
+n + 1 unless the FIFO is empty or blocked, which it is while either side is in reset. In
+cycle n + 2 ``rd_data`` holds the word and ``rd_taken`` is high, and ``rd_level`` already
+shows the read, because the level register is formed from the next read pointer. A refused
+read leaves ``rd_data`` unchanged and ``rd_taken`` low. ``aligned`` is the synchronized state
+of the writer and is low in the cycle after every cycle in which the FIFO is blocked. A
+reader that issues reads ahead of the level it sees must count the reads of the last two
+cycles off ``rd_level``.
+
+``io-capture`` reads in that way and fails if a read is refused by a FIFO that is not
+blocked, if ``aligned`` is high in a cycle after one in which the FIFO is blocked, or if the
+FIFO was never blocked. The first check failed with a reader that counted only the read of
+the last cycle.
 
 Time base
 ---------
 
-``timebase`` runs in ``chan`` next to the sample count of ``chan_join``. The count of the
-next sample is ``word_n + 3`` after each word strobe. When the synchronized PPS shows a
-rising edge, that count is taken as the count of the edge. The synchronizer and edge
-detection add two to three ``chan`` cycles (about 8 samples) of latency, which is part of
-the origin.
+``timebase`` runs in ``chan`` next to the sample count of ``chan_join``. The joined words
+enter it through a register, and the count of the next sample is ``word_n + 3`` after each
+word strobe. When the synchronized PPS shows a rising edge, that count is taken as the count
+of the edge. The input register, the synchronizer and the edge detection add three to four
+``chan`` cycles (about 11 samples) of latency, which is part of the origin.
 
 * **Arming.** An arm request from ``sys`` makes the count of the next PPS edge the origin.
   Edges are then expected at ``origin + k · PPS_SAMPLES``.
@@ -184,8 +198,8 @@ the origin.
   seconds.
 * **Restore.** At the first edge after words return, the count should be the expected
   count, ``origin + edges · PPS_SAMPLES``. ``timebase`` pulses ``count_adjust`` for one
-  cycle with ``count_jump`` = expected count − count at the edge, and ``chan_join`` must
-  add ``count_jump`` to its sample count in that cycle. The jump also crosses to ``sys``
+  cycle with ``count_jump`` = expected count − count at the edge. ``chan_join`` registers
+  both and adds ``count_jump`` to its sample count after the words already decided. The jump also crosses to ``sys``
   (``sys_jump``, ``sys_jump_valid``) so that the ring writer can move its valid-from
   index.
 * **Validity.** ``sys_time_invalid`` is high until the first arming, and from a stop of

@@ -8,16 +8,16 @@ module adc_align #(
 ) (
     input  wire                       clk,
     input  wire                       rst,
+    input  wire                       status_rst,
 
     input  wire                       frame_rise,
     input  wire                       frame_fall,
-    input  wire                       frame_even,
-    input  wire                       frame_odd,
+    input  wire                       frame_fall_before,
     input  wire [LANES:0]             cflag,
     input  wire [LANES*TRIM_BITS-1:0] trim,
     input  wire                       realign,
 
-    output reg                        loadn,
+    output wire [LANES:0]             loadn,
     output reg  [LANES:0]             move,
     output wire                       direction,
     output reg                        slip,
@@ -31,285 +31,305 @@ module adc_align #(
     output reg                        direction_fault
 );
 
-    localparam S_LOAD   = 4'd0;
-    localparam S_SETTLE = 4'd1;
-    localparam S_SAMPLE = 4'd2;
-    localparam S_RECORD = 4'd3;
-    localparam S_BEST   = 4'd4;
-    localparam S_STEP   = 4'd5;
-    localparam S_CENTRE = 4'd6;
-    localparam S_CHOOSE = 4'd7;
-    localparam S_RELOAD = 4'd8;
-    localparam S_PLACE  = 4'd9;
-    localparam S_LOCK   = 4'd10;
-    localparam S_RUN    = 4'd11;
+    localparam S_LOAD   = 0;
+    localparam S_SETTLE = 1;
+    localparam S_SAMPLE = 2;
+    localparam S_RECORD = 3;
+    localparam S_BEST   = 4;
+    localparam S_STEP   = 5;
+    localparam S_CENTRE = 6;
+    localparam S_CHOOSE = 7;
+    localparam S_RELOAD = 8;
+    localparam S_PLACE  = 9;
+    localparam S_LOCK   = 10;
+    localparam S_RUN    = 11;
+    localparam STATES   = 12;
 
     // the frame lane is lane LANES
     localparam FRAME = LANES;
 
+    localparam SETTLE_BITS = $clog2(SETTLE);
+    localparam SAMPLE_BITS = $clog2(SAMPLES);
+    localparam [31:0] SETTLE_NEAR = SETTLE - 2;
+    localparam [31:0] SAMPLE_NEAR = SAMPLES - 2;
+
     // direction 0 is taken to add delay, as in the simulation model. A wrong sense shows up as direction_fault.
     assign direction = 1'b0;
 
-    reg [3:0]  state;
-    reg [6:0]  timer;
-    reg [6:0]  tap;
-    reg [1:0]  first_pair;
+    // One-hot, so that every next-state bit is a small function of registered flags.
+    (* fsm_encoding = "none" *) reg [STATES-1:0] state;
+
+    // Each wait has a counter that runs only in its own states and is zero on entry, and a
+    // registered flag for its last cycle, so the state logic reads single flip-flops. The
+    // four-cycle states are never entered from one another except RELOAD into PLACE, where the
+    // count wraps to zero as it should.
+    reg  [1:0]             quad;
+    reg                    quad_last;
+    reg  [SETTLE_BITS-1:0] settle_count;
+    reg                    settle_last;
+    reg  [SAMPLE_BITS-1:0] sample_count;
+    reg                    sample_last;
+
+    wire in_quad = state[S_LOAD] | state[S_STEP] | state[S_RELOAD] | state[S_PLACE];
+    wire in_settle = state[S_SETTLE] | state[S_LOCK];
+
+    always @(posedge clk) begin
+        quad_last <= in_quad && quad == 2'd2;
+        settle_count <= in_settle ? settle_count + 1'b1 : {SETTLE_BITS{1'b0}};
+        settle_last <= in_settle && settle_count == SETTLE_NEAR[SETTLE_BITS-1:0];
+        sample_count <= state[S_SAMPLE] ? sample_count + 1'b1 : {SAMPLE_BITS{1'b0}};
+        sample_last <= state[S_SAMPLE] && sample_count == SAMPLE_NEAR[SAMPLE_BITS-1:0];
+    end
+
+    // scan of the frame lane
+    reg  [6:0] tap;
+    reg        tap_last;
+    reg  [1:0] first_pair;
     reg        stable;
-    reg [7:0]  run_start, run_length;
-    reg [1:0]  run_pattern;
-    reg [7:0]  best_start, best_length;
-    reg [3:0]  bad_run;
-    reg [6:0]  remaining [0:LANES];
-
-    wire [1:0] pair = {frame_fall, frame_rise};
-    wire       pair_good = (pair == first_pair) && (frame_rise != frame_fall);
-
-    // run of equal stable patterns ending at this tap
-    wire       extend = stable && run_length != 0 && first_pair == run_pattern;
-    wire [7:0] next_length = extend ? run_length + 8'd1 : (stable ? 8'd1 : 8'd0);
-    wire [7:0] next_start = extend ? run_start : {1'b0, tap};
-
+    reg  [7:0] run_start, run_length, run_plus;
+    reg  [1:0] run_pattern;
+    reg  [7:0] best_start, best_length;
+    reg        run_nonzero, same_pattern, best_zero, run_reaches;
+    reg        longer;
     reg  [7:0] centre;
     reg        eye_open;
 
-    integer i;
+    // The frame lane passes one more register here, next to the state logic, because the
+    // registers before it sit by the pads. The settle time covers the extra cycle.
+    reg  [1:0] pair;
+    reg        fall_before;
 
-    function [6:0] trimmed(input [7:0] base, input [TRIM_BITS-1:0] offset);
-        reg signed [9:0] sum;
-        begin
-            sum = $signed({2'b00, base}) + {{(10-TRIM_BITS){offset[TRIM_BITS-1]}}, offset};
-            trimmed = sum < 0 ? 7'd0 : (sum > 127 ? 7'd127 : sum[6:0]);
+    always @(posedge clk) begin
+        pair <= {frame_fall, frame_rise};
+        fall_before <= frame_fall_before;
+    end
+
+    wire       pair_good = (pair == first_pair) && (pair[0] != pair[1]);
+
+    // A run of equal stable patterns ending at this tap. The tests on the run registers are
+    // prepared during the samples of a tap, which leave them unchanged.
+    wire       extend = stable && run_nonzero && same_pattern;
+
+    always @(posedge clk) begin
+        tap_last <= tap == 7'd127;
+        run_nonzero <= run_length != 8'd0;
+        same_pattern <= first_pair == run_pattern;
+        best_zero <= best_length == 8'd0;
+        run_reaches <= run_length >= best_length;
+        run_plus <= run_length + 8'd1;
+
+        if (state[S_LOAD]) begin
+            tap <= 7'd0;
+            run_length <= 8'd0;
+            best_length <= 8'd0;
         end
+        if (state[S_SETTLE] && settle_last) begin
+            first_pair <= pair;
+            stable <= pair[0] != pair[1];
+        end
+        if (state[S_SAMPLE] && !pair_good)
+            stable <= 1'b0;
+        if (state[S_RECORD]) begin
+            run_length <= extend ? run_plus : {7'd0, stable};
+            run_start <= extend ? run_start : {1'b0, tap};
+            run_pattern <= first_pair;
+            longer <= extend ? run_reaches : stable && best_zero;
+        end
+        if (state[S_BEST] && longer) begin
+            best_start <= run_start;
+            best_length <= run_length;
+        end
+        if (state[S_STEP] && quad_last)
+            tap <= tap + 1'b1;
+        if (state[S_CENTRE]) begin
+            centre <= best_start + (best_length >> 1);
+            eye_open <= best_length >= MIN_EYE;
+        end
+    end
+
+    function [6:0] clamped(input signed [9:0] sum);
+        clamped = sum < 0 ? 7'd0 : (sum > 127 ? 7'd127 : sum[6:0]);
     endfunction
 
-    // Every line starts from tap 0 and counts down its own distance to its target, so no step
-    // count is shared across the lanes and each test stays next to its line.
+    // Placing. Each lane takes its own copy of the centre and forms its target over three
+    // free-running stages while RELOAD holds the lines at tap 0, then counts its distance down
+    // one tap per four cycles. No test is shared across the lanes but the all-placed test.
     reg  [LANES:0] below;
     reg            all_placed;
+
+    // The lines are held at tap 0 from the second cycle of LOAD and RELOAD to the second cycle
+    // after they end, so a placing step moves its lines in its last cycle and the first of
+    // the next step. load and step are high in the last cycle of RELOAD and of each placing
+    // step. Each lane takes them through its own register, kept apart so that it sits by its
+    // pad, from a single flip-flop here with no logic between.
+    reg            release_lines, load_next, step_next;
+
+    always @(posedge clk) begin
+        release_lines <= !(state[S_LOAD] || state[S_RELOAD]);
+        load_next <= state[S_RELOAD] && quad == 2'd1;
+        step_next <= state[S_PLACE] && quad == 2'd1;
+    end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane <= LANES; lane = lane + 1) begin : g_place
+            reg  [7:0]        centre_copy;
+            reg  signed [9:0] target_sum;
+            reg  [6:0]        target;
+            reg  [6:0]        remaining;
+            wire              load, step;
+            wire signed [9:0] offset;
+
+            if (lane == FRAME) begin : g_frame
+                assign offset = 10'sd0;
+            end else begin : g_data
+                assign offset = {{(10-TRIM_BITS){trim[lane*TRIM_BITS+TRIM_BITS-1]}},
+                                 trim[lane*TRIM_BITS +: TRIM_BITS]};
+            end
+
+            pipe_copy #(.WIDTH(3)) strobes (
+                .clk(clk),
+                .d({release_lines, load_next, step_next}),
+                .q({loadn[lane], load, step})
+            );
+
+            always @(posedge clk) begin
+                centre_copy <= centre;
+                target_sum <= $signed({2'b00, centre_copy}) + offset;
+                target <= clamped(target_sum);
+
+                if (load)
+                    remaining <= target;
+                else if (step && below[lane])
+                    remaining <= remaining - 1'b1;
+                below[lane] <= remaining != 7'd0;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk)
+        all_placed <= below == 0;
 
     // A flag seen while a line is moved means a wrong direction sense. It is registered per lane
     // and gathered a cycle later, to keep the or of nine lanes off the flag's own path.
     reg            step_check, place_check;
     reg  [LANES:0] lane_fault;
+    reg            fault_seen;
 
     // the status counters count registered events, a cycle after the decision
     reg            scan_failed, frame_bad, aligned_now;
+    reg            realign_seen;
+    reg  [3:0]     bad_run;
+    integer        i;
 
-    // The scan and placing data is always written before it is read, so it has no reset, which
-    // keeps the aligner's reset net to its control and status flip-flops. The comparison of a
-    // new run with the best one is prepared during the samples of its tap.
-    reg            run_reaches, longer;
-    integer        k;
+    // with slip set the rising bit is odd, and the even one is the falling bit of the cycle before
+    wire frame_good = slip ? fall_before && !pair[0] : pair[0] && !pair[1];
+    reg  run_lost;
+    wire place_done = quad == 2'd2 && all_placed;
+    wire lock_slip = pair == 2'b10;
+    wire lock_found = pair == 2'b01 || lock_slip;
 
+    // run_lost is high while bad_run is LOSS_LIMIT - 1, one flip-flop for the state logic
     always @(posedge clk) begin
-        run_reaches <= run_length >= best_length;
-        for (k = 0; k <= LANES; k = k + 1)
-            below[k] <= remaining[k] != 0;
-        all_placed <= below == 0;
-
-        case (state)
-            S_RECORD: begin
-                run_start <= next_start;
-                longer <= extend ? run_reaches : stable && best_length == 0;
-            end
-            S_BEST:
-                if (longer)
-                    best_start <= run_start;
-            S_CENTRE:
-                centre <= best_start + (best_length >> 1);
-            S_CHOOSE: begin
-                remaining[FRAME] <= centre[6:0];
-                for (k = 0; k < LANES; k = k + 1)
-                    remaining[k] <= trimmed(centre, trim[k*TRIM_BITS +: TRIM_BITS]);
-            end
-            S_PLACE:
-                for (k = 0; k <= LANES; k = k + 1)
-                    if (timer[1:0] == 3 && remaining[k] != 0)
-                        remaining[k] <= remaining[k] - 1'b1;
-            default: ;
-        endcase
+        run_lost <= state[S_RUN] && !frame_good && bad_run == LOSS_LIMIT - 2;
+        if (state[S_LOCK] && settle_last)
+            bad_run <= 4'd0;
+        else if (state[S_RUN])
+            bad_run <= frame_good ? 4'd0 : bad_run + 1'b1;
     end
 
+
+    // control
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state <= S_LOAD;
-            timer <= 0;
-            tap <= 0;
-            loadn <= 1'b1;
+            state <= {{(STATES-1){1'b0}}, 1'b1};
+            quad <= 2'd0;
             move <= 0;
             slip <= 1'b0;
             aligned <= 1'b0;
-            first_pair <= 2'b00;
-            stable <= 1'b0;
-            run_length <= 0;
-            run_pattern <= 2'b00;
-            best_length <= 0;
-            eye_open <= 1'b0;
-            bad_run <= 0;
+            realign_seen <= 1'b0;
+            step_check <= 1'b0;
+            place_check <= 1'b0;
+            lane_fault <= 0;
+            fault_seen <= 1'b0;
+            scan_failed <= 1'b0;
+            frame_bad <= 1'b0;
+            aligned_now <= 1'b0;
+        end else begin
+            quad <= in_quad ? quad + 1'b1 : 2'd0;
+            realign_seen <= realign;
+
+            // one step of the frame lane per tap
+            move <= 0;
+            if (state[S_STEP])
+                move[FRAME] <= !quad[1];
+            if (state[S_PLACE])
+                for (i = 0; i <= LANES; i = i + 1)
+                    move[i] <= below[i] && quad[1];
+
+            // direction check, in the first cycle of a scan step and the second of a placing step
+            step_check <= state[S_BEST] && !tap_last;
+            place_check <= state[S_PLACE] && quad == 2'd0;
+            for (i = 0; i <= LANES; i = i + 1)
+                lane_fault[i] <= cflag[i] && (place_check && below[i] || step_check && i == FRAME);
+            fault_seen <= lane_fault != 0;
+
+            scan_failed <= state[S_CHOOSE] && !eye_open || state[S_LOCK] && settle_last && !lock_found;
+            frame_bad <= state[S_RUN] && !frame_good;
+            aligned_now <= state[S_RUN] && !aligned;
+
+            if (state[S_LOCK] && settle_last && lock_found)
+                slip <= lock_slip;
+            if (state[S_LOAD] || state[S_RUN] && (realign_seen || run_lost))
+                aligned <= 1'b0;
+            else if (state[S_RUN])
+                aligned <= 1'b1;
+
+            state <= 0;
+            state[S_LOAD] <= state[S_LOAD] && !quad_last || state[S_CHOOSE] && !eye_open ||
+                             state[S_LOCK] && settle_last && !lock_found ||
+                             state[S_RUN] && (realign_seen || run_lost);
+            state[S_SETTLE] <= state[S_LOAD] && quad_last || state[S_STEP] && quad_last ||
+                               state[S_SETTLE] && !settle_last;
+            state[S_SAMPLE] <= state[S_SETTLE] && settle_last || state[S_SAMPLE] && !sample_last;
+            state[S_RECORD] <= state[S_SAMPLE] && sample_last;
+            state[S_BEST] <= state[S_RECORD];
+            state[S_STEP] <= state[S_BEST] && !tap_last || state[S_STEP] && !quad_last;
+            state[S_CENTRE] <= state[S_BEST] && tap_last;
+            state[S_CHOOSE] <= state[S_CENTRE];
+            state[S_RELOAD] <= state[S_CHOOSE] && eye_open || state[S_RELOAD] && !quad_last;
+            state[S_PLACE] <= state[S_RELOAD] && quad_last || state[S_PLACE] && !place_done;
+            state[S_LOCK] <= state[S_PLACE] && place_done || state[S_LOCK] && !settle_last;
+            state[S_RUN] <= state[S_LOCK] && settle_last && lock_found ||
+                            state[S_RUN] && !realign_seen && !run_lost;
+        end
+    end
+
+    // status, each count saturating on the carry out of its own increment
+    wire [16:0] frame_errors_next = frame_errors + 1'b1;
+    wire [8:0]  scan_failures_next = scan_failures + 1'b1;
+
+    always @(posedge clk or posedge status_rst) begin
+        if (status_rst) begin
             frame_tap <= 0;
             eye_width <= 0;
             frame_errors <= 0;
             align_count <= 0;
             scan_failures <= 0;
             direction_fault <= 1'b0;
-            step_check <= 1'b0;
-            place_check <= 1'b0;
-            lane_fault <= 0;
-            scan_failed <= 1'b0;
-            frame_bad <= 1'b0;
-            aligned_now <= 1'b0;
         end else begin
-            move <= 0;
-            loadn <= 1'b1;
-            timer <= timer + 1'b1;
-
-            // direction check, in the first cycle of a scan step and the second of a placing step
-            step_check <= state == S_BEST && tap != 7'd127;
-            place_check <= state == S_PLACE && timer[1:0] == 0;
-            for (i = 0; i <= LANES; i = i + 1)
-                lane_fault[i] <= cflag[i] && (place_check && below[i] || step_check && i == FRAME);
-            if (lane_fault != 0)
-                direction_fault <= 1'b1;
-
-            // status counts
-            scan_failed <= 1'b0;
-            frame_bad <= 1'b0;
-            aligned_now <= 1'b0;
-            if (scan_failed)
-                scan_failures <= scan_failures + (scan_failures != 8'hff);
-            if (frame_bad)
-                frame_errors <= frame_errors + (frame_errors != 16'hffff);
+            if (state[S_CHOOSE] && eye_open) begin
+                frame_tap <= centre[6:0];
+                eye_width <= best_length;
+            end
+            if (scan_failed && !scan_failures_next[8])
+                scan_failures <= scan_failures_next[7:0];
+            if (frame_bad && !frame_errors_next[16])
+                frame_errors <= frame_errors_next[15:0];
             if (aligned_now)
                 align_count <= align_count + 1'b1;
-
-            case (state)
-                // every line back to tap 0
-                S_LOAD: begin
-                    aligned <= 1'b0;
-                    loadn <= 1'b0;
-                    tap <= 0;
-                    run_length <= 0;
-                    best_length <= 0;
-                    if (timer == 3) begin
-                        timer <= 0;
-                        state <= S_SETTLE;
-                    end
-                end
-
-                // scan of the frame lane
-                S_SETTLE:
-                    if (timer == SETTLE - 1) begin
-                        timer <= 0;
-                        first_pair <= pair;
-                        stable <= frame_rise != frame_fall;
-                        state <= S_SAMPLE;
-                    end
-
-                S_SAMPLE: begin
-                    if (!pair_good)
-                        stable <= 1'b0;
-                    if (timer == SAMPLES - 1)
-                        state <= S_RECORD;
-                end
-
-                S_RECORD: begin
-                    run_length <= next_length;
-                    run_pattern <= first_pair;
-                    state <= S_BEST;
-                end
-
-                S_BEST: begin
-                    if (longer)
-                        best_length <= run_length;
-                    timer <= 0;
-                    state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
-                end
-
-                S_CENTRE: begin
-                    eye_open <= best_length >= MIN_EYE;
-                    state <= S_CHOOSE;
-                end
-
-                S_STEP: begin
-                    move[FRAME] <= timer < 2;
-                    if (timer == 3) begin
-                        timer <= 0;
-                        tap <= tap + 1'b1;
-                        state <= S_SETTLE;
-                    end
-                end
-
-                // centre of the longest eye, plus the trim of each data lane
-                S_CHOOSE: begin
-                    timer <= 0;
-                    if (!eye_open) begin
-                        scan_failed <= 1'b1;
-                        state <= S_LOAD;
-                    end else begin
-                        frame_tap <= centre[6:0];
-                        eye_width <= best_length;
-                        state <= S_RELOAD;
-                    end
-                end
-
-                S_RELOAD: begin
-                    loadn <= 1'b0;
-                    if (timer == 3) begin
-                        timer <= 0;
-                        state <= S_PLACE;
-                    end
-                end
-
-                // One tap per four cycles. below is registered in the first cycle of a step and read
-                // after it, and all_placed a cycle later again.
-                S_PLACE: begin
-                    for (i = 0; i <= LANES; i = i + 1)
-                        if (below[i])
-                            move[i] <= timer[1:0] == 1 || timer[1:0] == 2;
-                    if (timer[1:0] == 2 && all_placed) begin
-                        timer <= 0;
-                        state <= S_LOCK;
-                    end
-                end
-
-                // word boundary from the frame pattern
-                S_LOCK:
-                    if (timer == SETTLE - 1) begin
-                        timer <= 0;
-                        if (pair == 2'b01) begin
-                            slip <= 1'b0;
-                            state <= S_RUN;
-                        end else if (pair == 2'b10) begin
-                            slip <= 1'b1;
-                            state <= S_RUN;
-                        end else begin
-                            scan_failed <= 1'b1;
-                            state <= S_LOAD;
-                        end
-                        bad_run <= 0;
-                    end
-
-                // frame check while running
-                S_RUN: begin
-                    if (!aligned)
-                        aligned_now <= 1'b1;
-                    aligned <= 1'b1;
-                    if (frame_even && !frame_odd)
-                        bad_run <= 0;
-                    else begin
-                        frame_bad <= 1'b1;
-                        bad_run <= bad_run + 1'b1;
-                    end
-                    if (realign || bad_run == LOSS_LIMIT - 1) begin
-                        timer <= 0;
-                        aligned <= 1'b0;
-                        state <= S_LOAD;
-                    end
-                end
-
-                default:
-                    state <= S_LOAD;
-            endcase
+            if (fault_seen)
+                direction_fault <= 1'b1;
         end
     end
 

@@ -24,44 +24,28 @@ module adc_capture #(
     input  wire                   chan_rst,
     input  wire                   rd_en,
     output wire [23:0]            rd_data,
-    output wire [4:0]             rd_level,
+    output wire                   rd_taken,
+    output wire [5:0]             rd_level,
     output wire                   aligned
 );
 
     wire       clk = adc_clk;
     wire [8:0] pins = {adc_frame, adc_d};
 
-    // Last stage of the capture reset, one copy for each part of the capture, placed next to it.
-    // The reset comes from its synchronizer in clock_reset, which may be placed far away, so only
-    // the asynchronous assertion crosses that distance and the release is timed from here. The
-    // release takes one cycle more. keep on each process stops Yosys from merging the copies.
-    reg align_rst = 1'b1;
-    reg word_rst = 1'b1;
-    reg cross_rst = 1'b1;
+    // The capture reset ends in a copy for each part of the capture, placed next to it. The
+    // reset comes from its synchronizer in clock_reset, which may be placed far away, so only
+    // the asynchronous assertion crosses that distance and the release is timed from here.
+    wire align_rst, status_rst, word_rst, receive_rst, send_rst, send_eye_rst;
 
-    (* keep *)
-    always @(posedge clk or posedge cap_rst)
-        if (cap_rst)
-            align_rst <= 1'b1;
-        else
-            align_rst <= 1'b0;
-
-    (* keep *)
-    always @(posedge clk or posedge cap_rst)
-        if (cap_rst)
-            word_rst <= 1'b1;
-        else
-            word_rst <= 1'b0;
-
-    (* keep *)
-    always @(posedge clk or posedge cap_rst)
-        if (cap_rst)
-            cross_rst <= 1'b1;
-        else
-            cross_rst <= 1'b0;
+    reset_copy align_reset (.clk(clk), .rst_in(cap_rst), .rst(align_rst));
+    reset_copy status_reset (.clk(clk), .rst_in(cap_rst), .rst(status_rst));
+    reset_copy word_reset (.clk(clk), .rst_in(cap_rst), .rst(word_rst));
+    reset_copy receive_reset (.clk(clk), .rst_in(cap_rst), .rst(receive_rst));
+    reset_copy send_reset (.clk(clk), .rst_in(cap_rst), .rst(send_rst));
+    reset_copy send_eye_reset (.clk(clk), .rst_in(cap_rst), .rst(send_eye_rst));
 
     // delay line and ddr register per lane, frame on lane 8
-    wire       loadn;
+    wire [8:0] loadn;
     wire [8:0] move;
     wire       direction;
     wire [8:0] delayed, cflag, q_rise, q_fall;
@@ -75,7 +59,7 @@ module adc_capture #(
                 .DEL_VALUE(0)
             ) delay (
                 .A(pins[lane]),
-                .LOADN(loadn),
+                .LOADN(loadn[lane]),
                 .MOVE(move[lane]),
                 .DIRECTION(direction),
                 .Z(delayed[lane]),
@@ -98,12 +82,12 @@ module adc_capture #(
 
     cdc_bus #(.WIDTH(8*TRIM_BITS)) trim_cross (
         .src_clk(sys_clk), .src_rst(sys_rst), .src_data(sys_trim), .src_idle(),
-        .dst_clk(clk), .dst_rst(cross_rst), .dst_data(trim), .dst_update()
+        .dst_clk(clk), .dst_rst(receive_rst), .dst_data(trim), .dst_update()
     );
 
     cdc_pulse realign_cross (
         .src_clk(sys_clk), .src_rst(sys_rst), .src_pulse(sys_realign),
-        .dst_clk(clk), .dst_rst(cross_rst), .dst_pulse(realign)
+        .dst_clk(clk), .dst_rst(receive_rst), .dst_pulse(realign)
     );
 
     // word boundary
@@ -118,8 +102,14 @@ module adc_capture #(
         cflag_seen <= cflag;
     end
 
-    wire [7:0] even = slip ? fall_before[7:0] : rise[7:0];
-    wire [7:0] odd = slip ? rise[7:0] : fall[7:0];
+    // The word packing takes its own copy of slip, which changes only as the aligner enters
+    // RUN, a cycle before aligned rises and the packing starts.
+    reg        slip_word;
+    wire [7:0] even = slip_word ? fall_before[7:0] : rise[7:0];
+    wire [7:0] odd = slip_word ? rise[7:0] : fall[7:0];
+
+    always @(posedge clk)
+        slip_word <= slip;
 
     // The frame lane reaches the aligner through one more register, because the aligner's
     // decisions sit further from the pins than the lanes. The scan and lock wait longer than this.
@@ -147,10 +137,10 @@ module adc_capture #(
     ) align (
         .clk(clk),
         .rst(align_rst),
+        .status_rst(status_rst),
         .frame_rise(frame_rise),
         .frame_fall(frame_fall),
-        .frame_even(slip ? frame_fall_before : frame_rise),
-        .frame_odd(slip ? frame_rise : frame_fall),
+        .frame_fall_before(frame_fall_before),
         .cflag(cflag_seen),
         .trim(trim),
         .realign(realign),
@@ -176,72 +166,82 @@ module adc_capture #(
     reg  [15:0] overflows;
     reg         refused;
     wire        full;
+    wire [16:0] overflows_next = overflows + 1'b1;
+
+    always @(posedge clk) begin
+        case (phase)
+            2'd0:
+                carry <= {odd[7:0], even[7:0]};
+            2'd1: begin
+                word <= {even[7:0], carry};
+                carry[7:0] <= odd[7:0];
+            end
+            default:
+                word <= {odd[7:0], even[7:0], carry[7:0]};
+        endcase
+    end
 
     always @(posedge clk or posedge word_rst) begin
         if (word_rst) begin
             phase <= 0;
-            carry <= 0;
             write <= 1'b0;
-            word <= 0;
             writing <= 1'b0;
             overflows <= 0;
             refused <= 1'b0;
         end else begin
-            write <= 1'b0;
             writing <= lane_aligned;
-            if (!lane_aligned) begin
-                phase <= 0;
-            end else begin
-                case (phase)
-                    2'd0: begin
-                        carry <= {odd[7:0], even[7:0]};
-                        phase <= 2'd1;
-                    end
-                    2'd1: begin
-                        word <= {even[7:0], carry};
-                        write <= 1'b1;
-                        carry[7:0] <= odd[7:0];
-                        phase <= 2'd2;
-                    end
-                    default: begin
-                        word <= {odd[7:0], even[7:0], carry[7:0]};
-                        write <= 1'b1;
-                        phase <= 2'd0;
-                    end
-                endcase
-            end
+            write <= lane_aligned && phase != 2'd0;
+            if (!lane_aligned || phase == 2'd2)
+                phase <= 2'd0;
+            else
+                phase <= phase + 1'b1;
             refused <= write && full;
-            if (refused)
-                overflows <= overflows + (overflows != 16'hffff);
+            if (refused && !overflows_next[16])
+                overflows <= overflows_next[15:0];
         end
     end
 
     // crossing to chan
     wire blocked, writing_chan;
 
-    async_fifo #(.WIDTH(24), .ABITS(4)) fifo (
-        .wclk(clk), .wrst(word_rst), .we(write), .wdata(word), .full(full), .wlevel(),
-        .rclk(chan_clk), .rrst(chan_rst), .re(rd_en), .rdata(rd_data), .empty(), .rlevel(rd_level),
-        .rblocked(blocked)
+    capture_fifo #(.WIDTH(24), .ABITS(5)) fifo (
+        .wclk(clk), .wrst(word_rst), .we(write), .wdata(word), .full(full),
+        .rclk(chan_clk), .rrst(chan_rst), .re(rd_en), .rdata(rd_data), .rtaken(rd_taken),
+        .rlevel(rd_level), .rblocked(blocked)
     );
 
     sync_bit #(.STAGES(2)) aligned_sync (.clk(chan_clk), .d(writing), .q(writing_chan));
 
-    // the reader sees a read refused by a blocked fifo only through aligned, which is
-    // therefore low in every cycle that the fifo is blocked
-    assign aligned = writing_chan & ~blocked;
+    // aligned leaves a register, so it is low in the cycle after every cycle in which the
+    // fifo is blocked
+    reg aligned_out;
 
-    // status to sys
-    wire [64:0] status = {direction_fault, scan_failures, align_count, overflows, frame_errors,
-                          eye_width, frame_tap, writing};
-    wire [64:0] status_sys;
+    always @(posedge chan_clk or posedge chan_rst)
+        if (chan_rst)
+            aligned_out <= 1'b0;
+        else
+            aligned_out <= writing_chan & ~blocked;
 
-    cdc_bus #(.WIDTH(65)) status_cross (
-        .src_clk(clk), .src_rst(cross_rst), .src_data(status), .src_idle(),
-        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_data(status_sys), .dst_update()
+    assign aligned = aligned_out;
+
+    // Status to sys, in two crossings of its own fields with a reset copy each, so that neither
+    // reset net reaches more than about 35 flip-flops. The two halves may be a few cycles apart.
+    wire [32:0] status_counts = {direction_fault, scan_failures, align_count, overflows};
+    wire [31:0] status_eye = {frame_errors, eye_width, frame_tap, writing};
+    wire [32:0] counts_sys;
+    wire [31:0] eye_sys;
+
+    cdc_bus #(.WIDTH(33)) counts_cross (
+        .src_clk(clk), .src_rst(send_rst), .src_data(status_counts), .src_idle(),
+        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_data(counts_sys), .dst_update()
     );
 
-    assign {sys_direction_fault, sys_scan_failures, sys_align_count, sys_overflows, sys_frame_errors,
-            sys_eye_width, sys_frame_tap, sys_aligned} = status_sys;
+    cdc_bus #(.WIDTH(32)) eye_cross (
+        .src_clk(clk), .src_rst(send_eye_rst), .src_data(status_eye), .src_idle(),
+        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_data(eye_sys), .dst_update()
+    );
+
+    assign {sys_direction_fault, sys_scan_failures, sys_align_count, sys_overflows} = counts_sys;
+    assign {sys_frame_errors, sys_eye_width, sys_frame_tap, sys_aligned} = eye_sys;
 
 endmodule

@@ -29,7 +29,17 @@ module timebase #(
 );
 
     wire clk = chan_clk;
-    wire rst = chan_rst;
+
+    // Local copies of both resets, one for each group of registers, so that no reset net
+    // spans the unit. The edge arithmetic (edge count, offsets, running difference) has no
+    // reset, because it is formed again in every cycle from registers that have one.
+    wire rst, value_rst, send_rst, sys_value_rst, sys_control_rst;
+
+    reset_copy control_reset (.clk(clk), .rst_in(chan_rst), .rst(rst));
+    reset_copy value_reset (.clk(clk), .rst_in(chan_rst), .rst(value_rst));
+    reset_copy send_reset (.clk(clk), .rst_in(chan_rst), .rst(send_rst));
+    reset_copy sys_value_reset (.clk(sys_clk), .rst_in(sys_rst), .rst(sys_value_rst));
+    reset_copy sys_control_reset (.clk(sys_clk), .rst_in(sys_rst), .rst(sys_control_rst));
 
     // pps edge in chan
     wire pps_sync;
@@ -49,7 +59,7 @@ module timebase #(
     wire arm;
 
     cdc_pulse arm_cross (
-        .src_clk(sys_clk), .src_rst(sys_rst), .src_pulse(sys_arm),
+        .src_clk(sys_clk), .src_rst(sys_control_rst), .src_pulse(sys_arm),
         .dst_clk(clk), .dst_rst(rst), .dst_pulse(arm)
     );
 
@@ -60,14 +70,23 @@ module timebase #(
     reg [STOP_BITS-1:0] idle;
     reg                 stopped;
 
+    // the joined words enter a register of their own, because chan_join is another unit
+    reg        word_seen;
+    reg [63:0] word_count;
+
+    always @(posedge clk)
+        word_count <= word_n;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
+            word_seen <= 1'b0;
             next_n <= 0;
             idle <= 0;
             stopped <= 1'b0;
         end else begin
-            if (word_valid) begin
-                next_n <= word_n + 64'd3;
+            word_seen <= word_valid;
+            if (word_seen) begin
+                next_n <= word_count + 64'd3;
                 idle <= 0;
                 stopped <= 1'b0;
             end else if (!stopped) begin
@@ -87,7 +106,9 @@ module timebase #(
     // edge pipeline, the rise being seen in cycle r and decided in r + 3
     reg         edge_taken, edge_wait, edge_check;
     reg  [63:0] edge_n, edge_offset;
-    reg         edge_in_window;
+    reg  [3:0]  upper_ones, upper_zeros;
+    reg  [15:0] edge_low;
+    reg         edge_negative, low_in_window;
     reg  [15:0] edge_saturated;
 
     // count against expected, for the late test
@@ -103,7 +124,14 @@ module timebase #(
     wire        edge_busy = edge_taken || edge_wait || edge_check;
     wire        edge_rise = pps_rise && !edge_busy;
 
-    wire        short = &edge_offset[63:15] || !(|edge_offset[63:15]);
+    // The offset is short when bits 63 to 15 are all equal. They are tested in four groups in
+    // r + 2, and the groups are gathered in r + 3, where the decision needs the window test.
+    wire        short = &upper_ones || &upper_zeros;
+    wire        edge_in_window = short && low_in_window;
+
+    // the counts saturate on the carry out of their own increment
+    wire [16:0] early_next = early_count + 1'b1;
+    wire [16:0] late_next = late_count + 1'b1;
 
     // decisions
     wire        decide_arm = edge_check && arm_pending;
@@ -114,27 +142,28 @@ module timebase #(
     wire        decide_late = armed && !arm_pending && !restore_pending && !stopped && !pps_rise &&
                               running_late && !moving;
 
+    always @(posedge clk) begin
+        if (edge_rise && !stopped)
+            edge_n <= next_n;
+        edge_offset <= edge_n - expected;
+        upper_ones <= {&edge_offset[63:52], &edge_offset[51:40], &edge_offset[39:28], &edge_offset[27:15]};
+        upper_zeros <= {~|edge_offset[63:52], ~|edge_offset[51:40], ~|edge_offset[39:28], ~|edge_offset[27:15]};
+        edge_low <= edge_offset[15:0];
+        edge_negative <= edge_offset[63];
+        low_in_window <= $signed(edge_offset[15:0]) >= -TOLERANCE && $signed(edge_offset[15:0]) <= TOLERANCE;
+        edge_saturated <= short ? edge_low : (edge_negative ? 16'h8000 : 16'h7fff);
+        running <= next_n - expected;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             armed <= 1'b0;
             arm_pending <= 1'b0;
             restore_pending <= 1'b0;
             restored <= 1'b0;
-            origin <= 0;
-            expected <= 0;
-            edges <= 0;
-            offset <= 0;
-            early_count <= 0;
-            late_count <= 0;
-            jump_count <= 0;
             edge_taken <= 1'b0;
             edge_wait <= 1'b0;
             edge_check <= 1'b0;
-            edge_n <= 0;
-            edge_offset <= 0;
-            edge_in_window <= 1'b0;
-            edge_saturated <= 0;
-            running <= 0;
             running_late <= 1'b0;
             do_arm <= 1'b0;
             do_restore <= 1'b0;
@@ -145,23 +174,15 @@ module timebase #(
             moving <= 1'b0;
             moved <= 1'b0;
             count_adjust <= 1'b0;
-            count_jump <= 0;
         end else begin
             // edge count and its offset from expected
             edge_taken <= edge_rise && !stopped;
             edge_wait <= edge_taken;
             edge_check <= edge_wait;
-            if (edge_rise && !stopped)
-                edge_n <= next_n;
-            edge_offset <= edge_n - expected;
-            edge_saturated <= short ? edge_offset[15:0] : (edge_offset[63] ? 16'h8000 : 16'h7fff);
-            edge_in_window <= short && $signed(edge_offset[15:0]) >= -TOLERANCE &&
-                              $signed(edge_offset[15:0]) <= TOLERANCE;
 
             // The late test reads a difference that trails expected by two cycles and a move by
             // one more, so running_late is cleared for three cycles after a move is decided. It is
             // also cleared while an edge is in the pipeline, which is checked first.
-            running <= next_n - expected;
             running_late <= !running[63] && (|running[62:4] || running[3:0] > TOLERANCE) &&
                             !moving && !moved && !(edge_rise && !stopped) && !edge_taken && !edge_wait;
             moved <= moving;
@@ -190,12 +211,28 @@ module timebase #(
             if (decide_restore)
                 restore_pending <= 1'b0;
 
-            // Actions, at most one per cycle. The arming is shown together with its origin. Neither
-            // expected nor the edge count has moved since the offset was taken.
             count_adjust <= do_restore;
             if (do_arm) begin
                 armed <= 1'b1;
                 restored <= 1'b0;
+            end
+        end
+    end
+
+    // Actions, at most one per cycle. The arming is shown together with its origin. Neither
+    // expected nor the edge count has moved since the offset was taken.
+    always @(posedge clk or posedge value_rst) begin
+        if (value_rst) begin
+            origin <= 0;
+            expected <= 0;
+            edges <= 0;
+            offset <= 0;
+            early_count <= 0;
+            late_count <= 0;
+            jump_count <= 0;
+            count_jump <= 0;
+        end else begin
+            if (do_arm) begin
                 origin <= edge_n;
                 expected <= edge_n + PPS_SAMPLES;
                 edges <= 0;
@@ -211,10 +248,10 @@ module timebase #(
             end
             if (do_window || do_early)
                 offset <= edge_saturated;
-            if (do_early)
-                early_count <= early_count + (early_count != 16'hffff);
-            if (do_late)
-                late_count <= late_count + (late_count != 16'hffff);
+            if (do_early && !early_next[16])
+                early_count <= early_next[15:0];
+            if (do_late && !late_next[16])
+                late_count <= late_next[15:0];
         end
     end
 
@@ -230,16 +267,16 @@ module timebase #(
     reg                    primed;
 
     cdc_bus #(.WIDTH(STATUS_BITS)) status_cross (
-        .src_clk(clk), .src_rst(rst), .src_data(status), .src_idle(),
-        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_data(status_sys), .dst_update(status_update)
+        .src_clk(clk), .src_rst(send_rst), .src_data(status), .src_idle(),
+        .dst_clk(sys_clk), .dst_rst(sys_value_rst), .dst_data(status_sys), .dst_update(status_update)
     );
 
     assign {sys_armed, sys_time_invalid, sys_stopped, sys_origin, sys_pps_edges, sys_pps_offset,
             sys_pps_early, sys_pps_late, sys_jump, sys_jump_count} = status_sys;
 
     // a jump is a step of one in its count, so a chan reset, which clears the count, makes none
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_control_rst)
+        if (sys_control_rst) begin
             jump_count_before <= 0;
             primed <= 1'b0;
             sys_jump_valid <= 1'b0;

@@ -143,7 +143,8 @@ module frb_top (
     // adc capture
     wire        a_rd_en, b_rd_en;
     wire [23:0] a_rd_data, b_rd_data;
-    wire [4:0]  a_rd_level, b_rd_level;
+    wire        a_rd_taken, b_rd_taken;
+    wire [5:0]  a_rd_level, b_rd_level;
     wire        a_aligned, b_aligned;
     wire        a_sys_aligned, b_sys_aligned;
 
@@ -168,6 +169,7 @@ module frb_top (
         .chan_rst(chan_rst_cap_a),
         .rd_en(a_rd_en),
         .rd_data(a_rd_data),
+        .rd_taken(a_rd_taken),
         .rd_level(a_rd_level),
         .aligned(a_aligned)
     );
@@ -193,6 +195,7 @@ module frb_top (
         .chan_rst(chan_rst_cap_b),
         .rd_en(b_rd_en),
         .rd_data(b_rd_data),
+        .rd_taken(b_rd_taken),
         .rd_level(b_rd_level),
         .aligned(b_aligned)
     );
@@ -216,10 +219,12 @@ module frb_top (
         .enable(coef_ready),
         .a_rd_en(a_rd_en),
         .a_rd_data(a_rd_data),
+        .a_rd_taken(a_rd_taken),
         .a_rd_level(a_rd_level),
         .a_aligned(a_aligned),
         .b_rd_en(b_rd_en),
         .b_rd_data(b_rd_data),
+        .b_rd_taken(b_rd_taken),
         .b_rd_level(b_rd_level),
         .b_aligned(b_aligned),
         .count_adjust(count_adjust),

@@ -4,11 +4,11 @@ module fir_dev (
 
     output wire        a_rd_en,
     input  wire [23:0] a_rd_data,
-    input  wire [4:0]  a_rd_level,
+    input  wire [5:0]  a_rd_level,
     input  wire        a_aligned,
     output wire        b_rd_en,
     input  wire [23:0] b_rd_data,
-    input  wire [4:0]  b_rd_level,
+    input  wire [5:0]  b_rd_level,
     input  wire        b_aligned,
     input  wire        count_adjust,
     input  wire [63:0] count_jump,
@@ -47,10 +47,32 @@ module fir_dev (
         .clk(clk), .rst(rst), .word_valid(word_valid), .word_branch(word_n[8:0]),
         .coef(coef), .ready(coef_ready));
 
+    // The fifo model reads when it sees the read enable and shows its level at once, as the
+    // capture fifo does behind its own registers. These are the capture's registers of the read
+    // enable, the taken flag and aligned.
+    wire join_a_rd_en, join_b_rd_en;
+    reg  read_a = 1'b0, read_b = 1'b0;
+    reg  taken_a = 1'b0, taken_b = 1'b0;
+    reg  aligned_a = 1'b0, aligned_b = 1'b0;
+
+    always @(posedge clk) begin
+        read_a <= join_a_rd_en && !rst;
+        read_b <= join_b_rd_en && !rst;
+        taken_a <= read_a && a_rd_level != 0;
+        taken_b <= read_b && b_rd_level != 0;
+        aligned_a <= a_aligned;
+        aligned_b <= b_aligned;
+    end
+
+    assign a_rd_en = read_a;
+    assign b_rd_en = read_b;
+
     chan_join joiner (
         .clk(clk), .rst(rst), .enable(coef_ready),
-        .a_rd_en(a_rd_en), .a_rd_data(a_rd_data), .a_rd_level(a_rd_level), .a_aligned(a_aligned),
-        .b_rd_en(b_rd_en), .b_rd_data(b_rd_data), .b_rd_level(b_rd_level), .b_aligned(b_aligned),
+        .a_rd_en(join_a_rd_en), .a_rd_data(a_rd_data), .a_rd_taken(taken_a), .a_rd_level(a_rd_level),
+        .a_aligned(aligned_a),
+        .b_rd_en(join_b_rd_en), .b_rd_data(b_rd_data), .b_rd_taken(taken_b), .b_rd_level(b_rd_level),
+        .b_aligned(aligned_b),
         .count_adjust(count_adjust), .count_jump(count_jump),
         .word_valid(word_valid), .word_a(word_a), .word_b(word_b),
         .present_a(present_a), .present_b(present_b), .word_n(word_n),

@@ -83,7 +83,8 @@ module capture_rates;
     // capture units and joining
     wire        rd_en [0:1];
     wire [23:0] rd_data [0:1];
-    wire [4:0]  rd_level [0:1];
+    wire        rd_taken [0:1];
+    wire [5:0]  rd_level [0:1];
     wire        aligned [0:1];
     wire        sys_aligned [0:1];
     wire [15:0] overflows [0:1];
@@ -99,7 +100,7 @@ module capture_rates;
                 .sys_aligned(sys_aligned[pol]), .sys_frame_tap(), .sys_eye_width(eye_width[pol]),
                 .sys_frame_errors(frame_errors[pol]), .sys_overflows(overflows[pol]), .sys_align_count(),
                 .sys_scan_failures(), .sys_direction_fault(),
-                .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(rd_en[pol]), .rd_data(rd_data[pol]),
+                .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(rd_en[pol]), .rd_data(rd_data[pol]), .rd_taken(rd_taken[pol]),
                 .rd_level(rd_level[pol]), .aligned(aligned[pol])
             );
         end
@@ -112,8 +113,8 @@ module capture_rates;
 
     chan_join joining (
         .clk(chan_clk), .rst(chan_rst), .enable(1'b1),
-        .a_rd_en(rd_en[0]), .a_rd_data(rd_data[0]), .a_rd_level(rd_level[0]), .a_aligned(aligned[0]),
-        .b_rd_en(rd_en[1]), .b_rd_data(rd_data[1]), .b_rd_level(rd_level[1]), .b_aligned(aligned[1]),
+        .a_rd_en(rd_en[0]), .a_rd_data(rd_data[0]), .a_rd_taken(rd_taken[0]), .a_rd_level(rd_level[0]), .a_aligned(aligned[0]),
+        .b_rd_en(rd_en[1]), .b_rd_data(rd_data[1]), .b_rd_taken(rd_taken[1]), .b_rd_level(rd_level[1]), .b_aligned(aligned[1]),
         .word_valid(word_valid), .word_a(word_a), .word_b(word_b), .present_a(present_a), .present_b(present_b),
         .word_n(word_n), .status_present(), .status_loss_a(loss_a), .status_loss_b(loss_b),
         .status_join_a(join_a), .status_join_b(join_b), .join_valid(), .join_pol(), .join_n(),
@@ -129,6 +130,7 @@ module capture_rates;
     longint   chan_cycles = 0;
     integer   level_min [0:1];
     integer   level_max [0:1];
+    integer   fill_max [0:1];
     longint   continuity_errors = 0;
     longint   absent_words = 0;
 
@@ -138,8 +140,18 @@ module capture_rates;
             words[i] = 0;
             level_min[i] = 99;
             level_max[i] = 0;
+            fill_max[i] = 0;
         end
     end
+
+    // the fill that the writer of each fifo sees, which must stay below its 32 words
+    always @(posedge adc_clk[0])
+        if (measuring && captures[0].capture.fifo.wlevel > fill_max[0])
+            fill_max[0] = captures[0].capture.fifo.wlevel;
+
+    always @(posedge adc_clk[1])
+        if (measuring && captures[1].capture.fifo.wlevel > fill_max[1])
+            fill_max[1] = captures[1].capture.fifo.wlevel;
 
     always @(posedge chan_clk) begin
         if (!chan_rst && word_valid) begin
@@ -256,13 +268,13 @@ module capture_rates;
             rate[i] = 3.0 * real'(words[i]) / seconds;
             difference = (sent_stop[i] - sent_start[i]) - 3 * words[i];
             report({"samples per second, polarization ", name}, rate[i], ">=", driven * (1.0 - 20.0e-6), "1/s");
-            // the FIFO holds 16 words and the capture pipeline a few samples more
+            // the FIFO runs at a few words and the capture pipeline holds a few samples more
             report({"samples sent less delivered, polarization ", name}, real'(difference < 0 ? -difference :
                    difference), "<=", 64.0, "");
             report({"FIFO overflows, polarization ", name}, real'(overflows[i]), "<=", 0.0, "");
             report({"frame errors, polarization ", name}, real'(frame_errors[i]), "<=", 0.0, "");
-            $display("capture_rates: polarization %s FIFO level %0d to %0d words, %0d samples sent, %0d delivered",
-                     name, level_min[i], level_max[i], sent_stop[i] - sent_start[i], 3 * words[i]);
+            $display("capture_rates: polarization %s FIFO level %0d to %0d words, writer's fill at most %0d, %0d samples sent, %0d delivered",
+                     name, level_min[i], level_max[i], fill_max[i], sent_stop[i] - sent_start[i], 3 * words[i]);
         end
         report("input bits per second, both polarizations", 8.0 * (rate[0] + rate[1]), ">=",
                16.0 * driven * (1.0 - 20.0e-6), "b/s");

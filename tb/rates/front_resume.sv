@@ -143,7 +143,8 @@ module front_resume;
     // capture
     wire        rd_en [0:1];
     wire [23:0] rd_data [0:1];
-    wire [4:0]  rd_level [0:1];
+    wire        rd_taken [0:1];
+    wire [5:0]  rd_level [0:1];
     wire        aligned [0:1];
     wire        sys_aligned [0:1];
     wire [7:0]  align_count [0:1];
@@ -161,7 +162,7 @@ module front_resume;
                 .sys_aligned(sys_aligned[pol]), .sys_frame_tap(), .sys_eye_width(), .sys_frame_errors(),
                 .sys_overflows(), .sys_align_count(align_count[pol]), .sys_scan_failures(),
                 .sys_direction_fault(), .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(rd_en[pol]),
-                .rd_data(rd_data[pol]), .rd_level(rd_level[pol]), .aligned(aligned[pol])
+                .rd_data(rd_data[pol]), .rd_taken(rd_taken[pol]), .rd_level(rd_level[pol]), .aligned(aligned[pol])
             );
         end
     endgenerate
@@ -176,8 +177,8 @@ module front_resume;
 
     chan_join joining (
         .clk(chan_clk), .rst(chan_rst), .enable(coef_ready),
-        .a_rd_en(rd_en[0]), .a_rd_data(rd_data[0]), .a_rd_level(rd_level[0]), .a_aligned(aligned[0]),
-        .b_rd_en(rd_en[1]), .b_rd_data(rd_data[1]), .b_rd_level(rd_level[1]), .b_aligned(aligned[1]),
+        .a_rd_en(rd_en[0]), .a_rd_data(rd_data[0]), .a_rd_taken(rd_taken[0]), .a_rd_level(rd_level[0]), .a_aligned(aligned[0]),
+        .b_rd_en(rd_en[1]), .b_rd_data(rd_data[1]), .b_rd_taken(rd_taken[1]), .b_rd_level(rd_level[1]), .b_aligned(aligned[1]),
         .count_adjust(1'b0), .count_jump(64'd0),
         .word_valid(word_valid), .word_a(word_a), .word_b(word_b), .present_a(present_a), .present_b(present_b),
         .word_n(word_n), .status_present(), .status_loss_a(loss_a), .status_loss_b(), .status_join_a(join_a),
@@ -512,9 +513,22 @@ module front_resume;
             fail($sformatf("round %0d: rescale factor %0d, expected about %.0f", round, norm_factor, expected));
     endtask
 
+    // the fill that the writer of each capture fifo sees, which must stay below its 32 words
+    integer fill_max [0:1] = '{0, 0};
+
+    always @(posedge adc_clk[0])
+        if (captures[0].capture.fifo.wlevel > fill_max[0])
+            fill_max[0] = captures[0].capture.fifo.wlevel;
+
+    always @(posedge adc_clk[1])
+        if (captures[1].capture.fifo.wlevel > fill_max[1])
+            fill_max[1] = captures[1].capture.fifo.wlevel;
+
     task automatic finish_run();
         $display("front_resume: %.3f ms simulated, %0d of %0d rounds resumed, losses of A %0d, joins of A %0d",
                  $realtime * 1.0e-9, resumed, rounds, loss_a, join_a);
+        $display("front_resume: writer's fill of the capture fifos at most %0d and %0d words", fill_max[0],
+                 fill_max[1]);
         if (resumed != rounds || resumed == 0)
             fail("not every round resumed, no resume figure");
         else

@@ -60,12 +60,13 @@ module io_pnr_top (
         .frequency_update(frequency_update)
     );
 
-    // both captures, read the way chan_join reads them
+    // both captures and the join
     wire [23:0] data_a, data_b;
-    wire [4:0]  level_a, level_b;
+    wire [5:0]  level_a, level_b;
+    wire        taken_a, taken_b;
     wire        aligned_a, aligned_b;
     wire [64:0] status_a, status_b;
-    reg         read_a, read_b;
+    wire        read_a, read_b;
 
     adc_capture capture_a (
         .adc_clk(adc_a_clk), .adc_d(adc_a_d), .adc_frame(adc_a_frame), .cap_rst(cap_a_rst),
@@ -74,7 +75,7 @@ module io_pnr_top (
         .sys_frame_errors(status_a[31:16]), .sys_overflows(status_a[47:32]),
         .sys_align_count(status_a[55:48]), .sys_scan_failures(status_a[63:56]),
         .sys_direction_fault(status_a[64]),
-        .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(read_a), .rd_data(data_a),
+        .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(read_a), .rd_data(data_a), .rd_taken(taken_a),
         .rd_level(level_a), .aligned(aligned_a)
     );
 
@@ -85,23 +86,31 @@ module io_pnr_top (
         .sys_frame_errors(status_b[31:16]), .sys_overflows(status_b[47:32]),
         .sys_align_count(status_b[55:48]), .sys_scan_failures(status_b[63:56]),
         .sys_direction_fault(status_b[64]),
-        .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(read_b), .rd_data(data_b),
+        .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(read_b), .rd_data(data_b), .rd_taken(taken_b),
         .rd_level(level_b), .aligned(aligned_b)
     );
 
-    reg  [63:0] count;
-    reg         word_valid;
-    reg  [23:0] words;
+    wire        word_valid, present_a, present_b, join_valid;
+    wire [23:0] word_a, word_b;
+    wire [63:0] count, join_n;
+    wire [1:0]  present, join_pol;
+    wire [63:0] join_status;
     wire        count_adjust;
     wire [63:0] count_jump;
 
-    always @(posedge chan_clk) begin
-        read_a <= level_a != 0;
-        read_b <= level_b != 0;
-        word_valid <= read_a && read_b;
-        count <= count + (word_valid ? 64'd3 : 64'd0) + (count_adjust ? count_jump : 64'd0);
-        words <= words ^ data_a ^ data_b;
-    end
+    chan_join joining (
+        .clk(chan_clk), .rst(chan_rst), .enable(1'b1),
+        .a_rd_en(read_a), .a_rd_data(data_a), .a_rd_taken(taken_a), .a_rd_level(level_a),
+        .a_aligned(aligned_a),
+        .b_rd_en(read_b), .b_rd_data(data_b), .b_rd_taken(taken_b), .b_rd_level(level_b),
+        .b_aligned(aligned_b),
+        .count_adjust(count_adjust), .count_jump(count_jump),
+        .word_valid(word_valid), .word_a(word_a), .word_b(word_b), .present_a(present_a),
+        .present_b(present_b), .word_n(count), .status_present(present),
+        .status_loss_a(join_status[15:0]), .status_loss_b(join_status[31:16]),
+        .status_join_a(join_status[47:32]), .status_join_b(join_status[63:48]),
+        .join_valid(join_valid), .join_pol(join_pol), .join_n(join_n)
+    );
 
     // time base
     wire        armed, time_invalid, stopped, jump_valid;
@@ -122,8 +131,9 @@ module io_pnr_top (
     wire [419:0] results = {status_a, status_b, origin, jump, edges, offset, early, late,
                             armed, time_invalid, stopped, jump_valid, frequency_khz, lost,
                             lost_event, frequency_update, pll_locked, 16'd0};
-    wire [79:0]  chan_results = {words, count_jump[63:24] ^ count_jump[39:0], count_adjust,
-                                 aligned_a, aligned_b, 13'd0};
+    wire [179:0] chan_results = {word_a ^ word_b, count_jump[63:24] ^ count_jump[39:0], count_adjust,
+                                 word_valid, present_a, present_b, join_valid, join_pol, present,
+                                 join_status, join_n[63:32] ^ join_n[31:0] ^ count[31:0], 11'd0};
     reg  [19:0]  fold_sys, fold_chan;
     reg  [19:0]  folded, chan_folded;
     reg  [7:0]   received;
@@ -134,7 +144,7 @@ module io_pnr_top (
         for (k = 0; k < 21; k = k + 1)
             fold_sys = fold_sys ^ results[k*20 +: 20];
         fold_chan = 20'd0;
-        for (k = 0; k < 4; k = k + 1)
+        for (k = 0; k < 9; k = k + 1)
             fold_chan = fold_chan ^ chan_results[k*20 +: 20];
     end
 

@@ -70,9 +70,10 @@ module tb_adc_capture;
     reg chan_rst = 1'b1;
     reg sys_realign = 1'b0;
 
-    wire        rd_en;
+    reg         rd_en = 1'b0;
     wire [23:0] rd_data;
-    wire [4:0]  rd_level;
+    wire        rd_taken;
+    wire [5:0]  rd_level;
     wire        aligned;
     wire        sys_aligned;
     wire [6:0]  sys_frame_tap;
@@ -104,21 +105,29 @@ module tb_adc_capture;
         .chan_rst(chan_rst),
         .rd_en(rd_en),
         .rd_data(rd_data),
+        .rd_taken(rd_taken),
         .rd_level(rd_level),
         .aligned(aligned)
     );
 
-    // reader in chan, draining while unaligned and then taking a word whenever two are held
-    reg        taken = 1'b0;
-    reg        taken_aligned = 1'b0;
+    // Reader in chan, draining while unaligned and then taking a word whenever two are held.
+    // A read takes effect a cycle after rd_en, so the level does not show the reads of the
+    // last two cycles yet.
+    reg        read_before = 1'b0;
     reg        have_last = 1'b0;
     reg        expect_even = 1'b0;
     reg  [7:0] last_sample;
+    integer    held;
     integer    words = 0;
     integer    errors = 0;
     integer    even_checks = 0;
+    integer    refused = 0;
 
-    assign rd_en = aligned ? rd_level >= 2 : rd_level != 0;
+    always @(posedge chan_clk) begin
+        held = rd_level - rd_en - read_before;
+        read_before <= rd_en;
+        rd_en <= aligned ? held >= 2 : held > 0;
+    end
 
     task check_sample(input [7:0] value);
         begin
@@ -132,16 +141,25 @@ module tb_adc_capture;
         end
     endtask
 
+    // rd_taken and rd_data belong to the read two cycles back, aligned to the cycle of that read
+    reg taken_due = 1'b0, read_due = 1'b0;
+
     always @(posedge chan_clk) begin
-        taken <= rd_en && !chan_rst;
-        taken_aligned <= aligned;
+        read_due <= rd_en;
+        taken_due <= read_due && !chan_rst;
+        // a read refused by a fifo that is not blocked means the reader miscounted the words held
+        if (taken_due && !rd_taken && !dut.fifo.rblocked) begin
+            if (errors < 10)
+                $display("ERROR read refused by an empty fifo at %0t ps", $time);
+            refused = refused + 1;
+        end
         // only a new alignment of the capture restarts the words on an even sample; after a chan
         // reset the stream goes on wherever the fifo takes it up again
-        if (!taken_aligned && !dut.writing)
+        if (!aligned && !dut.writing)
             expect_even = 1'b1;
-        if (!taken_aligned || chan_rst)
+        if (!aligned || chan_rst)
             have_last = 1'b0;
-        if (taken && taken_aligned) begin
+        if (rd_taken && aligned) begin
             if (expect_even) begin
                 even_checks = even_checks + 1;
                 if (rd_data[0]) begin
@@ -157,17 +175,18 @@ module tb_adc_capture;
         end
     end
 
-    // a reader learns of a read refused by a blocked fifo only through aligned
+    // a reader learns of a read refused by a blocked fifo only through aligned, a cycle later
     integer blocked_cycles = 0;
+    reg     blocked_before = 1'b0;
 
     always @(posedge chan_clk) begin
-        if (dut.fifo.rblocked) begin
+        blocked_before <= dut.fifo.rblocked;
+        if (dut.fifo.rblocked)
             blocked_cycles = blocked_cycles + 1;
-            if (aligned) begin
-                if (errors < 10)
-                    $display("ERROR aligned high while the fifo is blocked");
-                errors = errors + 1;
-            end
+        if (blocked_before && aligned) begin
+            if (errors < 10)
+                $display("ERROR aligned high in the cycle after the fifo was blocked");
+            errors = errors + 1;
         end
     end
 
@@ -319,6 +338,10 @@ module tb_adc_capture;
             $display("note: %0d frame errors counted", sys_frame_errors);
         if (even_checks != 3) begin
             $display("ERROR %0d alignments had their first sample checked, expected 3", even_checks);
+            errors = errors + 1;
+        end
+        if (refused != 0) begin
+            $display("ERROR %0d reads refused by an empty fifo", refused);
             errors = errors + 1;
         end
         if (blocked_cycles == 0) begin

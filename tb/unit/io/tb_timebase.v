@@ -29,10 +29,10 @@ module tb_timebase;
             true_n <= true_n + 3;
             if (words_on) begin
                 word_valid <= 1'b1;
-                word_n <= word_n + 3 + (count_adjust ? count_jump : 64'd0);
+                word_n <= word_n + 3 + (count_adjust === 1'b1 ? count_jump : 64'd0);
             end
         end
-        if (count_adjust && !(slot != 35 && words_on))
+        if (count_adjust === 1'b1 && !(slot != 35 && words_on))
             word_n <= word_n + count_jump;
     end
 
