@@ -56,8 +56,11 @@ on its run registers are prepared during the samples of each tap, so every state
 from flip-flops through at most two LUTs. Each lane copies the eye centre and forms its own
 target (centre plus trim, clamped) in three free-running stages while the lines are held at
 tap 0, and each lane has its own registered ``LOADN`` and load and step strobes
-(``pipe_copy``), so the lanes share no net but the all-placed test. The cycle counts of the
-table do not depend on this structure.
+(``pipe_copy``), so the lanes share no net but the all-placed test. ``LOADN`` reaches the
+lines two cycles after the state that sets it, so ``LOADN`` rises in the third cycle of the
+first placing step, and each step moves its lines in its last cycle and the first cycle of
+the next step, after the release. The cycle counts of the table do not depend on this
+structure.
 
 ADC interface budget
 ~~~~~~~~~~~~~~~~~~~~

@@ -18,13 +18,18 @@ module clock_monitor #(
     localparam LOST_BITS = $clog2(LOST_CYCLES + 1);
     localparam PRESENT_BITS = $clog2(PRESENT_EDGES + 1);
 
+    // a local copy of the reset for the gate and one for each watched clock
+    wire gate_rst;
+
+    reset_copy gate_reset (.clk(clk), .rst_in(rst), .rst(gate_rst));
+
     // gate of exactly GATE_CYCLES sys cycles, 1 ms at 125 MHz. gate_end is registered a
     // count early because it enables every frequency register of the monitor.
     reg [GATE_BITS-1:0] gate;
     reg                 gate_end;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge gate_rst)
+        if (gate_rst) begin
             gate <= 0;
             gate_end <= 1'b0;
         end else begin
@@ -42,8 +47,11 @@ module clock_monitor #(
             always @(posedge watched[c])
                 divider <= divider + 1'b1;
 
+            wire clock_rst;
             wire toggle;
             reg  toggle_before;
+
+            reset_copy clock_reset (.clk(clk), .rst_in(rst), .rst(clock_rst));
             sync_bit #(.STAGES(2)) sync (.clk(clk), .d(divider[2]), .q(toggle));
 
             wire edge_seen = toggle != toggle_before;
@@ -59,8 +67,8 @@ module clock_monitor #(
             assign lost_event[c] = gone_event;
             assign frequency_khz[c*18 +: 18] = khz;
 
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
+            always @(posedge clk or posedge clock_rst) begin
+                if (clock_rst) begin
                     toggle_before <= 1'b0;
                     edges <= 0;
                     silent <= 0;
@@ -101,8 +109,8 @@ module clock_monitor #(
         end
     endgenerate
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge gate_rst)
+        if (gate_rst)
             frequency_update <= 1'b0;
         else
             frequency_update <= gate_end;

@@ -35,7 +35,7 @@ uint32_t adc_word(int pol, uint64_t word) {
     return value;
 }
 
-// Read side of one capture FIFO, 16 words. A word is formed every 36/35 cycles from a
+// Read side of one capture FIFO, 32 words. A word is formed every 36/35 cycles from a
 // free-running ADC; it becomes visible to the reader two or three cycles after it is
 // written, as through the Gray pointer synchronizer.
 struct CaptureFifo {
@@ -58,7 +58,7 @@ struct CaptureFifo {
         }
         while (offset + double(next_word) * 36.0 / 35.0 <= double(cycle)) {
             if (writing) {
-                if (visible.size() + pending.size() < 16) {
+                if (visible.size() + pending.size() < 32) {
                     last_visible_at = std::max(last_visible_at, cycle + 2 + (rng() & 1));
                     pending.push_back({last_visible_at, next_word});
                 } else {
@@ -160,8 +160,8 @@ int main(int argc, char** argv) {
         top->rst = reset;
         top->a_rd_data = read_data[0];
         top->b_rd_data = read_data[1];
-        top->a_rd_level = std::min(fifo[0].level(), 31u);
-        top->b_rd_level = std::min(fifo[1].level(), 31u);
+        top->a_rd_level = std::min(fifo[0].level(), 63u);
+        top->b_rd_level = std::min(fifo[1].level(), 63u);
         top->a_aligned = fifo[0].aligned;
         top->b_aligned = fifo[1].aligned;
         top->clk = 0;
@@ -174,8 +174,9 @@ int main(int argc, char** argv) {
             int64_t index = -1;
             if (read_en[p] && !reset) {
                 if (fifo[p].visible.empty()) {
-                    // reads issued before the join sees aligned fall are refused by a fifo in reset
-                    if (cycle - fifo[p].reset_at > 1) fail(cycle, "read from an empty FIFO");
+                    // reads issued before the join sees aligned fall are refused by a fifo in
+                    // reset, up to three cycles after it
+                    if (cycle - fifo[p].reset_at > 3) fail(cycle, "read from an empty FIFO");
                 } else {
                     read_word[p] = fifo[p].visible.front();
                     read_data[p] = adc_word(p, read_word[p]);
@@ -244,10 +245,11 @@ int main(int argc, char** argv) {
             started = true;
             expect_n = n + 3;
             for (int p = 0; p < 2; ++p) {
-                // the word read in the previous cycle
+                // the word read two cycles before, which passes the data registers of the
+                // capture and of the join
                 int64_t index = -1;
                 for (auto& e : popped[p])
-                    if (e.first + 1 == cycle) index = e.second;
+                    if (e.first + 2 == cycle) index = e.second;
                 if (present[p]) {
                     ++present_words[p];
                     if (index <= -2) {
