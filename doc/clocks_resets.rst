@@ -156,8 +156,8 @@ the level register, about 4 words) and the reads that have not yet reached the w
 takes effect, more than a FIFO of 16 words holds. With 16 words and the full test below, the
 clock-stop scenario of ``top-modes`` refused two words of polarization B at a fill of 15, and
 the joined stream then differed from the model. The FIFO holds 32 words, and its write side refuses a word
-when the fill of the cycle before was 31 or more. The fills measured in the rate runs are in
-*Rate runs*, section "Capture".
+when the fill of the cycle before was 31 or more. In the capture rate runs at +100 and
+−100 ppm the join saw levels of 4 to 6 words and the writer a fill of at most 11 words.
 
 ADC clocks
 ~~~~~~~~~~
@@ -263,9 +263,9 @@ cycle r.
    * - r + 1
      - edge count minus expected count registered
    * - r + 2
-     - difference reduced to the window test and a 16-bit offset
+     - bits 63 to 15 of the difference tested in four groups, bits 15 to 0 against the window
    * - r + 3
-     - edge decided (arm, restore, in window or early)
+     - groups gathered, edge decided (arm, restore, in window or early), 16-bit offset formed
    * - r + 4
      - status, origin and expected count updated
    * - r + 5
@@ -553,12 +553,13 @@ flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its
 
 ``chan_join`` and ``timebase`` split their copies again, with a ``reset_copy`` for each
 group of their registers (control, status counts, the values of the time base, the sending
-and receiving sides of its crossing), so no reset net of theirs reaches more than about 100
-flip-flops but the two ``cdc_bus`` registers of the time base status (262 and 263). These
-two units leave reset two cycles after the other units of their domain. Nothing passes
-between them and the captures or the FIRs while they are in reset, because every stream
-they drive is held idle and every stream into them is taken through a register that they
-clear.
+and receiving sides of its crossing), and ``clock_monitor`` has one for its gate and one for
+each watched clock. No reset net of these units reaches more than about 100 flip-flops but
+the two ``cdc_bus`` registers of the time base status (262 and 263). ``chan_join`` and
+``timebase`` leave reset two cycles after the other units of their domain. Nothing passes
+between them and the captures or the FIRs meanwhile, because every stream that they drive
+is idle in reset and the valid, level and flag inputs of every stream into them enter
+registers that they clear.
 
 The units thus see each reset two ``sys`` or ``chan`` cycles longer than the root. A
 register-requested ``sys`` reset lasts 21 ``sys`` cycles at the units, against the 19 of the

@@ -3,7 +3,8 @@ Design review
 
 The architecture was reviewed before any design work by reviewers who had no part in it and
 saw only the requirements and the plan. A second set of cases (S) came from a later reading
-of the plan, and a third (L) from faults found later in the flow and the rate runs. Each finding below is covered by the named test or run. The status column says
+of the plan, a third (L) from faults found later in the flow and the rate runs, and a fourth
+(F) from the review of the flow control between units. Each finding below is covered by the named test or run. The status column says
 whether that test exists and passes at the commit named in the README.
 
 .. list-table::
@@ -179,4 +180,17 @@ whether that test exists and passes at the commit named in the README.
        the rate run counts reads where they leave the controller.
      - ``sram-dev`` (fails with the pacer forced open), ``make rates`` (7,000 in the
        busiest 10,000 clocks)
+     - passes
+   * - F4
+     - With the read enable entering the capture FIFO through a register and the level
+       leaving one, the level seen by ``chan_join`` lacks four reads, not two. A FIFO holding
+       one word with no writes is read twice, the second read is refused, and the join
+       counts the stale data again as a word.
+     - serious
+     - The join takes four reads off the level (three in the cycle before the decision, one
+       picked in it), and a word counts only with the registered taken flag that the capture
+       returns with its data.
+     - ``io-capture-time`` (both ADCs 200 ppm slow, so the FIFOs run nearly empty, each
+       polarization checked word by word across a capture reset and a chan reset),
+       ``io-capture`` (a read refused by a FIFO that is not blocked fails), ``fir-dev``
      - passes

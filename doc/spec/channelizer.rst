@@ -70,8 +70,8 @@ polarizations are present they are read by the same strobes, so the difference o
 held moves only with the write phases of the two captures. Over the 16 rejoins of the resume
 rate run the rejoined polarization held 1 to 4 words more than the other, which leaves at
 least 4 words to the 8-word loss test. That figure came from a monitor of the words held
-that is not part of the committed testbench. The capture rate runs at 0 and ±100 ppm showed
-levels of 2 to 4 words with both polarizations present.
+that is not part of the committed testbench. The capture rate runs at ±100 ppm showed
+levels of 4 to 6 words with both polarizations present.
 
 ``count_adjust`` and ``count_jump`` are registered on entry. No word is taken in the cycle in
 which the registered ``count_adjust`` is high, and ``count_jump`` is added to the count after

@@ -209,11 +209,17 @@ of the edge. The input register, the synchronizer and the edge detection add thr
   the count until the next arming. A ``chan`` reset clears the arming.
 
 The ``io-capture-time`` testbench runs both captures, ``chan_join`` and the time base with
-the PPS tied to the ADC sample index and ``PPS_SAMPLES`` of the reduced configuration. Over
-six seconds the offsets stay between −3 and +1 samples, so the level of the capture FIFOs
-leaves room in the ±6 window. With the PPS period 9 samples off the same testbench fails.
-Both ADCs run exactly at 156.25 MHz there, and a drift of the ADC reference against the
-PPS was not simulated.
+the PPS tied to the ADC sample index and ``PPS_SAMPLES`` of the reduced configuration. Both
+ADCs run 200 ppm slow against ``chan``, so the capture FIFOs run nearly empty. Over six
+seconds the offsets stay between −2 and 0 samples, so the level of the capture FIFOs leaves
+room in the ±6 window. With the PPS period 9 samples off the same testbench fails. It then
+stops the clock of ADC A, so that FIFO runs dry while the join reads it, resets capture A
+2 µs later as the clock monitor would and lets it realign, then resets capture A again and
+later ``chan`` while the join reads on. Every word of each polarization is checked against
+the one before it, so a word read twice or skipped fails the test. It failed on a copy of
+``chan_join`` that took only two reads off the level and counted a word without its taken
+flag (a word of A repeated twice as the FIFO ran dry). A drift of the ADC reference against
+the PPS was not simulated.
 
 The same testbench shows that the two words of one strobe do not hold the same samples.
 Each capture starts writing when its own alignment ends, so polarization A led B by four

@@ -115,7 +115,7 @@ end of the run (``+ms``, 100 ms in ``make rates``). The cases are 0, +100 and âˆ
    * - input bits per second, both polarizations
      - at least 16 times the driven rate less 20 ppm, 5 Gb/s at 0 ppm
    * - samples sent less samples delivered
-     - at most 64 (the FIFO holds 48 samples and the capture pipeline a few more)
+     - at most 64 (the FIFO runs at a few words and the capture pipeline holds a few samples)
    * - FIFO overflows, frame errors, polarization losses, absent words, code breaks
      - none
    * - word strobe duty

@@ -25,9 +25,16 @@ module tb_capture_time;
     reg [63:0] sample_index = 0;
     reg        pps = 1'b0;
 
+    // clock A can be stopped, at its low level
+    reg a_running = 1'b1;
+
     initial begin
         #1100;
-        forever #(bit_ps) adc_a_clk = ~adc_a_clk;
+        forever begin
+            #(bit_ps);
+            if (a_running || adc_a_clk)
+                adc_a_clk = ~adc_a_clk;
+        end
     end
 
     initial begin
@@ -195,7 +202,18 @@ module tb_capture_time;
             errors = errors + 1;
         end
 
-        // a capture reset and a chan reset in mid-traffic, with the join reading on
+        // Clock A stopped, so its fifo runs dry while the join reads it. The capture is reset
+        // 2 us later, as the clock monitor would do, and restarts with its clock. Then a
+        // capture reset and a chan reset in mid-traffic, with the join reading on.
+        @(negedge adc_a_clk) a_running = 1'b0;
+        #2000000;
+        cap_a_rst = 1'b1;
+        #200000;
+        a_running = 1'b1;
+        @(negedge adc_a_clk) cap_a_rst = 1'b0;
+        wait (joining.in_a && present_a && present_b);
+        $display("polarization A rejoined after its clock stopped at %0t ps", $time);
+        #20000000;
         @(negedge adc_a_clk) cap_a_rst = 1'b1;
         #200000;
         @(negedge adc_a_clk) cap_a_rst = 1'b0;

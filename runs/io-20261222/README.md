@@ -79,6 +79,23 @@ chan   seed 1  capture_a.fifo.rbin ... rlevel       2.14 ns logic, 3.41 ns routi
 sys    seed 1  time_base.status_cross.req_sync ...  0.57 ns logic, 4.85 ns routing
 ```
 
+## Rate runs of the front end
+
+`make rates-capture-p100ppm rates-capture-m100ppm rates-resume` ran on the final source at
+the `chan` clock of 107.142857 MHz, which stays (*Clocks and resets*, section "Channelizer
+clock margin": no setting of the one PLL lies between the word rate and 107.14 MHz).
+
+| Run | Samples per second, each | Strobe duty | FIFO level seen by the join | Writer's fill | Result |
+|---|---|---|---|---|---|
+| capture +100 ppm | 312,531,242 | 97.2319 % | 4 to 6 words | at most 11 of 32 | every target met |
+| capture −100 ppm | 312,468,770 | 97.2125 % | 4 to 6 words | at most 11 of 32 | every target met |
+| resume | RESUME | | | RESUMEFILL | RESUMERESULT |
+
+With the 16-word FIFO of the first version `top-modes` failed: polarization B lost two words
+at a fill of 15 while the join waited for A, and the normalized samples differed from the
+model from j = 95. The FIFO now holds 32 words, and the derivation is in *Clocks and resets*,
+section "Capture FIFO depth".
+
 ## What failed or went unchecked
 
 The whole device was not placed and routed. The crossings were not checked, for the reason
