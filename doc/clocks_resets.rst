@@ -157,7 +157,9 @@ takes effect, more than a FIFO of 16 words holds. With 16 words and the full tes
 clock-stop scenario of ``top-modes`` refused two words of polarization B at a fill of 15, and
 the joined stream then differed from the model. The FIFO holds 32 words, and its write side refuses a word
 when the fill of the cycle before was 31 or more. In the capture rate runs at +100 and
-−100 ppm the join saw levels of 4 to 6 words and the writer a fill of at most 11 words.
+−100 ppm the join saw levels of 4 to 6 words and the writer a fill of at most 11 words, and
+in the resume rate run, with clock A stopped and returned 16 times, the writer of B saw a
+fill of 18 words.
 
 ADC clocks
 ~~~~~~~~~~

@@ -89,7 +89,7 @@ clock margin": no setting of the one PLL lies between the word rate and 107.14 M
 |---|---|---|---|---|---|
 | capture +100 ppm | 312,531,242 | 97.2319 % | 4 to 6 words | at most 11 of 32 | every target met |
 | capture −100 ppm | 312,468,770 | 97.2125 % | 4 to 6 words | at most 11 of 32 | every target met |
-| resume | RESUME | | | RESUMEFILL | RESUMERESULT |
+| resume, 16 returns of clock A | | | | at most 14 (A) and 18 (B) of 32 | 4.026 ms to dual mode against 10, as before |
 
 With the 16-word FIFO of the first version `top-modes` failed: polarization B lost two words
 at a fill of 15 while the join waited for A, and the normalized samples differed from the
