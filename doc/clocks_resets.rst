@@ -107,7 +107,7 @@ Each capture FIFO delivers words of three samples at 312.5 MS/s / 3 = 104.1667 M
 ``chan_join`` can take a word in every ``chan`` cycle, and the only cycles that can take
 none are the cycle of a count adjust and the cycle of a gap word, two for each count restore
 and one for each loss of the last polarization, a few in a second at most. The ``chan``
-clock therefore needs no more than the word rate times (1 + Δ), where Δ is the largest
+clock therefore needs only to exceed the word rate times (1 + Δ), where Δ is the largest
 offset of the ADC reference from the board oscillator. Neither part is named, and Δ is taken
 as 100 ppm (assumed), the offset of the capture rate runs, so the ``chan`` clock must be at
 least 104.1771 MHz.
@@ -153,10 +153,11 @@ normalization*, section "Polarization joining"). That count is low by the reads 
 four cycles, the writes that have not yet reached the read side (two synchronizer stages and
 the level register, about 4 words) and the reads that have not yet reached the write side
 (about 2 words). The writer can therefore see 8 + 4 + 4 + 2 = 18 words before the loss
-takes effect, more than a FIFO of 16 words holds. With 16 words and the full test below, the
-clock-stop scenario of ``top-modes`` refused two words of polarization B at a fill of 15, and
-the joined stream then differed from the model. The FIFO holds 32 words, and its write side refuses a word
-when the fill of the cycle before was 31 or more. In the capture rate runs at +100 and
+takes effect, more than a FIFO of 16 words holds. With 16 words, the clock-stop scenario of
+``top-modes`` refused two words of polarization B at a fill of 15, and the joined stream then
+differed from the model. The FIFO therefore holds 32 words. Its write side refuses a word
+when the fill of the cycle before was 31 or more, because that test is registered and one
+write may have followed it. In the capture rate runs at +100 and
 −100 ppm the join saw levels of 4 to 6 words and the writer a fill of at most 11 words, and
 in the resume rate run, with clock A stopped and returned 16 times, the writer of B saw a
 fill of 18 words.
@@ -553,22 +554,22 @@ period. With the copies the root drives 14 or 11 flip-flops, and each copy drive
 flip-flops of one unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its registers
 ``keep``, because Yosys would otherwise merge the identical copies back into one register.
 
-``chan_join`` and ``timebase`` split their copies again, with a ``reset_copy`` for each
-group of their registers (control, status counts, the values of the time base, the sending
-and receiving sides of its crossing), and ``clock_monitor`` has one for its gate and one for
-each watched clock. No reset net of these units reaches more than about 100 flip-flops but
-the two ``cdc_bus`` registers of the time base status (262 and 263). ``chan_join`` and
-``timebase`` leave reset two cycles after the other units of their domain. Nothing passes
-between them and the captures or the FIRs meanwhile, because every stream that they drive
-is idle in reset and the valid, level and flag inputs of every stream into them enter
-registers that they clear.
-
 The units thus see each reset two ``sys`` or ``chan`` cycles longer than the root. A
 register-requested ``sys`` reset lasts 21 ``sys`` cycles at the units, against the 19 of the
 table above, and every unit leaves a ``sys`` or ``chan`` reset five cycles of its clock
 after the sources drop. A crossing takes the reset of its other side through a synchronizer,
 so a lag of two cycles on each side changes nothing that the crossing relies on. The
 ``eth_rx`` reset is not copied, because it drives only the logic of one small unit.
+
+``chan_join`` and ``timebase`` split their copies again, with a ``reset_copy`` for each
+group of their registers (control, status counts, the values of the time base, the sending
+and receiving sides of its crossing), and ``clock_monitor`` has one for its gate and one for
+each watched clock. No reset net of these units reaches more than about 100 flip-flops but
+the two ``cdc_bus`` registers of the time base status (262 and 263). ``chan_join`` and
+``timebase`` leave reset seven cycles after the sources drop, two after the other units of
+their domain. Nothing passes between them and the captures or the FIRs meanwhile, because
+every stream that they drive is idle in reset and the valid, level and flag inputs of every
+stream into them enter registers that they clear.
 
 The ``cap_a`` and ``cap_b`` resets end inside ``adc_capture``, in six ``reset_copy``
 chains on the ADC clock that the reset from ``clock_reset`` sets asynchronously. Each drives

@@ -28,10 +28,11 @@ and nothing it produces is committed.
    * - ``make synth-check``
      - synthesis, the pin check and ``nextpnr --pack-only`` in ``build/flow/check``, for CI
    * - ``make io-pnr``
-     - ``flow/io_pnr.sh``: the io units alone behind the real ports (``io_pnr_top``), placed
-       and routed with every clock constraint raised by a third, in ``build/io/pnr``; the
-       crossing check is left to the full flow, because it finds each clock by its planned
-       frequency
+     - ``flow/io_pnr.sh``: the io units and ``chan_join`` alone behind the real ports
+       (``io_pnr_top``), placed and routed with every clock constraint raised by a third, in
+       ``build/io/pnr``, with a raised copy of the LPF for each seed (``SEED``, and
+       ``SYNTH=0`` to reuse the netlist); the crossing check is left to the full flow,
+       because it finds each clock by its planned frequency
 
 A release is judged on seed 1, the committed seed. It is set once, as ``COMMITTED_SEED``
 in ``mk/flow.mk``, and ``make pnr`` uses it when no ``SEED`` is given.

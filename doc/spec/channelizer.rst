@@ -719,7 +719,8 @@ before registering them, which must fail on its inputs. The check also failed on
 ``chan_join`` of the previous design, which compared the levels on entry.
 
 The join was last placed alone, behind both captures and their pins, by ``make io-pnr``
-(``flow/io_pnr.sh``). Its worst paths there are the threshold compares of the words held.
+(``flow/io_pnr.sh``), where ``chan`` reached 180 to 188 MHz on seeds 1 to 3 against its raised
+143 MHz, limited by the capture FIFO's read loop and the time base, not by the join.
 The earlier run by hand, with each capture FIFO confined near one edge, is not repeated.
 
 ``lint-chan`` fails on an unused signal, and its Icarus step failed on the first versions
