@@ -95,8 +95,25 @@ reset-loop-bad-run:
 	grep -A6 'found logic loop' $(IO_BUILD)/reset-loop-bad.log
 	grep -A6 'found logic loop' $(IO_BUILD)/reset-loop-bad.log | grep -q 'sync.arst'
 
+# The read side of the capture is a unit boundary: rd_en may drive only flip-flops, and
+# rd_data, rd_taken, rd_level and aligned may be driven only by flip-flops.
+CAPTURE_CUT_SOURCES := rtl/io/adc_capture.v rtl/io/capture_fifo.v rtl/io/adc_align.v rtl/io/cdc_bus.v \
+	rtl/io/cdc_pulse.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/gray_to_bin.v
+
+.PHONY: capture-cut-run
+capture-cut-run:
+	mkdir -p $(IO_BUILD)
+	yosys -q -l $(IO_BUILD)/capture-cut.log -p "read_verilog -D SYNTHESIS -I rtl/include $(CAPTURE_CUT_SOURCES); \
+		read_verilog -lib +/ecp5/cells_bb.v; hierarchy -top adc_capture; proc; flatten; opt_clean -purge; \
+		select -set inputs i:rd_en; select -set outputs o:rd_data o:rd_taken o:rd_level o:aligned %u %u %u; \
+		select -assert-count 1 @inputs; select -assert-count 4 @outputs; \
+		select -set entry @inputs %co1 c:* %i; select -set exit @outputs %ci1 c:* %i; \
+		select -assert-min 1 @entry; select -assert-min 4 @exit; \
+		select -assert-none @exit t:\$$dff t:\$$adff %u %d; select -assert-none @entry t:\$$dff t:\$$adff %u %d"
+	grep -q '^End of script' $(IO_BUILD)/capture-cut.log
+
 CI_TESTS += lint-io pins pins-bad io-capture io-capture-bad io-clocks io-timebase io-capture-time \
-	reset-loop reset-loop-bad
+	reset-loop reset-loop-bad capture-cut
 
 result-lint-io:
 	scripts/run_test.sh lint-io $(MAKE) --no-print-directory lint-io-run
@@ -121,6 +138,9 @@ result-io-timebase:
 
 result-io-capture-time:
 	scripts/run_test.sh io-capture-time $(MAKE) --no-print-directory io-capture-time-run
+
+result-capture-cut:
+	scripts/run_test.sh capture-cut $(MAKE) --no-print-directory capture-cut-run
 
 result-reset-loop:
 	scripts/run_test.sh reset-loop $(MAKE) --no-print-directory reset-loop-run

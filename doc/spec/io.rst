@@ -179,7 +179,10 @@ cycles off ``rd_level``.
 ``io-capture`` reads in that way and fails if a read is refused by a FIFO that is not
 blocked, if ``aligned`` is high in a cycle after one in which the FIFO is blocked, or if the
 FIFO was never blocked. The first check failed with a reader that counted only the read of
-the last cycle.
+the last cycle. ``capture-cut`` elaborates ``adc_capture`` in Yosys and fails if ``rd_en``
+drives anything but a flip-flop or if one of the four read-side outputs is driven by anything
+but one. Run by hand on the capture of the previous design, it failed on the level and on
+``aligned``, which came from logic.
 
 Time base
 ---------
