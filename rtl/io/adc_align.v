@@ -224,12 +224,13 @@ module adc_align #(
 
     // with slip set the rising bit is odd, and the even one is the falling bit of the cycle before
     wire frame_good = slip ? fall_before && !pair[0] : pair[0] && !pair[1];
-    reg  run_lost;
     wire place_done = quad == 2'd2 && all_placed;
     wire lock_slip = pair == 2'b10;
     wire lock_found = pair == 2'b01 || lock_slip;
 
     // run_lost is high while bad_run is LOSS_LIMIT - 1, one flip-flop for the state logic
+    reg  run_lost;
+
     always @(posedge clk) begin
         run_lost <= state[S_RUN] && !frame_good && bad_run == LOSS_LIMIT - 2;
         if (state[S_LOCK] && settle_last)
@@ -237,7 +238,6 @@ module adc_align #(
         else if (state[S_RUN])
             bad_run <= frame_good ? 4'd0 : bad_run + 1'b1;
     end
-
 
     // control
     always @(posedge clk or posedge rst) begin
