@@ -3,8 +3,9 @@
 `flow/io_pnr.sh` places the two captures, the clock and reset unit, the clock monitor, the
 time base and now also `chan_join` behind the real pins, with every clock a third above its
 target (`cap_a` and `cap_b` 208.03 MHz, `chan` 143.02 MHz, `sys` 166.86 MHz). On the tree
-before this change `cap_a` and `cap_b` missed 208 MHz on every seed that finished. After it
-all clocks meet their raised targets on seeds 1 to 3, with no hold violation.
+before this change the captures missed 208 MHz on seeds 1 and 3 and met it on seed 2. After
+it every clock meets its raised target on seeds 1 to 3, each with at least 13 MHz to spare on
+the captures, and no run has a hold violation.
 
 ## Run
 
@@ -13,8 +14,8 @@ all clocks meet their raised targets on seeds 1 to 3, with no hold violation.
 netlist. The stand-in `tb/unit/io/io_pnr_top.v` now reads the captures through `chan_join`
 in place of its own reader, so the join and both ends of the capture boundary are placed.
 The script wrote one raised LPF for all seeds, and two seeds started together could read it
-half written: the baseline seed 2 stopped with "the clock constraints of constraints/frb.lpf
-were not all raised". Each seed now writes its own copy.
+half written: seed 2 stopped once with "the clock constraints of constraints/frb.lpf were not
+all raised". Each seed now writes its own copy. The baseline seed 2 was run again alone.
 
 ## Cause
 
@@ -62,7 +63,7 @@ and the frame taps of `io-capture` are the same at all three clock phases (49, 6
 | Seed | `cap_a` | `cap_b` | `chan` | `sys` | Hold |
 |---|---|---|---|---|---|
 | 1 before | 193.54 | 165.67 | 156.69 | 183.25 | 0 |
-| 2 before | not run | | | | |
+| 2 before | 220.80 | 214.00 | 159.49 | 206.40 | 0 |
 | 3 before | 210.88 | 182.88 | 170.44 | 184.71 | 0 |
 | 1 after | 244.44 | 221.83 | 180.21 | 184.20 | 0 |
 | 2 after | 249.50 | 259.74 | 188.36 | 220.46 | 0 |
