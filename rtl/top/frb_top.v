@@ -138,7 +138,8 @@ module frb_top (
     // adc capture
     wire        a_rd_en, b_rd_en;
     wire [23:0] a_rd_data, b_rd_data;
-    wire [4:0]  a_rd_level, b_rd_level;
+    wire        a_rd_taken, b_rd_taken;
+    wire [5:0]  a_rd_level, b_rd_level;
     wire        a_aligned, b_aligned;
     wire        a_sys_aligned, b_sys_aligned;
 
@@ -163,6 +164,7 @@ module frb_top (
         .chan_rst(chan_rst_cap_a),
         .rd_en(a_rd_en),
         .rd_data(a_rd_data),
+        .rd_taken(a_rd_taken),
         .rd_level(a_rd_level),
         .aligned(a_aligned)
     );
@@ -188,6 +190,7 @@ module frb_top (
         .chan_rst(chan_rst_cap_b),
         .rd_en(b_rd_en),
         .rd_data(b_rd_data),
+        .rd_taken(b_rd_taken),
         .rd_level(b_rd_level),
         .aligned(b_aligned)
     );
@@ -211,10 +214,12 @@ module frb_top (
         .enable(coef_ready),
         .a_rd_en(a_rd_en),
         .a_rd_data(a_rd_data),
+        .a_rd_taken(a_rd_taken),
         .a_rd_level(a_rd_level),
         .a_aligned(a_aligned),
         .b_rd_en(b_rd_en),
         .b_rd_data(b_rd_data),
+        .b_rd_taken(b_rd_taken),
         .b_rd_level(b_rd_level),
         .b_aligned(b_aligned),
         .count_adjust(count_adjust),
@@ -827,6 +832,11 @@ module frb_top (
     wire pll_locked_sys;
     sync_bit lock_sync (.clk(sys_clk), .d(pll_locked), .q(pll_locked_sys));
 
+    // the join's presence flags are chan registers, shown in the status word only
+    wire [1:0] status_present_sys;
+    sync_bit present_sync_a (.clk(sys_clk), .d(status_present[0]), .q(status_present_sys[0]));
+    sync_bit present_sync_b (.clk(sys_clk), .d(status_present[1]), .q(status_present_sys[1]));
+
     // status word
     wire [31:0] status = {
         13'd0,
@@ -834,7 +844,7 @@ module frb_top (
         norm_measuring, norm_frozen, mode_warm, mode,
         clock_lost,
         b_sys_aligned, a_sys_aligned,
-        status_present,
+        status_present_sys,
         spec_dropped[7:0] != 8'd0, 1'b0
     };
 
