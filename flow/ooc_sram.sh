@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
-# out-of-context place and route of the SRAM controller and the cutout reader
+# out-of-context place and route of the SRAM controller, the ring writer and the cutout reader
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/sram/ooc
+seed=${SEED:-1}
+out=build/sram/ooc/seed$seed
 mkdir -p "$out"
 freq=167
-seed=${SEED:-1}
+status=0
 
-for top in sram_ctrl cutout_reader; do
+for top in ${TOPS:-sram_ctrl ring_writer cutout_reader}; do
     yosys -q -l "$out/$top.synth.log" -p "
-        read_verilog -DFRB_OOC -Irtl/include rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
+        read_verilog -DFRB_OOC -Irtl/include rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/ring_writer.v
+        read_verilog -DFRB_OOC -Irtl/include rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
+        read_verilog -DFRB_OOC rtl/lib/credit_rx.v rtl/lib/pipe_copy.v
         hierarchy -top $top
         proc
         tribuf -formal
@@ -18,11 +21,11 @@ for top in sram_ctrl cutout_reader; do
         tee -o $out/$top.stat.txt stat"
 
     nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static \
-        --freq "$freq" --seed "$seed" --threads 2 \
+        --freq "$freq" --seed "$seed" --threads "${THREADS:-1}" \
         --json "$out/$top.json" --report "$out/$top.report.json" \
-        --log "$out/$top.pnr.log"
+        --log "$out/$top.pnr.log" || status=1
 
-    python3 - "$out/$top.report.json" "$freq" "$top" <<'PY'
+    python3 - "$out/$top.report.json" "$freq" "$top" <<'PY' || status=1
 import json, sys
 report, target, top = sys.argv[1], float(sys.argv[2]), sys.argv[3]
 fmax = json.load(open(report))["fmax"]
@@ -35,3 +38,5 @@ if worst < target:
     sys.exit(f"{top}: {worst:.1f} MHz is below {target:.0f} MHz")
 PY
 done
+
+exit $status

@@ -19,14 +19,12 @@ module ring_writer #(
 
     output wire        t_req,
     input  wire        t_gnt,
-    output wire        t_we,
     output wire [19:0] t_addr,
     output wire [31:0] t_wdata,
     output wire [3:0]  t_be,
 
     output wire        b_req,
     input  wire        b_gnt,
-    output wire        b_we,
     output wire [19:0] b_addr,
     output wire [31:0] b_wdata,
     output wire [3:0]  b_be,
@@ -56,13 +54,11 @@ module ring_writer #(
     wire [3:0] lanes = 4'b0001 << norm_j[1:0];
 
     assign t_req = t_valid;
-    assign t_we = 1'b1;
     assign t_addr = t_word;
     assign t_wdata = {4{t_byte}};
     assign t_be = t_lanes;
 
     assign b_req = b_valid;
-    assign b_we = 1'b1;
     assign b_addr = b_word;
     assign b_wdata = {4{b_byte}};
     assign b_be = b_lanes;

@@ -6,30 +6,20 @@ module sram_ctrl (
 
     input  wire        c0_req,
     output wire        c0_gnt,
-    input  wire        c0_we,
     input  wire [19:0] c0_addr,
     input  wire [31:0] c0_wdata,
     input  wire [3:0]  c0_be,
-    output wire        c0_rvalid,
-    output wire [31:0] c0_rdata,
-    output wire [3:0]  c0_rperr,
 
     input  wire        c1_req,
     output wire        c1_gnt,
-    input  wire        c1_we,
     input  wire [19:0] c1_addr,
-    input  wire [31:0] c1_wdata,
-    input  wire [3:0]  c1_be,
     output wire        c1_rvalid,
     output wire [31:0] c1_rdata,
     output wire [3:0]  c1_rperr,
 
     input  wire        c2_req,
     output wire        c2_gnt,
-    input  wire        c2_we,
     input  wire [19:0] c2_addr,
-    input  wire [31:0] c2_wdata,
-    input  wire [3:0]  c2_be,
     output wire        c2_rvalid,
     output wire [31:0] c2_rdata,
     output wire [3:0]  c2_rperr,
@@ -48,72 +38,118 @@ module sram_ctrl (
     output wire        sram_zz
 );
 
-    // every client has a port next to it and a queue next to the pads, so that both ways
-    // between them are register-to-register hops
     localparam [3:0] CREDITS = 4'd8;
 
-    wire        sent_valid [0:2];
-    wire        sent_we    [0:2];
-    wire [19:0] sent_addr  [0:2];
-    wire [31:0] sent_wdata [0:2];
-    wire [3:0]  sent_be    [0:2];
-    wire        sent_track [0:2];
+    // local reset copies, one next to each client and two by the pads
+    wire rst_port0, rst_port1, rst_port2, rst_queues, rst_return;
 
-    wire        head_valid [0:2];
-    wire        head_we    [0:2];
-    wire [19:0] head_addr  [0:2];
-    wire [31:0] head_wdata [0:2];
-    wire [3:0]  head_be    [0:2];
-    wire        head_track [0:2];
+    sram_reset_copy reset_port0 (.clk(clk), .rst_in(rst), .rst(rst_port0));
+    sram_reset_copy reset_port1 (.clk(clk), .rst_in(rst), .rst(rst_port1));
+    sram_reset_copy reset_port2 (.clk(clk), .rst_in(rst), .rst(rst_port2));
+    sram_reset_copy reset_queues (.clk(clk), .rst_in(rst), .rst(rst_queues));
+    sram_reset_copy reset_return (.clk(clk), .rst_in(rst), .rst(rst_return));
+
+    // client ports
+    wire        sent_valid0, sent_valid1, sent_valid2;
+    wire [55:0] sent_write;
+    wire [19:0] sent_addr1, sent_addr2;
+    wire        popped0, popped1, popped2;
+
+    sram_port #(.WIDTH(56), .CREDITS(CREDITS)) port0 (
+        .clk(clk), .rst(rst_port0),
+        .req(c0_req), .gnt(c0_gnt), .data({c0_addr, c0_wdata, c0_be}),
+        .sent_valid(sent_valid0), .sent_data(sent_write),
+        .popped(popped0)
+    );
+
+    sram_port #(.WIDTH(20), .CREDITS(CREDITS)) port1 (
+        .clk(clk), .rst(rst_port1),
+        .req(c1_req), .gnt(c1_gnt), .data(c1_addr),
+        .sent_valid(sent_valid1), .sent_data(sent_addr1),
+        .popped(popped1)
+    );
+
+    sram_port #(.WIDTH(20), .CREDITS(CREDITS)) port2 (
+        .clk(clk), .rst(rst_port2),
+        .req(c2_req), .gnt(c2_gnt), .data(c2_addr),
+        .sent_valid(sent_valid2), .sent_data(sent_addr2),
+        .popped(popped2)
+    );
+
+    // queues next to the pads
     wire [2:0]  pop;
-    wire [2:0]  popped;
+    wire [2:0]  head_next;
+    wire [55:0] head_write;
+    wire [19:0] head_addr1, head_addr2;
+    wire        head_track0, head_track1, head_track2;
 
-    reg  [2:0]  r_hit = 3'b000;
-    reg  [31:0] r_data = 32'd0;
-    reg  [3:0]  r_perr = 4'd0;
-
-    sram_port #(.CREDITS(CREDITS)) port0 (
-        .clk(clk), .rst(rst),
-        .req(c0_req), .gnt(c0_gnt), .we(c0_we), .addr(c0_addr), .wdata(c0_wdata), .be(c0_be),
-        .rvalid(c0_rvalid), .rdata(c0_rdata), .rperr(c0_rperr),
-        .sent_valid(sent_valid[0]), .sent_we(sent_we[0]), .sent_addr(sent_addr[0]),
-        .sent_wdata(sent_wdata[0]), .sent_be(sent_be[0]), .sent_track(sent_track[0]),
-        .popped(popped[0]), .returned(r_hit[0]), .returned_data(r_data), .returned_perr(r_perr)
+    sram_queue #(.WIDTH(56), .TRACKED(0)) queue0 (
+        .clk(clk), .rst(rst_queues),
+        .sent_valid(sent_valid0), .sent_data(sent_write),
+        .pop(pop[0]), .popped(popped0), .head_valid_next(head_next[0]),
+        .head_data(head_write), .head_track(head_track0)
     );
 
-    sram_port #(.CREDITS(CREDITS)) port1 (
-        .clk(clk), .rst(rst),
-        .req(c1_req), .gnt(c1_gnt), .we(c1_we), .addr(c1_addr), .wdata(c1_wdata), .be(c1_be),
-        .rvalid(c1_rvalid), .rdata(c1_rdata), .rperr(c1_rperr),
-        .sent_valid(sent_valid[1]), .sent_we(sent_we[1]), .sent_addr(sent_addr[1]),
-        .sent_wdata(sent_wdata[1]), .sent_be(sent_be[1]), .sent_track(sent_track[1]),
-        .popped(popped[1]), .returned(r_hit[1]), .returned_data(r_data), .returned_perr(r_perr)
+    sram_queue #(.WIDTH(20), .TRACKED(1)) queue1 (
+        .clk(clk), .rst(rst_queues),
+        .sent_valid(sent_valid1), .sent_data(sent_addr1),
+        .pop(pop[1]), .popped(popped1), .head_valid_next(head_next[1]),
+        .head_data(head_addr1), .head_track(head_track1)
     );
 
-    sram_port #(.CREDITS(CREDITS)) port2 (
-        .clk(clk), .rst(rst),
-        .req(c2_req), .gnt(c2_gnt), .we(c2_we), .addr(c2_addr), .wdata(c2_wdata), .be(c2_be),
-        .rvalid(c2_rvalid), .rdata(c2_rdata), .rperr(c2_rperr),
-        .sent_valid(sent_valid[2]), .sent_we(sent_we[2]), .sent_addr(sent_addr[2]),
-        .sent_wdata(sent_wdata[2]), .sent_be(sent_be[2]), .sent_track(sent_track[2]),
-        .popped(popped[2]), .returned(r_hit[2]), .returned_data(r_data), .returned_perr(r_perr)
+    sram_queue #(.WIDTH(20), .TRACKED(1)) queue2 (
+        .clk(clk), .rst(rst_queues),
+        .sent_valid(sent_valid2), .sent_data(sent_addr2),
+        .pop(pop[2]), .popped(popped2), .head_valid_next(head_next[2]),
+        .head_data(head_addr2), .head_track(head_track2)
     );
 
-    genvar client;
-    generate
-        for (client = 0; client < 3; client = client + 1) begin : g_client
-            sram_queue queue (
-                .clk(clk), .rst(rst),
-                .sent_valid(sent_valid[client]), .sent_we(sent_we[client]),
-                .sent_addr(sent_addr[client]), .sent_wdata(sent_wdata[client]),
-                .sent_be(sent_be[client]), .sent_track(sent_track[client]),
-                .pop(pop[client]), .popped(popped[client]),
-                .head_valid(head_valid[client]), .head_we(head_we[client]),
-                .head_addr(head_addr[client]), .head_wdata(head_wdata[client]),
-                .head_be(head_be[client]), .head_track(head_track[client])
-            );
-        end
-    endgenerate
+    // Issue decision, made one cycle ahead from registers only. Client 0 writes and has the
+    // highest priority, and a lower queue is never issued in place of a held higher one. A
+    // read is held in the two cycles after a write (bus turnaround, and the write's data
+    // edge for a read of the same word) and while the pacer is closed.
+    wire [2:0] issue_arbiter, issue_path;
+
+    reg  [4:0] pace_level = 5'd16;
+    reg        pace_high = 1'b1;
+    reg        wrote_before = 1'b0;
+
+    wire wrote_now = issue_arbiter[0];
+    wire read_now = issue_arbiter[1] | issue_arbiter[2];
+
+    // The level gains 7 in every cycle, capped at 16, and a read needs 10 and spends it. It
+    // stays within 7 to 16, so the next cycle is open unless this one reads below 13.
+    wire pace_open_next = ~read_now | pace_high;
+    wire read_open_next = ~wrote_now & ~wrote_before & pace_open_next;
+
+    wire [2:0] issue_next;
+    assign issue_next[0] = head_next[0];
+    assign issue_next[1] = ~head_next[0] & head_next[1] & read_open_next;
+    assign issue_next[2] = ~head_next[0] & ~head_next[1] & head_next[2] & read_open_next;
+
+    always @(posedge clk) begin
+        pace_level <= read_now ? pace_level - 5'd3 : pace_level > 5'd9 ? 5'd16 : pace_level + 5'd7;
+        pace_high <= ~read_now | (pace_level == 5'd16);
+        wrote_before <= wrote_now;
+    end
+
+    // copies of the decision: one per queue, one for the arbiter and one for the command
+    // stage, so that no copy drives more than one group of loads
+    pipe_copy #(.WIDTH(1)) issue_queue0 (.clk(clk), .d(issue_next[0]), .q(pop[0]));
+    pipe_copy #(.WIDTH(1)) issue_queue1 (.clk(clk), .d(issue_next[1]), .q(pop[1]));
+    pipe_copy #(.WIDTH(1)) issue_queue2 (.clk(clk), .d(issue_next[2]), .q(pop[2]));
+    pipe_copy #(.WIDTH(3)) issue_copy_arbiter (.clk(clk), .d(issue_next), .q(issue_arbiter));
+    pipe_copy #(.WIDTH(3)) issue_copy_path (.clk(clk), .d(issue_next), .q(issue_path));
+
+    // the command leaving the queues in this cycle
+    wire        issue = |issue_path;
+    wire        sel_we = issue_path[0];
+    wire [1:0]  top = {issue_path[2], issue_path[1]};
+    wire [19:0] sel_addr = ({20{issue_path[0]}} & head_write[55:36]) |
+                           ({20{issue_path[1]}} & head_addr1) |
+                           ({20{issue_path[2]}} & head_addr2);
+    wire        sel_track = (issue_path[0] & head_track0) | (issue_path[1] & head_track1) |
+                            (issue_path[2] & head_track2);
 
     // command stage (p1) and command registers in the pads (s2 is their copy in the fabric)
     reg        p1_valid = 1'b0;
@@ -128,101 +164,31 @@ module sram_ctrl (
     reg [31:0] s2_wdata = 32'd0;
     reg [1:0]  s2_client = 2'd0;
 
-    // fixed priority over the queue heads
-    wire [1:0] top = head_valid[0] ? 2'd0 : head_valid[1] ? 2'd1 : 2'd2;
-    wire any_head = head_valid[0] | head_valid[1] | head_valid[2];
-
-    reg        sel_we, sel_hit, sel_track;
-    reg [19:0] sel_addr;
-    reg [31:0] sel_wdata;
-    reg [3:0]  sel_be;
-
-    // a read is held for one cycle after a write, because the device drives read data half a
-    // cycle before the write data is released. It is held once more when the write in the pads
-    // is to the same word, because that write's data reaches the device on the read's edge.
-    // The word compare is made a cycle ahead against the write in p1, to keep it off the
-    // issue path. A head that changes at that edge has not been compared and counts as a hit.
-    reg [2:0] hits = 3'b000;
-
     always @(posedge clk) begin
-        hits[0] <= p1_valid & p1_we & (~head_valid[0] | pop[0] | (p1_addr == head_addr[0]));
-        hits[1] <= p1_valid & p1_we & (~head_valid[1] | pop[1] | (p1_addr == head_addr[1]));
-        hits[2] <= p1_valid & p1_we & (~head_valid[2] | pop[2] | (p1_addr == head_addr[2]));
-    end
-
-    always @(*) begin
-        case (top)
-            2'd0: begin
-                sel_we = head_we[0]; sel_addr = head_addr[0]; sel_wdata = head_wdata[0];
-                sel_be = head_be[0]; sel_hit = hits[0]; sel_track = head_track[0];
-            end
-            2'd1: begin
-                sel_we = head_we[1]; sel_addr = head_addr[1]; sel_wdata = head_wdata[1];
-                sel_be = head_be[1]; sel_hit = hits[1]; sel_track = head_track[1];
-            end
-            default: begin
-                sel_we = head_we[2]; sel_addr = head_addr[2]; sel_wdata = head_wdata[2];
-                sel_be = head_be[2]; sel_hit = hits[2]; sel_track = head_track[2];
-            end
-        endcase
-    end
-
-    // read pacing at the device. The level gains 7 in every cycle, capped at 16, and a read
-    // needs 10 and spends it. The level stays within 7 to 16, so n cycles hold at most
-    // (7 n + 9) / 10 reads, 7,000 in 10,000. The cap is the least that still passes 7 reads
-    // in every 10 cycles. The pacer has no reset, because the queues keep issuing under reset.
-    reg [4:0] pace_level = 5'd16;
-
-    // the turnaround and an empty pacer share one register, to keep the stall to one LUT
-    reg read_hold = 1'b0;
-
-    wire stall = ~sel_we & (read_hold | sel_hit);
-
-    // queues keep issuing under reset, so that every accepted write reaches the device
-    wire issue = any_head & ~stall;
-
-    assign pop = {3{issue}} & {top == 2'd2, top == 2'd1, top == 2'd0};
-
-    // both next levels are formed from the register alone, so issue only selects between them
-    wire       read_issue = issue & ~sel_we;
-    wire [4:0] level_spent = pace_level - 5'd3;
-    wire [4:0] level_gained = pace_level > 5'd9 ? 5'd16 : pace_level + 5'd7;
-    wire       pace_open_next = read_issue ? pace_level >= 5'd13 : pace_level >= 5'd3;
-
-    always @(posedge clk) begin
-        pace_level <= read_issue ? level_spent : level_gained;
-        read_hold <= (issue & sel_we) | ~pace_open_next;
+        p1_valid <= issue;
+        p1_we <= sel_we;
+        p1_addr <= sel_addr;
+        p1_wdata <= head_write[35:4];
+        p1_be <= head_write[3:0];
+        p1_client <= top;
     end
 
     // only the read returns are tracked under reset, so that no word read before a reset
     // is delivered after it
     reg p1_track = 1'b0, s2_track = 1'b0;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_return) begin
+        if (rst_return) begin
             p1_track <= 1'b0;
             s2_track <= 1'b0;
         end else begin
-            p1_track <= issue & sel_track;
+            p1_track <= sel_track;
             s2_track <= p1_track;
         end
     end
 
-    always @(posedge clk)
-        p1_valid <= issue;
-
-    always @(posedge clk) begin
-        if (issue) begin
-            p1_we <= sel_we;
-            p1_addr <= sel_addr;
-            p1_wdata <= sel_wdata;
-            p1_be <= sel_be;
-            p1_client <= top;
-        end
-    end
-
     // the pad registers and the write data stages have no reset, so the device never takes a
-    // write from an undriven bus.
+    // write from an undriven bus
     always @(posedge clk) begin
         s2_valid <= p1_valid;
         s2_we <= p1_we;
@@ -258,19 +224,21 @@ module sram_ctrl (
     wire [35:0] dq_out;
     wire [35:0] dq_release;
     wire [35:0] dq_in;
+    wire [35:0] dq_delayed;
     wire [35:0] dq_captured;
 
     sram_out_reg #(.WIDTH(36)) pad_dq (.clk(clk), .d(d1_data), .q(dq_out));
     sram_out_reg #(.WIDTH(36), .INIT(1'b1)) pad_oe (.clk(clk), .d({36{~d1_drive}}), .q(dq_release));
     sram_dq_pad #(.WIDTH(36)) pad_dq_io (.o(dq_out), .t(dq_release), .i(dq_in), .pad(sram_dq));
-    sram_in_reg #(.WIDTH(36)) pad_dq_in (.clk(clk), .d(dq_in), .q(dq_captured));
+    sram_in_delay #(.WIDTH(36)) pad_dq_delay (.d(dq_in), .q(dq_delayed));
+    sram_in_reg #(.WIDTH(36)) pad_dq_in (.clk(clk), .d(dq_delayed), .q(dq_captured));
 
     // read tracking: the pads capture the word of a read three cycles after its command
     reg       t1_valid = 1'b0, t2_valid = 1'b0, t3_valid = 1'b0;
     reg [1:0] t1_client = 2'd0, t2_client = 2'd0, t3_client = 2'd0;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_return) begin
+        if (rst_return) begin
             t1_valid <= 1'b0;
             t2_valid <= 1'b0;
             t3_valid <= 1'b0;
@@ -288,6 +256,9 @@ module sram_ctrl (
     end
 
     // parity check and return
+    reg  [2:1] r_hit = 2'b00;
+    reg  [31:0] r_data = 32'd0;
+    reg  [3:0]  r_perr = 4'd0;
     wire r_valid = |r_hit;
 
     genvar lane;
@@ -299,11 +270,11 @@ module sram_ctrl (
         end
     endgenerate
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            r_hit <= 3'b000;
+    always @(posedge clk or posedge rst_return) begin
+        if (rst_return)
+            r_hit <= 2'b00;
         else
-            r_hit <= {3{t3_valid}} & {t3_client == 2'd2, t3_client == 2'd1, t3_client == 2'd0};
+            r_hit <= {2{t3_valid}} & {t3_client == 2'd2, t3_client == 2'd1};
     end
 
     always @(posedge clk) begin
@@ -311,45 +282,83 @@ module sram_ctrl (
         r_perr <= t3_valid ? checked_perr : 4'd0;
     end
 
+    sram_return return1 (
+        .clk(clk), .rst(rst_port1),
+        .returned(r_hit[1]), .returned_data(r_data), .returned_perr(r_perr),
+        .rvalid(c1_rvalid), .rdata(c1_rdata), .rperr(c1_rperr)
+    );
+
+    sram_return return2 (
+        .clk(clk), .rst(rst_port2),
+        .returned(r_hit[2]), .returned_data(r_data), .returned_perr(r_perr),
+        .rvalid(c2_rvalid), .rdata(c2_rdata), .rperr(c2_rperr)
+    );
+
     // bad bytes, saturating
     wire [2:0] bad_bytes = {2'd0, r_perr[0]} + {2'd0, r_perr[1]} + {2'd0, r_perr[2]} + {2'd0, r_perr[3]};
     wire [32:0] perr_sum = {1'b0, perr_count} + {30'd0, bad_bytes};
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge rst_return) begin
+        if (rst_return)
             perr_count <= 32'd0;
         else if (r_valid)
             perr_count <= perr_sum[32] ? 32'hffff_ffff : perr_sum[31:0];
     end
 
+`ifndef SYNTHESIS
+    // no window of 10 cycles may issue more than 7 reads
+    reg  [8:0] read_history = 9'd0;
+    wire [9:0] read_window = {read_history, issue & ~sel_we};
+
+    always @(posedge clk) begin
+        read_history <= read_window[8:0];
+        if ($countones(read_window) > 7) begin
+            $display("%m %0t: %0d reads issued in 10 cycles", $time, $countones(read_window));
+            $error("more than 7 reads in 10 cycles");
+            $stop;
+        end
+    end
+`endif
+
 endmodule
 
+// one register stage of the controller's reset, kept apart so that each copy is placed by
+// its own loads
+(* keep_hierarchy *)
+module sram_reset_copy (
+    input  wire clk,
+    input  wire rst_in,
+    output wire rst
+);
+
+    (* keep *) reg copy = 1'b1;
+
+    always @(posedge clk or posedge rst_in) begin
+        if (rst_in)
+            copy <= 1'b1;
+        else
+            copy <= 1'b0;
+    end
+
+    assign rst = copy;
+
+endmodule
+
+// request side of a client port, placed next to its client
 module sram_port #(
+    parameter WIDTH = 20,
     parameter [3:0] CREDITS = 4'd8
 ) (
-    input  wire        clk,
-    input  wire        rst,
+    input  wire             clk,
+    input  wire             rst,
 
-    input  wire        req,
-    output reg         gnt = 1'b0,
-    input  wire        we,
-    input  wire [19:0] addr,
-    input  wire [31:0] wdata,
-    input  wire [3:0]  be,
-    output reg         rvalid = 1'b0,
-    output reg  [31:0] rdata = 32'd0,
-    output reg  [3:0]  rperr = 4'd0,
+    input  wire             req,
+    output reg              gnt = 1'b0,
+    input  wire [WIDTH-1:0] data,
 
-    output reg         sent_valid = 1'b0,
-    output reg         sent_we = 1'b0,
-    output reg  [19:0] sent_addr = 20'd0,
-    output reg  [31:0] sent_wdata = 32'd0,
-    output reg  [3:0]  sent_be = 4'd0,
-    output reg         sent_track = 1'b0,
-    input  wire        popped,
-    input  wire        returned,
-    input  wire [31:0] returned_data,
-    input  wire [3:0]  returned_perr
+    output reg              sent_valid = 1'b0,
+    output reg  [WIDTH-1:0] sent_data = {WIDTH{1'b0}},
+    input  wire             popped
 );
 
     // one credit per queue entry, spent on a request and refunded two cycles after the
@@ -365,6 +374,15 @@ module sram_port #(
         credits <= credits_next;
     end
 
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (credits_next > CREDITS) begin
+            $error("%m: more credits than queue entries");
+            $stop;
+        end
+    end
+`endif
+
     // gnt is a register, so that no client input reaches a grant in the same cycle
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -373,27 +391,34 @@ module sram_port #(
             gnt <= credits_next != 4'd0;
     end
 
-    // request register
     always @(posedge clk) begin
         sent_valid <= take;
-        sent_we <= we;
-        sent_addr <= addr;
-        sent_wdata <= wdata;
-        sent_be <= be;
+        sent_data <= data;
     end
 
-    // reads accepted before a reset are carried out but not returned
+endmodule
+
+// read return registers, placed next to their client
+module sram_return (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        returned,
+    input  wire [31:0] returned_data,
+    input  wire [3:0]  returned_perr,
+
+    output reg         rvalid = 1'b0,
+    output reg  [31:0] rdata = 32'd0,
+    output reg  [3:0]  rperr = 4'd0
+);
+
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            sent_track <= 1'b0;
+        if (rst)
             rvalid <= 1'b0;
-        end else begin
-            sent_track <= ~we;
+        else
             rvalid <= returned;
-        end
     end
 
-    // read return, one copy per client
     always @(posedge clk) begin
         if (returned)
             rdata <= returned_data;
@@ -402,86 +427,108 @@ module sram_port #(
 
 endmodule
 
-module sram_queue (
-    input  wire        clk,
-    input  wire        rst,
+module sram_queue #(
+    parameter WIDTH = 20,
+    parameter TRACKED = 1
+) (
+    input  wire             clk,
+    input  wire             rst,
 
-    input  wire        sent_valid,
-    input  wire        sent_we,
-    input  wire [19:0] sent_addr,
-    input  wire [31:0] sent_wdata,
-    input  wire [3:0]  sent_be,
-    input  wire        sent_track,
+    input  wire             sent_valid,
+    input  wire [WIDTH-1:0] sent_data,
 
-    input  wire        pop,
-    output reg         popped = 1'b0,
-    output reg         head_valid = 1'b0,
-    output wire        head_we,
-    output wire [19:0] head_addr,
-    output wire [31:0] head_wdata,
-    output wire [3:0]  head_be,
-    output wire        head_track
+    input  wire             pop,
+    output reg              popped = 1'b0,
+    output wire             head_valid_next,
+    output reg  [WIDTH-1:0] head_data = {WIDTH{1'b0}},
+    output wire             head_track
 );
 
     // receive register
-    reg        arrived_valid = 1'b0;
-    reg        arrived_we = 1'b0;
-    reg [19:0] arrived_addr = 20'd0;
-    reg [35:0] arrived_data = 36'd0;
-    reg        arrived_track = 1'b0;
+    reg             arrived_valid = 1'b0;
+    reg [WIDTH-1:0] arrived_data = {WIDTH{1'b0}};
 
     always @(posedge clk) begin
         arrived_valid <= sent_valid;
-        arrived_we <= sent_we;
-        arrived_addr <= sent_addr;
-        arrived_data <= {sent_wdata, sent_be};
+        arrived_data <= sent_data;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            arrived_track <= 1'b0;
-        else
-            arrived_track <= sent_track;
-    end
-
-    // eight entries in LUT RAM, as many as the port has credits. Entries and pointers have
-    // no reset, so an accepted command is never lost. Write data is stored for writes only,
-    // so that Yosys removes its RAM for a client that never writes.
+    // Eight entries in LUT RAM, as many as the port has credits, and a register copy of the
+    // entry at the read pointer. Entries and pointers have no reset, so an accepted command
+    // is never lost.
     (* ram_style = "distributed" *)
-    reg [20:0] commands [0:7];
-    (* ram_style = "distributed" *)
-    reg [35:0] write_data [0:7];
-    reg [7:0]  tracks = 8'd0;
+    reg [WIDTH-1:0] entries [0:7];
     reg [2:0]  write_ptr = 3'd0;
-    reg [2:0]  read_ptr = 3'd0;
+    reg [2:0]  second_ptr = 3'd1;
     reg [3:0]  count = 4'd0;
+    reg        head_valid = 1'b0;
+    reg        second_valid = 1'b0;
 
-    assign {head_we, head_addr} = commands[read_ptr];
-    assign {head_wdata, head_be} = write_data[read_ptr];
-    assign head_track = tracks[read_ptr];
+    wire [3:0] count_next = count + {3'd0, arrived_valid} - {3'd0, pop};
+
+    // The head of the next cycle is the second entry after a pop, the present head without
+    // one, or the arriving entry when neither is stored. The arriving entry is written to
+    // the RAM at the same edge, so it is taken from the receive register.
+    assign head_valid_next = arrived_valid | second_valid | (head_valid & ~pop);
+    wire take_second = pop & second_valid;
+    wire keep_head = ~pop & head_valid;
 
     always @(posedge clk) begin
         if (arrived_valid) begin
-            commands[write_ptr] <= {arrived_we, arrived_addr};
+            entries[write_ptr] <= arrived_data;
             write_ptr <= write_ptr + 3'd1;
         end
-        if (arrived_valid & arrived_we)
-            write_data[write_ptr] <= arrived_data;
         if (pop)
-            read_ptr <= read_ptr + 3'd1;
-        count <= count + {3'd0, arrived_valid} - {3'd0, pop};
+            second_ptr <= second_ptr + 3'd1;
+        count <= count_next;
+        head_valid <= head_valid_next;
+        second_valid <= count_next > 4'd1;
         popped <= pop;
+        head_data <= take_second ? entries[second_ptr] : keep_head ? head_data : arrived_data;
     end
 
-    // count_next != 0, formed so that pop passes one LUT
-    always @(posedge clk)
-        head_valid <= arrived_valid | (count > 4'd1) | (head_valid & ~pop);
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            tracks <= 8'd0;
-        else if (arrived_valid)
-            tracks[write_ptr] <= arrived_track;
+    // A read is returned only when no reset came between its receive register and its
+    // return. Requests reach this register one cycle after they are accepted, and no
+    // request is accepted in reset, so every read accepted before a reset is caught here.
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (pop && !head_valid) begin
+            $error("%m: issue from an empty queue");
+            $stop;
+        end
+        if (count_next > 4'd8) begin
+            $error("%m: queue overflow");
+            $stop;
+        end
     end
+`endif
+
+    generate
+        if (TRACKED) begin : g_tracked
+            reg       arrived_track = 1'b0;
+            reg [7:0] tracks = 8'd0;
+            reg       track = 1'b0;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    arrived_track <= 1'b0;
+                    tracks <= 8'd0;
+                    track <= 1'b0;
+                end else begin
+                    arrived_track <= 1'b1;
+                    if (arrived_valid)
+                        tracks[write_ptr] <= arrived_track;
+                    track <= take_second ? tracks[second_ptr] : keep_head ? track : arrived_track;
+                end
+            end
+
+            assign head_track = track;
+        end else begin : g_untracked
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_reset = rst;
+            /* verilator lint_on UNUSEDSIGNAL */
+            assign head_track = 1'b0;
+        end
+    endgenerate
 
 endmodule

@@ -81,6 +81,44 @@ module sram_in_reg #(
 
 endmodule
 
+// Fixed delay on the read data inputs, ahead of the input registers. The read word at the
+// pins lasts from about 1.7 ns before the capturing edge to just after it, so 34 taps move
+// the hold margin from zero to the middle of that window.
+module sram_in_delay #(
+    parameter WIDTH = 36,
+    parameter TAPS = 34
+) (
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+`ifdef SYNTHESIS
+`ifndef FRB_OOC
+    genvar i;
+    generate
+        for (i = 0; i < WIDTH; i = i + 1) begin : g_bit
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TAPS)) delay (.A(d[i]), .Z(q[i]));
+        end
+    endgenerate
+`define SRAM_IO_PRIMITIVES
+`endif
+`endif
+
+`ifndef SRAM_IO_PRIMITIVES
+`ifdef SYNTHESIS
+    assign q = d;
+`else
+    // 25 ps per tap, as assumed in the interface budget
+    reg [WIDTH-1:0] q_pin = {WIDTH{1'b0}};
+    always @(d)
+        q_pin <= #(TAPS * 0.025) d;
+    assign q = q_pin;
+`endif
+`endif
+`undef SRAM_IO_PRIMITIVES
+
+endmodule
+
 // bidirectional pads, t high releases the pin
 module sram_dq_pad #(
     parameter WIDTH = 36

@@ -454,10 +454,10 @@ module frb_top (
     );
 
     // sram client ports: 0 ring writer, 1 staging loader, 2 cutout reader
-    wire        t0_req, t0_gnt, t0_we, t0_rvalid, b0_req, b0_gnt, b0_we, b0_rvalid;
+    wire        t0_req, t0_gnt, b0_req, b0_gnt;
     wire [19:0] t0_addr, b0_addr;
-    wire [31:0] t0_wdata, t0_rdata, b0_wdata, b0_rdata;
-    wire [3:0]  t0_be, t0_rperr, b0_be, b0_rperr;
+    wire [31:0] t0_wdata, b0_wdata;
+    wire [3:0]  t0_be, b0_be;
     wire        t1_req, t1_gnt, t1_we, t1_rvalid, b1_req, b1_gnt, b1_we, b1_rvalid;
     wire [19:0] t1_addr, b1_addr;
     wire [31:0] t1_wdata, t1_rdata, b1_wdata, b1_rdata;
@@ -471,15 +471,11 @@ module frb_top (
     sram_ctrl u_sram_t (
         .clk(sys_clk),
         .rst(sys_rst_sram_t),
-        .c0_req(t0_req), .c0_gnt(t0_gnt), .c0_we(t0_we), .c0_addr(t0_addr),
-        .c0_wdata(t0_wdata), .c0_be(t0_be), .c0_rvalid(t0_rvalid), .c0_rdata(t0_rdata),
-        .c0_rperr(t0_rperr),
-        .c1_req(t1_req), .c1_gnt(t1_gnt), .c1_we(t1_we), .c1_addr(t1_addr),
-        .c1_wdata(t1_wdata), .c1_be(t1_be), .c1_rvalid(t1_rvalid), .c1_rdata(t1_rdata),
-        .c1_rperr(t1_rperr),
-        .c2_req(t2_req), .c2_gnt(t2_gnt), .c2_we(t2_we), .c2_addr(t2_addr),
-        .c2_wdata(t2_wdata), .c2_be(t2_be), .c2_rvalid(t2_rvalid), .c2_rdata(t2_rdata),
-        .c2_rperr(t2_rperr),
+        .c0_req(t0_req), .c0_gnt(t0_gnt), .c0_addr(t0_addr), .c0_wdata(t0_wdata), .c0_be(t0_be),
+        .c1_req(t1_req), .c1_gnt(t1_gnt), .c1_addr(t1_addr),
+        .c1_rvalid(t1_rvalid), .c1_rdata(t1_rdata), .c1_rperr(t1_rperr),
+        .c2_req(t2_req), .c2_gnt(t2_gnt), .c2_addr(t2_addr),
+        .c2_rvalid(t2_rvalid), .c2_rdata(t2_rdata), .c2_rperr(t2_rperr),
         .perr_count(t_perr_count),
         .sram_a(sram_t_a),
         .sram_dq(sram_t_dq),
@@ -496,15 +492,11 @@ module frb_top (
     sram_ctrl u_sram_b (
         .clk(sys_clk),
         .rst(sys_rst_sram_b),
-        .c0_req(b0_req), .c0_gnt(b0_gnt), .c0_we(b0_we), .c0_addr(b0_addr),
-        .c0_wdata(b0_wdata), .c0_be(b0_be), .c0_rvalid(b0_rvalid), .c0_rdata(b0_rdata),
-        .c0_rperr(b0_rperr),
-        .c1_req(b1_req), .c1_gnt(b1_gnt), .c1_we(b1_we), .c1_addr(b1_addr),
-        .c1_wdata(b1_wdata), .c1_be(b1_be), .c1_rvalid(b1_rvalid), .c1_rdata(b1_rdata),
-        .c1_rperr(b1_rperr),
-        .c2_req(b2_req), .c2_gnt(b2_gnt), .c2_we(b2_we), .c2_addr(b2_addr),
-        .c2_wdata(b2_wdata), .c2_be(b2_be), .c2_rvalid(b2_rvalid), .c2_rdata(b2_rdata),
-        .c2_rperr(b2_rperr),
+        .c0_req(b0_req), .c0_gnt(b0_gnt), .c0_addr(b0_addr), .c0_wdata(b0_wdata), .c0_be(b0_be),
+        .c1_req(b1_req), .c1_gnt(b1_gnt), .c1_addr(b1_addr),
+        .c1_rvalid(b1_rvalid), .c1_rdata(b1_rdata), .c1_rperr(b1_rperr),
+        .c2_req(b2_req), .c2_gnt(b2_gnt), .c2_addr(b2_addr),
+        .c2_rvalid(b2_rvalid), .c2_rdata(b2_rdata), .c2_rperr(b2_rperr),
         .perr_count(b_perr_count),
         .sram_a(sram_b_a),
         .sram_dq(sram_b_dq),
@@ -535,10 +527,8 @@ module frb_top (
         .norm_degraded(norm_degraded),
         .norm_warm(norm_warm),
         .jump(sys_jump_valid),
-        .t_req(t0_req), .t_gnt(t0_gnt), .t_we(t0_we), .t_addr(t0_addr),
-        .t_wdata(t0_wdata), .t_be(t0_be),
-        .b_req(b0_req), .b_gnt(b0_gnt), .b_we(b0_we), .b_addr(b0_addr),
-        .b_wdata(b0_wdata), .b_be(b0_be),
+        .t_req(t0_req), .t_gnt(t0_gnt), .t_addr(t0_addr), .t_wdata(t0_wdata), .t_be(t0_be),
+        .b_req(b0_req), .b_gnt(b0_gnt), .b_addr(b0_addr), .b_wdata(b0_wdata), .b_be(b0_be),
         .ring_written(ring_written),
         .ring_any(ring_any),
         .valid_from(valid_from),

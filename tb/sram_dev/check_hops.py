@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-CLIENT_INSTANCE = re.compile(r"port\d$")
+CLIENT_INSTANCE = re.compile(r"(port|return|reset_port)\d$")
 CLIENT_PORT = re.compile(r"c\d_")
 
 # inputs that a cell samples at the clock edge, and outputs that start a path
@@ -89,7 +89,7 @@ def main():
 
     kinds = collections.Counter(cell["type"] for cell in cells.values())
     if not any(cell["client"] for cell in cells.values()):
-        sys.exit("check_hops: no client port cells (port0 to port2) in the netlist")
+        sys.exit("check_hops: no client port cells (port0 to port2, return1 and return2) in the netlist")
     for name, cell in cells.items():
         for pin, direction, nets in cell["pins"]:
             if pin.rstrip("0123456789") in IGNORED:

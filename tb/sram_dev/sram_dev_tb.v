@@ -62,7 +62,6 @@ module sram_dev_tb;
 
     // ring writer and cutout reader
     wire        rw_req [0:1];
-    wire        rw_we [0:1];
     wire [19:0] rw_addr [0:1];
     wire [31:0] rw_wdata [0:1];
     wire [3:0]  rw_be [0:1];
@@ -70,26 +69,30 @@ module sram_dev_tb;
     wire        cr_we [0:1];
     wire [19:0] cr_addr [0:1];
 
+    // client 0 writes, clients 1 and 2 read
     genvar dev, client;
     generate
         for (dev = 0; dev < 2; dev = dev + 1) begin : g_dev
             assign req[dev][0]   = ring_mode ? rw_req[dev]   : gen_req[dev][0];
-            assign we[dev][0]    = ring_mode ? rw_we[dev]    : gen_we[dev][0];
+            assign we[dev][0]    = 1'b1;
             assign addr[dev][0]  = ring_mode ? rw_addr[dev]  : gen_addr[dev][0];
             assign wdata[dev][0] = ring_mode ? rw_wdata[dev] : gen_wdata[dev][0];
             assign be[dev][0]    = ring_mode ? rw_be[dev]    : gen_be[dev][0];
+            assign rvalid[dev][0] = 1'b0;
+            assign rdata[dev][0] = 32'd0;
+            assign rperr[dev][0] = 4'd0;
 
             assign req[dev][1]   = gen_req[dev][1];
-            assign we[dev][1]    = gen_we[dev][1];
+            assign we[dev][1]    = 1'b0;
             assign addr[dev][1]  = gen_addr[dev][1];
-            assign wdata[dev][1] = gen_wdata[dev][1];
-            assign be[dev][1]    = gen_be[dev][1];
+            assign wdata[dev][1] = 32'd0;
+            assign be[dev][1]    = 4'd0;
 
             assign req[dev][2]   = ring_mode ? cr_req[dev]  : gen_req[dev][2];
-            assign we[dev][2]    = ring_mode ? cr_we[dev]   : gen_we[dev][2];
+            assign we[dev][2]    = 1'b0;
             assign addr[dev][2]  = ring_mode ? cr_addr[dev] : gen_addr[dev][2];
-            assign wdata[dev][2] = ring_mode ? 32'd0        : gen_wdata[dev][2];
-            assign be[dev][2]    = ring_mode ? 4'd0         : gen_be[dev][2];
+            assign wdata[dev][2] = 32'd0;
+            assign be[dev][2]    = 4'd0;
 
             wire [19:0] sram_a;
             wire [35:0] sram_dq;
@@ -98,15 +101,12 @@ module sram_dev_tb;
 
             sram_ctrl controller (
                 .clk(clk), .rst(rst),
-                .c0_req(req[dev][0]), .c0_gnt(gnt[dev][0]), .c0_we(we[dev][0]), .c0_addr(addr[dev][0]),
-                .c0_wdata(wdata[dev][0]), .c0_be(be[dev][0]), .c0_rvalid(rvalid[dev][0]),
-                .c0_rdata(rdata[dev][0]), .c0_rperr(rperr[dev][0]),
-                .c1_req(req[dev][1]), .c1_gnt(gnt[dev][1]), .c1_we(we[dev][1]), .c1_addr(addr[dev][1]),
-                .c1_wdata(wdata[dev][1]), .c1_be(be[dev][1]), .c1_rvalid(rvalid[dev][1]),
-                .c1_rdata(rdata[dev][1]), .c1_rperr(rperr[dev][1]),
-                .c2_req(req[dev][2]), .c2_gnt(gnt[dev][2]), .c2_we(we[dev][2]), .c2_addr(addr[dev][2]),
-                .c2_wdata(wdata[dev][2]), .c2_be(be[dev][2]), .c2_rvalid(rvalid[dev][2]),
-                .c2_rdata(rdata[dev][2]), .c2_rperr(rperr[dev][2]),
+                .c0_req(req[dev][0]), .c0_gnt(gnt[dev][0]), .c0_addr(addr[dev][0]),
+                .c0_wdata(wdata[dev][0]), .c0_be(be[dev][0]),
+                .c1_req(req[dev][1]), .c1_gnt(gnt[dev][1]), .c1_addr(addr[dev][1]),
+                .c1_rvalid(rvalid[dev][1]), .c1_rdata(rdata[dev][1]), .c1_rperr(rperr[dev][1]),
+                .c2_req(req[dev][2]), .c2_gnt(gnt[dev][2]), .c2_addr(addr[dev][2]),
+                .c2_rvalid(rvalid[dev][2]), .c2_rdata(rdata[dev][2]), .c2_rperr(rperr[dev][2]),
                 .perr_count(perr_count[dev]),
                 .sram_a(sram_a), .sram_dq(sram_dq), .sram_clk(sram_clk), .sram_cen_n(sram_cen_n),
                 .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_bw_n(sram_bw_n),
@@ -149,9 +149,9 @@ module sram_dev_tb;
         .norm_valid(norm_valid), .norm_ready(norm_ready), .norm_k(norm_k),
         .norm_x(sample_value(norm_k, norm_j)), .norm_j(norm_j),
         .norm_degraded(norm_degraded), .norm_warm(norm_warm), .jump(jump),
-        .t_req(rw_req[0]), .t_gnt(gnt[0][0] & ring_mode), .t_we(rw_we[0]), .t_addr(rw_addr[0]),
+        .t_req(rw_req[0]), .t_gnt(gnt[0][0] & ring_mode), .t_addr(rw_addr[0]),
         .t_wdata(rw_wdata[0]), .t_be(rw_be[0]),
-        .b_req(rw_req[1]), .b_gnt(gnt[1][0] & ring_mode), .b_we(rw_we[1]), .b_addr(rw_addr[1]),
+        .b_req(rw_req[1]), .b_gnt(gnt[1][0] & ring_mode), .b_addr(rw_addr[1]),
         .b_wdata(rw_wdata[1]), .b_be(rw_be[1]),
         .ring_written(ring_written), .ring_any(ring_any), .valid_from(valid_from),
         .ring_head(ring_head),
@@ -446,7 +446,7 @@ module sram_dev_tb;
                     rng = next_random(rng);
                     gen_req[dv][cl] = (rng % 100) < rate[cl];
                     rng = next_random(rng);
-                    gen_we[dv][cl] = ring_mode ? 1'b0 : rng[0];
+                    gen_we[dv][cl] = cl == 0;
                     gen_be[dv][cl] = rng[4:1] == 4'd0 ? 4'hf : rng[4:1];
                     gen_addr[dv][cl] = (rng[31] && addr_span > 8) ? {{(25 - ABITS){1'b0}}, rng[ABITS+4:5]}
                                      : {17'd0, rng[7:5]};
@@ -543,9 +543,9 @@ module sram_dev_tb;
     end
 
     task controller_cases;
-        integer t0, refused, dv, cl;
+        integer t0, refused, dv, cl, writes_before, writes_taken;
         begin
-            // write then read on the next cycle: the read waits one cycle for the bus
+            // write then read of another word on the next cycle: the read waits two cycles
             @(negedge clk);
             fork
                 access(0, 0, 1'b1, 20'd3, 32'h1122_3344, 4'hf);
@@ -555,10 +555,10 @@ module sram_dev_tb;
                 end
             join
             drain;
-            if (issued_at[0][1] - issued_at[0][0] != 2)
-                fail("read after write not held for the turnaround");
+            if (issued_at[0][1] - issued_at[0][0] != 3)
+                fail("read after write not held for two cycles");
 
-            // write then read of the same word: one more cycle for the write data edge
+            // write then read of the same word: the read is sampled after the write's data edge
             fork
                 access(1, 0, 1'b1, 20'd9, 32'hcafe_f00d, 4'b0101);
                 begin
@@ -570,14 +570,31 @@ module sram_dev_tb;
             if (issued_at[1][2] - issued_at[1][0] != 3)
                 fail("read of a word just written not held for its data edge");
 
-            // byte writes merged in one word, read back by every client
-            access(0, 2, 1'b1, 20'd12, 32'haaaa_aaaa, 4'b1000);
-            access(0, 1, 1'b1, 20'd12, 32'hbbbb_bbbb, 4'b0100);
+            // byte writes merged in one word, read back by both readers
+            access(0, 0, 1'b1, 20'd12, 32'haaaa_aaaa, 4'b1000);
+            access(0, 0, 1'b1, 20'd12, 32'hbbbb_bbbb, 4'b0100);
             access(0, 0, 1'b1, 20'd12, 32'hcccc_cccc, 4'b0011);
-            access(0, 0, 1'b0, 20'd12, 32'd0, 4'hf);
             access(0, 1, 1'b0, 20'd12, 32'd0, 4'hf);
             access(0, 2, 1'b0, 20'd12, 32'd0, 4'hf);
             drain;
+
+            // Single writes every 2 to 5 cycles while client 1 reads at the pacer's limit. A
+            // decision that missed its own issue would repeat a write, and the controller's
+            // checks stop on an issue from an empty queue or a ninth credit.
+            writes_before = g_dev[0].device.writes;
+            writes_taken = 0;
+            gen_req[0][1] = 1'b1;
+            gen_addr[0][1] = 20'd30;
+            for (cl = 0; cl < 200; cl = cl + 1) begin
+                rng = next_random(rng);
+                repeat (1 + rng[1:0]) @(negedge clk);
+                access(0, 0, 1'b1, 20'd31 + rng[4:2], rng, 4'hf);
+                writes_taken = writes_taken + 1;
+            end
+            gen_req[0][1] = 1'b0;
+            drain;
+            if (g_dev[0].device.writes - writes_before != writes_taken)
+                fail("single writes not seen exactly once by the device");
 
             // a read alone returns ten cycles after it is accepted
             access(1, 2, 1'b0, 20'd12, 32'd0, 4'hf);
@@ -585,36 +602,34 @@ module sram_dev_tb;
             if (returned_at[1][2] - accepted_at[1][2] != 10)
                 fail("read not returned ten cycles after it was accepted");
 
-            // a client alone is accepted in every cycle, so its credits cover the round trip
-            // to its queue. Writes are used because reads are paced below one per cycle.
+            // the writer alone is accepted in every cycle, so its credits cover the round trip
+            // to its queue. Reads are paced below one per cycle.
             @(negedge clk);
-            gen_req[0][1] = 1'b1;
-            gen_we[0][1] = 1'b1;
-            gen_addr[0][1] = 20'd12;
-            gen_wdata[0][1] = 32'h1357_9bdf;
-            gen_be[0][1] = 4'hf;
-            gen_req[1][2] = 1'b1;
-            gen_we[1][2] = 1'b1;
-            gen_addr[1][2] = 20'd9;
-            gen_wdata[1][2] = 32'h2468_ace0;
-            gen_be[1][2] = 4'hf;
+            gen_req[0][0] = 1'b1;
+            gen_addr[0][0] = 20'd12;
+            gen_wdata[0][0] = 32'h1357_9bdf;
+            gen_be[0][0] = 4'hf;
+            gen_req[1][0] = 1'b1;
+            gen_addr[1][0] = 20'd9;
+            gen_wdata[1][0] = 32'h2468_ace0;
+            gen_be[1][0] = 4'hf;
             refused = 0;
             repeat (64) begin
-                if (!gnt[0][1] || !gnt[1][2])
+                if (!gnt[0][0] || !gnt[1][0])
                     refused = refused + 1;
                 @(negedge clk);
             end
-            gen_req[0][1] = 1'b0;
-            gen_req[1][2] = 1'b0;
+            gen_req[0][0] = 1'b0;
+            gen_req[1][0] = 1'b0;
             if (refused != 0)
-                fail("a client alone not accepted in every cycle");
+                fail("the writer alone not accepted in every cycle");
             drain;
 
-            // every client reading at once on both devices
+            // both readers reading at once on both devices
             @(negedge clk);
             for (dv = 0; dv < 2; dv = dv + 1) begin
                 pace_max[dv] = 0;
-                for (cl = 0; cl < 3; cl = cl + 1) begin
+                for (cl = 1; cl < 3; cl = cl + 1) begin
                     gen_req[dv][cl] = 1'b1;
                     gen_we[dv][cl] = 1'b0;
                     gen_addr[dv][cl] = 20'd12 + cl;
@@ -627,11 +642,12 @@ module sram_dev_tb;
                     gen_req[dv][cl] = 1'b0;
             drain;
             if (pace_max[0] < PACE_WINDOW * 7 / 10 || pace_max[1] < PACE_WINDOW * 7 / 10)
-                fail("reads paced below 70 % with every client reading");
+                fail("reads paced below 70 % with both readers reading");
 
-            // reads in flight at a reset are dropped, and an access in the first cycle after it
-            // is carried out
-            access(1, 1, 1'b1, 20'd20, 32'h0102_0304, 4'hf);
+            // Reads in flight at a reset are dropped, and an access presented in the first
+            // cycle after it is accepted in the third, because the controller's own reset
+            // copies add one cycle.
+            access(1, 0, 1'b1, 20'd20, 32'h0102_0304, 4'hf);
             access(1, 1, 1'b0, 20'd20, 32'd0, 4'hf);
             access(1, 2, 1'b0, 20'd20, 32'd0, 4'hf);
             t0 = reads_checked;
@@ -647,11 +663,13 @@ module sram_dev_tb;
             gen_wdata[1][0] = 32'h5566_7788;
             gen_be[1][0] = 4'hf;
             rst = 1'b0;
-            if (gnt[1][0] || gnt[1][1])
-                fail("grant in the first cycle after reset");
-            @(negedge clk);
+            repeat (2) begin
+                if (gnt[1][0] || gnt[1][1])
+                    fail("grant in the first two cycles after reset");
+                @(negedge clk);
+            end
             if (!gnt[1][0] || !gnt[1][1])
-                fail("no grant in the second cycle after reset");
+                fail("no grant in the third cycle after reset");
             @(negedge clk);
             gen_req[1][0] = 1'b0;
             gen_req[1][1] = 1'b0;
@@ -681,7 +699,7 @@ module sram_dev_tb;
             if (perr_count[0] + perr_count[1] != count_before + 3)
                 fail("parity error count");
             access(0, 0, 1'b1, 20'd40, 32'h6162_6364, 4'b0100);
-            access(0, 1, 1'b0, 20'd40, 32'd0, 4'hf);
+            access(0, 2, 1'b0, 20'd40, 32'd0, 4'hf);
             drain;
         end
     endtask
