@@ -878,6 +878,11 @@ confirmed, and the skew figures are estimates.
      - 0.5
      - 1.0
      - assumed, not confirmed
+   * - tDEL
+     - ``DELAYG`` on each ``dq`` input, ``DEL_VALUE`` 34 at 25 ps per tap
+     - 0.85
+     - 0.85
+     - assumed, not confirmed
 
 Commands and write data reach the device through the same kind of output as the clock, so
 only their skew counts. The clock edge falls half a period after the data changes.
@@ -898,28 +903,31 @@ only their skew counts. The clock edge falls half a period after the data change
      - 2.6
      - T/2 − tSKO − tSKB − 0.2 − tH
    * - read setup at the FPGA
-     - 1.7
-     - 1.4
-     - 3T − (tCO,max + T/2 + T + tCQ + 2 tPCB,max) − tSUI − tSKC − tSKB
+     - 0.85
+     - 0.55
+     - 3T − (tCO,max + T/2 + T + tCQ + 2 tPCB,max) − tSUI − tSKC − tSKB − tDEL
    * - read hold at the FPGA
-     - 0.0
-     - −0.3
-     - (tCO,min + T/2 + 2T + tDOH + 2 tPCB,min) − 3T − tHI − tSKC − tSKB
+     - 0.85
+     - 0.55
+     - (tCO,min + T/2 + 2T + tDOH + 2 tPCB,min) − 3T − tHI − tSKC − tSKB + tDEL
    * - write after read, bus free
      - 0.5
      - 0.2
      - T/2 − tSKO − tSKB − tCHZ
    * - read after write, bus free
-     - 4.8
-     - 4.5
-     - T/2 + tCLZ − tSKO − tSKB, with the idle cycle
+     - 12.8
+     - 12.5
+     - 3T/2 + tCLZ − tSKO − tSKB, with two idle cycles
 
-The read capture hold is the weak figure and is negative for the bottom SRAM with these
-assumptions. If the confirmed figures leave it negative, a fixed input delay (``DELAYG``)
-on the 36 ``dq`` inputs of that SRAM moves the capture window, at the cost of read setup
-margin. The write-after-read margin is small because the controller inserts an idle cycle
-only between a write and a following read. If it turns out negative, the same idle cycle
-must be inserted between a read and a following write.
-Without the idle cycle between a write and a following read, the device would start to
-drive tCLZ after the write's data edge while the FPGA holds the write data for half a period
+Without the input delay the read word would be captured with 0.0 ns (top) and −0.3 ns
+(bottom) of hold margin, because it stays on the pins only 3.3 ns and its window closes just
+after the capturing edge. The ``DELAYG`` moves the window 0.85 ns later, which leaves the
+same margin on both sides of the bottom SRAM. Every margin stays positive for a delay between
+0.3 and 1.4 ns (a tap of 9 to 41 ps), so the figure has to be confirmed only that far.
+
+The write-after-read margin is small because the controller inserts idle cycles only
+between a write and a following read. If it turns out negative, an idle cycle must be
+inserted between a read and a following write as well. A read is issued at the earliest
+in the third cycle after a write. Without any idle cycle the device would start to drive
+tCLZ after the write's data edge while the FPGA holds the write data for half a period
 after it, an overlap of up to 3.2 ns.

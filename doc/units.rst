@@ -188,9 +188,12 @@ Normalized samples (sys)
    * - Signal
      - Width
      - Meaning
-   * - ``norm_valid``, ``norm_ready``
+   * - ``norm_valid``
      - 1
-     - handshake
+     - sample sent
+   * - ``norm_credit``
+     - 1
+     - one entry taken out of the ring writer's queue of 8 (into the normalizer)
    * - ``norm_k``
      - 8
      - channel, 0 to 255 in order
@@ -210,13 +213,15 @@ Normalized samples (sys)
 SRAM client port (sys), three per controller
 --------------------------------------------
 
-Client 0 is the ring writer, 1 the staging loader and 2 the cutout reader, in falling
-priority. ``gnt`` is a register of the controller and does not depend on ``req`` or any other
-client input of the same cycle. A request is accepted in every cycle in which ``req`` and
-``gnt`` are both high. The requests of one client are carried out in the order accepted,
-and a request is carried out after every request that a higher client accepted in the same
-cycle or earlier. A read accepted with or after a write of client 0 to the same word
-therefore returns the new data. Read data returns in request order per client.
+Client 0 is the ring writer and only writes. Client 1 is the staging loader and client 2
+the cutout reader, and both only read. Priority falls from client 0 to client 2. ``gnt`` is
+a register of the controller and does not depend on ``req`` or any other client input of
+the same cycle. A request is accepted in every cycle in which ``req`` and ``gnt`` are both
+high. The requests of one client are carried out in the order accepted, and a request is
+carried out after every request that a higher client accepted in the same cycle or
+earlier. A read accepted with or after a write of client 0 to the same word therefore
+returns the new data. Read data returns in request order per client, ten cycles after the
+request is accepted when nothing waits ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +238,6 @@ therefore returns the new data. Read data returns in request order per client.
      - out
      - 1
      - a request can be accepted in this cycle
-   * - ``we``
-     - in
-     - 1
-     - write
    * - ``addr``
      - in
      - 20
@@ -244,23 +245,23 @@ therefore returns the new data. Read data returns in request order per client.
    * - ``wdata``
      - in
      - 32
-     - four bytes, lane i on [8i+7:8i]
+     - four bytes, lane i on [8i+7:8i] (client 0)
    * - ``be``
      - in
      - 4
-     - byte lanes written
+     - byte lanes written (client 0)
    * - ``rvalid``
      - out
      - 1
-     - read data
+     - read data (clients 1 and 2)
    * - ``rdata``
      - out
      - 32
-     - bytes, a bad-parity byte replaced by 64
+     - bytes, a bad-parity byte replaced by 64 (clients 1 and 2)
    * - ``rperr``
      - out
      - 4
-     - bad parity per lane
+     - bad parity per lane (clients 1 and 2)
 
 Ring status (sys)
 -----------------

@@ -11,7 +11,7 @@ status=0
 
 for top in ${TOPS:-sram_ctrl ring_writer cutout_reader}; do
     yosys -q -l "$out/$top.synth.log" -p "
-        read_verilog -DFRB_OOC -Irtl/include rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/ring_writer.v
+        read_verilog -DFRB_OOC -Irtl/include rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/ring_writer.v rtl/sram/sram_reset_copy.v
         read_verilog -DFRB_OOC -Irtl/include rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
         read_verilog -DFRB_OOC rtl/lib/credit_rx.v rtl/lib/pipe_copy.v
         hierarchy -top $top

@@ -1,7 +1,7 @@
 SRAM_BUILD := $(BUILD)/sram
 SRAM_RTL := rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/ring_writer.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v \
-	rtl/lib/pipe_copy.v rtl/lib/credit_rx.v
-SRAM_TB := tb/models/sram_model.v tb/sram_dev/sram_dev_tb.v
+	rtl/sram/sram_reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_rx.v
+SRAM_TB := tb/models/sram_model.v tb/sram_dev/sram_dev_tb.v rtl/lib/credit_tx.v
 SRAM_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/include
 SRAM_SEED ?= 1
 
@@ -13,15 +13,19 @@ result-lint-sram:
 	scripts/run_test.sh lint-sram $(MAKE) --no-print-directory lint-sram
 
 lint-sram:
-	$(SRAM_LINT) --top-module sram_ctrl rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/lib/pipe_copy.v
-	$(SRAM_LINT) --top-module ring_writer rtl/sram/ring_writer.v rtl/lib/credit_rx.v
-	$(SRAM_LINT) -DFRB_REDUCED --top-module ring_writer rtl/sram/ring_writer.v rtl/lib/credit_rx.v
+	$(SRAM_LINT) --top-module sram_ctrl rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/sram_reset_copy.v \
+		rtl/lib/pipe_copy.v
+	$(SRAM_LINT) --top-module ring_writer rtl/sram/ring_writer.v rtl/sram/sram_reset_copy.v \
+		rtl/lib/credit_rx.v
+	$(SRAM_LINT) -DFRB_REDUCED --top-module ring_writer rtl/sram/ring_writer.v rtl/sram/sram_reset_copy.v \
+		rtl/lib/credit_rx.v
 	$(SRAM_LINT) --top-module cutout_reader rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
 	$(SRAM_LINT) -DFRB_REDUCED --top-module cutout_reader rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
 	mkdir -p $(SRAM_BUILD)/lint
 	iverilog -g2012 -Wall -o $(SRAM_BUILD)/lint/model.vvp -s sram_model tb/models/sram_model.v
 	yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-		read_verilog rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/lib/pipe_copy.v; hierarchy -check -top sram_ctrl"
+		read_verilog rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/sram_reset_copy.v rtl/lib/pipe_copy.v; \
+		hierarchy -check -top sram_ctrl"
 
 # every gnt is a flip-flop output with no client input in its cone
 CI_TESTS += sram-gnt
@@ -31,7 +35,8 @@ result-sram-gnt:
 SRAM_GNT_SOURCE ?= rtl/sram/sram_ctrl.v
 
 sram-gnt:
-	yosys -q -p "read_verilog -DFRB_OOC rtl/sram/sram_io.v rtl/lib/pipe_copy.v $(SRAM_GNT_SOURCE); hierarchy -check -top sram_ctrl; \
+	yosys -q -p "read_verilog -DFRB_OOC rtl/sram/sram_io.v rtl/sram/sram_reset_copy.v rtl/lib/pipe_copy.v \
+		$(SRAM_GNT_SOURCE); hierarchy -check -top sram_ctrl; \
 		proc; flatten; opt_clean; \
 		select -assert-count 3 o:c?_gnt; \
 		select -assert-none w:c?_gnt %cie* i:c?_* %i; \
@@ -48,7 +53,8 @@ SRAM_HOPS_SOURCE ?= rtl/sram/sram_ctrl.v
 
 sram-hops:
 	mkdir -p $(SRAM_BUILD)/hops
-	yosys -q -l $(SRAM_BUILD)/hops/synth.log -p "read_verilog -DFRB_OOC rtl/sram/sram_io.v rtl/lib/pipe_copy.v $(SRAM_HOPS_SOURCE); \
+	yosys -q -l $(SRAM_BUILD)/hops/synth.log -p "read_verilog -DFRB_OOC rtl/sram/sram_io.v rtl/sram/sram_reset_copy.v rtl/lib/pipe_copy.v \
+		$(SRAM_HOPS_SOURCE); \
 		hierarchy -check -top sram_ctrl; proc; tribuf -formal; \
 		synth_ecp5 -noflatten -nowidelut -noiopad -top sram_ctrl -json $(SRAM_BUILD)/hops/sram_ctrl.json"
 	python3 tb/sram_dev/check_hops.py $(SRAM_BUILD)/hops/sram_ctrl.json
@@ -71,9 +77,11 @@ sram-dev-run: sram-dev
 	grep -q "more than 7 reads in 10 cycles" $(SRAM_BUILD)/dev/no_pace.log
 	@echo "sram-dev: more than 7 reads in 10 cycles caught with the pacers opened"
 
-# the same at full size in the rate testbench, outside CI
+# the same at full size in the rate testbench, outside CI, with the controllers' own check
+# reporting without stopping
 sram-pace-rates-bad: $(RATES_BACK)
-	! $(RATES_BACK) +mode=cutout +len=256 +no_pace > $(RATES_BUILD)/back-no-pace.log 2>&1
+	! $(RATES_BACK) +mode=cutout +len=256 +no_pace +read_window_warn > $(RATES_BUILD)/back-no-pace.log 2>&1
+	grep -q "reads issued in 10 cycles" $(RATES_BUILD)/back-no-pace.log
 	grep -q '^RATE top device reads, busiest 10,000 clocks .*MISSED' $(RATES_BUILD)/back-no-pace.log
 	grep -q '^RATE bottom device reads, busiest 10,000 clocks .*MISSED' $(RATES_BUILD)/back-no-pace.log
 	@echo "sram-pace-rates-bad: reads above 70 % caught"
@@ -86,7 +94,7 @@ result-sram-dev-ivl:
 sram-dev-ivl:
 	mkdir -p $(SRAM_BUILD)/ivl
 	iverilog -g2012 -DFRB_REDUCED -Irtl/include -s sram_dev_tb -o $(SRAM_BUILD)/ivl/sram_dev.vvp \
-		tb/sram_dev/sram_dev_tb.v $(SRAM_RTL) tb/models/sram_model.v
+		$(SRAM_TB) $(SRAM_RTL)
 	vvp -n $(SRAM_BUILD)/ivl/sram_dev.vvp +sram_seed=$(SRAM_SEED) +no_ring | tee $(SRAM_BUILD)/ivl/sram_dev.log
 	grep -q "sram_dev: pass" $(SRAM_BUILD)/ivl/sram_dev.log
 

@@ -3,19 +3,22 @@ SRAM controllers, ring writer and cutout reader
 
 Each of the two SRAMs has its own ``sram_ctrl`` in the sys domain. The ring writer stores
 normalized samples through client 0 of both controllers, the staging loader reads through
-client 1 and the cutout reader reads through client 2. Client ports are those of the unit
-interface document. Every figure below is for the full configuration unless it says otherwise.
+client 1 and the cutout reader reads through client 2. Client 0 only writes and clients 1
+and 2 only read, so each port carries one kind of access. Client ports are those of the unit
+interface document. Every figure below is for the full configuration unless it says
+otherwise.
 
 Controller pipeline
 -------------------
 
-Every client has a port (``sram_port``) next to it and a queue (``sram_queue``) next to the
-controller's pads. They are joined by registers alone: the port's request register feeds the
-queue's receive register, the queue's issue pulse goes back through one register in the queue
-and one in the port, and the read return is registered once more in the port. Every path
-between a port and the rest of the controller passes at most one LUT, so the way from a
-client in the centre of the die to the SRAM's edge is a register-to-register hop in each
-direction.
+Every client has a port (``sram_port``, and ``sram_return`` for a reader) next to it and a
+queue (``sram_queue``) next to the controller's pads. They are joined by registers alone:
+the port's request register feeds the queue's receive register, the queue's issue pulse
+goes back through one register in the queue and one in the port, and the read return is
+registered once more in ``sram_return``. Every path between the client side and the rest of
+the controller passes at most one LUT, so the way from a client in the centre of the die to
+the SRAM's edge is a register-to-register hop in each direction. The queues, the issue
+decision, the read pacer and the command, data and return stages all sit by the pads.
 
 The port's ``gnt`` is a register and is high whenever the port holds a credit, whether the
 client requests or not. A request is accepted in a cycle in which ``req`` and ``gnt`` are
@@ -25,12 +28,14 @@ request takes one, and the queue returns it when the request is issued. A credit
 cycle n can be spent again in cycle n + 6 at the earliest, so eight credits let a client
 alone be accepted in every cycle.
 
-Each queue keeps eight commands in LUT RAM and a registered flag for a valid head. Write
-data and byte enables go into a second LUT RAM, written only for a write, so Yosys removes
-that RAM for a client whose ``we`` is tied low (the staging loader and the cutout reader).
-The arbiter works on the heads of the three queues and issues at most one command per cycle.
-A command issued in cycle m (m ≥ n + 3) moves through fixed stages. Nothing after the issue
-stalls, so read data returns in request order for every client.
+Each queue keeps eight entries in LUT RAM and a register copy of its oldest entry (the
+head), with registered flags for a valid head and a valid second entry. A request that
+arrives at an empty queue, or behind a head that is issued in the same cycle, goes into the
+head register straight from the receive register. Only the writer's queue stores write data
+and byte enables. The issue decision for each cycle is made in the cycle before, and one
+command at most is issued per cycle. A command issued in cycle m (m ≥ n + 3) moves through
+fixed stages. Nothing after the issue stalls, so read data returns in request order for
+every client.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +48,13 @@ stalls, so read data returns in request order for every client.
      - request accepted, one credit taken
    * - n+1
      - port request register
-     - command, write data and read tracking bit
+     - command and write data
    * - n+2
      - queue receive register
-     - the same, next to the pads
+     - the same, next to the pads, and seen by the decision for cycle n+3
    * - m
-     - arbitration
-     - the head of the highest occupied queue issued, or none
+     - issue
+     - the head of the queue chosen in cycle m−1
    * - m+1
      - ``p1``
      - command, write data, client number, and the issue pulse in the queue
@@ -65,46 +70,51 @@ stalls, so read data returns in request order for every client.
      - write data and output enable on ``dq``, sampled by the device in mid-cycle
    * - m+5
      - input pad registers
-     - read word captured
+     - read word captured after the input delay
    * - m+6
      - return
      - parity checked, client decoded
    * - m+7
-     - port return register
+     - ``sram_return``
      - ``rvalid``, ``rdata`` and ``rperr`` of the read issued in cycle m
 
 A request that finds its queue empty and no higher queue occupied is issued in cycle n + 3,
 and its read data returns in cycle n + 10. ``rdata`` holds the last word returned to its
 client, and ``rperr`` is zero in a cycle without ``rvalid``.
 
-Arbitration and stalls
-----------------------
+Issue decision
+--------------
 
-Client 0 has the highest priority and client 2 the lowest. The arbiter issues the head of
-the highest queue that holds a request, or nothing. A lower queue is never issued in place
-of a stalled higher one, so the ring writer cannot be starved. Writes are never stalled. A
-read is held in three cases:
+Client 0 has the highest priority and client 2 the lowest. In each cycle the controller
+chooses the queue that issues in the next cycle, and registers that choice. A queue is
+chosen when its head of the next cycle will be valid and no higher queue's will be. Each
+queue forms that flag from its own registers and the choice of the present cycle:
+its receive register holds a request, or its second entry is valid, or its head is valid
+and not issued now. A queue is therefore never chosen for a cycle in which it is empty,
+although the choice is made before the present issue has left it. A read is not chosen in
+two cases:
 
-* The previous cycle issued a write (bus turnaround, see below).
-* The write issued two cycles earlier is to the same word. Its data reaches the device on
-  the edge where the read would be sampled, and the device is not relied on to forward it.
-  The word compare is made one cycle ahead, between the write in ``p1`` and every queue head,
-  so that it stays off the issue path. A read that became the head of its queue in that
-  cycle has not been compared, and is held after a write to any word.
-* The read pacer is closed (see "Read pacing").
+* A write is issued in the present cycle or was issued in the cycle before. The device
+  drives read data half a cycle before a write's data is released, and a read of the word
+  just written must be sampled after that write's data edge. Two idle cycles after every
+  write cover both, and no address compare is needed.
+* The read pacer is closed for the next cycle (see "Read pacing").
 
-Each hold lasts one cycle. The pacer can be closed only in the cycle after a read, and the
-other two holds follow a write, so a head with no higher queue occupied waits at most two
-cycles.
+A lower queue is never chosen in place of a held higher one, so the ring writer cannot be
+starved, and writes are never held. The pacer closes only for the cycle after a read, and
+the turnaround follows a write, so a head with no higher queue occupied waits at most two
+cycles. The choice leaves five kept registers (``pipe_copy``): one for each queue, one for
+the decision itself and one for the command stage. Each input of the decision is a register
+and passes at most two LUTs.
 
 Requests of one client are carried out in the order they were accepted. A request is also
 carried out after every request that a higher client had accepted in the same cycle or
 earlier, because every request reaches its queue three cycles after it was accepted and a
-queue is issued only when every higher queue is empty. A request that a lower client
+queue is chosen only when every higher queue will be empty. A request that a lower client
 accepted earlier can be overtaken by a later one of a higher client, so the order between
-those two is free. Only client 0 writes in the design, so the ordering rule of the unit
-interface holds: a read accepted in the same cycle as a write to the same word, or later,
-returns the new data.
+those two is free. Only client 0 writes, so the ordering rule of the unit interface holds:
+a read accepted in the same cycle as a write to the same word, or later, is issued at least
+three cycles after the write and returns the new data.
 
 A request presented while ``gnt`` is low is not taken, and the client may keep it or
 withdraw it.
@@ -118,21 +128,23 @@ window of 10,000 cycles, whichever clients make them. Writes are not paced.
 
 The pacer holds a level that gains 7 in every cycle and is capped at 16. A read is issued
 only in a cycle in which the level is at least 10, and it spends 10. The level therefore
-stays between 7 and 16 and is below 10 only in the cycle after a read, so any n consecutive
-cycles hold at most (7n + 9)/10 reads, rounded down. This gives 7 in any 10 cycles and 7,000 in any
-10,000, with bursts of up to three reads in a row. When reads wait in every cycle, seven of
-every ten cycles issue one. A lower cap would lose credit in that pattern and pass fewer
-than 70 %. The pacer has no reset, because the queues also issue under reset, and the bound
-holds across a reset.
+stays between 7 and 16 and is below 10 only in the cycle after a read, so any n
+consecutive cycles hold at most (7n + 9)/10 reads, rounded down. This gives 7 in any 10
+cycles and 7,000 in any 10,000, with bursts of up to three reads in a row. When reads wait
+in every cycle, seven of every ten cycles issue one. A lower cap would lose credit in that
+pattern and pass fewer than 70 %. The pacer has no reset, because the queues also issue
+under reset, and the bound holds across a reset.
+
+The next cycle is open unless the present cycle issues a read with the level below 13. The
+level, the flag for a level of at least 13 and the issue of the present cycle are all
+registers, so the pacer's allowance for the next cycle is one LUT. In simulation the
+controller counts the reads it issues in every window of 10 cycles and stops on the eighth,
+so the bound is checked in every testbench that contains a controller.
 
 A closed pacer holds the read at the head of the highest occupied queue, and a lower queue
 is never issued in its place. While the staging loader refills at its own cap of 7,000
 accepted requests in 10,000 cycles, it therefore takes nearly every read the pacer allows,
 and the cutout reader waits until the refill ends (about 29,000 cycles, once per block).
-
-The next level and the pacer's next state are formed from the level register alone, and
-the issue only selects between them. The turnaround hold and a closed pacer are merged into
-one register (``read_hold``), so the stall decision is still one LUT after the queue heads.
 
 I/O registers and bus turnaround
 --------------------------------
@@ -148,13 +160,17 @@ The SRAM clock is forwarded through an ``ODDRX1F`` with D0 = 0 and D1 = 1, so it
 inverted sys clock. The device therefore samples address, control and write data half a
 cycle after they leave the pads, with about 4 ns of setup and hold. The read word of a
 command sampled at device edge k is driven after edge k+1 and held until after edge k+2. It
-is captured on the third sys edge after the command left its pads. The budget is in the
-interface document, section "SRAM timing budget".
+is captured on the third sys edge after the command left its pads. Each ``dq`` input passes
+a ``DELAYG`` with ``DEL_VALUE`` 34 (0.85 ns at the assumed 25 ps per tap) ahead of its input
+register, which puts the capturing edge in the middle of the word's window. Without it the
+hold margin would be 0.0 ns (top) and −0.3 ns (bottom). The ``DELAYG`` is placed in the
+I/O logic of its pin together with the input register. Simulation delays the captured bus
+by the same 0.85 ns. The budget is in the interface document, section "SRAM timing budget".
 
 The device drives ``dq`` from edge k+1 to edge k+2 plus its turn-off time, while the FPGA
 drives write data for half a cycle on each side of the write's data edge. A read sampled
-one edge after a write would therefore meet the write data on the bus, and the one-cycle
-hold prevents it. A write after a read is not held, because the device turns off before
+one edge after a write would therefore meet the write data on the bus, and the two idle
+cycles prevent it. A write after a read is not held, because the device turns off before
 the FPGA starts to drive (0.5 ns of margin with the assumed figures). If the confirmed
 figures remove that margin, the same hold must be applied in both directions.
 
@@ -169,34 +185,81 @@ the sys reset) counts it. Lanes that are not written keep their stored parity.
 Reset
 -----
 
-The sys reset clears every ``gnt`` at once, so no request is accepted in reset. Requests
+The controller's reset input drives five local copies (``sram_reset_copy``, one flip-flop
+each, set with the input and cleared on the next edge): one next to each client port and
+two by the pads, for the queues and for the return path. The units' resets of ``frb_top``
+are copies already, so every part of the controller leaves reset one cycle after its input.
+
+The reset clears every ``gnt`` at once, so no request is accepted in reset. Requests
 already accepted still reach the device, because the queues keep issuing in reset, and the
-request and receive registers, the queue entries and pointers, the credit counts and the
-command and data stages have no reset. This also keeps the device from taking a write from
-an undriven bus, and every credit comes back to its port. Read returns are tracked by
-registers that the reset clears, in the ports, in the queues and after the issue, and the
-reset clears ``rvalid`` in the ports, so no word read before the reset is delivered after
-it, wherever its command was. ``gnt`` is set at the first clock edge after the reset when
-the port has a credit, so the first request after it is accepted in the second cycle in
-which ``rst`` is low. A port whose eight credits were all spent before the reset gets its
-grant back three cycles after the queue issues the first of those requests. The reset is
-expected from a reset synchronizer, so that it is asserted for at least one clock edge.
+request and receive registers, the queue entries, pointers and head registers, the credit
+counts and the command and data stages have no reset. This also keeps the device from
+taking a write from an undriven bus, and every credit comes back to its port. Read returns
+are tracked by registers that the reset clears, from each queue's receive register to the
+return registers. No request is accepted in reset, so a read accepted before a reset is
+in its port's request register or later when the reset comes, and no word read before the
+reset is delivered after it. ``gnt`` is set at the second clock edge after the reset input
+falls when the port has a credit, so the first request after the reset is accepted in the
+third cycle in which ``rst`` is low. A port whose eight credits were all spent before the
+reset gets its grant back three cycles after the queue issues the first of those requests.
+The reset is expected from a reset synchronizer, so that it is asserted for at least one
+clock edge.
+
+Boundaries
+----------
+
+Every signal between a controller and its clients leaves a register and enters one, except
+that a request enters the port's request register through the AND of ``req`` and ``gnt``.
+The port sits next to its client, so that gate lies on a short path. The slack of each
+boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Flow control
+     - Slack
+   * - client request into its port
+     - 8 credits in the port
+     - a credit returns 6 cycles after it was spent, so 8 credits keep one request per
+       cycle, and the 2 spare cover a head held for the turnaround or the pacer
+   * - port to queue, queue to port
+     - the queue holds as many entries as the port has credits
+     - none needed, because the port sends only against a credit
+   * - read return
+     - none: a fixed 10 cycles from acceptance
+     - the client issues a read only when it has room for the word (the loader counts 16
+       reads in flight, the cutout reader writes into its chunk buffer)
+   * - normalizer to ring writer
+     - ``credit_rx`` of depth 8, 8 credits in the normalizer's ``credit_tx``
+     - a send in cycle 0 is taken from the queue in cycle 3 at the earliest and its credit
+       is usable again in cycle 6, so 8 entries keep one sample per cycle and hold two more
+       while a port's ``gnt`` is low
+   * - ring status and reports out of the ring writer
+     - registers
+     - each sink registers them on arrival
 
 Ring writer
 -----------
 
-The ring writer takes one normalized sample per cycle. Each channel becomes one byte write
-to the device of its channel (even channels top, odd channels bottom), to lane ``j & 3`` of
-word ``{k >> 1, j[RING_LOG2-1:2]}``. A one-entry holding register per device decouples
-``norm_ready`` from the grants. Channels alternate between the devices, so the writer keeps
-up with one channel per cycle unless a controller stalls. A sample needs 128 writes on each
-device out of the 26,214 cycles of an integrated sample (0.5 %).
+The ring writer takes the normalized samples through a ``credit_rx`` of depth 8 and returns
+one credit (``norm_credit``) for every sample it takes out. It takes a sample when the
+holding register of the sample's device is free or is granted in the same cycle. Each
+channel becomes one byte write to the device of its channel (even channels top, odd
+channels bottom), to lane ``j & 3`` of word ``{k >> 1, j[RING_LOG2-1:2]}``. Channels
+alternate between the devices, so the writer keeps up with one channel per cycle unless a
+controller withholds its grant. A sample needs 128 writes on each device out of the 26,214
+cycles of an integrated sample (0.5 %).
 
-A sample is committed when the writes of channel 254 (top) and channel 255 (bottom) have
-both been granted. The commit updates ``ring_written`` and ``ring_any`` and issues one
-degraded-sample report (``deg_valid``, ``deg_j``, ``deg_degraded``, the last being the OR of
+When the writer takes channel 0 of a sample it reports the sample's mode to the sifter
+(``sample_valid``, ``sample_j``, ``sample_degraded``, the last being ``norm_degraded`` of
+that channel), from a register in the next cycle. A sample is committed when the writes of
+channel 254 (top) and channel 255 (bottom) have both been granted, at least 256 cycles
+after its mode was reported, so the sifter sees a sample's mode before the ring reports it
+written. The commit updates ``ring_written`` and ``ring_any`` and issues one degraded-sample
+report (``deg_valid``, ``deg_j``, ``deg_degraded``, the last being the OR of
 ``norm_degraded`` over the sample). ``ring_head`` is the index of the newest sample whose
-first channel has been accepted, and is the write pointer used for overwrite checks.
+first channel has been taken, and is the write pointer used for overwrite checks.
 
 The valid-from index follows these rules at each commit, in this order:
 
@@ -206,7 +269,16 @@ The valid-from index follows these rules at each commit, in this order:
 
 Rule 1 goes beyond the specification, which sets valid-from only at power-up, reset and
 jumps. A sample normalized while a polarization in use is not warm is not trusted, even
-after an earlier warm sample.
+after an earlier warm sample. The ``jump`` pulse is registered on arrival. The compares of
+the closing index with ``ring_written + 1`` and with valid-from are registered as well,
+because channel 255 is taken at least two cycles before its commit and both indices change
+only at commits.
+
+The input queue takes the unit's reset directly, so that it leaves reset on the same edge
+as the normalizer's end. The rest of the writer is reset through three local copies, for
+its control state, for ``ring_written`` and ``ring_head``, and for valid-from, and leaves
+reset one cycle later. The sample data, the write holding registers and the report indices
+have no reset.
 
 Cutout reader
 -------------
@@ -302,10 +374,10 @@ be turned off by a constant, and ``make model`` checks that each gives its count
      - Testbench case
    * - ``TURNAROUND``
      - a write and a read granted in consecutive cycles drive the bus together
-     - write then read on the next cycle, the read granted two cycles after the write
+     - write then read on the next cycle, the read issued three cycles after the write
    * - ``RAW_STALL``
      - a read of the word written two cycles before is sampled on the write's data edge
-     - write then read of the same word, the read granted three cycles after the write
+     - write then read of the same word, the read issued three cycles after the write
    * - ``LOST_AT_RETURN``
      - a cutout word requested before the writer lapped it, granted after, is not flagged
      - the loader keeps the reader off the bus while the writer overwrites its window
@@ -316,8 +388,10 @@ the grant onward, and the testbench resets the controller with two reads in flig
 
 The model issues a request in the cycle it is granted. It has not been extended by the
 ports and queues or by the read pacer, so the credits, the registered ``gnt``, the three
-cycles from a port to its queue, the pacer's hold and the order between clients described
-under "Arbitration and stalls" are covered by the testbench alone.
+cycles from a port to its queue, the pacer's hold, the decision made a cycle ahead and the
+order between clients described under "Issue decision" are covered by the testbench alone.
+The controller now holds every read for two cycles after a write, where the model holds it
+for one, or two when the word is the same.
 
 Verification
 ------------

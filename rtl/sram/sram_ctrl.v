@@ -306,41 +306,26 @@ module sram_ctrl (
     end
 
 `ifndef SYNTHESIS
-    // no window of 10 cycles may issue more than 7 reads
+    // No window of 10 cycles may issue more than 7 reads. +read_window_warn reports a full
+    // window without stopping, so that a testbench can show its own window check failing.
     reg  [8:0] read_history = 9'd0;
     wire [9:0] read_window = {read_history, issue & ~sel_we};
+    reg        window_warn_only = 1'b0;
+
+    initial
+        window_warn_only = $test$plusargs("read_window_warn");
 
     always @(posedge clk) begin
         read_history <= read_window[8:0];
         if ($countones(read_window) > 7) begin
             $display("%m %0t: %0d reads issued in 10 cycles", $time, $countones(read_window));
-            $error("more than 7 reads in 10 cycles");
-            $stop;
+            if (!window_warn_only) begin
+                $error("more than 7 reads in 10 cycles");
+                $stop;
+            end
         end
     end
 `endif
-
-endmodule
-
-// one register stage of the controller's reset, kept apart so that each copy is placed by
-// its own loads
-(* keep_hierarchy *)
-module sram_reset_copy (
-    input  wire clk,
-    input  wire rst_in,
-    output wire rst
-);
-
-    (* keep *) reg copy = 1'b1;
-
-    always @(posedge clk or posedge rst_in) begin
-        if (rst_in)
-            copy <= 1'b1;
-        else
-            copy <= 1'b0;
-    end
-
-    assign rst = copy;
 
 endmodule
 

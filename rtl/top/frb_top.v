@@ -516,16 +516,33 @@ module frb_top (
     wire        ring_deg_valid, ring_deg_flag;
     wire [31:0] ring_deg_j;
 
+    // credit end standing in for the normalizer's, which still sends with a ready
+    wire        norm_sent_valid, norm_credit;
+    wire [49:0] norm_sent;
+
+    credit_tx #(.WIDTH(50), .CREDITS(8)) u_norm_send (
+        .clk(sys_clk), .rst(sys_rst_norm),
+        .in_valid(norm_valid), .in_ready(norm_ready),
+        .in_data({norm_k, norm_x, norm_j, norm_degraded, norm_warm}),
+        .out_valid(norm_sent_valid), .out_data(norm_sent), .credit(norm_credit)
+    );
+
+    // The sifter must see a sample's mode before the ring reports it written, so the report
+    // leaves the ring writer when it takes channel 0, and the sample is committed only after
+    // channels 254 and 255 have been granted, more than 250 cycles later.
+    wire        deg_valid, deg_flag;
+    wire [31:0] deg_j;
+
     ring_writer u_ring (
         .clk(sys_clk),
         .rst(sys_rst_ring),
-        .norm_valid(norm_valid),
-        .norm_ready(norm_ready),
-        .norm_k(norm_k),
-        .norm_x(norm_x),
-        .norm_j(norm_j),
-        .norm_degraded(norm_degraded),
-        .norm_warm(norm_warm),
+        .norm_valid(norm_sent_valid),
+        .norm_credit(norm_credit),
+        .norm_k(norm_sent[49:42]),
+        .norm_x(norm_sent[41:34]),
+        .norm_j(norm_sent[33:2]),
+        .norm_degraded(norm_sent[1]),
+        .norm_warm(norm_sent[0]),
         .jump(sys_jump_valid),
         .t_req(t0_req), .t_gnt(t0_gnt), .t_addr(t0_addr), .t_wdata(t0_wdata), .t_be(t0_be),
         .b_req(b0_req), .b_gnt(b0_gnt), .b_addr(b0_addr), .b_wdata(b0_wdata), .b_be(b0_be),
@@ -535,14 +552,11 @@ module frb_top (
         .ring_head(ring_head),
         .deg_valid(ring_deg_valid),
         .deg_j(ring_deg_j),
-        .deg_degraded(ring_deg_flag)
+        .deg_degraded(ring_deg_flag),
+        .sample_valid(deg_valid),
+        .sample_j(deg_j),
+        .sample_degraded(deg_flag)
     );
-
-    // the sifter must see a sample's mode before the ring reports it written, so the
-    // report is taken from channel 0 at the normalizer output
-    wire        deg_valid = norm_valid & norm_ready & (norm_k == 8'd0);
-    wire [31:0] deg_j = norm_j;
-    wire        deg_flag = norm_degraded;
 
     // de-dispersion
     wire        g_valid, g_ready;

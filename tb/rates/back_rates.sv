@@ -70,15 +70,12 @@ module back_rates;
 
             sram_ctrl controller (
                 .clk(clk), .rst(rst),
-                .c0_req(c_req[dev][0]), .c0_gnt(c_gnt[dev][0]), .c0_we(c_we[dev][0]), .c0_addr(c_addr[dev][0]),
-                .c0_wdata(c_wdata[dev][0]), .c0_be(c_be[dev][0]), .c0_rvalid(c_rvalid[dev][0]),
-                .c0_rdata(c_rdata[dev][0]), .c0_rperr(c_rperr[dev][0]),
-                .c1_req(c_req[dev][1]), .c1_gnt(c_gnt[dev][1]), .c1_we(c_we[dev][1]), .c1_addr(c_addr[dev][1]),
-                .c1_wdata(c_wdata[dev][1]), .c1_be(c_be[dev][1]), .c1_rvalid(c_rvalid[dev][1]),
-                .c1_rdata(c_rdata[dev][1]), .c1_rperr(c_rperr[dev][1]),
-                .c2_req(c_req[dev][2]), .c2_gnt(c_gnt[dev][2]), .c2_we(c_we[dev][2]), .c2_addr(c_addr[dev][2]),
-                .c2_wdata(32'd0), .c2_be(4'd0), .c2_rvalid(c_rvalid[dev][2]),
-                .c2_rdata(c_rdata[dev][2]), .c2_rperr(c_rperr[dev][2]),
+                .c0_req(c_req[dev][0]), .c0_gnt(c_gnt[dev][0]), .c0_addr(c_addr[dev][0]),
+                .c0_wdata(c_wdata[dev][0]), .c0_be(c_be[dev][0]),
+                .c1_req(c_req[dev][1]), .c1_gnt(c_gnt[dev][1]), .c1_addr(c_addr[dev][1]),
+                .c1_rvalid(c_rvalid[dev][1]), .c1_rdata(c_rdata[dev][1]), .c1_rperr(c_rperr[dev][1]),
+                .c2_req(c_req[dev][2]), .c2_gnt(c_gnt[dev][2]), .c2_addr(c_addr[dev][2]),
+                .c2_rvalid(c_rvalid[dev][2]), .c2_rdata(c_rdata[dev][2]), .c2_rperr(c_rperr[dev][2]),
                 .perr_count(perr_count[dev]),
                 .sram_a(sram_a), .sram_dq(sram_dq), .sram_clk(sram_clk), .sram_cen_n(sram_cen_n),
                 .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_bw_n(sram_bw_n),
@@ -174,18 +171,30 @@ module back_rates;
     wire        writer_any, deg_valid, deg_degraded;
     wire [31:0] deg_j;
 
+    // the normalizer's end of the credit stream
+    wire        sent_valid, norm_credit;
+    wire [49:0] sent;
+
+    credit_tx #(.WIDTH(50), .CREDITS(8)) normalizer_end (
+        .clk(clk), .rst(rst),
+        .in_valid(norm_valid), .in_ready(norm_ready),
+        .in_data({norm_k, norm_k ^ norm_j[7:0], norm_j, 1'b0, 1'b1}),
+        .out_valid(sent_valid), .out_data(sent), .credit(norm_credit)
+    );
+
     ring_writer writer (
         .clk(clk), .rst(rst),
-        .norm_valid(norm_valid), .norm_ready(norm_ready), .norm_k(norm_k),
-        .norm_x(norm_k ^ norm_j[7:0]), .norm_j(norm_j), .norm_degraded(1'b0), .norm_warm(1'b1),
+        .norm_valid(sent_valid), .norm_credit(norm_credit), .norm_k(sent[49:42]),
+        .norm_x(sent[41:34]), .norm_j(sent[33:2]), .norm_degraded(sent[1]), .norm_warm(sent[0]),
         .jump(1'b0),
-        .t_req(c_req[0][0]), .t_gnt(c_gnt[0][0]), .t_we(c_we[0][0]), .t_addr(c_addr[0][0]),
+        .t_req(c_req[0][0]), .t_gnt(c_gnt[0][0]), .t_addr(c_addr[0][0]),
         .t_wdata(c_wdata[0][0]), .t_be(c_be[0][0]),
-        .b_req(c_req[1][0]), .b_gnt(c_gnt[1][0]), .b_we(c_we[1][0]), .b_addr(c_addr[1][0]),
+        .b_req(c_req[1][0]), .b_gnt(c_gnt[1][0]), .b_addr(c_addr[1][0]),
         .b_wdata(c_wdata[1][0]), .b_be(c_be[1][0]),
         .ring_written(writer_written), .ring_any(writer_any), .valid_from(writer_from),
         .ring_head(writer_head),
-        .deg_valid(deg_valid), .deg_j(deg_j), .deg_degraded(deg_degraded)
+        .deg_valid(deg_valid), .deg_j(deg_j), .deg_degraded(deg_degraded),
+        .sample_valid(), .sample_j(), .sample_degraded()
     );
 
     // cutout reader on client 2, sees the same ring as the engine

@@ -144,18 +144,36 @@ module sram_dev_tb;
         sample_value = k * 8'd37 + j[7:0] * 8'd11 + j[11:4] + 8'd5;
     endfunction
 
+    // the normalizer's end of the credit stream
+    wire        sent_valid, norm_credit;
+    wire [49:0] sent;
+    wire [7:0]  sent_k = sent[49:42];
+    wire [7:0]  sent_x = sent[41:34];
+    wire [31:0] sent_j = sent[33:2];
+
+    credit_tx #(.WIDTH(50), .CREDITS(8)) normalizer_end (
+        .clk(clk), .rst(rst),
+        .in_valid(norm_valid), .in_ready(norm_ready),
+        .in_data({norm_k, sample_value(norm_k, norm_j), norm_j, norm_degraded, norm_warm}),
+        .out_valid(sent_valid), .out_data(sent), .credit(norm_credit)
+    );
+
+    wire        sample_valid, sample_degraded;
+    wire [31:0] sample_j;
+
     ring_writer writer (
         .clk(clk), .rst(rst),
-        .norm_valid(norm_valid), .norm_ready(norm_ready), .norm_k(norm_k),
-        .norm_x(sample_value(norm_k, norm_j)), .norm_j(norm_j),
-        .norm_degraded(norm_degraded), .norm_warm(norm_warm), .jump(jump),
+        .norm_valid(sent_valid), .norm_credit(norm_credit), .norm_k(sent_k),
+        .norm_x(sent_x), .norm_j(sent_j),
+        .norm_degraded(sent[1]), .norm_warm(sent[0]), .jump(jump),
         .t_req(rw_req[0]), .t_gnt(gnt[0][0] & ring_mode), .t_addr(rw_addr[0]),
         .t_wdata(rw_wdata[0]), .t_be(rw_be[0]),
         .b_req(rw_req[1]), .b_gnt(gnt[1][0] & ring_mode), .b_addr(rw_addr[1]),
         .b_wdata(rw_wdata[1]), .b_be(rw_be[1]),
         .ring_written(ring_written), .ring_any(ring_any), .valid_from(valid_from),
         .ring_head(ring_head),
-        .deg_valid(deg_valid), .deg_j(deg_j), .deg_degraded(deg_degraded)
+        .deg_valid(deg_valid), .deg_j(deg_j), .deg_degraded(deg_degraded),
+        .sample_valid(sample_valid), .sample_j(sample_j), .sample_degraded(sample_degraded)
     );
 
     // candidates and cutout chunks
@@ -968,6 +986,25 @@ module sram_dev_tb;
             norm_j = next_j;
             norm_warm = next_j >= warm_from;
             norm_degraded = next_j >= degraded_from && next_j < degraded_to;
+        end
+    end
+
+    // The mode of each sample is reported when the writer takes its channel 0, before the
+    // sample is reported written.
+    reg [31:0] last_sample = 32'd0;
+    reg        sample_seen = 1'b0;
+    always @(posedge clk) begin
+        if (rst) begin
+            sample_seen = 1'b0;
+        end else begin
+            if (deg_valid && !(sample_seen && $signed(last_sample - deg_j) >= 0))
+                fail("sample reported written before its mode");
+            if (sample_valid) begin
+                if (sample_degraded != (sample_j >= degraded_from && sample_j < degraded_to))
+                    fail("sample mode report flag");
+                last_sample = sample_j;
+                sample_seen = 1'b1;
+            end
         end
     end
 
