@@ -1,12 +1,12 @@
 SRAM_BUILD := $(BUILD)/sram
 SRAM_RTL := rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/ring_writer.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v \
 	rtl/sram/sram_reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_rx.v
-SRAM_TB := tb/models/sram_model.v tb/sram_dev/sram_dev_tb.v rtl/lib/credit_tx.v
+SRAM_TB := tb/sram_dev/sram_dev_tb.v tb/models/sram_model.v rtl/lib/credit_tx.v
 SRAM_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/include
 SRAM_SEED ?= 1
 
 .PHONY: lint-sram sram-gnt sram-hops sram-dev sram-dev-run sram-dev-ivl sram-pace-rates-bad sram-model \
-	ooc-sram
+	ooc-sram sram-pads
 
 CI_TESTS += lint-sram
 result-lint-sram:
@@ -122,3 +122,7 @@ sram-model:
 
 ooc-sram:
 	flow/ooc_sram.sh
+
+# both controllers behind the board's pins, outside CI
+sram-pads:
+	flow/pads_sram.sh

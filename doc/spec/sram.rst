@@ -426,62 +426,75 @@ Verification
    * - timing
      - ``make ooc-sram``
      - out-of-context place and route at 167 MHz
+   * - pads
+     - ``make sram-pads``
+     - both controllers placed, routed and packed behind the board's pins, with every
+       ``dq`` input delayed
 
 ``sram-hops`` reads the netlist into one graph of LUTs, carry cells, LUT RAM and
-flip-flops, takes every net between a cell of a port and a cell outside it, and counts the
-logic cells on the longest path through that net from the register or input before it to
-the register or output after it. LUT RAM counts as logic on its read side and as a register
-on its write side. The check fails if any count is above one, if no port cell is found, or
-if a cell type is not known to it. The clock and the reset are left out, because the reset
-is a plain input that reaches both sides. On the present controller it finds 219 nets, 216
-of them with no logic and three with one LUT (the return strobe into the ports' ``rperr``).
+flip-flops, takes every net between a cell of the client side (``port0`` to ``port2``,
+``return1``, ``return2`` and their reset copies) and a cell outside it, and counts the logic
+cells on the longest path through that net from the register or input before it to the
+register or output after it. LUT RAM counts as logic on its read side and as a register on
+its write side. The check fails if any count is above one, if no port cell is found, or if
+a cell type is not known to it. The clock and the reset are left out, because the reset is
+a plain input that reaches both sides. On the present controller it finds 140 nets, 138 of
+them with no logic and two with one LUT (the return strobe into ``rvalid`` and ``rperr``).
 
 The ``sram-dev`` testbench follows the commands that leave the queues inside each
-controller. It checks every read of every client against the writes issued before it, every
-issued command against the oldest request accepted from its client, that no request is
-issued ahead of an older one of a higher client, that no client has more than eight requests
-accepted and not yet issued, that a read alone returns exactly ten cycles after it was
-accepted, that one client alone writing is accepted in 64 cycles in a row, that no window
-of 100 cycles issues more than 70 reads to a device, and that no ``gnt`` changes between
-clock edges while the clients change their requests at the falling edge.
-Before each directed case it waits until every accepted request has been issued and every
-read returned, and fails if that takes more than 120 cycles. It runs: the model's
-counterexamples as directed cases, byte writes merged in one word, stored bits flipped to
-give parity errors and their count, every client reading in every cycle for 1,000 cycles
-(the busiest 100 cycles must hold exactly 70 reads), random traffic from all clients on
-eight words and on the whole array, sys resets in mid-traffic with an access presented in
-the first cycle after them and accepted in the second, and the ring writer and cutout reader
-on a sample stream.
+controller. It checks every read of the two readers against the writes issued before it,
+every issued command against the oldest request accepted from its client, that no request
+is issued ahead of an older one of a higher client, that no client has more than eight
+requests accepted and not yet issued, that a read alone returns exactly ten cycles after it
+was accepted, that the writer alone is accepted in 64 cycles in a row, that no window of
+100 cycles issues more than 70 reads to a device, and that no ``gnt`` changes between clock
+edges while the clients change their requests at the falling edge. The controller itself
+stops the simulation when 10 cycles issue more than 7 reads, when a queue issues while
+empty or overflows, and when a port holds more than eight credits. Before each directed
+case the testbench waits until every accepted request has been issued and every read
+returned, and fails if that takes more than 120 cycles. It runs: the model's
+counterexamples as directed cases (a read three cycles after a write, to another word and
+to the same word), byte writes merged in one word, single writes every 2 to 5 cycles while
+client 1 reads at the pacer's limit (the device must see each write exactly once), stored
+bits flipped to give parity errors and their count, both readers reading in every cycle for
+1,000 cycles (the busiest 100 cycles must hold exactly 70 reads), random traffic from all
+clients on eight words and on the whole array, sys resets in mid-traffic with an access
+presented in the first cycle after them and accepted in the third, and the ring writer and
+cutout reader on a sample stream sent through a ``credit_tx``. The ring part also checks
+that every sample's mode is reported before the sample is reported written, with the right
+flag.
 ``+traffic_seed=N`` changes the random traffic. The cutouts are checked against windows
 computed from the specification's formula: widths 1 and 64, L = 64, 256 and 512, a low-DM
 candidate at the newest data, an overwritten window, windows before valid-from after
 power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
-invalid is compared byte by byte. With seed 1 it checks 579,239 reads and 528 chunks in 35 s.
+invalid is compared byte by byte. With seed 1 it checks 451,556 reads and 528 chunks in 48 s.
 The SRAM models stop the simulation on any protocol violation, including bus contention.
 ``make sram-dev-run`` then runs the testbench again with ``+no_pace``, which forces both
-pacers open, and fails unless the window check reports reads above 70 %.
+pacers open, and fails unless the controller reports more than 7 reads in 10 cycles.
+``make sram-pace-rates-bad`` does the same in the full-size rate testbench with
+``+read_window_warn``, which lets the controller report a full window without stopping, so
+that the rate testbench's own window of 10,000 cycles must fail as well.
 
-The testbench was run on three faulty copies of the RTL, outside the repository. It failed
-on each: without the same-word hold (read data differs), without the turnaround hold (bus
-contention in the SRAM model) and with the lost check removed (unmarked cutout bytes
-differ from the ring). Three more faulty copies of the controller with two-entry slots
-failed as well: clients 1 and 2 swapped in priority (a request issued ahead of an older one
-of a higher client), ``gnt`` held high, and the grant formed from the requests with one
-probe wire added (``gnt`` changed between clock edges).
+The testbench was run on faulty copies of the restructured controller, outside the
+repository, and failed on each: a decision that does not count its own issue (queue
+overflow, reported by the controller in the case of single writes) and a read held one
+cycle after a write instead of two (a read issued two cycles after a write, and read data
+differing from the issue order). Earlier versions of the controller were run on these
+faulty copies, with the failures in parentheses: without the same-word hold (read data
+differs), without the turnaround hold (bus contention in the SRAM model), with the lost
+check removed (unmarked cutout bytes differ from the ring), clients 1 and 2 swapped in
+priority (a request issued ahead of an older one of a higher client), ``gnt`` held high
+(more than eight requests waiting), five credits per port (a client alone not accepted in
+every cycle), the queues' tracking bits left out of the reset (read data with no read
+outstanding), and the grant formed from the requests with one probe wire added (``gnt``
+changed between clock edges). ``make sram-gnt SRAM_GNT_SOURCE=...`` fails on a copy whose
+``gnt`` is its register ORed with the credit refund and ``req``, and lists ``c0_req`` to
+``c2_req``. ``make sram-hops SRAM_HOPS_SOURCE=...`` fails on a copy whose credit count
+takes the queue's issue register without the port's own register (three nets with three
+logic cells).
 
-The controller with ports and queues was run on these faulty copies, with the failures in
-parentheses: without the same-word hold (read data differs), without the turnaround hold
-(bus contention), clients 1 and 2 swapped in priority (a request issued ahead of an older one
-of a higher client), ``gnt`` held high (more than eight requests waiting), five credits per
-port (a client alone not accepted in every cycle), the queues' tracking bits left out of the
-reset (read data with no read outstanding), and the controller with two-entry slots (a read
-not returned ten cycles after it was accepted). ``make sram-gnt SRAM_GNT_SOURCE=...`` fails
-on a copy whose ``gnt`` is its register ORed with the credit refund and ``req``, and lists
-``c0_req`` to ``c2_req``. ``make sram-hops SRAM_HOPS_SOURCE=...`` fails on a copy whose
-credit count takes the queue's issue register without the port's own register (three nets
-with three logic cells) and on the controller with slots (no port cells).
-
-Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric registers:
+Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric registers
+(``make ooc-sram``, or ``TOPS=...`` for some of the blocks):
 
 .. list-table::
    :header-rows: 1
@@ -492,30 +505,29 @@ Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric
      - Registers
      - RAM
    * - ``sram_ctrl``
-     - 192.5, 195.9, 181.4 MHz
-     - 723
-     - 862
-     - 45 LUT RAM
+     - 218.7, 223.2, 203.2 MHz
+     - 537
+     - 774
+     - 24 LUT RAM
+   * - ``ring_writer``
+     - 200.6, 199.7, 194.4 MHz
+     - 327
+     - 376
+     - 13 LUT RAM
    * - ``cutout_reader``
      - 186.7, 185.8, 181.5 MHz
      - 1,022
      - 840
      - 2 EBR, 13 LUT RAM
 
-The controller's counts include the pad registers, which are fabric registers in this build,
-and the write data storage of clients 1 and 2, which Yosys removes in the design because
-their ``we`` is tied low. The worst path of the controller runs on every seed from a queue's
-read pointer through the LUT RAM and the head multiplexer, into ``hits`` or ``read_hold``,
-next to the pads. Without the read pacer the controller reached 178.9, 173.5 and 182.1 MHz
-with 689 logic cells and 856 registers. With the pacer's state as a separate input of the
-stall it reached 167.9 MHz on seed 3, so the turnaround and the pacer were merged into
-``read_hold``. With two-entry request slots the controller reached 184.3, 199.6 and
-198.7 MHz with 475 logic cells and 670 registers. Its worst path on seed 1 ran from a slot
-head through the issue decision into the slot's next ``gnt``, the path that crossed the die
-in the whole design. Before the slots, the controller reached 198.3 MHz on seed 1 with 267
-logic cells and 312 registers. The first version of the slots compared the word of the write
-in the pads with the slot heads in the issue cycle and reached 152.0 MHz, so the compare was
-moved a cycle ahead.
+The controller's counts include the pad registers, which are fabric registers in this
+build. Its worst path is now the saturating parity error count, and the issue decision
+and the pacer are not among its worst paths. Before the decision was registered, the
+controller reached 192.5, 195.9 and 181.4 MHz with 723 logic cells, and its worst path ran
+on every seed from a queue's read pointer through the LUT RAM and the head multiplexer into
+the read hold. The ring writer reached 152.8, 142.3 and 151.0 MHz before its compares of the
+closing index were registered. The record is ``runs/sram-20261222``. The cutout reader was
+not placed again.
 
 The first runs of the cutout reader reached 136, 148 and 165 MHz. The delay table output was
 then registered before the multiplier, the fetch ends were kept in registers, the queue head
@@ -527,11 +539,14 @@ length. The request is now a flag set when a channel's
 fetch starts and cleared with the grant of its last word, which gives the same request in
 every cycle.
 
-The controller was also synthesized with its I/O cells and packed by nextpnr against the
-board's pins for the top and the bottom SRAM. Every pin register was packed into the I/O
-logic of its pin (63 cells per SRAM). Placement could not finish alone, because the client
-ports then become pins too, so the routed pin timing is left to the top-level flow.
+``flow/pads_sram.sh`` synthesizes both controllers with their I/O cells behind the board's
+SRAM pins, with pseudo-random clients in place of the units (``tb/sram_dev/sram_pads_top.v``),
+places, routes and packs them, and fails unless all 72 ``dq`` inputs carry ``DEL_VALUE`` 34
+in their I/O logic. Every pin register, the forwarded clock and every ``DELAYG`` were packed
+into the I/O logic of their pins (63 cells per SRAM), and the fabric logic reached 186.1 MHz
+against 167. With the delay set to 0 taps the script fails.
 
 Not done: routed timing of the pads, confirmation of the SRAM timing figures (see the
-interface document), and place and route of the whole design with the ports and queues. The ring part of the testbench runs only under Verilator, because it
-takes Icarus more than five minutes.
+interface document), and place and route of the whole design with the controllers as they
+are now. The ring part of the testbench runs only under Verilator, because it takes Icarus
+more than five minutes.

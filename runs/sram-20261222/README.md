@@ -1,0 +1,81 @@
+# SRAM controller and ring writer: decisions from registers
+
+The SRAM controller and the ring writer were each placed and routed alone with
+`flow/ooc_sram.sh` (`TOPS="sram_ctrl ring_writer"`, seeds 1 to 3, static placer, 167 MHz,
+one thread), once on the tree before this change and once after it. Both now meet 167 MHz
+on all three seeds. Yosys 0.69+post and nextpnr-ecp5 0.11.1.
+
+## Cause
+
+In the routed whole design (runs/pnr-full-20261221-s6) the limiting `sys` paths of seeds 1
+and 3 ran inside the controllers: from a queue's head flag to the pacer's read hold
+(1.66 ns of logic, 10.18 ns of routing) and from a queue's read pointer to the pacer's level
+(1.84 / 10.53). The issue decision was formed in the cycle of the issue from the queues'
+LUT RAM heads, so the queues, the stall logic and the pacer had to sit together and every
+placement that pulled them apart put a long net in a one-cycle path. Alone the old
+controller reached 181.4 to 195.9 MHz with the same path in first place.
+
+The ring writer had never been placed alone. It reached 142.3 to 152.8 MHz, below the
+target on every seed, on a path from the written index through the 32-bit `+ 1` and the
+compare with the closing index into the clock enable of valid-from.
+
+## Fix
+
+The controller now decides in each cycle which queue issues in the next one, and
+registers the choice in five kept copies. Each queue offers a registered head (a copy of its
+oldest LUT RAM entry) and a flag for its head of the next cycle, formed from its receive
+register, its second-entry flag, its head flag and its own issue of the present cycle. The
+decision therefore counts its own issue, which is the fault that the flow-control review
+found in the plan (finding 3), and no decision starts at a LUT RAM read. Client 0 only
+writes and clients 1 and 2 only read, so the decision needs no head type, and a read waits
+two cycles after any write in place of the same-word compare. The pacer's allowance for the
+next cycle is one LUT of two registers. The read return latency stays ten cycles.
+
+The ring writer registers the two compares of the closing index. Channel 255 is taken at
+least two cycles before its commit, and the indices move only at commits, so the values
+are the same as before.
+
+## Results
+
+| Block | Before, seeds 1, 2, 3 (MHz) | After, seeds 1, 2, 3 (MHz) | Cells before / after | Registers before / after |
+|---|---|---|---|---|
+| `sram_ctrl` | 192.5, 195.9, 181.4 | 218.7, 223.2, 203.2 | 723 / 537 | 862 / 774 |
+| `ring_writer` | 152.8, 142.3, 151.0 | 200.6, 199.7, 194.4 | 233 / 327 | 207 / 376 |
+
+Cells are `TRELLIS_COMB` and registers `TRELLIS_FF` as nextpnr reports them. The controller
+holds 24 LUT RAM cells after the change against 45 before, because only the writer's queue
+keeps write data. The ring writer grew by its input queue of eight samples.
+
+Worst paths after the change:
+
+```
+sram_ctrl   seed 1  perr_count[0] -> perr_count[23]          218.72 MHz
+sram_ctrl   seed 3  r_perr[0] -> perr_count[1]               203.21 MHz
+ring_writer seed 1  input_queue.head -> sample_j CE           200.60 MHz
+ring_writer seed 3  input_queue.head -> close_j CE            194.40 MHz
+```
+
+No path of the issue decision or of the pacer is among them.
+
+`flow/pads_sram.sh` then synthesized both controllers with their I/O cells behind the
+board's SRAM pins, with pseudo-random clients, and placed, routed and packed them:
+
+```
+Info: 	          TRELLIS_IO:     135/    365    36%
+Info: 	             IOLOGIC:      39/    224    17%
+Info: 	            SIOLOGIC:      87/    141    61%
+pads_sram: 72 I/O cells with DEL_VALUE 34
+pads_sram: $glbnet$osc_25m$TRELLIS_IO_IN achieved 186.1 MHz, constraint 167.0 MHz
+```
+
+Every `dq` input's `DELAYG` was packed with its input register into the I/O logic of its
+pin, on the top side and on both sides of the bottom SRAM, and `ecppack` packed the
+result. The first run of the script counted only `IOLOGICA` and `IOLOGICB` and reported 66,
+because the right-side tiles of the bottom SRAM name their cells `IOLOGICC` and `IOLOGICD`.
+
+## What failed or went unchecked
+
+The whole design was not placed and routed, so the routed paths that decided this change
+were not measured again. The pad timing itself is not analysed by nextpnr, and the 25 ps
+tap of the `DELAYG` is an assumed figure. The clock of the pad run is the oscillator pin
+used directly, not the PLL.
