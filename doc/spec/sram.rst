@@ -505,9 +505,9 @@ Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric
      - Registers
      - RAM
    * - ``sram_ctrl``
-     - 218.7, 223.2, 203.2 MHz
-     - 537
-     - 774
+     - 205.0, 208.9, 201.1 MHz
+     - 536
+     - 773
      - 24 LUT RAM
    * - ``ring_writer``
      - 200.6, 199.7, 194.4 MHz

@@ -108,14 +108,12 @@ module sram_ctrl (
     // highest priority, and a lower queue is never issued in place of a held higher one. A
     // read is held in the two cycles after a write (bus turnaround, and the write's data
     // edge for a read of the same word) and while the pacer is closed.
-    wire [2:0] issue_arbiter, issue_path;
+    wire [2:0] issue_path;
+    wire       wrote_now, read_now;
 
     reg  [4:0] pace_level = 5'd16;
     reg        pace_high = 1'b1;
     reg        wrote_before = 1'b0;
-
-    wire wrote_now = issue_arbiter[0];
-    wire read_now = issue_arbiter[1] | issue_arbiter[2];
 
     // The level gains 7 in every cycle, capped at 16, and a read needs 10 and spends it. It
     // stays within 7 to 16, so the next cycle is open unless this one reads below 13.
@@ -126,6 +124,7 @@ module sram_ctrl (
     assign issue_next[0] = head_next[0];
     assign issue_next[1] = ~head_next[0] & head_next[1] & read_open_next;
     assign issue_next[2] = ~head_next[0] & ~head_next[1] & head_next[2] & read_open_next;
+    wire read_next = ~head_next[0] & (head_next[1] | head_next[2]) & read_open_next;
 
     always @(posedge clk) begin
         pace_level <= read_now ? pace_level - 5'd3 : pace_level > 5'd9 ? 5'd16 : pace_level + 5'd7;
@@ -133,12 +132,13 @@ module sram_ctrl (
         wrote_before <= wrote_now;
     end
 
-    // copies of the decision: one per queue, one for the arbiter and one for the command
-    // stage, so that no copy drives more than one group of loads
+    // copies of the decision: one per queue, one for the decision itself, which keeps the
+    // two queues of reads as one bit, and one for the command stage
     pipe_copy #(.WIDTH(1)) issue_queue0 (.clk(clk), .d(issue_next[0]), .q(pop[0]));
     pipe_copy #(.WIDTH(1)) issue_queue1 (.clk(clk), .d(issue_next[1]), .q(pop[1]));
     pipe_copy #(.WIDTH(1)) issue_queue2 (.clk(clk), .d(issue_next[2]), .q(pop[2]));
-    pipe_copy #(.WIDTH(3)) issue_copy_arbiter (.clk(clk), .d(issue_next), .q(issue_arbiter));
+    pipe_copy #(.WIDTH(2)) issue_copy_arbiter (.clk(clk), .d({read_next, issue_next[0]}),
+                                               .q({read_now, wrote_now}));
     pipe_copy #(.WIDTH(3)) issue_copy_path (.clk(clk), .d(issue_next), .q(issue_path));
 
     // the command leaving the queues in this cycle

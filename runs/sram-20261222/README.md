@@ -39,7 +39,7 @@ are the same as before.
 
 | Block | Before, seeds 1, 2, 3 (MHz) | After, seeds 1, 2, 3 (MHz) | Cells before / after | Registers before / after |
 |---|---|---|---|---|
-| `sram_ctrl` | 192.5, 195.9, 181.4 | 218.7, 223.2, 203.2 | 723 / 537 | 862 / 774 |
+| `sram_ctrl` | 192.5, 195.9, 181.4 | 205.0, 208.9, 201.1 | 723 / 536 | 862 / 773 |
 | `ring_writer` | 152.8, 142.3, 151.0 | 200.6, 199.7, 194.4 | 233 / 327 | 207 / 376 |
 
 Cells are `TRELLIS_COMB` and registers `TRELLIS_FF` as nextpnr reports them. The controller
@@ -49,13 +49,36 @@ keeps write data. The ring writer grew by its input queue of eight samples.
 Worst paths after the change:
 
 ```
-sram_ctrl   seed 1  perr_count[0] -> perr_count[23]          218.72 MHz
-sram_ctrl   seed 3  r_perr[0] -> perr_count[1]               203.21 MHz
-ring_writer seed 1  input_queue.head -> sample_j CE           200.60 MHz
-ring_writer seed 3  input_queue.head -> close_j CE            194.40 MHz
+sram_ctrl   seed 2  r_perr[2] -> perr_count[6]               208.9 MHz
+sram_ctrl   seed 3  perr_count[2] -> perr_count[11]          201.1 MHz
+ring_writer seed 1  input_queue.head -> sample_j CE           200.6 MHz
+ring_writer seed 3  input_queue.head -> close_j CE            194.4 MHz
 ```
 
-No path of the issue decision or of the pacer is among them.
+No path of the issue decision or of the pacer is among them. A first version of the
+decision kept the two read queues' issue bits apart in the decision's own copy, so the
+allowance for reads passed two LUTs. It reached 218.7, 223.2 and 203.2 MHz, also with the
+parity error count in first place. The version above keeps one read bit, so the allowance
+is one LUT and the decision two, and its lower figures come from the placement of the parity
+count, which is again the worst path on every seed.
+
+The full-size rate testbench (`make rates-back-cutout256`) ran on the changed controllers
+and ring writer with the figures of the previous record:
+
+```
+RATE top device reads, busiest 10,000 clocks                  7000 <= 7000           reads     met
+RATE ring writer commit latency                                262 <= 26214          clocks    met
+RATE one cutout, offer to last chunk sent                 1.613952 <= 2825.4         ms        met
+RATE 16 cutouts, offer to last chunk sent                22.968808 <= 2825.4         ms        met
+```
+
+`make sram-pace-rates-bad` opened both pacers and let the controllers report without
+stopping. Both window checks failed as they must:
+
+```
+back_rates.devices[0].controller 2692000: 8 reads issued in 10 cycles
+RATE top device reads, busiest 10,000 clocks                  7715 <= 7000           reads  MISSED
+```
 
 `flow/pads_sram.sh` then synthesized both controllers with their I/O cells behind the
 board's SRAM pins, with pseudo-random clients, and placed, routed and packed them:
