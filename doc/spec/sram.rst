@@ -467,7 +467,7 @@ flag.
 computed from the specification's formula: widths 1 and 64, L = 64, 256 and 512, a low-DM
 candidate at the newest data, an overwritten window, windows before valid-from after
 power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
-invalid is compared byte by byte. With seed 1 it checks 451,556 reads and 528 chunks in 48 s.
+invalid is compared byte by byte. With seed 1 it checks 451,203 reads and 528 chunks in 51 s.
 The SRAM models stop the simulation on any protocol violation, including bus contention.
 ``make sram-dev-run`` then runs the testbench again with ``+no_pace``, which forces both
 pacers open, and fails unless the controller reports more than 7 reads in 10 cycles.
@@ -491,7 +491,7 @@ changed between clock edges). ``make sram-gnt SRAM_GNT_SOURCE=...`` fails on a c
 ``gnt`` is its register ORed with the credit refund and ``req``, and lists ``c0_req`` to
 ``c2_req``. ``make sram-hops SRAM_HOPS_SOURCE=...`` fails on a copy whose credit count
 takes the queue's issue register without the port's own register (three nets with three
-logic cells).
+logic cells). Both were run again on copies of the present controller.
 
 Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric registers
 (``make ooc-sram``, or ``TOPS=...`` for some of the blocks):
