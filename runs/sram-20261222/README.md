@@ -62,8 +62,9 @@ parity error count in first place. The version above keeps one read bit, so the 
 is one LUT and the decision two, and its lower figures come from the placement of the parity
 count, which is again the worst path on every seed.
 
-The full-size rate testbench (`make rates-back-block rates-back-cutout256`) ran on the
-changed controllers and ring writer. The "before" column is from runs/sram-pacing-20261221.
+The full-size rate testbenches (`make rates-back-block rates-back-cutout256
+rates-latency-worst`) ran on the changed controllers and ring writer. The "before" column
+is from runs/sram-pacing-20261221 and, for the latency, runs/rates-20261221-s6.
 
 | Figure | Before | After | Target |
 |---|---|---|---|
@@ -71,6 +72,7 @@ changed controllers and ring writer. The "before" column is from runs/sram-pacin
 | device reads, busiest 10,000 clocks, block and L = 256 | 7,000 | 7,000 | at most 7,000 |
 | one cutout, offer to last chunk sent, L = 256 | 1.614 ms | 1.614 ms | at most 2,825.4 ms |
 | 16 cutouts, offer to last chunk sent, L = 256 | 22.97 ms | 22.97 ms | at most 2,825.4 ms |
+| candidate latency at the worst point (`rates-latency-worst`) | 219.6 ms | 219.67 ms | at most 500 ms |
 
 ```
 RATE engine clocks per block                               8840625 <= 15099494       clocks    met
@@ -103,9 +105,37 @@ pin, on the top side and on both sides of the bottom SRAM, and `ecppack` packed 
 result. The first run of the script counted only `IOLOGICA` and `IOLOGICB` and reported 66,
 because the right-side tiles of the bottom SRAM name their cells `IOLOGICC` and `IOLOGICD`.
 
+## The whole design, seed 1
+
+The whole design was synthesized with `flow/synth.sh` and placed and routed with
+`flow/pnr.sh 1` on two threads. Apart from the new credit ends in `rtl/lib`, it differs from
+dd8a41c only by this change, with a stand-in credit end for the normalizer in `frb_top`.
+The synthesized netlist holds the 72 `DELAYG` cells.
+
+| Clock | dd8a41c, seed 1 (MHz) | this change, seed 1 (MHz) | Target (MHz) |
+|---|---|---|---|
+| sys | 84.47 | 99.08 | 125.00 |
+| chan | 80.55 | 67.19 | 107.14 |
+| cap_a | 142.80 | 148.08 | 156.25 |
+| cap_b | 146.07 | 156.49 | 156.25 |
+| eth_rx | 155.38 | 178.38 | 125.00 |
+
+```
+TRELLIS_COMB        59544      83640   71.2%
+TRELLIS_FF          49292      83640   58.9%
+hold violations after routing: 0
+sys   u_engine.g_valid -> u_engine.pending_any                    logic 1.58 ns, routing 8.13 ns
+chan  u_chan_rst_fft_a.rst -> u_fft_a ... g_twiddle.w              logic 1.08 ns, routing 13.40 ns
+```
+
+The worst `sys` path is no longer in an SRAM controller but in the engine's hand-off to the
+boxcar unit. The `chan` figure is lower on this placement, on the path from the FFT A reset
+copy into a twiddle register. nextpnr reports only the worst path of each clock, so how far
+the SRAM paths now lie below it is not known.
+
 ## What failed or went unchecked
 
-The whole design was not placed and routed, so the routed paths that decided this change
-were not measured again. The pad timing itself is not analysed by nextpnr, and the 25 ps
-tap of the `DELAYG` is an assumed figure. The clock of the pad run is the oscillator pin
-used directly, not the PLL.
+Only seed 1 of the whole design was run, with the other units as they were, so no routed
+figure of this record is one of the final design. The pad timing itself is not analysed by
+nextpnr, and the 25 ps tap of the `DELAYG` is an assumed figure. The clock of the pad run
+is the oscillator pin used directly, not the PLL.
