@@ -439,8 +439,7 @@ module sram_queue #(
     end
 
     // Eight entries in LUT RAM, as many as the port has credits, and a register copy of the
-    // entry at the read pointer. Entries and pointers have no reset, so an accepted command
-    // is never lost.
+    // oldest one. Entries and pointers have no reset, so an accepted command is never lost.
     (* ram_style = "distributed" *)
     reg [WIDTH-1:0] entries [0:7];
     reg [2:0]  write_ptr = 3'd0;
@@ -472,9 +471,6 @@ module sram_queue #(
         head_data <= take_second ? entries[second_ptr] : keep_head ? head_data : arrived_data;
     end
 
-    // A read is returned only when no reset came between its receive register and its
-    // return. Requests reach this register one cycle after they are accepted, and no
-    // request is accepted in reset, so every read accepted before a reset is caught here.
 `ifndef SYNTHESIS
     always @(posedge clk) begin
         if (pop && !head_valid) begin
@@ -488,6 +484,9 @@ module sram_queue #(
     end
 `endif
 
+    // A read is returned only when no reset came between its receive register and its
+    // return. Requests reach this register two cycles after they are accepted, and no
+    // request is accepted in reset, so every read accepted before a reset is caught here.
     generate
         if (TRACKED) begin : g_tracked
             reg       arrived_track = 1'b0;
