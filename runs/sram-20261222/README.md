@@ -133,6 +133,22 @@ boxcar unit. The `chan` figure is lower on this placement, on the path from the 
 copy into a twiddle register. nextpnr reports only the worst path of each clock, so how far
 the SRAM paths now lie below it is not known.
 
+## The synthesized netlist
+
+`make gate-smoke` ran on a `git archive` snapshot of commit 59645be (this change before the
+merge of the search units' credit boundaries), from an empty build folder. The `top-smoke`
+scenario passed all 30 checks on the synthesized netlist, and the planted wrong time event
+failed as it must:
+
+```
+PASS ring contents: 118784 bytes, 0 wrong
+PASS cutout datagrams: by epoch 48 (32 to 48)
+30 checks passed, 0 failed
+```
+
+On the tree after that merge the gate testbench does not build, because `tb_top.sv` probes
+`u_boxcar.result_valid` and `u_boxcar.raw_room`, which the synthesized netlist does not keep.
+
 ## What failed or went unchecked
 
 Only seed 1 of the whole design was run, with the other units as they were, so no routed
