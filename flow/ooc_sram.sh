@@ -10,7 +10,8 @@ seed=${SEED:-1}
 
 for top in sram_ctrl cutout_reader; do
     yosys -q -l "$out/$top.synth.log" -p "
-        read_verilog -DFRB_OOC -Irtl/include rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
+        read_verilog -DFRB_OOC -Irtl/include rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v \
+            rtl/lib/credit_tx.v rtl/lib/credit_rx.v
         hierarchy -top $top
         proc
         tribuf -formal

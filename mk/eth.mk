@@ -1,5 +1,5 @@
 ETH_BUILD := $(BUILD)/eth
-ETH_RTL := $(sort $(wildcard rtl/eth/*.v)) rtl/lib/sync_bit.v
+ETH_RTL := $(sort $(wildcard rtl/eth/*.v)) rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/credit_rx.v
 ETH_SIM_MODELS := rtl/io/ecp5_models.v
 ETH_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
 	-DFRB_SIM --timescale 1ps/1ps -Irtl/include -Irtl/lib -Irtl/eth

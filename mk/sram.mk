@@ -1,5 +1,6 @@
 SRAM_BUILD := $(BUILD)/sram
-SRAM_RTL := rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/ring_writer.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
+SRAM_RTL := rtl/sram/sram_io.v rtl/sram/sram_ctrl.v rtl/sram/ring_writer.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v \
+	rtl/lib/credit_tx.v rtl/lib/credit_rx.v
 SRAM_TB := tb/models/sram_model.v tb/sram_dev/sram_dev_tb.v
 SRAM_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/include
 SRAM_SEED ?= 1
@@ -15,8 +16,10 @@ lint-sram:
 	$(SRAM_LINT) --top-module sram_ctrl rtl/sram/sram_io.v rtl/sram/sram_ctrl.v
 	$(SRAM_LINT) --top-module ring_writer rtl/sram/ring_writer.v
 	$(SRAM_LINT) -DFRB_REDUCED --top-module ring_writer rtl/sram/ring_writer.v
-	$(SRAM_LINT) --top-module cutout_reader rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
-	$(SRAM_LINT) -DFRB_REDUCED --top-module cutout_reader rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v
+	$(SRAM_LINT) --top-module cutout_reader rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v \
+		rtl/lib/credit_tx.v rtl/lib/credit_rx.v
+	$(SRAM_LINT) -DFRB_REDUCED --top-module cutout_reader rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v \
+		rtl/lib/credit_tx.v rtl/lib/credit_rx.v
 	mkdir -p $(SRAM_BUILD)/lint
 	iverilog -g2012 -Wall -o $(SRAM_BUILD)/lint/model.vvp -s sram_model tb/models/sram_model.v
 	yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \

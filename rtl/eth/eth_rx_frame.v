@@ -10,13 +10,13 @@ module eth_rx_frame (
     input  wire [47:0] dev_mac,
     input  wire [31:0] dev_ip,
 
-    output wire        frame_valid,
+    output reg         frame_valid,
     input  wire        frame_done,
-    output wire        frame_arp,
-    output wire [47:0] frame_mac,
-    output wire [31:0] frame_ip,
-    output wire [15:0] frame_port,
-    output wire [10:0] frame_length,
+    output reg         frame_arp,
+    output reg  [47:0] frame_mac,
+    output reg  [31:0] frame_ip,
+    output reg  [15:0] frame_port,
+    output reg  [10:0] frame_length,
 
     input  wire [9:0]  payload_raddr,
     output reg  [7:0]  payload_rdata,
@@ -36,11 +36,22 @@ module eth_rx_frame (
     assign fifo_re = 1'b1;
 
     reg rd_valid;
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             rd_valid <= 1'b0;
         else
             rd_valid <= !fifo_empty;
+
+    // settings and the engine's release, registered on entry
+    reg [47:0] dev_mac_q;
+    reg [31:0] dev_ip_q;
+    reg        frame_done_q;
+
+    always @(posedge clk) begin
+        dev_mac_q <= dev_mac;
+        dev_ip_q <= dev_ip;
+        frame_done_q <= frame_done && !rst;
+    end
 
     // two frame slots, one for the request in the engine and one for the next frame
     reg [1:0]  slot_full;
@@ -51,12 +62,14 @@ module eth_rx_frame (
     reg [31:0] slot_port;
     reg [21:0] slot_length;
 
-    assign frame_valid = slot_full[read_slot];
-    assign frame_arp = slot_arp[read_slot];
-    assign frame_mac = read_slot ? slot_mac[95:48] : slot_mac[47:0];
-    assign frame_ip = read_slot ? slot_ip[63:32] : slot_ip[31:0];
-    assign frame_port = read_slot ? slot_port[31:16] : slot_port[15:0];
-    assign frame_length = read_slot ? slot_length[21:11] : slot_length[10:0];
+    always @(posedge clk) begin
+        frame_valid <= slot_full[read_slot] && !rst;
+        frame_arp <= slot_arp[read_slot];
+        frame_mac <= read_slot ? slot_mac[95:48] : slot_mac[47:0];
+        frame_ip <= read_slot ? slot_ip[63:32] : slot_ip[31:0];
+        frame_port <= read_slot ? slot_port[31:16] : slot_port[15:0];
+        frame_length <= read_slot ? slot_length[21:11] : slot_length[10:0];
+    end
 
     // payload buffer, one half per slot
     reg [7:0]  payload [0:2047];
@@ -101,22 +114,10 @@ module eth_rx_frame (
 
     integer position;
 
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             count <= 11'd0;
             byte_valid <= 1'b0;
-            byte_first <= 1'b0;
-            byte_last <= 1'b0;
-            byte_bad <= 1'b0;
-            byte_data <= 8'd0;
-            byte_index <= 11'd0;
-            at <= 48'd0;
-            {in_dst, in_src, in_ip_header, in_ip_src, in_arp_sha, in_arp_spa, in_ip_target} <= 7'd0;
-            in_body <= 1'b0;
-            in_udp <= 1'b0;
-            body_addr <= 10'd0;
-            mac_expect <= 8'd0;
-            ip_expect <= 8'd0;
         end else begin
             byte_valid <= rd_valid && !eth_rx_rst_sys;
             byte_first <= in_first;
@@ -140,8 +141,8 @@ module eth_rx_frame (
             in_body <= in_index >= 11'd42 && !in_payload[10];
             in_udp <= in_index >= 11'd26 && {5'd0, in_index} <= udp_last;
             body_addr <= in_payload[9:0];
-            mac_expect <= byte_of(dev_mac, in_index[2:0]);
-            ip_expect <= dev_ip[31 - 8 * in_ip_byte -: 8];
+            mac_expect <= byte_of(dev_mac_q, in_index[2:0]);
+            ip_expect <= dev_ip_q[31 - 8 * in_ip_byte -: 8];
         end
     end
 
@@ -180,53 +181,15 @@ module eth_rx_frame (
     wire       request_good = !first && is_ip_type && ip_ok && to_dev && sum_good && lengths_good
                               && (reached || at_end);
 
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             active <= 1'b0;
-            storing <= 1'b0;
-            to_dev <= 1'b0;
-            to_all <= 1'b0;
-            src_mac <= 48'd0;
-            ethertype <= 16'd0;
-            arp_ok <= 1'b0;
-            ip_ok <= 1'b0;
-            arp_mac <= 48'd0;
-            arp_ip <= 32'd0;
-            ip_length <= 16'd0;
-            ip_sum <= 20'd0;
-            sum_high <= 8'd0;
-            src_ip <= 32'd0;
-            src_port <= 16'd0;
-            udp_length <= 16'd0;
-            ip_long <= 1'b0;
-            lengths_good <= 1'b0;
-            sum_good <= 1'b0;
-            reached <= 1'b0;
-            arp_long <= 1'b0;
-            udp_expected <= 16'd0;
-            end_index <= 16'hFFFF;
-            ip_fold <= 17'd0;
-            is_arp_type <= 1'b0;
-            is_ip_type <= 1'b0;
             verdict_arp <= 1'b0;
             verdict_ip <= 1'b0;
-            verdict_store <= 1'b0;
-            udp_sum <= 26'd0;
-            udp_last <= 16'd0;
-            udp_zero <= 1'b0;
-            udp_fold <= 17'd0;
-            udp_good <= 1'b0;
             payload_we <= 1'b0;
-            payload_waddr <= 11'd0;
-            payload_wdata <= 8'd0;
             slot_full <= 2'b00;
             write_slot <= 1'b0;
             read_slot <= 1'b0;
-            slot_arp <= 2'b00;
-            slot_mac <= 96'd0;
-            slot_ip <= 64'd0;
-            slot_port <= 32'd0;
-            slot_length <= 22'd0;
             bad_frame <= 1'b0;
             dropped_frame <= 1'b0;
             bad_checksum <= 1'b0;
@@ -242,7 +205,7 @@ module eth_rx_frame (
             udp_fold <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
             udp_good <= udp_zero || udp_fold[15:0] + {15'd0, udp_fold[16]} == 16'hFFFF;
 
-            if (frame_done) begin
+            if (frame_done_q) begin
                 slot_full[read_slot] <= 1'b0;
                 read_slot <= !read_slot;
             end

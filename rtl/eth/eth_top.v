@@ -1,6 +1,6 @@
 module eth_top (
     input  wire         sys_clk,
-    input  wire         sys_rst,
+    input  wire         sys_rst_root,
     input  wire         eth_rx_clk,
     input  wire         eth_rx_rst,
 
@@ -13,7 +13,8 @@ module eth_top (
     inout  wire         phy_mdio,
 
     input  wire         cand_valid,
-    output wire         cand_ready,
+    output wire         cand_credit,
+    input  wire [31:0]  cand_num,
     input  wire [14:0]  cand_d,
     input  wire [14:0]  cand_dlo,
     input  wire [14:0]  cand_dhi,
@@ -24,7 +25,6 @@ module eth_top (
     input  wire [15:0]  cand_snr,
     input  wire [15:0]  cand_count,
     input  wire [7:0]   cand_flags,
-    output wire [31:0]  cand_number,
     input  wire         time_invalid,
 
     input  wire         co_valid,
@@ -52,8 +52,13 @@ module eth_top (
     output wire [47:0]  lane_trim_a,
     output wire [47:0]  lane_trim_b,
 
+    // bit 1 is formed here from spec_dropped
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  status,
-    input  wire [31:0]  parity_errors,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [7:0]   spec_dropped,
+    input  wire [31:0]  parity_errors_top,
+    input  wire [31:0]  parity_errors_bottom,
     input  wire [31:0]  dropped_clusters,
     input  wire [31:0]  pps_alarms,
     input  wire [63:0]  time_origin,
@@ -63,6 +68,45 @@ module eth_top (
     input  wire [31:0]  freq_chan,
     input  wire [31:0]  freq_eth_rx
 );
+
+    // reset copies, one per module, released on the same edge as every other sys unit
+    wire rst_frame, rst_engine, rst_file, rst_packets, rst_tx, rst_mdio;
+
+    reset_copy frame_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_frame));
+    reset_copy engine_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_engine));
+    reset_copy file_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_file));
+    reset_copy packets_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_packets));
+    reset_copy tx_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_tx));
+    reset_copy mdio_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_mdio));
+
+    // status, counts and time from other units, registered on entry
+    reg [30:0] status_q;
+    reg [31:0] status_word, parity_top_q, parity_bottom_q, parity_errors;
+    reg [31:0] dropped_clusters_q;
+    reg [7:0]  spec_dropped_q;
+    reg [31:0] pps_alarms_q, pps_count_q, freq_cap_a_q, freq_cap_b_q, freq_chan_q, freq_eth_rx_q;
+    reg [63:0] time_origin_q;
+    reg        time_invalid_q, health_tick_q, block_start_q;
+
+    always @(posedge sys_clk) begin
+        status_q <= {status[31:2], status[0]};
+        spec_dropped_q <= spec_dropped;
+        status_word <= {status_q[30:1], spec_dropped_q != 8'd0, status_q[0]};
+        parity_top_q <= parity_errors_top;
+        parity_bottom_q <= parity_errors_bottom;
+        parity_errors <= parity_top_q + parity_bottom_q;
+        dropped_clusters_q <= dropped_clusters;
+        pps_alarms_q <= pps_alarms;
+        pps_count_q <= pps_count;
+        freq_cap_a_q <= freq_cap_a;
+        freq_cap_b_q <= freq_cap_b;
+        freq_chan_q <= freq_chan;
+        freq_eth_rx_q <= freq_eth_rx;
+        time_origin_q <= time_origin;
+        time_invalid_q <= time_invalid;
+        health_tick_q <= health_tick && !rst_packets;
+        block_start_q <= block_start && !rst_file;
+    end
 
     // receive side
     wire        fifo_we, fifo_full, fifo_re, fifo_empty;
@@ -76,7 +120,7 @@ module eth_top (
 
     eth_rx_fifo #(.WIDTH(11), .ABITS(4)) rx_fifo (
         .wclk(eth_rx_clk), .wrst(eth_rx_rst), .we(fifo_we), .wdata(fifo_wdata), .full(fifo_full),
-        .rclk(sys_clk), .rrst(sys_rst), .re(fifo_re), .rdata(fifo_rdata), .empty(fifo_empty)
+        .rclk(sys_clk), .rrst(rst_frame), .re(fifo_re), .rdata(fifo_rdata), .empty(fifo_empty)
     );
 
     wire [47:0] dev_mac, host_mac;
@@ -93,7 +137,7 @@ module eth_top (
     wire        bad_frame, dropped_frame, bad_checksum;
 
     eth_rx_frame rx_frame (
-        .clk(sys_clk), .rst(sys_rst), .eth_rx_rst(eth_rx_rst),
+        .clk(sys_clk), .rst(rst_frame), .eth_rx_rst(eth_rx_rst),
         .fifo_empty(fifo_empty), .fifo_re(fifo_re), .fifo_rdata(fifo_rdata),
         .dev_mac(dev_mac), .dev_ip(dev_ip),
         .frame_valid(frame_valid), .frame_done(frame_done), .frame_arp(frame_arp),
@@ -121,7 +165,7 @@ module eth_top (
     wire [7:0]  reply_rdata;
 
     reg_engine engine (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(rst_engine),
         .frame_valid(frame_valid), .frame_done(frame_done), .frame_arp(frame_arp),
         .frame_mac(frame_mac), .frame_ip(frame_ip), .frame_port(frame_port),
         .frame_length(frame_length),
@@ -138,18 +182,19 @@ module eth_top (
 
     wire [3:0]  health_index;
     wire [31:0] health_data;
-    wire        count_candidate, count_cutout, count_datagram;
+    wire        count_candidate, count_cutout;
+    wire [31:0] datagrams;
     wire        mdio_start, mdio_busy, mdio_done, mdio_no_answer;
     wire [26:0] mdio_command;
     wire [15:0] mdio_read_data;
 
     reg_file registers (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(rst_file),
         .bus_en(bus_en), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rdata(bus_rdata), .bus_flags(bus_flags),
         .health_index(health_index), .health_data(health_data),
         .reset_commit(reset_commit), .reset_request(reset_request), .arm(arm), .epoch(epoch),
-        .block_start(block_start),
+        .block_start(block_start_q),
         .threshold(threshold), .k_w(k_w), .trial_gap(trial_gap), .cutout_len(cutout_len),
         .norm_shift(norm_shift),
         .dev_mac(dev_mac), .dev_ip(dev_ip), .host_mac(host_mac), .host_ip(host_ip),
@@ -157,12 +202,12 @@ module eth_top (
         .lane_trim_a(lane_trim_a), .lane_trim_b(lane_trim_b),
         .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy),
         .mdio_done(mdio_done), .mdio_no_answer(mdio_no_answer), .mdio_read_data(mdio_read_data),
-        .status(status), .parity_errors(parity_errors), .dropped_clusters(dropped_clusters),
-        .pps_alarms(pps_alarms), .time_origin(time_origin), .pps_count(pps_count),
-        .freq_cap_a(freq_cap_a), .freq_cap_b(freq_cap_b), .freq_chan(freq_chan),
-        .freq_eth_rx(freq_eth_rx),
+        .status(status_word), .parity_errors(parity_errors), .dropped_clusters(dropped_clusters_q),
+        .pps_alarms(pps_alarms_q), .time_origin(time_origin_q), .pps_count(pps_count_q),
+        .freq_cap_a(freq_cap_a_q), .freq_cap_b(freq_cap_b_q), .freq_chan(freq_chan_q),
+        .freq_eth_rx(freq_eth_rx_q),
         .count_candidate(count_candidate), .count_cutout(count_cutout),
-        .count_datagram(count_datagram), .count_bad_frame(bad_frame),
+        .datagrams(datagrams), .count_bad_frame(bad_frame),
         .count_rx_dropped(dropped_frame), .count_bad_checksum(bad_checksum)
     );
 
@@ -170,7 +215,7 @@ module eth_top (
     wire mdio_out, mdio_drive, mdio_in;
 
     mdio_master management (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(rst_mdio),
         .start(mdio_start), .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
         .register_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
         .busy(mdio_busy), .done(mdio_done), .no_answer(mdio_no_answer), .read_data(mdio_read_data),
@@ -188,16 +233,16 @@ module eth_top (
     wire [7:0]  body_data;
 
     packetizer packets (
-        .clk(sys_clk), .rst(sys_rst),
-        .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_d(cand_d),
+        .clk(sys_clk), .rst(rst_packets),
+        .cand_valid(cand_valid), .cand_credit(cand_credit), .cand_num(cand_num), .cand_d(cand_d),
         .cand_dlo(cand_dlo), .cand_dhi(cand_dhi), .cand_t(cand_t), .cand_tlo(cand_tlo),
         .cand_thi(cand_thi), .cand_wcode(cand_wcode), .cand_snr(cand_snr),
-        .cand_count(cand_count), .cand_flags(cand_flags), .cand_number(cand_number),
-        .time_invalid(time_invalid), .time_origin(time_origin),
+        .cand_count(cand_count), .cand_flags(cand_flags),
+        .time_invalid(time_invalid_q), .time_origin(time_origin_q),
         .co_valid(co_valid), .co_cand(co_cand), .co_first(co_first), .co_nchan(co_nchan),
         .co_len(co_len), .co_flags(co_flags), .co_start(co_start), .co_raddr(co_raddr),
         .co_rdata(co_rdata), .co_done(co_done),
-        .health_tick(health_tick), .health_index(health_index), .health_data(health_data),
+        .health_tick(health_tick_q), .health_index(health_index), .health_data(health_data),
         .job_valid(job_valid), .job_done(job_done), .job_kind(job_kind), .job_mac(job_mac),
         .job_ip(job_ip), .job_port(job_port), .job_session(job_session), .job_seq(job_seq),
         .job_status(job_status), .job_length(job_length),
@@ -205,7 +250,7 @@ module eth_top (
         .epoch(epoch), .dev_mac(dev_mac), .dev_ip(dev_ip), .host_mac(host_mac),
         .host_ip(host_ip), .host_port(host_port), .rate_limit(rate_limit),
         .count_candidate(count_candidate), .count_cutout(count_cutout),
-        .count_datagram(count_datagram),
+        .datagrams(datagrams),
         .tx_start(tx_start), .tx_busy(tx_busy), .tx_done(tx_done), .tx_ip(tx_ip),
         .tx_dst_mac(tx_dst_mac), .tx_dst_ip(tx_dst_ip), .tx_src_port(tx_src_port),
         .tx_dst_port(tx_dst_port), .tx_length(tx_length),
@@ -213,7 +258,7 @@ module eth_top (
     );
 
     eth_tx tx (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(rst_tx),
         .start(tx_start), .busy(tx_busy), .done(tx_done), .ip_frame(tx_ip),
         .dst_mac(tx_dst_mac), .src_mac(dev_mac), .dst_ip(tx_dst_ip), .src_ip(dev_ip),
         .src_port(tx_src_port), .dst_port(tx_dst_port), .body_length(tx_length),

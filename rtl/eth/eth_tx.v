@@ -104,47 +104,20 @@ module eth_tx (
     reg [7:0]  mark0;
     reg [5:0]  header_index0;
 
-    always @(posedge clk or posedge rst) begin
+    reg start_q;
+
+    always @(posedge clk) begin
+        start_q <= start && !rst;
         if (rst) begin
             state <= IDLE;
             busy <= 1'b0;
             done <= 1'b0;
-            position <= 11'd0;
             count <= 4'd0;
             check_step <= 3'd0;
-            ip_q <= 1'b0;
-            dst_mac_q <= 48'd0;
-            src_mac_q <= 48'd0;
-            dst_ip_q <= 32'd0;
-            src_ip_q <= 32'd0;
-            src_port_q <= 16'd0;
-            dst_port_q <= 16'd0;
-            body_q <= 11'd0;
-            data_end <= 11'd0;
-            data_last <= 11'd0;
-            body_count <= 11'd0;
-            header_last <= 6'd0;
-            region <= HDR;
-            short_frame <= 1'b0;
-            last_position <= 11'd0;
             ident <= 16'd0;
-            checksum <= 16'd0;
-            sum_length <= 17'd0;
-            sum_src <= 17'd0;
-            sum_dst <= 17'd0;
-            sum_a <= 18'd0;
-            sum_b <= 18'd0;
-            ip_length <= 16'd0;
-            udp_length <= 16'd0;
-            sum <= 19'd0;
-            region0 <= MARK;
             valid0 <= 1'b0;
-            crc0 <= 1'b0;
             last0 <= 1'b0;
             fcs0 <= 1'b0;
-            mark0 <= 8'd0;
-            header_index0 <= 6'd0;
-            body_addr <= 11'd0;
         end else begin
             done <= 1'b0;
             valid0 <= 1'b0;
@@ -176,7 +149,7 @@ module eth_tx (
 
             case (state)
                 IDLE:
-                    if (start) begin
+                    if (start_q) begin
                         busy <= 1'b1;
                         ip_q <= ip_frame;
                         dst_mac_q <= dst_mac;
@@ -260,103 +233,75 @@ module eth_tx (
         end
     end
 
-    // byte pipeline, matched to the four-cycle body latency
-    reg [1:0] region1, region2, region3, region4;
-    reg       valid1, valid2, valid3, valid4;
-    reg       crc1, crc2, crc3, crc4;
-    reg       last1, last2, last3, last4;
-    reg [7:0] mark1, mark2, mark3, mark4;
-    reg [7:0] header3, header4;
-    reg [5:0] header_index1;
-    reg [2:0] header_group2;
-    reg [7:0] header_byte2 [0:5];
-    integer   group;
-    reg       fcs1, fcs2, fcs3, fcs4;
+    // byte pipeline, matched to the body latency. Stage 0 is the sequencer's own register,
+    // and body_data enters a register of its own at the last stage.
+    localparam LATENCY = 8;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            {region1, region2, region3, region4} <= {MARK, MARK, MARK, MARK};
-            {valid1, valid2, valid3, valid4} <= 4'd0;
-            {crc1, crc2, crc3, crc4} <= 4'd0;
-            {last1, last2, last3, last4} <= 4'd0;
-            {fcs1, fcs2, fcs3, fcs4} <= 4'd0;
-            {mark1, mark2, mark3, mark4} <= 32'd0;
-            {header3, header4} <= 16'd0;
-            header_group2 <= 3'd0;
-            for (group = 0; group < 6; group = group + 1)
-                header_byte2[group] <= 8'd0;
-            header_index1 <= 6'd0;
-        end else begin
-            region1 <= region0;
-            valid1 <= valid0;
-            crc1 <= crc0;
-            last1 <= last0;
-            mark1 <= mark0;
-            fcs1 <= fcs0;
-            header_index1 <= header_index0;
+    reg [13:0] stage [1:LATENCY];
+    reg [5:0]  header_index1;
+    reg [2:0]  header_group2;
+    reg [7:0]  header_byte2 [0:5];
+    reg [7:0]  header_delay [3:LATENCY];
+    reg [7:0]  body_byte;
+    integer    group, step;
 
-            region2 <= region1;
-            valid2 <= valid1;
-            crc2 <= crc1;
-            last2 <= last1;
-            mark2 <= mark1;
-            fcs2 <= fcs1;
-            // header byte in two steps
-            header_group2 <= header_index1[5:3];
-            for (group = 0; group < 6; group = group + 1)
-                header_byte2[group] <= header[{group[2:0], header_index1[2:0]}];
+    always @(posedge clk) begin
+        stage[1] <= {region0, valid0, crc0, last0, fcs0, mark0};
+        for (step = 2; step <= LATENCY; step = step + 1)
+            stage[step] <= stage[step - 1];
+        if (rst)
+            for (step = 1; step <= LATENCY; step = step + 1)
+                stage[step][11] <= 1'b0;
 
-            region3 <= region2;
-            valid3 <= valid2;
-            crc3 <= crc2;
-            last3 <= last2;
-            mark3 <= mark2;
-            fcs3 <= fcs2;
-            header3 <= header_group2 < 3'd6 ? header_byte2[header_group2] : 8'h00;
+        // header byte in two steps
+        header_index1 <= header_index0;
+        header_group2 <= header_index1[5:3];
+        for (group = 0; group < 6; group = group + 1)
+            header_byte2[group] <= header[{group[2:0], header_index1[2:0]}];
+        header_delay[3] <= header_group2 < 3'd6 ? header_byte2[header_group2] : 8'h00;
+        for (step = 4; step <= LATENCY; step = step + 1)
+            header_delay[step] <= header_delay[step - 1];
 
-            region4 <= region3;
-            valid4 <= valid3;
-            crc4 <= crc3;
-            last4 <= last3;
-            mark4 <= mark3;
-            fcs4 <= fcs3;
-            header4 <= header3;
-        end
+        body_byte <= body_data;
     end
+
+    wire [1:0] region_last = stage[LATENCY][13:12];
+    wire       valid_last = stage[LATENCY][11];
+    wire       crc_last = stage[LATENCY][10];
+    wire       last_last = stage[LATENCY][9];
+    wire       fcs_last = stage[LATENCY][8];
+    wire [7:0] mark_last = stage[LATENCY][7:0];
 
     reg [31:0] crc;
     reg [7:0]  tx_byte;
     reg        tx_valid, tx_last;
-    wire [7:0] data4 = region4 == BODY ? body_data : region4 == HDR ? header4 : 8'h00;
+    wire [7:0] data_out = region_last == BODY ? body_byte : region_last == HDR ? header_delay[LATENCY] : 8'h00;
     wire [31:0] crc_next;
     wire [31:0] crc_out = ~crc;
 
-    eth_crc32 crc_step (.crc(crc), .data(data4), .next(crc_next));
+    eth_crc32 crc_step (.crc(crc), .data(data_out), .next(crc_next));
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (valid_last && !crc_last && !fcs_last) begin
+            tx_byte <= mark_last;
             crc <= 32'hFFFFFFFF;
-            tx_byte <= 8'd0;
+        end else if (valid_last && fcs_last)
+            tx_byte <= crc_out[8 * mark_last[1:0] +: 8];
+        else if (valid_last) begin
+            tx_byte <= data_out;
+            crc <= crc_next;
+        end
+        if (rst) begin
             tx_valid <= 1'b0;
             tx_last <= 1'b0;
         end else begin
-            tx_valid <= valid4;
-            tx_last <= last4;
-            if (valid4 && !crc4 && !fcs4) begin
-                tx_byte <= mark4;
-                crc <= 32'hFFFFFFFF;
-            end else if (valid4 && fcs4)
-                tx_byte <= crc_out[8 * mark4[1:0] +: 8];
-            else if (valid4) begin
-                tx_byte <= data4;
-                crc <= crc_next;
-            end
+            tx_valid <= valid_last;
+            tx_last <= last_last;
         end
     end
 
     // output stage, kept out of the sys reset: a frame cut short by the reset is ended with
-    // an error symbol so that the link partner drops it. The capture flops can see the
-    // asynchronous reset edge of the pipeline and are given a cycle to settle.
+    // an error symbol so that the link partner drops it
     reg       capture_valid = 1'b0, capture_last = 1'b0;
     reg [7:0] capture_byte = 8'd0;
     reg       out_en = 1'b0, out_er = 1'b0, in_frame = 1'b0;

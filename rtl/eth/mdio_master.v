@@ -12,9 +12,9 @@ module mdio_master (
     output reg         no_answer,
     output reg  [15:0] read_data,
 
-    output reg         mdc,
-    output reg         mdio_out,
-    output reg         mdio_drive,
+    output reg         mdc = 1'b0,
+    output reg         mdio_out = 1'b1,
+    output reg         mdio_drive = 1'b0,
     input  wire        mdio_in
 );
 
@@ -39,7 +39,7 @@ module mdio_master (
     wire [62:0] frame = {31'h7FFFFFFF, 2'b01, read ? 2'b10 : 2'b01, phy_address, register_address,
                          read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
 
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
             done <= 1'b0;

@@ -5,7 +5,8 @@ module packetizer (
     input  wire         rst,
 
     input  wire         cand_valid,
-    output wire         cand_ready,
+    output wire         cand_credit,
+    input  wire [31:0]  cand_num,
     input  wire [14:0]  cand_d,
     input  wire [14:0]  cand_dlo,
     input  wire [14:0]  cand_dhi,
@@ -15,11 +16,8 @@ module packetizer (
     input  wire [2:0]   cand_wcode,
     input  wire [15:0]  cand_snr,
     input  wire [15:0]  cand_count,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]   cand_flags,
-    output reg  [31:0]  cand_number,
     input  wire         time_invalid,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [63:0]  time_origin,
 
     input  wire         co_valid,
@@ -60,7 +58,7 @@ module packetizer (
 
     output reg          count_candidate,
     output reg          count_cutout,
-    output reg          count_datagram,
+    output wire [31:0]  datagrams,
 
     output reg          tx_start,
     input  wire         tx_busy,
@@ -81,9 +79,80 @@ module packetizer (
                SRC_CUTOUT = 3'd4;
     localparam [15:0] DATA_PORT = 16'd5001, REG_PORT = 16'd5000;
     localparam signed [23:0] BUCKET = 24'sd223600;
+    localparam CAND_BITS = 216;
+
+    // inputs from the other units, registered on entry
+    reg         job_valid_q;
+    reg [1:0]   job_kind_q;
+    reg [47:0]  job_mac_q;
+    reg [31:0]  job_ip_q, job_session_q, job_seq_q;
+    reg [15:0]  job_port_q;
+    reg [7:0]   job_status_q;
+    reg [9:0]   job_length_q;
+    reg [15:0]  epoch_q, host_port_q;
+    reg [47:0]  dev_mac_q, host_mac_q;
+    reg [31:0]  dev_ip_q, host_ip_q;
+    reg [6:0]   rate_limit_q;
+    reg         tx_busy_q, tx_done_q;
+    reg         co_valid_q, co_offered;
+    reg [31:0]  co_cand_q, co_start_q;
+    reg [15:0]  co_first_q, co_nchan_q, co_len_q;
+    reg [7:0]   co_flags_q;
+
+    always @(posedge clk) begin
+        job_kind_q <= job_kind;
+        job_mac_q <= job_mac;
+        job_ip_q <= job_ip;
+        job_port_q <= job_port;
+        job_session_q <= job_session;
+        job_seq_q <= job_seq;
+        job_status_q <= job_status;
+        job_length_q <= job_length;
+        epoch_q <= epoch;
+        dev_mac_q <= dev_mac;
+        dev_ip_q <= dev_ip;
+        host_mac_q <= host_mac;
+        host_ip_q <= host_ip;
+        host_port_q <= host_port;
+        rate_limit_q <= rate_limit;
+        co_cand_q <= co_cand;
+        co_first_q <= co_first;
+        co_nchan_q <= co_nchan;
+        co_len_q <= co_len;
+        co_flags_q <= co_flags;
+        co_start_q <= co_start;
+        if (rst) begin
+            job_valid_q <= 1'b0;
+            tx_busy_q <= 1'b0;
+            tx_done_q <= 1'b0;
+            co_valid_q <= 1'b0;
+            co_offered <= 1'b0;
+        end else begin
+            job_valid_q <= job_valid;
+            tx_busy_q <= tx_busy;
+            tx_done_q <= tx_done;
+            co_valid_q <= co_valid;
+            co_offered <= co_valid_q;
+        end
+    end
+
+    // candidate records from the cutout reader. A record sent in the cycle a chunk is offered
+    // reaches the queue a cycle after the chunk's valid, so chunks are looked at a cycle late.
+    wire                 record_valid;
+    wire [CAND_BITS-1:0] record;
+    reg                  held;
+    wire                 take = record_valid && !held;
+
+    credit_rx #(.WIDTH(CAND_BITS), .DEPTH(2)) records (
+        .clk(clk), .rst(rst),
+        .in_valid(cand_valid),
+        .in_data({cand_num, cand_d, cand_dlo, cand_dhi, cand_t, cand_tlo, cand_thi, cand_wcode,
+                  cand_snr, cand_count, cand_flags}),
+        .credit(cand_credit),
+        .out_valid(record_valid), .out_ready(take), .out_data(record)
+    );
 
     // candidate holding register, with the timestamp formed over two cycles
-    reg         held;
     reg [1:0]   held_age;
     reg [31:0]  held_number;
     reg [14:0]  held_d, held_dlo, held_dhi;
@@ -94,8 +163,20 @@ module packetizer (
     reg [31:0]  held_since;
     reg [63:0]  held_stamp;
 
-    assign cand_ready = !held && !rst;
-
+    wire [31:0] record_number = record[215:184];
+    wire [14:0] record_d = record[183:169];
+    wire [14:0] record_dlo = record[168:154];
+    wire [14:0] record_dhi = record[153:139];
+    wire [31:0] record_t = record[138:107];
+    wire [31:0] record_tlo = record[106:75];
+    wire [31:0] record_thi = record[74:43];
+    wire [2:0]  record_wcode = record[42:40];
+    wire [15:0] record_snr = record[39:24];
+    wire [15:0] record_count = record[23:8];
+    // bit 1 of the flags is replaced by time_invalid
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]  record_flags = record[7:0];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // token bucket
     reg signed [23:0] tokens;
@@ -109,28 +190,24 @@ module packetizer (
     reg  [10:0] reply_body;
     reg  [9:0]  reply_payload;
     reg  [18:0] reply_cost;
-    wire [11:0] reply_wire = {2'd0, job_length} + 12'd82;
+    wire [11:0] reply_wire = {2'd0, job_length_q} + 12'd82;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            reply_body <= 11'd28;
-            reply_payload <= 10'd12;
-            reply_cost <= 19'd8400;
-        end else if (job_kind == JOB_STORED) begin
-            reply_body <= 11'd16 + {1'b0, job_length};
-            reply_payload <= job_length;
+    always @(posedge clk) begin
+        if (job_kind_q == JOB_STORED) begin
+            reply_body <= 11'd16 + {1'b0, job_length_q};
+            reply_payload <= job_length_q;
             reply_cost <= {1'b0, reply_wire, 6'd0} + {2'd0, reply_wire, 5'd0} + {5'd0, reply_wire, 2'd0};
         end else begin
             reply_body <= 11'd28;
             reply_payload <= 10'd12;
-            reply_cost <= job_kind == JOB_ARP ? 19'd8400 : 19'd9400;
+            reply_cost <= job_kind_q == JOB_ARP ? 19'd8400 : 19'd9400;
         end
     end
 
     reg  [2:0]  source_next;
     reg         sending;
-    reg  [1:0]  co_settle;
-    wire        co_wait = co_settle != 2'd0;
+    reg  [2:0]  co_settle, job_settle;
+    wire        co_wait = co_settle != 3'd0;
     reg         health_pending;
     reg         reply_pending;
 
@@ -142,7 +219,7 @@ module packetizer (
             source_next = SRC_CAND;
         else if (tokens >= 0 && health_pending)
             source_next = SRC_HEALTH;
-        else if (tokens >= 0 && co_valid && !co_wait && !held && !cand_valid)
+        else if (tokens >= 0 && co_offered && !co_wait && !held && !record_valid)
             source_next = SRC_CUTOUT;
     end
 
@@ -173,57 +250,47 @@ module packetizer (
         endcase
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            choice <= SRC_NONE;
+    always @(posedge clk) begin
+        choice <= source_next;
+        if (rst)
             launch <= 1'b0;
-        end else begin
-            choice <= source_next;
-            launch <= !sending && !tx_busy && !tx_start && !launch && source_next != SRC_NONE;
-        end
+        else
+            launch <= !sending && !tx_busy_q && !tx_start && !launch && source_next != SRC_NONE;
     end
 
-    wire signed [23:0] refill = bucket_full ? 24'sd0 : $signed({17'd0, rate_limit});
+    wire signed [23:0] refill = bucket_full ? 24'sd0 : $signed({17'd0, rate_limit_q});
     wire signed [23:0] spent = bucket_empty ? 24'sd0 : $signed({5'd0, spend});
 
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
+        if (take) begin
+            held_number <= record_number;
+            held_d <= record_d;
+            held_dlo <= record_dlo;
+            held_dhi <= record_dhi;
+            held_t <= record_t;
+            held_tlo <= record_tlo;
+            held_thi <= record_thi;
+            held_wcode <= record_wcode;
+            held_snr <= record_snr;
+            held_count <= record_count;
+            held_flags <= {record_flags[7:2], time_invalid, record_flags[0]};
+            held_since <= record_t - (32'd1 << record_wcode) + 32'd1;
+        end
+        if (held && held_age == 2'd0)
+            held_stamp <= {{(32 - INT_LOG2){1'b0}}, held_since, {INT_LOG2{1'b0}}} - time_origin;
+
         if (rst) begin
             held <= 1'b0;
             held_age <= 2'd0;
-            held_number <= 32'd0;
-            cand_number <= 32'd0;
-            {held_d, held_dlo, held_dhi} <= 45'd0;
-            {held_t, held_tlo, held_thi} <= 96'd0;
-            held_wcode <= 3'd0;
-            held_snr <= 16'd0;
-            held_count <= 16'd0;
-            held_flags <= 8'd0;
-            held_since <= 32'd0;
-            held_stamp <= 64'd0;
         end else begin
-            if (cand_valid && cand_ready) begin
+            if (take) begin
                 held <= 1'b1;
                 held_age <= 2'd0;
-                held_number <= cand_number;
-                cand_number <= cand_number + 1'b1;
-                held_d <= cand_d;
-                held_dlo <= cand_dlo;
-                held_dhi <= cand_dhi;
-                held_t <= cand_t;
-                held_tlo <= cand_tlo;
-                held_thi <= cand_thi;
-                held_wcode <= cand_wcode;
-                held_snr <= cand_snr;
-                held_count <= cand_count;
-                held_flags <= {cand_flags[7:2], time_invalid, cand_flags[0]};
-                held_since <= cand_t - (32'd1 << cand_wcode) + 32'd1;
             end else if (held && held_age != 2'd3)
                 held_age <= held_age + 1'b1;
 
-            if (held && held_age == 2'd0)
-                held_stamp <= {{(32 - INT_LOG2){1'b0}}, held_since, {INT_LOG2{1'b0}}} - time_origin;
-
-            if (launch && choice == SRC_CAND)
+            // the held fields are read as the frame goes out
+            if (tx_done_q && sending && source == SRC_CAND)
                 held <= 1'b0;
         end
     end
@@ -231,10 +298,15 @@ module packetizer (
     // frame start
     reg  [2:0]   source;
     reg  [31:0]  stream_seq;
-    reg  [383:0] prefix;
     reg  [5:0]   prefix_length;
+    reg          arp_frame;
+    reg  [7:0]   frame_kind;
+    reg  [31:0]  frame_seq, frame_number;
+    reg  [15:0]  frame_payload;
 
     reg [15:0] payload_length;
+
+    assign datagrams = stream_seq;
 
     always @(*) begin
         case (choice)
@@ -245,60 +317,80 @@ module packetizer (
         endcase
     end
 
-    function [127:0] datagram_header;
-        input [7:0]  kind;
-        input [31:0] number_in_stream;
-        input [15:0] length;
-        input [31:0] candidate;
-        datagram_header = {16'h4652, kind, 8'd1, number_in_stream, epoch, length, candidate};
-    endfunction
+    // the first bytes of each body, read straight from the registers of their source, which
+    // hold still until the frame has gone. Bytes past prefix_length are never used.
+    wire [127:0] datagram_head = {16'h4652, frame_kind, 8'd1, frame_seq, epoch_q, frame_payload,
+                                  frame_number};
+    wire [223:0] arp_body = {16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002, dev_mac_q, dev_ip_q, job_mac_q,
+                             job_ip_q};
+    wire [95:0]  status_body = {job_session_q, job_seq_q, job_status_q, 24'd0};
+    wire [95:0]  cutout_body = {co_first_q, co_nchan_q, co_len_q, co_flags_q, 8'd0, co_start_q};
+    wire [255:0] cand_body = {1'b0, held_d, 5'd0, held_wcode, held_flags, held_snr, held_count, held_t,
+                              held_stamp, 1'b0, held_dlo, 1'b0, held_dhi, held_tlo, held_thi};
+    wire [383:0] prefix = {arp_frame ? arp_body[223:96] : datagram_head,
+                           arp_frame ? arp_body[95:0] : source == SRC_CAND ? cand_body[255:160]
+                                     : source == SRC_CUTOUT ? cutout_body : status_body,
+                           cand_body[159:0]};
 
-    wire [63:0] cand_time_range = {held_tlo, held_thi};
+    always @(posedge clk) begin
+        bucket_full <= tokens >= BUCKET;
+        bucket_empty <= tokens < -BUCKET;
 
-    always @(posedge clk or posedge rst) begin
+        if (launch) begin
+            tx_length <= body_next;
+            tx_ip <= choice != SRC_REPLY || job_kind_q != JOB_ARP;
+            tx_dst_mac <= choice == SRC_REPLY ? job_mac_q : host_mac_q;
+            tx_dst_ip <= choice == SRC_REPLY ? job_ip_q : host_ip_q;
+            tx_src_port <= choice == SRC_REPLY ? REG_PORT : DATA_PORT;
+            tx_dst_port <= choice == SRC_REPLY ? job_port_q : host_port_q;
+            arp_frame <= choice == SRC_REPLY && job_kind_q == JOB_ARP;
+            frame_seq <= choice == SRC_REPLY ? 32'd0 : stream_seq;
+            frame_payload <= payload_length;
+            frame_number <= choice == SRC_CAND ? held_number : choice == SRC_CUTOUT ? co_cand_q : 32'd0;
+            case (choice)
+                SRC_REPLY:  frame_kind <= 8'd4;
+                SRC_CAND:   frame_kind <= 8'd1;
+                SRC_HEALTH: frame_kind <= 8'd3;
+                default:    frame_kind <= 8'd2;
+            endcase
+            if (choice == SRC_CAND)
+                prefix_length <= 6'd48;
+            else if (choice == SRC_HEALTH || (choice == SRC_REPLY && job_kind_q == JOB_STORED))
+                prefix_length <= 6'd16;
+            else
+                prefix_length <= 6'd28;
+        end
+
         if (rst) begin
             tokens <= 24'sd0;
             delta <= 24'sd0;
             spend <= 19'd0;
-            bucket_full <= 1'b0;
-            bucket_empty <= 1'b0;
             source <= SRC_NONE;
             stream_seq <= 32'd0;
-            prefix <= 384'd0;
-            prefix_length <= 6'd0;
             sending <= 1'b0;
             health_pending <= 1'b0;
             reply_pending <= 1'b0;
-            co_settle <= 2'd0;
+            co_settle <= 3'd0;
+            job_settle <= 3'd0;
             tx_start <= 1'b0;
-            tx_ip <= 1'b0;
-            tx_dst_mac <= 48'd0;
-            tx_dst_ip <= 32'd0;
-            tx_src_port <= 16'd0;
-            tx_dst_port <= 16'd0;
-            tx_length <= 11'd0;
             job_done <= 1'b0;
             co_done <= 1'b0;
             count_candidate <= 1'b0;
             count_cutout <= 1'b0;
-            count_datagram <= 1'b0;
         end else begin
             tx_start <= 1'b0;
             job_done <= 1'b0;
             co_done <= 1'b0;
             count_candidate <= 1'b0;
             count_cutout <= 1'b0;
-            count_datagram <= 1'b0;
 
             if (health_tick)
                 health_pending <= 1'b1;
-            if (job_valid && !sending && !job_done && source != SRC_REPLY)
+            if (job_valid_q && job_settle == 3'd0 && !sending)
                 reply_pending <= 1'b1;
 
             // the cost of a frame is taken two cycles after its launch. Replies never wait but
             // still spend, and the floor keeps a flood of requests from wrapping the count.
-            bucket_full <= tokens >= BUCKET;
-            bucket_empty <= tokens < -BUCKET;
             spend <= launch ? cost : 19'd0;
             delta <= refill - spent;
             tokens <= tokens + delta;
@@ -307,87 +399,47 @@ module packetizer (
                 sending <= 1'b1;
                 source <= choice;
                 tx_start <= 1'b1;
-                tx_length <= body_next;
-                tx_ip <= 1'b1;
-                tx_dst_mac <= host_mac;
-                tx_dst_ip <= host_ip;
-                tx_src_port <= DATA_PORT;
-                tx_dst_port <= host_port;
-                prefix_length <= 6'd16;
-
                 case (choice)
-                    SRC_REPLY: begin
-                        reply_pending <= 1'b0;
-                        tx_ip <= job_kind != JOB_ARP;
-                        tx_dst_mac <= job_mac;
-                        tx_dst_ip <= job_ip;
-                        tx_src_port <= REG_PORT;
-                        tx_dst_port <= job_port;
-                        if (job_kind == JOB_ARP) begin
-                            prefix_length <= 6'd28;
-                            prefix <= {16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002, dev_mac, dev_ip,
-                                       job_mac, job_ip, 160'd0};
-                        end else if (job_kind == JOB_STORED)
-                            prefix <= {datagram_header(8'd4, 32'd0, payload_length, 32'd0), 256'd0};
-                        else begin
-                            prefix_length <= 6'd28;
-                            prefix <= {datagram_header(8'd4, 32'd0, payload_length, 32'd0),
-                                       job_session, job_seq, job_status, 8'd0, 16'd0, 160'd0};
-                        end
-                    end
-
-                    SRC_CAND: begin
-                        prefix_length <= 6'd48;
-                        prefix <= {datagram_header(8'd1, stream_seq, payload_length, held_number),
-                                   1'b0, held_d, 5'd0, held_wcode, held_flags, held_snr, held_count,
-                                   held_t, held_stamp, 1'b0, held_dlo, 1'b0, held_dhi,
-                                   cand_time_range};
-                    end
-
-                    SRC_HEALTH: begin
-                        health_pending <= 1'b0;
-                        prefix <= {datagram_header(8'd3, stream_seq, payload_length, 32'd0), 256'd0};
-                    end
-
-                    default: begin
-                        prefix_length <= 6'd28;
-                        prefix <= {datagram_header(8'd2, stream_seq, payload_length, co_cand),
-                                   co_first, co_nchan, co_len, co_flags, 8'd0, co_start, 160'd0};
-                    end
+                    SRC_REPLY: reply_pending <= 1'b0;
+                    SRC_HEALTH: health_pending <= 1'b0;
+                    default: ;
                 endcase
-
-                if (choice != SRC_REPLY) begin
+                if (choice != SRC_REPLY)
                     stream_seq <= stream_seq + 1'b1;
-                    count_datagram <= 1'b1;
-                end
                 count_candidate <= choice == SRC_CAND;
                 count_cutout <= choice == SRC_CUTOUT;
             end
 
-            // the chunk source takes two cycles to drop co_valid after co_done
-            if (co_settle != 2'd0)
+            // released jobs and chunks take a few cycles to leave the registered inputs
+            if (co_settle != 3'd0)
                 co_settle <= co_settle - 1'b1;
+            if (job_settle != 3'd0)
+                job_settle <= job_settle - 1'b1;
 
-            if (tx_done && sending) begin
+            if (tx_done_q && sending) begin
                 sending <= 1'b0;
                 source <= SRC_NONE;
                 job_done <= source == SRC_REPLY;
                 co_done <= source == SRC_CUTOUT;
+                if (source == SRC_REPLY)
+                    job_settle <= 3'd4;
                 if (source == SRC_CUTOUT)
-                    co_settle <= 2'd3;
+                    co_settle <= 3'd5;
             end
         end
     end
 
-    // body bytes, four cycles after their address. The ram addresses and outputs are
-    // registered, because an EBR read alone takes most of a cycle.
-    reg [10:0] addr1;
-    reg [1:0]  addr2, addr3;
+    // body bytes, seven cycles after their address. Addresses, ram outputs and the bytes that
+    // come back from other units are registered on both sides of every unit boundary.
+    reg [10:0] address;
+    reg [1:0]  lane2, lane3, lane4, lane5;
     reg [7:0]  prefix_byte [0:5];
     reg [2:0]  prefix_group;
-    reg [7:0]  prefix_byte3, chunk_byte, reply_byte;
+    reg [7:0]  prefix3, prefix4, prefix5, prefix6;
+    reg        use_prefix2, use_prefix3, use_prefix4, use_prefix5, use_prefix6;
+    reg [7:0]  chunk_byte, reply4, reply5, reply6, health_byte;
+    reg [31:0] health_word_data;
     integer    group;
-    reg        use_prefix, use_prefix3;
     reg [9:0]  chunk_addr, reply_addr;
     reg [3:0]  health_word;
 
@@ -395,52 +447,51 @@ module packetizer (
     assign reply_raddr = reply_addr;
     assign health_index = health_word;
 
+    always @(posedge clk) begin
+        address <= body_addr;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            addr1 <= 11'd0;
-            addr2 <= 2'd0;
-            addr3 <= 2'd0;
-            chunk_addr <= 10'd0;
-            reply_addr <= 10'd0;
-            health_word <= 4'd0;
-            for (group = 0; group < 6; group = group + 1)
-                prefix_byte[group] <= 8'd0;
-            prefix_group <= 3'd0;
-            prefix_byte3 <= 8'd0;
-            chunk_byte <= 8'd0;
-            reply_byte <= 8'd0;
-            use_prefix <= 1'b0;
-            use_prefix3 <= 1'b0;
-            body_data <= 8'd0;
-        end else begin
-            addr1 <= body_addr;
-            chunk_addr <= body_addr[9:0] - 10'd28;
-            reply_addr <= body_addr[9:0] - 10'd16;
-            health_word <= body_addr[5:2] - 4'd4;
+        chunk_addr <= address[9:0] - 10'd28;
+        reply_addr <= address[9:0] - 10'd16;
+        health_word <= address[5:2] - 4'd4;
+        lane2 <= address[1:0];
+        use_prefix2 <= address < {5'd0, prefix_length};
+        // prefix byte in two steps
+        prefix_group <= address[5:3];
+        for (group = 0; group < 6; group = group + 1)
+            case (address[2:0])
+                3'd0: prefix_byte[group] <= prefix[383 - 64 * group -: 8];
+                3'd1: prefix_byte[group] <= prefix[375 - 64 * group -: 8];
+                3'd2: prefix_byte[group] <= prefix[367 - 64 * group -: 8];
+                3'd3: prefix_byte[group] <= prefix[359 - 64 * group -: 8];
+                3'd4: prefix_byte[group] <= prefix[351 - 64 * group -: 8];
+                3'd5: prefix_byte[group] <= prefix[343 - 64 * group -: 8];
+                3'd6: prefix_byte[group] <= prefix[335 - 64 * group -: 8];
+                default: prefix_byte[group] <= prefix[327 - 64 * group -: 8];
+            endcase
 
-            addr2 <= addr1[1:0];
-            use_prefix <= addr1 < {5'd0, prefix_length};
-            // prefix byte in two steps
-            prefix_group <= addr1[5:3];
-            for (group = 0; group < 6; group = group + 1)
-                prefix_byte[group] <= prefix[383 - 64 * group - 8 * addr1[2:0] -: 8];
+        prefix3 <= prefix_group < 3'd6 ? prefix_byte[prefix_group] : 8'd0;
+        {lane3, use_prefix3} <= {lane2, use_prefix2};
 
-            addr3 <= addr2;
-            use_prefix3 <= use_prefix;
-            prefix_byte3 <= prefix_group < 3'd6 ? prefix_byte[prefix_group] : 8'd0;
-            chunk_byte <= co_rdata;
-            reply_byte <= reply_rdata;
+        reply4 <= reply_rdata;
+        {prefix4, lane4, use_prefix4} <= {prefix3, lane3, use_prefix3};
 
-            if (use_prefix3)
-                body_data <= prefix_byte3;
-            else if (source == SRC_CUTOUT)
-                body_data <= chunk_byte;
-            else if (source == SRC_REPLY)
-                body_data <= reply_byte;
-            else
-                body_data <= health_data[31 - 8 * addr3 -: 8];
-        end
+        health_word_data <= health_data;
+        reply5 <= reply4;
+        {prefix5, lane5, use_prefix5} <= {prefix4, lane4, use_prefix4};
+
+        chunk_byte <= co_rdata;
+        health_byte <= health_word_data[31 - 8 * lane5 -: 8];
+        reply6 <= reply5;
+        {prefix6, use_prefix6} <= {prefix5, use_prefix5};
+
+        if (use_prefix6)
+            body_data <= prefix6;
+        else if (source == SRC_CUTOUT)
+            body_data <= chunk_byte;
+        else if (source == SRC_REPLY)
+            body_data <= reply6;
+        else
+            body_data <= health_byte;
     end
 
 endmodule

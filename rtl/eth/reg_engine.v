@@ -89,75 +89,72 @@ module reg_engine (
 
     reg [95:0] reply_head;
 
+    // frame, job and bus signals from the other units, registered on entry
+    reg        frame_valid_q, frame_arp_q, job_done_q;
+    reg [47:0] frame_mac_q;
+    reg [31:0] frame_ip_q;
+    reg [15:0] frame_port_q, epoch_q;
+    reg [10:0] frame_length_q;
+    reg [1:0]  bus_flags_q;
+    reg [31:0] bus_rdata_q;
+
+    always @(posedge clk) begin
+        frame_arp_q <= frame_arp;
+        frame_mac_q <= frame_mac;
+        frame_ip_q <= frame_ip;
+        frame_port_q <= frame_port;
+        frame_length_q <= frame_length;
+        epoch_q <= epoch;
+        bus_flags_q <= bus_flags;
+        bus_rdata_q <= bus_rdata;
+        if (rst) begin
+            frame_valid_q <= 1'b0;
+            job_done_q <= 1'b0;
+        end else begin
+            frame_valid_q <= frame_valid;
+            job_done_q <= job_done;
+        end
+    end
+
+    // a freed slot shows in frame_valid_q four cycles after frame_done
+    reg [2:0] settle;
+
     // request against session state
     reg is_header_good, is_well_formed, is_open, is_repeat_open, is_issued, current_is_issued, is_current;
     reg seq_same, seq_later;
 
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
-            step <= 5'd0;
-            header <= 128'd0;
-            op <= 64'd0;
-            op_index <= 7'd0;
-            op_flags <= 2'd0;
-            op_data <= 32'd0;
-            reply_head <= 96'd0;
-            is_header_good <= 1'b0;
-            ops_end <= 10'd0;
-            last_op <= 7'd0;
-            is_well_formed <= 1'b0;
-            is_open <= 1'b0;
-            is_repeat_open <= 1'b0;
-            is_issued <= 1'b0;
-            current_is_issued <= 1'b0;
-            is_current <= 1'b0;
-            seq_same <= 1'b0;
-            seq_later <= 1'b0;
+            settle <= 3'd0;
             issued_valid <= 1'b0;
             current_valid <= 1'b0;
             open_valid <= 1'b0;
             issued_count <= 16'd0;
-            issued <= 32'd0;
-            current <= 32'd0;
-            last_seq <= 32'd0;
-            last_nonce <= 32'd0;
-            stored_length <= 10'd0;
-            payload_raddr <= 10'd0;
             reply_we <= 1'b0;
-            reply_waddr <= 10'd0;
-            reply_wdata <= 8'd0;
             bus_en <= 1'b0;
             bus_we <= 1'b0;
-            bus_addr <= 16'd0;
-            bus_wdata <= 32'd0;
             reset_commit <= 1'b0;
             frame_done <= 1'b0;
             job_valid <= 1'b0;
-            job_kind <= JOB_ARP;
-            job_mac <= 48'd0;
-            job_ip <= 32'd0;
-            job_port <= 16'd0;
-            job_session <= 32'd0;
-            job_seq <= 32'd0;
-            job_status <= OK;
-            job_length <= 10'd0;
         end else begin
             reply_we <= 1'b0;
             bus_en <= 1'b0;
             bus_we <= 1'b0;
             reset_commit <= 1'b0;
             frame_done <= 1'b0;
+            if (settle != 3'd0)
+                settle <= settle - 1'b1;
 
             case (state)
                 IDLE:
-                    if (frame_valid && !frame_done) begin
-                        job_mac <= frame_mac;
-                        job_ip <= frame_ip;
-                        job_port <= frame_port;
+                    if (frame_valid_q && settle == 3'd0) begin
+                        job_mac <= frame_mac_q;
+                        job_ip <= frame_ip_q;
+                        job_port <= frame_port_q;
                         step <= 5'd0;
                         payload_raddr <= 10'd0;
-                        if (frame_arp) begin
+                        if (frame_arp_q) begin
                             job_kind <= JOB_ARP;
                             state <= SEND;
                         end else
@@ -188,7 +185,7 @@ module reg_engine (
                 end
 
                 MEASURE: begin
-                    is_well_formed <= is_header_good && frame_length >= {1'b0, ops_end};
+                    is_well_formed <= is_header_good && frame_length_q >= {1'b0, ops_end};
                     last_op <= count[6:0] - 1'b1;
                     state <= CHECK;
                 end
@@ -207,9 +204,9 @@ module reg_engine (
                             job_session <= issued;
                         else begin
                             issued_count <= issued_count + 1'b1;
-                            issued <= {epoch, issued_count + 1'b1};
+                            issued <= {epoch_q, issued_count + 1'b1};
                             issued_valid <= 1'b1;
-                            job_session <= {epoch, issued_count + 1'b1};
+                            job_session <= {epoch_q, issued_count + 1'b1};
                             open_valid <= 1'b1;
                             last_nonce <= seq;
                         end
@@ -265,10 +262,10 @@ module reg_engine (
                     end
                     if (step == 5'd1)
                         bus_en <= op_known;
-                    if (step == 5'd4)
-                        op_flags <= bus_flags;
-                    if (step == 5'd6) begin
-                        op_data <= op_known ? bus_rdata : 32'd0;
+                    if (step == 5'd6)
+                        op_flags <= bus_flags_q;
+                    if (step == 5'd8) begin
+                        op_data <= bus_rdata_q;
                         step <= 5'd0;
                         state <= OP_STORE;
                     end
@@ -282,10 +279,10 @@ module reg_engine (
                         3'd1: reply_wdata <= {5'd0, !op_known, op_known ? op_flags : 2'b00};
                         3'd2: reply_wdata <= op[47:40];
                         3'd3: reply_wdata <= op[39:32];
-                        3'd4: reply_wdata <= op_data[31:24];
-                        3'd5: reply_wdata <= op_data[23:16];
-                        3'd6: reply_wdata <= op_data[15:8];
-                        default: reply_wdata <= op_data[7:0];
+                        3'd4: reply_wdata <= op_known ? op_data[31:24] : 8'd0;
+                        3'd5: reply_wdata <= op_known ? op_data[23:16] : 8'd0;
+                        3'd6: reply_wdata <= op_known ? op_data[15:8] : 8'd0;
+                        default: reply_wdata <= op_known ? op_data[7:0] : 8'd0;
                     endcase
                     step <= step + 1'b1;
                     if (step == 5'd7) begin
@@ -312,10 +309,11 @@ module reg_engine (
                 end
 
                 default:
-                    if (job_done) begin
+                    if (job_done_q) begin
                         job_valid <= 1'b0;
                         reset_commit <= job_kind == JOB_STORED;
                         frame_done <= 1'b1;
+                        settle <= 3'd4;
                         state <= IDLE;
                     end
             endcase

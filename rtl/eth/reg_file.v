@@ -55,7 +55,7 @@ module reg_file (
 
     input  wire         count_candidate,
     input  wire         count_cutout,
-    input  wire         count_datagram,
+    input  wire [31:0]  datagrams,
     input  wire         count_bad_frame,
     input  wire         count_rx_dropped,
     input  wire         count_bad_checksum
@@ -107,7 +107,31 @@ module reg_file (
 
     reg [4:0]   reset_held;
 
-    reg [31:0]  candidates, cutouts, datagrams, bad_frames, rx_dropped, bad_checksums;
+    reg [31:0]  candidates, cutouts, bad_frames, rx_dropped, bad_checksums;
+
+    // bus and pulses from the engine and the packetizer, registered on entry
+    reg         bus_en_q, bus_we_q, reset_commit_q;
+    reg [15:0]  bus_addr_q;
+    reg [31:0]  bus_wdata_q;
+    reg [4:0]   counted;
+    reg [31:0]  datagrams_q;
+
+    always @(posedge clk) begin
+        bus_we_q <= bus_we;
+        bus_addr_q <= bus_addr;
+        bus_wdata_q <= bus_wdata;
+        datagrams_q <= datagrams;
+        if (rst) begin
+            bus_en_q <= 1'b0;
+            reset_commit_q <= 1'b0;
+            counted <= 5'd0;
+        end else begin
+            bus_en_q <= bus_en;
+            reset_commit_q <= reset_commit;
+            counted <= {count_candidate, count_cutout, count_bad_frame, count_rx_dropped,
+                        count_bad_checksum};
+        end
+    end
 
     // epoch survives every reset, it counts reset releases since configuration
     reg rst_seen = 1'b1;
@@ -158,7 +182,7 @@ module reg_file (
                 16'h42: read_value = dropped_clusters;
                 16'h43: read_value = candidates;
                 16'h44: read_value = cutouts;
-                16'h45: read_value = datagrams;
+                16'h45: read_value = datagrams_q;
                 16'h46: read_value = bad_frames;
                 16'h47: read_value = pps_alarms;
                 16'h48: read_value = rx_dropped;
@@ -290,63 +314,46 @@ module reg_file (
     reg [31:0] group_merge;
     integer    group, merged;
 
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             request <= 1'b0;
-            request_select <= 25'd0;
-            select <= 25'd0;
-            request_known <= 1'b0;
-            request_class <= 11'd0;
-            request_values <= 11'd0;
-            request_we <= 1'b0;
-            request_addr <= 16'd0;
-            request_data <= 32'd0;
-            bus_rdata <= 32'd0;
-            bus_flags <= 2'd0;
             checked <= 1'b0;
-            checked_known <= 1'b0;
-            checked_we <= 1'b0;
-            checked_ok <= 1'b0;
-            checked_addr <= 16'd0;
-            checked_data <= 32'd0;
             group_valid <= 1'b0;
-            group_select <= 11'd0;
-            for (group = 0; group < 11; group = group + 1)
-                group_word[group] <= 32'd0;
-            health_index_q <= 4'd0;
-            health_data <= 32'd0;
         end else begin
-            request <= bus_en;
-            request_select <= write_select(bus_addr);
-            request_known <= known(bus_addr);
-            request_class <= write_class(bus_addr);
-            request_values <= value_class(bus_wdata);
-            request_we <= bus_we;
-            request_addr <= bus_addr;
-            request_data <= bus_wdata;
-            health_index_q <= health_index;
-            health_data <= read_value({12'h004, health_index_q});
-
+            request <= bus_en_q;
             checked <= request;
-            select <= request_select;
-            checked_we <= request_we;
-            checked_addr <= request_addr;
-            checked_data <= request_data;
-            checked_known <= request_known;
-            checked_ok <= |(request_class & request_values);
-
-            if (checked)
-                bus_flags <= {checked_we && (!checked_ok || mdio_refused) && checked_known, !checked_known};
-
-            // reads in two steps, eight registers a group and then the group
             group_valid <= checked;
-            for (group = 0; group < 11; group = group + 1) begin
-                group_select[group] <= checked_addr[15:3] == group[12:0];
-                group_word[group] <= read_value({group[12:0], checked_addr[2:0]});
-            end
-            if (group_valid)
-                bus_rdata <= group_merge;
         end
+    end
+
+    always @(posedge clk) begin
+        request_select <= write_select(bus_addr_q);
+        request_known <= known(bus_addr_q);
+        request_class <= write_class(bus_addr_q);
+        request_values <= value_class(bus_wdata_q);
+        request_we <= bus_we_q;
+        request_addr <= bus_addr_q;
+        request_data <= bus_wdata_q;
+        health_index_q <= health_index;
+        health_data <= read_value({12'h004, health_index_q});
+
+        select <= request_select;
+        checked_we <= request_we;
+        checked_addr <= request_addr;
+        checked_data <= request_data;
+        checked_known <= request_known;
+        checked_ok <= |(request_class & request_values);
+
+        if (checked)
+            bus_flags <= {checked_we && (!checked_ok || mdio_refused) && checked_known, !checked_known};
+
+        // reads in two steps, eight registers a group and then the group
+        for (group = 0; group < 11; group = group + 1) begin
+            group_select[group] <= checked_addr[15:3] == group[12:0];
+            group_word[group] <= read_value({group[12:0], checked_addr[2:0]});
+        end
+        if (group_valid)
+            bus_rdata <= group_merge;
     end
 
     always @(*) begin
@@ -356,7 +363,7 @@ module reg_file (
     end
 
     // register write
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             threshold_written <= THRESHOLD_RESET;
             k_w_written <= K_W_RESET;
@@ -378,7 +385,7 @@ module reg_file (
             arm <= 1'b0;
             mdio_start <= 1'b0;
 
-            if (reset_commit)
+            if (reset_commit_q)
                 reset_held <= 5'd0;
 
             if (accept) begin
@@ -418,7 +425,7 @@ module reg_file (
     end
 
     // search settings
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             threshold <= THRESHOLD_RESET;
             k_w <= K_W_RESET;
@@ -436,29 +443,27 @@ module reg_file (
 
     // resets leave only after the reply of their request, as one-cycle requests that
     // clock_reset holds for a fixed time
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst)
             reset_request <= 5'd0;
         else
-            reset_request <= reset_commit ? reset_held : 5'd0;
+            reset_request <= reset_commit_q ? reset_held : 5'd0;
     end
 
     // counters
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             candidates <= 32'd0;
             cutouts <= 32'd0;
-            datagrams <= 32'd0;
             bad_frames <= 32'd0;
             rx_dropped <= 32'd0;
             bad_checksums <= 32'd0;
         end else begin
-            candidates <= candidates + {31'd0, count_candidate};
-            cutouts <= cutouts + {31'd0, count_cutout};
-            datagrams <= datagrams + {31'd0, count_datagram};
-            bad_frames <= bad_frames + {31'd0, count_bad_frame};
-            rx_dropped <= rx_dropped + {31'd0, count_rx_dropped};
-            bad_checksums <= bad_checksums + {31'd0, count_bad_checksum};
+            candidates <= candidates + {31'd0, counted[4]};
+            cutouts <= cutouts + {31'd0, counted[3]};
+            bad_frames <= bad_frames + {31'd0, counted[2]};
+            rx_dropped <= rx_dropped + {31'd0, counted[1]};
+            bad_checksums <= bad_checksums + {31'd0, counted[0]};
         end
     end
 

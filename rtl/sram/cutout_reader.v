@@ -9,7 +9,7 @@ module cutout_reader #(
     input  wire        rst,
 
     input  wire        cand_valid,
-    output wire        cand_ready,
+    output wire        cand_credit,
     input  wire [14:0] cand_d,
     input  wire [14:0] cand_dlo,
     input  wire [14:0] cand_dhi,
@@ -21,19 +21,19 @@ module cutout_reader #(
     input  wire [15:0] cand_count,
     input  wire [7:0]  cand_flags,
 
-    output reg         cp_valid,
-    input  wire        cp_ready,
-    output reg  [31:0] cp_num,
-    output reg  [14:0] cp_d,
-    output reg  [14:0] cp_dlo,
-    output reg  [14:0] cp_dhi,
-    output reg  [31:0] cp_t,
-    output reg  [31:0] cp_tlo,
-    output reg  [31:0] cp_thi,
-    output reg  [2:0]  cp_wcode,
-    output reg  [15:0] cp_snr,
-    output reg  [15:0] cp_count,
-    output reg  [7:0]  cp_flags,
+    output wire        cp_valid,
+    input  wire        cp_credit,
+    output wire [31:0] cp_num,
+    output wire [14:0] cp_d,
+    output wire [14:0] cp_dlo,
+    output wire [14:0] cp_dhi,
+    output wire [31:0] cp_t,
+    output wire [31:0] cp_tlo,
+    output wire [31:0] cp_thi,
+    output wire [2:0]  cp_wcode,
+    output wire [15:0] cp_snr,
+    output wire [15:0] cp_count,
+    output wire [7:0]  cp_flags,
 
     input  wire [9:0]  cutout_len,
 
@@ -66,11 +66,45 @@ module cutout_reader #(
     output reg  [7:0]  co_flags,
     output reg  [31:0] co_start,
     input  wire [9:0]  co_raddr,
-    output wire [7:0]  co_rdata,
+    output reg  [7:0]  co_rdata,
     input  wire        co_done
 );
 
     localparam [31:0] RING = 32'd1 << RING_LOG2;
+
+    localparam CAND_BITS = 184;
+
+    // settings and ring state, registered on entry
+    reg [9:0]  cutout_len_q;
+    reg [31:0] ring_written_q, ring_head_q, valid_from_q;
+    reg        ring_any_q;
+
+    always @(posedge clk) begin
+        cutout_len_q <= cutout_len;
+        ring_written_q <= ring_written;
+        ring_head_q <= ring_head;
+        valid_from_q <= valid_from;
+        ring_any_q <= ring_any && !rst;
+    end
+
+    // released candidates from the sifter
+    wire                 offered;
+    wire [CAND_BITS-1:0] offer;
+    wire                 record_room;
+    wire                 cand_take;
+
+    credit_rx #(.WIDTH(CAND_BITS), .DEPTH(4)) candidates (
+        .clk(clk), .rst(rst),
+        .in_valid(cand_valid),
+        .in_data({cand_d, cand_dlo, cand_dhi, cand_t, cand_tlo, cand_thi, cand_wcode, cand_snr,
+                  cand_count, cand_flags}),
+        .credit(cand_credit),
+        .out_valid(offered), .out_ready(cand_take), .out_data(offer)
+    );
+
+    wire [14:0] offer_d = offer[183:169];
+    wire [31:0] offer_t = offer[138:107];
+    wire [2:0]  offer_wcode = offer[42:40];
 
     // candidate numbering and the cutout queue
     reg [31:0] cand_number;
@@ -80,43 +114,30 @@ module cutout_reader #(
     wire queue_full = (queue_wr - queue_rd) == 5'd16;
     wire queue_empty = queue_wr == queue_rd;
 
-    assign cand_ready = ~rst & ~cp_valid & ~queue_full;
-    wire cand_take = cand_valid & cand_ready;
+    // a candidate is taken only when its record can go on to the packetizer at once
+    assign cand_take = offered && !queue_full && record_room && !rst;
+
+    credit_tx #(.WIDTH(32 + CAND_BITS), .CREDITS(2)) records (
+        .clk(clk), .rst(rst),
+        .in_valid(cand_take), .in_ready(record_room), .in_data({cand_number, offer}),
+        .out_valid(cp_valid),
+        .out_data({cp_num, cp_d, cp_dlo, cp_dhi, cp_t, cp_tlo, cp_thi, cp_wcode, cp_snr, cp_count,
+                   cp_flags}),
+        .credit(cp_credit)
+    );
 
     always @(posedge clk) begin
         if (cand_take)
-            queue[queue_wr[3:0]] <= {cand_d, cand_t, cand_wcode};
-    end
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            cp_valid <= 1'b0;
-            cand_number <= 32'd0;
-            queue_wr <= 5'd0;
-        end else begin
-            if (cand_take) begin
-                cp_valid <= 1'b1;
-                cand_number <= cand_number + 32'd1;
-                queue_wr <= queue_wr + 5'd1;
-            end else if (cp_ready) begin
-                cp_valid <= 1'b0;
-            end
-        end
+            queue[queue_wr[3:0]] <= {offer_d, offer_t, offer_wcode};
     end
 
     always @(posedge clk) begin
-        if (cand_take) begin
-            cp_num <= cand_number;
-            cp_d <= cand_d;
-            cp_dlo <= cand_dlo;
-            cp_dhi <= cand_dhi;
-            cp_t <= cand_t;
-            cp_tlo <= cand_tlo;
-            cp_thi <= cand_thi;
-            cp_wcode <= cand_wcode;
-            cp_snr <= cand_snr;
-            cp_count <= cand_count;
-            cp_flags <= cand_flags;
+        if (rst) begin
+            cand_number <= 32'd0;
+            queue_wr <= 5'd0;
+        end else if (cand_take) begin
+            cand_number <= cand_number + 32'd1;
+            queue_wr <= queue_wr + 5'd1;
         end
     end
 
@@ -141,17 +162,24 @@ module cutout_reader #(
     reg [31:0] buffer_wdata;
     wire [31:0] buffer_rdata;
     reg        present_buffer;
+
+    // the packetizer's read: address and byte are registered on this side as well, so the
+    // byte comes back three cycles after the address
+    reg [9:0]  chunk_raddr;
     reg [1:0]  read_lane;
+    reg        co_done_q;
 
     ram_sdp #(.WIDTH(32), .DEPTH(512), .ABITS(9)) chunk_ram (
         .wclk(clk), .we(buffer_we), .waddr(buffer_waddr), .wdata(buffer_wdata),
-        .rclk(clk), .re(1'b1), .raddr({present_buffer, co_raddr[9:2]}), .rdata(buffer_rdata)
+        .rclk(clk), .re(1'b1), .raddr({present_buffer, chunk_raddr[9:2]}), .rdata(buffer_rdata)
     );
 
-    always @(posedge clk)
-        read_lane <= co_raddr[1:0];
-
-    assign co_rdata = buffer_rdata[8*read_lane +: 8];
+    always @(posedge clk) begin
+        chunk_raddr <= co_raddr;
+        read_lane <= chunk_raddr[1:0];
+        co_rdata <= buffer_rdata[8*read_lane +: 8];
+        co_done_q <= co_done && !rst;
+    end
 
     // cutout schedule
     localparam IDLE = 4'd0, POP = 4'd1, WAIT = 4'd2, LOOKUP = 4'd3, LOAD = 4'd4, MULTIPLY = 4'd5,
@@ -176,8 +204,8 @@ module cutout_reader #(
 
     wire [49:0] head = queue[queue_rd[3:0]];
     wire [6:0]  width = 7'd1 << head[2:0];
-    wire [1:0]  requested_code = cutout_len >= 10'd512 ? 2'd3 : cutout_len >= 10'd256 ? 2'd2
-                               : cutout_len >= 10'd128 ? 2'd1 : 2'd0;
+    wire [1:0]  requested_code = cutout_len_q >= 10'd512 ? 2'd3 : cutout_len_q >= 10'd256 ? 2'd2
+                               : cutout_len_q >= 10'd128 ? 2'd1 : 2'd0;
 
     wire [9:0]  len = 10'd64 << len_code;
     wire [9:0]  quarter = 10'd16 << len_code;
@@ -186,7 +214,7 @@ module cutout_reader #(
 
     // channel 0 has no delay, so its window ends last
     wire [31:0] window_end = (origin & ~32'd3) + {22'd0, len} - 32'd1;
-    wire ready_to_read = ring_any & ($signed(ring_written - window_end) >= 0);
+    wire ready_to_read = ring_any_q & ($signed(ring_written_q - window_end) >= 0);
 
     // delta = (d * R + 2^19) >> 20
     reg  [15:0] delay;
@@ -213,12 +241,12 @@ module cutout_reader #(
 
     // both ends of each fetch against the writer, taken when the word comes back
     reg  [31:0] fetch_low, fetch_high;
-    wire overwritten = $signed(ring_head - fetch_low) >= $signed(RING);
-    wire unwritten = ~ring_any | ($signed(ring_written - fetch_high) < 0);
-    wire early = $signed(fetch_low - valid_from) < 0;
+    wire overwritten = $signed(ring_head_q - fetch_low) >= $signed(RING);
+    wire unwritten = ~ring_any_q | ($signed(ring_written_q - fetch_high) < 0);
+    wire early = $signed(fetch_low - valid_from_q) < 0;
     wire channel_done = back & (returned == words_per_channel - 8'd1);
 
-    always @(posedge clk or posedge rst) begin
+    always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
             queue_rd <= 5'd0;
@@ -227,11 +255,10 @@ module cutout_reader #(
             buffer_we <= 1'b0;
             fill_buffer <= 1'b0;
             present_buffer <= 1'b0;
-            channel <= 8'd255;
             fetching <= 1'b0;
         end else begin
             buffer_we <= 1'b0;
-            if (co_done)
+            if (co_done_q)
                 co_valid <= 1'b0;
 
             case (state)
@@ -332,7 +359,7 @@ module cutout_reader #(
                 end
 
                 HANDOFF: begin
-                    if (!co_valid || co_done) begin
+                    if (!co_valid || co_done_q) begin
                         co_valid <= 1'b1;
                         co_cand <= cutout_number;
                         co_first <= {8'd0, chunk_first};

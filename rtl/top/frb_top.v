@@ -89,7 +89,7 @@ module frb_top (
     // spans the die. every copy leaves reset on the same clock, one after the root.
     wire sys_rst, sys_rst_cap_a, sys_rst_cap_b, sys_rst_time, sys_rst_power, sys_rst_norm,
          sys_rst_sram_t, sys_rst_sram_b, sys_rst_ring, sys_rst_engine, sys_rst_boxcar,
-         sys_rst_sifter, sys_rst_cutout, sys_rst_eth;
+         sys_rst_sifter, sys_rst_cutout;
     wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time, chan_rst_coef,
          chan_rst_fir_a, chan_rst_fir_b, chan_rst_fft_a, chan_rst_fft_b, chan_rst_power;
 
@@ -106,7 +106,6 @@ module frb_top (
     reset_copy u_sys_rst_boxcar (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_boxcar));
     reset_copy u_sys_rst_sifter (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_sifter));
     reset_copy u_sys_rst_cutout (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cutout));
-    reset_copy u_sys_rst_eth (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_eth));
 
     reset_copy u_chan_rst_top (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst));
     reset_copy u_chan_rst_cap_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_cap_a));
@@ -674,8 +673,27 @@ module frb_top (
         .dropped(dropped_clusters)
     );
 
+    // the sifter's ready handshake enters a credit stream here
+    wire        sift_sent, sift_credit;
+    wire [14:0] sent_d, sent_dlo, sent_dhi;
+    wire [31:0] sent_t, sent_tlo, sent_thi;
+    wire [2:0]  sent_wcode;
+    wire [15:0] sent_snr, sent_count;
+    wire [7:0]  sent_flags;
+
+    credit_tx #(.WIDTH(184), .CREDITS(4)) u_sift_credit (
+        .clk(sys_clk), .rst(sys_rst_sifter),
+        .in_valid(sift_valid), .in_ready(sift_ready),
+        .in_data({sift_d, sift_dlo, sift_dhi, sift_t, sift_tlo, sift_thi, sift_wcode, sift_snr,
+                  sift_count, sift_flags}),
+        .out_valid(sift_sent),
+        .out_data({sent_d, sent_dlo, sent_dhi, sent_t, sent_tlo, sent_thi, sent_wcode, sent_snr,
+                   sent_count, sent_flags}),
+        .credit(sift_credit)
+    );
+
     // cutouts
-    wire        cand_valid, cand_ready;
+    wire        cand_valid, cand_credit;
     wire [14:0] cand_d, cand_dlo, cand_dhi;
     wire [31:0] cand_t, cand_tlo, cand_thi;
     wire [2:0]  cand_wcode;
@@ -691,20 +709,20 @@ module frb_top (
     cutout_reader u_cutout (
         .clk(sys_clk),
         .rst(sys_rst_cutout),
-        .cand_valid(sift_valid),
-        .cand_ready(sift_ready),
-        .cand_d(sift_d),
-        .cand_dlo(sift_dlo),
-        .cand_dhi(sift_dhi),
-        .cand_t(sift_t),
-        .cand_tlo(sift_tlo),
-        .cand_thi(sift_thi),
-        .cand_wcode(sift_wcode),
-        .cand_snr(sift_snr),
-        .cand_count(sift_count),
-        .cand_flags(sift_flags),
+        .cand_valid(sift_sent),
+        .cand_credit(sift_credit),
+        .cand_d(sent_d),
+        .cand_dlo(sent_dlo),
+        .cand_dhi(sent_dhi),
+        .cand_t(sent_t),
+        .cand_tlo(sent_tlo),
+        .cand_thi(sent_thi),
+        .cand_wcode(sent_wcode),
+        .cand_snr(sent_snr),
+        .cand_count(sent_count),
+        .cand_flags(sent_flags),
         .cp_valid(cand_valid),
-        .cp_ready(cand_ready),
+        .cp_credit(cand_credit),
         .cp_num(cand_number),
         .cp_d(cand_d),
         .cp_dlo(cand_dlo),
@@ -774,13 +792,13 @@ module frb_top (
         clock_lost,
         b_sys_aligned, a_sys_aligned,
         status_present,
-        spec_dropped[7:0] != 8'd0, 1'b0
+        1'b0, 1'b0
     };
 
     // ethernet, registers and packetizer
     eth_top u_eth (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst_eth),
+        .sys_rst_root(sys_rst_root),
         .eth_rx_clk(rgmii_rxc),
         .eth_rx_rst(eth_rx_rst),
         .rgmii_rxd(rgmii_rxd),
@@ -791,7 +809,8 @@ module frb_top (
         .phy_mdc(phy_mdc),
         .phy_mdio(phy_mdio),
         .cand_valid(cand_valid),
-        .cand_ready(cand_ready),
+        .cand_credit(cand_credit),
+        .cand_num(cand_number),
         .cand_d(cand_d),
         .cand_dlo(cand_dlo),
         .cand_dhi(cand_dhi),
@@ -802,7 +821,6 @@ module frb_top (
         .cand_snr(cand_snr),
         .cand_count(cand_count),
         .cand_flags(cand_flags),
-        .cand_number(),
         .time_invalid(time_invalid),
         .co_valid(co_valid),
         .co_cand(co_cand),
@@ -827,7 +845,9 @@ module frb_top (
         .lane_trim_a(lane_trim_a),
         .lane_trim_b(lane_trim_b),
         .status(status),
-        .parity_errors(t_perr_count + b_perr_count),
+        .spec_dropped(spec_dropped[7:0]),
+        .parity_errors_top(t_perr_count),
+        .parity_errors_bottom(b_perr_count),
         .dropped_clusters(dropped_clusters),
         .pps_alarms({pps_early, pps_late}),
         .time_origin(time_origin),

@@ -189,10 +189,12 @@ public:
         rx_period = 8000.0 * (1.0 + ppm * 1e-6);
         top->sys_clk = 0;
         top->eth_rx_clk = 0;
-        top->sys_rst = 1;
+        top->sys_rst_root = 1;
         top->eth_rx_rst = 1;
-        top->status = 0x000000FBu;
-        top->parity_errors = 11;
+        top->status = 0x000000F9u;
+        top->spec_dropped = 3;
+        top->parity_errors_top = 4;
+        top->parity_errors_bottom = 7;
         top->dropped_clusters = 22;
         top->pps_alarms = 33;
         top->time_origin = 0x0000000123456789ull;
@@ -224,9 +226,14 @@ public:
     uint8_t tx_low = 0;
     bool tx_en = false;
 
-    // cutout chunk buffer and candidate source
+    // cutout chunk buffer, read three cycles after its address as the cutout reader does, and
+    // a candidate source with the reader's two credits and reset copy
     Bytes chunk = Bytes(1024, 0);
-    uint32_t co_raddr_seen = 0;
+    std::deque<uint32_t> co_raddr_seen = std::deque<uint32_t>(3, 0);
+    int cand_credits = 2;
+    bool cand_offer = false, co_offer = false;
+    uint32_t cand_next_number = 0;
+    unsigned source_reset = 3;
     uint64_t bus_writes = 0;
     bool follow_reset_request = true;
     int sys_reset_hold = 0;
@@ -291,8 +298,10 @@ public:
         if (t == sys_next) {
             bool rising = !top->sys_clk;
             if (rising) {
-                co_raddr_seen = top->co_raddr;
-                candidate_taken = top->cand_valid && top->cand_ready;
+                candidate_taken = false;
+                co_raddr_seen.push_back(top->co_raddr);
+                co_raddr_seen.pop_front();
+                if (top->cand_credit) ++cand_credits;
                 if (top->rootp->eth_top__DOT__bus_en && top->rootp->eth_top__DOT__bus_we)
                     ++bus_writes;
             }
@@ -300,13 +309,28 @@ public:
             top->eval();
             if (rising) {
                 ++sys_cycles;
-                top->co_rdata = chunk[co_raddr_seen & 1023];
+                top->co_rdata = chunk[co_raddr_seen.front() & 1023];
+                source_reset = ((source_reset << 1) | top->sys_rst_root) & 3;
+                top->cand_valid = 0;
+                if (co_offer) {
+                    top->co_valid = 1;
+                    co_offer = false;
+                }
+                if (source_reset || top->sys_rst_root) {
+                    cand_credits = 2;
+                } else if (cand_offer && cand_credits > 0) {
+                    top->cand_valid = 1;
+                    top->cand_num = cand_next_number++;
+                    --cand_credits;
+                    cand_offer = false;
+                    candidate_taken = true;
+                }
                 // clock_reset holds a requested sys reset for 16 cycles and releases it 3 later
                 if (follow_reset_request && (top->reset_request & 1)) {
-                    top->sys_rst = 1;
+                    top->sys_rst_root = 1;
                     sys_reset_hold = 19;
                 } else if (sys_reset_hold > 0 && --sys_reset_hold == 0) {
-                    top->sys_rst = 0;
+                    top->sys_rst_root = 0;
                 }
                 if (on_sys_cycle) on_sys_cycle();
                 top->eval();
@@ -350,7 +374,7 @@ public:
         wait_rx_edge();
         top->eth_rx_rst = 0;
         wait_sys_edge();
-        top->sys_rst = 0;
+        top->sys_rst_root = 0;
         cycles(40);
     }
 
@@ -679,7 +703,7 @@ int main(int argc, char** argv) {
         top.cand_snr = static_cast<uint16_t>(c.cluster.best.snr);
         top.cand_count = c.cluster.count;
         top.cand_flags = flags;
-        top.cand_valid = 1;
+        bench.cand_offer = true;
     };
     auto present_cutout = [&](const frb::CutoutChunk& c) {
         top.co_cand = c.candidate;
@@ -688,18 +712,17 @@ int main(int argc, char** argv) {
         top.co_len = c.length;
         top.co_flags = c.flags;
         top.co_start = c.start;
-        top.co_valid = 1;
+        bench.co_offer = true;
     };
-    // the chunk source is registered: it sees co_done a cycle late, so co_valid and the chunk
-    // fields change two cycles after co_done was raised
+    // the chunk source registers co_done on entry, so co_valid and the chunk fields change two
+    // cycles after co_done was raised
     bool take_candidate = false;
-    bool done_seen = false;
+    bool done_seen = false, done_seen_late = false;
     bench.on_sys_cycle = [&]() {
-        if (take_candidate && bench.candidate_taken) {
+        if (take_candidate && bench.candidate_taken)
             take_candidate = false;
-            top.cand_valid = 0;
-        }
-        if (done_seen) top.co_valid = 0;
+        if (done_seen_late) top.co_valid = 0;
+        done_seen_late = done_seen;
         done_seen = top.co_done;
     };
 
@@ -774,12 +797,13 @@ int main(int argc, char** argv) {
         int chunks = 24;
         int served = 0;
         auto previous = bench.on_sys_cycle;
-        bool served_seen = false;
+        bool served_seen = false, served_seen_late = false;
         bench.on_sys_cycle = [&]() {
-            if (served_seen) {
+            if (served_seen_late) {
                 ++served;
                 top.co_valid = served < chunks;
             }
+            served_seen_late = served_seen;
             served_seen = top.co_done;
         };
         present_cutout(cutout);
@@ -839,10 +863,10 @@ int main(int argc, char** argv) {
         size_t from = bench.mark();
         bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 8, {{1, 0x28, 23}})));
         bench.cycles(40);
-        top.sys_rst = 1;
+        top.sys_rst_root = 1;
         bench.cycles(5);
         bench.wait_sys_edge();
-        top.sys_rst = 0;
+        top.sys_rst_root = 0;
         bench.cycles(800);
         CHECK(bench.tx_frames.size() == from, "reply after sys reset in mid-receive");
 
@@ -853,12 +877,15 @@ int main(int argc, char** argv) {
         present_cutout(cutout);
         for (int i = 0; i < 40000 && !bench.tx_active; ++i) bench.step();
         bench.cycles(300);
-        top.sys_rst = 1;
-        top.eval();
-        CHECK(top.cand_ready == 0, "candidate port open during reset");
-        bench.cycles(5);
+        top.sys_rst_root = 1;
+        bool credit_in_reset = false;
+        for (int i = 0; i < 6; ++i) {
+            bench.wait_sys_edge();
+            credit_in_reset |= top.cand_credit;
+        }
+        CHECK(!credit_in_reset, "candidate credit returned during reset");
         bench.wait_sys_edge();
-        top.sys_rst = 0;
+        top.sys_rst_root = 0;
         top.co_valid = 0;
         // a candidate in the first cycle after the reset
         present_candidate(candidate, frb::kFlagDegraded);
@@ -926,7 +953,7 @@ int main(int argc, char** argv) {
         bool reply_first = false, reset_seen = false;
         for (int i = 0; i < 20000 && !reset_seen; ++i) {
             bench.step();
-            if (top.sys_rst) reset_seen = true;
+            if (top.sys_rst_root) reset_seen = true;
             if (!reset_seen && bench.tx_frames.size() > from) reply_first = true;
         }
         CHECK(reset_seen && reply_first, "self-reset before its reply");

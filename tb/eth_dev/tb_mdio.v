@@ -146,7 +146,7 @@ module tb_mdio;
         .status(32'd0), .parity_errors(32'd0), .dropped_clusters(32'd0), .pps_alarms(32'd0),
         .time_origin(64'd0), .pps_count(32'd0), .freq_cap_a(32'd0), .freq_cap_b(32'd0),
         .freq_chan(32'd0), .freq_eth_rx(32'd0),
-        .count_candidate(1'b0), .count_cutout(1'b0), .count_datagram(1'b0),
+        .count_candidate(1'b0), .count_cutout(1'b0), .datagrams(32'd0),
         .count_bad_frame(1'b0), .count_rx_dropped(1'b0), .count_bad_checksum(1'b0)
     );
 
@@ -217,6 +217,7 @@ module tb_mdio;
             bus_we <= 1'b0;
             @(posedge clk);
             bus_en <= 1'b0;
+            @(posedge clk);
             @(posedge clk);
             #1;
             flags = bus_flags;

@@ -166,9 +166,22 @@ module sram_dev_tb;
     reg [2:0]  cand_wcode = 3'd0;
     reg [9:0]  cutout_len = `FRB_CUTOUT_LEN;
 
-    wire        cp_valid;
+    // the sifter's credit source and the packetizer's credit sink around the reader
+    wire        cand_sent, cand_credit;
+    wire [14:0] sent_d;
+    wire [31:0] sent_t;
+    wire [2:0]  sent_wcode;
+
+    credit_tx #(.WIDTH(50), .CREDITS(4)) cand_source (
+        .clk(clk), .rst(rst), .in_valid(cand_valid), .in_ready(cand_ready),
+        .in_data({cand_d, cand_t, cand_wcode}), .out_valid(cand_sent),
+        .out_data({sent_d, sent_t, sent_wcode}), .credit(cand_credit)
+    );
+
+    wire        cp_sent, cp_credit, cp_valid;
     reg         cp_ready = 1'b0;
-    wire [31:0] cp_num;
+    wire [31:0] cp_num, sent_num;
+    wire [14:0] sent_cp_d;
     wire [14:0] cp_d, cp_dlo, cp_dhi;
     wire [31:0] cp_t, cp_tlo, cp_thi;
     wire [2:0]  cp_wcode;
@@ -185,11 +198,11 @@ module sram_dev_tb;
 
     cutout_reader reader (
         .clk(clk), .rst(rst),
-        .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_d(cand_d),
-        .cand_dlo(cand_d - 15'd1), .cand_dhi(cand_d + 15'd1), .cand_t(cand_t),
-        .cand_tlo(cand_t - 32'd70), .cand_thi(cand_t), .cand_wcode(cand_wcode),
+        .cand_valid(cand_sent), .cand_credit(cand_credit), .cand_d(sent_d),
+        .cand_dlo(sent_d - 15'd1), .cand_dhi(sent_d + 15'd1), .cand_t(sent_t),
+        .cand_tlo(sent_t - 32'd70), .cand_thi(sent_t), .cand_wcode(sent_wcode),
         .cand_snr(16'd3000), .cand_count(16'd5), .cand_flags(8'd1),
-        .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_num(cp_num), .cp_d(cp_d), .cp_dlo(cp_dlo),
+        .cp_valid(cp_sent), .cp_credit(cp_credit), .cp_num(sent_num), .cp_d(sent_cp_d), .cp_dlo(cp_dlo),
         .cp_dhi(cp_dhi), .cp_t(cp_t), .cp_tlo(cp_tlo), .cp_thi(cp_thi), .cp_wcode(cp_wcode),
         .cp_snr(cp_snr), .cp_count(cp_count), .cp_flags(cp_flags),
         .cutout_len(cutout_len),
@@ -202,6 +215,11 @@ module sram_dev_tb;
         .co_valid(co_valid), .co_cand(co_cand), .co_first(co_first), .co_nchan(co_nchan),
         .co_len(co_len), .co_flags(co_flags), .co_start(co_start), .co_raddr(co_raddr),
         .co_rdata(co_rdata), .co_done(co_done)
+    );
+
+    credit_rx #(.WIDTH(47), .DEPTH(2)) cp_sink (
+        .clk(clk), .rst(rst), .in_valid(cp_sent), .in_data({sent_num, sent_cp_d}), .credit(cp_credit),
+        .out_valid(cp_valid), .out_ready(cp_ready), .out_data({cp_num, cp_d})
     );
 
     // reference contents in issue order, and expected reads per client
@@ -796,7 +814,7 @@ module sram_dev_tb;
     end
 
     always @(negedge clk) begin : chunk_reader
-        integer byte_index, channel_index, number;
+        integer byte_index, channel_index, number, step;
         reg [7:0] k;
         reg [31:0] s, j;
         reg [7:0] wanted;
@@ -822,11 +840,16 @@ module sram_dev_tb;
                 if (co_start != window_start(cand_rec_d[number], cand_rec_t[number], cand_rec_w[number],
                                              len, co_first[7:0]))
                     fail("window start of chunk");
-                for (byte_index = 0; byte_index < 1024; byte_index = byte_index + 1) begin
-                    co_raddr = byte_index[9:0];
+                // the byte comes back on the third cycle after its address
+                for (step = 0; step < 1026; step = step + 1) begin
+                    if (step < 1024)
+                        co_raddr = step[9:0];
                     @(negedge clk);
                     if (rst)
                         aborted = 1'b1;
+                    if (step < 2)
+                        continue;
+                    byte_index = step - 2;
                     channel_index = byte_index / len;
                     k = co_first[7:0] - channel_index[7:0];
                     s = window_start(cand_rec_d[number], cand_rec_t[number], cand_rec_w[number], len, k);

@@ -6,6 +6,7 @@ module rgmii_phy #(
     parameter int    MAX_FRAME = 2048
 ) (
     input  real        period_ps,
+    input  logic       release_reset,
     output logic       rxc,
     output logic       rx_ctl,
     output logic [3:0] rxd,
@@ -23,6 +24,8 @@ module rgmii_phy #(
 
     // receive side of the device: frames from SEND_FILE, one per line as
     // "<start time in ns> <hex bytes without preamble or FCS>", "!" before the bytes for a bad FCS
+    // and "@" for a frame that starts, after its time, at the first byte boundary after the
+    // next release of release_reset
     byte   frame [0:MAX_FRAME-1];
     int    frame_len;
     logic [31:0] crc;
@@ -69,7 +72,7 @@ module rgmii_phy #(
         real   start_ns;
         string hex;
         int    n;
-        bit    corrupt;
+        bit    corrupt, at_release;
         if (SEND_FILE == "" || $feof(send_fd)) begin
             send_byte(8'h00, 1'b0, 1'b0);
         end else begin
@@ -79,6 +82,14 @@ module rgmii_phy #(
             end else begin
                 while (now_ps() < start_ns * 1000.0)
                     send_byte(8'h00, 1'b0, 1'b0);
+                at_release = hex.len() > 0 && hex[0] == "@";
+                if (at_release) begin
+                    hex = hex.substr(1, hex.len() - 1);
+                    while (!release_reset)
+                        send_byte(8'h00, 1'b0, 1'b0);
+                    while (release_reset)
+                        send_byte(8'h00, 1'b0, 1'b0);
+                end
                 corrupt = hex.len() > 0 && hex[0] == "!";
                 if (corrupt) hex = hex.substr(1, hex.len() - 1);
                 frame_len = hex.len() / 2;

@@ -80,17 +80,17 @@ class Host:
         self.frames = []
         self.expected = []
 
-    def send(self, time_us, session, seq, ops, expect, corrupt=False, pad=0):
+    def send(self, time_us, session, seq, ops, expect, corrupt=False, pad=0, at_release=False):
         payload = request(session, seq, ops)
         frame = udp_frame(payload + bytes(max(0, pad - len(payload))))
-        self.frames.append((time_us, frame, corrupt))
+        self.frames.append((time_us, frame, corrupt, at_release))
         if expect is not None:
             self.expected.append(dict(time_us=time_us, session=session, seq=seq, ops=ops, **expect))
 
     def write_file(self, path):
         with open(path, "w") as file:
-            for time_us, frame, corrupt in sorted(self.frames, key=lambda item: item[0]):
-                file.write(f"{time_us * 1000.0:.1f} {'!' if corrupt else ''}{frame.hex()}\n")
+            for time_us, frame, corrupt, at_release in sorted(self.frames, key=lambda item: item[0]):
+                file.write(f"{time_us * 1000.0:.1f} {'@' if at_release else ''}{'!' if corrupt else ''}{frame.hex()}\n")
 
 
 # files written by the testbench and the model
@@ -345,6 +345,11 @@ def modes_checks(context):
 # integrated samples of adc time, which the joined count trails by about 11
 RESTART_BURST = 210
 
+# the request held at the sys reset and the open sent as the reset ends
+SYS_HELD_US = 1304.01
+SYS_HELD_SEQ = 9
+SYS_RELEASE_NONCE = 0xF00D
+
 
 def scenario_resets():
     host = Host()
@@ -361,10 +366,13 @@ def scenario_resets():
     host.send(1101.5, session, 6, [read(0x00)], dict(silent=True), pad=1000)
     host.send(1115, session, 7, [read(0x00), read(0x05)], dict(status=OK, epoch=1))
 
-    # sys: the session, the epoch and every register restart
+    # sys: the session, the epoch and every register restart. A request that arrives while the
+    # resetting one executes is held and lost with the reset, and an open whose preamble starts
+    # as the reset ends is answered in the new epoch.
     host.send(1304, session, 8, [write(0x10, reset["sys"])], dict(status=OK, epoch=1))
-    host.send(1305.5, session, 9, [read(0x00)], dict(optional=True, statuses=[BAD_SESSION]), pad=1000)
-    host.send(1315, 0, 0xF00D, [], dict(status=OPENED, reply_session=0x00020001, epoch=2))
+    host.send(SYS_HELD_US, session, SYS_HELD_SEQ, [read(0x00)], dict(silent=True))
+    host.send(1304.02, 0, SYS_RELEASE_NONCE, [], dict(status=OPENED, reply_session=0x00020001, epoch=2),
+              at_release=True)
     host.send(1325, 0x00020001, 1, [read(0x05), read(0x20), read(0x4A)],
               dict(status=OK, epoch=2, values={0x20: 2048}))
     host.send(2450, 0x00020001, 2, [write(0x10, reset["chan"])], dict(status=OK, epoch=2))
@@ -453,6 +461,31 @@ def resets_checks(context):
             trial, code, t = struct.unpack(">H", d["body"][0:2])[0], d["body"][2], struct.unpack(">I", d["body"][8:12])[0]
             if abs(t - burst_j) <= 2 and trial <= 2:
                 found.append(f"d {trial} t {t} width code {code}")
+        # register requests around the reset, as Interface states them: a request held behind the
+        # resetting one is lost, and an open whose preamble starts in the first cycle after the
+        # reset is answered in the new epoch
+        order = sorted(context["host"].frames, key=lambda item: item[0])
+        held_index = next((i for i, f in enumerate(order) if f[0] == SYS_HELD_US), None)
+        ends = {int(f[1]): t / 1000.0 for t, f in events if f[0] == "phy_frame_end"}
+        held_end = ends.get(held_index + 1) if held_index is not None else None
+        check("sys reset: held request fully received before the reset",
+              held_end is not None and held_end < start,
+              f"frame ended at {held_end:.2f} us, reset at {start:.2f} us" if held_end else "frame not sent")
+        replies = [d for d in context["datagrams"] if d["src_port"] == 5000 and len(d["body"]) >= 12]
+        held_replies = [d for d in replies if struct.unpack(">I", d["body"][4:8])[0] == SYS_HELD_SEQ
+                        and d["time_us"] > SYS_HELD_US]
+        check("sys reset: held request lost with the reset", not held_replies,
+              f"{len(held_replies)} replies")
+        opened = [d for d in replies if struct.unpack(">I", d["body"][4:8])[0] == SYS_RELEASE_NONCE
+                  and d["time_us"] > end]
+        first = [f for t, f in events if f[:2] == ["first_cycle", "sys"] and t / 1000.0 > start]
+        check("sys reset: open in the first cycle after it answered in the new epoch",
+              bool(first) and first[0][3] == "1" and bool(opened) and opened[0]["body"][8] == OPENED
+              and opened[0]["epoch"] == 2,
+              f"frame on the pins {first[0][3] if first else '-'}, "
+              + (f"status {opened[0]['body'][8]} epoch {opened[0]['epoch']} at {opened[0]['time_us']:.2f} us"
+                 if opened else "no reply"))
+
         check("sys reset: burst within 64 samples after valid-from found",
               restart_from is not None and 0 <= burst_j - restart_from < 64 and bool(found),
               f"burst at {burst_j}, valid-from {restart_from}: " + ("; ".join(found) or "not found"))
@@ -844,7 +877,7 @@ def compare(args, scenario, work):
         scenario["extra"](dict(events=events, timed_norm=timed_norm,
                                joins=read_lines(work / "rtl_joins.txt") or [],
                                rtl_candidates=[c for part in rtl_candidates for c in part],
-                               datagrams=datagrams, replay=replay))
+                               datagrams=datagrams, replay=replay, host=scenario["host"]))
     return finish()
 
 

@@ -169,7 +169,7 @@ module tb_top;
     int        phy_sent, phy_received, phy_bad;
 
     rgmii_phy #(.SEND_FILE("phy_send.txt"), .RECV_FILE("phy_recv.txt")) phy (
-        .period_ps(phy_period),
+        .period_ps(phy_period), .release_reset(dut.sys_rst_root),
         .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
         .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd),
         .frames_sent(phy_sent), .frames_received(phy_received), .bad_frames(phy_bad)
@@ -294,6 +294,10 @@ module tb_top;
             event_line($sformatf("first_cycle eth_rx access %0d", rgmii_rx_ctl));
         eth_rx_rst_q <= dut.eth_rx_rst;
     end
+
+    // end of every frame the phy sends
+    always @(phy_sent)
+        event_line($sformatf("phy_frame_end %0d", phy_sent));
 
     // joins, with the first words of each joining polarization. A chan reset is written with
     // the count of the first word after it and the count that was due, and a count restore
@@ -549,10 +553,10 @@ module tb_top;
     always @(posedge sys_clk) begin
         if (cand_taken)
             event_line($sformatf("cand_take %0d invalid %0d origin %0d", cand_taken_number, cand_taken_invalid,
-                                 dut.time_origin));
-        cand_taken <= dut.cand_valid && dut.cand_ready && !dut.sys_rst;
-        cand_taken_number <= dut.cand_number;
-        cand_taken_invalid <= dut.time_invalid;
+                                 dut.u_eth.packets.time_origin));
+        cand_taken <= dut.u_eth.packets.take && !dut.u_eth.packets.rst;
+        cand_taken_number <= dut.u_eth.packets.record_number;
+        cand_taken_invalid <= dut.u_eth.packets.time_invalid;
     end
 
     // each new valid-from index with the position of the cutout reader, so that the model can
