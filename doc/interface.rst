@@ -370,12 +370,16 @@ after its reply has left the transmitter. The whole request, including operation
 write to ``CONTROL``, executes before the reset. The clock and reset unit holds each
 requested reset for 16 ``sys`` cycles and releases it on the clock of its domain, so a
 ``sys`` reset lasts 19 ``sys`` cycles at its root and 20 at the units, which take a
-registered copy of it (*Clocks and resets*, sections "Register-requested resets" and
-"Reset distribution"). A frame held behind the request is lost with a ``sys`` reset. A reset of ``sys``
-clears the session state, so a retry of the same request gets status 2 with the new epoch
-and is not executed again. A host that retries a request which resets ``sys`` must treat
-status 2 with a newer epoch than its session's as success. Resets of the other domains
-leave the session state alone, and a retry gets the stored reply.
+registered copy of it (*Clocks and resets*, sections "Register-requested resets" and "Reset
+distribution"). A frame held behind the request is lost with a ``sys`` reset, and so is a
+frame that is being received when the reset starts. A frame whose preamble starts on the
+pins in the first ``sys`` cycle after the reset has ended, or later, is received and handled
+normally, because the receive FIFO takes writes again within three ``eth_rx`` cycles of the
+release and the first byte of a frame reaches it about ten cycles after its preamble begins.
+A reset of ``sys`` clears the session state, so a retry of the same request gets status 2
+with the new epoch and is not executed again. A host that retries a request which resets
+``sys`` must treat status 2 with a newer epoch than its session's as success. Resets of the
+other domains leave the session state alone, and a retry gets the stored reply.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 seed=${SEED:-1}
-out=build/eth/ooc
+threads=${THREADS:-2}
+out=build/eth/ooc/seed-$seed
 mkdir -p "$out"
 rm -f "$out"/eth_top.{json,stat.txt,report.json,pnr.log,synth.log}
 
@@ -17,7 +18,7 @@ yosys -q -l "$out/eth_top.synth.log" -p "
 # the highest target applies to both clocks, each is then checked against its own
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
     --json "$out/eth_top.json" --freq 167 \
-    --placer static --seed "$seed" --threads 2 \
+    --placer static --seed "$seed" --threads "$threads" \
     --report "$out/eth_top.report.json" -l "$out/eth_top.pnr.log" -q || true
 
 python3 - "$out/eth_top.report.json" sys_clk=167 eth_rx_clk=125 <<'PY'

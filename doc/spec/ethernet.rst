@@ -109,8 +109,8 @@ comparisons against the session state in one cycle and decides in the next. An e
 request writes its reply into a 1,024-byte reply buffer. The buffer is kept as the stored
 reply and is sent again for a repeat.
 
-Each operation takes 10 cycles to fetch, 7 on the register bus and 8 to store its reply
-entry, so 64 operations take about 1,600 cycles (13 µs). On the bus every operation is a
+Each operation takes 10 cycles to fetch, 9 on the register bus and 8 to store its reply
+entry, so 64 operations take about 1,700 cycles (14 µs). On the bus every operation is a
 first access (the write, or the read) followed by a read of the same address, so that the
 reply shows the value after the operation.
 
@@ -120,13 +120,18 @@ reply shows the value after the operation.
    * - Cycle
      - Event
    * - 1
-     - request registered with its address class and value classes
+     - bus signals registered on entry to ``reg_file``
    * - 2
-     - write accepted or refused, the group of eight registers holding the address is read
+     - request registered with its address class and value classes
    * - 3
-     - ``bus_flags`` valid, the write has taken effect
+     - write accepted or refused, the group of eight registers holding the address is read
    * - 4
+     - ``bus_flags`` valid, the write has taken effect
+   * - 5
      - ``bus_rdata`` valid, showing the value before this access's own write
+
+``reg_engine`` registers ``bus_flags`` and ``bus_rdata`` again on entry and takes the flags of
+the first access in cycle 6 and the data of the second in cycle 8.
 
 Register file
 -------------
@@ -162,23 +167,76 @@ Transmit path
 #. an ARP or register reply from ``reg_engine``,
 #. a held candidate,
 #. a pending health datagram,
-#. a cutout chunk, only when no candidate is held or offered on ``cand_valid``.
+#. a cutout chunk, only when no candidate is held or queued.
 
-The candidate holding register accepts one candidate (``cand_ready`` low while it is full and
-during reset) and assigns it the number in ``cand_number``, which counts from 0 after each
-``sys`` reset. The timestamp is formed over the next two cycles, so a candidate is sent at
-the earliest five cycles after it was taken. After a cutout datagram, ``co_done`` is raised
-and no cutout is started for three cycles, because a registered chunk source drops
-``co_valid`` only in the second cycle after ``co_done``.
+Candidate records arrive from the cutout reader as a credit stream with the candidate number
+(``cand_num``) that the reader counts from 0 after each ``sys`` reset. The holding register
+takes the head of the record queue when it is empty, and the timestamp is formed over the
+next two cycles, so a candidate is sent at the earliest five cycles after it was taken. The
+register stays full until the candidate datagram has left, because its fields are read as
+the frame goes out, and the next record is taken in the cycle after. A chunk is looked at
+only a cycle after its ``co_valid`` has been registered, so that a record sent in the same
+cycle as the chunk reaches the queue first. After a cutout datagram ``co_done`` is raised and
+no cutout is started for five cycles (see "Unit boundaries").
 
-``eth_tx`` asks for body bytes by address and takes each byte four cycles later. The first
-16 to 48 bytes of each body (the datagram header and any fixed fields) are loaded into a
-384-bit register when the frame starts. The rest comes from the cutout chunk buffer, the
-reply buffer or the health registers. The addresses of the two RAMs (``co_raddr`` and the
-reply buffer) are registered, and so are their outputs before any multiplexer, because an
-EBR read alone takes most of a cycle. The IPv4 header checksum is formed during the
-preamble. The FCS follows the last byte, and frames shorter than 60 bytes are padded with
-zeros.
+``eth_tx`` asks for body bytes by address and takes each byte eight cycles later. The first
+16 to 48 bytes of each body (the datagram header and the fixed fields of candidates,
+cutouts, status replies and ARP replies) are selected byte by byte from the registers of
+their source, which hold still until the frame has left: the frame's header fields, the
+holding register, the registered chunk fields and the job fields of the engine. No copy of
+them is made at the start of the frame. The rest of the body comes from the cutout chunk
+buffer, the reply buffer or the health registers, each read through registers on both
+sides of the unit boundary. The IPv4 header checksum is formed during the preamble. The
+FCS follows the last byte, and frames shorter than 60 bytes are padded with zeros.
+
+.. list-table:: Body byte timing, cycles after ``body_addr``
+   :header-rows: 1
+
+   * - Cycle
+     - Chunk buffer
+     - Reply buffer
+     - Health registers
+     - First bytes
+   * - 1
+     - address registered in ``packetizer``
+     - same
+     - same
+     - same
+   * - 2
+     - ``co_raddr``
+     - ``reply_raddr``
+     - ``health_index``
+     - group of eight bytes selected
+   * - 3
+     - address registered in ``cutout_reader``
+     - EBR output
+     - index registered in ``reg_file``
+     - byte selected
+   * - 4
+     - EBR output
+     - registered in ``packetizer``
+     - ``health_data``
+     - delayed
+   * - 5
+     - ``co_rdata`` (lane selected)
+     - delayed
+     - registered in ``packetizer``
+     - delayed
+   * - 6
+     - registered in ``packetizer``
+     - delayed
+     - lane selected
+     - delayed
+   * - 7
+     - ``body_data``
+     - ``body_data``
+     - ``body_data``
+     - ``body_data``
+   * - 8
+     - registered in ``eth_tx``
+     - same
+     - same
+     - same
 
 The token bucket is updated from registered terms only. The cost of a frame is charged two
 cycles after its start and the upper and lower limits act a cycle late, so the count can
@@ -192,8 +250,7 @@ The two register stages in front of the ``ODDRX1F`` cells are not reset by ``sys
 byte stream of a frame stops without its last FCS byte, which only a ``sys`` reset in
 mid-frame causes, the output stage sends one cycle with ``TX_EN`` and ``TX_ER`` both high and
 then goes idle. The PHY turns this into an error symbol, so the link partner drops the
-frame. The first output stage samples pipeline registers that can change at the
-asynchronous assertion of the reset, and the second stage gives it a cycle to settle.
+frame.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -242,6 +299,100 @@ Clock crossings
 
 The routed delay of each crossing is bounded only at the top level, which this unit does not
 check.
+
+Unit boundaries
+---------------
+
+The Ethernet unit is placed as five parts: the receive path (``eth_rx_mac``,
+``eth_rx_fifo`` and ``eth_rx_frame``), ``reg_engine``, ``reg_file`` with ``mdio_master``,
+``packetizer`` and ``eth_tx``. Every signal between two of them, and every signal to or from
+another unit of the device, leaves a register and enters a register with no logic between.
+A handshake that crosses such a boundary is either a credit stream (``credit_tx`` and
+``credit_rx``) or a registered pulse each way, and the side that waits counts the cycles of
+the registered round trip. In the table, x is the cycle in which the pulse is raised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Signals
+     - Flow control and its slack
+   * - sifter to ``cutout_reader``
+     - released candidates, ``cand_credit``
+     - credit stream, four credits and a queue of four in the reader. A credit is usable
+       again six cycles after its entry was sent. Candidates are released a few per block,
+       so four credits never limit the rate. Until the sifter has a ``credit_tx`` of its own,
+       ``frb_top`` places one behind its ready handshake.
+   * - ``cutout_reader`` to ``packetizer``
+     - ``cand_valid``, ``cand_num`` and the candidate fields, ``cand_credit``
+     - credit stream, two credits and a queue of two. The reader takes a candidate only when
+       a credit is free, so the record goes out in the cycle after. One record is used per
+       candidate datagram of at least 114 byte times, far longer than the round trip of six
+       cycles. When the queue is full the reader stops taking candidates, its own queue stops
+       returning credits and the sifter holds.
+   * - chunk buffer
+     - ``co_raddr``, ``co_rdata``
+     - fixed latency of three cycles, no flow control (body byte timing above)
+   * - chunk hand-off
+     - ``co_valid`` and the chunk fields, ``co_done``
+     - registered pulse each way. The reader registers ``co_done`` in x+1 and changes
+       ``co_valid`` and the fields in x+2, the packetizer registers them in x+3 and x+4.
+       ``co_settle`` keeps cutouts from being chosen up to x+5, one cycle more than needed.
+   * - ``reg_engine`` to ``packetizer``
+     - ``job_valid`` and the job fields, ``job_done``
+     - registered pulse each way. The engine registers ``job_done`` in x+1 and drops
+       ``job_valid`` in x+2, which the packetizer sees in x+3. ``job_settle`` keeps the old
+       job from being taken again up to x+4, one cycle more than needed.
+   * - receive path to ``reg_engine``
+     - ``frame_valid`` and the frame fields, ``frame_done``
+     - registered pulse each way. The slot is freed in x+2, ``frame_valid`` and the fields
+       of the next slot leave their registers in x+3 and enter the engine in x+4. The engine
+       looks at them again from x+6, one cycle more than needed.
+   * - payload buffer
+     - ``payload_raddr``, ``payload_rdata``
+     - the address enters the EBR's own register, the data passes two registers, and the
+       engine takes each byte two cycles after its address
+   * - ``reg_engine`` to ``reg_file``
+     - ``bus_*``, ``bus_rdata``, ``bus_flags``, ``reset_commit``
+     - fixed latency (register bus timing above). A requested reset leaves ``reg_file`` two
+       cycles after ``reset_commit``.
+   * - ``packetizer`` to ``eth_tx``
+     - ``tx_start`` and the frame fields, ``tx_busy``, ``tx_done``, ``body_addr``,
+       ``body_data``
+     - ``eth_tx`` registers ``tx_start`` and loads the fields, which hold until the next
+       start, a cycle later. The packetizer stays in ``sending`` from its launch until its
+       registered copy of ``tx_done``, so the registered ``tx_busy`` is never needed to
+       cover the start. Body bytes as above.
+   * - ``reg_file`` to the other parts
+     - device and host addresses, port, rate limit, epoch, ``health_data``, count pulses,
+       ``datagrams``
+     - two registers, no function change. A written address takes effect a cycle later.
+   * - other units to the Ethernet unit
+     - ``status``, ``spec_dropped``, parity counts of both SRAMs, dropped clusters, PPS
+       counts, time origin, clock frequencies, ``time_invalid``, ``health_tick``,
+       ``block_start``
+     - registered in ``eth_top`` on entry. Bit 1 of ``STATUS`` and the sum of the two
+       parity counts are formed after the entry registers, so both lag by a cycle more. The
+       search settings follow ``block_start`` one cycle later than before.
+
+``DATAGRAMS`` reads the packetizer's sequence counter of the data stream, which counts the
+same events, instead of a counter of its own.
+
+Resets
+------
+
+Each part takes its ``sys`` reset from a ``reset_copy`` of its own, fed from the root of the
+domain like the copies of every other ``sys`` unit, so every part and every unit it talks to
+leaves reset on the same edge, two cycles after the root. The ``cutout_reader`` and the
+``packetizer`` therefore come out of reset together, with two credits at the reader and an
+empty queue at the packetizer, and no credit is returned during the reset. Resets are
+synchronous and clear control state only: state machines, valid and pending flags, pointers,
+counters, credit counts, session state and every register that *Interface* gives a reset
+value. Frame fields, payload and reply bytes, header and checksum terms and the byte
+pipeline have no reset, and each is written before it is used. The output stage of
+``eth_tx`` and the pins of ``mdio_master`` start from the configuration values of their
+flip-flops. The ``eth_rx`` side keeps its asynchronous reset, and ``eth_rx_fifo`` keeps its
+own reset handshake between the two domains.
 
 Register protocol model
 -----------------------

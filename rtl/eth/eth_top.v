@@ -182,6 +182,8 @@ module eth_top (
 
     wire [3:0]  health_index;
     wire [31:0] health_data;
+    wire        health_odd;
+    wire        health_valid;
     wire        count_candidate, count_cutout;
     wire [31:0] datagrams;
     wire        mdio_start, mdio_busy, mdio_done, mdio_no_answer;
@@ -193,6 +195,7 @@ module eth_top (
         .bus_en(bus_en), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rdata(bus_rdata), .bus_flags(bus_flags),
         .health_index(health_index), .health_data(health_data),
+        .health_odd(health_odd), .health_valid(health_valid),
         .reset_commit(reset_commit), .reset_request(reset_request), .arm(arm), .epoch(epoch),
         .block_start(block_start_q),
         .threshold(threshold), .k_w(k_w), .trial_gap(trial_gap), .cutout_len(cutout_len),
@@ -243,6 +246,7 @@ module eth_top (
         .co_len(co_len), .co_flags(co_flags), .co_start(co_start), .co_raddr(co_raddr),
         .co_rdata(co_rdata), .co_done(co_done),
         .health_tick(health_tick_q), .health_index(health_index), .health_data(health_data),
+        .health_odd(health_odd), .health_valid(health_valid),
         .job_valid(job_valid), .job_done(job_done), .job_kind(job_kind), .job_mac(job_mac),
         .job_ip(job_ip), .job_port(job_port), .job_session(job_session), .job_seq(job_seq),
         .job_status(job_status), .job_length(job_length),

@@ -34,6 +34,8 @@ module packetizer (
     input  wire         health_tick,
     output wire [3:0]   health_index,
     input  wire [31:0]  health_data,
+    input  wire         health_odd,
+    input  wire         health_valid,
 
     input  wire         job_valid,
     output reg          job_done,
@@ -186,21 +188,27 @@ module packetizer (
     wire [10:0] body_next;
     reg  [18:0] cost;
 
-    // reply length and cost are formed a cycle ahead, job fields hold still while job_valid
+    // reply length and cost are formed two cycles ahead, job fields hold still while job_valid
     reg  [10:0] reply_body;
     reg  [9:0]  reply_payload;
     reg  [18:0] reply_cost;
-    wire [11:0] reply_wire = {2'd0, job_length_q} + 12'd82;
+    reg  [11:0] reply_wire;
+    reg  [9:0]  reply_payload_next;
+    reg         stored_reply, arp_reply;
 
     always @(posedge clk) begin
-        if (job_kind_q == JOB_STORED) begin
-            reply_body <= 11'd16 + {1'b0, job_length_q};
-            reply_payload <= job_length_q;
+        reply_wire <= {2'd0, job_length_q} + 12'd82;
+        reply_payload_next <= job_length_q;
+        stored_reply <= job_kind_q == JOB_STORED;
+        arp_reply <= job_kind_q == JOB_ARP;
+        if (stored_reply) begin
+            reply_body <= 11'd16 + {1'b0, reply_payload_next};
+            reply_payload <= reply_payload_next;
             reply_cost <= {1'b0, reply_wire, 6'd0} + {2'd0, reply_wire, 5'd0} + {5'd0, reply_wire, 2'd0};
         end else begin
             reply_body <= 11'd28;
             reply_payload <= 10'd12;
-            reply_cost <= job_kind_q == JOB_ARP ? 19'd8400 : 19'd9400;
+            reply_cost <= arp_reply ? 19'd8400 : 19'd9400;
         end
     end
 
@@ -327,10 +335,12 @@ module packetizer (
     wire [95:0]  cutout_body = {co_first_q, co_nchan_q, co_len_q, co_flags_q, 8'd0, co_start_q};
     wire [255:0] cand_body = {1'b0, held_d, 5'd0, held_wcode, held_flags, held_snr, held_count, held_t,
                               held_stamp, 1'b0, held_dlo, 1'b0, held_dhi, held_tlo, held_thi};
-    wire [383:0] prefix = {arp_frame ? arp_body[223:96] : datagram_head,
-                           arp_frame ? arp_body[95:0] : source == SRC_CAND ? cand_body[255:160]
-                                     : source == SRC_CUTOUT ? cutout_body : status_body,
-                           cand_body[159:0]};
+    wire [383:0] arp_bytes = {arp_body, 160'd0};
+    wire [383:0] head_bytes = {datagram_head, 256'd0};
+    wire [383:0] cand_bytes = {128'd0, cand_body};
+    wire [383:0] cutout_bytes = {128'd0, cutout_body, 160'd0};
+    wire [383:0] status_bytes = {128'd0, status_body, 160'd0};
+    reg          cand_frame, cutout_frame;
 
     always @(posedge clk) begin
         bucket_full <= tokens >= BUCKET;
@@ -344,6 +354,8 @@ module packetizer (
             tx_src_port <= choice == SRC_REPLY ? REG_PORT : DATA_PORT;
             tx_dst_port <= choice == SRC_REPLY ? job_port_q : host_port_q;
             arp_frame <= choice == SRC_REPLY && job_kind_q == JOB_ARP;
+            cand_frame <= choice == SRC_CAND;
+            cutout_frame <= choice == SRC_CUTOUT;
             frame_seq <= choice == SRC_REPLY ? 32'd0 : stream_seq;
             frame_payload <= payload_length;
             frame_number <= choice == SRC_CAND ? held_number : choice == SRC_CUTOUT ? co_cand_q : 32'd0;
@@ -433,15 +445,39 @@ module packetizer (
     // come back from other units are registered on both sides of every unit boundary.
     reg [10:0] address;
     reg [1:0]  lane2, lane3, lane4, lane5;
-    reg [7:0]  prefix_byte [0:5];
+    reg        word2, word3, word4, word5;
+    reg [7:0]  arp_byte [0:5];
+    reg [7:0]  head_byte [0:5];
+    reg [7:0]  cand_byte [0:5];
+    reg [7:0]  cutout_byte [0:5];
+    reg [7:0]  status_byte [0:5];
     reg [2:0]  prefix_group;
     reg [7:0]  prefix3, prefix4, prefix5, prefix6;
     reg        use_prefix2, use_prefix3, use_prefix4, use_prefix5, use_prefix6;
     reg [7:0]  chunk_byte, reply4, reply5, reply6, health_byte;
-    reg [31:0] health_word_data;
+    reg [31:0] health_in;
+    reg        health_in_odd;
+    reg        health_in_valid;
+    reg [31:0] health_even, health_odd_word;
     integer    group;
     reg [9:0]  chunk_addr, reply_addr;
+
     reg [3:0]  health_word;
+
+    function [7:0] byte_in;
+        input [63:0] bytes;
+        input [2:0]  index;
+        case (index)
+            3'd0: byte_in = bytes[63:56];
+            3'd1: byte_in = bytes[55:48];
+            3'd2: byte_in = bytes[47:40];
+            3'd3: byte_in = bytes[39:32];
+            3'd4: byte_in = bytes[31:24];
+            3'd5: byte_in = bytes[23:16];
+            3'd6: byte_in = bytes[15:8];
+            default: byte_in = bytes[7:0];
+        endcase
+    endfunction
 
     assign co_raddr = chunk_addr;
     assign reply_raddr = reply_addr;
@@ -452,35 +488,51 @@ module packetizer (
 
         chunk_addr <= address[9:0] - 10'd28;
         reply_addr <= address[9:0] - 10'd16;
-        health_word <= address[5:2] - 4'd4;
+        // health words are asked for six bytes ahead, because a read can wait two cycles
+        // behind the register bus, and land in one of two buffers by their parity
+        health_word <= address[5:2] - 4'd3 + {3'd0, address[1]};
         lane2 <= address[1:0];
+        word2 <= address[2];
         use_prefix2 <= address < {5'd0, prefix_length};
-        // prefix byte in two steps
+        // first bytes in two steps, the byte of each source and then the source
         prefix_group <= address[5:3];
-        for (group = 0; group < 6; group = group + 1)
-            case (address[2:0])
-                3'd0: prefix_byte[group] <= prefix[383 - 64 * group -: 8];
-                3'd1: prefix_byte[group] <= prefix[375 - 64 * group -: 8];
-                3'd2: prefix_byte[group] <= prefix[367 - 64 * group -: 8];
-                3'd3: prefix_byte[group] <= prefix[359 - 64 * group -: 8];
-                3'd4: prefix_byte[group] <= prefix[351 - 64 * group -: 8];
-                3'd5: prefix_byte[group] <= prefix[343 - 64 * group -: 8];
-                3'd6: prefix_byte[group] <= prefix[335 - 64 * group -: 8];
-                default: prefix_byte[group] <= prefix[327 - 64 * group -: 8];
-            endcase
+        for (group = 0; group < 6; group = group + 1) begin
+            arp_byte[group] <= byte_in(arp_bytes[383 - 64 * group -: 64], address[2:0]);
+            head_byte[group] <= byte_in(head_bytes[383 - 64 * group -: 64], address[2:0]);
+            cand_byte[group] <= byte_in(cand_bytes[383 - 64 * group -: 64], address[2:0]);
+            cutout_byte[group] <= byte_in(cutout_bytes[383 - 64 * group -: 64], address[2:0]);
+            status_byte[group] <= byte_in(status_bytes[383 - 64 * group -: 64], address[2:0]);
+        end
 
-        prefix3 <= prefix_group < 3'd6 ? prefix_byte[prefix_group] : 8'd0;
-        {lane3, use_prefix3} <= {lane2, use_prefix2};
+        if (prefix_group >= 3'd6)
+            prefix3 <= 8'd0;
+        else if (arp_frame)
+            prefix3 <= arp_byte[prefix_group];
+        else if (prefix_group < 3'd2)
+            prefix3 <= head_byte[prefix_group];
+        else if (cand_frame)
+            prefix3 <= cand_byte[prefix_group];
+        else if (cutout_frame)
+            prefix3 <= cutout_byte[prefix_group];
+        else
+            prefix3 <= status_byte[prefix_group];
+        {word3, lane3, use_prefix3} <= {word2, lane2, use_prefix2};
 
         reply4 <= reply_rdata;
-        {prefix4, lane4, use_prefix4} <= {prefix3, lane3, use_prefix3};
+        {prefix4, word4, lane4, use_prefix4} <= {prefix3, word3, lane3, use_prefix3};
 
-        health_word_data <= health_data;
+        health_in <= health_data;
+        health_in_odd <= health_odd;
+        health_in_valid <= health_valid && !rst;
+        if (health_in_valid && !health_in_odd)
+            health_even <= health_in;
+        if (health_in_valid && health_in_odd)
+            health_odd_word <= health_in;
         reply5 <= reply4;
-        {prefix5, lane5, use_prefix5} <= {prefix4, lane4, use_prefix4};
+        {prefix5, word5, lane5, use_prefix5} <= {prefix4, word4, lane4, use_prefix4};
 
         chunk_byte <= co_rdata;
-        health_byte <= health_word_data[31 - 8 * lane5 -: 8];
+        health_byte <= byte_in({word5 ? health_odd_word : health_even, 32'd0}, {1'b0, lane5});
         reply6 <= reply5;
         {prefix6, use_prefix6} <= {prefix5, use_prefix5};
 

@@ -116,7 +116,7 @@ module reg_engine (
         end
     end
 
-    // a freed slot shows in frame_valid_q four cycles after frame_done
+    // a freed slot shows in frame_valid_q four cycles after frame_done, one more is kept spare
     reg [2:0] settle;
 
     // request against session state
@@ -313,7 +313,7 @@ module reg_engine (
                         job_valid <= 1'b0;
                         reset_commit <= job_kind == JOB_STORED;
                         frame_done <= 1'b1;
-                        settle <= 3'd4;
+                        settle <= 3'd5;
                         state <= IDLE;
                     end
             endcase

@@ -13,6 +13,8 @@ module reg_file (
 
     input  wire [3:0]   health_index,
     output reg  [31:0]  health_data,
+    output reg          health_odd,
+    output reg          health_valid,
 
     input  wire         reset_commit,
     output reg  [4:0]   reset_request,
@@ -295,6 +297,7 @@ module reg_file (
     reg [15:0] request_addr;
     reg [31:0] request_data;
     reg [3:0]  health_index_q;
+    reg        health_pick, health_pick_high, health_pick_odd;
 
     // address and value are checked a cycle ahead of the write
     reg        checked;
@@ -319,7 +322,9 @@ module reg_file (
             request <= 1'b0;
             checked <= 1'b0;
             group_valid <= 1'b0;
+            health_valid <= 1'b0;
         end else begin
+            health_valid <= health_pick;
             request <= bus_en_q;
             checked <= request;
             group_valid <= checked;
@@ -334,8 +339,15 @@ module reg_file (
         request_we <= bus_we_q;
         request_addr <= bus_addr_q;
         request_data <= bus_wdata_q;
+        // the health registers are read through groups 8 and 9 in every cycle without a bus
+        // access there, and each word leaves with the parity of its index
         health_index_q <= health_index;
-        health_data <= read_value({12'h004, health_index_q});
+        health_pick <= !checked;
+        health_pick_high <= health_index_q[3];
+        health_pick_odd <= health_index_q[0];
+        if (health_pick)
+            health_data <= health_pick_high ? group_word[9] : group_word[8];
+        health_odd <= health_pick_odd;
 
         select <= request_select;
         checked_we <= request_we;
@@ -350,7 +362,11 @@ module reg_file (
         // reads in two steps, eight registers a group and then the group
         for (group = 0; group < 11; group = group + 1) begin
             group_select[group] <= checked_addr[15:3] == group[12:0];
-            group_word[group] <= read_value({group[12:0], checked_addr[2:0]});
+            if (group == 8 || group == 9)
+                group_word[group] <= read_value({group[12:0], checked ? checked_addr[2:0]
+                                                                      : health_index_q[2:0]});
+            else
+                group_word[group] <= read_value({group[12:0], checked_addr[2:0]});
         end
         if (group_valid)
             bus_rdata <= group_merge;

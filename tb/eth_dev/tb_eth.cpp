@@ -945,6 +945,48 @@ int main(int argc, char** argv) {
         s1 = open(0x8888);
     }
 
+    // health datagram while a long request keeps the register bus busy: its words share the
+    // read groups with the bus
+    {
+        s1 = open(0x9999);
+        std::vector<Op> reads(64, Op{0, 0x20, 0});
+        std::vector<uint64_t> accesses;
+        auto previous = bench.on_sys_cycle;
+        bench.on_sys_cycle = [&]() {
+            if (previous) previous();
+            if (top.rootp->eth_top__DOT__bus_en) accesses.push_back(bench.sys_cycles);
+        };
+        size_t from = bench.mark();
+        bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 1, reads)));
+        for (int i = 0; i < 40000 && accesses.empty(); ++i) bench.step();
+        top.health_tick = 1;
+        bench.cycles(1);
+        top.health_tick = 0;
+        bench.wait_frames(from, 2, 20000);
+        bench.on_sys_cycle = previous;
+        bool found = false;
+        for (size_t i = from; i < bench.tx_frames.size(); ++i) {
+            Datagram d = decode(bench.tx_frames[i]);
+            if (!d.valid || d.payload.size() != 80 || d.payload[2] != 3) continue;
+            found = true;
+            const TxFrame& f = bench.tx_frames[i];
+            size_t during = 0;
+            for (uint64_t c : accesses)
+                during += c + 40 >= f.start && c <= f.end;
+            CHECK(during >= 4, "%zu bus accesses while the health datagram was read", during);
+            uint32_t words[16];
+            for (int k = 0; k < 16; ++k) words[k] = static_cast<uint32_t>(get(d.payload, 16 + 4 * k, 4));
+            CHECK(words[0] == 0xFB && words[1] == 11 && words[2] == 22 && words[7] == 33,
+                  "health words during register reads %08x %u %u %u", words[0], words[1], words[2], words[7]);
+            CHECK(words[10] == 0x23456789u && words[11] == 44 && words[12] == 156250000
+                  && words[13] == 156250001 && words[14] == 107142857 && words[15] == 125000000,
+                  "health time and clocks during register reads");
+        }
+        CHECK(found, "health datagram during a request");
+        bench.cycles(3000);
+        s1 = open(0xAAAA);
+    }
+
     // self-reset: the reply leaves before the reset; a retry finds the new epoch
     {
         uint64_t writes = bench.bus_writes;

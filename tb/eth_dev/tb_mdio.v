@@ -135,7 +135,7 @@ module tb_mdio;
         .clk(clk), .rst(rst),
         .bus_en(bus_en), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rdata(bus_rdata), .bus_flags(bus_flags),
-        .health_index(4'd0), .health_data(),
+        .health_index(4'd0), .health_data(), .health_odd(), .health_valid(),
         .reset_commit(1'b0), .reset_request(), .arm(), .epoch(),
         .block_start(1'b0),
         .threshold(), .k_w(), .trial_gap(), .cutout_len(), .norm_shift(),
