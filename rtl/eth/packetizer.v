@@ -452,7 +452,9 @@ module packetizer (
     reg [7:0]  cutout_byte [0:5];
     reg [7:0]  status_byte [0:5];
     reg [2:0]  prefix_group;
-    reg [7:0]  prefix3, prefix4, prefix5, prefix6;
+    reg [7:0]  source_byte [0:5];
+    reg [2:0]  group3;
+    reg [7:0]  prefix4, prefix5, prefix6;
     reg        use_prefix2, use_prefix3, use_prefix4, use_prefix5, use_prefix6;
     reg [7:0]  chunk_byte, reply4, reply5, reply6, health_byte;
     reg [31:0] health_in;
@@ -494,7 +496,7 @@ module packetizer (
         lane2 <= address[1:0];
         word2 <= address[2];
         use_prefix2 <= address < {5'd0, prefix_length};
-        // first bytes in two steps, the byte of each source and then the source
+        // first bytes in three steps: the byte of each source, the source, the group
         prefix_group <= address[5:3];
         for (group = 0; group < 6; group = group + 1) begin
             arp_byte[group] <= byte_in(arp_bytes[383 - 64 * group -: 64], address[2:0]);
@@ -504,22 +506,24 @@ module packetizer (
             status_byte[group] <= byte_in(status_bytes[383 - 64 * group -: 64], address[2:0]);
         end
 
-        if (prefix_group >= 3'd6)
-            prefix3 <= 8'd0;
-        else if (arp_frame)
-            prefix3 <= arp_byte[prefix_group];
-        else if (prefix_group < 3'd2)
-            prefix3 <= head_byte[prefix_group];
-        else if (cand_frame)
-            prefix3 <= cand_byte[prefix_group];
-        else if (cutout_frame)
-            prefix3 <= cutout_byte[prefix_group];
-        else
-            prefix3 <= status_byte[prefix_group];
+        for (group = 0; group < 6; group = group + 1) begin
+            if (arp_frame)
+                source_byte[group] <= arp_byte[group];
+            else if (group < 2)
+                source_byte[group] <= head_byte[group];
+            else if (cand_frame)
+                source_byte[group] <= cand_byte[group];
+            else if (cutout_frame)
+                source_byte[group] <= cutout_byte[group];
+            else
+                source_byte[group] <= status_byte[group];
+        end
+        group3 <= prefix_group;
         {word3, lane3, use_prefix3} <= {word2, lane2, use_prefix2};
 
         reply4 <= reply_rdata;
-        {prefix4, word4, lane4, use_prefix4} <= {prefix3, word3, lane3, use_prefix3};
+        prefix4 <= group3 < 3'd6 ? source_byte[group3] : 8'd0;
+        {word4, lane4, use_prefix4} <= {word3, lane3, use_prefix3};
 
         health_in <= health_data;
         health_in_odd <= health_odd;

@@ -264,7 +264,7 @@ module reg_engine (
                         bus_en <= op_known;
                     if (step == 5'd6)
                         op_flags <= bus_flags_q;
-                    if (step == 5'd8) begin
+                    if (step == 5'd9) begin
                         op_data <= bus_rdata_q;
                         step <= 5'd0;
                         state <= OP_STORE;

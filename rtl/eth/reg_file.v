@@ -94,12 +94,6 @@ module reg_file (
     assign lane_trim_a = trim[47:0];
     assign lane_trim_b = trim[95:48];
 
-    function [31:0] trim_word;
-        input [23:0] lanes;
-        trim_word = {{2{lanes[23]}}, lanes[23:18], {2{lanes[17]}}, lanes[17:12],
-                     {2{lanes[11]}}, lanes[11:6], {2{lanes[5]}}, lanes[5:0]};
-    endfunction
-
     /* verilator lint_off UNUSEDSIGNAL */
     function [23:0] trim_lanes;
         input [31:0] value;
@@ -144,7 +138,7 @@ module reg_file (
     end
 
 
-    // register read
+    // register read, the writable registers from 0x20 come from their copy below
     function [31:0] read_value;
         input [15:0] address;
         begin
@@ -156,29 +150,6 @@ module reg_file (
                 16'h03: read_value = `FRB_TBLOCK;
                 16'h04: read_value = {8'd0, NCLUSTER, RING_LOG2, INT_LOG2};
                 16'h05: read_value = {16'd0, epoch};
-                16'h20: read_value = {{16{threshold_written[15]}}, threshold_written};
-                16'h21: read_value = {{14{k_w_written[17]}}, k_w_written[17:0]};
-                16'h22: read_value = {{14{k_w_written[35]}}, k_w_written[35:18]};
-                16'h23: read_value = {{14{k_w_written[53]}}, k_w_written[53:36]};
-                16'h24: read_value = {{14{k_w_written[71]}}, k_w_written[71:54]};
-                16'h25: read_value = {{14{k_w_written[89]}}, k_w_written[89:72]};
-                16'h26: read_value = {{14{k_w_written[107]}}, k_w_written[107:90]};
-                16'h27: read_value = {{14{k_w_written[125]}}, k_w_written[125:108]};
-                16'h28: read_value = {17'd0, trial_gap_written};
-                16'h29: read_value = {22'd0, cutout_len_written};
-                16'h2A: read_value = {27'd0, norm_shift_written};
-                16'h30: read_value = {16'd0, dev_mac[47:32]};
-                16'h31: read_value = dev_mac[31:0];
-                16'h32: read_value = dev_ip;
-                16'h33: read_value = {16'd0, host_mac[47:32]};
-                16'h34: read_value = host_mac[31:0];
-                16'h35: read_value = host_ip;
-                16'h36: read_value = {16'd0, host_port};
-                16'h37: read_value = {25'd0, rate_limit};
-                16'h38: read_value = trim_word(trim[23:0]);
-                16'h39: read_value = trim_word(trim[47:24]);
-                16'h3A: read_value = trim_word(trim[71:48]);
-                16'h3B: read_value = trim_word(trim[95:72]);
                 16'h40: read_value = status;
                 16'h41: read_value = parity_errors;
                 16'h42: read_value = dropped_clusters;
@@ -315,6 +286,67 @@ module reg_file (
     reg [10:0] group_select;
     reg [31:0] group_word [0:10];
     reg [31:0] group_merge;
+
+    // The writable registers from 0x20 to 0x3F are read from a copy in block RAM, which
+    // spares their read multiplexer. An accepted write always stores a value that reads back
+    // unchanged, so the copy takes the written word as it is. After every reset the copy is
+    // filled with the reset values over 32 cycles, long before a request can arrive.
+    (* ram_style = "block" *) reg [31:0] written_copy [0:31];
+    reg [31:0] copy_word, copy_read, read_merge;
+    reg        copy_select, copy_pick, read_valid;
+    reg        filling;
+    reg [4:0]  fill_index;
+
+    function [31:0] reset_value;
+        input [4:0] index;
+        case (index)
+            5'h00: reset_value = {16'd0, THRESHOLD_RESET};
+            5'h01: reset_value = {14'd0, K_W_RESET[17:0]};
+            5'h02: reset_value = {14'd0, K_W_RESET[35:18]};
+            5'h03: reset_value = {14'd0, K_W_RESET[53:36]};
+            5'h04: reset_value = {14'd0, K_W_RESET[71:54]};
+            5'h05: reset_value = {14'd0, K_W_RESET[89:72]};
+            5'h06: reset_value = {14'd0, K_W_RESET[107:90]};
+            5'h07: reset_value = {14'd0, K_W_RESET[125:108]};
+            5'h08: reset_value = 32'd8;
+            5'h09: reset_value = {22'd0, CUTOUT_LEN_RESET};
+            5'h0A: reset_value = {27'd0, NORM_SHIFT_RESET};
+            5'h10: reset_value = {16'd0, DEV_MAC_RESET[47:32]};
+            5'h11: reset_value = DEV_MAC_RESET[31:0];
+            5'h12: reset_value = DEV_IP_RESET;
+            5'h13: reset_value = 32'h0000FFFF;
+            5'h14: reset_value = 32'hFFFFFFFF;
+            5'h15: reset_value = 32'hFFFFFFFF;
+            5'h16: reset_value = 32'd5001;
+            5'h17: reset_value = 32'd40;
+            default: reset_value = 32'd0;
+        endcase
+    endfunction
+
+    always @(posedge clk) begin
+        if (filling)
+            written_copy[fill_index] <= reset_value(fill_index);
+        else if (accept && |select[23:1])
+            written_copy[checked_addr[4:0]] <= checked_data;
+        copy_word <= written_copy[checked_addr[4:0]];
+        copy_select <= checked_addr[15:5] == 11'd1;
+
+        // the block RAM output is registered before it is merged
+        copy_read <= copy_word;
+        copy_pick <= copy_select;
+        read_merge <= group_merge;
+        read_valid <= group_valid && !rst;
+        if (read_valid)
+            bus_rdata <= read_merge | (copy_pick ? copy_read : 32'd0);
+
+        if (rst) begin
+            filling <= 1'b1;
+            fill_index <= 5'd0;
+        end else if (filling) begin
+            fill_index <= fill_index + 1'b1;
+            filling <= fill_index != 5'd31;
+        end
+    end
     integer    group, merged;
 
     always @(posedge clk) begin
@@ -368,8 +400,6 @@ module reg_file (
             else
                 group_word[group] <= read_value({group[12:0], checked_addr[2:0]});
         end
-        if (group_valid)
-            bus_rdata <= group_merge;
     end
 
     always @(*) begin

@@ -1012,6 +1012,22 @@ int main(int argc, char** argv) {
               r.status, r.epoch);
         CHECK(bench.bus_writes - writes == 1, "self-reset executed again");
         CHECK(top.threshold == 2048, "registers after self-reset");
+
+        // writable registers read back their reset values from the refilled copy
+        s1 = open(0xBBBB);
+        r = exchange(request(s1, 1, {{1, 0x20, 777}, {1, 0x37, 55}, {1, 0x10, 1}}));
+        CHECK(r.present && r.status == OK && r.ops.size() == 3 && r.ops[0].data == 777 && r.ops[1].data == 55,
+              "writes before a self-reset");
+        bench.cycles(500);
+        s1 = open(0xCCCC);
+        r = exchange(request(s1, 1, {{0, 0x20, 0}, {0, 0x27, 0}, {0, 0x31, 0}, {0, 0x37, 0}, {0, 0x2B, 0}}));
+        CHECK(r.present && r.status == OK && r.ops.size() == 5, "reads after self-reset");
+        if (r.ops.size() == 5) {
+            CHECK(r.ops[0].data == 2048 && r.ops[1].data == 8192 && r.ops[2].data == 0x52420001u
+                  && r.ops[3].data == 40 && r.ops[4].data == 0 && r.flags[4] == 1,
+                  "reset values read back %u %u %08x %u %u", r.ops[0].data, r.ops[1].data, r.ops[2].data,
+                  r.ops[3].data, r.ops[4].data);
+        }
     }
 
     bench.cycles(100);

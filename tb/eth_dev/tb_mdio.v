@@ -223,6 +223,7 @@ module tb_mdio;
             flags = bus_flags;
             @(posedge clk);
             @(posedge clk);
+            @(posedge clk);
             #1;
             value = bus_rdata;
         end
