@@ -8,7 +8,7 @@ out=build/eth/ooc/seed-$seed
 mkdir -p "$out"
 rm -f "$out"/eth_top.{json,stat.txt,report.json,pnr.log,synth.log}
 
-sources=$(echo rtl/eth/*.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/credit_rx.v)
+sources=$(echo rtl/eth/*.v rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_rx.v)
 yosys -q -l "$out/eth_top.synth.log" -p "
     read_verilog -D SYNTHESIS -D FRB_OOC -I rtl/include $sources
     synth_ecp5 -nowidelut -top eth_top -json $out/eth_top.json

@@ -1,5 +1,6 @@
 ETH_BUILD := $(BUILD)/eth
-ETH_RTL := $(sort $(wildcard rtl/eth/*.v)) rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/credit_rx.v
+ETH_RTL := $(sort $(wildcard rtl/eth/*.v)) rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v \
+	rtl/lib/credit_rx.v
 ETH_SIM_MODELS := rtl/io/ecp5_models.v
 ETH_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
 	-DFRB_SIM --timescale 1ps/1ps -Irtl/include -Irtl/lib -Irtl/eth
@@ -36,7 +37,7 @@ eth-dev-bad-run: $(ETH_TB)
 # phy management against a phy model, at a short and the longest phy output delay
 ETH_MDIO_TB := $(ETH_BUILD)/tb_mdio.vvp
 
-$(ETH_MDIO_TB): tb/eth_dev/tb_mdio.v rtl/eth/mdio_master.v rtl/eth/eth_mdio_pad.v rtl/eth/reg_file.v \
+$(ETH_MDIO_TB): tb/eth_dev/tb_mdio.v rtl/eth/mdio_master.v rtl/eth/eth_mdio_pad.v rtl/eth/reg_file.v rtl/lib/reset_copy.v \
 		rtl/lib/sync_bit.v
 	@mkdir -p $(ETH_BUILD)
 	iverilog -g2005 -Wall -Wno-timescale -Irtl/include -o $@ $^

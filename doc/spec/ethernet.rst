@@ -109,8 +109,8 @@ comparisons against the session state in one cycle and decides in the next. An e
 request writes its reply into a 1,024-byte reply buffer. The buffer is kept as the stored
 reply and is sent again for a repeat.
 
-Each operation takes 10 cycles to fetch, 9 on the register bus and 8 to store its reply
-entry, so 64 operations take about 1,700 cycles (14 µs). On the bus every operation is a
+Each operation takes 10 cycles to fetch, 10 on the register bus and 8 to store its reply
+entry, so 64 operations take about 1,800 cycles (14 µs). On the bus every operation is a
 first access (the write, or the read) followed by a read of the same address, so that the
 reply shows the value after the operation.
 
@@ -126,18 +126,39 @@ reply shows the value after the operation.
    * - 3
      - write accepted or refused, the group of eight registers holding the address is read
    * - 4
-     - ``bus_flags`` valid, the write has taken effect
+     - ``bus_flags`` valid, the write has taken effect, the register copy is read
    * - 5
+     - the groups are merged and the copy's output is registered
+   * - 6
      - ``bus_rdata`` valid, showing the value before this access's own write
 
 ``reg_engine`` registers ``bus_flags`` and ``bus_rdata`` again on entry and takes the flags of
-the first access in cycle 6 and the data of the second in cycle 8.
+the first access in cycle 6 and the data of the second in cycle 9.
 
 Register file
 -------------
 
-The search settings are held twice. The written copy answers reads, and the copy on the
-outputs follows it at ``block_start``. Every other register drives its output directly.
+The search settings are held twice. The written copy is the one that reads see, and the copy
+on the outputs follows it at ``block_start``. Every other register drives its output
+directly.
+
+Reads of the writable registers from 0x20 to 0x3F are answered from a 32-word copy in block
+RAM, so that their 26 words need no read multiplexer. Every accepted write is stored in the
+copy as written. The write checks admit only values that read back unchanged (a sign-extended
+threshold or ``K_w``, zero upper bits, or trim bytes whose upper bits repeat the sign of the
+6-bit tap), so the copy always equals the register. After every reset the copy is refilled
+with the reset values over 32 cycles, while no request can have arrived yet, because a frame
+takes more than 72 cycles to reach the engine after the receive FIFO leaves reset. The other
+registers are read through eight-register groups as before.
+
+The health datagram reads 0x40 to 0x4F through groups 8 and 9 of the same read path. In
+every cycle in which the bus has no access in the group stage, those two groups are
+addressed by the health index instead, and the word leaves on ``health_data`` with the
+parity of its index. A bus operation holds the group stage for two consecutive cycles at
+most. The packetizer asks for each word six bytes ahead of its first byte, so of the four
+cycles in which it asks at least two reach the groups and the word is in place in time, and
+keeps even and odd words in two registers so that the next word can arrive while the
+current one is sent.
 ``reset_request`` bits are collected from writes to ``CONTROL`` and leave as a request of
 one cycle at ``reset_commit``, which the engine raises after the reply of the request has
 been sent. ``clock_reset`` holds the request for 16 ``sys`` cycles, because the register
@@ -181,8 +202,9 @@ no cutout is started for five cycles (see "Unit boundaries").
 
 ``eth_tx`` asks for body bytes by address and takes each byte eight cycles later. The first
 16 to 48 bytes of each body (the datagram header and the fixed fields of candidates,
-cutouts, status replies and ARP replies) are selected byte by byte from the registers of
-their source, which hold still until the frame has left: the frame's header fields, the
+cutouts, status replies and ARP replies) are selected in three registered steps (the byte
+of each source by address, the source, the group of eight) from the registers of their
+source, which hold still until the frame has left: the frame's header fields, the
 holding register, the registered chunk fields and the job fields of the engine. No copy of
 them is made at the start of the frame. The rest of the body comes from the cutout chunk
 buffer, the reply buffer or the health registers, each read through registers on both
@@ -205,22 +227,22 @@ FCS follows the last byte, and frames shorter than 60 bytes are padded with zero
    * - 2
      - ``co_raddr``
      - ``reply_raddr``
-     - ``health_index``
-     - group of eight bytes selected
+     - word in buffer (asked for six bytes earlier)
+     - byte of each source
    * - 3
      - address registered in ``cutout_reader``
      - EBR output
-     - index registered in ``reg_file``
-     - byte selected
+     - delayed
+     - source selected
    * - 4
      - EBR output
      - registered in ``packetizer``
-     - ``health_data``
      - delayed
+     - group selected
    * - 5
      - ``co_rdata`` (lane selected)
      - delayed
-     - registered in ``packetizer``
+     - delayed
      - delayed
    * - 6
      - registered in ``packetizer``
@@ -495,8 +517,8 @@ payload check fails.
    * - ``eth_rx`` reset in mid-frame, and a frame right after the reset ends
      - no reply to the cut frame, the next frames are answered
    * - ``sys`` reset in mid-receive and in mid-transmit, candidate in the first cycle after it
-     - no reply, cut frame ends with an error symbol, ARP and candidate work after it,
-       ``cand_ready`` low during reset
+     - no reply, cut frame ends with an error symbol, ARP and candidate work after it, no
+       candidate credit returned during the reset
    * - self-reset and its retry
      - reply before the reset, retry gets status 2 with the new epoch
    * - good, zero and wrong UDP checksums, odd payload length, padded frame
@@ -506,6 +528,11 @@ payload check fails.
        is executed
    * - ``MDIO_COMMAND`` and ``MDIO_STATUS`` over the register port
      - busy after the command, a second command refused with flag 1, done later
+   * - health datagram while a request of 64 reads runs
+     - at least four bus accesses while the frame is read, every fixed word correct
+   * - ``THRESHOLD`` and ``RATE_LIMIT`` written, then a self-reset
+     - the writable registers read back their reset values, an unused address reads 0
+       with flag 0
 
 ``make eth-mdio-run`` simulates ``mdio_master``, ``eth_mdio_pad`` and ``reg_file`` under
 Icarus against a clause-22 PHY model whose output follows the rising edge of ``phy_mdc`` by

@@ -1,6 +1,6 @@
 module eth_rx_frame (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_root,
     input  wire        eth_rx_rst,
 
     input  wire        fifo_empty,
@@ -26,6 +26,12 @@ module eth_rx_frame (
     output reg         bad_checksum
 );
 
+    // reset copies from the sys root, one for each group of registers
+    wire rst_read, rst_check;
+
+    reset_copy read_reset (.clk(clk), .rst_in(rst_root), .rst(rst_read));
+    reset_copy check_reset (.clk(clk), .rst_in(rst_root), .rst(rst_check));
+
     localparam [15:0] REG_PORT = 16'd5000;
 
     // an eth_rx reset empties the fifo under a frame, which is then abandoned
@@ -37,7 +43,7 @@ module eth_rx_frame (
 
     reg rd_valid;
     always @(posedge clk)
-        if (rst)
+        if (rst_read)
             rd_valid <= 1'b0;
         else
             rd_valid <= !fifo_empty;
@@ -50,7 +56,7 @@ module eth_rx_frame (
     always @(posedge clk) begin
         dev_mac_q <= dev_mac;
         dev_ip_q <= dev_ip;
-        frame_done_q <= frame_done && !rst;
+        frame_done_q <= frame_done && !rst_check;
     end
 
     // two frame slots, one for the request in the engine and one for the next frame
@@ -63,7 +69,7 @@ module eth_rx_frame (
     reg [21:0] slot_length;
 
     always @(posedge clk) begin
-        frame_valid <= slot_full[read_slot] && !rst;
+        frame_valid <= slot_full[read_slot] && !rst_check;
         frame_arp <= slot_arp[read_slot];
         frame_mac <= read_slot ? slot_mac[95:48] : slot_mac[47:0];
         frame_ip <= read_slot ? slot_ip[63:32] : slot_ip[31:0];
@@ -115,7 +121,7 @@ module eth_rx_frame (
     integer position;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_read) begin
             count <= 11'd0;
             byte_valid <= 1'b0;
         end else begin
@@ -182,7 +188,7 @@ module eth_rx_frame (
                               && (reached || at_end);
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_check) begin
             active <= 1'b0;
             verdict_arp <= 1'b0;
             verdict_ip <= 1'b0;

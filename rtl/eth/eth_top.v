@@ -69,15 +69,12 @@ module eth_top (
     input  wire [31:0]  freq_eth_rx
 );
 
-    // reset copies, one per module, released on the same edge as every other sys unit
-    wire rst_frame, rst_engine, rst_file, rst_packets, rst_tx, rst_mdio;
+    // every module takes copies of the sys root of its own, which leave reset on the same
+    // edge as those of every other sys unit
+    wire rst_inputs, rst_fifo;
 
-    reset_copy frame_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_frame));
-    reset_copy engine_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_engine));
-    reset_copy file_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_file));
-    reset_copy packets_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_packets));
-    reset_copy tx_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_tx));
-    reset_copy mdio_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_mdio));
+    reset_copy inputs_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_inputs));
+    reset_copy fifo_reset (.clk(sys_clk), .rst_in(sys_rst_root), .rst(rst_fifo));
 
     // status, counts and time from other units, registered on entry
     reg [30:0] status_q;
@@ -86,7 +83,12 @@ module eth_top (
     reg [7:0]  spec_dropped_q;
     reg [31:0] pps_alarms_q, pps_count_q, freq_cap_a_q, freq_cap_b_q, freq_chan_q, freq_eth_rx_q;
     reg [63:0] time_origin_q;
-    reg        time_invalid_q, health_tick_q, block_start_q;
+    reg        time_invalid_q, health_tick_q;
+    wire [1:0] block_start_q;
+
+    // block_start loads the search settings, so it enters two copies
+    pipe_copy block_start_low (.clk(sys_clk), .d(block_start && !rst_inputs), .q(block_start_q[0]));
+    pipe_copy block_start_high (.clk(sys_clk), .d(block_start && !rst_inputs), .q(block_start_q[1]));
 
     always @(posedge sys_clk) begin
         status_q <= {status[31:2], status[0]};
@@ -104,8 +106,7 @@ module eth_top (
         freq_eth_rx_q <= freq_eth_rx;
         time_origin_q <= time_origin;
         time_invalid_q <= time_invalid;
-        health_tick_q <= health_tick && !rst_packets;
-        block_start_q <= block_start && !rst_file;
+        health_tick_q <= health_tick && !rst_inputs;
     end
 
     // receive side
@@ -120,7 +121,7 @@ module eth_top (
 
     eth_rx_fifo #(.WIDTH(11), .ABITS(4)) rx_fifo (
         .wclk(eth_rx_clk), .wrst(eth_rx_rst), .we(fifo_we), .wdata(fifo_wdata), .full(fifo_full),
-        .rclk(sys_clk), .rrst(rst_frame), .re(fifo_re), .rdata(fifo_rdata), .empty(fifo_empty)
+        .rclk(sys_clk), .rrst(rst_fifo), .re(fifo_re), .rdata(fifo_rdata), .empty(fifo_empty)
     );
 
     wire [47:0] dev_mac, host_mac;
@@ -137,7 +138,7 @@ module eth_top (
     wire        bad_frame, dropped_frame, bad_checksum;
 
     eth_rx_frame rx_frame (
-        .clk(sys_clk), .rst(rst_frame), .eth_rx_rst(eth_rx_rst),
+        .clk(sys_clk), .rst_root(sys_rst_root), .eth_rx_rst(eth_rx_rst),
         .fifo_empty(fifo_empty), .fifo_re(fifo_re), .fifo_rdata(fifo_rdata),
         .dev_mac(dev_mac), .dev_ip(dev_ip),
         .frame_valid(frame_valid), .frame_done(frame_done), .frame_arp(frame_arp),
@@ -165,7 +166,7 @@ module eth_top (
     wire [7:0]  reply_rdata;
 
     reg_engine engine (
-        .clk(sys_clk), .rst(rst_engine),
+        .clk(sys_clk), .rst_root(sys_rst_root),
         .frame_valid(frame_valid), .frame_done(frame_done), .frame_arp(frame_arp),
         .frame_mac(frame_mac), .frame_ip(frame_ip), .frame_port(frame_port),
         .frame_length(frame_length),
@@ -191,7 +192,7 @@ module eth_top (
     wire [15:0] mdio_read_data;
 
     reg_file registers (
-        .clk(sys_clk), .rst(rst_file),
+        .clk(sys_clk), .rst_root(sys_rst_root),
         .bus_en(bus_en), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rdata(bus_rdata), .bus_flags(bus_flags),
         .health_index(health_index), .health_data(health_data),
@@ -218,7 +219,7 @@ module eth_top (
     wire mdio_out, mdio_drive, mdio_in;
 
     mdio_master management (
-        .clk(sys_clk), .rst(rst_mdio),
+        .clk(sys_clk), .rst_root(sys_rst_root),
         .start(mdio_start), .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
         .register_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
         .busy(mdio_busy), .done(mdio_done), .no_answer(mdio_no_answer), .read_data(mdio_read_data),
@@ -236,7 +237,7 @@ module eth_top (
     wire [7:0]  body_data;
 
     packetizer packets (
-        .clk(sys_clk), .rst(rst_packets),
+        .clk(sys_clk), .rst_root(sys_rst_root),
         .cand_valid(cand_valid), .cand_credit(cand_credit), .cand_num(cand_num), .cand_d(cand_d),
         .cand_dlo(cand_dlo), .cand_dhi(cand_dhi), .cand_t(cand_t), .cand_tlo(cand_tlo),
         .cand_thi(cand_thi), .cand_wcode(cand_wcode), .cand_snr(cand_snr),
@@ -262,7 +263,7 @@ module eth_top (
     );
 
     eth_tx tx (
-        .clk(sys_clk), .rst(rst_tx),
+        .clk(sys_clk), .rst_root(sys_rst_root),
         .start(tx_start), .busy(tx_busy), .done(tx_done), .ip_frame(tx_ip),
         .dst_mac(tx_dst_mac), .src_mac(dev_mac), .dst_ip(tx_dst_ip), .src_ip(dev_ip),
         .src_port(tx_src_port), .dst_port(tx_dst_port), .body_length(tx_length),

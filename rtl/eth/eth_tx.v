@@ -1,6 +1,6 @@
 module eth_tx (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_root,
 
     input  wire        start,
     output reg         busy,
@@ -21,6 +21,12 @@ module eth_tx (
     output wire [3:0]  rgmii_txd,
     output wire        rgmii_tx_ctl
 );
+
+    // reset copies from the sys root, one for each group of registers
+    wire rst_sequence, rst_pipe;
+
+    reset_copy sequence_reset (.clk(clk), .rst_in(rst_root), .rst(rst_sequence));
+    reset_copy pipe_reset (.clk(clk), .rst_in(rst_root), .rst(rst_pipe));
 
     localparam PRE = 3'd0, DATA = 3'd1, FCS = 3'd2, GAP = 3'd3, IDLE = 3'd4;
     localparam HDR = 2'd0, BODY = 2'd1, PAD = 2'd2, MARK = 2'd3;
@@ -104,11 +110,31 @@ module eth_tx (
     reg [7:0]  mark0;
     reg [5:0]  header_index0;
 
-    reg start_q;
+    // start enters three copies, because it loads every frame field. A start comes only
+    // while the transmitter is idle.
+    wire [2:0] start_q;
+
+    pipe_copy start_control (.clk(clk), .d(start && !rst_sequence), .q(start_q[0]));
+    pipe_copy start_addresses (.clk(clk), .d(start && !rst_sequence), .q(start_q[1]));
+    pipe_copy start_ports (.clk(clk), .d(start && !rst_sequence), .q(start_q[2]));
 
     always @(posedge clk) begin
-        start_q <= start && !rst;
-        if (rst) begin
+        if (start_q[1]) begin
+            dst_mac_q <= dst_mac;
+            src_mac_q <= src_mac;
+        end
+        if (start_q[2]) begin
+            ip_q <= ip_frame;
+            dst_ip_q <= dst_ip;
+            src_ip_q <= src_ip;
+            src_port_q <= src_port;
+            dst_port_q <= dst_port;
+            body_q <= body_length;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_sequence) begin
             state <= IDLE;
             busy <= 1'b0;
             done <= 1'b0;
@@ -149,16 +175,8 @@ module eth_tx (
 
             case (state)
                 IDLE:
-                    if (start_q) begin
+                    if (start_q[0]) begin
                         busy <= 1'b1;
-                        ip_q <= ip_frame;
-                        dst_mac_q <= dst_mac;
-                        src_mac_q <= src_mac;
-                        dst_ip_q <= dst_ip;
-                        src_ip_q <= src_ip;
-                        src_port_q <= src_port;
-                        dst_port_q <= dst_port;
-                        body_q <= body_length;
                         if (ip_frame)
                             ident <= ident + 1'b1;
                         check_step <= 3'd7;
@@ -249,7 +267,7 @@ module eth_tx (
         stage[1] <= {region0, valid0, crc0, last0, fcs0, mark0};
         for (step = 2; step <= LATENCY; step = step + 1)
             stage[step] <= stage[step - 1];
-        if (rst)
+        if (rst_pipe)
             for (step = 1; step <= LATENCY; step = step + 1)
                 stage[step][11] <= 1'b0;
 
@@ -291,7 +309,7 @@ module eth_tx (
             tx_byte <= data_out;
             crc <= crc_next;
         end
-        if (rst) begin
+        if (rst_pipe) begin
             tx_valid <= 1'b0;
             tx_last <= 1'b0;
         end else begin

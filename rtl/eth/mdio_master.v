@@ -1,6 +1,6 @@
 module mdio_master (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_root,
 
     input  wire        start,
     input  wire        read,
@@ -17,6 +17,11 @@ module mdio_master (
     output reg         mdio_drive = 1'b0,
     input  wire        mdio_in
 );
+
+    // reset copies from the sys root, one for each group of registers
+    wire rst_bits;
+
+    reset_copy bits_reset (.clk(clk), .rst_in(rst_root), .rst(rst_bits));
 
     // mdc is sys divided by 64, 1.95 MHz
     localparam [5:0] LAST_PHASE = 6'd63, RISE_PHASE = 6'd31;
@@ -40,7 +45,7 @@ module mdio_master (
                          read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_bits) begin
             busy <= 1'b0;
             done <= 1'b0;
             no_answer <= 1'b0;
@@ -50,7 +55,6 @@ module mdio_master (
             mdio_drive <= 1'b0;
             phase <= 6'd0;
             bit_index <= 7'd0;
-            shift <= 63'd0;
             reading <= 1'b0;
         end else if (!busy) begin
             if (start) begin

@@ -2,7 +2,7 @@
 
 module packetizer (
     input  wire         clk,
-    input  wire         rst,
+    input  wire         rst_root,
 
     input  wire         cand_valid,
     output wire         cand_credit,
@@ -75,6 +75,13 @@ module packetizer (
     output reg  [7:0]   body_data
 );
 
+    // reset copies from the sys root, one for each group of registers
+    wire rst_entry, rst_held, rst_main;
+
+    reset_copy entry_reset (.clk(clk), .rst_in(rst_root), .rst(rst_entry));
+    reset_copy held_reset (.clk(clk), .rst_in(rst_root), .rst(rst_held));
+    reset_copy main_reset (.clk(clk), .rst_in(rst_root), .rst(rst_main));
+
     localparam INT_LOG2 = `FRB_INT_LOG2;
     localparam JOB_ARP = 2'd0, JOB_STORED = 2'd1;
     localparam SRC_NONE = 3'd0, SRC_REPLY = 3'd1, SRC_CAND = 3'd2, SRC_HEALTH = 3'd3,
@@ -123,7 +130,7 @@ module packetizer (
         co_len_q <= co_len;
         co_flags_q <= co_flags;
         co_start_q <= co_start;
-        if (rst) begin
+        if (rst_entry) begin
             job_valid_q <= 1'b0;
             tx_busy_q <= 1'b0;
             tx_done_q <= 1'b0;
@@ -143,15 +150,22 @@ module packetizer (
     wire                 record_valid;
     wire [CAND_BITS-1:0] record;
     reg                  held;
-    wire                 take = record_valid && !held;
+    // the holding register is loaded a cycle after the decision, from three copies of it,
+    // and the queue is popped as it loads
+    wire [2:0]           loading;
+    wire                 take = record_valid && !held && !loading[0];
+
+    pipe_copy load_control (.clk(clk), .d(take && !rst_held), .q(loading[0]));
+    pipe_copy load_times (.clk(clk), .d(take && !rst_held), .q(loading[1]));
+    pipe_copy load_clusters (.clk(clk), .d(take && !rst_held), .q(loading[2]));
 
     credit_rx #(.WIDTH(CAND_BITS), .DEPTH(2)) records (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_entry),
         .in_valid(cand_valid),
         .in_data({cand_num, cand_d, cand_dlo, cand_dhi, cand_t, cand_tlo, cand_thi, cand_wcode,
                   cand_snr, cand_count, cand_flags}),
         .credit(cand_credit),
-        .out_valid(record_valid), .out_ready(take), .out_data(record)
+        .out_valid(record_valid), .out_ready(loading[0]), .out_data(record)
     );
 
     // candidate holding register, with the timestamp formed over two cycles
@@ -244,8 +258,16 @@ module packetizer (
 
     // the choice is registered a cycle before the launch to keep the wide loads off the
     // arbitration. Only a new arrival can change it in between.
-    reg [2:0] choice;
-    reg       launch;
+    reg [2:0]  choice;
+    wire [2:0] launch;
+
+    // launch loads every frame field, so it is made three times
+    wire launch_next = !sending && !tx_busy_q && !tx_start && !launch[0] && source_next != SRC_NONE
+                       && !rst_entry;
+
+    pipe_copy launch_control (.clk(clk), .d(launch_next), .q(launch[0]));
+    pipe_copy launch_transmit (.clk(clk), .d(launch_next), .q(launch[1]));
+    pipe_copy launch_prefix (.clk(clk), .d(launch_next), .q(launch[2]));
 
     assign body_next = body_of(choice);
 
@@ -258,40 +280,37 @@ module packetizer (
         endcase
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         choice <= source_next;
-        if (rst)
-            launch <= 1'b0;
-        else
-            launch <= !sending && !tx_busy_q && !tx_start && !launch && source_next != SRC_NONE;
-    end
 
     wire signed [23:0] refill = bucket_full ? 24'sd0 : $signed({17'd0, rate_limit_q});
     wire signed [23:0] spent = bucket_empty ? 24'sd0 : $signed({5'd0, spend});
 
     always @(posedge clk) begin
-        if (take) begin
+        if (loading[1]) begin
+            held_t <= record_t;
+            held_tlo <= record_tlo;
+            held_thi <= record_thi;
+            held_since <= record_t - (32'd1 << record_wcode) + 32'd1;
+        end
+        if (loading[2]) begin
             held_number <= record_number;
             held_d <= record_d;
             held_dlo <= record_dlo;
             held_dhi <= record_dhi;
-            held_t <= record_t;
-            held_tlo <= record_tlo;
-            held_thi <= record_thi;
             held_wcode <= record_wcode;
             held_snr <= record_snr;
             held_count <= record_count;
             held_flags <= {record_flags[7:2], time_invalid, record_flags[0]};
-            held_since <= record_t - (32'd1 << record_wcode) + 32'd1;
         end
         if (held && held_age == 2'd0)
             held_stamp <= {{(32 - INT_LOG2){1'b0}}, held_since, {INT_LOG2{1'b0}}} - time_origin;
 
-        if (rst) begin
+        if (rst_held) begin
             held <= 1'b0;
             held_age <= 2'd0;
         end else begin
-            if (take) begin
+            if (loading[0]) begin
                 held <= 1'b1;
                 held_age <= 2'd0;
             end else if (held && held_age != 2'd3)
@@ -346,13 +365,16 @@ module packetizer (
         bucket_full <= tokens >= BUCKET;
         bucket_empty <= tokens < -BUCKET;
 
-        if (launch) begin
+        if (launch[1]) begin
             tx_length <= body_next;
             tx_ip <= choice != SRC_REPLY || job_kind_q != JOB_ARP;
             tx_dst_mac <= choice == SRC_REPLY ? job_mac_q : host_mac_q;
             tx_dst_ip <= choice == SRC_REPLY ? job_ip_q : host_ip_q;
             tx_src_port <= choice == SRC_REPLY ? REG_PORT : DATA_PORT;
             tx_dst_port <= choice == SRC_REPLY ? job_port_q : host_port_q;
+        end
+
+        if (launch[2]) begin
             arp_frame <= choice == SRC_REPLY && job_kind_q == JOB_ARP;
             cand_frame <= choice == SRC_CAND;
             cutout_frame <= choice == SRC_CUTOUT;
@@ -373,7 +395,7 @@ module packetizer (
                 prefix_length <= 6'd28;
         end
 
-        if (rst) begin
+        if (rst_main) begin
             tokens <= 24'sd0;
             delta <= 24'sd0;
             spend <= 19'd0;
@@ -403,11 +425,11 @@ module packetizer (
 
             // the cost of a frame is taken two cycles after its launch. Replies never wait but
             // still spend, and the floor keeps a flood of requests from wrapping the count.
-            spend <= launch ? cost : 19'd0;
+            spend <= launch[0] ? cost : 19'd0;
             delta <= refill - spent;
             tokens <= tokens + delta;
 
-            if (launch) begin
+            if (launch[0]) begin
                 sending <= 1'b1;
                 source <= choice;
                 tx_start <= 1'b1;
@@ -527,7 +549,7 @@ module packetizer (
 
         health_in <= health_data;
         health_in_odd <= health_odd;
-        health_in_valid <= health_valid && !rst;
+        health_in_valid <= health_valid && !rst_entry;
         if (health_in_valid && !health_in_odd)
             health_even <= health_in;
         if (health_in_valid && health_in_odd)

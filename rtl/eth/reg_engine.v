@@ -1,6 +1,6 @@
 module reg_engine (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_root,
 
     input  wire        frame_valid,
     output reg         frame_done,
@@ -36,6 +36,12 @@ module reg_engine (
     input  wire [9:0]  reply_raddr,
     output reg  [7:0]  reply_rdata
 );
+
+    // reset copies from the sys root, one for each group of registers
+    wire rst_entry, rst_main;
+
+    reset_copy entry_reset (.clk(clk), .rst_in(rst_root), .rst(rst_entry));
+    reset_copy main_reset (.clk(clk), .rst_in(rst_root), .rst(rst_main));
 
     localparam JOB_ARP = 2'd0, JOB_STORED = 2'd1, JOB_STATUS = 2'd2;
     localparam [7:0] OK = 8'd0, STALE = 8'd1, BAD_SESSION = 8'd2, MALFORMED = 8'd3, OPENED = 8'd4;
@@ -107,7 +113,7 @@ module reg_engine (
         epoch_q <= epoch;
         bus_flags_q <= bus_flags;
         bus_rdata_q <= bus_rdata;
-        if (rst) begin
+        if (rst_entry) begin
             frame_valid_q <= 1'b0;
             job_done_q <= 1'b0;
         end else begin
@@ -124,7 +130,7 @@ module reg_engine (
     reg seq_same, seq_later;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_main) begin
             state <= IDLE;
             settle <= 3'd0;
             issued_valid <= 1'b0;

@@ -2,7 +2,7 @@
 
 module reg_file (
     input  wire         clk,
-    input  wire         rst,
+    input  wire         rst_root,
 
     input  wire         bus_en,
     input  wire         bus_we,
@@ -21,7 +21,7 @@ module reg_file (
     output reg          arm,
     output reg  [15:0]  epoch = 16'd0,
 
-    input  wire         block_start,
+    input  wire [1:0]   block_start,
     output reg  [15:0]  threshold,
     output reg  [125:0] k_w,
     output reg  [14:0]  trial_gap,
@@ -62,6 +62,21 @@ module reg_file (
     input  wire         count_rx_dropped,
     input  wire         count_bad_checksum
 );
+
+    // reset copies from the sys root, one for each group of registers
+    wire rst_bus, rst_control, rst_widths, rst_device, rst_host, rst_trim, rst_search;
+    wire rst_search_widths, rst_count, rst_receive_count;
+
+    reset_copy bus_reset (.clk(clk), .rst_in(rst_root), .rst(rst_bus));
+    reset_copy control_reset (.clk(clk), .rst_in(rst_root), .rst(rst_control));
+    reset_copy widths_reset (.clk(clk), .rst_in(rst_root), .rst(rst_widths));
+    reset_copy device_reset (.clk(clk), .rst_in(rst_root), .rst(rst_device));
+    reset_copy host_reset (.clk(clk), .rst_in(rst_root), .rst(rst_host));
+    reset_copy trim_reset (.clk(clk), .rst_in(rst_root), .rst(rst_trim));
+    reset_copy search_reset (.clk(clk), .rst_in(rst_root), .rst(rst_search));
+    reset_copy search_widths_reset (.clk(clk), .rst_in(rst_root), .rst(rst_search_widths));
+    reset_copy count_reset (.clk(clk), .rst_in(rst_root), .rst(rst_count));
+    reset_copy receive_count_reset (.clk(clk), .rst_in(rst_root), .rst(rst_receive_count));
 
     localparam [31:0] ID = 32'h46524231;
 `ifdef FRB_REDUCED
@@ -117,7 +132,7 @@ module reg_file (
         bus_addr_q <= bus_addr;
         bus_wdata_q <= bus_wdata;
         datagrams_q <= datagrams;
-        if (rst) begin
+        if (rst_bus) begin
             bus_en_q <= 1'b0;
             reset_commit_q <= 1'b0;
             counted <= 5'd0;
@@ -132,8 +147,8 @@ module reg_file (
     // epoch survives every reset, it counts reset releases since configuration
     reg rst_seen = 1'b1;
     always @(posedge clk) begin
-        rst_seen <= rst;
-        if (rst_seen && !rst)
+        rst_seen <= rst_bus;
+        if (rst_seen && !rst_bus)
             epoch <= epoch + 1'b1;
     end
 
@@ -268,6 +283,8 @@ module reg_file (
     reg [15:0] request_addr;
     reg [31:0] request_data;
     reg [3:0]  health_index_q;
+    reg [2:0]  shared_index;
+    reg        shared_health, shared_high, shared_odd;
     reg        health_pick, health_pick_high, health_pick_odd;
 
     // address and value are checked a cycle ahead of the write
@@ -335,11 +352,11 @@ module reg_file (
         copy_read <= copy_word;
         copy_pick <= copy_select;
         read_merge <= group_merge;
-        read_valid <= group_valid && !rst;
+        read_valid <= group_valid && !rst_bus;
         if (read_valid)
             bus_rdata <= read_merge | (copy_pick ? copy_read : 32'd0);
 
-        if (rst) begin
+        if (rst_bus) begin
             filling <= 1'b1;
             fill_index <= 5'd0;
         end else if (filling) begin
@@ -350,7 +367,7 @@ module reg_file (
     integer    group, merged;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_bus) begin
             request <= 1'b0;
             checked <= 1'b0;
             group_valid <= 1'b0;
@@ -372,11 +389,16 @@ module reg_file (
         request_addr <= bus_addr_q;
         request_data <= bus_wdata_q;
         // the health registers are read through groups 8 and 9 in every cycle without a bus
-        // access there, and each word leaves with the parity of its index
+        // access there, and each word leaves with the parity of its index. Their address is
+        // chosen a cycle ahead.
         health_index_q <= health_index;
-        health_pick <= !checked;
-        health_pick_high <= health_index_q[3];
-        health_pick_odd <= health_index_q[0];
+        shared_index <= request ? request_addr[2:0] : health_index_q[2:0];
+        shared_health <= !request;
+        shared_high <= health_index_q[3];
+        shared_odd <= health_index_q[0];
+        health_pick <= shared_health;
+        health_pick_high <= shared_high;
+        health_pick_odd <= shared_odd;
         if (health_pick)
             health_data <= health_pick_high ? group_word[9] : group_word[8];
         health_odd <= health_pick_odd;
@@ -395,8 +417,7 @@ module reg_file (
         for (group = 0; group < 11; group = group + 1) begin
             group_select[group] <= checked_addr[15:3] == group[12:0];
             if (group == 8 || group == 9)
-                group_word[group] <= read_value({group[12:0], checked ? checked_addr[2:0]
-                                                                      : health_index_q[2:0]});
+                group_word[group] <= read_value({group[12:0], shared_index});
             else
                 group_word[group] <= read_value({group[12:0], checked_addr[2:0]});
         end
@@ -408,21 +429,13 @@ module reg_file (
             group_merge = group_merge | (group_select[merged] ? group_word[merged] : 32'd0);
     end
 
-    // register write
+    // register write, one block per reset copy
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_control) begin
             threshold_written <= THRESHOLD_RESET;
-            k_w_written <= K_W_RESET;
             trial_gap_written <= 15'd8;
             cutout_len_written <= CUTOUT_LEN_RESET;
             norm_shift_written <= NORM_SHIFT_RESET;
-            dev_mac <= DEV_MAC_RESET;
-            dev_ip <= DEV_IP_RESET;
-            host_mac <= 48'hFFFF_FFFF_FFFF;
-            host_ip <= 32'hFFFF_FFFF;
-            host_port <= 16'd5001;
-            rate_limit <= 7'd40;
-            trim <= 96'd0;
             reset_held <= 5'd0;
             arm <= 1'b0;
             mdio_start <= 1'b0;
@@ -440,28 +453,9 @@ module reg_file (
                     arm <= checked_data[8];
                 end
                 if (select[1]) threshold_written <= checked_data[15:0];
-                if (select[2]) k_w_written[17:0] <= checked_data[17:0];
-                if (select[3]) k_w_written[35:18] <= checked_data[17:0];
-                if (select[4]) k_w_written[53:36] <= checked_data[17:0];
-                if (select[5]) k_w_written[71:54] <= checked_data[17:0];
-                if (select[6]) k_w_written[89:72] <= checked_data[17:0];
-                if (select[7]) k_w_written[107:90] <= checked_data[17:0];
-                if (select[8]) k_w_written[125:108] <= checked_data[17:0];
                 if (select[9]) trial_gap_written <= checked_data[14:0];
                 if (select[10]) cutout_len_written <= checked_data[9:0];
                 if (select[11]) norm_shift_written <= checked_data[4:0];
-                if (select[12]) dev_mac[47:32] <= checked_data[15:0];
-                if (select[13]) dev_mac[31:0] <= checked_data;
-                if (select[14]) dev_ip <= checked_data;
-                if (select[15]) host_mac[47:32] <= checked_data[15:0];
-                if (select[16]) host_mac[31:0] <= checked_data;
-                if (select[17]) host_ip <= checked_data;
-                if (select[18]) host_port <= checked_data[15:0];
-                if (select[19]) rate_limit <= checked_data[6:0];
-                if (select[20]) trim[23:0] <= trim_lanes(checked_data);
-                if (select[21]) trim[47:24] <= trim_lanes(checked_data);
-                if (select[22]) trim[71:48] <= trim_lanes(checked_data);
-                if (select[23]) trim[95:72] <= trim_lanes(checked_data);
                 if (select[24]) begin
                     mdio_command <= checked_data[26:0];
                     mdio_start <= 1'b1;
@@ -470,27 +464,83 @@ module reg_file (
         end
     end
 
-    // search settings
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_widths)
+            k_w_written <= K_W_RESET;
+        else if (accept) begin
+            if (select[2]) k_w_written[17:0] <= checked_data[17:0];
+            if (select[3]) k_w_written[35:18] <= checked_data[17:0];
+            if (select[4]) k_w_written[53:36] <= checked_data[17:0];
+            if (select[5]) k_w_written[71:54] <= checked_data[17:0];
+            if (select[6]) k_w_written[89:72] <= checked_data[17:0];
+            if (select[7]) k_w_written[107:90] <= checked_data[17:0];
+            if (select[8]) k_w_written[125:108] <= checked_data[17:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_device) begin
+            dev_mac <= DEV_MAC_RESET;
+            dev_ip <= DEV_IP_RESET;
+        end else if (accept) begin
+            if (select[12]) dev_mac[47:32] <= checked_data[15:0];
+            if (select[13]) dev_mac[31:0] <= checked_data;
+            if (select[14]) dev_ip <= checked_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_host) begin
+            host_mac <= 48'hFFFF_FFFF_FFFF;
+            host_ip <= 32'hFFFF_FFFF;
+            host_port <= 16'd5001;
+            rate_limit <= 7'd40;
+        end else if (accept) begin
+            if (select[15]) host_mac[47:32] <= checked_data[15:0];
+            if (select[16]) host_mac[31:0] <= checked_data;
+            if (select[17]) host_ip <= checked_data;
+            if (select[18]) host_port <= checked_data[15:0];
+            if (select[19]) rate_limit <= checked_data[6:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_trim)
+            trim <= 96'd0;
+        else if (accept) begin
+            if (select[20]) trim[23:0] <= trim_lanes(checked_data);
+            if (select[21]) trim[47:24] <= trim_lanes(checked_data);
+            if (select[22]) trim[71:48] <= trim_lanes(checked_data);
+            if (select[23]) trim[95:72] <= trim_lanes(checked_data);
+        end
+    end
+
+    // search settings, each half with its own copy of block_start
+    always @(posedge clk) begin
+        if (rst_search) begin
             threshold <= THRESHOLD_RESET;
-            k_w <= K_W_RESET;
             trial_gap <= 15'd8;
             cutout_len <= CUTOUT_LEN_RESET;
             norm_shift <= NORM_SHIFT_RESET;
-        end else if (block_start) begin
+        end else if (block_start[0]) begin
             threshold <= threshold_written;
-            k_w <= k_w_written;
             trial_gap <= trial_gap_written;
             cutout_len <= cutout_len_written;
             norm_shift <= norm_shift_written;
         end
     end
 
+    always @(posedge clk) begin
+        if (rst_search_widths)
+            k_w <= K_W_RESET;
+        else if (block_start[1])
+            k_w <= k_w_written;
+    end
+
     // resets leave only after the reply of their request, as one-cycle requests that
     // clock_reset holds for a fixed time
     always @(posedge clk) begin
-        if (rst)
+        if (rst_bus)
             reset_request <= 5'd0;
         else
             reset_request <= reset_commit_q ? reset_held : 5'd0;
@@ -498,15 +548,21 @@ module reg_file (
 
     // counters
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_count) begin
             candidates <= 32'd0;
             cutouts <= 32'd0;
+        end else begin
+            candidates <= candidates + {31'd0, counted[4]};
+            cutouts <= cutouts + {31'd0, counted[3]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_receive_count) begin
             bad_frames <= 32'd0;
             rx_dropped <= 32'd0;
             bad_checksums <= 32'd0;
         end else begin
-            candidates <= candidates + {31'd0, counted[4]};
-            cutouts <= cutouts + {31'd0, counted[3]};
             bad_frames <= bad_frames + {31'd0, counted[2]};
             rx_dropped <= rx_dropped + {31'd0, counted[1]};
             bad_checksums <= bad_checksums + {31'd0, counted[0]};

@@ -132,12 +132,12 @@ module tb_mdio;
 
     /* verilator lint_off PINCONNECTEMPTY */
     reg_file registers (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst_root(rst),
         .bus_en(bus_en), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rdata(bus_rdata), .bus_flags(bus_flags),
         .health_index(4'd0), .health_data(), .health_odd(), .health_valid(),
         .reset_commit(1'b0), .reset_request(), .arm(), .epoch(),
-        .block_start(1'b0),
+        .block_start(2'b00),
         .threshold(), .k_w(), .trial_gap(), .cutout_len(), .norm_shift(),
         .dev_mac(), .dev_ip(), .host_mac(), .host_ip(), .host_port(), .rate_limit(),
         .lane_trim_a(), .lane_trim_b(),
@@ -154,7 +154,7 @@ module tb_mdio;
     tri1 mdio;
 
     mdio_master management (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst_root(rst),
         .start(mdio_start), .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
         .register_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
         .busy(mdio_busy), .done(mdio_done), .no_answer(mdio_no_answer), .read_data(mdio_read_data),

@@ -554,7 +554,7 @@ module tb_top;
         if (cand_taken)
             event_line($sformatf("cand_take %0d invalid %0d origin %0d", cand_taken_number, cand_taken_invalid,
                                  dut.u_eth.packets.time_origin));
-        cand_taken <= dut.u_eth.packets.take && !dut.u_eth.packets.rst;
+        cand_taken <= dut.u_eth.packets.loading[0];
         cand_taken_number <= dut.u_eth.packets.record_number;
         cand_taken_invalid <= dut.u_eth.packets.time_invalid;
     end
