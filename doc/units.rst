@@ -327,9 +327,10 @@ Released candidates (sys)
    * - Signal
      - Width
      - Meaning
-   * - ``cand_valid``, ``cand_ready``
+   * - ``cand_valid``, ``cand_credit``
      - 1
-     - handshake
+     - credit stream, four credits to the cutout reader and two from it to the packetizer,
+       which also receives ``cand_num`` (32 bits, counted from 0 after each ``sys`` reset)
    * - ``cand_d``, ``cand_dlo``, ``cand_dhi``
      - 15
      - best trial and trial range
@@ -389,8 +390,8 @@ fields, and the packetizer reads the bytes by address and pulses ``co_done``.
    * - ``co_rdata``
      - out
      - 8
-     - byte, one cycle after the address
+     - byte, three cycles after the address (registered on both sides)
    * - ``co_done``
      - in
      - 1
-     - chunk sent
+     - chunk sent, a registered pulse that the reader registers again on entry

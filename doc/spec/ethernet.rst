@@ -400,21 +400,31 @@ the registered round trip. In the table, x is the cycle in which the pulse is ra
 ``DATAGRAMS`` reads the packetizer's sequence counter of the data stream, which counts the
 same events, instead of a counter of its own.
 
-Resets
-------
+Resets and fanout
+-----------------
 
-Each part takes its ``sys`` reset from a ``reset_copy`` of its own, fed from the root of the
-domain like the copies of every other ``sys`` unit, so every part and every unit it talks to
-leaves reset on the same edge, two cycles after the root. The ``cutout_reader`` and the
-``packetizer`` therefore come out of reset together, with two credits at the reader and an
-empty queue at the packetizer, and no credit is returned during the reset. Resets are
-synchronous and clear control state only: state machines, valid and pending flags, pointers,
-counters, credit counts, session state and every register that *Interface* gives a reset
-value. Frame fields, payload and reply bytes, header and checksum terms and the byte
-pipeline have no reset, and each is written before it is used. The output stage of
-``eth_tx`` and the pins of ``mdio_master`` start from the configuration values of their
-flip-flops. The ``eth_rx`` side keeps its asynchronous reset, and ``eth_rx_fifo`` keeps its
-own reset handshake between the two domains.
+Every module takes the root of the ``sys`` reset and makes a ``reset_copy`` of its own for
+each group of registers (the register file ten, the packetizer three, the other modules one
+or two), so no reset net of the unit drives more than 128 flip-flops. Every copy has the
+same two stages as the copies of the other ``sys`` units, so all of them leave reset on the
+same edge, two cycles after the root. The ``cutout_reader`` and the ``packetizer`` therefore
+come out of reset together, with two credits at the reader and an empty queue at the
+packetizer, and no credit is returned during the reset. Resets are synchronous and clear
+control state only: state machines, valid and pending flags, pointers, counters, credit
+counts, session state and every register that *Interface* gives a reset value. Frame
+fields, payload and reply bytes, header and checksum terms and the byte pipeline have no
+reset, and each is written before it is used. The output stage of ``eth_tx`` and the pins of
+``mdio_master`` start from the configuration values of their flip-flops. The ``eth_rx`` side
+keeps its asynchronous reset, and ``eth_rx_fifo`` keeps its own reset handshake between the
+two domains.
+
+The enables that load whole frames are made two or three times in ``pipe_copy`` registers:
+the candidate load of the holding register, the launch of a frame in the packetizer, the
+start of a frame in ``eth_tx`` and ``block_start`` for the search settings. The candidate
+load therefore takes a cycle more. No register-driven control net of the unit has more than
+128 loads, and several between 90 and 128 remain (the reset copies of the width factors
+and of the host addresses, two of the copies of the candidate load and the launch, and the
+frame slot of the receive path).
 
 Register protocol model
 -----------------------

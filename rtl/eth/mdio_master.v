@@ -40,6 +40,16 @@ module mdio_master (
     wire [6:0] next_bit = bit_index + 1'b1;
     wire       phase_end = phase == LAST_PHASE;
 
+    // the bit decisions are formed a cycle ahead, bit_index holds for 64 cycles
+    reg release_next, finish_next, turnaround_sample, data_sample;
+
+    always @(posedge clk) begin
+        release_next <= next_bit == IDLE_BIT || (reading && next_bit == TURNAROUND);
+        finish_next <= next_bit == IDLE_BIT + 1'b1;
+        turnaround_sample <= reading && bit_index == TURNAROUND + 1'b1;
+        data_sample <= reading && bit_index >= DATA_FIRST && bit_index < IDLE_BIT;
+    end
+
     // frame bits after the first preamble bit, msb first
     wire [62:0] frame = {31'h7FFFFFFF, 2'b01, read ? 2'b10 : 2'b01, phy_address, register_address,
                          read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
@@ -75,9 +85,9 @@ module mdio_master (
             // the previous rising edge
             if (phase == RISE_PHASE) begin
                 mdc <= 1'b1;
-                if (reading && bit_index == TURNAROUND + 1'b1)
+                if (turnaround_sample)
                     no_answer <= mdio_sync;
-                if (reading && bit_index >= DATA_FIRST && bit_index < IDLE_BIT)
+                if (data_sample)
                     read_data <= {read_data[14:0], mdio_sync};
             end
 
@@ -87,9 +97,9 @@ module mdio_master (
                 bit_index <= next_bit;
                 mdio_out <= shift[62];
                 shift <= {shift[61:0], 1'b1};
-                if (next_bit == IDLE_BIT || (reading && next_bit == TURNAROUND))
+                if (release_next)
                     mdio_drive <= 1'b0;
-                if (next_bit == IDLE_BIT + 1'b1) begin
+                if (finish_next) begin
                     busy <= 1'b0;
                     done <= 1'b1;
                     mdio_drive <= 1'b0;

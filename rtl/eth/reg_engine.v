@@ -124,6 +124,17 @@ module reg_engine (
 
     // a freed slot shows in frame_valid_q four cycles after frame_done, one more is kept spare
     reg [2:0] settle;
+    reg       settling;
+
+    // the address fields of the job follow the frame slot while the engine is idle and hold
+    // from the cycle it takes the frame
+    always @(posedge clk) begin
+        if (state == IDLE) begin
+            job_mac <= frame_mac_q;
+            job_ip <= frame_ip_q;
+            job_port <= frame_port_q;
+        end
+    end
 
     // request against session state
     reg is_header_good, is_well_formed, is_open, is_repeat_open, is_issued, current_is_issued, is_current;
@@ -133,6 +144,7 @@ module reg_engine (
         if (rst_main) begin
             state <= IDLE;
             settle <= 3'd0;
+            settling <= 1'b0;
             issued_valid <= 1'b0;
             current_valid <= 1'b0;
             open_valid <= 1'b0;
@@ -151,13 +163,12 @@ module reg_engine (
             frame_done <= 1'b0;
             if (settle != 3'd0)
                 settle <= settle - 1'b1;
+            if (settle == 3'd1)
+                settling <= 1'b0;
 
             case (state)
                 IDLE:
-                    if (frame_valid_q && settle == 3'd0) begin
-                        job_mac <= frame_mac_q;
-                        job_ip <= frame_ip_q;
-                        job_port <= frame_port_q;
+                    if (frame_valid_q && !settling) begin
                         step <= 5'd0;
                         payload_raddr <= 10'd0;
                         if (frame_arp_q) begin
@@ -320,6 +331,7 @@ module reg_engine (
                         reset_commit <= job_kind == JOB_STORED;
                         frame_done <= 1'b1;
                         settle <= 3'd5;
+                        settling <= 1'b1;
                         state <= IDLE;
                     end
             endcase

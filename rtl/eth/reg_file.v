@@ -296,8 +296,16 @@ module reg_file (
     reg [31:0] checked_data;
 
     // a command written while the management interface is busy is refused
-    wire       mdio_refused = select[24] && (mdio_busy || mdio_start);
-    wire       accept = checked && checked_we && checked_ok && !mdio_refused;
+    // The master's busy enters a register, so the two cycles after a start are covered by
+    // the start pulse and its copy. Only the command register looks at it.
+    reg        mdio_busy_q, mdio_start_q;
+    wire       mdio_refused = select[24] && (mdio_busy_q || mdio_start || mdio_start_q);
+    wire       accept = checked && checked_we && checked_ok;
+
+    always @(posedge clk) begin
+        mdio_busy_q <= mdio_busy;
+        mdio_start_q <= mdio_start;
+    end
 
     reg        group_valid;
     reg [10:0] group_select;
@@ -456,7 +464,7 @@ module reg_file (
                 if (select[9]) trial_gap_written <= checked_data[14:0];
                 if (select[10]) cutout_len_written <= checked_data[9:0];
                 if (select[11]) norm_shift_written <= checked_data[4:0];
-                if (select[24]) begin
+                if (select[24] && !mdio_refused) begin
                     mdio_command <= checked_data[26:0];
                     mdio_start <= 1'b1;
                 end
