@@ -26,7 +26,8 @@ module eth_rx_fifo #(
     wire rblock = rrst | wrst_far;
 
     reg [WIDTH-1:0] mem [0:(1<<ABITS)-1];
-    reg [ABITS:0]   wbin, wgray, rbin, rgray;
+    reg [ABITS:0]   wbin, wgray, rgray;
+    reg [ABITS-1:0] rbin;
 
     // write side
     wire [ABITS:0] rgray_w;
@@ -53,27 +54,35 @@ module eth_rx_fifo #(
         end
     end
 
-    // read side
+    // read side. The incremented pointer and its Gray code are kept in registers, so the
+    // empty compare does not wait for the carry chain.
     wire [ABITS:0] wgray_r;
     wire           read = re && !empty;
-    wire [ABITS:0] rbin_next = rbin + {{ABITS{1'b0}}, read};
-    wire [ABITS:0] rgray_next = rbin_next ^ (rbin_next >> 1);
+    reg  [ABITS:0] rbin_inc, rgray_inc;
+    wire [ABITS:0] rbin_after = rbin_inc + {{ABITS{1'b0}}, 1'b1};
+    wire [ABITS:0] rgray_next = read ? rgray_inc : rgray;
 
     sync_bit #(.WIDTH(ABITS+1)) wgray_sync (.clk(rclk), .d(wgray), .q(wgray_r));
 
     always @(posedge rclk) begin
         if (read)
-            rdata <= mem[rbin[ABITS-1:0]];
+            rdata <= mem[rbin];
     end
 
     always @(posedge rclk or posedge rblock) begin
         if (rblock) begin
             rbin <= 0;
             rgray <= 0;
+            rbin_inc <= 1;
+            rgray_inc <= 1;
             empty <= 1'b1;
         end else begin
-            rbin <= rbin_next;
-            rgray <= rgray_next;
+            if (read) begin
+                rbin <= rbin_inc[ABITS-1:0];
+                rgray <= rgray_inc;
+                rbin_inc <= rbin_after;
+                rgray_inc <= rbin_after ^ (rbin_after >> 1);
+            end
             empty <= rgray_next == wgray_r;
         end
     end

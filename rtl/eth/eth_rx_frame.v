@@ -98,7 +98,6 @@ module eth_rx_frame (
     wire        in_first = fifo_rdata[8];
     wire [10:0] in_index = in_first ? 11'd0 : count;
     wire [10:0] in_payload = in_index - 11'd42;
-    wire [1:0]  in_ip_byte = in_index[1:0] + 2'd2;
 
     function [7:0] byte_of;
         input [47:0] value;
@@ -116,7 +115,14 @@ module eth_rx_frame (
     reg        in_body, in_udp;
     reg [15:0] udp_last;
     reg [9:0]  body_addr;
-    reg [7:0]  mac_expect, ip_expect;
+    reg [7:0]  mac_next, ip_next;
+
+    // the byte compares are registered with the byte, against expected bytes formed for the
+    // position of the next byte a cycle ahead
+    reg        mac_match, ip_match, data_ff, data_00, data_01, data_04, data_06, data_08;
+    reg        data_11, data_13, data_45, data_88, data_low_zero;
+    wire [10:0] count_next = rd_valid ? (in_index == 11'h7FF ? in_index : in_index + 1'b1) : count;
+    wire [1:0]  next_ip_byte = count_next[1:0] + 2'd2;
 
     integer position;
 
@@ -131,8 +137,7 @@ module eth_rx_frame (
             byte_bad <= fifo_rdata[9];
             byte_data <= fifo_rdata[7:0];
             byte_index <= in_index;
-            if (rd_valid)
-                count <= in_index == 11'h7FF ? in_index : in_index + 1'b1;
+            count <= count_next;
 
             for (position = 0; position < 48; position = position + 1)
                 at[position] <= in_index == position[10:0];
@@ -147,8 +152,21 @@ module eth_rx_frame (
             in_body <= in_index >= 11'd42 && !in_payload[10];
             in_udp <= in_index >= 11'd26 && {5'd0, in_index} <= udp_last;
             body_addr <= in_payload[9:0];
-            mac_expect <= byte_of(dev_mac_q, in_index[2:0]);
-            ip_expect <= dev_ip_q[31 - 8 * in_ip_byte -: 8];
+            mac_next <= byte_of(dev_mac_q, count_next[2:0]);
+            ip_next <= dev_ip_q[31 - 8 * next_ip_byte -: 8];
+            mac_match <= fifo_rdata[7:0] == (in_first ? dev_mac_q[47:40] : mac_next);
+            ip_match <= fifo_rdata[7:0] == (in_first ? dev_ip_q[15:8] : ip_next);
+            data_ff <= fifo_rdata[7:0] == 8'hFF;
+            data_00 <= fifo_rdata[7:0] == 8'h00;
+            data_01 <= fifo_rdata[7:0] == 8'h01;
+            data_04 <= fifo_rdata[7:0] == 8'h04;
+            data_06 <= fifo_rdata[7:0] == 8'h06;
+            data_08 <= fifo_rdata[7:0] == 8'h08;
+            data_11 <= fifo_rdata[7:0] == 8'd17;
+            data_13 <= fifo_rdata[7:0] == REG_PORT[15:8];
+            data_45 <= fifo_rdata[7:0] == 8'h45;
+            data_88 <= fifo_rdata[7:0] == REG_PORT[7:0];
+            data_low_zero <= fifo_rdata[5:0] == 6'd0;
         end
     end
 
@@ -243,8 +261,8 @@ module eth_rx_frame (
                     active <= 1'b1;
                     storing <= !slot_full[write_slot];
                     udp_sum <= 26'd17;
-                    to_dev <= data == mac_expect;
-                    to_all <= data == 8'hFF;
+                    to_dev <= mac_match;
+                    to_all <= data_ff;
                     arp_ok <= 1'b1;
                     ip_ok <= 1'b1;
                     ip_sum <= 20'd0;
@@ -255,9 +273,9 @@ module eth_rx_frame (
                     end_index <= 16'hFFFF;
                 end else begin
                     // ethernet
-                    if (in_dst && data != mac_expect)
+                    if (in_dst && !mac_match)
                         to_dev <= 1'b0;
-                    if (in_dst && data != 8'hFF)
+                    if (in_dst && !data_ff)
                         to_all <= 1'b0;
                     if (in_src)
                         src_mac <= {src_mac[39:0], data};
@@ -265,15 +283,15 @@ module eth_rx_frame (
                         ethertype <= {ethertype[7:0], data};
 
                     // arp
-                    if ((at[14] || at[16] || at[20]) && data != (at[16] ? 8'h08 : 8'h00))
+                    if ((at[14] || at[17] || at[20]) && !data_00)
                         arp_ok <= 1'b0;
-                    if ((at[15] || at[21]) && data != 8'h01)
+                    if (at[16] && !data_08)
                         arp_ok <= 1'b0;
-                    if (at[17] && data != 8'h00)
+                    if ((at[15] || at[21]) && !data_01)
                         arp_ok <= 1'b0;
-                    if (at[18] && data != 8'h06)
+                    if (at[18] && !data_06)
                         arp_ok <= 1'b0;
-                    if (at[19] && data != 8'h04)
+                    if (at[19] && !data_04)
                         arp_ok <= 1'b0;
                     if (in_arp_sha)
                         arp_mac <= {arp_mac[39:0], data};
@@ -281,7 +299,7 @@ module eth_rx_frame (
                         arp_ip <= {arp_ip[23:0], data};
 
                     // the device ip at bytes 30 to 33 (ipv4) or 38 to 41 (arp)
-                    if (in_ip_target && data != ip_expect) begin
+                    if (in_ip_target && !ip_match) begin
                         if (at[30] || at[31] || at[32] || at[33])
                             ip_ok <= 1'b0;
                         else
@@ -295,15 +313,15 @@ module eth_rx_frame (
                         else
                             ip_sum <= ip_sum + {4'd0, sum_high, data};
                     end
-                    if (at[14] && data != 8'h45)
+                    if (at[14] && !data_45)
                         ip_ok <= 1'b0;
                     if (at[16] || at[17])
                         ip_length <= {ip_length[7:0], data};
-                    if (at[20] && data[5:0] != 6'd0)
+                    if (at[20] && !data_low_zero)
                         ip_ok <= 1'b0;
-                    if (at[21] && data != 8'h00)
+                    if (at[21] && !data_00)
                         ip_ok <= 1'b0;
-                    if (at[23] && data != 8'd17)
+                    if (at[23] && !data_11)
                         ip_ok <= 1'b0;
                     if (in_ip_src)
                         src_ip <= {src_ip[23:0], data};
@@ -311,9 +329,9 @@ module eth_rx_frame (
                     // udp
                     if (at[34] || at[35])
                         src_port <= {src_port[7:0], data};
-                    if (at[36] && data != REG_PORT[15:8])
+                    if (at[36] && !data_13)
                         ip_ok <= 1'b0;
-                    if (at[37] && data != REG_PORT[7:0])
+                    if (at[37] && !data_88)
                         ip_ok <= 1'b0;
                     if (at[38] || at[39])
                         udp_length <= {udp_length[7:0], data};
@@ -322,8 +340,8 @@ module eth_rx_frame (
                     if (in_udp)
                         udp_sum <= udp_sum + ((at[38] || at[39]) ? {udp_word[24:0], 1'b0} : udp_word);
                     if (at[40])
-                        udp_zero <= data == 8'd0;
-                    if (at[41] && data != 8'd0)
+                        udp_zero <= data_00;
+                    if (at[41] && !data_00)
                         udp_zero <= 1'b0;
 
                     if (at[14]) begin
