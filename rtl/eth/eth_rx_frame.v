@@ -99,12 +99,6 @@ module eth_rx_frame (
     wire [10:0] in_index = in_first ? 11'd0 : count;
     wire [10:0] in_payload = in_index - 11'd42;
 
-    function [7:0] byte_of;
-        input [47:0] value;
-        input [2:0]  position;
-        byte_of = value[47 - 8 * position -: 8];
-    endfunction
-
     reg        byte_valid, byte_first, byte_last, byte_bad;
     reg [7:0]  byte_data;
     reg [10:0] byte_index;
@@ -115,14 +109,13 @@ module eth_rx_frame (
     reg        in_body, in_udp;
     reg [15:0] udp_last;
     reg [9:0]  body_addr;
-    reg [7:0]  mac_next, ip_next;
-
-    // the byte compares are registered with the byte, against expected bytes formed for the
-    // position of the next byte a cycle ahead
+    // The byte compares are registered with the byte. The expected address bytes come from
+    // two registers that shift a byte for every byte read, the device MAC from its first byte
+    // and the device IP rotated so that its top byte is the one due at bytes 30 and 38.
+    reg [47:0] mac_shift;
+    reg [31:0] ip_shift;
     reg        mac_match, ip_match, data_ff, data_00, data_01, data_04, data_06, data_08;
     reg        data_11, data_13, data_45, data_88, data_low_zero;
-    wire [10:0] count_next = rd_valid ? (in_index == 11'h7FF ? in_index : in_index + 1'b1) : count;
-    wire [1:0]  next_ip_byte = count_next[1:0] + 2'd2;
 
     integer position;
 
@@ -137,7 +130,11 @@ module eth_rx_frame (
             byte_bad <= fifo_rdata[9];
             byte_data <= fifo_rdata[7:0];
             byte_index <= in_index;
-            count <= count_next;
+            if (rd_valid) begin
+                count <= in_index == 11'h7FF ? in_index : in_index + 1'b1;
+                mac_shift <= {in_first ? dev_mac_q[39:0] : mac_shift[39:0], 8'h00};
+                ip_shift <= in_first ? {dev_ip_q[7:0], dev_ip_q[31:8]} : {ip_shift[23:0], ip_shift[31:24]};
+            end
 
             for (position = 0; position < 48; position = position + 1)
                 at[position] <= in_index == position[10:0];
@@ -152,10 +149,8 @@ module eth_rx_frame (
             in_body <= in_index >= 11'd42 && !in_payload[10];
             in_udp <= in_index >= 11'd26 && {5'd0, in_index} <= udp_last;
             body_addr <= in_payload[9:0];
-            mac_next <= byte_of(dev_mac_q, count_next[2:0]);
-            ip_next <= dev_ip_q[31 - 8 * next_ip_byte -: 8];
-            mac_match <= fifo_rdata[7:0] == (in_first ? dev_mac_q[47:40] : mac_next);
-            ip_match <= fifo_rdata[7:0] == (in_first ? dev_ip_q[15:8] : ip_next);
+            mac_match <= fifo_rdata[7:0] == (in_first ? dev_mac_q[47:40] : mac_shift[47:40]);
+            ip_match <= fifo_rdata[7:0] == (in_first ? dev_ip_q[15:8] : ip_shift[31:24]);
             data_ff <= fifo_rdata[7:0] == 8'hFF;
             data_00 <= fifo_rdata[7:0] == 8'h00;
             data_01 <= fifo_rdata[7:0] == 8'h01;
