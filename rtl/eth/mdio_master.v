@@ -38,7 +38,15 @@ module mdio_master (
     reg         reading;
 
     wire [6:0] next_bit = bit_index + 1'b1;
-    wire       phase_end = phase == LAST_PHASE;
+
+    // The phase decodes are registered a cycle ahead, which holds because the phase counts by
+    // one while busy and rests at 0 otherwise.
+    reg phase_end, phase_rise;
+
+    always @(posedge clk) begin
+        phase_end <= phase == LAST_PHASE - 1'b1;
+        phase_rise <= phase == RISE_PHASE - 1'b1;
+    end
 
     // the bit decisions are formed a cycle ahead, bit_index holds for 64 cycles
     reg release_next, finish_next, turnaround_sample, data_sample;
@@ -83,7 +91,7 @@ module mdio_master (
 
             // read bits are sampled just before the rising edge, which the phy drives from
             // the previous rising edge
-            if (phase == RISE_PHASE) begin
+            if (phase_rise) begin
                 mdc <= 1'b1;
                 if (turnaround_sample)
                     no_answer <= mdio_sync;
