@@ -84,11 +84,6 @@ module eth_top (
     reg [31:0] pps_alarms_q, pps_count_q, freq_cap_a_q, freq_cap_b_q, freq_chan_q, freq_eth_rx_q;
     reg [63:0] time_origin_q;
     reg        time_invalid_q, health_tick_q;
-    wire [1:0] block_start_q;
-
-    // block_start loads the search settings, so it enters two copies
-    pipe_copy block_start_low (.clk(sys_clk), .d(block_start && !rst_inputs), .q(block_start_q[0]));
-    pipe_copy block_start_high (.clk(sys_clk), .d(block_start && !rst_inputs), .q(block_start_q[1]));
 
     always @(posedge sys_clk) begin
         status_q <= {status[31:2], status[0]};
@@ -198,7 +193,10 @@ module eth_top (
         .health_index(health_index), .health_data(health_data),
         .health_odd(health_odd), .health_valid(health_valid),
         .reset_commit(reset_commit), .reset_request(reset_request), .arm(arm), .epoch(epoch),
-        .block_start(block_start_q),
+        // block_start loads the search settings straight into their output registers,
+        // because the search units use them from the cycle after the first group of a block.
+        // A register on entry moved the threshold a cycle late against the model.
+        .block_start(block_start),
         .threshold(threshold), .k_w(k_w), .trial_gap(trial_gap), .cutout_len(cutout_len),
         .norm_shift(norm_shift),
         .dev_mac(dev_mac), .dev_ip(dev_ip), .host_mac(host_mac), .host_ip(host_ip),

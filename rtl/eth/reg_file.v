@@ -21,7 +21,7 @@ module reg_file (
     output reg          arm,
     output reg  [15:0]  epoch = 16'd0,
 
-    input  wire [1:0]   block_start,
+    input  wire         block_start,
     output reg  [15:0]  threshold,
     output reg  [125:0] k_w,
     output reg  [14:0]  trial_gap,
@@ -523,14 +523,14 @@ module reg_file (
         end
     end
 
-    // search settings, each half with its own copy of block_start
+    // search settings
     always @(posedge clk) begin
         if (rst_search) begin
             threshold <= THRESHOLD_RESET;
             trial_gap <= 15'd8;
             cutout_len <= CUTOUT_LEN_RESET;
             norm_shift <= NORM_SHIFT_RESET;
-        end else if (block_start[0]) begin
+        end else if (block_start) begin
             threshold <= threshold_written;
             trial_gap <= trial_gap_written;
             cutout_len <= cutout_len_written;
@@ -541,7 +541,7 @@ module reg_file (
     always @(posedge clk) begin
         if (rst_search_widths)
             k_w <= K_W_RESET;
-        else if (block_start[1])
+        else if (block_start)
             k_w <= k_w_written;
     end
 

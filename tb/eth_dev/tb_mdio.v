@@ -137,7 +137,7 @@ module tb_mdio;
         .bus_rdata(bus_rdata), .bus_flags(bus_flags),
         .health_index(4'd0), .health_data(), .health_odd(), .health_valid(),
         .reset_commit(1'b0), .reset_request(), .arm(), .epoch(),
-        .block_start(2'b00),
+        .block_start(1'b0),
         .threshold(), .k_w(), .trial_gap(), .cutout_len(), .norm_shift(),
         .dev_mac(), .dev_ip(), .host_mac(), .host_ip(), .host_port(), .rate_limit(),
         .lane_trim_a(), .lane_trim_b(),
