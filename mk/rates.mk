@@ -4,7 +4,8 @@ RATES_VERILATOR := verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wn
 
 RATES_BACK_RTL := $(sort $(wildcard rtl/dedisp/*.v)) rtl/sram/sram_io.v rtl/sram/sram_ctrl.v \
 	rtl/sram/ring_writer.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v $(sort $(wildcard rtl/eth/*.v)) \
-	rtl/lib/sync_bit.v rtl/io/ecp5_models.v
+	rtl/lib/sync_bit.v rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/lib/credit_tx.v rtl/lib/credit_rx.v \
+	rtl/io/ecp5_models.v
 RATES_BACK := $(RATES_BUILD)/back/Vback_rates
 
 RATES_CAPTURE_RTL := rtl/io/ecp5_models.v rtl/io/adc_capture.v rtl/io/adc_align.v rtl/io/cdc_bus.v \

@@ -391,11 +391,16 @@ the registered round trip. In the table, x is the cycle in which the pulse is ra
      - two registers, no function change. A written address takes effect a cycle later.
    * - other units to the Ethernet unit
      - ``status``, ``spec_dropped``, parity counts of both SRAMs, dropped clusters, PPS
-       counts, time origin, clock frequencies, ``time_invalid``, ``health_tick``,
-       ``block_start``
+       counts, time origin, clock frequencies, ``time_invalid``, ``health_tick``
      - registered in ``eth_top`` on entry. Bit 1 of ``STATUS`` and the sum of the two
-       parity counts are formed after the entry registers, so both lag by a cycle more. The
-       search settings follow ``block_start`` one cycle later than before.
+       parity counts are formed after the entry registers, so both lag by a cycle more.
+   * - ``block_start`` into ``reg_file``
+     - ``block_start``
+     - not registered on entry. It loads the search settings into their output registers,
+       and the boxcar unit uses them from the cycle after the first group of a block, so a
+       register here changes the threshold a cycle late against the model (``top-smoke``
+       then fails on raw candidates). The rule is met once the search units register the
+       settings themselves at their block boundary.
 
 ``DATAGRAMS`` reads the packetizer's sequence counter of the data stream, which counts the
 same events, instead of a counter of its own.
@@ -419,12 +424,12 @@ keeps its asynchronous reset, and ``eth_rx_fifo`` keeps its own reset handshake 
 two domains.
 
 The enables that load whole frames are made two or three times in ``pipe_copy`` registers:
-the candidate load of the holding register, the launch of a frame in the packetizer, the
-start of a frame in ``eth_tx`` and ``block_start`` for the search settings. The candidate
-load therefore takes a cycle more. No register-driven control net of the unit has more than
-128 loads, and several between 90 and 128 remain (the reset copies of the width factors
-and of the host addresses, two of the copies of the candidate load and the launch, and the
-frame slot of the receive path).
+the candidate load of the holding register, the launch of a frame in the packetizer and the
+start of a frame in ``eth_tx``. The candidate load therefore takes a cycle more. No
+register-driven control net of the unit has more than 128 loads, and several between 90 and
+128 remain (the reset copies of the width factors and of the host addresses, two of the
+copies of the candidate load and the launch, and the frame slot of the receive path). The
+``block_start`` input drives the 172 output registers of the search settings directly.
 
 Register protocol model
 -----------------------

@@ -226,7 +226,7 @@ module packetizer (
         end
     end
 
-    reg  [2:0]  source_next;
+    reg  [2:0]  source_next, source;
     reg         sending;
     reg  [2:0]  co_settle, job_settle;
     wire        co_wait = co_settle != 3'd0;
@@ -247,8 +247,8 @@ module packetizer (
 
     // frame cost in hundredths of a byte time
     function [10:0] body_of;
-        input [2:0] source;
-        case (source)
+        input [2:0] picked;
+        case (picked)
             SRC_REPLY:  body_of = reply_body;
             SRC_CAND:   body_of = 11'd48;
             SRC_HEALTH: body_of = 11'd80;
@@ -323,7 +323,6 @@ module packetizer (
     end
 
     // frame start
-    reg  [2:0]   source;
     reg  [31:0]  stream_seq;
     reg  [5:0]   prefix_length;
     reg          arp_frame;

@@ -222,8 +222,26 @@ module back_latency;
         .dropped(dropped_clusters)
     );
 
+    // the sifter's ready handshake enters a credit stream to the reader
+    wire        sift_sent, sift_credit;
+    wire [14:0] sent_d, sent_dlo, sent_dhi;
+    wire [31:0] sent_t, sent_tlo, sent_thi;
+    wire [2:0]  sent_wcode;
+    wire [15:0] sent_snr, sent_count;
+    wire [7:0]  sent_flags;
+
+    credit_tx #(.WIDTH(184), .CREDITS(4)) sift_source (
+        .clk(clk), .rst(rst), .in_valid(sift_valid), .in_ready(sift_ready),
+        .in_data({sift_d, sift_dlo, sift_dhi, sift_t, sift_tlo, sift_thi, sift_wcode, sift_snr,
+                  sift_count, sift_flags}),
+        .out_valid(sift_sent),
+        .out_data({sent_d, sent_dlo, sent_dhi, sent_t, sent_tlo, sent_thi, sent_wcode, sent_snr,
+                   sent_count, sent_flags}),
+        .credit(sift_credit)
+    );
+
     // cutout reader on client 2
-    wire        cp_valid, cp_ready;
+    wire        cp_valid, cp_credit;
     wire [31:0] cp_num, cp_t, cp_tlo, cp_thi;
     wire [14:0] cp_d, cp_dlo, cp_dhi;
     wire [2:0]  cp_wcode;
@@ -237,10 +255,10 @@ module back_latency;
 
     cutout_reader reader (
         .clk(clk), .rst(rst),
-        .cand_valid(sift_valid), .cand_ready(sift_ready), .cand_d(sift_d), .cand_dlo(sift_dlo),
-        .cand_dhi(sift_dhi), .cand_t(sift_t), .cand_tlo(sift_tlo), .cand_thi(sift_thi),
-        .cand_wcode(sift_wcode), .cand_snr(sift_snr), .cand_count(sift_count), .cand_flags(sift_flags),
-        .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_num(cp_num), .cp_d(cp_d), .cp_dlo(cp_dlo),
+        .cand_valid(sift_sent), .cand_credit(sift_credit), .cand_d(sent_d), .cand_dlo(sent_dlo),
+        .cand_dhi(sent_dhi), .cand_t(sent_t), .cand_tlo(sent_tlo), .cand_thi(sent_thi),
+        .cand_wcode(sent_wcode), .cand_snr(sent_snr), .cand_count(sent_count), .cand_flags(sent_flags),
+        .cp_valid(cp_valid), .cp_credit(cp_credit), .cp_num(cp_num), .cp_d(cp_d), .cp_dlo(cp_dlo),
         .cp_dhi(cp_dhi), .cp_t(cp_t), .cp_tlo(cp_tlo), .cp_thi(cp_thi), .cp_wcode(cp_wcode),
         .cp_snr(cp_snr), .cp_count(cp_count), .cp_flags(cp_flags),
         .cutout_len(cutout_len), .ring_written(ring_written), .ring_head(ring_head), .ring_any(ring_any),
@@ -259,20 +277,21 @@ module back_latency;
     wire [3:0] rgmii_txd;
 
     eth_top eth (
-        .sys_clk(clk), .sys_rst(rst), .eth_rx_clk(clk), .eth_rx_rst(rst),
+        .sys_clk(clk), .sys_rst_root(rst), .eth_rx_clk(clk), .eth_rx_rst(rst),
         .rgmii_rxd(4'd0), .rgmii_rx_ctl(1'b0),
         .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
-        .cand_valid(cp_valid), .cand_ready(cp_ready), .cand_d(cp_d), .cand_dlo(cp_dlo),
+        .cand_valid(cp_valid), .cand_credit(cp_credit), .cand_num(cp_num), .cand_d(cp_d), .cand_dlo(cp_dlo),
         .cand_dhi(cp_dhi), .cand_t(cp_t), .cand_tlo(cp_tlo), .cand_thi(cp_thi),
         .cand_wcode(cp_wcode), .cand_snr(cp_snr), .cand_count(cp_count), .cand_flags(cp_flags),
-        .cand_number(), .time_invalid(1'b0),
+        .time_invalid(1'b0),
         .co_valid(co_valid), .co_cand(co_cand), .co_first(co_first), .co_nchan(co_nchan),
         .co_len(co_len), .co_flags(co_flags), .co_start(co_start), .co_raddr(co_raddr),
         .co_rdata(co_rdata), .co_done(co_done),
         .health_tick(1'b0), .block_start(block_start),
         .reset_request(), .arm(), .threshold(threshold), .k_w(k_w), .trial_gap(trial_gap),
         .cutout_len(cutout_len), .norm_shift(), .rate_limit(), .lane_trim_a(), .lane_trim_b(),
-        .status(32'd0), .parity_errors(perr_count[0] + perr_count[1]), .dropped_clusters(dropped_clusters),
+        .status(32'd0), .spec_dropped(8'd0), .parity_errors_top(perr_count[0]),
+        .parity_errors_bottom(perr_count[1]), .dropped_clusters(dropped_clusters),
         .pps_alarms(32'd0), .time_origin(64'd0), .pps_count(32'd0), .freq_cap_a(32'd0), .freq_cap_b(32'd0),
         .freq_chan(32'd0), .freq_eth_rx(32'd0)
     );
@@ -366,7 +385,7 @@ module back_latency;
                      cycle, sift_d, sift_dlo, sift_dhi, sift_t, sift_tlo, sift_thi, 1 << sift_wcode,
                      real'(sift_snr) / 256.0, sift_count, sift_flags);
         end
-        if (!rst && cp_valid && cp_ready && offered_cycle < 0)
+        if (!rst && cp_valid && offered_cycle < 0)
             offered_cycle = cycle;
     end
 

@@ -195,7 +195,19 @@ module back_rates;
     reg [31:0] cand_t = T0 + 200;
     reg [2:0]  cand_wcode = 3'd6;
 
-    wire        cp_valid, cp_ready;
+    // the sifter's credit source in front of the reader
+    wire        cand_sent, cand_credit;
+    wire [14:0] sent_d;
+    wire [31:0] sent_t;
+    wire [2:0]  sent_wcode;
+
+    credit_tx #(.WIDTH(50), .CREDITS(4)) cand_source (
+        .clk(clk), .rst(rst), .in_valid(cand_valid), .in_ready(cand_ready),
+        .in_data({cand_d, cand_t, cand_wcode}), .out_valid(cand_sent),
+        .out_data({sent_d, sent_t, sent_wcode}), .credit(cand_credit)
+    );
+
+    wire        cp_valid, cp_credit;
     wire [31:0] cp_num, cp_t, cp_tlo, cp_thi;
     wire [14:0] cp_d, cp_dlo, cp_dhi;
     wire [2:0]  cp_wcode;
@@ -210,11 +222,11 @@ module back_rates;
 
     cutout_reader reader (
         .clk(clk), .rst(rst),
-        .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_d(cand_d),
-        .cand_dlo(cand_d - 15'd2), .cand_dhi(cand_d), .cand_t(cand_t),
-        .cand_tlo(cand_t - 32'd80), .cand_thi(cand_t + 32'd3), .cand_wcode(cand_wcode),
+        .cand_valid(cand_sent), .cand_credit(cand_credit), .cand_d(sent_d),
+        .cand_dlo(sent_d - 15'd2), .cand_dhi(sent_d), .cand_t(sent_t),
+        .cand_tlo(sent_t - 32'd80), .cand_thi(sent_t + 32'd3), .cand_wcode(sent_wcode),
         .cand_snr(16'd2600), .cand_count(16'd9), .cand_flags(8'd0),
-        .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_num(cp_num), .cp_d(cp_d), .cp_dlo(cp_dlo),
+        .cp_valid(cp_valid), .cp_credit(cp_credit), .cp_num(cp_num), .cp_d(cp_d), .cp_dlo(cp_dlo),
         .cp_dhi(cp_dhi), .cp_t(cp_t), .cp_tlo(cp_tlo), .cp_thi(cp_thi), .cp_wcode(cp_wcode),
         .cp_snr(cp_snr), .cp_count(cp_count), .cp_flags(cp_flags),
         .cutout_len(cutout_len_arg[9:0]),
@@ -234,20 +246,21 @@ module back_rates;
     wire [3:0] rgmii_txd;
 
     eth_top eth (
-        .sys_clk(clk), .sys_rst(rst), .eth_rx_clk(clk), .eth_rx_rst(rst),
+        .sys_clk(clk), .sys_rst_root(rst), .eth_rx_clk(clk), .eth_rx_rst(rst),
         .rgmii_rxd(4'd0), .rgmii_rx_ctl(1'b0),
         .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
-        .cand_valid(cp_valid), .cand_ready(cp_ready), .cand_d(cp_d), .cand_dlo(cp_dlo),
+        .cand_valid(cp_valid), .cand_credit(cp_credit), .cand_num(cp_num), .cand_d(cp_d), .cand_dlo(cp_dlo),
         .cand_dhi(cp_dhi), .cand_t(cp_t), .cand_tlo(cp_tlo), .cand_thi(cp_thi),
         .cand_wcode(cp_wcode), .cand_snr(cp_snr), .cand_count(cp_count), .cand_flags(cp_flags),
-        .cand_number(), .time_invalid(1'b0),
+        .time_invalid(1'b0),
         .co_valid(co_valid), .co_cand(co_cand), .co_first(co_first), .co_nchan(co_nchan),
         .co_len(co_len), .co_flags(co_flags), .co_start(co_start), .co_raddr(co_raddr),
         .co_rdata(co_rdata), .co_done(co_done),
         .health_tick(1'b0), .block_start(1'b0),
         .reset_request(), .arm(), .threshold(), .k_w(), .trial_gap(), .cutout_len(), .norm_shift(),
         .rate_limit(), .lane_trim_a(), .lane_trim_b(),
-        .status(32'd0), .parity_errors(32'd0), .dropped_clusters(32'd0), .pps_alarms(32'd0),
+        .status(32'd0), .spec_dropped(8'd0), .parity_errors_top(32'd0), .parity_errors_bottom(32'd0),
+        .dropped_clusters(32'd0), .pps_alarms(32'd0),
         .time_origin(64'd0), .pps_count(32'd0), .freq_cap_a(32'd0), .freq_cap_b(32'd0),
         .freq_chan(32'd0), .freq_eth_rx(32'd0)
     );
@@ -473,17 +486,14 @@ module back_rates;
         end
     end
 
-    // candidate datagrams against cutout chunks. A chunk launched in the cycle after an offer
-    // was chosen before the offer could be seen, so the check starts a cycle later.
+    // candidate datagrams against cutout chunks, each record sent to the packetizer is an offer
     longint offers [$];
-    reg     cp_valid_before = 1'b0;
     longint candidates_sent = 0;
     longint cutouts_sent = 0;
     longint chunks_behind = 0;
 
     always @(posedge clk) begin
-        cp_valid_before <= cp_valid && !cp_ready;
-        if (!rst && cp_valid && !cp_valid_before)
+        if (!rst && cp_valid)
             offers.push_back(cycle);
     end
 
