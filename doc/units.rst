@@ -390,7 +390,7 @@ fields, and the packetizer reads the bytes by address and pulses ``co_done``.
    * - ``co_rdata``
      - out
      - 8
-     - byte, three cycles after the address (registered on both sides)
+     - byte, four cycles after the address (registered on both sides)
    * - ``co_done``
      - in
      - 1

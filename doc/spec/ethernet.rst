@@ -200,7 +200,7 @@ only a cycle after its ``co_valid`` has been registered, so that a record sent i
 cycle as the chunk reaches the queue first. After a cutout datagram ``co_done`` is raised and
 no cutout is started for five cycles (see "Unit boundaries").
 
-``eth_tx`` asks for body bytes by address and takes each byte eight cycles later. The first
+``eth_tx`` asks for body bytes by address and takes each byte nine cycles later. The first
 16 to 48 bytes of each body (the datagram header and the fixed fields of candidates,
 cutouts, status replies and ARP replies) are selected in three registered steps (the byte
 of each source by address, the source, the group of eight) from the registers of their
@@ -240,21 +240,26 @@ FCS follows the last byte, and frames shorter than 60 bytes are padded with zero
      - delayed
      - group selected
    * - 5
-     - ``co_rdata`` (lane selected)
+     - EBR word registered in ``cutout_reader``
      - delayed
      - delayed
      - delayed
    * - 6
-     - registered in ``packetizer``
+     - ``co_rdata`` (lane selected)
      - delayed
      - lane selected
      - delayed
    * - 7
-     - ``body_data``
-     - ``body_data``
-     - ``body_data``
-     - ``body_data``
+     - registered in ``packetizer``
+     - delayed
+     - delayed
+     - delayed
    * - 8
+     - ``body_data``
+     - ``body_data``
+     - ``body_data``
+     - ``body_data``
+   * - 9
      - registered in ``eth_tx``
      - same
      - same
@@ -354,7 +359,9 @@ the registered round trip. In the table, x is the cycle in which the pulse is ra
        returning credits and the sifter holds.
    * - chunk buffer
      - ``co_raddr``, ``co_rdata``
-     - fixed latency of three cycles, no flow control (body byte timing above)
+     - fixed latency of four cycles, no flow control (body byte timing above). The EBR output
+       is registered in the reader before the lane is selected, because the EBR read and the
+       lane multiplexer together missed 167 MHz.
    * - chunk hand-off
      - ``co_valid`` and the chunk fields, ``co_done``
      - registered pulse each way. The reader registers ``co_done`` in x+1 and changes
@@ -560,8 +567,9 @@ the sample point, and passes only when the read data check fails.
 ``make ooc-eth`` (``flow/ooc_eth.sh``) synthesizes ``eth_top`` and places it alone against
 167 MHz. The build defines ``FRB_OOC``, which puts fabric flip-flops in place of the DDR
 cells because nextpnr places those only at pads, and drives ``phy_mdio`` from the fabric
-because nextpnr takes no tristate out of context. The run record lists the steps that led
-to the present design.
+because nextpnr takes no tristate out of context. ``SEED`` and ``THREADS`` choose the seed
+and the thread count, and each seed has a build folder of its own, so seeds can run side by
+side. The run records list the steps that led to the present design.
 
 .. list-table:: Out-of-context timing, MHz
    :header-rows: 1
@@ -570,17 +578,17 @@ to the present design.
      - ``sys_clk`` (target 167)
      - ``eth_rx_clk`` (target 125)
    * - 1
-     - 166.2 (missed)
-     - 239.0
+     - 181.2
+     - 240.7
    * - 2
-     - 169.1
-     - 190.3
+     - 175.7
+     - 198.2
    * - 3
-     - 177.4
-     - 217.6
+     - 181.3
+     - 225.1
 
-Seed 1 misses by 0.03 ns in the byte position decode of ``eth_rx_frame``, from the first-byte
-flag of the FIFO word through the index multiplexer.
+The unit takes 5,457 ``TRELLIS_COMB`` cells, 6,562 flip-flops, 3 block RAMs and 57 RAM write
+ports of distributed RAM after packing.
 
 The unit is part of the top-level testbench, its line coverage and its smoke test on the
 synthesized netlist, which send register requests but do not use PHY management. Not run:

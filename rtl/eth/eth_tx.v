@@ -253,7 +253,7 @@ module eth_tx (
 
     // byte pipeline, matched to the body latency. Stage 0 is the sequencer's own register,
     // and body_data enters a register of its own at the last stage.
-    localparam LATENCY = 8;
+    localparam LATENCY = 9;
 
     reg [13:0] stage [1:LATENCY];
     reg [5:0]  header_index1;

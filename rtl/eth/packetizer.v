@@ -462,7 +462,7 @@ module packetizer (
         end
     end
 
-    // body bytes, seven cycles after their address. Addresses, ram outputs and the bytes that
+    // body bytes, eight cycles after their address. Addresses, ram outputs and the bytes that
     // come back from other units are registered on both sides of every unit boundary.
     reg [10:0] address;
     reg [1:0]  lane2, lane3, lane4, lane5;
@@ -475,9 +475,9 @@ module packetizer (
     reg [2:0]  prefix_group;
     reg [7:0]  source_byte [0:5];
     reg [2:0]  group3;
-    reg [7:0]  prefix4, prefix5, prefix6;
-    reg        use_prefix2, use_prefix3, use_prefix4, use_prefix5, use_prefix6;
-    reg [7:0]  chunk_byte, reply4, reply5, reply6, health_byte;
+    reg [7:0]  prefix4, prefix5, prefix6, prefix7;
+    reg        use_prefix2, use_prefix3, use_prefix4, use_prefix5, use_prefix6, use_prefix7;
+    reg [7:0]  chunk_byte, reply4, reply5, reply6, reply7, health_byte, health_byte7;
     reg [31:0] health_in;
     reg        health_in_odd;
     reg        health_in_valid;
@@ -556,19 +556,21 @@ module packetizer (
         reply5 <= reply4;
         {prefix5, word5, lane5, use_prefix5} <= {prefix4, word4, lane4, use_prefix4};
 
-        chunk_byte <= co_rdata;
         health_byte <= byte_in({word5 ? health_odd_word : health_even, 32'd0}, {1'b0, lane5});
         reply6 <= reply5;
         {prefix6, use_prefix6} <= {prefix5, use_prefix5};
 
-        if (use_prefix6)
-            body_data <= prefix6;
+        chunk_byte <= co_rdata;
+        {prefix7, use_prefix7, reply7, health_byte7} <= {prefix6, use_prefix6, reply6, health_byte};
+
+        if (use_prefix7)
+            body_data <= prefix7;
         else if (source == SRC_CUTOUT)
             body_data <= chunk_byte;
         else if (source == SRC_REPLY)
-            body_data <= reply6;
+            body_data <= reply7;
         else
-            body_data <= health_byte;
+            body_data <= health_byte7;
     end
 
 endmodule

@@ -111,8 +111,13 @@ module cutout_reader #(
     reg [31:0] cutout_number;
     reg [49:0] queue [0:15];
     reg [4:0]  queue_wr, queue_rd;
-    wire queue_full = (queue_wr - queue_rd) == 5'd16;
     wire queue_empty = queue_wr == queue_rd;
+
+    // the full flag is kept in a register from the pointers after each edge
+    reg        queue_full;
+    wire       queue_pop;
+    wire [4:0] queue_wr_next = queue_wr + {4'd0, cand_take};
+    wire [4:0] queue_rd_next = queue_rd + {4'd0, queue_pop};
 
     // a candidate is taken only when its record can go on to the packetizer at once
     assign cand_take = offered && !queue_full && record_room && !rst;
@@ -135,9 +140,12 @@ module cutout_reader #(
         if (rst) begin
             cand_number <= 32'd0;
             queue_wr <= 5'd0;
-        end else if (cand_take) begin
-            cand_number <= cand_number + 32'd1;
-            queue_wr <= queue_wr + 5'd1;
+            queue_full <= 1'b0;
+        end else begin
+            if (cand_take)
+                cand_number <= cand_number + 32'd1;
+            queue_wr <= queue_wr_next;
+            queue_full <= queue_wr_next - queue_rd_next == 5'd16;
         end
     end
 
@@ -163,10 +171,11 @@ module cutout_reader #(
     wire [31:0] buffer_rdata;
     reg        present_buffer;
 
-    // the packetizer's read: address and byte are registered on this side as well, so the
-    // byte comes back three cycles after the address
+    // the packetizer's read: address, RAM word and byte are registered on this side, so the
+    // byte comes back four cycles after the address
     reg [9:0]  chunk_raddr;
-    reg [1:0]  read_lane;
+    reg [1:0]  read_lane, word_lane;
+    reg [31:0] buffer_word;
     reg        co_done_q;
 
     ram_sdp #(.WIDTH(32), .DEPTH(512), .ABITS(9)) chunk_ram (
@@ -177,15 +186,19 @@ module cutout_reader #(
     always @(posedge clk) begin
         chunk_raddr <= co_raddr;
         read_lane <= chunk_raddr[1:0];
-        co_rdata <= buffer_rdata[8*read_lane +: 8];
+        buffer_word <= buffer_rdata;
+        word_lane <= read_lane;
+        co_rdata <= buffer_word[8*word_lane +: 8];
         co_done_q <= co_done && !rst;
     end
 
     // cutout schedule
     localparam IDLE = 4'd0, POP = 4'd1, WAIT = 4'd2, LOOKUP = 4'd3, LOAD = 4'd4, MULTIPLY = 4'd5,
-               PLACE = 4'd6, FETCH = 4'd7, HANDOFF = 4'd8, ORIGIN = 4'd9, ROUND = 4'd10;
+               PLACE = 4'd6, FETCH = 4'd7, HANDOFF = 4'd8, ORIGIN = 4'd9, ROUND = 4'd10, SPAN = 4'd11;
 
     reg [3:0]  state;
+
+    assign queue_pop = state == POP;
     reg [14:0] trial;
     reg [31:0] origin;
     reg [1:0]  len_code;
@@ -213,7 +226,9 @@ module cutout_reader #(
     wire [4:0]  channels_per_chunk = 5'd16 >> len_code;
 
     // channel 0 has no delay, so its window ends last
-    wire [31:0] window_end = (origin & ~32'd3) + {22'd0, len} - 32'd1;
+    // the end of the window is registered in a state of its own, so that the wait compares
+    // it with one subtraction
+    reg  [31:0] window_end;
     wire ready_to_read = ring_any_q & ($signed(ring_written_q - window_end) >= 0);
 
     // delta = (d * R + 2^19) >> 20
@@ -244,7 +259,9 @@ module cutout_reader #(
     wire overwritten = $signed(ring_head_q - fetch_low) >= $signed(RING);
     wire unwritten = ~ring_any_q | ($signed(ring_written_q - fetch_high) < 0);
     wire early = $signed(fetch_low - valid_from_q) < 0;
-    wire channel_done = back & (returned == words_per_channel - 8'd1);
+    // the last word of a channel is known a word ahead
+    reg  last_return;
+    wire channel_done = back & last_return;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -272,7 +289,7 @@ module cutout_reader #(
                     popped_t <= head[34:3];
                     popped_width <= width;
                     len_code <= requested_code;
-                    queue_rd <= queue_rd + 5'd1;
+                    queue_rd <= queue_rd_next;
                     channel <= 8'd255;
                     chunk_channel <= 5'd0;
                     fill_word <= 8'd0;
@@ -284,6 +301,11 @@ module cutout_reader #(
 
                 ORIGIN: begin
                     origin <= popped_t - {25'd0, popped_width} + 32'd1 - {22'd0, quarter};
+                    state <= SPAN;
+                end
+
+                SPAN: begin
+                    window_end <= (origin & ~32'd3) + {22'd0, len} - 32'd1;
                     state <= WAIT;
                 end
 
@@ -325,6 +347,7 @@ module cutout_reader #(
                     end
                     issued <= 8'd0;
                     returned <= 8'd0;
+                    last_return <= 1'b0;
                     fetching <= 1'b1;
                     state <= FETCH;
                 end
@@ -339,6 +362,7 @@ module cutout_reader #(
                         fetch_low <= fetch_low + 32'd4;
                         fetch_high <= fetch_high + 32'd4;
                         returned <= returned + 8'd1;
+                        last_return <= returned == words_per_channel - 8'd2;
                         fill_word <= fill_word + 8'd1;
                         buffer_we <= 1'b1;
                         buffer_waddr <= {fill_buffer, fill_word};

@@ -226,10 +226,10 @@ public:
     uint8_t tx_low = 0;
     bool tx_en = false;
 
-    // cutout chunk buffer, read three cycles after its address as the cutout reader does, and
+    // cutout chunk buffer, read four cycles after its address as the cutout reader does, and
     // a candidate source with the reader's two credits and reset copy
     Bytes chunk = Bytes(1024, 0);
-    std::deque<uint32_t> co_raddr_seen = std::deque<uint32_t>(3, 0);
+    std::deque<uint32_t> co_raddr_seen = std::deque<uint32_t>(4, 0);
     int cand_credits = 2;
     bool cand_offer = false, co_offer = false;
     uint32_t cand_next_number = 0;

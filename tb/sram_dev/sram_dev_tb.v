@@ -840,16 +840,16 @@ module sram_dev_tb;
                 if (co_start != window_start(cand_rec_d[number], cand_rec_t[number], cand_rec_w[number],
                                              len, co_first[7:0]))
                     fail("window start of chunk");
-                // the byte comes back on the third cycle after its address
-                for (step = 0; step < 1026; step = step + 1) begin
+                // the byte comes back on the fourth cycle after its address
+                for (step = 0; step < 1027; step = step + 1) begin
                     if (step < 1024)
                         co_raddr = step[9:0];
                     @(negedge clk);
                     if (rst)
                         aborted = 1'b1;
-                    if (step < 2)
+                    if (step < 3)
                         continue;
-                    byte_index = step - 2;
+                    byte_index = step - 3;
                     channel_index = byte_index / len;
                     k = co_first[7:0] - channel_index[7:0];
                     s = window_start(cand_rec_d[number], cand_rec_t[number], cand_rec_w[number], len, k);
