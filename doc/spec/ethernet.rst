@@ -578,19 +578,23 @@ side. The run records list the steps that led to the present design.
      - ``sys_clk`` (target 167)
      - ``eth_rx_clk`` (target 125)
    * - 1
-     - 181.2
-     - 240.7
+     - 177.3
+     - 196.8
    * - 2
-     - 175.7
-     - 198.2
+     - 177.8
+     - 172.9
    * - 3
-     - 181.3
-     - 225.1
+     - 175.1
+     - 215.1
 
-The unit takes 5,457 ``TRELLIS_COMB`` cells, 6,562 flip-flops, 3 block RAMs and 57 RAM write
+The unit takes 5,447 ``TRELLIS_COMB`` cells, 6,605 flip-flops, 3 block RAMs and 57 RAM write
 ports of distributed RAM after packing.
 
 The unit is part of the top-level testbench, its line coverage and its smoke test on the
-synthesized netlist, which send register requests but do not use PHY management. Not run:
+synthesized netlist, which send register requests but do not use PHY management. In
+``top-resets`` a request follows the one that resets ``sys`` on the wire, is held behind it
+and must get no reply, and an open whose preamble starts when the root of the ``sys`` reset
+is released (two cycles before the units leave reset) must be answered with the first
+session of the new epoch. Not run:
 a four-state Icarus run of the unit alone and the RGMII pins of the routed design. The
 receive insertion delay of the timing budget is therefore open.
