@@ -109,7 +109,7 @@ module eth_rx_frame (
     reg        in_body, in_udp;
     reg [15:0] udp_last;
     reg [9:0]  body_addr;
-    // The byte compares are registered with the byte. The expected address bytes come from
+    // the byte compares are registered with the byte. The expected address bytes come from
     // two registers that shift a byte for every byte read, the device MAC from its first byte
     // and the device IP rotated so that its top byte is the one due at bytes 30 and 38.
     reg [47:0] mac_shift;

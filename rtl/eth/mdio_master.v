@@ -39,7 +39,7 @@ module mdio_master (
 
     wire [6:0] next_bit = bit_index + 1'b1;
 
-    // The phase decodes are registered a cycle ahead, which holds because the phase counts by
+    // the phase decodes are registered a cycle ahead, which holds because the phase counts by
     // one while busy and rests at 0 otherwise.
     reg phase_end, phase_rise;
 

@@ -296,7 +296,7 @@ module reg_file (
     reg [31:0] checked_data;
 
     // a command written while the management interface is busy is refused
-    // The master's busy enters a register, so the two cycles after a start are covered by
+    // the master's busy enters a register, so the two cycles after a start are covered by
     // the start pulse and its copy. Only the command register looks at it.
     reg        mdio_busy_q, mdio_start_q;
     wire       mdio_refused = select[24] && (mdio_busy_q || mdio_start || mdio_start_q);
@@ -312,7 +312,7 @@ module reg_file (
     reg [31:0] group_word [0:10];
     reg [31:0] group_merge;
 
-    // The writable registers from 0x20 to 0x3F are read from a copy in block RAM, which
+    // the writable registers from 0x20 to 0x3F are read from a copy in block RAM, which
     // spares their read multiplexer. An accepted write always stores a value that reads back
     // unchanged, so the copy takes the written word as it is. After every reset the copy is
     // filled with the reset values over 32 cycles, long before a request can arrive.
