@@ -109,8 +109,8 @@ comparisons against the session state in one cycle and decides in the next. An e
 request writes its reply into a 1,024-byte reply buffer. The buffer is kept as the stored
 reply and is sent again for a repeat.
 
-Each operation takes 10 cycles to fetch, 7 on the register bus and 8 to store its reply
-entry, so 64 operations take about 1,600 cycles (13 µs). On the bus every operation is a
+Each operation takes 10 cycles to fetch, 10 on the register bus and 8 to store its reply
+entry, so 64 operations take about 1,800 cycles (14 µs). On the bus every operation is a
 first access (the write, or the read) followed by a read of the same address, so that the
 reply shows the value after the operation.
 
@@ -120,19 +120,45 @@ reply shows the value after the operation.
    * - Cycle
      - Event
    * - 1
-     - request registered with its address class and value classes
+     - bus signals registered on entry to ``reg_file``
    * - 2
-     - write accepted or refused, the group of eight registers holding the address is read
+     - request registered with its address class and value classes
    * - 3
-     - ``bus_flags`` valid, the write has taken effect
+     - write accepted or refused, the group of eight registers holding the address is read
    * - 4
+     - ``bus_flags`` valid, the write has taken effect, the register copy is read
+   * - 5
+     - the groups are merged and the copy's output is registered
+   * - 6
      - ``bus_rdata`` valid, showing the value before this access's own write
+
+``reg_engine`` registers ``bus_flags`` and ``bus_rdata`` again on entry and takes the flags of
+the first access in cycle 6 and the data of the second in cycle 9.
 
 Register file
 -------------
 
-The search settings are held twice. The written copy answers reads, and the copy on the
-outputs follows it at ``block_start``. Every other register drives its output directly.
+The search settings are held twice. The written copy is the one that reads see, and the copy
+on the outputs follows it at ``block_start``. Every other register drives its output
+directly.
+
+Reads of the writable registers from 0x20 to 0x3F are answered from a 32-word copy in block
+RAM, so that their 26 words need no read multiplexer. Every accepted write is stored in the
+copy as written. The write checks admit only values that read back unchanged (a sign-extended
+threshold or ``K_w``, zero upper bits, or trim bytes whose upper bits repeat the sign of the
+6-bit tap), so the copy always equals the register. After every reset the copy is refilled
+with the reset values over 32 cycles, while no request can have arrived yet, because a frame
+takes more than 72 cycles to reach the engine after the receive FIFO leaves reset. The other
+registers are read through eight-register groups as before.
+
+The health datagram reads 0x40 to 0x4F through groups 8 and 9 of the same read path. In
+every cycle in which the bus has no access in the group stage, those two groups are
+addressed by the health index instead, and the word leaves on ``health_data`` with the
+parity of its index. A bus operation holds the group stage for two consecutive cycles at
+most. The packetizer asks for each word six bytes ahead of its first byte, so of the four
+cycles in which it asks at least two reach the groups and the word is in place in time, and
+keeps even and odd words in two registers so that the next word can arrive while the
+current one is sent.
 ``reset_request`` bits are collected from writes to ``CONTROL`` and leave as a request of
 one cycle at ``reset_commit``, which the engine raises after the reply of the request has
 been sent. ``clock_reset`` holds the request for 16 ``sys`` cycles, because the register
@@ -162,23 +188,82 @@ Transmit path
 #. an ARP or register reply from ``reg_engine``,
 #. a held candidate,
 #. a pending health datagram,
-#. a cutout chunk, only when no candidate is held or offered on ``cand_valid``.
+#. a cutout chunk, only when no candidate is held or queued.
 
-The candidate holding register accepts one candidate (``cand_ready`` low while it is full and
-during reset) and assigns it the number in ``cand_number``, which counts from 0 after each
-``sys`` reset. The timestamp is formed over the next two cycles, so a candidate is sent at
-the earliest five cycles after it was taken. After a cutout datagram, ``co_done`` is raised
-and no cutout is started for three cycles, because a registered chunk source drops
-``co_valid`` only in the second cycle after ``co_done``.
+Candidate records arrive from the cutout reader as a credit stream with the candidate number
+(``cand_num``) that the reader counts from 0 after each ``sys`` reset. The holding register
+takes the head of the record queue when it is empty, and the timestamp is formed over the
+next two cycles, so a candidate is sent at the earliest five cycles after it was taken. The
+register stays full until the candidate datagram has left, because its fields are read as
+the frame goes out, and the next record is taken in the cycle after. A chunk is looked at
+only a cycle after its ``co_valid`` has been registered, so that a record sent in the same
+cycle as the chunk reaches the queue first. After a cutout datagram ``co_done`` is raised and
+no cutout is started for five cycles (see "Unit boundaries").
 
-``eth_tx`` asks for body bytes by address and takes each byte four cycles later. The first
-16 to 48 bytes of each body (the datagram header and any fixed fields) are loaded into a
-384-bit register when the frame starts. The rest comes from the cutout chunk buffer, the
-reply buffer or the health registers. The addresses of the two RAMs (``co_raddr`` and the
-reply buffer) are registered, and so are their outputs before any multiplexer, because an
-EBR read alone takes most of a cycle. The IPv4 header checksum is formed during the
-preamble. The FCS follows the last byte, and frames shorter than 60 bytes are padded with
-zeros.
+``eth_tx`` asks for body bytes by address and takes each byte nine cycles later. The first
+16 to 48 bytes of each body (the datagram header and the fixed fields of candidates,
+cutouts, status replies and ARP replies) are selected in three registered steps (the byte
+of each source by address, the source, the group of eight) from the registers of their
+source, which hold still until the frame has left: the frame's header fields, the
+holding register, the registered chunk fields and the job fields of the engine. No copy of
+them is made at the start of the frame. The rest of the body comes from the cutout chunk
+buffer, the reply buffer or the health registers, each read through registers on both
+sides of the unit boundary. The IPv4 header checksum is formed during the preamble. The
+FCS follows the last byte, and frames shorter than 60 bytes are padded with zeros.
+
+.. list-table:: Body byte timing, cycles after ``body_addr``
+   :header-rows: 1
+
+   * - Cycle
+     - Chunk buffer
+     - Reply buffer
+     - Health registers
+     - First bytes
+   * - 1
+     - address registered in ``packetizer``
+     - same
+     - same
+     - same
+   * - 2
+     - ``co_raddr``
+     - ``reply_raddr``
+     - word in buffer (asked for six bytes earlier)
+     - byte of each source
+   * - 3
+     - address registered in ``cutout_reader``
+     - EBR output
+     - delayed
+     - source selected
+   * - 4
+     - EBR output
+     - registered in ``packetizer``
+     - delayed
+     - group selected
+   * - 5
+     - EBR word registered in ``cutout_reader``
+     - delayed
+     - delayed
+     - delayed
+   * - 6
+     - ``co_rdata`` (lane selected)
+     - delayed
+     - lane selected
+     - delayed
+   * - 7
+     - registered in ``packetizer``
+     - delayed
+     - delayed
+     - delayed
+   * - 8
+     - ``body_data``
+     - ``body_data``
+     - ``body_data``
+     - ``body_data``
+   * - 9
+     - registered in ``eth_tx``
+     - same
+     - same
+     - same
 
 The token bucket is updated from registered terms only. The cost of a frame is charged two
 cycles after its start and the upper and lower limits act a cycle late, so the count can
@@ -192,8 +277,7 @@ The two register stages in front of the ``ODDRX1F`` cells are not reset by ``sys
 byte stream of a frame stops without its last FCS byte, which only a ``sys`` reset in
 mid-frame causes, the output stage sends one cycle with ``TX_EN`` and ``TX_ER`` both high and
 then goes idle. The PHY turns this into an error symbol, so the link partner drops the
-frame. The first output stage samples pipeline registers that can change at the
-asynchronous assertion of the reset, and the second stage gives it a cycle to settle.
+frame.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -242,6 +326,117 @@ Clock crossings
 
 The routed delay of each crossing is bounded only at the top level, which this unit does not
 check.
+
+Unit boundaries
+---------------
+
+The Ethernet unit is placed as five parts: the receive path (``eth_rx_mac``,
+``eth_rx_fifo`` and ``eth_rx_frame``), ``reg_engine``, ``reg_file`` with ``mdio_master``,
+``packetizer`` and ``eth_tx``. Every signal between two of them, and every signal to or from
+another unit of the device, leaves a register and enters a register with no logic between.
+A handshake that crosses such a boundary is either a credit stream (``credit_tx`` and
+``credit_rx``) or a registered pulse each way, and the side that waits counts the cycles of
+the registered round trip. In the table, x is the cycle in which the pulse is raised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Signals
+     - Flow control and its slack
+   * - sifter to ``cutout_reader``
+     - released candidates, ``cand_credit``
+     - credit stream, four credits and a queue of four in the reader. A credit is usable
+       again six cycles after its entry was sent. Candidates are released a few per block,
+       so four credits never limit the rate. Until the sifter has a ``credit_tx`` of its own,
+       ``frb_top`` places one behind its ready handshake.
+   * - ``cutout_reader`` to ``packetizer``
+     - ``cand_valid``, ``cand_num`` and the candidate fields, ``cand_credit``
+     - credit stream, two credits and a queue of two. The reader takes a candidate only when
+       a credit is free, so the record goes out in the cycle after. One record is used per
+       candidate datagram of at least 114 byte times, far longer than the round trip of six
+       cycles. When the queue is full the reader stops taking candidates, its own queue stops
+       returning credits and the sifter holds.
+   * - chunk buffer
+     - ``co_raddr``, ``co_rdata``
+     - fixed latency of four cycles, no flow control (body byte timing above). The EBR output
+       is registered in the reader before the lane is selected, because the EBR read and the
+       lane multiplexer together missed 167 MHz.
+   * - chunk hand-off
+     - ``co_valid`` and the chunk fields, ``co_done``
+     - registered pulse each way. The reader registers ``co_done`` in x+1 and changes
+       ``co_valid`` and the fields in x+2, the packetizer registers them in x+3 and x+4.
+       ``co_settle`` keeps cutouts from being chosen up to x+5, one cycle more than needed.
+   * - ``reg_engine`` to ``packetizer``
+     - ``job_valid`` and the job fields, ``job_done``
+     - registered pulse each way. The engine registers ``job_done`` in x+1 and drops
+       ``job_valid`` in x+2, which the packetizer sees in x+3. ``job_settle`` keeps the old
+       job from being taken again up to x+4, one cycle more than needed.
+   * - receive path to ``reg_engine``
+     - ``frame_valid`` and the frame fields, ``frame_done``
+     - registered pulse each way. The slot is freed in x+2, ``frame_valid`` and the fields
+       of the next slot leave their registers in x+3 and enter the engine in x+4. The engine
+       looks at them again from x+6, one cycle more than needed.
+   * - payload buffer
+     - ``payload_raddr``, ``payload_rdata``
+     - the address enters the EBR's own register, the data passes two registers, and the
+       engine takes each byte two cycles after its address
+   * - ``reg_engine`` to ``reg_file``
+     - ``bus_*``, ``bus_rdata``, ``bus_flags``, ``reset_commit``
+     - fixed latency (register bus timing above). A requested reset leaves ``reg_file`` two
+       cycles after ``reset_commit``.
+   * - ``packetizer`` to ``eth_tx``
+     - ``tx_start`` and the frame fields, ``tx_busy``, ``tx_done``, ``body_addr``,
+       ``body_data``
+     - ``eth_tx`` registers ``tx_start`` and loads the fields, which hold until the next
+       start, a cycle later. The packetizer stays in ``sending`` from its launch until its
+       registered copy of ``tx_done``, so the registered ``tx_busy`` is never needed to
+       cover the start. Body bytes as above.
+   * - ``reg_file`` to the other parts
+     - device and host addresses, port, rate limit, epoch, ``health_data``, count pulses,
+       ``datagrams``
+     - two registers, no function change. A written address takes effect a cycle later.
+   * - other units to the Ethernet unit
+     - ``status``, ``spec_dropped``, parity counts of both SRAMs, dropped clusters, PPS
+       counts, time origin, clock frequencies, ``time_invalid``, ``health_tick``
+     - registered in ``eth_top`` on entry. Bit 1 of ``STATUS`` and the sum of the two
+       parity counts are formed after the entry registers, so both lag by a cycle more.
+   * - ``block_start`` into ``reg_file``
+     - ``block_start``
+     - not registered on entry. It loads the search settings into their output registers,
+       and the boxcar unit uses them from the cycle after the first group of a block, so a
+       register here changes the threshold a cycle late against the model (``top-smoke``
+       then fails on raw candidates). The rule is met once the search units register the
+       settings themselves at their block boundary.
+
+``DATAGRAMS`` reads the packetizer's sequence counter of the data stream, which counts the
+same events, instead of a counter of its own.
+
+Resets and fanout
+-----------------
+
+Every module takes the root of the ``sys`` reset and makes a ``reset_copy`` of its own for
+each group of registers (the register file ten, the packetizer three, the other modules one
+or two), so no reset net of the unit drives more than 128 flip-flops. Every copy has the
+same two stages as the copies of the other ``sys`` units, so all of them leave reset on the
+same edge, two cycles after the root. The ``cutout_reader`` and the ``packetizer`` therefore
+come out of reset together, with two credits at the reader and an empty queue at the
+packetizer, and no credit is returned during the reset. Resets are synchronous and clear
+control state only: state machines, valid and pending flags, pointers, counters, credit
+counts, session state and every register that *Interface* gives a reset value. Frame
+fields, payload and reply bytes, header and checksum terms and the byte pipeline have no
+reset, and each is written before it is used. The output stage of ``eth_tx`` and the pins of
+``mdio_master`` start from the configuration values of their flip-flops. The ``eth_rx`` side
+keeps its asynchronous reset, and ``eth_rx_fifo`` keeps its own reset handshake between the
+two domains.
+
+The enables that load whole frames are made two or three times in ``pipe_copy`` registers:
+the candidate load of the holding register, the launch of a frame in the packetizer and the
+start of a frame in ``eth_tx``. The candidate load therefore takes a cycle more. No
+register-driven control net of the unit has more than 128 loads, and several between 90 and
+128 remain (the reset copies of the width factors and of the host addresses, two of the
+copies of the candidate load and the launch, and the frame slot of the receive path). The
+``block_start`` input drives the 172 output registers of the search settings directly.
 
 Register protocol model
 -----------------------
@@ -344,8 +539,8 @@ payload check fails.
    * - ``eth_rx`` reset in mid-frame, and a frame right after the reset ends
      - no reply to the cut frame, the next frames are answered
    * - ``sys`` reset in mid-receive and in mid-transmit, candidate in the first cycle after it
-     - no reply, cut frame ends with an error symbol, ARP and candidate work after it,
-       ``cand_ready`` low during reset
+     - no reply, cut frame ends with an error symbol, ARP and candidate work after it, no
+       candidate credit returned during the reset
    * - self-reset and its retry
      - reply before the reset, retry gets status 2 with the new epoch
    * - good, zero and wrong UDP checksums, odd payload length, padded frame
@@ -355,6 +550,11 @@ payload check fails.
        is executed
    * - ``MDIO_COMMAND`` and ``MDIO_STATUS`` over the register port
      - busy after the command, a second command refused with flag 1, done later
+   * - health datagram while a request of 64 reads runs
+     - at least four bus accesses while the frame is read, every fixed word correct
+   * - ``THRESHOLD`` and ``RATE_LIMIT`` written, then a self-reset
+     - the writable registers read back their reset values, an unused address reads 0
+       with flag 0
 
 ``make eth-mdio-run`` simulates ``mdio_master``, ``eth_mdio_pad`` and ``reg_file`` under
 Icarus against a clause-22 PHY model whose output follows the rising edge of ``phy_mdc`` by
@@ -367,8 +567,9 @@ the sample point, and passes only when the read data check fails.
 ``make ooc-eth`` (``flow/ooc_eth.sh``) synthesizes ``eth_top`` and places it alone against
 167 MHz. The build defines ``FRB_OOC``, which puts fabric flip-flops in place of the DDR
 cells because nextpnr places those only at pads, and drives ``phy_mdio`` from the fabric
-because nextpnr takes no tristate out of context. The run record lists the steps that led
-to the present design.
+because nextpnr takes no tristate out of context. ``SEED`` and ``THREADS`` choose the seed
+and the thread count, and each seed has a build folder of its own, so seeds can run side by
+side. The run records list the steps that led to the present design.
 
 .. list-table:: Out-of-context timing, MHz
    :header-rows: 1
@@ -377,19 +578,23 @@ to the present design.
      - ``sys_clk`` (target 167)
      - ``eth_rx_clk`` (target 125)
    * - 1
-     - 166.2 (missed)
-     - 239.0
+     - 177.3
+     - 196.8
    * - 2
-     - 169.1
-     - 190.3
+     - 177.8
+     - 172.9
    * - 3
-     - 177.4
-     - 217.6
+     - 175.1
+     - 215.1
 
-Seed 1 misses by 0.03 ns in the byte position decode of ``eth_rx_frame``, from the first-byte
-flag of the FIFO word through the index multiplexer.
+The unit takes 5,447 ``TRELLIS_COMB`` cells, 6,605 flip-flops, 3 block RAMs and 57 RAM write
+ports of distributed RAM after packing.
 
 The unit is part of the top-level testbench, its line coverage and its smoke test on the
-synthesized netlist, which send register requests but do not use PHY management. Not run:
+synthesized netlist, which send register requests but do not use PHY management. In
+``top-resets`` a request follows the one that resets ``sys`` on the wire, is held behind it
+and must get no reply, and an open whose preamble starts when the root of the ``sys`` reset
+is released (two cycles before the units leave reset) must be answered with the first
+session of the new epoch. Not run:
 a four-state Icarus run of the unit alone and the RGMII pins of the routed design. The
 receive insertion delay of the timing budget is therefore open.

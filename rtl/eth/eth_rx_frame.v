@@ -1,6 +1,6 @@
 module eth_rx_frame (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_root,
     input  wire        eth_rx_rst,
 
     input  wire        fifo_empty,
@@ -10,13 +10,13 @@ module eth_rx_frame (
     input  wire [47:0] dev_mac,
     input  wire [31:0] dev_ip,
 
-    output wire        frame_valid,
+    output reg         frame_valid,
     input  wire        frame_done,
-    output wire        frame_arp,
-    output wire [47:0] frame_mac,
-    output wire [31:0] frame_ip,
-    output wire [15:0] frame_port,
-    output wire [10:0] frame_length,
+    output reg         frame_arp,
+    output reg  [47:0] frame_mac,
+    output reg  [31:0] frame_ip,
+    output reg  [15:0] frame_port,
+    output reg  [10:0] frame_length,
 
     input  wire [9:0]  payload_raddr,
     output reg  [7:0]  payload_rdata,
@@ -25,6 +25,12 @@ module eth_rx_frame (
     output reg         dropped_frame,
     output reg         bad_checksum
 );
+
+    // reset copies from the sys root, one for each group of registers
+    wire rst_read, rst_check;
+
+    reset_copy read_reset (.clk(clk), .rst_in(rst_root), .rst(rst_read));
+    reset_copy check_reset (.clk(clk), .rst_in(rst_root), .rst(rst_check));
 
     localparam [15:0] REG_PORT = 16'd5000;
 
@@ -36,11 +42,22 @@ module eth_rx_frame (
     assign fifo_re = 1'b1;
 
     reg rd_valid;
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk)
+        if (rst_read)
             rd_valid <= 1'b0;
         else
             rd_valid <= !fifo_empty;
+
+    // settings and the engine's release, registered on entry
+    reg [47:0] dev_mac_q;
+    reg [31:0] dev_ip_q;
+    reg        frame_done_q;
+
+    always @(posedge clk) begin
+        dev_mac_q <= dev_mac;
+        dev_ip_q <= dev_ip;
+        frame_done_q <= frame_done && !rst_check;
+    end
 
     // two frame slots, one for the request in the engine and one for the next frame
     reg [1:0]  slot_full;
@@ -51,12 +68,14 @@ module eth_rx_frame (
     reg [31:0] slot_port;
     reg [21:0] slot_length;
 
-    assign frame_valid = slot_full[read_slot];
-    assign frame_arp = slot_arp[read_slot];
-    assign frame_mac = read_slot ? slot_mac[95:48] : slot_mac[47:0];
-    assign frame_ip = read_slot ? slot_ip[63:32] : slot_ip[31:0];
-    assign frame_port = read_slot ? slot_port[31:16] : slot_port[15:0];
-    assign frame_length = read_slot ? slot_length[21:11] : slot_length[10:0];
+    always @(posedge clk) begin
+        frame_valid <= slot_full[read_slot] && !rst_check;
+        frame_arp <= slot_arp[read_slot];
+        frame_mac <= read_slot ? slot_mac[95:48] : slot_mac[47:0];
+        frame_ip <= read_slot ? slot_ip[63:32] : slot_ip[31:0];
+        frame_port <= read_slot ? slot_port[31:16] : slot_port[15:0];
+        frame_length <= read_slot ? slot_length[21:11] : slot_length[10:0];
+    end
 
     // payload buffer, one half per slot
     reg [7:0]  payload [0:2047];
@@ -79,13 +98,6 @@ module eth_rx_frame (
     wire        in_first = fifo_rdata[8];
     wire [10:0] in_index = in_first ? 11'd0 : count;
     wire [10:0] in_payload = in_index - 11'd42;
-    wire [1:0]  in_ip_byte = in_index[1:0] + 2'd2;
-
-    function [7:0] byte_of;
-        input [47:0] value;
-        input [2:0]  position;
-        byte_of = value[47 - 8 * position -: 8];
-    endfunction
 
     reg        byte_valid, byte_first, byte_last, byte_bad;
     reg [7:0]  byte_data;
@@ -97,26 +109,20 @@ module eth_rx_frame (
     reg        in_body, in_udp;
     reg [15:0] udp_last;
     reg [9:0]  body_addr;
-    reg [7:0]  mac_expect, ip_expect;
+    // the byte compares are registered with the byte. The expected address bytes come from
+    // two registers that shift a byte for every byte read, the device MAC from its first byte
+    // and the device IP rotated so that its top byte is the one due at bytes 30 and 38.
+    reg [47:0] mac_shift;
+    reg [31:0] ip_shift;
+    reg        mac_match, ip_match, data_ff, data_00, data_01, data_04, data_06, data_08;
+    reg        data_11, data_13, data_45, data_88, data_low_zero;
 
     integer position;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (rst_read) begin
             count <= 11'd0;
             byte_valid <= 1'b0;
-            byte_first <= 1'b0;
-            byte_last <= 1'b0;
-            byte_bad <= 1'b0;
-            byte_data <= 8'd0;
-            byte_index <= 11'd0;
-            at <= 48'd0;
-            {in_dst, in_src, in_ip_header, in_ip_src, in_arp_sha, in_arp_spa, in_ip_target} <= 7'd0;
-            in_body <= 1'b0;
-            in_udp <= 1'b0;
-            body_addr <= 10'd0;
-            mac_expect <= 8'd0;
-            ip_expect <= 8'd0;
         end else begin
             byte_valid <= rd_valid && !eth_rx_rst_sys;
             byte_first <= in_first;
@@ -124,8 +130,11 @@ module eth_rx_frame (
             byte_bad <= fifo_rdata[9];
             byte_data <= fifo_rdata[7:0];
             byte_index <= in_index;
-            if (rd_valid)
+            if (rd_valid) begin
                 count <= in_index == 11'h7FF ? in_index : in_index + 1'b1;
+                mac_shift <= {in_first ? dev_mac_q[39:0] : mac_shift[39:0], 8'h00};
+                ip_shift <= in_first ? {dev_ip_q[7:0], dev_ip_q[31:8]} : {ip_shift[23:0], ip_shift[31:24]};
+            end
 
             for (position = 0; position < 48; position = position + 1)
                 at[position] <= in_index == position[10:0];
@@ -140,8 +149,19 @@ module eth_rx_frame (
             in_body <= in_index >= 11'd42 && !in_payload[10];
             in_udp <= in_index >= 11'd26 && {5'd0, in_index} <= udp_last;
             body_addr <= in_payload[9:0];
-            mac_expect <= byte_of(dev_mac, in_index[2:0]);
-            ip_expect <= dev_ip[31 - 8 * in_ip_byte -: 8];
+            mac_match <= fifo_rdata[7:0] == (in_first ? dev_mac_q[47:40] : mac_shift[47:40]);
+            ip_match <= fifo_rdata[7:0] == (in_first ? dev_ip_q[15:8] : ip_shift[31:24]);
+            data_ff <= fifo_rdata[7:0] == 8'hFF;
+            data_00 <= fifo_rdata[7:0] == 8'h00;
+            data_01 <= fifo_rdata[7:0] == 8'h01;
+            data_04 <= fifo_rdata[7:0] == 8'h04;
+            data_06 <= fifo_rdata[7:0] == 8'h06;
+            data_08 <= fifo_rdata[7:0] == 8'h08;
+            data_11 <= fifo_rdata[7:0] == 8'd17;
+            data_13 <= fifo_rdata[7:0] == REG_PORT[15:8];
+            data_45 <= fifo_rdata[7:0] == 8'h45;
+            data_88 <= fifo_rdata[7:0] == REG_PORT[7:0];
+            data_low_zero <= fifo_rdata[5:0] == 6'd0;
         end
     end
 
@@ -180,53 +200,15 @@ module eth_rx_frame (
     wire       request_good = !first && is_ip_type && ip_ok && to_dev && sum_good && lengths_good
                               && (reached || at_end);
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (rst_check) begin
             active <= 1'b0;
-            storing <= 1'b0;
-            to_dev <= 1'b0;
-            to_all <= 1'b0;
-            src_mac <= 48'd0;
-            ethertype <= 16'd0;
-            arp_ok <= 1'b0;
-            ip_ok <= 1'b0;
-            arp_mac <= 48'd0;
-            arp_ip <= 32'd0;
-            ip_length <= 16'd0;
-            ip_sum <= 20'd0;
-            sum_high <= 8'd0;
-            src_ip <= 32'd0;
-            src_port <= 16'd0;
-            udp_length <= 16'd0;
-            ip_long <= 1'b0;
-            lengths_good <= 1'b0;
-            sum_good <= 1'b0;
-            reached <= 1'b0;
-            arp_long <= 1'b0;
-            udp_expected <= 16'd0;
-            end_index <= 16'hFFFF;
-            ip_fold <= 17'd0;
-            is_arp_type <= 1'b0;
-            is_ip_type <= 1'b0;
             verdict_arp <= 1'b0;
             verdict_ip <= 1'b0;
-            verdict_store <= 1'b0;
-            udp_sum <= 26'd0;
-            udp_last <= 16'd0;
-            udp_zero <= 1'b0;
-            udp_fold <= 17'd0;
-            udp_good <= 1'b0;
             payload_we <= 1'b0;
-            payload_waddr <= 11'd0;
-            payload_wdata <= 8'd0;
             slot_full <= 2'b00;
             write_slot <= 1'b0;
             read_slot <= 1'b0;
-            slot_arp <= 2'b00;
-            slot_mac <= 96'd0;
-            slot_ip <= 64'd0;
-            slot_port <= 32'd0;
-            slot_length <= 22'd0;
             bad_frame <= 1'b0;
             dropped_frame <= 1'b0;
             bad_checksum <= 1'b0;
@@ -242,7 +224,7 @@ module eth_rx_frame (
             udp_fold <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
             udp_good <= udp_zero || udp_fold[15:0] + {15'd0, udp_fold[16]} == 16'hFFFF;
 
-            if (frame_done) begin
+            if (frame_done_q) begin
                 slot_full[read_slot] <= 1'b0;
                 read_slot <= !read_slot;
             end
@@ -274,8 +256,8 @@ module eth_rx_frame (
                     active <= 1'b1;
                     storing <= !slot_full[write_slot];
                     udp_sum <= 26'd17;
-                    to_dev <= data == mac_expect;
-                    to_all <= data == 8'hFF;
+                    to_dev <= mac_match;
+                    to_all <= data_ff;
                     arp_ok <= 1'b1;
                     ip_ok <= 1'b1;
                     ip_sum <= 20'd0;
@@ -286,9 +268,9 @@ module eth_rx_frame (
                     end_index <= 16'hFFFF;
                 end else begin
                     // ethernet
-                    if (in_dst && data != mac_expect)
+                    if (in_dst && !mac_match)
                         to_dev <= 1'b0;
-                    if (in_dst && data != 8'hFF)
+                    if (in_dst && !data_ff)
                         to_all <= 1'b0;
                     if (in_src)
                         src_mac <= {src_mac[39:0], data};
@@ -296,15 +278,15 @@ module eth_rx_frame (
                         ethertype <= {ethertype[7:0], data};
 
                     // arp
-                    if ((at[14] || at[16] || at[20]) && data != (at[16] ? 8'h08 : 8'h00))
+                    if ((at[14] || at[17] || at[20]) && !data_00)
                         arp_ok <= 1'b0;
-                    if ((at[15] || at[21]) && data != 8'h01)
+                    if (at[16] && !data_08)
                         arp_ok <= 1'b0;
-                    if (at[17] && data != 8'h00)
+                    if ((at[15] || at[21]) && !data_01)
                         arp_ok <= 1'b0;
-                    if (at[18] && data != 8'h06)
+                    if (at[18] && !data_06)
                         arp_ok <= 1'b0;
-                    if (at[19] && data != 8'h04)
+                    if (at[19] && !data_04)
                         arp_ok <= 1'b0;
                     if (in_arp_sha)
                         arp_mac <= {arp_mac[39:0], data};
@@ -312,7 +294,7 @@ module eth_rx_frame (
                         arp_ip <= {arp_ip[23:0], data};
 
                     // the device ip at bytes 30 to 33 (ipv4) or 38 to 41 (arp)
-                    if (in_ip_target && data != ip_expect) begin
+                    if (in_ip_target && !ip_match) begin
                         if (at[30] || at[31] || at[32] || at[33])
                             ip_ok <= 1'b0;
                         else
@@ -326,15 +308,15 @@ module eth_rx_frame (
                         else
                             ip_sum <= ip_sum + {4'd0, sum_high, data};
                     end
-                    if (at[14] && data != 8'h45)
+                    if (at[14] && !data_45)
                         ip_ok <= 1'b0;
                     if (at[16] || at[17])
                         ip_length <= {ip_length[7:0], data};
-                    if (at[20] && data[5:0] != 6'd0)
+                    if (at[20] && !data_low_zero)
                         ip_ok <= 1'b0;
-                    if (at[21] && data != 8'h00)
+                    if (at[21] && !data_00)
                         ip_ok <= 1'b0;
-                    if (at[23] && data != 8'd17)
+                    if (at[23] && !data_11)
                         ip_ok <= 1'b0;
                     if (in_ip_src)
                         src_ip <= {src_ip[23:0], data};
@@ -342,9 +324,9 @@ module eth_rx_frame (
                     // udp
                     if (at[34] || at[35])
                         src_port <= {src_port[7:0], data};
-                    if (at[36] && data != REG_PORT[15:8])
+                    if (at[36] && !data_13)
                         ip_ok <= 1'b0;
-                    if (at[37] && data != REG_PORT[7:0])
+                    if (at[37] && !data_88)
                         ip_ok <= 1'b0;
                     if (at[38] || at[39])
                         udp_length <= {udp_length[7:0], data};
@@ -353,8 +335,8 @@ module eth_rx_frame (
                     if (in_udp)
                         udp_sum <= udp_sum + ((at[38] || at[39]) ? {udp_word[24:0], 1'b0} : udp_word);
                     if (at[40])
-                        udp_zero <= data == 8'd0;
-                    if (at[41] && data != 8'd0)
+                        udp_zero <= data_00;
+                    if (at[41] && !data_00)
                         udp_zero <= 1'b0;
 
                     if (at[14]) begin

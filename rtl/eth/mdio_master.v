@@ -1,6 +1,6 @@
 module mdio_master (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_root,
 
     input  wire        start,
     input  wire        read,
@@ -12,11 +12,16 @@ module mdio_master (
     output reg         no_answer,
     output reg  [15:0] read_data,
 
-    output reg         mdc,
-    output reg         mdio_out,
-    output reg         mdio_drive,
+    output reg         mdc = 1'b0,
+    output reg         mdio_out = 1'b1,
+    output reg         mdio_drive = 1'b0,
     input  wire        mdio_in
 );
+
+    // reset copies from the sys root, one for each group of registers
+    wire rst_bits;
+
+    reset_copy bits_reset (.clk(clk), .rst_in(rst_root), .rst(rst_bits));
 
     // mdc is sys divided by 64, 1.95 MHz
     localparam [5:0] LAST_PHASE = 6'd63, RISE_PHASE = 6'd31;
@@ -33,14 +38,32 @@ module mdio_master (
     reg         reading;
 
     wire [6:0] next_bit = bit_index + 1'b1;
-    wire       phase_end = phase == LAST_PHASE;
+
+    // the phase decodes are registered a cycle ahead, which holds because the phase counts by
+    // one while busy and rests at 0 otherwise.
+    reg phase_end, phase_rise;
+
+    always @(posedge clk) begin
+        phase_end <= phase == LAST_PHASE - 1'b1;
+        phase_rise <= phase == RISE_PHASE - 1'b1;
+    end
+
+    // the bit decisions are formed a cycle ahead, bit_index holds for 64 cycles
+    reg release_next, finish_next, turnaround_sample, data_sample;
+
+    always @(posedge clk) begin
+        release_next <= next_bit == IDLE_BIT || (reading && next_bit == TURNAROUND);
+        finish_next <= next_bit == IDLE_BIT + 1'b1;
+        turnaround_sample <= reading && bit_index == TURNAROUND + 1'b1;
+        data_sample <= reading && bit_index >= DATA_FIRST && bit_index < IDLE_BIT;
+    end
 
     // frame bits after the first preamble bit, msb first
     wire [62:0] frame = {31'h7FFFFFFF, 2'b01, read ? 2'b10 : 2'b01, phy_address, register_address,
                          read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (rst_bits) begin
             busy <= 1'b0;
             done <= 1'b0;
             no_answer <= 1'b0;
@@ -50,7 +73,6 @@ module mdio_master (
             mdio_drive <= 1'b0;
             phase <= 6'd0;
             bit_index <= 7'd0;
-            shift <= 63'd0;
             reading <= 1'b0;
         end else if (!busy) begin
             if (start) begin
@@ -69,11 +91,11 @@ module mdio_master (
 
             // read bits are sampled just before the rising edge, which the phy drives from
             // the previous rising edge
-            if (phase == RISE_PHASE) begin
+            if (phase_rise) begin
                 mdc <= 1'b1;
-                if (reading && bit_index == TURNAROUND + 1'b1)
+                if (turnaround_sample)
                     no_answer <= mdio_sync;
-                if (reading && bit_index >= DATA_FIRST && bit_index < IDLE_BIT)
+                if (data_sample)
                     read_data <= {read_data[14:0], mdio_sync};
             end
 
@@ -83,9 +105,9 @@ module mdio_master (
                 bit_index <= next_bit;
                 mdio_out <= shift[62];
                 shift <= {shift[61:0], 1'b1};
-                if (next_bit == IDLE_BIT || (reading && next_bit == TURNAROUND))
+                if (release_next)
                     mdio_drive <= 1'b0;
-                if (next_bit == IDLE_BIT + 1'b1) begin
+                if (finish_next) begin
                     busy <= 1'b0;
                     done <= 1'b1;
                     mdio_drive <= 1'b0;

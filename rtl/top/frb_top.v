@@ -91,7 +91,7 @@ module frb_top (
     // make their own copies, with the same two registers.
     wire sys_rst, sys_rst_cap_a, sys_rst_cap_b, sys_rst_time, sys_rst_power, sys_rst_norm,
          sys_rst_sram_t, sys_rst_sram_b, sys_rst_ring, sys_rst_engine, sys_rst_boxcar,
-         sys_rst_sifter, sys_rst_cutout, sys_rst_eth;
+         sys_rst_sifter, sys_rst_cutout;
     wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time;
 
     reset_copy u_sys_rst_top (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst));
@@ -107,7 +107,6 @@ module frb_top (
     reset_copy u_sys_rst_boxcar (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_boxcar));
     reset_copy u_sys_rst_sifter (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_sifter));
     reset_copy u_sys_rst_cutout (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cutout));
-    reset_copy u_sys_rst_eth (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_eth));
 
     reset_copy u_chan_rst_top (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst));
     reset_copy u_chan_rst_cap_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_cap_a));
@@ -653,7 +652,7 @@ module frb_top (
         .raw_block_end(raw_block_end)
     );
 
-    wire        sift_valid, cand_credit;
+    wire        sift_valid, sift_credit;
     wire [14:0] sift_d, sift_dlo, sift_dhi;
     wire [31:0] sift_t, sift_tlo, sift_thi;
     wire [2:0]  sift_wcode;
@@ -682,7 +681,7 @@ module frb_top (
         .deg_j(deg_j),
         .deg_flag(deg_flag),
         .cand_valid(sift_valid),
-        .cand_credit(cand_credit),
+        .cand_credit(sift_credit),
         .cand_d(sift_d),
         .cand_dlo(sift_dlo),
         .cand_dhi(sift_dhi),
@@ -696,34 +695,8 @@ module frb_top (
         .dropped(dropped_clusters)
     );
 
-    // the cutout reader still takes candidates with valid and ready, so a credit queue stands
-    // at its input, reset through a copy as deep as the sifter's own
-    localparam CAND = 15 + 15 + 15 + 32 + 32 + 32 + 3 + 16 + 16 + 8;
-
-    wire        released_rst, released_valid, released_ready;
-    wire [14:0] released_d, released_dlo, released_dhi;
-    wire [31:0] released_t, released_tlo, released_thi;
-    wire [2:0]  released_wcode;
-    wire [15:0] released_snr, released_count;
-    wire [7:0]  released_flags;
-
-    reset_copy u_cand_queue_rst (.clk(sys_clk), .rst_in(sys_rst_cutout), .rst(released_rst));
-
-    credit_rx #(.WIDTH(CAND), .DEPTH(4)) u_cand_queue (
-        .clk(sys_clk),
-        .rst(released_rst),
-        .in_valid(sift_valid),
-        .in_data({sift_d, sift_dlo, sift_dhi, sift_t, sift_tlo, sift_thi, sift_wcode, sift_snr,
-                  sift_count, sift_flags}),
-        .credit(cand_credit),
-        .out_valid(released_valid),
-        .out_ready(released_ready),
-        .out_data({released_d, released_dlo, released_dhi, released_t, released_tlo, released_thi,
-                   released_wcode, released_snr, released_count, released_flags})
-    );
-
     // cutouts
-    wire        cand_valid, cand_ready;
+    wire        cand_valid, cand_credit;
     wire [14:0] cand_d, cand_dlo, cand_dhi;
     wire [31:0] cand_t, cand_tlo, cand_thi;
     wire [2:0]  cand_wcode;
@@ -739,20 +712,20 @@ module frb_top (
     cutout_reader u_cutout (
         .clk(sys_clk),
         .rst(sys_rst_cutout),
-        .cand_valid(released_valid),
-        .cand_ready(released_ready),
-        .cand_d(released_d),
-        .cand_dlo(released_dlo),
-        .cand_dhi(released_dhi),
-        .cand_t(released_t),
-        .cand_tlo(released_tlo),
-        .cand_thi(released_thi),
-        .cand_wcode(released_wcode),
-        .cand_snr(released_snr),
-        .cand_count(released_count),
-        .cand_flags(released_flags),
+        .cand_valid(sift_valid),
+        .cand_credit(sift_credit),
+        .cand_d(sift_d),
+        .cand_dlo(sift_dlo),
+        .cand_dhi(sift_dhi),
+        .cand_t(sift_t),
+        .cand_tlo(sift_tlo),
+        .cand_thi(sift_thi),
+        .cand_wcode(sift_wcode),
+        .cand_snr(sift_snr),
+        .cand_count(sift_count),
+        .cand_flags(sift_flags),
         .cp_valid(cand_valid),
-        .cp_ready(cand_ready),
+        .cp_credit(cand_credit),
         .cp_num(cand_number),
         .cp_d(cand_d),
         .cp_dlo(cand_dlo),
@@ -827,13 +800,13 @@ module frb_top (
         clock_lost,
         b_sys_aligned, a_sys_aligned,
         status_present_sys,
-        spec_dropped[7:0] != 8'd0, 1'b0
+        1'b0, 1'b0
     };
 
     // ethernet, registers and packetizer
     eth_top u_eth (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst_eth),
+        .sys_rst_root(sys_rst_root),
         .eth_rx_clk(rgmii_rxc),
         .eth_rx_rst(eth_rx_rst),
         .rgmii_rxd(rgmii_rxd),
@@ -844,7 +817,8 @@ module frb_top (
         .phy_mdc(phy_mdc),
         .phy_mdio(phy_mdio),
         .cand_valid(cand_valid),
-        .cand_ready(cand_ready),
+        .cand_credit(cand_credit),
+        .cand_num(cand_number),
         .cand_d(cand_d),
         .cand_dlo(cand_dlo),
         .cand_dhi(cand_dhi),
@@ -855,7 +829,6 @@ module frb_top (
         .cand_snr(cand_snr),
         .cand_count(cand_count),
         .cand_flags(cand_flags),
-        .cand_number(),
         .time_invalid(time_invalid),
         .co_valid(co_valid),
         .co_cand(co_cand),
@@ -880,7 +853,9 @@ module frb_top (
         .lane_trim_a(lane_trim_a),
         .lane_trim_b(lane_trim_b),
         .status(status),
-        .parity_errors(t_perr_count + b_perr_count),
+        .spec_dropped(spec_dropped[7:0]),
+        .parity_errors_top(t_perr_count),
+        .parity_errors_bottom(b_perr_count),
         .dropped_clusters(dropped_clusters),
         .pps_alarms({pps_early, pps_late}),
         .time_origin(time_origin),

@@ -132,10 +132,10 @@ module tb_mdio;
 
     /* verilator lint_off PINCONNECTEMPTY */
     reg_file registers (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst_root(rst),
         .bus_en(bus_en), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rdata(bus_rdata), .bus_flags(bus_flags),
-        .health_index(4'd0), .health_data(),
+        .health_index(4'd0), .health_data(), .health_odd(), .health_valid(),
         .reset_commit(1'b0), .reset_request(), .arm(), .epoch(),
         .block_start(1'b0),
         .threshold(), .k_w(), .trial_gap(), .cutout_len(), .norm_shift(),
@@ -146,7 +146,7 @@ module tb_mdio;
         .status(32'd0), .parity_errors(32'd0), .dropped_clusters(32'd0), .pps_alarms(32'd0),
         .time_origin(64'd0), .pps_count(32'd0), .freq_cap_a(32'd0), .freq_cap_b(32'd0),
         .freq_chan(32'd0), .freq_eth_rx(32'd0),
-        .count_candidate(1'b0), .count_cutout(1'b0), .count_datagram(1'b0),
+        .count_candidate(1'b0), .count_cutout(1'b0), .datagrams(32'd0),
         .count_bad_frame(1'b0), .count_rx_dropped(1'b0), .count_bad_checksum(1'b0)
     );
 
@@ -154,7 +154,7 @@ module tb_mdio;
     tri1 mdio;
 
     mdio_master management (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst_root(rst),
         .start(mdio_start), .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
         .register_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
         .busy(mdio_busy), .done(mdio_done), .no_answer(mdio_no_answer), .read_data(mdio_read_data),
@@ -218,8 +218,10 @@ module tb_mdio;
             @(posedge clk);
             bus_en <= 1'b0;
             @(posedge clk);
+            @(posedge clk);
             #1;
             flags = bus_flags;
+            @(posedge clk);
             @(posedge clk);
             @(posedge clk);
             #1;
