@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 seeds=${*:-1}
 out=build/dedisp/ooc
 mkdir -p "$out"
-sources=$(ls rtl/dedisp/*.v | tr '\n' ' ')
+sources="$(ls rtl/dedisp/*.v | tr '\n' ' ') rtl/lib/credit_tx.v rtl/lib/pipe_copy.v rtl/lib/reset_copy.v"
 
 yosys -q -l "$out/synth.log" -p "
 read_verilog -D SYNTHESIS -I rtl/include $sources

@@ -1,5 +1,5 @@
-DEDISP_SOURCES := $(sort $(wildcard rtl/dedisp/*.v))
-DEDISP_LINT := verilator --lint-only -Wall -Irtl/include --top-module dedisp_engine
+DEDISP_SOURCES := $(sort $(wildcard rtl/dedisp/*.v)) rtl/lib/credit_tx.v rtl/lib/pipe_copy.v rtl/lib/reset_copy.v
+DEDISP_LINT := verilator --lint-only -Wall -Wno-PROCASSINIT -Irtl/include --top-module dedisp_engine
 DEDISP_SEEDS ?= 1 2 3
 
 .PHONY: lint-dedisp-run ooc-dedisp dedisp-full-run dedisp-xcheck-run
@@ -13,8 +13,9 @@ CI_TESTS += lint-dedisp
 result-lint-dedisp:
 	scripts/run_test.sh lint-dedisp $(MAKE) --no-print-directory lint-dedisp-run
 
-# the engine-unit runs never fill the output queue inside a trial, so steps are never held
-# apart there. this run drains the queue slowly enough that they are
+# the engine-unit runs never use up the credits inside a trial, so steps are never held
+# apart there. the first run takes groups slowly enough that they are, and the second grants
+# reads slowly enough that the stepper pauses for the loader queues
 DEDISP_HOLD_BUILD := $(BUILD)/dedisp/hold
 
 .PHONY: dedisp-hold-run
@@ -26,6 +27,7 @@ dedisp-hold-run: $(BUILD)/model/libfrbmodel.a
 		-LDFLAGS "$(CURDIR)/$(BUILD)/model/libfrbmodel.a -pthread" \
 		$(DEDISP_SOURCES) tb/unit/engine/tb_engine.cpp
 	$(DEDISP_HOLD_BUILD)/tb_engine --seed=4 --grant-delay=-1 --latency=-1 --ready=10
+	$(DEDISP_HOLD_BUILD)/tb_engine --seed=5 --grant-delay=20 --latency=-1 --ready=50 --blocks=2
 
 CI_TESTS += dedisp-hold
 result-dedisp-hold:
@@ -47,6 +49,6 @@ dedisp-full-run: $(BUILD)/dedisp/full/Vdedisp_engine
 # four-state check that no control output is unknown after reset, outside ci (about three minutes)
 dedisp-xcheck-run:
 	mkdir -p $(BUILD)/dedisp
-	iverilog -g2012 -DFRB_REDUCED -Irtl/include -o $(BUILD)/dedisp/xcheck.vvp -s tb_xcheck tb/dedisp_dev/tb_xcheck.v $(DEDISP_SOURCES)
+	iverilog -g2012 -DFRB_REDUCED -Irtl/include -o $(BUILD)/dedisp/xcheck.vvp -s tb_xcheck tb/dedisp_dev/tb_xcheck.v $(DEDISP_SOURCES) rtl/lib/credit_rx.v
 	vvp -n $(BUILD)/dedisp/xcheck.vvp | tee $(BUILD)/dedisp/xcheck.log
 	grep -q '^PASS' $(BUILD)/dedisp/xcheck.log

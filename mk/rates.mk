@@ -2,7 +2,8 @@
 RATES_BUILD := $(BUILD)/rates
 RATES_VERILATOR := verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Irtl/include -CFLAGS -O2
 
-RATES_BACK_RTL := $(sort $(wildcard rtl/dedisp/*.v)) rtl/sram/sram_io.v rtl/sram/sram_ctrl.v \
+RATES_BACK_RTL := $(sort $(wildcard rtl/dedisp/*.v)) rtl/lib/credit_tx.v rtl/lib/credit_rx.v \
+	rtl/lib/reset_copy.v rtl/lib/pipe_copy.v rtl/sram/sram_io.v rtl/sram/sram_ctrl.v \
 	rtl/sram/ring_writer.v rtl/sram/cutout_reader.v rtl/lib/ram_sdp.v $(sort $(wildcard rtl/eth/*.v)) \
 	rtl/lib/sync_bit.v rtl/io/ecp5_models.v
 RATES_BACK := $(RATES_BUILD)/back/Vback_rates

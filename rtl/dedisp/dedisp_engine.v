@@ -1,7 +1,8 @@
 `include "frb_config.vh"
 
 module dedisp_engine #(
-    parameter DELAY_TABLE = "gen/tables/delay_table.hex"
+    parameter DELAY_TABLE = "gen/tables/delay_table.hex",
+    parameter CREDITS = 16
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -31,16 +32,17 @@ module dedisp_engine #(
     input  wire        ring_any,
     input  wire [31:0] valid_from,
 
-    output reg         g_valid,
-    input  wire        g_ready,
-    output reg  [63:0] g_sum,
-    output reg  [31:0] g_t,
-    output reg  [14:0] g_d,
-    output reg  [14:0] g_dmax,
-    output reg  [31:0] g_t0,
-    output reg         g_first,
-    output reg         g_last,
-    output reg         g_block_last,
+    output wire        g_valid,
+    input  wire        g_credit,
+    output wire [63:0] g_sum,
+    output wire [31:0] g_t,
+    output wire [14:0] g_d,
+    output wire [14:0] g_dmax,
+    output wire [31:0] g_t0,
+    output wire        g_first,
+    output wire        g_last,
+    output wire        g_block_last,
+    output reg         block_start,
 
     output reg  [31:0] parity_count,
     output reg  [31:0] stall_count,
@@ -54,12 +56,23 @@ module dedisp_engine #(
     localparam [7:0] GROUPS = GROUP_COUNT[7:0];
     localparam RW     = `FRB_RING_LOG2 - 2;
     localparam EBRS   = 86;
+    localparam RBITS  = $clog2(CREDITS + 1);
     localparam HALF   = 43;
 
     // issue register to funnel output through two fanout registers, then the tree levels
     localparam STAGE_LAT = 7;
     localparam TREE_LAT  = 7;
     localparam LAT       = STAGE_LAT + TREE_LAT;
+
+    // local reset copies, one per block of control state
+    wire rst_sequencer, rst_counters, rst_stepper, rst_top, rst_bottom, rst_output;
+
+    reset_copy reset_sequencer (.clk(clk), .rst_in(rst), .rst(rst_sequencer));
+    reset_copy reset_counters (.clk(clk), .rst_in(rst), .rst(rst_counters));
+    reset_copy reset_stepper (.clk(clk), .rst_in(rst), .rst(rst_stepper));
+    reset_copy reset_top (.clk(clk), .rst_in(rst), .rst(rst_top));
+    reset_copy reset_bottom (.clk(clk), .rst_in(rst), .rst(rst_bottom));
+    reset_copy reset_output (.clk(clk), .rst_in(rst), .rst(rst_output));
 
     assign top_we = 1'b0;
     assign top_wdata = 32'd0;
@@ -88,7 +101,7 @@ module dedisp_engine #(
     reg  [31:0] written;
 
     always @(posedge clk) begin
-        ring_seen <= ring_any && !rst;
+        ring_seen <= ring_any && !rst_sequencer;
         written <= ring_written;
         from_aligned <= (valid_from + 32'd3) & ~32'd3;
         t0_last <= t0_step - 32'd1;
@@ -103,7 +116,7 @@ module dedisp_engine #(
     reg [5:0] refill_ebr;
     reg [1:0] refill_phase;
 
-    wire       top_space, bot_space, top_idle, bot_idle;
+    wire       top_space, bot_space, top_idle, bot_idle, top_room, bot_room;
     wire       refill_push = refill_run && top_space && bot_space;
     wire       refill_last = refill_word == GROUPS - 8'd1 && refill_chan == 7'd127;
     reg        refill_stopped;
@@ -129,19 +142,19 @@ module dedisp_engine #(
     reg  [14:0] trial;
     reg  [31:0] t_next;
     reg  [14:0] dmax;
-    reg  [4:0]  reserved;
+    reg  [RBITS-1:0] reserved;
 
     wire        stepper_busy;
     wire [14:0] stepper_dmax;
     // room looks at the reservations of the cycle before, which is safe because no group
-    // is reserved in the cycle before a step, and it leaves one queue entry unused
+    // is reserved in the cycle before a step
     reg         first_step, last_step, last_trial, trial_ready, room;
+    reg         credit_back;
 
     wire        go = state == S_RUN && (phase != 2'd0 || (first_step ? trial_ready : room));
     wire        block_end = last_step && last_trial;
-    wire        consumed = g_valid && g_ready;
     wire        reserve = go && phase == 2'd0 && !first_step;
-    wire [4:0]  reserved_next = reserved + {4'd0, reserve} - {4'd0, consumed};
+    wire        waiting = state == S_RUN && phase == 2'd0 && !first_step && !room;
 
     reg         seq_issue, seq_load;
     reg  [1:0]  seq_phase;
@@ -157,38 +170,34 @@ module dedisp_engine #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_sequencer) begin
             state <= S_START;
             refill_run <= 1'b0;
             refill_stopped <= 1'b0;
             seq_issue <= 1'b0;
             seq_load <= 1'b0;
             stepper_start <= 1'b0;
-            reserved <= 5'd0;
+            reserved <= {RBITS{1'b0}};
+            credit_back <= 1'b0;
             room <= 1'b1;
             trial_ready <= 1'b0;
             tag_wp <= 4'd0;
             settle <= 2'd0;
-            stall_count <= 32'd0;
-            hold_count <= 32'd0;
         end else begin
             stepper_start <= 1'b0;
             refill_stopped <= !refill_run;
             seq_issue <= go;
             seq_load <= go && first_step;
             seq_phase <= phase;
-            reserved <= reserved_next;
-            room <= reserved < 5'd15;
+            credit_back <= g_credit;
+            reserved <= reserved + {{(RBITS - 1){1'b0}}, reserve} -
+                        {{(RBITS - 1){1'b0}}, credit_back};
+            room <= reserved < CREDITS[RBITS-1:0];
             tag_wp <= tag_wp + {3'd0, reserve};
 
             // a trial starts only after its stepping pass and every fetch of that pass
             trial_ready <= !stepper_busy && top_idle && bot_idle;
 
-            if (state == S_REFILL ||
-                (state == S_RUN && phase == 2'd0 && first_step && !trial_ready))
-                stall_count <= stall_count + 32'd1;
-            if (state == S_RUN && phase == 2'd0 && !first_step && !room)
-                hold_count <= hold_count + 32'd1;
 
             if (settle != 2'd0)
                 settle <= settle - 2'd1;
@@ -281,6 +290,20 @@ module dedisp_engine #(
         end
     end
 
+    // status counters
+    always @(posedge clk) begin
+        if (rst_counters) begin
+            stall_count <= 32'd0;
+            hold_count <= 32'd0;
+        end else begin
+            if (state == S_REFILL ||
+                (state == S_RUN && phase == 2'd0 && first_step && !trial_ready))
+                stall_count <= stall_count + 32'd1;
+            if (waiting)
+                hold_count <= hold_count + 32'd1;
+        end
+    end
+
     // delay stepping
     wire        chain_shift;
     wire [11:0] chain_data;
@@ -290,8 +313,9 @@ module dedisp_engine #(
     wire [14:0] fetch_dest;
 
     dedisp_stepper #(.DELAY_TABLE(DELAY_TABLE), .RW(RW)) stepper (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_stepper),
         .start(stepper_start), .init(stepper_init), .base(base), .busy(stepper_busy),
+        .hold(!(top_room && bot_room)),
         .chain_shift(chain_shift), .chain_data(chain_data),
         .fetch_valid(fetch_valid), .fetch_bottom(fetch_bottom),
         .fetch_addr(fetch_addr), .fetch_dest(fetch_dest),
@@ -315,11 +339,11 @@ module dedisp_engine #(
     wire [2:0]      top_bad, bot_bad;
 
     dedisp_loader top_loader (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_top),
         .push(refill_push || (fetch_valid && !fetch_bottom)),
         .push_addr(refill_run ? refill_addr : fetch_addr),
         .push_dest(refill_run ? refill_dest : fetch_dest),
-        .space(top_space), .idle(top_idle),
+        .space(top_space), .room(top_room), .idle(top_idle),
         .req(top_req), .gnt(top_gnt), .addr(top_addr),
         .rvalid(top_rvalid), .rdata(top_rdata), .rperr(top_rperr),
         .wr_valid(top_wr_valid), .wr_ebr(top_wr_ebr), .wr_addr(top_wr_addr),
@@ -327,11 +351,11 @@ module dedisp_engine #(
     );
 
     dedisp_loader bot_loader (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_bottom),
         .push(refill_push || (fetch_valid && fetch_bottom)),
         .push_addr(refill_run ? refill_addr : fetch_addr),
         .push_dest(refill_run ? refill_dest : fetch_dest),
-        .space(bot_space), .idle(bot_idle),
+        .space(bot_space), .room(bot_room), .idle(bot_idle),
         .req(bot_req), .gnt(bot_gnt), .addr(bot_addr),
         .rvalid(bot_rvalid), .rdata(bot_rdata), .rperr(bot_rperr),
         .wr_valid(bot_wr_valid), .wr_ebr(bot_wr_ebr), .wr_addr(bot_wr_addr),
@@ -339,7 +363,7 @@ module dedisp_engine #(
     );
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_output)
             parity_count <= 32'd0;
         else
             parity_count <= parity_count + {29'd0, top_bad} + {29'd0, bot_bad};
@@ -431,33 +455,38 @@ module dedisp_engine #(
         end
     endgenerate
 
-    // issue controls delayed to the tree outputs
-    reg [LAT*4-1:0] ctl_line;
-    wire            ctl_valid = ctl_line[LAT*4-1];
-    wire            ctl_prime = ctl_line[LAT*4-2];
-    wire [1:0]      ctl_phase = ctl_line[LAT*4-3 -: 2];
+    // issue controls delayed to the tree outputs, only the valid bits are reset
+    reg [LAT-1:0]   ctl_valid_line;
+    reg [LAT*3-1:0] ctl_line;
+    wire            ctl_valid = ctl_valid_line[LAT-1];
+    wire            ctl_prime = ctl_line[LAT*3-1];
+    wire [1:0]      ctl_phase = ctl_line[LAT*3-2 -: 2];
 
     always @(posedge clk) begin
-        if (rst)
-            ctl_line <= {(LAT*4){1'b0}};
+        ctl_line <= {ctl_line[LAT*3-4:0], seq_load, seq_phase};
+        if (rst_output)
+            ctl_valid_line <= {LAT{1'b0}};
         else
-            ctl_line <= {ctl_line[LAT*4-5:0], seq_issue, seq_load, seq_phase};
+            ctl_valid_line <= {ctl_valid_line[LAT-2:0], seq_issue};
     end
 
-    // phase accumulator and output queue
+    // phase accumulator, with a copy of the phase-0 flag for each sum
     reg  [63:0] acc;
-    reg  [63:0] sum_mem [0:15];
-    reg  [3:0]  sum_wp;
     wire [63:0] group_sum;
+    wire [3:0]  acc_start;
     wire        produce = ctl_valid && !ctl_prime && ctl_phase == 2'd2;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_acc
+            pipe_copy start_copy (
+                .clk(clk), .d(ctl_line[LAT*3-5 -: 2] == 2'd0), .q(acc_start[i])
+            );
+
             assign group_sum[i*16 +: 16] = acc[i*16 +: 16] + {1'b0, tree_sum[i*15 +: 15]};
 
             always @(posedge clk)
-                acc[i*16 +: 16] <= (ctl_phase == 2'd0) ? {1'b0, tree_sum[i*15 +: 15]} :
-                                                          group_sum[i*16 +: 16];
+                acc[i*16 +: 16] <= acc_start[i] ? {1'b0, tree_sum[i*15 +: 15]} :
+                                                  group_sum[i*16 +: 16];
         end
     endgenerate
 
@@ -467,42 +496,44 @@ module dedisp_engine #(
     reg [63:0] produced_sum;
 
     always @(posedge clk) begin
-        produced <= produce && !rst;
+        produced <= produce && !rst_output;
         produced_sum <= group_sum;
-        if (produced)
-            sum_mem[sum_wp] <= produced_sum;
     end
 
-    // groups written to the queue and not yet loaded into the output registers
-    reg  [3:0]  rd_ptr;
-    reg  [4:0]  pending;
-    reg         pending_any;
-    wire        load = pending_any && (!g_valid || g_ready);
-    wire [4:0]  pending_next = pending + {4'd0, produced} - {4'd0, load};
-    wire [96:0] tag_head = tag_mem[rd_ptr];
+    // credit source of the g stream. a group is issued only with a credit reserved for it,
+    // so the source never refuses one
+    reg  [3:0]   tag_rp;
+    wire [96:0]  tag_head = tag_mem[tag_rp];
+    wire         head_first = tag_head[2];
+    wire [14:0]  head_trial = tag_head[64:50];
+    wire         out_ready;
+    wire [160:0] out_data;
+
+    credit_tx #(.WIDTH(161), .CREDITS(CREDITS)) output_credits (
+        .clk(clk), .rst(rst_output),
+        .in_valid(produced), .in_ready(out_ready), .in_data({produced_sum, tag_head}),
+        .out_valid(g_valid), .out_data(out_data), .credit(g_credit)
+    );
+
+    assign {g_sum, g_t, g_d, g_dmax, g_t0, g_first, g_last, g_block_last} = out_data;
 
     always @(posedge clk) begin
-        if (rst) begin
-            sum_wp <= 4'd0;
-            rd_ptr <= 4'd0;
-            pending <= 5'd0;
-            pending_any <= 1'b0;
-            g_valid <= 1'b0;
+        if (rst_output) begin
+            tag_rp <= 4'd0;
+            block_start <= 1'b0;
         end else begin
-            sum_wp <= sum_wp + {3'd0, produced};
-            rd_ptr <= rd_ptr + {3'd0, load};
-            pending <= pending_next;
-            pending_any <= pending_next != 5'd0;
-            if (!g_valid || g_ready)
-                g_valid <= pending_any;
+            tag_rp <= tag_rp + {3'd0, produced};
+            block_start <= produced && head_first && head_trial == 15'd0;
         end
     end
 
+`ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (load) begin
-            g_sum <= sum_mem[rd_ptr];
-            {g_t, g_d, g_dmax, g_t0, g_first, g_last, g_block_last} <= tag_head;
+        if (produced && !out_ready) begin
+            $error("%m: group produced without a credit");
+            $stop;
         end
     end
+`endif
 
 endmodule

@@ -6,6 +6,7 @@ module dedisp_loader (
     input  wire [19:0]     push_addr,
     input  wire [14:0]     push_dest,
     output wire            space,
+    output reg             room,
     output wire            idle,
 
     output reg             req,
@@ -22,12 +23,12 @@ module dedisp_loader (
     output reg  [2:0]      bad_bytes
 );
 
-    // request queue, deep enough for every channel of one device, kept in LUT RAM so
-    // that its read stays next to the pacing logic
+    // request queue in LUT RAM, so that its read stays next to the pacing logic. the
+    // stepper pauses while room is low, so a pass never overflows it
     (* ram_style = "distributed" *)
-    reg  [34:0] queue [0:127];
-    reg  [6:0]  queue_wp, queue_rp;
-    reg  [7:0]  queue_count;
+    reg  [34:0] queue [0:63];
+    reg  [5:0]  queue_wp, queue_rp;
+    reg  [6:0]  queue_count;
     wire [34:0] head = queue[queue_rp];
 
     // pushes are registered once, so space leaves room for the one in flight
@@ -65,14 +66,14 @@ module dedisp_loader (
     wire        launch = slot_free && queue_any && credit_ok && inflight_ok;
     wire        grow = pushed && !launch;
     wire        shrink = !pushed && launch;
-    wire [7:0]  queue_count_next = grow ? queue_count + 8'd1 :
-                                   shrink ? queue_count - 8'd1 : queue_count;
+    wire [6:0]  queue_count_next = grow ? queue_count + 7'd1 :
+                                   shrink ? queue_count - 7'd1 : queue_count;
 
     // the flags of the next cycle are chosen from compares of the present counts, so the
     // grant only drives a multiplexer
-    wire        any_next = grow || (shrink ? queue_count != 8'd1 : queue_count != 8'd0);
-    wire        space_next = grow ? queue_count < 8'd126 :
-                             shrink ? queue_count < 8'd128 : queue_count < 8'd127;
+    wire        any_next = grow || (shrink ? queue_count != 7'd1 : queue_count != 7'd0);
+    wire        space_next = grow ? queue_count < 7'd62 :
+                             shrink ? queue_count < 7'd64 : queue_count < 7'd63;
     wire        inflight_ok_next = granted && !rvalid ? inflight < 5'd14 :
                                    !granted && rvalid ? inflight != 5'd16 : inflight < 5'd15;
 
@@ -94,11 +95,12 @@ module dedisp_loader (
     always @(posedge clk) begin
         if (rst) begin
             pushed <= 1'b0;
-            queue_wp <= 7'd0;
-            queue_rp <= 7'd0;
-            queue_count <= 8'd0;
+            queue_wp <= 6'd0;
+            queue_rp <= 6'd0;
+            queue_count <= 7'd0;
             queue_any <= 1'b0;
             space_q <= 1'b1;
+            room <= 1'b1;
             credit <= 4'd0;
             credit_high <= 1'b0;
             inflight_ok <= 1'b1;
@@ -109,12 +111,13 @@ module dedisp_loader (
         end else begin
             pushed <= push;
             if (pushed)
-                queue_wp <= queue_wp + 7'd1;
+                queue_wp <= queue_wp + 6'd1;
             if (launch)
-                queue_rp <= queue_rp + 7'd1;
+                queue_rp <= queue_rp + 6'd1;
             queue_count <= queue_count_next;
             queue_any <= any_next;
             space_q <= space_next;
+            room <= queue_count < 7'd40;
             credit <= credit_next;
             credit_high <= !granted || credit == 4'd9;
             dest_wp <= dest_wp + {3'd0, granted};
@@ -150,7 +153,16 @@ module dedisp_loader (
                      {2'd0, returned_perr[2]} + {2'd0, returned_perr[3]};
     end
 
-    assign idle = !pushed && queue_count == 8'd0 && !req && inflight == 5'd0 &&
+    assign idle = !pushed && queue_count == 7'd0 && !req && inflight == 5'd0 &&
                   !returned && !wr_valid;
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && pushed && !launch && queue_count == 7'd64) begin
+            $error("%m: request queue overflow");
+            $stop;
+        end
+    end
+`endif
 
 endmodule

@@ -9,6 +9,7 @@ module dedisp_stepper #(
     input  wire          init,
     input  wire [15:0]   base,
     output reg           busy,
+    input  wire          hold,
 
     output reg           chain_shift,
     output reg  [11:0]   chain_data,
@@ -21,11 +22,13 @@ module dedisp_stepper #(
     output reg  [14:0]   dmax
 );
 
-    // pass counters, n walks the chain from its far end
+    // pass counters, n walks the chain from its far end. a pass pauses while a loader
+    // queue is short of room
     reg       run, init_pass;
     reg [8:0] n;
     reg [1:0] phase;
     reg [5:0] ebr;
+    wire      advance = run && !hold;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -36,7 +39,7 @@ module dedisp_stepper #(
             n <= 9'd0;
             phase <= 2'd0;
             ebr <= 6'd0;
-        end else if (run) begin
+        end else if (advance) begin
             n <= n + 9'd1;
             phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
             if (n == 9'd128)
@@ -75,7 +78,7 @@ module dedisp_stepper #(
     reg [5:0] ebr0;
 
     always @(posedge clk) begin
-        v0 <= run && !rst;
+        v0 <= advance && !rst;
         last0 <= (n == 9'd257);
         n0 <= n;
         bottom0 <= bottom;

@@ -555,14 +555,16 @@ module frb_top (
     wire        deg_flag = norm_degraded;
 
     // de-dispersion
-    wire        g_valid, g_ready;
+    localparam G_QUEUE = 16;
+
+    wire        g_valid, g_credit, block_start;
     wire [63:0] g_sum;
     wire [31:0] g_t, g_t0;
     wire [14:0] g_d, g_dmax;
     wire        g_first, g_last, g_block_last;
     wire [31:0] engine_parity, engine_stalls, engine_holds;
 
-    dedisp_engine u_engine (
+    dedisp_engine #(.CREDITS(G_QUEUE)) u_engine (
         .clk(sys_clk),
         .rst(sys_rst_engine),
         .enable(1'b1),
@@ -576,7 +578,7 @@ module frb_top (
         .ring_any(ring_any),
         .valid_from(valid_from),
         .g_valid(g_valid),
-        .g_ready(g_ready),
+        .g_credit(g_credit),
         .g_sum(g_sum),
         .g_t(g_t),
         .g_d(g_d),
@@ -585,12 +587,11 @@ module frb_top (
         .g_first(g_first),
         .g_last(g_last),
         .g_block_last(g_block_last),
+        .block_start(block_start),
         .parity_count(engine_parity),
         .stall_count(engine_stalls),
         .hold_count(engine_holds)
     );
-
-    wire block_start = g_valid & g_ready & g_first & (g_d == 15'd0);
 
     // boxcars, s/n and sifting
     wire         raw_valid, raw_ready;
@@ -605,7 +606,7 @@ module frb_top (
         .clk(sys_clk),
         .rst(sys_rst_boxcar),
         .g_valid(g_valid),
-        .g_ready(g_ready),
+        .g_credit(g_credit),
         .g_sum(g_sum),
         .g_t(g_t),
         .g_d(g_d),

@@ -53,6 +53,12 @@ int main(int argc, char** argv) {
     long groups_seen = 0;
     long first_trial_cycle = -1, last_trial_cycle = -1, last_trial = -1;
 
+    // the boxcar unit's credit queue: an input register, 16 entries, one credit per pop
+    const int queue_depth = 16;
+    int level = 0;
+    bool arriving = false, credit = false;
+    dut->g_credit = 0;
+
     for (long cycle = 0; cycle < 20000000L; ++cycle) {
         if (cycle == 10) dut->rst = 0;
         dut->clk = 0;
@@ -82,10 +88,16 @@ int main(int argc, char** argv) {
         dut->bot_rdata = rdata[1];
         dut->top_rperr = rperr[0];
         dut->bot_rperr = rperr[1];
-        dut->g_ready = (random() % 8) != 0;
+        dut->g_credit = credit;
         dut->eval();
 
-        if (dut->g_valid && dut->g_ready) {
+        bool pop = level > 0 && (random() % 8) != 0;
+        level += (arriving ? 1 : 0) - (pop ? 1 : 0);
+        if (level > queue_depth && ++errors <= 20) std::printf("group sent without a credit\n");
+        arriving = dut->g_valid;
+        credit = pop;
+
+        if (dut->g_valid) {
             int d = dut->g_d;
             if (d != checked_trial) {
                 if (d == 1) first_trial_cycle = cycle;
@@ -118,8 +130,8 @@ int main(int argc, char** argv) {
                 dut->hold_count);
     bool done = groups_seen == static_cast<long>(trials) * groups;
 
-    // trials start 483 clocks apart at full size. the output queue and g_ready move a single
-    // group by a few clocks, but not the average
+    // trials start 483 clocks apart at full size. the sink's pace moves a single group by a
+    // few clocks, but not the average
     const long trial_clocks = 3L * (groups + 1);
     if (last_trial > 1) {
         long span = last_trial_cycle - first_trial_cycle;

@@ -17,7 +17,8 @@ module tb_xcheck;
     wire [63:0] g_sum;
     wire [31:0] g_t, g_t0, parity_count, stall_count, hold_count;
     wire [14:0] g_d, g_dmax;
-    reg         g_ready = 1'b1;
+    wire        g_credit, block_start, sink_valid;
+    reg         sink_ready = 1'b1;
 
     dedisp_engine dut (
         .clk(clk), .rst(rst), .enable(1'b1),
@@ -28,10 +29,16 @@ module tb_xcheck;
         .bot_wdata(bot_wdata), .bot_be(bot_be), .bot_rvalid(bot_pending[2]),
         .bot_rdata(32'h40404040), .bot_rperr(4'b0010),
         .ring_written(ring_written), .ring_any(ring_any), .valid_from(32'd100),
-        .g_valid(g_valid), .g_ready(g_ready), .g_sum(g_sum), .g_t(g_t), .g_d(g_d),
+        .g_valid(g_valid), .g_credit(g_credit), .g_sum(g_sum), .g_t(g_t), .g_d(g_d),
         .g_dmax(g_dmax), .g_t0(g_t0), .g_first(g_first), .g_last(g_last),
-        .g_block_last(g_block_last),
+        .g_block_last(g_block_last), .block_start(block_start),
         .parity_count(parity_count), .stall_count(stall_count), .hold_count(hold_count)
+    );
+
+    // the boxcar unit's end of the g stream, taking four groups in five cycles
+    credit_rx #(.WIDTH(1), .DEPTH(16)) sink (
+        .clk(clk), .rst(rst), .in_valid(g_valid), .in_data(1'b0), .credit(g_credit),
+        .out_valid(sink_valid), .out_ready(sink_ready), .out_data()
     );
 
     // reads return three cycles after the grant
@@ -52,10 +59,11 @@ module tb_xcheck;
             ring_any <= 1'b1;
         if (cycle >= 200 && cycle % 40 == 0)
             ring_written <= ring_written + 32'd1;
-        g_ready <= (cycle % 5) != 0;
+        sink_ready <= (cycle % 5) != 0;
 
         if (cycle > 21) begin
-            if ((^{top_req, bot_req, top_we, bot_we, g_valid, parity_count, stall_count, hold_count}) === 1'bx) begin
+            if ((^{top_req, bot_req, top_we, bot_we, g_valid, block_start, parity_count, stall_count,
+                   hold_count}) === 1'bx) begin
                 errors = errors + 1;
                 if (errors < 5)
                     $display("cycle %0d: unknown control output", cycle);
@@ -70,7 +78,7 @@ module tb_xcheck;
                     $display("cycle %0d: unknown trial sum d %0d t %0d", cycle, g_d, g_t);
             end
         end
-        if (g_valid && g_ready)
+        if (g_valid)
             groups <= groups + 1;
 
         if (cycle == 30000) begin

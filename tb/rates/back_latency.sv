@@ -154,7 +154,7 @@ module back_latency;
 
     // engine on client 1
     reg         engine_enable = 1'b0;
-    wire        g_valid, g_ready;
+    wire        g_valid, g_credit, block_start;
     wire [63:0] g_sum;
     wire [31:0] g_t, g_t0;
     wire [14:0] g_d, g_dmax;
@@ -170,12 +170,11 @@ module back_latency;
         .bot_wdata(c_wdata[1][1]), .bot_be(c_be[1][1]), .bot_rvalid(c_rvalid[1][1]),
         .bot_rdata(c_rdata[1][1]), .bot_rperr(c_rperr[1][1]),
         .ring_written(ring_written), .ring_any(ring_any), .valid_from(valid_from),
-        .g_valid(g_valid), .g_ready(g_ready), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
+        .g_valid(g_valid), .g_credit(g_credit), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
         .g_t0(g_t0), .g_first(g_first), .g_last(g_last), .g_block_last(g_block_last),
-        .parity_count(engine_parity), .stall_count(engine_stalls), .hold_count(engine_holds)
+        .block_start(block_start), .parity_count(engine_parity), .stall_count(engine_stalls),
+        .hold_count(engine_holds)
     );
-
-    wire block_start = g_valid & g_ready & g_first & (g_d == 15'd0);
 
     // boxcars and sifting with the registers at their reset values
     wire [15:0]  threshold;
@@ -193,7 +192,7 @@ module back_latency;
 
     boxcar_snr boxcar (
         .clk(clk), .rst(rst),
-        .g_valid(g_valid), .g_ready(g_ready), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
+        .g_valid(g_valid), .g_credit(g_credit), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
         .g_t0(g_t0), .g_first(g_first), .g_last(g_last), .g_block_last(g_block_last),
         .valid_from(valid_from), .threshold(threshold), .k_width(k_w),
         .raw_valid(raw_valid), .raw_ready(raw_ready), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
@@ -414,9 +413,9 @@ module back_latency;
     longint block_end_cycle [$];
 
     always @(posedge clk) begin
-        if (!rst && g_valid && g_ready && g_first && g_d == 15'd0 && g_t == g_t0 - WARM)
+        if (!rst && g_valid && g_first && g_d == 15'd0 && g_t == g_t0 - WARM)
             block_start_cycle.push_back(cycle);
-        if (!rst && g_valid && g_ready && g_last && g_block_last)
+        if (!rst && g_valid && g_last && g_block_last)
             block_end_cycle.push_back(cycle);
     end
 

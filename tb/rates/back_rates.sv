@@ -144,7 +144,7 @@ module back_rates;
     endfunction
 
     // engine on client 1, ring status fixed so that the block from T0 is ready
-    wire        g_valid;
+    wire        g_valid, g_credit;
     wire [63:0] g_sum;
     wire [31:0] g_t, g_t0;
     wire [14:0] g_d, g_dmax;
@@ -160,9 +160,16 @@ module back_rates;
         .bot_wdata(c_wdata[1][1]), .bot_be(c_be[1][1]), .bot_rvalid(c_rvalid[1][1]),
         .bot_rdata(c_rdata[1][1]), .bot_rperr(c_rperr[1][1]),
         .ring_written(T0 + TBLOCK - 1), .ring_any(1'b1), .valid_from(T0),
-        .g_valid(g_valid), .g_ready(1'b1), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
+        .g_valid(g_valid), .g_credit(g_credit), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
         .g_t0(g_t0), .g_first(g_first), .g_last(g_last), .g_block_last(g_block_last),
-        .parity_count(engine_parity), .stall_count(engine_stalls), .hold_count(engine_holds)
+        .block_start(), .parity_count(engine_parity), .stall_count(engine_stalls),
+        .hold_count(engine_holds)
+    );
+
+    // a sink that takes every group at once
+    credit_rx #(.WIDTH(1), .DEPTH(16)) g_sink (
+        .clk(clk), .rst(rst), .in_valid(g_valid), .in_data(1'b0), .credit(g_credit),
+        .out_valid(), .out_ready(1'b1), .out_data()
     );
 
     // ring writer on client 0, fed with one spectrum per sample period beyond the block

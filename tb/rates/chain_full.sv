@@ -337,7 +337,7 @@ module chain_full;
     block_record blocks [$];
 
     always @(posedge sys_clk) begin
-        if (dut.u_engine.g_valid && dut.u_engine.g_ready && dut.u_engine.g_first && dut.u_engine.g_d == 15'd0 &&
+        if (dut.u_engine.g_valid && dut.u_engine.g_first && dut.u_engine.g_d == 15'd0 &&
             dut.u_engine.g_t == dut.u_engine.g_t0 - WARM) begin
             block_record record;
             record.t0 = longint'(dut.u_engine.g_t0);
@@ -345,7 +345,7 @@ module chain_full;
             record.end_ps = -1.0;
             blocks.push_back(record);
         end
-        if (dut.u_engine.g_valid && dut.u_engine.g_ready && dut.u_engine.g_last && dut.u_engine.g_block_last &&
+        if (dut.u_engine.g_valid && dut.u_engine.g_last && dut.u_engine.g_block_last &&
             blocks.size() != 0)
             blocks[blocks.size() - 1].end_ps = now_ps();
     end

@@ -436,7 +436,7 @@ module tb_top;
             sum_open = 1'b0;
         end
         sys_rst_seen <= dut.sys_rst;
-        if (dut.u_engine.g_valid && dut.u_engine.g_ready && keep_trial.exists(int'(dut.u_engine.g_d))) begin
+        if (dut.u_engine.g_valid && keep_trial.exists(int'(dut.u_engine.g_d))) begin
             if (dut.u_engine.g_first) begin
                 sum_line = $sformatf("%0d %0d", dut.u_engine.g_t0, dut.u_engine.g_d);
                 sum_open = 1'b1;
@@ -451,8 +451,9 @@ module tb_top;
         end
     end
 
-    // groups held back by the boxcar unit, counted apart when the sifter held the boxcar
-    // unit's output within the last 32 cycles, and the largest gap inside a trial without holds
+    // cycles the engine waited for a credit of the boxcar unit, counted apart when the sifter
+    // held the boxcar unit's output within the last 32 cycles, and the largest gap inside a
+    // trial without waits
     longint group_holds = 0, sifter_holds = 0, group_gap = 0, since_group = 0, since_sifter = 1000;
     bit     in_trial = 1'b0, held = 1'b0;
 
@@ -460,14 +461,14 @@ module tb_top;
         since_sifter++;
         if (dut.u_boxcar.raw_valid && !dut.u_boxcar.raw_ready)
             since_sifter = 0;
-        if (dut.u_engine.g_valid && !dut.u_engine.g_ready) begin
+        if (dut.u_engine.waiting) begin
             held = 1'b1;
             if (since_sifter <= 32)
                 sifter_holds++;
             else
                 group_holds++;
         end
-        if (dut.u_engine.g_valid && dut.u_engine.g_ready) begin
+        if (dut.u_engine.g_valid) begin
             if (in_trial && !held && !dut.u_engine.g_first && since_group > group_gap)
                 group_gap = since_group;
             in_trial = !dut.u_engine.g_last;

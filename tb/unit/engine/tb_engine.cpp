@@ -44,6 +44,18 @@ struct Read {
     long due;
 };
 
+// a group on the g stream, as the boxcar unit's credit queue holds it
+struct Group {
+    uint64_t sum;
+    uint32_t t, d, dmax, t0;
+    bool first, last, block_last;
+    bool ring_ready;
+    long sent;
+};
+
+// depth of the boxcar unit's queue, and the engine's credits
+const size_t kQueue = 16;
+
 // client port 1 of one SRAM controller
 struct Port {
     int device = 0;
@@ -131,15 +143,15 @@ int main(int argc, char** argv) {
          trial_first_cycle = 0;
     bool stall_free = options.ready_percent == 100;
 
-    // held group for the stability check
-    bool held = false;
-    uint64_t held_sum = 0;
-    uint32_t held_t = 0, held_d = 0;
+    // sink of the g stream: an input register, a queue, and one registered credit per pop
+    bool sink_valid = false, sink_credit = false;
+    Group sink_group{};
+    std::deque<Group> queue;
 
     dut->clk = 0;
     dut->rst = 1;
     dut->enable = 1;
-    dut->g_ready = 0;
+    dut->g_credit = 0;
     dut->ring_any = 0;
     dut->ring_written = 0;
     dut->valid_from = 0;
@@ -224,27 +236,40 @@ int main(int argc, char** argv) {
         dut->top_rperr = rperr[0];
         dut->bot_rperr = rperr[1];
 
-        dut->g_ready = chance(options.ready_percent / 100.0);
+        dut->g_credit = sink_credit;
         dut->eval();
 
-        // trial sum output
-        if (dut->g_valid) {
-            uint32_t t0 = dut->g_t0, t = dut->g_t, d = dut->g_d;
-            uint64_t value = dut->g_sum;
-            if (held && (value != held_sum || t != held_t || d != held_d))
-                fail(cycle, "group changed while waiting for g_ready");
-            held = !dut->g_ready;
-            held_sum = value, held_t = t, held_d = d;
-        } else if (held) {
-            fail(cycle, "g_valid dropped before g_ready");
-            held = false;
+        // the group on the wire enters the sink's input register at this edge
+        Group sent{};
+        bool sending = dut->g_valid;
+        if (sending) {
+            if (dut->rst) fail(cycle, "group sent during reset");
+            sent.sum = dut->g_sum;
+            sent.t = dut->g_t, sent.d = dut->g_d, sent.dmax = dut->g_dmax, sent.t0 = dut->g_t0;
+            sent.first = dut->g_first, sent.last = dut->g_last, sent.block_last = dut->g_block_last;
+            sent.ring_ready = ring.any() && !index_before(ring.written(), sent.t0 + kTblock - 1);
+            sent.sent = cycle;
         }
 
-        if (dut->g_valid && dut->g_ready) {
-            uint32_t t0 = dut->g_t0, t = dut->g_t, d = dut->g_d;
+        bool pop = !queue.empty() && chance(options.ready_percent / 100.0);
+        Group taken{};
+        if (pop) {
+            taken = queue.front();
+            queue.pop_front();
+        }
+        if (sink_valid) {
+            if (queue.size() == kQueue) fail(cycle, "group sent without a credit");
+            queue.push_back(sink_group);
+        }
+        sink_valid = sending && !dut->rst;
+        sink_group = sent;
+        sink_credit = pop;
+
+        if (pop) {
+            uint32_t t0 = taken.t0, t = taken.t, d = taken.d;
             if (!in_block) {
-                if (!ring.any() || index_before(ring.written(), t0 + kTblock - 1))
-                    fail(cycle, "block %u started with ring_written %u", t0, ring.written());
+                if (!taken.ring_ready)
+                    fail(cycle, "block %u started before ring_written reached its end", t0);
                 if (!expected_set || t0 != expected_t0)
                     fail(cycle, "block starts at %u, expected %u", t0, expected_t0);
                 block_t0 = t0;
@@ -253,21 +278,21 @@ int main(int argc, char** argv) {
                 for (int k = 0; k < config.ntrial; ++k) trial_sums(block, k, sums[k].data());
                 in_block = true;
                 trial = group = 0;
-                block_first_cycle = cycle;
+                block_first_cycle = taken.sent;
                 block_groups = 0;
             }
 
             uint32_t want_t = block_t0 - kWarm + 4u * static_cast<uint32_t>(group);
             if (t0 != block_t0 || static_cast<int>(d) != trial || t != want_t)
                 fail(cycle, "group d %u t %u t0 %u, expected d %d t %u t0 %u", d, t, t0, trial, want_t, block_t0);
-            if (dut->g_first != (group == 0) || dut->g_last != (group == kGroups - 1) ||
-                dut->g_block_last != (group == kGroups - 1 && trial == config.ntrial - 1))
-                fail(cycle, "group markers first %d last %d block_last %d at d %d group %d", dut->g_first,
-                     dut->g_last, dut->g_block_last, trial, group);
-            if (dut->g_dmax != channel_delay(255, trial))
-                fail(cycle, "g_dmax %u at d %d, expected %u", dut->g_dmax, trial, channel_delay(255, trial));
+            if (taken.first != (group == 0) || taken.last != (group == kGroups - 1) ||
+                taken.block_last != (group == kGroups - 1 && trial == config.ntrial - 1))
+                fail(cycle, "group markers first %d last %d block_last %d at d %d group %d", taken.first,
+                     taken.last, taken.block_last, trial, group);
+            if (taken.dmax != channel_delay(255, trial))
+                fail(cycle, "g_dmax %u at d %d, expected %u", taken.dmax, trial, channel_delay(255, trial));
 
-            uint64_t value = dut->g_sum;
+            uint64_t value = taken.sum;
             for (int i = 0; i < 4; ++i) {
                 uint32_t got = static_cast<uint32_t>(value >> (16 * i)) & 0xffff;
                 uint32_t want = sums[trial][4 * group + i];
@@ -276,15 +301,15 @@ int main(int argc, char** argv) {
             }
 
             ++block_groups;
-            if (group == 0) trial_first_cycle = cycle;
-            if (stall_free && group > 0 && cycle - last_group_cycle > 3)
-                fail(cycle, "gap of %ld cycles inside trial %d", cycle - last_group_cycle, trial);
-            last_group_cycle = cycle;
+            if (group == 0) trial_first_cycle = taken.sent;
+            if (stall_free && group > 0 && taken.sent - last_group_cycle > 3)
+                fail(cycle, "gap of %ld cycles inside trial %d", taken.sent - last_group_cycle, trial);
+            last_group_cycle = taken.sent;
             if (++group == kGroups) {
                 group = 0;
-                worst_trial_cycles = std::max(worst_trial_cycles, cycle - trial_first_cycle + 1);
+                worst_trial_cycles = std::max(worst_trial_cycles, taken.sent - trial_first_cycle + 1);
                 if (++trial == config.ntrial) {
-                    long span = cycle - block_first_cycle + 1;
+                    long span = taken.sent - block_first_cycle + 1;
                     std::printf("block %u: %ld groups in %ld cycles, a trial's groups within %ld cycles\n",
                                 block_t0, block_groups, span, worst_trial_cycles);
                     // 161 words of three clocks per trial in the full configuration
