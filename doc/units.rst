@@ -293,9 +293,9 @@ Trial sums (sys)
    * - Signal
      - Width
      - Meaning
-   * - ``g_valid``, ``g_ready``
+   * - ``g_valid``, ``g_credit``
      - 1
-     - handshake
+     - credit stream of ``G_QUEUE`` (16) entries
    * - ``g_sum``
      - 64
      - S(d, t + i) on [16i+15:16i]

@@ -245,18 +245,21 @@ Engine testbench
 A behavioural SRAM controller serves client port 1 of both devices with a fixed or random
 grant delay and a read latency of a few cycles, from a ring that is filled with random
 data, some bad parity bytes and random words at power-up. The ring status advances as
-samples are written. Every trial sum of four blocks is compared with ``trial_sums``, and
-the testbench also checks:
+samples are written. The g stream ends in a model of the boxcar unit's credit queue (an
+input register, 16 entries and one registered credit for each entry taken), which takes
+an entry in a cycle with a set probability. Every trial sum of four blocks is compared
+with ``trial_sums`` as it is taken, and the testbench also checks:
 
 * group order, ``g_first``, ``g_last``, ``g_block_last`` and ``g_dmax``,
-* that a group waiting for ``g_ready`` holds its value,
+* that no group arrives while the queue is full or while the engine is in reset,
 * that no block produces a sum before ``ring_written`` has reached its last sample,
 * the block start rule above, including a jump of the written index while the engine waits,
 * at most 700 loader grants in any 1,000 cycles on each device,
-* groups inside a trial at most three cycles apart when ``g_ready`` stays high.
+* groups inside a trial sent at most three cycles apart when the queue is emptied in every
+  cycle.
 
-The three CI cases differ in seed, grant delay (none, random, two cycles), latency and
-``g_ready`` rate (100 %, 60 %, 85 %). ``make engine-full`` runs one block of the full
+The three CI cases differ in seed, grant delay (none, random, two cycles), latency and the
+rate at which the queue is emptied (100 %, 60 %, 85 %). ``make engine-full`` runs one block of the full
 configuration outside CI and also checks that a block takes at most 483 cycles per trial.
 
 Detection runs

@@ -11,7 +11,9 @@ Ports
 -----
 
 The SRAM client port, the ring status and the trial-sum stream are those of *Unit
-interfaces*. The engine is client 1 of both controllers and only reads.
+interfaces*. The engine is client 1 of both controllers and only reads. The parameter
+``CREDITS`` (16) is the depth of the boxcar unit's queue for the trial-sum stream, and
+``frb_top`` sets both ends from its ``G_QUEUE``.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +45,13 @@ interfaces*. The engine is client 1 of both controllers and only reads.
    * - ``g_*``
      - both
      - as the trial-sum stream
-     - trial sums, with ``g_ready`` as the only input
+     - trial sums from the output register of a ``credit_tx``, with ``g_credit`` as the
+       only input
+   * - ``block_start``
+     - out
+     - 1
+     - registered pulse with the first group of every block, for the block settings of the
+       register file
    * - ``parity_count``
      - out
      - 32
@@ -55,7 +63,7 @@ interfaces*. The engine is client 1 of both controllers and only reads.
    * - ``hold_count``
      - out
      - 32
-     - cycles a group was held back because the output queue was full
+     - cycles a step that makes a group waited for a credit
 
 ``we``, ``wdata`` and ``be`` are tied to zero. ``req`` stays high until ``gnt`` and is never
 withdrawn. Read data may return after any latency, in request order, and at most 16 reads
@@ -123,9 +131,12 @@ Trees and accumulator
 ---------------------
 
 Tree ``i`` adds byte ``i`` of the 86 funnel outputs in seven registered levels. An
-accumulator adds the three phases of a step and writes the group, 16 bits per sum, into a
-16-entry output queue next to its tags. The largest sum is 256 × 255 = 65,280, so no sum
-saturates.
+accumulator adds the three phases of a step, and the finished group, 16 bits per sum, is
+registered once and then loaded with its tags into the output register of the credit
+source. The largest sum is 256 × 255 = 65,280, so no sum saturates. The tags of a group
+(t, d, ``g_dmax``, t0 and the three markers) are written into a 16-entry LUT RAM when the
+step is issued and read when the group is finished. At most seven groups lie between the
+two, one every three clocks over 19 clocks.
 
 .. list-table:: Pipeline from the issue register
    :header-rows: 1
@@ -149,13 +160,59 @@ saturates.
    * - 15
      - accumulator
    * - 16
-     - finished group, written to the queue on the next clock
+     - finished group
+   * - 17
+     - output register of the credit source (``g_valid``)
 
-A step that makes a group is issued only while fewer than 15 groups are reserved, counting the
-group held in the ``g_*`` registers. The check uses the count of the clock before, which is
-safe because no group is reserved in the clock before a step, and leaves one of the 16
-entries unused. The three phases of a step are always issued on consecutive clocks, so
-back-pressure only inserts gaps between steps.
+Trial-sum credits
+-----------------
+
+The g stream is a credit stream of ``CREDITS`` entries. The boxcar unit holds a
+``credit_rx`` of that depth and returns one registered credit for every group it takes
+from it. The engine registers each credit once and keeps the number of groups it has
+reserved and not yet had credited back. A step that makes a group (steps 1 to 160) is
+issued only while that number is below ``CREDITS``, and its issue reserves a credit. The
+room flag is formed from the count of the clock before, which is safe because a step is
+decided in phase 0 and no credit is reserved in the clock before phase 0. The three phases
+of a step are always issued on consecutive clocks, so a lack of credits only inserts gaps
+between steps. Because every group in the pipeline holds a reserved credit, the
+``credit_tx`` at the output always has a credit when a group arrives. Simulation stops with
+an error if it ever does not.
+
+The engine decides on a group 19 clocks before the group reaches its output register.
+With the decision for phase 0 of a step in clock c, the credit comes back as follows.
+
+.. list-table:: Round trip of one credit, boxcar unit taking every group at once
+   :header-rows: 1
+
+   * - Clock
+     - Event
+   * - c
+     - phase 0 issued, credit reserved
+   * - c + 3
+     - phase 2 in the issue register
+   * - c + 18
+     - finished group, after the 14 clocks of fanout, stage, trees and accumulator
+   * - c + 19
+     - ``g_valid`` (L = 19)
+   * - c + 20, c + 21
+     - boxcar input register, queue entry taken
+   * - c + 22
+     - ``g_credit``
+   * - c + 23 to c + 25
+     - engine credit register, reservation count, room flag
+
+A credit is therefore reused 25 clocks after it was reserved. A step comes every three
+clocks, so a full rate of one group every three clocks needs ⌈25 / 3⌉ = 9 credits. With 8
+credits the unit testbench shows gaps inside trials, and with 9 it shows none. The 16
+credits leave 7 groups of slack, so the boxcar unit can hold any group up to 21 clocks
+before taking it without slowing the engine. The boxcar unit's own rule for returning
+credits is given in its section.
+
+Both ends of the stream are cleared by reset. The engine's credit source leaves reset two
+clocks after ``rst`` (see Resets). The engine sends its first group only after the refill
+of its first block, thousands of clocks after the reset, so a difference of a few clocks between the reset copies of the
+two units cannot lose a group or a credit.
 
 Control fanout
 --------------
@@ -226,12 +283,21 @@ block sets δ = 0 and the fraction to 2^19 for every channel, which gives the wi
 Loader
 ------
 
-Each device has its own ``dedisp_loader`` with a 128-entry request queue in LUT RAM, a read
+Each device has its own ``dedisp_loader`` with a 32-entry request queue in LUT RAM, a read
 pacer, a queue of destinations for the reads in flight and a write bus to its 43 EBRs, which
 carries the EBR index, address and data. Both loaders are fed by the refill at the start of a
-block and by the stepping passes. A trial starts only with both queues empty, and a pass
-queues at most one word for each of the 128 channels of a device, so the queue never
-overflows.
+block and by the stepping passes. The refill pushes a word into both queues only while both
+have space, counting the push in flight.
+
+A stepping pass pauses while either loader reports fewer than 16 entries of room (a queue
+count of 16 or more, registered). A position that the pass visits in clock c is counted in
+the queue 14 clocks later, after the 12 clocks of the stepper pipeline and the loader's
+push register. When the room flag allows a visit in clock c, the count of clock c − 1 was
+at most 15, and at most 15 visits (clocks c − 14 to c) are not yet in it, so the queue
+holds at most 30 of its 32 entries. The refill and the passes never overlap, because the
+first pass of a block fetches nothing. At full size the pass for trial 1 queues 75 words on
+one device and may pause, and every later pass queues at most 34 per device. A trial starts
+only with both queues empty.
 
 At the start of a block the refill queues words 0 to 159 of every channel, 20,480 reads per
 device. Word 160 holds samples from ``t0 + 576`` on, which may not be written yet, and is
@@ -295,7 +361,7 @@ The engine stalls in three cases:
    size the pass ends about 209 clocks early and the loader has finished by then, so no
    boundary wait was seen. In the reduced configuration a trial is 33 steps (99 clocks) and
    the pass is longer, so every reduced trial takes about 274 clocks.
-#. Before a step that makes a group, while 15 groups are reserved in the output queue.
+#. Before a step that makes a group, while all ``CREDITS`` credits are reserved.
 
 Cases 1 and 2 count in ``stall_count`` and case 3 in ``hold_count``.
 
@@ -309,7 +375,26 @@ The following behaviour is not set by the specification and was chosen here:
 * A reset abandons the block in progress. The next block starts from ``valid_from`` as after
   power-up.
 * The engine does not check that a window is still in the ring. It keeps pace with the ring
-  writer only while ``g_ready`` lets it finish a block within the time of one block.
+  writer only while the boxcar unit returns credits fast enough to finish a block within
+  the time of one block.
+
+Resets
+------
+
+``rst`` is the engine's copy of the ``sys`` reset. Inside the engine it drives six
+``reset_copy`` instances, one each for the sequencer, the status counters, the stepper,
+the two loaders and the output stage. Each copy is set at once and released two clocks
+after ``rst``, so every control register of the engine leaves reset on the same edge, and
+no copy drives more than 64 flip-flops. The copies are kept whole in synthesis, like the
+fanout registers.
+
+Only control state is reset: the sequencer state, the refill and step counters, the
+reservation count, the credit source, the valid bits of the control line, the stepper's
+valid bits, and the pointers, counts, pacer and request of each loader. Sums, tree stages,
+funnel bytes, the older words, EBR outputs, tags, delays and addresses have no reset. The
+stages, the group and quarter fanout registers and the chain have no reset either. Their
+controls come from reset registers, so they carry no issue, load or write three clocks into
+the reset.
 
 Resources and timing
 --------------------

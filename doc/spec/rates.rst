@@ -22,8 +22,8 @@ one 125 MHz clock.
 
 Both devices are filled with random bytes of good parity before the reset ends. The engine
 sees a fixed ring status (``valid_from`` 32,700, ``ring_written`` 33,275), so the block at
-t0 = 32,700 is ready when the reset ends and every window wraps the ring. ``g_ready`` is
-always high. The ring writer gets one spectrum of 256 samples every 26,214 clocks, slightly
+t0 = 32,700 is ready when the reset ends and every window wraps the ring. A credit queue
+that is emptied in every cycle takes the g stream. The ring writer gets one spectrum of 256 samples every 26,214 clocks, slightly
 faster than one per integrated sample, for samples 33,276 onward. No engine window and no
 cutout reads those samples. Every sum of trial 0, trial 18,233 and each trial that is a
 multiple of 997 is compared with a sum formed from the fill pattern and the delay table.

@@ -26,8 +26,8 @@ module dedisp_loader (
     // request queue in LUT RAM, so that its read stays next to the pacing logic. the
     // stepper pauses while room is low, so a pass never overflows it
     (* ram_style = "distributed" *)
-    reg  [34:0] queue [0:63];
-    reg  [5:0]  queue_wp, queue_rp;
+    reg  [34:0] queue [0:31];
+    reg  [4:0]  queue_wp, queue_rp;
     reg  [6:0]  queue_count;
     wire [34:0] head = queue[queue_rp];
 
@@ -72,8 +72,8 @@ module dedisp_loader (
     // the flags of the next cycle are chosen from compares of the present counts, so the
     // grant only drives a multiplexer
     wire        any_next = grow || (shrink ? queue_count != 7'd1 : queue_count != 7'd0);
-    wire        space_next = grow ? queue_count < 7'd62 :
-                             shrink ? queue_count < 7'd64 : queue_count < 7'd63;
+    wire        space_next = grow ? queue_count < 7'd30 :
+                             shrink ? queue_count < 7'd32 : queue_count < 7'd31;
     wire        inflight_ok_next = granted && !rvalid ? inflight < 5'd14 :
                                    !granted && rvalid ? inflight != 5'd16 : inflight < 5'd15;
 
@@ -95,8 +95,8 @@ module dedisp_loader (
     always @(posedge clk) begin
         if (rst) begin
             pushed <= 1'b0;
-            queue_wp <= 6'd0;
-            queue_rp <= 6'd0;
+            queue_wp <= 5'd0;
+            queue_rp <= 5'd0;
             queue_count <= 7'd0;
             queue_any <= 1'b0;
             space_q <= 1'b1;
@@ -111,13 +111,13 @@ module dedisp_loader (
         end else begin
             pushed <= push;
             if (pushed)
-                queue_wp <= queue_wp + 6'd1;
+                queue_wp <= queue_wp + 5'd1;
             if (launch)
-                queue_rp <= queue_rp + 6'd1;
+                queue_rp <= queue_rp + 5'd1;
             queue_count <= queue_count_next;
             queue_any <= any_next;
             space_q <= space_next;
-            room <= queue_count < 7'd40;
+            room <= queue_count < 7'd16;
             credit <= credit_next;
             credit_high <= !granted || credit == 4'd9;
             dest_wp <= dest_wp + {3'd0, granted};
@@ -158,7 +158,7 @@ module dedisp_loader (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && pushed && !launch && queue_count == 7'd64) begin
+        if (!rst && pushed && !launch && queue_count == 7'd32) begin
             $error("%m: request queue overflow");
             $stop;
         end

@@ -453,21 +453,24 @@ module tb_top;
 
     // cycles the engine waited for a credit of the boxcar unit, counted apart when the sifter
     // held the boxcar unit's output within the last 32 cycles, and the largest gap inside a
-    // trial without waits
+    // trial without waits. a wait shows at the engine's output 19 cycles later
     longint group_holds = 0, sifter_holds = 0, group_gap = 0, since_group = 0, since_sifter = 1000;
     bit     in_trial = 1'b0, held = 1'b0;
+    bit [18:0] waited = '0;
 
     always @(posedge sys_clk) begin
         since_sifter++;
         if (dut.u_boxcar.raw_valid && !dut.u_boxcar.raw_ready)
             since_sifter = 0;
         if (dut.u_engine.waiting) begin
-            held = 1'b1;
             if (since_sifter <= 32)
                 sifter_holds++;
             else
                 group_holds++;
         end
+        waited = {waited[17:0], dut.u_engine.waiting};
+        if (waited[18])
+            held = 1'b1;
         if (dut.u_engine.g_valid) begin
             if (in_trial && !held && !dut.u_engine.g_first && since_group > group_gap)
                 group_gap = since_group;
