@@ -216,12 +216,7 @@ module dedisp_engine #(
                         t0 <= from_aligned;
                         settle <= 2'd2;
                     end else if (settle == 2'd0 && block_ready && enable) begin
-                        base <= first_sample[17:2];
                         refill_run <= 1'b1;
-                        refill_word <= 8'd0;
-                        refill_chan <= 7'd0;
-                        refill_ebr <= 6'd0;
-                        refill_phase <= 2'd0;
                         stepper_start <= 1'b1;
                         stepper_init <= 1'b1;
                         state <= S_REFILL;
@@ -232,18 +227,8 @@ module dedisp_engine #(
                 end
 
                 S_REFILL: begin
-                    if (refill_push) begin
-                        refill_chan <= refill_chan + 7'd1;
-                        refill_phase <= (refill_phase == 2'd2) ? 2'd0 : refill_phase + 2'd1;
-                        refill_ebr <= (refill_chan == 7'd127) ? 6'd0 :
-                                      (refill_phase == 2'd2) ? refill_ebr + 6'd1 : refill_ebr;
-                        if (refill_chan == 7'd127) begin
-                            refill_phase <= 2'd0;
-                            refill_word <= refill_word + 8'd1;
-                        end
-                        if (refill_last)
-                            refill_run <= 1'b0;
-                    end
+                    if (refill_push && refill_last)
+                        refill_run <= 1'b0;
                     if (!refill_run && refill_stopped && trial_ready) begin
                         step <= 8'd0;
                         first_step <= 1'b1;
@@ -287,6 +272,29 @@ module dedisp_engine #(
                     end
                 end
             endcase
+        end
+    end
+
+    // refill counters and ring base. they are cleared and loaded while the engine waits, so
+    // that the block start decision does not drive them
+    always @(posedge clk) begin
+        if (state == S_WAIT)
+            base <= first_sample[17:2];
+
+        if (state != S_REFILL) begin
+            refill_word <= 8'd0;
+            refill_chan <= 7'd0;
+            refill_ebr <= 6'd0;
+            refill_phase <= 2'd0;
+        end else if (refill_push) begin
+            refill_chan <= refill_chan + 7'd1;
+            refill_phase <= (refill_phase == 2'd2) ? 2'd0 : refill_phase + 2'd1;
+            refill_ebr <= (refill_chan == 7'd127) ? 6'd0 :
+                          (refill_phase == 2'd2) ? refill_ebr + 6'd1 : refill_ebr;
+            if (refill_chan == 7'd127) begin
+                refill_phase <= 2'd0;
+                refill_word <= refill_word + 8'd1;
+            end
         end
     end
 
