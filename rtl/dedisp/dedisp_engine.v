@@ -34,14 +34,14 @@ module dedisp_engine #(
 
     output wire        g_valid,
     input  wire        g_credit,
-    output wire [63:0] g_sum,
-    output wire [31:0] g_t,
-    output wire [14:0] g_d,
-    output wire [14:0] g_dmax,
-    output wire [31:0] g_t0,
-    output wire        g_first,
-    output wire        g_last,
-    output wire        g_block_last,
+    output reg  [63:0] g_sum,
+    output reg  [31:0] g_t,
+    output reg  [14:0] g_d,
+    output reg  [14:0] g_dmax,
+    output reg  [31:0] g_t0,
+    output reg         g_first,
+    output reg         g_last,
+    output reg         g_block_last,
     output reg         block_start,
 
     output reg  [31:0] parity_count,
@@ -509,21 +509,40 @@ module dedisp_engine #(
     end
 
     // credit source of the g stream. a group is issued only with a credit reserved for it,
-    // so the source never refuses one
+    // so the source never refuses one, and the output registers load with every finished
+    // group. they take four kept copies of the load, because one would drive 161 enables
     reg  [3:0]   tag_rp;
     wire [96:0]  tag_head = tag_mem[tag_rp];
     wire         head_first = tag_head[2];
     wire [14:0]  head_trial = tag_head[64:50];
     wire         out_ready;
-    wire [160:0] out_data;
+    wire [3:0]   out_load;
+    // verilator lint_off UNUSEDSIGNAL
+    wire         out_spare;
+    // verilator lint_on UNUSEDSIGNAL
 
-    credit_tx #(.WIDTH(161), .CREDITS(CREDITS)) output_credits (
+    credit_tx #(.WIDTH(1), .CREDITS(CREDITS)) output_credits (
         .clk(clk), .rst(rst_output),
-        .in_valid(produced), .in_ready(out_ready), .in_data({produced_sum, tag_head}),
-        .out_valid(g_valid), .out_data(out_data), .credit(g_credit)
+        .in_valid(produced), .in_ready(out_ready), .in_data(1'b0),
+        .out_valid(g_valid), .out_data(out_spare), .credit(g_credit)
     );
 
-    assign {g_sum, g_t, g_d, g_dmax, g_t0, g_first, g_last, g_block_last} = out_data;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_load
+            pipe_copy load_copy (.clk(clk), .d(produce && !rst_output), .q(out_load[i]));
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (out_load[0])
+            g_sum[31:0] <= produced_sum[31:0];
+        if (out_load[1])
+            g_sum[63:32] <= produced_sum[63:32];
+        if (out_load[2])
+            {g_t, g_d} <= tag_head[96:50];
+        if (out_load[3])
+            {g_dmax, g_t0, g_first, g_last, g_block_last} <= tag_head[49:0];
+    end
 
     always @(posedge clk) begin
         if (rst_output) begin
