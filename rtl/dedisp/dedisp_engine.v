@@ -65,13 +65,16 @@ module dedisp_engine #(
     localparam LAT       = STAGE_LAT + TREE_LAT;
 
     // local reset copies, one per block of control state
-    wire rst_sequencer, rst_counters, rst_stepper, rst_top, rst_bottom, rst_output;
+    wire rst_sequencer, rst_counters, rst_stepper, rst_top, rst_bottom,
+         rst_parity, rst_line, rst_output;
 
     reset_copy reset_sequencer (.clk(clk), .rst_in(rst), .rst(rst_sequencer));
     reset_copy reset_counters (.clk(clk), .rst_in(rst), .rst(rst_counters));
     reset_copy reset_stepper (.clk(clk), .rst_in(rst), .rst(rst_stepper));
     reset_copy reset_top (.clk(clk), .rst_in(rst), .rst(rst_top));
     reset_copy reset_bottom (.clk(clk), .rst_in(rst), .rst(rst_bottom));
+    reset_copy reset_parity (.clk(clk), .rst_in(rst), .rst(rst_parity));
+    reset_copy reset_line (.clk(clk), .rst_in(rst), .rst(rst_line));
     reset_copy reset_output (.clk(clk), .rst_in(rst), .rst(rst_output));
 
     assign top_we = 1'b0;
@@ -371,7 +374,7 @@ module dedisp_engine #(
     );
 
     always @(posedge clk) begin
-        if (rst_output)
+        if (rst_parity)
             parity_count <= 32'd0;
         else
             parity_count <= parity_count + {29'd0, top_bad} + {29'd0, bot_bad};
@@ -472,7 +475,7 @@ module dedisp_engine #(
 
     always @(posedge clk) begin
         ctl_line <= {ctl_line[LAT*3-4:0], seq_load, seq_phase};
-        if (rst_output)
+        if (rst_line)
             ctl_valid_line <= {LAT{1'b0}};
         else
             ctl_valid_line <= {ctl_valid_line[LAT-2:0], seq_issue};
@@ -504,7 +507,7 @@ module dedisp_engine #(
     reg [63:0] produced_sum;
 
     always @(posedge clk) begin
-        produced <= produce && !rst_output;
+        produced <= produce && !rst_line;
         produced_sum <= group_sum;
     end
 
@@ -529,7 +532,7 @@ module dedisp_engine #(
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_load
-            pipe_copy load_copy (.clk(clk), .d(produce && !rst_output), .q(out_load[i]));
+            pipe_copy load_copy (.clk(clk), .d(produce && !rst_line), .q(out_load[i]));
         end
     endgenerate
 
