@@ -315,8 +315,13 @@ module dedisp_engine #(
         end
     end
 
-    // delay stepping
+    // delay stepping, paused while a loader queue is short of room
+    reg         stepper_hold;
     wire        chain_shift;
+
+    always @(posedge clk)
+        stepper_hold <= !(top_room && bot_room);
+
     wire [11:0] chain_data;
     reg  [11:0] chain_entry;
     wire        fetch_valid, fetch_bottom;
@@ -326,7 +331,7 @@ module dedisp_engine #(
     dedisp_stepper #(.DELAY_TABLE(DELAY_TABLE), .RW(RW)) stepper (
         .clk(clk), .rst(rst_stepper),
         .start(stepper_start), .init(stepper_init), .base(base), .busy(stepper_busy),
-        .hold(!(top_room && bot_room)),
+        .hold(stepper_hold),
         .chain_shift(chain_shift), .chain_data(chain_data),
         .fetch_valid(fetch_valid), .fetch_bottom(fetch_bottom),
         .fetch_addr(fetch_addr), .fetch_dest(fetch_dest),

@@ -117,7 +117,7 @@ module dedisp_loader (
             queue_count <= queue_count_next;
             queue_any <= any_next;
             space_q <= space_next;
-            room <= queue_count < 7'd16;
+            room <= queue_count < 7'd14;
             credit <= credit_next;
             credit_high <= !granted || credit == 4'd9;
             dest_wp <= dest_wp + {3'd0, granted};
