@@ -45,8 +45,7 @@ interfaces*. The engine is client 1 of both controllers and only reads. The para
    * - ``g_*``
      - both
      - as the trial-sum stream
-     - trial sums from the output register of a ``credit_tx``, with ``g_credit`` as the
-       only input
+     - trial sums from the engine's output registers, with ``g_credit`` as the only input
    * - ``block_start``
      - out
      - 1
@@ -132,11 +131,12 @@ Trees and accumulator
 
 Tree ``i`` adds byte ``i`` of the 86 funnel outputs in seven registered levels. An
 accumulator adds the three phases of a step, and the finished group, 16 bits per sum, is
-registered once and then loaded with its tags into the output register of the credit
-source. The largest sum is 256 × 255 = 65,280, so no sum saturates. The tags of a group
-(t, d, ``g_dmax``, t0 and the three markers) are written into a 16-entry LUT RAM when the
-step is issued and read when the group is finished. At most seven groups lie between the
-two, one every three clocks over 19 clocks.
+registered once and then loaded with its tags into the output registers, while the
+``credit_tx`` of the stream sets ``g_valid`` and counts the credit. The largest sum is
+256 × 255 = 65,280, so no sum saturates. The tags of a group (t, d, ``g_dmax``, t0 and the
+three markers) are written into a 16-entry LUT RAM when the step is issued and read when
+the group is finished. At most seven groups lie between the two, one every three clocks
+over 18 clocks.
 
 .. list-table:: Pipeline from the issue register
    :header-rows: 1
@@ -162,7 +162,7 @@ two, one every three clocks over 19 clocks.
    * - 16
      - finished group
    * - 17
-     - output register of the credit source (``g_valid``)
+     - output registers and ``g_valid``
 
 Trial-sum credits
 -----------------
@@ -211,8 +211,8 @@ credits is given in its section.
 
 Both ends of the stream are cleared by reset. The engine's credit source leaves reset two
 clocks after ``rst`` (see Resets). The engine sends its first group only after the refill
-of its first block, thousands of clocks after the reset, so a difference of a few clocks between the reset copies of the
-two units cannot lose a group or a credit.
+of its first block, thousands of clocks after the reset, so a difference of a few clocks
+between the reset copies of the two units cannot lose a group or a credit.
 
 Control fanout
 --------------
@@ -254,6 +254,12 @@ controls.
      - loader of the half
      - 2 to the EBR
 
+Three nets of the central control have more loads than one register should drive, and
+each is driven by kept copies instead: the engine reset (eight copies, see Resets), the phase-0
+flag of the accumulator (one copy for each of the four sums), and the load of the output
+registers (four copies of 32 to 50 enables, because the 161 enables of one ``credit_tx``
+limited one seed). After synthesis no other net of the engine has more than 64 loads.
+
 A write reaches its EBR three clocks after the loader's output register, and a read address
 four clocks after the issue register. The last write of a stepping pass lands five clocks
 before the first read of the next trial. The unit testbench still passes with four more
@@ -289,13 +295,14 @@ carries the EBR index, address and data. Both loaders are fed by the refill at t
 block and by the stepping passes. The refill pushes a word into both queues only while both
 have space, counting the push in flight.
 
-A stepping pass pauses while either loader reports fewer than 16 entries of room (a queue
-count of 16 or more, registered). A position that the pass visits in clock c is counted in
-the queue 14 clocks later, after the 12 clocks of the stepper pipeline and the loader's
-push register. When the room flag allows a visit in clock c, the count of clock c − 1 was
-at most 15, and at most 15 visits (clocks c − 14 to c) are not yet in it, so the queue
-holds at most 30 of its 32 entries. The refill and the passes never overlap, because the
-first pass of a block fetches nothing. At full size the pass for trial 1 queues 75 words on
+A stepping pass pauses while either loader holds 14 or more requests. The loader registers
+that flag from its count and the engine registers it once more, so the pass sees the count
+of two clocks before. A position that the pass visits in clock c is counted in the queue
+14 clocks later, after the 12 clocks of the stepper pipeline and the loader's push
+register. When a visit in clock c is allowed, the count of clock c − 2 was at most 13, and
+at most 16 visits (clocks c − 15 to c) are not yet in it, so the queue holds at most 29 of
+its 32 entries. The refill and the passes never overlap, because the first pass of a block
+fetches nothing. At full size the pass for trial 1 queues 75 words on
 one device and may pause, and every later pass queues at most 34 per device. A trial starts
 only with both queues empty.
 
@@ -381,12 +388,14 @@ The following behaviour is not set by the specification and was chosen here:
 Resets
 ------
 
-``rst`` is the engine's copy of the ``sys`` reset. Inside the engine it drives six
-``reset_copy`` instances, one each for the sequencer, the status counters, the stepper,
-the two loaders and the output stage. Each copy is set at once and released two clocks
-after ``rst``, so every control register of the engine leaves reset on the same edge, and
-no copy drives more than 64 flip-flops. The copies are kept whole in synthesis, like the
-fanout registers.
+``rst`` is the engine's copy of the ``sys`` reset. Inside the engine it drives eight
+``reset_copy`` instances, one each for the sequencer, the stall and hold counters, the
+parity counter, the stepper, each loader, the control line beside the trees and the
+output stage. Each copy is set at once and released two clocks after ``rst``, so every
+control register of the engine leaves reset on the same edge. No copy drives more than 64
+flip-flops, and each drives one part of the engine only, because a copy shared by the
+control line and the output stage crossed 64 rows on one seed. The copies are kept whole in
+synthesis, like the fanout registers.
 
 Only control state is reset: the sequencer state, the refill and step counters, the
 reservation count, the credit source, the valid bits of the control line, the stepper's
@@ -399,11 +408,11 @@ the reset.
 Resources and timing
 --------------------
 
-Figures are from ``make ooc-dedisp`` in the full configuration, run on 2026-12-21 with Yosys
+Figures are from ``make ooc-dedisp`` in the full configuration, run on 2026-12-22 with Yosys
 0.69 and nextpnr-ecp5 0.11.1 (``--out-of-context``, ``--placer static``, one thread per seed,
 target 167 MHz). The flow passes when seed 1 and one of seeds 2 and 3 reach 167 MHz. The
 records of the runs are kept in ``runs/ooc-dedisp-2026-12-21``,
-``runs/ffdiet-dedisp-20261221`` and ``runs/dedisp-20261221-s6``.
+``runs/ffdiet-dedisp-20261221``, ``runs/dedisp-20261221-s6`` and ``runs/dedisp-20261222``.
 
 .. list-table::
    :header-rows: 1
@@ -412,28 +421,80 @@ records of the runs are kept in ``runs/ooc-dedisp-2026-12-21``,
      - Used
      - Share of the LFE5U-85F
    * - LUT4 (synthesis)
-     - 8,844
+     - 8,480
      - 
    * - CCU2C (synthesis)
      - 2,602
      - 
    * - logic cells after packing (TRELLIS_COMB)
-     - 20,224
-     - 24 %
+     - 19,124
+     - 23 %
    * - flip-flops
-     - 17,775
+     - 17,790
      - 21 %
    * - DP16KD
      - 88 (86 staging, delay table, delay state)
      - 42 %
    * - TRELLIS_DPR16X4
-     - 709 (older words of the stages, request queues, read destinations, output queue, tags)
+     - 585 (older words of the stages 516, request queues 36, read destinations 8, tags 25)
      - 
 
+The cells of each module are counted from ``stat`` after ``synth_ecp5 -nowidelut`` with every
+module kept whole, as LUT4 plus two for a CCU2C and six for a DPR16X4. Packing adds about
+1,900 cells to the sum.
+
+.. list-table:: Logic cells and flip-flops by module
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+     - Flip-flops
+   * - ``dedisp_stage``
+     - 86
+     - 11,700
+     - 11,438
+   * - ``dedisp_tree``
+     - 4
+     - 3,616
+     - 3,516
+   * - sequencer, output and tags (``dedisp_engine`` itself)
+     - 1
+     - 889
+     - 751
+   * - ``dedisp_loader``
+     - 2
+     - 564
+     - 428
+   * - ``dedisp_stepper``
+     - 1
+     - 287
+     - 629
+   * - ``dedisp_group`` and ``dedisp_fanout``
+     - 20
+     - 122
+     - 1,034
+   * - ``credit_tx``, reset and load copies
+     - 17
+     - 16
+     - 32
+
+Each of the 86 stages takes 136 cells. The funnel takes 72 of them (40 for the two-byte
+shift and 32 for the one-byte shift, against 80 when it is written as one indexed
+part-select), and one more forces the unused phase to zero. The older words take six
+DPR16X4 (36 cells) and the running address with its wrap the remaining 27. The four trees
+take 3,616 cells, one CCU2C for every two bits of every adder. The funnels, older words and trees together come to about 13,400
+cells and by themselves exceed the 12,000 LUTs that the requirements estimate for this
+unit, so the estimate is not met. A layout that placed the four samples of a staging word
+160 samples apart would need no funnel and no older words, but four times the window reads
+and a buffer that reorders the sums of a trial, and it was not built.
+
 A stage keeps its older words in LUT RAM, which was chosen when the full design was limited
-by flip-flops. Each DPR16X4 takes about six logic cells after packing. Out of context, a
-three-word shift register of 24 bits per stage in their place gave 2,928 fewer logic cells
-and 6,192 more flip-flops for the whole engine. One stage has the following registers.
+by flip-flops. Out of context, a three-word shift register of 24 bits per stage in their
+place gave 2,928 fewer logic cells and 6,192 more flip-flops for the whole engine. A stage
+already has more flip-flops (133) than logic cells outside its LUT RAM (100), so the shift
+register would take about 27 more slices per stage, and the LUT RAM is kept. One stage has
+the following registers.
 
 .. list-table:: Flip-flops of one stage
    :header-rows: 1
@@ -462,50 +523,49 @@ and 6,192 more flip-flops for the whole engine. One stage has the following regi
      - Fmax
      - Target 167 MHz
    * - 1
-     - 181.32 MHz
+     - 184.98 MHz
      - met
    * - 2
-     - 190.29 MHz
+     - 189.61 MHz
      - met
    * - 3
-     - 188.25 MHz
+     - 186.53 MHz
      - met
 
-The limiting paths are in the sequencer: the block-start comparison (``t0`` into
-``t0_stale``) on seeds 1 and 2 and the output-queue room into the step registers on seed 3.
-Their length depends on where the placer puts control that talks to every corner of the die,
-so the same netlist can vary by about 10 MHz between seeds. Paths to
-and from the ports are not timed out of context.
-
-The requirements estimate 12,000 LUTs for this unit, and the engine uses about 14,000 LUT4
-equivalents (a CCU2C counted as two) besides its LUT RAM. Each of the 86 stages takes 100
-and six DPR16X4, 136 logic cells after packing. The funnel takes 72 of them (40 for the
-two-byte shift and 32 for the one-byte shift), against 80 when it is written as one indexed
-part-select, and one more forces the unused phase to zero. The address arithmetic takes
-the rest. The four trees take about 3,600. The excess over the estimate is not
-resolved.
+The limiting paths are in the sequencer: the phase into the reservation count on seed 1,
+the block-start comparison (``t0`` into ``t0_stale``) on seed 2 and the room flag into the
+enable of ``hold_count`` on seed 3. Their length depends on where the placer puts control
+that talks to every corner of the die, so the same netlist can vary by about 10 MHz between
+seeds. The delay state EBR of the stepper is read without its output register, which sets
+a ceiling near 195 MHz. Paths to and from the ports are not timed out of context.
 
 Verification
 ------------
 
 ``lint-dedisp`` (CI) runs Verilator ``--lint-only -Wall`` on the engine in both
 configurations. The unit testbench ``engine-unit`` checks every sum of the reduced
-configuration against the model, with random grant delays, read latencies and back-pressure.
+configuration against the model, with random grant delays, read latencies and a model of
+the boxcar unit's credit queue that takes groups at a set rate. It fails when a group
+arrives at a full queue.
 
-``dedisp-hold`` (CI) runs the unit testbench with ``g_ready`` high one cycle in ten, so that
-the output queue fills inside a trial and steps are held apart. The ``engine-unit`` runs never
-hold a step inside a trial.
+``dedisp-hold`` (CI) runs the unit testbench twice. In the first case the queue is emptied
+one cycle in ten, so that the credits run out inside a trial and steps are held apart. The
+``engine-unit`` runs never hold a step inside a trial. In the second case every read is
+granted 20 cycles after its request, so that the loader queues fill and the stepping passes
+pause. With the pause removed, that case stops on a request queue overflow, and with 17
+credits against the queue of 16 the first case fails with 343 errors.
 
 ``make dedisp-full-run`` runs one full-size block from ``t0`` = 32,700, so that the block
 crosses the end of the ring, and compares all 2,917,440 groups with the model. It also fails
 unless the first groups of trials 1 and ``NTRIAL − 1`` are 483 clocks a trial apart, within
-16 clocks. It passed on 2026-12-21 with grants in the cycle of the request, a read
-latency of 4 and ``g_ready`` low one cycle in eight. Trials 1 to 18,233 took 8,806,056
-clocks, and the stall count was 29,267 cycles, all of them refill.
+16 clocks. The credit queue is emptied with a probability of seven in eight in each
+cycle. It passed on 2026-12-22 with grants in the cycle of the request and a read latency
+of 4. Trials 1 to 18,233 took 8,806,056 clocks, as before the credits, and the stall
+count was 29,458 cycles (29,267 with the former 128-entry loader queues).
 
 ``make dedisp-xcheck-run`` is a four-state run under Icarus in the reduced configuration. It
 fails on any unknown control output after reset and on any unknown sum while ``g_valid`` is
-high.
+high. A ``credit_rx`` of depth 16, emptied four cycles in five, returns the credits.
 
 The output register of the staging EBRs is configured from the Yosys mapping of a 512 × 36
 EBR with ``REGMODE`` set to ``OUTREG``. Simulation uses the behavioural model, so that
