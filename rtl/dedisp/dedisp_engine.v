@@ -94,19 +94,24 @@ module dedisp_engine #(
     wire [31:0] t0_step = t0 + TBLOCK;
     wire [31:0] first_sample = t0 - WARM;
 
-    // the index comparisons are registered and see the ring status of two cycles ago,
-    // so every change of t0 is followed by two cycles in which the flags are not used
+    // the ring status enters plain registers. the index comparisons are registered and see
+    // the ring status of three cycles ago, and every change of t0 is followed by two cycles
+    // in which the flags are not used
     reg  [31:0] from_aligned, t0_last;
     reg         t0_stale, block_ready;
     reg  [1:0]  settle;
 
-    reg         ring_seen;
-    reg  [31:0] written;
+    reg         ring_any_q, ring_seen;
+    reg  [31:0] ring_written_q, valid_from_q, written;
 
     always @(posedge clk) begin
-        ring_seen <= ring_any && !rst_sequencer;
-        written <= ring_written;
-        from_aligned <= (valid_from + 32'd3) & ~32'd3;
+        ring_any_q <= ring_any;
+        ring_written_q <= ring_written;
+        valid_from_q <= valid_from;
+
+        ring_seen <= ring_any_q && !rst_sequencer;
+        written <= ring_written_q;
+        from_aligned <= (valid_from_q + 32'd3) & ~32'd3;
         t0_last <= t0_step - 32'd1;
         t0_stale <= $signed(from_aligned - t0) > 0;
         block_ready <= ring_seen && $signed(written - t0_last) >= 0;
