@@ -68,6 +68,11 @@ interfaces*. The engine is client 1 of both controllers and only reads. The para
 withdrawn. Read data may return after any latency, in request order, and at most 16 reads
 are in flight per device. The counters wrap and clear on reset.
 
+Every output of the engine is a register. The ring status enters plain registers, and
+``g_credit`` enters the engine's credit register and that of its ``credit_tx``. ``gnt`` and
+the read data come from registers of the controller's client port, which is placed next to
+the loader, and ``gnt`` is the only input that a loader uses in the cycle it arrives.
+
 The delay table is read at elaboration from the parameter ``DELAY_TABLE``, by default
 ``gen/tables/delay_table.hex`` relative to the working directory of the tool.
 
@@ -357,9 +362,10 @@ After reset the engine waits for ``ring_any`` and takes ``t0`` as ``valid_from``
 to a multiple of 4. While it waits for a block, ``t0`` is raised to the rounded
 ``valid_from`` whenever that is later, and the block starts when ``ring_written`` has reached
 ``t0 + TBLOCK − 1``. After a block ``t0`` advances by ``TBLOCK``. Index comparisons take the
-difference modulo 2^32 as a signed number. The comparisons are registered and see the ring
-status of two clocks before, and ``valid_from`` is compared first, so a jump of the ring
-indices never starts a block behind ``valid_from``.
+difference modulo 2^32 as a signed number. The ring status enters plain registers at the
+boundary, and the comparisons are registered after them, so both see the ring status of
+three clocks before. ``valid_from`` is compared first, so a jump of the ring indices never
+starts a block behind ``valid_from``.
 
 The engine stalls in three cases:
 
@@ -561,7 +567,7 @@ unless the first groups of trials 1 and ``NTRIAL − 1`` are 483 clocks a trial 
 16 clocks. The credit queue is emptied with a probability of seven in eight in each
 cycle. It passed on 2026-12-22 with grants in the cycle of the request and a read latency
 of 4. Trials 1 to 18,233 took 8,806,056 clocks, as before the credits, and the stall
-count was 29,458 cycles (29,267 with the former 128-entry loader queues).
+count was 29,467 cycles (29,267 with the former 128-entry loader queues).
 
 ``make dedisp-xcheck-run`` is a four-state run under Icarus in the reduced configuration. It
 fails on any unknown control output after reset and on any unknown sum while ``g_valid`` is

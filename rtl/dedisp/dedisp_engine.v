@@ -161,7 +161,8 @@ module dedisp_engine #(
 
     wire        go = state == S_RUN && (phase != 2'd0 || (first_step ? trial_ready : room));
     wire        block_end = last_step && last_trial;
-    wire        reserve = go && phase == 2'd0 && !first_step;
+    // written apart from go, so that trial_ready is not on the path to the reservation count
+    wire        reserve = state == S_RUN && phase == 2'd0 && !first_step && room;
     wire        waiting = state == S_RUN && phase == 2'd0 && !first_step && !room;
 
     reg         seq_issue, seq_load;
