@@ -427,16 +427,16 @@ records of the runs are kept in ``runs/ooc-dedisp-2026-12-21``,
      - Used
      - Share of the LFE5U-85F
    * - LUT4 (synthesis)
-     - 8,480
+     - 8,481
      - 
    * - CCU2C (synthesis)
      - 2,602
      - 
    * - logic cells after packing (TRELLIS_COMB)
-     - 19,124
+     - 19,125
      - 23 %
    * - flip-flops
-     - 17,790
+     - 17,855
      - 21 %
    * - DP16KD
      - 88 (86 staging, delay table, delay state)
@@ -466,8 +466,8 @@ module kept whole, as LUT4 plus two for a CCU2C and six for a DPR16X4. Packing a
      - 3,516
    * - sequencer, output and tags (``dedisp_engine`` itself)
      - 1
-     - 889
-     - 751
+     - 887
+     - 816
    * - ``dedisp_loader``
      - 2
      - 564
@@ -529,18 +529,18 @@ the following registers.
      - Fmax
      - Target 167 MHz
    * - 1
-     - 184.98 MHz
+     - 187.20 MHz
      - met
    * - 2
-     - 189.61 MHz
+     - 191.02 MHz
      - met
    * - 3
-     - 186.53 MHz
+     - 188.64 MHz
      - met
 
-The limiting paths are in the sequencer: the phase into the reservation count on seed 1,
-the block-start comparison (``t0`` into ``t0_stale``) on seed 2 and the room flag into the
-enable of ``hold_count`` on seed 3. Their length depends on where the placer puts control
+The limiting paths are in the sequencer: ``trial_ready`` through ``go`` into the step
+registers on seed 1 and the block-start comparison (``t0`` into ``t0_stale``) on seeds 2
+and 3. Their length depends on where the placer puts control
 that talks to every corner of the die, so the same netlist can vary by about 10 MHz between
 seeds. The delay state EBR of the stepper is read without its output register, which sets
 a ceiling near 195 MHz. Paths to and from the ports are not timed out of context.

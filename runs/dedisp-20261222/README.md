@@ -10,18 +10,18 @@ seeds.
 
 Cells per module are from `stat` after `synth_ecp5 -nowidelut` with every engine module kept
 whole, counted as LUT4 + 2 × CCU2C + 6 × DPR16X4. Packing adds about 1,900 to the sum
-(20,224 before and 19,124 after).
+(20,224 before and 19,125 after).
 
 | Module | Instances | Cells before | Cells after | Flip-flops before | Flip-flops after |
 |---|---|---|---|---|---|
 | `dedisp_stage` | 86 | 11,700 | 11,700 | 11,438 | 11,438 |
 | `dedisp_tree` | 4 | 3,616 | 3,616 | 3,516 | 3,516 |
 | `dedisp_loader` | 2 | 1,576 | 564 | 436 | 428 |
-| `dedisp_engine` itself (sequencer, output, tags) | 1 | 1,002 | 889 | 759 | 751 |
+| `dedisp_engine` itself (sequencer, output, tags) | 1 | 1,002 | 887 | 759 | 816 |
 | `dedisp_stepper` | 1 | 287 | 287 | 629 | 629 |
 | `dedisp_group`, `dedisp_fanout` | 20 | 122 | 122 | 1,034 | 1,034 |
 | `credit_tx`, reset and load copies | 17 | | 16 | | 32 |
-| total | | 18,303 | 17,194 | 17,812 | 17,828 |
+| total | | 18,303 | 17,192 | 17,812 | 17,893 |
 
 A stage is 72 LUT4 of funnel, one LUT4 that zeroes the unused phase, six DPR16X4 for the
 older words (36 cells) and 27 cells of running address and wrap. The funnel is two rows of
@@ -65,6 +65,8 @@ about 15 minutes.
 | 3 | output registers from four load copies | 194.74 | 171.38 | 195.85 | delay state EBR output (seeds 1, 3), one reset copy across 64 rows (seed 2) |
 | 4 | reset copies for the control line, output and parity counter | 195.31 | 197.01 | 174.16 | loader room flags into the stepper's pass counters (seed 3) |
 | 5 | pause flag registered, pause at 14 | 184.98 | 189.61 | 186.53 | sequencer phase into the reservation count (seed 1), `t0_stale` (seed 2), room into the hold counter enable (seed 3) |
+| 6 | ring status registered at the boundary | 189.65 | 161.63 | 193.91 | `trial_ready` through `go` into the reservation count (seed 2) |
+| 7 | reservation formed without `go` | 187.20 | 191.02 | 188.64 | `trial_ready` through `go` into the step registers (seed 1), `t0_stale` (seeds 2, 3) |
 
 Figures in MHz. Run 1, seed 1:
 
@@ -85,32 +87,48 @@ Info: 1.49 ns logic, 4.34 ns routing
 Info: Max frequency for clock 'clk': 171.38 MHz (PASS at 167.00 MHz)
 ```
 
-Run 5, seed 1, with the packed totals:
+Run 6, seed 2:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q.Q
-Info: 1.85 ns logic, 3.55 ns routing
-Info: Max frequency for clock 'clk': 184.98 MHz (PASS at 167.00 MHz)
-Info: 	          TRELLIS_FF:   17790/  83640    21%
-Info: 	        TRELLIS_COMB:   19124/  83640    22%
+Info:   clk-to-q  0.40  0.40 Source trial_ready_TRELLIS_FF_Q.Q
+Info:    routing  2.12  2.51 Net trial_ready (55,61) -> (92,64)
+Info:      setup  0.00  6.19 Source reserved_TRELLIS_FF_Q_3.DI
+Info: 1.67 ns logic, 4.51 ns routing
+ERROR: Max frequency for clock 'clk': 161.63 MHz (FAIL at 167.00 MHz)
+```
+
+Run 7, seed 1, with the packed totals:
+
+```
+Info:   clk-to-q  0.40  0.40 Source trial_ready_TRELLIS_FF_Q.Q
+Info:    routing  1.28  1.67 Net trial_ready (59,35) -> (85,35)
+Info: 1.29 ns logic, 4.05 ns routing
+Info: Max frequency for clock 'clk': 187.20 MHz (PASS at 167.00 MHz)
+Info: 	          TRELLIS_FF:   17855/  83640    21%
+Info: 	        TRELLIS_COMB:   19125/  83640    22%
 Info: 	        TRELLIS_RAMW:     585/  10455     5%
 ```
 
-Runs 3 to 5 are all above 167 MHz on every seed. Run 5 is the committed state. The
-delay state EBR of the stepper, read without its output register, sets a ceiling near
-195 MHz (4.26 ns from the clock to its data).
+Run 7 is the committed state: 187.20, 191.02 and 188.64 MHz, with 19,125 logic cells and
+17,855 flip-flops after packing. Runs 3 to 5 also met every seed, and run 6 shows how much
+the same control paths move with placement. The delay state EBR of the stepper, read
+without its output register, sets a ceiling near 195 MHz (4.26 ns from the clock to its
+data).
 
 ## Checks
 
 On the final sources: `lint-dedisp`, `engine-unit` (three cases), `dedisp-hold` (two cases),
 `model-back-engine`, `make dedisp-full-run` (2,917,440 groups equal to the model, trials 1
-to 18,233 in 8,806,056 clocks as before, stall count 29,458 against 29,267 with the 128-entry
+to 18,233 in 8,806,056 clocks as before, stall count 29,467 against 29,267 with the 128-entry
 queues) and `make dedisp-xcheck-run` passed. The second `dedisp-hold` case grants every read
 20 cycles late, so the stepper pauses. With the pause removed it stops on a request queue
 overflow, and with 17 credits against the queue of 16 the first case fails with 343 errors.
 
-`top-smoke`, `top-modes` and `top-resets` passed with a boxcar unit that takes the g stream
-through a `credit_rx` of depth 16 in front of its present input logic. That boxcar unit was
+The planted fault M3 (in `dedisp_tree`) is still caught by the engine checks.
+`top-smoke`, `top-modes`, `top-resets` and `top-xcheck` passed with a boxcar unit that takes
+the g stream through a `credit_rx` of depth 16 in front of its present input logic. In
+`top-smoke` the engine waited 4,223 cycles for credits, all while the sifter held the boxcar
+unit, and the largest gap inside a trial was 3 cycles. That boxcar unit was
 a stand-in for the test and is not part of this change, so the top-level tests were not run
 on the boxcar unit that will be merged.
 
