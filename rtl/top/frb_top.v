@@ -546,14 +546,16 @@ module frb_top (
     );
 
     // de-dispersion
-    wire        g_valid, g_ready;
+    localparam G_QUEUE = 16;
+
+    wire        g_valid, g_credit, block_start;
     wire [63:0] g_sum;
     wire [31:0] g_t, g_t0;
     wire [14:0] g_d, g_dmax;
     wire        g_first, g_last, g_block_last;
     wire [31:0] engine_parity, engine_stalls, engine_holds;
 
-    dedisp_engine u_engine (
+    dedisp_engine #(.CREDITS(G_QUEUE)) u_engine (
         .clk(sys_clk),
         .rst(sys_rst_engine),
         .enable(1'b1),
@@ -567,7 +569,7 @@ module frb_top (
         .ring_any(ring_any),
         .valid_from(valid_from),
         .g_valid(g_valid),
-        .g_ready(g_ready),
+        .g_credit(g_credit),
         .g_sum(g_sum),
         .g_t(g_t),
         .g_d(g_d),
@@ -576,42 +578,11 @@ module frb_top (
         .g_first(g_first),
         .g_last(g_last),
         .g_block_last(g_block_last),
+        .block_start(block_start),
         .parity_count(engine_parity),
         .stall_count(engine_stalls),
         .hold_count(engine_holds)
     );
-
-    wire block_start = g_valid & g_ready & g_first & (g_d == 15'd0);
-
-    // the engine still hands its groups over with valid and ready, so a credit source stands
-    // at its output, reset through a copy as deep as the boxcar unit's own
-    localparam G_QUEUE = 16;
-    localparam GROUP = 64 + 32 + 15 + 15 + 32 + 3;
-
-    wire             group_rst, group_valid, g_credit, group_room;
-    wire [GROUP-1:0] group;
-    wire [63:0]      group_sum;
-    wire [31:0]      group_t, group_t0;
-    wire [14:0]      group_d, group_dmax;
-    wire             group_first, group_last, group_block_last;
-
-    assign g_ready = group_room & ~group_rst;
-
-    reset_copy u_group_source_rst (.clk(sys_clk), .rst_in(sys_rst_engine), .rst(group_rst));
-
-    credit_tx #(.WIDTH(GROUP), .CREDITS(G_QUEUE)) u_group_source (
-        .clk(sys_clk),
-        .rst(group_rst),
-        .in_valid(g_valid & ~group_rst),
-        .in_ready(group_room),
-        .in_data({g_sum, g_t, g_d, g_dmax, g_t0, g_first, g_last, g_block_last}),
-        .out_valid(group_valid),
-        .out_data(group),
-        .credit(g_credit)
-    );
-
-    assign {group_sum, group_t, group_d, group_dmax, group_t0, group_first, group_last,
-            group_block_last} = group;
 
     // boxcars, s/n and sifting
     wire         raw_valid, raw_credit;
@@ -625,16 +596,16 @@ module frb_top (
     boxcar_snr #(.G_QUEUE(G_QUEUE)) u_boxcar (
         .clk(sys_clk),
         .rst(sys_rst_boxcar),
-        .g_valid(group_valid),
+        .g_valid(g_valid),
         .g_credit(g_credit),
-        .g_sum(group_sum),
-        .g_t(group_t),
-        .g_d(group_d),
-        .g_dmax(group_dmax),
-        .g_t0(group_t0),
-        .g_first(group_first),
-        .g_last(group_last),
-        .g_block_last(group_block_last),
+        .g_sum(g_sum),
+        .g_t(g_t),
+        .g_d(g_d),
+        .g_dmax(g_dmax),
+        .g_t0(g_t0),
+        .g_first(g_first),
+        .g_last(g_last),
+        .g_block_last(g_block_last),
         .valid_from(valid_from),
         .threshold(threshold),
         .k_width(k_w),
