@@ -403,9 +403,11 @@ flip-flops, and each drives one part of the engine only, because a copy shared b
 control line and the output stage crossed 64 rows on one seed. The copies are kept whole in
 synthesis, like the fanout registers.
 
-Only control state is reset: the sequencer state, the refill and step counters, the
-reservation count, the credit source, the valid bits of the control line, the stepper's
-valid bits, and the pointers, counts, pacer and request of each loader. Sums, tree stages,
+Only control state is reset: the sequencer state and its issue, refill and settle flags,
+the reservation count, the credit source, the valid bits of the control line, the stepper's
+valid bits, the pointers, counts, pacer and request of each loader, and the three status
+counters. The refill counters are cleared whenever the engine is not refilling, and the
+step and trial counters are loaded when a block starts. Sums, tree stages,
 funnel bytes, the older words, EBR outputs, tags, delays and addresses have no reset. The
 stages, the group and quarter fanout registers and the chain have no reset either. Their
 controls come from reset registers, so they carry no issue, load or write three clocks into
