@@ -4,8 +4,9 @@ Design review
 The architecture was reviewed before any design work by reviewers who had no part in it and
 saw only the requirements and the plan. A second set of cases (S) came from a later reading
 of the plan, a third (L) from faults found later in the flow and the rate runs, and a fourth
-(F) from the review of the flow control between units. Each finding below is covered by the named test or run. The status column says
-whether that test exists and passes at the commit named in the README.
+(F) from the review of the flow control between units, made before its RTL by a reviewer
+who had no part in it. Each finding below is covered by the named test or run. The status
+column says whether that test exists and passes at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,37 @@ whether that test exists and passes at the commit named in the README.
      - ``sram-dev`` (fails with the pacer forced open), ``make rates`` (7,000 in the
        busiest 10,000 clocks)
      - passes
+   * - F1
+     - ``credit_rx`` at a depth that is not a power of two (6, which the round trip calls
+       enough) wraps its pointers at 8 but had 6 words of store, so entries 6 and 7 of every
+       eight were lost. The bounded order check passed, because reads of missing words were
+       left undefined.
+     - serious
+     - The store has a word for every pointer value. The formal check makes undefined reads
+       free values, runs at depth 6, and a copy with the short store must fail it.
+     - ``credit-formal``
+     - passes
+   * - F2
+     - A group issued by the engine reaches the boxcar unit's queue 19 clocks later and its
+       credit is usable again 25 clocks after the reservation, so 8 credits pass only 889 of
+       the 1,000 groups of 3,000 clocks.
+     - serious
+     - The g stream has 16 credits; 9 keep one group every three clocks. The derivation is in
+       the engine's section of the specification.
+     - ``engine-unit`` (gaps with 8 credits, none with 9), ``top-smoke`` (groups back to
+       back), the full-size block of ``make rates``
+     - passes
+   * - F3
+     - An SRAM issue decided a cycle ahead from head flags registered a cycle earlier misses
+       the arbiter's own issues: a queue holding one write is chosen again, an empty queue is
+       popped, a stale write reaches the device twice and its port ends with 9 credits.
+     - serious
+     - The decision counts the issue of the present cycle, and every queue keeps a registered
+       next-cycle valid flag. The controller stops a simulation on an issue from an empty
+       queue, a queue overflow or a ninth credit.
+     - ``sram-dev`` (single writes every 2 to 5 cycles while the loader reads at the pacer
+       limit; fails with a decision that ignores its own issue)
+     - passes
    * - F4
      - With the read enable entering the capture FIFO through a register and the level
        leaving one, the level seen by ``chan_join`` lacks four reads, not two. A FIFO holding
@@ -193,4 +225,11 @@ whether that test exists and passes at the commit named in the README.
      - ``io-capture-time`` (both ADCs 200 ppm slow, so the FIFOs run nearly empty, each
        polarization checked word by word across a capture reset and a chan reset),
        ``io-capture`` (a read refused by a FIFO that is not blocked fails), ``fir-dev``
+     - passes
+   * - F5
+     - ``credit_tx`` showed ready during its reset, so a source could hand over entries that
+       were never sent.
+     - minor
+     - Ready is low in reset, and the sources gate their valid with their reset.
+     - ``credit-formal`` (no entry taken in reset)
      - passes
