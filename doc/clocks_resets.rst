@@ -543,7 +543,7 @@ testbench use, are copies as well.
      - Copies
    * - ``sys``
      - ``top``, ``cap_a``, ``cap_b``, ``time``, ``power``, ``norm``, ``sram_t``, ``sram_b``,
-       ``ring``, ``engine``, ``boxcar``, ``sifter``, ``cutout``, ``eth``
+       ``ring``, ``engine``, ``boxcar``, ``sifter``, ``cutout``
    * - ``chan``
      - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``
 
@@ -576,6 +576,20 @@ the two ``cdc_bus`` registers of the time base status (262 and 263). ``chan_join
 their domain. Nothing passes between them and the captures or the FIRs meanwhile, because
 every stream that they drive is idle in reset and the valid, level and flag inputs of every
 stream into them enter registers that they clear.
+
+Most ``sys`` units split their copy again inside, so that only control state is reset and
+no reset net reaches more than about a hundred flip-flops: the engine (eight copies), the
+boxcar unit and the sifter (three each), the normalizer (five) and the ring writer and SRAM
+controllers (one-stage copies, ``sram_reset_copy``). The Ethernet unit takes the ``sys``
+root and makes two-stage copies in each of its modules. Inside these units control state
+therefore leaves reset two to four cycles after the root, and datapath registers have no
+reset at all.
+
+Each credit boundary between two units (see *Flow control between units* in the
+specification) needs its sink to leave reset no later than its source, because an entry
+sent to a sink that is still in reset would be lost with its credit. The two ends of every
+boundary take copies of equal depth, except the sifter's released candidates, whose sink
+in the cutout reader leaves reset two cycles before the sifter's source, which is safe.
 
 The ``cap_a`` and ``cap_b`` resets end inside ``adc_capture``, in six ``reset_copy``
 chains on the ADC clock that the reset from ``clock_reset`` sets asynchronously. Each drives

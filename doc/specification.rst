@@ -415,6 +415,72 @@ For a released candidate with best member (d, t, w) and cutout length L (64, 128
 reader starts when the ring writer has passed the end of channel 0's window and reads the
 channels from 255 down to 0.
 
+Flow control between units
+--------------------------
+
+Every signal that passes between two units leaves a register in one and enters a register
+in the other, with no logic between them. A stream that can be held back uses credits
+(``credit_tx`` at the source, ``credit_rx`` at the sink). The source starts with as many
+credits as the sink's queue has entries and sends an entry only while it holds one. The
+sink registers each entry, writes it into its queue, and returns one registered credit
+pulse for every entry it takes out, which the source registers before counting it. An entry
+sent in cycle 0 can be taken in cycle 3 and its credit spent again in cycle 6, so a queue of
+6 entries sustains one entry per clock. The source is not ready while it is in reset.
+``formal/credit`` proves that the credits, the entries on the wire and in the queue, and the
+credits on their way back always add up to the queue depth, so the queue never overflows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Source
+     - Sink
+     - Credits
+     - Rate
+   * - integrated spectra
+     - ``power_integrate`` (sys side)
+     - ``normalize``
+     - 8
+     - 256 records per integration
+   * - normalized samples
+     - ``normalize``
+     - ``ring_writer``
+     - 8
+     - 256 samples per integration
+   * - trial-sum groups
+     - ``dedisp_engine``
+     - ``boxcar_snr``
+     - 16
+     - one group every 3 clocks
+   * - raw candidates and markers
+     - ``boxcar_snr``
+     - ``sifter``
+     - 8
+     - bursts
+   * - released candidates
+     - ``sifter``
+     - ``cutout_reader``
+     - 4
+     - rare
+   * - candidate records
+     - ``cutout_reader``
+     - ``packetizer``
+     - 2
+     - rare
+   * - SRAM requests
+     - ring writer, staging loaders, cutout reader
+     - each SRAM controller's queue
+     - 8
+     - see *SRAM ring*
+
+The engine decides to make a group 19 clocks before the group reaches its output and gets
+the credit back 25 clocks after reserving it, so 9 credits keep one group every three
+clocks and the 16 of the queue leave 7 to spare. The boxcar unit returns a credit for a
+group only when its result queue has room for every group in flight, so a sifter that is
+busy with a large cluster stops the engine without loss. Streams that cannot be held back
+(the capture words, the FFT bins) are registered at both ends, and the sink allows for the
+added latency. The derivation for each boundary is in the unit's notes under ``doc/spec/``.
+
 Resets
 ------
 
