@@ -192,7 +192,7 @@ module back_latency;
     wire [14:0]  trial_gap;
     wire [9:0]   cutout_len;
 
-    wire         raw_valid, raw_ready;
+    wire         raw_valid, raw_credit;
     wire [3:0]   raw_hit;
     wire [11:0]  raw_wcode;
     wire [63:0]  raw_snr;
@@ -205,12 +205,12 @@ module back_latency;
         .g_valid(g_valid), .g_credit(g_credit), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
         .g_t0(g_t0), .g_first(g_first), .g_last(g_last), .g_block_last(g_block_last),
         .valid_from(valid_from), .threshold(threshold), .k_width(k_w),
-        .raw_valid(raw_valid), .raw_ready(raw_ready), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
+        .raw_valid(raw_valid), .raw_credit(raw_credit), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
         .raw_snr(raw_snr), .raw_t(raw_t), .raw_d(raw_d), .raw_dmax(raw_dmax), .raw_t0(raw_t0),
         .raw_block_start(raw_block_start), .raw_trial_end(raw_trial_end), .raw_block_end(raw_block_end)
     );
 
-    wire        sift_valid, sift_ready;
+    wire        sift_valid, sift_credit;
     wire [14:0] sift_d, sift_dlo, sift_dhi;
     wire [31:0] sift_t, sift_tlo, sift_thi;
     wire [2:0]  sift_wcode;
@@ -220,33 +220,15 @@ module back_latency;
 
     sifter sifting (
         .clk(clk), .rst(rst),
-        .raw_valid(raw_valid), .raw_ready(raw_ready), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
+        .raw_valid(raw_valid), .raw_credit(raw_credit), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
         .raw_snr(raw_snr), .raw_t(raw_t), .raw_d(raw_d), .raw_dmax(raw_dmax), .raw_t0(raw_t0),
         .raw_block_start(raw_block_start), .raw_trial_end(raw_trial_end), .raw_block_end(raw_block_end),
         .gap(trial_gap[7:0]), .time_invalid(1'b0),
         .deg_valid(deg_valid), .deg_j(deg_j), .deg_flag(1'b0),
-        .cand_valid(sift_valid), .cand_ready(sift_ready), .cand_d(sift_d), .cand_dlo(sift_dlo),
+        .cand_valid(sift_valid), .cand_credit(sift_credit), .cand_d(sift_d), .cand_dlo(sift_dlo),
         .cand_dhi(sift_dhi), .cand_t(sift_t), .cand_tlo(sift_tlo), .cand_thi(sift_thi),
         .cand_wcode(sift_wcode), .cand_snr(sift_snr), .cand_count(sift_count), .cand_flags(sift_flags),
         .dropped(dropped_clusters)
-    );
-
-    // the sifter's ready handshake enters a credit stream to the reader
-    wire        sift_sent, sift_credit;
-    wire [14:0] sent_d, sent_dlo, sent_dhi;
-    wire [31:0] sent_t, sent_tlo, sent_thi;
-    wire [2:0]  sent_wcode;
-    wire [15:0] sent_snr, sent_count;
-    wire [7:0]  sent_flags;
-
-    credit_tx #(.WIDTH(184), .CREDITS(4)) sift_source (
-        .clk(clk), .rst(rst), .in_valid(sift_valid), .in_ready(sift_ready),
-        .in_data({sift_d, sift_dlo, sift_dhi, sift_t, sift_tlo, sift_thi, sift_wcode, sift_snr,
-                  sift_count, sift_flags}),
-        .out_valid(sift_sent),
-        .out_data({sent_d, sent_dlo, sent_dhi, sent_t, sent_tlo, sent_thi, sent_wcode, sent_snr,
-                   sent_count, sent_flags}),
-        .credit(sift_credit)
     );
 
     // cutout reader on client 2
@@ -264,9 +246,9 @@ module back_latency;
 
     cutout_reader reader (
         .clk(clk), .rst(rst),
-        .cand_valid(sift_sent), .cand_credit(sift_credit), .cand_d(sent_d), .cand_dlo(sent_dlo),
-        .cand_dhi(sent_dhi), .cand_t(sent_t), .cand_tlo(sent_tlo), .cand_thi(sent_thi),
-        .cand_wcode(sent_wcode), .cand_snr(sent_snr), .cand_count(sent_count), .cand_flags(sent_flags),
+        .cand_valid(sift_valid), .cand_credit(sift_credit), .cand_d(sift_d), .cand_dlo(sift_dlo),
+        .cand_dhi(sift_dhi), .cand_t(sift_t), .cand_tlo(sift_tlo), .cand_thi(sift_thi),
+        .cand_wcode(sift_wcode), .cand_snr(sift_snr), .cand_count(sift_count), .cand_flags(sift_flags),
         .cp_valid(cp_valid), .cp_credit(cp_credit), .cp_num(cp_num), .cp_d(cp_d), .cp_dlo(cp_dlo),
         .cp_dhi(cp_dhi), .cp_t(cp_t), .cp_tlo(cp_tlo), .cp_thi(cp_thi), .cp_wcode(cp_wcode),
         .cp_snr(cp_snr), .cp_count(cp_count), .cp_flags(cp_flags),
@@ -376,7 +358,7 @@ module back_latency;
     longint offered_cycle = -1;
 
     always @(posedge clk) begin
-        if (!rst && sift_valid && sift_ready) begin
+        if (!rst && sift_valid) begin
             candidate_record record;
             record.cycle = cycle;
             record.d = sift_d;

@@ -223,7 +223,7 @@ module front_resume;
     endgenerate
 
     // power, integration and normalization into an always ready sink
-    wire        spec_valid, spec_ready;
+    wire        spec_valid, spec_credit;
     wire [7:0]  spec_k;
     wire [31:0] spec_ia, spec_ib, spec_j;
     wire        spec_valid_a, spec_valid_b;
@@ -236,20 +236,13 @@ module front_resume;
         .b_out_valid(out_valid[1]), .b_out_k0(out_k0[1]), .b_out_k1(out_k1[1]), .b_out_x0(out_x0[1]),
         .b_out_x1(out_x1[1]), .b_out_frame(out_frame[1]), .b_out_ok(out_ok[1]),
         .status_dropped(spec_dropped), .sys_clk(sys_clk), .sys_rst(sys_rst),
-        .spec_valid(spec_valid), .spec_ready(spec_ready), .spec_k(spec_k), .spec_ia(spec_ia), .spec_ib(spec_ib),
+        .spec_valid(spec_valid), .spec_credit(spec_credit), .spec_k(spec_k), .spec_ia(spec_ia), .spec_ib(spec_ib),
         .spec_j(spec_j), .spec_valid_a(spec_valid_a), .spec_valid_b(spec_valid_b)
     );
 
-    // credit ends of the link into normalize and of the sink, which takes every entry
-    wire         link_valid, link_credit, norm_credit, sink_valid;
-    wire [105:0] link_data;
+    // credit end of the sink, which takes every entry
+    wire         norm_credit, sink_valid;
     wire [49:0]  sink_data;
-
-    credit_tx #(.WIDTH(106), .CREDITS(8)) link (
-        .clk(sys_clk), .rst(sys_rst), .in_valid(spec_valid), .in_ready(spec_ready),
-        .in_data({spec_valid_b, spec_valid_a, spec_j, spec_ib, spec_ia, spec_k}),
-        .out_valid(link_valid), .out_data(link_data), .credit(link_credit)
-    );
 
     wire        norm_valid;
     wire [7:0]  norm_k, norm_x;
@@ -264,9 +257,9 @@ module front_resume;
 
     normalize normalization (
         .clk(sys_clk), .rst(sys_rst), .norm_shift(norm_shift_arg[4:0]),
-        .spec_valid(link_valid), .spec_credit(link_credit), .spec_k(link_data[7:0]),
-        .spec_ia(link_data[39:8]), .spec_ib(link_data[71:40]), .spec_j(link_data[103:72]),
-        .spec_valid_a(link_data[104]), .spec_valid_b(link_data[105]),
+        .spec_valid(spec_valid), .spec_credit(spec_credit), .spec_k(spec_k),
+        .spec_ia(spec_ia), .spec_ib(spec_ib), .spec_j(spec_j),
+        .spec_valid_a(spec_valid_a), .spec_valid_b(spec_valid_b),
         .norm_valid(norm_valid), .norm_credit(norm_credit), .norm_k(norm_k), .norm_x(norm_x), .norm_j(norm_j),
         .norm_degraded(norm_degraded), .norm_warm(norm_warm),
         .mode_valid(mode_valid), .mode_j(mode_j), .mode(mode), .mode_warm(mode_warm),
@@ -346,7 +339,7 @@ module front_resume;
 
     // the integrations of A seen by the normalizer, and the modes it chooses
     always @(posedge sys_clk) begin
-        if (!sys_rst && spec_valid && spec_ready && spec_k == 8'd0 && phase == RETURNED && spec_valid_a &&
+        if (!sys_rst && spec_valid && spec_k == 8'd0 && phase == RETURNED && spec_valid_a &&
             first_valid_j < 0) begin
             first_valid_j = spec_j;
             valid_time = $realtime;
