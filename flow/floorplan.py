@@ -1,41 +1,362 @@
-# hard-block floorplan, run by nextpnr before placement
-#
-# the multipliers are nearly all used, so without regions each channelizer takes whatever
-# multiplier sites are left anywhere on the die. the multipliers and block rams of the
-# channelizers and the centre units are confined to their areas, and the logic follows them
-# during placement. the engine is left free: confined to the lower ram rows, its logic was
-# packed too densely to route.
+# unit floorplan, run by nextpnr before placement. run alone (make floorplan) it packs the
+# netlist itself and prints the regions without constraining anything.
 
-regions = {
-    "chan_a": (0, 0, 60, 59),
-    "chan_b": (61, 0, 126, 59),
-    "centre": (30, 0, 96, 59),
+import collections
+import math
+import re
+
+fill_limit = 0.85
+block_margin = 1.25
+shared_margin = 1.1
+logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+block_types = ("DP16KD", "MULT18X18D")
+
+# a band is split into columns from left to right, a stack into rows from top to bottom,
+# each in proportion to the logic it holds. a tuple of units shares one region.
+upper = ("columns", [
+    ("u_cap_a",),
+    ("u_fir_a", "u_fft_a"),
+    ("stack", [
+        ("columns", [("u_sram_t",), ("u_eth",)]),
+        ("u_coef", "u_join", "u_time", "u_mon"),
+        ("u_power",),
+    ]),
+    ("u_fir_b", "u_fft_b"),
+    ("u_cap_b",),
+])
+lower = ("columns", [
+    ("u_engine",),
+    ("stack", [("u_norm", "u_ring"), ("u_boxcar",)]),
+    ("stack", [("u_sifter",), ("u_cutout",), ("u_sram_b",)]),
+])
+
+pins = {
+    "u_cap_a": "adc_a_",
+    "u_cap_b": "adc_b_",
+    "u_sram_t": "sram_t_",
+    "u_sram_b": "sram_b_",
+    "u_eth": "rgmii_",
 }
 
-unit_region = {
-    "u_fir_a": "chan_a",
-    "u_fft_a": "chan_a",
-    "u_fir_b": "chan_b",
-    "u_fft_b": "chan_b",
-    "u_coef": "centre",
-    "u_power": "centre",
-    "u_norm": "centre",
-    "u_boxcar": "centre",
-}
 
-for name, box in regions.items():
-    ctx.createRectangularRegion(name, *box)
+def groups(node):
+    if node[0] in ("columns", "stack"):
+        return [group for child in node[1] for group in groups(child)]
+    return [node]
 
-counts = {}
-for name, cell in ctx.cells:
-    if cell.type not in ("MULT18X18D", "DP16KD"):
-        continue
-    unit = name.split(".")[0]
-    region = unit_region.get(unit)
-    if region is None:
-        continue
-    ctx.constrainCellToRegion(name, region)
-    counts[(unit, cell.type)] = counts.get((unit, cell.type), 0) + 1
 
-for (unit, kind), count in sorted(counts.items()):
-    print("floorplan: %s %s %d -> %s" % (unit, kind, count, unit_region[unit]))
+units = [unit for band in (upper, lower) for group in groups(band) for unit in group]
+
+
+def all_cells():
+    found = []
+    for name, cell in ctx.cells:
+        found.append((name, cell))
+    return found
+
+
+def unit_of_name(name):
+    head = name.split(".", 1)[0]
+    if "." not in name or head.startswith("$"):
+        return None
+    if head in units:
+        return head
+
+    # reset and pipeline copies sit with the unit they feed
+    match = re.fullmatch(r"u_(?:sys_rst|chan_rst|pipe)_(\w+)", head)
+    if match and "u_" + match.group(1) in units:
+        return "u_" + match.group(1)
+    return None
+
+
+def read_device():
+    sites = set()
+    blocks = {kind: [] for kind in block_types}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        loc = ctx.getBelLocation(bel)
+        if kind == "TRELLIS_COMB":
+            sites.add((loc.x, loc.y))
+        elif kind in block_types:
+            blocks[kind].append((loc.x, loc.y, bel))
+    return sites, blocks
+
+
+def attribute_cells(cells):
+    unit_of = {}
+    on_net = collections.defaultdict(list)
+    for name, cell in cells:
+        if cell.type not in logic_types + block_types:
+            continue
+        unit = unit_of_name(name)
+        if unit:
+            unit_of[name] = unit
+        for port_name, port in cell.ports:
+            if port.net is not None:
+                on_net[port.net.name].append((name, port_name))
+
+    # cells named after a top-level wire take the unit of most of their neighbours, through
+    # nets of up to 32 cells so that clocks and resets do not vote
+    neighbours = collections.defaultdict(list)
+    for members in on_net.values():
+        if len(members) <= 32:
+            for name, _ in members:
+                neighbours[name].extend(other for other, _ in members)
+    free = [name for name, cell in cells if cell.type in logic_types + block_types and name not in unit_of]
+    for _ in range(20):
+        found = {}
+        for name in free:
+            votes = collections.Counter(unit_of[other] for other in neighbours[name] if other in unit_of)
+            if votes:
+                found[name] = votes.most_common(1)[0][0]
+        if not found:
+            break
+        unit_of.update(found)
+        free = [name for name in free if name not in found]
+
+    # a carry chain or a distributed ram is placed as one cluster, so all of its cells must
+    # share one region
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    chained = set()
+    for members in on_net.values():
+        if any(port == "FCO" for _, port in members):
+            chained.update(name for name, _ in members)
+        if any(re.fullmatch(r"FCO|WDO\d|WADO\d", port) for _, port in members):
+            first = root(members[0][0])
+            for name, _ in members[1:]:
+                if root(name) != first:
+                    parent[root(name)] = first
+    clusters = collections.defaultdict(set)
+    for name in parent:
+        clusters[root(name)].update((name, root(name)))
+    chains = collections.defaultdict(int)
+    for members in clusters.values():
+        votes = collections.Counter(unit_of[name] for name in members if name in unit_of)
+        for name in members:
+            if votes:
+                unit_of[name] = votes.most_common(1)[0][0]
+            else:
+                unit_of.pop(name, None)
+
+        # a carry chain runs along a row, eight lut sites to a tile
+        if votes and members & chained:
+            unit = votes.most_common(1)[0][0]
+            chains[unit] = max(chains[unit], math.ceil(len(members & chained) / 8))
+    return unit_of, len(free), chains
+
+
+def count_units(cells, unit_of):
+    counts = collections.defaultdict(collections.Counter)
+    for name, cell in cells:
+        if name in unit_of:
+            counts[unit_of[name]][cell.type] += 1
+    return counts
+
+
+def need(count):
+    # tiles of 8 lut and 8 ff sites; a ram write port takes the place of two lut sites
+    return max(count["TRELLIS_COMB"] + 2 * count["TRELLIS_RAMW"], count["TRELLIS_FF"]) / 8.0
+
+
+def split(items, weights):
+    edges, run, whole = [0], 0.0, sum(weights)
+    for weight in weights:
+        run += weight
+        edges.append(round(len(items) * run / whole))
+    return [items[edges[i]:edges[i + 1]] for i in range(len(weights))]
+
+
+def slice_node(node, columns, rows, counts, regions):
+    if node[0] not in ("columns", "stack"):
+        box = (columns[0], rows[0], columns[-1], rows[-1])
+        for unit in node:
+            regions[unit] = (node[0], box)
+        return
+    weights = [sum(need(counts[u]) for group in groups(child) for u in group) for child in node[1]]
+    if node[0] == "columns":
+        for part, child in zip(split(columns, weights), node[1]):
+            slice_node(child, part, rows, counts, regions)
+    else:
+        for part, child in zip(split(rows, weights), node[1]):
+            slice_node(child, columns, part, counts, regions)
+
+
+def plan_regions(counts, sites, blocks):
+    # the upper band ends at the first ebr row below the second dsp row
+    dsp_rows = sorted({y for _, y, _ in blocks["MULT18X18D"]})
+    ebr_rows = sorted({y for _, y, _ in blocks["DP16KD"]})
+    boundary = min(y for y in ebr_rows if y > dsp_rows[1])
+    columns = sorted({x for x, _ in sites})
+    rows = sorted({y for _, y in sites})
+    regions = {}
+    slice_node(upper, columns, [y for y in rows if y < boundary], counts, regions)
+    slice_node(lower, columns, [y for y in rows if y > boundary], counts, regions)
+    return regions
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def sites_in(box, found):
+    return sum(1 for x, y, _ in found if inside(box, x, y))
+
+
+def grow(box, found, wanted, edge):
+    # grow evenly on every side until the box holds the wanted number of sites
+    x0, y0, x1, y1 = box
+    while sites_in((x0, y0, x1, y1), found) < wanted:
+        if (x0, y0, x1, y1) == (0, 0) + edge:
+            return None
+        x0, y0, x1, y1 = max(x0 - 1, 0), max(y0 - 1, 0), min(x1 + 1, edge[0]), min(y1 + 1, edge[1])
+    return (x0, y0, x1, y1)
+
+
+def unmatched(wanted, grown, kind, found):
+    owners = {}
+    cells = [region for region, total in sorted(wanted.items()) for _ in range(total)]
+
+    def assign(index, seen):
+        box = grown[(cells[index], kind)]
+        for x, y, _ in found:
+            if (x, y) in seen or not inside(box, x, y):
+                continue
+            seen.add((x, y))
+            if (x, y) not in owners or assign(owners[(x, y)], seen):
+                owners[(x, y)] = index
+                return True
+        return False
+
+    for index in range(len(cells)):
+        if not assign(index, set()):
+            return cells[index]
+    return None
+
+
+def place_blocks(counts, regions, blocks):
+    edge = (max(x for found in blocks.values() for x, _, _ in found),
+            max(y for found in blocks.values() for _, y, _ in found))
+    boxes = {region: box for region, box in regions.values()}
+    grown = {}
+    for kind in block_types:
+        wanted = {}
+        for region, box in boxes.items():
+            total = sum(counts[u][kind] for u, (r, _) in regions.items() if r == region)
+            if total:
+                wanted[region] = math.ceil(shared_margin * total)
+                grown[(region, kind)] = grow(box, blocks[kind], math.ceil(block_margin * total), edge)
+                if grown[(region, kind)] is None:
+                    return grown, "%s needs %d %s sites, the device has fewer" % (region, total, kind)
+
+        # where neighbours compete for the same sites, the region that cannot be served grows
+        # by one more site until every region has a tenth more sites than blocks with all
+        # regions filled at once
+        for _ in range(len(blocks[kind])):
+            short = unmatched(wanted, grown, kind, blocks[kind])
+            if short is None:
+                break
+            box = grown[(short, kind)]
+            grown[(short, kind)] = grow(box, blocks[kind], sites_in(box, blocks[kind]) + 1, edge)
+            if grown[(short, kind)] is None:
+                return grown, "the %s of %s cannot all be placed" % (kind, short)
+    return grown, None
+
+
+def pin_locations(cells):
+    found = collections.defaultdict(list)
+    for name, cell in cells:
+        if cell.type != "TRELLIS_IO":
+            continue
+        match = re.match(r"X(\d+)/Y(\d+)/", str(cell.bel or cell.attrs["BEL"]))
+        for unit, prefix in pins.items():
+            if name.startswith(prefix) and match:
+                found[unit].append((int(match.group(1)), int(match.group(2))))
+    return found
+
+
+def distance(box, x, y):
+    return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+
+
+def report(regions, counts, sites, blocks, grown, pin_at):
+    print("floorplan: %-10s %-15s %5s %6s %6s %6s %4s %-22s %4s %-22s %s" % (
+        "region", "box", "tiles", "LUT", "FF", "filled", "EBR", "EBR sites", "MULT", "MULT sites", "pins, tiles away"))
+    overfull = []
+    for region in dict.fromkeys(r for r, _ in regions.values()):
+        members = [u for u, (r, _) in regions.items() if r == region]
+        box = regions[members[0]][1]
+        tiles = sum(1 for xy in sites if inside(box, *xy))
+        total = collections.Counter()
+        for unit in members:
+            total.update(counts[unit])
+        filled = sum(need(counts[u]) for u in members) / tiles
+        if filled > fill_limit:
+            overfull.append(region)
+        columns = []
+        for kind in block_types:
+            area = grown.get((region, kind))
+            if total[kind] and area:
+                where = "%d in x%d-%d y%d-%d" % (sites_in(area, blocks[kind]), area[0], area[2], area[1], area[3])
+                columns.append("%4d %-22s" % (total[kind], where))
+            else:
+                columns.append("%4s %-22s" % ("", ""))
+        near = []
+        for unit in members:
+            if pin_at.get(unit):
+                away = sorted(distance(box, x, y) for x, y in pin_at[unit])
+                near.append("%d to %d" % (away[0], away[-1]))
+        print("floorplan: %-10s %-15s %5d %6d %6d %5.1f%% %s %s %s" % (
+            region, "x%d-%d y%d-%d" % (box[0], box[2], box[1], box[3]), tiles,
+            total["TRELLIS_COMB"] + 2 * total["TRELLIS_RAMW"], total["TRELLIS_FF"], 100 * filled,
+            columns[0], columns[1], ", ".join(near)))
+    for unit in units:
+        count = counts[unit]
+        print("floorplan: unit %-10s LUT %6d RAMW %4d FF %6d EBR %3d MULT %3d in %s" % (
+            unit, count["TRELLIS_COMB"], count["TRELLIS_RAMW"], count["TRELLIS_FF"], count["DP16KD"],
+            count["MULT18X18D"], regions[unit][0]))
+    return overfull
+
+
+def main():
+    cells = all_cells()
+    packed = not any(cell.type == "LUT4" for _, cell in cells)
+    if not packed:
+        ctx.pack()
+        cells = all_cells()
+    sites, blocks = read_device()
+    unit_of, left_free, chains = attribute_cells(cells)
+    print("floorplan: longest carry chain, tiles:", ", ".join("%s %d" % (u, chains[u]) for u in units))
+    counts = count_units(cells, unit_of)
+    regions = plan_regions(counts, sites, blocks)
+    grown, blocked = place_blocks(counts, regions, blocks)
+    print("floorplan: %d cells in units, %d left free" % (len(unit_of), left_free))
+    overfull = report(regions, counts, sites, blocks, grown, pin_locations(cells))
+    narrow = [u for u in units if regions[u][1][2] - regions[u][1][0] + 1 < chains[u]]
+    if blocked:
+        raise RuntimeError("floorplan: " + blocked)
+    if narrow:
+        raise RuntimeError("floorplan: a carry chain is wider than the region of " + ", ".join(narrow))
+    if overfull:
+        raise RuntimeError("floorplan: less than %d%% of the logic sites free in %s" % (
+            round(100 * (1 - fill_limit)), ", ".join(overfull)))
+    if not packed:
+        return
+
+    for region in dict.fromkeys(r for r, _ in regions.values()):
+        box = next(b for r, b in regions.values() if r == region)
+        ctx.createRectangularRegion(region, *box)
+        for kind in block_types:
+            for x, y, bel in blocks[kind]:
+                if (region, kind) in grown and inside(grown[(region, kind)], x, y) and not inside(box, x, y):
+                    ctx.addBelToRegion(region, bel)
+    for name, unit in unit_of.items():
+        ctx.constrainCellToRegion(name, regions[unit][0])
+
+
+main()

@@ -14,3 +14,6 @@ read_verilog -D SYNTHESIS -I rtl/include $sources
 synth_ecp5 -nowidelut -top frb_top -json $out/frb_top.json
 tee -o $out/synth_stat.txt stat
 "
+
+python3 scripts/fanout_report.py "$out/frb_top.json" > "$out/fanout.txt"
+head -n 33 "$out/fanout.txt"
