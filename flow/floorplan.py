@@ -2,8 +2,14 @@
 # netlist itself and prints the regions without constraining anything.
 
 import collections
+import json
 import math
+import os
 import re
+import sys
+
+sys.path.insert(0, "scripts")
+from netlist_units import source_units, spread, unit_by_name  # noqa: E402
 
 fill_limit = 0.85
 block_margin = 1.25
@@ -56,14 +62,12 @@ def all_cells():
 
 
 def unit_of_name(name):
-    head = name.split(".", 1)[0]
-    if "." not in name or head.startswith("$"):
-        return None
+    head = unit_by_name(name)
     if head in units:
         return head
 
     # reset and pipeline copies sit with the unit they feed
-    match = re.fullmatch(r"u_(?:sys_rst|chan_rst|pipe)_(\w+)", head)
+    match = re.fullmatch(r"u_(?:sys_rst|chan_rst|pipe)_(\w+)", head or "")
     if match and "u_" + match.group(1) in units:
         return "u_" + match.group(1)
     return None
@@ -82,37 +86,35 @@ def read_device():
     return sites, blocks
 
 
-def attribute_cells(cells):
+def attribute_cells(cells, by_file):
     unit_of = {}
     on_net = collections.defaultdict(list)
+    source = {}
     for name, cell in cells:
         if cell.type not in logic_types + block_types:
             continue
         unit = unit_of_name(name)
         if unit:
             unit_of[name] = unit
+        try:
+            source[name] = str(cell.attrs["src"]).split(":", 1)[0]
+        except (KeyError, IndexError):
+            pass
         for port_name, port in cell.ports:
             if port.net is not None:
                 on_net[port.net.name].append((name, port_name))
 
-    # cells named after a top-level wire take the unit of most of their neighbours, through
-    # nets of up to 32 cells so that clocks and resets do not vote
-    neighbours = collections.defaultdict(list)
-    for members in on_net.values():
-        if len(members) <= 32:
-            for name, _ in members:
-                neighbours[name].extend(other for other, _ in members)
-    free = [name for name, cell in cells if cell.type in logic_types + block_types and name not in unit_of]
-    for _ in range(20):
-        found = {}
-        for name in free:
-            votes = collections.Counter(unit_of[other] for other in neighbours[name] if other in unit_of)
-            if votes:
-                found[name] = votes.most_common(1)[0][0]
-        if not found:
-            break
-        unit_of.update(found)
-        free = [name for name in free if name not in found]
+    # cells are named after a wire next to them, which may belong to the next unit, so the
+    # source file names the unit wherever only one unit uses the file
+    for name, found in source.items():
+        unit = by_file.get(found)
+        if unit in units:
+            unit_of[name] = unit
+        elif unit:
+            unit_of.pop(name, None)
+
+    logic = [name for name, cell in cells if cell.type in logic_types + block_types]
+    free = spread(unit_of, [[name for name, _ in members] for members in on_net.values()], logic)
 
     # a carry chain or a distributed ram is placed as one cluster, so all of its cells must
     # share one region
@@ -165,10 +167,13 @@ def need(count):
 
 
 def split(items, weights):
-    edges, run, whole = [0], 0.0, sum(weights)
-    for weight in weights:
-        run += weight
-        edges.append(round(len(items) * run / whole))
+    # round down, then hand the rest out one at a time to the fullest part
+    whole = sum(weights)
+    sizes = [int(len(items) * weight / whole) for weight in weights]
+    while sum(sizes) < len(items):
+        fullest = max(range(len(sizes)), key=lambda i: weights[i] / sizes[i] if sizes[i] else math.inf)
+        sizes[fullest] += 1
+    edges = [sum(sizes[:i]) for i in range(len(sizes) + 1)]
     return [items[edges[i]:edges[i + 1]] for i in range(len(weights))]
 
 
@@ -330,7 +335,10 @@ def main():
         ctx.pack()
         cells = all_cells()
     sites, blocks = read_device()
-    unit_of, left_free, chains = attribute_cells(cells)
+    netlist = os.path.join(os.environ.get("FLOW_DIR", "build/flow"), "frb_top.json")
+    with open(netlist) as text:
+        by_file = source_units(json.load(text))
+    unit_of, left_free, chains = attribute_cells(cells, by_file)
     print("floorplan: longest carry chain, tiles:", ", ".join("%s %d" % (u, chains[u]) for u in units))
     counts = count_units(cells, unit_of)
     regions = plan_regions(counts, sites, blocks)
@@ -345,11 +353,15 @@ def main():
     if overfull:
         raise RuntimeError("floorplan: less than %d%% of the logic sites free in %s" % (
             round(100 * (1 - fill_limit)), ", ".join(overfull)))
+    boxes = {region: box for region, box in regions.values()}
+    written = os.path.join(os.environ.get("FLOW_DIR", "build/flow"), "regions.json")
+    with open(written + ".part", "w") as text:
+        json.dump(boxes, text)
+    os.replace(written + ".part", written)
     if not packed:
         return
 
-    for region in dict.fromkeys(r for r, _ in regions.values()):
-        box = next(b for r, b in regions.values() if r == region)
+    for region, box in boxes.items():
         ctx.createRectangularRegion(region, *box)
         for kind in block_types:
             for x, y, bel in blocks[kind]:

@@ -84,7 +84,7 @@ def check_floorplan(pnr, top):
         if not path.is_file():
             error("floorplan", f"{pnr.name}: floorplan {script} not found")
             continue
-        units = re.findall(r'^\s*"(u_\w+)"\s*:', path.read_text(), re.M)
+        units = sorted(set(re.findall(r'"(u_\w+)"', re.sub(r"#.*", "", path.read_text()))))
         if not units:
             error("floorplan", f"{script}: no unit is assigned a region")
         try:
