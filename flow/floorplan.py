@@ -167,11 +167,15 @@ def need(count):
 
 
 def split(items, weights):
-    # round down, then hand the rest out one at a time to the fullest part
+    # round down to at least one each, then move single items from the emptiest part to the
+    # fullest until the parts add up
     whole = sum(weights)
-    sizes = [int(len(items) * weight / whole) for weight in weights]
+    sizes = [max(1, int(len(items) * weight / whole)) for weight in weights]
+    while sum(sizes) > len(items):
+        emptiest = min((i for i in range(len(sizes)) if sizes[i] > 1), key=lambda i: weights[i] / sizes[i])
+        sizes[emptiest] -= 1
     while sum(sizes) < len(items):
-        fullest = max(range(len(sizes)), key=lambda i: weights[i] / sizes[i] if sizes[i] else math.inf)
+        fullest = max(range(len(sizes)), key=lambda i: weights[i] / sizes[i])
         sizes[fullest] += 1
     edges = [sum(sizes[:i]) for i in range(len(sizes) + 1)]
     return [items[edges[i]:edges[i + 1]] for i in range(len(weights))]
@@ -341,18 +345,27 @@ def main():
     unit_of, left_free, chains = attribute_cells(cells, by_file)
     print("floorplan: longest carry chain, tiles:", ", ".join("%s %d" % (u, chains[u]) for u in units))
     counts = count_units(cells, unit_of)
+    faults = []
+    for unit in units:
+        if not counts[unit]:
+            faults.append("[missing] %s has no cells in the netlist" % unit)
+            counts[unit]["TRELLIS_FF"] = 8
     regions = plan_regions(counts, sites, blocks)
     grown, blocked = place_blocks(counts, regions, blocks)
     print("floorplan: %d cells in units, %d left free" % (len(unit_of), left_free))
     overfull = report(regions, counts, sites, blocks, grown, pin_locations(cells))
-    narrow = [u for u in units if regions[u][1][2] - regions[u][1][0] + 1 < chains[u]]
     if blocked:
-        raise RuntimeError("floorplan: " + blocked)
-    if narrow:
-        raise RuntimeError("floorplan: a carry chain is wider than the region of " + ", ".join(narrow))
-    if overfull:
-        raise RuntimeError("floorplan: less than %d%% of the logic sites free in %s" % (
-            round(100 * (1 - fill_limit)), ", ".join(overfull)))
+        faults.append("[blocks] " + blocked)
+    for unit in units:
+        width = regions[unit][1][2] - regions[unit][1][0] + 1
+        if width < chains[unit]:
+            faults.append("[chain] a carry chain of %s takes %d tiles, its region is %d wide" % (unit, chains[unit], width))
+    for region in overfull:
+        faults.append("[fill] less than %d%% of the logic sites of %s are free" % (round(100 * (1 - fill_limit)), region))
+    for fault in faults:
+        print("ERROR " + fault)
+    if faults:
+        raise RuntimeError("floorplan: %d faults" % len(faults))
     boxes = {region: box for region, box in regions.values()}
     written = os.path.join(os.environ.get("FLOW_DIR", "build/flow"), "regions.json")
     with open(written + ".part", "w") as text:

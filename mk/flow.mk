@@ -4,11 +4,17 @@ SEED ?= $(COMMITTED_SEED)
 FULL_SEEDS := 1 2 3 4
 export FLOW_DIR
 
-.PHONY: synth pnr bit synth-check flow-full flow-settings-run flow-reports-bad-run shared-builds-run \
+.PHONY: synth floorplan pnr bit synth-check flow-full flow-settings-run flow-reports-bad-run shared-builds-run \
 	$(addprefix flow-seed-,$(FULL_SEEDS))
 
 synth:
 	flow/synth.sh
+
+# the regions without placing: the floorplan packs the netlist itself when nextpnr runs it alone
+floorplan:
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(FLOW_DIR)/frb_top.json --lpf constraints/frb.lpf \
+		--run flow/floorplan.py -l $(FLOW_DIR)/floorplan.log > $(FLOW_DIR)/floorplan.txt || { cat $(FLOW_DIR)/floorplan.txt; exit 1; }
+	grep '^floorplan' $(FLOW_DIR)/floorplan.txt
 
 pnr:
 	flow/pnr.sh $(SEED)
@@ -21,6 +27,7 @@ bit:
 synth-check:
 	FLOW_DIR=$(FLOW_DIR)/check flow/synth.sh
 	FLOW_DIR=$(FLOW_DIR)/check flow/pack.sh
+	$(MAKE) --no-print-directory floorplan FLOW_DIR=$(FLOW_DIR)/check
 
 # the committed flow must pass, and every planted fault of the bad flow must be reported
 FLOW_BAD := tests/cases/flow_bad
@@ -62,6 +69,14 @@ flow-reports-bad-run:
 	cat $(FLOW_DIR)/pnr_report_bad.log
 	grep -q "^ERROR clock .*spi_clk has no constraint" $(FLOW_DIR)/pnr_report_bad.log
 	grep -q "^ERROR hold violations after routing: 2" $(FLOW_DIR)/pnr_report_bad.log
+	mkdir -p $(FLOW_DIR)/floorplan_bad
+	yosys -q -p "read_verilog tests/cases/floorplan_bad.v; synth_ecp5 -nowidelut -top frb_top -json $(FLOW_DIR)/floorplan_bad/frb_top.json"
+	! FLOW_DIR=$(FLOW_DIR)/floorplan_bad nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+		--json $(FLOW_DIR)/floorplan_bad/frb_top.json --run flow/floorplan.py > $(FLOW_DIR)/floorplan_bad.log 2>&1
+	grep '^ERROR' $(FLOW_DIR)/floorplan_bad.log
+	grep -q "^ERROR \[missing\] u_sifter " $(FLOW_DIR)/floorplan_bad.log
+	grep -q "^ERROR \[chain\] a carry chain of u_cap_a " $(FLOW_DIR)/floorplan_bad.log
+	grep -q "^ERROR \[blocks\] u_engine needs 220 DP16KD" $(FLOW_DIR)/floorplan_bad.log
 
 # a binary that two tests build in their own sub-makes must be built once, before both
 shared-builds-run:

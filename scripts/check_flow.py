@@ -62,7 +62,7 @@ def check_nextpnr(path, number, words, committed_seed):
     other_devices = [w for w in words if re.fullmatch(r"--(um5g-|um-|)(12|25|45|85)k", w) and w != "--85k"]
     if other_devices:
         error("device", f"{where}: nextpnr with {' '.join(other_devices)}")
-    if "--pack-only" in words:
+    if "--pack-only" in words or "--run" in words:
         return
     if option(words, "--placer") != "static":
         error("placer", f"{where}: nextpnr with placer {option(words, '--placer') or 'default'}, not static")
