@@ -18,22 +18,22 @@ logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 block_types = ("DP16KD", "MULT18X18D")
 
 # a band is split into columns from left to right, a stack into rows from top to bottom,
-# each in proportion to the logic it holds. a tuple of units shares one region.
+# each in proportion to the logic it holds. a region is named first, then its units.
 upper = ("columns", [
-    ("u_cap_a",),
-    ("u_fir_a", "u_fft_a"),
+    ("cap_a", "u_cap_a"),
+    ("chan_a", "u_fir_a", "u_fft_a"),
     ("stack", [
-        ("columns", [("u_sram_t",), ("u_eth",)]),
-        ("u_coef", "u_join", "u_time", "u_mon"),
-        ("u_power",),
+        ("columns", [("sram_t", "u_sram_t"), ("eth", "u_eth")]),
+        ("centre", "u_coef", "u_join", "u_time", "u_mon"),
+        ("power", "u_power"),
     ]),
-    ("u_fir_b", "u_fft_b"),
-    ("u_cap_b",),
+    ("chan_b", "u_fir_b", "u_fft_b"),
+    ("cap_b", "u_cap_b"),
 ])
 lower = ("columns", [
-    ("u_engine",),
-    ("stack", [("u_norm", "u_ring"), ("u_boxcar",)]),
-    ("stack", [("u_sifter",), ("u_cutout",), ("u_sram_b",)]),
+    ("engine", "u_engine"),
+    ("stack", [("norm", "u_norm", "u_ring"), ("boxcar", "u_boxcar")]),
+    ("stack", [("sifter", "u_sifter"), ("cutout", "u_cutout"), ("sram_b", "u_sram_b")]),
 ])
 
 pins = {
@@ -51,7 +51,7 @@ def groups(node):
     return [node]
 
 
-units = [unit for band in (upper, lower) for group in groups(band) for unit in group]
+units = [unit for band in (upper, lower) for group in groups(band) for unit in group[1:]]
 
 
 def all_cells():
@@ -184,10 +184,10 @@ def split(items, weights):
 def slice_node(node, columns, rows, counts, regions):
     if node[0] not in ("columns", "stack"):
         box = (columns[0], rows[0], columns[-1], rows[-1])
-        for unit in node:
+        for unit in node[1:]:
             regions[unit] = (node[0], box)
         return
-    weights = [sum(need(counts[u]) for group in groups(child) for u in group) for child in node[1]]
+    weights = [sum(need(counts[u]) for group in groups(child) for u in group[1:]) for child in node[1]]
     if node[0] == "columns":
         for part, child in zip(split(columns, weights), node[1]):
             slice_node(child, part, rows, counts, regions)

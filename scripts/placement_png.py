@@ -122,11 +122,13 @@ def main():
         image[y * scale + 1:(y + 1) * scale, x * scale + 1:(x + 1) * scale] = colour
 
     if args.regions:
-        for x0, y0, x1, y1 in json.load(open(args.regions)).values():
+        for name, (x0, y0, x1, y1) in json.load(open(args.regions)).items():
             image[y0 * scale, x0 * scale:(x1 + 1) * scale] = 0
             image[(y1 + 1) * scale - 1, x0 * scale:(x1 + 1) * scale] = 0
             image[y0 * scale:(y1 + 1) * scale, x0 * scale] = 0
             image[y0 * scale:(y1 + 1) * scale, (x1 + 1) * scale - 1] = 0
+            image[y0 * scale + 1:y0 * scale + 10, x0 * scale + 1:x0 * scale + 6 * len(name) + 3] = 255
+            draw_text(image, x0 * scale + 2, y0 * scale + 2, name)
 
     for row, (name, colour) in enumerate(entries):
         top, left = 6 + 14 * row, width + 10
