@@ -14,6 +14,7 @@ from netlist_units import source_units, spread, unit_by_name  # noqa: E402
 fill_limit = 0.85
 block_margin = 1.25
 shared_margin = 1.1
+anchor_spacing = 128
 logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 block_types = ("DP16KD", "MULT18X18D")
 
@@ -332,6 +333,46 @@ def report(regions, counts, sites, blocks, grown, pin_at):
     return overfull
 
 
+def hilbert(size, x, y):
+    index, step = 0, size // 2
+    while step:
+        right, lower = int(x & step > 0), int(y & step > 0)
+        index += step * step * ((3 * right) ^ lower)
+        if not lower:
+            if right:
+                x, y = size - 1 - x, size - 1 - y
+            x, y = y, x
+        step //= 2
+    return index
+
+
+def anchor(cells, unit_of, regions):
+    # the static placer spreads the whole netlist before it looks at any region, and its
+    # legalizer then pulls far cells in slowly and packs them at the region edge. one register
+    # in 128 of each region is placed first, in name order along a space-filling curve through
+    # the region, so that the rest of each unit gathers there; the placer may still move them.
+    by_region = collections.defaultdict(list)
+    for name, cell in cells:
+        if cell.type == "TRELLIS_FF" and name in unit_of:
+            by_region[regions[unit_of[name]][0]].append(cell)
+    free = collections.defaultdict(list)
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+            loc = ctx.getBelLocation(bel)
+            free[(loc.x, loc.y)].append(bel)
+    placed = 0
+    for region, found in by_region.items():
+        box = next(b for r, b in regions.values() if r == region)
+        tiles = sorted((xy for xy in free if inside(box, *xy)), key=lambda xy: hilbert(128, xy[0] - box[0], xy[1] - box[1]))
+        found.sort(key=lambda cell: cell.name)
+        count = max(1, len(found) // anchor_spacing)
+        for index in range(count):
+            tile = tiles[int((index + 0.5) * len(tiles) / count)]
+            ctx.bindBel(free[tile].pop(0), found[int((index + 0.5) * len(found) / count)], STRENGTH_WEAK)
+            placed += 1
+    print("floorplan: %d registers placed first" % placed)
+
+
 def main():
     cells = all_cells()
     packed = not any(cell.type == "LUT4" for _, cell in cells)
@@ -382,6 +423,7 @@ def main():
                     ctx.addBelToRegion(region, bel)
     for name, unit in unit_of.items():
         ctx.constrainCellToRegion(name, regions[unit][0])
+    anchor(cells, unit_of, regions)
 
 
 main()

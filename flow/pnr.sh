@@ -12,8 +12,9 @@ rm -rf "$out"/heat
 mkdir -p "$out"/heat
 
 # nextpnr exits non-zero on a missed clock or a hold violation, but the reports are still read
+# the floorplan reads the synthesized netlist of the same folder for the source file of each cell
 status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+FLOW_DIR=$flow nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$flow/frb_top.json" --lpf constraints/frb.lpf \
     --pre-place flow/floorplan.py --placer static --router router2 \
     --router2-heatmap "$out/heat/router2" \
@@ -27,7 +28,8 @@ python3 scripts/check_pulls.py "$out/frb_top.config" > "$out/pulls.txt" || statu
 cat "$out/summary.txt" "$out/crossings.txt" "$out/pulls.txt"
 
 if [ -f "$out/placed.json" ]; then
-    python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png" || status=1
+    python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png" \
+        --netlist "$flow/frb_top.json" --regions "$flow/regions.json" || status=1
 fi
 
 # wires still overused after ten routing iterations mark the congested areas
