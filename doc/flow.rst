@@ -12,7 +12,12 @@ and nothing it produces is committed.
      - Steps
    * - ``make synth``
      - ``flow/synth.sh``: every file under ``rtl`` with ``SYNTHESIS`` defined, then
-       ``synth_ecp5 -nowidelut`` to ``build/flow/frb_top.json``
+       ``synth_ecp5 -nowidelut`` to ``build/flow/frb_top.json``, then the fanout report
+       ``build/flow/fanout.txt``
+   * - ``make floorplan``
+     - nextpnr packs the netlist and runs ``flow/floorplan.py`` alone, which prints the
+       regions and the cells of every unit to ``build/flow/floorplan.txt`` and fails on a
+       floorplan fault (*Floorplan*)
    * - ``make pnr SEED=n``
      - ``flow/pnr.sh n``: nextpnr with ``constraints/frb.lpf``, the floorplan
        ``flow/floorplan.py``, the static placer, router2 with its congestion heatmaps and
@@ -26,7 +31,8 @@ and nothing it produces is committed.
      - synthesis, seeds 1 to 4 side by side on three threads each, the report and crossing check
        of each seed, and the bitstream of the committed seed
    * - ``make synth-check``
-     - synthesis, the pin check and ``nextpnr --pack-only`` in ``build/flow/check``, for CI
+     - synthesis, the pin check, ``nextpnr --pack-only`` and ``make floorplan`` in
+       ``build/flow/check``, for CI
    * - ``make io-pnr``
      - ``flow/io_pnr.sh``: the io units alone behind the real ports (``io_pnr_top``), placed
        and routed with every clock constraint raised by a third, in ``build/io/pnr``; the
@@ -51,57 +57,36 @@ design fits its resources and places every port on its LPF site.
 Floorplan
 ---------
 
-``flow/floorplan.py`` runs inside nextpnr before placement. It confines the multipliers and
-block RAMs of the large units to regions of the die, and the placer then gathers the logic
-of each unit around its hard blocks. The logic itself is not constrained. Without the
-regions, 144 of the 156 multipliers left each channelizer whatever multiplier sites were
-free in the three DSP rows, and the first placements spread both channelizers over the
-whole height of the die.
+``flow/floorplan.py`` runs inside nextpnr before placement and confines the logic, block
+RAMs and multipliers of every unit to a region that it derives from the pins, the
+hard-block rows and the size of each unit in the packed netlist (*Floorplan*). The flow
+check fails when ``flow/pnr.sh`` runs nextpnr without the floorplan, or when the floorplan
+names a unit that is not an instance of ``frb_top``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Columns
-     - Rows
-     - Hard blocks of
-   * - ``chan_a``
-     - 0 to 60
-     - 0 to 59
-     - ``u_fir_a``, ``u_fft_a``
-   * - ``chan_b``
-     - 61 to 126
-     - 0 to 59
-     - ``u_fir_b``, ``u_fft_b``
-   * - ``centre``
-     - 30 to 96
-     - 0 to 59
-     - ``u_coef``, ``u_power``, ``u_norm``, ``u_boxcar``
-
-The DSP rows lie at rows 10, 34 and 58, with 26 multipliers on each half of every row, and
-the EBR rows at rows 22, 46, 70 and 82, with 52 blocks each. ADC A enters on the left edge
-and ADC B on the right, so each channelizer takes the upper half of its own side, and the
-power unit, which sums both polarizations, sits between them. The engine has no region
-and takes the lower half of the die. Confined to the two lower EBR rows, its logic was
-packed so densely that routing did not converge, while without a region the whole design
-routed (run record *Full place and route with the hard-block floorplan*). The flow check
-fails when ``flow/pnr.sh`` runs
-nextpnr without the floorplan, or when the floorplan names a unit that is not an instance
-of ``frb_top``.
-
-The centre region overlaps both channelizer regions, so a DSP block can hold a ``sys``
+The multiplier regions of neighbouring units overlap, so a DSP block can hold a ``sys``
 multiplier of the normalizer or the boxcar unit next to a ``chan`` multiplier of an FFT.
 nextpnr then moves one of the two clocks to ``CLK1`` but still times every multiplier
 register of the block from ``CLK0``, and ``scripts/check_crossings.py`` reads each moved
 multiplier's real clock from the routed netlist (run record *sys and chan crossings reported
-on multiplier inputs*). Floorplans that kept the two clocks in DSP blocks of their own, with
-the ``sys`` multipliers in the middle of the die or in its lowest DSP row, did not route in
-any of fourteen runs (run record *Full place and route after the DSP-block split and the area
-cuts*), so the mixed blocks remain.
+on multiplier inputs*). Floorplans that kept the two clocks in DSP blocks of their own did
+not route in any of fourteen runs (run record *Full place and route after the DSP-block
+split and the area cuts*), so the mixed blocks remain. A multiplier without internal
+registers uses no clock line of its block, and nextpnr times its path from fabric register
+to fabric register on the right clock (run record *Unit floorplan of the whole device*).
 
 Synthesis keeps ``pfb_fir`` and ``fft_real512`` as modules of their own. Flattened, the two
 polarizations had identical control registers, which Yosys merged, so one register drove
 logic on both sides of the die.
+
+Fanout report
+-------------
+
+``scripts/fanout_report.py`` reads the synthesized netlist, follows the nets into the
+modules that synthesis keeps, and writes ``fanout.txt`` next to it. It lists the 30 nets
+with the most load pins, each with its number of loads, the number of top-level units that
+the loads lie in, the loads split into clock, reset, enable and data pins, and its driver.
+Clock nets, whose loads are mostly clock pins, are listed apart. A cell's unit is found as
+in the floorplan, from its source file or from the wire it drives.
 
 Place and route report
 ----------------------
@@ -230,7 +215,8 @@ Tests
      - the committed flow passes, the bad flow fails with each of its ten tags
    * - ``flow-reports-bad``
      - ``tests/cases/crossings_bad.log``, ``crossings_unrouted.log``, ``crossings_remap``,
-       ``crossings_remap_bad``, ``pnr_bad``, ``pulls_good.config``, ``pulls_bad.config``
+       ``crossings_remap_bad``, ``pnr_bad``, ``pulls_good.config``, ``pulls_bad.config``,
+       ``floorplan_bad.v``
      - The crossing check fails on a delay over its bound, an unlisted pair, an unknown
        clock and a log without routing. With moved multiplier clocks it passes two paths
        inside ``sys`` and ``chan`` that nextpnr reports as crossings and fails without the
@@ -238,7 +224,9 @@ Tests
        hides, a real crossing over its bound, a crossing into a mistimed multiplier and two
        ``sys`` multipliers that nextpnr times as ``chan``. The
        report fails on a clock without a constraint and on two hold violations. The pull
-       check passes the MDIO pin with its pull-up and fails it without.
+       check passes the MDIO pin with its pull-up and fails it without. The floorplan fails on
+       a missing unit, a carry chain wider than its region and more block RAMs than the
+       device has.
    * - ``synth-check``
      - the design
      - synthesis, pin check and packing succeed
@@ -255,5 +243,6 @@ Placement picture
 -----------------
 
 ``scripts/placement_png.py`` draws the placed cells of ``placed.json`` as a PNG, one colour
-per top-level instance, with block RAMs in black and multipliers in magenta, and prints the
-colour of each instance. This is the floorplan of the run.
+per unit with a legend naming each, block RAMs in black and multipliers in magenta, and
+outlines the regions of the floorplan with their names. Given the synthesized netlist, it
+finds each cell's unit as the floorplan does. This is the floorplan of the run.

@@ -348,9 +348,9 @@ def hilbert(size, x, y):
 
 def anchor(cells, unit_of, regions):
     # the static placer spreads the whole netlist before it looks at any region, and its
-    # legalizer then pulls far cells in slowly and packs them at the region edge. one register
-    # in 128 of each region is placed first, in name order along a space-filling curve through
-    # the region, so that the rest of each unit gathers there; the placer may still move them.
+    # legalizer then pulls far cells in slowly. one register in 128 of each region is placed
+    # first, in name order along a space-filling curve through the region, so that the rest
+    # of each unit gathers there.
     by_region = collections.defaultdict(list)
     for name, cell in cells:
         if cell.type == "TRELLIS_FF" and name in unit_of:
