@@ -14,7 +14,8 @@ from netlist_units import source_units, spread, unit_by_name  # noqa: E402
 fill_limit = 0.85
 block_margin = 1.25
 shared_margin = 1.1
-anchor_spacing = 128
+anchor_spacing = 64
+margin = 4
 logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 block_types = ("DP16KD", "MULT18X18D")
 
@@ -348,12 +349,23 @@ def hilbert(size, x, y):
 
 def anchor(cells, unit_of, regions):
     # the static placer spreads the whole netlist before it looks at any region, and its
-    # legalizer then pulls far cells in slowly. one register in 128 of each region is placed
+    # legalizer then pulls far cells in slowly. one register in 64 of each region is placed
     # first, in name order along a space-filling curve through the region, so that the rest
     # of each unit gathers there.
+    # a register fed by a carry chain is packed into the chain's cluster and must move with it
+    nets = collections.defaultdict(dict)
+    for name, cell in cells:
+        for pin, port in cell.ports:
+            if port.net is not None:
+                nets[name][pin] = port.net.name
+    chained = set()
+    for name, cell in cells:
+        if cell.type == "TRELLIS_COMB" and ("FCI" in nets[name] or "FCO" in nets[name]):
+            chained.update(nets[name][pin] for pin in ("F", "OFX") if pin in nets[name])
     by_region = collections.defaultdict(list)
     for name, cell in cells:
-        if cell.type == "TRELLIS_FF" and name in unit_of:
+        fed = {nets[name].get("DI"), nets[name].get("M")} & chained
+        if cell.type == "TRELLIS_FF" and name in unit_of and not fed:
             by_region[regions[unit_of[name]][0]].append(cell)
     free = collections.defaultdict(list)
     for bel in ctx.getBels():
@@ -368,7 +380,7 @@ def anchor(cells, unit_of, regions):
         count = max(1, len(found) // anchor_spacing)
         for index in range(count):
             tile = tiles[int((index + 0.5) * len(tiles) / count)]
-            ctx.bindBel(free[tile].pop(0), found[int((index + 0.5) * len(found) / count)], STRENGTH_WEAK)
+            ctx.bindBel(free[tile].pop(0), found[int((index + 0.5) * len(found) / count)], STRENGTH_STRONG)
             placed += 1
     print("floorplan: %d registers placed first" % placed)
 
@@ -415,11 +427,16 @@ def main():
     if not packed:
         return
 
+    # the placer spreads every area to 70 % before it legalizes, so a region that is fuller
+    # spills over its edge. each region reaches a few tiles into its neighbours, so that the
+    # spilled cells stay where they are instead of displacing others.
     for region, box in boxes.items():
-        ctx.createRectangularRegion(region, *box)
+        wide = (max(box[0] - margin, min(x for x, _ in sites)), max(box[1] - margin, min(y for _, y in sites)),
+                min(box[2] + margin, max(x for x, _ in sites)), min(box[3] + margin, max(y for _, y in sites)))
+        ctx.createRectangularRegion(region, *wide)
         for kind in block_types:
             for x, y, bel in blocks[kind]:
-                if (region, kind) in grown and inside(grown[(region, kind)], x, y) and not inside(box, x, y):
+                if (region, kind) in grown and inside(grown[(region, kind)], x, y) and not inside(wide, x, y):
                     ctx.addBelToRegion(region, bel)
     for name, unit in unit_of.items():
         ctx.constrainCellToRegion(name, regions[unit][0])
