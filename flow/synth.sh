@@ -16,4 +16,4 @@ tee -o $out/synth_stat.txt stat
 "
 
 python3 scripts/fanout_report.py "$out/frb_top.json" > "$out/fanout.txt"
-head -n 33 "$out/fanout.txt"
+head -n 34 "$out/fanout.txt"

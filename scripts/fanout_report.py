@@ -128,12 +128,13 @@ def main():
     def line(count, bit, counted):
         driver = drivers.get(bit)
         source = "%s (%s %s)" % driver if driver and driver[1] else (driver[0] if driver else "undriven")
-        units = {unit.get(cell, "top") for cell, _, _ in loads[bit]}
+        units = {unit.get(cell, "top") for cell, _, _ in loads[bit]} - {"top"}
         split = ", ".join("%s %d" % (kind, counted[kind]) for kind in ("clock", "reset", "enable", "data")
                           if counted[kind])
         return "%7d %6d  %-50s %-34s %s" % (count, len(units), names.get(bit, (0, "?"))[1], split, source)
 
-    print("%d nets, the %d with the most loads (clock nets listed apart)" % (len(loads), args.top))
+    print("%d nets, the %d with the most loads (clock nets listed apart); units counts the" % (len(loads), args.top))
+    print("top-level instances that the loads can be traced to")
     print("%7s %6s  %-50s %-34s %s" % ("loads", "units", "net", "load pins", "driver"))
     for entry in others[:args.top]:
         print(line(*entry))
