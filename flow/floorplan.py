@@ -14,8 +14,6 @@ from netlist_units import source_units, spread, unit_by_name  # noqa: E402
 fill_limit = 0.85
 block_margin = 1.25
 shared_margin = 1.1
-anchor_spacing = 64
-margin = 4
 logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 block_types = ("DP16KD", "MULT18X18D")
 
@@ -334,57 +332,6 @@ def report(regions, counts, sites, blocks, grown, pin_at):
     return overfull
 
 
-def hilbert(size, x, y):
-    index, step = 0, size // 2
-    while step:
-        right, lower = int(x & step > 0), int(y & step > 0)
-        index += step * step * ((3 * right) ^ lower)
-        if not lower:
-            if right:
-                x, y = size - 1 - x, size - 1 - y
-            x, y = y, x
-        step //= 2
-    return index
-
-
-def anchor(cells, unit_of, regions):
-    # the static placer spreads the whole netlist before it looks at any region, and its
-    # legalizer then pulls far cells in slowly. one register in 64 of each region is placed
-    # first, in name order along a space-filling curve through the region, so that the rest
-    # of each unit gathers there.
-    # a register fed by a carry chain is packed into the chain's cluster and must move with it
-    nets = collections.defaultdict(dict)
-    for name, cell in cells:
-        for pin, port in cell.ports:
-            if port.net is not None:
-                nets[name][pin] = port.net.name
-    chained = set()
-    for name, cell in cells:
-        if cell.type == "TRELLIS_COMB" and ("FCI" in nets[name] or "FCO" in nets[name]):
-            chained.update(nets[name][pin] for pin in ("F", "OFX") if pin in nets[name])
-    by_region = collections.defaultdict(list)
-    for name, cell in cells:
-        fed = {nets[name].get("DI"), nets[name].get("M")} & chained
-        if cell.type == "TRELLIS_FF" and name in unit_of and not fed:
-            by_region[regions[unit_of[name]][0]].append(cell)
-    free = collections.defaultdict(list)
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
-            loc = ctx.getBelLocation(bel)
-            free[(loc.x, loc.y)].append(bel)
-    placed = 0
-    for region, found in by_region.items():
-        box = next(b for r, b in regions.values() if r == region)
-        tiles = sorted((xy for xy in free if inside(box, *xy)), key=lambda xy: hilbert(128, xy[0] - box[0], xy[1] - box[1]))
-        found.sort(key=lambda cell: cell.name)
-        count = max(1, len(found) // anchor_spacing)
-        for index in range(count):
-            tile = tiles[int((index + 0.5) * len(tiles) / count)]
-            ctx.bindBel(free[tile].pop(0), found[int((index + 0.5) * len(found) / count)], STRENGTH_STRONG)
-            placed += 1
-    print("floorplan: %d registers placed first" % placed)
-
-
 def main():
     cells = all_cells()
     packed = not any(cell.type == "LUT4" for _, cell in cells)
@@ -427,20 +374,14 @@ def main():
     if not packed:
         return
 
-    # the placer spreads every area to 70 % before it legalizes, so a region that is fuller
-    # spills over its edge. each region reaches a few tiles into its neighbours, so that the
-    # spilled cells stay where they are instead of displacing others.
-    for region, box in boxes.items():
-        wide = (max(box[0] - margin, min(x for x, _ in sites)), max(box[1] - margin, min(y for _, y in sites)),
-                min(box[2] + margin, max(x for x, _ in sites)), min(box[3] + margin, max(y for _, y in sites)))
-        ctx.createRectangularRegion(region, *wide)
-        for kind in block_types:
-            for x, y, bel in blocks[kind]:
-                if (region, kind) in grown and inside(grown[(region, kind)], x, y) and not inside(wide, x, y):
-                    ctx.addBelToRegion(region, bel)
+    # the logic is not confined: the static placer spreads the netlist without regard to
+    # regions, and its legalizer did not converge when it had to pull the logic in. each kind
+    # of hard block gets a rectangle of its own, which the placer does honour.
+    kinds = dict(all_cells())
+    for (region, kind), area in grown.items():
+        ctx.createRectangularRegion(region + "_" + kind, *area)
     for name, unit in unit_of.items():
-        ctx.constrainCellToRegion(name, regions[unit][0])
-    anchor(cells, unit_of, regions)
-
+        if kinds[name].type in block_types:
+            ctx.constrainCellToRegion(name, regions[unit][0] + "_" + kinds[name].type)
 
 main()
