@@ -76,7 +76,7 @@ flow-reports-bad-run:
 	grep '^ERROR' $(FLOW_DIR)/floorplan_bad.log
 	grep -q "^ERROR \[missing\] u_sifter " $(FLOW_DIR)/floorplan_bad.log
 	grep -q "^ERROR \[chain\] a carry chain of u_cap_a " $(FLOW_DIR)/floorplan_bad.log
-	grep -q "^ERROR \[blocks\] u_engine needs 220 DP16KD" $(FLOW_DIR)/floorplan_bad.log
+	grep -q "^ERROR \[blocks\] engine needs 220 DP16KD" $(FLOW_DIR)/floorplan_bad.log
 
 # a binary that two tests build in their own sub-makes must be built once, before both
 shared-builds-run:
