@@ -57,9 +57,10 @@ design fits its resources and places every port on its LPF site.
 Floorplan
 ---------
 
-``flow/floorplan.py`` runs inside nextpnr before placement and confines the logic, block
-RAMs and multipliers of every unit to a region that it derives from the pins, the
-hard-block rows and the size of each unit in the packed netlist (*Floorplan*). The flow
+``flow/floorplan.py`` runs inside nextpnr before placement. It derives a region for every
+unit from the pins, the hard-block rows and the size of each unit in the packed netlist,
+and confines the block RAMs and multipliers of each unit to the rows next to its region
+(*Floorplan*). The flow
 check fails when ``flow/pnr.sh`` runs nextpnr without the floorplan, or when the floorplan
 names a unit that is not an instance of ``frb_top``.
 
