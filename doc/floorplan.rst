@@ -1,14 +1,15 @@
 Floorplan
 =========
 
-Every unit of ``frb_top`` has a rectangular region of the die. The channelizers sit over the
-upper two DSP rows on the side of their ADC, the engine over the lower EBR rows, and the
-units between them follow the data from the power unit down to the SRAM controllers and out
-to the Ethernet unit. ``flow/floorplan.py`` runs inside nextpnr before placement. It counts
-the cells of each unit in the packed netlist, cuts the die into regions in proportion to
-these counts and confines the block RAMs and multipliers of each unit to the rows next to
-its region. The logic is not confined, for the reason given under *Placement*, and gathers
-around its hard blocks. The regions are computed again on every run, so they follow the RTL.
+Every unit of ``frb_top`` has a rectangular region of the die in the plan below. The
+channelizers sit over the upper two DSP rows on the side of their ADC, the engine over the
+lower EBR rows, and the units between them follow the data from the power unit down to the
+SRAM controllers and out to the Ethernet unit. ``flow/floorplan.py`` runs inside nextpnr
+before placement. It counts the cells of each unit in the packed netlist, cuts the die into
+regions in proportion to these counts, checks the plan and prints it. The plan is computed
+again on every run, so it follows the RTL. It is not yet what the placer is held to: only
+the multipliers and block RAMs of the channelizers and the centre units are confined, to
+the regions of the hard-block floorplan (*Placement*).
 
 Device
 ------
@@ -264,22 +265,44 @@ left to no unit.
 Placement
 ---------
 
-Each kind of hard block of a region is confined to the rectangle grown for it, and nextpnr's
-static placer places these blocks first and then spreads the logic around them. The logic
-regions size those rectangles and are drawn in the placement picture, but the logic itself
-is not confined. The static placer spreads the netlist by wirelength and density before it
-looks at any region, and only its legalizer honours regions. With the logic confined, the
-legalizer, which beyond a radius of two tiles displaces placed cells to pull far ones in,
-did not finish in 8 to 28 minutes, also with each region reaching 4 or 12 tiles into its
-neighbours. Registers bound inside their regions before placement drew the logic in and
+The placer is held to three regions, as in the hard-block floorplan that routed on commit
+dd8a41c (run record *Full place and route after the DSP-block split and the area cuts*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Multipliers and block RAMs of
+   * - ``chan_a``
+     - 0 to 60
+     - 0 to 59
+     - ``u_fir_a``, ``u_fft_a``
+   * - ``chan_b``
+     - 61 to 126
+     - 0 to 59
+     - ``u_fir_b``, ``u_fft_b``
+   * - ``centre``
+     - 30 to 96
+     - 0 to 59
+     - ``u_coef``, ``u_power``, ``u_norm``, ``u_boxcar``
+
+The plan was applied in two ways, and neither is kept (run record *Unit floorplan of the
+whole device*). nextpnr's static placer spreads the netlist by wirelength and density before
+it looks at any region, and only its legalizer honours regions. With the logic confined,
+the legalizer, which beyond a radius of two tiles displaces placed cells to pull far ones
+in, did not finish in 8 to 28 minutes, also with each region reaching 4 or 12 tiles into
+its neighbours. Registers bound inside their regions before placement drew the logic in and
 legalized at once, but nextpnr 0.11.1 then stopped with an assertion in its annealing
-refinement (run record *Unit floorplan of the whole device*).
+refinement. With only the hard blocks confined to the rectangles of the plan, both seeds
+placed, but the router had twice the overused wires of the hard-block floorplan after five
+iterations (22,411 and 25,292 against 9,968 and 11,303 on seeds 1 and 2).
 
 The floorplan fails before placement when a unit of the layout has no cells, when a region
 is less than 15 % free, when a carry chain is longer than its region is wide (a chain runs
-along one row, four ``CCU2C`` to a tile), or when the hard blocks cannot all find sites. The
-first three faults concern a plan that the placer is not held to, but each would also make
-the block rectangles that are derived from it wrong.
+along one row, four ``CCU2C`` to a tile), or when the hard blocks cannot all find sites. They
+are faults of the plan, which the placer is not held to.
 ``tests/cases/floorplan_bad.v`` has the first, third and fourth of these faults, and the
 ``flow-reports-bad`` test requires each to be reported.
 
@@ -287,7 +310,7 @@ Placement picture
 -----------------
 
 ``flow/pnr.sh`` draws every seed's placement with ``scripts/placement_png.py``. Each unit has
-its own colour, named in the legend at the right, and the regions are drawn as outlines
-with their names. Block RAMs are black and multipliers magenta.
+its own colour, named in the legend at the right, and the regions of the plan are drawn as
+outlines with their names, so the picture shows how far each unit lies from its region. Block RAMs are black and multipliers magenta.
 
 .. image:: floorplan-placement.png

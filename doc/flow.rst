@@ -59,8 +59,8 @@ Floorplan
 
 ``flow/floorplan.py`` runs inside nextpnr before placement. It derives a region for every
 unit from the pins, the hard-block rows and the size of each unit in the packed netlist,
-and confines the block RAMs and multipliers of each unit to the rows next to its region
-(*Floorplan*). The flow
+prints and checks this plan, and confines the multipliers and block RAMs of the
+channelizers and the centre units to three regions of the die (*Floorplan*). The flow
 check fails when ``flow/pnr.sh`` runs nextpnr without the floorplan, or when the floorplan
 names a unit that is not an instance of ``frb_top``.
 

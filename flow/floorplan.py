@@ -374,14 +374,17 @@ def main():
     if not packed:
         return
 
-    # the logic is not confined: the static placer spreads the netlist without regard to
-    # regions, and its legalizer did not converge when it had to pull the logic in. each kind
-    # of hard block gets a rectangle of its own, which the placer does honour.
-    kinds = dict(all_cells())
-    for (region, kind), area in grown.items():
-        ctx.createRectangularRegion(region + "_" + kind, *area)
-    for name, unit in unit_of.items():
-        if kinds[name].type in block_types:
-            ctx.constrainCellToRegion(name, regions[unit][0] + "_" + kinds[name].type)
+    # the plan above is not applied. confined logic did not legalize, and the hard-block
+    # rectangles of the plan doubled the overused wires against the regions below, so the
+    # multipliers and block rams of the channelizers and centre units keep those regions.
+    applied = {"chan_a": (0, 0, 60, 59), "chan_b": (61, 0, 126, 59), "centre": (30, 0, 96, 59)}
+    confined = {"u_fir_a": "chan_a", "u_fft_a": "chan_a", "u_fir_b": "chan_b", "u_fft_b": "chan_b",
+                "u_coef": "centre", "u_power": "centre", "u_norm": "centre", "u_boxcar": "centre"}
+    for region, box in applied.items():
+        ctx.createRectangularRegion(region, *box)
+    for name, cell in cells:
+        if cell.type in block_types and unit_of.get(name) in confined:
+            ctx.constrainCellToRegion(name, confined[unit_of[name]])
+
 
 main()

@@ -63,11 +63,29 @@ stopped.
 | 4 | confined, 4-tile overlap | 589, strong | over 13 min | stopped |
 | 4 soft | free | 291, strong | under 1 min | assertion in refinement, both seeds |
 | 5 | confined, 12-tile overlap | none | over 9 min | stopped |
-| committed | free | none | under 1 min | routed (below) |
+| 6 | free, blocks in the rectangles of the plan | none | under 1 min | placed, routing not finished |
 
-The committed floorplan therefore confines only the block RAMs and multipliers, each kind
-to the rectangle grown for its region, as the hard-block floorplan of dd8a41c did, and
-draws the logic regions in the placement picture.
+## Hard blocks in the rectangles of the plan
+
+Variant 6 confined only the block RAMs and multipliers, each kind to the rectangle grown
+for its region in the plan, and placed both seeds. Against the hard-block floorplan of
+dd8a41c (run record *Full place and route after the DSP-block split and the area cuts*):
+
+| Seed | Floorplan | Placement estimate sys / chan / cap_a / cap_b / eth_rx (MHz) | Router2 overused wires, iteration 1 / 5 |
+|---|---|---|---|
+| 1 | dd8a41c | 65.3 / 72.4 / 139.0 / 188.0 / 149.5 | 77,858 / 9,968 |
+| 1 | plan | 69.0 / 67.1 / 139.4 / 173.4 / 169.6 | 83,638 / 22,411 |
+| 2 | dd8a41c | 79.6 / 83.2 / 163.3 / 190.4 / 166.5 | 78,342 / 11,303 |
+| 2 | plan | 74.7 / 72.0 / 149.8 / 141.5 / 161.2 | 85,973 / 25,292 |
+
+Routing started at 02:48 UTC and had reached iteration 5 at 03:03, far slower than on
+dd8a41c, whose seeds routed in about 60 iterations. It was not finished when this record was
+written, so no routed frequency of the plan exists. With twice the overused wires and a
+lower placement estimate on seed 2, the plan's rectangles were not kept: the committed
+floorplan confines the multipliers and block RAMs of the channelizers and the centre units
+to the three regions of dd8a41c again, and it computes, checks and prints the plan, which
+the placement picture draws as outlines. The full device was therefore not run again on
+the committed floorplan, whose constraints equal those of dd8a41c.
 
 ## Multiplier clocks in one DSP block
 
@@ -125,6 +143,12 @@ registers:
 ```
 
 ## What failed or went unchecked
+
+The logic of the units is not confined, which was the aim of these runs. Five ways of
+confining it failed with the static placer of nextpnr-ecp5 0.11.1, and the cause of the
+assertion with registers placed in advance was not found. The plan's hard-block rectangles
+were judged by placement estimates and early router overuse only, because routing did not
+finish in time.
 
 The floorplan's fill check was seen to fail once, on a copy of the floorplan that moved the
 boxcar unit into the upper band: seven upper regions were reported with less than 15 % of
