@@ -313,4 +313,9 @@ Placement picture
 its own colour, named in the legend at the right, and the regions of the plan are drawn as
 outlines with their names, so the picture shows how far each unit lies from its region. Block RAMs are black and multipliers magenta.
 
+The picture below is the routed placement of seed 1 with the three hard-block regions
+(the four-seed run of dd8a41c, netlist of the same RTL), drawn with the regions of the
+plan. The engine fills most of the left two thirds of the die, over the plan's regions of
+the first channelizer, the top SRAM controller and the centre units.
+
 .. image:: floorplan-placement.png
