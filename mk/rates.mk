@@ -27,16 +27,31 @@ RATES_RESUME_MS ?= 10
 # the whole chain from the ADC pins to the RGMII pins, with the model's injector on DPI
 RATES_CHAIN_DIRS := top io chan sys sram dedisp search eth lib
 RATES_CHAIN_RTL := $(foreach dir,$(RATES_CHAIN_DIRS),$(wildcard rtl/$(dir)/*.v))
-RATES_CHAIN := $(RATES_BUILD)/chain/obj/Vchain_full
 RATES_CHAIN_FRAMES := $(RATES_BUILD)/chain/frames.txt
 RATES_CHAIN_DM ?= 1000
 RATES_CHAIN_ARGS ?=
+RATES_CHAIN_BOTH_ARGS ?=
 RATES_CHAIN_THREADS ?= 1
+RATES_CHAIN_PGO ?= 0
+RATES_CHAIN_TRAIN_MS ?= 3
+RATES_CHAIN_VERILATE = verilator --binary --timing -O3 --threads $(RATES_CHAIN_THREADS) -j 2 --timescale-override 1ns/1fs \
+	-DFRB_SIM -Irtl/include -Wno-fatal -Wno-lint -Wno-style --top-module chain_full \
+	$(foreach dir,$(RATES_CHAIN_DIRS),-y rtl/$(dir)) tb/rates/chain_full.sv tb/models/sram_model.v \
+	rtl/io/ecp5_models.v rtl/sram/sram_io.v tb/rates/chain_stimulus.cpp \
+	-CFLAGS "-O2 -std=c++17 -I$(abspath model/include)" -LDFLAGS "$(abspath $(MODEL_LIB)) -pthread" -o Vchain_full
+RATES_CHAIN_DEPS := tb/rates/chain_full.sv tb/rates/chain_stimulus.cpp tb/models/sram_model.v $(RATES_CHAIN_RTL) \
+	rtl/include/frb_config.vh gen/tables/delay_table.hex $(MODEL_LIB)
+ifeq ($(RATES_CHAIN_PGO),1)
+RATES_CHAIN := $(RATES_BUILD)/chain/pgo/Vchain_full
+else
+RATES_CHAIN := $(RATES_BUILD)/chain/obj/Vchain_full
+endif
 
 RATES_RUNS := back-block back-cutout256 back-cutout512 capture-0ppm capture-p100ppm capture-m100ppm \
 	latency-worst latency-first latency-early latency-bright resume
 
-.PHONY: rates rates-bad rates-chain rates-chain-bad $(addprefix rates-,$(RATES_RUNS))
+.PHONY: rates rates-bad rates-chain rates-chain-bad rates-chain-both rates-chain-both-bad \
+	$(addprefix rates-,$(RATES_RUNS))
 
 $(RATES_LATENCY): tb/rates/back_latency.sv tb/models/sram_model.v $(RATES_LATENCY_RTL) rtl/include/frb_config.vh \
 		gen/tables/delay_table.hex
@@ -59,14 +74,23 @@ $(RATES_CAPTURE): tb/rates/capture_rates.sv $(RATES_CAPTURE_RTL)
 	$(RATES_VERILATOR) --timescale 1ps/1fs --top-module capture_rates -Mdir $(RATES_BUILD)/capture/obj \
 		-o ../Vcapture_rates tb/rates/capture_rates.sv $(RATES_CAPTURE_RTL)
 
-$(RATES_CHAIN): tb/rates/chain_full.sv tb/rates/chain_stimulus.cpp tb/models/sram_model.v $(RATES_CHAIN_RTL) \
-		rtl/include/frb_config.vh gen/tables/delay_table.hex $(MODEL_LIB)
+$(RATES_BUILD)/chain/obj/Vchain_full: $(RATES_CHAIN_DEPS)
 	mkdir -p $(RATES_BUILD)/chain
-	verilator --binary --timing -O3 --threads $(RATES_CHAIN_THREADS) -j 2 --timescale-override 1ns/1fs -DFRB_SIM -Irtl/include \
-		-Wno-fatal -Wno-lint -Wno-style --top-module chain_full $(foreach dir,$(RATES_CHAIN_DIRS),-y rtl/$(dir)) \
-		tb/rates/chain_full.sv tb/models/sram_model.v rtl/io/ecp5_models.v rtl/sram/sram_io.v \
-		tb/rates/chain_stimulus.cpp -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)" \
-		-LDFLAGS "$(abspath $(MODEL_LIB)) -pthread" --Mdir $(RATES_BUILD)/chain/obj -o Vchain_full
+	$(RATES_CHAIN_VERILATE) --Mdir $(RATES_BUILD)/chain/obj
+
+# With RATES_CHAIN_PGO=1 the binary is built with profile feedback. An instrumented build runs
+# the first RATES_CHAIN_TRAIN_MS of a run without a burst, which ends on its time limit, and
+# its objects are then compiled again from the profile. Code the training did not reach keeps
+# the usual optimization.
+$(RATES_BUILD)/chain/pgo/Vchain_full: $(RATES_CHAIN_DEPS) $(RATES_CHAIN_FRAMES)
+	rm -rf $(RATES_BUILD)/chain/pgo
+	$(RATES_CHAIN_VERILATE) -CFLAGS -fprofile-generate -LDFLAGS -fprofile-generate --Mdir $(RATES_BUILD)/chain/pgo
+	$@ +snr=0 +off_ms=0 +frames=$(RATES_CHAIN_FRAMES) +max_ms=$(RATES_CHAIN_TRAIN_MS) \
+		> $(RATES_BUILD)/chain/train.log 2>&1; grep -q 'run stopped at' $(RATES_BUILD)/chain/train.log
+	ls $(RATES_BUILD)/chain/pgo/*.gcda
+	rm -f $(RATES_BUILD)/chain/pgo/*.o $(RATES_BUILD)/chain/pgo/*.a $(RATES_BUILD)/chain/pgo/*.gch $@
+	$(RATES_CHAIN_VERILATE) -CFLAGS "-fprofile-use -fprofile-partial-training -Wno-missing-profile" \
+		--Mdir $(RATES_BUILD)/chain/pgo
 
 $(RATES_CHAIN_FRAMES): tb/rates/chain_host.py tb/top/run_top.py
 	mkdir -p $(dir $@)
@@ -151,3 +175,21 @@ rates-chain-bad: $(RATES_CHAIN) $(RATES_CHAIN_FRAMES) $(MODEL_BUILD)/bin/frb_mod
 		--work $(RATES_BUILD)/chain/model-wrong --wrong > $(RATES_BUILD)/bad-chain-model.log 2>&1
 	grep -q '^FAIL candidate 0' $(RATES_BUILD)/bad-chain-model.log
 	@echo "rates-chain-bad: every bad input rejected"
+
+# Both ADC clocks stopped inside one integration, B 100 us after A, for 50 ms. A returns
+# first, a PPS edge 2 ms later restores the count, and B returns 5 ms after A at 1.25 times its
+# amplitude. No burst, so there is no candidate to compare with the model. About 300 ms of
+# simulated time.
+rates-chain-both: $(RATES_CHAIN) $(RATES_CHAIN_FRAMES)
+	stdbuf -oL $(RATES_CHAIN) +both +snr=0 +frames=$(RATES_CHAIN_FRAMES) +resume_ms=$(RATES_RESUME_MS) \
+		$(RATES_CHAIN_BOTH_ARGS) > $(RATES_BUILD)/chain-both.log 2>&1; echo "exit $$?" >> $(RATES_BUILD)/chain-both.log
+	grep -a '^RATE\|^ERROR\|^FAIL\|^PASS' $(RATES_BUILD)/chain-both.log
+	grep -q '^PASS chain_full' $(RATES_BUILD)/chain-both.log && grep -q '^exit 0$$' $(RATES_BUILD)/chain-both.log
+
+# the same stop with a resume limit of 1 ms and the restoring PPS edge after the end of the run
+rates-chain-both-bad: $(RATES_CHAIN) $(RATES_CHAIN_FRAMES)
+	! $(RATES_CHAIN) +both +snr=0 +frames=$(RATES_CHAIN_FRAMES) +resume_ms=1 +restore_edge_ms=40 \
+		> $(RATES_BUILD)/bad-chain-both.log 2>&1
+	grep -q '^RATE resume, later clock.*MISSED' $(RATES_BUILD)/bad-chain-both.log
+	grep -q '^ERROR.*the count was not restored' $(RATES_BUILD)/bad-chain-both.log
+	@echo "rates-chain-both-bad: every bad input rejected"

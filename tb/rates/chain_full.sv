@@ -31,6 +31,10 @@ module chain_full;
     real    resume_limit_ms = 10.0;
     real    give_up_ms = 600.0;
     real    off_ms = 50.0;
+    bit     both = 1'b0;
+    real    b_stop_us = 100.0;
+    real    b_return_ms = 5.0;
+    real    restore_edge_ms = 2.0;
     real    stop_after_ms = 5.0;
     real    return_gain = 1.25;
     real    max_ms = 4600.0;
@@ -128,16 +132,26 @@ module chain_full;
         return adc_start_ps + n * SAMPLE_PS;
     endfunction
 
-    // PPS once a second of ADC time
-    logic pps_in = 1'b0;
+    // PPS once a second of ADC time, high for 100 us
+    localparam real PPS_HIGH_PS = 100.0e6;
+
+    logic   pps_in = 1'b0;
+    integer pps_driven = 0;
+    longint pps_last_index = -1;
+
+    task automatic pps_edge();
+        pps_in = 1'b1;
+        pps_driven += 1;
+        pps_last_index = sample_n;
+        #(PPS_HIGH_PS * 1ps);
+        pps_in = 1'b0;
+    endtask
 
     task automatic drive_pps();
         #(pps_first_us * 1.0e6 * 1ps);
         forever begin
-            pps_in = 1'b1;
-            #(0.5e12 * 1ps);
-            pps_in = 1'b0;
-            #(0.5e12 * 1ps);
+            pps_edge();
+            #((1.0e12 - PPS_HIGH_PS) * 1ps);
         end
     endtask
 
@@ -254,14 +268,17 @@ module chain_full;
     // ADC index of the device's sample count, from the first words of each polarization's
     // first join found in the codes
     longint     offset [2] = '{-1, -1};
+    longint     offset_back = -1;
     longint     head_count [2];
     bit [191:0] head [2];
     integer     head_words [2] = '{-1, -1};
+    bit         head_wanted [2] = '{1'b1, 1'b1};
 
     always @(posedge chan_clk) begin
         if (dut.u_join.word_valid)
             for (int p = 0; p < 2; p++) begin
-                if (head_words[p] < 0 && offset[p] < 0 && dut.u_join.join_valid && dut.u_join.join_pol[p]) begin
+                if (head_words[p] < 0 && head_wanted[p] && dut.u_join.join_valid && dut.u_join.join_pol[p]) begin
+                    head_wanted[p] = 1'b0;
                     head_words[p] = 0;
                     head_count[p] = longint'(dut.u_join.word_n);
                 end
@@ -274,10 +291,16 @@ module chain_full;
                         if (index < 0)
                             fail($sformatf("first words of polarization %0d found %0s in the codes", p,
                                            index == -1 ? "nowhere" : "more than once"));
+                        else if (offset[p] >= 0)
+                            offset_back = index - head_count[p];
                         else
                             offset[p] = index - head_count[p];
-                        $display("chain_full: polarization %0d joined at count %0d, ADC sample %0d, offset %0d", p,
-                                 head_count[p], index, offset[p]);
+                        if (offset_back < 0)
+                            $display("chain_full: polarization %0d joined at count %0d, ADC sample %0d, offset %0d", p,
+                                     head_count[p], index, offset[p]);
+                        else
+                            $display("chain_full: polarization %0d back at count %0d, ADC sample %0d, offset %0d", p,
+                                     head_count[p], index, offset_back);
                         head_words[p] = -1;
                     end
                 end
@@ -456,33 +479,56 @@ module chain_full;
         end
     end
 
-    // loss and return of clock A, and the modes the normalizer chooses meanwhile
-    localparam [1:0] MODE_DUAL = 2'd1, MODE_B = 2'd3;
+    // Loss and return of clock A, or of both clocks, A first. The return that is measured is
+    // that of the later clock, A alone or B.
+    localparam [1:0] MODE_NONE = 2'd0, MODE_DUAL = 2'd1, MODE_A = 2'd2, MODE_B = 2'd3;
     localparam [1:0] RUNNING = 2'd0, STOPPED = 2'd1, RETURNED = 2'd2, DONE = 2'd3;
 
     logic [1:0] phase = RUNNING;
+    integer later = 0;
     real    lost_ps = -1.0, seen_ps = -1.0, aligned_ps = -1.0, joined_ps = -1.0;
     real    valid_ps = -1.0, dual_norm_ps = -1.0, dual_ring_ps = -1.0, return_ps = -1.0;
     longint first_valid_j = -1, first_dual_j = -1;
     integer single_while_stopped = 0, other_while_stopped = 0;
     logic [1:0] mode_after_return [longint];
 
+    // with both clocks: B's stop and loss, A's return, and what is written meanwhile
+    real    b_stop_ps = -1.0, b_lost_ps = -1.0, a_return_ps = -1.0;
+    integer written_both_stopped = 0, single_a_alone = 0, other_a_alone = 0;
+    longint gap_before = -1, gap_j = -1, gap_valid_from = -1;
+    bit     gap_check = 1'b0;
+
+    wire later_aligned = later == 0 ? dut.a_aligned : dut.b_aligned;
+    wire later_present = later == 0 ? dut.u_join.present_a : dut.u_join.present_b;
+    wire later_valid = later == 0 ? dut.u_norm.spec_valid_a : dut.u_norm.spec_valid_b;
+    wire [1:0] measuring_mode = later == 0 ? MODE_B : MODE_A;
+
     always @(posedge sys_clk) begin
         if (phase == STOPPED && lost_ps < 0.0 && dut.clock_lost[0])
             lost_ps = now_ps();
-        if (phase == RETURNED && seen_ps < 0.0 && !dut.clock_lost[0])
+        if (phase == STOPPED && b_stop_ps >= 0.0 && b_lost_ps < 0.0 && dut.clock_lost[1])
+            b_lost_ps = now_ps();
+        if (phase == RETURNED && seen_ps < 0.0 && !dut.clock_lost[later])
             seen_ps = now_ps();
         if (phase == RETURNED && dut.u_norm.spec_valid && dut.u_norm.spec_ready && dut.u_norm.spec_k == 8'd0 &&
-            dut.u_norm.spec_valid_a && first_valid_j < 0) begin
+            later_valid && first_valid_j < 0) begin
             first_valid_j = longint'(dut.u_norm.spec_j);
             valid_ps = now_ps();
         end
         if (dut.u_norm.mode_valid) begin
-            if (phase == STOPPED && lost_ps >= 0.0 && now_ps() > lost_ps + 1.0e6) begin
+            if (!both && phase == STOPPED && lost_ps >= 0.0 && now_ps() > lost_ps + 1.0e6) begin
                 if (dut.u_norm.mode == MODE_B)
                     single_while_stopped += 1;
                 else
                     other_while_stopped += 1;
+            end
+            if (both && phase == STOPPED && b_lost_ps >= 0.0 && now_ps() > b_lost_ps + 1.0e6 && a_return_ps < 0.0)
+                written_both_stopped += 1;
+            if (both && phase == STOPPED && a_return_ps >= 0.0) begin
+                if (dut.u_norm.mode == MODE_A)
+                    single_a_alone += 1;
+                else if (dut.u_norm.mode != MODE_NONE)
+                    other_a_alone += 1;
             end
             if (phase == RETURNED) begin
                 mode_after_return[longint'(dut.u_norm.mode_j)] = dut.u_norm.mode;
@@ -501,13 +547,61 @@ module chain_full;
             dual_ring_ps = now_ps();
             phase = DONE;
         end
+
+        // the first sample committed after A's return must move valid-from past the gap
+        if (gap_check) begin
+            gap_valid_from = longint'(dut.u_ring.valid_from);
+            gap_check = 1'b0;
+        end
+        if (both && a_return_ps >= 0.0 && gap_j < 0 && dut.u_ring.commit) begin
+            gap_before = longint'(dut.u_ring.ring_written);
+            gap_j = longint'(dut.u_ring.close_j);
+            gap_check = 1'b1;
+        end
     end
 
     always @(posedge chan_clk) begin
-        if (phase == RETURNED && aligned_ps < 0.0 && dut.a_aligned)
+        if (phase == RETURNED && aligned_ps < 0.0 && later_aligned)
             aligned_ps = now_ps();
-        if (phase == RETURNED && joined_ps < 0.0 && dut.u_join.word_valid && dut.u_join.present_a)
+        if (phase == RETURNED && joined_ps < 0.0 && dut.u_join.word_valid && later_present)
             joined_ps = now_ps();
+    end
+
+    // time base through a stop of both clocks, and steps of the joined count
+    real    stopped_ps = -1.0, invalid_ps = -1.0, jump_ps = -1.0;
+    integer invalid_lapses = 0, jumps = 0, count_steps = 0;
+    longint origin_at_stop = -1, jump = 0, count_step = 0, last_word_n = -1;
+    longint jump_before = -1, jump_j = -1;
+
+    always @(posedge sys_clk) begin
+        if (both && phase != RUNNING) begin
+            if (stopped_ps < 0.0 && dut.u_time.sys_stopped)
+                stopped_ps = now_ps();
+            if (invalid_ps < 0.0 && dut.u_time.sys_armed && dut.u_time.sys_time_invalid)
+                invalid_ps = now_ps();
+            if (invalid_ps >= 0.0 && !(dut.u_time.sys_armed && dut.u_time.sys_time_invalid))
+                invalid_lapses += 1;
+        end
+        if (dut.u_time.sys_jump_valid) begin
+            jumps += 1;
+            jump = longint'(dut.u_time.sys_jump);
+            jump_ps = now_ps();
+        end
+        if (jump_ps >= 0.0 && jump_j < 0 && dut.u_ring.commit && now_ps() > jump_ps &&
+            dut.u_ring.close_j != dut.u_ring.ring_written + 32'd1) begin
+            jump_before = longint'(dut.u_ring.ring_written);
+            jump_j = longint'(dut.u_ring.close_j);
+        end
+    end
+
+    always @(posedge chan_clk) begin
+        if (dut.u_join.word_valid) begin
+            if (last_word_n >= 0 && longint'(dut.u_join.word_n) != last_word_n + 3) begin
+                count_steps += 1;
+                count_step = longint'(dut.u_join.word_n) - (last_word_n + 3);
+            end
+            last_word_n = longint'(dut.u_join.word_n);
+        end
     end
 
     // progress, with the speed of the simulation
@@ -564,6 +658,11 @@ module chain_full;
         void'($value$plusargs("max_ms=%f", max_ms));
         void'($value$plusargs("frames=%s", frames_path));
         void'($value$plusargs("offset=%d", block_offset));
+        both = $test$plusargs("both");
+        void'($value$plusargs("b_stop_us=%f", b_stop_us));
+        void'($value$plusargs("b_return_ms=%f", b_return_ms));
+        void'($value$plusargs("restore_edge_ms=%f", restore_edge_ms));
+        later = both ? 1 : 0;
 
         if (snr > 0.0)
             place_burst();
@@ -574,7 +673,12 @@ module chain_full;
             $display("chain_full: burst DM %.3f, ideal S/N %.1f, width %.3f ms, amplitude %.4f codes, at 625 MHz at ADC sample %.0f (%.6f ms)",
                      dm, snr, width_ms, amplitude, arrival, ms(burst_ps));
         $display("chain_full: clock A off %.3f ms, returns at gain %.3f, limits %.3f ms latency and %.3f ms resume",
-                 off_ms, return_gain, latency_limit_ms, resume_limit_ms);
+                 off_ms, both ? 1.0 : return_gain, latency_limit_ms, resume_limit_ms);
+        if (both)
+            $display("chain_full: clock B stops %.3f us after A and returns %.3f ms after A at gain %.3f, PPS edges %0s",
+                     b_stop_us, b_return_ms, return_gain,
+                     restore_edge_ms > 0.0 ? $sformatf("in the stop and %.3f ms after A's return", restore_edge_ms) :
+                                             "once a second only");
 
         fork
             drive_adcs();
@@ -593,7 +697,6 @@ module chain_full;
     end
 
     task automatic control();
-        real return_edge;
 
         if (snr > 0.0) begin
             fork
@@ -620,27 +723,133 @@ module chain_full;
         if (off_ms <= 0.0)
             finish_run();
 
-        // stop clock A inside an integration, at the end of a word pair
+        // With both clocks, A stops a quarter into an integration, so that B can stop later in
+        // the same one. Either stop is at the end of a word pair.
+        if (both) begin
+            longint quarter;
+            quarter = offset[0] + ((((sample_n - offset[0]) >>> INT_LOG2) + 1) <<< INT_LOG2) +
+                      (longint'(1) << (INT_LOG2 - 2));
+            wait (sample_n >= quarter);
+        end
         @(negedge adc_clk[0]);
         running[0] = 1'b0;
         stop_ps = now_ps();
         phase = STOPPED;
-        #(off_ms * 1.0e9 * 1ps);
+        if (both) begin
+            if (dut.u_time.sys_time_invalid || !dut.u_time.sys_armed)
+                fail("time not armed and valid when the clocks stopped");
+            origin_at_stop = longint'(dut.u_time.sys_origin);
+            #(b_stop_us * 1.0e6 * 1ps);
+            @(negedge adc_clk[1]);
+            running[1] = 1'b0;
+            b_stop_ps = now_ps();
 
-        // return at another gain, which the rescale must take out
-        chain_gain(0, sample_n + 2, return_gain);
-        first_edge[0] = -1.0;
-        phase = RETURNED;
-        running[0] = 1'b1;
-        wait (first_edge[0] >= 0.0);
-        return_ps = first_edge[0];
+            // The PPS edge in the stop counts a whole second. It and the restoring edge come
+            // far less than a second apart, so that the restore fits into the run.
+            if (restore_edge_ms > 0.0) begin
+                #((0.5 * (stop_ps + off_ms * 1.0e9 - b_stop_ps)) * 1ps);
+                pps_edge();
+            end
+        end
+        #((stop_ps + off_ms * 1.0e9 - now_ps()) * 1ps);
+
+        if (both) begin
+            // A returns at its own gain, then the PPS edge of the restore and B at another gain
+            first_edge[0] = -1.0;
+            head_wanted[0] = 1'b1;
+            running[0] = 1'b1;
+            wait (first_edge[0] >= 0.0);
+            a_return_ps = first_edge[0];
+            fork
+                if (restore_edge_ms > 0.0) begin
+                    #((a_return_ps + restore_edge_ms * 1.0e9 - now_ps()) * 1ps);
+                    pps_edge();
+                end
+                begin
+                    #((a_return_ps + b_return_ms * 1.0e9 - now_ps()) * 1ps);
+                    chain_gain(1, sample_n + 2, return_gain);
+                    first_edge[1] = -1.0;
+                    phase = RETURNED;
+                    running[1] = 1'b1;
+                    wait (first_edge[1] >= 0.0);
+                    return_ps = first_edge[1];
+                end
+            join
+        end else begin
+            // return at another gain, which the rescale must take out
+            chain_gain(0, sample_n + 2, return_gain);
+            first_edge[0] = -1.0;
+            phase = RETURNED;
+            running[0] = 1'b1;
+            wait (first_edge[0] >= 0.0);
+            return_ps = first_edge[0];
+        end
+
+        // with the PPS once a second only, the restore comes up to a second later
         fork
-            wait (phase == DONE);
-            #(30.0e9 * 1ps);
+            wait (phase == DONE && (!both || jumps != 0));
+            #((both && restore_edge_ms <= 0.0 ? 1100.0e9 : 30.0e9) * 1ps);
         join_any
         disable fork;
         repeat (8) @(posedge sys_clk);
         finish_run();
+    endtask
+
+    // checks of a stop of both clocks, from the loss of B to the restore of the count
+    task automatic check_both();
+        longint predicted, restored_at;
+        integer edges;
+
+        $display("chain_full: clock B stopped %.3f us after A, lost after %.3f us, returned at %.3f ms",
+                 us(b_stop_ps - stop_ps), b_lost_ps < 0.0 ? -1.0 : us(b_lost_ps - b_stop_ps), ms(return_ps));
+        if (b_lost_ps < 0.0)
+            fail("clock B was never declared lost");
+        if (written_both_stopped != 0)
+            fail($sformatf("%0d samples normalized while both clocks were stopped", written_both_stopped));
+        if (single_a_alone == 0 || other_a_alone != 0)
+            fail($sformatf("%0d samples in single mode A and %0d in another mode while A ran alone", single_a_alone,
+                           other_a_alone));
+        $display("chain_full: %0d samples in single mode A before B returned, first sample after the gap j=%0d after j=%0d, valid from %0d",
+                 single_a_alone, gap_j, gap_before, gap_valid_from);
+        if (gap_j < 0 || gap_j <= gap_before + 1 || gap_valid_from != gap_j)
+            fail($sformatf("valid-from %0d after the gap, first sample j=%0d after j=%0d", gap_valid_from, gap_j,
+                           gap_before));
+
+        // time base
+        $display("chain_full: count stopped %.3f us and time invalid %.3f us after B stopped, %0d cycles valid again",
+                 stopped_ps < 0.0 ? -1.0 : us(stopped_ps - b_stop_ps), invalid_ps < 0.0 ? -1.0 : us(invalid_ps - b_stop_ps),
+                 invalid_lapses);
+        if (stopped_ps < 0.0)
+            fail("the count was never shown stopped");
+        if (invalid_ps < 0.0 || invalid_lapses != 0)
+            fail("time not shown invalid and armed from the stop to the end of the run");
+        if (longint'(dut.u_time.sys_origin) != origin_at_stop)
+            fail($sformatf("origin %0d after the restore, %0d before the stop", dut.u_time.sys_origin, origin_at_stop));
+        edges = pps_driven - 1;
+        if (dut.u_time.sys_pps_edges != 32'(edges))
+            fail($sformatf("%0d PPS edges counted after the arm, %0d driven", dut.u_time.sys_pps_edges, edges));
+
+        // The restored count is expected at the edge. The count at the edge is that of the
+        // sample at the pins, placed by A's first words after its return, less the delay of the
+        // capture and the synchronizer, which the origin check allows as well.
+        if (jumps != 1 || offset_back < 0) begin
+            fail($sformatf("the count was not restored (%0d jumps reported)", jumps));
+            return;
+        end
+        restored_at = pps_last_index - offset_back;
+        predicted = origin_at_stop + longint'(edges) * longint'(`FRB_PPS_SAMPLES) - restored_at;
+        $display("chain_full: jump %0d at %.3f ms, predicted %0d, %0d step of the joined count by %0d",
+                 jump, ms(jump_ps), predicted, count_steps, count_step);
+        if (jump < predicted - 256 || jump > predicted + 256)
+            fail($sformatf("jump %0d, predicted %0d", jump, predicted));
+        if (count_steps != 1 || count_step != jump)
+            fail($sformatf("%0d steps of the joined count, the last by %0d, jump %0d", count_steps, count_step, jump));
+        $display("chain_full: written index stepped from %0d to %0d after the jump, valid from %0d",
+                 jump_before, jump_j, dut.u_ring.valid_from);
+        if (jump_j < 0 || jump_j - jump_before < (jump >>> INT_LOG2) || jump_j - jump_before > (jump >>> INT_LOG2) + 3 ||
+            longint'(dut.u_ring.valid_from) != jump_j)
+            fail($sformatf("written index from %0d to %0d and valid from %0d after a jump of %0d samples", jump_before,
+                           jump_j, dut.u_ring.valid_from, jump));
     endtask
 
     task automatic finish_run();
@@ -714,29 +923,31 @@ module chain_full;
         // resume
         if (off_ms > 0.0) begin
             $display("chain_full: clock A stopped at %.3f ms, lost after %.3f us, returned at %.3f ms", ms(stop_ps),
-                     lost_ps < 0.0 ? -1.0 : us(lost_ps - stop_ps), ms(return_ps));
-            $display("chain_full: from the return: monitor %.3f us, aligned %.3f us, joined %.3f us, first valid integration j=%0d %.3f us",
-                     us(seen_ps - return_ps), us(aligned_ps - return_ps), us(joined_ps - return_ps), first_valid_j,
-                     us(valid_ps - return_ps));
+                     lost_ps < 0.0 ? -1.0 : us(lost_ps - stop_ps), ms(both ? a_return_ps : return_ps));
             if (lost_ps < 0.0)
-                fail("the stopped clock was never declared lost");
-            if (single_while_stopped == 0 || other_while_stopped != 0)
+                fail("clock A was never declared lost");
+            if (!both && (single_while_stopped == 0 || other_while_stopped != 0))
                 fail($sformatf("%0d samples in single mode B and %0d in another mode while A was stopped",
                                single_while_stopped, other_while_stopped));
+            if (both)
+                check_both();
+            $display("chain_full: from the return of %0s: monitor %.3f us, aligned %.3f us, joined %.3f us, first valid integration j=%0d %.3f us",
+                     later == 0 ? "A" : "B", us(seen_ps - return_ps), us(aligned_ps - return_ps),
+                     us(joined_ps - return_ps), first_valid_j, us(valid_ps - return_ps));
             if (dual_ring_ps < 0.0) begin
                 fail("no dual sample written after the return, no resume figure");
             end else begin
-                integer measuring_single, measuring_other;
-                measuring_single = 0;
+                integer measuring, measuring_other;
+                measuring = 0;
                 measuring_other = 0;
                 for (longint j = first_valid_j; j < first_dual_j; j++)
-                    if (mode_after_return.exists(j) && mode_after_return[j] == MODE_B)
-                        measuring_single += 1;
+                    if (mode_after_return.exists(j) && mode_after_return[j] == measuring_mode)
+                        measuring += 1;
                     else
                         measuring_other += 1;
-                if (first_dual_j != first_valid_j + 16 || measuring_single != 16 || measuring_other != 0)
+                if (first_dual_j != first_valid_j + 16 || measuring != 16 || measuring_other != 0)
                     fail($sformatf("dual mode from j=%0d after %0d single and %0d other samples, first valid j=%0d",
-                                   first_dual_j, measuring_single, measuring_other, first_valid_j));
+                                   first_dual_j, measuring, measuring_other, first_valid_j));
                 expected = 65536.0 * return_gain * return_gain;
                 expected = expected > 131071.0 ? 131071.0 : expected < 32768.0 ? 32768.0 : expected;
                 if (real'(dut.u_norm.status_factor) < 0.95 * expected || real'(dut.u_norm.status_factor) > 1.05 * expected)
@@ -744,9 +955,13 @@ module chain_full;
                 $display("chain_full: first dual sample j=%0d, last channel normalized %.3f us and written %.3f us after the return, factor %0d",
                          first_dual_j, us(dual_norm_ps - return_ps), us(dual_ring_ps - return_ps),
                          dut.u_norm.status_factor);
-                report("resume, clock return to first dual sample", ms(dual_ring_ps - return_ps), resume_limit_ms, "ms");
+                report(both ? "resume, later clock return to first dual sample" :
+                              "resume, clock return to first dual sample", ms(dual_ring_ps - return_ps),
+                       resume_limit_ms, "ms");
             end
         end
+        if (!both && count_steps != 0)
+            fail($sformatf("the joined count stepped %0d times without a stop of both clocks", count_steps));
 
         if (dut.t_perr_count != 32'd0 || dut.b_perr_count != 32'd0)
             fail($sformatf("SRAM parity errors, %0d top and %0d bottom", dut.t_perr_count, dut.b_perr_count));
