@@ -32,9 +32,10 @@ RATES_CHAIN_DM ?= 1000
 RATES_CHAIN_ARGS ?=
 RATES_CHAIN_BOTH_ARGS ?=
 RATES_CHAIN_THREADS ?= 1
+RATES_CHAIN_JOBS ?= 2
 RATES_CHAIN_PGO ?= 0
 RATES_CHAIN_TRAIN_MS ?= 3
-RATES_CHAIN_VERILATE = verilator --binary --timing -O3 --threads $(RATES_CHAIN_THREADS) -j 2 --timescale-override 1ns/1fs \
+RATES_CHAIN_VERILATE = verilator --binary --timing -O3 --threads $(RATES_CHAIN_THREADS) -j $(RATES_CHAIN_JOBS) --timescale-override 1ns/1fs \
 	-DFRB_SIM -Irtl/include -Wno-fatal -Wno-lint -Wno-style --top-module chain_full \
 	$(foreach dir,$(RATES_CHAIN_DIRS),-y rtl/$(dir)) tb/rates/chain_full.sv tb/models/sram_model.v \
 	rtl/io/ecp5_models.v rtl/sram/sram_io.v tb/rates/chain_stimulus.cpp \
