@@ -760,21 +760,20 @@ module chain_full;
             running[0] = 1'b1;
             wait (first_edge[0] >= 0.0);
             a_return_ps = first_edge[0];
-            fork
-                if (restore_edge_ms > 0.0) begin
-                    #((a_return_ps + restore_edge_ms * 1.0e9 - now_ps()) * 1ps);
-                    pps_edge();
-                end
-                begin
-                    #((a_return_ps + b_return_ms * 1.0e9 - now_ps()) * 1ps);
-                    chain_gain(1, sample_n + 2, return_gain);
-                    first_edge[1] = -1.0;
-                    phase = RETURNED;
-                    running[1] = 1'b1;
-                    wait (first_edge[1] >= 0.0);
-                    return_ps = first_edge[1];
-                end
-            join
+            if (restore_edge_ms > 0.0)
+                fork
+                    begin
+                        #((a_return_ps + restore_edge_ms * 1.0e9 - now_ps()) * 1ps);
+                        pps_edge();
+                    end
+                join_none
+            #((a_return_ps + b_return_ms * 1.0e9 - now_ps()) * 1ps);
+            chain_gain(1, sample_n + 2, return_gain);
+            first_edge[1] = -1.0;
+            phase = RETURNED;
+            running[1] = 1'b1;
+            wait (first_edge[1] >= 0.0);
+            return_ps = first_edge[1];
         end else begin
             // return at another gain, which the rescale must take out
             chain_gain(0, sample_n + 2, return_gain);
@@ -785,7 +784,8 @@ module chain_full;
             return_ps = first_edge[0];
         end
 
-        // with the PPS once a second only, the restore comes up to a second later
+        // With the PPS once a second only, the restore comes up to a second later. An edge
+        // still pending at the end is dropped.
         fork
             wait (phase == DONE && (!both || jumps != 0));
             #((both && restore_edge_ms <= 0.0 ? 1100.0e9 : 30.0e9) * 1ps);
