@@ -5,7 +5,8 @@ The rate runs drive the RTL of the capture and of the back end at full size in V
 measure the rates, the candidate latency and the resume time of the requirements. ``make rates``
 builds four testbenches in the full configuration and runs eleven cases outside CI
 (``make -j3 rates`` runs three at a time, about 30 minutes). ``make rates-chain`` runs the
-whole chain, which takes hours (see "Whole chain"). Each case prints one ``RATE`` line
+whole chain, which takes hours, and ``make rates-chain-both`` stops both ADC clocks in it
+(see "Whole chain"). Each case prints one ``RATE`` line
 per figure with its target, and exits non-zero when a target is missed, a check fails or a
 figure could not be measured. The recipe then lists every figure and fails unless every case
 passed. The latency and resume limits can be changed with ``RATES_LATENCY_MS`` and
@@ -224,7 +225,7 @@ dispersed burst of 1 ms intrinsic width, placed by its ideal S/N in dual mode (4
 burst runs place theirs. ``sys`` runs at 125 MHz, ``chan`` at 107.142857 MHz and both ADC clocks at
 156.25 MHz, all at 0 ppm, and ``rgmii_rxc`` is in phase with ``sys``. The host opens a session at
 30 µs and arms the time base at 50 µs (``tb/rates/chain_host.py``), and PPS rises at 500 µs and
-every second after. Every other register keeps its reset value (``NORM_SHIFT`` 10, threshold
+every second after, high for 100 µs each time. Every other register keeps its reset value (``NORM_SHIFT`` 10, threshold
 S/N 8, cutout length 256).
 
 Three choices save simulation steps. Both ADCs are driven by one loop in phase, each data bit
@@ -260,7 +261,7 @@ One millisecond after the candidate has left, clock A stops at a falling edge fo
 returns at 1.25 times its amplitude. The checks are those of the resume case. The resume time
 runs from the first rising edge of the returned clock to the ``sys`` edge at which the ring
 writer commits the first dual sample, which is a few cycles after its last channel leaves the
-normalizer.
+normalizer. The joined count must advance by 3 with every word throughout.
 
 After the run, ``tb/rates/chain_model.py`` runs the model on the same codes and joins up to the
 last integrated sample before clock A stopped, and every candidate datagram must equal the
@@ -269,9 +270,60 @@ comparison fails.
 
 At full size the testbench simulates about 0.15 ms per second on one core of a loaded machine
 (0.14 ms/s while the engine runs), so a burst at DM 1,000 (4.34 s of simulated time) takes about
-8 hours. ``RATES_CHAIN_DM`` sets the DM (1,000 by default) and ``RATES_CHAIN_ARGS`` passes further
-plusargs (``+seed``, ``+snr``, ``+width_ms``, ``+offset``, ``+off_ms``, ``+gain``, ``+max_ms``). The
-model comparison assumes the default seed.
+8 hours. More threads do not help (``RATES_CHAIN_THREADS``, 1 by default), because the time goes
+into the scheduling of many short time steps, and Verilator 5.046 cannot save and restore a
+model built with ``--timing``, so a long run cannot be split. ``RATES_CHAIN_PGO=1`` builds the
+binary with profile feedback from the first ``RATES_CHAIN_TRAIN_MS`` (3 ms) of a run without a
+burst. ``RATES_CHAIN_DM`` sets the DM (1,000 by default) and ``RATES_CHAIN_ARGS`` passes further
+plusargs (``+seed``, ``+snr``, ``+width_ms``, ``+offset``, ``+off_ms``, ``+gain``, ``+max_ms``,
+``+both``). The model comparison assumes the default seed.
+
+Loss of both clocks
+~~~~~~~~~~~~~~~~~~~
+
+``make rates-chain-both`` runs the testbench with ``+both`` and without a burst, about 300 ms of
+simulated time. Five milliseconds after both polarizations are warm in dual mode, clock A stops
+a quarter into an integrated sample and clock B 100 µs later (``+b_stop_us``), so both stop
+inside the same integration. A returns 50 ms after its stop at its former amplitude, and B
+returns 5 ms after A (``+b_return_ms``) at 1.25 times its amplitude. ``RATES_CHAIN_BOTH_ARGS``
+passes further plusargs. With a burst (``make rates-chain RATES_CHAIN_ARGS=+both``) the
+candidate checks and the model comparison of the single stop apply unchanged, because they end
+when clock A stops.
+
+A count restore needs a PPS edge with data after the arming edge. With edges one second apart
+the run would have to reach 1 s of simulated time, about two hours. The testbench therefore
+adds two PPS edges, one halfway through the stop, which the time base counts as a whole second,
+and one 2 ms after A's return (``+restore_edge_ms``, where 0 leaves the edges once a second).
+The restore then jumps the count by about 550 million samples, which is the expected count less
+the count at the edge, and not the number of samples missed in the stop as it would be with
+edges one second apart.
+
+.. list-table:: Checks of the loss of both clocks
+   :header-rows: 1
+
+   * - Step
+     - Check
+   * - stop
+     - both clocks declared lost, time armed and valid before the stop
+   * - both stopped
+     - no integrated sample reaches the normalizer from 1 ms after B is lost until A returns,
+       the count is shown stopped, and time is shown invalid and armed from then to the end
+       of the run
+   * - A alone
+     - only single mode A, apart from samples without a mode, and the first sample committed
+       after the return skips at least one index and becomes valid-from
+   * - restore
+     - exactly one count jump, within 256 samples of ``origin + 2 · PPS_SAMPLES − n``, where n
+       is the count of the sample at the pins at the restoring edge, placed by A's first words
+       after its return. The joined count steps once, by exactly the jump. The written index
+       steps by ``jump >> 16`` to ``(jump >> 16) + 3`` samples and valid-from moves to the
+       first sample after the step. The origin is unchanged and both edges after the arm are
+       counted.
+   * - B returns
+     - B's first valid integration and the 15 after it are written in single mode A, dual
+       mode starts with the next sample, and the rescale factor is within 5 % of 1.25² · 2^16
+   * - resume
+     - from the first rising edge of B to the commit of the first dual sample, at most 10 ms
 
 Bad inputs
 ----------
@@ -303,6 +355,9 @@ does.
    * - the same run compared with the model given the burst one integrated sample late
        (``--wrong``, also in ``make rates-chain-bad``)
      - candidate datagram differs
+   * - both clocks stopped, resume limit of 1 ms and the restoring PPS edge 40 ms after A's
+       return, after the end of the run (``make rates-chain-both-bad``, about 40 minutes)
+     - resume time missed, count not restored
 
 Not covered
 -----------
@@ -313,6 +368,8 @@ fixed front-end delay, and the resume case ends at the normalizer output. The wh
 has been run at DM 430 only, so the release of a cluster near the top trial at the end of the
 next block is simulated only in the back-end cases. It drives both ADCs in phase at 0 ppm with
 the data changing on the edge, so it does not exercise the alignment or the drift of the capture
-FIFOs, and its SRAM devices start all zero. The SRAM devices are behavioural models with assumed timing, so the runs show cycle
+FIFOs, and its SRAM devices start all zero. The loss of both clocks is run without a burst, so
+no candidate with the time-invalid flag leaves after the restore, and with a restoring PPS edge
+less than a second after the arming edge. The SRAM devices are behavioural models with assumed timing, so the runs show cycle
 counts and not pin timing. Under Verilator the ``DELAYF`` model passes its input through, so
 the tap scan of a returning capture runs its full length but always finds an eye of all taps.
