@@ -378,7 +378,7 @@ module chain_full;
     integer released = 0;
 
     always @(posedge sys_clk) begin
-        if (dut.u_sifter.cand_valid && dut.u_sifter.cand_ready) begin
+        if (dut.u_sifter.cand_valid) begin
             if (stop_ps < 0.0)
                 released += 1;
             if (released_ps < 0.0)
@@ -510,7 +510,7 @@ module chain_full;
             b_lost_ps = now_ps();
         if (phase == RETURNED && seen_ps < 0.0 && !dut.clock_lost[later])
             seen_ps = now_ps();
-        if (phase == RETURNED && dut.u_norm.spec_valid && dut.u_norm.spec_ready && dut.u_norm.spec_k == 8'd0 &&
+        if (phase == RETURNED && dut.u_norm.spec_valid && dut.u_norm.spec_k == 8'd0 &&
             later_valid && first_valid_j < 0) begin
             first_valid_j = longint'(dut.u_norm.spec_j);
             valid_ps = now_ps();
@@ -536,7 +536,7 @@ module chain_full;
                     first_dual_j = longint'(dut.u_norm.mode_j);
             end
         end
-        if (phase == RETURNED && first_dual_j >= 0 && dut.u_norm.norm_valid && dut.u_norm.norm_ready &&
+        if (phase == RETURNED && first_dual_j >= 0 && dut.u_norm.norm_valid &&
             dut.u_norm.norm_k == 8'd255 && longint'(dut.u_norm.norm_j) == first_dual_j && dual_norm_ps < 0.0) begin
             if (dut.u_norm.norm_degraded)
                 fail($sformatf("sample %0d reported dual but written degraded", first_dual_j));
