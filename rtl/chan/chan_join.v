@@ -33,7 +33,8 @@ module chan_join (
 
     output reg         join_valid,
     output reg  [1:0]  join_pol,
-    output reg  [63:0] join_n
+    output reg  [63:0] join_n,
+    output reg         jumped
 );
 
     // local copies of the reset, one for the control and one for the status counters
@@ -287,12 +288,14 @@ module chan_join (
             present_b <= 1'b0;
             join_valid <= 1'b0;
             join_pol <= 2'b00;
+            jumped <= 1'b0;
         end else begin
             word_valid <= valid;
             present_a <= valid_a;
             present_b <= valid_b;
             join_valid <= rejoin_a | rejoin_b;
             join_pol <= {rejoin_b, rejoin_a};
+            jumped <= jump_at[4];
         end
     end
 

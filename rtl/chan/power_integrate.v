@@ -22,6 +22,7 @@ module power_integrate #(
     input  wire [40:0] b_out_frame,
     input  wire        b_out_ok,
 
+    input  wire        count_jumped,
     output reg  [15:0] status_dropped,
 
     input  wire        sys_clk,
@@ -393,6 +394,11 @@ module power_integrate #(
     reg         decided;
     reg  [3:0]  decided_j;
 
+    // a count restore moves the index by any amount, so the claim of the new count must not
+    // be mistaken for the last one by its low bits. no frame is in flight at a restore,
+    // because the count jumps only after it has stood still.
+    reg         jumped_q;
+
     wire        new_final_a = claim_s[0] & ~(decided & decided_j == claim_j_s[0]);
     wire        new_final_b = claim_s[1] & ~(decided & decided_j == claim_j_s[1]);
 
@@ -436,11 +442,15 @@ module power_integrate #(
             publish <= 1'b0;
             drop <= 1'b0;
             decided <= 1'b0;
+            jumped_q <= 1'b0;
             cross_en <= 1'b0;
             clear_req <= 1'b1;
             armed <= 1'b0;
             status_dropped <= 16'd0;
         end else begin
+            jumped_q <= count_jumped;
+            if (jumped_q)
+                decided <= 1'b0;
             if (new_final_a | new_final_b) begin
                 decided <= 1'b1;
                 decided_j <= new_final_a ? claim_j_s[0] : claim_j_s[1];

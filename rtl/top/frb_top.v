@@ -205,6 +205,7 @@ module frb_top (
     wire [1:0]  status_present;
     wire        count_adjust;
     wire [63:0] count_jump;
+    wire        count_jumped;
 
     // no word is taken until the coefficient table has been copied after reset
     chan_join u_join (
@@ -236,7 +237,8 @@ module frb_top (
         .status_join_b(),
         .join_valid(),
         .join_pol(),
-        .join_n()
+        .join_n(),
+        .jumped(count_jumped)
     );
 
     // time base
@@ -400,6 +402,7 @@ module frb_top (
         .b_out_x1(b_out_x1),
         .b_out_frame(b_out_frame),
         .b_out_ok(b_out_ok),
+        .count_jumped(count_jumped),
         .status_dropped(spec_dropped),
         .sys_clk(sys_clk),
         .sys_rst(sys_rst_power),
@@ -758,6 +761,13 @@ module frb_top (
     wire pll_locked_sys;
     sync_bit lock_sync (.clk(sys_clk), .d(pll_locked), .q(pll_locked_sys));
 
+    // the drop count of the power unit is a chan register; only whether it is zero is shown
+    reg  dropped_chan = 1'b0;
+    wire dropped_sys;
+    always @(posedge chan_clk)
+        dropped_chan <= spec_dropped != 16'd0;
+    sync_bit dropped_sync (.clk(sys_clk), .d(dropped_chan), .q(dropped_sys));
+
     // the join's presence flags are chan registers, shown in the status word only
     wire [1:0] status_present_sys;
     sync_bit present_sync_a (.clk(sys_clk), .d(status_present[0]), .q(status_present_sys[0]));
@@ -824,7 +834,7 @@ module frb_top (
         .lane_trim_a(lane_trim_a),
         .lane_trim_b(lane_trim_b),
         .status(status),
-        .spec_dropped(spec_dropped[7:0]),
+        .spec_dropped({7'd0, dropped_sys}),
         .parity_errors_top(t_perr_count),
         .parity_errors_bottom(b_perr_count),
         .dropped_clusters(dropped_clusters),

@@ -38,6 +38,7 @@ module power_dev (
         .a_out_x0(a_out_x0), .a_out_x1(a_out_x1), .a_out_frame(a_out_frame), .a_out_ok(a_out_ok),
         .b_out_valid(b_out_valid), .b_out_k0(b_out_k0), .b_out_k1(b_out_k1),
         .b_out_x0(b_out_x0), .b_out_x1(b_out_x1), .b_out_frame(b_out_frame), .b_out_ok(b_out_ok),
+        .count_jumped(1'b0),
         .status_dropped(status_dropped),
         .sys_clk(sys_clk), .sys_rst(sys_rst),
         .spec_valid(link_valid), .spec_credit(link_credit), .spec_k(link_data[71:64]),

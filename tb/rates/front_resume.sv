@@ -182,7 +182,7 @@ module front_resume;
         .count_adjust(1'b0), .count_jump(64'd0),
         .word_valid(word_valid), .word_a(word_a), .word_b(word_b), .present_a(present_a), .present_b(present_b),
         .word_n(word_n), .status_present(), .status_loss_a(loss_a), .status_loss_b(), .status_join_a(join_a),
-        .status_join_b(), .join_valid(), .join_pol(), .join_n()
+        .status_join_b(), .join_valid(), .join_pol(), .join_n(), .jumped()
     );
 
     // filterbank
@@ -235,7 +235,7 @@ module front_resume;
         .a_out_x1(out_x1[0]), .a_out_frame(out_frame[0]), .a_out_ok(out_ok[0]),
         .b_out_valid(out_valid[1]), .b_out_k0(out_k0[1]), .b_out_k1(out_k1[1]), .b_out_x0(out_x0[1]),
         .b_out_x1(out_x1[1]), .b_out_frame(out_frame[1]), .b_out_ok(out_ok[1]),
-        .status_dropped(spec_dropped), .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .count_jumped(1'b0), .status_dropped(spec_dropped), .sys_clk(sys_clk), .sys_rst(sys_rst),
         .spec_valid(spec_valid), .spec_credit(spec_credit), .spec_k(spec_k), .spec_ia(spec_ia), .spec_ib(spec_ib),
         .spec_j(spec_j), .spec_valid_a(spec_valid_a), .spec_valid_b(spec_valid_b)
     );
