@@ -153,14 +153,11 @@ normalization*, section "Polarization joining"). That count is low by the reads 
 four cycles, the writes that have not yet reached the read side (two synchronizer stages and
 the level register, about 4 words) and the reads that have not yet reached the write side
 (about 2 words). The writer can therefore see 8 + 4 + 4 + 2 = 18 words before the loss
-takes effect, more than a FIFO of 16 words holds. With 16 words, the clock-stop scenario of
-``top-modes`` refused two words of polarization B at a fill of 15, and the joined stream then
-differed from the model. The FIFO therefore holds 32 words. Its write side refuses a word
-when the fill of the cycle before was 31 or more, because that test is registered and one
-write may have followed it. In the capture rate runs at +100 and
-−100 ppm the join saw levels of 4 to 6 words and the writer a fill of at most 11 words, and
-in the resume rate run, with clock A stopped and returned 16 times, the writer of B saw a
-fill of 18 words.
+takes effect, more than a FIFO of 16 words holds. The FIFO therefore holds 32 words. Its
+write side refuses a word when the fill of the cycle before was 31 or more, because that test
+is registered and one write may have followed it. The fills seen in the rate runs are in the
+run record *Capture, join and time base placed alone with registered boundaries*, section
+"Rate runs of the front end".
 
 ADC clocks
 ~~~~~~~~~~
@@ -238,10 +235,9 @@ operation are these.
    * - total
      - about 4.1 ms, against the limit of 10 ms
 
-The first two steps are measured by the ``io-clocks`` testbench (6.6 µs, up to the reset
-output of ``clock_reset``) and the scan time by ``io-capture``. The full-size front end, from the ADC pins to the normalizer, was run
-with clock A stopped and returned at 16 points of an integration and resumed dual mode
-after 3.70 to 3.90 ms (*Rate runs*, section "Resume").
+The first two steps are checked by the ``io-clocks`` testbench, up to the reset output of
+``clock_reset``, and the scan time by ``io-capture``. The whole sequence is measured by the
+resume case of *Rate runs*.
 
 Time base
 ---------
@@ -293,14 +289,13 @@ and out of the window, a missing edge, a stop with its restore, and each reset a
 Clock-domain crossings
 ----------------------
 
-The table lists every crossing of the RTL as it stands. Rows marked "planned" have no RTL
-yet and state the synchronizer their unit must use.
+The table lists every crossing of the RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 5 14 24 35 22
 
-   * - #
+   * - No.
      - From, to
      - Signal
      - Synchronizer
@@ -341,48 +336,65 @@ yet and state the synchronizer their unit must use.
      - ``reset_sync``: asserted at once, released after three cycles of the domain clock
      - ``clock_reset``
    * - 8
+     - PLL lock to ``sys``
+     - ``pll_locked`` for the ``STATUS`` register
+     - two-stage ``sync_bit`` (``lock_sync``)
+     - ``frb_top``
+   * - 9
      - pin to ``chan``
      - ``pps_in``
      - two-stage ``sync_bit``, rising edge detected after it
      - ``timebase``
-   * - 9
+   * - 10
      - ``sys`` to ``chan``
      - arm request
      - ``cdc_pulse``
      - ``timebase``
-   * - 10
+   * - 11
      - ``chan`` to ``sys``
      - time base status and count jump, 219 bits
      - ``cdc_bus``, jump reported when its count steps by one
      - ``timebase``
-   * - 11
+   * - 12
      - ``chan`` to ``sys``
-     - integrated spectra with their headers
+     - presence flags of ``chan_join``, 2 bits
+     - one two-stage ``sync_bit`` per flag (``present_sync_a``, ``present_sync_b``). Each
+       flag is a level shown only in ``STATUS``, so the two need not agree in any cycle.
+     - ``frb_top``
+   * - 13
+     - ``chan`` to ``sys``
+     - integrated spectra
      - two-bank RAM with 2-bit Gray write and read pointers through two stages, a clear
        request and acknowledge, and the ``sys`` reset state synchronized into ``chan``
      - ``power_integrate``
-   * - 12
-     - ``eth_rx`` to ``sys``
-     - received bytes
-     - planned at the top level: ``async_fifo`` with Gray pointers between the two units.
-       The ``eth_rx`` reset is synchronized into ``sys`` to abandon a frame in flight.
-     - ``eth_rx_mac``, ``eth_rx_frame``
-   * - 13
-     - ``sys`` to ``chan``
-     - ``chan_join`` enable and other register settings read in ``chan``
-     - planned: ``cdc_bus`` for a group of settings, ``sync_bit`` for a single level
-     - top level
    * - 14
      - ``chan`` to ``sys``
-     - ``chan_join`` status counters and join events
-     - planned: ``cdc_bus``
-     - top level
+     - spectrum headers, j and both validity bits, 34 bits in each of two entries
+     - none, a distributed RAM of two entries written on ``chan`` and read on ``sys``. An
+       entry is written in the cycle in which the write pointer moves past it and is read
+       only after ``sys`` has seen that move through the two pointer stages of row 13.
+       ``chan`` writes the entry again only after ``sys`` has released the bank, which
+       needs the read pointer through two stages.
+     - ``power_integrate``
    * - 15
-     - ``chan`` to ``chan_join``
-     - count adjust from the time base
-     - none needed, both in ``chan``
-     - ``timebase``, ``chan_join``
+     - ``chan`` to ``sys``
+     - ``status_dropped``, low 8 bits
+     - none: one ``sys`` register, then a test for non-zero into ``STATUS`` bit 1. The
+       count steps by one, so the test reads the old or the new state, but the first
+       register is not followed by a second stage before the logic.
+     - ``frb_top``, ``eth_top``
    * - 16
+     - ``eth_rx`` to ``sys``
+     - received bytes with their frame flags, 11 bits
+     - ``eth_rx_fifo`` of 16 words, Gray pointers through two stages each way, and each
+       side's reset through two stages into the other side
+     - ``eth_top``
+   * - 17
+     - ``eth_rx`` to ``sys``
+     - ``eth_rx`` reset, to abandon a frame in flight
+     - two-stage ``sync_bit``
+     - ``eth_rx_frame``
+   * - 18
      - pin to ``sys``
      - ``phy_mdio``
      - two-stage ``sync_bit``, sampled at least 196 ns after a PHY within the 300 ns output
@@ -554,11 +566,14 @@ commutators, unpacking) and three in the power unit (each polarization and the p
 logic). These copies have the same two flip-flops, so every chan unit still leaves reset
 on the same edge.
 
-As single nets the two resets had 5,759 and 1,411 loads spread over the die, and nextpnr
-times the release at the LSR input of each flip-flop like a data input within one clock
-period. With the copies the ``sys`` root drives 14 flip-flops and the ``chan`` root 31, and
-each copy drives the flip-flops of one unit or one part of a unit only. ``reset_copy`` is marked ``keep_hierarchy`` and its registers
-``keep``, because Yosys would otherwise merge the identical copies back into one register.
+nextpnr times the release at the LSR input of each flip-flop like a data input within one
+clock period, so a single reset net spread over the die cannot meet it (run record *Full
+place and route with the hard-block floorplan*). The ``sys`` root drives the two flip-flops
+of each of 35 copies (13 in ``frb_top`` and 22 in the Ethernet modules), 70 in all, and the
+``chan`` root those of 31 copies (5 in ``frb_top`` and 26 in the channelizer units), 62 in
+all. Each copy drives the flip-flops of one unit or one part of a unit only. ``reset_copy``
+is marked ``keep_hierarchy`` and its registers ``keep``, because Yosys would otherwise merge
+the identical copies back into one register.
 
 The units thus see each reset two ``sys`` or ``chan`` cycles longer than the root. A
 register-requested ``sys`` reset lasts 21 ``sys`` cycles at the units, against the 19 of the

@@ -98,6 +98,62 @@ nextpnr then picks for the clock generator. ``rgmii_rxc`` is on ``PCLKT1_1`` (E1
 same reason as the ADC clocks. ``pps_in`` has no timing need and is on an ordinary bank 6
 pin.
 
+I/O cells
+---------
+
+Every port with timing to meet is registered in its I/O cell, so the placement of the fabric
+does not move its pin timing. The read data of each SRAM passes a fixed input delay before
+its register, because without it the read word would be captured with no hold margin
+(*Interface*, section "SRAM timing budget"). The LPF sets a pull only on ``phy_mdio``,
+because the management line must read high while no PHY drives it. No other pin has a
+``PULLMODE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input path
+     - Output path
+   * - ``adc_*_d``, ``adc_*_frame``
+     - ``DELAYF`` (tap set by the alignment), ``IDDRX1F`` on the forwarded clock
+     -
+   * - ``adc_*_clk``, ``rgmii_rxc``
+     - primary clock network
+     -
+   * - ``rgmii_rxd``, ``rgmii_rx_ctl``
+     - ``IDDRX1F`` on ``rgmii_rxc``
+     -
+   * - ``rgmii_txd``, ``rgmii_tx_ctl``, ``rgmii_txc``
+     -
+     - ``ODDRX1F`` on ``sys``
+   * - ``sram_*_dq``
+     - ``DELAYG`` of 34 taps (``DEL_MODE`` ``USER_DEFINED``), then an input register on ``sys``
+     - output register and registered output enable on ``sys``, through a ``BB``
+   * - ``sram_*_a``, ``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_bw_n``
+     -
+     - output register on ``sys``
+   * - ``sram_*_clk``
+     -
+     - ``ODDRX1F`` on ``sys``, inverted
+   * - ``sram_*_cen_n``, ``sram_*_oe_n``, ``sram_*_adv_ld_n``, ``sram_*_zz``
+     -
+     - constant 0
+   * - ``phy_mdio``
+     - ``BBPU`` with pull-up, then a two-stage synchronizer on ``sys``
+     - fabric register on ``sys``, through the same ``BBPU``
+   * - ``phy_mdc``
+     -
+     - fabric register on ``sys``
+   * - ``phy_rst_n``
+     -
+     - PLL lock, unregistered
+   * - ``osc_25m``
+     - PLL reference input
+     -
+   * - ``pps_in``
+     - two-stage synchronizer on ``chan``
+     -
+
 Pin checker
 -----------
 
@@ -130,7 +186,7 @@ Ports
 -----
 
 .. csv-table::
-   :header: Port, Pin (P / N), Bank, Standard, Termination, Pin function
+   :header: Port, Pin (P / N), Bank, Standard, Termination or pull, Pin function
    :widths: 20, 14, 6, 10, 16, 16
 
    osc_25m, AD1, 6, LVCMOS25, none, LLC_GPLL0T_IN
@@ -168,7 +224,7 @@ Ports
    rgmii_txd[2], F20, 1, LVCMOS25, none, 
    rgmii_txd[3], A22, 1, LVCMOS25, none, 
    phy_mdc, B22, 1, LVCMOS25, none, 
-   phy_mdio, C22, 1, LVCMOS25, none, 
+   phy_mdio, C22, 1, LVCMOS25, pull-up, 
    phy_rst_n, D22, 1, LVCMOS25, none, 
    sram_t_dq[0], A2, 0, LVCMOS25, none, 
    sram_t_dq[1], A3, 0, LVCMOS25, none, 
