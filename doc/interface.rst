@@ -367,34 +367,130 @@ Resets written over the network
 
 The reset bits of ``CONTROL`` are collected while a request executes and take effect only
 after its reply has left the transmitter. The whole request, including operations after the
-write to ``CONTROL``, executes before the reset. The clock and reset unit holds each
-requested reset for 16 ``sys`` cycles and releases it on the clock of its domain, so a
-``sys`` reset lasts 19 ``sys`` cycles at its root and 20 at the units, which take a
-registered copy of it (*Clocks and resets*, sections "Register-requested resets" and "Reset
-distribution"). A frame held behind the request is lost with a ``sys`` reset, and so is a
-frame that is being received when the reset starts. A frame whose preamble starts on the
-pins in the first ``sys`` cycle after the reset has ended, or later, is received and handled
-normally, because the receive FIFO takes writes again within three ``eth_rx`` cycles of the
-release and the first byte of a frame reaches it about ten cycles after its preamble begins.
-A reset of ``sys`` clears the session state, so a retry of the same request gets status 2
+write to ``CONTROL``, executes before the reset. The length of each requested reset is given
+in *Clocks and resets*, section "Register-requested resets". A frame held behind the
+request is lost with a ``sys`` reset, and so is a frame that is being received when the
+reset starts. A reset of ``sys`` clears the session state, so a retry of the same request gets status 2
 with the new epoch and is not executed again. A host that retries a request which resets
 ``sys`` must treat status 2 with a newer epoch than its session's as success. Resets of the
 other domains leave the session state alone, and a retry gets the stored reply.
 
-Requests that meet
-~~~~~~~~~~~~~~~~~~
-
 Requests are executed one at a time in the order their frames arrive, and the operations of
 one request are never interleaved with those of another. A held request is executed after
 the reply of the one before it has left, so it sees every write of that request. Two hosts
-that write the same register therefore leave the value of the request that arrived last. A
-read-only counter keeps counting while a request executes, so two reads of it in one
-request can differ.
+that write the same register therefore leave the value of the request that arrived last.
 
 The search settings (``THRESHOLD``, ``K_W0`` to ``K_W6``, ``TRIAL_GAP``, ``CUTOUT_LEN``
 and ``NORM_SHIFT``) are copied to the search units at the next block boundary, never within
 a block. A read returns the written value at once, which can lead the value in use by up to
-one block. All the other registers take effect in the cycle after the write.
+one block. All the other registers take effect in the cycle after the write. Where a write
+meets other traffic, the outcome is given in "Requests that meet".
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register, SRAM word,
+port or link, and says where their order is free. A block boundary is the cycle in which
+the engine hands out the first trial-sum group of a block (``block_start``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - two register requests
+     - executed one at a time in arrival order, as in "Register protocol"
+   * - a read of a counter and an event that it counts
+     - the order is free, because a counter reaches the register file through registers
+       of its own unit. Two reads of one counter in one request can differ.
+   * - a write of a search setting and a block boundary in one cycle
+     - The new value is used from the next block. A value written in an earlier cycle is
+       used by the block that starts at the boundary.
+   * - the writes of one request and a block boundary
+     - A boundary can fall between two operations of one request, so a block can start with
+       some of the request's settings and not others. A host that changes settings which
+       must apply together can read the candidate flags and trial ranges of the first
+       block after the change, but cannot force the settings into one block.
+   * - a write of ``NORM_SHIFT`` and an integrated sample in progress
+     - the new value, once copied at a block boundary, applies from the first sample whose
+       first channel reaches the normalizer in that cycle or later
+   * - a write of ``CUTOUT_LEN`` and candidates waiting for their cutouts
+     - each cutout uses the length in force when the cutout reader starts it, so a
+       candidate released before the change can get the new length
+   * - a write of ``MDIO_COMMAND`` while a command runs
+     - refused with operation flag 1, as in "PHY management"
+   * - an arm request (``CONTROL`` bit 8) and a PPS edge
+     - The arm takes the first edge that the time base decides after the request has
+       crossed to ``chan``, a few ``chan`` cycles. For an edge within that time of the
+       write the order is free, and ``ORIGIN_HI`` and ``ORIGIN_LO`` show the edge taken.
+   * - a write of ``DEV_MAC``, ``DEV_IP`` or the host address fields and a frame
+     - A received frame is checked against the device address in force when its first byte
+       leaves the receive FIFO, and a frame to be sent takes its destination when the
+       packetizer chooses it. For a frame that starts within a few cycles of the write the
+       order is free.
+   * - a candidate datagram and a cutout datagram
+     - The candidate goes first when it is held or queued in the packetizer when the next
+       frame is chosen, including a candidate offered in the same cycle as a chunk. A cutout
+       datagram that was chosen before the candidate arrived is sent first. The candidate
+       datagram of a cutout always precedes every cutout datagram of that candidate.
+   * - a register or ARP reply and a data datagram
+     - the reply goes first when both wait for the transmitter, and it never waits for the
+       token bucket. A datagram already on the link is finished first.
+   * - a health datagram and a candidate or cutout datagram
+     - a pending candidate goes before the health datagram, and the health datagram goes
+       before cutout data
+   * - the ring writer and the cutout reader on one SRAM word
+     - A read accepted in the same cycle as the write of its word, or later, returns the
+       new data. The reader checks each word when it returns against the writer's pointer,
+       which moves when the first channel of a sample is taken and so before any of that
+       sample's writes. A word that may have been overwritten sets ``cutout_lost`` (bit 2
+       of the flags), and its bytes can then belong to a later sample. Without bit 2 every
+       byte is the sample named by its position.
+   * - the ring writer and the staging loader on one SRAM word
+     - They do not meet. A block reads only words whose four samples are written, and its
+       oldest word, less than 18,300 samples before t0, is overwritten about 13,900 samples
+       (2.9 s) after the block starts, against the 70.7 ms that the engine takes for a
+       block.
+   * - two clients of one SRAM controller in one cycle
+     - Each client's port takes its own request. The writer (client 0) is issued before
+       the staging loader (client 1), and the loader before the cutout reader (client 2). A
+       request is carried out after every request of a higher client accepted in the same
+       cycle or earlier. A request of a lower client accepted earlier can be overtaken by a
+       later one of a higher client, so that order is free. Requests of one client are
+       carried out in order.
+   * - an entry and a returned credit at a credit boundary in one cycle
+     - both count, so the source's credits fall by one and rise by one
+   * - a transfer at a port in the first cycle after a reset of its domain
+     - see the next table
+
+Every port refuses transfers while the logic behind it is in reset. The first cycle after a
+reset is the first cycle in which the reset of the domain is low at the port's unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Domain
+     - A transfer in the first cycle after the reset ends
+   * - ``sys``
+     - A frame whose preamble starts on the pins in that cycle or later is received and
+       handled normally, because the receive FIFO takes writes again within three
+       ``eth_rx`` cycles and the first byte of a frame reaches it about ten cycles after
+       its preamble begins. Every credit source is ready in that cycle with its full
+       credits, and its sink has left reset no later. An SRAM client request is accepted
+       from the third cycle in which its controller's reset is low.
+   * - ``eth_rx``
+     - A frame whose preamble starts in that cycle is received. A frame that was on the
+       wire across the release is dropped.
+   * - ``chan``
+     - A capture word offered in that cycle is refused, and counted as an overflow, until
+       the capture FIFO has seen the release of its read side through two stages. The
+       polarization then rejoins by the rules of *Search backend specification*, section
+       "Channelizer clock and polarization joining".
+   * - ``cap_a``, ``cap_b``
+     - ADC data is taken from that cycle for the alignment scan, and no word is written to
+       the capture FIFO until the capture is aligned again.
 
 Register map
 ------------
@@ -602,9 +698,8 @@ Network and capture settings
      - 0
      - the same for ADC B
 
-Writes of a MAC or IP address take effect for the next frame. A write that changes
-``DEV_IP`` or ``DEV_MAC`` is answered from the new address, so the host must expect the
-reply from there.
+A write that changes ``DEV_IP`` or ``DEV_MAC`` is answered from the new address, so the
+host must expect the reply from there.
 
 Counters and time
 ~~~~~~~~~~~~~~~~~

@@ -222,11 +222,9 @@ Client 0 is the ring writer and only writes. Client 1 is the staging loader and 
 the cutout reader, and both only read. Priority falls from client 0 to client 2. ``gnt`` is
 a register of the controller and does not depend on ``req`` or any other client input of
 the same cycle. A request is accepted in every cycle in which ``req`` and ``gnt`` are both
-high. The requests of one client are carried out in the order accepted, and a request is
-carried out after every request that a higher client accepted in the same cycle or
-earlier. A read accepted with or after a write of client 0 to the same word therefore
-returns the new data. Read data returns in request order per client, ten cycles after the
-request is accepted when nothing waits ahead of it.
+high. The order in which the requests of the three clients are carried out is given in
+*Interface*, section "Requests that meet". Read data returns in request order per client,
+ten cycles after the request is accepted when nothing waits ahead of it.
 
 .. list-table::
    :header-rows: 1

@@ -107,14 +107,10 @@ cycles. The choice leaves five kept registers (``pipe_copy``): one for each queu
 the decision itself and one for the command stage. Each input of the decision is a register
 and passes at most two LUTs.
 
-Requests of one client are carried out in the order they were accepted. A request is also
-carried out after every request that a higher client had accepted in the same cycle or
-earlier, because every request reaches its queue three cycles after it was accepted and a
-queue is chosen only when every higher queue will be empty. A request that a lower client
-accepted earlier can be overtaken by a later one of a higher client, so the order between
-those two is free. Only client 0 writes, so the ordering rule of the unit interface holds:
-a read accepted in the same cycle as a write to the same word, or later, is issued at least
-three cycles after the write and returns the new data.
+Every request reaches its queue three cycles after it was accepted, and a queue is chosen
+only when every higher queue will be empty. This gives the order between clients that
+*Interface*, section "Requests that meet", states. A read accepted in the same cycle as a
+write to the same word is issued at least three cycles after the write.
 
 A request presented while ``gnt`` is low is not taken, and the client may keep it or
 withdraw it.
