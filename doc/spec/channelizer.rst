@@ -67,11 +67,9 @@ count, because the FIFO may have overflowed while it waited.
 A rejoined polarization keeps a few words more in its FIFO than the other one. The level
 that the join sees lags the writes by three or four cycles in both captures, and while both
 polarizations are present they are read by the same strobes, so the difference of the words
-held moves only with the write phases of the two captures. Over the 16 rejoins of the resume
-rate run the rejoined polarization held 1 to 4 words more than the other, which leaves at
-least 4 words to the 8-word loss test. That figure came from a monitor of the words held
-that is not part of the committed testbench. The capture rate runs at ±100 ppm showed
-levels of 4 to 6 words with both polarizations present.
+held moves only with the write phases of the two captures. The difference comes off the
+margin of the 8-word loss test, and the figures seen in the rate runs are in the run record
+*Front-end units placed alone*.
 
 ``count_adjust`` and ``count_jump`` are registered on entry. No word is taken in the cycle in
 which the registered ``count_adjust`` is high, and ``count_jump`` is added to the count after
@@ -158,10 +156,10 @@ lane needs the eight taps of one branch in one read. ``pfb_coeffs`` therefore co
 table once after reset into a RAM of 512 words of 128 bits, one word per branch, which
 takes 4,096 cycles and then asserts ``ready``. The RAM is read at branches b, b + 1 and
 b + 2 of every word, so it is held three times. One ``pfb_coeffs`` serves both FIR
-instances, because their words and branches are the same. A copy per FIR was tried to keep
-the 384-bit bus on its own side of the die, but its 16 block RAMs and their logic made both
-channelizer regions so dense that routing did not converge (run record *Full place and route
-after the DSP-block split and the area cuts*). ``coef`` belongs to the word
+instances, because their words and branches are the same. A copy per FIR would keep the
+384-bit bus on its own side of the die, but its 16 block RAMs and their logic make both
+channelizer regions too dense to route (run record *Full place and route after the
+DSP-block split and the area cuts*). ``coef`` belongs to the word
 presented two cycles earlier, and tap j of lane l is ``coef[128 l + 16 j +: 16]``. The
 128-bit shift register that assembles a branch word takes its enable from two copies of
 the load strobe, one for each half.
@@ -310,10 +308,10 @@ head feeds ``credit_tx`` (8 credits). ``spec_valid`` and every ``spec_*`` field 
 carries its own header (j and both validity bits), because the records of one spectrum can
 still wait in the normalizer's queue when the next spectrum starts.
 
-The normalizer's ``credit_rx`` has 8 entries. A record sent in clock 0 can be popped in
-clock 3 and its credit used again in clock 6, so 6 credits keep one record per clock. The
-record rate is far lower (one in about 3 sys clocks in the reduced configuration, one in
-about 100 in the full one), so 8 credits leave a margin of 2 credits at the full clock rate.
+The normalizer's ``credit_rx`` has 8 entries, 2 more than the round trip of *Search
+backend specification*, section "Flow control between units", needs for one record per
+clock. The record rate is far lower (one in about 3 sys clocks in the reduced
+configuration, one in about 100 in the full one).
 Both ends take the sys reset through one ``reset_copy`` each in ``frb_top``, so they leave
 reset on the same edge. A record cannot be sent sooner than the clear handshake allows,
 some tens of clocks after the reset.
@@ -499,7 +497,8 @@ pipeline has no stage to spare there without growing.
 
 Long pass-through delays are lines in distributed RAM, each written every cycle at its own
 copy of a shared pointer and read a fixed distance behind it, with a register after the
-read. They are exact only because the beat pipeline never stalls. The lines carry {k, I}
+read. Lines of two or three stages stay in registers, because a DPR16X4 takes four LUT
+positions. They are exact only because the beat pipeline never stalls. The lines carry {k, I}
 from stage 1 to 7 and from 9 to 17, {V, M} from 3 to 7, M from 10 to 17 and the updated
 M from 11 to 17.
 
@@ -508,22 +507,11 @@ and a pass starts only after the beat pipeline has drained. Registers that hold 
 for one stage (the zero test, the write-back choice, the mode at the output) may therefore
 take it a cycle early or late.
 
-.. list-table:: Pass time against the sample period
-   :header-rows: 1
-
-   * - Configuration
-     - Sample period in sys cycles
-     - Back-to-back pass, measured
-   * - reduced
-     - 2,048 / 312.5 MHz × 125 MHz = 819.2
-     - 794.4
-   * - full
-     - 65,536 / 312.5 MHz × 125 MHz = 26,214.4
-     - 4,619.4
-
-The passes were measured by ``norm-dev`` and ``norm-dev-full`` over twenty samples offered
-back to back, one of them ending a measurement. A pass that applies a rescale takes no
-longer than any other.
+A pass offered back to back must end within one sample period, 819.2 sys cycles in the
+reduced configuration (2,048 ADC samples) and 26,214.4 in the full one. ``norm-dev`` and
+``norm-dev-full`` check this over twenty samples, one of them ending a measurement. A pass
+that applies a rescale takes no longer than any other. The measured pass times are in the
+run record *One beat pipeline for both configurations of normalize*.
 
 Inverse square root
 ~~~~~~~~~~~~~~~~~~~
@@ -554,17 +542,15 @@ Both streams of the unit cross with credits (*Unit interfaces*). Every signal be
 ``normalize`` and its neighbours leaves a register and enters one, and ``mode_*`` and
 ``status_*`` are registers of the unit.
 
-The integrated spectra enter a ``credit_rx`` of depth 8, and the power unit's
-``credit_tx`` holds 8 credits. A record sent in cycle 0 can be taken from the queue in
-cycle 3, and its credit can be spent again in cycle 6, so 6 credits carry one record per
-cycle and the 8 given leave 2 spare. The unit itself takes at most one record per cycle
+The integrated spectra enter the ``credit_rx`` of depth 8 given in "Boundary to the
+normalizer". The unit itself takes at most one record per cycle
 (records of a skipped sample or outside a pass) and one per record spacing within a pass.
 The head of the queue is moved into a register before the pass control looks at it, and
 it is moved only when that register is empty or its record is taken. The register is an
 entry outside the credit loop, so it cannot overflow the queue.
 
 Normalized samples leave through a ``credit_tx`` of 8 credits into the ring writer's
-``credit_rx`` of depth 8, by the same round trip. The output FIFO feeds the
+``credit_rx`` of depth 8. The output FIFO feeds the
 ``credit_tx``, and a record is taken only while the FIFO has a place for its output. The
 place is judged from the reservation count of the cycle before, which is exact because
 takes are at least three cycles apart. About 19 outputs are in flight at the record spacing of the reduced
@@ -621,188 +607,14 @@ settings derived from the counts are not.
 Resources and timing
 --------------------
 
-Each unit was synthesized alone with Yosys (``synth_ecp5 -nowidelut``) and placed and
-routed with nextpnr-ecp5 out of context (``--85k --package CABGA756 --speed 8 --placer
-static --seed 1``) by ``flow/ooc_chan.sh``. The targets are a third above the unit's
-clock, 143 MHz for chan and 167 MHz for sys.
-
-.. list-table:: Out-of-context results, Yosys 0.69, nextpnr-ecp5 0.11.1, seed 1 unless named
-   :header-rows: 1
-
-   * - Unit
-     - Clock, target
-     - Achieved
-     - Logic cells
-     - Flip-flops
-     - Block RAMs
-     - Multipliers
-   * - ``chan_join``
-     - chan, 143 MHz
-     - 207.3 MHz
-     - 338
-     - 384
-     - 0
-     - 0
-   * - ``pfb_coeffs`` (one for both)
-     - chan, 143 MHz
-     - 181.1 MHz (181.5, 180.0 on seeds 2, 3)
-     - 459
-     - 822
-     - 16
-     - 0
-   * - ``pfb_fir`` (each of two)
-     - chan, 143 MHz
-     - 160.7 MHz (171.5, 166.5 on seeds 2, 3)
-     - 993
-     - 2,664
-     - 5
-     - 24
-   * - ``power_integrate``
-     - chan, 143 MHz / sys, 167 MHz
-     - 170.0 / 180.6 MHz (170.4 / 178.0, 170.9 / 180.0 on seeds 2, 3)
-     - 1,709
-     - 1,867
-     - 8
-     - 8
-   * - ``normalize`` (full configuration)
-     - sys, 167 MHz
-     - 177.5 MHz
-     - 4,674
-     - 5,609
-     - 3
-     - 14
-
-Logic cells count LUT4, carry halves and distributed RAM LUTs (``TRELLIS_COMB``).
-``normalize`` also has 102 DPR16X4 for its input queue, its output FIFO and the delay
-lines of the beat pipeline. Its reduced build has six root units and synthesizes to the
-same cells as the full build with six root units in the table below. The
-front end of both polarizations takes 37 block RAMs and 64 multipliers. nextpnr gets the
-highest target of a unit for all its clocks and reports a failure for ``power_integrate``
-chan at 167 MHz, so the script checks every clock against its own target from the report.
-
-The first complete run left ``normalize`` at 78.4 MHz and ``power_integrate`` at
-118.1 MHz (chan). The causes were products with logic behind them in the same cycle,
-the slow output of an unregistered EBR (4.3 ns) feeding logic, 32-bit index compares in
-the integration bookkeeping, a saturation test done as a second carry chain and the
-fanout of the root's accept bit and of its load decision. The fixes are in the design as
-described above. Every multiplier is registered inside, every RAM output has a register
-behind it, indices are compared on four bits with the decisions taken one stage early,
-saturation is tested on the top bits of a difference formed a stage ahead, the root and
-the divider take two cycles per bit, and the load decision of a root unit is registered.
-
-.. list-table:: Timing closure
-   :header-rows: 1
-
-   * - Unit
-     - First run
-     - After the timing fixes
-   * - ``power_integrate`` chan / sys
-     - 118.1 / 154.4 MHz
-     - 157.2 / 176.1 MHz
-   * - ``normalize``
-     - 78.4 MHz, 6,749 cells, 5,504 flip-flops
-     - 175.2 MHz, 7,421 cells, 9,628 flip-flops
-
-Placed alone with the first complete run's fixes, ``normalize`` had six root units in
-both configurations and reached 174.8 MHz with 7,411 logic cells and 9,628 flip-flops.
-The full configuration then had one root unit, with the pass-through delays of the beat
-pipeline in distributed RAM, and later a serial datapath. It now builds the beat pipeline
-again, with one root unit, credit ends on both streams and the control registered as
-described above.
-
-.. list-table:: Size of ``normalize``, full configuration, ``synth_ecp5 -nowidelut``
-   :header-rows: 1
-
-   * - Step
-     - Flip-flops
-     - LUT4
-     - CCU2C
-     - DPR16X4
-     - Placed logic cells
-     - Achieved
-   * - six root units
-     - 9,628
-     - 4,451
-     - 1,258
-     - 26
-     - 7,411
-     - 174.8 MHz
-   * - one root unit
-     - 5,706
-     - 2,342
-     - 846
-     - 26
-     - 4,402
-     - 175.7 MHz
-   * - and delay lines
-     - 4,750
-     - 2,339
-     - 843
-     - 88
-     - 4,761
-     - 173.9 MHz
-   * - serial datapath
-     - 2,569
-     - 1,551
-     - 638
-     - 13
-     - 3,063
-     - 185.6 MHz
-   * - beat pipeline again, credit ends
-     - 5,370
-     - 2,278
-     - 807
-     - 102
-     - 4,704
-     - 157.0 MHz
-   * - and registered queue head and pass flags
-     - 5,479
-     - 2,316
-     - 809
-     - 102
-     - 4,750
-     - 170.1 MHz
-   * - and replicated enables, saturation of e on one difference
-     - 5,599
-     - 2,324
-     - 775
-     - 102
-     - 4,678
-     - 185.4 MHz
-   * - and the exact room bound
-     - 5,599
-     - 2,339
-     - 771
-     - 102
-     - 4,679
-     - 178.8 MHz
-   * - and registered clears and adds of the sums, variance split
-     - 5,609
-     - 2,333
-     - 771
-     - 102
-     - 4,674
-     - 177.5 MHz
-   * - the same with six root units
-     - 9,566
-     - 4,510
-     - 1,196
-     - 115
-     - 7,870
-     - 178.0 MHz
-
-Lines of two or three stages stay in registers, because a DPR16X4 takes four LUT
-positions. The serial datapath needed 1,611 logic cells, 3,040 flip-flops and six
-multipliers fewer than the beat pipeline does now, and it was dropped because the
-top-level testbench could not run it.
-
-The beat pipeline was placed on seeds 1 to 3 at 177.5, 178.5 and 179.2 MHz. Seeds 2 and 3
-are limited by the block RAM output of the statistics RAM into its register (4.44 ns of
-logic), seed 1 by the subtraction of a root unit into its registered sign (2.50 ns of
-logic, 3.14 ns of routing).
-Before the control was registered the pass control limited the unit (157.0 MHz on seed 1),
-and after it the saturation test of e (162.3 MHz on seed 3). ``normalize`` remains above
-the estimate for its row.
+The front end of both polarizations takes 37 block RAMs and 64 multipliers, and
+``normalize`` takes 3 block RAMs, 14 multipliers and 102 DPR16X4 (its input queue, its
+output FIFO and the delay lines of the beat pipeline). Each unit is placed alone by
+``flow/ooc_chan.sh`` against a target a third above its clock, 143 MHz for chan and
+167 MHz for sys, and the script checks every clock of a unit against its own target,
+because nextpnr applies the highest target to all of them. The figures of each unit are in
+the run records *Channelizer multipliers, power pairing and resets*, *One beat pipeline for
+both configurations of normalize* and *Front-end units placed alone*.
 
 Verification
 ------------
@@ -856,59 +668,23 @@ unit testbenches in ``tb/chan_dev`` run in Verilator against the model's stage c
        and every sample offered as soon as the one before was taken
      - as ``norm-dev``, with the period below 26,214.4 cycles
 
-Each test was seen to fail on a planted fault, run by hand on copies of the RTL:
-``fir-dev`` with the lane rotation of the delay line changed, ``power-dev`` with the
-forwarding of the newest write removed and with the crossing claim kept across a sys
-reset (a spectrum was then published with data of the wrong bank), ``norm-dev`` with
-the bit-17 test of the root changed from ≤ to < (caught only by the directed variances),
-with the warm test changed from ≥ to > and with the lower clamp of c removed.
-``fir-dev`` also failed with the gap word removed (frame ok differed from the model after
-the jump, and the gap words were missing), ``norm-dev`` with the M delay line read one
-entry late, and ``norm-dev-full`` with a record every 9 cycles to the single root unit of
-an earlier full-size design. On the serial datapath ``norm-dev-full`` failed with the sign
-fill of the M update inverted, with the write-back of A one step early and with the first
-V rescale product passed on one bit off. ``norm-dev`` failed with the V rescale of the beat
-pipeline selected one stage early and with abs(e) formed as the complement of a negative
-e.
-After the pairing was registered and the credit boundary added, ``power-dev`` failed with
-the crossing write enabled without a claim (a spectrum differed from the model) and with
-9 credits against the sink's 8 entries (an entry sent without a credit). With the
-pairing's test of the claim index forced true it passed at first, because the
-polarizations never ran an integration apart. The skew of frames 150 to 170 was added for
-this, and the same fault then failed with seven spectra that differed from the model.
-The model test ``test_front_stream`` failed on a bare count jump with the history
-presence left in place. ``fir-dev`` failed on three copies of ``chan_join``: with the reads
-in flight not subtracted from the level (a read from an empty FIFO), with a word kept
-without the ``aligned`` test (a present word that was never read) and with only the
-``aligned`` of the read cycle tested (caught only by the one-cycle reset).
+The planted faults that each test was seen to catch are listed in the run record
+*Front-end units placed alone*.
 
 ``join-cut`` elaborates ``chan_join`` in Yosys and fails if an input other than the clock
 and the reset drives anything but a flip-flop, or an output is driven by anything but a
 flip-flop. ``join-cut-bad`` runs the same check on a join that reads in the cycle that the
 levels show a word, which must fail on its outputs, and on one that compares the levels
-before registering them, which must fail on its inputs. The check also failed on the
-``chan_join`` of the previous design, which compared the levels on entry.
+before registering them, which must fail on its inputs.
 
-The join was last placed alone, behind both captures and their pins, by ``make io-pnr``
-(``flow/io_pnr.sh``), where ``chan`` reached 180 to 188 MHz on seeds 1 to 3 against its raised
-143 MHz, limited by the capture FIFO's read loop and the time base, not by the join.
-The earlier run by hand, with each capture FIFO confined near one edge, is not repeated.
-
-``lint-chan`` fails on an unused signal, and its Icarus step failed on the first versions
-of ``power_integrate`` and ``normalize``. No planted fault is kept in CI for these units.
+``lint-chan`` fails on an unused signal. No planted fault is kept in CI for these units.
 
 Not done
 ~~~~~~~~
 
 The units have not run together with ``fft_real512`` in a testbench of their own. No
-gate-level or four-state simulation of them was run, and the crossing delays of
-``power_integrate`` were not checked in a routed full design. The timing figures are
-out of context, on seeds 1 to 3 for ``normalize``, ``pfb_coeffs``, ``pfb_fir`` and
-``power_integrate`` and on one seed for ``chan_join``. The top-level testbench runs the
+gate-level or four-state simulation of them has been run. The top-level testbench runs the
 datapath of ``normalize`` that ships, with six root units where the full configuration has
 one, so the single unit and its record spacing of 18 cycles run only in ``norm-dev-full``.
-The gap word
-reaches ``fft_real512`` and ``power_integrate`` only in the top-level testbench, whose
-comparison with the model stops at the first count jump. The reduced build of
-``normalize`` was not placed, only the full build with six root units, which synthesizes
-to the same cells.
+The gap word reaches ``fft_real512`` and ``power_integrate`` only in the top-level
+testbench, whose comparison with the model stops at the first count jump.
