@@ -178,11 +178,9 @@ cycles off ``rd_level``.
 
 ``io-capture`` reads in that way and fails if a read is refused by a FIFO that is not
 blocked, if ``aligned`` is high in a cycle after one in which the FIFO is blocked, or if the
-FIFO was never blocked. The first check failed with a reader that counted only the read of
-the last cycle. ``capture-cut`` elaborates ``adc_capture`` in Yosys and fails if ``rd_en``
-drives anything but a flip-flop or if one of the four read-side outputs is driven by anything
-but one. Run by hand on the capture of the previous design, it failed on the level and on
-``aligned``, which came from logic.
+FIFO was never blocked. ``capture-cut`` elaborates ``adc_capture`` in Yosys and fails if
+``rd_en`` drives anything but a flip-flop or if one of the four read-side outputs is driven
+by anything but one.
 
 Time base
 ---------
@@ -213,20 +211,17 @@ of the edge. The input register, the synchronizer and the edge detection add thr
 
 The ``io-capture-time`` testbench runs both captures, ``chan_join`` and the time base with
 the PPS tied to the ADC sample index and ``PPS_SAMPLES`` of the reduced configuration. Both
-ADCs run 200 ppm slow against ``chan``, so the capture FIFOs run nearly empty. Over six
-seconds the offsets stay between −2 and 0 samples, so the level of the capture FIFOs leaves
-room in the ±6 window. With the PPS period 9 samples off the same testbench fails. It then
-stops the clock of ADC A, so that FIFO runs dry while the join reads it, resets capture A
-2 µs later as the clock monitor would and lets it realign, then resets capture A again and
-later ``chan`` while the join reads on. Every word of each polarization is checked against
-the one before it, so a word read twice or skipped fails the test. It failed on a copy of
-``chan_join`` that took only two reads off the level and counted a word without its taken
-flag (a word of A repeated twice as the FIFO ran dry). A drift of the ADC reference against
-the PPS was not simulated.
+ADCs run 200 ppm slow against ``chan``, so the capture FIFOs run nearly empty, and every
+PPS offset must stay inside the ±6 window over six seconds. It then stops the clock of
+ADC A, so that FIFO runs dry while the join reads it, resets capture A 2 µs later as the
+clock monitor would and lets it realign, then resets capture A again and later ``chan``
+while the join reads on. Every word of each polarization is checked against the one before
+it, so a word read twice or skipped fails the test. A drift of the ADC reference against
+the PPS is not simulated.
 
-The same testbench shows that the two words of one strobe do not hold the same samples.
-Each capture starts writing when its own alignment ends, so polarization A led B by four
-samples in that run. The specification does not require the two to be sample-aligned.
+The two words of one strobe need not hold the same samples, because each capture starts
+writing when its own alignment ends. The specification does not require the two
+polarizations to be sample-aligned.
 
 .. list-table:: Time base ports
    :header-rows: 1

@@ -103,3 +103,16 @@ The whole device was not placed and routed. The crossings were not checked, for 
 given in the earlier record (the raised constraints do not match the clock plan). Seeds 4
 and up were not run. The `sys` clock of the stand-in is mostly the monitor and the status
 crossings, not the units of that domain.
+
+## Tests of the capture boundary
+
+`io-capture` first failed its refused-read check with a reader that counted only the read
+of the last cycle. `capture-cut`, run by hand on the capture of the design before this
+change, failed on the level and on `aligned`, which came from logic.
+
+In `io-capture-time` the PPS offsets stayed between −2 and 0 samples over six seconds, so
+the level of the capture FIFOs leaves room in the ±6 window, and with the PPS period 9
+samples off the testbench failed. The word check failed on a copy of `chan_join` that took
+only two reads off the level and counted a word without its taken flag (a word of A
+repeated twice as the FIFO ran dry). Polarization A led B by four samples in that run,
+because each capture starts writing when its own alignment ends.
