@@ -416,11 +416,10 @@ the reset.
 Resources and timing
 --------------------
 
-Figures are from ``make ooc-dedisp`` in the full configuration, run on 2026-12-22 with Yosys
-0.69 and nextpnr-ecp5 0.11.1 (``--out-of-context``, ``--placer static``, one thread per seed,
-target 167 MHz). The flow passes when seed 1 and one of seeds 2 and 3 reach 167 MHz. The
-records of the runs are kept in ``runs/ooc-dedisp-2026-12-21``,
-``runs/ffdiet-dedisp-20261221``, ``runs/dedisp-20261221-s6`` and ``runs/dedisp-20261222``.
+``make ooc-dedisp`` places the engine alone in the full configuration against 167 MHz and
+passes when seed 1 and one of seeds 2 and 3 meet it. The figures below are from the run
+record *Engine area, credits, local resets and timing alone*, which also gives the
+frequencies and limiting paths of each seed and the cells and flip-flops of each module.
 
 .. list-table::
    :header-rows: 1
@@ -447,46 +446,6 @@ records of the runs are kept in ``runs/ooc-dedisp-2026-12-21``,
      - 585 (older words of the stages 516, request queues 36, read destinations 8, tags 25)
      - 
 
-The cells of each module are counted from ``stat`` after ``synth_ecp5 -nowidelut`` with every
-module kept whole, as LUT4 plus two for a CCU2C and six for a DPR16X4. Packing adds about
-1,900 cells to the sum.
-
-.. list-table:: Logic cells and flip-flops by module
-   :header-rows: 1
-
-   * - Module
-     - Instances
-     - Cells
-     - Flip-flops
-   * - ``dedisp_stage``
-     - 86
-     - 11,700
-     - 11,438
-   * - ``dedisp_tree``
-     - 4
-     - 3,616
-     - 3,516
-   * - sequencer, output and tags (``dedisp_engine`` itself)
-     - 1
-     - 887
-     - 816
-   * - ``dedisp_loader``
-     - 2
-     - 564
-     - 428
-   * - ``dedisp_stepper``
-     - 1
-     - 287
-     - 629
-   * - ``dedisp_group`` and ``dedisp_fanout``
-     - 20
-     - 122
-     - 1,034
-   * - ``credit_tx``, reset and load copies
-     - 17
-     - 16
-     - 32
-
 Each of the 86 stages takes 136 cells. The funnel takes 72 of them (40 for the two-byte
 shift and 32 for the one-byte shift, against 80 when it is written as one indexed
 part-select), and one more forces the unused phase to zero. The older words take six
@@ -497,12 +456,11 @@ unit, so the estimate is not met. A layout that placed the four samples of a sta
 160 samples apart would need no funnel and no older words, but four times the window reads
 and a buffer that reorders the sums of a trial, and it was not built.
 
-A stage keeps its older words in LUT RAM, which was chosen when the full design was limited
-by flip-flops. Out of context, a three-word shift register of 24 bits per stage in their
-place gave 2,928 fewer logic cells and 6,192 more flip-flops for the whole engine. A stage
-already has more flip-flops (133) than logic cells outside its LUT RAM (100), so the shift
-register would take about 27 more slices per stage, and the LUT RAM is kept. One stage has
-the following registers.
+A stage keeps its older words in LUT RAM. A three-word shift register of 24 bits in their
+place would save about 34 logic cells and add 72 flip-flops per stage (run record *Engine
+control fanout and stage arithmetic*). A stage already has more flip-flops (133) than logic
+cells outside its LUT RAM (100), so the shift register would take about 27 more slices per
+stage, and the LUT RAM is kept. One stage has the following registers.
 
 .. list-table:: Flip-flops of one stage
    :header-rows: 1
@@ -524,28 +482,10 @@ the following registers.
    * - total
      - 133
 
-.. list-table:: Maximum frequency of ``clk``
-   :header-rows: 1
-
-   * - Seed
-     - Fmax
-     - Target 167 MHz
-   * - 1
-     - 187.20 MHz
-     - met
-   * - 2
-     - 191.02 MHz
-     - met
-   * - 3
-     - 188.64 MHz
-     - met
-
-The limiting paths are in the sequencer: ``trial_ready`` through ``go`` into the step
-registers on seed 1 and the block-start comparison (``t0`` into ``t0_stale``) on seeds 2
-and 3. Their length depends on where the placer puts control
-that talks to every corner of the die, so the same netlist can vary by about 10 MHz between
-seeds. The delay state EBR of the stepper is read without its output register, which sets
-a ceiling near 195 MHz. Paths to and from the ports are not timed out of context.
+The limiting paths lie in the sequencer, whose control reaches every corner of the die, so
+the same netlist varies by about 10 MHz between seeds. The delay state EBR of the stepper
+is read without its output register, which sets a ceiling near 195 MHz. Paths to and from
+the ports are not timed out of context.
 
 Verification
 ------------
@@ -560,16 +500,15 @@ arrives at a full queue.
 one cycle in ten, so that the credits run out inside a trial and steps are held apart. The
 ``engine-unit`` runs never hold a step inside a trial. In the second case every read is
 granted 20 cycles after its request, so that the loader queues fill and the stepping passes
-pause. With the pause removed, that case stops on a request queue overflow, and with 17
-credits against the queue of 16 the first case fails with 343 errors.
+pause. The faults that each case was seen to catch are in the run record *Engine area,
+credits, local resets and timing alone*.
 
 ``make dedisp-full-run`` runs one full-size block from ``t0`` = 32,700, so that the block
 crosses the end of the ring, and compares all 2,917,440 groups with the model. It also fails
 unless the first groups of trials 1 and ``NTRIAL − 1`` are 483 clocks a trial apart, within
 16 clocks. The credit queue is emptied with a probability of seven in eight in each
-cycle. It passed on 2026-12-22 with grants in the cycle of the request and a read latency
-of 4. Trials 1 to 18,233 took 8,806,056 clocks, as before the credits, and the stall
-count was 29,467 cycles (29,267 with the former 128-entry loader queues).
+cycle. Its results are in the run record *Engine area, credits, local resets and timing
+alone*.
 
 ``make dedisp-xcheck-run`` is a four-state run under Icarus in the reduced configuration. It
 fails on any unknown control output after reset and on any unknown sum while ``g_valid`` is
