@@ -434,8 +434,7 @@ cells on the longest path through that net from the register or input before it 
 register or output after it. LUT RAM counts as logic on its read side and as a register on
 its write side. The check fails if any count is above one, if no port cell is found, or if
 a cell type is not known to it. The clock and the reset are left out, because the reset is
-a plain input that reaches both sides. On the present controller it finds 140 nets, 138 of
-them with no logic and two with one LUT (the return strobe into ``rvalid`` and ``rperr``).
+a plain input that reaches both sides.
 
 The ``sram-dev`` testbench follows the commands that leave the queues inside each
 controller. It checks every read of the two readers against the writes issued before it,
@@ -463,7 +462,7 @@ flag.
 computed from the specification's formula: widths 1 and 64, L = 64, 256 and 512, a low-DM
 candidate at the newest data, an overwritten window, windows before valid-from after
 power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
-invalid is compared byte by byte. With seed 1 it checks 451,203 reads and 528 chunks in 51 s.
+invalid is compared byte by byte.
 The SRAM models stop the simulation on any protocol violation, including bus contention.
 ``make sram-dev-run`` then runs the testbench again with ``+no_pace``, which forces both
 pacers open, and fails unless the controller reports more than 7 reads in 10 cycles.
@@ -471,76 +470,14 @@ pacers open, and fails unless the controller reports more than 7 reads in 10 cyc
 ``+read_window_warn``, which lets the controller report a full window without stopping, so
 that the rate testbench's own window of 10,000 cycles must fail as well.
 
-The testbench was run on faulty copies of the restructured controller, outside the
-repository, and failed on each: a decision that does not count its own issue (queue
-overflow, reported by the controller in the case of single writes) and a read held one
-cycle after a write instead of two (a read issued two cycles after a write, and read data
-differing from the issue order). Earlier versions of the controller were run on these
-faulty copies, with the failures in parentheses: without the same-word hold (read data
-differs), without the turnaround hold (bus contention in the SRAM model), with the lost
-check removed (unmarked cutout bytes differ from the ring), clients 1 and 2 swapped in
-priority (a request issued ahead of an older one of a higher client), ``gnt`` held high
-(more than eight requests waiting), five credits per port (a client alone not accepted in
-every cycle), the queues' tracking bits left out of the reset (read data with no read
-outstanding), and the grant formed from the requests with one probe wire added (``gnt``
-changed between clock edges). ``make sram-gnt SRAM_GNT_SOURCE=...`` fails on a copy whose
-``gnt`` is its register ORed with the credit refund and ``req``, and lists ``c0_req`` to
-``c2_req``. ``make sram-hops SRAM_HOPS_SOURCE=...`` fails on a copy whose credit count
-takes the queue's issue register without the port's own register (three nets with three
-logic cells). Both were run again on copies of the present controller.
-
-Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric registers
-(``make ooc-sram``, or ``TOPS=...`` for some of the blocks):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Block
-     - Fmax, seeds 1, 2, 3
-     - Logic cells
-     - Registers
-     - RAM
-   * - ``sram_ctrl``
-     - 205.0, 208.9, 201.1 MHz
-     - 536
-     - 773
-     - 24 LUT RAM
-   * - ``ring_writer``
-     - 200.6, 199.7, 194.4 MHz
-     - 327
-     - 376
-     - 13 LUT RAM
-   * - ``cutout_reader``
-     - 186.7, 185.8, 181.5 MHz
-     - 1,022
-     - 840
-     - 2 EBR, 13 LUT RAM
-
-The controller's counts include the pad registers, which are fabric registers in this
-build. Its worst path is now the saturating parity error count, and the issue decision
-and the pacer are not among its worst paths. Before the decision was registered, the
-controller reached 192.5, 195.9 and 181.4 MHz with 723 logic cells, and its worst path ran
-on every seed from a queue's read pointer through the LUT RAM and the head multiplexer into
-the read hold. The ring writer reached 152.8, 142.3 and 151.0 MHz before its compares of the
-closing index were registered. The record is ``runs/sram-20261222``. The cutout reader was
-not placed again.
-
-The first runs of the cutout reader reached 136, 148 and 165 MHz. The delay table output was
-then registered before the multiplier, the fetch ends were kept in registers, the queue head
-was registered before the window origin is formed, and the rounded delay was given its own
-cycle. The run record is in ``runs/``. Run again on seeds 1 to 3 before the change below, the
-reader reached 165.1, 179.2 and 161.7 MHz, below the target on two seeds. Its worst path was
-its request, formed from a compare of the words issued with the word count of the cutout
-length. The request is now a flag set when a channel's
-fetch starts and cleared with the grant of its last word, which gives the same request in
-every cycle.
+The faults that ``sram-dev``, ``sram-gnt`` and ``sram-hops`` were seen to catch, and the
+out-of-context figures of ``make ooc-sram``, are in the run record *SRAM controller and ring
+writer: decisions from registers*.
 
 ``flow/pads_sram.sh`` synthesizes both controllers with their I/O cells behind the board's
 SRAM pins, with pseudo-random clients in place of the units (``tb/sram_dev/sram_pads_top.v``),
 places, routes and packs them, and fails unless all 72 ``dq`` inputs carry ``DEL_VALUE`` 34
-in their I/O logic. Every pin register, the forwarded clock and every ``DELAYG`` were packed
-into the I/O logic of their pins (63 cells per SRAM), and the fabric logic reached 186.1 MHz
-against 167. With the delay set to 0 taps the script fails.
+in their I/O logic.
 
 Not done: routed timing of the pads, confirmation of the SRAM timing figures (see the
 interface document), and place and route of the whole design with the controllers as they

@@ -155,3 +155,61 @@ Only seed 1 of the whole design was run, with the other units as they were, so n
 figure of this record is one of the final design. The pad timing itself is not analysed by
 nextpnr, and the 25 ps tap of the `DELAYG` is an assumed figure. The clock of the pad run
 is the oscillator pin used directly, not the PLL.
+
+
+## Checks, fault runs and figures of the units
+
+On the present controller `sram-hops` finds 140 nets, 138 of them with no logic and two with
+one LUT (the return strobe into `rvalid` and `rperr`).
+
+With traffic seed 1 `sram-dev` checks 451,203 reads and 528 chunks in 51 s.
+
+The testbench was run on faulty copies of the restructured controller, outside the
+repository, and failed on each: a decision that does not count its own issue (queue
+overflow, reported by the controller in the case of single writes) and a read held one cycle
+after a write instead of two (a read issued two cycles after a write, and read data
+differing from the issue order). Earlier versions of the controller were run on these faulty
+copies, with the failures in parentheses: without the same-word hold (read data differs),
+without the turnaround hold (bus contention in the SRAM model), with the lost check removed
+(unmarked cutout bytes differ from the ring), clients 1 and 2 swapped in priority (a request
+issued ahead of an older one of a higher client), `gnt` held high (more than eight requests
+waiting), five credits per port (a client alone not accepted in every cycle), the queues'
+tracking bits left out of the reset (read data with no read outstanding), and the grant
+formed from the requests with one probe wire added (`gnt` changed between clock edges).
+`make sram-gnt SRAM_GNT_SOURCE=...` fails on a copy whose `gnt` is its register ORed with
+the credit refund and `req`, and lists `c0_req` to `c2_req`. `make sram-hops
+SRAM_HOPS_SOURCE=...` fails on a copy whose credit count takes the queue's issue register
+without the port's own register (three nets with three logic cells). Both were run again on
+copies of the present controller.
+
+Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric registers
+(`make ooc-sram`, or `TOPS=...` for some of the blocks):
+
+| Block | Fmax, seeds 1, 2, 3 | Logic cells | Registers | RAM |
+|---|---|---|---|---|
+| `sram_ctrl` | 205.0, 208.9, 201.1 MHz | 536 | 773 | 24 LUT RAM |
+| `ring_writer` | 200.6, 199.7, 194.4 MHz | 327 | 376 | 13 LUT RAM |
+| `cutout_reader` | 186.7, 185.8, 181.5 MHz | 1,022 | 840 | 2 EBR, 13 LUT RAM |
+
+The controller's counts include the pad registers, which are fabric registers in this build.
+Its worst path is now the saturating parity error count, and the issue decision and the
+pacer are not among its worst paths. Before the decision was registered, the controller
+reached 192.5, 195.9 and 181.4 MHz with 723 logic cells, and its worst path ran on every
+seed from a queue's read pointer through the LUT RAM and the head multiplexer into the read
+hold. The ring writer reached 152.8, 142.3 and 151.0 MHz before its compares of the closing
+index were registered. The cutout reader was not placed
+again.
+
+The first runs of the cutout reader reached 136, 148 and 165 MHz. The delay table output was
+then registered before the multiplier, the fetch ends were kept in registers, the queue head
+was registered before the window origin is formed, and the rounded delay was given its own
+cycle. The run record is *SRAM controller: client ports and queues in place of the request
+slots*. Run again on seeds 1 to 3 before the change below, the
+reader reached 165.1, 179.2 and 161.7 MHz, below the target on two seeds. Its worst path was
+its request, formed from a compare of the words issued with the word count of the cutout
+length. The request is now a flag set when a channel's fetch starts and cleared with the
+grant of its last word, which gives the same request in every cycle.
+
+The pad run packed every pin register, the forwarded clock and every `DELAYG` into the I/O
+logic of their pins (63 cells per SRAM), and the fabric logic reached 186.1 MHz against 167.
+With the delay set to 0 taps the script fails.
