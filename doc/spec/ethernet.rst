@@ -569,26 +569,8 @@ the sample point, and passes only when the read data check fails.
 cells because nextpnr places those only at pads, and drives ``phy_mdio`` from the fabric
 because nextpnr takes no tristate out of context. ``SEED`` and ``THREADS`` choose the seed
 and the thread count, and each seed has a build folder of its own, so seeds can run side by
-side. The run records list the steps that led to the present design.
-
-.. list-table:: Out-of-context timing, MHz
-   :header-rows: 1
-
-   * - Seed
-     - ``sys_clk`` (target 167)
-     - ``eth_rx_clk`` (target 125)
-   * - 1
-     - 177.3
-     - 196.8
-   * - 2
-     - 177.8
-     - 172.9
-   * - 3
-     - 175.1
-     - 215.1
-
-The unit takes 5,447 ``TRELLIS_COMB`` cells, 6,605 flip-flops, 3 block RAMs and 57 RAM write
-ports of distributed RAM after packing.
+side. The seed figures and the steps that led to the present design are in the run record
+*Ethernet unit out of context after the registered boundaries*.
 
 The unit is part of the top-level testbench, its line coverage and its smoke test on the
 synthesized netlist, which send register requests but do not use PHY management. In
