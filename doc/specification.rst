@@ -652,11 +652,12 @@ data and up to 70.7 ms for the engine. A cluster is released in its own block on
 time range ends at t0 + 503 or earlier. The time range of a cluster ends up to 63 samples
 after the burst, because the widest boxcar still contains the pulse, and further out when a
 bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore carried
-into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all. The
-full-size run of *Rate runs* measures 219.6 ms for a narrow pulse at the top trial and
-242.7 ms for a pulse at the clipping level whose cluster ended 174 samples after it. A
-cluster that ends more than about 1,400 samples after its burst would miss the 500 ms
-limit.
+into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all. A
+brighter pulse below the top trial forms members at higher trials whose sweeps lie later,
+so its cluster ends further out. A cluster that ends more than about 1,400 samples after
+its burst would miss the 500 ms limit. The latency cases of *Rate runs* measure both
+kinds, and their results are in the run record *Rate runs after the new normalizer, SRAM
+ports, read pacing, engine and capture changes*.
 
 Cutout deadline
 ~~~~~~~~~~~~~~~
@@ -672,12 +673,11 @@ deadline is 2.650 s with L = 256, above the 2.6 s of the later release.
 Resume time
 ~~~~~~~~~~~
 
-The capture runs on the forwarded clock, so no PLL lies in the resume path. After the clock
-returns, the monitor sees it within 10 µs, alignment scans the delay taps in about 0.1 ms, the
-polarization rejoins within microseconds and its first valid integration ends at most two
-integrated samples later (0.42 ms). The gain measurement takes 16 integrated samples
-(3.36 ms) and the rescale one more (0.21 ms). Full operation therefore resumes within about
-4.1 ms of the clock's return, inside the 10 ms limit, and the full-size run of *Rate runs*
-measures 3.70 to 3.90 ms. The oscillator PLL locks only at
-power-up. Its lock time is taken as 15 ms at most (an assumed figure, ECP5 and ECP5-5G Family
-Data Sheet, sysCLOCK PLL timing table, not confirmed here).
+The capture runs on the forwarded clock, so no PLL lies in the resume path. The steps from
+the clock's return to dual operation are derived in *Clocks and resets*, section "Loss and
+return of an ADC clock", and add up to well inside the 10 ms limit without
+reconfiguration. The resume case of *Rate runs* measures the whole sequence at full size,
+and its result is in the run record *Capture, join and time base placed alone with
+registered boundaries*. The oscillator PLL locks only at power-up. Its lock time is taken
+as 15 ms at most (an assumed figure, ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL
+timing table, not confirmed here).

@@ -313,10 +313,7 @@ The time is the boxcar end of the strongest member at the trial nearest the esti
 Widths are rounded to the nearest code from 0 to 6.
 
 None of the estimators meets the specification's figure of 95 % of bursts at ideal S/N 12
-within one trial and one width step. On bursts 0 to 255 in dual mode the best member
-gives 10.9 %, the centroid 18.0 %, the range midpoint 19.1 % and the fit 16.0 %. The
-Cramér–Rao bound on the trial has a median of 3.4 trials over these bursts, and only 3 of
-them have a bound of 0.51 trials or less, which 95 % within one trial would need. An
-estimator at the bound would place 27.7 % within one trial, so the figure cannot be
-reached with this trial spacing and these burst widths by any estimator. The datagram
-therefore keeps the best member, and no estimator is specified for the RTL.
+within one trial and one width step, and the Cramér–Rao bound of ``bound`` shows that no
+estimator can reach it with this trial spacing and these burst widths (run record
+*Detection runs of 21 December 2026*). The datagram therefore keeps the best member, and no
+estimator is specified for the RTL.

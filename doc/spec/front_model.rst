@@ -197,10 +197,6 @@ are summed at nodes around one carrier and interpolated (error 1.1e-4 rms agains
 inverse FFT in the unit test), and wider blocks use an inverse FFT. The two polarizations
 get independent draws of equal power, and each burst has its own seed.
 
-On the shared build machine, under load, one core filled noise at about 9 ns per sample
-and channelized at about 50 ns per sample and polarization. Each burst in progress adds
-roughly 10 to 20 ns per sample. These figures are from short runs and not a benchmark.
-
 Fixed noise level
 -----------------
 
@@ -289,27 +285,21 @@ Verilator and fails when ``rtl/chan/fft_real512.v`` is missing or does not build
 
    * - CI test and program
      - What it checks
-     - Result
    * - ``tables``
      - the generated tables match their generators
-     - passes
    * - ``model-front``, ``test_front_stages``
      - rnd and sat, g exact for 200,000 values of V, the FIR table's response, FIR outputs
        within 0.5 of the double reference, the FFT within the bounds above
-     - passes
    * - ``model-front``, ``test_front_norm``
      - the update rule on worked numbers, output mean 64 and rms 16 on Gaussian input, the
        rescale factor and its saturation, every mode transition of the table above
-     - passes
    * - ``model-front``, ``test_front_stream``
      - the stream against the stage functions, bulk against stream with a burst, a gain step
        and an absence, validity around an absence and after a chan reset
-     - passes
    * - ``model-front``, ``test_front_inject``
      - code probabilities and draws, ziggurat moments, repeatable fills, the node synthesis,
        burst power against a double channelizer, the noise level, the ideal S/N rules, the
        chain check and the population
-     - passes
    * - ``fft-unit``
      - ``fft_real512`` against the model bit for bit at the full strobe rate, at about 97 %
        and with long gaps, with words without ``fir_ok``, every kind of frame (noise,
@@ -317,15 +307,9 @@ Verilator and fails when ``rtl/chan/fft_real512.v`` is missing or does not build
        zeros, small values), resets in mid-frame with a word in the first cycle after the
        unit leaves reset (two clocks after ``rst`` falls, through its own reset copies),
        words offered during a reset and in those two clocks, and a restart in mid-frame
-     - passes on 767 frames, 178 bins at the 18-bit limits, worst latency 438 clocks
 
-Each check was seen to fail once. ``test_front_stages`` built against a table in the
-written coefficient order reports seven failures of the passband and stopband checks. The
-FFT testbench built with one twiddle entry changed reports 6,504 mismatching bins and exits
-with status 1. On copies of the three-multiplier FFT, run by hand, it reported 59,504 errors
-with the lowest bit of x + y left out of the rounding bias of stages 0 to 4, 59,615 with
-the imaginary part for W[96] in stage 5 negated, and 17,688 with the same bias left out of
-the unpacking (seed 1, four rounds).
+Each check was seen to fail once on a planted fault, and the results and faults are in the
+run record *Front-end model and FFT unit tests*.
 
 Not run: the detection and false-rate runs (they belong to the detection tool), any
 full-configuration run of the whole chain through normalization with bursts, and a

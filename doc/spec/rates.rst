@@ -77,9 +77,9 @@ Frames are decoded from ``rgmii_txd`` and ``rgmii_tx_ctl`` and matched in order 
 
 The cutout limits are the deadlines of *Search backend specification*, section "Cutout
 deadline" (3.032 s at L = 256, 3.018 s at L = 512, both for w = 64), less the candidate
-latency of 206.6 ms that the section "Candidate latency" first derived. The simulated worst
-latency of 242.7 ms lowers the limits to 2.789 s and 2.775 s, far above the measured
-readout times.
+latency of 206.6 ms that the section "Candidate latency" first derived. The latencies and
+readout times measured against these limits are in the run record *Rate runs after the new
+normalizer, SRAM ports, read pacing, engine and capture changes*.
 
 The read commands are counted where the controller issues them to the device, and not where
 the clients' requests are accepted. The limit over a run is the most
@@ -163,9 +163,9 @@ boxcar that still contains the pulse, so ``t_hi = t_b + 63``. The earliest carri
 next block plus that block's engine run. A pulse at a trial below the top also forms members
 at higher trials, where its sweep is over-corrected and lies later in time, so ``t_hi``
 reaches further past ``t_b`` and the worst point moves earlier in the block. The bright case
-is such a pulse. Its cluster reached 175 samples past ``t_b`` when it was placed at t0 + 374, so
-it is placed at t0 + 331, two samples later than the earliest carried position, to keep it
-carried when the noise moves the cluster's end by a sample or two.
+is such a pulse. Its cluster reaches about 175 samples past ``t_b``, so it is placed at
+t0 + 331, two samples later than the earliest carried position, to keep it carried when the
+noise moves the cluster's end by a sample or two.
 
 .. list-table:: Latency cases
    :header-rows: 1
