@@ -369,10 +369,11 @@ starts a block behind ``valid_from``.
 
 The engine stalls in three cases:
 
-#. At the start of every block, for the refill (29,267 cycles measured at full size).
+#. At the start of every block, for the refill (derived in *Search backend specification*,
+   section "Engine duty").
 #. At a trial boundary, until the stepping pass has ended and both loaders are idle. At full
-   size the pass ends about 209 clocks early and the loader has finished by then, so no
-   boundary wait was seen. In the reduced configuration a trial is 33 steps (99 clocks) and
+   size the pass ends about 209 clocks early and the loader has finished by then, so the
+   wait is empty. In the reduced configuration a trial is 33 steps (99 clocks) and
    the pass is longer, so every reduced trial takes about 274 clocks.
 #. Before a step that makes a group, while all ``CREDITS`` credits are reserved.
 

@@ -319,18 +319,14 @@ Readout time
 The reader spends 19 cycles per channel on the delay and one cycle per word, and the reads
 return ten cycles after they are accepted. While the staging loader refills at its 70 % cap
 the reader gets almost no reads (see "Read pacing"). Outside the refill a channel of
-L = 256 takes about 93 cycles, so the SRAM alone could deliver a whole cutout in 0.2 ms. The
-packetizer is slower. At 40 % of the link, 1,024-byte chunks leave at 20.5 µs
-each, so a cutout takes 1.3 ms at L = 256 and 2.6 ms at L = 512.
+L = 256 takes about 93 cycles, so the SRAM alone could deliver a whole cutout in 0.2 ms.
+The packetizer is slower, because the cutout leaves at 40 % of the link.
 
-The oldest sample of a cutout is the start of channel 255's window, and it is overwritten
-when the writer reaches ``s_255 + 32,768``. At DM 1,000 (d = 18,233, δ_255 = 18,182) this is
-14,522 samples (3.045 s) after t for L = 256 and w = 1, and 14,395 samples (3.019 s) for
-L = 512 and w = 64. Channel 255 is read in the first chunk. Its read starts once the
-candidate has been released and channel 0's window has been written (at most 383 samples,
-80 ms, after t), plus at most 16 queued cutouts of 2.6 ms. The later channels have later
-windows. The 3-second deadline is met whenever the sifter releases the candidate within
-2.8 s of t.
+The oldest sample of a cutout is the start of channel 255's window, and it is read in the
+first chunk. Its read starts once the candidate has been released and channel 0's window
+has been written (at most 383 samples, 80 ms, after t), and the later channels have later
+windows. The deadline that this gives is derived in *Search backend specification*,
+section "Cutout deadline".
 
 Protocol model
 --------------
