@@ -409,9 +409,8 @@ the engine hands out the first trial-sum group of a block (``block_start``).
        used by the block that starts at the boundary.
    * - the writes of one request and a block boundary
      - A boundary can fall between two operations of one request, so a block can start with
-       some of the request's settings and not others. A host that changes settings which
-       must apply together can read the candidate flags and trial ranges of the first
-       block after the change, but cannot force the settings into one block.
+       some of the request's settings and not others. No register makes several settings
+       take effect in one block.
    * - a write of ``NORM_SHIFT`` and an integrated sample in progress
      - the new value, once copied at a block boundary, applies from the first sample whose
        first channel reaches the normalizer in that cycle or later
