@@ -473,13 +473,12 @@ credits on their way back always add up to the queue depth, so the queue never o
      - 8
      - see *SRAM ring*
 
-The engine decides to make a group 19 clocks before the group reaches its output and gets
-the credit back 25 clocks after reserving it, so 9 credits keep one group every three
-clocks and the 16 of the queue leave 7 to spare. The boxcar unit returns a credit for a
-group only when its result queue has room for every group in flight, so a sifter that is
-busy with a large cluster stops the engine without loss. Streams that cannot be held back
-(the capture words, the FFT bins) are registered at both ends, and the sink allows for the
-added latency. The derivation for each boundary is in the unit's notes under ``doc/spec/``.
+The boxcar unit returns a credit for a group only when its result queue has room for every
+group in flight, so a sifter that is busy with a large cluster stops the engine without
+loss. Streams that cannot be held back (the capture words, the FFT bins) are registered at
+both ends, and the sink allows for the added latency. The credits that each boundary needs
+are derived in the specification of its unit (for the trial sums, *De-dispersion engine*,
+section "Trial-sum credits").
 
 Resets
 ------

@@ -274,8 +274,8 @@ divided by the trial DM, within one width code of the ideal boxcar width, and a 
 overlaps the ideal one.
 ``noise`` counts released candidates per minute of pure noise at threshold 8, from four
 normalization time constants on, and prints a running count every 64 blocks. Each run takes
-``--single`` for single-polarization mode (A absent). The results are recorded under
-``runs/``.
+``--single`` for single-polarization mode (A absent). The results are kept in the run
+records of the detection runs.
 
 ``bursts --members FILE`` also writes the truth of every burst and every member of every
 released cluster, and ``judge --members FILE`` judges such a file again without running the

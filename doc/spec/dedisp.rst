@@ -208,8 +208,7 @@ With the decision for phase 0 of a step in clock c, the credit comes back as fol
      - engine credit register, reservation count, room flag
 
 A credit is therefore reused 25 clocks after it was reserved. A step comes every three
-clocks, so a full rate of one group every three clocks needs ⌈25 / 3⌉ = 9 credits. With 8
-credits the unit testbench shows gaps inside trials, and with 9 it shows none. The 16
+clocks, so a full rate of one group every three clocks needs ⌈25 / 3⌉ = 9 credits. The 16
 credits leave 7 groups of slack, so the boxcar unit can hold any group up to 21 clocks
 before taking it without slowing the engine. The boxcar unit's own rule for returning
 credits is given in its section.
