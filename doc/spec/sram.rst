@@ -228,9 +228,7 @@ boundary:
        reads in flight, the cutout reader writes into its chunk buffer)
    * - normalizer to ring writer
      - ``credit_rx`` of depth 8, 8 credits in the normalizer's ``credit_tx``
-     - a send in cycle 0 is taken from the queue in cycle 3 at the earliest and its credit
-       is usable again in cycle 6, so 8 entries keep one sample per cycle and hold two more
-       while a port's ``gnt`` is low
+     - 2 entries more than one sample per cycle needs, which cover a port's ``gnt`` low
    * - ring status and reports out of the ring writer
      - registers
      - each sink registers them on arrival
