@@ -299,41 +299,15 @@ that every domain has left reset by the end.
 Results
 -------
 
-The Verilator build keeps warnings fatal for the RTL and needs no waiver. The results below
-are those of ``make test`` on the RTL as integrated.
-
-.. list-table:: Results on the RTL as integrated
-   :header-rows: 1
-
-   * - Test
-     - Result
-   * - ``top-smoke``
-     - passes 30 checks, 473 normalized samples, 1,098 raw candidates, 3 released candidates
-       with 48 cutout datagrams
-   * - ``top-modes``
-     - passes 28 checks, dual mode 204 µs after clock A's return, 441 normalized samples,
-       2 released candidates with 30 cutout datagrams
-   * - ``top-resets``
-     - passes 49 checks, 509 normalized samples in two epochs, the burst after the ``sys``
-       reset found 3 samples after valid-from at width code 1
-   * - ``top-xcheck``
-     - passes, 7,250 samples of 70 control outputs known from 1 µs to 30 µs
-
-Each recipe's wrong event made the comparison fail as required: the origin of a candidate in
-``top-smoke`` (candidate datagrams), the count jump in ``top-modes`` (normalized samples from
-j 304 on), and the ``sys`` and ``chan`` resets in ``top-resets`` (normalized samples from
-j 187 and j 361 on). The comparison was also seen to fail with ``--corrupt-expected`` (one
-candidate payload, exit status 1), and the four-state check with ``sram_t_we_n`` forced to
-high impedance after 10 µs.
-
-In ``top-smoke`` the sifter held the boxcar unit for about 6,600 cycles while it took
-clusters of about 1,000 members, and the engine waited meanwhile. This concerns the
-specification's sizing of the sifter rather than the RTL.
+The Verilator build keeps warnings fatal for the RTL and needs no waiver. The results of the
+four scenarios, with the wrong events that made each comparison fail, are in the run record
+*Top-level scenarios after the credit boundaries*. Line coverage is measured by
+``make coverage`` and the smoke test on the synthesized netlist by ``make gate-smoke``, and
+each has run records of its own.
 
 The replay takes from the device the points at which each reset or count restore lands
 (*Search backend specification*, section "Replay in the model"), so these points are checked
 only against the rules above and not against the model. Not covered: the bytes of lost
-cutout words, a request frame held at a ``sys`` reset, the eye scan with real lane skew (the
+cutout words, the eye scan with real lane skew (the
 ``DELAYF`` model passes its input through under Verilator), PHY management, and any run of
-the full configuration. Line coverage is measured by ``make coverage`` and the smoke test on
-the synthesized netlist by ``make gate-smoke`` (their records are in runs/).
+the full configuration.
