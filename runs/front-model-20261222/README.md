@@ -1,16 +1,33 @@
 # Front-end model and FFT unit tests
 
 The CI tests of the front-end model and the FFT unit (`tables`, `model-front` and
-`fft-unit`) pass. This record keeps their figures and the planted faults that each was
-seen to catch, which the front-end model document used to carry.
+`fft-unit`) pass on d17b34b. This record keeps their figures and the planted faults that
+each was seen to catch, which the front-end model document used to carry.
+
+## Run
+
+`make -j3 result-tables result-model-front result-fft-unit` on this branch (documents
+changed only, RTL and model as d17b34b):
+
+```
+PASS tables (0 s)
+PASS model-front (13 s)
+PASS fft-unit (18 s)
+440 frames checked bit for bit, 23 lost to a reset in flight, 0 partial frames emitted, 56809 pairs, worst latency 412 cycles
+331 frames checked bit for bit, 17 lost to a reset in flight, 0 partial frames emitted, 42755 pairs, worst latency 412 cycles
+```
+
+The two rounds of `fft-unit` hold 91 and 81 bins at the 18-bit limits. The earlier figures
+in the table below (767 frames, 178 bins, 438 clocks) are those of the FFT before its
+products were formed from three multipliers.
 
 ## Results
 
 | CI test and program | What it checks | Result |
 |---|---|---|
 | `tables` | the generated tables match their generators | passes |
-| `model-front`, `test_front_stages` | rnd and sat, g exact for 200,000 values of V, the FIR table's response, FIR outputs within 0.5 of the double reference, the FFT within the bounds above | passes |
-| `model-front`, `test_front_norm` | the update rule on worked numbers, output mean 64 and rms 16 on Gaussian input, the rescale factor and its saturation, every mode transition of the table above | passes |
+| `model-front`, `test_front_stages` | rnd and sat, g exact for 200,000 values of V, the FIR table's response, FIR outputs within 0.5 of the double reference, the FFT within the bounds of the front-end model document | passes |
+| `model-front`, `test_front_norm` | the update rule on worked numbers, output mean 64 and rms 16 on Gaussian input, the rescale factor and its saturation, every mode transition of the front-end model document | passes |
 | `model-front`, `test_front_stream` | the stream against the stage functions, bulk against stream with a burst, a gain step and an absence, validity around an absence and after a chan reset | passes |
 | `model-front`, `test_front_inject` | code probabilities and draws, ziggurat moments, repeatable fills, the node synthesis, burst power against a double channelizer, the noise level, the ideal S/N rules, the chain check and the population | passes |
 | `fft-unit` | `fft_real512` against the model bit for bit at the full strobe rate, at about 97 % and with long gaps, with words without `fir_ok`, every kind of frame (noise, full-scale random, impulses, tones on and between bins, DC and Nyquist at full scale, zeros, small values), resets in mid-frame with a word in the first cycle after the unit leaves reset (two clocks after `rst` falls, through its own reset copies), words offered during a reset and in those two clocks, and a restart in mid-frame | passes on 767 frames, 178 bins at the 18-bit limits, worst latency 438 clocks |
