@@ -18,8 +18,8 @@ PASS fft-unit (18 s)
 ```
 
 The two rounds of `fft-unit` hold 91 and 81 bins at the 18-bit limits. The earlier figures
-in the table below (767 frames, 178 bins, 438 clocks) are those of the FFT before its
-products were formed from three multipliers.
+in the table below (767 frames, 178 bins, 438 clocks) are those of the first version of
+the FFT and its testbench, on 21 December.
 
 ## Results
 
