@@ -483,9 +483,10 @@ reset is the first cycle in which the reset of the domain is low at the port's u
      - A frame whose preamble starts in that cycle is received. A frame that was on the
        wire across the release is dropped.
    * - ``chan``
-     - A capture word offered in that cycle is refused, and counted as an overflow, until
-       the capture FIFO has seen the release of its read side through two stages. The
-       polarization then rejoins by the rules of *Search backend specification*, section
+     - A capture word offered in the first three capture cycles after the release can be
+       refused, and is then counted as an overflow, because the write side sees the release
+       through two synchronizer stages and its registered full test a cycle later. The
+       polarizations then rejoin by the rules of *Search backend specification*, section
        "Channelizer clock and polarization joining".
    * - ``cap_a``, ``cap_b``
      - ADC data is taken from that cycle for the alignment scan, and no word is written to
