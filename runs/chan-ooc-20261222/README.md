@@ -3,10 +3,10 @@
 The channelizer units and the normalizer were synthesized alone with Yosys 0.69
 (`synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11.1 out of context
 (`--85k --package CABGA756 --speed 8 --placer static`) by `flow/ooc_chan.sh`, against 143 MHz
-for chan and 167 MHz for sys. Every unit meets its target. This record keeps the figures
-and the fault runs that the front-end specification used to carry, next to the run
-records *Channelizer multipliers, power pairing and resets* and *One beat pipeline for
-both configurations of normalize*, which give the causes and fixes of the last rounds.
+for chan and 167 MHz for sys. Every unit meets its target. This record gathers the figures
+of each unit and the faults that its tests were seen to catch. The run records
+*Channelizer multipliers, power pairing and resets* and *One beat pipeline for both
+configurations of normalize* give the causes and fixes of the last rounds.
 
 ## Results
 

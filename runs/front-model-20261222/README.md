@@ -2,7 +2,7 @@
 
 The CI tests of the front-end model and the FFT unit (`tables`, `model-front` and
 `fft-unit`) pass on d17b34b. This record keeps their figures and the planted faults that
-each was seen to catch, which the front-end model document used to carry.
+each was seen to catch.
 
 ## Run
 
