@@ -825,8 +825,7 @@ Health datagram
 ---------------
 
 A health datagram of type 3 is sent once a second, on the time base's one-second tick. It
-shares the sequence counter and the rate limit of the data stream and follows any pending
-candidate. Its payload is 16 words, each a copy of the register at ``0x40 + i`` read while
+shares the sequence counter and the rate limit of the data stream. Its payload is 16 words, each a copy of the register at ``0x40 + i`` read while
 the datagram is sent.
 
 .. list-table::
@@ -850,8 +849,8 @@ Datagrams of types 1 to 3 leave only while a token bucket is not in debt. The bu
 a frame occupies on the link (preamble, frame, FCS and a 12-byte gap), so the long-term
 output is ``RATE_LIMIT`` percent of the link. The bucket holds at most two full cutout
 frames (223,600 tokens) and starts empty at reset. Register replies and ARP replies never
-wait for the bucket but are charged. A pending candidate datagram always goes before the
-health datagram and before cutout data. Register and ARP replies go first of all.
+wait for the bucket but are charged. The order of datagrams that wait together is given in
+"Requests that meet".
 
 RGMII timing budget
 -------------------
