@@ -434,8 +434,8 @@ the engine hands out the first trial-sum group of a block (``block_start``).
        datagram that was chosen before the candidate arrived is sent first. The candidate
        datagram of a cutout always precedes every cutout datagram of that candidate.
    * - a register or ARP reply and a data datagram
-     - the reply goes first when both wait for the transmitter, and it never waits for the
-       token bucket. A datagram already on the link is finished first.
+     - the reply goes first when both wait for the transmitter. A datagram already on the
+       link is finished first.
    * - a health datagram and a candidate or cutout datagram
      - a pending candidate goes before the health datagram, and the health datagram goes
        before cutout data
