@@ -1,9 +1,11 @@
 Unit interfaces
 ===============
 
-The units talk over the streams below. A stream with ``ready`` moves a word in every cycle
-where ``valid`` and ``ready`` are both high. A stream without ``ready`` cannot be stalled, and
-its sink must take a word in every cycle. Every port is synchronous to the clock named in
+The units talk over the streams below. A credit stream (``valid`` and ``credit``) moves an
+entry in every cycle in which ``valid`` is high, and its source sends only against a credit
+that the sink has returned (*Search backend specification*, section "Flow control between
+units"). A stream without a credit cannot be stalled, and its sink must take a word in every
+cycle in which ``valid`` is high. Every port is synchronous to the clock named in
 its table and every reset is active high.
 
 .. list-table:: Units and files
@@ -76,7 +78,7 @@ Capture FIFO, read side (chan)
      - the read of two cycles before was taken and its word is on ``rd_data``
    * - ``rd_level``
      - out
-     - 5
+     - 6
      - words held, counting every read taken up to the cycle before
    * - ``aligned``
      - out

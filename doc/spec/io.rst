@@ -161,7 +161,7 @@ Capture ports
      - a delay line reported its end before tap 127
    * - ``rd_en``, ``rd_data``, ``rd_taken``, ``rd_level``, ``aligned``
      - in, out
-     - 1, 24, 1, 5, 1
+     - 1, 24, 1, 6, 1
      - ``chan``
      - FIFO read side of *Unit interfaces*
 
