@@ -124,6 +124,16 @@ Capture ports
      - 1
      - ``cap``
      - capture reset from ``clock_reset``
+   * - ``sys_clk``, ``sys_rst``
+     - in
+     - 1
+     - ``sys``
+     - clock, and the capture's copy of the ``sys`` reset
+   * - ``chan_clk``, ``chan_rst``
+     - in
+     - 1
+     - ``chan``
+     - clock, and the capture's copy of the ``chan`` reset
    * - ``sys_trim``
      - in
      - 48
@@ -231,6 +241,11 @@ polarizations to be sample-aligned.
      - Width
      - Domain
      - Meaning
+   * - ``chan_clk``, ``chan_rst``, ``sys_clk``, ``sys_rst``
+     - in
+     - 1
+     - ``chan``, ``sys``
+     - clocks, and the time base's copies of the two resets
    * - ``pps_in``
      - in
      - 1
