@@ -1,9 +1,11 @@
 Unit interfaces
 ===============
 
-The units talk over the streams below. A stream with ``ready`` moves a word in every cycle
-where ``valid`` and ``ready`` are both high. A stream without ``ready`` cannot be stalled, and
-its sink must take a word in every cycle. Every port is synchronous to the clock named in
+The units talk over the streams below. A credit stream (``valid`` and ``credit``) moves an
+entry in every cycle in which ``valid`` is high, and its source sends only against a credit
+that the sink has returned (*Search backend specification*, section "Flow control between
+units"). A stream without a credit cannot be stalled, and its sink must take a word in every
+cycle in which ``valid`` is high. Every port is synchronous to the clock named in
 its table and every reset is active high.
 
 .. list-table:: Units and files
@@ -76,7 +78,7 @@ Capture FIFO, read side (chan)
      - the read of two cycles before was taken and its word is on ``rd_data``
    * - ``rd_level``
      - out
-     - 5
+     - 6
      - words held, counting every read taken up to the cycle before
    * - ``aligned``
      - out
@@ -222,11 +224,9 @@ Client 0 is the ring writer and only writes. Client 1 is the staging loader and 
 the cutout reader, and both only read. Priority falls from client 0 to client 2. ``gnt`` is
 a register of the controller and does not depend on ``req`` or any other client input of
 the same cycle. A request is accepted in every cycle in which ``req`` and ``gnt`` are both
-high. The requests of one client are carried out in the order accepted, and a request is
-carried out after every request that a higher client accepted in the same cycle or
-earlier. A read accepted with or after a write of client 0 to the same word therefore
-returns the new data. Read data returns in request order per client, ten cycles after the
-request is accepted when nothing waits ahead of it.
+high. The order in which the requests of the three clients are carried out is given in
+*Interface*, section "Requests that meet". Read data returns in request order per client,
+ten cycles after the request is accepted when nothing waits ahead of it.
 
 .. list-table::
    :header-rows: 1

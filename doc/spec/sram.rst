@@ -107,14 +107,10 @@ cycles. The choice leaves five kept registers (``pipe_copy``): one for each queu
 the decision itself and one for the command stage. Each input of the decision is a register
 and passes at most two LUTs.
 
-Requests of one client are carried out in the order they were accepted. A request is also
-carried out after every request that a higher client had accepted in the same cycle or
-earlier, because every request reaches its queue three cycles after it was accepted and a
-queue is chosen only when every higher queue will be empty. A request that a lower client
-accepted earlier can be overtaken by a later one of a higher client, so the order between
-those two is free. Only client 0 writes, so the ordering rule of the unit interface holds:
-a read accepted in the same cycle as a write to the same word, or later, is issued at least
-three cycles after the write and returns the new data.
+Every request reaches its queue three cycles after it was accepted, and a queue is chosen
+only when every higher queue will be empty. This gives the order between clients that
+*Interface*, section "Requests that meet", states. A read accepted in the same cycle as a
+write to the same word is issued at least three cycles after the write.
 
 A request presented while ``gnt`` is low is not taken, and the client may keep it or
 withdraw it.
@@ -232,9 +228,7 @@ boundary:
        reads in flight, the cutout reader writes into its chunk buffer)
    * - normalizer to ring writer
      - ``credit_rx`` of depth 8, 8 credits in the normalizer's ``credit_tx``
-     - a send in cycle 0 is taken from the queue in cycle 3 at the earliest and its credit
-       is usable again in cycle 6, so 8 entries keep one sample per cycle and hold two more
-       while a port's ``gnt`` is low
+     - 2 entries more than one sample per cycle needs, which cover a port's ``gnt`` low
    * - ring status and reports out of the ring writer
      - registers
      - each sink registers them on arrival
@@ -323,18 +317,14 @@ Readout time
 The reader spends 19 cycles per channel on the delay and one cycle per word, and the reads
 return ten cycles after they are accepted. While the staging loader refills at its 70 % cap
 the reader gets almost no reads (see "Read pacing"). Outside the refill a channel of
-L = 256 takes about 93 cycles, so the SRAM alone could deliver a whole cutout in 0.2 ms. The
-packetizer is slower. At 40 % of the link, 1,024-byte chunks leave at 20.5 µs
-each, so a cutout takes 1.3 ms at L = 256 and 2.6 ms at L = 512.
+L = 256 takes about 93 cycles, so the SRAM alone could deliver a whole cutout in 0.2 ms.
+The packetizer is slower, because the cutout leaves at 40 % of the link.
 
-The oldest sample of a cutout is the start of channel 255's window, and it is overwritten
-when the writer reaches ``s_255 + 32,768``. At DM 1,000 (d = 18,233, δ_255 = 18,182) this is
-14,522 samples (3.045 s) after t for L = 256 and w = 1, and 14,395 samples (3.019 s) for
-L = 512 and w = 64. Channel 255 is read in the first chunk. Its read starts once the
-candidate has been released and channel 0's window has been written (at most 383 samples,
-80 ms, after t), plus at most 16 queued cutouts of 2.6 ms. The later channels have later
-windows. The 3-second deadline is met whenever the sifter releases the candidate within
-2.8 s of t.
+The oldest sample of a cutout is the start of channel 255's window, and it is read in the
+first chunk. Its read starts once the candidate has been released and channel 0's window
+has been written (at most 383 samples, 80 ms, after t), and the later channels have later
+windows. The deadline that this gives is derived in *Search backend specification*,
+section "Cutout deadline".
 
 Protocol model
 --------------
@@ -438,8 +428,7 @@ cells on the longest path through that net from the register or input before it 
 register or output after it. LUT RAM counts as logic on its read side and as a register on
 its write side. The check fails if any count is above one, if no port cell is found, or if
 a cell type is not known to it. The clock and the reset are left out, because the reset is
-a plain input that reaches both sides. On the present controller it finds 140 nets, 138 of
-them with no logic and two with one LUT (the return strobe into ``rvalid`` and ``rperr``).
+a plain input that reaches both sides.
 
 The ``sram-dev`` testbench follows the commands that leave the queues inside each
 controller. It checks every read of the two readers against the writes issued before it,
@@ -467,7 +456,7 @@ flag.
 computed from the specification's formula: widths 1 and 64, L = 64, 256 and 512, a low-DM
 candidate at the newest data, an overwritten window, windows before valid-from after
 power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
-invalid is compared byte by byte. With seed 1 it checks 451,203 reads and 528 chunks in 51 s.
+invalid is compared byte by byte.
 The SRAM models stop the simulation on any protocol violation, including bus contention.
 ``make sram-dev-run`` then runs the testbench again with ``+no_pace``, which forces both
 pacers open, and fails unless the controller reports more than 7 reads in 10 cycles.
@@ -475,76 +464,14 @@ pacers open, and fails unless the controller reports more than 7 reads in 10 cyc
 ``+read_window_warn``, which lets the controller report a full window without stopping, so
 that the rate testbench's own window of 10,000 cycles must fail as well.
 
-The testbench was run on faulty copies of the restructured controller, outside the
-repository, and failed on each: a decision that does not count its own issue (queue
-overflow, reported by the controller in the case of single writes) and a read held one
-cycle after a write instead of two (a read issued two cycles after a write, and read data
-differing from the issue order). Earlier versions of the controller were run on these
-faulty copies, with the failures in parentheses: without the same-word hold (read data
-differs), without the turnaround hold (bus contention in the SRAM model), with the lost
-check removed (unmarked cutout bytes differ from the ring), clients 1 and 2 swapped in
-priority (a request issued ahead of an older one of a higher client), ``gnt`` held high
-(more than eight requests waiting), five credits per port (a client alone not accepted in
-every cycle), the queues' tracking bits left out of the reset (read data with no read
-outstanding), and the grant formed from the requests with one probe wire added (``gnt``
-changed between clock edges). ``make sram-gnt SRAM_GNT_SOURCE=...`` fails on a copy whose
-``gnt`` is its register ORed with the credit refund and ``req``, and lists ``c0_req`` to
-``c2_req``. ``make sram-hops SRAM_HOPS_SOURCE=...`` fails on a copy whose credit count
-takes the queue's issue register without the port's own register (three nets with three
-logic cells). Both were run again on copies of the present controller.
-
-Out-of-context timing, seeds 1 to 3, static placer, with the I/O cells as fabric registers
-(``make ooc-sram``, or ``TOPS=...`` for some of the blocks):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Block
-     - Fmax, seeds 1, 2, 3
-     - Logic cells
-     - Registers
-     - RAM
-   * - ``sram_ctrl``
-     - 205.0, 208.9, 201.1 MHz
-     - 536
-     - 773
-     - 24 LUT RAM
-   * - ``ring_writer``
-     - 200.6, 199.7, 194.4 MHz
-     - 327
-     - 376
-     - 13 LUT RAM
-   * - ``cutout_reader``
-     - 186.7, 185.8, 181.5 MHz
-     - 1,022
-     - 840
-     - 2 EBR, 13 LUT RAM
-
-The controller's counts include the pad registers, which are fabric registers in this
-build. Its worst path is now the saturating parity error count, and the issue decision
-and the pacer are not among its worst paths. Before the decision was registered, the
-controller reached 192.5, 195.9 and 181.4 MHz with 723 logic cells, and its worst path ran
-on every seed from a queue's read pointer through the LUT RAM and the head multiplexer into
-the read hold. The ring writer reached 152.8, 142.3 and 151.0 MHz before its compares of the
-closing index were registered. The record is ``runs/sram-20261222``. The cutout reader was
-not placed again.
-
-The first runs of the cutout reader reached 136, 148 and 165 MHz. The delay table output was
-then registered before the multiplier, the fetch ends were kept in registers, the queue head
-was registered before the window origin is formed, and the rounded delay was given its own
-cycle. The run record is in ``runs/``. Run again on seeds 1 to 3 before the change below, the
-reader reached 165.1, 179.2 and 161.7 MHz, below the target on two seeds. Its worst path was
-its request, formed from a compare of the words issued with the word count of the cutout
-length. The request is now a flag set when a channel's
-fetch starts and cleared with the grant of its last word, which gives the same request in
-every cycle.
+The faults that ``sram-dev``, ``sram-gnt`` and ``sram-hops`` were seen to catch, and the
+out-of-context figures of ``make ooc-sram``, are in the run record *SRAM controller and ring
+writer: decisions from registers*.
 
 ``flow/pads_sram.sh`` synthesizes both controllers with their I/O cells behind the board's
 SRAM pins, with pseudo-random clients in place of the units (``tb/sram_dev/sram_pads_top.v``),
 places, routes and packs them, and fails unless all 72 ``dq`` inputs carry ``DEL_VALUE`` 34
-in their I/O logic. Every pin register, the forwarded clock and every ``DELAYG`` were packed
-into the I/O logic of their pins (63 cells per SRAM), and the fabric logic reached 186.1 MHz
-against 167. With the delay set to 0 taps the script fails.
+in their I/O logic.
 
 Not done: routed timing of the pads, confirmation of the SRAM timing figures (see the
 interface document), and place and route of the whole design with the controllers as they
