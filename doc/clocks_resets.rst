@@ -378,11 +378,10 @@ The table lists every crossing of the RTL.
      - ``power_integrate``
    * - 15
      - ``chan`` to ``sys``
-     - ``status_dropped``, low 8 bits
-     - none: one ``sys`` register, then a test for non-zero into ``STATUS`` bit 1. The
-       count steps by one, so the test reads the old or the new state, but the first
-       register is not followed by a second stage before the logic.
-     - ``frb_top``, ``eth_top``
+     - whether ``status_dropped`` is non-zero, 1 bit
+     - two-stage ``sync_bit`` (``dropped_sync``) from a ``chan`` register that holds the
+       test for non-zero
+     - ``frb_top``
    * - 16
      - ``eth_rx`` to ``sys``
      - received bytes with their frame flags, 11 bits
