@@ -114,17 +114,25 @@ module fft_input (
         .wclk(clk), .we(odd_we), .waddr(odd_addr), .wdata(odd_data),
         .rclk(clk), .re(1'b1), .raddr(read_addr), .rdata(odd_q));
 
-    // read a completed frame as pairs (n, n + 128)
+    // read a completed frame as pairs (n, n + 128). The read starts a clock after the frame
+    // completes, so that the continuity test drives one register and not the read side;
+    // write_slot has then moved on, and the completed frame lies in the other slot.
+    reg        complete_q;
+    reg        complete_ok;
+    reg [40:0] complete_frame;
+
     always @(posedge clk) begin
         if (rst) begin
+            complete_q <= 1'b0;
             read_active <= 1'b0;
             read_count <= 0;
             frame_done <= 1'b0;
         end else begin
-            frame_done <= complete;
-            if (complete) begin
+            complete_q <= complete;
+            frame_done <= complete_q;
+            if (complete_q) begin
                 read_active <= 1'b1;
-                read_slot <= write_slot;
+                read_slot <= ~write_slot;
                 read_count <= 0;
             end else if (read_active) begin
                 read_count <= read_count + 1'b1;
@@ -132,15 +140,17 @@ module fft_input (
                     read_active <= 1'b0;
             end
         end
-        if (complete) begin
-            done_frame <= word_frame;
-            done_ok <= ok_first;
+        complete_frame <= word_frame;
+        complete_ok <= ok_first;
+        if (complete_q) begin
+            done_frame <= complete_frame;
+            done_ok <= complete_ok;
         end
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && complete && read_active) begin
+        if (!rst && complete_q && read_active) begin
             $display("%t %m: frame completed while the previous one is still read", $time);
             $stop;
         end
