@@ -204,6 +204,19 @@ module normalize (
     wire        output_pop;
 
     wire decide = idle & record_valid & record_first;
+
+    // the index of a pass is needed first at the output stage, so it is loaded a clock after
+    // the decision from a kept copy; the decision itself enables about a hundred registers
+    reg  [31:0] record_j_q;
+    wire        pass_j_load;
+
+    pipe_copy u_pass_j_load (.clk(clk), .d(decide), .q(pass_j_load));
+
+    always @(posedge clk) begin
+        record_j_q <= record_j;
+        if (pass_j_load)
+            pass_j <= record_j_q;
+    end
     wire stray = idle & record_valid & ~record_first;
     wire take = taking & spaced & room & record_valid;
 
@@ -265,7 +278,6 @@ module normalize (
                     measuring <= measuring_next;
                     final_pass <= final_next;
                     pass_warm <= warm_next;
-                    pass_j <= record_j;
                     mode_valid <= 1'b1;
                     mode_j <= record_j;
                     mode <= mode_next;
