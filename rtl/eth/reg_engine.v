@@ -90,6 +90,13 @@ module reg_engine (
 
     wire        header_good = magic == 16'h4652 && kind == 8'd4 && version == 8'd1
                               && count <= {9'd0, MAX_OPS};
+
+    // the header test runs in a register of its own every cycle and is read in MEASURE, a
+    // cycle after the header is complete, so it stays off the state logic
+    reg         header_good_q;
+
+    always @(posedge clk)
+        header_good_q <= header_good;
     reg  [9:0]  ops_end;
     reg  [6:0]  last_op;
 
@@ -137,7 +144,7 @@ module reg_engine (
     end
 
     // request against session state
-    reg is_header_good, is_well_formed, is_open, is_repeat_open, is_issued, current_is_issued, is_current;
+    reg is_well_formed, is_open, is_repeat_open, is_issued, current_is_issued, is_current;
     reg seq_same, seq_later;
 
     always @(posedge clk) begin
@@ -189,7 +196,6 @@ module reg_engine (
                 end
 
                 CLASSIFY: begin
-                    is_header_good <= header_good;
                     ops_end <= 10'd16 + {count[6:0], 3'b000};
                     is_open <= session == 32'd0;
                     is_repeat_open <= open_valid && issued_valid && seq == last_nonce;
@@ -202,7 +208,7 @@ module reg_engine (
                 end
 
                 MEASURE: begin
-                    is_well_formed <= is_header_good && frame_length_q >= {1'b0, ops_end};
+                    is_well_formed <= header_good_q && frame_length_q >= {1'b0, ops_end};
                     last_op <= count[6:0] - 1'b1;
                     state <= CHECK;
                 end
