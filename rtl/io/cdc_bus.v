@@ -34,19 +34,39 @@ module cdc_bus #(
         end
 
     // destination side
-    // held stays still from a toggle of request until its acknowledge returns, so it is taken without a synchronizer
+    // held stays still from a toggle of request until its acknowledge returns, so it is taken
+    // without a synchronizer. The load is decided a cycle ahead into a kept copy for every
+    // eight bits, because the bits go to registers spread over the receiving unit, and the
+    // acknowledge follows the load.
+    localparam GROUPS = (WIDTH + 7) / 8;
+
+    wire [GROUPS-1:0] load;
+    wire              start = ~dst_rst & (request_sync != acknowledge) & ~load[0];
+
+    pipe_copy #(.WIDTH(GROUPS)) load_copy (.clk(dst_clk), .d({GROUPS{start}}), .q(load));
+
     always @(posedge dst_clk or posedge dst_rst)
         if (dst_rst) begin
             acknowledge <= 1'b0;
-            dst_data <= {WIDTH{1'b0}};
             dst_update <= 1'b0;
         end else begin
-            dst_update <= 1'b0;
-            if (request_sync != acknowledge) begin
-                dst_data <= held;
+            dst_update <= load[0];
+            if (load[0])
                 acknowledge <= request_sync;
-                dst_update <= 1'b1;
-            end
         end
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            localparam LOW = 8 * group;
+            localparam BITS = (WIDTH - LOW) < 8 ? (WIDTH - LOW) : 8;
+
+            always @(posedge dst_clk or posedge dst_rst)
+                if (dst_rst)
+                    dst_data[LOW +: BITS] <= {BITS{1'b0}};
+                else if (load[group])
+                    dst_data[LOW +: BITS] <= held[LOW +: BITS];
+        end
+    endgenerate
 
 endmodule
