@@ -1,5 +1,6 @@
 const
   SLOTS: 3;
+  SLOT_SETS: 8;
   MAX_LOSS: 1;
   MAX_DUP: 1;
   MAX_ISSUE: 10;
@@ -12,6 +13,7 @@ const
 
 type
   slot_t: 1..SLOTS;
+  slot_set_t: 0..SLOT_SETS-1;
   host_t: 1..2;
   life_t: 0..1;
   op_t: 1..2;
@@ -83,6 +85,16 @@ end;
 function is_reset(h: host_t; l: life_t; o: op_t): boolean;
 begin
   return h = 1 & l = 0 & o = 2;
+end;
+
+function slot_in(set: slot_set_t; i: slot_t): boolean;
+var rest: slot_set_t;
+begin
+  rest := set;
+  for j: slot_t do
+    if j < i then rest := rest / 2; endif;
+  endfor;
+  return rest % 2 = 1;
 end;
 
 function free_slots(): 0..SLOTS;
@@ -392,11 +404,19 @@ ruleset i: slot_t do
   endrule;
 endruleset;
 
--- device
+-- device. The frame held behind the request and any frame that arrives during the reset
+-- are lost with the reset, apart from the network's own loss.
+ruleset lost: slot_set_t do
 rule "self-reset after its reply"
   reset_pending
 ==>
 begin
+  for i: slot_t do
+    if slot_in(lost, i) & !isundefined(net[i].kind)
+       & (net[i].kind = OPEN | net[i].kind = REQUEST) then
+      undefine net[i];
+    endif;
+  endfor;
   assert reset_reply_sent "self-reset without its reply";
   assert epoch < 1 "epoch bound";
   epoch := epoch + 1;
@@ -408,6 +428,7 @@ begin
   undefine last_open;
   reset_pending := false;
 endrule;
+endruleset;
 
 -- hosts
 ruleset h: host_t do

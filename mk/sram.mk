@@ -98,26 +98,34 @@ sram-dev-ivl:
 	vvp -n $(SRAM_BUILD)/ivl/sram_dev.vvp +sram_seed=$(SRAM_SEED) +no_ring | tee $(SRAM_BUILD)/ivl/sram_dev.log
 	grep -q "sram_dev: pass" $(SRAM_BUILD)/ivl/sram_dev.log
 
-# protocol model, outside CI; each design switch turned off must give its counterexample
-SRAM_MODEL_SWITCHES := TURNAROUND RAW_STALL LOST_AT_RETURN
+# protocol model, outside CI; each design switch turned off must give its own counterexample
+SRAM_MODEL := $(SRAM_BUILD)/model
+SRAM_MODEL_SWITCHES := TURNAROUND:bus.contention RAW_STALL:data.edge.of.a.write \
+	LOST_AT_RETURN:unmarked.cutout.sample CREDIT_GNT:queue.overflow \
+	OWN_ISSUE:issue.from.an.empty.queue PACER:below.the.pacer.s.reserve \
+	TRACK_IN_QUEUE:returned.across.a.reset RING_HEAD:unmarked.cutout.sample
 
 model: sram-model
 
 sram-model:
-	mkdir -p $(SRAM_BUILD)/model
-	rumur --threads 2 --output $(SRAM_BUILD)/model/sram_order.c formal/sram_order.m
-	cc -O2 -mcx16 -pthread -o $(SRAM_BUILD)/model/sram_order $(SRAM_BUILD)/model/sram_order.c
-	timeout 300 $(SRAM_BUILD)/model/sram_order > $(SRAM_BUILD)/model/sram_order.log
-	grep -q "No error found" $(SRAM_BUILD)/model/sram_order.log
-	tail -n 3 $(SRAM_BUILD)/model/sram_order.log
-	for switch in $(SRAM_MODEL_SWITCHES); do \
-		sed "s/^  $$switch: true;/  $$switch: false;/" formal/sram_order.m > $(SRAM_BUILD)/model/cex_$$switch.m; \
-		grep -q "^  $$switch: false;" $(SRAM_BUILD)/model/cex_$$switch.m || exit 1; \
-		rumur --threads 1 --output $(SRAM_BUILD)/model/cex_$$switch.c $(SRAM_BUILD)/model/cex_$$switch.m || exit 1; \
-		cc -O2 -mcx16 -pthread -o $(SRAM_BUILD)/model/cex_$$switch $(SRAM_BUILD)/model/cex_$$switch.c || exit 1; \
-		if timeout 300 $(SRAM_BUILD)/model/cex_$$switch > $(SRAM_BUILD)/model/cex_$$switch.log; then \
+	mkdir -p $(SRAM_MODEL)
+	rumur --threads 2 --output $(SRAM_MODEL)/sram_order.c formal/sram_order.m
+	cc -O2 -mcx16 -pthread -o $(SRAM_MODEL)/sram_order $(SRAM_MODEL)/sram_order.c
+	timeout 300 $(SRAM_MODEL)/sram_order > $(SRAM_MODEL)/sram_order.log; \
+		status=$$?; grep -a -A4 '^Status' $(SRAM_MODEL)/sram_order.log; test $$status -eq 0
+	grep -q 'No error found' $(SRAM_MODEL)/sram_order.log
+	for entry in $(SRAM_MODEL_SWITCHES); do \
+		switch=$${entry%%:*}; expected=$${entry#*:}; \
+		sed "s/^  $$switch: true;/  $$switch: false;/" formal/sram_order.m > $(SRAM_MODEL)/without_$$switch.m; \
+		grep -q "^  $$switch: false;" $(SRAM_MODEL)/without_$$switch.m || exit 1; \
+		rumur --threads 2 --output $(SRAM_MODEL)/without_$$switch.c $(SRAM_MODEL)/without_$$switch.m \
+			> /dev/null || exit 1; \
+		cc -O2 -mcx16 -pthread -o $(SRAM_MODEL)/without_$$switch $(SRAM_MODEL)/without_$$switch.c || exit 1; \
+		if timeout 300 $(SRAM_MODEL)/without_$$switch > $(SRAM_MODEL)/without_$$switch.log; then \
 			echo "$$switch off: no counterexample"; exit 1; fi; \
-		grep -a -A2 "error trace for" $(SRAM_BUILD)/model/cex_$$switch.log | tail -n 1; \
+		grep -a -A2 'error trace for the error' $(SRAM_MODEL)/without_$$switch.log | tail -n 1 \
+			| tee $(SRAM_MODEL)/found; \
+		grep -q "$$expected" $(SRAM_MODEL)/found || { echo "$$switch off: other error"; exit 1; }; \
 	done
 
 ooc-sram:

@@ -939,6 +939,7 @@ module sram_dev_tb;
 
     // normalized samples: 256 channels per sample, then a gap
     reg stream_on = 1'b0;
+    reg stream_hold = 1'b0;
     integer sample_gap = 40;
     integer gap_left = 0;
     reg [31:0] next_j = 32'd0;
@@ -986,6 +987,8 @@ module sram_dev_tb;
             norm_j = next_j;
             norm_warm = next_j >= warm_from;
             norm_degraded = next_j >= degraded_from && next_j < degraded_to;
+            if (stream_hold)
+                norm_valid = 1'b0;
         end
     end
 
@@ -1139,6 +1142,20 @@ module sram_dev_tb;
             repeat (8000) @(negedge clk);
             rate[1] = 10;
             wait_cutouts;
+
+            // The writer stops in mid-sample after it has overwritten the oldest sample of the
+            // first channels. Only the write pointer shows the loss, because the written index
+            // still lags by one sample.
+            while (norm_k != 8'd100)
+                @(negedge clk);
+            stream_hold = 1'b1;
+            repeat (50) @(negedge clk);
+            if (ring_head != ring_written + 32'd1)
+                fail("writer not held in mid-sample");
+            t = ((ring_head - RING) & ~32'd3) + 32'd16;
+            submit(15'd0, t, 3'd0, LOST);
+            wait_cutouts;
+            stream_hold = 1'b0;
 
             // sys reset in mid-traffic: cutout in progress, writer and loader busy
             check_cutouts;
