@@ -9,6 +9,7 @@ const
   MAXWAIT: 2;
   CREDITS: 1;
   WRITE_CREDITS: 1;
+  RESETS: true;
 
   -- stalls and checks of the design; a false value gives a known counterexample
   TURNAROUND: true;
@@ -415,7 +416,13 @@ begin
   for c: client_t do
     credits_next := port[c].credits;
     if port[c].refund then credits_next := credits_next + 1; end;
-    if take[c] then credits_next := credits_next - 1; end;
+    if take[c] then
+      if credits_next > 0 then
+        credits_next := credits_next - 1;
+      else
+        assert !CREDIT_GNT "request accepted with no credit";
+      end;
+    end;
     assert credits_next <= CREDITS & (c != 0 | credits_next <= WRITE_CREDITS)
       "more credits than queue entries";
     port[c].credits := credits_next;
@@ -499,7 +506,7 @@ end;
 -- tracking register clear at once. Accepted requests stay in the ports and queues, and
 -- the queues keep issuing.
 ruleset missed: 0..1 do
-  rule "reset" true
+  rule "reset" RESETS
   ==>
   begin
     for c: client_t do

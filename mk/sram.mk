@@ -98,25 +98,34 @@ sram-dev-ivl:
 	vvp -n $(SRAM_BUILD)/ivl/sram_dev.vvp +sram_seed=$(SRAM_SEED) +no_ring | tee $(SRAM_BUILD)/ivl/sram_dev.log
 	grep -q "sram_dev: pass" $(SRAM_BUILD)/ivl/sram_dev.log
 
-# protocol model, outside CI; each design switch turned off must give its own counterexample
+# Protocol model, outside CI, at one credit per port with resets and at two credits per
+# reader without them. Each design switch turned off must give its own counterexample.
 SRAM_MODEL := $(SRAM_BUILD)/model
-SRAM_MODEL_SWITCHES := TURNAROUND:bus.contention RAW_STALL:data.edge.of.a.write \
-	LOST_AT_RETURN:unmarked.cutout.sample CREDIT_GNT:queue.overflow \
-	OWN_ISSUE:issue.from.an.empty.queue PACER:below.the.pacer.s.reserve \
-	TRACK_IN_QUEUE:returned.across.a.reset RING_HEAD:unmarked.cutout.sample
+SRAM_MODEL_WIDE := s/^  CREDITS: 1;/  CREDITS: 2;/;s/^  RESETS: true;/  RESETS: false;/
+SRAM_MODEL_SWITCHES := sram_order:TURNAROUND:bus.contention sram_order:RAW_STALL:data.edge.of.a.write \
+	sram_order:LOST_AT_RETURN:unmarked.cutout.sample sram_order:CREDIT_GNT:queue.overflow \
+	sram_order:OWN_ISSUE:issue.from.an.empty.queue sram_order_wide:PACER:below.the.pacer.s.reserve \
+	sram_order:TRACK_IN_QUEUE:returned.across.a.reset sram_order:RING_HEAD:unmarked.cutout.sample
 
 model: sram-model
 
 sram-model:
 	mkdir -p $(SRAM_MODEL)
-	rumur --threads 2 --output $(SRAM_MODEL)/sram_order.c formal/sram_order.m
-	cc -O2 -mcx16 -pthread -o $(SRAM_MODEL)/sram_order $(SRAM_MODEL)/sram_order.c
-	timeout 300 $(SRAM_MODEL)/sram_order > $(SRAM_MODEL)/sram_order.log; \
-		status=$$?; grep -a -A4 '^Status' $(SRAM_MODEL)/sram_order.log; test $$status -eq 0
-	grep -q 'No error found' $(SRAM_MODEL)/sram_order.log
+	cp formal/sram_order.m $(SRAM_MODEL)/sram_order.m
+	sed "$(SRAM_MODEL_WIDE)" formal/sram_order.m > $(SRAM_MODEL)/sram_order_wide.m
+	grep -q '^  CREDITS: 2;' $(SRAM_MODEL)/sram_order_wide.m
+	grep -q '^  RESETS: false;' $(SRAM_MODEL)/sram_order_wide.m
+	for model in sram_order sram_order_wide; do \
+		rumur --threads 2 --output $(SRAM_MODEL)/$$model.c $(SRAM_MODEL)/$$model.m > /dev/null || exit 1; \
+		cc -O2 -mcx16 -pthread -o $(SRAM_MODEL)/$$model $(SRAM_MODEL)/$$model.c || exit 1; \
+		timeout 300 $(SRAM_MODEL)/$$model > $(SRAM_MODEL)/$$model.log; status=$$?; \
+		echo "$$model:"; grep -a -A4 '^Status' $(SRAM_MODEL)/$$model.log; \
+		test $$status -eq 0 || exit 1; \
+		grep -q 'No error found' $(SRAM_MODEL)/$$model.log || exit 1; \
+	done
 	for entry in $(SRAM_MODEL_SWITCHES); do \
-		switch=$${entry%%:*}; expected=$${entry#*:}; \
-		sed "s/^  $$switch: true;/  $$switch: false;/" formal/sram_order.m > $(SRAM_MODEL)/without_$$switch.m; \
+		base=$${entry%%:*}; rest=$${entry#*:}; switch=$${rest%%:*}; expected=$${rest#*:}; \
+		sed "s/^  $$switch: true;/  $$switch: false;/" $(SRAM_MODEL)/$$base.m > $(SRAM_MODEL)/without_$$switch.m; \
 		grep -q "^  $$switch: false;" $(SRAM_MODEL)/without_$$switch.m || exit 1; \
 		rumur --threads 2 --output $(SRAM_MODEL)/without_$$switch.c $(SRAM_MODEL)/without_$$switch.m \
 			> /dev/null || exit 1; \

@@ -252,8 +252,10 @@ number, stored reply and reset epoch, a network of three message slots that deli
 order, and two host programs. Host 1 runs a plain write and then a self-reset in its first
 life and may restart once into a second life with one plain write. Host 2 runs one plain
 write. A host retries when neither its message nor the answer is still in the network, and
-the network may lose one message and duplicate one. Every message that reaches a state that
-does not expect it raises an error.
+the network may lose one message and duplicate one. The self-reset may also lose any request
+or open still on its way to the device, as the frame held behind the request and the frames
+that arrive during the reset are lost, and these losses are not counted against the
+network's one. Every message that reaches a state that does not expect it raises an error.
 
 The model checks:
 
@@ -262,7 +264,8 @@ The model checks:
 * the self-reset is executed once, in whatever session, and only after its reply is sent,
 * no state is stuck, and from every state each host can still finish its program.
 
-The run explores 3,412,080 states in about a minute on two threads. ``make model`` then turns
+The run explores 3,576,089 states in 61 s on two threads and finds no error. Before the
+self-reset could lose frames it explored 3,412,080 states. ``make model`` then turns
 off each of three design choices in a copy of the model (``OLD_SESSION_DEAD``,
 ``STORED_REPLY`` and ``HOST_CHECKS_EPOCH``) and fails unless each copy gives its own
 counterexample, which takes under a minute more.
@@ -272,7 +275,11 @@ still in flight beyond the one duplicate, a third host, the wrap of the epoch an
 session count, the register values themselves, and resets that do not come from a request.
 The device takes one message at a time and the network delivers in any order, so a frame
 held while a request executes is a later delivery. A frame dropped because both slots are
-taken, or held when a ``sys`` reset clears it, is covered by the loss of a message.
+taken is covered by the network's loss of a message.
+
+The loss at a self-reset gave no counterexample. The testbench sends a self-reset request
+and a register write back to back and checks that exactly one reply is sent, that the write
+is not executed, and that the register holds its reset value in a new session.
 
 Findings
 ~~~~~~~~

@@ -339,32 +339,70 @@ windows. The 3-second deadline is met whenever the sifter releases the candidate
 Protocol model
 --------------
 
-``formal/sram_order.m`` is a Murphi model of one controller and its device, cycle by cycle,
-at the smallest size where requests collide: two words, two byte lanes and one data bit per
-lane. The ring is one channel of four samples. It has every stage of the pipeline above, the
-pad registers, the device's own command and read stages, the bus in half cycles, the reset,
-and the three clients (the ring writer writing samples in order, the loader reading, the
-cutout reader reading a word of recent samples and deciding lost and invalid at the return).
+``formal/sram_order.m`` is a Murphi model of one controller, its three client ports and
+queues, and its device, one rule per cycle. It follows the registers of ``sram_ctrl`` as
+built: the port's ``gnt``, credit count, refund and request register, the queue's receive
+register, entries, count and tracking bits, the issue decision made a cycle ahead from
+each queue's head flag of the next cycle, the pacer's level, the command, pad, data and
+return stages, the device's own command and read stages, and the bus in half cycles. The
+clients are the ring writer with its holding register and write pointer (``ring_head``),
+the loader, and the cutout reader, which fetches the newest written word and decides lost
+when the word returns. Its invalid flag is decided at the request, which gives the same
+result in the model, because valid-from and the written index move together while a fetch
+is in flight. The ring is one channel of two samples in one word of
+two byte lanes, the smallest size at which every access collides. A reset is a cycle with
+every local reset copy asserted and may come in any cycle.
+
 It checks:
 
 * ownership: the FPGA and the device never drive ``dq`` in the same half cycle, and every
   write data edge finds the bus driven.
-* data: every loader read returns the bytes of the writes accepted before it, no read is
-  sampled on the data edge of a write to its word, and the device holds the accepted
-  contents whenever no write is in flight.
-* order: reads return in request order per client, and none crosses a reset.
+* data: every loader read returns the contents in issue order, no read is sampled on the
+  data edge of a write to its word, and the device holds the issued contents whenever no
+  write is in flight.
+* order and flow control: no queue issues while empty or takes more entries than it has, no
+  port holds more credits than its queue has entries or accepts without one, and no read is
+  returned across a reset.
+* the pacer: every read is issued with a level of at least 10.
 * the cutout: a word not flagged lost or invalid holds the lap it was asked for.
-* deadlock: no request with nothing above it waits more than two cycles, and no state is
-  stuck (Rumur's stuttering check).
+* deadlock: no cycle issues nothing while a queue holds a request, more than two cycles in
+  a row, and no state is stuck (Rumur's stuttering check).
 
-``make model`` runs it with two threads. It explores 3,831,628 states in 120 to 140 s and
-finds no error. To stay under five minutes it leaves out: the jump input, loader reads of the
-second word, cutout fetches of older words at request time (they still age while waiting),
-random power-up contents, and the liveness property that the pipeline can drain (its proof
-took longer than the state search). Tags that check the order are kept modulo 2.
+``make model`` runs it twice, because one run with every feature would not finish in five
+minutes:
 
-The three design choices of this section were found necessary by the model. Each one can
-be turned off by a constant, and ``make model`` checks that each gives its counterexample:
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Credits (writer, loader, cutout reader)
+     - Resets
+     - States
+     - Time, two threads
+   * - ``sram_order``
+     - 1, 1, 1
+     - any cycle
+     - 686,044
+     - 81 s
+   * - ``sram_order_wide``
+     - 1, 2, 2
+     - none
+     - 1,900,302
+     - 203 s
+
+Both find no error. The pacer can close only when four reads are issued within four cycles,
+which needs four read credits, so it is exercised by the second run alone. The 7-in-10
+bound itself follows from the level, as derived under "Read pacing", and the controller's
+own window check covers it in simulation. Each run leaves out: the eight credits of the
+design (one or two per port), a second word and the other byte lanes, cutout fetches of
+older words, the jump input, the channels on the other device (a sample commits either at
+the grant of its write, one cycle earlier than in the RTL, or at the grant of the next
+sample's write), random power-up contents, and the order of a read after a write accepted
+before it, which the testbench checks. A first version with two credits for every
+port, two words and resets passed 13 million states without finishing in five minutes.
+
+Each design choice below can be turned off by a constant, and ``make model`` checks that
+each gives its own counterexample:
 
 .. list-table::
    :header-rows: 1
@@ -373,25 +411,47 @@ be turned off by a constant, and ``make model`` checks that each gives its count
      - Counterexample
      - Testbench case
    * - ``TURNAROUND``
-     - a write and a read granted in consecutive cycles drive the bus together
+     - a read issued in the cycle after a write meets the write data on the bus
      - write then read on the next cycle, the read issued three cycles after the write
    * - ``RAW_STALL``
-     - a read of the word written two cycles before is sampled on the write's data edge
+     - a read issued two cycles after a write to its word is sampled on the write's data edge
      - write then read of the same word, the read issued three cycles after the write
    * - ``LOST_AT_RETURN``
-     - a cutout word requested before the writer lapped it, granted after, is not flagged
+     - a cutout word requested before the writer lapped it, issued after, is not flagged
      - the loader keeps the reader off the bus while the writer overwrites its window
+   * - ``CREDIT_GNT``
+     - a port that grants without a credit overflows its queue
+     - both readers reading in every cycle for 1,000 cycles on both devices
+   * - ``OWN_ISSUE``
+     - a decision that does not count its own issue names a queue whose only entry is
+       leaving, and the queue issues while empty
+     - single writes every 2 to 5 cycles while client 1 reads at the pacer's limit
+   * - ``PACER``
+     - a fourth read in four cycles is issued with the level at 7
+     - ``make sram-dev-run`` with ``+no_pace``, which must report 8 reads in 10 cycles
+   * - ``TRACK_IN_QUEUE``
+     - a read that waits in its queue across a reset, tracked only from its issue, is
+       returned to the client after the reset
+     - a sys reset with reads accepted and not yet issued, and an access in the first cycle
+       after it
+   * - ``RING_HEAD``
+     - with the lost check made against ``ring_written``, a word overwritten by a sample
+       whose other channels are not yet granted returns unflagged
+     - the writer held in mid-sample after it has overwritten the oldest sample of the first
+       channels, and a cutout of that sample
 
-An earlier version of the model also found that a read in the pad registers at a reset was
-tracked after it and returned to the new client. The reset now clears the read tracking from
-the grant onward, and the testbench resets the controller with two reads in flight.
+The ``RING_HEAD`` case was added for this model. A copy of the cutout reader that compares
+``ring_written`` in place of ``ring_head`` fails it with "unmarked cutout byte differs from
+the ring" (channels 96 to 100 of the cutout read samples of the newer lap), and the reader
+as built flags the cutout lost. The other cases were in the testbench before, and each was
+shown to fail on a faulty copy as described under "Verification".
 
-The model issues a request in the cycle it is granted. It has not been extended by the
-ports and queues or by the read pacer, so the credits, the registered ``gnt``, the three
-cycles from a port to its queue, the pacer's hold, the decision made a cycle ahead and the
-order between clients described under "Issue decision" are covered by the testbench alone.
-The controller now holds every read for two cycles after a write, where the model holds it
-for one, or two when the word is the same.
+The model found no fault in the controller as built. It takes the decision as built, in
+which each queue's head flag of the next cycle clears on the queue's own issue, and the
+tracking bits as built, which start at the queue's receive register, so that a read accepted
+before a reset and issued after it is never returned. An earlier
+version of the model, before the ports and queues, found that a read in the pad registers
+at a reset was returned to the new client, which the present tracking also covers.
 
 Verification
 ------------
@@ -422,7 +482,7 @@ Verification
      - the same testbench under Icarus in four states, without the ring part
    * - model
      - ``make model``
-     - the protocol model and its three counterexamples
+     - the protocol model in two runs and its eight counterexamples
    * - timing
      - ``make ooc-sram``
      - out-of-context place and route at 167 MHz
@@ -467,7 +527,10 @@ flag.
 computed from the specification's formula: widths 1 and 64, L = 64, 256 and 512, a low-DM
 candidate at the newest data, an overwritten window, windows before valid-from after
 power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
-invalid is compared byte by byte. With seed 1 it checks 451,203 reads and 528 chunks in 51 s.
+invalid is compared byte by byte. The writer is also held in mid-sample with the first
+channels of a sample written over the oldest one, whose first word starts at that sample,
+and a cutout of the oldest sample must come back flagged lost. With seed 1 it checks
+458,543 reads and 544 chunks in 44 s.
 The SRAM models stop the simulation on any protocol violation, including bus contention.
 ``make sram-dev-run`` then runs the testbench again with ``+no_pace``, which forces both
 pacers open, and fails unless the controller reports more than 7 reads in 10 cycles.

@@ -945,6 +945,23 @@ int main(int argc, char** argv) {
         CHECK(top.threshold == 2048, "registers after self-reset");
     }
 
+    // a request held behind a self-reset is lost with the reset and is not executed after it
+    {
+        s1 = open(0x9999);
+        uint64_t writes = bench.bus_writes;
+        size_t from = bench.mark();
+        bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 1, {{1, 0x10, 1}})));
+        bench.send(udp_frame(kHostMac, kHostIp, host_port, request(s1, 2, {{1, 0x28, 77}})));
+        bench.cycles(20000);
+        CHECK(bench.tx_frames.size() == from + 1, "%zu replies to a self-reset and a held request, one expected",
+              bench.tx_frames.size() - from);
+        CHECK(bench.bus_writes - writes == 1, "held request executed after the self-reset");
+        uint32_t s3 = open(0xaaaa);
+        uint32_t gap = read_register(s3, 1, 0x28);
+        CHECK(gap == 8, "TRIAL_GAP %u after a held write lost with the reset", gap);
+        s1 = s3;
+    }
+
     bench.cycles(100);
     int aborted = 0;
     for (const TxFrame& f : bench.tx_frames) aborted += f.error;

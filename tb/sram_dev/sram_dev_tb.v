@@ -1144,15 +1144,15 @@ module sram_dev_tb;
             wait_cutouts;
 
             // The writer stops in mid-sample after it has overwritten the oldest sample of the
-            // first channels. Only the write pointer shows the loss, because the written index
-            // still lags by one sample.
-            while (norm_k != 8'd100)
+            // first channels, which starts a word. Only the write pointer shows the loss,
+            // because the written index still lags by one sample.
+            while (norm_k != 8'd100 || next_j[1:0] != 2'd0)
                 @(negedge clk);
             stream_hold = 1'b1;
             repeat (50) @(negedge clk);
             if (ring_head != ring_written + 32'd1)
                 fail("writer not held in mid-sample");
-            t = ((ring_head - RING) & ~32'd3) + 32'd16;
+            t = ring_head - RING + 32'd16;
             submit(15'd0, t, 3'd0, LOST);
             wait_cutouts;
             stream_hold = 1'b0;
