@@ -421,7 +421,8 @@ each gives its own counterexample:
      - the loader keeps the reader off the bus while the writer overwrites its window
    * - ``CREDIT_GNT``
      - a port that grants without a credit overflows its queue
-     - both readers reading in every cycle for 1,000 cycles on both devices
+     - the first directed cases, in which a copy with ``gnt`` held high stops on more than
+       eight requests waiting and on a ninth credit
    * - ``OWN_ISSUE``
      - a decision that does not count its own issue names a queue whose only entry is
        leaving, and the queue issues while empty
@@ -443,8 +444,9 @@ each gives its own counterexample:
 The ``RING_HEAD`` case was added for this model. A copy of the cutout reader that compares
 ``ring_written`` in place of ``ring_head`` fails it with "unmarked cutout byte differs from
 the ring" (channels 96 to 100 of the cutout read samples of the newer lap), and the reader
-as built flags the cutout lost. The other cases were in the testbench before, and each was
-shown to fail on a faulty copy as described under "Verification".
+as built flags the cutout lost. The copy with ``gnt`` held high was run again for this model.
+The other cases were in the testbench before, and faulty copies with the same faults failed
+the testbench as described under "Verification".
 
 The model found no fault in the controller as built. It takes the decision as built, in
 which each queue's head flag of the next cycle clears on the queue's own issue, and the

@@ -76,7 +76,7 @@ sram_order_wide:
 | `TURNAROUND` | bus contention, second half | 20,790 (9) | write then read on the next cycle |
 | `RAW_STALL` | read sampled at the data edge of a write to the same word | 18,038 (12) | write then read of the same word |
 | `LOST_AT_RETURN` | unmarked cutout sample from an earlier or later lap | 677,169 (25) | the loader keeps the reader off the bus while the writer laps its window |
-| `CREDIT_GNT` | queue overflow | 6,020 (6) | both readers reading in every cycle on both devices |
+| `CREDIT_GNT` | queue overflow | 6,020 (6) | first directed cases (a copy with `gnt` held high stops there) |
 | `OWN_ISSUE` | issue from an empty queue | 187 (6) | single writes every 2 to 5 cycles while client 1 reads at the pacer's limit |
 | `PACER` (wide run) | read issued below the pacer's reserve | 2,566 (11) | `+no_pace` in `make sram-dev-run` |
 | `TRACK_IN_QUEUE` | read returned across a reset | 44,136 (10) | a sys reset with reads accepted and not yet issued |
@@ -110,6 +110,17 @@ failed it:
 ERROR line 956: 2 replies to a self-reset and a held request, one expected
 FAIL eth_dev: 1 errors
 ```
+
+A copy of the controller with `gnt` held high failed in the first directed cases:
+
+```
+ERROR 540000: more than eight requests accepted and waiting
+%Error: sram_ctrl.v:365: Assertion failed in sram_dev_tb.g_dev[0].controller.port1: ... more credits than queue entries
+```
+
+The copies for `OWN_ISSUE`, `TRACK_IN_QUEUE`, `TURNAROUND`, `RAW_STALL` and
+`LOST_AT_RETURN` were not run again, and which case each failed first is known only for
+`OWN_ISSUE` (single writes) and the two holds.
 
 `make sram-dev-run` passed with the new case (458,543 reads and 544 chunks checked, 44 s)
 and the run with the pacers opened failed as it must. `make model` ran both models and all
