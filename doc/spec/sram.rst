@@ -349,8 +349,8 @@ clients are the ring writer with its holding register and write pointer (``ring_
 the loader, and the cutout reader, which fetches the newest written word and decides lost
 when the word returns. Its invalid flag is decided at the request, which gives the same
 result in the model, because valid-from and the written index move together while a fetch
-is in flight. The ring is one channel of two samples in one word of
-two byte lanes, the smallest size at which every access collides. A reset is a cycle with
+is in flight. The ring is one channel of two samples in one word of two byte lanes, the
+smallest size at which every access collides. A reset is a cycle with
 every local reset copy asserted and may come in any cycle.
 
 It checks:
@@ -365,8 +365,8 @@ It checks:
   returned across a reset.
 * the pacer: every read is issued with a level of at least 10.
 * the cutout: a word not flagged lost or invalid holds the lap it was asked for.
-* deadlock: no cycle issues nothing while a queue holds a request, more than two cycles in
-  a row, and no state is stuck (Rumur's stuttering check).
+* deadlock: no more than two cycles in a row issue nothing while a queue holds a request,
+  and no state is stuck (Rumur's stuttering check).
 
 ``make model`` runs it twice, because one run with every feature would not finish in five
 minutes:
@@ -398,8 +398,8 @@ design (one or two per port), a second word and the other byte lanes, cutout fet
 older words, the jump input, the channels on the other device (a sample commits either at
 the grant of its write, one cycle earlier than in the RTL, or at the grant of the next
 sample's write), random power-up contents, and the order of a read after a write accepted
-before it, which the testbench checks. A first version with two credits for every
-port, two words and resets passed 13 million states without finishing in five minutes.
+before it, which the testbench checks. A first version with two credits for every port, two
+words and resets passed 13 million states without finishing in five minutes.
 
 Each design choice below can be turned off by a constant, and ``make model`` checks that
 each gives its own counterexample:
@@ -428,7 +428,7 @@ each gives its own counterexample:
        leaving, and the queue issues while empty
      - single writes every 2 to 5 cycles while client 1 reads at the pacer's limit
    * - ``PACER``
-     - a fourth read in four cycles is issued with the level at 7
+     - a fourth read in four cycles is issued with the level below 10
      - ``make sram-dev-run`` with ``+no_pace``, which must report 8 reads in 10 cycles
    * - ``TRACK_IN_QUEUE``
      - a read that waits in its queue across a reset, tracked only from its issue, is
@@ -443,7 +443,7 @@ each gives its own counterexample:
 
 The ``RING_HEAD`` case was added for this model. A copy of the cutout reader that compares
 ``ring_written`` in place of ``ring_head`` fails it with "unmarked cutout byte differs from
-the ring" (channels 96 to 100 of the cutout read samples of the newer lap), and the reader
+the ring" (channel 100 and those below it read samples of the newer lap), and the reader
 as built flags the cutout lost. The copy with ``gnt`` held high was run again for this model.
 The other cases were in the testbench before, and faulty copies with the same faults failed
 the testbench as described under "Verification".
@@ -451,9 +451,9 @@ the testbench as described under "Verification".
 The model found no fault in the controller as built. It takes the decision as built, in
 which each queue's head flag of the next cycle clears on the queue's own issue, and the
 tracking bits as built, which start at the queue's receive register, so that a read accepted
-before a reset and issued after it is never returned. An earlier
-version of the model, before the ports and queues, found that a read in the pad registers
-at a reset was returned to the new client, which the present tracking also covers.
+before a reset and issued after it is never returned. An earlier version of the model,
+before the ports and queues, found that a read in the pad registers at a reset was returned
+to the new client, which the present tracking also covers.
 
 Verification
 ------------

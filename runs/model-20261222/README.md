@@ -32,13 +32,13 @@ credits per reader without resets, because the pacer can close only after four r
 four cycles. The ghost check that a read is never issued ahead of a write accepted before
 it was dropped for the same reason, as were per-client order tags, which the queues as
 modelled cannot violate. With the ring cut to two samples, the sample index must still run
-over eight values: at four, a fetch placed two samples behind a write pointer that is one
-sample ahead of the written index wrapped to distance zero, and the model reported an
-unmarked cutout word of the wrong lap that the RTL cannot produce.
+over eight values. At four, a fetch four samples behind the write pointer wrapped to
+distance zero, and the model reported an unmarked cutout word of the wrong lap that the RTL
+cannot produce.
 
 In `formal/reg_protocol.m` the self-reset may now drop any open or request still on its way
-to the device, apart from the network's single loss. The rest of the model was compared with `reg_engine`
-and `eth_rx_frame` on main and still matches them: a repeated open is matched on its nonce
+to the device, apart from the network's single loss. The rest of the model was compared
+with `reg_engine` and `eth_rx_frame` and still matches them: a repeated open is matched on its nonce
 against the last open only, the last issued session executes a first request whatever its
 sequence number and later ones in order, the last executed request of the current session
 gets the stored reply even after a newer session was issued, and the stored reply that
@@ -97,8 +97,8 @@ ERROR 8745704000: unmarked cutout byte differs from the ring
 ```
 
 The first try of that case let the held sample start anywhere in its word. The faulty copy
-then passed, because the first word of the window already held two overwritten samples, so
-the written index flagged it as well.
+then passed, because the first word of the window already held samples overwritten before
+the held one, so the written index flagged it as well.
 
 `tb/eth_dev` gained a case for the held frame: a self-reset request and a write of
 `TRIAL_GAP` sent back to back must give one reply, one bus write, and `TRIAL_GAP` at its
@@ -123,7 +123,8 @@ The copies for `OWN_ISSUE`, `TRACK_IN_QUEUE`, `TURNAROUND`, `RAW_STALL` and
 `OWN_ISSUE` (single writes) and the two holds.
 
 `make sram-dev-run` passed with the new case (458,543 reads and 544 chunks checked, 44 s)
-and the run with the pacers opened failed as it must. `make model` ran both models and all
+and the run with the pacers opened failed as it must. `make sram-dev-ivl` (Icarus, without
+the ring part) also passed. `make model` ran both models and all
 eleven switch runs in 11 min 41 s and returned 0.
 
 ## What failed or went unchecked
