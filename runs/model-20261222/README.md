@@ -133,3 +133,5 @@ Neither SRAM run has the design's eight credits, and the pacer is checked only w
 resets. The 7-in-10 window is not checked by the model, only the pacer's level at each read.
 The order between a read and an earlier write is left to the testbench. The model of the
 register protocol still has one network loss and one duplicate.
+The wide run took 203 s on a loaded machine, so its margin to the five-minute limit is
+small. The eth testbench case for the held frame was not run under Icarus.
