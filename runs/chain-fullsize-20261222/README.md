@@ -93,8 +93,18 @@ RATE resume, later clock return to first dual sample        4.0070968 <= 10     
 PASS chain_full
 ```
 
-A fix in `power_integrate` could compare more bits of the index or forget the claimed
-integration when the count jumps. The RTL was not changed here.
+The fix (3d8975d) makes the join report each jump of the count and the power unit forget
+its last claim two cycles later. `make rates-chain-both` was then run again from a
+`git archive` snapshot of c82c773, one thread, 2,498 s for 279.1 ms. The jump was
+555,670,771 samples, the written index again stepped from 1,058 to 9,539, so integration
+9,538 was again 8,480 above the last claimed one, and no spectrum was dropped:
+
+```
+chain_full: jump 555670771 at 272.326 ms, predicted 555670735, 1 step of the joined count by 555670771
+chain_full: written index stepped from 1058 to 9539 after the jump, valid from 9539
+RATE resume, later clock return to first dual sample        3.7980328 <= 10             ms        met
+PASS chain_full
+```
 
 ## Bad input
 
@@ -163,7 +173,8 @@ count by 442,555,654 samples, 24 from the prediction, while the written index st
 
 ## Not run or not checked
 
-- No burst at DM 1,000 and no second run at DM 430.
+- No burst at DM 1,000 (about 8 hours; see Speed). The DM 430 run of the corrected testbench ran
+  on 4cb30aa beside these runs and is recorded apart.
 - The restore with PPS edges one second apart (`+restore_edge_ms=0`), which needs about 1 s of
   simulated time.
 - No candidate left after the restore, so the time-invalid flag of a candidate and its
