@@ -18,6 +18,7 @@ reference for every testbench.
 | `doc/interface.rst` | ports, registers, register protocol, datagrams, interface timing budgets |
 | `doc/pins.rst` | pin and bank plan |
 | `doc/clocks_resets.rst` | clocks, PLL settings, clock-domain crossings, resets |
+| `doc/floorplan.rst` | regions of the die, the unit plan and the placement |
 | `doc/flow.rst` | build flow, reports and their checks |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/spec/` | implementation notes per unit, the model, the testbenches |
@@ -28,10 +29,12 @@ reference for every testbench.
 | Command | What it does |
 | --- | --- |
 | `make test` | the CI suite (below); prints `N passed, N failed` |
-| `make model` | Murphi models of the register protocol and the SRAM ordering (Debian package rumur) |
+| `make model` | Murphi models of the register protocol and the SRAM controller as built (Debian package rumur) |
 | `make full` | full-size synthesis, place and route on seeds 1 to 4, reports, crossing check, bitstream |
 | `make rates` | full-length Verilator runs of the stated rates; `make rates-bad` shows their checks failing |
 | `make rates-chain` | the whole chain at full size, a burst and a clock stop (hours); `make rates-chain-bad` shows its checks failing |
+| `make rates-chain-both` | the whole chain at full size with both ADC clocks stopped and returned; `make rates-chain-both-bad` shows its checks failing |
+| `make floorplan` | the unit plan of the floorplan, printed and checked without placing |
 | `make coverage`, `make gate-smoke` | line coverage of the top-level testbench, its smoke test on the synthesized netlist |
 | `make detect` | K_w calibration, burst and false-candidate runs of the model |
 | `make ooc-dedisp` and the other `flow/ooc_*.sh` | each unit placed and routed alone |
@@ -45,8 +48,10 @@ The CI suite lints every unit in both configurations, runs the model's unit test
 testbenches (FFT and engine written from the specification against the model, and one per
 area), the self-checking top-level testbench in three scenarios against the model
 (`top-smoke`, `top-modes`, `top-resets`), a four-state Icarus run of the top level
-(`top-xcheck`), the pin and flow-setting checks, the planted faults of `tests/mutants.tsv`,
-and synthesizes the whole design and packs it for the device (`synth-check`). The reduced
+(`top-xcheck`), the pin and flow-setting checks, the boundary checks that every port of the
+capture and join meets a flip-flop, the formal proof of the credit boundary between units
+(`credit-formal`), the planted faults of `tests/mutants.tsv`, and synthesizes the whole design
+and packs it for the device (`synth-check`). The reduced
 configuration (4 frames per integration, 40 trials, blocks of 64, a ring of 1,024) is used
 for the top-level testbench; every width, table and structure is that of the full one.
 
