@@ -556,14 +556,14 @@ testbench use, are copies as well.
      - ``top``, ``cap_a``, ``cap_b``, ``time``, ``power``, ``norm``, ``sram_t``, ``sram_b``,
        ``ring``, ``engine``, ``boxcar``, ``sifter``, ``cutout``
    * - ``chan``
-     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``
+     - ``top``, ``cap_a``, ``cap_b``, ``join``, ``time``, ``coef``, ``fir_a``, ``fir_b``,
+       ``fft_a``, ``fft_b``, ``power``
 
-The coefficient table, both FIRs, both FFTs and the chan side of the power unit take the
-``chan`` root itself and hold their ``reset_copy`` instances inside: one in each FIR and in
-the coefficient table, ten in each FFT (input buffer, eight stages with their
-commutators, unpacking) and three in the power unit (each polarization and the pairing
-logic). These copies have the same two flip-flops, so every chan unit still leaves reset
-on the same edge.
+The coefficient table, both FIRs, both FFTs and the chan side of the power unit split their
+copy again inside: one ``reset_copy`` in each FIR and in the coefficient table, ten in each
+FFT (input buffer, eight stages with their commutators, unpacking) and three in the power
+unit (each polarization and the pairing logic). Their control state leaves reset four
+cycles after the root, with that of ``chan_join`` and ``timebase``.
 
 nextpnr times the release at the LSR input of each flip-flop like a data input within one
 clock period, so a single reset net spread over the die cannot meet it (run record *Full
@@ -586,8 +586,9 @@ group of their registers (control, status counts, the values of the time base, t
 and receiving sides of its crossing), and ``clock_monitor`` has one for its gate and one for
 each watched clock. No reset net of these units reaches more than about 100 flip-flops but
 the two ``cdc_bus`` registers of the time base status (262 and 263). ``chan_join`` and
-``timebase`` leave reset seven cycles after the sources drop, two after the other units of
-their domain. Nothing passes between them and the captures or the FIRs meanwhile, because
+``timebase`` leave reset seven cycles after the sources drop, with the channelizer units and
+two after the copies of the captures. Nothing passes between them and the captures
+meanwhile, because
 every stream that they drive is idle in reset and the valid, level and flag inputs of every
 stream into them enter registers that they clear.
 

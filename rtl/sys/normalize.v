@@ -218,7 +218,14 @@ module normalize (
             pass_j <= record_j_q;
     end
     wire stray = idle & record_valid & ~record_first;
-    wire take = taking & spaced & room & record_valid;
+    // room is formed by the output queue, far from the input; a copy a clock later is still
+    // exact for every take it gates, because takes are at least three cycles apart, and only
+    // later for the pops that free room
+    wire room_near;
+
+    pipe_copy u_room_near (.clk(clk), .d(room), .q(room_near));
+
+    wire take = taking & spaced & room_near & record_valid;
 
     // record_valid stays low while the pass control is in reset, so nothing is taken then
     assign spec_take = stray | (skipping & record_valid) | take;

@@ -86,13 +86,13 @@ module frb_top (
     );
 
     // one registered copy of the sys and chan resets for each unit, so that no reset net
-    // spans the die. every copy leaves reset on the same clock, one after the root. the
-    // coefficient table, firs, ffts and the power unit's chan side take the chan root and
-    // make their own copies, with the same two registers.
+    // spans the die. every copy leaves reset on the same clock, two after the root, and most
+    // units split their copy again inside.
     wire sys_rst, sys_rst_cap_a, sys_rst_cap_b, sys_rst_time, sys_rst_power, sys_rst_norm,
          sys_rst_sram_t, sys_rst_sram_b, sys_rst_ring, sys_rst_engine, sys_rst_boxcar,
          sys_rst_sifter, sys_rst_cutout;
-    wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time;
+    wire chan_rst, chan_rst_cap_a, chan_rst_cap_b, chan_rst_join, chan_rst_time, chan_rst_coef,
+         chan_rst_fir_a, chan_rst_fir_b, chan_rst_fft_a, chan_rst_fft_b, chan_rst_power;
 
     reset_copy u_sys_rst_top (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst));
     reset_copy u_sys_rst_cap_a (.clk(sys_clk), .rst_in(sys_rst_root), .rst(sys_rst_cap_a));
@@ -113,6 +113,12 @@ module frb_top (
     reset_copy u_chan_rst_cap_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_cap_b));
     reset_copy u_chan_rst_join (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_join));
     reset_copy u_chan_rst_time (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_time));
+    reset_copy u_chan_rst_coef (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_coef));
+    reset_copy u_chan_rst_fir_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_a));
+    reset_copy u_chan_rst_fir_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fir_b));
+    reset_copy u_chan_rst_fft_a (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fft_a));
+    reset_copy u_chan_rst_fft_b (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_fft_b));
+    reset_copy u_chan_rst_power (.clk(chan_clk), .rst_in(chan_rst_root), .rst(chan_rst_power));
 
     clock_monitor u_mon (
         .clk(sys_clk),
@@ -294,7 +300,7 @@ module frb_top (
     // polyphase fir
     pfb_coeffs u_coef (
         .clk(chan_clk),
-        .rst(chan_rst_root),
+        .rst(chan_rst_coef),
         .word_valid(coef_word_valid),
         .word_branch(coef_word_branch),
         .coef(coef),
@@ -309,7 +315,7 @@ module frb_top (
 
     pfb_fir u_fir_a (
         .clk(chan_clk),
-        .rst(chan_rst_root),
+        .rst(chan_rst_fir_a),
         .word_valid(a_word_valid),
         .word(a_word),
         .present(a_present),
@@ -324,7 +330,7 @@ module frb_top (
 
     pfb_fir u_fir_b (
         .clk(chan_clk),
-        .rst(chan_rst_root),
+        .rst(chan_rst_fir_b),
         .word_valid(b_word_valid),
         .word(b_word),
         .present(b_present),
@@ -346,7 +352,7 @@ module frb_top (
 
     fft_real512 u_fft_a (
         .clk(chan_clk),
-        .rst(chan_rst_root),
+        .rst(chan_rst_fft_a),
         .fir_valid(a_fir_valid),
         .fir_y(a_fir_y),
         .fir_branch(a_fir_branch),
@@ -363,7 +369,7 @@ module frb_top (
 
     fft_real512 u_fft_b (
         .clk(chan_clk),
-        .rst(chan_rst_root),
+        .rst(chan_rst_fft_b),
         .fir_valid(b_fir_valid),
         .fir_y(b_fir_y),
         .fir_branch(b_fir_branch),
@@ -387,7 +393,7 @@ module frb_top (
 
     power_integrate u_power (
         .chan_clk(chan_clk),
-        .chan_rst(chan_rst_root),
+        .chan_rst(chan_rst_power),
         .a_out_valid(a_out_valid),
         .a_out_k0(a_out_k0),
         .a_out_k1(a_out_k1),
