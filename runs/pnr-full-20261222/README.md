@@ -55,3 +55,47 @@ frame completes (419c9c1), the normalizer loads its pass index a
 clock after the decision from a kept copy (4235cdb), the register engine's header test ends in a
 register of its own (3a59607), and every bus crossing decides its load a cycle ahead into a
 copy per byte (4197cd9).
+
+## Second run (4197cd9)
+
+The four fixes above, and the flow of c5477e0 (unit plan printed, not applied; placement
+picture with a legend).
+
+```
+TRELLIS_COMB 61215/83640 73.2%   TRELLIS_FF 59013/83640 70.6%
+DP16KD 146/208 70.2%             MULT18X18D 126/156 80.8%
+hold violations after routing: 0 (every seed)
+```
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossing check | Pull check | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 103.87 | 94.77 | 203.87 | 158.30 | 155.88 | 0 | passes | passes | packs by hand, 1,695,034 bytes |
+| 2 | 101.22 | 92.94 | 191.94 | 130.48 | 160.69 | 0 | passes | passes | packs by hand, 1,691,841 bytes |
+| 3 | 100.40 | 88.24 | 208.16 | 156.20 | 174.31 | 0 | passes | passes | packs by hand, 1,690,930 bytes |
+| 4 | 95.88 | 76.29 | 174.52 | 169.61 | 171.76 | 0 | passes | passes | packs by hand, 1,698,691 bytes |
+| target | 125.00 | 107.14 | 156.25 | 156.25 | 125.00 | 0 | | | |
+
+All four seeds route, against two of the first run, and no multiplier was moved to another
+clock line on any seed. Both capture clocks meet on seeds 1 and 4, cap_b misses by 0.002 ns
+on seed 3 and by 1.26 ns on seed 2. sys rose to 95.9 to 103.9 MHz and chan to 76.3 to 94.8
+MHz; neither meets on any seed, so the release condition is not met. `make full` stops at
+the committed seed's failure and packs no bitstream; the four were packed by hand with
+`ecppack --compress`.
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1 | sys | `u_norm.room`, formed at the output queue, through the take decision to the pop of the input queue 30 tiles away | 1.12 / 8.51 |
+| 4 | sys | `u_norm.room` to the enables of the input records | 0.94 / 9.49 |
+| 2 | sys | `u_eth.engine` header to the sequence compare | 1.99 / 7.89 |
+| 3 | sys | `u_eth.registers` write strobe to the enables of the trim registers | 0.75 / 9.20 |
+| 1 | chan | FFT B stage 3 commutator through the butterfly difference and rounding to a multiplier input of stage 4 | 2.40 / 8.16 |
+| 2, 3 | chan | FFT B stage 5 constant products to their sums | 2.09, 2.11 / 8.67, 9.22 |
+| 4 | chan | the chan reset root to the reset copies of the power unit | 0.68 / 12.43 |
+| 2 | cap_b | `u_cap_b.align` run comparison to the clear of the best length | 1.04 / 6.62 |
+
+Two of these got a fix before the third run: the channelizer units take two-stage reset
+copies in `frb_top` again instead of the root (33ec3a2), and the normalizer gates its takes
+with a copy of `room` a clock later (33ec3a2). The FFT paths need a register between the
+butterfly and the multipliers, which moves the stage's latency and was not attempted.
+
+![placement, seed 1](placement-4197cd9-seed1.png)
