@@ -171,10 +171,41 @@ count by 442,555,654 samples, 24 from the prediction, while the written index st
 2,784 to 9,539. The integration after the jump, 9,538, lay 6,754 above the last claimed one,
 2,784, which is not a multiple of 16, and no spectrum was dropped.
 
+## Burst at DM 430 with the corrected testbench (4cb30aa)
+
+The run of runs/chain-fullsize-20261221 failed its own one-candidate check, because the
+burst and the model both gave two clusters. The corrected testbench (it requires the first
+datagram to hold the burst and compares every datagram with the model) was run to the end
+on a `git archive` snapshot of 4cb30aa, one thread, beside the other runs of this record:
+
+```
+make BUILD=<build> RATES_CHAIN_DM=430 RATES_CHAIN_ARGS="+max_ms=2400" rates-chain
+```
+
+It simulated 2,114.4 ms in 15,085 s and passed:
+
+```
+chain_full: burst at 625 MHz in sample 8986, block t0 8516 + 470, sample ends 104.870 us after the burst
+chain_full: cluster ends at t0 + 694, burst at t0 + 470
+RATE candidate latency, sweep at 625 MHz to last bit        174.87786 <= 500            ms        met
+RATE resume, clock return to first dual sample           3.8254728 <= 10             ms        met
+PASS chain_full
+PASS candidates before the clock stop: 2 from the device, 2 from the model up to sample 9825
+PASS candidate 0: device 0 7841 7499 8075 9000 8663 9210 32 37.96 48396 00000000 587658758, model 0 7841 7499 8075 9000 8663 9210 32 9719 48396 0 587658758
+PASS candidate 1: device 1 8114 8112 8118 9254 9190 9256 64 8.14 9 00000000 602207750, model 1 8114 8112 8118 9254 9190 9256 64 2085 9 0 602207750
+exit 0
+```
+
+4cb30aa has the RTL of the four-seed run of dd8a41c with the credit modules added but not
+used, so the figures are those of the design before the structural changes. The burst's
+cluster (48,396 members) left the pins 174.9 ms after the sweep reached the band bottom and
+a second, faint cluster 0.2 ms later, both equal to the model's. DM 1,000 in the same block
+position is still derived, at about 214 ms.
+
 ## Not run or not checked
 
-- No burst at DM 1,000 (about 8 hours; see Speed). The DM 430 run of the corrected testbench ran
-  on 4cb30aa beside these runs and is recorded apart.
+- No burst at DM 1,000 (about 8 hours; see Speed), and no whole-chain burst on the RTL after
+  the structural changes.
 - The restore with PPS edges one second apart (`+restore_edge_ms=0`), which needs about 1 s of
   simulated time.
 - No candidate left after the restore, so the time-invalid flag of a candidate and its
