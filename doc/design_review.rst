@@ -161,10 +161,11 @@ column says whether that test exists and passes at the commit named in the READM
      - serious
      - The crossing check reads each multiplier's clock from the routed netlist when the log
        shows a move, checks paths between two ends of one clock against that clock, and
-       fails on a register of another domain that reaches a moved multiplier. A floorplan
-       with DSP blocks of one clock each did not route, so mixed blocks remain.
+       fails on a register of another domain that reaches a moved multiplier. With 23
+       multipliers per FFT instead of 32 the floorplan gives the sys multipliers DSP blocks
+       of their own, and no routed seed moves a multiplier.
      - ``flow-reports-bad`` (moved multipliers, hidden crossing), ``make full``
-     - check passes; routed seeds in the README
+     - passes; no multiplier moved on the four seeds of 4197cd9
    * - L2
      - Two CI tests link one testbench binary in their own sub-makes side by side, and one
        runs it while the other writes it.
