@@ -56,6 +56,34 @@ clock after the decision from a kept copy (4235cdb), the register engine's heade
 register of its own (3a59607), and every bus crossing decides its load a cycle ahead into a
 copy per byte (4197cd9).
 
+## Fanout after synthesis (4197cd9)
+
+`flow/synth.sh` writes the 30 nets with the most loads to `fanout.txt`. The largest now
+has 264 loads, where the reset copy of the Ethernet unit alone drove 4,538 reset pins of the
+netlist of 4cb30aa (runs/floorplan-20261222):
+
+```
+  loads  units  net                                                load pins                          driver
+    264      1  u_time.value_rst                                   reset 264                          u_time.v
+    158      1  block_start                                        enable 158                         u_engine
+    142      1  u_time.sys_value_rst                               reset 141, data 1                  u_time.s
+    140      1  u_time.status_cross.src_idle                       enable 140                         u_time.s
+    140      1  u_time.send_rst                                    reset 140                          u_time.s
+    128      1  u_eth.packets.loading[1]                           enable 128                         u_eth.pa
+    128      1  u_eth.engine.bus_en_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_1_Z enable 128                         u_e
+```
+
+Replicated in this round, each with kept registers (`reset_copy`, `pipe_copy`): the reset
+of every unit, split again inside the engine (eight copies), the boxcar unit and the sifter
+(three each), the normalizer (five), the SRAM controllers and ring writer, every Ethernet
+module, the FIR, FFT and power unit, the captures (six each), the join and the time base;
+the enables and selects of 70 to 280 loads in the FIR, FFT and power unit; the group loads
+of the engine's output (four copies); the stage valids, settings loads and row selects of
+the boxcar unit and sifter; the wide enables of the normalizer; the widest enables of the
+Ethernet unit; the lane strobes of the aligners; and the load of every bus crossing (one
+copy per byte). Nets still above 100 loads that were not replicated are listed above, among
+them `block_start` (158 enables in the register file) and the normalizer's `queue_pop`.
+
 ## Second run (4197cd9)
 
 The four fixes above, and the flow of c5477e0 (unit plan printed, not applied; placement
