@@ -62,75 +62,87 @@ the tree at the commit that contains it.
 
 Every unit of the plan is built in RTL at full size and runs under the self-checking
 top-level testbench against the bit-exact model, which also replays chan resets, sys resets
-and count restores. The whole design places and routes with no overused wire and no hold
-violation on the committed seed and on seeds 2 and 3 (seed 4 did not route), and its
-bitstream packs, but only the Ethernet receive clock meets its target (below).
+and count restores. Every signal between two units leaves a register and enters one, and
+every stream that can be held back uses credits (specification, *Flow control between
+units*). The whole design places and routes with no hold violation on all four seeds and
+its bitstreams pack, but sys and chan miss their clocks on every seed (below).
 
 | Requirement | Target | Result | Source |
 | --- | --- | --- | --- |
 | Whole chain, RTL against the model | bit for bit | top-smoke, top-modes and top-resets: normalized samples, trial sums, raw and released candidates, candidate and cutout datagrams all equal, across resets and count restores | CI, reduced size |
-| Input rate | 5 Gb/s | 5.0000001 Gb/s, no FIFO fault in 100 ms at 0 and ±100 ppm | runs/rates-20261221-s6 |
-| Samples into SRAM | 1.22 M/s | 1,220,722 byte writes/s, 0.49 % of each device | runs/rates-20261221-s6 |
-| Trial sums | about 87 M/s | 148.5 M/s capacity, a full block of 18,234 trials in 8,840,619 clocks (duty 58.55 %) | runs/rates-20261221-s6 |
-| SRAM reads | within 70 % of 8 Gb/s | 7,000 reads at each device in the busiest 10,000 clocks, with and without cutouts; 3.9 % (block) and 8.8 % (cutouts) over the run | runs/rates-20261221-s6, runs/sram-pacing-20261221 |
-| Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261221-s6 |
-| Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.0 and 45.9 ms; deadline 2.81 s at least | runs/rates-20261221-s6 |
-| Candidate latency | 500 ms | 219.6 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, back end from the ring writer to the pins; 174.8 ms for a burst at DM 430 through the whole chain from the ADC pins, about 214 ms derived for DM 1,000 in the same position | runs/rates-20261221-s6, runs/chain-fullsize-20261221 |
-| Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer; 3.76 to 3.83 ms through the whole chain to the ring on 30c8dad | runs/normalize-20261222, runs/chain-fullsize-20261221 |
-| Timestamps from PPS | ±6 samples | PPS offsets −6 to −1 over 16 periods with drifting clocks (−5 to +1 before the capture reset gained a cycle in d37c20e), early PPS flagged | top-smoke on dd8a41c, io-capture-time |
+| Input rate | 5 Gb/s | 4.9999996 Gb/s, no FIFO fault in 100 ms at 0 and ±100 ppm | runs/rates-20261222 |
+| Samples into SRAM | 1.22 M/s | 1,220,722 byte writes/s, 0.49 % of each device | runs/rates-20261222 |
+| Trial sums | about 87 M/s | 148.5 M/s capacity, a full block of 18,234 trials in 8,840,754 clocks (duty 58.55 %) | runs/rates-20261222 |
+| SRAM reads | within 70 % of 8 Gb/s | 7,000 reads at each device in the busiest 10,000 clocks, with and without cutouts; 3.9 % (block) and 8.8 % (cutouts) over the run | runs/rates-20261222 |
+| Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261222 |
+| Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.0 and 45.9 ms; deadline 2.81 s at least | runs/rates-20261222 |
+| Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins | runs/rates-20261222 |
+| Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer | runs/rates-20261222 |
+| Candidate latency, whole chain | 500 ms | 174.9 ms for a burst at DM 430 through the whole chain from the ADC pins to the RGMII pins, on 4cb30aa, before the structural changes, two datagrams equal to the model's; about 214 ms derived for DM 1,000 in the same block position | runs/chain-fullsize-20261222 |
+| Resume, whole chain | 10 ms | 3.80 ms after both ADC clocks stopped and returned, 3.76 to 3.83 ms after clock A alone (30c8dad) | runs/chain-fullsize-20261222, runs/chain-fullsize-20261221 |
+| Timestamps from PPS | ±6 samples | PPS offsets −5 to +1 over 16 periods with drifting clocks, early PPS flagged | top-smoke, runs/gate-smoke-20261222 |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
-| Line coverage of the top-level testbench | 90 % | 96.54 % (3,991 of 4,134 lines of the reduced configuration) | runs/coverage-20261221-s6, commit dd8a41c |
-| Smoke test on the synthesized netlist | passes | passes, 30 checks of `top-smoke` | runs/gate-smoke-20261221-s6, commit dd8a41c |
+| Line coverage of the top-level testbench | 90 % | 97.10 % (4,219 of 4,345 lines of the reduced configuration) | runs/coverage-20261222, commit 4197cd9 |
+| Smoke test on the synthesized netlist | passes | passes, 30 checks of `top-smoke` | `make gate-smoke` on c82c773 |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
-| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met: seed 1 sys 84.5, chan 80.6, cap_a 142.8, cap_b 146.1, eth_rx 155.4 MHz; seed 2 sys 90.7, chan 91.9, cap_a 135.6, cap_b 150.4, eth_rx 153.4 MHz; seed 3 sys 80.9, chan 84.1, cap_a 144.4, cap_b 149.9, eth_rx 187.8 MHz; seed 4 did not route | runs/pnr-full-20261221-s6, commit dd8a41c |
-| Four seeds, hold, crossings, bitstream | all | no hold violation on seeds 1 to 3; the crossing check passes on seed 1 and fails on seeds 2 and 3 (chan paths of 9.42 and 9.78 ns inside FFT B that nextpnr times as crossings); MDIO pull-up set in every routed configuration; bitstreams pack; seed 4 not routed | runs/pnr-full-20261221-s6 |
+| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on commit 4197cd9: seed 1 sys 103.9, chan 94.8, cap_a 203.9, cap_b 158.3, eth_rx 155.9 MHz; seed 2 sys 101.2, chan 92.9, cap_a 191.9, cap_b 130.5, eth_rx 160.7 MHz; seed 3 sys 100.4, chan 88.2, cap_a 208.2, cap_b 156.20, eth_rx 174.3 MHz; seed 4 sys 95.9, chan 76.3, cap_a 174.5, cap_b 169.6, eth_rx 171.8 MHz | runs/pnr-full-20261222 |
+| Four seeds, hold, crossings, bitstream | all | all four seeds route with no hold violation; the crossing check passes on every seed, with no multiplier moved to another clock line; MDIO pull-up set in every routed configuration; every bitstream packs (by hand, because `make full` stops at the committed seed's missed clocks) | runs/pnr-full-20261222 |
 
-Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit dd8a41c): 59,424
-logic cells of 83,640 (71.0 %, including distributed RAMs and carry cells), 48,897
-flip-flops (58.5 %), 145 of 208 EBRs, 138 of 156 multipliers, one PLL, 171 I/O. The
+The detection figures were not rerun, because the model's arithmetic has not changed since
+runs/bursts-20261221-s6 and runs/noise-20261221: the FFT's three-multiplier products and the
+other changes of this round are bit-exact with the model as it was.
+
+Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 4197cd9): 61,215
+logic cells of 83,640 (73.2 %, including distributed RAMs and carry cells), 59,013
+flip-flops (70.6 %), 146 of 208 EBRs, 126 of 156 multipliers, one PLL, 171 I/O. The
 customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the de-dispersion
-engine (20,224 logic cells against 12,000 LUTs), the two FFTs (about 6,400 cells each
-against 5,500) and the normalization (3,063 cells, and 1,700 for power and integration,
-against 2,500 for the three).
+engine (19,125 logic cells against 12,000 LUTs), the two FFTs (about 7,700 cells each
+against 5,500, the price of 23 multipliers instead of 32) and the normalization (4,674
+cells, and about 1,700 for power and integration, against 2,500 for the three).
 
-Every unit met a third above its clock when placed alone, except where named: the engine
-at 181.3, 190.3 and 188.3 MHz on seeds 1 to 3 (runs/dedisp-20261221-s6), the normalizer at
-177.5, 178.5 and 179.2 MHz (runs/normalize-20261222), the SRAM controller at 192.5,
-195.9 and 181.4 MHz and the cutout reader at 186.7, 185.8 and 181.5 MHz
-(runs/sram-pacing-20261221), and the io units behind the real pins with chan at 159.0 to
-164.6 MHz and cap_b at 215.5 to 224.4 MHz against their raised targets; cap_a reached 207.5,
-192.9 and 206.1 MHz against 208 (runs/io-20261221-s6). The Ethernet unit reached 166.2 MHz
-on seed 1 against its 167 MHz margin (runs/eth_ooc.rst); the boxcar unit and the join were
-not placed alone again. The protocol models passed `make model` at the commit of their
-record: the register protocol in 3,412,080 states and the SRAM ordering in 3,831,628
-states, each failing as expected when one of its rules is turned off. Neither was rerun
-after the held request frame and the SRAM ports, queues and read pacing, which they do not
-model.
+Placed alone, every unit meets a third above its clock: the engine at 187.2, 191.0 and
+188.6 MHz on seeds 1 to 3 (runs/dedisp-20261222), the boxcar unit at 175.1 to 183.4 and the
+sifter at 173.0 to 181.3 MHz (runs/search-20261222), the normalizer at 177.5 to 179.2 MHz
+(runs/normalize-20261222), the SRAM controller at 201.1 to 208.9 and the ring writer at
+194.4 to 200.6 MHz (runs/sram-20261222), the Ethernet unit at 175.1 to 177.8 MHz and the
+cutout reader at 169.3 to 172.7 MHz (runs/eth-20261222), the FIR at 160.7 to 171.5, the FFT
+at 153.4 to 154.7 and the power unit at 170.0 to 170.9 MHz on chan (runs/chan-20261222), and
+the io units behind the real pins with cap_a at 244.4 to 258.6 and cap_b at 221.8 to 259.7
+MHz against 208 (runs/io-20261222). Those figures predate the last four path fixes of
+runs/pnr-full-20261222.
 
-The CI suite (`make test`, 49 tests) passed in 7.4 minutes through `.ci/run` from a clean
-clone with an empty HOME on 15 cores, at commit 9af956f. The commit after it changes the
-README only.
+The protocol models pass `make model` (11 min 41 s in all): the register protocol in
+3,576,089 states and the SRAM controller as built, cut down to fit five minutes, in 686,044
+states with resets and 1,900,302 with two credits for the readers; each design switch
+turned off gives its counterexample (runs/model-20261222).
+
+The CI suite (`make test`, 51 tests) passed in 9.5 minutes through `.ci/run` from a clean
+clone with an empty HOME on 15 cores, beside a place and route, at commit 3ef8eff. The
+commits after it change documents and run records only.
 
 ## Known issues
 
-1. **Timing closure of the whole device is not met.** On commit dd8a41c seeds 1 (the
-   committed seed), 2 and 3 route with no hold violation and seed 4 does not: sys 80.9 to
-   90.7 MHz against 125, chan 80.6 to 91.9 against 107.14, cap_a 135.6 to 144.4 and cap_b
-   146.1 to 150.4 against 156.25, eth_rx met (runs/pnr-full-20261221-s6). The limiting
-   paths are control paths of one to three logic levels whose routing takes most of the
-   period: the SRAM read pacer in both controllers and the boxcar-to-sifter hand-off in sys,
-   the power unit's pairing flags and the reset copy of FFT A in chan, and the aligner's lane
-   counters in the captures. The engine (20,224 cells) fills most of the left and lower half
-   of the die, and the other units spread around it. Three kinds of attempt have been made:
-   registers on the long paths of the placed design with cuts per unit (the engine by 4,573
-   cells, the normalizer by 1,698), which raised chan from 72.9 to 75.6 MHz to 80.6 to
-   91.9 MHz and made the committed seed route; floorplans that gave sys and chan multipliers
-   DSP blocks of their own, with a second coefficient table and the power unit split by
-   polarization, none of which routed in fourteen runs; and timing per unit out of context,
-   where every unit but cap_a and the Ethernet unit meets a third above its clock. The next
-   steps are logic regions for the units around the engine, the power unit's pairing logic
-   registered on each side, and fewer cells in the Ethernet unit (about 5,900).
+1. **Timing closure of the whole device is not met.** On commit 4197cd9 all four seeds route with no hold
+   violation, and the crossing check, the pull check and the bitstream pass on each: sys
+   95.9 to 103.9 MHz against 125 and chan 76.3 to 94.8 MHz against 107.14 on every seed,
+   cap_a met on every seed, cap_b met on seeds 1 and 4 and missed on seeds 2 (130.5 MHz) and
+   3 (156.20 MHz), eth_rx met (runs/pnr-full-20261222). Three attempts of this round are
+   recorded. The structural one registered every signal between units with credit flow
+   control where a stream can be held back, reset only control state from local copies,
+   replicated high-fanout control, cut each FFT from 32 to 23 multipliers and gave the sys
+   multipliers DSP blocks of their own: against dd8a41c the committed seed went from sys
+   84.5 and chan 80.6 MHz to 103.9 and 94.8 MHz, four seeds route instead of three, and no
+   multiplier is moved to another clock line any more. Regions for the logic of every unit
+   failed in five variants, because nextpnr's static placer does not legalize confined
+   logic and stopped with an assertion when registers were placed first
+   (runs/floorplan-20261222). The worst paths of each routed run got their fixes (eight
+   paths over two runs). What limits now is routing inside units that the placer spreads
+   over the die: the normalizer's output queue and input queue 30 tiles apart, the register
+   engine, the FFT B butterfly into its stage's multipliers, and the capture B aligner on
+   some seeds; the engine fills the lower left two thirds of the die. The next steps are a
+   register between each FFT butterfly and its multipliers, and placement that keeps a
+   unit together (regions that the placer honours before legalization).
 2. **Burst recovery within one trial is far below 95 %.** Every injected burst but one is
    found inside a released cluster, but the S/N of the population (median ideal boxcar of 38
    samples) is flat over several trials (finding R11). Over the whole population at the
@@ -143,31 +155,33 @@ README only.
    one trial, so the target cannot be met with one-sample trial spacing on it. The target
    stays; the arithmetic is in runs/detect-2026-12-21. One single-mode burst (595) lay
    outside every released cluster.
-3. **The whole chain has not been simulated to a candidate at DM 1,000.** `make rates`
-   runs the back end from the ring writer to the pins and the front end from the ADC pins to
-   the normalizer (runs/rates-20261221-s6). The whole chain at full size runs at about
-   0.15 ms per second, so a burst at DM 1,000 would take about 8 hours; a burst at DM 430
-   left the pins 174.8 ms after its sweep reached the band bottom, on commit 30c8dad
-   (runs/chain-fullsize-20261221), and DM 1,000 in the same block position is derived at
-   about 214 ms. That run met its figures and equalled the model's datagrams but failed its
-   own check, which expected one candidate where the burst and the model gave two; the
-   corrected testbench has not been run to the end. The chain ran at 0 ppm with both ADCs in
-   phase, and only clock A was stopped; a loss of both clocks was not run at full size. A
-   cluster that ends more than about 1,400 samples after its burst would miss the 500 ms
-   limit (derived, not simulated). The top-level testbench runs the reduced size only.
+3. **The whole chain has not been simulated to a candidate at DM 1,000.** The whole chain
+   at full size runs at 0.12 to 0.15 ms of simulated time per second on one thread, so a
+   burst at DM 1,000 (about 4.3 s) takes 8 to 10 hours. Four Verilator threads were slower
+   than one (45.6 s against 35.5 s for the first 4 ms), Verilator 5.046 refuses `--savable`
+   together with `--timing`, which the testbench's clocks need, so no run can be continued
+   from a checkpoint, and profile feedback saves 21 to 37 % only before the first block
+   (runs/chain-fullsize-20261222). The corrected testbench ran a burst at
+   DM 430 to the end on 4cb30aa, before the structural changes: 174.9 ms from the sweep at
+   the band bottom to the last bit, two datagrams equal to the model's; DM 1,000 in the same
+   block position is derived at about 214 ms. No whole-chain burst has run on the RTL after
+   the structural changes; the loss of both ADC clocks ran on it and passed (resume 3.80 ms)
+   after a fix of the power unit's claim that its first run found. A cluster that ends more than about
+   1,400 samples after its burst would miss the 500 ms limit (derived, not simulated). The
+   top-level testbench runs the reduced size only.
 4. **Interface timing rests on assumed figures.** SRAM, ECP5 I/O register, PLL range, PLL
-   lock (15 ms) and DELAYF tap (25 ps) figures could not be checked against the data
-   sheets and are marked assumed in doc/interface.rst and doc/clocks_resets.rst. With those
-   figures the SRAM read capture has 0.0 ns (top) and −0.3 ns (bottom) of hold margin; a
-   fixed input delay on the DQ pins would be needed if confirmed. The pinout follows the
-   plan's bank allocation and was not compared with the board schematic.
+   lock (15 ms) and delay tap (25 ps) figures could not be checked against the data sheets
+   and are marked assumed in doc/interface.rst and doc/clocks_resets.rst. With them every
+   budget has positive margins; the SRAM read capture has 0.85 ns (top) and 0.55 ns (bottom)
+   of setup and hold behind a fixed delay of 34 taps on every DQ input, and stays positive
+   for a delay of 0.3 to 1.4 ns (runs/sram-20261222). No tool analyses the pad timing. The
+   pinout follows the plan's bank allocation and was not compared with the board schematic.
 5. **Paths inside MULT18X18D are not timed.** The multipliers keep their operand and
    product registers inside the block, and nextpnr does not time the path between them;
-   the bound rests on the 3.07 ns figure of the Trellis database against periods of 7.0
-   and 6.0 ns. nextpnr also times every multiplier register from `CLK0`, also after it has
-   moved a multiplier of a mixed DSP block to `CLK1`; the crossing check then reads the
-   real clock from the routed netlist, but the reported frequency of the two clocks can
-   hide a path of such a multiplier that is longer than its own period (finding L1).
+   the bound rests on the 3.07 ns figure of the Trellis database against periods of 8.0 and
+   9.33 ns. The DSP blocks now hold multipliers of one clock each, and no routed seed moved
+   a multiplier to another clock line (finding L1); the crossing check keeps its reading of
+   the routed netlist for a run where one does.
 6. **The full-size normalizer has one root unit, the top-level testbench six.** Both
    configurations build the same beat pipeline, so `top-smoke`, `top-modes` and
    `top-resets` run the datapath that ships, but the number of root units follows the
@@ -176,18 +190,34 @@ README only.
    alone, 1,611 cells and 6 multipliers more than the serial datapath it replaced, and it
    still sums some rescale products straight from the multiplier outputs
    (runs/normalize-20261222).
-7. **Replay limits.** Values that depend on where a reset lands (the first word after a
+7. **The unit plan of the floorplan is not applied.** `make floorplan` plans a region for
+   every unit from the pins, the hard-block rows and the unit sizes, but nextpnr's static
+   placer did not legalize confined logic in five attempts, stopped with an assertion when
+   registers were placed first, and doubled the overused wires with the plan's hard-block
+   rectangles (runs/floorplan-20261222). On the present netlist the plan itself has four
+   regions with less than 15 % of their sites free and a carry chain wider than its region,
+   so CI does not run it on the design. Only block RAM regions and the DSP blocks of one
+   clock each hold the placer.
+8. **Replay limits.** Values that depend on where a reset lands (the first word after a
    chan reset, the samples either side of a sys reset) are taken from the device's own
    records and are not themselves checked against the model. The gate-level smoke test runs
    `top-smoke` only, so the reset and restore probes are compiled but not exercised there.
-8. **Reduced-size trials take about 274 clocks instead of 99**, because the delay stepper
+9. **Reduced-size trials take about 274 clocks instead of 99**, because the delay stepper
    visits 256 channels one per clock. The full size (483 clocks per trial) is not affected.
-9. **Smaller gaps:** the DELAYF model passes its input through under Verilator, so the eye
-   scan is exercised only by the Icarus unit testbench; timestamps wrap after 10.4 days,
-   and the sifter's history of degraded runs aliases after 2^32 samples (the same 10.4
-   days); S/N saturates at 128, so saturated members tie and the earliest wins, which put a
-   bright burst one trial and one width step off; the sifter stalls the engine through
-   back-pressure when a cluster has about a thousand members; a request frame held at a sys
-   reset is lost (documented, not tested); MDIO is tested only at unit level; the SRAM
-   ordering model covers neither the client ports and queues nor the read pacing.
-10. **Not built:** the later release (DM 1,100).
+10. **The SRAM model is cut down.** It runs with one or two credits per port instead of
+    eight, one word and one byte lane, and no older cutout words or jumps; it checks the
+    pacer level at each read, not the window of 7 reads in 10 clocks, which rests on the
+    controller's own simulation check; and the order of a read behind an earlier write
+    rests on the testbench alone (runs/model-20261222).
+11. **Smaller gaps:** the DELAYF model passes its input through under Verilator, so the eye
+    scan is exercised only by the Icarus unit testbench; timestamps wrap after 10.4 days,
+    and the sifter's history of degraded runs aliases after 2^32 samples (the same 10.4
+    days); S/N saturates at 128, so saturated members tie and the earliest wins, which put a
+    bright burst one trial and one width step off; `block_start` enters the register file
+    without an entry register; several search settings written in one request can take
+    effect in two blocks; an ADC clock stop shorter than the monitor's 4.1 µs resets
+    nothing, so the capture then writes samples from before the stop; MDIO is tested only
+    at unit level; the engine (19,125 logic cells) and the Ethernet unit (5,447) stay above
+    their rows' estimates, because their stages, trees and protocol logic are function.
+12. **Not built:** the later release (DM 1,100), and Release 1.0, whose release run waits
+    for timing closure.

@@ -44,5 +44,5 @@ The normalizer of the full configuration now runs the beat pipeline, so a spectr
 normalized 41.3 µs after its integration ends instead of 139 to 170 µs, and resume is
 shorter by the same step. The input rate at 0 ppm counts 4.9999996 Gb/s over the run, above
 the check's floor of 4.9999 Gb/s; the previous run counted 5.0000001 Gb/s, and the cause of
-the difference was not looked into. `make rates-bad` was started on the same snapshot after
-these runs; its result is below if it finished.
+the difference was not looked into. `make -j3 rates-bad` ran on the same snapshot afterwards and
+ended with `rates-bad: every bad input rejected`.
