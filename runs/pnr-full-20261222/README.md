@@ -127,3 +127,42 @@ with a copy of `room` a clock later (33ec3a2). The FFT paths need a register bet
 butterfly and the multipliers, which moves the stage's latency and was not attempted.
 
 ![placement, seed 1](placement-4197cd9-seed1.png)
+
+## Third run (33ec3a2)
+
+The two fixes above: the channelizer units' reset copies in `frb_top` and the normalizer's
+copy of `room`.
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossing check | Pull check | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 103.23 | 84.82 | 203.42 | 181.19 | 169.49 | 0 | passes | passes | packs by hand, 1,706,908 bytes |
+| 2 | 93.48 | 79.47 | 196.19 | 149.66 | 186.46 | 0 | passes | passes | packs by hand, 1,693,533 bytes |
+| 3 | not routed | | | | | | | | |
+| 4 | not routed | | | | | | | | |
+| target | 125.00 | 107.14 | 156.25 | 156.25 | 125.00 | 0 | | | |
+
+Seeds 3 and 4 had their least overuse at iterations 44 and 27 (174 and 547 wires) and were
+stopped at iterations 69 and 49 with 1,743 and 1,794, rising. The run is no better than the
+second: the two paths it fixed are gone from the reports, but sys and chan are limited by
+other paths of the same kind that the new placement made long, and two seeds do not route.
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1, 2 | chan | `u_power.g_pol[0]` frame flag to the enables of its done registers | 1.57 / 10.22, 11.01 |
+| 1 | sys | `u_boxcar` prefix sum to a local sum of the next stage | 1.67 / 8.02 |
+| 2 | sys | `u_eth.registers` checked write data to a trim register | 0.40 / 10.30 |
+| 1, 2 | cap_b | `u_cap_b.align` run comparison to the clear of the best length | 1.04 / 4.48, 5.64 |
+
+From one run to the next the worst path of each clock moves to another unit, with one to
+three logic levels and 8 to 11 ns of routing each time, and the spread of sys and chan over
+seeds (76 to 104 MHz) is as large as the gain of any single fix. Fixing paths one at a time
+no longer converges; what remains is that the units' logic is spread over the die
+(placement picture of the second run), which needs placement that keeps each unit together.
+
+## What failed or went unchecked
+
+No run meets sys or chan on any seed, so the release condition is not met. `make full` was
+the command of every run and stopped at the committed seed's missed clocks, so every
+bitstream above was packed by hand. The FFT butterfly-to-multiplier paths were not fixed.
+The pad timing of the SRAM, RGMII and ADC interfaces is not analysed by nextpnr and rests on
+the budgets of doc/interface.rst.
