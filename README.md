@@ -64,8 +64,9 @@ Every unit of the plan is built in RTL at full size and runs under the self-chec
 top-level testbench against the bit-exact model, which also replays chan resets, sys resets
 and count restores. Every signal between two units leaves a register and enters one, and
 every stream that can be held back uses credits (specification, *Flow control between
-units*). The whole design places and routes with no hold violation on all four seeds and
-its bitstreams pack, but sys and chan miss their clocks on every seed (below).
+units*). The whole design places and routes with no hold violation on all four seeds of
+commit 4197cd9 and on two of the RTL in this tree (33ec3a2), and its bitstreams pack, but
+sys and chan miss their clocks on every seed (below).
 
 | Requirement | Target | Result | Source |
 | --- | --- | --- | --- |
@@ -86,8 +87,8 @@ its bitstreams pack, but sys and chan miss their clocks on every seed (below).
 | Line coverage of the top-level testbench | 90 % | 97.10 % (4,219 of 4,345 lines of the reduced configuration) | runs/coverage-20261222, commit 4197cd9 |
 | Smoke test on the synthesized netlist | passes | passes, 30 checks of `top-smoke` | `make gate-smoke` on c82c773 |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
-| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on commit 4197cd9: seed 1 sys 103.9, chan 94.8, cap_a 203.9, cap_b 158.3, eth_rx 155.9 MHz; seed 2 sys 101.2, chan 92.9, cap_a 191.9, cap_b 130.5, eth_rx 160.7 MHz; seed 3 sys 100.4, chan 88.2, cap_a 208.2, cap_b 156.20, eth_rx 174.3 MHz; seed 4 sys 95.9, chan 76.3, cap_a 174.5, cap_b 169.6, eth_rx 171.8 MHz | runs/pnr-full-20261222 |
-| Four seeds, hold, crossings, bitstream | all | all four seeds route with no hold violation; the crossing check passes on every seed, with no multiplier moved to another clock line; MDIO pull-up set in every routed configuration; every bitstream packs (by hand, because `make full` stops at the committed seed's missed clocks) | runs/pnr-full-20261222 |
+| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on commit 4197cd9: seed 1 sys 103.9, chan 94.8, cap_a 203.9, cap_b 158.3, eth_rx 155.9 MHz; seed 2 sys 101.2, chan 92.9, cap_a 191.9, cap_b 130.5, eth_rx 160.7 MHz; seed 3 sys 100.4, chan 88.2, cap_a 208.2, cap_b 156.20, eth_rx 174.3 MHz; seed 4 sys 95.9, chan 76.3, cap_a 174.5, cap_b 169.6, eth_rx 171.8 MHz. The RTL of this tree (33ec3a2): seed 1 sys 103.2, chan 84.8, cap_a 203.4, cap_b 181.2, eth_rx 169.5 MHz; seed 2 sys 93.5, chan 79.5, cap_a 196.2, cap_b 149.7, eth_rx 186.5 MHz; seeds 3 and 4 did not route | runs/pnr-full-20261222 |
+| Four seeds, hold, crossings, bitstream | all | 4197cd9: all four seeds route with no hold violation; the crossing check passes on every seed, with no multiplier moved to another clock line; MDIO pull-up set in every routed configuration; every bitstream packs (by hand, because `make full` stops at the committed seed's missed clocks). 33ec3a2: the same on seeds 1 and 2, seeds 3 and 4 not routed | runs/pnr-full-20261222 |
 
 The detection figures were not rerun, because the model's arithmetic has not changed since
 runs/bursts-20261221-s6 and runs/noise-20261221: the FFT's three-multiplier products and the
@@ -109,7 +110,7 @@ sifter at 173.0 to 181.3 MHz (runs/search-20261222), the normalizer at 177.5 to 
 cutout reader at 169.3 to 172.7 MHz (runs/eth-20261222), the FIR at 160.7 to 171.5, the FFT
 at 153.4 to 154.7 and the power unit at 170.0 to 170.9 MHz on chan (runs/chan-20261222), and
 the io units behind the real pins with cap_a at 244.4 to 258.6 and cap_b at 221.8 to 259.7
-MHz against 208 (runs/io-20261222). Those figures predate the last four path fixes of
+MHz against 208 (runs/io-20261222). Those figures predate the path fixes of
 runs/pnr-full-20261222.
 
 The protocol models pass `make model` (11 min 41 s in all): the register protocol in
@@ -136,11 +137,14 @@ commits after it change documents and run records only.
    multiplier is moved to another clock line any more. Regions for the logic of every unit
    failed in five variants, because nextpnr's static placer does not legalize confined
    logic and stopped with an assertion when registers were placed first
-   (runs/floorplan-20261222). The worst paths of each routed run got their fixes (eight
-   paths over two runs). What limits now is routing inside units that the placer spreads
-   over the die: the normalizer's output queue and input queue 30 tiles apart, the register
-   engine, the FFT B butterfly into its stage's multipliers, and the capture B aligner on
-   some seeds; the engine fills the lower left two thirds of the die. The next steps are a
+   (runs/floorplan-20261222). The worst paths of each routed run got their fixes (six
+   paths over two runs); the third run, on the RTL of this tree (33ec3a2), lost them from
+   the reports but was no better, because other paths of the same kind took their place and
+   two seeds did not route, so fixing paths one at a time no longer converges. What limits
+   now is routing inside units that the placer spreads over the die (the power unit's
+   polarization flags, the boxcar unit's sums, the register file, the FFT B butterfly into
+   its stage's multipliers, the capture B aligner on some seeds); the engine fills the lower
+   left two thirds of the die. The next steps are a
    register between each FFT butterfly and its multipliers, and placement that keeps a
    unit together (regions that the placer honours before legalization).
 2. **Burst recovery within one trial is far below 95 %.** Every injected burst but one is
