@@ -31,8 +31,7 @@ and nothing it produces is committed.
      - synthesis, seeds 1 to 4 side by side on three threads each, the report and crossing check
        of each seed, and the bitstream of the committed seed
    * - ``make synth-check``
-     - synthesis, the pin check, ``nextpnr --pack-only`` and ``make floorplan`` in
-       ``build/flow/check``, for CI
+     - synthesis, the pin check and ``nextpnr --pack-only`` in ``build/flow/check``, for CI
    * - ``make io-pnr``
      - ``flow/io_pnr.sh``: the io units and ``chan_join`` alone behind the real ports
        (``io_pnr_top``), placed and routed with every clock constraint raised by a third, in

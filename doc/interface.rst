@@ -314,7 +314,10 @@ operations.
    * - 1
      - the write was refused because the register is read-only, the value is out of range or
        a PHY management command is still running (``MDIO_COMMAND``), and the register keeps
-       its value
+       its value. A value is out of range when it does not fit its field as the register
+       tables give it (width, sign or listed values), when a bit that must be 0 is set
+       (``CONTROL``, ``MDIO_COMMAND``), or when a ``TRIM`` byte is not a sign-extended 6-bit
+       value.
    * - 2
      - the kind is neither read nor write, the operation is skipped and its value is 0
 
@@ -572,7 +575,9 @@ Control and status
    * - 0
      - 0
    * - 1
-     - an integrated spectrum was dropped at the crossing to ``sys``
+     - an integrated spectrum was dropped at the crossing to ``sys``. Set from the first
+       dropped spectrum until a ``chan`` reset. Spectra formed while ``sys`` is in reset are
+       dropped, so every ``sys`` reset sets it.
    * - 2, 3
      - polarization A, B present
    * - 4, 5
@@ -623,7 +628,8 @@ Search settings
      - ``TRIAL_GAP``
      - RW
      - 8
-     - trial gap G, 0 to 255 (bits 14:8 are stored but not used)
+     - trial gap G in bits 7:0. Bits 14:8 are stored but not used, and a larger value is out
+       of range.
    * - 0x29
      - ``CUTOUT_LEN``
      - RW
@@ -705,7 +711,8 @@ Counters and time
 ~~~~~~~~~~~~~~~~~
 
 Counters are 32 bits, read-only and wrap. They restart from 0 at a ``sys`` reset, as do the
-counters kept in other units.
+counters kept in other units, except ``PPS_ALARMS`` and ``PPS_COUNT``, which the time base
+keeps with its arming until a ``chan`` reset.
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +737,9 @@ counters kept in other units.
      - datagrams of types 1 to 3 sent
    * - 0x46
      - ``BAD_FRAMES``
-     - received frames dropped for a bad CRC, a receive error or a length under 64 bytes
+     - received frames dropped for a bad CRC, a receive error or a length under 64 bytes. A
+       frame whose preamble carries an error or a wrong byte before its SFD is dropped and
+       not counted.
    * - 0x47
      - ``PPS_ALARMS``
      - bits 31:16 early and bits 15:0 late PPS edges, 16-bit counts
@@ -743,7 +752,8 @@ counters kept in other units.
      - time origin, ADC sample count at the armed PPS edge, 64 bits
    * - 0x4B
      - ``PPS_COUNT``
-     - PPS edges since arming
+     - seconds since arming: edges in their window, seconds counted late, and edges while
+       the sample count is stopped. Early edges are not counted.
    * - 0x4C to 0x4F
      - ``FREQ_CAP_A``, ``FREQ_CAP_B``, ``FREQ_CHAN``, ``FREQ_ETH_RX``
      - measured clock frequency in kHz, updated by the clock monitor, 0 for a clock that
@@ -824,7 +834,8 @@ frame is ignored, including IPv4 with options or fragments.
 Health datagram
 ---------------
 
-A health datagram of type 3 is sent once a second, on the time base's one-second tick. It
+A health datagram of type 3 is sent every 125,000,000 ``sys`` cycles (1 s), counted from
+the release of the ``sys`` reset (every 125,000 cycles in the reduced configuration). It
 shares the sequence counter and the rate limit of the data stream. Its payload is 16 words, each a copy of the register at ``0x40 + i`` read while
 the datagram is sent.
 

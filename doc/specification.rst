@@ -98,7 +98,7 @@ wrap after 10.4 days. Every comparison between two of them takes the difference 
 apart, which is why the valid-from index of the ring follows the written index at a bounded
 distance (see SRAM ring).
 
-The counter never rewinds. An arm request latches the count at the next PPS edge as the
+The count is 0 after configuration and never rewinds. An arm request latches the count at the next PPS edge as the
 time origin, and every timestamp is ``(j << INT_LOG2) − origin``. The origin is quantized
 to three samples because the counter steps by three.
 
@@ -158,8 +158,9 @@ For frame m and branch b the FIR output is
 
 where x is the 8-bit sample and ``c[j][b]`` is a 16-bit signed coefficient. The table
 ``c[j][b] = h[512 (7 − j) + b]`` comes from the 4,096-tap prototype ``h`` written by
-``gen/fir_coeffs.py``, a windowed sinc with its cut-off at half a channel, scaled to a peak of
-32,767, and is stored with c[j][b] on line 512 j + b. The newest frame (j = 0) meets the
+``gen/fir_coeffs.py``, a Hamming-windowed sinc with its cut-off at half a channel,
+``h[n] = sinc((n − 2047.5) / 512) · (0.54 − 0.46 cos(2πn / 4095))`` for n = 0 to 4,095, scaled
+so that its largest value is 32,767 and rounded half up. It is stored with c[j][b] on line 512 j + b. The newest frame (j = 0) meets the
 last segment of the prototype, so the filter is the prototype convolved with the samples.
 Samples that an absent polarization contributes are zero.
 
