@@ -1,7 +1,7 @@
 Clocks and resets
 =================
 
-The design has five clock domains. One PLL, fed by the 25 MHz board oscillator, makes the
+The design has five clock domains, and a sixth of a few registers for the PHY reset. One PLL, fed by the 25 MHz board oscillator, makes the
 ``sys`` and ``chan`` clocks. The two ADC bit clocks and the PHY receive clock come in on
 their own pins and drive their logic directly. Every path between two domains passes a
 synchronizer, and every reset is asserted at once and released on the clock of its own
@@ -41,7 +41,7 @@ Clocks
    * - ``osc``
      - 25 MHz
      - ``osc_25m`` on ``LLC_GPLL0T_IN``
-     - none, PLL reference only
+     - PLL reference, PHY reset counter
 
 The LPF gives a ``FREQUENCY`` to ``osc_25m`` and to the three clock ports, each equal to the
 table above. nextpnr derives the constraints of ``sys`` and ``chan`` from the PLL settings,
@@ -323,7 +323,8 @@ The table lists every crossing of the RTL.
    * - 5
      - ``cap`` to ``sys``
      - capture status, 65 bits
-     - two ``cdc_bus`` of 33 and 32 bits, each field whole in one of them
+     - two ``cdc_bus`` of 33 and 32 bits, each field whole in one of them, showing reset
+       values while the ``sys`` side knows the capture domain to be down
      - ``adc_capture``
    * - 6
      - ``cap_a``, ``cap_b``, ``eth_rx`` to ``sys``
@@ -353,13 +354,15 @@ The table lists every crossing of the RTL.
    * - 11
      - ``chan`` to ``sys``
      - time base status and count jump, 219 bits
-     - ``cdc_bus``, jump reported when its count steps by one
+     - ``cdc_bus``, showing reset values while a ``chan`` reset request is held, jump
+       reported when its count steps by one
      - ``timebase``
    * - 12
      - ``chan`` to ``sys``
      - presence flags of ``chan_join``, 2 bits
-     - one two-stage ``sync_bit`` per flag (``present_sync_a``, ``present_sync_b``). Each
-       flag is a level shown only in ``STATUS``, so the two need not agree in any cycle.
+     - one two-stage ``sync_bit`` per flag (``present_sync_a``, ``present_sync_b``), cleared
+       after it while a ``chan`` reset request is held. Each flag is a level shown only in
+       ``STATUS``, so the two need not agree in any cycle.
      - ``frb_top``
    * - 13
      - ``chan`` to ``sys``
@@ -380,7 +383,7 @@ The table lists every crossing of the RTL.
      - ``chan`` to ``sys``
      - whether ``status_dropped`` is non-zero, 1 bit
      - two-stage ``sync_bit`` (``dropped_sync``) from a ``chan`` register that holds the
-       test for non-zero
+       test for non-zero, cleared after it while a ``chan`` reset request is held
      - ``frb_top``
    * - 16
      - ``eth_rx`` to ``sys``
@@ -399,10 +402,22 @@ The table lists every crossing of the RTL.
      - two-stage ``sync_bit``, sampled at least 196 ns after a PHY within the 300 ns output
        delay of clause 22 has changed it
      - ``mdio_master``
+   * - 19
+     - PLL lock to ``osc``
+     - ``pll_locked`` for the PHY reset counter
+     - two-stage ``sync_bit`` (``phy_lock_sync``)
+     - ``clock_reset``
 
 A ``cdc_bus`` takes a new value only when the previous one has been acknowledged, so its
 held register is still for at least two destination cycles before the destination samples
-it. A ``cdc_pulse`` keeps its toggle through a source reset, so a reset never makes a
+it. A source reset clears the request toggle, and the destination cannot tell that from a
+transfer that has not arrived, so it takes a ``dst_down`` input from its own domain. While
+``dst_down`` is high, the destination registers hold the source's reset values, and a value
+that arrives meanwhile is dropped. The handshake goes on, so the source's next value after
+``dst_down`` falls is shown within one round trip. In ``sys``, a capture domain is down while
+the clock monitor's ``lost`` flag of its clock or the held register request of its reset is
+high, and ``chan`` is down while its held request is high. The first cycle of ``dst_down``
+also raises ``dst_update``. A ``cdc_pulse`` keeps its toggle through a source reset, so a reset never makes a
 pulse, and its destination learns the toggle level in the first cycle after its own reset.
 Pulses closer together than about four destination cycles merge.
 
@@ -461,6 +476,9 @@ Resets
    * - ``eth_rx``
      - monitor reset, loss of ``rgmii_rxc``, held register request
      - ``rgmii_rxc``
+   * - PHY (``phy_rst_n`` low)
+     - power-up, PLL not locked
+     - ``osc``, after 2^18 cycles of lock (2^8 reduced)
 
 The monitor has its own reset, which only the PLL drives, so a ``sys`` reset does not reset
 the capture or receive domains through a false clock loss. A stopped clock holds its domain
@@ -483,8 +501,8 @@ Each reset alone has these effects at the crossings of this area.
        capture keeps its alignment. The time base loses its arming and shows time invalid
        until the next arm. No count jump is reported.
    * - ``sys``
-     - Capture status and time base values read in ``sys`` restart from zero and are
-       refreshed within a few cycles. A pending arm request is kept, the arming in
+     - Capture status and time base values read in ``sys`` restart from their reset values
+       and are refreshed within a few cycles. A pending arm request is kept, the arming in
        ``chan`` is kept, and no count jump is reported.
    * - ``eth_rx``
      - The receive FIFO is emptied and the frame in flight is abandoned.

@@ -380,11 +380,13 @@ one request are never interleaved with those of another. A held request is execu
 the reply of the one before it has left, so it sees every write of that request. Two hosts
 that write the same register therefore leave the value of the request that arrived last.
 
-The search settings (``THRESHOLD``, ``K_W0`` to ``K_W6``, ``TRIAL_GAP``, ``CUTOUT_LEN``
-and ``NORM_SHIFT``) are copied to the search units at the next block boundary, never within
-a block. A read returns the written value at once, which can lead the value in use by up to
-one block. All the other registers take effect in the cycle after the write. Where a write
-meets other traffic, the outcome is given in "Requests that meet".
+The search settings (``THRESHOLD``, ``K_W0`` to ``K_W6``, ``TRIAL_GAP`` and
+``CUTOUT_LEN``) are copied to the search units at the next block boundary, never within a
+block. A read returns the written value at once, which can lead the value in use by up to
+one block. ``NORM_SHIFT`` is not copied at a block boundary. It reaches the normalizer
+through registers and takes effect between two integrated samples, never within one. All the
+other registers take effect in the cycle after the write. Where a write meets other traffic,
+the outcome is given in "Requests that meet".
 
 Requests that meet
 ------------------
@@ -412,8 +414,15 @@ the engine hands out the first trial-sum group of a block (``block_start``).
        some of the request's settings and not others. No register makes several settings
        take effect in one block.
    * - a write of ``NORM_SHIFT`` and an integrated sample in progress
-     - the new value, once copied at a block boundary, applies from the first sample whose
-       first channel reaches the normalizer in that cycle or later
+     - The normalizer takes A for a whole sample when it starts on that sample's channel 0.
+       A write in sys cycle c (so that another register would take effect in c + 1) is used
+       for every sample that the normalizer starts in cycle c + 5 or later, and a sample
+       started earlier keeps the old value. A sample is started no earlier than three cycles
+       after its channel 0 reaches the normalizer, and the one in progress is finished
+       first, so the new value applies from the next sample or the one after it, at most
+       one sample period (209.7 µs, 6.55 µs in the reduced configuration) and five cycles
+       after the write. The write needs no block boundary, so it also takes effect while
+       no block starts.
    * - a write of ``CUTOUT_LEN`` and candidates waiting for their cutouts
      - each cutout uses the length in force when the cutout reader starts it, so a
        candidate released before the change can get the new length
@@ -576,13 +585,16 @@ Control and status
    * - 2, 3
      - polarization A, B present
    * - 4, 5
-     - capture A, B aligned
+     - capture A, B aligned, 0 while that ADC clock is lost (bit 6, 7) or its capture
+       domain is held in reset by ``CONTROL``
    * - 6, 7, 8
      - ADC clock A, ADC clock B, ``rgmii_rxc`` lost
    * - 10:9
      - mode: 0 none, 1 dual, 2 single A, 3 single B
    * - 11
-     - every polarization in use is warm
+     - every polarization in use is warm. Bits 11:9 describe the last integrated sample.
+       From power-up and from every ``sys`` reset until the normalizer starts on the first
+       integrated sample after it, they read 0.
    * - 12, 13
      - statistics of polarization A, B frozen
    * - 14
@@ -597,6 +609,13 @@ Control and status
      - sample count stopped
    * - 31:19
      - 0
+
+Bits 1 to 5 and 16 to 18 are kept in other clock domains. While a domain is held in reset
+by ``CONTROL`` or its clock is lost, the bits that it sends read their reset values (0, and
+1 for bit 17), from the cycle in which ``sys`` registers the request or the loss. The same
+holds for ``PPS_ALARMS``, ``ORIGIN_HI``, ``ORIGIN_LO`` and ``PPS_COUNT``, which read 0. A
+lost clock is seen 4.1 µs after it stops at the latest (*Clocks and resets*, "Clock
+monitor"), and until then these fields can show their last values.
 
 Search settings
 ~~~~~~~~~~~~~~~
@@ -633,7 +652,8 @@ Search settings
      - ``NORM_SHIFT``
      - RW
      - ``NORM_SHIFT``
-     - normalization time constant A, 0 to 16
+     - normalization time constant A, 0 to 16, applied from the next integrated sample
+       (see "Requests that meet")
 
 Network and capture settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -901,6 +921,27 @@ PHY and the board.
 
 The receive insertion delay is not yet taken from a routed design. If it exceeds the hold
 margin, the data inputs need a fixed ``DELAYF`` of the same size.
+
+The PHY latches its delay mode from its strap pins when ``phy_rst_n`` rises, so the reset
+must meet the PHY's minimum length. ``phy_rst_n`` leaves a register on ``osc_25m``. It is low
+from power-up and rises on an oscillator edge once the PLL lock, through a two-stage
+synchronizer, has been high for 2^18 oscillator cycles (2^8 in the reduced configuration).
+A drop of lock pulls it low again within three oscillator cycles and restarts the count. No
+register controls it.
+
+.. list-table:: PHY reset
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - PHY reset low time required before release (a)
+     - 10 ms
+   * - ``phy_rst_n`` low after lock, 2^18 cycles of 25 MHz
+     - 10.49 ms
+   * - margin
+     - 0.49 ms
+   * - reduced configuration, 2^8 cycles of 25 MHz
+     - 10.24 µs
 
 SRAM timing budget
 ------------------

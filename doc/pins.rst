@@ -146,7 +146,7 @@ because the management line must read high while no PHY drives it. No other pin 
      - fabric register on ``sys``
    * - ``phy_rst_n``
      -
-     - PLL lock, unregistered
+     - fabric register on ``osc_25m``
    * - ``osc_25m``
      - PLL reference input
      -

@@ -218,7 +218,11 @@ Normalization
 
 Each channel keeps, for each polarization p, a mean ``M_p`` (40 bits unsigned, 8 fractional
 bits), a variance ``V_p`` (48 bits unsigned, integer units) and an update count ``n_p``.
-The time constant register A (``NORM_SHIFT``) sets the exponential weight 2^−A.
+The time constant register A (``NORM_SHIFT``, 0 to 16) sets the exponential weight 2^−A.
+The normalizer takes A once for each integrated sample, as it starts on the sample, and uses
+it for the whole sample. A written value is used from the next sample or the one after it, at
+most one sample period and five ``sys`` cycles after the write (*Interface*, section
+"Requests that meet"). It does not wait for a block boundary.
 
 For each integrated sample the output is formed first, from the statistics as they were,
 and the statistics are then updated.
@@ -250,7 +254,8 @@ polarization. With ``e = sat24(I_p − (M_p >> 8))`` and ``a = min(A, bitlength(
 * ``n_p ≥ 1``: ``M_p = M_p + (((I_p << 8) − M_p) >>> a)`` and
   ``V_p = V_p + ((e² − V_p) >>> a)``.
 
-then ``n_p = min(n_p + 1, 2^16 − 1)``. A polarization is warm when ``n_p ≥ 2^A``. An output
+then ``n_p = min(n_p + 1, 2^16 − 1)``. A polarization is warm when
+``n_p ≥ min(2^A, 2^16 − 1)``, so at A = 16 it is warm once the count saturates. An output
 sample is marked degraded unless the mode is dual.
 
 Mode changes
@@ -536,14 +541,14 @@ After a sys reset
 The integrated samples that sys had not taken before the reset are lost, and normalization
 restarts from empty statistics with the first integrated sample published after it. The
 ring writer, the engine, the sifter and the cutout reader restart, and the search registers
-(threshold, K_w, trial gap, cutout length) return to their reset values. Candidates are
+(threshold, K_w, trial gap, cutout length, ``NORM_SHIFT``) return to their reset values. Candidates are
 numbered from 0 again, and their datagrams carry the new reset epoch. A sample whose byte
 writes were in progress may be left partly written in the SRAM. Its bytes, like every byte
 written before the reset, lie before the new valid-from index.
 
 A sample normalized while a polarization in use is not warm moves valid-from past itself,
 so valid-from settles on the first warm sample. With ``NORM_SHIFT`` = A, that is the
-(2^A + 1)-th sample after the reset.
+(min(2^A, 2^16 − 1) + 1)-th sample after the reset.
 
 After a count restore
 ~~~~~~~~~~~~~~~~~~~~~

@@ -116,6 +116,9 @@ either configuration and writes the files below into the output folder.
      - a parity error placed after sample J is written and before any block it completes
    * - ``--threshold N``, ``--gap G``, ``--cutout-len L``, ``--k K0,..,K6``
      - search registers, threshold in 1/256 units, default 2,048, G 8, L and K_w nominal
+   * - ``--norm-shift J:A``
+     - normalization time constant A from integrated sample J on, repeatable. A sys reset
+       returns A to its reset value, and a later J:A applies again from its J.
    * - ``--origin N``
      - armed time origin in ADC samples, otherwise the time is flagged invalid
    * - ``--trials D,D,..``
@@ -172,7 +175,8 @@ Counts are multiples of 3 and do not decrease, and a jump goes forward. While ne
 polarization is present the count stands still, so the next join carries the same count as
 the last leave. Without a schedule both polarizations join at count 0 with index 0. A
 candidate without a ``time`` line carries ``--origin``. At each sys reset the search
-registers return to their reset values, whatever the options gave.
+registers and A return to their reset values, whatever the options gave, and a
+``--norm-shift`` whose J is later than the reset applies from its J.
 
 Output files
 ~~~~~~~~~~~~

@@ -570,7 +570,7 @@ update counts, beat pipeline, root units, output FIFO), which leave reset two cy
 the credit ends.
 The queue may fill in those two cycles, but its head register is not loaded and the
 output FIFO is empty, so nothing is taken or sent while the unit is in reset. Only control
-state is reset. The statistics RAM, the delay lines, the data of the beat pipeline and the
+state and the mode outputs are reset. The statistics RAM, the delay lines, the data of the beat pipeline and the
 settings derived from the counts are not.
 
 .. list-table:: Ports of ``normalize`` beyond *Unit interfaces*
@@ -583,13 +583,16 @@ settings derived from the counts are not.
    * - ``norm_shift``
      - in
      - 5
-     - register A, reset value ``FRB_NORM_SHIFT`` in the register block. A change applies to
+     - register A, reset value ``FRB_NORM_SHIFT`` in the register block. A pass uses the
+       value that the port had three cycles before its decision, so a change applies to
        every sample whose record 0 arrives at ``spec_valid`` in the cycle of the change or
-       later. Above 16 no polarization is warm.
-   * - ``mode_valid``, ``mode_j``, ``mode``, ``mode_warm``
+       later, and to a sample already queued whose pass is decided three cycles after the
+       change or later. The register admits 0 to 16.
+   * - ``mode_valid``, ``mode_j``, ``mode``, ``mode_warm``, ``mode_shift``
      - out
-     - 1, 32, 2, 1
-     - mode of each sample
+     - 1, 32, 2, 1, 5
+     - mode, warm state and A of each sample, from its pass decision. The control reset
+       clears ``mode`` and ``mode_warm``.
    * - ``status_frozen``
      - out
      - 2

@@ -139,7 +139,8 @@ Register file
 -------------
 
 The search settings are held twice. The written copy is the one that reads see, and the copy
-on the outputs follows it at ``block_start``. Every other register drives its output
+on the outputs follows it at ``block_start``. ``NORM_SHIFT`` is held twice as well, but its
+output copy follows the written one in every cycle. Every other register drives its output
 directly.
 
 Reads of the writable registers from 0x20 to 0x3F are answered from a 32-word copy in block
@@ -436,7 +437,7 @@ start of a frame in ``eth_tx``. The candidate load therefore takes a cycle more.
 register-driven control net of the unit has more than 128 loads, and several between 90 and
 128 remain (the reset copies of the width factors and of the host addresses, two of the
 copies of the candidate load and the launch, and the frame slot of the receive path). The
-``block_start`` input drives the 172 output registers of the search settings directly.
+``block_start`` input drives the 167 output registers of the search settings directly.
 
 Register protocol model
 -----------------------

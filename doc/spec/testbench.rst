@@ -166,6 +166,10 @@ a ``sys`` reset was asserted, as the model's files do.
        ``sys`` learns of
    * - ``valid_from``, ``mode``
      - each change of the valid-from index and of the normalization mode
+   * - ``norm_shift``
+     - ``norm_shift A j J``: the normalizer uses A from integrated sample J on, written at
+       each pass decision whose A differs from that of the decision before. After a ``sys``
+       reset the decision before counts as one with the reset value ``FRB_NORM_SHIFT``.
    * - ``sys_ring``
      - the last sample committed before a ``sys`` reset, and for that sample, the one before
        and the two after, the channels whose bytes reached the SRAM
