@@ -416,8 +416,9 @@ transfer that has not arrived, so it takes a ``dst_down`` input from its own dom
 that arrives meanwhile is dropped. The handshake goes on, so the source's next value after
 ``dst_down`` falls is shown within one round trip. In ``sys``, a capture domain is down while
 the clock monitor's ``lost`` flag of its clock or the held register request of its reset is
-high, and ``chan`` is down while its held request is high. The first cycle of ``dst_down``
-also raises ``dst_update``. A ``cdc_pulse`` keeps its toggle through a source reset, so a reset never makes a
+high, and ``chan`` is down while its held request is high. ``dst_update`` marks the change
+to the reset values as it marks a new value, and the time base reports no count jump from
+it. A ``cdc_pulse`` keeps its toggle through a source reset, so a reset never makes a
 pulse, and its destination learns the toggle level in the first cycle after its own reset.
 Pulses closer together than about four destination cycles merge.
 

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -7,6 +8,7 @@
 #include <stdexcept>
 #include <string>
 #include <thread>
+#include <utility>
 #include <vector>
 
 #include "frb/back.h"
@@ -80,6 +82,7 @@ struct Options {
     bool k_given = false;
     TimeOrigin origin;
     std::vector<int> trials;
+    std::vector<std::pair<uint32_t, int>> shifts;
     int threads = 1;
     std::string out = ".";
 };
@@ -91,7 +94,8 @@ struct Options {
                  "  [--burst DM,ARRIVAL,WIDTH_MS,AMPLITUDE] [--burst-snr DM,ARRIVAL,WIDTH_MS,SNR]\n"
                  "  [--absent POL,BEGIN,END] [--gain POL,GAIN]\n"
                  "  [--adc-a FILE --adc-b FILE] [--joins FILE] [--sram-seed N] [--parity J,DEV,ADDR,LANE]\n"
-                 "  [--threshold N] [--gap N] [--cutout-len L] [--k K0,..,K6] [--origin N]\n"
+                 "  [--threshold N] [--gap N] [--cutout-len L] [--k K0,..,K6] [--norm-shift J:A]\n"
+                 "  [--origin N]\n"
                  "  [--trials D,D,..] [--threads N] [--out DIR]\n");
     std::exit(2);
 }
@@ -180,6 +184,17 @@ Options parse(int argc, char** argv) {
             options.k_given = true;
         } else if (option == "--origin") {
             options.origin = {true, std::stoull(value)};
+        } else if (option == "--norm-shift") {
+            const size_t colon = value.find(':');
+            char* end = nullptr;
+            const unsigned long long sample = std::strtoull(value.c_str(), &end, 10);
+            const bool sample_ok = colon != std::string::npos && colon > 0 && end == value.c_str() + colon &&
+                                   sample <= 0xffffffffull;
+            const std::string shift = sample_ok ? value.substr(colon + 1) : std::string();
+            const long a = shift.empty() ? -1 : std::strtol(shift.c_str(), &end, 10);
+            if (!sample_ok || shift.empty() || *end || a < 0 || a > 16)
+                usage("--norm-shift needs J:A with A from 0 to 16: " + value);
+            options.shifts.emplace_back(static_cast<uint32_t>(sample), static_cast<int>(a));
         } else if (option == "--trials") {
             for (double d : numbers(value, 0, "--trials")) options.trials.push_back(static_cast<int>(d));
         } else if (option == "--threads") {
@@ -445,14 +460,22 @@ int main(int argc, char** argv) {
     };
 
     // integrated samples that a chan reset cut off before they reached sys are dropped, and
-    // the statistics restart before the first sample after a sys reset
-    size_t next_event = 0, next_restart = 0;
+    // the statistics and the time constant restart before the first sample after a sys reset
+    std::stable_sort(options.shifts.begin(), options.shifts.end(),
+                     [](const auto& a, const auto& b) { return a.first < b.first; });
+    size_t next_event = 0, next_restart = 0, next_shift = 0;
     front.accept = [&](const IntegratedSpectrum& spectrum) {
         if (next_restart < schedule.sys_resets.size() &&
             !index_before(spectrum.j, schedule.sys_resets[next_restart].first)) {
             front.normalizer().reset();
+            front.normalizer().set_shift(static_cast<int>(config.norm_shift));
+            while (next_shift < options.shifts.size() &&
+                   index_before(options.shifts[next_shift].first, schedule.sys_resets[next_restart].first))
+                ++next_shift;
             ++next_restart;
         }
+        while (next_shift < options.shifts.size() && !index_before(spectrum.j, options.shifts[next_shift].first))
+            front.normalizer().set_shift(options.shifts[next_shift++].second);
         for (size_t i = next_event; i < schedule.counts.size(); ++i)
             if (schedule.counts[i].kind == CountKind::chan_reset)
                 return !index_before(static_cast<uint32_t>(schedule.counts[i].index), spectrum.j);

@@ -96,7 +96,7 @@ module reg_file (
     localparam [47:0] DEV_MAC_RESET = 48'h02_46_52_42_00_01;
     localparam [31:0] DEV_IP_RESET = {8'd192, 8'd168, 8'd10, 8'd2};
 
-    // written values, the search copies follow at a block start
+    // written values, the search copies follow at a block start and norm_shift at once
     reg [15:0]  threshold_written;
     reg [125:0] k_w_written;
     reg [14:0]  trial_gap_written;
@@ -529,13 +529,20 @@ module reg_file (
             threshold <= THRESHOLD_RESET;
             trial_gap <= 15'd8;
             cutout_len <= CUTOUT_LEN_RESET;
-            norm_shift <= NORM_SHIFT_RESET;
         end else if (block_start) begin
             threshold <= threshold_written;
             trial_gap <= trial_gap_written;
             cutout_len <= cutout_len_written;
-            norm_shift <= norm_shift_written;
         end
+    end
+
+    // a block boundary waits for warm statistics, which a large shift can hold back for
+    // good, so the normalizer takes the shift between two samples instead
+    always @(posedge clk) begin
+        if (rst_search)
+            norm_shift <= NORM_SHIFT_RESET;
+        else
+            norm_shift <= norm_shift_written;
     end
 
     always @(posedge clk) begin

@@ -9,6 +9,7 @@ module adc_capture #(
 
     input  wire                   sys_clk,
     input  wire                   sys_rst,
+    input  wire                   sys_capture_down,
     input  wire [8*TRIM_BITS-1:0] sys_trim,
     input  wire                   sys_realign,
     output wire                   sys_aligned,
@@ -82,7 +83,7 @@ module adc_capture #(
 
     cdc_bus #(.WIDTH(8*TRIM_BITS)) trim_cross (
         .src_clk(sys_clk), .src_rst(sys_rst), .src_data(sys_trim), .src_idle(),
-        .dst_clk(clk), .dst_rst(receive_rst), .dst_data(trim), .dst_update()
+        .dst_clk(clk), .dst_rst(receive_rst), .dst_down(1'b0), .dst_data(trim), .dst_update()
     );
 
     cdc_pulse realign_cross (
@@ -226,6 +227,8 @@ module adc_capture #(
 
     // Status to sys, in two crossings of its own fields with a reset copy each, so that neither
     // reset net reaches more than about 35 flip-flops. The two halves may be a few cycles apart.
+    // Both show their reset values while sys knows the capture to be down, because a stopped
+    // clock leaves the last value in the crossing.
     wire [32:0] status_counts = {direction_fault, scan_failures, align_count, overflows};
     wire [31:0] status_eye = {frame_errors, eye_width, frame_tap, writing};
     wire [32:0] counts_sys;
@@ -233,12 +236,14 @@ module adc_capture #(
 
     cdc_bus #(.WIDTH(33)) counts_cross (
         .src_clk(clk), .src_rst(send_rst), .src_data(status_counts), .src_idle(),
-        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_data(counts_sys), .dst_update()
+        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_down(sys_capture_down), .dst_data(counts_sys),
+        .dst_update()
     );
 
     cdc_bus #(.WIDTH(32)) eye_cross (
         .src_clk(clk), .src_rst(send_eye_rst), .src_data(status_eye), .src_idle(),
-        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_data(eye_sys), .dst_update()
+        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_down(sys_capture_down), .dst_data(eye_sys),
+        .dst_update()
     );
 
     assign {sys_direction_fault, sys_scan_failures, sys_align_count, sys_overflows} = counts_sys;

@@ -1,5 +1,6 @@
 module cdc_bus #(
-    parameter WIDTH = 32
+    parameter WIDTH = 32,
+    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
 ) (
     input  wire             src_clk,
     input  wire             src_rst,
@@ -8,6 +9,7 @@ module cdc_bus #(
 
     input  wire             dst_clk,
     input  wire             dst_rst,
+    input  wire             dst_down,
     output reg  [WIDTH-1:0] dst_data,
     output reg              dst_update
 );
@@ -27,7 +29,7 @@ module cdc_bus #(
     always @(posedge src_clk or posedge src_rst)
         if (src_rst) begin
             request <= 1'b0;
-            held <= {WIDTH{1'b0}};
+            held <= RESET_VALUE;
         end else if (src_idle) begin
             held <= src_data;
             request <= ~request;
@@ -41,16 +43,25 @@ module cdc_bus #(
     localparam GROUPS = (WIDTH + 7) / 8;
 
     wire [GROUPS-1:0] load;
+    wire [GROUPS-1:0] down;
     wire              start = ~dst_rst & (request_sync != acknowledge) & ~load[0];
 
     pipe_copy #(.WIDTH(GROUPS)) load_copy (.clk(dst_clk), .d({GROUPS{start}}), .q(load));
+
+    // a source reset clears the request toggle, which looks the same as no new value, so
+    // the destination is told from its own side when the source is down
+    reg down_before;
+
+    pipe_copy #(.WIDTH(GROUPS)) down_copy (.clk(dst_clk), .d({GROUPS{dst_down}}), .q(down));
 
     always @(posedge dst_clk or posedge dst_rst)
         if (dst_rst) begin
             acknowledge <= 1'b0;
             dst_update <= 1'b0;
+            down_before <= 1'b0;
         end else begin
-            dst_update <= load[0];
+            down_before <= down[0];
+            dst_update <= down[0] ? ~down_before : load[0];
             if (load[0])
                 acknowledge <= request_sync;
         end
@@ -63,7 +74,9 @@ module cdc_bus #(
 
             always @(posedge dst_clk or posedge dst_rst)
                 if (dst_rst)
-                    dst_data[LOW +: BITS] <= {BITS{1'b0}};
+                    dst_data[LOW +: BITS] <= RESET_VALUE[LOW +: BITS];
+                else if (down[group])
+                    dst_data[LOW +: BITS] <= RESET_VALUE[LOW +: BITS];
                 else if (load[group])
                     dst_data[LOW +: BITS] <= held[LOW +: BITS];
         end

@@ -1,3 +1,5 @@
+`include "frb_config.vh"
+
 module clock_reset (
     input  wire osc_25m,
 `ifdef FRB_SIM
@@ -25,7 +27,9 @@ module clock_reset (
     output wire chan_rst,
     output wire cap_a_rst,
     output wire cap_b_rst,
-    output wire eth_rx_rst
+    output wire eth_rx_rst,
+    output wire [4:0] held_request,
+    output reg  phy_rst_n = 1'b0
 );
 
 `ifndef SYNTHESIS
@@ -35,8 +39,6 @@ module clock_reset (
     always @(posedge sim_sys_clk)
         if (!lock_count[4])
             lock_count <= lock_count + 1'b1;
-
-    wire unused_osc = osc_25m;
 
     assign sys_clk = sim_sys_clk;
     assign chan_clk = sim_chan_clk;
@@ -128,5 +130,24 @@ module clock_reset (
     reset_sync cap_a_reset (.clk(cap_a_clk), .arst(mon_rst || cap_a_lost || held[2]), .rst(cap_a_rst));
     reset_sync cap_b_reset (.clk(cap_b_clk), .arst(mon_rst || cap_b_lost || held[3]), .rst(cap_b_rst));
     reset_sync eth_rx_reset (.clk(eth_rx_clk), .arst(mon_rst || eth_rx_lost || held[4]), .rst(eth_rx_rst));
+
+    assign held_request = held;
+
+    // phy reset, released once the lock has been seen for 2^PHY_RESET_LOG2 oscillator cycles.
+    // a drop of lock starts the count again.
+    localparam PHY_RESET_LOG2 = `FRB_PHY_RESET_LOG2;
+
+    wire                  lock_osc;
+    reg  [PHY_RESET_LOG2:0] phy_count = 0;
+
+    sync_bit phy_lock_sync (.clk(osc_25m), .d(pll_locked), .q(lock_osc));
+
+    always @(posedge osc_25m) begin
+        if (!lock_osc)
+            phy_count <= 0;
+        else if (!phy_count[PHY_RESET_LOG2])
+            phy_count <= phy_count + 1'b1;
+        phy_rst_n <= lock_osc & phy_count[PHY_RESET_LOG2];
+    end
 
 endmodule

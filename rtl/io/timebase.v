@@ -15,6 +15,7 @@ module timebase #(
 
     input  wire        sys_clk,
     input  wire        sys_rst,
+    input  wire        sys_chan_down,
     input  wire        sys_arm,
     output wire        sys_armed,
     output wire        sys_time_invalid,
@@ -266,15 +267,20 @@ module timebase #(
     reg  [7:0]             jump_count_before;
     reg                    primed;
 
-    cdc_bus #(.WIDTH(STATUS_BITS)) status_cross (
+    // the reset values of chan: not armed, so time invalid
+    localparam [STATUS_BITS-1:0] STATUS_RESET = {3'b010, {(STATUS_BITS - 3){1'b0}}};
+
+    cdc_bus #(.WIDTH(STATUS_BITS), .RESET_VALUE(STATUS_RESET)) status_cross (
         .src_clk(clk), .src_rst(send_rst), .src_data(status), .src_idle(),
-        .dst_clk(sys_clk), .dst_rst(sys_value_rst), .dst_data(status_sys), .dst_update(status_update)
+        .dst_clk(sys_clk), .dst_rst(sys_value_rst), .dst_down(sys_chan_down), .dst_data(status_sys),
+        .dst_update(status_update)
     );
 
     assign {sys_armed, sys_time_invalid, sys_stopped, sys_origin, sys_pps_edges, sys_pps_offset,
             sys_pps_early, sys_pps_late, sys_jump, sys_jump_count} = status_sys;
 
-    // a jump is a step of one in its count, so a chan reset, which clears the count, makes none
+    // a jump is a step of one in its count, so a chan reset, which clears the count, makes none.
+    // the count of 0 shown while chan is down is not a step either, even after 255.
     always @(posedge sys_clk or posedge sys_control_rst)
         if (sys_control_rst) begin
             jump_count_before <= 0;
@@ -285,7 +291,7 @@ module timebase #(
             if (status_update) begin
                 jump_count_before <= sys_jump_count;
                 primed <= 1'b1;
-                sys_jump_valid <= primed && sys_jump_count == jump_count_before + 8'd1;
+                sys_jump_valid <= primed && !sys_chan_down && sys_jump_count == jump_count_before + 8'd1;
             end
         end
 

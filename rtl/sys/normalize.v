@@ -26,6 +26,7 @@ module normalize (
     output reg  [31:0] mode_j,
     output reg  [1:0]  mode,
     output reg         mode_warm,
+    output reg  [4:0]  mode_shift,
 
     output wire [1:0]  status_frozen,
     output reg         status_measuring,
@@ -114,8 +115,8 @@ module normalize (
     // cycles after the counts change. the register value takes one stage more.
     reg  [4:0]  shift_in;
     reg  [4:0]  length_a, length_b;
-    reg  [16:0] warm_level;
-    reg  [4:0]  shift_now;
+    reg  [15:0] warm_level;
+    reg  [4:0]  shift_now, shift_pass;
     reg  [15:0] count_a_q, count_b_q;
     reg  [4:0]  shift_a, shift_b;
     reg         warm_a, warm_b;
@@ -129,15 +130,17 @@ module normalize (
     always @(posedge clk) begin
         length_a <= bit_length(count_a);
         length_b <= bit_length(count_b);
-        warm_level <= (shift_in <= 5'd16) ? (17'd1 << shift_in) : 17'h1ffff;
+        // the count saturates at 2^16 - 1, which is therefore the level of A = 16
+        warm_level <= (shift_in >= 5'd16) ? 16'hffff : (16'd1 << shift_in[3:0]);
         shift_now <= shift_in;
         count_a_q <= count_a;
         count_b_q <= count_b;
 
         shift_a <= (shift_now < length_a) ? shift_now : length_a;
         shift_b <= (shift_now < length_b) ? shift_now : length_b;
-        warm_a <= {1'b0, count_a_q} >= warm_level;
-        warm_b <= {1'b0, count_b_q} >= warm_level;
+        shift_pass <= shift_now;
+        warm_a <= count_a_q >= warm_level;
+        warm_b <= count_b_q >= warm_level;
         none_a <= count_a_q == 16'd0;
         none_b <= count_b_q == 16'd0;
     end
@@ -262,6 +265,8 @@ module normalize (
             pending <= 1'b0;
             pass_mode <= MODE_NONE;
             mode_valid <= 1'b0;
+            mode <= MODE_NONE;
+            mode_warm <= 1'b0;
             status_measuring <= 1'b0;
             status_factor <= 17'd0;
         end else begin
@@ -289,6 +294,7 @@ module normalize (
                     mode_j <= record_j;
                     mode <= mode_next;
                     mode_warm <= warm_next;
+                    mode_shift <= shift_pass;
 
                     if (mode_next != MODE_NONE) begin
                         rescaling <= pending;

@@ -52,7 +52,7 @@ module frb_top (
     wire       sys_clk, chan_clk;
     wire       sys_rst_root, chan_rst_root, cap_a_rst, cap_b_rst, eth_rx_rst, mon_rst;
     wire       pll_locked;
-    wire [4:0] reset_request;
+    wire [4:0] reset_request, held_request;
     wire [2:0] clock_lost, clock_lost_event;
     wire [53:0] clock_khz;
     wire       clock_khz_update;
@@ -82,8 +82,15 @@ module frb_top (
         .chan_rst(chan_rst_root),
         .cap_a_rst(cap_a_rst),
         .cap_b_rst(cap_b_rst),
-        .eth_rx_rst(eth_rx_rst)
+        .eth_rx_rst(eth_rx_rst),
+        .held_request(held_request),
+        .phy_rst_n(phy_rst_n)
     );
+
+    // domains that sys knows to be down, whose status it shows at reset values
+    wire cap_a_down = clock_lost[0] | held_request[2];
+    wire cap_b_down = clock_lost[1] | held_request[3];
+    wire chan_down = held_request[1];
 
     // one registered copy of the sys and chan resets for each unit, so that no reset net
     // spans the die. every copy leaves reset on the same clock, two after the root, and most
@@ -155,6 +162,7 @@ module frb_top (
         .cap_rst(cap_a_rst),
         .sys_clk(sys_clk),
         .sys_rst(sys_rst_cap_a),
+        .sys_capture_down(cap_a_down),
         .sys_trim(lane_trim_a[47:0]),
         .sys_realign(1'b0),
         .sys_aligned(a_sys_aligned),
@@ -181,6 +189,7 @@ module frb_top (
         .cap_rst(cap_b_rst),
         .sys_clk(sys_clk),
         .sys_rst(sys_rst_cap_b),
+        .sys_capture_down(cap_b_down),
         .sys_trim(lane_trim_b[47:0]),
         .sys_realign(1'b0),
         .sys_aligned(b_sys_aligned),
@@ -265,6 +274,7 @@ module frb_top (
         .count_jump(count_jump),
         .sys_clk(sys_clk),
         .sys_rst(sys_rst_time),
+        .sys_chan_down(chan_down),
         .sys_arm(arm),
         .sys_armed(armed),
         .sys_time_invalid(time_invalid),
@@ -455,6 +465,7 @@ module frb_top (
         .mode_j(mode_j),
         .mode(mode),
         .mode_warm(mode_warm),
+        .mode_shift(),
         .status_frozen(norm_frozen),
         .status_measuring(norm_measuring),
         .status_factor()
@@ -769,15 +780,19 @@ module frb_top (
 
     // the drop count of the power unit is a chan register; only whether it is zero is shown
     reg  dropped_chan = 1'b0;
-    wire dropped_sys;
+    wire dropped_sync_out, dropped_sys;
     always @(posedge chan_clk)
         dropped_chan <= spec_dropped != 16'd0;
-    sync_bit dropped_sync (.clk(sys_clk), .d(dropped_chan), .q(dropped_sys));
+    sync_bit dropped_sync (.clk(sys_clk), .d(dropped_chan), .q(dropped_sync_out));
+
+    assign dropped_sys = dropped_sync_out & ~chan_down;
 
     // the join's presence flags are chan registers, shown in the status word only
-    wire [1:0] status_present_sys;
-    sync_bit present_sync_a (.clk(sys_clk), .d(status_present[0]), .q(status_present_sys[0]));
-    sync_bit present_sync_b (.clk(sys_clk), .d(status_present[1]), .q(status_present_sys[1]));
+    wire [1:0] status_present_sync, status_present_sys;
+    sync_bit present_sync_a (.clk(sys_clk), .d(status_present[0]), .q(status_present_sync[0]));
+    sync_bit present_sync_b (.clk(sys_clk), .d(status_present[1]), .q(status_present_sync[1]));
+
+    assign status_present_sys = status_present_sync & ~{2{chan_down}};
 
     // status word
     wire [31:0] status = {
@@ -852,7 +867,5 @@ module frb_top (
         .freq_chan(32'd0),
         .freq_eth_rx({14'd0, clock_khz[53:36]})
     );
-
-    assign phy_rst_n = pll_locked;
 
 endmodule

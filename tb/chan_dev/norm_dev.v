@@ -48,7 +48,7 @@ module norm_dev (
         .norm_valid(out_valid), .norm_credit(out_credit), .norm_k(out_data[7:0]),
         .norm_x(out_data[15:8]), .norm_j(out_data[47:16]), .norm_degraded(out_data[48]),
         .norm_warm(out_data[49]),
-        .mode_valid(mode_valid), .mode_j(mode_j), .mode(mode), .mode_warm(mode_warm),
+        .mode_valid(mode_valid), .mode_j(mode_j), .mode(mode), .mode_warm(mode_warm), .mode_shift(),
         .status_frozen(status_frozen), .status_measuring(status_measuring),
         .status_factor(status_factor));
 

@@ -96,7 +96,7 @@ module capture_rates;
         for (pol = 0; pol < 2; pol = pol + 1) begin : captures
             adc_capture capture (
                 .adc_clk(adc_clk[pol]), .adc_d(adc_d[pol]), .adc_frame(adc_frame[pol]), .cap_rst(cap_rst[pol]),
-                .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_trim(48'd0), .sys_realign(1'b0),
+                .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
                 .sys_aligned(sys_aligned[pol]), .sys_frame_tap(), .sys_eye_width(eye_width[pol]),
                 .sys_frame_errors(frame_errors[pol]), .sys_overflows(overflows[pol]), .sys_align_count(),
                 .sys_scan_failures(), .sys_direction_fault(),

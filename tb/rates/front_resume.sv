@@ -158,7 +158,7 @@ module front_resume;
         for (pol = 0; pol < 2; pol = pol + 1) begin : captures
             adc_capture capture (
                 .adc_clk(adc_clk[pol]), .adc_d(adc_d[pol]), .adc_frame(adc_frame[pol]), .cap_rst(cap_rst[pol]),
-                .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_trim(48'd0), .sys_realign(1'b0),
+                .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
                 .sys_aligned(sys_aligned[pol]), .sys_frame_tap(), .sys_eye_width(), .sys_frame_errors(),
                 .sys_overflows(), .sys_align_count(align_count[pol]), .sys_scan_failures(),
                 .sys_direction_fault(), .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(rd_en[pol]),
@@ -262,7 +262,7 @@ module front_resume;
         .spec_valid_a(spec_valid_a), .spec_valid_b(spec_valid_b),
         .norm_valid(norm_valid), .norm_credit(norm_credit), .norm_k(norm_k), .norm_x(norm_x), .norm_j(norm_j),
         .norm_degraded(norm_degraded), .norm_warm(norm_warm),
-        .mode_valid(mode_valid), .mode_j(mode_j), .mode(mode), .mode_warm(mode_warm),
+        .mode_valid(mode_valid), .mode_j(mode_j), .mode(mode), .mode_warm(mode_warm), .mode_shift(),
         .status_frozen(norm_frozen), .status_measuring(norm_measuring), .status_factor(norm_factor)
     );
 

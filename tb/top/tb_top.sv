@@ -513,6 +513,7 @@ module tb_top;
     logic [15:0] early_q = 16'd0, late_q = 16'd0;
     logic        mode_known = 1'b0;
     logic [1:0]  mode_q = 2'd0;
+    logic [4:0]  shift_q = 5'(`FRB_NORM_SHIFT);
 
     always @(posedge sys_clk) begin
         if (dut.u_time.sys_armed != armed_q || dut.u_time.sys_time_invalid != invalid_q ||
@@ -546,6 +547,13 @@ module tb_top;
                                  dut.u_norm.mode_warm));
             mode_known <= 1'b1;
             mode_q <= dut.u_norm.mode;
+        end
+
+        if (dut.sys_rst)
+            shift_q <= 5'(`FRB_NORM_SHIFT);
+        else if (dut.u_norm.mode_valid && dut.u_norm.mode_shift != shift_q) begin
+            event_line($sformatf("norm_shift %0d j %0d", dut.u_norm.mode_shift, dut.u_norm.mode_j));
+            shift_q <= dut.u_norm.mode_shift;
         end
     end
 

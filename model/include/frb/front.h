@@ -170,7 +170,9 @@ public:
 
     const PolarizationStats& stats(int pol) const { return stats_[pol]; }
     PolarizationStats& stats(int pol) { return stats_[pol]; }
-    bool warm(int pol) const { return stats_[pol].count >= (1u << shift_); }
+    // the count saturates at 2^16 - 1, which is therefore the level of A = 16
+    bool warm(int pol) const { return stats_[pol].count >= (shift_ >= 16 ? 0xffffu : 1u << shift_); }
+    int shift() const { return shift_; }
     bool frozen(int pol) const { return frozen_[pol]; }
     bool measuring() const { return measured_ > 0; }
     uint32_t last_rescale() const { return rescale_; }

@@ -70,7 +70,7 @@ module io_pnr_top (
 
     adc_capture capture_a (
         .adc_clk(adc_a_clk), .adc_d(adc_a_d), .adc_frame(adc_a_frame), .cap_rst(cap_a_rst),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_trim(48'd0), .sys_realign(1'b0),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
         .sys_aligned(status_a[0]), .sys_frame_tap(status_a[7:1]), .sys_eye_width(status_a[15:8]),
         .sys_frame_errors(status_a[31:16]), .sys_overflows(status_a[47:32]),
         .sys_align_count(status_a[55:48]), .sys_scan_failures(status_a[63:56]),
@@ -81,7 +81,7 @@ module io_pnr_top (
 
     adc_capture capture_b (
         .adc_clk(adc_b_clk), .adc_d(adc_b_d), .adc_frame(adc_b_frame), .cap_rst(cap_b_rst),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_trim(48'd0), .sys_realign(1'b0),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
         .sys_aligned(status_b[0]), .sys_frame_tap(status_b[7:1]), .sys_eye_width(status_b[15:8]),
         .sys_frame_errors(status_b[31:16]), .sys_overflows(status_b[47:32]),
         .sys_align_count(status_b[55:48]), .sys_scan_failures(status_b[63:56]),
@@ -121,7 +121,7 @@ module io_pnr_top (
     timebase time_base (
         .chan_clk(chan_clk), .chan_rst(chan_rst), .pps_in(pps_in), .word_valid(word_valid),
         .word_n(count), .count_adjust(count_adjust), .count_jump(count_jump),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_arm(rgmii_rx_ctl), .sys_armed(armed),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_chan_down(1'b0), .sys_arm(rgmii_rx_ctl), .sys_armed(armed),
         .sys_time_invalid(time_invalid), .sys_stopped(stopped), .sys_origin(origin),
         .sys_pps_edges(edges), .sys_pps_offset(offset), .sys_pps_early(early),
         .sys_pps_late(late), .sys_jump(jump), .sys_jump_valid(jump_valid)

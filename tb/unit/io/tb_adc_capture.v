@@ -91,6 +91,7 @@ module tb_adc_capture;
         .cap_rst(cap_rst),
         .sys_clk(sys_clk),
         .sys_rst(sys_rst),
+        .sys_capture_down(1'b0),
         .sys_trim(trim),
         .sys_realign(sys_realign),
         .sys_aligned(sys_aligned),

@@ -85,7 +85,7 @@ module tb_capture_time;
 
     adc_capture #(.SCAN_SAMPLES(16)) capture_a (
         .adc_clk(adc_a_clk), .adc_d(adc_a_d), .adc_frame(adc_a_frame), .cap_rst(cap_rst | cap_a_rst),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_trim(48'd0), .sys_realign(1'b0),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
         .sys_aligned(a_sys_aligned), .sys_frame_tap(), .sys_eye_width(), .sys_frame_errors(),
         .sys_overflows(), .sys_align_count(), .sys_scan_failures(), .sys_direction_fault(),
         .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(a_rd_en), .rd_data(a_rd_data), .rd_taken(a_rd_taken),
@@ -94,7 +94,7 @@ module tb_capture_time;
 
     adc_capture #(.SCAN_SAMPLES(16)) capture_b (
         .adc_clk(adc_b_clk), .adc_d(adc_b_d), .adc_frame(adc_b_frame), .cap_rst(cap_rst),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_trim(48'd0), .sys_realign(1'b0),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
         .sys_aligned(b_sys_aligned), .sys_frame_tap(), .sys_eye_width(), .sys_frame_errors(),
         .sys_overflows(), .sys_align_count(), .sys_scan_failures(), .sys_direction_fault(),
         .chan_clk(chan_clk), .chan_rst(chan_rst), .rd_en(b_rd_en), .rd_data(b_rd_data), .rd_taken(b_rd_taken),
@@ -123,7 +123,7 @@ module tb_capture_time;
     timebase #(.PPS_SAMPLES(PPS_SAMPLES)) time_base (
         .chan_clk(chan_clk), .chan_rst(chan_rst), .pps_in(pps), .word_valid(word_valid),
         .word_n(word_n), .count_adjust(count_adjust), .count_jump(count_jump),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_arm(sys_arm), .sys_armed(armed),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_chan_down(1'b0), .sys_arm(sys_arm), .sys_armed(armed),
         .sys_time_invalid(time_invalid), .sys_stopped(stopped), .sys_origin(origin),
         .sys_pps_edges(edges), .sys_pps_offset(offset), .sys_pps_early(early),
         .sys_pps_late(late), .sys_jump(jump), .sys_jump_valid(jump_valid)

@@ -76,6 +76,7 @@ module tb_timebase;
         .count_jump(count_jump),
         .sys_clk(sys_clk),
         .sys_rst(sys_rst),
+        .sys_chan_down(1'b0),
         .sys_arm(sys_arm),
         .sys_armed(armed),
         .sys_time_invalid(time_invalid),
