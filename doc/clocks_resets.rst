@@ -665,7 +665,7 @@ Port summary
    * - ``osc_25m``
      - in
      - pin
-     - board oscillator, to the PLL
+     - board oscillator, to the PLL and the PHY reset counter
    * - ``sim_sys_clk``, ``sim_chan_clk``
      - in
      -
@@ -698,6 +698,14 @@ Port summary
      - out
      - own
      - domain resets, active high
+   * - ``held_request``
+     - out
+     - ``sys``
+     - the held register requests, ``{eth_rx, cap_b, cap_a, chan, sys}``
+   * - ``phy_rst_n``
+     - out
+     - ``osc``
+     - PHY reset, active low
 
 .. list-table:: ``clock_monitor``
    :header-rows: 1

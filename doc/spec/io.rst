@@ -129,6 +129,11 @@ Capture ports
      - 1
      - ``sys``
      - clock, and the capture's copy of the ``sys`` reset
+   * - ``sys_capture_down``
+     - in
+     - 1
+     - ``sys``
+     - the capture clock is lost or its reset is held, so every ``sys_*`` output shows 0
    * - ``chan_clk``, ``chan_rst``
      - in
      - 1
@@ -261,6 +266,12 @@ polarizations to be sample-aligned.
      - 1, 64
      - ``chan``
      - add ``count_jump`` to the sample count in this cycle
+   * - ``sys_chan_down``
+     - in
+     - 1
+     - ``sys``
+     - a ``chan`` reset is held, so the ``sys_*`` outputs show the reset values of ``chan``
+       (not armed, time invalid, counts 0) and no jump is reported
    * - ``sys_arm``
      - in
      - 1

@@ -51,7 +51,7 @@ module io_pnr_top (
         .eth_rx_rst_req(1'b0), .cap_a_lost(lost[0]), .cap_b_lost(lost[1]), .eth_rx_lost(lost[2]),
         .sys_clk(sys_clk), .chan_clk(chan_clk), .pll_locked(pll_locked), .mon_rst(mon_rst),
         .sys_rst(sys_rst), .chan_rst(chan_rst), .cap_a_rst(cap_a_rst), .cap_b_rst(cap_b_rst),
-        .eth_rx_rst(eth_rx_rst)
+        .eth_rx_rst(eth_rx_rst), .held_request(), .phy_rst_n(phy_rst_n)
     );
 
     clock_monitor monitor (
@@ -70,7 +70,8 @@ module io_pnr_top (
 
     adc_capture capture_a (
         .adc_clk(adc_a_clk), .adc_d(adc_a_d), .adc_frame(adc_a_frame), .cap_rst(cap_a_rst),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(lost[0]), .sys_trim(48'd0),
+        .sys_realign(1'b0),
         .sys_aligned(status_a[0]), .sys_frame_tap(status_a[7:1]), .sys_eye_width(status_a[15:8]),
         .sys_frame_errors(status_a[31:16]), .sys_overflows(status_a[47:32]),
         .sys_align_count(status_a[55:48]), .sys_scan_failures(status_a[63:56]),
@@ -81,7 +82,8 @@ module io_pnr_top (
 
     adc_capture capture_b (
         .adc_clk(adc_b_clk), .adc_d(adc_b_d), .adc_frame(adc_b_frame), .cap_rst(cap_b_rst),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(1'b0), .sys_trim(48'd0), .sys_realign(1'b0),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_capture_down(lost[1]), .sys_trim(48'd0),
+        .sys_realign(1'b0),
         .sys_aligned(status_b[0]), .sys_frame_tap(status_b[7:1]), .sys_eye_width(status_b[15:8]),
         .sys_frame_errors(status_b[31:16]), .sys_overflows(status_b[47:32]),
         .sys_align_count(status_b[55:48]), .sys_scan_failures(status_b[63:56]),
@@ -170,6 +172,5 @@ module io_pnr_top (
     assign rgmii_txd = received[3:0] ^ received[7:4];
     assign phy_mdc = 1'b0;
     assign phy_mdio = 1'bz;
-    assign phy_rst_n = !sys_rst;
 
 endmodule
