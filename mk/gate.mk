@@ -30,7 +30,7 @@ $(GATE_BIN): $(GATE_NETLIST) $(GATE_TB) mk/gate.mk
 	verilator --binary --timing -O2 --threads 1 -j $(TOP_JOBS) --timescale-override 1ns/1fs \
 		-Wno-MODDUP -Wno-SPECIFYIGN -Wno-UNOPTFLAT -Wno-INITIALDLY \
 		--output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-		-DFRB_SIM -DFRB_REDUCED -I$(GATE_RTL)/include -I$(YOSYS_ECP5) --top-module tb_top \
+		-DFRB_SIM -DFRB_REDUCED -DFRB_GATE -I$(GATE_RTL)/include -I$(YOSYS_ECP5) --top-module tb_top \
 		$(GATE_TB) $(GATE_NETLIST) $(GATE_RTL)/sram/sram_io.v $(GATE_RTL)/io/ecp5_models.v \
 		$(YOSYS_ECP5)/cells_sim.v --Mdir $(GATE_BUILD)/obj -o Vtb_top
 

@@ -8,7 +8,8 @@ TOP_STIMULUS := $(TOP_BUILD)/top_stimulus
 TOP_JOBS ?= 4
 TOP_VFLAGS ?=
 
-.PHONY: top-build top-smoke-run top-modes-run top-resets-run top-xcheck-run
+.PHONY: top-build top-smoke-run top-modes-run top-resets-run top-xcheck-run top-status-run top-shift-run \
+	top-powerup-run top-phy-run
 
 # The rtl and the sram model carry no timescale and mean nanoseconds. Files read after a
 # testbench file would inherit its picoseconds, so one unit is forced on every module and the
@@ -66,13 +67,40 @@ top-resets-run:
 	$(call top_wrong,resets,sys_reset)
 	$(call top_wrong,resets,chan_reset)
 
-CI_TESTS += top-smoke top-modes top-resets
+top-status-run:
+	$(TOP_LOCKED_BUILD)
+	$(TOP_RUN) status
+	$(call top_wrong,status,sys_reset)
+
+top-shift-run:
+	$(TOP_LOCKED_BUILD)
+	$(TOP_RUN) shift
+	$(call top_wrong,shift,norm_shift)
+
+# short runs from power-up, compared on their register replies and phy_rst_n only
+top-powerup-run:
+	$(TOP_LOCKED_BUILD)
+	$(TOP_RUN) powerup
+
+top-phy-run:
+	$(TOP_LOCKED_BUILD)
+	$(TOP_RUN) phy
+
+CI_TESTS += top-smoke top-modes top-resets top-status top-shift top-powerup top-phy
 result-top-smoke:
 	scripts/run_test.sh top-smoke $(MAKE) --no-print-directory top-smoke-run
 result-top-modes:
 	scripts/run_test.sh top-modes $(MAKE) --no-print-directory top-modes-run
 result-top-resets:
 	scripts/run_test.sh top-resets $(MAKE) --no-print-directory top-resets-run
+result-top-status:
+	scripts/run_test.sh top-status $(MAKE) --no-print-directory top-status-run
+result-top-shift:
+	scripts/run_test.sh top-shift $(MAKE) --no-print-directory top-shift-run
+result-top-powerup:
+	scripts/run_test.sh top-powerup $(MAKE) --no-print-directory top-powerup-run
+result-top-phy:
+	scripts/run_test.sh top-phy $(MAKE) --no-print-directory top-phy-run
 
 # four-state run under icarus; the ecp5 models come first because they carry their own
 # timescale, and the testbench's nanoseconds then reach every rtl file read after it

@@ -106,6 +106,10 @@ Plusargs
    * - ``parity``
      - ``J,DEVICE,ADDRESS,LANE``: the stored parity bit of one lane is inverted once the
        ring has written sample J, as ``frb_model --parity`` does
+   * - ``lock_drop_us``, ``lock_drop2_us``, ``lock_drop_ns``
+     - up to two drops of the PLL lock and the time for which each forces the lock count of
+       the simulation PLL to zero (100 ns unless given). The PLL locks again 16 ``sys``
+       cycles after the release, so a drop lasts about 230 ns.
    * - ``trials``
      - trials whose sums are recorded
    * - ``out``
@@ -113,6 +117,9 @@ Plusargs
 
 The PHY reads ``phy_send.txt`` and writes ``phy_recv.txt`` in the working folder, which
 must also hold the ``gen`` tables that the RTL reads at elaboration.
+
+The Verilator options ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` give every
+register without an initial value a random initial state, and ``top-powerup`` uses them.
 
 Records
 ~~~~~~~
@@ -160,7 +167,17 @@ a ``sys`` reset was asserted, as the model's files do.
    * - ``chan_restart``, ``count_step``
      - the same as the ``chan_reset`` and ``jump`` lines of the schedule
    * - ``spectrum``
-     - each integrated spectrum that normalization takes, with its mode
+     - each integrated spectrum that normalization takes, with its mode and the ``sys``
+       cycle in which ``mode_valid`` is seen
+   * - ``shift_written``
+     - each new value of the written copy of ``NORM_SHIFT``, with the ``sys`` cycle in which
+       it is first seen (the write cycle plus two)
+   * - ``block_start``
+     - each block start with its t0 and the SRAM reads that the engine was granted since the
+       one before
+   * - ``pll_lock``, ``phy_reset``
+     - each change of the PLL lock and of ``phy_rst_n``, with the count of ``osc_25m``
+       rising edges so far, and whether ``phy_rst_n`` changed on such an edge
    * - ``time``, ``pps``, ``jump``
      - changes of the time base status and of the PPS counters, and each count jump that
        ``sys`` learns of
@@ -260,6 +277,24 @@ Scenarios
        just before the ``sys`` reset, one a few samples after the valid-from index that it
        sets, and one after the ``chan`` reset
      - R4, R5
+   * - ``top-status``
+     - 2.3 ms. Clock A stops at 0.6 ms, clock B at 1.0 ms and both at 1.4 ms, each for
+       96 µs, with ``STATUS`` read 10 µs before each stop and 5 µs and 45 µs after it. A
+       ``sys`` reset requested at 2.0 ms is followed by an open at its release and a read of
+       ``STATUS``, and ``STATUS`` is read again 150 µs later.
+     - R2, R4
+   * - ``top-shift``
+     - 2.45 ms. ``NORM_SHIFT`` is written to 16 at 0.7 ms, with the statistics warm at 3,
+       and back to 3 at 1.54 ms, two block periods later. A burst follows the return.
+     - R4
+   * - ``top-powerup``
+     - twelve runs of 60 µs from power-up, each with its own random initial state, and
+       ``STATUS`` read at 48 µs, before either capture is aligned
+     -
+   * - ``top-phy``
+     - 60 µs, with drops of the PLL lock at 5 µs, before ``phy_rst_n`` rises, and at 40 µs,
+       after it has risen
+     -
    * - ``top-xcheck``
      - Icarus, 30 µs after power-up with noise-like ADC codes
      -
@@ -291,6 +326,35 @@ sweep start before valid-from, that the burst within 64 samples after valid-from
 that a new session is issued with epoch 2 and the threshold reads its reset value as the
 register map says, and that the joined count does not step back and the arming is lost at
 the ``chan`` reset.
+
+``top-status`` checks that bits 4 and 5 of ``STATUS`` are set before each stop, that the
+bit of every stopped capture is clear 5 µs and 45 µs after the stop (the clock monitor
+raises ``lost`` within 4.1 µs), and that the bit of the running one stays set. Before the
+``sys`` reset bits 11:9 read dual and warm. In the first request after the reset they
+read 0, and the reply to that request must leave before the first integrated sample after
+the reset is normalized, or the check fails. Bits 11:9 read dual and warm again 150 µs
+later, as the eighth sample after the reset is warm at ``NORM_SHIFT`` 3.
+
+``top-shift`` checks that both writes are accepted with flags 0 and read back, and that
+each new value is used, by the ``norm_shift`` events, from the first sample whose
+``mode_valid`` is seen five or more cycles after the write (*Interface*, section
+"Requests that meet"). The model runs with the schedule of those events, so the
+normalized samples are compared bit for bit across both changes. Every sample from the
+change to 16 up to the change to 3 must be cold, and every sample after it warm. It further
+checks that ``STATUS`` reads dual and cold 60 µs after the write of 16 and dual and warm 60 µs
+after the write of 3, that blocks start again after the return with SRAM reads in each,
+and that the burst after the return is found within two samples at trial 2 or below.
+``--wrong-event norm_shift`` gives the model each ``NORM_SHIFT`` change one sample late.
+
+``top-powerup`` and ``top-phy`` are compared on their register replies and on
+``phy_rst_n`` only, with no model run. In ``top-powerup`` ``STATUS`` must show neither
+capture aligned, no polarization present and bits 11:9 at 0 in every run. A check inside the
+RTL that fires in the first 10 ns sees the random state of registers that no reset has
+reached yet, so its report is listed and allowed there and the run goes on past it. Every
+later report fails the run. Both scenarios check that ``phy_rst_n`` is low at power-up, rises
+on the ``osc_25m`` edge at which the synchronized lock has been high for 2^8 cycles (the
+lock's edge count plus 2 + 2^8) and at no other time, and falls within three edges of every
+drop of lock. A drop before the release restarts the count.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and

@@ -500,7 +500,155 @@ def resets_checks(context):
               " ".join(first_cycle[0][2:]) if first_cycle else "no record")
 
 
-SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets}
+STATUS = 0x40
+ALIGNED = {"a": 1 << 4, "b": 1 << 5}
+MODE_WARM = 7 << 9
+DUAL_WARM = 5 << 9
+
+# ADC clock stops of top-status, each (clocks, stop in us) and held for STOP_US
+STATUS_STOPS = [("a", 600), ("b", 1000), ("ab", 1400)]
+STOP_US = 96
+STATUS_RESET_US = 2000
+
+
+def scenario_status():
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+    host.send(48, session, 1, [read(STATUS)],
+              dict(status=OK, bits={STATUS: (0x3C | MODE_WARM, 0)}, label="power-up, nothing aligned, mode 0"))
+    seq = 2
+    plusargs = {}
+    for clocks, stop in STATUS_STOPS:
+        stopped = sum(ALIGNED[c] for c in clocks)
+        running = sum(ALIGNED.values()) - stopped
+        host.send(stop - 10, session, seq, [read(STATUS)],
+                  dict(status=OK, bits={STATUS: (0x30, 0x30)}, label="both captures aligned"))
+        for after in (5, 45):
+            host.send(stop + after, session, seq + 1, [read(STATUS)],
+                      dict(status=OK, bits={STATUS: (0x30, running)}, label=f"clock {clocks} stopped {after} us"))
+            seq += 1
+        seq += 1
+        for c in clocks:
+            second = "2" if f"stop_{c}_us" in plusargs else ""
+            plusargs[f"stop_{c}{second}_us"] = stop
+            plusargs[f"start_{c}{second}_us"] = stop + STOP_US
+
+    # the sys reset lands just after a sample, so the read that follows the open at its release
+    # comes before the first sample after it
+    host.send(STATUS_RESET_US - 10, session, seq, [read(STATUS)],
+              dict(status=OK, bits={STATUS: (MODE_WARM, DUAL_WARM)}, label="dual and warm before the sys reset"))
+    host.send(STATUS_RESET_US, session, seq + 1, [write(0x10, 1 << RESET_BITS["sys"])], dict(status=OK, epoch=1))
+    new_session = 0x00020001
+    host.send(STATUS_RESET_US + 0.01, 0, 0xBEEF, [], dict(status=OPENED, reply_session=new_session, epoch=2),
+              at_release=True)
+    host.send(STATUS_RESET_US + 0.02, new_session, 1, [read(STATUS)],
+              dict(status=OK, epoch=2, bits={STATUS: (MODE_WARM, 0)}, label="first request after the sys reset"))
+    host.send(STATUS_RESET_US + 150, new_session, 2, [read(STATUS)],
+              dict(status=OK, epoch=2, bits={STATUS: (MODE_WARM, DUAL_WARM)}, label="dual and warm again"))
+    return dict(
+        samples=760_000,
+        bursts=["0.01,190,0.01,30"],
+        seed=41, sram_seed=3, run_us=2300,
+        plusargs=dict(plusargs, ppm_a=5, ppm_b=5, ppm_osc=-10, ppm_phy=20, adc_b_start_ps=1700, pps_first_us=50),
+        host=host, trials=[0, 39], extra=status_checks)
+
+
+def status_checks(context):
+    events = context["events"]
+    released = [t / 1000.0 for t, f in events if f[:3] == ["reset", "sys", "0"] and t / 1000.0 > STATUS_RESET_US]
+    first = next((t / 1000.0 for t, f in events if f[0] == "spectrum" and released and t / 1000.0 > released[0]), None)
+    after = [e for e in context["host"].expected if e["time_us"] == STATUS_RESET_US + 0.02]
+    reply = after[0].get("reply_us") if after else None
+    check("sys reset: status read before the first sample after it", None not in (first, reply) and reply < first,
+          f"reset released at {released[0]:.2f} us, reply at {reply:.2f} us, first sample at {first:.2f} us"
+          if released and None not in (first, reply) else "no reset, reply or sample")
+
+
+# NORM_SHIFT 16 and back to 3 two block periods later, with a burst after the return
+SHIFT_WRITES = [(700, 16), (1540, 3)]
+SHIFT_BURST = 256
+
+
+def scenario_shift():
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+    host.send(690, session, 1, [read(STATUS)],
+              dict(status=OK, bits={STATUS: (MODE_WARM, DUAL_WARM)}, label="dual and warm at A = 3"))
+    seq = 2
+    for time_us, shift in SHIFT_WRITES:
+        host.send(time_us, session, seq, [write(0x2A, shift), read(0x2A)], dict(status=OK, values={0x2A: shift}))
+        warm = DUAL_WARM if shift < 16 else (1 << 9)
+        host.send(time_us + 60, session, seq + 1, [read(STATUS)],
+                  dict(status=OK, bits={STATUS: (MODE_WARM, warm)}, label=f"dual, warm {warm >> 11} at A = {shift}"))
+        seq += 2
+    return dict(
+        samples=800_000,
+        bursts=[f"0.01,{SHIFT_BURST},0.01,30"],
+        seed=53, sram_seed=4, run_us=2450,
+        plusargs=dict(ppm_a=-5, ppm_b=-5, ppm_osc=15, ppm_phy=-20, adc_b_start_ps=900, pps_first_us=50),
+        host=host, trials=[0, 39], extra=shift_checks)
+
+
+def shift_checks(context):
+    events = context["events"]
+    writes = [(int(f[1]), int(f[3])) for _, f in events if f[0] == "shift_written"]
+    starts = [(int(f[1]), int(f[5])) for _, f in events if f[0] == "spectrum"]
+    applied = [(int(f[1]), int(f[3])) for _, f in events if f[0] == "norm_shift"]
+    norm = {int(line.split()[0]): line.split()[3] for line, _ in context["timed_norm"]}
+
+    # each write is used from the first sample started five cycles after it, or later
+    first_j = {}
+    for shift, cycle in writes:
+        due = next((j for j, start in starts if start >= cycle + 5), None)
+        got = next((j for value, j in applied if value == shift), None)
+        first_j[shift] = got
+        check(f"NORM_SHIFT {shift} used from the first sample started 5 cycles after the write",
+              due is not None and got == due, f"written in cycle {cycle - 2}, due from j {due}, used from j {got}")
+    check("NORM_SHIFT writes seen", [shift for shift, _ in writes] == [shift for _, shift in SHIFT_WRITES],
+          ", ".join(f"{shift} in cycle {cycle - 2}" for shift, cycle in writes))
+    low, high = first_j.get(16), first_j.get(3)
+    cold = [j for j, warm in norm.items() if None not in (low, high) and low <= j < high and warm != "0"]
+    warm = [j for j, warm in norm.items() if high is not None and j >= high and warm != "1"]
+    check("samples cold at A = 16 and warm again at A = 3", None not in (low, high) and not cold and not warm,
+          f"{len(cold)} warm from j {low}, {len(warm)} cold from j {high}")
+
+    # the search resumes: blocks with sram reads after the return, and the burst found
+    back_us = next((t / 1000.0 for t, f in events if f[0] == "norm_shift" and int(f[3]) == high),
+                   SHIFT_WRITES[1][0])
+    blocks = [(int(f[1]), int(f[3])) for t, f in events if f[0] == "block_start" and t / 1000.0 > back_us]
+    check("blocks start again after the write of 3", bool(blocks) and all(reads > 0 for _, reads in blocks),
+          ", ".join(f"t0 {t0} with {reads} reads" for t0, reads in blocks) or f"no block after {back_us:.1f} us")
+    offset = next((int(f[3]) - int(f[1]) for f in (line.split() for line in context["replay"]["lines"])
+                   if f[0] == "join" and f[2] == "a"), 0)
+    burst_j = ((SHIFT_BURST << INT_LOG2) - offset) >> INT_LOG2
+    found = [c for c in context["rtl_candidates"] if abs(int(c[1]) - burst_j) <= 2 and int(c[0]) <= 2]
+    check("burst after the return found", high is not None and burst_j > high and bool(found),
+          f"burst at j {burst_j}: " + ("; ".join(f"d {c[0]} t {c[1]} width code {c[2]}" for c in found) or "not found"))
+
+
+def scenario_powerup():
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+    host.send(48, session, 1, [read(STATUS)],
+              dict(status=OK, bits={STATUS: (0x3C | MODE_WARM, 0)}, label="nothing aligned, mode 0"))
+    return dict(samples=40_000, bursts=[], seed=43, sram_seed=3, run_us=60,
+                plusargs=dict(ppm_a=5, ppm_b=5, ppm_osc=-10, ppm_phy=20, adc_b_start_ps=1700),
+                host=host, trials=[0], sim_seeds=list(range(1, 13)))
+
+
+def scenario_phy():
+    # one drop of lock before phy_rst_n is released and one after
+    return dict(samples=40_000, bursts=[], seed=43, sram_seed=3, run_us=60,
+                plusargs=dict(ppm_osc=-10, lock_drop_us=5, lock_drop2_us=40, lock_drop_ns=100),
+                host=Host(), trials=[0], sim_seeds=[None])
+
+
+SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets,
+             "status": scenario_status, "shift": scenario_shift, "powerup": scenario_powerup,
+             "phy": scenario_phy}
 
 
 # every sample still in the ring must hold the last normalized byte written for it, with
@@ -533,11 +681,11 @@ def check_ring(work, rtl_norm, scenario, valid_from):
 
 # each reply goes to the earliest request before it that carries its sequence number. A
 # request marked optional may go unanswered, and one marked silent must.
-def check_replies(datagrams, host):
+def check_replies(datagrams, host, prefix=""):
     replies = [d for d in datagrams if d["src_port"] == 5000]
     stored = {}
     for expect in host.expected:
-        name = f"reply at {expect['time_us']} us"
+        name = f"{prefix}reply at {expect['time_us']} us" + (f" ({expect['label']})" if "label" in expect else "")
         kind_seq = expect["seq"]
         found = None
         for reply in replies:
@@ -587,13 +735,19 @@ def check_replies(datagrams, host):
             for address, value in expect.get("values", {}).items():
                 if values.get(address) != value:
                     problems.append(f"register {address:#x} reads {values.get(address)} against {value}")
+            for address, (mask, value) in expect.get("bits", {}).items():
+                if address not in values or values[address] & mask != value:
+                    read_value = f"{values[address]:#010x}" if address in values else "nothing"
+                    problems.append(f"register {address:#x} reads {read_value}, bits {mask:#x} must be {value:#x}")
+            expect["read"] = values
+            expect["reply_us"] = reply["time_us"]
             if 0x05 in values and values[0x05] != reply["epoch"]:
                 problems.append("epoch register differs from the header")
             if "duplicate_of" in expect and body != stored.get(expect["duplicate_of"]):
                 problems.append("repeat does not return the stored reply")
             stored.setdefault(seq, body)
         check(name, not problems, "; ".join(problems) or f"status {status}")
-    check("no unexpected replies", not replies, f"{len(replies)} replies left unmatched")
+    check(f"{prefix}no unexpected replies", not replies, f"{len(replies)} replies left unmatched")
 
 
 def main():
@@ -608,13 +762,15 @@ def main():
                         help="compare the files of an earlier run without simulating again")
     parser.add_argument("--corrupt-expected", action="store_true",
                         help="change one byte of the expected datagrams, to see the comparison fail")
-    parser.add_argument("--wrong-event", choices=["chan_reset", "sys_reset", "jump", "ring_jump", "time"],
+    parser.add_argument("--wrong-event", choices=["chan_reset", "sys_reset", "jump", "ring_jump", "time", "norm_shift"],
                         help="give the model one event a step off, to see the comparison fail")
     args = parser.parse_args()
 
     scenario = SCENARIOS[args.scenario]()
     work = pathlib.Path(args.work).resolve() / args.scenario
     work.mkdir(parents=True, exist_ok=True)
+    if scenario.get("sim_seeds"):
+        return powerup_runs(args, scenario, work)
     if not args.compare_only:
         simulate(args, scenario, work)
     return compare(args, scenario, work)
@@ -645,8 +801,78 @@ def simulate(args, scenario, work):
                     trials=",".join(str(d) for d in scenario["trials"]))
     if scenario.get("parity"):
         plusargs["parity"] = ",".join(str(v) for v in scenario["parity"])
-    command = [str(pathlib.Path(args.bin).resolve())] + [f"+{k}={v}" for k, v in plusargs.items()]
+    command = [str(pathlib.Path(args.bin).resolve())] + [f"+{k}" if v is None else f"+{k}={v}"
+                                                          for k, v in plusargs.items()]
     run(command, args.timeout, work / "tb.log", cwd=work)
+
+
+# Short runs from power-up, one for each random initial state of the simulator, checked on
+# their register replies. A check inside the RTL that fires at the first edge of sys or chan
+# sees the random state of registers that no reset has reached yet, so reports in the first
+# 10 ns are listed and allowed, and the run goes on past them.
+FIRST_EDGES_FS = 10_000_000
+
+
+def powerup_runs(args, scenario, work):
+    for seed in scenario["sim_seeds"]:
+        run_work = work / f"seed{seed}" if seed is not None else work
+        run_work.mkdir(exist_ok=True)
+        plusargs = dict(scenario["plusargs"])
+        if seed is not None:
+            plusargs.update({"verilator+rand+reset+2": None, f"verilator+seed+{seed}": None,
+                             "verilator+error+limit+1000": None})
+        if not args.compare_only:
+            simulate(args, dict(scenario, plusargs=plusargs), run_work)
+        prefix = f"seed {seed}: " if seed is not None else ""
+        log = (run_work / "tb.log").read_text() if (run_work / "tb.log").exists() else "ERROR no testbench log"
+        early, late = [], []
+        for line in log.splitlines():
+            if "ERROR" not in line and "%Error" not in line:
+                continue
+            stamp = line.split("]")[0].lstrip("[") if line.startswith("[") else ""
+            if seed is not None and stamp.isdigit() and int(stamp) < FIRST_EDGES_FS and "%Error: " in line:
+                early.append(line.split("%Error: ")[1].split(":")[0])
+            elif not (seed is not None and line.startswith("%Error: ") and line.endswith("Verilog $stop")):
+                late.append(line)
+        check(f"{prefix}testbench log free of errors" + (" after the first clock edges" if seed is not None else ""),
+              not late, late[0] if late else f"{len(early)} reports at the first edges"
+              + (f" ({', '.join(early)})" if early else ""))
+        events = read_events(run_work / "rtl_events.txt")
+        check(f"{prefix}testbench reached the end", any(fields[0] == "end" for _, fields in events))
+        check_replies(read_datagrams(run_work / "phy_recv.txt"), scenario["host"], prefix)
+        check_phy_reset(events, prefix)
+    return finish()
+
+
+# phy_rst_n against the lock of the simulation PLL, in oscillator edges: low from power-up,
+# high on the edge at which the synchronized lock has been high for PHY_RESET_CYCLES, and low
+# again within three edges of a drop of lock
+PHY_RESET_CYCLES = 1 << 8
+LOCK_SYNC_EDGES = 2
+
+
+def check_phy_reset(events, prefix=""):
+    start = next((f for _, f in events if f[:2] == ["phy_reset", "start"]), None)
+    check(f"{prefix}phy_rst_n low at power-up", start is not None and start[2] == "0",
+          f"phy_rst_n {start[2]}, lock {start[4]}" if start else "no record")
+    locks = [(int(f[1]), int(f[3])) for t, f in events if f[0] == "pll_lock" and t > 0]
+    changes = [(int(f[1]), int(f[3]), f[5]) for t, f in events if f[0] == "phy_reset" and f[1] != "start" and t > 0]
+    expected = []
+    for number, (value, edges) in enumerate(locks):
+        following = locks[number + 1][1] if number + 1 < len(locks) else None
+        due = edges + LOCK_SYNC_EDGES + PHY_RESET_CYCLES
+        if value == 1 and (following is None or following > due):
+            expected.append((1, due, due))
+        elif value == 0 and expected and expected[-1][0] == 1:
+            expected.append((0, edges, edges + 3))
+    good = len(changes) == len(expected) and all(
+        value == want and first <= edges <= last and (value == 0 or on_edge == "1")
+        for (value, edges, on_edge), (want, first, last) in zip(changes, expected))
+    names = {0: "fall", 1: "rise"}
+    check(f"{prefix}phy_rst_n against the lock", bool(expected) and good,
+          "due " + (", ".join(f"{names[w]} {a}" + (f"..{b}" if b != a else "") for w, a, b in expected) or "nothing")
+          + "; seen " + (", ".join(f"{names[v]} {e}" + ("" if o == "1" else " off an edge") for v, e, o in changes)
+                         or "nothing") + " (oscillator edges)")
 
 
 def compare(args, scenario, work):
@@ -694,6 +920,9 @@ def compare(args, scenario, work):
     options += ["--sram-seed", str(scenario["sram_seed"]), "--trials", ",".join(str(d) for d in scenario["trials"])]
     if scenario.get("parity"):
         options += ["--parity", ",".join(str(v) for v in scenario["parity"])]
+    for _, f in events:
+        if f[0] == "norm_shift":
+            options += ["--norm-shift", f"{int(f[3]) + (1 if args.wrong_event == 'norm_shift' else 0)}:{f[1]}"]
     if scenario.get("armed"):
         armed = [fields for _, fields in events if fields[0] == "time" and fields[2] == "1"]
         if not armed:

@@ -193,6 +193,45 @@ module tb_top;
         .osc_25m(osc_25m), .pps_in(pps_in)
     );
 
+`ifndef FRB_GATE
+    // PHY reset against the lock, counted in oscillator edges. A drop of lock is made by
+    // forcing the count of the simulation PLL to zero, which then locks again 16 cycles later.
+    // The netlist of gate-smoke has neither net, so it goes without.
+    longint osc_edges = 0;
+    real    osc_edge_ps = -1.0;
+    real    lock_drop_us[2], lock_drop_ns;
+
+    initial begin
+        lock_drop_us[0] = real_arg("lock_drop_us", -1.0);
+        lock_drop_us[1] = real_arg("lock_drop2_us", -1.0);
+        lock_drop_ns = real_arg("lock_drop_ns", 100.0);
+        #(10 * 1ps);
+        for (int i = 0; i < 2; i++) begin
+            if (lock_drop_us[i] < 0) break;
+            #((lock_drop_us[i] * 1e6 - now_ps()) * 1ps);
+            force dut.u_clk.lock_count = 5'd0;
+            #(lock_drop_ns * 1000.0 * 1ps);
+            release dut.u_clk.lock_count;
+        end
+    end
+
+    always @(posedge osc_25m) begin
+        osc_edges++;
+        osc_edge_ps = now_ps();
+    end
+
+    initial begin
+        #(1 * 1ps);
+        event_line($sformatf("phy_reset start %0d lock %0d", phy_rst_n, dut.pll_locked));
+    end
+
+    always @(dut.pll_locked)
+        event_line($sformatf("pll_lock %0d osc %0d", dut.pll_locked, osc_edges));
+
+    always @(phy_rst_n)
+        event_line($sformatf("phy_reset %0d osc %0d on_edge %0d", phy_rst_n, osc_edges, now_ps() == osc_edge_ps));
+`endif
+
     // power-up sram contents, loaded after the model has cleared its array
     localparam WORDS = (`FRB_NCHAN / 2) << (`FRB_RING_LOG2 - 2);
     logic [35:0] fill [0:WORDS-1];
@@ -369,11 +408,22 @@ module tb_top;
     int          filled = 0;
     logic [1:0]  mode_of [int unsigned];
 
+    longint      sys_cycles = 0;
+    logic [4:0]  shift_written_q = `FRB_NORM_SHIFT;
+
     always @(posedge sys_clk) begin
+        sys_cycles++;
         if (dut.u_norm.mode_valid) begin
             mode_of[dut.u_norm.mode_j] = dut.u_norm.mode;
-            event_line($sformatf("spectrum %0d mode %0d", dut.u_norm.mode_j, dut.u_norm.mode));
+            event_line($sformatf("spectrum %0d mode %0d cycle %0d", dut.u_norm.mode_j, dut.u_norm.mode, sys_cycles));
         end
+
+`ifndef FRB_GATE
+        // the written copy of NORM_SHIFT, seen in the cycle after the write
+        if (!dut.sys_rst && dut.u_eth.registers.norm_shift_written != shift_written_q)
+            event_line($sformatf("shift_written %0d cycle %0d", dut.u_eth.registers.norm_shift_written, sys_cycles));
+        shift_written_q <= dut.u_eth.registers.norm_shift_written;
+`endif
 
         // a sys reset drops the spectrum in progress
         if (dut.sys_rst)
@@ -549,6 +599,24 @@ module tb_top;
         end
     end
 
+    // block starts, with the engine's sram reads granted since the one before
+    longint engine_reads = 0, engine_reads_block = 0;
+
+    always @(posedge sys_clk) begin
+        if (dut.sys_rst) begin
+            engine_reads_block = 0;
+        end else begin
+            if (dut.u_engine.block_start) begin
+                event_line($sformatf("block_start %0d reads %0d", dut.u_engine.g_t0, engine_reads_block));
+                engine_reads_block = 0;
+            end
+            if (dut.u_engine.top_req && dut.u_engine.top_gnt && !dut.u_engine.top_we) begin
+                engine_reads++;
+                engine_reads_block++;
+            end
+        end
+    end
+
     // time state of each candidate as the packetizer takes it: the invalid flag in the cycle
     // of the take, the origin in the cycle after, when the timestamp is formed
     bit          cand_taken = 1'b0;
@@ -689,9 +757,9 @@ module tb_top;
         #(10 * 1ps);
         #((run_us * 1e6 - now_ps()) * 1ps);
         event_line($sformatf("groups holds %0d gap %0d sifter_holds %0d", group_holds, group_gap, sifter_holds));
-        event_line($sformatf("end sent_a %0d sent_b %0d ended_a %0d ended_b %0d phy_sent %0d phy_received %0d phy_bad %0d sram_errors %0d parity_done %0d",
+        event_line($sformatf("end sent_a %0d sent_b %0d ended_a %0d ended_b %0d phy_sent %0d phy_received %0d phy_bad %0d sram_errors %0d parity_done %0d engine_reads %0d",
                              sent_a, sent_b, ended_a, ended_b, phy_sent, phy_received, phy_bad,
-                             sram_t.errors + sram_b.errors, parity_done));
+                             sram_t.errors + sram_b.errors, parity_done, engine_reads));
         dump_sram();
         $fclose(events_fd);
         $fclose(joins_fd);
