@@ -288,7 +288,7 @@ Scenarios
        ``STATUS``, and ``STATUS`` is read again 150 µs later.
      - R2, R4
    * - ``top-shift``
-     - 2.45 ms. ``NORM_SHIFT`` is written to 16 at 0.7 ms, with the statistics warm at 3,
+     - 2.9 ms. ``NORM_SHIFT`` is written to 16 at 0.7 ms, with the statistics warm at 3,
        and back to 3 at 1.54 ms, two block periods later. A burst follows the return.
      - R4
    * - ``top-powerup``
@@ -347,7 +347,8 @@ normalized samples are compared bit for bit across both changes. Every sample fr
 change to 16 up to the change to 3 must be cold, and every sample after it warm. It further
 checks that ``STATUS`` reads dual and cold 60 µs after the write of 16 and dual and warm 60 µs
 after the write of 3, that blocks start again after the return with SRAM reads in each,
-and that the burst after the return is found within two samples at trial 2 or below.
+and that the burst after the return gives a released candidate within two samples of it
+whose cluster reaches down to trial 2 or below.
 ``--wrong-event norm_shift`` gives the model each ``NORM_SHIFT`` change one sample late.
 
 ``top-powerup`` and ``top-phy`` are compared on their register replies and on

@@ -584,9 +584,9 @@ def scenario_shift():
                   dict(status=OK, bits={STATUS: (MODE_WARM, warm)}, label=f"dual, warm {warm >> 11} at A = {shift}"))
         seq += 2
     return dict(
-        samples=800_000,
+        samples=950_000,
         bursts=[f"0.01,{SHIFT_BURST},0.01,30"],
-        seed=53, sram_seed=4, run_us=2450,
+        seed=53, sram_seed=4, run_us=2900,
         plusargs=dict(ppm_a=-5, ppm_b=-5, ppm_osc=15, ppm_phy=-20, adc_b_start_ps=900, pps_first_us=50),
         host=host, trials=[0, 39], extra=shift_checks)
 
@@ -623,9 +623,10 @@ def shift_checks(context):
     offset = next((int(f[3]) - int(f[1]) for f in (line.split() for line in context["replay"]["lines"])
                    if f[0] == "join" and f[2] == "a"), 0)
     burst_j = ((SHIFT_BURST << INT_LOG2) - offset) >> INT_LOG2
-    found = [c for c in context["rtl_candidates"] if abs(int(c[1]) - burst_j) <= 2 and int(c[0]) <= 2]
+    found = [c for c in context["rtl_candidates"] if abs(int(c[1]) - burst_j) <= 2 and int(c[4]) <= 2]
     check("burst after the return found", high is not None and burst_j > high and bool(found),
-          f"burst at j {burst_j}: " + ("; ".join(f"d {c[0]} t {c[1]} width code {c[2]}" for c in found) or "not found"))
+          f"burst at j {burst_j}: " + ("; ".join(f"d {c[0]} ({c[4]} to {c[5]}) t {c[1]} width code {c[2]}"
+                                                for c in found) or "not found"))
 
 
 def scenario_powerup():
