@@ -534,8 +534,11 @@ def scenario_status():
             plusargs[f"stop_{c}{second}_us"] = stop
             plusargs[f"start_{c}{second}_us"] = stop + STOP_US
 
-    # the sys reset lands just after a sample, so the read that follows the open at its release
-    # comes before the first sample after it
+    # NORM_SHIFT 4 before the sys reset, which returns it to 3. The sys reset lands just after
+    # a sample, so the read that follows the open at its release comes before the first sample
+    # after it.
+    host.send(STATUS_RESET_US - 200, session, seq, [write(0x2A, 4), read(0x2A)], dict(status=OK, values={0x2A: 4}))
+    seq += 1
     host.send(STATUS_RESET_US - 10, session, seq, [read(STATUS)],
               dict(status=OK, bits={STATUS: (MODE_WARM, DUAL_WARM)}, label="dual and warm before the sys reset"))
     host.send(STATUS_RESET_US, session, seq + 1, [write(0x10, 1 << RESET_BITS["sys"])], dict(status=OK, epoch=1))
@@ -544,8 +547,9 @@ def scenario_status():
               at_release=True)
     host.send(STATUS_RESET_US + 0.02, new_session, 1, [read(STATUS)],
               dict(status=OK, epoch=2, bits={STATUS: (MODE_WARM, 0)}, label="first request after the sys reset"))
-    host.send(STATUS_RESET_US + 150, new_session, 2, [read(STATUS)],
-              dict(status=OK, epoch=2, bits={STATUS: (MODE_WARM, DUAL_WARM)}, label="dual and warm again"))
+    host.send(STATUS_RESET_US + 150, new_session, 2, [read(STATUS), read(0x2A)],
+              dict(status=OK, epoch=2, values={0x2A: 3}, bits={STATUS: (MODE_WARM, DUAL_WARM)},
+                   label="dual and warm again"))
     return dict(
         samples=760_000,
         bursts=["0.01,190,0.01,30"],
@@ -560,6 +564,11 @@ def status_checks(context):
     first = next((t / 1000.0 for t, f in events if f[0] == "spectrum" and released and t / 1000.0 > released[0]), None)
     after = [e for e in context["host"].expected if e["time_us"] == STATUS_RESET_US + 0.02]
     reply = after[0].get("reply_us") if after else None
+    shifts = [(t / 1000.0, int(f[1]), int(f[3])) for t, f in events if f[0] == "norm_shift"]
+    check("NORM_SHIFT 4 before the sys reset and 3 after it",
+          [a for t, a, _ in shifts if t < STATUS_RESET_US] == [4] and released
+          and not [a for t, a, _ in shifts if t > released[0]],
+          ", ".join(f"{a} from j {j} at {t:.1f} us" for t, a, j in shifts) or "no change")
     check("sys reset: status read before the first sample after it", None not in (first, reply) and reply < first,
           f"reset released at {released[0]:.2f} us, reply at {reply:.2f} us, first sample at {first:.2f} us"
           if released and None not in (first, reply) else "no reset, reply or sample")
@@ -747,7 +756,9 @@ def check_replies(datagrams, host, prefix=""):
             if "duplicate_of" in expect and body != stored.get(expect["duplicate_of"]):
                 problems.append("repeat does not return the stored reply")
             stored.setdefault(seq, body)
-        check(name, not problems, "; ".join(problems) or f"status {status}")
+        shown = "".join(f", {address:#x} reads {values[address]:#010x}" for address in expect.get("bits", {})
+                        if address in values)
+        check(name, not problems, "; ".join(problems) or f"status {status}{shown}")
     check(f"{prefix}no unexpected replies", not replies, f"{len(replies)} replies left unmatched")
 
 
