@@ -283,10 +283,11 @@ Scenarios
      - R4, R5
    * - ``top-status``
      - 2.3 ms. Clock A stops at 0.6 ms, clock B at 1.0 ms and both at 1.4 ms, each for
-       96 µs, with ``STATUS`` read 10 µs before each stop and 5 µs and 45 µs after it. A
-       ``sys`` reset requested at 2.0 ms is followed by an open at its release and a read of
-       ``STATUS``, and ``STATUS`` is read again 150 µs later.
-     - R2, R4
+       96 µs, with ``STATUS`` read 10 µs before each stop and 5 µs and 45 µs after it.
+       ``NORM_SHIFT`` is written to 4 at 1.8 ms. A ``sys`` reset requested at 2.0 ms is
+       followed by an open at its release and a read of ``STATUS``, and ``STATUS`` and
+       ``NORM_SHIFT`` are read again 150 µs later.
+     -
    * - ``top-shift``
      - 2.9 ms. ``NORM_SHIFT`` is written to 16 at 0.7 ms, with the statistics warm at 3,
        and back to 3 at 1.54 ms, two block periods later. A burst follows the return.
@@ -303,10 +304,10 @@ Scenarios
      - Icarus, 30 µs after power-up with noise-like ADC codes
      -
 
-Every scenario also checks that the SRAM models saw no protocol violation, that the PHY
-saw no bad frame (one is allowed in ``top-resets``, where a ``sys`` reset may cut a
-datagram short), and that the boxcar unit took every group of a trial within three cycles
-of the one before. Holds are counted separately when the sifter held the boxcar unit's
+Every scenario that is compared with the model also checks that the SRAM models saw no
+protocol violation, that the PHY saw no bad frame (one is allowed in ``top-resets``, where a
+``sys`` reset may cut a datagram short), and that the boxcar unit took every group of a
+trial within three cycles of the one before. Holds are counted separately when the sifter held the boxcar unit's
 output in the 32 cycles before, because the engine then waits for the sifter and not for
 the boxcar unit.
 
@@ -337,7 +338,10 @@ raises ``lost`` within 4.1 µs), and that the bit of the running one stays set. 
 ``sys`` reset bits 11:9 read dual and warm. In the first request after the reset they
 read 0, and the reply to that request must leave before the first integrated sample after
 the reset is normalized, or the check fails. Bits 11:9 read dual and warm again 150 µs
-later, as the eighth sample after the reset is warm at ``NORM_SHIFT`` 3.
+later, as the eighth sample after the reset is warm at ``NORM_SHIFT`` 3. ``NORM_SHIFT``
+must change to 4 once before the reset and not again after it, and read 3 in the new
+epoch, because a ``norm_shift`` event after the reset would also carry a kept 4 to the
+model.
 
 ``top-shift`` checks that both writes are accepted with flags 0 and read back, and that
 each new value is used, by the ``norm_shift`` events, from the first sample whose
@@ -370,7 +374,9 @@ Results
 
 The Verilator build keeps warnings fatal for the RTL and needs no waiver. The results of the
 four scenarios, with the wrong events that made each comparison fail, are in the run record
-*Top-level scenarios after the credit boundaries*. Line coverage is measured by
+*Top-level scenarios after the credit boundaries*, and those of ``top-status``,
+``top-shift``, ``top-powerup`` and ``top-phy`` in the run record *Status, NORM_SHIFT and
+PHY reset scenarios*. Line coverage is measured by
 ``make coverage`` and the smoke test on the synthesized netlist by ``make gate-smoke``, and
 each has run records of its own.
 
@@ -378,5 +384,6 @@ The replay takes from the device the points at which each reset or count restore
 (*Search backend specification*, section "Replay in the model"), so these points are checked
 only against the rules above and not against the model. Not covered: the bytes of lost
 cutout words, the eye scan with real lane skew (the
-``DELAYF`` model passes its input through under Verilator), PHY management, and any run of
-the full configuration.
+``DELAYF`` model passes its input through under Verilator), PHY management, the lock
+behaviour of the real PLL (the simulation PLL locks 16 cycles after start and its lock is
+dropped only by force), and any run of the full configuration.
