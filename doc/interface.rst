@@ -935,8 +935,9 @@ margin, the data inputs need a fixed ``DELAYF`` of the same size.
 
 The PHY latches its delay mode from its strap pins when ``phy_rst_n`` rises, so the reset
 must meet the PHY's minimum length. ``phy_rst_n`` leaves a register on ``osc_25m``. It is low
-from power-up and rises on an oscillator edge once the PLL lock, through a two-stage
-synchronizer, has been high for 2^18 oscillator cycles (2^8 in the reduced configuration).
+from power-up and rises on the 2^18 + 3rd oscillator edge after the PLL lock rises (two
+synchronizer stages, a count of 2^18 cycles and the output register), the 2^8 + 3rd in the
+reduced configuration.
 A drop of lock pulls it low again within three oscillator cycles and restarts the count. No
 register controls it.
 

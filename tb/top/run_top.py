@@ -857,10 +857,11 @@ def powerup_runs(args, scenario, work):
 
 
 # phy_rst_n against the lock of the simulation PLL, in oscillator edges: low from power-up,
-# high on the edge at which the synchronized lock has been high for PHY_RESET_CYCLES, and low
-# again within three edges of a drop of lock
+# high on the edge after the synchronized lock has been high for PHY_RESET_CYCLES (two
+# synchronizer stages and the output register), and low again within three edges of a drop
+# of lock
 PHY_RESET_CYCLES = 1 << 8
-LOCK_SYNC_EDGES = 2
+LOCK_SYNC_EDGES = 3
 
 
 def check_phy_reset(events, prefix=""):
