@@ -68,11 +68,11 @@ differs at j 95`).
 
 ## Open
 
-The interface says that `phy_rst_n` rises on the edge at which the lock, through a two-stage
-synchronizer, has been high for 2^8 cycles, which the scenarios take as the edge count of
-the lock plus 2 + 2^8. The RTL rises one edge later (261 due, 262 seen), so either the
-figure in *Interface* or the release edge must change. The difference is 40 ns of a
-10.49 ms reset in the full configuration and does not touch the PHY's 10 ms.
+The interface said that `phy_rst_n` rises on the edge at which the synchronized lock has
+been high for 2^8 cycles, which the scenarios took as the lock's edge plus 2 + 2^8. The RTL
+rises one edge later, because the output is a register of its own. *Interface* now states
+the 2^8 + 3rd edge (2^18 + 3rd at full size), the scenarios check that edge, and
+`top-powerup` and `top-phy` pass on b491cc6 (32 and 47 s).
 
 In every random initial state the simulation check "group produced without a credit" of
 `dedisp_engine`, and in one state that of `power_integrate`, fires at the first clock edge,
