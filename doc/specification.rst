@@ -85,6 +85,10 @@ writes ``frb_config.vh`` and ``frb_config.h``.
      - 16
      - 16
      - cluster table entries
+   * - ``RAW_BUDGET``
+     - 65,536
+     - 768
+     - raw candidates sifted per block
 
 Sample counting and time
 ------------------------
@@ -379,6 +383,31 @@ order when both hold:
   the block;
 * no sum of the next block can reach it: ``t_hi + G + 64 < t0 + TBLOCK``.
 
+A released entry is sent to the cutout reader when the reader's candidate queue has room.
+Otherwise it is dropped and counted, and its entry is freed exactly as if it had been sent,
+so the table never depends on how fast the output drains. The queue holds 16 candidates,
+as many as the table, so a release is dropped only when the cutout reader is behind.
+
+At most ``RAW_BUDGET`` raw candidates of one block are sifted. The raw candidates of a
+block are counted in the order in which they are formed (trial, then time), and the count
+starts from 0 at the first group of every block. Every raw candidate after the first
+``RAW_BUDGET`` of its block is dropped before it reaches the cluster table and is counted.
+It joins no entry, takes no entry and is not part of the raw-candidate list. A group of four
+times whose raw candidates are all dropped, and that is not the first group of a block or
+the last group of a trial, sends no record to the sifter. The limit keeps the work of the
+sifter per block below the block period, as derived in section "Sifter budget".
+
+``DROPPED_CLUSTERS`` counts three kinds of loss since the last sys reset:
+
+#. a raw candidate that found no entry to join in a full table (the weaker of the
+   candidate and the weakest entry is lost);
+#. a raw candidate beyond ``RAW_BUDGET`` in its block;
+#. a released entry that found no room at the cutout reader.
+
+The model has no output timing, so it never drops a release and counts only the first two
+kinds. Its count after each block is therefore a lower bound of the device's count, and the
+two agree whenever the output keeps up.
+
 Candidate flags
 ---------------
 
@@ -460,7 +489,7 @@ credits on their way back always add up to the queue depth, so the queue never o
    * - released candidates
      - ``sifter``
      - ``cutout_reader``
-     - 4
+     - 16
      - rare
    * - candidate records
      - ``cutout_reader``
@@ -474,8 +503,16 @@ credits on their way back always add up to the queue depth, so the queue never o
      - see *SRAM ring*
 
 The boxcar unit returns a credit for a group only when its result queue has room for every
-group in flight, so a sifter that is busy with a large cluster stops the engine without
-loss. Streams that cannot be held back (the capture words, the FFT bins) are registered at
+group in flight, so a sifter that is busy can hold the engine back for a while. Its work per
+block is bounded by ``RAW_BUDGET`` and never waits for the cutout reader, so the engine and
+the sifter finish every block within 84 % of the block period (section "Sifter budget").
+Under any rate of raw candidates, even a threshold below the noise, the block schedule is
+kept: every block starts within one block period of the writing of its last sample
+``t0 + TBLOCK − 1``, and in fact as soon as it is written once the previous block is done.
+What cannot be sifted in time is dropped and counted in ``DROPPED_CLUSTERS``, the raw
+candidates beyond the budget where they are formed in the boxcar unit and the released
+candidates that find the cutout reader's queue full in the sifter (section "Sifting").
+Streams that cannot be held back (the capture words, the FFT bins) are registered at
 both ends, and the sink allows for the added latency. The credits that each boundary needs
 are derived in the specification of its unit (for the trial sums, *De-dispersion engine*,
 section "Trial-sum credits").
@@ -603,6 +640,9 @@ reset. Within an epoch the device's list must be a leading part of the model's, 
 hold everything that the model had released a margin of 96 samples before the epoch's end.
 The model forms blocks and cutouts as soon as their data is written, so near a sys reset it
 may hold outputs that the device did not finish.
+A released candidate that the device dropped for want of room at the cutout reader is
+in the model's lists and not in the device's, and the candidate numbers of the device
+trail the model's by the number of such drops.
 
 Derived sizes and margins
 -------------------------
@@ -618,6 +658,52 @@ funnel), and three channels share each staging RAM, so a trial takes 483 clocks.
 of 18,234 trials takes 8,807,022 clocks plus a refill of 256 × 161 = 41,216 words at 70 % of
 both devices, 29,440 clocks. A block of 576 samples lasts 15,099,494 clocks, so the engine
 runs 58.5 % of the time (70.7 ms per block). At DM 1,100 (20,057 trials) it runs 64.4 %.
+
+Sifter budget
+~~~~~~~~~~~~~
+
+The sifter's clocks follow from its state machine (*FFT and search units*, section
+"Sifter"). With u used entries (at most 16) a raw candidate takes 11 + u clocks and every
+record 3 more, so a raw candidate alone in its record costs at most 30. The end of a trial
+costs 8 + 5u, plus up to 5 clocks while the degraded-run table handles a report, 93 at most.
+Once per block the runs waiting beyond the old horizon drain in up to 80 clocks. The engine
+is held back only while the sifter is busy, so a block that starts with the sifter idle is
+done, in the engine and in the sifter, within
+
+``W = E + 30 · RAW_BUDGET + 93 · NTRIAL + 80``
+
+clocks, with E the engine's own time for a block (section "Engine duty").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Full
+     - Reduced
+   * - engine E
+     - 8,836,462 (483 per trial and the refill)
+     - 16,994 (274 per trial and a refill of 8,448 words)
+   * - 30 · RAW_BUDGET
+     - 1,966,080
+     - 23,040
+   * - 93 · NTRIAL + 80
+     - 1,695,842
+     - 3,800
+   * - W
+     - 12,498,384
+     - 43,834
+   * - block period
+     - 15,099,494
+     - 52,429
+   * - W / period
+     - 82.8 %
+     - 83.6 %
+
+W is below the block period, so the block is done before the next block's last sample is
+written, and the next block also starts with the sifter idle and as soon as its data is
+written. The lag of the engine behind the ring writer therefore never builds up, and the
+pipeline latency of the boxcar unit (tens of clocks) is far inside the margin. At DM 1,100
+(20,057 trials) the same budget gives W = 13,548,432, 89.7 % of the period.
 
 Staging depth
 ~~~~~~~~~~~~~
@@ -647,8 +733,8 @@ Candidate latency
 A block starts when its last sample has been written, and its clusters are released while
 the engine passes their trials, at the latest during the next block. A burst that reaches
 the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the block's
-data and up to 70.7 ms for the engine. A cluster is released in its own block only if its
-time range ends at t0 + 503 or earlier. The time range of a cluster ends up to 63 samples
+data and up to 70.7 ms for the engine, or 100 ms while the sifter works at its budget. A
+cluster is released in its own block only if its time range ends at t0 + 503 or earlier. The time range of a cluster ends up to 63 samples
 after the burst, because the widest boxcar still contains the pulse, and further out when a
 bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore carried
 into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all. A

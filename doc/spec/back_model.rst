@@ -178,8 +178,8 @@ Output files
 ~~~~~~~~~~~~
 
 Every file holds one record per line, fields separated by spaces, numbers in decimal.
-``normalized.txt``, ``sums.txt``, ``raw.txt``, ``candidates.txt`` and ``datagrams.txt`` hold
-a line ``reset sys`` at each replayed sys reset.
+``normalized.txt``, ``sums.txt``, ``raw.txt``, ``candidates.txt``, ``datagrams.txt`` and
+``dropped.txt`` hold a line ``reset sys`` at each replayed sys reset.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +197,9 @@ a line ``reset sys`` at each replayed sys reset.
    * - ``datagrams.txt``
      - type (1 candidate, 2 cutout), candidate number, payload after the 16-byte header
        in hex
+   * - ``dropped.txt``
+     - t0 of each block and the model's ``DROPPED_CLUSTERS`` once the block is sifted,
+       counted from the last sys reset
    * - ``summary.txt``
      - ``name value`` lines: samples, ADC count, blocks, parity errors read by the
        engine, dropped candidates, written and valid-from index

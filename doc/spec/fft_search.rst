@@ -309,6 +309,10 @@ one.
      - out
      - 1 each
      - first group of a block, last group of a trial, last group of a block
+   * - ``dropped``
+     - out
+     - 32
+     - raw candidates beyond ``RAW_BUDGET`` of their block since reset
 
 .. list-table:: Parameters of ``boxcar_snr``
    :header-rows: 1
@@ -398,6 +402,17 @@ registers in the clock before lane 0 is scored. The threshold is kept in the off
 of the key. The record fields (``raw_t`` to ``raw_block_end``) wait in a second queue until
 the record is queued.
 
+Raw-candidate budget
+~~~~~~~~~~~~~~~~~~~~
+
+The unit passes at most ``RAW_BUDGET`` raw candidates of a block to the sifter. A counter
+of the raw candidates still allowed is loaded with ``RAW_BUDGET`` when the first group of a
+block leaves the record queue, a clock before its hits are known, and falls by the hits
+that each group keeps. The hits of a group are taken in time order, lane 0 first, so a
+group can keep its first one, two or three hits and drop the rest. The dropped hits are
+cleared from ``raw_hit`` and added to ``dropped``. A group left with no hit and without a
+trial or block boundary queues no record, so the sifter sees nothing of it.
+
 Rate and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -441,16 +456,19 @@ in clock 6.
        absorb bursts of records.
    * - released candidates (``cand_*``)
      - ``sifter`` ``credit_tx``, cutout reader queue
-     - 4
-     - Two releases are at least five clocks apart, so two credits cover the round trip
-       and 4 credits hold the sifter back only when the cutout reader has candidates
-       waiting.
+     - 16
+     - Two releases are at least five clocks apart, so two credits cover the round trip.
+       16 credits take the release of a whole table at once while the cutout reader
+       keeps up. A release that finds no credit is dropped (section "Sifter").
 
-A slow sifter stops the engine without loss: its queue fills and returns no credits, the
-result queue then fills until ``ready`` stays low, the group queue fills with the groups
+A busy sifter holds the engine back without loss: its queue fills and returns no credits,
+the result queue then fills until ``ready`` stays low, the group queue fills with the groups
 that the engine had already issued, and the engine holds with no credit left. No stage
 sends without a credit or a free entry, so no entry is lost or repeated, and every stage
-resumes as credits return.
+resumes as credits return. The hold is bounded, because the sifter never waits for the
+cutout reader and sifts at most ``RAW_BUDGET`` raw candidates per block. Its work per block
+and the margin to the block period are derived in *Search backend specification*, section
+"Sifter budget".
 
 Sifter
 ------
@@ -486,7 +504,8 @@ Sifter
    * - ``dropped``
      - out
      - 32
-     - candidates dropped on a full table since reset
+     - raw candidates dropped on a full table and released candidates dropped for want of
+       a credit, since reset
 
 .. list-table:: Parameters of ``sifter``
    :header-rows: 1
@@ -498,7 +517,7 @@ Sifter
      - 8
      - depth of the result queue, equal to ``RAW_CREDITS`` of ``boxcar_snr``
    * - ``CAND_CREDITS``
-     - 4
+     - 16
      - credits for the candidate stream, equal to the cutout reader's queue depth
 
 ``gap``, ``time_invalid`` and the degraded reports enter a register before use. A record
@@ -520,8 +539,10 @@ used rows, at most 27.
 
 At the end of a trial the sifter waits for the degraded-run table to settle, then reads
 each used row in index order into the same row register. A row that meets both release
-conditions is copied with its flags into the output register of the candidate stream,
-when a credit is left, and is freed. This takes five clocks per used row. A record
+conditions is freed. It is copied with its flags into the output register of the
+candidate stream when a credit is left, and otherwise it is dropped and counted in
+``dropped``. The decision never waits, so the table and every later decision are the same
+whatever the state of the output. This takes five clocks per used row. A record
 without hits or boundary costs nothing, and one with only a boundary costs three clocks
 plus its release pass. A full-size trial lasts 480 clocks, so with a full table the
 engine is held back only when a trial yields more than about 14 candidates.

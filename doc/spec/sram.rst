@@ -277,10 +277,13 @@ have no reset.
 Cutout reader
 -------------
 
-The reader passes each accepted candidate to the packetizer at once (``cp_*``, the
-candidate fields with a 32-bit candidate number counted from 0 after reset) and keeps up
-to 16 candidates in a queue for their cutouts. The candidate datagram therefore always goes
-ahead of its cutout, and the sifter is not held up by a cutout that waits for data.
+Released candidates arrive in a ``credit_rx`` queue of 16 entries, one for each credit
+of the sifter. The reader takes a candidate from it when the packetizer can take its record
+and the cutout queue has room, passes it to the packetizer at once (``cp_*``, the candidate
+fields with a 32-bit candidate number counted from 0 after reset) and keeps up to 16
+candidates in the cutout queue. The candidate datagram therefore always goes ahead of its
+cutout. The sifter never waits for the reader. A release that finds all 16 credits taken
+is dropped in the sifter and counted in ``DROPPED_CLUSTERS``, and gets no candidate number.
 
 For each queued candidate (d, t, w) and the cutout length L in force when it leaves the
 queue (64, 128, 256 or 512, a register value below 128 giving 64), the reader:
