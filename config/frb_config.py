@@ -16,6 +16,7 @@ SIZES = {
     "CUTOUT_LEN":  (256, 64),
     "PPS_SAMPLES": (312500000, 31250),
     "NCLUSTER":    (16, 16),
+    "RAW_BUDGET":  (98304, 768),
 }
 
 root = pathlib.Path(__file__).resolve().parent.parent

@@ -450,7 +450,7 @@ the engine hands out the first trial-sum group of a block (``block_start``).
      - They do not meet. A block reads only words whose four samples are written, and its
        oldest word, less than 18,300 samples before t0, is overwritten about 13,900 samples
        (2.9 s) after the block starts. The block starts as soon as its data is written
-       and is done within 100 ms even while the sifter works at its budget (*Search
+       and is done within 108 ms even while the sifter works at its budget (*Search
        backend specification*, section "Sifter budget").
    * - two clients of one SRAM controller in one cycle
      - Each client's port takes its own request. The writer (client 0) is issued before

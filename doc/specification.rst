@@ -86,7 +86,7 @@ writes ``frb_config.vh`` and ``frb_config.h``.
      - 16
      - cluster table entries
    * - ``RAW_BUDGET``
-     - 65,536
+     - 98,304
      - 768
      - raw candidates sifted per block
 
@@ -505,7 +505,7 @@ credits on their way back always add up to the queue depth, so the queue never o
 The boxcar unit returns a credit for a group only when its result queue has room for every
 group in flight, so a sifter that is busy can hold the engine back for a while. Its work per
 block is bounded by ``RAW_BUDGET`` and never waits for the cutout reader, so the engine and
-the sifter finish every block within 84 % of the block period (section "Sifter budget").
+the sifter finish every block within 90 % of the block period (section "Sifter budget").
 Under any rate of raw candidates, even a threshold below the noise, the block schedule is
 kept: every block starts within one block period of the writing of its last sample
 ``t0 + TBLOCK − 1``, and in fact as soon as it is written once the previous block is done.
@@ -684,26 +684,66 @@ clocks, with E the engine's own time for a block (section "Engine duty").
      - 8,836,462 (483 per trial and the refill)
      - 16,994 (274 per trial and a refill of 8,448 words)
    * - 30 · RAW_BUDGET
-     - 1,966,080
+     - 2,949,120
      - 23,040
    * - 93 · NTRIAL + 80
      - 1,695,842
      - 3,800
    * - W
-     - 12,498,384
+     - 13,481,424
      - 43,834
    * - block period
      - 15,099,494
      - 52,429
    * - W / period
-     - 82.8 %
+     - 89.3 %
      - 83.6 %
 
 W is below the block period, so the block is done before the next block's last sample is
 written, and the next block also starts with the sifter idle and as soon as its data is
 written. The lag of the engine behind the ring writer therefore never builds up, and the
 pipeline latency of the boxcar unit (tens of clocks) is far inside the margin. At DM 1,100
-(20,057 trials) the same budget gives W = 13,548,432, 89.7 % of the period.
+(20,057 trials) the same budget gives W = 14,531,472, 96.2 % of the period, so the schedule
+still holds with a thinner margin.
+
+The budget is set by the sifter's worst case, a full table and one raw candidate per
+record, while a single bright burst forms one cluster and costs about 13 clocks per raw
+candidate. Noise at threshold 8 forms almost none. In mean data a burst in the middle of
+the trial range forms the raw candidates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Ideal S/N
+     - Raw candidates
+     - Trials
+   * - 8
+     - 11.3
+     - 156
+     - 19
+   * - 8
+     - 50.9
+     - 23,467
+     - 346
+   * - 1
+     - 100
+     - 11,803
+     - 228
+   * - 8
+     - 101.8
+     - 85,211
+     - 700
+   * - 64
+     - 96
+     - 302,458
+     - 1,406
+
+Bursts up to S/N 100 at widths up to 8 stay inside the budget. A brighter or wider burst
+loses the raw candidates of its upper trials, so its candidate is formed from its lower
+trials and ``DROPPED_CLUSTERS`` rises. In the reduced configuration the budget is 30 % of
+the 2,560 trial and time pairs of a block, and a burst of width 8 exceeds it from S/N 17
+(1,034 raw candidates) on, while one of S/N 14 forms 402.
 
 Staging depth
 ~~~~~~~~~~~~~
@@ -733,7 +773,7 @@ Candidate latency
 A block starts when its last sample has been written, and its clusters are released while
 the engine passes their trials, at the latest during the next block. A burst that reaches
 the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the block's
-data and up to 70.7 ms for the engine, or 100 ms while the sifter works at its budget. A
+data and up to 70.7 ms for the engine, or 108 ms while the sifter works at its budget. A
 cluster is released in its own block only if its time range ends at t0 + 503 or earlier. The time range of a cluster ends up to 63 samples
 after the burst, because the widest boxcar still contains the pulse, and further out when a
 bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore carried

@@ -17,9 +17,10 @@ struct Config {
     int64_t cutout_len;
     int64_t pps_samples;
     int64_t ncluster;
+    int64_t raw_budget;
 };
 
-constexpr Config kFull{256, 512, 128, 16, 18234, 576, 64, 15, 10, 256, 312500000, 16};
-constexpr Config kReduced{256, 512, 4, 11, 40, 64, 64, 10, 3, 64, 31250, 16};
+constexpr Config kFull{256, 512, 128, 16, 18234, 576, 64, 15, 10, 256, 312500000, 16, 98304};
+constexpr Config kReduced{256, 512, 4, 11, 40, 64, 64, 10, 3, 64, 31250, 16, 768};
 
 }  // namespace frb

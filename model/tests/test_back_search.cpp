@@ -72,7 +72,7 @@ static void sifting() {
     std::vector<Cluster> out;
 
     // join and best member
-    Sifter join(16, gap);
+    Sifter join(16, gap, kReduced.raw_budget);
     join.add(raw(10, 1000, 2, 3000));
     join.add(raw(11, 1002, 1, 3500));
     join.add(raw(12, 1001, 0, 3500));
@@ -92,7 +92,7 @@ static void sifting() {
 
     // time edges of the release rule
     out.clear();
-    Sifter edge(16, gap);
+    Sifter edge(16, gap, kReduced.raw_budget);
     edge.add(raw(3, 503, 0, 3000));
     edge.add(raw(30, 504, 0, 3000));
     edge.release(18233, true, 0, 576, &out);
@@ -100,7 +100,7 @@ static void sifting() {
     out.clear();
 
     // release at trial end
-    Sifter trial_end(16, gap);
+    Sifter trial_end(16, gap, kReduced.raw_budget);
     trial_end.add(raw(5, 300, 0, 3000));
     trial_end.release(12, false, 0, 576, &out);
     CHECK(out.empty(), "released before trial 13");
@@ -109,7 +109,7 @@ static void sifting() {
 
     // release at block end, and a cluster held for the next block
     out.clear();
-    Sifter block_end(16, gap);
+    Sifter block_end(16, gap, kReduced.raw_budget);
     block_end.add(raw(18233, 500, 0, 3000));
     block_end.add(raw(18233, 501, 0, 3000));
     block_end.add(raw(100, 575, 6, 3000));
@@ -128,13 +128,13 @@ static void sifting() {
           "held cluster released at the next block end in index order");
 
     // table full
-    Sifter full(16, gap);
+    Sifter full(16, gap, kReduced.raw_budget);
     for (int i = 0; i < 16; ++i) full.add(raw(20 * i, 100, 0, 3000 + (i == 6 ? -500 : 10 * i)));
     full.add(raw(400, 100, 0, 2400));
     CHECK(full.dropped() == 1 && full.table()[6].best.snr == 2500, "weaker candidate replaces nothing");
     full.add(raw(420, 100, 0, 2600));
     CHECK(full.dropped() == 2 && full.table()[6].best.trial == 420, "weakest entry is replaced");
-    Sifter equal(16, gap);
+    Sifter equal(16, gap, kReduced.raw_budget);
     for (int i = 0; i < 16; ++i) equal.add(raw(20 * i, 100, 0, 3000));
     equal.add(raw(440, 100, 0, 3001));
     CHECK(equal.dropped() == 1 && equal.table()[0].best.trial == 440, "lowest-numbered among equals");
@@ -209,6 +209,56 @@ static void burst_after_restart() {
           "eligible widths");
 }
 
+// a threshold below the noise makes a raw candidate at nearly every trial and time. Each
+// block sifts exactly its first RAW_BUDGET in trial and time order and counts the rest.
+static void raw_budget() {
+    Sifter small(16, 8, 3);
+    int admitted = 0;
+    for (int i = 0; i < 5; ++i) admitted += small.admit();
+    CHECK(admitted == 3 && small.dropped() == 2, "budget 3 admitted %d and dropped %llu", admitted,
+          static_cast<unsigned long long>(small.dropped()));
+    small.start_block();
+    CHECK(small.admit() && small.dropped() == 2, "the budget restarts with the block");
+
+    const Config& config = kReduced;
+    SearchSettings settings = SearchSettings::nominal(config);
+    settings.cutout_len = 0;
+    settings.threshold = -32768;
+    Backend backend(config, settings, 2);
+    backend.ring().fill_random(5);
+    std::vector<std::pair<uint32_t, RawCandidate>> seen;
+    std::vector<std::pair<uint32_t, uint64_t>> dropped;
+    backend.on_raw = [&](uint32_t t0, const RawCandidate& candidate) { seen.push_back({t0, candidate}); };
+    backend.on_block_done = [&](uint32_t t0) { dropped.push_back({t0, backend.sifter().dropped()}); };
+
+    const uint32_t first = 2001;
+    std::vector<uint8_t> spectrum(256);
+    std::mt19937 noise(3);
+    for (uint32_t sample = first; sample < first + 400; ++sample) {
+        for (auto& value : spectrum) value = static_cast<uint8_t>(kMu0 - 8 + noise() % 17);
+        backend.push(sample, spectrum.data(), false, true);
+    }
+    CHECK(dropped.size() == backend.blocks_done() && dropped.size() >= 5, "%zu blocks reported", dropped.size());
+
+    // every block formed more than the budget, so each holds exactly RAW_BUDGET in order
+    uint64_t before = 0;
+    for (const auto& [t0, count] : dropped) {
+        std::vector<RawCandidate> block;
+        for (const auto& [at, candidate] : seen)
+            if (at == t0) block.push_back(candidate);
+        CHECK(static_cast<int64_t>(block.size()) == config.raw_budget, "block %u sifted %zu raw candidates", t0,
+              block.size());
+        bool ordered = true;
+        for (size_t i = 1; i < block.size(); ++i)
+            ordered = ordered && (block[i - 1].trial < block[i].trial ||
+                                  (block[i - 1].trial == block[i].trial && index_before(block[i - 1].t, block[i].t)));
+        CHECK(ordered && !block.empty() && block.front().trial == 0, "block %u out of order", t0);
+        CHECK(count > before + config.ntrial, "block %u dropped only %llu", t0,
+              static_cast<unsigned long long>(count - before));
+        before = count;
+    }
+}
+
 // a dispersed top-hat in mean data, found at its own trial, time and width
 static void burst_search() {
     const Config& config = kReduced;
@@ -225,7 +275,7 @@ static void burst_search() {
     for (uint32_t sample = 2900; sample < 3400; ++sample) {
         for (int channel = 0; channel < 256; ++channel) {
             uint32_t at = sample + channel_delay(channel, trial);
-            spectrum[channel] = kMu0 + (index_diff(at, arrival) >= 0 && index_diff(at, arrival) < width ? 24 : 0);
+            spectrum[channel] = kMu0 + (index_diff(at, arrival) >= 0 && index_diff(at, arrival) < width ? 4 : 0);
         }
         backend.push(sample, spectrum.data(), sample >= 3300 && sample < 3310, true);
     }
@@ -237,8 +287,7 @@ static void burst_search() {
     CHECK(released[0].flags == 0, "flags %u on an undegraded burst", released[0].flags);
     CHECK(cluster.members.size() == cluster.count, "%zu members kept of %u", cluster.members.size(), cluster.count);
 
-    // the centroid is left out, because this cluster spans all 40 trials and is cut at both ends
-    for (Estimator estimator : {Estimator::best, Estimator::range, Estimator::fit}) {
+    for (Estimator estimator : kEstimators) {
         Estimate guess = estimate(cluster, estimator);
         CHECK(std::fabs(guess.trial - trial) <= 1 && std::abs(guess.width_code - 3) <= 1,
               "%s: trial %.2f, width code %d", estimator_name(estimator), guess.trial, guess.width_code);
@@ -279,7 +328,7 @@ static void bursts_long_after_valid_from() {
                 uint32_t at = sample + channel_delay(channel, trial);
                 bool on = false;
                 for (uint32_t arrival : arrivals) on = on || (index_diff(at, arrival) >= 0 && index_diff(at, arrival) < width);
-                spectrum[channel] = kMu0 + (on ? 24 : 0);
+                spectrum[channel] = kMu0 + (on ? 4 : 0);
             }
             backend.push(sample, spectrum.data(), false, true);
             if (sample - expected >= kValidReach) expected = sample - kValidReach;
@@ -349,6 +398,7 @@ int main() {
     valid_from_suppression();
     burst_after_restart();
     burst_search();
+    raw_budget();
     bursts_long_after_valid_from();
     estimators();
     return finish("test_back_search");

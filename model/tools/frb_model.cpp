@@ -390,6 +390,7 @@ int main(int argc, char** argv) {
     FILE* raw = open_output(options.out, "raw.txt");
     FILE* candidates = open_output(options.out, "candidates.txt");
     FILE* datagrams = open_output(options.out, "datagrams.txt");
+    FILE* dropped = open_output(options.out, "dropped.txt");
 
     // parity errors land after their sample is written and before any block it completes
     back.on_written = [&](uint32_t sample) {
@@ -400,6 +401,9 @@ int main(int argc, char** argv) {
         std::fprintf(sums, "%u %d", t0, trial);
         for (int64_t i = 0; i < config.warm + config.tblock; ++i) std::fprintf(sums, " %u", values[i]);
         std::fprintf(sums, "\n");
+    };
+    back.on_block_done = [&](uint32_t t0) {
+        std::fprintf(dropped, "%u %llu\n", t0, static_cast<unsigned long long>(back.sifter().dropped()));
     };
     back.on_raw = [&](uint32_t t0, const RawCandidate& candidate) {
         std::fprintf(raw, "%u %d %u %d %d\n", t0, candidate.trial, candidate.t, candidate.width_code, candidate.snr);
@@ -469,7 +473,7 @@ int main(int argc, char** argv) {
     };
     auto deliver = [&](const NormalizedSample& sample) {
         if (next_reset < schedule.sys_resets.size() && !index_before(sample.j, schedule.sys_resets[next_reset].first)) {
-            for (FILE* file : {normalized, sums, raw, candidates, datagrams}) std::fprintf(file, "reset sys\n");
+            for (FILE* file : {normalized, sums, raw, candidates, datagrams, dropped}) std::fprintf(file, "reset sys\n");
             back.sys_reset();
             back.set_settings(SearchSettings::nominal(config));
             ++epoch;
@@ -561,7 +565,7 @@ int main(int argc, char** argv) {
                  static_cast<unsigned long long>(back.parity_errors()),
                  static_cast<unsigned long long>(back.sifter().dropped()), back.ring().written(),
                  back.ring().valid_from());
-    for (FILE* file : {normalized, sums, raw, candidates, datagrams, summary}) std::fclose(file);
+    for (FILE* file : {normalized, sums, raw, candidates, datagrams, dropped, summary}) std::fclose(file);
 
     if (produced < options.samples) {
         std::fprintf(stderr, "frb_model: input ended after %u of %u samples\n", produced, options.samples);

@@ -14,6 +14,7 @@
 `define FRB_CUTOUT_LEN 64
 `define FRB_PPS_SAMPLES 31250
 `define FRB_NCLUSTER 16
+`define FRB_RAW_BUDGET 768
 `else
 `define FRB_NCHAN 256
 `define FRB_FRAME 512
@@ -27,5 +28,6 @@
 `define FRB_CUTOUT_LEN 256
 `define FRB_PPS_SAMPLES 312500000
 `define FRB_NCLUSTER 16
+`define FRB_RAW_BUDGET 98304
 `endif
 `endif

@@ -33,12 +33,23 @@ module boxcar_snr #(
     output wire [31:0]  raw_t0,
     output wire         raw_block_start,
     output wire         raw_trial_end,
-    output wire         raw_block_end
+    output wire         raw_block_end,
+
+    output reg  [31:0]  dropped
 );
 
     localparam WIDTHS = 7;
+
+    function [2:0] ones;
+        input [3:0] lanes;
+        begin
+            ones = {2'd0, lanes[0]} + {2'd0, lanes[1]} + {2'd0, lanes[2]} + {2'd0, lanes[3]};
+        end
+    endfunction
     localparam DEPTH  = 16;
     localparam GROUP  = 64 + 32 + 15 + 15 + 32 + 3;
+    localparam BUDGET = `FRB_RAW_BUDGET;
+    localparam BBITS  = $clog2(BUDGET + 1);
 
     genvar copy;
 
@@ -638,19 +649,57 @@ module boxcar_snr #(
     always @(posedge clk)
         pass_record <= pass_head;
 
-    assign group_done = v9;
+    // raw-candidate budget of the block, taken in time order within the group. the count
+    // is reloaded as the first group of a block leaves the record queue, and its room flags
+    // follow it a clock later, in time for the next group three clocks on
+    reg [BBITS-1:0] allowed;
+    reg [4:1]       room;
+    wire [3:0]      kept;
 
-    // groups with a hit or a trial or block boundary go to the sifter
+    assign kept[0] = hit[0] && room[1];
+    assign kept[1] = hit[1] && (hit[0] ? room[2] : room[1]);
+    assign kept[2] = hit[2] && room[3'd1 + hit[0] + hit[1]];
+    assign kept[3] = hit[3] && room[3'd1 + hit[0] + hit[1] + hit[2]];
+
+    // groups with a kept hit or a trial or block boundary go to the sifter
     localparam RESULT = 4 + 12 + 64 + PASS;
 
-    wire              keep = v9 && (hit != 0 || pass_record[2] || pass_record[1]);
+    reg              keep, v10;
+    reg [RESULT-1:0] result;
+    reg [3:0]        lost;
+
+    always @(posedge clk) begin
+        v10 <= v9 && !rst_back;
+        keep <= v9 && !rst_back && (kept != 0 || pass_record[2] || pass_record[1]);
+        result <= {kept, hit_code, hit_snr, pass_record};
+        lost <= hit & ~kept;
+
+        if (v10) begin
+            allowed <= allowed - {{(BBITS - 3){1'b0}}, ones(result[RESULT-1 -: 4])};
+            dropped <= dropped + {29'd0, ones(lost)};
+        end
+        room <= {allowed >= 4, allowed >= 3, allowed >= 2, allowed >= 1};
+        if (pass_take && pass_head[2]) begin
+            allowed <= BUDGET[BBITS-1:0];
+            room <= 4'b1111;
+        end
+
+        if (rst_back) begin
+            allowed <= 0;
+            room <= 0;
+            dropped <= 0;
+        end
+    end
+
+    assign group_done = v10;
+
     wire [RESULT-1:0] result_head;
     wire              result_valid = out_level != 0;
     wire              raw_room;
 
     search_fifo #(.WIDTH(RESULT), .DEPTH(DEPTH)) result_fifo (
         .clk(clk), .rst(rst_back),
-        .push(keep), .push_data({hit, hit_code, hit_snr, pass_record}),
+        .push(keep), .push_data(result),
         .pop(result_valid & raw_room & ~rst_back), .pop_data(result_head),
         .level(out_level));
 

@@ -2,7 +2,7 @@
 
 module sifter #(
     parameter RAW_QUEUE = 8,
-    parameter CAND_CREDITS = 4
+    parameter CAND_CREDITS = 16
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -480,11 +480,14 @@ module sifter #(
                 state <= RELEASE_WAIT;
             end
 
+            // a release never waits for a credit, so that the table does not depend on
+            // the output. one without a credit is dropped and its row freed all the same
             RELEASE_WAIT: begin
-                if (!release_now || cand_room)
-                    state <= RELEASE_READ;
-                if (cand_send)
+                state <= RELEASE_READ;
+                if (release_now)
                     used[release_index] <= 1'b0;
+                if (release_now && !cand_room)
+                    dropped <= dropped + 1'b1;
             end
 
             DONE: begin

@@ -93,7 +93,7 @@ module cutout_reader #(
     wire                 record_room;
     wire                 cand_take;
 
-    credit_rx #(.WIDTH(CAND_BITS), .DEPTH(4)) candidates (
+    credit_rx #(.WIDTH(CAND_BITS), .DEPTH(16)) candidates (
         .clk(clk), .rst(rst),
         .in_valid(cand_valid),
         .in_data({cand_d, cand_dlo, cand_dhi, cand_t, cand_tlo, cand_thi, cand_wcode, cand_snr,

@@ -601,6 +601,7 @@ module frb_top (
     wire [31:0]  raw_t, raw_t0;
     wire [14:0]  raw_d, raw_dmax;
     wire         raw_block_start, raw_trial_end, raw_block_end;
+    wire [31:0]  budget_dropped;
 
     boxcar_snr #(.G_QUEUE(G_QUEUE)) u_boxcar (
         .clk(sys_clk),
@@ -629,7 +630,8 @@ module frb_top (
         .raw_t0(raw_t0),
         .raw_block_start(raw_block_start),
         .raw_trial_end(raw_trial_end),
-        .raw_block_end(raw_block_end)
+        .raw_block_end(raw_block_end),
+        .dropped(budget_dropped)
     );
 
     wire        sift_valid, sift_credit;
@@ -638,7 +640,7 @@ module frb_top (
     wire [2:0]  sift_wcode;
     wire [15:0] sift_snr, sift_count;
     wire [7:0]  sift_flags;
-    wire [31:0] dropped_clusters;
+    wire [31:0] sift_dropped;
 
     sifter u_sifter (
         .clk(sys_clk),
@@ -672,8 +674,14 @@ module frb_top (
         .cand_snr(sift_snr),
         .cand_count(sift_count),
         .cand_flags(sift_flags),
-        .dropped(dropped_clusters)
+        .dropped(sift_dropped)
     );
+
+    // every loss of the search in one counter
+    reg [31:0] dropped_clusters;
+
+    always @(posedge sys_clk)
+        dropped_clusters <= budget_dropped + sift_dropped;
 
     // cutouts
     wire        cand_valid, cand_credit;

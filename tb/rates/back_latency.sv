@@ -207,7 +207,8 @@ module back_latency;
         .valid_from(valid_from), .threshold(threshold), .k_width(k_w),
         .raw_valid(raw_valid), .raw_credit(raw_credit), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
         .raw_snr(raw_snr), .raw_t(raw_t), .raw_d(raw_d), .raw_dmax(raw_dmax), .raw_t0(raw_t0),
-        .raw_block_start(raw_block_start), .raw_trial_end(raw_trial_end), .raw_block_end(raw_block_end)
+        .raw_block_start(raw_block_start), .raw_trial_end(raw_trial_end), .raw_block_end(raw_block_end),
+        .dropped(budget_dropped)
     );
 
     wire        sift_valid, sift_credit;
@@ -216,7 +217,8 @@ module back_latency;
     wire [2:0]  sift_wcode;
     wire [15:0] sift_snr, sift_count;
     wire [7:0]  sift_flags;
-    wire [31:0] dropped_clusters;
+    wire [31:0] budget_dropped, sift_dropped;
+    wire [31:0] dropped_clusters = budget_dropped + sift_dropped;
 
     sifter sifting (
         .clk(clk), .rst(rst),
@@ -228,7 +230,7 @@ module back_latency;
         .cand_valid(sift_valid), .cand_credit(sift_credit), .cand_d(sift_d), .cand_dlo(sift_dlo),
         .cand_dhi(sift_dhi), .cand_t(sift_t), .cand_tlo(sift_tlo), .cand_thi(sift_thi),
         .cand_wcode(sift_wcode), .cand_snr(sift_snr), .cand_count(sift_count), .cand_flags(sift_flags),
-        .dropped(dropped_clusters)
+        .dropped(sift_dropped)
     );
 
     // cutout reader on client 2

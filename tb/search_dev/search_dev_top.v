@@ -1,6 +1,6 @@
 module search_dev_top #(
     parameter G_QUEUE = 16,
-    parameter CAND_QUEUE = 4
+    parameter CAND_QUEUE = 16
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -45,7 +45,10 @@ module search_dev_top #(
     output wire [15:0]  cand_snr,
     output wire [15:0]  cand_count,
     output wire [7:0]   cand_flags,
-    output wire [31:0]  dropped
+    output wire [31:0]  dropped,
+
+    output wire         release_decided,
+    output wire         release_lost
 );
 
     localparam GROUP = 64 + 32 + 15 + 15 + 32 + 3;
@@ -88,9 +91,16 @@ module search_dev_top #(
         .raw_valid(raw_valid), .raw_credit(raw_credit), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
         .raw_snr(raw_snr), .raw_t(raw_t), .raw_d(raw_d), .raw_dmax(raw_dmax), .raw_t0(raw_t0),
         .raw_block_start(raw_block_start), .raw_trial_end(raw_trial_end),
-        .raw_block_end(raw_block_end));
+        .raw_block_end(raw_block_end), .dropped(budget_dropped));
 
     wire            sift_valid, sift_credit;
+    wire [31:0]     budget_dropped, sift_dropped;
+
+    assign dropped = budget_dropped + sift_dropped;
+
+    // every release decision of the sifter, and whether it found no credit
+    assign release_decided = sift.state == 4'd11 && sift.release_now;
+    assign release_lost = release_decided && !sift.cand_room;
     wire [CAND-1:0] sift_record;
 
     sifter #(.CAND_CREDITS(CAND_QUEUE)) sift (
@@ -107,7 +117,7 @@ module search_dev_top #(
         .cand_tlo(sift_record[CAND-78 -: 32]), .cand_thi(sift_record[CAND-110 -: 32]),
         .cand_wcode(sift_record[CAND-142 -: 3]), .cand_snr(sift_record[CAND-145 -: 16]),
         .cand_count(sift_record[CAND-161 -: 16]), .cand_flags(sift_record[7:0]),
-        .dropped(dropped));
+        .dropped(sift_dropped));
 
     // cutout reader side of the candidate stream
     credit_rx #(.WIDTH(CAND), .DEPTH(CAND_QUEUE)) sink (

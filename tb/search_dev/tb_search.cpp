@@ -31,6 +31,9 @@ struct Options {
     bool cluster = false;     // one block holds a bright burst across every trial
     bool flat = false;        // threshold 8 and nominal K_w in every block
     bool expect_stall = false;  // the group credits must run out at least once
+    bool expect_lost = false;   // at least one release must find no credit
+    bool expect_budget = false; // at least one block must form more raw candidates than its budget
+    int64_t model_budget = config.raw_budget;
     int gap = 8;
 };
 
@@ -85,6 +88,9 @@ struct Bench {
     size_t reset_group = 0;
 
     size_t raw_index = 0, released_index = 0;
+    std::deque<bool> decisions;  // release decisions not yet seen at the sink, true when lost
+    uint64_t lost = 0;
+    uint64_t budget_blocks = 0;
     uint64_t credit_stalls = 0;
     int errors = 0;
     uint64_t cycle = 0;
@@ -130,7 +136,7 @@ struct Bench {
     }
 
     void plan() {
-        Sifter sifter(static_cast<int>(config.ncluster), options.gap);
+        Sifter sifter(static_cast<int>(config.ncluster), options.gap, options.model_budget);
         auto ring = std::make_unique<Ring>(config);
         std::vector<uint8_t> spectrum(config.nchan, kMu0);
         const int span = static_cast<int>(config.warm + config.tblock);
@@ -177,11 +183,15 @@ struct Bench {
             };
             while (index_diff(horizon, next_sample) >= 0) report(next_sample++, block, false);
 
+            sifter.start_block();
+            size_t formed = 0;
             for (int trial = 0; trial < config.ntrial; ++trial) {
                 make_sums(block, trial, &sums);
                 std::vector<RawCandidate> raw;
                 find_candidates(sums.data(), plan.t0, trial, config, settings, plan.valid_from, &raw);
                 for (const auto& candidate : raw) {
+                    ++formed;
+                    if (!sifter.admit()) continue;
                     expected_raw.push_back({candidate, block});
                     sifter.add(candidate);
                 }
@@ -209,6 +219,12 @@ struct Bench {
                     group.block = block;
                     groups.push_back(group);
                 }
+            }
+
+            if (static_cast<int64_t>(formed) > options.model_budget) {
+                ++budget_blocks;
+                std::printf("block %d: %zu raw candidates, %llu over the budget\n", block, formed,
+                            (unsigned long long)(formed - static_cast<size_t>(options.model_budget)));
             }
 
             // reports that arrive while the block is being searched
@@ -269,8 +285,23 @@ struct Bench {
         }
     }
 
+    // a release lost for want of a credit is still in the model's list, in its place
+    void skip_lost() {
+        while (!decisions.empty() && decisions.front()) {
+            decisions.pop_front();
+            if (released_index < expected_released.size()) ++released_index;
+            else error("%s: %ld of %ld", "lost release beyond the model's", long(released_index), 0);
+        }
+    }
+
     void check_released() {
+        if (dut->release_decided) {
+            decisions.push_back(dut->release_lost);
+            lost += dut->release_lost;
+        }
+        skip_lost();
         if (!(dut->cand_valid && dut->cand_ready)) return;
+        if (!decisions.empty()) decisions.pop_front();
         if (released_index >= expected_released.size()) {
             error("%s: trial %ld time %ld", "released candidate beyond the model's", dut->cand_d, dut->cand_t);
             return;
@@ -309,6 +340,7 @@ struct Bench {
         while (released_index < expected_released.size() && expected_released[released_index].block <= reset_block)
             ++released_index;
         while (!groups.empty() && groups.front().block == reset_block) groups.pop_front();
+        decisions.clear();
         while (!reports.empty() && (reports.front().block <= reset_block ||
                                     (reports.front().early && reports.front().block == reset_block + 1)))
             reports.pop_front();
@@ -368,7 +400,8 @@ struct Bench {
                 dut->g_last = group.last;
                 dut->g_block_last = group.block_last;
             }
-            dut->cand_ready = int(random() % 100) < options.ready_percent;
+            // the cutout reader drains its queue once the last group is sent
+            dut->cand_ready = groups.empty() || int(random() % 100) < options.ready_percent;
             dut->eval();
 
             // observe the transfers of this cycle
@@ -418,8 +451,13 @@ struct Bench {
             error("%s: %ld of %ld", "raw candidates seen", long(raw_index), long(expected_raw.size()));
         if (released_index != expected_released.size())
             error("%s: %ld of %ld", "released candidates seen", long(released_index), long(expected_released.size()));
-        if (dut->dropped != expected_dropped)
-            error("%s: %ld, model %ld", "dropped count", long(dut->dropped), long(expected_dropped));
+        skip_lost();
+        if (dut->dropped != expected_dropped + lost)
+            error("%s: %ld, model %ld", "dropped count", long(dut->dropped), long(expected_dropped + lost));
+        if (options.expect_lost && lost == 0)
+            error("%s", "no release found the credits taken", 0, 0);
+        if (options.expect_budget && budget_blocks == 0)
+            error("%s", "no block formed more raw candidates than its budget", 0, 0);
         if (options.expect_stall && credit_stalls == 0)
             error("%s", "the group credits never ran out", 0, 0);
 
@@ -431,8 +469,8 @@ struct Bench {
         std::printf("seed %llu: %zu raw and %zu released candidates (%ld degraded), %llu dropped, %llu cycles\n",
                     (unsigned long long)options.seed, expected_raw.size(), expected_released.size(), flagged,
                     (unsigned long long)expected_dropped, (unsigned long long)cycle);
-        std::printf("largest cluster %zu members, %llu cycles without a group credit\n", largest,
-                    (unsigned long long)credit_stalls);
+        std::printf("largest cluster %zu members, %llu cycles without a group credit, %llu releases lost\n",
+                    largest, (unsigned long long)credit_stalls, (unsigned long long)lost);
         std::printf("%s: %d errors\n", errors ? "FAIL" : "PASS", errors);
         return errors ? 1 : 0;
     }
@@ -461,6 +499,9 @@ int main(int argc, char** argv) {
         else if (arg == "--cluster") options.cluster = true;
         else if (arg == "--flat") options.flat = true;
         else if (arg == "--expect-stall") options.expect_stall = true;
+        else if (arg == "--expect-lost") options.expect_lost = true;
+        else if (arg == "--expect-budget") options.expect_budget = true;
+        else if (const char* v = value("--model-budget=")) options.model_budget = std::atoll(v);
         else {
             std::printf("unknown option %s\n", arg.c_str());
             return 2;

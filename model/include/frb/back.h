@@ -132,7 +132,10 @@ struct Cluster {
 
 class Sifter {
 public:
-    Sifter(int entries, int gap) : table_(entries), gap_(gap) {}
+    Sifter(int entries, int gap, int64_t budget) : table_(entries), gap_(gap), budget_(budget) {}
+    // a raw candidate beyond the block's budget is counted as dropped and never added
+    void start_block() { block_raw_ = 0; }
+    bool admit();
     void add(const RawCandidate& candidate);
     void release(int trial, bool block_end, uint32_t t0, int tblock, std::vector<Cluster>* out);
     void reset();
@@ -144,6 +147,8 @@ public:
 private:
     std::vector<Cluster> table_;
     int gap_;
+    int64_t budget_;
+    int64_t block_raw_ = 0;
     bool keep_members_ = false;
     uint64_t dropped_ = 0;
 };
@@ -230,6 +235,7 @@ public:
     std::function<void(uint32_t t0, int trial, const uint16_t* sums)> on_sums;
     std::function<void(uint32_t t0, const RawCandidate&)> on_raw;
     std::function<void(const Candidate&)> on_candidate;
+    std::function<void(uint32_t t0)> on_block_done;
     std::function<void(const Candidate&, const std::vector<CutoutChunk>&)> on_cutout;
     std::function<uint32_t(uint32_t number, int channel, int word)> reader_valid_from;
 

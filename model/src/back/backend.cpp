@@ -11,7 +11,7 @@ Backend::Backend(const Config& config, const SearchSettings& settings, int threa
       settings_(settings),
       threads_(std::max(threads, 1)),
       ring_(config),
-      sifter_(static_cast<int>(config.ncluster), settings.gap) {}
+      sifter_(static_cast<int>(config.ncluster), settings.gap, config.raw_budget) {}
 
 void Backend::sys_reset() {
     ring_.reset();
@@ -76,11 +76,13 @@ void Backend::run_block(uint32_t t0) {
 
     // sifting in trial order
     std::vector<Cluster> released;
+    sifter_.start_block();
     for (int trial = 0; trial < ntrial; ++trial) {
         for (size_t i = 0; i < kept_trials.size(); ++i)
             if (kept_trials[i] == trial && on_sums) on_sums(t0, trial, kept[i].data());
 
         for (const auto& candidate : raw[trial]) {
+            if (!sifter_.admit()) continue;
             if (on_raw) on_raw(t0, candidate);
             sifter_.add(candidate);
         }
@@ -102,6 +104,7 @@ void Backend::run_block(uint32_t t0) {
         }
     }
     ++blocks_done_;
+    if (on_block_done) on_block_done(t0);
 }
 
 void Backend::serve_cutouts() {

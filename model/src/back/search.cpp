@@ -110,6 +110,16 @@ void find_candidates(const uint16_t* sums, uint32_t t0, int trial, const Config&
 void Sifter::reset() {
     for (auto& entry : table_) entry = Cluster{};
     dropped_ = 0;
+    block_raw_ = 0;
+}
+
+bool Sifter::admit() {
+    if (block_raw_ >= budget_) {
+        ++dropped_;
+        return false;
+    }
+    ++block_raw_;
+    return true;
 }
 
 void Sifter::add(const RawCandidate& candidate) {
