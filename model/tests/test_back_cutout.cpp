@@ -97,7 +97,7 @@ static void check_cutout(const Run& result, size_t index, const Burst& burst, in
 static void window_widths() {
     const int length = 256;
     Burst narrow{30, 5400, 1, 40};
-    Burst wide{12, 5800, 64, 8};
+    Burst wide{12, 5800, 64, 2};
     Run result = run({narrow, wide}, length, 1400);
     CHECK(result.candidates.size() == 2 && result.cutouts.size() == 2, "%zu candidates, %zu cutouts",
           result.candidates.size(), result.cutouts.size());
