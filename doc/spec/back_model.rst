@@ -26,7 +26,8 @@ Structure
      - prefix sums, boxcars, S/N and raw candidates of one trial, with the widths whose
        sweep starts at or after the valid-from index
    * - ``Sifter``
-     - the cluster table with its join, replace and release rules
+     - the cluster table with its join, replace and release rules, and the raw-candidate
+       budget of a block (``admit``, ``start_block``)
    * - ``estimate``
      - trial and width of a candidate from all its cluster members, for the detection runs
    * - ``read_cutout``, ``candidate_payload``, ``cutout_payload``
@@ -67,7 +68,11 @@ the RTL must do the same.
   is made, with the trial condition taken as true. No separate end-of-trial pass is made
   first, so entries leave in index order.
 * **Dropped candidates.** A candidate that finds the table full is counted as dropped,
-  whether it replaces the weakest entry or is itself discarded.
+  whether it replaces the weakest entry or is itself discarded. So is every raw candidate
+  of a block after its first ``RAW_BUDGET``, which reaches neither the table nor
+  ``raw.txt``. A release is never dropped, because the model has no output timing, so the
+  device's count can exceed the model's by the releases that found the cutout reader's
+  queue full.
 * **Degraded flag.** The sweep of the best member is compared with the degraded runs as
   they stand when the last sample of the block has been written.
 * **Candidate datagram flags.** The candidate datagram leaves before its cutout is read,

@@ -420,7 +420,7 @@ Groups enter a ``credit_rx`` queue of ``G_QUEUE`` entries. A group is taken from
 into the pipeline, and its credit returns to the engine, when the registered ``ready`` is
 set. ``ready`` is set when three clocks have passed since the last group and the groups in
 the pipeline plus the queued results leave at least two of the 16 result entries free. A
-group passes the pipeline in 17 clocks, from the clock in which it is taken to the clock
+group passes the pipeline in 18 clocks, the last of them for the budget, from the clock in which it is taken to the clock
 in which its record is queued, so at most six groups are in the pipeline. Because each
 group queues at most one record, and ``ready`` counts every group taken but not yet
 queued, the groups in the pipeline plus the queued records never exceed 15 and the result
@@ -569,7 +569,7 @@ valids, the result queue and the result ``credit_tx``, and in ``sifter`` one for
 table state, one for the degraded-run table and one for the two stream ends. The units
 therefore leave reset two clocks after their copy in ``frb_top``. Only control state is
 reset: queue pointers and levels, credit counts, stage valids, the state machines, the
-used bits, ``dropped``, the run table's counts and pointers and the report valid. Sums,
+used bits, the budget count and its room flags, both ``dropped`` counters, the run table's counts and pointers and the report valid. Sums,
 boxes, products, keys, the block settings, the cluster rows and the queue contents are
 not, because no group is scored before the first group of a block and no row or entry is
 read before it is written.
@@ -633,11 +633,16 @@ The ``search-dev`` testbench drives bursts swept over nearby trials in noise of 
 sigma, thresholds of 3, 5, 6 and 8 sigma, scaled K_w, saturated sums, a valid-from index
 inside the sweeps, and degraded runs that first stay apart and later merge, with reports
 sent ahead of the sifter. A ``credit_tx`` with 16 credits stands for the engine and a
-4-entry ``credit_rx`` for the cutout reader, each reset through its own ``reset_copy``.
+16-entry ``credit_rx`` for the cutout reader, each reset through its own ``reset_copy``.
 Its runs cover groups offered in every clock, every three clocks and with random gaps,
 random ready at the candidate queue, a start near the 32-bit wrap of the time index, G of
 0, 1 and 8 (table full, replacement and drops), ``time_invalid`` and a reset in mid-block
-followed by a group in the first clock in which the source takes one.
+followed by a group in the first clock in which the source takes one. Several blocks form
+more raw candidates than ``RAW_BUDGET``, and one run keeps the cutout reader's queue from
+draining until the last group, so that releases find no credit. The testbench follows
+each release decision of the sifter and skips the model's candidate for a lost one, and
+expects ``dropped`` of both units to add up to the model's count plus the lost releases.
+A model with another budget must fail.
 
 The cluster run offers a group every three clocks, noise only, threshold 8 and nominal
 K_w in every block, and a burst of 12 samples at 4 sigma per sample in every trial of the
