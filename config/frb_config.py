@@ -17,6 +17,7 @@ SIZES = {
     "PPS_SAMPLES": (312500000, 31250),
     "NCLUSTER":    (16, 16),
     "RAW_BUDGET":  (98304, 768),
+    "RAW_BURST":   (393216, 1536),
 }
 
 root = pathlib.Path(__file__).resolve().parent.parent

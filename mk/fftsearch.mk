@@ -38,9 +38,10 @@ $(SEARCH_DEV): tb/search_dev/tb_search.cpp tb/search_dev/search_dev_top.v $(SEAR
 		tb/search_dev/search_dev_top.v $(SEARCH_RTL) $(CURDIR)/tb/search_dev/tb_search.cpp
 
 # the cluster run must run the group credits out, and the same run without the cluster
-# must fail that check. a cluster beyond the raw-candidate budget and releases that find
-# no credit must follow the model, and a model with another budget must fail. the last
-# run plants one wrong trial sum and must fail
+# must fail that check. a cluster that spends a full raw-candidate bucket, a block after it
+# cut to the budget and releases that find no credit must follow the model, and a model
+# with another budget or burst must fail. the last run plants one wrong trial sum and must
+# fail
 search-dev-run: $(SEARCH_DEV)
 	status=0; \
 	$(SEARCH_DEV) --seed=1 || status=1; \
@@ -50,12 +51,17 @@ search-dev-run: $(SEARCH_DEV)
 	$(SEARCH_DEV) --seed=6 --gap=1 || status=1; \
 	$(SEARCH_DEV) --seed=7 --gap=0 --blocks=20 || status=1; \
 	$(SEARCH_DEV) --seed=8 --group-gap=3 --noise-only --flat --blocks=3 --cluster --expect-stall || status=1; \
-	$(SEARCH_DEV) --seed=9 --group-gap=-1 --blocks=8 --cluster --expect-budget || status=1; \
+	$(SEARCH_DEV) --seed=9 --group-gap=-1 --blocks=8 --cluster --cluster-block=2 --expect-budget --expect-burst || status=1; \
 	$(SEARCH_DEV) --seed=10 --gap=0 --ready=0 --expect-lost || status=1; \
-	if $(SEARCH_DEV) --seed=9 --group-gap=-1 --blocks=8 --cluster --model-budget=700 > $(SEARCH_DEV_DIR)/budget.log; then \
+	if $(SEARCH_DEV) --seed=9 --group-gap=-1 --blocks=8 --cluster --cluster-block=2 --model-budget=700 > $(SEARCH_DEV_DIR)/budget.log; then \
 		echo "a model budget that differs from the rtl's went unnoticed"; status=1; \
 	else \
 		echo "budget difference caught:"; tail -n 3 $(SEARCH_DEV_DIR)/budget.log; \
+	fi; \
+	if $(SEARCH_DEV) --seed=9 --group-gap=-1 --blocks=8 --cluster --cluster-block=2 --model-burst=1400 > $(SEARCH_DEV_DIR)/burst.log; then \
+		echo "a model burst that differs from the rtl's went unnoticed"; status=1; \
+	else \
+		echo "burst difference caught:"; tail -n 3 $(SEARCH_DEV_DIR)/burst.log; \
 	fi; \
 	if $(SEARCH_DEV) --seed=8 --group-gap=3 --noise-only --flat --blocks=3 --expect-stall > $(SEARCH_DEV_DIR)/no-stall.log; then \
 		echo "a run without back-pressure passed the stall check"; status=1; \

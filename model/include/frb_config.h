@@ -18,9 +18,10 @@ struct Config {
     int64_t pps_samples;
     int64_t ncluster;
     int64_t raw_budget;
+    int64_t raw_burst;
 };
 
-constexpr Config kFull{256, 512, 128, 16, 18234, 576, 64, 15, 10, 256, 312500000, 16, 98304};
-constexpr Config kReduced{256, 512, 4, 11, 40, 64, 64, 10, 3, 64, 31250, 16, 768};
+constexpr Config kFull{256, 512, 128, 16, 18234, 576, 64, 15, 10, 256, 312500000, 16, 98304, 393216};
+constexpr Config kReduced{256, 512, 4, 11, 40, 64, 64, 10, 3, 64, 31250, 16, 768, 1536};
 
 }  // namespace frb

@@ -72,7 +72,7 @@ static void sifting() {
     std::vector<Cluster> out;
 
     // join and best member
-    Sifter join(16, gap, kReduced.raw_budget);
+    Sifter join(16, gap, kReduced.raw_budget, kReduced.raw_burst);
     join.add(raw(10, 1000, 2, 3000));
     join.add(raw(11, 1002, 1, 3500));
     join.add(raw(12, 1001, 0, 3500));
@@ -92,7 +92,7 @@ static void sifting() {
 
     // time edges of the release rule
     out.clear();
-    Sifter edge(16, gap, kReduced.raw_budget);
+    Sifter edge(16, gap, kReduced.raw_budget, kReduced.raw_burst);
     edge.add(raw(3, 503, 0, 3000));
     edge.add(raw(30, 504, 0, 3000));
     edge.release(18233, true, 0, 576, &out);
@@ -100,7 +100,7 @@ static void sifting() {
     out.clear();
 
     // release at trial end
-    Sifter trial_end(16, gap, kReduced.raw_budget);
+    Sifter trial_end(16, gap, kReduced.raw_budget, kReduced.raw_burst);
     trial_end.add(raw(5, 300, 0, 3000));
     trial_end.release(12, false, 0, 576, &out);
     CHECK(out.empty(), "released before trial 13");
@@ -109,7 +109,7 @@ static void sifting() {
 
     // release at block end, and a cluster held for the next block
     out.clear();
-    Sifter block_end(16, gap, kReduced.raw_budget);
+    Sifter block_end(16, gap, kReduced.raw_budget, kReduced.raw_burst);
     block_end.add(raw(18233, 500, 0, 3000));
     block_end.add(raw(18233, 501, 0, 3000));
     block_end.add(raw(100, 575, 6, 3000));
@@ -128,13 +128,13 @@ static void sifting() {
           "held cluster released at the next block end in index order");
 
     // table full
-    Sifter full(16, gap, kReduced.raw_budget);
+    Sifter full(16, gap, kReduced.raw_budget, kReduced.raw_burst);
     for (int i = 0; i < 16; ++i) full.add(raw(20 * i, 100, 0, 3000 + (i == 6 ? -500 : 10 * i)));
     full.add(raw(400, 100, 0, 2400));
     CHECK(full.dropped() == 1 && full.table()[6].best.snr == 2500, "weaker candidate replaces nothing");
     full.add(raw(420, 100, 0, 2600));
     CHECK(full.dropped() == 2 && full.table()[6].best.trial == 420, "weakest entry is replaced");
-    Sifter equal(16, gap, kReduced.raw_budget);
+    Sifter equal(16, gap, kReduced.raw_budget, kReduced.raw_burst);
     for (int i = 0; i < 16; ++i) equal.add(raw(20 * i, 100, 0, 3000));
     equal.add(raw(440, 100, 0, 3001));
     CHECK(equal.dropped() == 1 && equal.table()[0].best.trial == 440, "lowest-numbered among equals");
@@ -209,53 +209,82 @@ static void burst_after_restart() {
           "eligible widths");
 }
 
-// a threshold below the noise makes a raw candidate at nearly every trial and time. Each
-// block sifts exactly its first RAW_BUDGET in trial and time order and counts the rest.
+// raw candidates sifted in each block, counted from on_raw, with the drop count after it
+struct BlockCount {
+    uint32_t t0;
+    std::vector<RawCandidate> raw;
+    uint64_t dropped;
+};
+
+// a threshold below the noise makes a raw candidate at nearly every trial and time. The
+// first flooded block spends the whole bucket, and every later one exactly RAW_BUDGET in
+// trial and time order, with the rest counted.
 static void raw_budget() {
-    Sifter small(16, 8, 3);
+    Sifter small(16, 8, 3, 6);
+    CHECK(!small.admit() && small.dropped() == 1, "the bucket starts empty");
+    small.start_block();
     int admitted = 0;
     for (int i = 0; i < 5; ++i) admitted += small.admit();
-    CHECK(admitted == 3 && small.dropped() == 2, "budget 3 admitted %d and dropped %llu", admitted,
+    CHECK(admitted == 3 && small.dropped() == 3, "budget 3 admitted %d and dropped %llu", admitted,
           static_cast<unsigned long long>(small.dropped()));
+    for (int i = 0; i < 3; ++i) small.start_block();
+    CHECK(small.bucket() == 6, "the bucket holds %lld, not its burst of 6", static_cast<long long>(small.bucket()));
+    admitted = 0;
+    for (int i = 0; i < 8; ++i) admitted += small.admit();
+    CHECK(admitted == 6 && small.dropped() == 5, "a full bucket admitted %d", admitted);
     small.start_block();
-    CHECK(small.admit() && small.dropped() == 2, "the budget restarts with the block");
+    small.reset();
+    CHECK(small.bucket() == 0 && !small.admit(), "reset leaves %lld in the bucket",
+          static_cast<long long>(small.bucket()));
 
     const Config& config = kReduced;
     SearchSettings settings = SearchSettings::nominal(config);
     settings.cutout_len = 0;
-    settings.threshold = -32768;
     Backend backend(config, settings, 2);
     backend.ring().fill_random(5);
-    std::vector<std::pair<uint32_t, RawCandidate>> seen;
-    std::vector<std::pair<uint32_t, uint64_t>> dropped;
-    backend.on_raw = [&](uint32_t t0, const RawCandidate& candidate) { seen.push_back({t0, candidate}); };
-    backend.on_block_done = [&](uint32_t t0) { dropped.push_back({t0, backend.sifter().dropped()}); };
+    std::vector<BlockCount> blocks;
+    backend.on_raw = [&](uint32_t t0, const RawCandidate& candidate) {
+        if (blocks.empty() || blocks.back().t0 != t0) blocks.push_back({t0, {}, 0});
+        blocks.back().raw.push_back(candidate);
+    };
+    backend.on_block_done = [&](uint32_t t0) {
+        if (blocks.empty() || blocks.back().t0 != t0) blocks.push_back({t0, {}, 0});
+        blocks.back().dropped = backend.sifter().dropped();
+    };
 
-    const uint32_t first = 2001;
-    std::vector<uint8_t> spectrum(256);
+    // quiet mean data fills the bucket, then the flood
+    const uint32_t first = 2001, flood = first + 300;
+    std::vector<uint8_t> spectrum(256, kMu0);
     std::mt19937 noise(3);
-    for (uint32_t sample = first; sample < first + 400; ++sample) {
-        for (auto& value : spectrum) value = static_cast<uint8_t>(kMu0 - 8 + noise() % 17);
+    for (uint32_t sample = first; sample < first + 700; ++sample) {
+        if (sample == flood) {
+            settings.threshold = -32768;
+            backend.set_settings(settings);
+        }
+        if (sample >= flood)
+            for (auto& value : spectrum) value = static_cast<uint8_t>(kMu0 - 8 + noise() % 17);
         backend.push(sample, spectrum.data(), false, true);
     }
-    CHECK(dropped.size() == backend.blocks_done() && dropped.size() >= 5, "%zu blocks reported", dropped.size());
+    CHECK(blocks.size() == backend.blocks_done() && blocks.size() >= 8, "%zu blocks reported", blocks.size());
 
-    // every block formed more than the budget, so each holds exactly RAW_BUDGET in order
-    uint64_t before = 0;
-    for (const auto& [t0, count] : dropped) {
-        std::vector<RawCandidate> block;
-        for (const auto& [at, candidate] : seen)
-            if (at == t0) block.push_back(candidate);
-        CHECK(static_cast<int64_t>(block.size()) == config.raw_budget, "block %u sifted %zu raw candidates", t0,
-              block.size());
+    size_t quiet = 0;
+    while (quiet < blocks.size() && blocks[quiet].raw.empty()) ++quiet;
+    CHECK(quiet >= 2 && quiet + 4 <= blocks.size(), "%zu quiet blocks of %zu", quiet, blocks.size());
+    uint64_t before = quiet ? blocks[quiet - 1].dropped : 0;
+    for (size_t i = quiet; i < blocks.size(); ++i) {
+        const BlockCount& block = blocks[i];
+        const int64_t expected = i == quiet ? config.raw_burst : config.raw_budget;
+        CHECK(static_cast<int64_t>(block.raw.size()) == expected, "block %u sifted %zu raw candidates, not %lld",
+              block.t0, block.raw.size(), static_cast<long long>(expected));
         bool ordered = true;
-        for (size_t i = 1; i < block.size(); ++i)
-            ordered = ordered && (block[i - 1].trial < block[i].trial ||
-                                  (block[i - 1].trial == block[i].trial && index_before(block[i - 1].t, block[i].t)));
-        CHECK(ordered && !block.empty() && block.front().trial == 0, "block %u out of order", t0);
-        CHECK(count > before + config.ntrial, "block %u dropped only %llu", t0,
-              static_cast<unsigned long long>(count - before));
-        before = count;
+        for (size_t j = 1; j < block.raw.size(); ++j)
+            ordered = ordered && (block.raw[j - 1].trial < block.raw[j].trial ||
+                                  (block.raw[j - 1].trial == block.raw[j].trial &&
+                                   index_before(block.raw[j - 1].t, block.raw[j].t)));
+        CHECK(ordered && !block.raw.empty() && block.raw.front().trial == 0, "block %u out of order", block.t0);
+        CHECK(block.dropped > before + config.ntrial, "block %u dropped only %llu", block.t0,
+              static_cast<unsigned long long>(block.dropped - before));
+        before = block.dropped;
     }
 }
 

@@ -15,6 +15,7 @@
 `define FRB_PPS_SAMPLES 31250
 `define FRB_NCLUSTER 16
 `define FRB_RAW_BUDGET 768
+`define FRB_RAW_BURST 1536
 `else
 `define FRB_NCHAN 256
 `define FRB_FRAME 512
@@ -29,5 +30,6 @@
 `define FRB_PPS_SAMPLES 312500000
 `define FRB_NCLUSTER 16
 `define FRB_RAW_BUDGET 98304
+`define FRB_RAW_BURST 393216
 `endif
 `endif

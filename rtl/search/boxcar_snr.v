@@ -49,7 +49,8 @@ module boxcar_snr #(
     localparam DEPTH  = 16;
     localparam GROUP  = 64 + 32 + 15 + 15 + 32 + 3;
     localparam BUDGET = `FRB_RAW_BUDGET;
-    localparam BBITS  = $clog2(BUDGET + 1);
+    localparam BURST  = `FRB_RAW_BURST;
+    localparam BBITS  = $clog2(BURST + 1);
 
     genvar copy;
 
@@ -649,10 +650,13 @@ module boxcar_snr #(
     always @(posedge clk)
         pass_record <= pass_head;
 
-    // raw-candidate budget of the block, taken in time order within the group. the count
-    // is reloaded as the first group of a block leaves the record queue, and its room flags
-    // follow it a clock later, in time for the next group three clocks on
+    // raw-candidate bucket, taken in time order within the group. RAW_BUDGET is added as
+    // the first group of a block leaves the record queue, and the room flags follow the
+    // count a clock later, in time for the next group three clocks on. the addition never
+    // meets the subtraction of the group before, which comes two clocks after its take,
+    // because groups are taken at least three clocks apart
     reg [BBITS-1:0] allowed;
+    wire            brim = allowed > BURST - BUDGET;
     reg [4:1]       room;
     wire [3:0]      kept;
 
@@ -680,7 +684,7 @@ module boxcar_snr #(
         end
         room <= {allowed >= 4, allowed >= 3, allowed >= 2, allowed >= 1};
         if (pass_take && pass_head[2]) begin
-            allowed <= BUDGET[BBITS-1:0];
+            allowed <= brim ? BURST[BBITS-1:0] : allowed + BUDGET[BBITS-1:0];
             room <= 4'b1111;
         end
 

@@ -29,11 +29,14 @@ struct Options {
     bool corrupt = false;     // one sum differs between the model and the rtl
     bool noise_only = false;  // no swept bursts
     bool cluster = false;     // one block holds a bright burst across every trial
+    int cluster_block = 0;
     bool flat = false;        // threshold 8 and nominal K_w in every block
     bool expect_stall = false;  // the group credits must run out at least once
     bool expect_lost = false;   // at least one release must find no credit
-    bool expect_budget = false; // at least one block must form more raw candidates than its budget
+    bool expect_budget = false; // at least one block must find the bucket empty
+    bool expect_burst = false;  // at least one block must sift more raw candidates than its budget
     int64_t model_budget = config.raw_budget;
+    int64_t model_burst = config.raw_burst;
     int gap = 8;
 };
 
@@ -90,7 +93,7 @@ struct Bench {
     size_t raw_index = 0, released_index = 0;
     std::deque<bool> decisions;  // release decisions not yet seen at the sink, true when lost
     uint64_t lost = 0;
-    uint64_t budget_blocks = 0;
+    uint64_t budget_blocks = 0, burst_blocks = 0;
     uint64_t credit_stalls = 0;
     int errors = 0;
     uint64_t cycle = 0;
@@ -128,15 +131,15 @@ struct Bench {
             int spread = std::abs(trial - centre_trial);
             if (!options.noise_only && offset >= 0 && offset < width + spread) value += peak / (1.0 + 0.3 * spread);
             if (block % 5 == 3 && local() % 61 == 0) value = local() % 2 ? 65535.0 : 0.0;
-            // a burst of 12 samples at 4 sigma per sample in every trial of block 0, which
+            // a burst of 12 samples at 4 sigma per sample in every trial of one block, which
             // forms one cluster of about a thousand members
-            if (options.cluster && block == 0 && i >= 80 && i < 92) value += 1024.0;
+            if (options.cluster && block == options.cluster_block && i >= 80 && i < 92) value += 1024.0;
             (*sums)[i] = static_cast<uint16_t>(std::clamp(value, 0.0, 65535.0));
         }
     }
 
     void plan() {
-        Sifter sifter(static_cast<int>(config.ncluster), options.gap, options.model_budget);
+        Sifter sifter(static_cast<int>(config.ncluster), options.gap, options.model_budget, options.model_burst);
         auto ring = std::make_unique<Ring>(config);
         std::vector<uint8_t> spectrum(config.nchan, kMu0);
         const int span = static_cast<int>(config.warm + config.tblock);
@@ -184,7 +187,7 @@ struct Bench {
             while (index_diff(horizon, next_sample) >= 0) report(next_sample++, block, false);
 
             sifter.start_block();
-            size_t formed = 0;
+            int64_t formed = 0, sifted = 0;
             for (int trial = 0; trial < config.ntrial; ++trial) {
                 make_sums(block, trial, &sums);
                 std::vector<RawCandidate> raw;
@@ -192,6 +195,7 @@ struct Bench {
                 for (const auto& candidate : raw) {
                     ++formed;
                     if (!sifter.admit()) continue;
+                    ++sifted;
                     expected_raw.push_back({candidate, block});
                     sifter.add(candidate);
                 }
@@ -221,11 +225,11 @@ struct Bench {
                 }
             }
 
-            if (static_cast<int64_t>(formed) > options.model_budget) {
-                ++budget_blocks;
-                std::printf("block %d: %zu raw candidates, %llu over the budget\n", block, formed,
-                            (unsigned long long)(formed - static_cast<size_t>(options.model_budget)));
-            }
+            budget_blocks += sifted < formed;
+            burst_blocks += sifted > options.model_budget;
+            if (sifted < formed || sifted > options.model_budget)
+                std::printf("block %d: %lld raw candidates, %lld sifted\n", block, (long long)formed,
+                            (long long)sifted);
 
             // reports that arrive while the block is being searched
             for (int i = 0; i < 12; ++i) report(next_sample++, block + 1, true);
@@ -457,7 +461,9 @@ struct Bench {
         if (options.expect_lost && lost == 0)
             error("%s", "no release found the credits taken", 0, 0);
         if (options.expect_budget && budget_blocks == 0)
-            error("%s", "no block formed more raw candidates than its budget", 0, 0);
+            error("%s", "no block found the bucket empty", 0, 0);
+        if (options.expect_burst && burst_blocks == 0)
+            error("%s", "no block sifted more raw candidates than its budget", 0, 0);
         if (options.expect_stall && credit_stalls == 0)
             error("%s", "the group credits never ran out", 0, 0);
 
@@ -497,11 +503,14 @@ int main(int argc, char** argv) {
         else if (arg == "--corrupt") options.corrupt = true;
         else if (arg == "--noise-only") options.noise_only = true;
         else if (arg == "--cluster") options.cluster = true;
+        else if (const char* v = value("--cluster-block=")) options.cluster_block = std::atoi(v);
         else if (arg == "--flat") options.flat = true;
         else if (arg == "--expect-stall") options.expect_stall = true;
         else if (arg == "--expect-lost") options.expect_lost = true;
         else if (arg == "--expect-budget") options.expect_budget = true;
+        else if (arg == "--expect-burst") options.expect_burst = true;
         else if (const char* v = value("--model-budget=")) options.model_budget = std::atoll(v);
+        else if (const char* v = value("--model-burst=")) options.model_burst = std::atoll(v);
         else {
             std::printf("unknown option %s\n", arg.c_str());
             return 2;

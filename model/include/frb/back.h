@@ -1,4 +1,5 @@
 #pragma once
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <functional>
@@ -132,10 +133,13 @@ struct Cluster {
 
 class Sifter {
 public:
-    Sifter(int entries, int gap, int64_t budget) : table_(entries), gap_(gap), budget_(budget) {}
-    // a raw candidate beyond the block's budget is counted as dropped and never added
-    void start_block() { block_raw_ = 0; }
+    Sifter(int entries, int gap, int64_t budget, int64_t burst)
+        : table_(entries), gap_(gap), budget_(budget), burst_(burst) {}
+    // each block adds its budget to the bucket, and a raw candidate that finds the bucket
+    // empty is counted as dropped and never added
+    void start_block() { bucket_ = std::min(bucket_ + budget_, burst_); }
     bool admit();
+    int64_t bucket() const { return bucket_; }
     void add(const RawCandidate& candidate);
     void release(int trial, bool block_end, uint32_t t0, int tblock, std::vector<Cluster>* out);
     void reset();
@@ -148,7 +152,8 @@ private:
     std::vector<Cluster> table_;
     int gap_;
     int64_t budget_;
-    int64_t block_raw_ = 0;
+    int64_t burst_;
+    int64_t bucket_ = 0;
     bool keep_members_ = false;
     uint64_t dropped_ = 0;
 };

@@ -11,7 +11,7 @@ Backend::Backend(const Config& config, const SearchSettings& settings, int threa
       settings_(settings),
       threads_(std::max(threads, 1)),
       ring_(config),
-      sifter_(static_cast<int>(config.ncluster), settings.gap, config.raw_budget) {}
+      sifter_(static_cast<int>(config.ncluster), settings.gap, config.raw_budget, config.raw_burst) {}
 
 void Backend::sys_reset() {
     ring_.reset();

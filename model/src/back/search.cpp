@@ -110,15 +110,15 @@ void find_candidates(const uint16_t* sums, uint32_t t0, int trial, const Config&
 void Sifter::reset() {
     for (auto& entry : table_) entry = Cluster{};
     dropped_ = 0;
-    block_raw_ = 0;
+    bucket_ = 0;
 }
 
 bool Sifter::admit() {
-    if (block_raw_ >= budget_) {
+    if (bucket_ == 0) {
         ++dropped_;
         return false;
     }
-    ++block_raw_;
+    --bucket_;
     return true;
 }
 
