@@ -449,9 +449,9 @@ the engine hands out the first trial-sum group of a block (``block_start``).
    * - the ring writer and the staging loader on one SRAM word
      - They do not meet. A block reads only words whose four samples are written, and its
        oldest word, less than 18,300 samples before t0, is overwritten about 13,900 samples
-       (2.9 s) after the block starts. The block starts as soon as its data is written
-       and is done within 108 ms even while the sifter works at its budget (*Search
-       backend specification*, section "Sifter budget").
+       (2.9 s) after the block's last sample is written. Whatever the rate of raw
+       candidates, the block starts at most 57.8 ms after that write and is done within
+       178.6 ms of it (*Search backend specification*, section "Sifter budget").
    * - two clients of one SRAM controller in one cycle
      - Each client's port takes its own request. The writer (client 0) is issued before
        the staging loader (client 1), and the loader before the cutout reader (client 2). A
@@ -719,8 +719,9 @@ counters kept in other units.
      - SRAM bytes read with bad parity
    * - 0x42
      - ``DROPPED_CLUSTERS``
-     - raw candidates that found a full table, raw candidates beyond ``RAW_BUDGET`` in
-       their block, and released candidates that found the cutout reader's queue full
+     - raw candidates that found a full table, raw candidates that found the
+       raw-candidate bucket empty, and released candidates that found the cutout reader's
+       queue full
        (*Search backend specification*, section "Sifting")
    * - 0x43
      - ``CANDIDATES``

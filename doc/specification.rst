@@ -88,7 +88,11 @@ writes ``frb_config.vh`` and ``frb_config.h``.
    * - ``RAW_BUDGET``
      - 98,304
      - 768
-     - raw candidates sifted per block
+     - raw candidates added to the bucket per block
+   * - ``RAW_BURST``
+     - 393,216
+     - 1,536
+     - raw candidates that the bucket holds
 
 Sample counting and time
 ------------------------
@@ -388,20 +392,26 @@ Otherwise it is dropped and counted, and its entry is freed exactly as if it had
 so the table never depends on how fast the output drains. The queue holds 16 candidates,
 as many as the table, so a release is dropped only when the cutout reader is behind.
 
-At most ``RAW_BUDGET`` raw candidates of one block are sifted. The raw candidates of a
-block are counted in the order in which they are formed (trial, then time), and the count
-starts from 0 at the first group of every block. Every raw candidate after the first
-``RAW_BUDGET`` of its block is dropped before it reaches the cluster table and is counted.
-It joins no entry, takes no entry and is not part of the raw-candidate list. A group of four
-times whose raw candidates are all dropped, and that is not the first group of a block or
-the last group of a trial, sends no record to the sifter. The limit keeps the work of the
-sifter per block below the block period, as derived in section "Sifter budget".
+Raw candidates reach the cluster table through a bucket, a count of the raw candidates
+that may still be sifted. The bucket is empty after a sys reset. At the first group of
+every block ``RAW_BUDGET`` is added to it, and the sum saturates at ``RAW_BURST``. Each raw
+candidate, taken in the order in which it is formed (trial, then time), takes one from the
+bucket. A raw candidate that finds the bucket empty is dropped before it reaches the cluster
+table and is counted. It joins no entry, takes no entry and is not part of the raw-candidate
+list. A group of four times whose raw candidates are all dropped, and that is not the first
+group of a block or the last group of a trial, sends no record to the sifter.
+
+A burst after a quiet stretch can therefore have up to ``RAW_BURST`` raw candidates sifted
+in one block, while a sustained flood, such as a threshold below the noise, is cut to
+``RAW_BUDGET`` per block once the bucket is spent. The first block after a sys reset sifts
+at most ``RAW_BUDGET``. The bucket bounds the lag of the engine behind the ring writer, as
+derived in section "Sifter budget".
 
 ``DROPPED_CLUSTERS`` counts three kinds of loss since the last sys reset:
 
 #. a raw candidate that found no entry to join in a full table (the weaker of the
    candidate and the weakest entry is lost);
-#. a raw candidate beyond ``RAW_BUDGET`` in its block;
+#. a raw candidate that found the bucket empty;
 #. a released entry that found no room at the cutout reader.
 
 The model has no output timing, so it never drops a release and counts only the first two
@@ -503,15 +513,18 @@ credits on their way back always add up to the queue depth, so the queue never o
      - see *SRAM ring*
 
 The boxcar unit returns a credit for a group only when its result queue has room for every
-group in flight, so a sifter that is busy can hold the engine back for a while. Its work per
-block is bounded by ``RAW_BUDGET`` and never waits for the cutout reader, so the engine and
-the sifter finish every block within 90 % of the block period (section "Sifter budget").
-Under any rate of raw candidates, even a threshold below the noise, the block schedule is
-kept: every block starts within one block period of the writing of its last sample
-``t0 + TBLOCK − 1``, and in fact as soon as it is written once the previous block is done.
-What cannot be sifted in time is dropped and counted in ``DROPPED_CLUSTERS``, the raw
-candidates beyond the budget where they are formed in the boxcar unit and the released
-candidates that find the cutout reader's queue full in the sifter (section "Sifting").
+group in flight, so a sifter that is busy can hold the engine back for a while. The sifter
+never waits for the cutout reader, and its raw candidates pass through the bucket of
+section "Sifting", so its work is bounded over every run of blocks. A block that sifts
+``RAW_BUDGET`` raw candidates is done within 89.3 % of the block period (83.6 % in the
+reduced configuration). A burst that spends a full bucket delays the start of the next
+block by at most 57.8 ms (115.6 µs reduced), and every later block that sifts no more than
+``RAW_BUDGET`` takes at least 12.9 ms (68.8 µs) off the delay (section "Sifter budget").
+Under any rate of raw candidates, even a threshold below the noise, every block therefore
+starts within one block period of the writing of its last sample ``t0 + TBLOCK − 1``. What
+cannot be sifted is dropped and counted in ``DROPPED_CLUSTERS``, the raw candidates that find
+the bucket empty where they are formed in the boxcar unit and the released candidates that
+find the cutout reader's queue full in the sifter (section "Sifting").
 Streams that cannot be held back (the capture words, the FFT bins) are registered at
 both ends, and the sink allows for the added latency. The credits that each boundary needs
 are derived in the specification of its unit (for the trial sums, *De-dispersion engine*,
@@ -667,12 +680,33 @@ The sifter's clocks follow from its state machine (*FFT and search units*, secti
 record 3 more, so a raw candidate alone in its record costs at most 30. The end of a trial
 costs 8 + 5u, plus up to 5 clocks while the degraded-run table handles a report, 93 at most.
 Once per block the runs waiting beyond the old horizon drain in up to 80 clocks. The engine
-is held back only while the sifter is busy, so a block that starts with the sifter idle is
-done, in the engine and in the sifter, within
+is held back only while the sifter is busy, so a block that sifts n raw candidates and
+starts with the sifter idle is done, in the engine and in the sifter, within
 
-``W = E + 30 · RAW_BUDGET + 93 · NTRIAL + 80``
+``W(n) = E + 30 · n + 93 · NTRIAL + 80``
 
-clocks, with E the engine's own time for a block (section "Engine duty").
+clocks, with E the engine's own time for a block (section "Engine duty"). This is a serial
+bound, which takes no credit for the engine and the sifter working at once.
+
+A block is ready when its last sample ``t0 + TBLOCK − 1`` has been written, and it starts
+once it is ready and the block before it is done. Its lag L is the time from ready to
+start. With P the block period, B = ``RAW_BUDGET`` and s = P − W(B) the slack of a block
+that sifts exactly B, the lag of the next block is
+
+``L' ≤ max(0, L + 30 · (n − B) − s)``.
+
+Over any run of consecutive blocks the bucket admits at most ``RAW_BURST`` in the first and
+B more in each later one, so the sum of n − B over the run is at most ``RAW_BURST`` − B.
+Unrolled from a lag of 0, the recursion therefore gives
+
+``L ≤ 30 · (RAW_BURST − B) − s``
+
+for every block. The bound is met when a full bucket is spent in one block that starts
+without lag. Each block that sifts at most B takes at least s off the lag or clears it. A
+sustained flood keeps the bucket empty and sifts exactly B per block, so the lag falls by s
+every block until it is 0. A block is done at most L + W(n) after it is ready, and
+L + W(n) − P obeys the same bound, so every block is done within
+P + 30 · (``RAW_BURST`` − B) − s = W(``RAW_BURST``) of being ready.
 
 .. list-table::
    :header-rows: 1
@@ -683,33 +717,46 @@ clocks, with E the engine's own time for a block (section "Engine duty").
    * - engine E
      - 8,836,462 (483 per trial and the refill)
      - 16,994 (274 per trial and a refill of 8,448 words)
-   * - 30 · RAW_BUDGET
+   * - 30 · B
      - 2,949,120
      - 23,040
    * - 93 · NTRIAL + 80
      - 1,695,842
      - 3,800
-   * - W
-     - 13,481,424
-     - 43,834
-   * - block period
+   * - W(B)
+     - 13,481,424 (89.3 % of P)
+     - 43,834 (83.6 % of P)
+   * - block period P
      - 15,099,494
      - 52,429
-   * - W / period
-     - 89.3 %
-     - 83.6 %
+   * - slack s
+     - 1,618,070 (12.9 ms)
+     - 8,595 (68.8 µs)
+   * - 30 · (``RAW_BURST`` − B)
+     - 8,847,360
+     - 23,040
+   * - largest lag
+     - 7,229,290 (57.8 ms, 47.9 % of P)
+     - 14,445 (115.6 µs, 27.6 % of P)
+   * - blocks to make up the largest lag
+     - 5
+     - 2
+   * - W(``RAW_BURST``)
+     - 22,328,784 (178.6 ms)
+     - 66,874 (535 µs)
 
-W is below the block period, so the block is done before the next block's last sample is
-written, and the next block also starts with the sifter idle and as soon as its data is
-written. The lag of the engine behind the ring writer therefore never builds up, and the
-pipeline latency of the boxcar unit (tens of clocks) is far inside the margin. At DM 1,100
-(20,057 trials) the same budget gives W = 14,531,472, 96.2 % of the period, so the schedule
-still holds with a thinner margin.
+The largest lag is below the block period in both configurations, so every block starts
+within one block period of the writing of its last sample whatever the rate of raw
+candidates. ``RAW_BURST`` could rise to 655,556 (full) or 2,802 (reduced) before the lag
+reached P. The pipeline latency of the boxcar unit (tens of clocks) is far inside the
+margin. At DM 1,100 (20,057 trials) W(B) = 14,531,472, 96.2 % of the period, s = 568,022
+and the largest lag 8,279,338 clocks (66.2 ms, 54.8 % of P), made up within 15 blocks, so
+the schedule still holds with a thinner margin.
 
-The budget is set by the sifter's worst case, a full table and one raw candidate per
-record, while a single bright burst forms one cluster and costs about 13 clocks per raw
-candidate. Noise at threshold 8 forms almost none. In mean data a burst in the middle of
-the trial range forms the raw candidates below.
+B is set by the sifter's worst case, a full table and one raw candidate per record, while a
+single bright burst forms one cluster and costs about 13 clocks per raw candidate. Noise at
+threshold 8 forms almost none. In noiseless mean data a burst in the middle of the trial
+range forms the raw candidates below, in one full-size block.
 
 .. list-table::
    :header-rows: 1
@@ -739,11 +786,13 @@ the trial range forms the raw candidates below.
      - 302,458
      - 1,406
 
-Bursts up to S/N 100 at widths up to 8 stay inside the budget. A brighter or wider burst
-loses the raw candidates of its upper trials, so its candidate is formed from its lower
-trials and ``DROPPED_CLUSTERS`` rises. In the reduced configuration the budget is 30 % of
-the 2,560 trial and time pairs of a block, and a burst of width 8 exceeds it from S/N 17
-(1,034 raw candidates) on, while one of S/N 14 forms 402.
+A full bucket sifts every one of these bursts whole, the last with 90,758 to spare. Four blocks
+without raw candidates fill the bucket from empty. A burst that finds less in the
+bucket than it forms loses the raw candidates of its upper trials, so its candidate is formed
+from its lower trials and ``DROPPED_CLUSTERS`` rises. In the reduced configuration B is 30 %
+and ``RAW_BURST`` 60 % of the 2,560 trial and time pairs of a block. A burst of width 8
+exceeds B from S/N 17 (1,034 raw candidates) on, which a full bucket still sifts whole, while
+one of S/N 14 forms 402.
 
 Staging depth
 ~~~~~~~~~~~~~
@@ -773,14 +822,18 @@ Candidate latency
 A block starts when its last sample has been written, and its clusters are released while
 the engine passes their trials, at the latest during the next block. A burst that reaches
 the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the block's
-data and up to 70.7 ms for the engine, or 108 ms while the sifter works at its budget. A
-cluster is released in its own block only if its time range ends at t0 + 503 or earlier. The time range of a cluster ends up to 63 samples
-after the burst, because the widest boxcar still contains the pulse, and further out when a
+data and up to 70.7 ms for the engine. While the sifter spends a full bucket, the lag and
+the block's own sifting take up to W(``RAW_BURST``) = 178.6 ms from the block's ready time
+to its end (section "Sifter budget"), 107.9 ms more. A cluster is released in its own block
+only if its time range ends at t0 + 503 or earlier. The time range of a cluster ends up to
+63 samples after the burst, because the widest boxcar still contains the pulse, and further out when a
 bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore carried
-into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all. A
+into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all, or
+327.5 ms while the sifter spends a full bucket. A
 brighter pulse below the top trial forms members at higher trials whose sweeps lie later,
 so its cluster ends further out. A cluster that ends more than about 1,400 samples after
-its burst would miss the 500 ms limit. The latency cases of *Rate runs* measure both
+its burst would miss the 500 ms limit, or more than about 880 samples while the sifter spends
+a full bucket. The latency cases of *Rate runs* measure both
 kinds, and their results are in the run record *Rate runs after the new normalizer, SRAM
 ports, read pacing, engine and capture changes*.
 

@@ -27,7 +27,8 @@ Structure
        sweep starts at or after the valid-from index
    * - ``Sifter``
      - the cluster table with its join, replace and release rules, and the raw-candidate
-       budget of a block (``admit``, ``start_block``)
+       bucket (``start_block`` adds ``RAW_BUDGET`` up to ``RAW_BURST``, ``admit`` takes one,
+       ``reset`` empties it)
    * - ``estimate``
      - trial and width of a candidate from all its cluster members, for the detection runs
    * - ``read_cutout``, ``candidate_payload``, ``cutout_payload``
@@ -69,8 +70,7 @@ the RTL must do the same.
   first, so entries leave in index order.
 * **Dropped candidates.** A candidate that finds the table full is counted as dropped,
   whether it replaces the weakest entry or is itself discarded. So is every raw candidate
-  of a block after its first ``RAW_BUDGET``, which reaches neither the table nor
-  ``raw.txt``. A release is never dropped, because the model has no output timing, so the
+  that finds the bucket empty, which reaches neither the table nor ``raw.txt``. A release is never dropped, because the model has no output timing, so the
   device's count can exceed the model's by the releases that found the cutout reader's
   queue full.
 * **Degraded flag.** The sweep of the best member is compared with the degraded runs as

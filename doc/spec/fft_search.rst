@@ -312,7 +312,7 @@ one.
    * - ``dropped``
      - out
      - 32
-     - raw candidates beyond ``RAW_BUDGET`` of their block since reset
+     - raw candidates that found the bucket empty, since reset
 
 .. list-table:: Parameters of ``boxcar_snr``
    :header-rows: 1
@@ -402,16 +402,23 @@ registers in the clock before lane 0 is scored. The threshold is kept in the off
 of the key. The record fields (``raw_t`` to ``raw_block_end``) wait in a second queue until
 the record is queued.
 
-Raw-candidate budget
+Raw-candidate bucket
 ~~~~~~~~~~~~~~~~~~~~
 
-The unit passes at most ``RAW_BUDGET`` raw candidates of a block to the sifter. A counter
-of the raw candidates still allowed is loaded with ``RAW_BUDGET`` when the first group of a
-block leaves the record queue, a clock before its hits are known, and falls by the hits
-that each group keeps. The hits of a group are taken in time order, lane 0 first, so a
-group can keep its first one, two or three hits and drop the rest. The dropped hits are
-cleared from ``raw_hit`` and added to ``dropped``. A group left with no hit and without a
-trial or block boundary queues no record, so the sifter sees nothing of it.
+The unit keeps the bucket of raw candidates that may still pass to the sifter, a count
+(``allowed``) of up to ``RAW_BURST`` that is 0 after reset. When the first group of a
+block leaves the record queue, a clock before its hits are known, ``RAW_BUDGET`` is added
+to the count, or the count is set to ``RAW_BURST`` if the sum would exceed it. The count
+falls by the hits that each group keeps. The hits of a group are taken in time order, lane 0
+first, so a group can keep its first one, two or three hits and drop the rest. The dropped
+hits are cleared from ``raw_hit`` and added to ``dropped``. A group left with no hit and
+without a trial or block boundary queues no record, so the sifter sees nothing of it.
+
+The count is subtracted two clocks after a group's take, and a flag for each of one to four
+hits of room is registered from it a clock later. Groups are taken at least three clocks
+apart, so the addition never falls in the same clock as the subtraction of the group before
+it, and the flags are current for every group. The flags are set at the addition, because
+the count is then at least ``RAW_BUDGET``.
 
 Rate and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -420,8 +427,8 @@ Groups enter a ``credit_rx`` queue of ``G_QUEUE`` entries. A group is taken from
 into the pipeline, and its credit returns to the engine, when the registered ``ready`` is
 set. ``ready`` is set when three clocks have passed since the last group and the groups in
 the pipeline plus the queued results leave at least two of the 16 result entries free. A
-group passes the pipeline in 18 clocks, the last of them for the budget, from the clock in which it is taken to the clock
-in which its record is queued, so at most six groups are in the pipeline. Because each
+group passes the pipeline in 18 clocks, the last of them for the bucket, from the clock in
+which it is taken to the clock in which its record is queued, so at most six groups are in the pipeline. Because each
 group queues at most one record, and ``ready`` counts every group taken but not yet
 queued, the groups in the pipeline plus the queued records never exceed 15 and the result
 queue never overflows. Only records with a hit or a boundary are queued.
@@ -466,8 +473,8 @@ the result queue then fills until ``ready`` stays low, the group queue fills wit
 that the engine had already issued, and the engine holds with no credit left. No stage
 sends without a credit or a free entry, so no entry is lost or repeated, and every stage
 resumes as credits return. The hold is bounded, because the sifter never waits for the
-cutout reader and sifts at most ``RAW_BUDGET`` raw candidates per block. Its work per block
-and the margin to the block period are derived in *Search backend specification*, section
+cutout reader and sifts no more raw candidates than the bucket admits. The lag that this
+allows behind the ring writer is derived in *Search backend specification*, section
 "Sifter budget".
 
 Sifter
@@ -569,7 +576,7 @@ valids, the result queue and the result ``credit_tx``, and in ``sifter`` one for
 table state, one for the degraded-run table and one for the two stream ends. The units
 therefore leave reset two clocks after their copy in ``frb_top``. Only control state is
 reset: queue pointers and levels, credit counts, stage valids, the state machines, the
-used bits, the budget count and its room flags, both ``dropped`` counters, the run table's counts and pointers and the report valid. Sums,
+used bits, the bucket count and its room flags, both ``dropped`` counters, the run table's counts and pointers and the report valid. Sums,
 boxes, products, keys, the block settings, the cluster rows and the queue contents are
 not, because no group is scored before the first group of a block and no row or entry is
 read before it is written.
@@ -637,17 +644,18 @@ sent ahead of the sifter. A ``credit_tx`` with 16 credits stands for the engine 
 Its runs cover groups offered in every clock, every three clocks and with random gaps,
 random ready at the candidate queue, a start near the 32-bit wrap of the time index, G of
 0, 1 and 8 (table full, replacement and drops), ``time_invalid`` and a reset in mid-block
-followed by a group in the first clock in which the source takes one. Several blocks form
-more raw candidates than ``RAW_BUDGET``, and one run keeps the cutout reader's queue from
-draining until the last group, so that releases find no credit. The testbench follows
-each release decision of the sifter and skips the model's candidate for a lost one, and
-expects ``dropped`` of both units to add up to the model's count plus the lost releases.
-A model with another budget must fail.
+followed by a group in the first clock in which the source takes one. Several blocks sift
+more raw candidates than ``RAW_BUDGET``. In the bucket run a cluster in block 2 spends a
+full bucket and the block after it is cut to ``RAW_BUDGET``. Another run keeps the cutout
+reader's queue from draining until the last group, so that releases find no credit. The
+testbench follows each release decision of the sifter and skips the model's candidate for
+a lost one, and expects ``dropped`` of both units to add up to the model's count plus the
+lost releases. A model with another ``RAW_BUDGET`` or another ``RAW_BURST`` must fail.
 
 The cluster run offers a group every three clocks, noise only, threshold 8 and nominal
 K_w in every block, and a burst of 12 samples at 4 sigma per sample in every trial of the
-first block. The burst forms one cluster of 950 members, the sifter holds the boxcar unit
-back, and the run must see the group credits run out while every raw and released
+first block. The burst forms 950 raw candidates, of which the first block's bucket admits
+768 into one cluster, the sifter holds the boxcar unit back, and the run must see the group credits run out while every raw and released
 candidate still equals the model's. The same run without the burst must fail that check.
 A last run changes one trial sum on the RTL side only and must fail. In every simulation
 the sifter stops with an error when its record copy differs from the queue head in any
