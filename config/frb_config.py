@@ -17,6 +17,8 @@ SIZES = {
     "PPS_SAMPLES": (312500000, 31250),
     "NCLUSTER":    (16, 16),
     "PHY_RESET_LOG2": (18, 8),
+    "RAW_BUDGET":  (98304, 768),
+    "RAW_BURST":   (393216, 1536),
 }
 
 root = pathlib.Path(__file__).resolve().parent.parent

@@ -26,7 +26,9 @@ Structure
      - prefix sums, boxcars, S/N and raw candidates of one trial, with the widths whose
        sweep starts at or after the valid-from index
    * - ``Sifter``
-     - the cluster table with its join, replace and release rules
+     - the cluster table with its join, replace and release rules, and the raw-candidate
+       bucket (``start_block`` adds ``RAW_BUDGET`` up to ``RAW_BURST``, ``admit`` takes one,
+       ``reset`` empties it)
    * - ``estimate``
      - trial and width of a candidate from all its cluster members, for the detection runs
    * - ``read_cutout``, ``candidate_payload``, ``cutout_payload``
@@ -67,7 +69,10 @@ the RTL must do the same.
   is made, with the trial condition taken as true. No separate end-of-trial pass is made
   first, so entries leave in index order.
 * **Dropped candidates.** A candidate that finds the table full is counted as dropped,
-  whether it replaces the weakest entry or is itself discarded.
+  whether it replaces the weakest entry or is itself discarded. So is every raw candidate
+  that finds the bucket empty, which reaches neither the table nor ``raw.txt``. A release is never dropped, because the model has no output timing, so the
+  device's count can exceed the model's by the releases that found the cutout reader's
+  queue full.
 * **Degraded flag.** The sweep of the best member is compared with the degraded runs as
   they stand when the last sample of the block has been written.
 * **Candidate datagram flags.** The candidate datagram leaves before its cutout is read,
@@ -182,8 +187,8 @@ Output files
 ~~~~~~~~~~~~
 
 Every file holds one record per line, fields separated by spaces, numbers in decimal.
-``normalized.txt``, ``sums.txt``, ``raw.txt``, ``candidates.txt`` and ``datagrams.txt`` hold
-a line ``reset sys`` at each replayed sys reset.
+``normalized.txt``, ``sums.txt``, ``raw.txt``, ``candidates.txt``, ``datagrams.txt`` and
+``dropped.txt`` hold a line ``reset sys`` at each replayed sys reset.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +206,9 @@ a line ``reset sys`` at each replayed sys reset.
    * - ``datagrams.txt``
      - type (1 candidate, 2 cutout), candidate number, payload after the 16-byte header
        in hex
+   * - ``dropped.txt``
+     - t0 of each block and the model's ``DROPPED_CLUSTERS`` once the block is sifted,
+       counted from the last sys reset
    * - ``summary.txt``
      - ``name value`` lines: samples, ADC count, blocks, parity errors read by the
        engine, dropped candidates, written and valid-from index

@@ -29,8 +29,14 @@ struct Options {
     bool corrupt = false;     // one sum differs between the model and the rtl
     bool noise_only = false;  // no swept bursts
     bool cluster = false;     // one block holds a bright burst across every trial
+    int cluster_block = 0;
     bool flat = false;        // threshold 8 and nominal K_w in every block
     bool expect_stall = false;  // the group credits must run out at least once
+    bool expect_lost = false;   // at least one release must find no credit
+    bool expect_budget = false; // at least one block must find the bucket empty
+    bool expect_burst = false;  // at least one block must sift more raw candidates than its budget
+    int64_t model_budget = config.raw_budget;
+    int64_t model_burst = config.raw_burst;
     int gap = 8;
 };
 
@@ -85,6 +91,9 @@ struct Bench {
     size_t reset_group = 0;
 
     size_t raw_index = 0, released_index = 0;
+    std::deque<bool> decisions;  // release decisions not yet seen at the sink, true when lost
+    uint64_t lost = 0;
+    uint64_t budget_blocks = 0, burst_blocks = 0;
     uint64_t credit_stalls = 0;
     int errors = 0;
     uint64_t cycle = 0;
@@ -122,15 +131,15 @@ struct Bench {
             int spread = std::abs(trial - centre_trial);
             if (!options.noise_only && offset >= 0 && offset < width + spread) value += peak / (1.0 + 0.3 * spread);
             if (block % 5 == 3 && local() % 61 == 0) value = local() % 2 ? 65535.0 : 0.0;
-            // a burst of 12 samples at 4 sigma per sample in every trial of block 0, which
+            // a burst of 12 samples at 4 sigma per sample in every trial of one block, which
             // forms one cluster of about a thousand members
-            if (options.cluster && block == 0 && i >= 80 && i < 92) value += 1024.0;
+            if (options.cluster && block == options.cluster_block && i >= 80 && i < 92) value += 1024.0;
             (*sums)[i] = static_cast<uint16_t>(std::clamp(value, 0.0, 65535.0));
         }
     }
 
     void plan() {
-        Sifter sifter(static_cast<int>(config.ncluster), options.gap);
+        Sifter sifter(static_cast<int>(config.ncluster), options.gap, options.model_budget, options.model_burst);
         auto ring = std::make_unique<Ring>(config);
         std::vector<uint8_t> spectrum(config.nchan, kMu0);
         const int span = static_cast<int>(config.warm + config.tblock);
@@ -177,11 +186,16 @@ struct Bench {
             };
             while (index_diff(horizon, next_sample) >= 0) report(next_sample++, block, false);
 
+            sifter.start_block();
+            int64_t formed = 0, sifted = 0;
             for (int trial = 0; trial < config.ntrial; ++trial) {
                 make_sums(block, trial, &sums);
                 std::vector<RawCandidate> raw;
                 find_candidates(sums.data(), plan.t0, trial, config, settings, plan.valid_from, &raw);
                 for (const auto& candidate : raw) {
+                    ++formed;
+                    if (!sifter.admit()) continue;
+                    ++sifted;
                     expected_raw.push_back({candidate, block});
                     sifter.add(candidate);
                 }
@@ -210,6 +224,12 @@ struct Bench {
                     groups.push_back(group);
                 }
             }
+
+            budget_blocks += sifted < formed;
+            burst_blocks += sifted > options.model_budget;
+            if (sifted < formed || sifted > options.model_budget)
+                std::printf("block %d: %lld raw candidates, %lld sifted\n", block, (long long)formed,
+                            (long long)sifted);
 
             // reports that arrive while the block is being searched
             for (int i = 0; i < 12; ++i) report(next_sample++, block + 1, true);
@@ -269,8 +289,23 @@ struct Bench {
         }
     }
 
+    // a release lost for want of a credit is still in the model's list, in its place
+    void skip_lost() {
+        while (!decisions.empty() && decisions.front()) {
+            decisions.pop_front();
+            if (released_index < expected_released.size()) ++released_index;
+            else error("%s: %ld of %ld", "lost release beyond the model's", long(released_index), 0);
+        }
+    }
+
     void check_released() {
+        if (dut->release_decided) {
+            decisions.push_back(dut->release_lost);
+            lost += dut->release_lost;
+        }
+        skip_lost();
         if (!(dut->cand_valid && dut->cand_ready)) return;
+        if (!decisions.empty()) decisions.pop_front();
         if (released_index >= expected_released.size()) {
             error("%s: trial %ld time %ld", "released candidate beyond the model's", dut->cand_d, dut->cand_t);
             return;
@@ -309,6 +344,7 @@ struct Bench {
         while (released_index < expected_released.size() && expected_released[released_index].block <= reset_block)
             ++released_index;
         while (!groups.empty() && groups.front().block == reset_block) groups.pop_front();
+        decisions.clear();
         while (!reports.empty() && (reports.front().block <= reset_block ||
                                     (reports.front().early && reports.front().block == reset_block + 1)))
             reports.pop_front();
@@ -368,7 +404,8 @@ struct Bench {
                 dut->g_last = group.last;
                 dut->g_block_last = group.block_last;
             }
-            dut->cand_ready = int(random() % 100) < options.ready_percent;
+            // the cutout reader drains its queue once the last group is sent
+            dut->cand_ready = groups.empty() || int(random() % 100) < options.ready_percent;
             dut->eval();
 
             // observe the transfers of this cycle
@@ -418,8 +455,15 @@ struct Bench {
             error("%s: %ld of %ld", "raw candidates seen", long(raw_index), long(expected_raw.size()));
         if (released_index != expected_released.size())
             error("%s: %ld of %ld", "released candidates seen", long(released_index), long(expected_released.size()));
-        if (dut->dropped != expected_dropped)
-            error("%s: %ld, model %ld", "dropped count", long(dut->dropped), long(expected_dropped));
+        skip_lost();
+        if (dut->dropped != expected_dropped + lost)
+            error("%s: %ld, model %ld", "dropped count", long(dut->dropped), long(expected_dropped + lost));
+        if (options.expect_lost && lost == 0)
+            error("%s", "no release found the credits taken", 0, 0);
+        if (options.expect_budget && budget_blocks == 0)
+            error("%s", "no block found the bucket empty", 0, 0);
+        if (options.expect_burst && burst_blocks == 0)
+            error("%s", "no block sifted more raw candidates than its budget", 0, 0);
         if (options.expect_stall && credit_stalls == 0)
             error("%s", "the group credits never ran out", 0, 0);
 
@@ -431,8 +475,8 @@ struct Bench {
         std::printf("seed %llu: %zu raw and %zu released candidates (%ld degraded), %llu dropped, %llu cycles\n",
                     (unsigned long long)options.seed, expected_raw.size(), expected_released.size(), flagged,
                     (unsigned long long)expected_dropped, (unsigned long long)cycle);
-        std::printf("largest cluster %zu members, %llu cycles without a group credit\n", largest,
-                    (unsigned long long)credit_stalls);
+        std::printf("largest cluster %zu members, %llu cycles without a group credit, %llu releases lost\n",
+                    largest, (unsigned long long)credit_stalls, (unsigned long long)lost);
         std::printf("%s: %d errors\n", errors ? "FAIL" : "PASS", errors);
         return errors ? 1 : 0;
     }
@@ -459,8 +503,14 @@ int main(int argc, char** argv) {
         else if (arg == "--corrupt") options.corrupt = true;
         else if (arg == "--noise-only") options.noise_only = true;
         else if (arg == "--cluster") options.cluster = true;
+        else if (const char* v = value("--cluster-block=")) options.cluster_block = std::atoi(v);
         else if (arg == "--flat") options.flat = true;
         else if (arg == "--expect-stall") options.expect_stall = true;
+        else if (arg == "--expect-lost") options.expect_lost = true;
+        else if (arg == "--expect-budget") options.expect_budget = true;
+        else if (arg == "--expect-burst") options.expect_burst = true;
+        else if (const char* v = value("--model-budget=")) options.model_budget = std::atoll(v);
+        else if (const char* v = value("--model-burst=")) options.model_burst = std::atoll(v);
         else {
             std::printf("unknown option %s\n", arg.c_str());
             return 2;

@@ -1,4 +1,5 @@
 #pragma once
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <functional>
@@ -132,7 +133,13 @@ struct Cluster {
 
 class Sifter {
 public:
-    Sifter(int entries, int gap) : table_(entries), gap_(gap) {}
+    Sifter(int entries, int gap, int64_t budget, int64_t burst)
+        : table_(entries), gap_(gap), budget_(budget), burst_(burst) {}
+    // each block adds its budget to the bucket, and a raw candidate that finds the bucket
+    // empty is counted as dropped and never added
+    void start_block() { bucket_ = std::min(bucket_ + budget_, burst_); }
+    bool admit();
+    int64_t bucket() const { return bucket_; }
     void add(const RawCandidate& candidate);
     void release(int trial, bool block_end, uint32_t t0, int tblock, std::vector<Cluster>* out);
     void reset();
@@ -144,6 +151,9 @@ public:
 private:
     std::vector<Cluster> table_;
     int gap_;
+    int64_t budget_;
+    int64_t burst_;
+    int64_t bucket_ = 0;
     bool keep_members_ = false;
     uint64_t dropped_ = 0;
 };
@@ -230,6 +240,7 @@ public:
     std::function<void(uint32_t t0, int trial, const uint16_t* sums)> on_sums;
     std::function<void(uint32_t t0, const RawCandidate&)> on_raw;
     std::function<void(const Candidate&)> on_candidate;
+    std::function<void(uint32_t t0)> on_block_done;
     std::function<void(const Candidate&, const std::vector<CutoutChunk>&)> on_cutout;
     std::function<uint32_t(uint32_t number, int channel, int word)> reader_valid_from;
 

@@ -110,6 +110,16 @@ void find_candidates(const uint16_t* sums, uint32_t t0, int trial, const Config&
 void Sifter::reset() {
     for (auto& entry : table_) entry = Cluster{};
     dropped_ = 0;
+    bucket_ = 0;
+}
+
+bool Sifter::admit() {
+    if (bucket_ == 0) {
+        ++dropped_;
+        return false;
+    }
+    --bucket_;
+    return true;
 }
 
 void Sifter::add(const RawCandidate& candidate) {
