@@ -93,6 +93,10 @@ writes ``frb_config.vh`` and ``frb_config.h``.
      - 393,216
      - 1,536
      - raw candidates that the bucket holds
+   * - ``PHY_RESET_LOG2``
+     - 18
+     - 8
+     - log2 of the oscillator cycles that ``phy_rst_n`` stays low after lock
 
 Sample counting and time
 ------------------------
