@@ -8,7 +8,7 @@ TOP_STIMULUS := $(TOP_BUILD)/top_stimulus
 TOP_JOBS ?= 4
 TOP_VFLAGS ?=
 
-.PHONY: top-build top-smoke-run top-modes-run top-resets-run top-xcheck-run
+.PHONY: top-build top-smoke-run top-modes-run top-resets-run top-flood-run top-xcheck-run
 
 # The rtl and the sram model carry no timescale and mean nanoseconds. Files read after a
 # testbench file would inherit its picoseconds, so one unit is forced on every module and the
@@ -43,7 +43,7 @@ TOP_RUN := python3 tb/top/run_top.py --bin $(TOP_BIN) --stimulus $(TOP_STIMULUS)
 
 # the replay comparison must fail when the model gets one event a step off, on the records of
 # the run just made, and it must be a comparison that fails
-TOP_COMPARED := ^FAIL (normalized samples|trial sums|raw candidates|released candidates|candidate datagrams|cutout datagrams)
+TOP_COMPARED := ^FAIL (normalized samples|trial sums|raw candidates|released candidates|candidate datagrams|cutout datagrams|DROPPED_CLUSTERS)
 define top_wrong
 	if $(TOP_RUN) $(1) --compare-only --wrong-event $(2) > $(TOP_BUILD)/$(1)-wrong-$(2).log 2>&1; then \
 		echo "a wrong $(2) event went unnoticed"; exit 1; fi
@@ -66,13 +66,20 @@ top-resets-run:
 	$(call top_wrong,resets,sys_reset)
 	$(call top_wrong,resets,chan_reset)
 
-CI_TESTS += top-smoke top-modes top-resets
+top-flood-run:
+	$(TOP_LOCKED_BUILD)
+	$(TOP_RUN) flood
+	$(call top_wrong,flood,dropped)
+
+CI_TESTS += top-smoke top-modes top-resets top-flood
 result-top-smoke:
 	scripts/run_test.sh top-smoke $(MAKE) --no-print-directory top-smoke-run
 result-top-modes:
 	scripts/run_test.sh top-modes $(MAKE) --no-print-directory top-modes-run
 result-top-resets:
 	scripts/run_test.sh top-resets $(MAKE) --no-print-directory top-resets-run
+result-top-flood:
+	scripts/run_test.sh top-flood $(MAKE) --no-print-directory top-flood-run
 
 # four-state run under icarus; the ecp5 models come first because they carry their own
 # timescale, and the testbench's nanoseconds then reach every rtl file read after it

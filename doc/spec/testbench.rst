@@ -176,6 +176,9 @@ a ``sys`` reset was asserted, as the model's files do.
        gets back next
    * - ``cand_take``
      - the number, invalid flag and origin of each candidate that the packetizer takes
+   * - ``block_start``, ``block_end``, ``ring_written``
+     - the t0 of each block as the engine hands out its first and its last trial-sum group,
+       and each new written index of the ring writer
    * - ``parity_planted``, ``groups``, ``end``
      - the planted parity error, the group holds of the engine and the end of the run with
        its totals
@@ -228,9 +231,10 @@ samples by the time of each ``sys`` reset, and compared epoch by epoch.
 ``--compare-only`` repeats the comparison on the records of an earlier run.
 ``--corrupt-expected`` changes one byte of the first expected candidate payload, and
 ``--wrong-event`` gives the model one replay event a step off (a ``chan`` reset, a ``sys``
-reset, a count jump, a ring jump or a candidate's origin). Each must make the run fail. Every
-``top-*`` recipe runs the comparison again with one or two wrong events on the records just
-made and fails unless one of the compared lists fails.
+reset, a count jump, a ring jump or a candidate's origin), or in ``top-flood`` adds one to
+the model's ``DROPPED_CLUSTERS`` from the second block on. Each must make the run fail.
+Every ``top-*`` recipe runs the comparison again with one or two wrong events on the records
+just made and fails unless one of the compared lists or the ``DROPPED_CLUSTERS`` check fails.
 
 Scenarios
 ---------
@@ -260,6 +264,12 @@ Scenarios
        just before the ``sys`` reset, one a few samples after the valid-from index that it
        sets, and one after the ``chan`` reset
      - R4, R5
+   * - ``top-flood``
+     - 18.7 ms, both polarizations, noise of 10 codes and no burst. Once the statistics are
+       warm and before the first block, ``THRESHOLD`` is set to 2,500, ``K_W4`` to ``K_W6``
+       to 100,000 and ``TRIAL_GAP`` to 0, so S/N saturates at almost every trial and time
+       for the 40 blocks that follow. ``DROPPED_CLUSTERS`` is read once every block period.
+     -
    * - ``top-xcheck``
      - Icarus, 30 µs after power-up with noise-like ADC codes
      -
@@ -291,6 +301,21 @@ sweep start before valid-from, that the burst within 64 samples after valid-from
 that a new session is issued with epoch 2 and the threshold reads its reset value as the
 register map says, and that the joined count does not step back and the arming is lost at
 the ``chan`` reset.
+
+``top-flood`` checks that every block starts within one block period (419.4 µs) of the
+writing of its last sample, that no block is skipped, and that at least 40 blocks are so
+checked. The engine must hand out the last group of every block within W = 43,834 clocks
+(350.7 µs) of the first, the bound of *Search backend specification*, section "Sifter
+budget", and the model must form at least ``RAW_BUDGET`` raw candidates in every block
+after the first, so the budget is reached throughout. Each read of ``DROPPED_CLUSTERS``
+must lie between two counts of the model: the count after the last block that had started
+before the reply, and the count after the last block that had started at least W and 1 µs
+for the counter's path before the request. A release that the device drops for want of
+room at the cutout reader is counted by the device and not by the model, so the model's
+releases that the device's list lacks are added to the upper bound. Each read is sent
+455 µs after the writing of a block's last sample. A block starts about 69 µs after that
+write, once the staging is filled, so at every read the longest block allowed is done and
+the next has not started. The two counts are then equal, and the read is compared exactly.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and

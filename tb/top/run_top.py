@@ -240,6 +240,8 @@ def replay_schedule(joins, adc_files, events, wrong=None):
 def model_run(args, work, name, joins_path, samples, options):
     out = work / name
     out.mkdir(exist_ok=True)
+    for stale in out.glob("*.txt"):
+        stale.unlink()
     command = [args.model, "--samples", str(samples), "--adc-a", str(work / "adc_a.bin"),
                "--adc-b", str(work / "adc_b.bin"), "--joins", str(joins_path), "--threads", "2",
                "--out", str(out)] + options
@@ -500,7 +502,182 @@ def resets_checks(context):
               " ".join(first_cycle[0][2:]) if first_cycle else "no record")
 
 
-SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets}
+# the threshold held under the noise: K_W4 to K_W6 raised about sixfold to twelvefold, so S/N
+# saturates at almost every trial and time and each block forms far more raw candidates than
+# the sifter may take
+RAW_BUDGET = 768
+BLOCK_US = TBLOCK * (1 << INT_LOG2) * SAMPLE_NS / 1000.0
+FLOOD_K = [65536, 46341, 32768, 23170, 100000, 100000, 100000]
+FLOOD_THRESHOLD = 2500
+FLOOD_SETTINGS_US = 250
+
+# the first block's last sample is written near 581 us and the block starts after a staging
+# refill of about 69 us. The reads fall 455 us after each such write, after the longest
+# block allowed is done and before the next block starts, so none has a block in flight.
+FLOOD_FIRST_READ_US = 1036
+STATUS_WARM = 1 << 11
+
+# a block whose sifter starts idle is done within W clocks (Search backend specification,
+# section "Sifter budget"), and its count reaches the register file a few clocks later
+BLOCK_WORK_US = 43834 * 8e-3
+COUNTER_PATH_US = 1.0
+
+
+def scenario_flood(blocks=40):
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+
+    # settings once the statistics are warm and before the first block
+    settings = [read(0x40), write(0x20, FLOOD_THRESHOLD)]
+    settings += [write(0x21 + code, FLOOD_K[code]) for code in (4, 5, 6)]
+    settings += [write(0x28, 0), read(0x20), read(0x25), read(0x26), read(0x27), read(0x28)]
+    host.send(FLOOD_SETTINGS_US, session, 1, settings,
+              dict(status=OK, values={0x20: FLOOD_THRESHOLD, 0x25: FLOOD_K[4], 0x26: FLOOD_K[5],
+                                      0x27: FLOOD_K[6], 0x28: 0}))
+
+    # one read of the counter every block period
+    reads = blocks + 2
+    for number in range(reads):
+        host.send(round(FLOOD_FIRST_READ_US + number * BLOCK_US, 2), session, 2 + number, [read(0x42)],
+                  dict(status=OK))
+    run_us = round(FLOOD_FIRST_READ_US + reads * BLOCK_US)
+    return dict(
+        samples=int(run_us * 1000 / SAMPLE_NS * 1.05),
+        bursts=[], sigma=10,
+        seed=41, sram_seed=3, run_us=run_us,
+        plusargs=dict(ppm_a=20, ppm_b=18, ppm_osc=-10, ppm_phy=25, adc_b_start_ps=1700, pps_first_us=50),
+        host=host, trials=[0, 39], threshold=FLOOD_THRESHOLD, gap=0, k=FLOOD_K,
+        extra=lambda context: flood_checks(context, blocks))
+
+
+def register_reads(context, address):
+    values = []
+    replies = [d for d in context["datagrams"] if d["src_port"] == 5000 and len(d["body"]) >= 12]
+    for expect in context["host"].expected:
+        positions = [n for n, (kind, at, _) in enumerate(expect["ops"]) if kind == 0 and at == address]
+        if not positions:
+            continue
+        reply = next((d for d in replies if d["time_us"] > expect["time_us"]
+                      and struct.unpack(">I", d["body"][4:8])[0] == expect["seq"]), None)
+        value = None
+        if reply is not None and len(reply["body"]) >= 20 + 8 * positions[0]:
+            value = struct.unpack(">I", reply["body"][16 + 8 * positions[0]:20 + 8 * positions[0]])[0]
+        values.append((expect["time_us"], reply["time_us"] if reply else None, value))
+    return values
+
+
+def flood_checks(context, blocks):
+    events = context["events"]
+    period = BLOCK_US * (1.0 - context["plusargs"]["ppm_a"] * 1e-6)
+    run_us = context["run_us"]
+
+    # the settings reach the first block, and only after the statistics are warm
+    starts = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "block_start"]
+    status = register_reads(context, 0x40)
+    settings_reply = status[0][1] if status else None
+    check("flood settings written while warm and before the first block",
+          bool(status) and status[0][2] is not None and status[0][2] & STATUS_WARM != 0
+          and bool(starts) and settings_reply is not None and settings_reply < starts[0][0],
+          f"STATUS {status[0][2]:#010x}, reply at {settings_reply:.2f} us, first block at "
+          f"{starts[0][0]:.2f} us" if status and status[0][2] is not None and starts else "no reply or no block")
+
+    # every block starts within one block period of the writing of its last sample
+    written = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "ring_written"]
+
+    def written_at(sample):
+        return next((t for t, j in written if j >= sample), None)
+
+    lags, late, missing = [], [], []
+    if starts:
+        t0 = starts[0][1]
+        started = {first: t for t, first in starts}
+        steps = [b - a for (_, a), (_, b) in zip(starts, starts[1:])]
+        if any(step != TBLOCK for step in steps):
+            missing.append(f"t0 steps {sorted(set(steps))}")
+        while True:
+            due = written_at(t0 + TBLOCK - 1)
+            if due is None or due + period > run_us:
+                if t0 in started and due is not None:
+                    lags.append(started[t0] - due)
+                break
+            if t0 not in started:
+                missing.append(f"t0 {t0} written at {due:.1f} us")
+            else:
+                lags.append(started[t0] - due)
+                if started[t0] - due > period:
+                    late.append(f"t0 {t0} {started[t0] - due:.1f} us")
+            t0 += TBLOCK
+    check("every block starts within one block period of its last sample",
+          len(lags) >= blocks and not late and not missing,
+          f"{len(lags)} blocks, lag {min(lags, default=0):.1f} to {max(lags, default=0):.1f} us "
+          f"against {period:.1f} us" + (", late: " + ", ".join(late[:4]) if late else "")
+          + (", not started: " + ", ".join(missing[:4]) if missing else ""))
+
+    # the flood forms more raw candidates than the budget in every block after the first
+    per_block = {}
+    for line in read_lines(pathlib.Path(context["full"]) / "raw.txt") or []:
+        if line != "reset sys":
+            per_block[int(line.split()[0])] = per_block.get(int(line.split()[0]), 0) + 1
+    counts = [per_block.get(first, 0) for _, first in starts[1:]]
+    # the engine hands out a block's last group within W of its first
+    ends = {int(f[1]): t / 1000.0 for t, f in events if f[0] == "block_end"}
+    allowed = BLOCK_WORK_US * (1.0 + context["plusargs"]["ppm_osc"] * 1e-6)
+    spans = [(ends[first] - t, first) for t, first in starts if first in ends]
+    slow = [f"t0 {first} {span:.1f} us" for span, first in spans if span > allowed]
+    check("every block handed out within the sifter budget's W",
+          len(spans) >= blocks and not slow,
+          f"{len(spans)} blocks, {min(spans)[0]:.1f} to {max(spans)[0]:.1f} us against {allowed:.1f} us"
+          + (", over: " + ", ".join(slow[:4]) if slow else "") if spans else "no block finished")
+
+    check("raw candidates at the budget in every block after the first",
+          bool(counts) and min(counts) >= RAW_BUDGET,
+          f"{min(counts, default=0)} to {max(counts, default=0)} raw candidates a block in the model, "
+          f"{len(counts)} blocks")
+
+    # DROPPED_CLUSTERS against the model's count after each block. A read must hold every
+    # block whose sifter had finished and no block that had not started. A release that the
+    # device dropped for want of room at the cutout reader is in the model's list and not in
+    # the device's, and is added to the upper bound.
+    model_dropped = []
+    for line in read_lines(pathlib.Path(context["full"]) / "dropped.txt") or []:
+        if line == "reset sys":
+            break
+        model_dropped.append((int(line.split()[0]), int(line.split()[1])))
+    if context["wrong"] == "dropped":
+        model_dropped = model_dropped[:1] + [(first, count + 1) for first, count in model_dropped[1:]]
+    model_by_t0 = dict(model_dropped)
+    releases = [line.split() for line in read_lines(pathlib.Path(context["full"]) / "candidates.txt") or []]
+    released_by_t0 = {}
+    for fields in releases:
+        if fields[0] != "reset":
+            released_by_t0[int(fields[1])] = released_by_t0.get(int(fields[1]), 0) + 1
+    device_released = len(context["rtl_released"][0]) if context["rtl_released"] else 0
+    wrong, compared, exact = [], 0, 0
+    for request_us, reply_us, value in register_reads(context, 0x42):
+        if reply_us is None or value is None:
+            wrong.append(f"read at {request_us:.1f} us unanswered")
+            continue
+        done = [first for t, first in starts if t + BLOCK_WORK_US + COUNTER_PATH_US <= request_us]
+        begun = [first for t, first in starts if t < reply_us]
+        if any(first not in model_by_t0 for first in begun):
+            wrong.append(f"read at {request_us:.1f} us: a started block has no model count")
+            break
+        low = model_by_t0[done[-1]] if done else 0
+        high = model_by_t0[begun[-1]] if begun else 0
+        offered = sum(released_by_t0.get(first, 0) for first in begun)
+        high += max(0, offered - device_released)
+        compared += 1
+        exact += low == high
+        if not low <= value <= high:
+            wrong.append(f"read at {request_us:.1f} us: {value}, model {low} to {high}")
+    final = model_dropped[-1] if model_dropped else (None, 0)
+    check("DROPPED_CLUSTERS against the model", compared >= blocks and not wrong,
+          "; ".join(wrong[:4]) or f"{compared} reads, {exact} with no block in flight, model {final[1]} after block {final[0]}")
+
+
+SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets,
+             "flood": scenario_flood}
 
 
 # every sample still in the ring must hold the last normalized byte written for it, with
@@ -608,8 +785,9 @@ def main():
                         help="compare the files of an earlier run without simulating again")
     parser.add_argument("--corrupt-expected", action="store_true",
                         help="change one byte of the expected datagrams, to see the comparison fail")
-    parser.add_argument("--wrong-event", choices=["chan_reset", "sys_reset", "jump", "ring_jump", "time"],
-                        help="give the model one event a step off, to see the comparison fail")
+    parser.add_argument("--wrong-event", choices=["chan_reset", "sys_reset", "jump", "ring_jump", "time", "dropped"],
+                        help="give the model one event or one block's dropped count a step off, to see the "
+                             "comparison fail")
     args = parser.parse_args()
 
     scenario = SCENARIOS[args.scenario]()
@@ -630,6 +808,8 @@ def simulate(args, scenario, work):
     # stimulus
     command = [args.stimulus, "--samples", str(scenario["samples"]), "--seed", str(scenario["seed"]),
                "--sram-seed", str(scenario["sram_seed"]), "--out", str(work)]
+    if scenario.get("sigma") is not None:
+        command += ["--sigma", str(scenario["sigma"])]
     for burst in scenario["bursts"]:
         command += ["--burst-snr", burst]
     for step in scenario.get("gain_steps", []):
@@ -691,6 +871,10 @@ def compare(args, scenario, work):
     options = []
     if scenario.get("threshold") is not None:
         options += ["--threshold", str(scenario["threshold"])]
+    if scenario.get("gap") is not None:
+        options += ["--gap", str(scenario["gap"])]
+    if scenario.get("k"):
+        options += ["--k", ",".join(str(k) for k in scenario["k"])]
     options += ["--sram-seed", str(scenario["sram_seed"]), "--trials", ",".join(str(d) for d in scenario["trials"])]
     if scenario.get("parity"):
         options += ["--parity", ",".join(str(v) for v in scenario["parity"])]
@@ -877,7 +1061,9 @@ def compare(args, scenario, work):
         scenario["extra"](dict(events=events, timed_norm=timed_norm,
                                joins=read_lines(work / "rtl_joins.txt") or [],
                                rtl_candidates=[c for part in rtl_candidates for c in part],
-                               datagrams=datagrams, replay=replay, host=scenario["host"]))
+                               datagrams=datagrams, replay=replay, host=scenario["host"], full=full,
+                               rtl_released=rtl_candidates, run_us=scenario["run_us"],
+                               plusargs=scenario["plusargs"], wrong=args.wrong_event))
     return finish()
 
 

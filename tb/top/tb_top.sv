@@ -594,6 +594,19 @@ module tb_top;
         reader_valid_from <= dut.sys_rst ? 32'd0 : dut.u_ring.valid_from;
     end
 
+    // first and last groups of each block at the engine output and each new written index
+    logic [31:0] block_written_q = 32'd0;
+
+    always @(posedge sys_clk) begin
+        if (!dut.sys_rst && dut.u_engine.g_valid && dut.u_engine.g_first && dut.u_engine.g_d == 15'd0)
+            event_line($sformatf("block_start %0d written %0d", dut.u_engine.g_t0, dut.u_ring.ring_written));
+        if (!dut.sys_rst && dut.u_engine.g_valid && dut.u_engine.g_block_last)
+            event_line($sformatf("block_end %0d", dut.u_engine.g_t0));
+        if (!dut.sys_rst && dut.u_ring.ring_any && dut.u_ring.ring_written != block_written_q)
+            event_line($sformatf("ring_written %0d", dut.u_ring.ring_written));
+        block_written_q <= dut.sys_rst ? 32'd0 : dut.u_ring.ring_written;
+    end
+
     // commits that take a count restore as a jump of the written index
     always @(posedge sys_clk) begin
         if (!dut.sys_rst && dut.u_ring.commit && dut.u_ring.jump_pending)
