@@ -304,18 +304,19 @@ the ``chan`` reset.
 
 ``top-flood`` checks that every block starts within one block period (419.4 µs) of the
 writing of its last sample, that no block is skipped, and that at least 40 blocks are so
-checked. The engine must hand out the last group of every block within W = 43,834 clocks
-(350.7 µs) of the first, the bound of *Search backend specification*, section "Sifter
-budget", and the model must form at least ``RAW_BUDGET`` raw candidates in every block
-after the first, so the budget is reached throughout. Each read of ``DROPPED_CLUSTERS``
-must lie between two counts of the model: the count after the last block that had started
-before the reply, and the count after the last block that had started at least W and 1 µs
-for the counter's path before the request. A release that the device drops for want of
-room at the cutout reader is counted by the device and not by the model, so the model's
-releases that the device's list lacks are added to the upper bound. Each read is sent
-455 µs after the writing of a block's last sample. A block starts about 69 µs after that
-write, once the staging is filled, so at every read the longest block allowed is done and
-the next has not started. The two counts are then equal, and the read is compared exactly.
+checked. The engine must hand out the last group of every block within ``W(n) = E + 30 · n
++ 93 · NTRIAL + 80`` clocks of the first (*Search backend specification*, section "Sifter
+budget"), n being the raw candidates that the model sifts in that block, and the model must
+sift at least ``RAW_BUDGET`` in every block after the first, so the bucket is spent in
+every block. Each read of ``DROPPED_CLUSTERS`` must lie between two counts of the model:
+the count after the last block that had started before the reply, and the count after the
+last block that had started at least W(n) and 1 µs for the counter's path before the
+request. A release that the device drops for want of room at the cutout reader is counted
+by the device and not by the model, so the model's releases that the device's list lacks
+are added to the upper bound. Each read is sent 455 µs after the writing of a block's last
+sample. A block starts about 69 µs after that write, once the staging is filled, so at
+every read the longest block allowed is done and the next has not started. The two counts
+are then equal, and the read is compared exactly.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and
@@ -335,4 +336,6 @@ The replay takes from the device the points at which each reset or count restore
 only against the rules above and not against the model. Not covered: the bytes of lost
 cutout words, the eye scan with real lane skew (the
 ``DELAYF`` model passes its input through under Verilator), PHY management, and any run of
-the full configuration.
+the full configuration. The model takes the search settings for the whole run, so
+``top-flood`` floods from the first block on and never starts a flood with a full bucket,
+the case of the largest lag in *Search backend specification*, section "Sifter budget".

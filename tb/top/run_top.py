@@ -517,10 +517,15 @@ FLOOD_SETTINGS_US = 250
 FLOOD_FIRST_READ_US = 1036
 STATUS_WARM = 1 << 11
 
-# a block whose sifter starts idle is done within W clocks (Search backend specification,
-# section "Sifter budget"), and its count reaches the register file a few clocks later
-BLOCK_WORK_US = 43834 * 8e-3
+# a block that sifts n raw candidates is done within W(n) clocks of its start (Search backend
+# specification, section "Sifter budget"), and its count reaches the register file a few
+# clocks later
+SYS_CLOCK_US = 8e-3
 COUNTER_PATH_US = 1.0
+
+
+def block_work_us(sifted):
+    return (16994 + 30 * sifted + 93 * NTRIAL + 80) * SYS_CLOCK_US
 
 
 def scenario_flood(blocks=40):
@@ -614,22 +619,27 @@ def flood_checks(context, blocks):
           f"against {period:.1f} us" + (", late: " + ", ".join(late[:4]) if late else "")
           + (", not started: " + ", ".join(missing[:4]) if missing else ""))
 
-    # the flood forms more raw candidates than the budget in every block after the first
+    # the model's raw-candidate list holds what the bucket let through
     per_block = {}
     for line in read_lines(pathlib.Path(context["full"]) / "raw.txt") or []:
         if line != "reset sys":
             per_block[int(line.split()[0])] = per_block.get(int(line.split()[0]), 0) + 1
-    counts = [per_block.get(first, 0) for _, first in starts[1:]]
-    # the engine hands out a block's last group within W of its first
+    scale = 1.0 + context["plusargs"]["ppm_osc"] * 1e-6
+
+    def work_us(first):
+        return block_work_us(per_block.get(first, 0)) * scale
+
+    # the engine hands out a block's last group within W(n) of its first
     ends = {int(f[1]): t / 1000.0 for t, f in events if f[0] == "block_end"}
-    allowed = BLOCK_WORK_US * (1.0 + context["plusargs"]["ppm_osc"] * 1e-6)
-    spans = [(ends[first] - t, first) for t, first in starts if first in ends]
-    slow = [f"t0 {first} {span:.1f} us" for span, first in spans if span > allowed]
-    check("every block handed out within the sifter budget's W",
+    spans = [(ends[first] - t, work_us(first), first) for t, first in starts if first in ends]
+    slow = [f"t0 {first} {span:.1f} against {allowed:.1f} us" for span, allowed, first in spans if span > allowed]
+    check("every block handed out within W(n) of its start",
           len(spans) >= blocks and not slow,
-          f"{len(spans)} blocks, {min(spans)[0]:.1f} to {max(spans)[0]:.1f} us against {allowed:.1f} us"
+          f"{len(spans)} blocks, {min(spans)[0]:.1f} to {max(spans)[0]:.1f} us, W(n) "
+          f"{min(a for _, a, _ in spans):.1f} to {max(a for _, a, _ in spans):.1f} us"
           + (", over: " + ", ".join(slow[:4]) if slow else "") if spans else "no block finished")
 
+    counts = [per_block.get(first, 0) for _, first in starts[1:]]
     check("raw candidates at the budget in every block after the first",
           bool(counts) and min(counts) >= RAW_BUDGET,
           f"{min(counts, default=0)} to {max(counts, default=0)} raw candidates a block in the model, "
@@ -658,7 +668,7 @@ def flood_checks(context, blocks):
         if reply_us is None or value is None:
             wrong.append(f"read at {request_us:.1f} us unanswered")
             continue
-        done = [first for t, first in starts if t + BLOCK_WORK_US + COUNTER_PATH_US <= request_us]
+        done = [first for t, first in starts if t + work_us(first) + COUNTER_PATH_US <= request_us]
         begun = [first for t, first in starts if t < reply_us]
         if any(first not in model_by_t0 for first in begun):
             wrong.append(f"read at {request_us:.1f} us: a started block has no model count")
