@@ -327,7 +327,9 @@ Results
 
 The Verilator build keeps warnings fatal for the RTL and needs no waiver. The results of the
 four scenarios, with the wrong events that made each comparison fail, are in the run record
-*Top-level scenarios after the credit boundaries*. Line coverage is measured by
+*Top-level scenarios after the credit boundaries*, and those of ``top-flood`` before and
+after the raw-candidate bucket in *Top-level flood scenario before and after the
+raw-candidate bucket*. Line coverage is measured by
 ``make coverage`` and the smoke test on the synthesized netlist by ``make gate-smoke``, and
 each has run records of its own.
 
