@@ -304,17 +304,18 @@ the ``chan`` reset.
 
 ``top-flood`` checks that every block starts within one block period (419.4 µs) of the
 writing of its last sample, that no block is skipped, and that at least 40 blocks are so
-checked. The engine must hand out the last group of every block within ``W(n) = E + 30 · n
-+ 93 · NTRIAL + 80`` clocks of the first (*Search backend specification*, section "Sifter
-budget"), n being the raw candidates that the model sifts in that block, and the model must
-sift at least ``RAW_BUDGET`` in every block after the first, so the bucket is spent in
+checked. Each block must be done, at the engine's last group, within L + W(n) of that
+write, with ``W(n) = E + 30 · n + 93 · NTRIAL + 80`` clocks and the lag L from ``L' ≤
+max(0, L + 30 · (n − B) − s)`` starting at 0 (*Search backend specification*, section
+"Sifter budget"), n being the raw candidates that the model sifts in the block. The model
+must sift at least ``RAW_BUDGET`` in every block after the first, so the bucket is spent in
 every block. Each read of ``DROPPED_CLUSTERS`` must lie between two counts of the model:
 the count after the last block that had started before the reply, and the count after the
-last block that had started at least W(n) and 1 µs for the counter's path before the
-request. A release that the device drops for want of room at the cutout reader is counted
-by the device and not by the model, so the model's releases that the device's list lacks
-are added to the upper bound. Each read is sent 455 µs after the writing of a block's last
-sample. A block starts about 69 µs after that write, once the staging is filled, so at
+last block that was due to be done 1 µs before the request, the time allowed for the
+counter's path. A release that the device drops for want of room at the cutout reader is
+counted by the device and not by the model, so the model's releases that the device's list
+lacks are added to the upper bound. Each read is sent 455 µs after the writing of a block's
+last sample. A block starts about 69 µs after that write, once the staging is filled, so at
 every read the longest block allowed is done and the next has not started. The two counts
 are then equal, and the read is compared exactly.
 

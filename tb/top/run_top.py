@@ -517,15 +517,15 @@ FLOOD_SETTINGS_US = 250
 FLOOD_FIRST_READ_US = 1036
 STATUS_WARM = 1 << 11
 
-# a block that sifts n raw candidates is done within W(n) clocks of its start (Search backend
-# specification, section "Sifter budget"), and its count reaches the register file a few
-# clocks later
+# a block that sifts n raw candidates is done within L + W(n) clocks of the write of its last
+# sample, with L its lag (Search backend specification, section "Sifter budget"), and its
+# count reaches the register file a few clocks later
 SYS_CLOCK_US = 8e-3
 COUNTER_PATH_US = 1.0
 
 
-def block_work_us(sifted):
-    return (16994 + 30 * sifted + 93 * NTRIAL + 80) * SYS_CLOCK_US
+def block_work(sifted):
+    return 16994 + 30 * sifted + 93 * NTRIAL + 80
 
 
 def scenario_flood(blocks=40):
@@ -624,18 +624,28 @@ def flood_checks(context, blocks):
     for line in read_lines(pathlib.Path(context["full"]) / "raw.txt") or []:
         if line != "reset sys":
             per_block[int(line.split()[0])] = per_block.get(int(line.split()[0]), 0) + 1
-    scale = 1.0 + context["plusargs"]["ppm_osc"] * 1e-6
 
-    def work_us(first):
-        return block_work_us(per_block.get(first, 0)) * scale
+    # the lag that each block may have, from L' <= max(0, L + 30 (n - B) - s), and the time
+    # by which it must be done
+    clock_us = SYS_CLOCK_US * (1.0 + context["plusargs"]["ppm_osc"] * 1e-6)
+    slack = BLOCK_US / SYS_CLOCK_US - block_work(RAW_BUDGET)
+    due_by, lag = {}, 0.0
+    for _, first in starts:
+        ready = written_at(first + TBLOCK - 1)
+        if ready is None:
+            break
+        sifted = per_block.get(first, 0)
+        due_by[first] = ready + (lag + block_work(sifted)) * clock_us
+        lag = max(0.0, lag + 30 * (sifted - RAW_BUDGET) - slack)
 
-    # the engine hands out a block's last group within W(n) of its first
+    # the engine hands out a block's last group by then
     ends = {int(f[1]): t / 1000.0 for t, f in events if f[0] == "block_end"}
-    spans = [(ends[first] - t, work_us(first), first) for t, first in starts if first in ends]
+    spans = [(ends[first] - written_at(first + TBLOCK - 1), due_by[first] - written_at(first + TBLOCK - 1), first)
+             for _, first in starts if first in ends and first in due_by]
     slow = [f"t0 {first} {span:.1f} against {allowed:.1f} us" for span, allowed, first in spans if span > allowed]
-    check("every block handed out within W(n) of its start",
+    check("every block handed out within L + W(n) of its last sample",
           len(spans) >= blocks and not slow,
-          f"{len(spans)} blocks, {min(spans)[0]:.1f} to {max(spans)[0]:.1f} us, W(n) "
+          f"{len(spans)} blocks, {min(spans)[0]:.1f} to {max(spans)[0]:.1f} us, L + W(n) "
           f"{min(a for _, a, _ in spans):.1f} to {max(a for _, a, _ in spans):.1f} us"
           + (", over: " + ", ".join(slow[:4]) if slow else "") if spans else "no block finished")
 
@@ -668,7 +678,7 @@ def flood_checks(context, blocks):
         if reply_us is None or value is None:
             wrong.append(f"read at {request_us:.1f} us unanswered")
             continue
-        done = [first for t, first in starts if t + work_us(first) + COUNTER_PATH_US <= request_us]
+        done = [first for first, t in due_by.items() if t + COUNTER_PATH_US <= request_us]
         begun = [first for t, first in starts if t < reply_us]
         if any(first not in model_by_t0 for first in begun):
             wrong.append(f"read at {request_us:.1f} us: a started block has no model count")

@@ -20,7 +20,7 @@ FAIL raw candidates: epoch 1, first difference at entry 64685: rtl 1612 38 1612 
 
 after:
 PASS every block starts within one block period of its last sample: 43 blocks, lag 69.0 to 69.0 us against 419.4 us
-PASS every block handed out within W(n) of its start: 43 blocks, 153.5 to 220.4 us, W(n) 350.7 to 350.7 us
+PASS every block handed out within L + W(n) of its last sample: 43 blocks, 222.5 to 289.4 us, L + W(n) 350.7 to 350.7 us
 PASS raw candidates at the budget in every block after the first: 768 to 768 raw candidates a block in the model, 42 blocks
 PASS DROPPED_CLUSTERS against the model: 42 reads, 42 with no block in flight, model 77238 after block 2764
 66 checks passed, 0 failed
@@ -32,7 +32,8 @@ PASS DROPPED_CLUSTERS against the model: 42 reads, 42 with no block in flight, m
 |---|---|---|
 | blocks started in 18.7 ms | 29 of 43 due | 43 of 43 |
 | lag from the last sample's write to the first group | 69.0 µs, then 211.6 µs more every block, 5,782.6 µs at t0 1804 | 69.0 µs for every block |
-| engine time per block | 562.0 µs (2,560 raw candidates, 27.4 clocks each) | 153.5 to 220.4 µs (768 sifted) |
+| engine time per block, first to last group | 562.0 µs (2,560 raw candidates, 27.4 clocks each) | 153.5 to 220.4 µs (768 sifted) |
+| last sample's write to the last group | 222.8 to 6,133.1 µs | 222.5 to 289.4 µs, against L + W(n) = 350.7 µs |
 | engine cycles held by the sifter | 1,853,669 | 662,373 |
 | raw candidates compared | differ from block t0 1612 on | 33,024, equal |
 | last `DROPPED_CLUSTERS` read, 18,234.8 µs | 41,985, against 63,266 in the model after t0 2636, written 457 µs earlier | equal to the model at every read |
@@ -52,6 +53,12 @@ more drop in the model from the second block, failed the check at the first read
 (1,974 against 1,975 at 1,455.4 µs). The 12 clusters of trials 0 to 11 take every admitted
 raw candidate and are never released while the flood lasts. The 4 released candidates have
 their best members in the first block and leave in the second.
+
+Without a flood (`top-smoke` and `top-modes` of the same tree) a block takes 69.0 µs from
+the write of its last sample to its first group and 91.1 to 95.7 µs more to its last,
+about 20,000 clocks, against the reduced E of 16,994 in the table of the sifter budget.
+W(n) still holds in the flood, by 61 µs, because a raw candidate takes fewer than the 30
+clocks that the bound allows.
 
 CI (`make test`, 4 jobs) passed all 52 tests in 10.6 minutes, with `top-flood` taking
 405 s of it.
