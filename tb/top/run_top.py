@@ -693,7 +693,8 @@ def flood_checks(context, blocks):
             wrong.append(f"read at {request_us:.1f} us: {value}, model {low} to {high}")
     final = model_dropped[-1] if model_dropped else (None, 0)
     check("DROPPED_CLUSTERS against the model", compared >= blocks and not wrong,
-          "; ".join(wrong[:4]) or f"{compared} reads, {exact} with no block in flight, model {final[1]} after block {final[0]}")
+          "; ".join(wrong[:4])
+          or f"{compared} reads, {exact} with no block in flight, model {final[1]} after block {final[0]}")
 
 
 SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets,
