@@ -172,9 +172,9 @@ a ``sys`` reset was asserted, as the model's files do.
    * - ``shift_written``
      - each new value of the written copy of ``NORM_SHIFT``, with the ``sys`` cycle in which
        it is first seen (the write cycle plus two)
-   * - ``block_start``
-     - each block start with its t0 and the SRAM reads that the engine was granted since the
-       one before
+   * - ``block_reads``
+     - each block start (``block_start`` of the engine) with its t0 and the SRAM reads that
+       the engine was granted since the one before
    * - ``pll_lock``, ``phy_reset``
      - each change of the PLL lock and of ``phy_rst_n``, with the count of ``osc_25m``
        rising edges so far, and whether ``phy_rst_n`` changed on such an edge
@@ -197,6 +197,9 @@ a ``sys`` reset was asserted, as the model's files do.
        gets back next
    * - ``cand_take``
      - the number, invalid flag and origin of each candidate that the packetizer takes
+   * - ``block_start``, ``block_end``, ``ring_written``
+     - the t0 of each block as the engine hands out its first and its last trial-sum group,
+       and each new written index of the ring writer
    * - ``parity_planted``, ``groups``, ``end``
      - the planted parity error, the group holds of the engine and the end of the run with
        its totals
@@ -249,9 +252,10 @@ samples by the time of each ``sys`` reset, and compared epoch by epoch.
 ``--compare-only`` repeats the comparison on the records of an earlier run.
 ``--corrupt-expected`` changes one byte of the first expected candidate payload, and
 ``--wrong-event`` gives the model one replay event a step off (a ``chan`` reset, a ``sys``
-reset, a count jump, a ring jump or a candidate's origin). Each must make the run fail. Every
-``top-*`` recipe runs the comparison again with one or two wrong events on the records just
-made and fails unless one of the compared lists fails.
+reset, a count jump, a ring jump or a candidate's origin), or in ``top-flood`` adds one to
+the model's ``DROPPED_CLUSTERS`` from the second block on. Each must make the run fail.
+Every ``top-*`` recipe runs the comparison again with one or two wrong events on the records
+just made and fails unless one of the compared lists or the ``DROPPED_CLUSTERS`` check fails.
 
 Scenarios
 ---------
@@ -299,6 +303,12 @@ Scenarios
    * - ``top-phy``
      - 60 µs, with drops of the PLL lock at 5 µs, before ``phy_rst_n`` rises, and at 40 µs,
        after it has risen
+     -
+   * - ``top-flood``
+     - 18.7 ms, both polarizations, noise of 10 codes and no burst. Once the statistics are
+       warm and before the first block, ``THRESHOLD`` is set to 2,500, ``K_W4`` to ``K_W6``
+       to 100,000 and ``TRIAL_GAP`` to 0, so S/N saturates at almost every trial and time
+       for the 40 blocks that follow. ``DROPPED_CLUSTERS`` is read once every block period.
      -
    * - ``top-xcheck``
      - Icarus, 30 µs after power-up with noise-like ADC codes
@@ -364,6 +374,22 @@ later report fails the run. Both scenarios check that ``phy_rst_n`` is low at po
 on the ``osc_25m`` edge at which the synchronized lock has been high for 2^8 cycles (the
 lock's edge count plus 2 + 2^8) and at no other time, and falls within three edges of every
 drop of lock. A drop before the release restarts the count.
+``top-flood`` checks that every block starts within one block period (419.4 µs) of the
+writing of its last sample, that no block is skipped, and that at least 40 blocks are so
+checked. Each block must be done, at the engine's last group, within L + W(n) of that
+write, with ``W(n) = E + 30 · n + 93 · NTRIAL + 80`` clocks and the lag L from ``L' ≤
+max(0, L + 30 · (n − B) − s)`` starting at 0 (*Search backend specification*, section
+"Sifter budget"), n being the raw candidates that the model sifts in the block. The model
+must sift at least ``RAW_BUDGET`` in every block after the first, so the bucket is spent in
+every block. Each read of ``DROPPED_CLUSTERS`` must lie between two counts of the model:
+the count after the last block that had started before the reply, and the count after the
+last block that was due to be done 1 µs before the request, the time allowed for the
+counter's path. A release that the device drops for want of room at the cutout reader is
+counted by the device and not by the model, so the model's releases that the device's list
+lacks are added to the upper bound. Each read is sent 455 µs after the writing of a block's
+last sample. A block starts about 69 µs after that write, once the staging is filled, so at
+every read the longest block allowed is done and the next has not started. The two counts
+are then equal, and the read is compared exactly.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and
@@ -374,9 +400,11 @@ Results
 
 The Verilator build keeps warnings fatal for the RTL and needs no waiver. The results of the
 four scenarios, with the wrong events that made each comparison fail, are in the run record
-*Top-level scenarios after the credit boundaries*, and those of ``top-status``,
-``top-shift``, ``top-powerup`` and ``top-phy`` in the run record *Status, NORM_SHIFT and
-PHY reset scenarios*. Line coverage is measured by
+*Top-level scenarios after the credit boundaries*, those of ``top-status``,
+``top-shift``, ``top-powerup`` and ``top-phy`` in *Status, NORM_SHIFT and PHY reset
+scenarios*, and those of ``top-flood`` before and after the raw-candidate bucket in
+*Top-level flood scenario before and after the raw-candidate bucket*. Line coverage is
+measured by
 ``make coverage`` and the smoke test on the synthesized netlist by ``make gate-smoke``, and
 each has run records of its own.
 
@@ -386,4 +414,6 @@ only against the rules above and not against the model. Not covered: the bytes o
 cutout words, the eye scan with real lane skew (the
 ``DELAYF`` model passes its input through under Verilator), PHY management, the lock
 behaviour of the real PLL (the simulation PLL locks 16 cycles after start and its lock is
-dropped only by force), and any run of the full configuration.
+dropped only by force), and any run of the full configuration. The model takes the search settings for the whole run, so
+``top-flood`` floods from the first block on and never starts a flood with a full bucket,
+the case of the largest lag in *Search backend specification*, section "Sifter budget".
