@@ -462,8 +462,10 @@ the engine hands out the first trial-sum group of a block (``block_start``).
      - They do not meet. A block reads only words whose four samples are written, and its
        oldest word, less than 18,300 samples before t0, is overwritten about 13,900 samples
        (2.9 s) after the block's last sample is written. Whatever the rate of raw
-       candidates, the block starts at most 57.8 ms after that write and is done within
-       178.6 ms of it (*Search backend specification*, section "Sifter budget").
+       candidates, the block starts at most 57.9 ms after that write, hands out its first
+       trial-sum group (``block_start``) after the staging refill of 29,440 cycles (0.24 ms)
+       and is done within 178.7 ms of the write (*Search backend specification*, section
+       "Sifter budget").
    * - two clients of one SRAM controller in one cycle
      - Each client's port takes its own request. The writer (client 0) is issued before
        the staging loader (client 1), and the loader before the cutout reader (client 2). A

@@ -526,10 +526,10 @@ The boxcar unit returns a credit for a group only when its result queue has room
 group in flight, so a sifter that is busy can hold the engine back for a while. The sifter
 never waits for the cutout reader, and its raw candidates pass through the bucket of
 section "Sifting", so its work is bounded over every run of blocks. A block that sifts
-``RAW_BUDGET`` raw candidates is done within 89.3 % of the block period (83.6 % in the
+``RAW_BUDGET`` raw candidates is done within 89.3 % of the block period (90.5 % in the
 reduced configuration). A burst that spends a full bucket delays the start of the next
-block by at most 57.8 ms (115.6 µs reduced), and every later block that sifts no more than
-``RAW_BUDGET`` takes at least 12.9 ms (68.8 µs) off the delay (section "Sifter budget").
+block by at most 57.9 ms (144.3 µs reduced), and every later block that sifts no more than
+``RAW_BUDGET`` takes at least 12.9 ms (40.0 µs) off the delay (section "Sifter budget").
 Under any rate of raw candidates, even a threshold below the noise, every block therefore
 starts within one block period of the writing of its last sample ``t0 + TBLOCK − 1``. What
 cannot be sifted is dropped and counted in ``DROPPED_CLUSTERS``, the raw candidates that find
@@ -696,7 +696,11 @@ starts with the sifter idle is done, in the engine and in the sifter, within
 ``W(n) = E + 30 · n + 93 · NTRIAL + 80``
 
 clocks, with E the engine's own time for a block (section "Engine duty"). This is a serial
-bound, which takes no credit for the engine and the sifter working at once.
+bound, which takes no credit for the engine and the sifter working at once. E is taken from
+runs: at full size the engine clocks per block of the block rate run (*Rate runs on
+dc6d6c3*), and in the reduced configuration the longest time from the writing of a block's
+last sample to its last group in ``top-smoke`` and ``top-modes`` (164.7 µs, including the
+refill).
 
 A block is ready when its last sample ``t0 + TBLOCK − 1`` has been written, and it starts
 once it is ready and the block before it is done. Its lag L is the time from ready to
@@ -724,9 +728,9 @@ P + 30 · (``RAW_BURST`` − B) − s = W(``RAW_BURST``) of being ready.
    * - Term
      - Full
      - Reduced
-   * - engine E
-     - 8,836,462 (483 per trial and the refill)
-     - 16,994 (274 per trial and a refill of 8,448 words)
+   * - engine E, measured
+     - 8,840,754
+     - 20,588
    * - 30 · B
      - 2,949,120
      - 23,040
@@ -734,30 +738,30 @@ P + 30 · (``RAW_BURST`` − B) − s = W(``RAW_BURST``) of being ready.
      - 1,695,842
      - 3,800
    * - W(B)
-     - 13,481,424 (89.3 % of P)
-     - 43,834 (83.6 % of P)
+     - 13,485,716 (89.3 % of P)
+     - 47,428 (90.5 % of P)
    * - block period P
      - 15,099,494
      - 52,429
    * - slack s
-     - 1,618,070 (12.9 ms)
-     - 8,595 (68.8 µs)
+     - 1,613,778 (12.9 ms)
+     - 5,001 (40.0 µs)
    * - 30 · (``RAW_BURST`` − B)
      - 8,847,360
      - 23,040
    * - largest lag
-     - 7,229,290 (57.8 ms, 47.9 % of P)
-     - 14,445 (115.6 µs, 27.6 % of P)
+     - 7,233,582 (57.9 ms, 47.9 % of P)
+     - 18,039 (144.3 µs, 34.4 % of P)
    * - blocks to make up the largest lag
      - 5
-     - 2
+     - 4
    * - W(``RAW_BURST``)
-     - 22,328,784 (178.6 ms)
-     - 66,874 (535 µs)
+     - 22,333,076 (178.7 ms)
+     - 70,468 (564 µs)
 
 The largest lag is below the block period in both configurations, so every block starts
 within one block period of the writing of its last sample whatever the rate of raw
-candidates. ``RAW_BURST`` could rise to 655,556 (full) or 2,802 (reduced) before the lag
+candidates. ``RAW_BURST`` could rise to 655,412 (full) or 2,682 (reduced) before the lag
 reached P. The pipeline latency of the boxcar unit (tens of clocks) is far inside the
 margin. At DM 1,100 (20,057 trials) W(B) = 14,531,472, 96.2 % of the period, s = 568,022
 and the largest lag 8,279,338 clocks (66.2 ms, 54.8 % of P), made up within 15 blocks, so
@@ -833,13 +837,13 @@ A block starts when its last sample has been written, and its clusters are relea
 the engine passes their trials, at the latest during the next block. A burst that reaches
 the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the block's
 data and up to 70.7 ms for the engine. While the sifter spends a full bucket, the lag and
-the block's own sifting take up to W(``RAW_BURST``) = 178.6 ms from the block's ready time
-to its end (section "Sifter budget"), 107.9 ms more. A cluster is released in its own block
+the block's own sifting take up to W(``RAW_BURST``) = 178.7 ms from the block's ready time
+to its end (section "Sifter budget"), 108.0 ms more. A cluster is released in its own block
 only if its time range ends at t0 + 503 or earlier. The time range of a cluster ends up to
 63 samples after the burst, because the widest boxcar still contains the pulse, and further out when a
 bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore carried
 into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all, or
-327.5 ms while the sifter spends a full bucket. A
+327.6 ms while the sifter spends a full bucket. A
 brighter pulse below the top trial forms members at higher trials whose sweeps lie later,
 so its cluster ends further out. A cluster that ends more than about 1,400 samples after
 its burst would miss the 500 ms limit, or more than about 880 samples while the sifter spends
