@@ -680,8 +680,11 @@ SYS_CLOCK_US = 8e-3
 COUNTER_PATH_US = 1.0
 
 
+ENGINE_BLOCK_CLOCKS = 20588
+
+
 def block_work(sifted):
-    return 16994 + 30 * sifted + 93 * NTRIAL + 80
+    return ENGINE_BLOCK_CLOCKS + 30 * sifted + 93 * NTRIAL + 80
 
 
 def scenario_flood(blocks=40):

@@ -69,3 +69,12 @@ The run before the bucket failed as listed. No flood started with a full bucket,
 the model takes the search settings for the whole run, so the largest lag of the sifter
 budget was not reached. No release found the cutout reader's queue full. No run of the
 full configuration was made.
+
+## Engine time of the reduced bound
+
+The check "every block handed out within L + W(n)" first took the reduced engine time E
+as 16,994 clocks, the figure then in *Search backend specification*, section "Sifter
+budget". `top-smoke` and `top-modes` take up to 164.7 µs (20,588 clocks) from a block's last
+sample to its last group, so the specification and the check now use 20,588. On ce4e847
+with that figure the check passes again, `L + W(n) 379.4 to 379.4 us` against 222.5 to
+289.4 µs measured.
