@@ -20,13 +20,10 @@ and nothing it produces is committed.
        floorplan fault (*Floorplan*)
    * - ``make pnr SEED=n``
      - ``flow/pnr.sh n``: nextpnr with ``constraints/frb.lpf``, the floorplan
-       ``flow/floorplan.py``, the static placer and seed n places the design alone. Router2
-       (with its congestion heatmaps) and router1 then route the same placement side by
-       side. Router2 is taken when it ends within 30 minutes, router1 otherwise (within
-       150 minutes), and ``router.txt`` names the router taken. Then ``scripts/pnr_report.py``, ``scripts/check_crossings.py``,
+       ``flow/floorplan.py``, the static placer, router1 and seed n, then
+       ``scripts/pnr_report.py``, ``scripts/check_crossings.py``,
        ``scripts/check_pulls.py`` (every ``PULLMODE`` of the LPF set on its pin in the
-       routed configuration), a placement picture and a congestion picture (the wires still
-       overused after ten routing iterations), all in ``build/flow/seed<n>``
+       routed configuration) and a placement picture, all in ``build/flow/seed<n>``
    * - ``make bit SEED=n``
      - ``ecppack --compress`` of the routed configuration of seed n
    * - ``make full``
