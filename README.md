@@ -214,7 +214,22 @@ commits after it change documents and run records only.
     pacer level at each read, not the window of 7 reads in 10 clocks, which rests on the
     controller's own simulation check; and the order of a read behind an earlier write
     rests on the testbench alone (runs/model-20261222).
-11. **Smaller gaps:** the DELAYF model passes its input through under Verilator, so the eye
+11. **A flood of raw candidates is cut, not sifted whole.** The search keeps its block
+    schedule under any rate of raw candidates because each block sifts at most what its
+    bucket holds (`RAW_BUDGET` 98,304 added per block, `RAW_BURST` 393,216 at most at full
+    size). A sustained flood is cut to `RAW_BUDGET` per block in trial order, so its upper
+    trials form no candidate, and a burst that forms more raw candidates than the bucket
+    holds loses its upper trials too. The bright bursts measured in noiseless mean data (at
+    most 302,458 raw candidates for S/N 96 at width 64) fit a full bucket, but the first
+    block after a sys reset sifts at most `RAW_BUDGET`. Every loss is counted in
+    `DROPPED_CLUSTERS`, with no flag on the candidates. A cluster that keeps growing in time
+    is never released: in `top-flood` the clusters of trials 0 to 11 take every admitted raw
+    candidate for all 43 blocks, and at full size such candidates would miss the 500 ms
+    limit. A release that finds the cutout reader's queue full is dropped; this is run in
+    `search-dev` only, because the top-level comparison cannot follow the gap in candidate
+    numbers. `top-flood` starts its flood at the first block, not with a full bucket, so the
+    largest lag (57.9 ms at full size, 144.3 µs reduced) is derived and not simulated.
+12. **Smaller gaps:** the DELAYF model passes its input through under Verilator, so the eye
     scan is exercised only by the Icarus unit testbench; timestamps wrap after 10.4 days,
     and the sifter's history of degraded runs aliases after 2^32 samples (the same 10.4
     days); S/N saturates at 128, so saturated members tie and the earliest wins, which put a
@@ -223,6 +238,13 @@ commits after it change documents and run records only.
     effect in two blocks; an ADC clock stop shorter than the monitor's 4.1 µs resets
     nothing, so the capture then writes samples from before the stop; MDIO is tested only
     at unit level; the engine (19,125 logic cells) and the Ethernet unit (5,447) stay above
-    their rows' estimates, because their stages, trees and protocol logic are function.
-12. **Not built:** the later release (DM 1,100), and Release 1.0, whose release run waits
+    their rows' estimates, because their stages, trees and protocol logic are function;
+    `NORM_SHIFT` 16 is warm only after 65,535 samples (13.7 s at full size), which no run
+    reaches; the model takes its `NORM_SHIFT` schedule from the device's own event, which
+    `top-shift` checks against the rule of *Interface* (the write cycle plus five); a status
+    field of a stopped ADC clock shows its last value until the clock monitor declares the
+    clock lost (up to 4.1 µs); `top-powerup` allows the simulation checks of `dedisp_engine`
+    and `power_integrate` to fire in the first 10 ns of a random initial state, before any
+    reset reaches them.
+13. **Not built:** the later release (DM 1,100), and Release 1.0, whose release run waits
     for timing closure.
