@@ -622,8 +622,9 @@ Bits 1 to 5 and 16 to 18 are kept in other clock domains. While a domain is held
 by ``CONTROL`` or its clock is lost, the bits that it sends read their reset values (0, and
 1 for bit 17), from the cycle in which ``sys`` registers the request or the loss. The same
 holds for ``PPS_ALARMS``, ``ORIGIN_HI``, ``ORIGIN_LO`` and ``PPS_COUNT``, which read 0. A
-lost clock is seen 4.1 µs after it stops at the latest (*Clocks and resets*, "Clock
-monitor"), and until then these fields can show their last values.
+lost clock is seen in ``STATUS`` within about 4.2 µs of its last edge (512 ``sys`` cycles
+without an edge in the clock monitor, *Clocks and resets*, "Clock monitor", and the
+register stages behind it), and until then these fields can show their last values.
 
 Search settings
 ~~~~~~~~~~~~~~~
@@ -661,7 +662,8 @@ Search settings
      - ``NORM_SHIFT``
      - RW
      - ``NORM_SHIFT``
-     - normalization time constant A, 0 to 16, applied from the next integrated sample
+     - normalization time constant A, 0 to 16, applied from the next integrated sample or
+       the one after it
        (see "Requests that meet")
 
 Network and capture settings

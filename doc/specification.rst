@@ -397,6 +397,9 @@ order when both hold:
   the block;
 * no sum of the next block can reach it: ``t_hi + G + 64 < t0 + TBLOCK``.
 
+An entry that gains members near the end of every block therefore stays in the table for as
+long as they keep joining it (section "Candidate latency").
+
 A released entry is sent to the cutout reader when the reader's candidate queue has room.
 Otherwise it is dropped and counted, and its entry is freed exactly as if it had been sent,
 so the table never depends on how fast the output drains. The queue holds 16 candidates,
@@ -689,14 +692,18 @@ The sifter's clocks follow from its state machine (*FFT and search units*, secti
 "Sifter"). With u used entries (at most 16) a raw candidate takes 11 + u clocks and every
 record 3 more, so a raw candidate alone in its record costs at most 30. The end of a trial
 costs 8 + 5u, plus up to 5 clocks while the degraded-run table handles a report, 93 at most.
-Once per block the runs waiting beyond the old horizon drain in up to 80 clocks. The engine
-is held back only while the sifter is busy, so a block that sifts n raw candidates and
-starts with the sifter idle is done, in the engine and in the sifter, within
+Once per block the runs waiting beyond the old horizon drain in up to 80 clocks, and the
+record that opens the block takes 3. The engine is held back only while the sifter is busy,
+so a block that sifts n raw candidates and starts with the sifter idle is done, in the
+engine and in the sifter, within
 
-``W(n) = E + 30 · n + 93 · NTRIAL + 80``
+``W(n) = E + 30 · n + 93 · NTRIAL + 83``
 
 clocks, with E the engine's own time for a block (section "Engine duty"). This is a serial
-bound, which takes no credit for the engine and the sifter working at once. E is taken from
+bound, which takes no credit for the engine and the sifter working at once. Every block
+starts with the sifter idle, because the staging refill that opens it (29,440 clocks at
+full size, about 8,600 reduced) is longer than the work left from the block before, at most
+the 24 records in the boxcar unit's and the sifter's queues (about 4,900 clocks). E is taken from
 runs: at full size the engine clocks per block of the block rate run (*Rate runs on
 dc6d6c3*), and in the reduced configuration the longest time from the writing of a block's
 last sample to its last group in ``top-smoke`` and ``top-modes`` (164.7 µs, including the
@@ -734,37 +741,38 @@ P + 30 · (``RAW_BURST`` − B) − s = W(``RAW_BURST``) of being ready.
    * - 30 · B
      - 2,949,120
      - 23,040
-   * - 93 · NTRIAL + 80
-     - 1,695,842
-     - 3,800
+   * - 93 · NTRIAL + 83
+     - 1,695,845
+     - 3,803
    * - W(B)
-     - 13,485,716 (89.3 % of P)
-     - 47,428 (90.5 % of P)
+     - 13,485,719 (89.3 % of P)
+     - 47,431 (90.5 % of P)
    * - block period P
      - 15,099,494
      - 52,429
    * - slack s
-     - 1,613,778 (12.9 ms)
-     - 5,001 (40.0 µs)
+     - 1,613,775 (12.9 ms)
+     - 4,998 (40.0 µs)
    * - 30 · (``RAW_BURST`` − B)
      - 8,847,360
      - 23,040
    * - largest lag
-     - 7,233,582 (57.9 ms, 47.9 % of P)
-     - 18,039 (144.3 µs, 34.4 % of P)
+     - 7,233,585 (57.9 ms, 47.9 % of P)
+     - 18,042 (144.3 µs, 34.4 % of P)
    * - blocks to make up the largest lag
      - 5
      - 4
    * - W(``RAW_BURST``)
-     - 22,333,076 (178.7 ms)
-     - 70,468 (564 µs)
+     - 22,333,079 (178.7 ms)
+     - 70,471 (564 µs)
 
 The largest lag is below the block period in both configurations, so every block starts
 within one block period of the writing of its last sample whatever the rate of raw
 candidates. ``RAW_BURST`` could rise to 655,412 (full) or 2,682 (reduced) before the lag
 reached P. The pipeline latency of the boxcar unit (tens of clocks) is far inside the
-margin. At DM 1,100 (20,057 trials) W(B) = 14,531,472, 96.2 % of the period, s = 568,022
-and the largest lag 8,279,338 clocks (66.2 ms, 54.8 % of P), made up within 15 blocks, so
+margin. At DM 1,100 (20,057 trials, with E scaled from the full-size run) W(B) = 14,535,767,
+96.3 % of the period, s = 563,727 and the largest lag 8,283,633 clocks (66.3 ms, 54.9 % of
+P), made up within 15 blocks, so
 the schedule still holds with a thinner margin.
 
 B is set by the sifter's worst case, a full table and one raw candidate per record, while a
@@ -834,7 +842,10 @@ Candidate latency
 ~~~~~~~~~~~~~~~~~
 
 A block starts when its last sample has been written, and its clusters are released while
-the engine passes their trials, at the latest during the next block. A burst that reaches
+the engine passes their trials, at the latest during the next block unless members keep
+joining them. A cluster that gains members in every block, as under a flood or persistent
+interference, is released only once a block passes it by, so its candidate can miss the
+500 ms limit. A burst that reaches
 the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the block's
 data and up to 70.7 ms for the engine. While the sifter spends a full bucket, the lag and
 the block's own sifting take up to W(``RAW_BURST``) = 178.7 ms from the block's ready time

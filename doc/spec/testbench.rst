@@ -371,8 +371,8 @@ capture aligned, no polarization present and bits 11:9 at 0 in every run. A chec
 RTL that fires in the first 10 ns sees the random state of registers that no reset has
 reached yet, so its report is listed and allowed there and the run goes on past it. Every
 later report fails the run. Both scenarios check that ``phy_rst_n`` is low at power-up, rises
-on the ``osc_25m`` edge at which the synchronized lock has been high for 2^8 cycles (the
-lock's edge count plus 2 + 2^8) and at no other time, and falls within three edges of every
+on the 2^8 + 3rd ``osc_25m`` edge after the lock rises (the lock's edge count plus
+3 + 2^8) and at no other time, and falls within three edges of every
 drop of lock. A drop before the release restarts the count.
 ``top-flood`` checks that every block starts within one block period (419.4 µs) of the
 writing of its last sample, that no block is skipped, and that at least 40 blocks are so

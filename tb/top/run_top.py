@@ -684,7 +684,7 @@ ENGINE_BLOCK_CLOCKS = 20588
 
 
 def block_work(sifted):
-    return ENGINE_BLOCK_CLOCKS + 30 * sifted + 93 * NTRIAL + 80
+    return ENGINE_BLOCK_CLOCKS + 30 * sifted + 93 * NTRIAL + 83
 
 
 def scenario_flood(blocks=40):
