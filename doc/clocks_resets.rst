@@ -413,8 +413,12 @@ held register is still for at least two destination cycles before the destinatio
 it. A source reset clears the request toggle, and the destination cannot tell that from a
 transfer that has not arrived, so it takes a ``dst_down`` input from its own domain. While
 ``dst_down`` is high, the destination registers hold the source's reset values, and a value
-that arrives meanwhile is dropped. The handshake goes on, so the source's next value after
-``dst_down`` falls is shown within one round trip. In ``sys``, a capture domain is down while
+that arrives meanwhile is dropped. The source's reset clears the held register at once, on
+a path that is not timed, so no destination register takes the held register in a cycle in
+which ``dst_down`` is high. A load decided in the cycle before ``dst_down`` rises is
+dropped, the registers keep their last value for one more cycle and then take the reset
+values, and ``dst_update`` marks only the change to the reset values. The handshake goes on,
+so the source's next value after ``dst_down`` falls is shown within one round trip. In ``sys``, a capture domain is down while
 the clock monitor's ``lost`` flag of its clock or the held register request of its reset is
 high, and ``chan`` is down while its held request is high. ``dst_update`` marks the change
 to the reset values as it marks a new value, and the time base reports no count jump from

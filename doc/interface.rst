@@ -116,7 +116,8 @@ Candidate datagram
      - width code (w = 2^code)
    * - 19
      - 1
-     - flags
+     - flags, bits 0 and 1 of the candidate flags, and bit 2 when no cutout follows because
+       the cutout queue was full
    * - 20
      - 2
      - S/N, signed, 1/256 units
@@ -757,7 +758,7 @@ keeps with its arming until a ``chan`` reset.
      - candidate datagrams sent
    * - 0x44
      - ``CUTOUTS``
-     - cutout datagrams sent
+     - cutout datagrams sent, none for a candidate sent with flag bit 2 set
    * - 0x45
      - ``DATAGRAMS``
      - datagrams of types 1 to 3 sent

@@ -400,7 +400,10 @@ order when both hold:
 A released entry is sent to the cutout reader when the reader's candidate queue has room.
 Otherwise it is dropped and counted, and its entry is freed exactly as if it had been sent,
 so the table never depends on how fast the output drains. The queue holds 16 candidates,
-as many as the table, so a release is dropped only when the cutout reader is behind.
+as many as the table. The reader passes each candidate on to the packetizer as soon as the
+packetizer can take its record, whether or not its cutout can be queued (section
+"Cutouts"), so a release is dropped only when candidate datagrams are released faster than
+the output rate lets them leave.
 
 Raw candidates reach the cluster table through a bucket, a count of the raw candidates
 that may still be sifted. The bucket is empty after a sys reset. At the first group of
@@ -445,7 +448,8 @@ Candidate flags
      - the device is not armed, or the sample count was restored since arming
    * - 2
      - ``cutout_lost``
-     - part of the cutout was overwritten before it was read
+     - part of the cutout was overwritten before it was read, or no cutout follows because
+       the cutout queue was full
    * - 3
      - ``cutout_invalid``
      - part of the cutout lies before the valid-from index
@@ -463,6 +467,13 @@ For a released candidate with best member (d, t, w) and cutout length L (64, 128
 512), channel k's window is L samples from ``s_k = (t − w + 1 − δ_k(d) − L/4) & ~3``. The
 reader starts when the ring writer has passed the end of channel 0's window and reads the
 channels from 255 down to 0.
+
+The reader keeps up to 16 candidates waiting for their cutouts. A candidate that arrives
+while 16 are waiting is not queued. Its candidate datagram is sent with ``cutout_lost`` set,
+it keeps its candidate number, and no cutout datagram is ever sent for it. A cutout
+datagram carries the number of its own candidate, so the numbers of the cutout datagrams
+skip such a candidate. This is the only case in which a candidate datagram carries bit 2,
+because every other cutout flag is found while the cutout is read.
 
 Flow control between units
 --------------------------
@@ -665,7 +676,10 @@ The model forms blocks and cutouts as soon as their data is written, so near a s
 may hold outputs that the device did not finish.
 A released candidate that the device dropped for want of room at the cutout reader is
 in the model's lists and not in the device's, and the candidate numbers of the device
-trail the model's by the number of such drops.
+trail the model's by the number of such drops. The model never fills the cutout queue. A
+device candidate datagram with bit 2 set matches the model's datagram with bit 2 clear,
+and the model's cutout datagrams of that candidate have no counterpart in the device's
+list.
 
 Derived sizes and margins
 -------------------------
@@ -850,6 +864,15 @@ its burst would miss the 500 ms limit, or more than about 880 samples while the 
 a full bucket. The latency cases of *Rate runs* measure both
 kinds, and their results are in the run record *Rate runs after the new normalizer, SRAM
 ports, read pacing, engine and capture changes*.
+
+The output path adds little to this. The packetizer sends a waiting candidate datagram
+ahead of every cutout datagram that has not started, so a candidate waits only for the
+frame on the link and for the token bucket of *Interface*, section "Output rate". With the
+cutout reader's candidate queue and the packetizer's records full, a released candidate
+has at most 18 candidate datagrams (11,400 tokens each), one cutout datagram (111,800) and
+one health datagram (14,600) ahead of it, 331,600 tokens in all. It therefore leaves within
+331,600 / ``RATE_LIMIT`` cycles of its release (66.3 µs at the default of 40, 2.65 ms at 1),
+to which the charge of any register replies sent meanwhile is added.
 
 Cutout deadline
 ~~~~~~~~~~~~~~~

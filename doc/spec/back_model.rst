@@ -77,7 +77,11 @@ the RTL must do the same.
   they stand when the last sample of the block has been written.
 * **Candidate datagram flags.** The candidate datagram leaves before its cutout is read,
   so it carries flag bits 0 and 1 only. Bits 2 to 4 are sent in each cutout datagram and
-  describe that datagram's channels.
+  describe that datagram's channels. The model has no output timing and never fills the
+  cutout reader's queue, so it never sets bit 2 in a candidate datagram and sends the
+  cutout of every candidate. The top-level testbench allows for a device candidate with bit
+  2 set, which has no cutout datagrams (*Search backend specification*, section "Replay in
+  the model").
 * **Cutout marking.** The reader starts when ``ring_written`` is at least the last sample
   of channel 0's window. Each fetched word (four samples from ``s``) is marked lost when
   ``ring_written − s`` is at least the ring length, and invalid when ``s`` is before the

@@ -278,12 +278,20 @@ Cutout reader
 -------------
 
 Released candidates arrive in a ``credit_rx`` queue of 16 entries, one for each credit
-of the sifter. The reader takes a candidate from it when the packetizer can take its record
-and the cutout queue has room, passes it to the packetizer at once (``cp_*``, the candidate
-fields with a 32-bit candidate number counted from 0 after reset) and keeps up to 16
-candidates in the cutout queue. The candidate datagram therefore always goes ahead of its
-cutout. The sifter never waits for the reader. A release that finds all 16 credits taken
-is dropped in the sifter and counted in ``DROPPED_CLUSTERS``, and gets no candidate number.
+of the sifter. The reader takes a candidate from it whenever the packetizer can take its
+record (two credits) and passes it on at once (``cp_*``, the candidate fields with a 32-bit
+candidate number counted from 0 after reset). The candidate and its number also go into
+the cutout queue of 16 entries. When the cutout queue is full, the record leaves with flag
+bit 2 (``cutout_lost``) set, the candidate number still counts it, and nothing is queued,
+so its cutout is never read. A full cutout queue therefore never holds back a candidate
+datagram, and the candidate datagram always goes ahead of its cutout. Each chunk carries
+the number of the candidate that it was queued with (``co_cand``).
+
+The sifter never waits for the reader. A release that finds all 16 credits taken is dropped
+in the sifter and counted in ``DROPPED_CLUSTERS``, and gets no candidate number. This
+happens only while the packetizer holds three records (its queue of two and its holding
+register) and 16 more wait in the reader, that is while candidates are released faster than
+their datagrams leave.
 
 For each queued candidate (d, t, w) and the cutout length L in force when it leaves the
 queue (64, 128, 256 or 512, a register value below 128 giving 64), the reader:
