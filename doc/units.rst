@@ -335,7 +335,7 @@ Released candidates (sys)
      - Meaning
    * - ``cand_valid``, ``cand_credit``
      - 1
-     - credit stream, four credits to the cutout reader and two from it to the packetizer,
+     - credit stream, 16 credits to the cutout reader and two from it to the packetizer,
        which also receives ``cand_num`` (32 bits, counted from 0 after each ``sys`` reset)
    * - ``cand_d``, ``cand_dlo``, ``cand_dhi``
      - 15

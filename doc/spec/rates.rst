@@ -34,8 +34,9 @@ The testbench has two modes.
 * ``+mode=block`` runs one whole block and stops after its last group.
 * ``+mode=cutout +len=L`` offers one candidate 200 clocks after the reset ends, during the
   refill, when the loader takes 70 % of both devices. Once its cutout has been sent, 16
-  candidates are offered back to back, and then one more every 40,000 clocks, each waiting
-  until the queue has room, until the 16 cutouts have been sent. Every candidate has d = 18,233 and w = 64, the worst case at
+  candidates are offered back to back, and then one more every 40,000 clocks until the 16
+  cutouts have been sent. An extra candidate that finds the cutout queue full is sent without
+  a cutout. Every candidate has d = 18,233 and w = 64, the worst case at
   DM 1,000, and its windows lie inside the filled ring, so no chunk may carry a flag.
 
 Frames are decoded from ``rgmii_txd`` and ``rgmii_tx_ctl`` and matched in order to the

@@ -531,7 +531,11 @@ candidate at the newest data, an overwritten window, windows before valid-from a
 power-up, after a reset and after a jump, and a bad parity byte. Every chunk without lost or
 invalid is compared byte by byte. The writer is also held in mid-sample with the first
 channels of a sample written over the oldest one, whose first word starts at that sample,
-and a cutout of the oldest sample must come back flagged lost.
+and a cutout of the oldest sample must come back flagged lost. With the writer still held,
+one cutout waits for its data and 16 more fill the cutout queue. The two candidates that
+follow must reach the packetizer's side within 200 cycles with flag bit 2 set, every other
+record must carry only the flags given by the sifter, and no chunk may name either of the
+two.
 The SRAM models stop the simulation on any protocol violation, including bus contention.
 ``make sram-dev-run`` then runs the testbench again with ``+no_pace``, which forces both
 pacers open, and fails unless the controller reports more than 7 reads in 10 cycles.

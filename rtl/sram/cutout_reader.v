@@ -108,23 +108,25 @@ module cutout_reader #(
 
     // candidate numbering and the cutout queue
     reg [31:0] cand_number;
-    reg [31:0] cutout_number;
-    reg [49:0] queue [0:15];
+    reg [81:0] queue [0:15];
     reg [4:0]  queue_wr, queue_rd;
     wire queue_empty = queue_wr == queue_rd;
 
-    // the full flag is kept in a register from the pointers after each edge
+    // the full flag is kept in a register, set only by a push onto 15 entries without a pop
     reg        queue_full;
     wire       queue_pop;
-    wire [4:0] queue_wr_next = queue_wr + {4'd0, cand_take};
-    wire [4:0] queue_rd_next = queue_rd + {4'd0, queue_pop};
+    wire       queue_push = cand_take & ~queue_full;
+    wire       queue_almost = queue_wr - queue_rd == 5'd15;
 
-    // a candidate is taken only when its record can go on to the packetizer at once
-    assign cand_take = offered && !queue_full && record_room && !rst;
+    // a candidate is taken whenever its record can go on to the packetizer at once. With the
+    // cutout queue full it gets no cutout, and its record says so in flag bit 2.
+    assign cand_take = offered && record_room && !rst;
+
+    wire [CAND_BITS-1:0] record = {offer[CAND_BITS-1:3], offer[2] | queue_full, offer[1:0]};
 
     credit_tx #(.WIDTH(32 + CAND_BITS), .CREDITS(2)) records (
         .clk(clk), .rst(rst),
-        .in_valid(cand_take), .in_ready(record_room), .in_data({cand_number, offer}),
+        .in_valid(cand_take), .in_ready(record_room), .in_data({cand_number, record}),
         .out_valid(cp_valid),
         .out_data({cp_num, cp_d, cp_dlo, cp_dhi, cp_t, cp_tlo, cp_thi, cp_wcode, cp_snr, cp_count,
                    cp_flags}),
@@ -132,8 +134,8 @@ module cutout_reader #(
     );
 
     always @(posedge clk) begin
-        if (cand_take)
-            queue[queue_wr[3:0]] <= {offer_d, offer_t, offer_wcode};
+        if (queue_push)
+            queue[queue_wr[3:0]] <= {cand_number, offer_d, offer_t, offer_wcode};
     end
 
     always @(posedge clk) begin
@@ -144,8 +146,8 @@ module cutout_reader #(
         end else begin
             if (cand_take)
                 cand_number <= cand_number + 32'd1;
-            queue_wr <= queue_wr_next;
-            queue_full <= queue_wr_next - queue_rd_next == 5'd16;
+            queue_wr <= queue_wr + {4'd0, queue_push};
+            queue_full <= !queue_pop && (queue_full || (queue_push && queue_almost));
         end
     end
 
@@ -199,6 +201,7 @@ module cutout_reader #(
     reg [3:0]  state;
 
     assign queue_pop = state == POP;
+    reg [31:0] cutout_number;
     reg [14:0] trial;
     reg [31:0] origin;
     reg [1:0]  len_code;
@@ -215,7 +218,7 @@ module cutout_reader #(
     reg [31:0] chunk_start;
     reg        flag_lost, flag_invalid, flag_parity;
 
-    wire [49:0] head = queue[queue_rd[3:0]];
+    wire [81:0] head = queue[queue_rd[3:0]];
     wire [6:0]  width = 7'd1 << head[2:0];
     wire [1:0]  requested_code = cutout_len_q >= 10'd512 ? 2'd3 : cutout_len_q >= 10'd256 ? 2'd2
                                : cutout_len_q >= 10'd128 ? 2'd1 : 2'd0;
@@ -267,7 +270,6 @@ module cutout_reader #(
         if (rst) begin
             state <= IDLE;
             queue_rd <= 5'd0;
-            cutout_number <= 32'd0;
             co_valid <= 1'b0;
             buffer_we <= 1'b0;
             fill_buffer <= 1'b0;
@@ -285,11 +287,12 @@ module cutout_reader #(
                 end
 
                 POP: begin
+                    cutout_number <= head[81:50];
                     trial <= head[49:35];
                     popped_t <= head[34:3];
                     popped_width <= width;
                     len_code <= requested_code;
-                    queue_rd <= queue_rd_next;
+                    queue_rd <= queue_rd + 5'd1;
                     channel <= 8'd255;
                     chunk_channel <= 5'd0;
                     fill_word <= 8'd0;
@@ -398,10 +401,9 @@ module cutout_reader #(
                         flag_lost <= 1'b0;
                         flag_invalid <= 1'b0;
                         flag_parity <= 1'b0;
-                        if (channel == 8'd0) begin
-                            cutout_number <= cutout_number + 32'd1;
+                        if (channel == 8'd0)
                             state <= IDLE;
-                        end else begin
+                        else begin
                             channel <= channel - 8'd1;
                             state <= LOOKUP;
                         end

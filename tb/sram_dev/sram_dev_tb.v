@@ -200,6 +200,7 @@ module sram_dev_tb;
     reg         cp_ready = 1'b0;
     wire [31:0] cp_num, sent_num;
     wire [14:0] sent_cp_d;
+    wire [7:0]  sent_flags;
     wire [14:0] cp_d, cp_dlo, cp_dhi;
     wire [31:0] cp_t, cp_tlo, cp_thi;
     wire [2:0]  cp_wcode;
@@ -222,7 +223,7 @@ module sram_dev_tb;
         .cand_snr(16'd3000), .cand_count(16'd5), .cand_flags(8'd1),
         .cp_valid(cp_sent), .cp_credit(cp_credit), .cp_num(sent_num), .cp_d(sent_cp_d), .cp_dlo(cp_dlo),
         .cp_dhi(cp_dhi), .cp_t(cp_t), .cp_tlo(cp_tlo), .cp_thi(cp_thi), .cp_wcode(cp_wcode),
-        .cp_snr(cp_snr), .cp_count(cp_count), .cp_flags(cp_flags),
+        .cp_snr(cp_snr), .cp_count(cp_count), .cp_flags(sent_flags),
         .cutout_len(cutout_len),
         .ring_written(ring_written), .ring_head(ring_head), .ring_any(ring_any),
         .valid_from(valid_from),
@@ -235,9 +236,9 @@ module sram_dev_tb;
         .co_rdata(co_rdata), .co_done(co_done)
     );
 
-    credit_rx #(.WIDTH(47), .DEPTH(2)) cp_sink (
-        .clk(clk), .rst(rst), .in_valid(cp_sent), .in_data({sent_num, sent_cp_d}), .credit(cp_credit),
-        .out_valid(cp_valid), .out_ready(cp_ready), .out_data({cp_num, cp_d})
+    credit_rx #(.WIDTH(55), .DEPTH(2)) cp_sink (
+        .clk(clk), .rst(rst), .in_valid(cp_sent), .in_data({sent_num, sent_cp_d, sent_flags}),
+        .credit(cp_credit), .out_valid(cp_valid), .out_ready(cp_ready), .out_data({cp_num, cp_d, cp_flags})
     );
 
     // reference contents in issue order, and expected reads per client
@@ -741,7 +742,7 @@ module sram_dev_tb;
     endtask
 
     // cutout checks against the specification
-    localparam MAXCAND = 32;
+    localparam MAXCAND = 64;
     reg [14:0] cand_rec_d [0:MAXCAND-1];
     reg [31:0] cand_rec_t [0:MAXCAND-1];
     reg [2:0]  cand_rec_w [0:MAXCAND-1];
@@ -750,11 +751,12 @@ module sram_dev_tb;
     reg [2:0]  cand_rec_flags [0:MAXCAND-1];
     integer    cand_rec_chunks [0:MAXCAND-1];
     reg        cand_rec_announced [0:MAXCAND-1];
+    reg        cand_rec_marked [0:MAXCAND-1];
     integer    cand_count = 0;
     integer    chunks_checked = 0;
     integer    clean_chunks = 0;
 
-    localparam CLEAN = 0, LOST = 1, INVALID = 2, PARITY = 3, ANY = 4;
+    localparam CLEAN = 0, LOST = 1, INVALID = 2, PARITY = 3, ANY = 4, NONE = 5;
 
     reg [23:0] delay_step [0:255];
     initial $readmemh("gen/tables/delay_table.hex", delay_step);
@@ -808,12 +810,13 @@ module sram_dev_tb;
             cand_rec_d[cand_count] = trial;
             cand_rec_t[cand_count] = t;
             cand_rec_w[cand_count] = wcode;
-            cand_rec_l[cand_count] = cutout_len >= 512 ? 10'd512 : cutout_len >= 256 ? 10'd256
-                                   : cutout_len >= 128 ? 10'd128 : 10'd64;
+            cand_rec_l[cand_count] = wanted == NONE ? 10'd0 : cutout_len >= 512 ? 10'd512
+                                   : cutout_len >= 256 ? 10'd256 : cutout_len >= 128 ? 10'd128 : 10'd64;
             cand_rec_expect[cand_count] = wanted;
             cand_rec_flags[cand_count] = 3'd0;
             cand_rec_chunks[cand_count] = 0;
             cand_rec_announced[cand_count] = 1'b0;
+            cand_rec_marked[cand_count] = 1'b0;
             cand_count = cand_count + 1;
         end
     endtask
@@ -834,13 +837,19 @@ module sram_dev_tb;
         end
     endtask
 
-    // the packetizer side
+    // the packetizer side, where only a candidate without a cutout carries flag bit 2
     always @(posedge clk) begin
         if (cp_valid && cp_ready) begin
-            if (cp_num >= cand_count)
+            if (cp_num >= cand_count) begin
                 fail("candidate number out of range");
-            else
+            end else begin
                 cand_rec_announced[cp_num] = 1'b1;
+                cand_rec_marked[cp_num] = cp_flags[2];
+                if (cp_flags != (cand_rec_expect[cp_num] == NONE ? 8'h05 : 8'h01)) begin
+                    $display("  candidate %0d record flags %h", cp_num, cp_flags);
+                    fail("candidate record flags");
+                end
+            end
         end
     end
 
@@ -863,6 +872,9 @@ module sram_dev_tb;
             has_bad = 1'b0;
             if (number >= cand_count) begin
                 fail("chunk for an unknown candidate");
+            end else if (cand_rec_expect[number] == NONE) begin
+                $display("  chunk of candidate %0d", number);
+                fail("chunk for a candidate sent without a cutout");
             end else begin
                 if (!cand_rec_announced[number])
                     fail("cutout chunk ahead of its candidate");
@@ -933,6 +945,7 @@ module sram_dev_tb;
                     LOST:    if (!cand_rec_flags[i][0]) fail("overwritten cutout not flagged lost");
                     INVALID: if (!cand_rec_flags[i][1]) fail("cutout count_before valid-from not flagged");
                     PARITY:  if (cand_rec_flags[i] != 3'b100) fail("parity cutout flags");
+                    NONE:    if (!cand_rec_marked[i]) fail("candidate without a cutout not marked");
                     default: ;
                 endcase
             end
@@ -1111,6 +1124,7 @@ module sram_dev_tb;
 
     task ring_cases;
         reg [31:0] j0, t;
+        integer i;
         begin
             // start of the ring after power-up
             j0 = 32'd5000;
@@ -1178,7 +1192,22 @@ module sram_dev_tb;
             t = ring_head - RING + 32'd16;
             submit(15'd0, t, 3'd0, LOST);
             wait_cutouts;
+
+            // With the writer still held, one cutout waits for its data and 16 more fill the
+            // queue. The next two candidates must go on at once, marked, and get no cutout.
+            t = ring_written + 32'd8;
+            for (i = 0; i < 17; i = i + 1)
+                submit(15'd20 + i[14:0], t, 3'd0, CLEAN);
+            submit(15'd60, t, 3'd0, NONE);
+            submit(15'd61, t, 3'd0, NONE);
+            repeat (200) @(negedge clk);
+            for (i = 0; i < cand_count; i = i + 1)
+                if (!cand_rec_announced[i]) begin
+                    $display("  candidate %0d not passed on", i);
+                    fail("candidate held back by a full cutout queue");
+                end
             stream_hold = 1'b0;
+            wait_cutouts;
 
             // sys reset in mid-traffic: cutout in progress, writer and loader busy
             check_cutouts;

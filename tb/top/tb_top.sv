@@ -642,23 +642,30 @@ module tb_top;
 
     // each new valid-from index with the position of the cutout reader, so that the model can
     // mark the words that the reader checks after the change. The position is the cutout,
-    // the channel and the word that come back next.
+    // the channel and the word that come back next. Between cutouts it is the head of the
+    // cutout queue, or with the queue empty the next candidate, since a candidate without a
+    // cutout has no words to mark.
     logic [31:0] reader_valid_from = 32'd0;
 
     always @(posedge sys_clk) begin
         if (!dut.sys_rst && dut.u_ring.valid_from != reader_valid_from) begin
-            logic [31:0] number;
+            logic [31:0] number, next_number;
             int          channel, word;
             number = dut.u_cutout.cutout_number;
+            next_number = dut.u_cutout.queue_empty ? dut.u_cutout.cand_number : dut.u_cutout.head[81:50];
             channel = int'(dut.u_cutout.channel);
             word = 0;
-            // states of cutout_reader: FETCH, the lookup of the next channel, HANDOFF
+            // states of cutout_reader: IDLE, POP, FETCH, the lookup of the next channel, HANDOFF
             case (dut.u_cutout.state)
+                4'd0, 4'd1: begin
+                    number = next_number;
+                    channel = 255;
+                end
                 4'd7: word = int'(dut.u_cutout.returned);
                 4'd3, 4'd4, 4'd5, 4'd6, 4'd10: ;
                 4'd8:
                     if (channel == 0) begin
-                        number = number + 1;
+                        number = next_number;
                         channel = 255;
                     end else begin
                         channel = channel - 1;
