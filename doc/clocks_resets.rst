@@ -418,7 +418,12 @@ a path that is not timed, so no destination register takes the held register in 
 which ``dst_down`` is high. A load decided in the cycle before ``dst_down`` rises is
 dropped, the registers keep their last value for one more cycle and then take the reset
 values, and ``dst_update`` marks only the change to the reset values. The handshake goes on,
-so the source's next value after ``dst_down`` falls is shown within one round trip. In ``sys``, a capture domain is down while
+so the source's next value after ``dst_down`` falls is shown within one round trip.
+``io-cdc`` raises ``dst_down`` 128 times at phases spread over the handshake, at least 16
+of them with a load due at the next edge, with the source reset following it after up to
+6 ns, and checks that no value is loaded in its first cycle,
+that the reset value is shown from the second, and that ``dst_update`` marks it exactly once.
+The simulation stops if a group loads the held register while ``dst_down`` is high. In ``sys``, a capture domain is down while
 the clock monitor's ``lost`` flag of its clock or the held register request of its reset is
 high, and ``chan`` is down while its held request is high. ``dst_update`` marks the change
 to the reset values as it marks a new value, and the time base reports no count jump from

@@ -7,7 +7,7 @@ IO_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT -Wn
 IVERILOG := iverilog -g2005 -Wall -Wno-timescale -Irtl/include
 
 .PHONY: lint-io-run pins-run pins-bad-run io-capture-run io-capture-bad-run io-clocks-run io-timebase-run \
-	io-capture-time-run reset-loop-run reset-loop-bad-run
+	io-capture-time-run io-cdc-run reset-loop-run reset-loop-bad-run
 
 lint-io-run:
 	for top in adc_capture clock_reset clock_monitor timebase; do \
@@ -37,6 +37,10 @@ $(IO_BUILD)/tb_timebase.vvp: tb/unit/io/tb_timebase.v rtl/io/timebase.v rtl/io/c
 	mkdir -p $(IO_BUILD)
 	$(IVERILOG) -o $@ $^
 
+$(IO_BUILD)/tb_cdc_bus.vvp: tb/unit/io/tb_cdc_bus.v rtl/io/cdc_bus.v $(IO_LIB)
+	mkdir -p $(IO_BUILD)
+	$(IVERILOG) -o $@ $^
+
 $(IO_BUILD)/tb_capture_time.vvp: tb/unit/io/tb_capture_time.v $(IO_CAPTURE) rtl/io/timebase.v rtl/chan/chan_join.v $(IO_LIB)
 	mkdir -p $(IO_BUILD)
 	$(IVERILOG) -o $@ $^
@@ -63,6 +67,11 @@ io-clocks-run: $(IO_BUILD)/tb_clock_reset.vvp
 io-timebase-run: $(IO_BUILD)/tb_timebase.vvp
 	vvp -n $< > $(IO_BUILD)/io-timebase.log; cat $(IO_BUILD)/io-timebase.log
 	grep -q '^PASS' $(IO_BUILD)/io-timebase.log && ! grep -q '^ERROR' $(IO_BUILD)/io-timebase.log
+
+# dst_down raised at every phase of the handshake
+io-cdc-run: $(IO_BUILD)/tb_cdc_bus.vvp
+	vvp -n $< > $(IO_BUILD)/io-cdc.log; cat $(IO_BUILD)/io-cdc.log
+	grep -q '^PASS' $(IO_BUILD)/io-cdc.log && ! grep -q '^ERROR' $(IO_BUILD)/io-cdc.log
 
 # both captures, polarization joining and the time base, for the pps window with real fifo levels
 io-capture-time-run: $(IO_BUILD)/tb_capture_time.vvp
@@ -113,7 +122,7 @@ capture-cut-run:
 	grep -q '^End of script' $(IO_BUILD)/capture-cut.log
 
 CI_TESTS += lint-io pins pins-bad io-capture io-capture-bad io-clocks io-timebase io-capture-time \
-	reset-loop reset-loop-bad capture-cut
+	io-cdc reset-loop reset-loop-bad capture-cut
 
 result-lint-io:
 	scripts/run_test.sh lint-io $(MAKE) --no-print-directory lint-io-run
@@ -138,6 +147,9 @@ result-io-timebase:
 
 result-io-capture-time:
 	scripts/run_test.sh io-capture-time $(MAKE) --no-print-directory io-capture-time-run
+
+result-io-cdc:
+	scripts/run_test.sh io-cdc $(MAKE) --no-print-directory io-cdc-run
 
 result-capture-cut:
 	scripts/run_test.sh capture-cut $(MAKE) --no-print-directory capture-cut-run

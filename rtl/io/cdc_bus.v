@@ -54,6 +54,11 @@ module cdc_bus #(
 
     pipe_copy #(.WIDTH(GROUPS)) down_copy (.clk(dst_clk), .d({GROUPS{dst_down}}), .q(down));
 
+    // The source reset clears held at once on an untimed path and the copies of dst_down
+    // come a cycle late, so dst_down itself drops a load decided before it rose. It reaches
+    // only the enable of each group.
+    wire [GROUPS-1:0] take = load & ~{GROUPS{dst_down}};
+
     always @(posedge dst_clk or posedge dst_rst)
         if (dst_rst) begin
             acknowledge <= 1'b0;
@@ -61,7 +66,7 @@ module cdc_bus #(
             down_before <= 1'b0;
         end else begin
             down_before <= down[0];
-            dst_update <= down[0] ? ~down_before : load[0];
+            dst_update <= down[0] ? ~down_before : take[0];
             if (load[0])
                 acknowledge <= request_sync;
         end
@@ -77,8 +82,16 @@ module cdc_bus #(
                     dst_data[LOW +: BITS] <= RESET_VALUE[LOW +: BITS];
                 else if (down[group])
                     dst_data[LOW +: BITS] <= RESET_VALUE[LOW +: BITS];
-                else if (load[group])
+                else if (take[group])
                     dst_data[LOW +: BITS] <= held[LOW +: BITS];
+
+`ifndef SYNTHESIS
+            always @(posedge dst_clk)
+                if (!dst_rst && dst_down && take[group] && !down[group]) begin
+                    $display("ERROR %t %m: held loaded while dst_down is high", $time);
+                    $stop;
+                end
+`endif
         end
     endgenerate
 
