@@ -1,0 +1,85 @@
+# Full place and route of the raw-candidate bucket, the status mends and the PHY reset
+
+These runs placed and routed the whole device on the RTL with the raw-candidate bucket and
+releases that never wait, the NORM_SHIFT path without a block boundary, the status reset
+values, the stopped-clock status, and the PHY reset register on `osc_25m`. Each ran as
+`make BUILD=<folder> full` from a `git archive` snapshot of the commit named, Yosys
+0.69+post and nextpnr-ecp5 0.11.1 with the options of `flow/pnr.sh` (static placer, three
+threads per seed, four seeds side by side) on a machine shared with simulations.
+
+## First run, router2 (dc6d6c3)
+
+No seed routed. Router2 came close on every seed and then diverged, as the seeds that failed
+in runs/pnr-full-20261222 had done, and the runs were stopped.
+
+```
+TRELLIS_COMB 61747/83640 73%   TRELLIS_FF 59379/83640 70%
+DP16KD 146/208 70%             MULT18X18D 126/156 80%   DCCA 6/56
+```
+
+| Seed | Least overuse | Last iteration run |
+|---|---|---|
+| 1 | 2 wires at iteration 83 | 7,278 wires at iteration 264 |
+| 2 | 144 wires at iteration 38 | 5,451 wires at iteration 96 |
+| 3 | 1,156 wires at iteration 21 | 8,392 wires at iteration 45 |
+| 4 | 357 wires at iteration 28 | 5,406 wires at iteration 65 |
+
+The congestion heatmaps by wire type showed ordinary H02, V02 and V06 wires, and no special
+resource, at the few tiles still overused near the best iteration. The design has 532 more
+logic cells and one more global clock (`osc_25m`, for the PHY reset) than 33ec3a2, whose
+seeds 3 and 4 had also not routed.
+
+## Second run, placement and routing apart (912c6a5)
+
+The flow wrote the placement alone and routed it from that file with router2 and router1
+side by side. That does not work with nextpnr 0.11.1: the settings stored in the JSON
+(`router`: router1, from the placing run) override `--router`, so both routes ran router1,
+and the clock constraints, which the LPF had put on the nets before global promotion, were
+not there, so every clock was timed at the default 12 MHz. Those untimed router1 runs still
+routed seeds 1 and 2 in about 580 s, with sys at 115.2 and 120.6 MHz and chan at 106.3 and
+103.5 MHz. The run was stopped and the flow went back to one nextpnr run per seed.
+
+## Third run, router1 (84ae244, the RTL of dc6d6c3)
+
+All four seeds route with router1, with no hold violation. The crossing check and the pull
+check pass on every seed, and every bitstream packs (by hand, because `make full` stops at
+the committed seed's missed clocks). sys meets on seed 2 and chan on seed 3, and both are
+higher on every seed than with router2 on any earlier run.
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossings | Pulls | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 117.19 | 102.10 | 188.04 | 137.08 | 210.22 | 0 | passes | passes | 1,707,312 bytes |
+| 2 | 125.00 | 99.75 | 227.74 | 178.70 | 208.99 | 0 | passes | passes | 1,693,418 bytes |
+| 3 | 102.15 | 121.17 | 191.64 | 147.43 | 179.79 | 0 | passes | passes | 1,704,387 bytes |
+| 4 | 106.75 | 105.54 | 163.85 | 173.88 | 211.15 | 0 | passes | passes | 1,695,971 bytes |
+| target | 125.00 | 107.15 | 156.25 | 156.25 | 125.00 | 0 | | | |
+
+Frequencies are in MHz, as `scripts/pnr_report.py` prints them (nextpnr derives chan at
+107.15 MHz from the PLL settings). Router1 took 677 to 887 s per seed after a placement of
+about 18 minutes.
+
+```
+$glbnet$sys_clk                                  125.00     125.00     0.000 PASS
+$glbnet$chan_clk                                 107.15      99.75    -0.692 FAIL
+hold violations after routing: 0
+12 domain pairs with routed crossings
+PASS
+```
+
+The worst paths are again mostly routing:
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1, 2 | sys | `u_power` read pointer through the queue test to the enables of `record_j` | 1.12 / 7.42, 6.89 |
+| 3 | sys | `u_eth.engine` request header into the engine state | 1.65 / 8.14 |
+| 4 | sys | `u_cutout.queue_full` back to itself | 2.30 / 7.07 |
+| 1, 2, 4 | chan | `u_power` polarization flags to the enables of `done_valid_q`, `done_j_q` | 1.57 / 8.22, 1.51 / 8.51 |
+| 3 | chan | FFT B stage 3 commutator RAM into the stage 4 multiplier | 2.40 / 5.86 |
+| 1, 3 | cap_b | aligner run and pattern tests to `run_length`, the trim crossing | 1.22 / 6.07, 0.57 / 6.21 |
+
+![placement, seed 2](placement-84ae244-seed2.png)
+
+## Not checked
+
+The router1 runs write no congestion heatmap, so no congestion picture was made. The
+unit plan's regions drawn in the picture are not applied (*Floorplan*).
