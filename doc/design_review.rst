@@ -5,7 +5,9 @@ The architecture was reviewed before any design work by reviewers who had no par
 saw only the requirements and the plan. A second set of cases (S) came from a later reading
 of the plan, a third (L) from faults found later in the flow and the rate runs, and a fourth
 (F) from the review of the flow control between units, made before its RTL by a reviewer
-who had no part in it. Each finding below is covered by the named test or run. The status
+who had no part in it, and a fifth (D) from the review of the raw-candidate bucket, the
+NORM_SHIFT path, the status reset values and the PHY reset, made after their RTL by a
+reviewer who had no part in them. Each finding below is covered by the named test or run. The status
 column says whether that test exists and passes at the commit named in the README.
 
 .. list-table::
@@ -234,3 +236,57 @@ column says whether that test exists and passes at the commit named in the READM
      - Ready is low in reset, and the sources gate their valid with their reset.
      - ``credit-formal`` (no entry taken in reset)
      - passes
+   * - D1
+     - A release dropped for want of a credit toward the cutout reader is in the model's
+       lists and not in the device's, and the top-level comparison accepted only a leading
+       part of the model's lists, so a saturated output (``THRESHOLD`` 960, ``TRIAL_GAP``
+       0) failed the released-candidate and datagram checks.
+     - moderate
+     - The testbench logs every dropped release and every skipped cutout, and the
+       comparison removes the dropped releases from the model's lists, renumbers the later
+       candidates and accepts bit 2 without a cutout where one was skipped.
+     - ``top-backlog``
+     - passes
+   * - D2
+     - A dropped release lost its candidate datagram, which the observatory needs within
+       500 ms, although only the cutouts were out of room.
+     - moderate
+     - The cutout reader takes a candidate whenever its record can go on to the packetizer,
+       and when its cutout queue is full it sends the candidate with bit 2 set and no cutout.
+     - ``sram-dev`` (17 cutouts waiting, two more candidates sent flagged), ``top-backlog``
+     - passes
+   * - D3
+     - A cluster that gains members in every block, under a flood or persistent
+       interference, is never released while it grows, so its candidate can miss 500 ms.
+     - moderate
+     - None in the design: the release rule keeps a growing cluster whole. The
+       specification states it (*Search backend specification*, sections "Sifting" and
+       "Candidate latency") and the README lists it.
+     - ``top-flood`` (the clusters of trials 0 to 11 held for all 43 blocks)
+     - listed
+   * - D4
+     - ``cdc_bus`` could load ``held`` in the cycle after a held reset request rose, while
+       the source's reset was clearing it on an untimed path, and show a torn value for a
+       cycle.
+     - minor
+     - Every group loads only while ``dst_down`` is low, and a simulation check stops on a
+       load of ``held`` with ``dst_down`` high.
+     - ``io-cdc`` (128 rises of ``dst_down`` over the handshake, 30 with a load due)
+     - passes
+   * - D5
+     - Document figures: the PHY reset edge, the delay before ``STATUS`` shows a lost clock,
+       the NORM_SHIFT row against "Requests that meet", the record that opens a block and
+       the idle sifter at a block start in W(n).
+     - minor
+     - Corrected in *Interface* and *Search backend specification*.
+     - ``top-phy``, ``top-status``, ``top-shift``, ``top-flood``
+     - passes
+   * - D6
+     - No top-level run floods from a full bucket, the case of the largest lag, and
+       ``top-flood`` checks W(n) at the engine's last group, not at the end of the sifter's
+       work.
+     - minor
+     - None yet. A scratch run of a flood from a full bucket sifted 1,536 raw candidates
+       and was done 374.3 µs after its block was ready, against W = 564 µs.
+     - none in the tree
+     - open
