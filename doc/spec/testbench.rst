@@ -197,6 +197,14 @@ a ``sys`` reset was asserted, as the model's files do.
        gets back next
    * - ``cand_take``
      - the number, invalid flag and origin of each candidate that the packetizer takes
+   * - ``release_drop``
+     - each release that the sifter drops because it finds no credit toward the cutout
+       reader (state ``RELEASE_WAIT`` with ``release_now`` and no ``cand_room``), with its
+       number among all releases of the sifter since the last ``sys`` reset and its fields
+       in the format of ``rtl_candidates.txt``
+   * - ``cutout_skip``
+     - the candidate number of each candidate that the cutout reader takes while its cutout
+       queue is full, so that the candidate gets no cutout
    * - ``block_start``, ``block_end``, ``ring_written``
      - the t0 of each block as the engine hands out its first and its last trial-sum group,
        and each new written index of the ring writer
@@ -220,6 +228,18 @@ the end of its epoch.
 Every list is split into epochs at the ``reset sys`` lines, or for datagrams and normalized
 samples by the time of each ``sys`` reset, and compared epoch by epoch.
 
+Two outcomes depend on how fast the output drains, which the model does not know, so the
+model's lists are brought into line with the ``release_drop`` and ``cutout_skip`` events
+of each epoch before they are compared. A dropped release must equal the model's release
+of the same number on every field that is compared, and is then removed from the model's
+released candidates, candidate datagrams and cutout datagrams. The model's later candidates
+are renumbered to the device's, whose numbers trail by the drops before them, and the
+candidate numbers of the ``time`` and ``reader_view`` events are taken the other way before
+the model runs. A candidate whose cutout was skipped must carry bit 2 of its flags in its
+candidate datagram, and its cutout datagrams are removed from the model's list. Nothing
+else is relaxed, so a drop or a skip that the testbench did not see makes the lists
+differ.
+
 .. list-table::
    :header-rows: 1
 
@@ -235,12 +255,15 @@ samples by the time of each ``sys`` reset, and compared epoch by epoch.
    * - trial sums, raw candidates, released candidates
      - The RTL's list of each epoch starts with the short run's list and is a leading part
        of the full run's list. Candidates are compared on all fields, and their flags on
-       bit 0.
+       bit 0, with the dropped releases removed from the model's lists.
    * - candidate datagrams
-     - Payloads follow the same rule, with the time state that the packetizer met.
+     - Payloads follow the same rule, with the time state that the packetizer met and bit 2
+       set where the cutout was skipped.
    * - cutout datagrams
-     - Payloads follow the same rule. A datagram marked lost is compared on its first 12
-       bytes, because the bytes of a lost word are not defined.
+     - Payloads follow the same rule, without the cutouts that were skipped. A datagram
+       marked lost is compared on its first 12 bytes, because the bytes of a lost word are
+       not defined. In ``top-backlog`` the short run's list is taken without the cutouts
+       of its last 18 candidates (see below).
    * - sequence numbers
      - Sequence numbers of types 1 to 3 are consecutive within each reset epoch, and at
        least one health datagram is sent.
@@ -253,7 +276,9 @@ samples by the time of each ``sys`` reset, and compared epoch by epoch.
 ``--corrupt-expected`` changes one byte of the first expected candidate payload, and
 ``--wrong-event`` gives the model one replay event a step off (a ``chan`` reset, a ``sys``
 reset, a count jump, a ring jump or a candidate's origin), or in ``top-flood`` adds one to
-the model's ``DROPPED_CLUSTERS`` from the second block on. Each must make the run fail.
+the model's ``DROPPED_CLUSTERS`` from the second block on. ``--wrong-event release_drop``
+and ``--wrong-event skip`` leave the first dropped release or the first skipped cutout out of
+the accounting above. Each must make the run fail.
 Every ``top-*`` recipe runs the comparison again with one or two wrong events on the records
 just made and fails unless one of the compared lists or the ``DROPPED_CLUSTERS`` check fails.
 
@@ -309,6 +334,13 @@ Scenarios
        warm and before the first block, ``THRESHOLD`` is set to 2,500, ``K_W4`` to ``K_W6``
        to 100,000 and ``TRIAL_GAP`` to 0, so S/N saturates at almost every trial and time
        for the 40 blocks that follow. ``DROPPED_CLUSTERS`` is read once every block period.
+     -
+   * - ``top-backlog``
+     - 4.4 ms, both polarizations, noise of 10 codes and no burst. ``THRESHOLD`` is set
+       to 960 and ``TRIAL_GAP`` to 0 before the first block, with the widths and
+       ``RATE_LIMIT`` at their reset values, so every block releases several clusters of
+       noise and their cutouts fill the output from the second block on.
+       ``DROPPED_CLUSTERS`` is read once every block period.
      -
    * - ``top-xcheck``
      - Icarus, 30 µs after power-up with noise-like ADC codes
@@ -391,6 +423,21 @@ last sample. A block starts about 69 µs after that write, once the staging is f
 every read the longest block allowed is done and the next has not started. The two counts
 are then equal, and the read is compared exactly.
 
+In ``top-backlog`` the model releases 64 candidates in ten blocks, up to 16 in one block,
+and each cutout of 16 datagrams takes about 358 µs at the rate limit, so the cutout queue
+fills within a few blocks and stays full. With the comparison above, every release that the device did not
+drop must have its candidate datagram, equal to the model's except for bit 2 where the
+cutout was skipped. At the end of the run the device may still hold the cutouts of the last
+18 candidates that it queued (16 in the queue, one being read and the last chunk of the one
+before on the link), so the short run's list of cutout datagrams is taken without those of
+its last 18 candidates. The scenario further checks that the settings reply comes before
+the first block, that at least one cutout was skipped, and that no release was dropped.
+Each read of ``DROPPED_CLUSTERS`` is sent between blocks, at the points of ``top-flood``,
+and must equal the model's count after the last block that had started before the reply
+plus the releases dropped before the request. A read whose last block ended less than
+20 µs before it fails, because its sifter may not be done. ``--wrong-event skip`` is run on
+the records just made.
+
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and
 that every domain has left reset by the end.
@@ -403,7 +450,9 @@ four scenarios, with the wrong events that made each comparison fail, are in the
 *Top-level scenarios after the credit boundaries*, those of ``top-status``,
 ``top-shift``, ``top-powerup`` and ``top-phy`` in *Status, NORM_SHIFT and PHY reset
 scenarios*, and those of ``top-flood`` before and after the raw-candidate bucket in
-*Top-level flood scenario before and after the raw-candidate bucket*. Line coverage is
+*Top-level flood scenario before and after the raw-candidate bucket*, and those of
+``top-backlog`` before and after the cutout reader's change in *Top-level backlog scenario
+before and after candidates without cutouts*. Line coverage is
 measured by
 ``make coverage`` and the smoke test on the synthesized netlist by ``make gate-smoke``, and
 each has run records of its own.

@@ -168,7 +168,7 @@ def reset_spans(events, domain):
 # join and reset schedule for the model: the joins from their recorded first words, the
 # count events as the testbench saw them, and what sys observed around each reset. Times
 # that the model cannot know are taken from the records and said so in the specification.
-def replay_schedule(joins, adc_files, events, wrong=None):
+def replay_schedule(joins, adc_files, events, wrong=None, model_number=lambda epoch, number: number):
     codes = [path.read_bytes() for path in adc_files]
     spectra = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "spectrum"]
     chan_spans = reset_spans(events, "chan")
@@ -228,13 +228,60 @@ def replay_schedule(joins, adc_files, events, wrong=None):
     for t, f in events:
         if f[0] == "reader_view":
             epoch = sum(1 for asserted, _ in sys_spans if asserted < t / 1000.0)
-            lines.append(f"reader_view {epoch} {' '.join(f[1:5])}")
+            lines.append(f"reader_view {epoch} {model_number(epoch, int(f[1]))} {' '.join(f[2:5])}")
     for t, f in events:
         if f[0] == "cand_take":
             epoch = sum(1 for asserted, _ in sys_spans if asserted < t / 1000.0)
             origin = int(f[5]) + (1 if wrong == "time" else 0)
-            lines.append(f"time {epoch} {f[1]} {f[3]} {origin}")
+            lines.append(f"time {epoch} {model_number(epoch, int(f[1]))} {f[3]} {origin}")
     return dict(lines=lines, resets=resets, chan_restarts=chan_restarts, sys_spans=sys_spans)
+
+
+# releases that the sifter dropped for want of a credit toward the cutout reader, and
+# candidates whose cutout the reader skipped with its queue full, by sys epoch. Both depend
+# on the output's timing, which the model does not know, so the model's lists are brought
+# into line with them before they are compared.
+class Outcomes:
+
+    def __init__(self, events, sys_spans, wrong=None):
+        self.drops = [dict() for _ in range(len(sys_spans) + 1)]
+        self.drop_times = [dict() for _ in range(len(sys_spans) + 1)]
+        self.skips = [set() for _ in range(len(sys_spans) + 1)]
+        for time_ns, f in events:
+            epoch = sum(1 for asserted, _ in sys_spans if asserted < time_ns / 1000.0)
+            if f[0] == "release_drop":
+                self.drops[epoch][int(f[1])] = tuple(f[2:11]) + (str(int(f[11]) & 1),)
+                self.drop_times[epoch][int(f[1])] = time_ns / 1000.0
+            elif f[0] == "cutout_skip":
+                self.skips[epoch].add(int(f[1]))
+        if wrong == "release_drop":
+            epoch = next((epoch for epoch, part in enumerate(self.drops) if part), None)
+            if epoch is not None:
+                first = min(self.drops[epoch])
+                del self.drops[epoch][first], self.drop_times[epoch][first]
+        if wrong == "skip":
+            part = next((part for part in self.skips if part), set())
+            part.discard(min(part, default=None))
+
+    def dropped(self, epoch):
+        return self.drops[epoch] if epoch < len(self.drops) else {}
+
+    # the device's candidate n is the model's release n counted past the drops before it
+    def model_number(self, epoch, number):
+        for ordinal in sorted(self.dropped(epoch)):
+            if ordinal <= number:
+                number += 1
+        return number
+
+    # None for a release that the device dropped
+    def device_number(self, epoch, number):
+        drops = self.dropped(epoch)
+        if number in drops:
+            return None
+        return number - sum(1 for ordinal in drops if ordinal < number)
+
+    def skipped(self, epoch, number):
+        return epoch < len(self.skips) and number in self.skips[epoch]
 
 
 def model_run(args, work, name, joins_path, samples, options):
@@ -856,9 +903,92 @@ def flood_checks(context, blocks):
           or f"{compared} reads, {exact} with no block in flight, model {final[1]} after block {final[0]}")
 
 
+# THRESHOLD 960 with the widths at their reset values and TRIAL_GAP 0, so every block releases
+# several small clusters of noise, each with a cutout of 16 datagrams, and the output is
+# saturated from the second block on
+BACKLOG_THRESHOLD = 960
+BACKLOG_READS = 8
+
+# a cutout of each of the last candidates that the reader took may be unfinished at the end
+# of a run: 16 in the queue, one being read and the last chunk of the one before on the link
+CUTOUT_QUEUE = 16
+CUTOUTS_OUTSTANDING = CUTOUT_QUEUE + 2
+
+# a block's sifter is done within this time of the engine's last group in top-backlog
+BACKLOG_SETTLE_US = 20.0
+
+
+def scenario_backlog():
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+    settings = [write(0x20, BACKLOG_THRESHOLD), write(0x28, 0), read(0x20), read(0x28)]
+    host.send(FLOOD_SETTINGS_US, session, 1, settings,
+              dict(status=OK, values={0x20: BACKLOG_THRESHOLD, 0x28: 0}))
+
+    # DROPPED_CLUSTERS once every block period, at the same points as in top-flood
+    for number in range(BACKLOG_READS):
+        host.send(round(FLOOD_FIRST_READ_US + number * BLOCK_US, 2), session, 2 + number, [read(0x42)],
+                  dict(status=OK))
+    run_us = round(FLOOD_FIRST_READ_US + BACKLOG_READS * BLOCK_US)
+    return dict(
+        samples=int(run_us * 1000 / SAMPLE_NS * 1.05),
+        bursts=[], sigma=10,
+        seed=41, sram_seed=3, run_us=run_us,
+        plusargs=dict(ppm_a=20, ppm_b=18, ppm_osc=-10, ppm_phy=25, adc_b_start_ps=1700, pps_first_us=50),
+        host=host, trials=[0, 39], threshold=BACKLOG_THRESHOLD, gap=0,
+        cutouts_outstanding=CUTOUTS_OUTSTANDING, extra=backlog_checks)
+
+
+def backlog_checks(context):
+    events = context["events"]
+    outcomes = context["outcomes"]
+    starts = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "block_start"]
+    ends = {int(f[1]): t / 1000.0 for t, f in events if f[0] == "block_end"}
+
+    settings = next((e for e in context["host"].expected if e["time_us"] == FLOOD_SETTINGS_US), None)
+    reply_us = settings.get("reply_us") if settings else None
+    check("backlog settings before the first block", reply_us is not None and bool(starts) and reply_us < starts[0][0],
+          f"reply at {reply_us:.2f} us, first block at {starts[0][0]:.2f} us"
+          if reply_us is not None and starts else "no reply or no block")
+
+    skips = sum(len(part) for part in outcomes.skips)
+    released = sum(len(part) for part in context["rtl_released"])
+    check("cutouts skipped with the queue full", skips >= 1,
+          f"{skips} of {released} released candidates without a cutout")
+    drops = sorted(t for part in outcomes.drop_times for t in part.values())
+    check("no release dropped", not drops,
+          f"{len(drops)} releases dropped, the first at {drops[0]:.1f} us" if drops else "none")
+
+    # each read of DROPPED_CLUSTERS falls between blocks, so it must equal the model's count
+    # after the last block started before the reply plus the releases dropped before the request
+    model_dropped = {}
+    for line in read_lines(pathlib.Path(context["full"]) / "dropped.txt") or []:
+        if line == "reset sys":
+            break
+        model_dropped[int(line.split()[0])] = int(line.split()[1])
+    wrong, compared = [], []
+    for request_us, reply_us, value in register_reads(context, 0x42):
+        begun = [first for t, first in starts if t < (reply_us or request_us)]
+        if reply_us is None or value is None:
+            wrong.append(f"read at {request_us:.1f} us unanswered")
+            continue
+        if begun and ends.get(begun[-1], request_us) + BACKLOG_SETTLE_US > request_us:
+            wrong.append(f"read at {request_us:.1f} us while block {begun[-1]} was in flight")
+            continue
+        expected = (model_dropped.get(begun[-1]) if begun else 0)
+        logged = sum(1 for t in drops if t < request_us)
+        if expected is None or value != expected + logged:
+            wrong.append(f"read at {request_us:.1f} us: {value}, model {expected} and {logged} dropped releases")
+        compared.append(value)
+    check("DROPPED_CLUSTERS against the model and the dropped releases",
+          len(compared) == BACKLOG_READS and not wrong,
+          "; ".join(wrong[:4]) or f"{len(compared)} reads, {compared[0]} to {compared[-1]}")
+
+
 SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets,
              "status": scenario_status, "shift": scenario_shift, "powerup": scenario_powerup,
-             "phy": scenario_phy, "flood": scenario_flood}
+             "phy": scenario_phy, "flood": scenario_flood, "backlog": scenario_backlog}
 
 
 # every sample still in the ring must hold the last normalized byte written for it, with
@@ -975,9 +1105,9 @@ def main():
     parser.add_argument("--corrupt-expected", action="store_true",
                         help="change one byte of the expected datagrams, to see the comparison fail")
     parser.add_argument("--wrong-event", choices=["chan_reset", "sys_reset", "jump", "ring_jump", "time", "norm_shift",
-                                                  "dropped"],
-                        help="give the model one event or one block's dropped count a step off, to see the "
-                             "comparison fail")
+                                                  "dropped", "release_drop", "skip"],
+                        help="give the model one event or one block's dropped count a step off, or leave one "
+                             "dropped release or skipped cutout unlogged, to see the comparison fail")
     args = parser.parse_args()
 
     scenario = SCENARIOS[args.scenario]()
@@ -1108,9 +1238,11 @@ def compare(args, scenario, work):
     check("phy saw no bad frame", int(summary["phy_bad"]) <= scenario.get("bad_frames_allowed", 0),
           f"{summary['phy_bad']} bad frames")
 
-    # join and reset schedule for the model
+    # join and reset schedule for the model, with the device's candidate numbers taken to the
+    # model's
+    outcomes = Outcomes(events, reset_spans(events, "sys"), args.wrong_event)
     replay = replay_schedule(read_lines(work / "rtl_joins.txt") or [], [work / "adc_a.bin", work / "adc_b.bin"],
-                             events, args.wrong_event)
+                             events, args.wrong_event, outcomes.model_number)
     if replay is None:
         return finish()
     (work / "joins.txt").write_text("".join(line + "\n" for line in replay["lines"]))
@@ -1181,7 +1313,7 @@ def compare(args, scenario, work):
 
     # every list is compared epoch by epoch. An rtl epoch must extend the list of the model
     # run that ended a margin before the epoch's end and lie within the full run.
-    def epoch_check(name, rtl_parts, model_parts):
+    def epoch_check(name, rtl_parts, model_parts, trim=None):
         count = len(sys_spans) + 1
         full_parts = model_parts(full)
         if len(rtl_parts) > count or len(full_parts) != count:
@@ -1193,6 +1325,8 @@ def compare(args, scenario, work):
             full_part = full_parts[number]
             short_parts = model_parts(shorts[number])
             short_part = short_parts[number] if number < len(short_parts) else []
+            if trim:
+                short_part = trim(short_part)
             if rtl[:len(full_part)] != full_part[:len(rtl)] or len(rtl) > len(full_part):
                 for index, (got, want) in enumerate(zip(rtl, full_part)):
                     if got != want:
@@ -1245,8 +1379,18 @@ def compare(args, scenario, work):
     rtl_candidates = [[candidate_fields(line, 0) for line in part]
                       for part in epochs(read_lines(work / "rtl_candidates.txt") or [])]
     epoch_check("released candidates", rtl_candidates,
-                lambda run: [[candidate_fields(line, 2) for line in part]
-                             for part in epochs(read_lines(run / "candidates.txt"))])
+                lambda run: [[candidate_fields(line, 2) for line in part
+                              if outcomes.device_number(epoch, int(line.split()[0])) is not None]
+                             for epoch, part in enumerate(epochs(read_lines(run / "candidates.txt")))])
+
+    # each dropped release is the model's release of the same number in its epoch
+    model_releases = [{int(line.split()[0]): candidate_fields(line, 2) for line in part}
+                      for part in epochs(read_lines(full / "candidates.txt"))]
+    strays = [f"epoch {epoch + 1} release {ordinal}" for epoch, drops in enumerate(outcomes.drops)
+              for ordinal, fields in sorted(drops.items())
+              if epoch >= len(model_releases) or model_releases[epoch].get(ordinal) != fields]
+    check("dropped releases found in the model", not strays,
+          ", ".join(strays[:4]) or f"{sum(len(drops) for drops in outcomes.drops)} dropped releases")
 
     # datagrams
     datagrams = read_datagrams(work / "phy_recv.txt")
@@ -1275,6 +1419,8 @@ def compare(args, scenario, work):
                 parts[epoch_at(d["time_us"])].append((d["number"], lost_blank(kind, bytes(d["body"]))))
         return parts
 
+    # the model's datagrams in the device's numbering, without those of dropped releases and
+    # the cutouts that the device skipped, whose candidates carry cutout_lost instead
     def model_payloads(run, kind):
         parts = [[]]
         for line in read_lines(run / "datagrams.txt"):
@@ -1282,7 +1428,14 @@ def compare(args, scenario, work):
             if f[0] == "reset":
                 parts.append([])
             elif f[0] == str(kind):
-                parts[-1].append((int(f[1]), lost_blank(kind, bytes.fromhex(f[2]))))
+                epoch = len(parts) - 1
+                number = outcomes.device_number(epoch, int(f[1]))
+                body = bytes.fromhex(f[2])
+                if number is None or (kind == 2 and outcomes.skipped(epoch, number)):
+                    continue
+                if kind == 1 and outcomes.skipped(epoch, number):
+                    body = body[:3] + bytes([body[3] | 4]) + body[4:]
+                parts[-1].append((number, lost_blank(kind, body)))
         if args.corrupt_expected and kind == 1:
             for part in parts:
                 if part:
@@ -1293,7 +1446,15 @@ def compare(args, scenario, work):
 
     rtl_cands = rtl_payloads(1)
     epoch_check("candidate datagrams", rtl_cands, lambda run: model_payloads(run, 1))
-    epoch_check("cutout datagrams", rtl_payloads(2), lambda run: model_payloads(run, 2))
+    # with the output saturated, the cutouts of the last candidates that the reader took may
+    # still be queued, in reading or in sending when the run ends
+    def outstanding(part):
+        numbers = list(dict.fromkeys(number for number, _ in part))
+        held = set(numbers[max(0, len(numbers) - scenario["cutouts_outstanding"]):])
+        return [entry for entry in part if entry[0] not in held]
+
+    epoch_check("cutout datagrams", rtl_payloads(2), lambda run: model_payloads(run, 2),
+                outstanding if scenario.get("cutouts_outstanding") else None)
     if scenario.get("widths"):
         widths = {body[2] for part in rtl_cands for _, body in part}
         check("candidate widths", scenario["widths"] <= widths, f"width codes {sorted(widths)}")
@@ -1329,7 +1490,7 @@ def compare(args, scenario, work):
                                rtl_candidates=[c for part in rtl_candidates for c in part],
                                datagrams=datagrams, replay=replay, host=scenario["host"], full=full,
                                rtl_released=rtl_candidates, run_us=scenario["run_us"],
-                               plusargs=scenario["plusargs"], wrong=args.wrong_event))
+                               plusargs=scenario["plusargs"], wrong=args.wrong_event, outcomes=outcomes))
     return finish()
 
 

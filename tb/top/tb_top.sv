@@ -557,6 +557,31 @@ module tb_top;
         end
     end
 
+    // releases that find no credit toward the cutout reader, numbered among every release of
+    // the sifter since the last sys reset, and candidates whose cutout the reader skips
+    int release_count = 0;
+
+    always @(posedge sys_clk) begin
+        if (dut.sys_rst) begin
+            release_count = 0;
+        end else begin
+            // state RELEASE_WAIT of sifter
+            if (dut.u_sifter.state == 4'd11 && dut.u_sifter.release_now) begin
+                if (!dut.u_sifter.cand_room) begin
+                    logic [183:0] row;
+                    row = dut.u_sifter.cand_out.in_data;
+                    event_line($sformatf("release_drop %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", release_count,
+                                         row[183:169], row[138:107], row[42:40], $signed(row[39:24]),
+                                         row[168:154], row[153:139], row[106:75], row[74:43], row[23:8],
+                                         row[7:0]));
+                end
+                release_count++;
+            end
+            if (dut.u_cutout.cand_take && dut.u_cutout.queue_full)
+                event_line($sformatf("cutout_skip %0d", dut.u_cutout.cand_number));
+        end
+    end
+
     // time base, ring status and modes as they change
     logic        armed_q = 1'b0, invalid_q = 1'b0, stopped_q = 1'b0;
     logic [31:0] edges_q = 32'd0, valid_from_q = 32'd0;
