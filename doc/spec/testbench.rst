@@ -425,18 +425,25 @@ are then equal, and the read is compared exactly.
 
 In ``top-backlog`` the model releases 64 candidates in ten blocks, up to 16 in one block,
 and each cutout of 16 datagrams takes about 358 µs at the rate limit, so the cutout queue
-fills within a few blocks and stays full. With the comparison above, every release that the device did not
-drop must have its candidate datagram, equal to the model's except for bit 2 where the
-cutout was skipped. At the end of the run the device may still hold the cutouts of the last
-18 candidates that it queued (16 in the queue, one being read and the last chunk of the one
-before on the link), so the short run's list of cutout datagrams is taken without those of
-its last 18 candidates. The scenario further checks that the settings reply comes before
-the first block, that at least one cutout was skipped, and that no release was dropped.
-Each read of ``DROPPED_CLUSTERS`` is sent between blocks, at the points of ``top-flood``,
-and must equal the model's count after the last block that had started before the reply
-plus the releases dropped before the request. A read whose last block ended less than
-20 µs before it fails, because its sifter may not be done. ``--wrong-event skip`` is run on
-the records just made.
+fills within a few blocks and stays full. With the comparison above, every release that the
+device did not drop must have its candidate datagram, equal to the model's except for bit 2
+where the cutout was skipped. At the end of the run the device may still hold the cutouts
+of the last 18 candidates that it queued (16 in the queue, one being read and the last
+chunk of the one before on the link), so the short run's list of cutout datagrams is taken
+without those of its last 18 candidates. The scenario further checks that the settings
+reply comes before the first block, that at least one cutout was skipped, and that no
+release was dropped. Each read of ``DROPPED_CLUSTERS`` is sent between blocks, at the
+points of ``top-flood``, and must equal the model's count after the last block that had
+started before the reply plus the releases dropped before the request. A read whose last
+block ended less than 20 µs before it fails, because its sifter may not be done.
+``--wrong-event skip`` is run on the records just made.
+
+The run is kept short because of a third outcome of the output's timing that the model
+cannot follow. The reduced ring holds 1,024 samples (6.7 ms), and a cutout that takes the
+last place in the queue waits about 5.8 ms for the reader. After such a wait its window has
+been overwritten, so the device marks its chunks ``cutout_lost``, while the model reads
+every cutout as soon as its window is written. In 4.4 ms the longest wait of a cutout that
+is read is 2.5 ms.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and
@@ -460,9 +467,11 @@ each has run records of its own.
 The replay takes from the device the points at which each reset or count restore lands
 (*Search backend specification*, section "Replay in the model"), so these points are checked
 only against the rules above and not against the model. Not covered: the bytes of lost
-cutout words, the eye scan with real lane skew (the
-``DELAYF`` model passes its input through under Verilator), PHY management, the lock
-behaviour of the real PLL (the simulation PLL locks 16 cycles after start and its lock is
-dropped only by force), and any run of the full configuration. The model takes the search settings for the whole run, so
-``top-flood`` floods from the first block on and never starts a flood with a full bucket,
+cutout words, the eye scan with real lane skew (the ``DELAYF`` model passes its input
+through under Verilator), PHY management, the lock behaviour of the real PLL (the
+simulation PLL locks 16 cycles after start and its lock is dropped only by force), and any
+run of the full configuration. Cutouts that wait in a full queue until the reduced ring
+overwrites them are not compared, because the model does not know when the reader gets to
+them. The model takes the search settings for the whole run, so ``top-flood`` floods from
+the first block on and never starts a flood with a full bucket,
 the case of the largest lag in *Search backend specification*, section "Sifter budget".
