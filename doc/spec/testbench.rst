@@ -204,7 +204,9 @@ a ``sys`` reset was asserted, as the model's files do.
        in the format of ``rtl_candidates.txt``
    * - ``cutout_skip``
      - the candidate number of each candidate that the cutout reader takes while its cutout
-       queue is full, so that the candidate gets no cutout
+       queue is full, so that the candidate gets no cutout. Neither this event nor
+       ``release_drop`` is written on the netlist of ``gate-smoke``, which keeps neither set
+       of nets.
    * - ``block_start``, ``block_end``, ``ring_written``
      - the t0 of each block as the engine hands out its first and its last trial-sum group,
        and each new written index of the ring writer

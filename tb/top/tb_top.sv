@@ -557,8 +557,11 @@ module tb_top;
         end
     end
 
+`ifndef FRB_GATE
     // releases that find no credit toward the cutout reader, numbered among every release of
-    // the sifter since the last sys reset, and candidates whose cutout the reader skips
+    // the sifter since the last sys reset, and candidates whose cutout the reader skips. The
+    // netlist of gate-smoke keeps none of these nets, so it goes without, and a drop or a skip
+    // there would show as a difference from the model.
     int release_count = 0;
 
     always @(posedge sys_clk) begin
@@ -581,6 +584,7 @@ module tb_top;
                 event_line($sformatf("cutout_skip %0d", dut.u_cutout.cand_number));
         end
     end
+`endif
 
     // time base, ring status and modes as they change
     logic        armed_q = 1'b0, invalid_q = 1'b0, stopped_q = 1'b0;

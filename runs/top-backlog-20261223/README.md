@@ -91,4 +91,7 @@ never marks it lost. The candidate datagrams, the skips (111 of 149) and `DROPPE
 (20 reads) still passed there. The CI scenario ends before any cutout that is read has
 waited more than 2.5 ms. The full configuration, whose ring holds 6.9 s, was not run.
 
-`make test` was not run on either tree.
+`make test` (4 jobs, build folder already warm) passed all 58 tests on 96ffd28 in about
+10 minutes, `top-backlog` taking 85 s of it. It was not run on 98a0e77. The netlist of
+`gate-smoke` keeps none of the nets that the two new events read, so they are left out of
+the gate-level build, and `gate-smoke` was not run.
