@@ -682,7 +682,12 @@ in the model's lists and not in the device's, and the candidate numbers of the d
 trail the model's by the number of such drops. The model never fills the cutout queue. A
 device candidate datagram with bit 2 set matches the model's datagram with bit 2 clear,
 and the model's cutout datagrams of that candidate have no counterpart in the device's
-list.
+list. When the output is saturated at the end of an epoch, up to 18 candidates (16 queued,
+one being read and one on the link) may still be waiting for their cutouts, so the margin
+does not hold for the cutouts of the last 18 candidates. The model reads every cutout at
+once, so a cutout that waits in the queue until the writer laps its words (more than the
+ring's 6.7 ms in the reduced configuration) comes back marked lost in the device and not in
+the model, and cannot be compared.
 
 Derived sizes and margins
 -------------------------
