@@ -207,6 +207,10 @@ commits after it change documents and run records only.
    chan reset, the samples either side of a sys reset) are taken from the device's own
    records and are not themselves checked against the model. The gate-level smoke test runs
    `top-smoke` only, so the reset and restore probes are compiled but not exercised there.
+   Under a saturated output (`top-backlog`) the cutouts of the last 18 candidates of a run
+   are not required, and a cutout that waits in the queue longer than the reduced ring's
+   6.7 ms comes back marked lost, which the model cannot follow; `top-backlog` therefore
+   runs 4.4 ms, where no cutout waits longer than 2.5 ms.
 9. **Reduced-size trials take about 274 clocks instead of 99**, because the delay stepper
    visits 256 channels one per clock. The full size (483 clocks per trial) is not affected.
 10. **The SRAM model is cut down.** It runs with one or two credits per port instead of
@@ -225,9 +229,10 @@ commits after it change documents and run records only.
     `DROPPED_CLUSTERS`, with no flag on the candidates. A cluster that keeps growing in time
     is never released: in `top-flood` the clusters of trials 0 to 11 take every admitted raw
     candidate for all 43 blocks, and at full size such candidates would miss the 500 ms
-    limit. A release that finds the cutout reader's queue full is dropped; this is run in
-    `search-dev` only, because the top-level comparison cannot follow the gap in candidate
-    numbers. `top-flood` starts its flood at the first block, not with a full bucket, so the
+    limit. When the output is saturated, a candidate whose cutout finds the cutout queue
+    full is sent without a cutout (flag bit 2), and a release is dropped only when the
+    candidate records themselves back up (`top-backlog`: 33 of 57 cutouts skipped, no
+    release dropped). `top-flood` starts its flood at the first block, not with a full bucket, so the
     largest lag (57.9 ms at full size, 144.3 µs reduced) is derived and not simulated.
 12. **Smaller gaps:** the DELAYF model passes its input through under Verilator, so the eye
     scan is exercised only by the Icarus unit testbench; timestamps wrap after 10.4 days,
