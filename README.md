@@ -76,7 +76,7 @@ sys and chan miss their clocks on every seed (below).
 | Trial sums | about 87 M/s | 148.5 M/s capacity, a full block of 18,234 trials in 8,840,754 clocks (duty 58.55 %) | runs/rates-20261223 |
 | SRAM reads | within 70 % of 8 Gb/s | 7,000 reads at each device in the busiest 10,000 clocks, with and without cutouts; 3.9 % (block) and 8.8 % (cutouts) over the run | runs/rates-20261223 |
 | Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261223 |
-| Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.0 and 45.9 ms; deadline 2.81 s at least | runs/rates-20261223 |
+| Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.1 and 46.2 ms; deadline 2.81 s at least | runs/rates-20261223 |
 | Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins; up to 327.6 ms derived while a block sifts a full bucket of raw candidates | runs/rates-20261223, specification *Sifter budget* |
 | Block schedule under any rate of raw candidates | every block within one block period of its last sample | top-flood: 43 of 43 blocks started, each 69.0 µs after its last sample was written (the RTL before the bucket: 29 of 43, lag growing by 211.6 µs a block); derived bound 144.3 µs reduced and 57.9 ms at full size | top-flood, runs/top-flood-20261223 |
 | Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer | runs/rates-20261223 |
@@ -85,8 +85,8 @@ sys and chan miss their clocks on every seed (below).
 | Timestamps from PPS | ±6 samples | PPS offsets −5 to +1 over 16 periods with drifting clocks, early PPS flagged | top-smoke, runs/gate-smoke-20261222 |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
-| Line coverage of the top-level testbench | 90 % | 97.10 % (4,258 of 4,385 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit dc6d6c3 |
-| Smoke test on the synthesized netlist | passes | passes, 30 checks of `top-smoke` | runs/gate-smoke-20261223, commit dc6d6c3 |
+| Line coverage of the top-level testbench | 90 % | 97.10 % (4,257 of 4,384 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 56acfce (the RTL of 439cf7b) |
+| Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 56acfce |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
 | Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on commit 4197cd9: seed 1 sys 103.9, chan 94.8, cap_a 203.9, cap_b 158.3, eth_rx 155.9 MHz; seed 2 sys 101.2, chan 92.9, cap_a 191.9, cap_b 130.5, eth_rx 160.7 MHz; seed 3 sys 100.4, chan 88.2, cap_a 208.2, cap_b 156.20, eth_rx 174.3 MHz; seed 4 sys 95.9, chan 76.3, cap_a 174.5, cap_b 169.6, eth_rx 171.8 MHz. The RTL of this tree (33ec3a2): seed 1 sys 103.2, chan 84.8, cap_a 203.4, cap_b 181.2, eth_rx 169.5 MHz; seed 2 sys 93.5, chan 79.5, cap_a 196.2, cap_b 149.7, eth_rx 186.5 MHz; seeds 3 and 4 did not route | runs/pnr-full-20261222 |
 | Four seeds, hold, crossings, bitstream | all | 4197cd9: all four seeds route with no hold violation; the crossing check passes on every seed, with no multiplier moved to another clock line; MDIO pull-up set in every routed configuration; every bitstream packs (by hand, because `make full` stops at the committed seed's missed clocks). 33ec3a2: the same on seeds 1 and 2, seeds 3 and 4 not routed | runs/pnr-full-20261222 |

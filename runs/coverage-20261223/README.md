@@ -1,4 +1,4 @@
-# Line coverage and gate-level smoke test on dc6d6c3
+# Line coverage and gate-level smoke test on dc6d6c3 and 56acfce
 
 The three coverage scenarios of the top-level testbench (`smoke`, `modes`, `resets`)
 reached 97.10 % of the instrumented lines of the reduced configuration (4,258 of 4,385)
@@ -22,10 +22,13 @@ Verilator 5.046, beside a four-seed place and route and the rate runs.
 PASS line coverage 97.10 % of 4385 lines, minimum 90 %
 ```
 
-| Run | 4197cd9 | dc6d6c3 |
-| --- | --- | --- |
-| covered lines | 4,219 of 4,345 | 4,258 of 4,385 |
-| share | 97.10 % | 97.10 % |
+| Run | 4197cd9 | dc6d6c3 | 56acfce |
+| --- | --- | --- | --- |
+| covered lines | 4,219 of 4,345 | 4,258 of 4,385 | 4,257 of 4,384 |
+| share | 97.10 % | 97.10 % | 97.10 % |
+
+56acfce has the RTL of 439cf7b, with the candidate sent without its cutout and the
+`cdc_bus` load held off at `dst_down`. The table below is that of dc6d6c3.
 
 ## Table
 

@@ -1,4 +1,4 @@
-# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3
+# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3 and 56acfce
 
 The `top-smoke` scenario passed all 30 checks on the synthesized netlist of `frb_top` in the
 reduced configuration, with the raw-candidate bucket, the releases that never wait, the
@@ -30,3 +30,7 @@ FAIL candidate datagrams: epoch 1, first difference at entry 0: rtl 0 ...
 
 The last line is the planted wrong event. Only `top-smoke` runs at gate level, so the
 reset, restore, status, NORM_SHIFT and flood scenarios were not run on the netlist.
+
+On 56acfce (the RTL of 439cf7b, with the candidate sent without its cutout and the
+`cdc_bus` load held off at `dst_down`) the scenario passed all 31 of its checks, one more
+than on dc6d6c3, and the planted wrong event failed again (16 min).
