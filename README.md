@@ -95,13 +95,13 @@ The detection figures were not rerun, because the model's arithmetic has not cha
 runs/bursts-20261221-s6 and runs/noise-20261221: the FFT's three-multiplier products and the
 other changes of this round are bit-exact with the model as it was.
 
-Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 4197cd9): 61,215
-logic cells of 83,640 (73.2 %, including distributed RAMs and carry cells), 59,013
-flip-flops (70.6 %), 146 of 208 EBRs, 126 of 156 multipliers, one PLL, 171 I/O. The
-customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the de-dispersion
-engine (19,125 logic cells against 12,000 LUTs), the two FFTs (about 7,700 cells each
-against 5,500, the price of 23 multipliers instead of 32) and the normalization (4,674
-cells, and about 1,700 for power and integration, against 2,500 for the three).
+Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 439cf7b): 61,796
+logic cells of 83,640 (73.9 %, including distributed RAMs and carry cells), 59,379
+flip-flops (71.0 %), 146 of 208 EBRs, 126 of 156 multipliers, one PLL, 6 global clocks,
+171 I/O. The customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the
+de-dispersion engine (19,125 logic cells against 12,000 LUTs), the two FFTs (about 7,700
+cells each against 5,500, the price of 23 multipliers instead of 32) and the normalization
+(4,674 cells, and about 1,700 for power and integration, against 2,500 for the three).
 
 Placed alone, every unit meets a third above its clock: the engine at 187.2, 191.0 and
 188.6 MHz on seeds 1 to 3 (runs/dedisp-20261222), the boxcar unit at 175.1 to 183.4 and the
@@ -112,7 +112,9 @@ cutout reader at 169.3 to 172.7 MHz (runs/eth-20261222), the FIR at 160.7 to 171
 at 153.4 to 154.7 and the power unit at 170.0 to 170.9 MHz on chan (runs/chan-20261222), and
 the io units behind the real pins with cap_a at 244.4 to 258.6 and cap_b at 221.8 to 259.7
 MHz against 208 (runs/io-20261222). Those figures predate the path fixes of
-runs/pnr-full-20261222.
+runs/pnr-full-20261222. The units changed in this round were placed alone again: the
+boxcar unit with the bucket at 167.1 and 170.6 MHz, the sifter at 174.6 and 179.2 MHz, the
+normalizer at 183.5 MHz and the cutout reader at 175.4 MHz (runs/ooc-20261223).
 
 The protocol models pass `make model` (11 min 41 s in all): the register protocol in
 3,576,089 states and the SRAM controller as built, cut down to fit five minutes, in 686,044

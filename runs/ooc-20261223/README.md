@@ -1,0 +1,34 @@
+# Units placed alone after this round's mends
+
+Each unit whose RTL changed in this round was placed and routed alone in the full
+configuration with its out-of-context script, against its clock raised by a third (167 MHz
+for sys units).
+
+## Run
+
+```
+flow/ooc_search.sh 1 2      boxcar_snr and sifter, at 887f2a4 and ef348ae
+flow/ooc_chan.sh            normalize, seed 1, at a801de3
+flow/ooc_sram.sh            cutout_reader, seed 1, at db17b4f
+```
+
+## Results
+
+| Unit | Commit | Change | Seed 1 | Seed 2 | Before |
+| --- | --- | --- | --- | --- | --- |
+| `boxcar_snr` | 887f2a4 | per-block budget stage | 177.2 | 169.8 | 175.1 to 183.4 (runs/search-20261222) |
+| `boxcar_snr` | ef348ae | bucket (saturating add) | 167.1 | 170.6 | as above |
+| `sifter` | 887f2a4 | releases that never wait | 174.6 | 179.2 | 173.0 to 181.3 |
+| `normalize` | a801de3 | warm level, mode reset, shift output | 183.5 | not run | 177.5 to 179.2 (runs/normalize-20261222) |
+| `cutout_reader` | db17b4f | candidate sent without its cutout | 175.4 | not run | 172.7 (runs/eth-20261222) |
+
+Frequencies are in MHz. The critical paths of `boxcar_snr` at ef348ae are the valid-from
+room compare and the S/N scale, which the bucket did not touch. A first version of the
+cutout reader's full flag reached 166.9 MHz and missed 167; the flag is now set only by a
+push onto 15 entries without a pop, which gave 175.4 MHz (402 LUT4, 67 DPR16X4, 232
+CCU2C, 1,236 flip-flops against 395, 59, 248 and 1,236).
+
+## Not run
+
+Seed 3 of every unit, seed 2 of the normalizer and the cutout reader, and the other units,
+whose RTL did not change.
