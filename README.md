@@ -46,8 +46,9 @@ when one is stale.
 
 The CI suite lints every unit in both configurations, runs the model's unit tests, the unit
 testbenches (FFT and engine written from the specification against the model, and one per
-area), the self-checking top-level testbench in three scenarios against the model
-(`top-smoke`, `top-modes`, `top-resets`), a four-state Icarus run of the top level
+area), the self-checking top-level testbench against the model (`top-smoke`, `top-modes`,
+`top-resets`, `top-status`, `top-shift`, `top-powerup`, `top-phy`, `top-flood`,
+`top-backlog`), a four-state Icarus run of the top level
 (`top-xcheck`), the pin and flow-setting checks, the boundary checks that every port of the
 capture and join meets a flip-flop, the formal proof of the credit boundary between units
 (`credit-formal`), the planted faults of `tests/mutants.tsv`, and synthesizes the whole design
@@ -119,11 +120,13 @@ normalizer at 183.5 MHz and the cutout reader at 175.4 MHz (runs/ooc-20261223).
 The protocol models pass `make model` (11 min 41 s in all): the register protocol in
 3,576,089 states and the SRAM controller as built, cut down to fit five minutes, in 686,044
 states with resets and 1,900,302 with two credits for the readers; each design switch
-turned off gives its counterexample (runs/model-20261222).
+turned off gives its counterexample (runs/model-20261222). They were not run again in this
+round, because neither the register protocol nor the SRAM controller changed.
 
-The CI suite (`make test`, 51 tests) passed in 9.5 minutes through `.ci/run` from a clean
-clone with an empty HOME on 15 cores, beside a place and route, at commit 3ef8eff. The
-commits after it change documents and run records only.
+The CI suite (`make test`, 58 tests) passed in 11.4 minutes through `.ci/run` from a clean
+clone with an empty HOME on 15 cores, beside a place and route, at commit 8053dc0. The
+commits after it change documents and run records only. No ECO was made: every layout of
+this round is a new place and route.
 
 ## Known issues
 
