@@ -65,9 +65,9 @@ Every unit of the plan is built in RTL at full size and runs under the self-chec
 top-level testbench against the bit-exact model, which also replays chan resets, sys resets
 and count restores. Every signal between two units leaves a register and enters one, and
 every stream that can be held back uses credits (specification, *Flow control between
-units*). The whole design places and routes with no hold violation on all four seeds of
-commit 4197cd9 and on two of the RTL in this tree (33ec3a2), and its bitstreams pack, but
-sys and chan miss their clocks on every seed (below).
+units*). The RTL of this tree (439cf7b) places and routes with router1 on all four seeds, with
+no hold violation, the crossing and pull checks pass and the bitstreams pack, but sys, chan
+and cap_b miss their clocks on every seed (below).
 
 | Requirement | Target | Result | Source |
 | --- | --- | --- | --- |
@@ -89,8 +89,8 @@ sys and chan miss their clocks on every seed (below).
 | Line coverage of the top-level testbench | 90 % | 97.10 % (4,257 of 4,384 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 56acfce (the RTL of 439cf7b) |
 | Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 56acfce |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
-| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on commit 4197cd9: seed 1 sys 103.9, chan 94.8, cap_a 203.9, cap_b 158.3, eth_rx 155.9 MHz; seed 2 sys 101.2, chan 92.9, cap_a 191.9, cap_b 130.5, eth_rx 160.7 MHz; seed 3 sys 100.4, chan 88.2, cap_a 208.2, cap_b 156.20, eth_rx 174.3 MHz; seed 4 sys 95.9, chan 76.3, cap_a 174.5, cap_b 169.6, eth_rx 171.8 MHz. The RTL of this tree (33ec3a2): seed 1 sys 103.2, chan 84.8, cap_a 203.4, cap_b 181.2, eth_rx 169.5 MHz; seed 2 sys 93.5, chan 79.5, cap_a 196.2, cap_b 149.7, eth_rx 186.5 MHz; seeds 3 and 4 did not route | runs/pnr-full-20261222 |
-| Four seeds, hold, crossings, bitstream | all | 4197cd9: all four seeds route with no hold violation; the crossing check passes on every seed, with no multiplier moved to another clock line; MDIO pull-up set in every routed configuration; every bitstream packs (by hand, because `make full` stops at the committed seed's missed clocks). 33ec3a2: the same on seeds 1 and 2, seeds 3 and 4 not routed | runs/pnr-full-20261222 |
+| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on 439cf7b: seed 1 (committed) sys 122.7, chan 100.3, cap_a 203.8, cap_b 137.3, eth_rx 153.6 MHz; seed 2 sys 117.9, chan 97.7, cap_a 190.2, cap_b 154.9, eth_rx 230.0 MHz; seed 3 sys 123.2, chan 90.7, cap_a 153.2, cap_b 149.4, eth_rx 158.4 MHz; seed 4 sys 118.3, chan 100.3, cap_a 224.3, cap_b 150.5, eth_rx 168.4 MHz. On the RTL of dc6d6c3 sys met on seed 2 (125.00 MHz) and chan on seed 3 (121.2 MHz) | runs/pnr-full-20261223 |
+| Four seeds, hold, crossings, bitstream | all | 439cf7b: all four seeds route; no hold violation, the crossing check passes with no multiplier moved to another clock line, the MDIO pull-up is set in every routed configuration, and every bitstream packs (by hand, because `make full` stops at the committed seed's missed clocks). 84ae244 (the RTL of dc6d6c3): the same on all four seeds | runs/pnr-full-20261223 |
 
 The detection figures were not rerun, because the model's arithmetic has not changed since
 runs/bursts-20261221-s6 and runs/noise-20261221: the FFT's three-multiplier products and the
@@ -130,29 +130,27 @@ this round is a new place and route.
 
 ## Known issues
 
-1. **Timing closure of the whole device is not met.** On commit 4197cd9 all four seeds route with no hold
-   violation, and the crossing check, the pull check and the bitstream pass on each: sys
-   95.9 to 103.9 MHz against 125 and chan 76.3 to 94.8 MHz against 107.14 on every seed,
-   cap_a met on every seed, cap_b met on seeds 1 and 4 and missed on seeds 2 (130.5 MHz) and
-   3 (156.20 MHz), eth_rx met (runs/pnr-full-20261222). Three attempts of this round are
-   recorded. The structural one registered every signal between units with credit flow
-   control where a stream can be held back, reset only control state from local copies,
-   replicated high-fanout control, cut each FFT from 32 to 23 multipliers and gave the sys
-   multipliers DSP blocks of their own: against dd8a41c the committed seed went from sys
-   84.5 and chan 80.6 MHz to 103.9 and 94.8 MHz, four seeds route instead of three, and no
-   multiplier is moved to another clock line any more. Regions for the logic of every unit
-   failed in five variants, because nextpnr's static placer does not legalize confined
-   logic and stopped with an assertion when registers were placed first
-   (runs/floorplan-20261222). The worst paths of each routed run got their fixes (six
-   paths over two runs); the third run, on the RTL of this tree (33ec3a2), lost them from
-   the reports but was no better, because other paths of the same kind took their place and
-   two seeds did not route, so fixing paths one at a time no longer converges. What limits
-   now is routing inside units that the placer spreads over the die (the power unit's
-   polarization flags, the boxcar unit's sums, the register file, the FFT B butterfly into
-   its stage's multipliers, the capture B aligner on some seeds); the engine fills the lower
-   left two thirds of the die. The next steps are a
-   register between each FFT butterfly and its multipliers, and placement that keeps a
-   unit together (regions that the placer honours before legalization).
+1. **Timing closure of the whole device is not met.** The RTL of this tree (439cf7b) routes
+   with router1 on all four seeds with no hold violation, and the crossing check, the pull
+   check and the bitstream pass on each, but sys 117.9 to 123.2 MHz against 125, chan 90.7
+   to 100.3 MHz against 107.15 and cap_b 137.3 to 154.9 MHz against 156.25 miss on every
+   seed, cap_a misses on seed 3 (153.2 MHz), and eth_rx meets; the committed seed 1 has sys
+   122.7, chan 100.3 and cap_b 137.3 MHz (runs/pnr-full-20261223). Router2, which the flow
+   used before, came within 2 to 1,156 overused wires on the RTL of dc6d6c3 and then
+   diverged on every seed, as it had on the seeds that failed before. Router1 routes every
+   seed of that RTL and gives higher clocks than router2 did on any earlier run: sys met on
+   seed 2 (125.00 MHz) and chan on seed 3 (121.2 MHz), but no seed met both. Before this
+   round the structural attempt (registered unit boundaries with credit flow control, local
+   reset copies, replicated control, 23-multiplier FFTs and DSP blocks of one clock each)
+   took the committed seed from sys 84.5 and chan 80.6 MHz to 103.9 and 94.8 MHz with
+   router2 (runs/pnr-full-20261222), path fixes one at a time stopped converging, and
+   regions for the logic of every unit failed in five variants in nextpnr's static placer
+   (runs/floorplan-20261222). What limits now is routing inside the power unit (its read
+   pointer and queue test to the enables of the record registers on sys, its polarization
+   flags to the enables of the done registers on chan), the capture B aligner and the
+   capture trim crossing's reset, with most of each period in routing. The next steps are
+   registered enables in the power unit's queue and output, a register between each FFT
+   butterfly and its multipliers, and placement that keeps a unit together.
 2. **Burst recovery within one trial is far below 95 %.** Every injected burst but one is
    found inside a released cluster, but the S/N of the population (median ideal boxcar of 38
    samples) is flat over several trials (finding R11). Over the whole population at the

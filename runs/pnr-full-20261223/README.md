@@ -79,7 +79,47 @@ The worst paths are again mostly routing:
 
 ![placement, seed 2](placement-84ae244-seed2.png)
 
+## Fourth run, router1 (439cf7b, the RTL of this tree)
+
+This run adds the candidate sent without its cutout when the cutout queue is full and the
+`cdc_bus` load held off at `dst_down` to the RTL of the third run. All four seeds
+route with no hold violation, the crossing and pull checks pass, and every
+bitstream packs by hand. eth_rx and `osc_25m` meet on every seed and cap_a on seeds 1,
+2 and 4; sys, chan and cap_b miss on every seed, sys by 2.27 MHz on seed 1 and 1.85 MHz on
+seed 3.
+
+```
+TRELLIS_COMB 61796/83640 73.9%   TRELLIS_FF 59379/83640 71.0%
+DP16KD 146/208 70.2%             MULT18X18D 126/156 80.8%   DCCA 6/56
+```
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossings | Pulls | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 122.73 | 100.30 | 203.83 | 137.34 | 153.61 | 0 | passes | passes | 1,709,954 bytes |
+| 2 | 117.86 | 97.66 | 190.22 | 154.94 | 230.04 | 0 | passes | passes | 1,700,464 bytes |
+| 3 | 123.15 | 90.65 | 153.23 | 149.41 | 158.38 | 0 | passes | passes | 1,697,379 bytes |
+| 4 | 118.25 | 100.31 | 224.32 | 150.49 | 168.44 | 0 | passes | passes | 1,696,359 bytes |
+| target | 125.00 | 107.15 | 156.25 | 156.25 | 125.00 | 0 | | | |
+
+Router1 took 7,039, 847, 755 and 668 s on seeds 1 to 4; seed 1 spent most of its time
+ripping up the last few hundred overused arcs. Against the third run the two small RTL
+changes moved every seed's placement, and the seeds that met a clock there (sys on seed 2,
+chan on seed 3) do not here: the spread between seeds of one RTL is larger than the
+change. The worst paths are mostly those of the third run:
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1 | sys | the SRAM controller's port reset copy into the engine loader's `space_q` | 1.48 / 6.67 |
+| 2, 3, 4 | sys | `u_power` read pointer and write pointer synchronizer to the enables of `record_valid_a`, `record_valid_b` | 1.12 / 7.01 to 7.37 |
+| 1 to 4 | chan | `u_power` polarization flags to the enables of `done_valid_q`, `done_j_q` | 1.46 to 1.51 / 8.51 to 9.52 |
+| 1, 2, 3 | cap_a, cap_b | the capture reset into the trim crossing's load copies | 0.57 / 4.33 to 6.71 |
+| 3, 4 | cap_b | the aligner's length compare into `best_length`, `stable` | 1.04 to 1.22 / 5.42 to 5.65 |
+
+![placement, seed 3](placement-439cf7b-seed3.png)
+
 ## Not checked
 
-The router1 runs write no congestion heatmap, so no congestion picture was made. The
+The router1 runs write no congestion heatmap, so no congestion picture was made. `make
+full` stops after the committed seed's missed clocks, so its bitstream step did not run and
+the bitstreams were packed by hand with `ecppack --compress`. The
 unit plan's regions drawn in the picture are not applied (*Floorplan*).
