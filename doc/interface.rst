@@ -589,8 +589,8 @@ Control and status
      - 0
    * - 1
      - an integrated spectrum was dropped at the crossing to ``sys``. Set from the first
-       dropped spectrum until a ``chan`` reset. Spectra formed while ``sys`` is in reset are
-       dropped, so every ``sys`` reset sets it.
+       dropped spectrum until a ``chan`` reset. Spectra completed while ``sys`` is in reset
+       are dropped, so a ``sys`` reset can set it.
    * - 2, 3
      - polarization A, B present
    * - 4, 5
