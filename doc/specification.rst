@@ -397,8 +397,13 @@ order when both hold:
   the block;
 * no sum of the next block can reach it: ``t_hi + G + 64 < t0 + TBLOCK``.
 
-An entry that gains members near the end of every block therefore stays in the table for as
-long as they keep joining it (section "Candidate latency").
+At the end of each block, an entry that was already in the table at the end of the block
+before is released as well, whatever its time range. An entry therefore leaves the table at
+the latest at the end of the block after the one that made it, and a raw candidate of a later
+block that would have joined it starts a new entry. An entry that replaces the weakest one
+counts as made in the block of its raw candidate. At full size only a cluster whose members
+keep forming for more than about 505 samples after the end of the block that made it is split
+in this way, as under a flood or persistent interference (section "Candidate latency").
 
 A released entry is sent to the cutout reader when the reader's candidate queue has room.
 Otherwise it is dropped and counted, and its entry is freed exactly as if it had been sent,
@@ -861,25 +866,53 @@ Candidate latency
 ~~~~~~~~~~~~~~~~~
 
 A block starts when its last sample has been written, and its clusters are released while
-the engine passes their trials, at the latest during the next block unless members keep
-joining them. A cluster that gains members in every block, as under a flood or persistent
-interference, is released only once a block passes it by, so its candidate can miss the
-500 ms limit. A burst that reaches
-the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the block's
-data and up to 70.7 ms for the engine. While the sifter spends a full bucket, the lag and
-the block's own sifting take up to W(``RAW_BURST``) = 178.7 ms from the block's ready time
-to its end (section "Sifter budget"), 108.0 ms more. A cluster is released in its own block
-only if its time range ends at t0 + 503 or earlier. The time range of a cluster ends up to
-63 samples after the burst, because the widest boxcar still contains the pulse, and further out when a
-bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore carried
-into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all, or
-327.6 ms while the sifter spends a full bucket. A
-brighter pulse below the top trial forms members at higher trials whose sweeps lie later,
-so its cluster ends further out. A cluster that ends more than about 1,400 samples after
-its burst would miss the 500 ms limit, or more than about 880 samples while the sifter spends
-a full bucket. The latency cases of *Rate runs* measure both
-kinds, and their results are in the run record *Rate runs after the new normalizer, SRAM
-ports, read pacing, engine and capture changes*.
+the engine passes their trials, at the latest at the end of the next block. A burst that
+reaches the band bottom at the first sample of a block waits 576 samples (120.8 ms) for the
+block's data and up to 70.7 ms for the engine. While the sifter spends a full bucket, the lag
+and the block's own sifting take up to W(``RAW_BURST``) = 178.7 ms from the block's ready
+time to its end (section "Sifter budget"), 108.0 ms more. A cluster is released in its own
+block only if its time range ends at t0 + 503 or earlier. The time range of a cluster ends up
+to 63 samples after the burst, because the widest boxcar still contains the pulse, and further
+out when a bright pulse forms members at neighbouring trials. A burst at t0 + 441 is therefore
+carried into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all, or
+327.6 ms while the sifter spends a full bucket.
+
+Every member of an entry lies at or after the first sample of the block that made it, and the
+entry is released by the end of the next block (section "Sifting"). That block's last sample
+is written 2 · TBLOCK − 1 samples after the first sample of the block before, and the block is
+done within W(``RAW_BURST``) of that write. Every candidate is therefore released within the
+times below of the write of its best member's sample, whatever the rate of raw candidates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Full
+     - Reduced
+   * - 2 · TBLOCK samples
+     - 241.6 ms
+     - 838.9 µs (2 block periods)
+   * - release, bucket not spent (2 · TBLOCK + E)
+     - 312.3 ms
+     - 1,003.6 µs (2.39 block periods)
+   * - release, full bucket spent (2 · TBLOCK + W(``RAW_BURST``))
+     - 420.3 ms
+     - 1,402.6 µs (3.34 block periods)
+   * - leaving the device, with the output path below at ``RATE_LIMIT`` 40
+     - 420.3 ms (422.9 ms at ``RATE_LIMIT`` 1)
+     - 1,468.9 µs (3.50 block periods)
+
+The bound counts the blocks in step, with each t0 TBLOCK after the one before. When the
+written index jumps between the two blocks (a chan reset or a count restore), the samples from
+the jump to the next block's t0 are not searched and the next block's last sample is written up
+to TBLOCK + 3 samples later than in step. The bound then grows by up to 121.4 ms and the time
+of the jump itself, to 433.7 ms with the bucket not spent and 541.7 ms while a full bucket is
+spent. While no sample is written at all (both polarizations lost), no block ends and the
+entries in the table wait until the sample stream resumes or a sys reset clears the table. The
+write of a sample follows the arrival of a sweep at the band bottom within it by at most one
+integrated sample (209.7 µs) and the latency of the channelizer and the normalizer. The latency cases of *Rate runs*
+measure the release of bursts in normal operation, and their results are in the run record
+*Rate runs after the new normalizer, SRAM ports, read pacing, engine and capture changes*.
 
 The output path adds little to this. The packetizer sends a waiting candidate datagram
 ahead of every cutout datagram that has not started, so a candidate waits only for the

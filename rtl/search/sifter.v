@@ -139,6 +139,10 @@ module sifter #(
     (* ram_style = "distributed" *) reg [ROW-1:0] rows [0:ENTRIES-1];
     reg [ENTRIES-1:0] used;
 
+    // entries that were in the table at the end of the last block, released at the end of
+    // this one whatever their time range, so that no entry outlives two block ends
+    reg [ENTRIES-1:0] carried;
+
     function [ROW-1:0] pack;
         input [14:0] d_lo, d_hi;
         input [31:0] t_lo, t_hi;
@@ -239,6 +243,7 @@ module sifter #(
     reg [1:0]         settle_wait;
     reg [IBITS-1:0]   release_index;
     reg               release_now;
+    reg               release_aged;
     reg               release_degraded;
 
     reg  [IBITS:0]   release_pick;
@@ -435,8 +440,10 @@ module sifter #(
             DECIDE: begin
                 if (!found && table_full)
                     dropped <= dropped + 1'b1;
-                if (write_enable && !found)
+                if (write_enable && !found) begin
                     used[write_index] <= 1'b1;
+                    carried[write_index] <= 1'b0;
+                end
                 state <= NEXT;
             end
 
@@ -451,6 +458,8 @@ module sifter #(
 
             RELEASE_READ: begin
                 if (!release_next) begin
+                    if (record_block_end)
+                        carried <= used;
                     state <= DONE;
                 end else begin
                     release_index <= release_pick[IBITS-1:0];
@@ -468,6 +477,7 @@ module sifter #(
 
                 release_trials <= record_block_end || release_reach <= {1'b0, record_d};
                 release_times <= earlier(`ROW_T_HI(held_row), time_limit);
+                release_aged <= record_block_end && carried[release_index];
                 for (r = 0; r < 4; r = r + 1)
                     overlap[r] <= r < run_count && !earlier(run_last[32*r +: 32], `ROW_SWEEP(held_row)) &&
                                   !earlier(`ROW_BEST_T(held_row), run_first[32*r +: 32]);
@@ -475,7 +485,7 @@ module sifter #(
             end
 
             RELEASE_PICK: begin
-                release_now <= release_trials && release_times;
+                release_now <= release_trials && (release_times || release_aged);
                 release_degraded <= overlap != 0;
                 state <= RELEASE_WAIT;
             end
@@ -501,6 +511,7 @@ module sifter #(
         if (rst_table) begin
             state <= IDLE;
             used <= 0;
+            carried <= 0;
             horizon_valid <= 1'b0;
             dropped <= 0;
             pick_valid <= 1'b0;

@@ -739,13 +739,16 @@ def scenario_flood(blocks=40):
     session = 0x00010001
     host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
 
-    # settings once the statistics are warm and before the first block
+    # settings once the statistics are warm and before the first block. The flood releases
+    # up to 16 candidates every other block, more cutouts than the output can carry, so the
+    # output runs at the full link to keep every queued cutout within the reduced ring
     settings = [read(0x40), write(0x20, FLOOD_THRESHOLD)]
     settings += [write(0x21 + code, FLOOD_K[code]) for code in (4, 5, 6)]
-    settings += [write(0x28, 0), read(0x20), read(0x25), read(0x26), read(0x27), read(0x28)]
+    settings += [write(0x28, 0), write(0x37, 100), read(0x20), read(0x25), read(0x26), read(0x27),
+                 read(0x28), read(0x37)]
     host.send(FLOOD_SETTINGS_US, session, 1, settings,
               dict(status=OK, values={0x20: FLOOD_THRESHOLD, 0x25: FLOOD_K[4], 0x26: FLOOD_K[5],
-                                      0x27: FLOOD_K[6], 0x28: 0}))
+                                      0x27: FLOOD_K[6], 0x28: 0, 0x37: 100}))
 
     # one read of the counter every block period
     reads = blocks + 2
@@ -759,7 +762,7 @@ def scenario_flood(blocks=40):
         seed=41, sram_seed=3, run_us=run_us,
         plusargs=dict(ppm_a=20, ppm_b=18, ppm_osc=-10, ppm_phy=25, adc_b_start_ps=1700, pps_first_us=50),
         host=host, trials=[0, 39], threshold=FLOOD_THRESHOLD, gap=0, k=FLOOD_K,
-        extra=lambda context: flood_checks(context, blocks))
+        cutouts_outstanding=CUTOUTS_OUTSTANDING, extra=lambda context: flood_checks(context, blocks))
 
 
 def register_reads(context, address):
