@@ -344,6 +344,12 @@ Scenarios
        noise and their cutouts fill the output from the second block on.
        ``DROPPED_CLUSTERS`` is read once every block period.
      -
+   * - ``top-drain``
+     - 11.1 ms, both polarizations, noise of 10 codes and no burst, with the settings of
+       ``top-flood`` and ``RATE_LIMIT`` at 100. The noise on both ADCs stops at 8,550 µs,
+       19 block periods after the first block's last sample is written, and the run goes on
+       for six block periods more, so that every cluster is released and sent.
+     -
    * - ``top-xcheck``
      - Icarus, 30 µs after power-up with noise-like ADC codes
      -
@@ -446,6 +452,30 @@ last place in the queue waits about 5.8 ms for the reader. After such a wait its
 been overwritten, so the device marks its chunks ``cutout_lost``, while the model reads
 every cutout as soon as its window is written. In 4.4 ms the longest wait of a cutout that
 is read is 2.5 ms.
+
+``top-drain`` checks the candidate latency under a sustained flood. Every candidate
+datagram must leave the device within four block periods (1,677.7 µs at the offset of ADC A)
+of the writing of its best member's sample t, taken from the ``ring_written`` events. A
+cluster that stays in the table until the end of the block after the one in which it was
+made is released at most 3.4 block periods after that write, two block periods until the
+next block is ready and W(``RAW_BURST``) = 564 µs until it is done, and its candidate
+datagram then waits at most 26.5 µs at ``RATE_LIMIT`` 100. The scenario also checks that
+the settings reach the first block while the statistics are warm, that the model sifts
+``RAW_BUDGET`` raw candidates in every block after the first that starts before the stop,
+that candidate datagrams leave at least once every four block periods from the first block
+to the stop, and that the device sends a candidate datagram for every release of the model.
+The flood must have ended before the last blocks, so the model must form no raw candidate in
+the blocks that start more than two block periods after the stop, and at least three such
+blocks are required. ``--wrong-event time`` is run on the records just made.
+
+The flood is ended at the ADC input, with a gain of 0 on both polarizations, and not by a
+write of ``THRESHOLD``, because the model takes the search settings for the whole run. From
+the first integrated sample wholly after the stop, the normalizer's output stays at or below
+64 in every channel, so no S/N reaches the threshold once a block's boxes and delays lie
+after the stop, and the model follows this exactly. ``RATE_LIMIT`` is raised to 100 because clusters released every block would
+otherwise keep the cutout queue full, and its last cutouts would wait until the reduced ring
+overwrote them, as described above. As in ``top-backlog``, the cutouts of the last 18
+candidates are not required at the end of the run.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and

@@ -734,18 +734,22 @@ def block_work(sifted):
     return ENGINE_BLOCK_CLOCKS + 30 * sifted + 93 * NTRIAL + 83
 
 
-def scenario_flood(blocks=40):
-    host = Host()
-    session = 0x00010001
-    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
-
-    # settings once the statistics are warm and before the first block
+# settings once the statistics are warm and before the first block
+def send_flood_settings(host, session):
     settings = [read(0x40), write(0x20, FLOOD_THRESHOLD)]
     settings += [write(0x21 + code, FLOOD_K[code]) for code in (4, 5, 6)]
     settings += [write(0x28, 0), read(0x20), read(0x25), read(0x26), read(0x27), read(0x28)]
     host.send(FLOOD_SETTINGS_US, session, 1, settings,
               dict(status=OK, values={0x20: FLOOD_THRESHOLD, 0x25: FLOOD_K[4], 0x26: FLOOD_K[5],
                                       0x27: FLOOD_K[6], 0x28: 0}))
+
+
+def scenario_flood(blocks=40):
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+
+    send_flood_settings(host, session)
 
     # one read of the counter every block period
     reads = blocks + 2
@@ -778,13 +782,9 @@ def register_reads(context, address):
     return values
 
 
-def flood_checks(context, blocks):
-    events = context["events"]
-    period = BLOCK_US * (1.0 - context["plusargs"]["ppm_a"] * 1e-6)
-    run_us = context["run_us"]
-
-    # the settings reach the first block, and only after the statistics are warm
-    starts = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "block_start"]
+# the settings reach the first block, and only after the statistics are warm
+def check_flood_settings(context):
+    starts = [(t / 1000.0, int(f[1])) for t, f in context["events"] if f[0] == "block_start"]
     status = register_reads(context, 0x40)
     settings_reply = status[0][1] if status else None
     check("flood settings written while warm and before the first block",
@@ -793,12 +793,35 @@ def flood_checks(context, blocks):
           f"STATUS {status[0][2]:#010x}, reply at {settings_reply:.2f} us, first block at "
           f"{starts[0][0]:.2f} us" if status and status[0][2] is not None and starts else "no reply or no block")
 
+
+# each new written index of the ring writer with its time, and the time by which sample j
+# had been written
+def ring_writes(events):
+    return [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "ring_written"]
+
+
+def written_at(written, sample):
+    return next((t for t, j in written if j >= sample), None)
+
+
+# raw candidates that the model sifts in each block
+def model_raw_per_block(context):
+    per_block = {}
+    for line in read_lines(pathlib.Path(context["full"]) / "raw.txt") or []:
+        if line != "reset sys":
+            per_block[int(line.split()[0])] = per_block.get(int(line.split()[0]), 0) + 1
+    return per_block
+
+
+def flood_checks(context, blocks):
+    events = context["events"]
+    period = BLOCK_US * (1.0 - context["plusargs"]["ppm_a"] * 1e-6)
+    run_us = context["run_us"]
+    check_flood_settings(context)
+    starts = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "block_start"]
+
     # every block starts within one block period of the writing of its last sample
-    written = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "ring_written"]
-
-    def written_at(sample):
-        return next((t for t, j in written if j >= sample), None)
-
+    written = ring_writes(events)
     lags, late, missing = [], [], []
     if starts:
         t0 = starts[0][1]
@@ -807,7 +830,7 @@ def flood_checks(context, blocks):
         if any(step != TBLOCK for step in steps):
             missing.append(f"t0 steps {sorted(set(steps))}")
         while True:
-            due = written_at(t0 + TBLOCK - 1)
+            due = written_at(written, t0 + TBLOCK - 1)
             if due is None or due + period > run_us:
                 if t0 in started and due is not None:
                     lags.append(started[t0] - due)
@@ -826,10 +849,7 @@ def flood_checks(context, blocks):
           + (", not started: " + ", ".join(missing[:4]) if missing else ""))
 
     # the model's raw-candidate list holds what the bucket let through
-    per_block = {}
-    for line in read_lines(pathlib.Path(context["full"]) / "raw.txt") or []:
-        if line != "reset sys":
-            per_block[int(line.split()[0])] = per_block.get(int(line.split()[0]), 0) + 1
+    per_block = model_raw_per_block(context)
 
     # the lag that each block may have, from L' <= max(0, L + 30 (n - B) - s), and the time
     # by which it must be done
@@ -837,7 +857,7 @@ def flood_checks(context, blocks):
     slack = BLOCK_US / SYS_CLOCK_US - block_work(RAW_BUDGET)
     due_by, lag = {}, 0.0
     for _, first in starts:
-        ready = written_at(first + TBLOCK - 1)
+        ready = written_at(written, first + TBLOCK - 1)
         if ready is None:
             break
         sifted = per_block.get(first, 0)
@@ -846,7 +866,8 @@ def flood_checks(context, blocks):
 
     # the engine hands out a block's last group by then
     ends = {int(f[1]): t / 1000.0 for t, f in events if f[0] == "block_end"}
-    spans = [(ends[first] - written_at(first + TBLOCK - 1), due_by[first] - written_at(first + TBLOCK - 1), first)
+    ready_at = {first: written_at(written, first + TBLOCK - 1) for _, first in starts}
+    spans = [(ends[first] - ready_at[first], due_by[first] - ready_at[first], first)
              for _, first in starts if first in ends and first in due_by]
     slow = [f"t0 {first} {span:.1f} against {allowed:.1f} us" for span, allowed, first in spans if span > allowed]
     check("every block handed out within L + W(n) of its last sample",
@@ -986,9 +1007,106 @@ def backlog_checks(context):
           "; ".join(wrong[:4]) or f"{len(compared)} reads, {compared[0]} to {compared[-1]}")
 
 
+# the flood of top-flood, with the noise on both ADCs stopped 19 block periods after the
+# first block's last sample is written, so that every cluster drains. The model takes the
+# search settings for the whole run, so the flood is ended at the ADC input, which the model
+# follows, and not by a THRESHOLD write.
+DRAIN_FLOOD_BLOCKS = 19
+DRAIN_STOP_US = 8550
+DRAIN_BLOCKS = 6
+LATENCY_BLOCKS = 4
+
+# from the first sample wholly after the stop the normalizer's output stays at or below 64
+# in every channel, so no S/N reaches the threshold once a block's boxes and delays lie past
+# the stop
+QUIET_AFTER_US = 2 * BLOCK_US
+
+
+def scenario_drain():
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+    send_flood_settings(host, session)
+
+    # RATE_LIMIT 100, because at 40 the cutouts of a cluster released every block would wait
+    # in the full queue until the ring overwrote them, which the model cannot follow
+    host.send(FLOOD_SETTINGS_US + 20, session, 2, [write(0x37, 100), read(0x37)],
+              dict(status=OK, values={0x37: 100}))
+
+    stop = int(DRAIN_STOP_US * 1000 / SAMPLE_NS)
+    run_us = round(DRAIN_STOP_US + DRAIN_BLOCKS * BLOCK_US)
+    return dict(
+        samples=int(run_us * 1000 / SAMPLE_NS * 1.05),
+        bursts=[], sigma=10, gain_steps=[f"0,{stop},0", f"1,{stop},0"],
+        seed=41, sram_seed=3, run_us=run_us,
+        plusargs=dict(ppm_a=20, ppm_b=18, ppm_osc=-10, ppm_phy=25, adc_b_start_ps=1700, pps_first_us=50),
+        host=host, trials=[0, 39], threshold=FLOOD_THRESHOLD, gap=0, k=FLOOD_K,
+        cutouts_outstanding=CUTOUTS_OUTSTANDING, extra=drain_checks)
+
+
+def drain_checks(context):
+    events = context["events"]
+    period = BLOCK_US * (1.0 - context["plusargs"]["ppm_a"] * 1e-6)
+    check_flood_settings(context)
+
+    # the flood holds until the stop and ends after it
+    starts = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "block_start"]
+    per_block = model_raw_per_block(context)
+    flooded = [per_block.get(first, 0) for t, first in starts[1:] if t < DRAIN_STOP_US]
+    check("raw candidates at the budget in every flood block after the first",
+          len(flooded) >= DRAIN_FLOOD_BLOCKS - 1 and min(flooded, default=0) >= RAW_BUDGET,
+          f"{len(flooded)} blocks, {min(flooded, default=0)} to {max(flooded, default=0)} raw candidates a block "
+          f"in the model")
+    quiet = [(first, per_block.get(first, 0)) for t, first in starts if t > DRAIN_STOP_US + QUIET_AFTER_US]
+    check("no raw candidate in the blocks after the stop", len(quiet) >= 3 and not any(n for _, n in quiet),
+          f"{len(quiet)} blocks from t0 {quiet[0][0] if quiet else '-'}, "
+          f"{sum(n for _, n in quiet)} raw candidates in the model")
+
+    # every release has left by the end of the run
+    outcomes = context["outcomes"]
+    releases = [line.split() for line in read_lines(pathlib.Path(context["full"]) / "candidates.txt") or []]
+    sent = [d for d in context["datagrams"] if d["src_port"] == 5001 and d["kind"] == 1]
+    expected = [f for f in releases if f[0] != "reset" and outcomes.device_number(0, int(f[0])) is not None]
+    check("every release sent by the end of the run", bool(sent) and len(sent) == len(expected),
+          f"{len(sent)} candidate datagrams, {len(expected)} releases in the model")
+
+    # candidates all through the flood
+    early = [d["time_us"] for d in sent if d["time_us"] < DRAIN_STOP_US]
+    flood_from = starts[0][0] if starts else DRAIN_STOP_US
+    marks = [flood_from] + [t for t in early if t > flood_from] + [DRAIN_STOP_US]
+    gap, gap_from, gap_to = max((b - a, a, b) for a, b in zip(marks, marks[1:]))
+    check(f"candidates sent at least every {LATENCY_BLOCKS} block periods during the flood",
+          bool(early) and gap <= LATENCY_BLOCKS * period,
+          f"{len(early)} candidate datagrams before the stop at {DRAIN_STOP_US} us, longest gap "
+          f"{gap / period:.2f} block periods ({gap_from:.1f} to {gap_to:.1f} us)")
+
+    # each candidate leaves within four block periods of the writing of its best member
+    written = ring_writes(events)
+    latencies, unknown = [], []
+    for d in sent:
+        trial, code, t = struct.unpack(">H", d["body"][0:2])[0], d["body"][2], struct.unpack(">I", d["body"][8:12])[0]
+        at = written_at(written, t)
+        if at is None:
+            unknown.append(f"candidate {d['number']} t {t}")
+            continue
+        latencies.append(((d["time_us"] - at) / period, d["number"], trial, t, code, d["time_us"]))
+    late = [entry for entry in latencies if entry[0] > LATENCY_BLOCKS]
+    worst = max(latencies, default=None)
+    detail = "no candidate"
+    if worst:
+        detail = (f"{len(latencies)} candidates, {len(late)} late, largest {worst[0]:.2f} block periods "
+                  f"(candidate {worst[1]}, d {worst[2]} t {worst[3]} width code {worst[4]}, "
+                  f"sent at {worst[5]:.1f} us)")
+    if unknown:
+        detail += ", best member never written: " + ", ".join(unknown[:4])
+    check(f"every candidate within {LATENCY_BLOCKS} block periods of its best member",
+          bool(latencies) and not late and not unknown, detail)
+
+
 SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets,
              "status": scenario_status, "shift": scenario_shift, "powerup": scenario_powerup,
-             "phy": scenario_phy, "flood": scenario_flood, "backlog": scenario_backlog}
+             "phy": scenario_phy, "flood": scenario_flood, "backlog": scenario_backlog,
+             "drain": scenario_drain}
 
 
 # every sample still in the ring must hold the last normalized byte written for it, with

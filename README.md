@@ -48,7 +48,7 @@ The CI suite lints every unit in both configurations, runs the model's unit test
 testbenches (FFT and engine written from the specification against the model, and one per
 area), the self-checking top-level testbench against the model (`top-smoke`, `top-modes`,
 `top-resets`, `top-status`, `top-shift`, `top-powerup`, `top-phy`, `top-flood`,
-`top-backlog`), a four-state Icarus run of the top level
+`top-backlog`, `top-drain`), a four-state Icarus run of the top level
 (`top-xcheck`), the pin and flow-setting checks, the boundary checks that every port of the
 capture and join meets a flip-flop, the formal proof of the credit boundary between units
 (`credit-formal`), the planted faults of `tests/mutants.tsv`, and synthesizes the whole design
@@ -232,7 +232,10 @@ this round is a new place and route.
     `DROPPED_CLUSTERS`, with no flag on the candidates. A cluster that keeps growing in time
     is never released: in `top-flood` the clusters of trials 0 to 11 take every admitted raw
     candidate for all 43 blocks, and at full size such candidates would miss the 500 ms
-    limit. When the output is saturated, a candidate whose cutout finds the cutout queue
+    limit. `top-drain` fails on this tree for that reason. After 19 blocks of flood, 12 of
+    its 20 candidates leave 16.25 to 16.39 block periods after their best member was
+    written, against a limit of four, and none leaves in the 17.4 block periods before the
+    flood ends. When the output is saturated, a candidate whose cutout finds the cutout queue
     full is sent without a cutout (flag bit 2), and a release is dropped only when the
     candidate records themselves back up (`top-backlog`: 33 of 57 cutouts skipped, no
     release dropped). `top-flood` starts its flood at the first block, not with a full bucket, so the
