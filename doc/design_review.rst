@@ -259,11 +259,12 @@ column says whether that test exists and passes at the commit named in the READM
      - A cluster that gains members in every block, under a flood or persistent
        interference, is never released while it grows, so its candidate can miss 500 ms.
      - moderate
-     - None in the design: the release rule keeps a growing cluster whole. The
-       specification states it (*Search backend specification*, sections "Sifting" and
-       "Candidate latency") and the README lists it.
-     - ``top-flood`` (the clusters of trials 0 to 11 held for all 43 blocks)
-     - listed
+     - At the end of a block every entry that was already in the table at the end of the
+       block before is released whatever its time range, so no entry outlives the end of
+       the block after the one that made it, and later members start a new entry.
+     - ``top-drain`` (a threshold below the noise for 19 blocks, then drained), model
+       search tests
+     - passes
    * - D4
      - ``cdc_bus`` could load ``held`` in the cycle after a held reset request rose, while
        the source's reset was clearing it on an untimed path, and show a torn value for a

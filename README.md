@@ -65,20 +65,21 @@ Every unit of the plan is built in RTL at full size and runs under the self-chec
 top-level testbench against the bit-exact model, which also replays chan resets, sys resets
 and count restores. Every signal between two units leaves a register and enters one, and
 every stream that can be held back uses credits (specification, *Flow control between
-units*). The RTL of this tree (439cf7b) places and routes with router1 on all four seeds, with
-no hold violation, the crossing and pull checks pass and the bitstreams pack, but sys, chan
-and cap_b miss their clocks on every seed (below).
+units*). The RTL of this tree (07dd292) places and routes with router1 on all four seeds, with
+no hold violation, the pull check passes and the bitstreams pack, but no seed meets every
+clock: the committed seed 1 meets sys and misses chan by 0.83 ns, and seed 2 meets chan and
+misses sys by 0.73 ns (below).
 
 | Requirement | Target | Result | Source |
 | --- | --- | --- | --- |
-| Whole chain, RTL against the model | bit for bit | top-smoke, top-modes and top-resets: normalized samples, trial sums, raw and released candidates, candidate and cutout datagrams all equal, across resets and count restores; top-shift equal across two NORM_SHIFT changes; top-flood equal over 40 blocks of a threshold below the noise (33,024 raw candidates, 42 reads of DROPPED_CLUSTERS) | CI, reduced size |
+| Whole chain, RTL against the model | bit for bit | top-smoke, top-modes and top-resets: normalized samples, trial sums, raw and released candidates, candidate and cutout datagrams all equal, across resets and count restores; top-shift equal across two NORM_SHIFT changes; top-flood equal over 40 blocks of a threshold below the noise (33,024 raw candidates, 42 reads of DROPPED_CLUSTERS); top-drain equal over 19 blocks of flood and the drain after it (136 candidates) | CI, reduced size |
 | Input rate | 5 Gb/s | 4.9999996 Gb/s, no FIFO fault in 100 ms at 0 and ±100 ppm | runs/rates-20261223 |
 | Samples into SRAM | 1.22 M/s | 1,220,722 byte writes/s, 0.49 % of each device | runs/rates-20261223 |
 | Trial sums | about 87 M/s | 148.5 M/s capacity, a full block of 18,234 trials in 8,840,754 clocks (duty 58.55 %) | runs/rates-20261223 |
 | SRAM reads | within 70 % of 8 Gb/s | 7,000 reads at each device in the busiest 10,000 clocks, with and without cutouts; 3.9 % (block) and 8.8 % (cutouts) over the run | runs/rates-20261223 |
 | Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261223 |
 | Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.1 and 46.2 ms; deadline 2.81 s at least | runs/rates-20261223 |
-| Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins; up to 327.6 ms derived while a block sifts a full bucket of raw candidates | runs/rates-20261223, specification *Sifter budget* |
+| Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins (07dd292); up to 327.6 ms derived while a block sifts a full bucket of raw candidates, and 420.3 ms derived from the write of the best member's sample under any rate of raw candidates; top-drain, a flood of 19 reduced blocks: every candidate within 2.61 block periods of that write against 3.50 derived and 4 required (the RTL before the carried release: 16.39) | runs/rates-20261223, runs/top-drain-20261223, specification *Sifter budget* and *Candidate latency* |
 | Block schedule under any rate of raw candidates | every block within one block period of its last sample | top-flood: 43 of 43 blocks started, each 69.0 µs after its last sample was written (the RTL before the bucket: 29 of 43, lag growing by 211.6 µs a block); derived bound 144.3 µs reduced and 57.9 ms at full size | top-flood, runs/top-flood-20261223 |
 | Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer | runs/rates-20261223 |
 | Candidate latency, whole chain | 500 ms | 174.9 ms for a burst at DM 430 through the whole chain from the ADC pins to the RGMII pins, on 4cb30aa, before the structural changes, two datagrams equal to the model's; about 214 ms derived for DM 1,000 in the same block position | runs/chain-fullsize-20261222 |
@@ -86,18 +87,20 @@ and cap_b miss their clocks on every seed (below).
 | Timestamps from PPS | ±6 samples | PPS offsets −5 to +1 over 16 periods with drifting clocks, early PPS flagged | top-smoke, runs/gate-smoke-20261222 |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
-| Line coverage of the top-level testbench | 90 % | 97.10 % (4,257 of 4,384 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 56acfce (the RTL of 439cf7b) |
-| Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 56acfce |
+| Line coverage of the top-level testbench | 90 % | 97.11 % (4,262 of 4,389 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 07dd292 |
+| Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 07dd292 |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
-| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on 439cf7b: seed 1 (committed) sys 122.7, chan 100.3, cap_a 203.8, cap_b 137.3, eth_rx 153.6 MHz; seed 2 sys 117.9, chan 97.7, cap_a 190.2, cap_b 154.9, eth_rx 230.0 MHz; seed 3 sys 123.2, chan 90.7, cap_a 153.2, cap_b 149.4, eth_rx 158.4 MHz; seed 4 sys 118.3, chan 100.3, cap_a 224.3, cap_b 150.5, eth_rx 168.4 MHz. On the RTL of dc6d6c3 sys met on seed 2 (125.00 MHz) and chan on seed 3 (121.2 MHz) | runs/pnr-full-20261223 |
-| Four seeds, hold, crossings, bitstream | all | 439cf7b: all four seeds route; no hold violation, the crossing check passes with no multiplier moved to another clock line, the MDIO pull-up is set in every routed configuration, and every bitstream packs (by hand, because `make full` stops at the committed seed's missed clocks). 84ae244 (the RTL of dc6d6c3): the same on all four seeds | runs/pnr-full-20261223 |
+| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on 07dd292: seed 1 (committed) sys 130.4, chan 98.4, cap_a 199.2, cap_b 169.2, eth_rx 191.7 MHz; seed 2 sys 114.5, chan 108.5, cap_a 231.8, cap_b 156.6, eth_rx 174.6 MHz; seed 3 sys 120.2, chan 116.1, cap_a 191.9, cap_b 151.6, eth_rx 181.5 MHz; seed 4 sys 121.5, chan 104.3, cap_a 207.9, cap_b 165.1, eth_rx 199.2 MHz | runs/pnr-full-20261223, fifth run |
+| Four seeds, hold, crossings, bitstream | all | 07dd292: all four seeds route with no hold violation, the MDIO pull-up is set in every routed configuration, and every bitstream packs (by hand, because `make full` stops at the committed seed's missed clock). The crossing check passes on seeds 1, 2 and 4 and fails on seed 3 (sys to cap_a 6.64 ns against 6.40) | runs/pnr-full-20261223, fifth run |
 
-The detection figures were not rerun, because the model's arithmetic has not changed since
-runs/bursts-20261221-s6 and runs/noise-20261221: the FFT's three-multiplier products and the
-other changes of this round are bit-exact with the model as it was.
+The detection figures were not rerun. The model's arithmetic has not changed since
+runs/bursts-20261221-s6 and runs/noise-20261221, and its sifter changed only by the carried
+release, which left the results and the member lists of the first 24 bursts of the dual
+population identical byte for byte (runs/top-drain-20261223). The full populations and the
+noise runs were not run again with it.
 
-Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 439cf7b): 61,796
-logic cells of 83,640 (73.9 %, including distributed RAMs and carry cells), 59,379
+Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 07dd292): 61,820
+logic cells of 83,640 (73.9 %, including distributed RAMs and carry cells), 59,396
 flip-flops (71.0 %), 146 of 208 EBRs, 126 of 156 multipliers, one PLL, 6 global clocks,
 171 I/O. The customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the
 de-dispersion engine (19,125 logic cells against 12,000 LUTs), the two FFTs (about 7,700
@@ -114,8 +117,9 @@ at 153.4 to 154.7 and the power unit at 170.0 to 170.9 MHz on chan (runs/chan-20
 the io units behind the real pins with cap_a at 244.4 to 258.6 and cap_b at 221.8 to 259.7
 MHz against 208 (runs/io-20261222). Those figures predate the path fixes of
 runs/pnr-full-20261222. The units changed in this round were placed alone again: the
-boxcar unit with the bucket at 167.1 and 170.6 MHz, the sifter at 174.6 and 179.2 MHz, the
-normalizer at 183.5 MHz and the cutout reader at 175.4 MHz (runs/ooc-20261223).
+boxcar unit with the bucket at 167.1 and 170.6 MHz, the sifter with the carried release at
+180.9 and 176.5 MHz (07dd292), the normalizer at 183.5 MHz and the cutout reader at 175.4 MHz
+(runs/ooc-20261223).
 
 The protocol models pass `make model` (11 min 41 s in all): the register protocol in
 3,576,089 states and the SRAM controller as built, cut down to fit five minutes, in 686,044
@@ -130,12 +134,14 @@ this round is a new place and route.
 
 ## Known issues
 
-1. **Timing closure of the whole device is not met.** The RTL of this tree (439cf7b) routes
-   with router1 on all four seeds with no hold violation, and the crossing check, the pull
-   check and the bitstream pass on each, but sys 117.9 to 123.2 MHz against 125, chan 90.7
-   to 100.3 MHz against 107.15 and cap_b 137.3 to 154.9 MHz against 156.25 miss on every
-   seed, cap_a misses on seed 3 (153.2 MHz), and eth_rx meets; the committed seed 1 has sys
-   122.7, chan 100.3 and cap_b 137.3 MHz (runs/pnr-full-20261223). Router2, which the flow
+1. **Timing closure of the whole device is not met.** The RTL of this tree (07dd292) routes
+   with router1 on all four seeds with no hold violation, and the pull check and the
+   bitstream pass on each, but no seed meets every clock. The committed seed 1 meets sys
+   (130.4 MHz), cap_a, cap_b and eth_rx and misses chan (98.4 MHz against 107.15); seed 2
+   meets chan (108.5 MHz) and misses sys (114.5 MHz); seeds 3 and 4 miss sys (120.2, 121.5
+   MHz), seed 4 chan (104.3 MHz) and seed 3 cap_b (151.6 MHz) and the crossing bound from sys
+   to cap_a (6.64 ns against 6.40) (runs/pnr-full-20261223, fifth run). On 439cf7b sys
+   reached 117.9 to 123.2 and chan 90.7 to 100.3 MHz. Router2, which the flow
    used before, came within 2 to 1,156 overused wires on the RTL of dc6d6c3 and then
    diverged on every seed, as it had on the seeds that failed before. Router1 routes every
    seed of that RTL and gives higher clocks than router2 did on any earlier run: sys met on
@@ -174,9 +180,8 @@ this round is a new place and route.
    the band bottom to the last bit, two datagrams equal to the model's; DM 1,000 in the same
    block position is derived at about 214 ms. No whole-chain burst has run on the RTL after
    the structural changes; the loss of both ADC clocks ran on it and passed (resume 3.80 ms)
-   after a fix of the power unit's claim that its first run found. A cluster that ends more than about
-   1,400 samples after its burst would miss the 500 ms limit (derived, not simulated). The
-   top-level testbench runs the reduced size only.
+   after a fix of the power unit's claim that its first run found. The top-level testbench
+   runs the reduced size only.
 4. **Interface timing rests on assumed figures.** SRAM, ECP5 I/O register, PLL range, PLL
    lock (15 ms) and delay tap (25 ps) figures could not be checked against the data sheets
    and are marked assumed in doc/interface.rst and doc/clocks_resets.rst. With them every
@@ -229,13 +234,11 @@ this round is a new place and route.
     holds loses its upper trials too. The bright bursts measured in noiseless mean data (at
     most 302,458 raw candidates for S/N 96 at width 64) fit a full bucket, but the first
     block after a sys reset sifts at most `RAW_BUDGET`. Every loss is counted in
-    `DROPPED_CLUSTERS`, with no flag on the candidates. A cluster that keeps growing in time
-    is never released: in `top-flood` the clusters of trials 0 to 11 take every admitted raw
-    candidate for all 43 blocks, and at full size such candidates would miss the 500 ms
-    limit. `top-drain` fails on this tree for that reason. After 19 blocks of flood, 12 of
-    its 20 candidates leave 16.25 to 16.39 block periods after their best member was
-    written, against a limit of four, and none leaves in the 17.4 block periods before the
-    flood ends. When the output is saturated, a candidate whose cutout finds the cutout queue
+    `DROPPED_CLUSTERS`, with no flag on the candidates. A cluster that keeps growing is
+    released at the end of the block after the one that made it, and its later members
+    start a new entry, so a flood or persistent interference gives a candidate for each
+    entry every one or two blocks instead of one that waits for the flood to end. When the
+    output is saturated, a candidate whose cutout finds the cutout queue
     full is sent without a cutout (flag bit 2), and a release is dropped only when the
     candidate records themselves back up (`top-backlog`: 33 of 57 cutouts skipped, no
     release dropped). `top-flood` starts its flood at the first block, not with a full bucket, so the
@@ -257,5 +260,16 @@ this round is a new place and route.
     clock lost (up to 4.1 µs); `top-powerup` allows the simulation checks of `dedisp_engine`
     and `power_integrate` to fire in the first 10 ns of a random initial state, before any
     reset reaches them.
-13. **Not built:** the later release (DM 1,100), and Release 1.0, whose release run waits
+13. **Candidate latency across a jump of the written index or a stopped stream.** Every
+    candidate is released within 2 · TBLOCK samples and W(`RAW_BURST`) of the write of its
+    best member's sample (420.3 ms at full size) while the blocks are in step. A chan reset
+    or a count restore that lands between the block that made an entry and the next one
+    leaves the samples from the jump to the next t0 unsearched and delays that block's end
+    by up to TBLOCK + 3 samples, so the bound grows to 433.7 ms, and to 541.7 ms, over the
+    500 ms limit, while a full bucket is spent in the same block. While both polarizations
+    are lost no block ends, and the entries in the table wait until samples resume or a sys
+    reset clears the table. Both cases are derived (*Search backend specification*,
+    section "Candidate latency") and no run covers them. A release that does not wait for
+    a block end would need a timer in the sifter, which is not built.
+14. **Not built:** the later release (DM 1,100), and Release 1.0, whose release run waits
     for timing closure.

@@ -1,4 +1,4 @@
-# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3 and 56acfce
+# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3, 56acfce and 07dd292
 
 The `top-smoke` scenario passed all 30 checks on the synthesized netlist of `frb_top` in the
 reduced configuration, with the raw-candidate bucket, the releases that never wait, the
@@ -34,3 +34,7 @@ reset, restore, status, NORM_SHIFT and flood scenarios were not run on the netli
 On 56acfce (the RTL of 439cf7b, with the candidate sent without its cutout and the
 `cdc_bus` load held off at `dst_down`) the scenario passed all 31 of its checks, one more
 than on dc6d6c3, and the planted wrong event failed again (16 min).
+
+On 07dd292 (the sifter's carried release added) the scenario again passed all 31 checks,
+with 3 released candidates and 48 cutout datagrams equal to the model's, and the planted
+wrong event failed again.

@@ -79,7 +79,7 @@ The worst paths are again mostly routing:
 
 ![placement, seed 2](placement-84ae244-seed2.png)
 
-## Fourth run, router1 (439cf7b, the RTL of this tree)
+## Fourth run, router1 (439cf7b)
 
 This run adds the candidate sent without its cutout when the cutout queue is full and the
 `cdc_bus` load held off at `dst_down` to the RTL of the third run. All four seeds
@@ -116,6 +116,54 @@ change. The worst paths are mostly those of the third run:
 | 3, 4 | cap_b | the aligner's length compare into `best_length`, `stable` | 1.04 to 1.22 / 5.42 to 5.65 |
 
 ![placement, seed 3](placement-439cf7b-seed3.png)
+
+## Fifth run, router1 (07dd292, the RTL of this tree)
+
+This run adds the release of every sifter entry at the end of the block after the one that
+made it (a 16-bit carried mask and one term of the release test) to the RTL of the fourth
+run. It was started from the committed flow with no other change, and all four seeds placed
+and routed in 32 min. Every seed routes with no hold violation, the pull check passes on
+every seed and every bitstream packs by hand. No seed meets every clock. Seed 1 meets sys
+(130.40 MHz) and misses only chan, by 0.83 ns. Seed 2 meets chan (108.53 MHz) and misses
+only sys, by 0.73 ns. Seed 3 fails the crossing check as well.
+
+```
+TRELLIS_COMB 61820/83640 73.9%   TRELLIS_FF 59396/83640 71.0%
+DP16KD 146/208 70.2%             MULT18X18D 126/156 80.8%   DCCA 6/56
+```
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossings | Pulls | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 130.40 | 98.42 | 199.16 | 169.20 | 191.68 | 0 | passes | passes | 1,695,201 bytes |
+| 2 | 114.52 | 108.53 | 231.75 | 156.57 | 174.64 | 0 | passes | passes | 1,708,072 bytes |
+| 3 | 120.19 | 116.06 | 191.90 | 151.58 | 181.49 | 0 | fails | passes | 1,702,347 bytes |
+| 4 | 121.48 | 104.30 | 207.94 | 165.10 | 199.16 | 0 | passes | passes | 1,702,923 bytes |
+| target | 125.00 | 107.15 | 156.25 | 156.25 | 125.00 | 0 | | | |
+
+Router1 took 709, 883, 964 and 685 s on seeds 1 to 4. The crossing check of seed 3 found the
+routed delay from sys to cap_a at 6.64 ns against its bound of 6.40 ns:
+
+```
+sys      cap_a         6.64      6.40  3,4,5,7          posedge $glbnet$sys_clk -> posedge $glbnet$adc_a_clk$TRELLIS_IO_IN FAIL
+ERROR [bound] sys -> cap_a: 6.64 ns, bound 6.40 ns
+```
+
+The 48 added flip-flops moved every placement again, and once more the spread between
+seeds is larger than the change. The worst paths of each missed clock:
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1, 2, 4 | chan | `u_power` `final_pairs` or `valid_4` to the enable of `done_valid_q` | 0.94 / 8.28 to 9.23 |
+| 2 | sys | `u_power` read pointer to the enable of `record_valid_b` | 1.12 / 7.62 |
+| 3 | sys | `u_sram_t` parity error flags into `perr_count` | 2.28 / 6.04 |
+| 4 | sys | the Ethernet receive reset synchronizer to the reset of `bad_frame` | 1.40 / 6.83 |
+| 3 | cap_b | the capture reset into the trim crossing's load copies | 0.57 / 6.02 |
+
+On seed 1, which meets sys, the worst sys path is the normalizer's `idle` flag into the
+enable of `factor` (1.12 / 6.55 ns). The power unit's enables remain the chan limit on three
+seeds of four, as in the third and fourth runs.
+
+![placement, seed 1](placement-07dd292-seed1.png)
 
 ## Not checked
 

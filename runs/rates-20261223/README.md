@@ -1,4 +1,4 @@
-# Rate runs on dc6d6c3 and 439cf7b
+# Rate runs on dc6d6c3, 439cf7b and 07dd292
 
 Every case of `make rates` was run again at full size on the RTL with the raw-candidate
 bucket, the releases that never wait for the cutout reader, the 16 credits toward the
@@ -10,12 +10,19 @@ candidates that the cutout cases offer while the cutout queue is full go out at 
 a cutout, and their datagrams take link time between the chunks, so the 16 cutouts are sent
 0.13 and 0.29 ms later.
 
+07dd292 adds the release of every sifter entry at the end of the block after the one that
+made it. All eleven cases pass again, in under 21 min beside a four-seed place and route,
+with every figure equal to that of 439cf7b. The latency cases release their one cluster in
+its own block or the next, which the new rule leaves as it was.
+
 ## Run
 
 ```
 git archive dc6d6c3 | tar -x -C <snapshot>
 make -j3 rates
 git archive 439cf7b | tar -x -C <snapshot>
+make -j3 rates
+git archive 07dd292 | tar -x -C <snapshot>
 make -j3 rates
 ```
 
@@ -29,19 +36,19 @@ because no check of the rate testbenches changed.
 
 ## Results
 
-| Figure | 4197cd9 | dc6d6c3 | 439cf7b | Target |
-| --- | --- | --- | --- | --- |
-| engine clocks per block | 8,840,754 | 8,840,754 | 8,840,754 | at most 15,099,494 |
-| trial sums per second | 148,499,551 | 148,499,551 | 148,499,551 | at least 86,946,487 |
-| device reads, busiest 10,000 clocks (block, L = 256, L = 512) | 7,000 per device | 7,000 per device | 7,000 per device | at most 7,000 |
-| loader share over the block, top / bottom | 3.87 / 3.90 % | 3.87 / 3.90 % | 3.87 / 3.90 % | at most 70 % |
-| ring writer byte writes per second | 1,220,721.75 | 1,220,721.75 | 1,220,721.75 | at least 1,220,703 |
-| one cutout, offer to last chunk sent, L = 256 / 512 | 1.613 / 3.045 ms | 1.613 / 3.045 ms | 1.613 / 3.045 ms | at most 2,825.4 / 2,811.4 ms |
-| 16 cutouts, L = 256 / 512 | 22.97 / 45.87 ms | 22.97 / 45.87 ms | 23.10 / 46.16 ms | as above |
-| output share of 1 Gb/s | 40 % | 40 % | 40 % | at most 40 % |
-| input, both polarizations, 0 / +100 / −100 ppm | 4.9999996 / 5.0004999 / 4.9995003 Gb/s | 4.9999996 / 5.0004999 / 4.9995003 Gb/s, no FIFO fault | 4.9999996 / 5.0004999 / 4.9995003 Gb/s, no FIFO fault | 5 Gb/s |
-| candidate latency, worst / first / early / bright | 219.7 / 191.4 / 99.3 / 242.7 ms | 219.7 / 191.4 / 99.3 / 242.7 ms | 219.7 / 191.4 / 99.3 / 242.7 ms | at most 500 ms |
-| resume, clock return to first dual sample | 3.90 ms | 3.90 ms | 3.90 ms | at most 10 ms |
+| Figure | 4197cd9 | dc6d6c3 | 439cf7b | 07dd292 | Target |
+| --- | --- | --- | --- | --- | --- |
+| engine clocks per block | 8,840,754 | 8,840,754 | 8,840,754 | 8,840,754 | at most 15,099,494 |
+| trial sums per second | 148,499,551 | 148,499,551 | 148,499,551 | 148,499,551 | at least 86,946,487 |
+| device reads, busiest 10,000 clocks (block, L = 256, L = 512) | 7,000 per device | 7,000 per device | 7,000 per device | 7,000 per device | at most 7,000 |
+| loader share over the block, top / bottom | 3.87 / 3.90 % | 3.87 / 3.90 % | 3.87 / 3.90 % | 3.87 / 3.90 % | at most 70 % |
+| ring writer byte writes per second | 1,220,721.75 | 1,220,721.75 | 1,220,721.75 | 1,220,721.75 | at least 1,220,703 |
+| one cutout, offer to last chunk sent, L = 256 / 512 | 1.613 / 3.045 ms | 1.613 / 3.045 ms | 1.613 / 3.045 ms | 1.613 / 3.045 ms | at most 2,825.4 / 2,811.4 ms |
+| 16 cutouts, L = 256 / 512 | 22.97 / 45.87 ms | 22.97 / 45.87 ms | 23.10 / 46.16 ms | 23.10 / 46.16 ms | as above |
+| output share of 1 Gb/s | 40 % | 40 % | 40 % | 40 % | at most 40 % |
+| input, both polarizations, 0 / +100 / −100 ppm | 4.9999996 / 5.0004999 / 4.9995003 Gb/s | 4.9999996 / 5.0004999 / 4.9995003 Gb/s, no FIFO fault | 4.9999996 / 5.0004999 / 4.9995003 Gb/s, no FIFO fault | 4.9999996 / 5.0004999 / 4.9995003 Gb/s, no FIFO fault | 5 Gb/s |
+| candidate latency, worst / first / early / bright | 219.7 / 191.4 / 99.3 / 242.7 ms | 219.7 / 191.4 / 99.3 / 242.7 ms | 219.7 / 191.4 / 99.3 / 242.7 ms | 219.7 / 191.4 / 99.3 / 242.7 ms | at most 500 ms |
+| resume, clock return to first dual sample | 3.90 ms | 3.90 ms | 3.90 ms | 3.90 ms | at most 10 ms |
 
 ```
 RATE candidate latency, sample end to last bit          219.667592 <= 500            ms        met
