@@ -215,10 +215,13 @@ this round is a new place and route.
    chan reset, the samples either side of a sys reset) are taken from the device's own
    records and are not themselves checked against the model. The gate-level smoke test runs
    `top-smoke` only, so the reset and restore probes are compiled but not exercised there.
-   Under a saturated output (`top-backlog`) the cutouts of the last 18 candidates of a run
-   are not required, and a cutout that waits in the queue longer than the reduced ring's
-   6.7 ms comes back marked lost, which the model cannot follow; `top-backlog` therefore
-   runs 4.4 ms, where no cutout waits longer than 2.5 ms.
+   Under a saturated output (`top-backlog`, `top-flood`, `top-drain`) the cutouts of the
+   last 18 candidates of a run are not required, and a cutout that waits in the queue
+   longer than the reduced ring's 6.7 ms comes back marked lost, which the model cannot
+   follow; `top-backlog` therefore runs 4.4 ms, where no cutout waits longer than 2.5 ms,
+   and `top-flood` and `top-drain` run the output at `RATE_LIMIT` 100. The model takes the
+   search settings for the whole run, so `top-drain` ends its flood by stopping the ADC
+   noise rather than by a write of `THRESHOLD`.
 9. **Reduced-size trials take about 274 clocks instead of 99**, because the delay stepper
    visits 256 channels one per clock. The full size (483 clocks per trial) is not affected.
 10. **The SRAM model is cut down.** It runs with one or two credits per port instead of
