@@ -401,9 +401,10 @@ At the end of each block, an entry that was already in the table at the end of t
 before is released as well, whatever its time range. An entry therefore leaves the table at
 the latest at the end of the block after the one that made it, and a raw candidate of a later
 block that would have joined it starts a new entry. An entry that replaces the weakest one
-counts as made in the block of its raw candidate. At full size only a cluster whose members
-keep forming for more than about 505 samples after the end of the block that made it is split
-in this way, as under a flood or persistent interference (section "Candidate latency").
+counts as made in the block of its raw candidate. At full size this changes only an entry
+whose time range reaches 505 samples or more past the end of the block that made it, as under
+a flood or persistent interference, and the entry is split only if members keep forming in
+the block after (section "Candidate latency").
 
 A released entry is sent to the cutout reader when the reader's candidate queue has room.
 Otherwise it is dropped and counted, and its entry is freed exactly as if it had been sent,
