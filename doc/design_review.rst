@@ -259,9 +259,9 @@ column says whether that test exists and passes at the commit named in the READM
      - A cluster that gains members in every block, under a flood or persistent
        interference, is never released while it grows, so its candidate can miss 500 ms.
      - moderate
-     - At the end of a block every entry that was already in the table at the end of the
-       block before is released whatever its time range, so no entry outlives the end of
-       the block after the one that made it, and later members start a new entry.
+     - At the end of a block every entry whose best member lies before the block is
+       released whatever its time range, so every candidate leaves by the end of the block
+       after the one that holds its best member, and later members start a new entry.
      - ``top-drain`` (a threshold below the noise for 19 blocks, then drained), model
        search tests
      - passes

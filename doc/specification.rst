@@ -397,14 +397,13 @@ order when both hold:
   the block;
 * no sum of the next block can reach it: ``t_hi + G + 64 < t0 + TBLOCK``.
 
-At the end of each block, an entry that was already in the table at the end of the block
-before is released as well, whatever its time range. An entry therefore leaves the table at
-the latest at the end of the block after the one that made it, and a raw candidate of a later
-block that would have joined it starts a new entry. An entry that replaces the weakest one
-counts as made in the block of its raw candidate. At full size this changes only an entry
-whose time range reaches 505 samples or more past the end of the block that made it, as under
-a flood or persistent interference, and the entry is split only if members keep forming in
-the block after (section "Candidate latency").
+At the end of each block, an entry whose best member lies before the block's first sample t0
+is released as well, whatever its time range. An entry therefore leaves the table at the
+latest at the end of the block after the one that holds its best member, and a raw candidate
+of a later block that would have joined it starts a new entry. At full size this changes only
+an entry whose time range reaches 505 samples or more past the end of the block that holds
+its best member, as under a flood or persistent interference, and the entry is split only if
+members keep forming in the block after (section "Candidate latency").
 
 A released entry is sent to the cutout reader when the reader's candidate queue has room.
 Otherwise it is dropped and counted, and its entry is freed exactly as if it had been sent,
@@ -878,11 +877,11 @@ out when a bright pulse forms members at neighbouring trials. A burst at t0 + 44
 carried into the next block and waits 710 samples (148.9 ms) and 70.7 ms, 219.6 ms in all, or
 327.6 ms while the sifter spends a full bucket.
 
-Every member of an entry lies at or after the first sample of the block that made it, and the
-entry is released by the end of the next block (section "Sifting"). That block's last sample
-is written 2 · TBLOCK − 1 samples after the first sample of the block before, and the block is
-done within W(``RAW_BURST``) of that write. Every candidate is therefore released within the
-times below of the write of its best member's sample, whatever the rate of raw candidates.
+An entry is released by the end of the block after the one that holds its best member
+(section "Sifting"). That block's last sample is written at most 2 · TBLOCK − 1 samples after
+the best member's sample, and the block is done within W(``RAW_BURST``) of that write. Every
+candidate is therefore released within the times below of the write of its best member's
+sample, whatever the rate of raw candidates.
 
 .. list-table::
    :header-rows: 1

@@ -535,8 +535,8 @@ Table and candidate processing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table holds ``NCLUSTER`` rows of 208 bits in distributed RAM (trial range, time range,
-best member with its sweep start, member count), and a used bit and a carried bit per row
-in registers, so that a reset empties it at once. A raw candidate is compared with every used row, one
+best member with its sweep start, member count) and a used bit per row in registers, so
+that a reset empties it at once. A raw candidate is compared with every used row, one
 row per clock in index order, in a four-step pipeline (pick, read, trial distance and time
 differences, join test). Only the fields that the test needs pass along the pipeline.
 The scan notes the first row that joins and the row with the lowest best S/N. The joined
@@ -546,9 +546,8 @@ used rows, at most 27.
 
 At the end of a trial the sifter waits for the degraded-run table to settle, then reads
 each used row in index order into the same row register. A row that meets both release
-conditions is freed, and at the end of a block so is a row whose carried bit is set. After
-that pass the carried bits take the used bits, and a row written for a new entry clears its
-own. It is copied with its flags into the output register of the
+conditions is freed, and at the end of a block so is a row whose best member lies before the
+block's t0. It is copied with its flags into the output register of the
 candidate stream when a credit is left, and otherwise it is dropped and counted in
 ``dropped``. The decision never waits, so the table and every later decision are the same
 whatever the state of the output. This takes five clocks per used row. A record
@@ -578,7 +577,7 @@ valids, the result queue and the result ``credit_tx``, and in ``sifter`` one for
 table state, one for the degraded-run table and one for the two stream ends. The units
 therefore leave reset two clocks after their copy in ``frb_top``. Only control state is
 reset: queue pointers and levels, credit counts, stage valids, the state machines, the
-used and carried bits, the bucket count and its room flags, both ``dropped`` counters, the
+used bits, the bucket count and its room flags, both ``dropped`` counters, the
 run table's counts and pointers and the report valid. Sums,
 boxes, products, keys, the block settings, the cluster rows and the queue contents are
 not, because no group is scored before the first group of a block and no row or entry is

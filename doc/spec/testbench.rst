@@ -458,8 +458,8 @@ is read is 2.5 ms.
 ``top-drain`` checks the candidate latency under a sustained flood. Every candidate
 datagram must leave the device within four block periods (1,677.7 µs at the offset of ADC A)
 of the writing of its best member's sample t, taken from the ``ring_written`` events. A
-cluster that stays in the table until the end of the block after the one in which it was
-made is released at most 3.4 block periods after that write, two block periods until the
+cluster that stays in the table until the end of the block after the one that holds its best
+member is released at most 3.4 block periods after that write, two block periods until the
 next block is ready and W(``RAW_BURST``) = 564 µs until it is done, and its candidate
 datagram then waits at most 26.5 µs at ``RATE_LIMIT`` 100. The scenario also checks that
 the settings reach the first block while the statistics are warm, that the model sifts

@@ -127,23 +127,26 @@ static void sifting() {
     CHECK(out.size() == 2 && out[0].best.trial == 0 && out[1].best.trial == 95 && out[1].count == 2,
           "held cluster released at the next block end in index order");
 
-    // an entry still reachable at the end of the block after the one that made it is
-    // released there, and a fresh one with the same reach is held
+    // an entry still reachable at the end of the block after the one that holds its best
+    // member is released there, and one whose best member lies in that block is held
     out.clear();
-    Sifter carried(16, gap, kReduced.raw_budget, kReduced.raw_burst);
-    carried.add(raw(0, 570, 0, 3000));
-    carried.release(18233, true, 0, 576, &out);
-    CHECK(out.empty() && carried.table()[0].carried, "entry reaching the next block is held and carried");
-    for (uint32_t t = 634; t <= 1138; t += 63) carried.add(raw(0, t, 6, 3000));
-    carried.add(raw(300, 1138, 0, 3000));
-    CHECK(carried.table()[0].count == 10 && carried.table()[0].t_hi == 1138 && !carried.table()[1].carried,
-          "carried entry keeps joining, fresh entry is not carried");
-    carried.release(100, false, 576, 576, &out);
-    CHECK(out.empty(), "carried entry released before the block end");
-    carried.release(18233, true, 576, 576, &out);
+    Sifter aged(16, gap, kReduced.raw_budget, kReduced.raw_burst);
+    aged.add(raw(0, 570, 0, 3000));
+    aged.release(18233, true, 0, 576, &out);
+    CHECK(out.empty() && aged.table()[0].used, "entry reaching the next block is held");
+    for (uint32_t t = 634; t <= 1138; t += 63) aged.add(raw(0, t, 6, 3000));
+    aged.add(raw(300, 1138, 0, 3000));
+    aged.add(raw(600, 1100, 0, 2000));
+    aged.add(raw(600, 1101, 0, 3000));
+    CHECK(aged.table()[0].count == 10 && aged.table()[0].t_hi == 1138 && aged.table()[0].best.t == 570,
+          "entry keeps joining with its best member in the block before");
+    CHECK(aged.table()[2].best.t == 1101 && aged.table()[2].count == 2, "a stronger later member becomes the best");
+    aged.release(100, false, 576, 576, &out);
+    CHECK(out.empty(), "entry released before the block end");
+    aged.release(18233, true, 576, 576, &out);
     CHECK(out.size() == 1 && out[0].best.t == 570 && out[0].count == 10,
-          "carried entry released at the next block end whatever its time range");
-    CHECK(carried.table()[1].used && carried.table()[1].carried, "fresh entry held and carried");
+          "entry released at the next block end whatever its time range");
+    CHECK(aged.table()[1].used && aged.table()[2].used, "entries with their best member in the block held");
 
     // table full
     Sifter full(16, gap, kReduced.raw_budget, kReduced.raw_burst);

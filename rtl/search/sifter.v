@@ -139,10 +139,6 @@ module sifter #(
     (* ram_style = "distributed" *) reg [ROW-1:0] rows [0:ENTRIES-1];
     reg [ENTRIES-1:0] used;
 
-    // entries that were in the table at the end of the last block, released at the end of
-    // this one whatever their time range, so that no entry outlives two block ends
-    reg [ENTRIES-1:0] carried;
-
     function [ROW-1:0] pack;
         input [14:0] d_lo, d_hi;
         input [31:0] t_lo, t_hi;
@@ -206,6 +202,7 @@ module sifter #(
     reg        horizon_valid;
     reg [7:0]  block_gap;
     reg [31:0] time_limit;
+    reg [31:0] block_t0;
 
     // candidate being added
     reg [3:0]  lanes;
@@ -386,8 +383,10 @@ module sifter #(
             end
 
             NEXT: begin
-                if (record_block_start)
+                if (record_block_start) begin
                     time_limit <= horizon - 32'd63 - {24'd0, block_gap};
+                    block_t0 <= horizon - (TBLOCK - 1);
+                end
                 if (lanes != 0) begin
                     lanes[lane] <= 1'b0;
                     c_d <= record_d;
@@ -440,10 +439,8 @@ module sifter #(
             DECIDE: begin
                 if (!found && table_full)
                     dropped <= dropped + 1'b1;
-                if (write_enable && !found) begin
+                if (write_enable && !found)
                     used[write_index] <= 1'b1;
-                    carried[write_index] <= 1'b0;
-                end
                 state <= NEXT;
             end
 
@@ -458,8 +455,6 @@ module sifter #(
 
             RELEASE_READ: begin
                 if (!release_next) begin
-                    if (record_block_end)
-                        carried <= used;
                     state <= DONE;
                 end else begin
                     release_index <= release_pick[IBITS-1:0];
@@ -477,7 +472,9 @@ module sifter #(
 
                 release_trials <= record_block_end || release_reach <= {1'b0, record_d};
                 release_times <= earlier(`ROW_T_HI(held_row), time_limit);
-                release_aged <= record_block_end && carried[release_index];
+                // an entry whose best member lies before this block leaves at its end whatever
+                // its time range, so that members that keep joining cannot hold its candidate
+                release_aged <= record_block_end && earlier(`ROW_BEST_T(held_row), block_t0);
                 for (r = 0; r < 4; r = r + 1)
                     overlap[r] <= r < run_count && !earlier(run_last[32*r +: 32], `ROW_SWEEP(held_row)) &&
                                   !earlier(`ROW_BEST_T(held_row), run_first[32*r +: 32]);
@@ -511,7 +508,6 @@ module sifter #(
         if (rst_table) begin
             state <= IDLE;
             used <= 0;
-            carried <= 0;
             horizon_valid <= 1'b0;
             dropped <= 0;
             pick_valid <= 1'b0;

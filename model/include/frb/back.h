@@ -128,7 +128,6 @@ struct Cluster {
     uint32_t t_hi = 0;
     RawCandidate best{};
     uint32_t count = 0;
-    bool carried = false;                // in the table at the end of the last block
     std::vector<RawCandidate> members;   // model only, filled when the sifter keeps them
 };
 

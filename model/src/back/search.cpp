@@ -172,15 +172,13 @@ void Sifter::release(int trial, bool block_end, uint32_t t0, int tblock, std::ve
         if (!entry.used) continue;
         bool trials_done = block_end || entry.d_hi + gap_ <= trial;
         bool times_done = index_before(entry.t_hi + static_cast<uint32_t>(gap_ + kMaxWidth), block_stop);
-        if (trials_done && (times_done || (block_end && entry.carried))) {
+        // an entry whose best member lies before this block leaves at its end
+        bool aged = block_end && index_before(entry.best.t, t0);
+        if (trials_done && (times_done || aged)) {
             out->push_back(entry);
             entry = Cluster{};
         }
     }
-
-    // what is left is released at the end of the next block at the latest
-    if (block_end)
-        for (auto& entry : table_) entry.carried = entry.used;
 }
 
 }  // namespace frb

@@ -238,8 +238,8 @@ this round is a new place and route.
     most 302,458 raw candidates for S/N 96 at width 64) fit a full bucket, but the first
     block after a sys reset sifts at most `RAW_BUDGET`. Every loss is counted in
     `DROPPED_CLUSTERS`, with no flag on the candidates. A cluster that keeps growing is
-    released at the end of the block after the one that made it, and its later members
-    start a new entry, so a flood or persistent interference gives a candidate for each
+    released at the end of the block after the one that holds its best member, and its
+    later members start a new entry, so a flood or persistent interference gives a candidate for each
     entry every one or two blocks instead of one that waits for the flood to end. When the
     output is saturated, a candidate whose cutout finds the cutout queue
     full is sent without a cutout (flag bit 2), and a release is dropped only when the
