@@ -65,10 +65,10 @@ Every unit of the plan is built in RTL at full size and runs under the self-chec
 top-level testbench against the bit-exact model, which also replays chan resets, sys resets
 and count restores. Every signal between two units leaves a register and enters one, and
 every stream that can be held back uses credits (specification, *Flow control between
-units*). The RTL of this tree (07dd292) places and routes with router1 on all four seeds, with
-no hold violation, the pull check passes and the bitstreams pack, but no seed meets every
-clock: the committed seed 1 meets sys and misses chan by 0.83 ns, and seed 2 meets chan and
-misses sys by 0.73 ns (below).
+units*). The RTL of this tree (2dfdabd) places and routes with router1 on all four seeds, with
+no hold violation, and the crossing, pull and bitstream checks pass on each. The committed
+seed 1 and seed 2 meet every clock, seed 1 with 0.025 ns to spare on sys, and seeds 3 and 4
+miss cap_b (below, and known issue 1).
 
 | Requirement | Target | Result | Source |
 | --- | --- | --- | --- |
@@ -79,7 +79,7 @@ misses sys by 0.73 ns (below).
 | SRAM reads | within 70 % of 8 Gb/s | 7,000 reads at each device in the busiest 10,000 clocks, with and without cutouts; 3.9 % (block) and 8.8 % (cutouts) over the run | runs/rates-20261223 |
 | Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261223 |
 | Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.1 and 46.2 ms; deadline 2.81 s at least | runs/rates-20261223 |
-| Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins (07dd292); up to 327.6 ms derived while a block sifts a full bucket of raw candidates, and 420.3 ms derived from the write of the best member's sample under any rate of raw candidates; top-drain, a flood of 19 reduced blocks: every candidate within 2.61 block periods of that write against 3.50 derived and 4 required (the RTL before the carried release: 16.39) | runs/rates-20261223, runs/top-drain-20261223, specification *Sifter budget* and *Candidate latency* |
+| Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins (2dfdabd); up to 327.6 ms derived while a block sifts a full bucket of raw candidates, and 420.3 ms derived from the write of the best member's sample under any rate of raw candidates; top-drain, a flood of 19 reduced blocks: every candidate within 2.57 block periods of that write against 3.50 derived and 4 required (the RTL before the mend: 16.39) | runs/rates-20261223, runs/top-drain-20261223, specification *Sifter budget* and *Candidate latency* |
 | Block schedule under any rate of raw candidates | every block within one block period of its last sample | top-flood: 43 of 43 blocks started, each 69.0 µs after its last sample was written (the RTL before the bucket: 29 of 43, lag growing by 211.6 µs a block); derived bound 144.3 µs reduced and 57.9 ms at full size | top-flood, runs/top-flood-20261223 |
 | Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer | runs/rates-20261223 |
 | Candidate latency, whole chain | 500 ms | 174.9 ms for a burst at DM 430 through the whole chain from the ADC pins to the RGMII pins, on 4cb30aa, before the structural changes, two datagrams equal to the model's; about 214 ms derived for DM 1,000 in the same block position | runs/chain-fullsize-20261222 |
@@ -87,20 +87,21 @@ misses sys by 0.73 ns (below).
 | Timestamps from PPS | ±6 samples | PPS offsets −5 to +1 over 16 periods with drifting clocks, early PPS flagged | top-smoke, runs/gate-smoke-20261222 |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
-| Line coverage of the top-level testbench | 90 % | 97.11 % (4,262 of 4,389 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 07dd292 |
-| Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 07dd292 |
+| Line coverage of the top-level testbench | 90 % | 97.10 % (4,259 of 4,386 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 2dfdabd |
+| Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 2dfdabd |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
-| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | not met on 07dd292: seed 1 (committed) sys 130.4, chan 98.4, cap_a 199.2, cap_b 169.2, eth_rx 191.7 MHz; seed 2 sys 114.5, chan 108.5, cap_a 231.8, cap_b 156.6, eth_rx 174.6 MHz; seed 3 sys 120.2, chan 116.1, cap_a 191.9, cap_b 151.6, eth_rx 181.5 MHz; seed 4 sys 121.5, chan 104.3, cap_a 207.9, cap_b 165.1, eth_rx 199.2 MHz | runs/pnr-full-20261223, fifth run |
-| Four seeds, hold, crossings, bitstream | all | 07dd292: all four seeds route with no hold violation, the MDIO pull-up is set in every routed configuration, and every bitstream packs (by hand, because `make full` stops at the committed seed's missed clock). The crossing check passes on seeds 1, 2 and 4 and fails on seed 3 (sys to cap_a 6.64 ns against 6.40) | runs/pnr-full-20261223, fifth run |
+| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | met on 2dfdabd, seeds 1 (committed) and 2: seed 1 sys 125.39, chan 125.14, cap_a 212.72, cap_b 176.03, eth_rx 172.24 MHz; seed 2 sys 128.44, chan 114.63, cap_a 171.41, cap_b 158.00, eth_rx 184.16 MHz. Not met on seed 3 (sys 122.65, cap_b 132.36 MHz) and seed 4 (cap_b 143.39 MHz) | runs/pnr-full-20261223, sixth run |
+| Four seeds, hold, crossings, bitstream | all | 2dfdabd: all four seeds route with no hold violation, the crossing check passes, the MDIO pull-up is set in every routed configuration, and every bitstream packs (seed 1 by `make full`, which passed, the others by hand) | runs/pnr-full-20261223, sixth run |
 
 The detection figures were not rerun. The model's arithmetic has not changed since
-runs/bursts-20261221-s6 and runs/noise-20261221, and its sifter changed only by the carried
-release, which left the results and the member lists of the first 24 bursts of the dual
-population identical byte for byte (runs/top-drain-20261223). The full populations and the
+runs/bursts-20261221-s6 and runs/noise-20261221, and its sifter changed only by the release
+of an entry whose best member lies before the block, which left the results and the member
+lists of the first 24 bursts of the dual population identical byte for byte
+(runs/top-drain-20261223). The full populations and the
 noise runs were not run again with it.
 
-Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 07dd292): 61,820
-logic cells of 83,640 (73.9 %, including distributed RAMs and carry cells), 59,396
+Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 2dfdabd): 61,821
+logic cells of 83,640 (73.9 %, including distributed RAMs and carry cells), 59,412
 flip-flops (71.0 %), 146 of 208 EBRs, 126 of 156 multipliers, one PLL, 6 global clocks,
 171 I/O. The customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the
 de-dispersion engine (19,125 logic cells against 12,000 LUTs), the two FFTs (about 7,700
@@ -117,8 +118,8 @@ at 153.4 to 154.7 and the power unit at 170.0 to 170.9 MHz on chan (runs/chan-20
 the io units behind the real pins with cap_a at 244.4 to 258.6 and cap_b at 221.8 to 259.7
 MHz against 208 (runs/io-20261222). Those figures predate the path fixes of
 runs/pnr-full-20261222. The units changed in this round were placed alone again: the
-boxcar unit with the bucket at 167.1 and 170.6 MHz, the sifter with the carried release at
-180.9 and 176.5 MHz (07dd292), the normalizer at 183.5 MHz and the cutout reader at 175.4 MHz
+boxcar unit with the bucket at 167.1 and 170.6 MHz, the sifter with the release by the best
+member's age at 169.6 and 167.4 MHz (2dfdabd), the normalizer at 183.5 MHz and the cutout reader at 175.4 MHz
 (runs/ooc-20261223).
 
 The protocol models pass `make model` (11 min 41 s in all): the register protocol in
@@ -134,29 +135,28 @@ this round is a new place and route.
 
 ## Known issues
 
-1. **Timing closure of the whole device is not met.** The RTL of this tree (07dd292) routes
-   with router1 on all four seeds with no hold violation, and the pull check and the
-   bitstream pass on each, but no seed meets every clock. The committed seed 1 meets sys
-   (130.4 MHz), cap_a, cap_b and eth_rx and misses chan (98.4 MHz against 107.15); seed 2
-   meets chan (108.5 MHz) and misses sys (114.5 MHz); seeds 3 and 4 miss sys (120.2, 121.5
-   MHz), seed 4 chan (104.3 MHz) and seed 3 cap_b (151.6 MHz) and the crossing bound from sys
-   to cap_a (6.64 ns against 6.40) (runs/pnr-full-20261223, fifth run). On 439cf7b sys
-   reached 117.9 to 123.2 and chan 90.7 to 100.3 MHz. Router2, which the flow
+1. **Timing closure holds on two seeds of four, with thin margins.** On the RTL of this
+   tree (2dfdabd) the committed seed 1 and seed 2 meet every clock, with no hold violation
+   and the crossing, pull and bitstream checks passing, but seed 1 meets sys by only
+   0.025 ns (125.39 MHz), and seeds 3 and 4 miss cap_b (132.4 and 143.4 MHz) and seed 3 sys
+   (122.7 MHz) (runs/pnr-full-20261223, sixth run). No timing fix was made for that run. The
+   RTL differs from the fifth run (07dd292, no seed met every clock, chan 98.4 to 116.1 and
+   sys 114.5 to 130.4 MHz) only in the sifter, so the closure comes from the spread between
+   placements of one flow, and any later RTL change can lose it. Router2, which the flow
    used before, came within 2 to 1,156 overused wires on the RTL of dc6d6c3 and then
-   diverged on every seed, as it had on the seeds that failed before. Router1 routes every
-   seed of that RTL and gives higher clocks than router2 did on any earlier run: sys met on
-   seed 2 (125.00 MHz) and chan on seed 3 (121.2 MHz), but no seed met both. Before this
-   round the structural attempt (registered unit boundaries with credit flow control, local
-   reset copies, replicated control, 23-multiplier FFTs and DSP blocks of one clock each)
-   took the committed seed from sys 84.5 and chan 80.6 MHz to 103.9 and 94.8 MHz with
-   router2 (runs/pnr-full-20261222), path fixes one at a time stopped converging, and
-   regions for the logic of every unit failed in five variants in nextpnr's static placer
-   (runs/floorplan-20261222). What limits now is routing inside the power unit (its read
-   pointer and queue test to the enables of the record registers on sys, its polarization
-   flags to the enables of the done registers on chan), the capture B aligner and the
-   capture trim crossing's reset, with most of each period in routing. The next steps are
-   registered enables in the power unit's queue and output, a register between each FFT
-   butterfly and its multipliers, and placement that keeps a unit together.
+   diverged on every seed, so the flow routes with router1. Before this round the
+   structural attempt (registered unit boundaries with credit flow control, local reset
+   copies, replicated control, 23-multiplier FFTs and DSP blocks of one clock each) took the
+   committed seed from sys 84.5 and chan 80.6 MHz to 103.9 and 94.8 MHz with router2
+   (runs/pnr-full-20261222), path fixes one at a time stopped converging, and regions for
+   the logic of every unit failed in five variants in nextpnr's static placer
+   (runs/floorplan-20261222). The paths that limit across the recent runs are routing
+   inside the power unit (its read pointer to the enables of the record registers on sys,
+   its polarization flags to the enables of the done registers on chan), the FFT's stage 3
+   to stage 4 multiplier, the capture aligners and the capture trim crossing's reset, with
+   most of each period in routing. Registered enables in the power unit's queue and output,
+   a register between each FFT butterfly and its multipliers, and placement that keeps a
+   unit together would widen the margin.
 2. **Burst recovery within one trial is far below 95 %.** Every injected burst but one is
    found inside a released cluster, but the S/N of the population (median ideal boxcar of 38
    samples) is flat over several trials (finding R11). Over the whole population at the
@@ -274,5 +274,5 @@ this round is a new place and route.
     reset clears the table. Both cases are derived (*Search backend specification*,
     section "Candidate latency") and no run covers them. A release that does not wait for
     a block end would need a timer in the sifter, which is not built.
-14. **Not built:** the later release (DM 1,100), and Release 1.0, whose release run waits
-    for timing closure.
+14. **Not built:** the later release (DM 1,100), and Release 1.0, for which no release run
+    has been made.

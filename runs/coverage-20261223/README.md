@@ -1,4 +1,4 @@
-# Line coverage and gate-level smoke test on dc6d6c3, 56acfce and 07dd292
+# Line coverage and gate-level smoke test on dc6d6c3, 56acfce, 07dd292 and 2dfdabd
 
 The three coverage scenarios of the top-level testbench (`smoke`, `modes`, `resets`)
 reached 97.10 % of the instrumented lines of the reduced configuration (4,258 of 4,385)
@@ -16,11 +16,13 @@ make coverage
 make gate-smoke
 ```
 
-The same two commands ran again on snapshots of 56acfce and 07dd292.
+The same two commands ran again on snapshots of 56acfce, 07dd292 and 2dfdabd.
 
 ```
 07dd292:
 PASS line coverage 97.11 % of 4389 lines, minimum 90 %
+2dfdabd:
+PASS line coverage 97.10 % of 4386 lines, minimum 90 %
 ```
 
 Verilator 5.046, beside a four-seed place and route and the rate runs.
@@ -29,17 +31,18 @@ Verilator 5.046, beside a four-seed place and route and the rate runs.
 PASS line coverage 97.10 % of 4385 lines, minimum 90 %
 ```
 
-| Run | 4197cd9 | dc6d6c3 | 56acfce | 07dd292 |
-| --- | --- | --- | --- | --- |
-| covered lines | 4,219 of 4,345 | 4,258 of 4,385 | 4,257 of 4,384 | 4,262 of 4,389 |
-| share | 97.10 % | 97.10 % | 97.10 % | 97.11 % |
+| Run | 4197cd9 | dc6d6c3 | 56acfce | 07dd292 | 2dfdabd |
+| --- | --- | --- | --- | --- | --- |
+| covered lines | 4,219 of 4,345 | 4,258 of 4,385 | 4,257 of 4,384 | 4,262 of 4,389 | 4,259 of 4,386 |
+| share | 97.10 % | 97.10 % | 97.10 % | 97.11 % | 97.10 % |
 
 56acfce has the RTL of 439cf7b, with the candidate sent without its cutout and the
-`cdc_bus` load held off at `dst_down`. 07dd292 adds the sifter's carried release, whose
-new lines are all covered, and reached 97.11 % (4,262 of 4,389). The sifter lines not
-reached are the counts of a raw candidate lost on a full table and of a release dropped for
-want of a credit, and the default state. The table and the list below are those of
-07dd292.
+`cdc_bus` load held off at `dst_down`. 07dd292 adds the sifter's carried release and
+reached 97.11 % (4,262 of 4,389). 2dfdabd replaces it by the release of an entry whose best
+member lies before the block, whose new lines are all covered, and reached 97.10 % (4,259 of
+4,386). The sifter lines not reached are the counts of a raw candidate lost on a full table
+and of a release dropped for want of a credit, and the default state. The table and the list
+below are those of 2dfdabd.
 
 ## Table
 
@@ -91,14 +94,14 @@ want of a credit, and the default state. The table and the list below are those 
 | rtl/search/boxcar_snr.v | 258 | 257 | 99.6 % |  |
 | rtl/search/degraded_runs.v | 67 | 65 | 97.0 % |  |
 | rtl/search/search_fifo.v | 13 | 13 | 100.0 % | 2 |
-| rtl/search/sifter.v | 183 | 180 | 98.4 % | 2 |
+| rtl/search/sifter.v | 180 | 177 | 98.3 % | 2 |
 | rtl/sram/cutout_reader.v | 147 | 146 | 99.3 % |  |
 | rtl/sram/ring_writer.v | 122 | 121 | 99.2 % |  |
 | rtl/sram/sram_ctrl.v | 135 | 135 | 100.0 % | 14 |
 | rtl/sram/sram_reset_copy.v | 5 | 5 | 100.0 % |  |
 | rtl/sys/normalize.v | 481 | 474 | 98.5 % |  |
 | rtl/top/frb_top.v | 12 | 12 | 100.0 % |  |
-| total | 4389 | 4262 | 97.11 % | 102 |
+| total | 4386 | 4259 | 97.10 % | 102 |
 
 Scenarios: smoke passed, modes passed, resets passed
 Files whose instrumented lines are all simulation-only: rtl/chan/fft_mult.v, rtl/dedisp/dedisp_buffer.v, rtl/eth/eth_mdio_pad.v, rtl/eth/eth_oddr.v, rtl/io/ecp5_models.v, rtl/search/search_mult.v, rtl/sram/sram_io.v, rtl/sys/norm_mult.v
@@ -121,7 +124,7 @@ Lines never reached:
   rtl/io/adc_align.v: 131, 326, 328, 332
   rtl/search/boxcar_snr.v: 387
   rtl/search/degraded_runs.v: 108, 110
-  rtl/search/sifter.v: 442, 500, 507
+  rtl/search/sifter.v: 441, 497, 504
   rtl/sram/cutout_reader.v: 413
   rtl/sram/ring_writer.v: 241
   rtl/sys/normalize.v: 166-168, 365-367, 509

@@ -1,4 +1,4 @@
-# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3, 56acfce and 07dd292
+# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3, 56acfce, 07dd292 and 2dfdabd
 
 The `top-smoke` scenario passed all 30 checks on the synthesized netlist of `frb_top` in the
 reduced configuration, with the raw-candidate bucket, the releases that never wait, the
@@ -37,4 +37,5 @@ than on dc6d6c3, and the planted wrong event failed again (16 min).
 
 On 07dd292 (the sifter's carried release added) the scenario again passed all 31 checks,
 with 3 released candidates and 48 cutout datagrams equal to the model's, and the planted
-wrong event failed again.
+wrong event failed again. On 2dfdabd (the release by the best member's age instead) the
+result was the same: 31 checks passed and the planted wrong event failed.

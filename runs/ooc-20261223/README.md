@@ -7,7 +7,7 @@ for sys units).
 ## Run
 
 ```
-flow/ooc_search.sh 1 2      boxcar_snr and sifter, at 887f2a4, ef348ae and 07dd292
+flow/ooc_search.sh 1 2      boxcar_snr and sifter, at 887f2a4, ef348ae, 07dd292 and 2dfdabd
 flow/ooc_chan.sh            normalize, seed 1, at a801de3
 flow/ooc_sram.sh            cutout_reader, seed 1, at db17b4f
 ```
@@ -20,11 +20,14 @@ flow/ooc_sram.sh            cutout_reader, seed 1, at db17b4f
 | `boxcar_snr` | ef348ae | bucket (saturating add) | 167.1 | 170.6 | as above |
 | `sifter` | 887f2a4 | releases that never wait | 174.6 | 179.2 | 173.0 to 181.3 |
 | `sifter` | 07dd292 | carried entries released at the block end | 180.9 | 176.5 | 174.6 to 179.2 |
+| `sifter` | 2dfdabd | entries released at the block end by the best member's age | 169.6 | 167.4 | as above |
 | `normalize` | a801de3 | warm level, mode reset, shift output | 183.5 | not run | 177.5 to 179.2 (runs/normalize-20261222) |
 | `cutout_reader` | db17b4f | candidate sent without its cutout | 175.4 | not run | 172.7 (runs/eth-20261222) |
 
-Frequencies are in MHz. At 07dd292 only the sifter changed, and `boxcar_snr` gave the
-same 167.1 and 170.6 MHz again. The critical paths of `boxcar_snr` at ef348ae are the valid-from
+Frequencies are in MHz. At 07dd292 and 2dfdabd only the sifter changed, and `boxcar_snr`
+gave the same 167.1 and 170.6 MHz again. At 2dfdabd the sifter's worst path on both seeds
+is the trial-reach compare from `block_gap` into `release_trials` (2.35 to 2.40 ns logic,
+3.55 to 3.57 ns routing), not the new compare of the best member's time. The critical paths of `boxcar_snr` at ef348ae are the valid-from
 room compare and the S/N scale, which the bucket did not touch. A first version of the
 cutout reader's full flag reached 166.9 MHz and missed 167; the flag is now set only by a
 push onto 15 entries without a pop, which gave 175.4 MHz (402 LUT4, 67 DPR16X4, 232

@@ -117,11 +117,12 @@ change. The worst paths are mostly those of the third run:
 
 ![placement, seed 3](placement-439cf7b-seed3.png)
 
-## Fifth run, router1 (07dd292, the RTL of this tree)
+## Fifth run, router1 (07dd292)
 
 This run adds the release of every sifter entry at the end of the block after the one that
 made it (a 16-bit carried mask and one term of the release test) to the RTL of the fourth
-run. It was started from the committed flow with no other change, and all four seeds placed
+run. That rule was replaced by the release by the best member's age before landing (sixth
+run). It was started from the committed flow with no other change, and all four seeds placed
 and routed in 32 min. Every seed routes with no hold violation, the pull check passes on
 every seed and every bitstream packs by hand. No seed meets every clock. Seed 1 meets sys
 (130.40 MHz) and misses only chan, by 0.83 ns. Seed 2 meets chan (108.53 MHz) and misses
@@ -165,9 +166,51 @@ seeds of four, as in the third and fourth runs.
 
 ![placement, seed 1](placement-07dd292-seed1.png)
 
+## Sixth run, router1 (2dfdabd, the RTL of this tree)
+
+This run replaces the carried mask of the fifth run by the release of an entry whose best
+member lies before the block (a 32-bit block start register and one compare in the release
+test), from the committed flow with no other change. All four seeds routed in 40 min with no
+hold violation, and the crossing check, the pull check and the bitstream pass on each.
+Seeds 1 (committed) and 2 meet every clock, so `make full` passed and packed the bitstream
+of seed 1 itself; the other three were packed by hand. Seeds 3 and 4 miss cap_b, and seed
+3 sys as well.
+
+```
+TRELLIS_COMB 61821/83640 73.9%   TRELLIS_FF 59412/83640 71.0%
+DP16KD 146/208 70.2%             MULT18X18D 126/156 80.8%   DCCA 6/56
+```
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossings | Pulls | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 125.39 | 125.14 | 212.72 | 176.03 | 172.24 | 0 | passes | passes | 1,692,531 bytes |
+| 2 | 128.44 | 114.63 | 171.41 | 158.00 | 184.16 | 0 | passes | passes | 1,697,943 bytes |
+| 3 | 122.65 | 119.86 | 206.14 | 132.36 | 203.62 | 0 | passes | passes | 1,693,141 bytes |
+| 4 | 125.06 | 110.99 | 195.73 | 143.39 | 204.37 | 0 | passes | passes | 1,695,182 bytes |
+| target | 125.00 | 107.15 | 156.25 | 156.25 | 125.00 | 0 | | | |
+
+Router1 took 761, 1,216, 729 and 826 s on seeds 1 to 4. No timing fix was made for this
+run: the RTL differs from the fifth run only in the sifter, and the met seeds come from the
+spread between placements that the earlier runs showed. The margins are thin. Seed 1 meets
+sys by 0.025 ns, on the register file's `checked_ok` into the enable of `trim` (0.75 ns logic,
+7.22 ns routing), and seed 4 by 0.004 ns. The worst paths of the missed clocks and of the
+met ones on seeds 1 and 2:
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1 | sys (met) | the register file's `checked_ok` to the enable of `trim` | 0.75 / 7.22 |
+| 2 | sys (met) | the engine's `refill_chan` to the enable of `refill_run` | 1.75 / 6.03 |
+| 1, 2 | chan (met) | FFT B stage 3 commutator output into the stage 4 twiddle multiplier | 2.28 to 2.40 / 5.59 to 6.44 |
+| 3 | sys | the Ethernet receive reset synchronizer to the enable of `udp_zero` | 1.29 / 6.86 |
+| 3, 4 | cap_b | the aligner's `stable` into the reset of `run_length` | 1.22 / 5.75 to 6.33 |
+
+![placement, seed 1](placement-2dfdabd-seed1.png)
+
 ## Not checked
 
-The router1 runs write no congestion heatmap, so no congestion picture was made. `make
-full` stops after the committed seed's missed clocks, so its bitstream step did not run and
-the bitstreams were packed by hand with `ecppack --compress`. The
+The router1 runs write no congestion heatmap, so no congestion picture was made. Up to the
+fifth run `make full` stopped after the committed seed's missed clocks, so its bitstream step
+did not run and the bitstreams were packed by hand with `ecppack --compress`; in the sixth
+run it packed seed 1 and the other seeds were packed by hand. No bitstream was loaded on a
+board. Paths inside the multipliers are not timed (README, known issues). The
 unit plan's regions drawn in the picture are not applied (*Floorplan*).

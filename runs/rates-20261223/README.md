@@ -1,4 +1,4 @@
-# Rate runs on dc6d6c3, 439cf7b and 07dd292
+# Rate runs on dc6d6c3, 439cf7b, 07dd292 and 2dfdabd
 
 Every case of `make rates` was run again at full size on the RTL with the raw-candidate
 bucket, the releases that never wait for the cutout reader, the 16 credits toward the
@@ -12,8 +12,10 @@ a cutout, and their datagrams take link time between the chunks, so the 16 cutou
 
 07dd292 adds the release of every sifter entry at the end of the block after the one that
 made it. All eleven cases pass again, in under 21 min beside a four-seed place and route,
-with every figure equal to that of 439cf7b. The latency cases release their one cluster in
-its own block or the next, which the new rule leaves as it was.
+with every figure equal to that of 439cf7b. 2dfdabd releases an entry at a block end by the
+age of its best member instead, and all eleven cases pass again with the same figures. The
+latency cases release their one cluster in its own block or the next, which neither rule
+changes.
 
 ## Run
 
@@ -23,6 +25,8 @@ make -j3 rates
 git archive 439cf7b | tar -x -C <snapshot>
 make -j3 rates
 git archive 07dd292 | tar -x -C <snapshot>
+make -j3 rates
+git archive 2dfdabd | tar -x -C <snapshot>
 make -j3 rates
 ```
 
@@ -36,7 +40,7 @@ because no check of the rate testbenches changed.
 
 ## Results
 
-| Figure | 4197cd9 | dc6d6c3 | 439cf7b | 07dd292 | Target |
+| Figure | 4197cd9 | dc6d6c3 | 439cf7b | 07dd292 and 2dfdabd | Target |
 | --- | --- | --- | --- | --- | --- |
 | engine clocks per block | 8,840,754 | 8,840,754 | 8,840,754 | 8,840,754 | at most 15,099,494 |
 | trial sums per second | 148,499,551 | 148,499,551 | 148,499,551 | 148,499,551 | at least 86,946,487 |
