@@ -675,6 +675,11 @@ is compared bit for bit.
      - the candidate datagram carries the invalid flag and origin in force when the
        packetizer took the candidate
      - the flag and origin at each take
+   * - search settings
+     - each block is searched with the threshold, ``K_w`` and trial gap that the device took
+       for it
+     - the boxcar unit's threshold and ``K_w`` of the block and the sifter's trial gap, when
+       the sifter takes the block's start
 
 The testbench compares every list (normalized samples, trial sums, raw and released
 candidates, candidate and cutout datagrams) epoch by epoch, an epoch ending at each sys

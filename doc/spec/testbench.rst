@@ -277,7 +277,8 @@ differ.
 ``--compare-only`` repeats the comparison on the records of an earlier run.
 ``--corrupt-expected`` changes one byte of the first expected candidate payload, and
 ``--wrong-event`` gives the model one replay event a step off (a ``chan`` reset, a ``sys``
-reset, a count jump, a ring jump or a candidate's origin), or in ``top-flood`` adds one to
+reset, a count jump, a ring jump, a candidate's origin, or with ``search`` the settings of the
+block before for every block), or in ``top-flood`` adds one to
 the model's ``DROPPED_CLUSTERS`` from the second block on. ``--wrong-event release_drop``
 and ``--wrong-event skip`` leave the first dropped release or the first skipped cutout out of
 the accounting above. Each must make the run fail.
@@ -470,8 +471,7 @@ The flood must have ended before the last blocks, so the model must form no raw 
 the blocks that start more than two block periods after the stop, and at least three such
 blocks are required. ``--wrong-event time`` is run on the records just made.
 
-The flood is ended at the ADC input, with a gain of 0 on both polarizations, and not by a
-write of ``THRESHOLD``, because the model takes the search settings for the whole run. From
+The flood is ended at the ADC input, with a gain of 0 on both polarizations. From
 the first integrated sample wholly after the stop, the normalizer's output stays at or below
 64 in every channel, so no S/N reaches the threshold once a block's boxes and delays lie
 after the stop, and the model follows this exactly. ``RATE_LIMIT`` is raised to 100
@@ -506,6 +506,5 @@ through under Verilator), PHY management, the lock behaviour of the real PLL (th
 simulation PLL locks 16 cycles after start and its lock is dropped only by force), and any
 run of the full configuration. Cutouts that wait in a full queue until the reduced ring
 overwrites them are not compared, because the model does not know when the reader gets to
-them. The model takes the search settings for the whole run, so ``top-flood`` floods from
-the first block on and never starts a flood with a full bucket,
+them. ``top-flood`` floods from the first block on and never starts a flood with a full bucket,
 the case of the largest lag in *Search backend specification*, section "Sifter budget".

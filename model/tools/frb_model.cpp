@@ -51,12 +51,21 @@ struct ReaderEvent {
     uint32_t valid_from;
 };
 
+// the search settings that the device took for one block
+struct SearchEvent {
+    uint32_t t0;
+    int32_t threshold;
+    int gap;
+    std::array<int32_t, kWidthCodes> k;
+};
+
 struct Schedule {
     std::vector<CountEvent> counts;
     std::vector<SysReset> sys_resets;
     std::vector<uint32_t> ring_jumps;
     std::vector<TimeEvent> times;
     std::vector<ReaderEvent> reader;
+    std::vector<SearchEvent> search;
 };
 
 struct ParityEvent {
@@ -302,6 +311,14 @@ Schedule read_schedule(const std::string& path) {
             good = static_cast<bool>(stream >> event.epoch >> event.number >> invalid >> event.time.origin);
             event.time.armed = invalid == 0;
             if (good) schedule.times.push_back(event);
+        } else if (action == "search") {
+            SearchEvent event{};
+            good = static_cast<bool>(stream >> event.t0 >> event.threshold >> event.gap);
+            for (int code = 0; good && code < kWidthCodes; ++code) good = static_cast<bool>(stream >> event.k[code]);
+            if (good && std::any_of(schedule.search.begin(), schedule.search.end(),
+                                    [&](const SearchEvent& other) { return other.t0 == event.t0; }))
+                usage(where + "one search line per block");
+            if (good) schedule.search.push_back(event);
         } else {
             good = false;
         }
@@ -310,7 +327,7 @@ Schedule read_schedule(const std::string& path) {
             usage(where + "expected 'join COUNT a|b INDEX', 'leave COUNT a|b', 'jump COUNT NEW', "
                           "'chan_reset COUNT LAST', 'sys_reset WRITTEN FIRST', 'partial J MASK', "
                           "'ring_jump J', 'reader_view EPOCH NUMBER CHANNEL WORD VALID_FROM' or "
-                          "'time EPOCH NUMBER INVALID ORIGIN'");
+                          "'time EPOCH NUMBER INVALID ORIGIN' or 'search T0 THRESHOLD GAP K0 .. K6'");
         if (action == "join" || action == "leave" || action == "jump" || action == "chan_reset") {
             const CountEvent& event = schedule.counts.back();
             if (event.count % 3) usage(where + "counts are multiples of 3");
@@ -419,6 +436,17 @@ int main(int argc, char** argv) {
     };
     back.on_block_done = [&](uint32_t t0) {
         std::fprintf(dropped, "%u %llu\n", t0, static_cast<unsigned long long>(back.sifter().dropped()));
+    };
+    // each block searches with the settings that the device took for it
+    back.on_block_start = [&](uint32_t t0) {
+        for (const auto& event : schedule.search) {
+            if (event.t0 != t0) continue;
+            SearchSettings settings = back.settings();
+            settings.threshold = event.threshold;
+            settings.gap = event.gap;
+            settings.k = event.k;
+            back.set_settings(settings);
+        }
     };
     back.on_raw = [&](uint32_t t0, const RawCandidate& candidate) {
         std::fprintf(raw, "%u %d %u %d %d\n", t0, candidate.trial, candidate.t, candidate.width_code, candidate.snr);

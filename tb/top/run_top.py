@@ -229,6 +229,10 @@ def replay_schedule(joins, adc_files, events, wrong=None, model_number=lambda ep
         if f[0] == "reader_view":
             epoch = sum(1 for asserted, _ in sys_spans if asserted < t / 1000.0)
             lines.append(f"reader_view {epoch} {model_number(epoch, int(f[1]))} {' '.join(f[2:5])}")
+    settings = [f for _, f in events if f[0] == "block_settings"]
+    for number, f in enumerate(settings):
+        taken = settings[max(number - 1, 0)] if wrong == "search" else f
+        lines.append(f"search {f[1]} {' '.join(taken[2:11])}")
     for t, f in events:
         if f[0] == "cand_take":
             epoch = sum(1 for asserted, _ in sys_spans if asserted < t / 1000.0)
@@ -1011,9 +1015,7 @@ def backlog_checks(context):
 
 
 # the flood of top-flood, with the noise on both ADCs stopped 19 block periods after the
-# first block's last sample is written, so that every cluster drains. The model takes the
-# search settings for the whole run, so the flood is ended at the ADC input, which the model
-# follows, and not by a THRESHOLD write.
+# first block's last sample is written, so that every cluster drains
 DRAIN_FLOOD_BLOCKS = 19
 DRAIN_STOP_US = 8550
 DRAIN_BLOCKS = 6
@@ -1221,7 +1223,7 @@ def main():
     parser.add_argument("--corrupt-expected", action="store_true",
                         help="change one byte of the expected datagrams, to see the comparison fail")
     parser.add_argument("--wrong-event", choices=["chan_reset", "sys_reset", "jump", "ring_jump", "time", "norm_shift",
-                                                  "dropped", "release_drop", "skip"],
+                                                  "dropped", "release_drop", "skip", "search"],
                         help="give the model one event or one block's dropped count a step off, or leave one "
                              "dropped release or skipped cutout unlogged, to see the comparison fail")
     args = parser.parse_args()

@@ -719,6 +719,20 @@ module tb_top;
         block_written_q <= dut.sys_rst ? 32'd0 : dut.u_ring.ring_written;
     end
 
+    // search settings of each block as the sifter takes its start: the threshold and widths
+    // that the boxcar unit took at the block's first group, and the trial gap
+    always @(posedge sys_clk) begin
+        if (!dut.sys_rst && dut.u_sifter.state == 4'd0 && dut.u_sifter.head_valid &&
+            dut.u_sifter.head_block_start) begin
+            string widths;
+            widths = "";
+            for (int code = 0; code < 7; code++)
+                widths = {widths, $sformatf(" %0d", $signed(dut.u_boxcar.block_k[18*code +: 18]))};
+            event_line($sformatf("block_settings %0d %0d %0d%s", dut.u_sifter.head_t0,
+                                 $signed(dut.u_boxcar.block_threshold), dut.u_sifter.gap_in, widths));
+        end
+    end
+
     // commits that take a count restore as a jump of the written index
     always @(posedge sys_clk) begin
         if (!dut.sys_rst && dut.u_ring.commit && dut.u_ring.jump_pending)

@@ -226,6 +226,7 @@ public:
               const uint8_t* channels = nullptr);
     void sys_reset();
     void set_settings(const SearchSettings& settings);
+    const SearchSettings& settings() const { return settings_; }
     // for tests of long runs: the written index and the next block start move on together
     void advance(uint32_t samples);
 
@@ -237,6 +238,8 @@ public:
 
     std::vector<int> kept_trials;
     std::function<void(uint32_t sample)> on_written;
+    // called before a block is searched, so that its settings can be replaced
+    std::function<void(uint32_t t0)> on_block_start;
     std::function<void(uint32_t t0, int trial, const uint16_t* sums)> on_sums;
     std::function<void(uint32_t t0, const RawCandidate&)> on_raw;
     std::function<void(const Candidate&)> on_candidate;

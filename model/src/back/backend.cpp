@@ -51,6 +51,7 @@ void Backend::push(uint32_t sample, const uint8_t* spectrum, bool degraded, bool
 }
 
 void Backend::run_block(uint32_t t0) {
+    if (on_block_start) on_block_start(t0);
     BlockData block = load_block(ring_, t0);
     parity_errors_ += block.parity_errors;
 
