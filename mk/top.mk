@@ -9,7 +9,7 @@ TOP_JOBS ?= 4
 TOP_VFLAGS ?=
 
 .PHONY: top-build top-smoke-run top-modes-run top-resets-run top-flood-run top-xcheck-run top-status-run \
-	top-shift-run top-powerup-run top-phy-run top-backlog-run top-drain-run
+	top-shift-run top-powerup-run top-phy-run top-backlog-run top-drain-run top-carry-run
 
 # The rtl and the sram model carry no timescale and mean nanoseconds. Files read after a
 # testbench file would inherit its picoseconds, so one unit is forced on every module and the
@@ -101,7 +101,12 @@ top-drain-run:
 	$(TOP_RUN) drain
 	$(call top_wrong,drain,time)
 
-CI_TESTS += top-smoke top-modes top-resets top-status top-shift top-powerup top-phy top-flood top-backlog top-drain
+top-carry-run:
+	$(TOP_LOCKED_BUILD)
+	$(TOP_RUN) carry
+	$(call top_wrong,carry,search)
+
+CI_TESTS += top-smoke top-modes top-resets top-status top-shift top-powerup top-phy top-flood top-backlog top-drain top-carry
 result-top-smoke:
 	scripts/run_test.sh top-smoke $(MAKE) --no-print-directory top-smoke-run
 result-top-modes:
@@ -122,6 +127,8 @@ result-top-backlog:
 	scripts/run_test.sh top-backlog $(MAKE) --no-print-directory top-backlog-run
 result-top-drain:
 	scripts/run_test.sh top-drain $(MAKE) --no-print-directory top-drain-run
+result-top-carry:
+	scripts/run_test.sh top-carry $(MAKE) --no-print-directory top-carry-run
 
 # four-state run under icarus; the ecp5 models come first because they carry their own
 # timescale, and the testbench's nanoseconds then reach every rtl file read after it

@@ -207,6 +207,10 @@ a ``sys`` reset was asserted, as the model's files do.
        queue is full, so that the candidate gets no cutout. Neither this event nor
        ``release_drop`` is written on the netlist of ``gate-smoke``, which keeps neither set
        of nets.
+   * - ``bucket``, ``sifter_used``
+     - the t0 of each block with the raw-candidate bucket after the addition at its first
+       group, and with the most cluster entries in use while the sifter works on it. Neither
+       is written on the netlist of ``gate-smoke``.
    * - ``block_start``, ``block_end``, ``ring_written``
      - the t0 of each block as the engine hands out its first and its last trial-sum group,
        and each new written index of the ring writer
@@ -353,6 +357,13 @@ Scenarios
        19 block periods after the first block's last sample is written, and the run goes on
        for six block periods more, so that every cluster is released and sent.
      -
+   * - ``top-carry``
+     - 4.3 ms, both polarizations, noise of 10 codes, ``THRESHOLD`` at 32,767 from 40 µs and
+       one saturated burst of width 1 at trial 39, whose sweep reaches the band bottom at
+       t0 + 2 of the third block. At 1.6 ms ``THRESHOLD`` is set to 1,500, ``K_W4`` to
+       ``K_W6`` to 119,000 and ``TRIAL_GAP`` to 0, and at 1.82 ms ``chan`` is reset with
+       t0 + 125 the next sample to be written. ``RATE_LIMIT`` stays at 40.
+     - D7
    * - ``top-xcheck``
      - Icarus, 30 µs after power-up with noise-like ADC codes
      -
@@ -478,6 +489,36 @@ after the stop, and the model follows this exactly. ``RATE_LIMIT`` is raised to 
 because clusters released every other block would otherwise keep the cutout queue full, and
 its last cutouts would wait until the reduced ring overwrote them, as described above. As in ``top-backlog``, the cutouts of the last 18
 candidates are not required at the end of the run.
+
+``top-carry`` checks the candidate latency across a jump of the written index. Block N
+(t0 = 140) follows two blocks without raw candidates, so its bucket holds ``RAW_BURST``, and
+the burst must form one or two raw candidates, at trial 38 or 39 and t0 + 3 with the
+saturated S/N of 32,767. The time range of its entry ends at t0 + 3, and with G = 8 no sum
+of the next block is out of its reach, so no release pass of block N frees it and its
+datagram must leave after the ``chan`` reset. The ``block_settings`` events must show
+``THRESHOLD`` 32,767 and G = 8 up to block N and the new settings from the block after the
+jump, and the reply to the settings must come after block N has started and before the
+reset. When the reset is asserted the written index must be t0 + 124. It must then step once
+by 3 or 4, valid-from must move past t0 + 128, and the next block must start at t0 + 132, with
+no block at t0 + 64. That block must start with the bucket at ``RAW_BURST`` (the ``bucket``
+event), sift more than ``RAW_BUDGET`` raw candidates in the model and have all 16 entries in
+use (``sifter_used``). Every candidate datagram must leave within 3.50 block periods
+(1,468.0 µs at the offset of ADC A) of the writing of its best member's sample, the bound
+for leaving the device in *Search backend specification*, section "Candidate latency", and
+every release of the model whose best member was written more than 3.50 block periods
+before the end of the run must have been sent. ``--wrong-event search`` is run on the
+records just made.
+
+The block after the jump cannot spend the whole bucket on noise. Its sums reach back before
+valid-from (t0 + 129), and a width w takes part at t only from t + 1 − δ_255(d) ≥ t0 + 129 + w.
+The widths of 16 to 64, whose ``K_w`` is raised, therefore take part in 1,300 of the block's
+2,560 trial and time pairs, and at the reset values of ``K_W0`` to ``K_W3`` noise almost never
+reaches a threshold of 1,500 at the narrower widths. The block sifts 1,126 raw candidates,
+and 1,131 in the model with ``K_W4`` to ``K_W6`` at 119,999. A bright burst added to the
+block, tried in the model, did not fill the bucket either, because at ``NORM_SHIFT`` 3 the
+statistics follow the burst within a few samples and the noise after it forms fewer raw
+candidates. A full bucket spent in the block after a jump is therefore derived and not
+simulated.
 
 ``top-xcheck`` checks on both edges of ``sys`` from 1 µs to 30 µs that no output other than
 the SRAM data buses and ``phy_mdio`` (held at high impedance) is unknown or floating, and

@@ -713,6 +713,7 @@ def scenario_phy():
 # saturates at almost every trial and time and each block forms far more raw candidates than
 # the sifter may take
 RAW_BUDGET = 768
+RAW_BURST = 1536
 BLOCK_US = TBLOCK * (1 << INT_LOG2) * SAMPLE_NS / 1000.0
 FLOOD_K = [65536, 46341, 32768, 23170, 100000, 100000, 100000]
 FLOOD_THRESHOLD = 2500
@@ -1103,10 +1104,180 @@ def drain_checks(context):
           bool(latencies) and not late and not unknown, detail)
 
 
+# a saturated burst at the top trial early in block N, whose entry outlives the block, and a
+# chan reset near the end of the block after it, so that the next block starts out of step at
+# t0 + 132 with a full bucket and a flood of raw candidates. THRESHOLD 32767 keeps every block
+# up to N free of noise candidates, so the bucket is full when the burst comes.
+CARRY_T0 = 140
+CARRY_QUIET_US = 40
+CARRY_SETTINGS_US = 1600
+CARRY_RESET_US = 1821
+CARRY_RUN_US = 4300
+CARRY_THRESHOLD = 1500
+CARRY_K = 119000
+CARRY_LATENCY_BLOCKS = 3.50
+
+# the burst reaches the band bottom inside sample t0 + 2 at the join offset of this run, about
+# 11 samples of adc time, and the channelizer's delay puts its peak in t0 + 3
+TRIAL_DM = (1 << INT_LOG2) / 312.5e6 * 1e3 / (4.149 * (0.625 ** -2 - 0.78125 ** -2))
+CARRY_ARRIVAL = 153.95
+CARRY_BURST = f"{39 * TRIAL_DM:.6f},{CARRY_ARRIVAL},0.002,2500"
+
+
+def scenario_carry():
+    host = Host()
+    session = 0x00010001
+    host.send(30, 0, 0x5EED, [], dict(status=OPENED, reply_session=session))
+    host.send(CARRY_QUIET_US, session, 1, [write(0x20, 32767), read(0x20)], dict(status=OK, values={0x20: 32767}))
+
+    # flood settings after block N has started, taken by the first block after the jump
+    settings = [read(STATUS), write(0x20, CARRY_THRESHOLD)] + [write(0x21 + code, CARRY_K) for code in (4, 5, 6)]
+    settings += [write(0x28, 0), read(0x20), read(0x25), read(0x26), read(0x27), read(0x28), read(0x37)]
+    host.send(CARRY_SETTINGS_US, session, 2, settings,
+              dict(status=OK, values={0x20: CARRY_THRESHOLD, 0x25: CARRY_K, 0x26: CARRY_K, 0x27: CARRY_K,
+                                      0x28: 0, 0x37: 40},
+                   bits={STATUS: (STATUS_WARM, STATUS_WARM)}, label="flood settings while warm"))
+
+    # chan reset between the writes of t0 + 124 and t0 + 125
+    host.send(CARRY_RESET_US, session, 3, [write(0x10, 1 << RESET_BITS["chan"])], dict(status=OK))
+    return dict(
+        samples=int(CARRY_RUN_US * 1000 / SAMPLE_NS * 1.05),
+        bursts=[CARRY_BURST], sigma=10,
+        seed=61, sram_seed=6, run_us=CARRY_RUN_US,
+        plusargs=dict(ppm_a=20, ppm_b=18, ppm_osc=-10, ppm_phy=25, adc_b_start_ps=1700, pps_first_us=50),
+        host=host, trials=[0, 39], cutouts_outstanding=CUTOUTS_OUTSTANDING, extra=carry_checks)
+
+
+def carry_checks(context):
+    events = context["events"]
+    period = BLOCK_US * (1.0 - context["plusargs"]["ppm_a"] * 1e-6)
+    t0 = CARRY_T0
+    after_jump = t0 + 2 * TBLOCK + 4
+    starts = [(t / 1000.0, int(f[1])) for t, f in events if f[0] == "block_start"]
+    firsts = [first for _, first in starts]
+    started = dict((first, t) for t, first in starts)
+    ends = {int(f[1]): t / 1000.0 for t, f in events if f[0] == "block_end"}
+    written = ring_writes(events)
+    per_block = model_raw_per_block(context)
+    raw = [line.split() for line in read_lines(pathlib.Path(context["full"]) / "raw.txt") or [] if line != "reset sys"]
+    releases = [line.split() for line in read_lines(pathlib.Path(context["full"]) / "candidates.txt") or []
+                if line != "reset sys"]
+
+    # block N, with a full bucket from the two blocks before it
+    check("block N after two blocks without raw candidates",
+          firsts[2:3] == [t0] and not any(per_block.get(first, 0) for first in firsts[:2]),
+          f"blocks from t0 {', '.join(str(first) for first in firsts[:4])}, raw candidates "
+          f"{', '.join(str(per_block.get(first, 0)) for first in firsts[:3])} in the model")
+
+    # settings of each block as the sifter took its start
+    taken = {int(f[1]): (int(f[2]), int(f[3]), [int(k) for k in f[4:11]]) for _, f in events if f[0] == "block_settings"}
+    quiet = [taken.get(first) for first in firsts[:3]]
+    flood = taken.get(after_jump)
+    check("THRESHOLD 32767 up to block N, flood settings from the block after the jump",
+          all(entry is not None and entry[0] == 32767 and entry[1] == 8 for entry in quiet) and flood is not None
+          and flood[:2] == (CARRY_THRESHOLD, 0) and flood[2][4:] == [CARRY_K] * 3,
+          ", ".join(f"t0 {first}: {entry[0]} gap {entry[1]}" if entry else f"t0 {first}: none"
+                    for first, entry in zip(firsts[:3] + [after_jump], quiet + [flood])))
+    request = next((e for e in context["host"].expected if e["time_us"] == CARRY_SETTINGS_US), None)
+    reply_us = request.get("reply_us") if request else None
+    chan = reset_spans(events, "chan")
+    reset_us = chan[0][0] if chan else None
+    check("settings reply after block N started and before the chan reset",
+          None not in (reply_us, reset_us) and t0 in started and started[t0] < reply_us < reset_us,
+          f"block N at {started.get(t0, 0):.1f} us, reply at {reply_us:.1f} us, reset at {reset_us:.1f} us"
+          if None not in (reply_us, reset_us) else "no reply or no chan reset")
+
+    # the burst: one or two saturated raw candidates at the top trials and t0 + 3
+    offset = next((int(f[3]) - int(f[1]) for f in (line.split() for line in context["replay"]["lines"])
+                   if f[0] == "join" and f[2] == "a"), 0)
+    bottom = (round(CARRY_ARRIVAL * (1 << INT_LOG2)) - offset) >> INT_LOG2
+    own = [f for f in raw if int(f[0]) == t0]
+    check("burst saturates at trial 38 or 39 and t0 + 3",
+          bottom == t0 + 2 and 1 <= len(own) <= 2
+          and all(int(f[1]) in (38, 39) and int(f[2]) == t0 + 3 and int(f[4]) == 32767 for f in own),
+          f"band bottom at t0 + {bottom - t0}, raw candidates of block N: "
+          + ("; ".join(f"d {f[1]} t {f[2]} width code {f[3]} S/N {f[4]}" for f in own) or "none"))
+
+    # its entry meets neither release condition in block N
+    gap = quiet[2][1] if quiet[2] else None
+    burst = next((f for f in releases if int(f[2]) in (38, 39) and int(f[3]) == t0 + 3), None)
+    sent = [d for d in context["datagrams"] if d["src_port"] == 5001 and d["kind"] == 1]
+    burst_sent = next((d for d in sent if burst is not None and d["number"] == int(burst[0])), None)
+    check("burst entry carried past the end of block N",
+          None not in (burst, gap, burst_sent, reset_us) and int(burst[9]) + gap + 64 >= t0 + TBLOCK
+          and int(burst[3]) >= t0 and burst_sent["time_us"] > reset_us,
+          f"candidate {burst[0]}, t {burst[8]} to {burst[9]}, gap {gap}, block N ended at {ends.get(t0, 0):.1f} us, "
+          f"sent at {burst_sent['time_us']:.1f} us" if None not in (burst, gap, burst_sent) else "no candidate of the burst")
+
+    # the chan reset lands with t0 + 125 next to be written, the written index jumps and the
+    # next block starts out of step
+    before = [j for t, j in written if reset_us is not None and t < reset_us]
+    after = [j for t, j in written if reset_us is not None and t > reset_us]
+    sequence = before[-1:] + after[:4]
+    steps = [b - a for a, b in zip(sequence, sequence[1:]) if b - a != 1]
+    moved = [int(f[1]) for t, f in events if f[0] == "valid_from" and reset_us is not None and t / 1000.0 > reset_us]
+    check("chan reset: written index jumps and valid-from passes t0 + 128",
+          len(chan) == 1 and before[-1:] == [t0 + 124] and len(steps) == 1 and steps[0] in (3, 4)
+          and bool(moved) and moved[0] > t0 + 128,
+          f"written t0 + {before[-1] - t0 if before else '-'} at the reset, then "
+          f"{', '.join(f't0 + {j - t0}' for j in after[:4])}, valid-from t0 + {moved[0] - t0 if moved else '-'}")
+    check("next block after N starts at t0 + 132",
+          firsts[3:4] == [after_jump] and t0 + TBLOCK not in firsts,
+          f"blocks {', '.join(str(first) for first in firsts[2:6])}")
+
+    # the block after the jump sifts a full bucket's worth of flood with every entry in use
+    bucket = {int(f[1]): int(f[2]) for _, f in events if f[0] == "bucket"}
+    used = {int(f[1]): int(f[2]) for _, f in events if f[0] == "sifter_used"}
+    sifted = per_block.get(after_jump, 0)
+    check("block t0 + 132 sifts from a full bucket with all 16 entries in use",
+          bucket.get(after_jump) == RAW_BURST and used.get(after_jump) == 16 and sifted > RAW_BUDGET,
+          f"bucket {bucket.get(after_jump)} at its first group, {sifted} raw candidates sifted in the model, "
+          f"{used.get(after_jump)} entries in use")
+
+    # every candidate leaves within the bound of the write of its best member's sample
+    bound = CARRY_LATENCY_BLOCKS
+    latencies, unknown = [], []
+    for d in sent:
+        trial, code, t = struct.unpack(">H", d["body"][0:2])[0], d["body"][2], struct.unpack(">I", d["body"][8:12])[0]
+        at = written_at(written, t)
+        if at is None:
+            unknown.append(f"candidate {d['number']} t {t}")
+            continue
+        latencies.append(((d["time_us"] - at) / period, d["number"], trial, t, code, d["time_us"]))
+    late = [entry for entry in latencies if entry[0] > bound]
+    worst = max(latencies, default=None)
+    burst_latency = next((entry for entry in latencies if burst_sent is not None and entry[1] == burst_sent["number"]), None)
+    detail = "no candidate"
+    if worst:
+        detail = (f"{len(latencies)} candidates, {len(late)} late, largest {worst[0]:.2f} block periods "
+                  f"(candidate {worst[1]}, d {worst[2]} t {worst[3]} width code {worst[4]}, sent at {worst[5]:.1f} us), "
+                  + (f"burst {burst_latency[0]:.2f}" if burst_latency else "burst not sent"))
+    if unknown:
+        detail += ", best member never written: " + ", ".join(unknown[:4])
+    check(f"every candidate within {bound:.2f} block periods of its best member",
+          bool(latencies) and burst_latency is not None and not late and not unknown, detail)
+
+    # and none that was due by the end of the run is missing
+    outcomes = context["outcomes"]
+    numbers = {d["number"] for d in sent}
+    due, missing = 0, []
+    for f in releases:
+        at = written_at(written, int(f[3]))
+        if at is None or at + bound * period >= context["run_us"]:
+            continue
+        due += 1
+        number = outcomes.device_number(0, int(f[0]))
+        if number is None or number not in numbers:
+            missing.append(f"release {f[0]} d {f[2]} t {f[3]}")
+    check("no candidate overdue at the end of the run", due > 0 and not missing,
+          f"{due} releases due by {context['run_us'] - bound * period:.1f} us, {len(missing)} not sent"
+          + (": " + ", ".join(missing[:4]) if missing else ""))
+
+
 SCENARIOS = {"smoke": scenario_smoke, "modes": scenario_modes, "resets": scenario_resets,
              "status": scenario_status, "shift": scenario_shift, "powerup": scenario_powerup,
              "phy": scenario_phy, "flood": scenario_flood, "backlog": scenario_backlog,
-             "drain": scenario_drain}
+             "drain": scenario_drain, "carry": scenario_carry}
 
 
 # every sample still in the ring must hold the last normalized byte written for it, with

@@ -584,6 +584,34 @@ module tb_top;
                 event_line($sformatf("cutout_skip %0d", dut.u_cutout.cand_number));
         end
     end
+
+    // the raw-candidate bucket after the addition at each block's first group, and the most
+    // cluster entries in use while the sifter works on each block
+    bit          bucket_added = 1'b0;
+    logic [31:0] bucket_t0, used_t0;
+    int          used_most = 0;
+
+    always @(posedge sys_clk) begin
+        if (dut.sys_rst) begin
+            bucket_added <= 1'b0;
+            used_most = 0;
+        end else begin
+            if (bucket_added)
+                event_line($sformatf("bucket %0d %0d", bucket_t0, dut.u_boxcar.allowed));
+            bucket_added <= dut.u_boxcar.pass_take && dut.u_boxcar.pass_head[2];
+            bucket_t0 <= dut.u_boxcar.pass_head[34:3];
+
+            // sifter states IDLE and DONE
+            if (dut.u_sifter.state == 4'd0 && dut.u_sifter.head_valid && dut.u_sifter.head_block_start) begin
+                used_t0 = dut.u_sifter.head_t0;
+                used_most = 0;
+            end
+            if ($countones(dut.u_sifter.used) > used_most)
+                used_most = $countones(dut.u_sifter.used);
+            if (dut.u_sifter.state == 4'd12 && dut.u_sifter.record_block_end)
+                event_line($sformatf("sifter_used %0d %0d", used_t0, used_most));
+        end
+    end
 `endif
 
     // time base, ring status and modes as they change

@@ -48,7 +48,7 @@ The CI suite lints every unit in both configurations, runs the model's unit test
 testbenches (FFT and engine written from the specification against the model, and one per
 area), the self-checking top-level testbench against the model (`top-smoke`, `top-modes`,
 `top-resets`, `top-status`, `top-shift`, `top-powerup`, `top-phy`, `top-flood`,
-`top-backlog`, `top-drain`), a four-state Icarus run of the top level
+`top-backlog`, `top-drain`, `top-carry`), a four-state Icarus run of the top level
 (`top-xcheck`), the pin and flow-setting checks, the boundary checks that every port of the
 capture and join meets a flip-flop, the formal proof of the credit boundary between units
 (`credit-formal`), the planted faults of `tests/mutants.tsv`, and synthesizes the whole design
