@@ -291,3 +291,13 @@ column says whether that test exists and passes at the commit named in the READM
        and was done 374.3 µs after its block was ready, against W = 564 µs.
      - none in the tree
      - open
+   * - D7
+     - After a jump of the written index (a chan reset or a count restore), an entry
+       carried past a block end waits for the whole block after the jump and its sifting,
+       so its candidate can leave later than 500 ms (518 to 542 ms derived at full size).
+     - moderate
+     - When the engine's next t0 moves past t0 + TBLOCK of the block just sifted, every
+       entry left in the table is released before the next block's first record.
+     - ``top-carry`` (a carried burst, a chan reset two samples before the next block would
+       start, then a flood from a full bucket), model search tests
+     - passes

@@ -405,6 +405,11 @@ an entry whose time range reaches 505 samples or more past the end of the block 
 its best member, as under a flood or persistent interference, and the entry is split only if
 members keep forming in the block after (section "Candidate latency").
 
+When the next block does not start at t0 + TBLOCK, because the written index has jumped or
+valid-from has moved past that sample, every entry left after the end of the block is
+released as soon as the engine has moved its next t0, and in any case before the first raw
+candidate of the next block is sifted. No entry spans such a gap.
+
 A released entry is sent to the cutout reader when the reader's candidate queue has room.
 Otherwise it is dropped and counted, and its entry is freed exactly as if it had been sent,
 so the table never depends on how fast the output drains. The queue holds 16 candidates,
@@ -907,13 +912,18 @@ sample, whatever the rate of raw candidates.
      - 420.3 ms (422.9 ms at ``RATE_LIMIT`` 1)
      - 1,468.9 µs (3.50 block periods)
 
-The bound counts the blocks in step, with each t0 TBLOCK after the one before. When the
-written index jumps between the two blocks (a chan reset or a count restore), the samples from
-the jump to the next block's t0 are not searched and the next block's last sample is written up
-to TBLOCK + 3 samples later than in step. The bound then grows by up to 121.4 ms and the time
-of the jump itself, to 433.7 ms with the bucket not spent and 541.7 ms while a full bucket is
-spent. While no sample is written at all (both polarizations lost), no block ends and the
-entries in the table wait until the sample stream resumes or a sys reset clears the table. The
+The bound holds across a jump of the written index (a chan reset or a count restore) as well.
+The samples from the jump to the next block's t0 are not searched, and the entries left from
+the block before the jump leave without waiting for the next block (section "Sifting"). The
+engine moves its next t0 when it sees valid-from move, at the write of the first sample after
+the jump. That sample lies at most 2 · TBLOCK + 2 samples after the block's t0 (242.0 ms
+at full size), because the next block would otherwise have started in step and a chan
+reset moves the written index by at most four. If the block is still being sifted then, its entries leave at its end, at most
+TBLOCK samples and W(``RAW_BURST``) after the best member's sample. An entry carried over a
+jump is therefore released within 299.5 ms of that write at full size (983.1 µs or 2.34
+block periods reduced), and its datagram leaves within 2.50 reduced block periods. While no
+sample is written at all (both polarizations lost), no block ends and the entries in the
+table wait until the sample stream resumes or a sys reset clears the table. The
 write of a sample follows the arrival of a sweep at the band bottom within it by at most one
 integrated sample (209.7 µs) and the latency of the channelizer and the normalizer. The latency cases of *Rate runs*
 measure the release of bursts in normal operation, and their results are in the run record

@@ -51,6 +51,10 @@ interfaces*. The engine is client 1 of both controllers and only reads. The para
      - 1
      - registered pulse with the first group of every block, for the block settings of the
        register file
+   * - ``next_t0``
+     - out
+     - 32
+     - t0 of the block being run, and between blocks of the block that is waited for
    * - ``parity_count``
      - out
      - 32

@@ -499,6 +499,10 @@ Sifter
      - in
      - 1
      - copied to flag bit 1 of each released candidate
+   * - ``engine_t0``
+     - in
+     - 32
+     - ``next_t0`` of the engine, to see that the next block is out of step
    * - ``deg_valid``, ``deg_j``, ``deg_flag``
      - in
      - 1, 32, 1
@@ -527,7 +531,7 @@ Sifter
      - 16
      - credits for the candidate stream, equal to the cutout reader's queue depth
 
-``gap``, ``time_invalid`` and the degraded reports enter a register before use. A record
+``gap``, ``time_invalid``, ``engine_t0`` and the degraded reports enter a register before use. A record
 stays at the head of the result queue until the sifter is done with it, and its credit
 returns then.
 
@@ -554,6 +558,13 @@ whatever the state of the output. This takes five clocks per used row. A record
 without hits or boundary costs nothing, and one with only a boundary costs three clocks
 plus its release pass. A full-size trial lasts 480 clocks, so with a full table the
 engine is held back only when a trial yields more than about 14 candidates.
+
+Between blocks, once the block end has been sifted, the sifter compares ``engine_t0`` with
+t0 + TBLOCK of the last block. When the engine has moved its next t0 past it, every used
+row is released in one more pass of the same kind, before the next block's first record is
+taken. The engine moves t0 before it fills the windows of that block, at least 4,096 clocks
+before the block's first record can reach the sifter, and a simulation check stops the run
+if a block out of step ever starts with rows left.
 
 Degraded runs
 ~~~~~~~~~~~~~
@@ -661,7 +672,10 @@ first block. The burst forms 950 raw candidates, of which the first block's buck
 candidate still equals the model's. The same run without the burst must fail that check.
 A last run changes one trial sum on the RTL side only and must fail. In every simulation
 the sifter stops with an error when its record copy differs from the queue head in any
-state but IDLE, and each ``credit_rx`` when an entry arrives at a full queue.
+state but IDLE, and each ``credit_rx`` when an entry arrives at a full queue. The blocks of
+this testbench follow each other in step, and ``engine_t0`` is the t0 of the last group taken,
+so the release of the rows left before a block out of step is not run here. ``top-carry``
+runs it behind the real engine (*Top-level testbench*).
 
 Not run here: the search units behind the real engine, a full-size block in simulation,
 a four-state simulation, and a case with more than 16 waiting runs.

@@ -1,5 +1,6 @@
 #include <cmath>
 #include <random>
+#include <string>
 #include <vector>
 
 #include "frb/back.h"
@@ -230,6 +231,47 @@ static void burst_after_restart() {
           "eligible widths");
 }
 
+// an entry left from a block that the next one does not follow in step is released before
+// that block is searched, and otherwise at the end of the block after its own
+static void carried_across_jump() {
+    const Config& config = kReduced;
+    SearchSettings settings = SearchSettings::nominal(config);
+    settings.cutout_len = 0;
+    const uint32_t arrival = 1230;
+
+    for (bool jump : {false, true}) {
+        std::vector<std::string> order;
+        Backend backend(config, settings, 2);
+        backend.ring().fill_random(5);
+        backend.on_block_start = [&](uint32_t t0) { order.push_back("block " + std::to_string(t0)); };
+        backend.on_candidate = [&](const Candidate& candidate) {
+            order.push_back("candidate " + std::to_string(candidate.block_t0) + " " +
+                            std::to_string(candidate.cluster.best.t));
+        };
+        std::vector<uint8_t> spectrum(256);
+        for (uint32_t sample = 1200; sample < 1420; ++sample) {
+            if (jump && sample >= 1264 && sample < 1290) continue;
+            for (int channel = 0; channel < 256; ++channel)
+                spectrum[channel] = sample == arrival ? kMu0 + 48 : kMu0;
+            backend.push(sample, spectrum.data(), false, true);
+        }
+        std::vector<std::string> want = {"block 1200", "block 1264", "candidate 1264 1230", "block 1328"};
+        if (jump) want = {"block 1200", "candidate 1200 1230", "block 1292", "block 1356"};
+        std::string seen;
+        for (const auto& line : order) seen += line + ", ";
+        CHECK(order == want, "%s: %s", jump ? "jump after the block" : "in step", seen.c_str());
+    }
+
+    // the release of every entry empties the table in index order
+    Sifter left(16, 8, kReduced.raw_budget, kReduced.raw_burst);
+    left.add(raw(3, 500, 0, 3000));
+    left.add(raw(30, 700, 0, 2000));
+    std::vector<Cluster> out;
+    left.release_all(&out);
+    CHECK(out.size() == 2 && out[0].best.trial == 3 && out[1].best.trial == 30 && !left.table()[0].used &&
+          !left.table()[1].used, "release of every entry: %zu released", out.size());
+}
+
 // raw candidates sifted in each block, counted from on_raw, with the drop count after it
 struct BlockCount {
     uint32_t t0;
@@ -447,6 +489,7 @@ int main() {
     sifting();
     valid_from_suppression();
     burst_after_restart();
+    carried_across_jump();
     burst_search();
     raw_budget();
     bursts_long_after_valid_from();

@@ -43,6 +43,7 @@ module dedisp_engine #(
     output reg         g_last,
     output reg         g_block_last,
     output reg         block_start,
+    output wire [31:0] next_t0,
 
     output reg  [31:0] parity_count,
     output reg  [31:0] stall_count,
@@ -92,6 +93,9 @@ module dedisp_engine #(
     reg  [15:0] base;
 
     wire [31:0] t0_step = t0 + TBLOCK;
+
+    // the block being run or, between blocks, the one that is waited for
+    assign next_t0 = t0;
     wire [31:0] first_sample = t0 - WARM;
 
     // the ring status enters plain registers. the index comparisons are registered and see

@@ -22,6 +22,7 @@ module sifter #(
 
     input  wire [7:0]   gap,
     input  wire         time_invalid,
+    input  wire [31:0]  engine_t0,
 
     input  wire         deg_valid,
     input  wire [31:0]  deg_j,
@@ -70,6 +71,7 @@ module sifter #(
     // settings and degraded reports enter a register
     reg [7:0]  gap_in;
     reg        time_invalid_in;
+    reg [31:0] engine_t0_in;
     reg        deg_valid_in;
     reg [31:0] deg_j_in;
     reg        deg_flag_in;
@@ -77,6 +79,7 @@ module sifter #(
     always @(posedge clk) begin
         gap_in <= gap;
         time_invalid_in <= time_invalid;
+        engine_t0_in <= engine_t0;
         deg_j_in <= deg_j;
         deg_flag_in <= deg_flag;
         deg_valid_in <= deg_valid & ~rst_runs;
@@ -130,6 +133,11 @@ module sifter #(
             {head_wcode, head_snr, head_t, head_d, head_dmax, head_block_start, head_trial_end,
              head_block_end}) begin
             $error("%m: record copy differs from the queue head");
+            $stop;
+        end
+        if (!rst_table && state == IDLE && head_valid && head_block_start && horizon_valid &&
+            used != 0 && head_t0 != horizon + 32'd1 && !jumped) begin
+            $error("%m: a block out of step starts with entries left from the block before");
             $stop;
         end
     end
@@ -203,6 +211,14 @@ module sifter #(
     reg [7:0]  block_gap;
     reg [31:0] time_limit;
     reg [31:0] block_t0;
+
+    // the engine's next block does not follow the last one in step, after a jump of the
+    // written index or a move of valid-from. the entries left from that block are released
+    // once it is done, and the engine moves its t0 long before the next block's first record
+    reg [31:0] step_t0;
+    reg        jumped;
+    reg        between;
+    reg        flushing;
 
     // candidate being added
     reg [3:0]  lanes;
@@ -323,6 +339,9 @@ module sifter #(
     wire cand_send = state == RELEASE_WAIT && release_now && cand_room;
 
     always @(posedge clk) begin
+        step_t0 <= horizon + 32'd1;
+        jumped <= $signed(engine_t0_in - step_t0) > 0;
+
         // the release mask holds still for a clock before each use of its pick
         release_pick <= lowest(release_mask);
 
@@ -371,8 +390,13 @@ module sifter #(
 
         case (state)
             IDLE: begin
-                if (head_valid) begin
+                if (between && jumped && used != 0) begin
+                    flushing <= 1'b1;
+                    settle_wait <= 0;
+                    state <= SETTLE;
+                end else if (head_valid) begin
                     if (head_block_start) begin
+                        between <= 1'b0;
                         horizon <= head_t0 + TBLOCK - 1;
                         horizon_valid <= 1'b1;
                         block_gap <= gap_in;
@@ -455,7 +479,8 @@ module sifter #(
 
             RELEASE_READ: begin
                 if (!release_next) begin
-                    state <= DONE;
+                    flushing <= 1'b0;
+                    state <= flushing ? IDLE : DONE;
                 end else begin
                     release_index <= release_pick[IBITS-1:0];
                     release_mask[release_pick[IBITS-1:0]] <= 1'b0;
@@ -482,7 +507,7 @@ module sifter #(
             end
 
             RELEASE_PICK: begin
-                release_now <= release_trials && (release_times || release_aged);
+                release_now <= flushing || (release_trials && (release_times || release_aged));
                 release_degraded <= overlap != 0;
                 state <= RELEASE_WAIT;
             end
@@ -498,6 +523,8 @@ module sifter #(
             end
 
             DONE: begin
+                if (record_block_end)
+                    between <= 1'b1;
                 state <= IDLE;
             end
 
@@ -509,6 +536,8 @@ module sifter #(
             state <= IDLE;
             used <= 0;
             horizon_valid <= 1'b0;
+            between <= 1'b0;
+            flushing <= 1'b0;
             dropped <= 0;
             pick_valid <= 1'b0;
             a_valid <= 1'b0;

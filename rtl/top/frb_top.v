@@ -570,7 +570,7 @@ module frb_top (
 
     wire        g_valid, g_credit, block_start;
     wire [63:0] g_sum;
-    wire [31:0] g_t, g_t0;
+    wire [31:0] g_t, g_t0, engine_t0;
     wire [14:0] g_d, g_dmax;
     wire        g_first, g_last, g_block_last;
     wire [31:0] engine_parity, engine_stalls, engine_holds;
@@ -599,6 +599,7 @@ module frb_top (
         .g_last(g_last),
         .g_block_last(g_block_last),
         .block_start(block_start),
+        .next_t0(engine_t0),
         .parity_count(engine_parity),
         .stall_count(engine_stalls),
         .hold_count(engine_holds)
@@ -670,6 +671,7 @@ module frb_top (
         .raw_block_end(raw_block_end),
         .gap(trial_gap[7:0]),
         .time_invalid(time_invalid),
+        .engine_t0(engine_t0),
         .deg_valid(deg_valid),
         .deg_j(deg_j),
         .deg_flag(deg_flag),

@@ -166,7 +166,7 @@ module back_latency;
     reg         engine_enable = 1'b0;
     wire        g_valid, g_credit, block_start;
     wire [63:0] g_sum;
-    wire [31:0] g_t, g_t0;
+    wire [31:0] g_t, g_t0, engine_t0;
     wire [14:0] g_d, g_dmax;
     wire        g_first, g_last, g_block_last;
     wire [31:0] engine_parity, engine_stalls, engine_holds;
@@ -182,8 +182,8 @@ module back_latency;
         .ring_written(ring_written), .ring_any(ring_any), .valid_from(valid_from),
         .g_valid(g_valid), .g_credit(g_credit), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
         .g_t0(g_t0), .g_first(g_first), .g_last(g_last), .g_block_last(g_block_last),
-        .block_start(block_start), .parity_count(engine_parity), .stall_count(engine_stalls),
-        .hold_count(engine_holds)
+        .block_start(block_start), .next_t0(engine_t0), .parity_count(engine_parity),
+        .stall_count(engine_stalls), .hold_count(engine_holds)
     );
 
     // boxcars and sifting with the registers at their reset values
@@ -225,7 +225,7 @@ module back_latency;
         .raw_valid(raw_valid), .raw_credit(raw_credit), .raw_hit(raw_hit), .raw_wcode(raw_wcode),
         .raw_snr(raw_snr), .raw_t(raw_t), .raw_d(raw_d), .raw_dmax(raw_dmax), .raw_t0(raw_t0),
         .raw_block_start(raw_block_start), .raw_trial_end(raw_trial_end), .raw_block_end(raw_block_end),
-        .gap(trial_gap[7:0]), .time_invalid(1'b0),
+        .gap(trial_gap[7:0]), .time_invalid(1'b0), .engine_t0(engine_t0),
         .deg_valid(deg_valid), .deg_j(deg_j), .deg_flag(1'b0),
         .cand_valid(sift_valid), .cand_credit(sift_credit), .cand_d(sift_d), .cand_dlo(sift_dlo),
         .cand_dhi(sift_dhi), .cand_t(sift_t), .cand_tlo(sift_tlo), .cand_thi(sift_thi),

@@ -159,7 +159,7 @@ module back_rates;
         .ring_written(T0 + TBLOCK - 1), .ring_any(1'b1), .valid_from(T0),
         .g_valid(g_valid), .g_credit(g_credit), .g_sum(g_sum), .g_t(g_t), .g_d(g_d), .g_dmax(g_dmax),
         .g_t0(g_t0), .g_first(g_first), .g_last(g_last), .g_block_last(g_block_last),
-        .block_start(), .parity_count(engine_parity), .stall_count(engine_stalls),
+        .block_start(), .next_t0(), .parity_count(engine_parity), .stall_count(engine_stalls),
         .hold_count(engine_holds)
     );
 

@@ -78,6 +78,13 @@ module search_dev_top #(
 
     assign {group_sum, group_t, group_d, group_dmax, group_t0, group_first, group_last, group_block_last} = group;
 
+    // the blocks come in step, so the engine's t0 is that of the last group taken
+    reg [31:0] engine_t0;
+
+    always @(posedge clk)
+        if (g_valid && g_ready)
+            engine_t0 <= g_t0;
+
     wire [14:0] raw_dmax;
     wire [31:0] raw_t0;
     wire        raw_block_start, raw_trial_end, raw_block_end, raw_credit;
@@ -109,7 +116,7 @@ module search_dev_top #(
         .raw_snr(raw_snr), .raw_t(raw_t), .raw_d(raw_d), .raw_dmax(raw_dmax), .raw_t0(raw_t0),
         .raw_block_start(raw_block_start), .raw_trial_end(raw_trial_end),
         .raw_block_end(raw_block_end),
-        .gap(gap), .time_invalid(time_invalid),
+        .gap(gap), .time_invalid(time_invalid), .engine_t0(engine_t0),
         .deg_valid(deg_valid), .deg_j(deg_j), .deg_flag(deg_flag),
         .cand_valid(sift_valid), .cand_credit(sift_credit),
         .cand_d(sift_record[CAND-1 -: 15]), .cand_dlo(sift_record[CAND-16 -: 15]),

@@ -66,7 +66,8 @@ public:
     uint32_t written() const { return written_; }
     uint32_t valid_from() const { return valid_from_; }
     const std::vector<DegradedRun>& degraded_runs() const { return runs_; }
-    bool degraded_overlap(uint32_t first, uint32_t last) const;
+    bool degraded_overlap(uint32_t first, uint32_t last) const { return overlap(runs_, first, last); }
+    static bool overlap(const std::vector<DegradedRun>& runs, uint32_t first, uint32_t last);
 
 private:
     Config config_;
@@ -142,6 +143,7 @@ public:
     int64_t bucket() const { return bucket_; }
     void add(const RawCandidate& candidate);
     void release(int trial, bool block_end, uint32_t t0, int tblock, std::vector<Cluster>* out);
+    void release_all(std::vector<Cluster>* out);
     void reset();
     void set_gap(int gap) { gap_ = gap; }
     void keep_members(bool keep) { keep_members_ = keep; }
@@ -249,6 +251,7 @@ public:
 
 private:
     void run_block(uint32_t t0);
+    void send(const std::vector<Cluster>& released, uint32_t t0, const std::vector<DegradedRun>& runs);
     void serve_cutouts();
 
     Config config_;
@@ -258,6 +261,7 @@ private:
     Sifter sifter_;
     bool started_ = false;
     uint32_t next_t0_ = 0;
+    std::vector<DegradedRun> block_runs_;
     uint32_t blocks_done_ = 0;
     uint32_t released_ = 0;
     uint64_t parity_errors_ = 0;

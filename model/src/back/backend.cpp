@@ -42,6 +42,14 @@ void Backend::push(uint32_t sample, const uint8_t* spectrum, bool degraded, bool
         uint32_t t0 = started_ && !index_before(next_t0_, floor) ? next_t0_ : floor;
         uint32_t last = t0 + static_cast<uint32_t>(config_.tblock) - 1;
         if (!ring_.any() || index_before(ring_.written(), last)) break;
+
+        // entries left from a block that the next one does not follow in step leave before it,
+        // against the degraded runs that the block before saw
+        if (started_ && t0 != next_t0_) {
+            std::vector<Cluster> left;
+            sifter_.release_all(&left);
+            send(left, next_t0_ - static_cast<uint32_t>(config_.tblock), block_runs_);
+        }
         run_block(t0);
         started_ = true;
         next_t0_ = t0 + static_cast<uint32_t>(config_.tblock);
@@ -90,22 +98,27 @@ void Backend::run_block(uint32_t t0) {
 
         released.clear();
         sifter_.release(trial, trial == ntrial - 1, t0, static_cast<int>(config_.tblock), &released);
-        for (const auto& cluster : released) {
-            Candidate candidate;
-            candidate.number = released_++;
-            candidate.block_t0 = t0;
-            candidate.cluster = cluster;
-            const RawCandidate& best = cluster.best;
-            uint32_t last = best.t;
-            uint32_t first = last - (1u << best.width_code) + 1 -
-                             channel_delay(static_cast<int>(config_.nchan - 1), best.trial);
-            if (ring_.degraded_overlap(first, last)) candidate.flags |= kFlagDegraded;
-            if (on_candidate) on_candidate(candidate);
-            if (settings_.cutout_len > 0) cutout_queue_.push_back(candidate);
-        }
+        send(released, t0, ring_.degraded_runs());
     }
+    block_runs_ = ring_.degraded_runs();
     ++blocks_done_;
     if (on_block_done) on_block_done(t0);
+}
+
+void Backend::send(const std::vector<Cluster>& released, uint32_t t0, const std::vector<DegradedRun>& runs) {
+    for (const auto& cluster : released) {
+        Candidate candidate;
+        candidate.number = released_++;
+        candidate.block_t0 = t0;
+        candidate.cluster = cluster;
+        const RawCandidate& best = cluster.best;
+        uint32_t last = best.t;
+        uint32_t first = last - (1u << best.width_code) + 1 -
+                         channel_delay(static_cast<int>(config_.nchan - 1), best.trial);
+        if (Ring::overlap(runs, first, last)) candidate.flags |= kFlagDegraded;
+        if (on_candidate) on_candidate(candidate);
+        if (settings_.cutout_len > 0) cutout_queue_.push_back(candidate);
+    }
 }
 
 void Backend::serve_cutouts() {

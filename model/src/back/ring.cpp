@@ -102,8 +102,8 @@ uint8_t Ring::read(int channel, uint32_t sample, bool* parity_error) const {
     return sram_lane(word, sample & 3, parity_error);
 }
 
-bool Ring::degraded_overlap(uint32_t first, uint32_t last) const {
-    for (const auto& run : runs_)
+bool Ring::overlap(const std::vector<DegradedRun>& runs, uint32_t first, uint32_t last) {
+    for (const auto& run : runs)
         if (!index_before(run.last, first) && !index_before(last, run.first)) return true;
     return false;
 }

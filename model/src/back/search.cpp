@@ -181,4 +181,12 @@ void Sifter::release(int trial, bool block_end, uint32_t t0, int tblock, std::ve
     }
 }
 
+void Sifter::release_all(std::vector<Cluster>* out) {
+    for (auto& entry : table_) {
+        if (!entry.used) continue;
+        out->push_back(entry);
+        entry = Cluster{};
+    }
+}
+
 }  // namespace frb
