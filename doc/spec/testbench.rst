@@ -210,6 +210,10 @@ a ``sys`` reset was asserted, as the model's files do.
    * - ``block_start``, ``block_end``, ``ring_written``
      - the t0 of each block as the engine hands out its first and its last trial-sum group,
        and each new written index of the ring writer
+   * - ``block_settings``
+     - the t0, threshold, trial gap and ``K_w`` of each block when the sifter takes the
+       block's start, for the model's replay. It is not written on the netlist of
+       ``gate-smoke``, where the model keeps the settings of the scenario.
    * - ``parity_planted``, ``groups``, ``end``
      - the planted parity error, the group holds of the engine and the end of the run with
        its totals

@@ -719,8 +719,10 @@ module tb_top;
         block_written_q <= dut.sys_rst ? 32'd0 : dut.u_ring.ring_written;
     end
 
+`ifndef FRB_GATE
     // search settings of each block as the sifter takes its start: the threshold and widths
-    // that the boxcar unit took at the block's first group, and the trial gap
+    // that the boxcar unit took at the block's first group, and the trial gap. The netlist
+    // of gate-smoke keeps none of these nets, so there the model keeps the scenario's settings.
     always @(posedge sys_clk) begin
         if (!dut.sys_rst && dut.u_sifter.state == 4'd0 && dut.u_sifter.head_valid &&
             dut.u_sifter.head_block_start) begin
@@ -732,6 +734,7 @@ module tb_top;
                                  $signed(dut.u_boxcar.block_threshold), dut.u_sifter.gap_in, widths));
         end
     end
+`endif
 
     // commits that take a count restore as a jump of the written index
     always @(posedge sys_clk) begin
