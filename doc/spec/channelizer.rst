@@ -236,8 +236,10 @@ banks of 128. During the final frame of integration j each pair writes its sums 
 bank ``write_ptr[0]`` as well, at stage 5. When both polarizations have seen all 128 pairs
 of the final frame, the header (j and both validity bits) is written to registers of that
 bank and ``write_ptr`` advances. The pointers count modulo 4 and cross in Gray code
-through two flip-flops. The sys side reads a bank in channel order, low memories for k
-below 128, and releases it after record 255. The header registers are stable from the
+through two flip-flops. The sys side takes a new bank one clock after it sees the pointer
+move, from a registered start and a copy of the pointer, so that the pointer compare does not
+drive the header registers. It reads the bank in channel order, low memories for k below
+128, and releases it after record 255. The header registers are stable from the
 pointer update until the bank is released, so they are read in sys without a
 synchronizer.
 
@@ -275,7 +277,8 @@ integrations apart.
        the crossing RAM
      -
    * - 5
-     - after the last final pair, ``done`` with j and the validity bit
+     - after the last final pair, ``done``. The j and validity bit beside it follow every
+       pair and are taken only with ``done``, so no enable of theirs spans the die
      -
    * - 6
      -

@@ -312,8 +312,12 @@ module power_integrate #(
             reg  [31:0] done_j_q;
             wire [3:0]  latest_j = valid_4 ? j_4[3:0] : current_j;
 
+            // the index and validity follow every pair, and the pairing side takes them only
+            // with done, so that no enable reaches them across the die
             always @(posedge chan_clk) begin
                 fresh_4 <= ~(active | valid_4) | (j_3[3:0] != latest_j);
+                done_j_q <= j_4;
+                done_valid_q <= all_ok & ok_4 & (pairs == PAIRS - 1);
             end
 
             always @(posedge chan_clk or posedge rst_pol[p]) begin
@@ -328,11 +332,8 @@ module power_integrate #(
                         pairs <= fresh_4 ? 24'd1 : pairs + 1'b1;
                         final_pairs <= (fresh_4 ? 7'd0 : final_pairs) + {6'd0, last_4};
                         all_ok <= (fresh_4 | all_ok) & ok_4;
-                        if (last_4 & ~fresh_4 & (final_pairs == 7'd127)) begin
+                        if (last_4 & ~fresh_4 & (final_pairs == 7'd127))
                             done_q <= 1'b1;
-                            done_j_q <= j_4;
-                            done_valid_q <= all_ok & ok_4 & (pairs == PAIRS - 1);
-                        end
                     end
                 end
             end
@@ -492,6 +493,8 @@ module power_integrate #(
     wire [1:0] write_ptr_s = {write_gray_s[1], write_gray_s[1] ^ write_gray_s[0]};
 
     reg  [1:0] read_ptr;
+    reg        read_bank;
+    reg        starting;
     reg  [1:0] read_gray;
     reg        clear_ack;
     reg        linked;
@@ -540,9 +543,11 @@ module power_integrate #(
             issue_k <= 9'd0;
             issued <= 1'b0;
             issued_2 <= 1'b0;
+            starting <= 1'b0;
         end else begin
             issued <= issue;
             issued_2 <= issued;
+            starting <= 1'b0;
             if (issue)
                 issue_k <= issue_k + 1'b1;
 
@@ -551,23 +556,34 @@ module power_integrate #(
                     clear_ack <= 1'b0;
                     linked <= 1'b1;
                 end
+            end else if (starting) begin
+                busy <= 1'b1;
+                issue_k <= 9'd0;
             end else if (clear_req_s & ~busy) begin
                 read_ptr <= 2'd0;
                 read_gray <= 2'd0;
                 clear_ack <= 1'b1;
                 linked <= 1'b0;
             end else if (linked & ~busy & ~clear_req_s & (write_ptr_s != read_ptr)) begin
-                busy <= 1'b1;
-                bank <= read_ptr[0];
-                issue_k <= 9'd0;
-                record_j <= header_j[read_ptr[0]];
-                record_valid_a <= header_valid_a[read_ptr[0]];
-                record_valid_b <= header_valid_b[read_ptr[0]];
+                starting <= 1'b1;
             end else if (last_pop) begin
                 busy <= 1'b0;
                 read_ptr <= read_ptr_next;
                 read_gray <= read_ptr_next ^ {1'b0, read_ptr_next[1]};
             end
+        end
+    end
+
+    // a new bank is taken a clock after it is seen, through a registered start and a copy of
+    // the pointer, so that neither the pointer compare nor its fanout reaches the header
+    // registers. the header is stable from the pointer update until the bank is released.
+    always @(posedge sys_clk) begin
+        read_bank <= read_ptr[0];
+        if (starting) begin
+            bank <= read_bank;
+            record_j <= header_j[read_bank];
+            record_valid_a <= header_valid_a[read_bank];
+            record_valid_b <= header_valid_b[read_bank];
         end
     end
 
