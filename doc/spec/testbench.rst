@@ -497,9 +497,9 @@ candidates are not required at the end of the run.
 ``top-carry`` checks the candidate latency across a jump of the written index. Block N
 (t0 = 140) follows two blocks without raw candidates, so its bucket holds ``RAW_BURST``, and
 the burst must form one or two raw candidates, at trial 38 or 39 and t0 + 3 with the
-saturated S/N of 32,767. The time range of its entry ends at t0 + 3, and with G = 8 no sum
-of the next block is out of its reach, so no release pass of block N frees it and its
-datagram must leave after the ``chan`` reset. The ``block_settings`` events must show
+saturated S/N of 32,767. The time range of its entry ends at t0 + 3, and with G = 8 the
+sums of the next block can still reach it (t0 + 3 + G + 64 is not before t0 + TBLOCK), so no
+release pass of block N frees it and its datagram must leave after the ``chan`` reset. The ``block_settings`` events must show
 ``THRESHOLD`` 32,767 and G = 8 up to block N and the new settings from the block after the
 jump, and the reply to the settings must come after block N has started and before the
 reset. When the reset is asserted the written index must be t0 + 124. It must then step once
@@ -538,7 +538,8 @@ four scenarios, with the wrong events that made each comparison fail, are in the
 scenarios*, and those of ``top-flood`` before and after the raw-candidate bucket in
 *Top-level flood scenario before and after the raw-candidate bucket*, and those of
 ``top-backlog`` before and after the cutout reader's change in *Top-level backlog scenario
-before and after candidates without cutouts*. Line coverage is
+before and after candidates without cutouts*, and those of ``top-carry`` in *Top-level carry
+scenario before and after the release of entries left at a jump*. Line coverage is
 measured by
 ``make coverage`` and the smoke test on the synthesized netlist by ``make gate-smoke``, and
 each has run records of its own.
