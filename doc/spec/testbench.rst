@@ -508,8 +508,9 @@ no block at t0 + 64. That block must start with the bucket at ``RAW_BURST`` (the
 event), sift more than ``RAW_BUDGET`` raw candidates in the model and have all 16 entries in
 use (``sifter_used``). Every candidate datagram must leave within 3.50 block periods
 (1,468.0 µs at the offset of ADC A) of the writing of its best member's sample, the bound
-for leaving the device in *Search backend specification*, section "Candidate latency", and
-every release of the model whose best member was written more than 3.50 block periods
+for leaving the device in *Search backend specification*, section "Candidate latency". The
+burst's own datagram, carried over the jump, must leave within the 2.50 block periods that
+the same section gives for an entry carried over a jump, and every release of the model whose best member was written more than 3.50 block periods
 before the end of the run must have been sent. ``--wrong-event search`` is run on the
 records just made.
 

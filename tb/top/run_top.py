@@ -1116,6 +1116,7 @@ CARRY_RUN_US = 4300
 CARRY_THRESHOLD = 1500
 CARRY_K = 119000
 CARRY_LATENCY_BLOCKS = 3.50
+CARRY_JUMP_BLOCKS = 2.50
 
 # the burst reaches the band bottom inside sample t0 + 2 at the join offset of this run, about
 # 11 samples of adc time, and the channelizer's delay puts its peak in t0 + 3
@@ -1256,6 +1257,11 @@ def carry_checks(context):
         detail += ", best member never written: " + ", ".join(unknown[:4])
     check(f"every candidate within {bound:.2f} block periods of its best member",
           bool(latencies) and burst_latency is not None and not late and not unknown, detail)
+
+    # the entry carried over the jump has the tighter bound of a carried entry
+    check(f"carried burst within {CARRY_JUMP_BLOCKS:.2f} block periods of its best member",
+          burst_latency is not None and burst_latency[0] <= CARRY_JUMP_BLOCKS,
+          f"{burst_latency[0]:.2f} block periods" if burst_latency else "burst not sent")
 
     # and none that was due by the end of the run is missing
     outcomes = context["outcomes"]

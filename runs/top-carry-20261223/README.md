@@ -44,6 +44,11 @@ PASS no candidate overdue at the end of the run: 6 releases due by 2832.0 us, 0 
 32 checks passed, 0 failed
 ```
 
+A second check, that the burst's own datagram leaves within the 2.50 block periods that the
+same section gives for an entry carried over a jump, was added after these runs. It was run
+on the RTL of e0bc1f2 with the scenario of b002efd and fails there (3.84 block periods, 31
+checks passed, 2 failed), and passes on b002efd (2.08 block periods, 33 checks passed).
+
 With `--wrong-event search` on the records of either run the comparison fails:
 
 ```
@@ -55,7 +60,7 @@ FAIL released candidates: epoch 1, first difference at entry 1: rtl 1 335 6 1244
 
 | Figure | e0bc1f2 | 296ee86 | Limit |
 | --- | --- | --- | --- |
-| burst's candidate, from its best member's write | 3.84 block periods | 2.08 block periods | 3.50 |
+| burst's candidate, from its best member's write | 3.84 block periods | 2.08 block periods | 2.50 |
 | largest latency of any candidate | 3.84 block periods | 2.46 block periods | 3.50 |
 | candidate datagrams | 18 | 18 | |
 | raw candidates sifted in the block after the jump | 1,126 | 1,126 | |
