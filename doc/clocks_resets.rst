@@ -418,7 +418,9 @@ a path that is not timed, so no destination register takes the held register in 
 which ``dst_down`` is high. A load decided in the cycle before ``dst_down`` rises is
 dropped, the registers keep their last value for one more cycle and then take the reset
 values, and ``dst_update`` marks only the change to the reset values. The handshake goes on,
-so the source's next value after ``dst_down`` falls is shown within one round trip.
+so the source's next value after ``dst_down`` falls is shown within one round trip. The
+destination's own reset enters the load decision through a register, so after that reset
+the first load is decided in the second cycle.
 ``io-cdc`` raises ``dst_down`` 128 times at phases spread over the handshake, at least 16
 of them with a load due at the next edge, with the source reset following it after up to
 6 ns, and checks that no value is loaded in its first cycle,

@@ -44,7 +44,16 @@ module cdc_bus #(
 
     wire [GROUPS-1:0] load;
     wire [GROUPS-1:0] down;
-    wire              start = ~dst_rst & (request_sync != acknowledge) & ~load[0];
+    // the reset enters the decision through a register, because the reset copy also reaches
+    // every group of dst_data and is placed among them
+    reg               running;
+    wire              start = running & (request_sync != acknowledge) & ~load[0];
+
+    always @(posedge dst_clk or posedge dst_rst)
+        if (dst_rst)
+            running <= 1'b0;
+        else
+            running <= 1'b1;
 
     pipe_copy #(.WIDTH(GROUPS)) load_copy (.clk(dst_clk), .d({GROUPS{start}}), .q(load));
 

@@ -135,11 +135,6 @@ module sifter #(
             $error("%m: record copy differs from the queue head");
             $stop;
         end
-        if (!rst_table && state == IDLE && head_valid && head_block_start && horizon_valid &&
-            used != 0 && head_t0 != horizon + 32'd1 && !jumped) begin
-            $error("%m: a block out of step starts with entries left from the block before");
-            $stop;
-        end
     end
 `endif
 
@@ -545,6 +540,16 @@ module sifter #(
             j_valid <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst_table && state == IDLE && head_valid && head_block_start && horizon_valid &&
+            used != 0 && head_t0 != horizon + 32'd1 && !jumped) begin
+            $error("%m: a block out of step starts with entries left from the block before");
+            $stop;
+        end
+    end
+`endif
 
     // the decision writes the table directly
     wire [ROW-1:0] joined_row = pack(

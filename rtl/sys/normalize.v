@@ -220,6 +220,19 @@ module normalize (
         if (pass_j_load)
             pass_j <= record_j_q;
     end
+
+    // the factor sits by the nine multipliers, far from the decision, so it is loaded a clock
+    // later from a kept copy. a pass decides only with the pipeline empty, and its first record
+    // reaches the multipliers several clocks after that, while pending_factor changes only
+    // in DIVIDE
+    wire factor_load;
+
+    pipe_copy u_factor_load (.clk(clk), .d(decide & (mode_next != MODE_NONE)), .q(factor_load));
+
+    always @(posedge clk)
+        if (factor_load)
+            factor <= pending_factor;
+
     wire stray = idle & record_valid & ~record_first;
     // room is formed by the output queue, far from the input; a copy a clock later is still
     // exact for every take it gates, because takes are at least three cycles apart, and only
@@ -299,7 +312,6 @@ module normalize (
                     if (mode_next != MODE_NONE) begin
                         rescaling <= pending;
                         rescale_pol <= pending_pol;
-                        factor <= pending_factor;
                         pending <= 1'b0;
                     end
 
