@@ -812,6 +812,20 @@ def written_at(written, sample):
     return next((t for t, j in written if j >= sample), None)
 
 
+# each candidate datagram's time from the writing of its best member's sample, in block
+# periods, and the candidates whose best member was never written
+def candidate_latencies(sent, written, period):
+    latencies, unknown = [], []
+    for d in sent:
+        trial, code, t = struct.unpack(">H", d["body"][0:2])[0], d["body"][2], struct.unpack(">I", d["body"][8:12])[0]
+        at = written_at(written, t)
+        if at is None:
+            unknown.append(f"candidate {d['number']} t {t}")
+            continue
+        latencies.append(((d["time_us"] - at) / period, d["number"], trial, t, code, d["time_us"]))
+    return latencies, unknown
+
+
 # raw candidates that the model sifts in each block
 def model_raw_per_block(context):
     per_block = {}
@@ -1083,14 +1097,7 @@ def drain_checks(context):
 
     # each candidate leaves within four block periods of the writing of its best member
     written = ring_writes(events)
-    latencies, unknown = [], []
-    for d in sent:
-        trial, code, t = struct.unpack(">H", d["body"][0:2])[0], d["body"][2], struct.unpack(">I", d["body"][8:12])[0]
-        at = written_at(written, t)
-        if at is None:
-            unknown.append(f"candidate {d['number']} t {t}")
-            continue
-        latencies.append(((d["time_us"] - at) / period, d["number"], trial, t, code, d["time_us"]))
+    latencies, unknown = candidate_latencies(sent, written, period)
     late = [entry for entry in latencies if entry[0] > LATENCY_BLOCKS]
     worst = max(latencies, default=None)
     detail = "no candidate"
@@ -1237,14 +1244,7 @@ def carry_checks(context):
 
     # every candidate leaves within the bound of the write of its best member's sample
     bound = CARRY_LATENCY_BLOCKS
-    latencies, unknown = [], []
-    for d in sent:
-        trial, code, t = struct.unpack(">H", d["body"][0:2])[0], d["body"][2], struct.unpack(">I", d["body"][8:12])[0]
-        at = written_at(written, t)
-        if at is None:
-            unknown.append(f"candidate {d['number']} t {t}")
-            continue
-        latencies.append(((d["time_us"] - at) / period, d["number"], trial, t, code, d["time_us"]))
+    latencies, unknown = candidate_latencies(sent, written, period)
     late = [entry for entry in latencies if entry[0] > bound]
     worst = max(latencies, default=None)
     burst_latency = next((entry for entry in latencies if burst_sent is not None and entry[1] == burst_sent["number"]), None)
