@@ -283,7 +283,8 @@ column says whether that test exists and passes at the commit named in the READM
      - ``top-phy``, ``top-status``, ``top-shift``, ``top-flood``
      - passes
    * - D6
-     - No top-level run floods from a full bucket, the case of the largest lag, and
+     - No top-level run spends a full bucket, the case of the largest lag (``top-carry``
+       starts a block with a full bucket but sifts 1,126 raw candidates in it), and
        ``top-flood`` checks W(n) at the engine's last group, not at the end of the sifter's
        work.
      - minor

@@ -65,21 +65,22 @@ Every unit of the plan is built in RTL at full size and runs under the self-chec
 top-level testbench against the bit-exact model, which also replays chan resets, sys resets
 and count restores. Every signal between two units leaves a register and enters one, and
 every stream that can be held back uses credits (specification, *Flow control between
-units*). The RTL of this tree (2dfdabd) places and routes with router1 on all four seeds, with
+units*). The RTL of this tree (5a3a5b0) places and routes with router1 on all four seeds, with
 no hold violation, and the crossing, pull and bitstream checks pass on each. The committed
-seed 1 and seed 2 meet every clock, seed 1 with 0.025 ns to spare on sys, and seeds 3 and 4
-miss cap_b (below, and known issue 1).
+seed 1 meets every clock, with at least 0.358 ns to spare, and seeds 2 to 4 each miss cap_b
+or sys by 0.036 to 0.406 ns, so `make full` fails its test that a second seed meets every
+clock (below, and known issue 1).
 
 | Requirement | Target | Result | Source |
 | --- | --- | --- | --- |
-| Whole chain, RTL against the model | bit for bit | top-smoke, top-modes and top-resets: normalized samples, trial sums, raw and released candidates, candidate and cutout datagrams all equal, across resets and count restores; top-shift equal across two NORM_SHIFT changes; top-flood equal over 40 blocks of a threshold below the noise (33,024 raw candidates, 42 reads of DROPPED_CLUSTERS); top-drain equal over 19 blocks of flood and the drain after it (136 candidates) | CI, reduced size |
+| Whole chain, RTL against the model | bit for bit | top-smoke, top-modes and top-resets: normalized samples, trial sums, raw and released candidates, candidate and cutout datagrams all equal, across resets and count restores; top-shift equal across two NORM_SHIFT changes; top-flood equal over 40 blocks of a threshold below the noise (33,024 raw candidates, 42 reads of DROPPED_CLUSTERS); top-drain equal over 19 blocks of flood and the drain after it (136 candidates); top-carry equal across a chan reset, with search settings written in mid-run (18 candidates) | CI, reduced size |
 | Input rate | 5 Gb/s | 4.9999996 Gb/s, no FIFO fault in 100 ms at 0 and ±100 ppm | runs/rates-20261223 |
 | Samples into SRAM | 1.22 M/s | 1,220,722 byte writes/s, 0.49 % of each device | runs/rates-20261223 |
 | Trial sums | about 87 M/s | 148.5 M/s capacity, a full block of 18,234 trials in 8,840,754 clocks (duty 58.55 %) | runs/rates-20261223 |
 | SRAM reads | within 70 % of 8 Gb/s | 7,000 reads at each device in the busiest 10,000 clocks, with and without cutouts; 3.9 % (block) and 8.8 % (cutouts) over the run | runs/rates-20261223 |
 | Output | within 40 % of the link | 40.000 %, no cutout ahead of its candidate | runs/rates-20261223 |
 | Cutout readout at DM 1,000 | within 3 s | one cutout in 1.61 ms (L = 256) and 3.04 ms (L = 512), 16 queued in 23.1 and 46.2 ms; deadline 2.81 s at least | runs/rates-20261223 |
-| Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins (2dfdabd); up to 327.6 ms derived while a block sifts a full bucket of raw candidates, and 420.3 ms derived from the write of the best member's sample under any rate of raw candidates; top-drain, a flood of 19 reduced blocks: every candidate within 2.57 block periods of that write against 3.50 derived and 4 required (the RTL before the mend: 16.39) | runs/rates-20261223, runs/top-drain-20261223, specification *Sifter budget* and *Candidate latency* |
+| Candidate latency, back end | 500 ms | 219.7 ms at the worst point of the block schedule, 242.7 ms for a pulse at the clipping level, full size, from the ring writer to the pins (2dfdabd); up to 327.6 ms derived while a block sifts a full bucket of raw candidates, and 420.3 ms derived from the write of the best member's sample under any rate of raw candidates; top-drain, a flood of 19 reduced blocks: every candidate within 2.57 block periods of that write against 3.50 derived and 4 required (the RTL before the mend: 16.39); across a chan reset 299.5 ms derived at full size for an entry carried over the jump, and top-carry: the carried burst within 2.08 reduced block periods against 2.50 derived (the RTL before the mend: 3.84), every candidate within 2.46 against 3.50 | runs/rates-20261223, runs/top-drain-20261223, runs/top-carry-20261223, specification *Sifter budget* and *Candidate latency* |
 | Block schedule under any rate of raw candidates | every block within one block period of its last sample | top-flood: 43 of 43 blocks started, each 69.0 µs after its last sample was written (the RTL before the bucket: 29 of 43, lag growing by 211.6 µs a block); derived bound 144.3 µs reduced and 57.9 ms at full size | top-flood, runs/top-flood-20261223 |
 | Resume after a clock returns | 10 ms | 3.90 ms, full-size front end from the ADC pins to the normalizer | runs/rates-20261223 |
 | Candidate latency, whole chain | 500 ms | 174.9 ms for a burst at DM 430 through the whole chain from the ADC pins to the RGMII pins, on 4cb30aa, before the structural changes, two datagrams equal to the model's; about 214 ms derived for DM 1,000 in the same block position | runs/chain-fullsize-20261222 |
@@ -87,22 +88,23 @@ miss cap_b (below, and known issue 1).
 | Timestamps from PPS | ±6 samples | PPS offsets −5 to +1 over 16 periods with drifting clocks, early PPS flagged | top-smoke, runs/gate-smoke-20261222 |
 | Bursts at ideal S/N 12 | ≥ 95 % within one trial and one width step | best member 12.1 % (dual) and 12.6 % (single), every burst of the population of 1,024 in both modes; best estimator 19.1 %; bound 27.7 % | runs/bursts-20261221-s6, runs/detect-2026-12-21 |
 | False candidates at S/N 8 | ≤ 1 per minute | 0 in 10.00 min of dual and 10.00 min of single mode | runs/noise-20261221 |
-| Line coverage of the top-level testbench | 90 % | 97.10 % (4,259 of 4,386 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 2dfdabd |
-| Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 2dfdabd |
+| Line coverage of the top-level testbench | 90 % | 97.12 % (4,285 of 4,412 lines of the reduced configuration, scenarios smoke, modes and resets) | runs/coverage-20261223, commit 5a3a5b0 |
+| Smoke test on the synthesized netlist | passes | passes, 31 checks of `top-smoke` | runs/gate-smoke-20261223, commit 5a3a5b0 |
 | Four-state run after reset | no unknown control output | passes | top-xcheck |
-| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | met on 2dfdabd, seeds 1 (committed) and 2: seed 1 sys 125.39, chan 125.14, cap_a 212.72, cap_b 176.03, eth_rx 172.24 MHz; seed 2 sys 128.44, chan 114.63, cap_a 171.41, cap_b 158.00, eth_rx 184.16 MHz. Not met on seed 3 (sys 122.65, cap_b 132.36 MHz) and seed 4 (cap_b 143.39 MHz) | runs/pnr-full-20261223, sixth run |
-| Four seeds, hold, crossings, bitstream | all | 2dfdabd: all four seeds route with no hold violation, the crossing check passes, the MDIO pull-up is set in every routed configuration, and every bitstream packs (seed 1 by `make full`, which passed, the others by hand) | runs/pnr-full-20261223, sixth run |
+| Clocks on the device | sys 125, chan 107.14, cap 156.25, eth_rx 125 MHz | met on 5a3a5b0, committed seed 1: sys 134.28, chan 111.48, cap_a 193.27, cap_b 165.51, eth_rx 207.60 MHz. Not met on seed 2 (sys 122.58, cap_b 149.79 MHz), seed 3 (cap_b 146.93 MHz) and seed 4 (sys 124.44 MHz), so no second seed meets every clock | runs/pnr-full-20261223, ninth run |
+| Four seeds, hold, crossings, bitstream | all | 5a3a5b0: all four seeds route with no hold violation, the crossing check passes, the MDIO pull-up is set in every routed configuration, and every bitstream packs (by hand, because `make full` stops at its second-seed test) | runs/pnr-full-20261223, ninth run |
 
 The detection figures were not rerun. The model's arithmetic has not changed since
-runs/bursts-20261221-s6 and runs/noise-20261221, and its sifter changed only by the release
-of an entry whose best member lies before the block, which left the results and the member
-lists of the first 24 bursts of the dual population identical byte for byte
-(runs/top-drain-20261223). The full populations and the
-noise runs were not run again with it.
+runs/bursts-20261221-s6 and runs/noise-20261221. Its sifter changed by the release of an
+entry whose best member lies before the block, which left the results and the member lists
+of the first 24 bursts of the dual population identical byte for byte
+(runs/top-drain-20261223), and by the release of every entry before a block out of step,
+which the detection runs never have, since their sample stream has no jump of the written
+index. The full populations and the noise runs were not run again.
 
-Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 2dfdabd): 61,821
-logic cells of 83,640 (73.9 %, including distributed RAMs and carry cells), 59,412
-flip-flops (71.0 %), 146 of 208 EBRs, 126 of 156 multipliers, one PLL, 6 global clocks,
+Resources of the full design (synth_ecp5 -nowidelut and nextpnr, commit 5a3a5b0): 61,941
+logic cells of 83,640 (74.1 %, including distributed RAMs and carry cells), 59,485
+flip-flops (71.1 %), 146 of 208 EBRs, 126 of 156 multipliers, one PLL, 6 global clocks,
 171 I/O. The customer's row estimates (about 45,000 LUTs) are exceeded, mainly by the
 de-dispersion engine (19,125 logic cells against 12,000 LUTs), the two FFTs (about 7,700
 cells each against 5,500, the price of 23 multipliers instead of 32) and the normalization
@@ -119,8 +121,12 @@ the io units behind the real pins with cap_a at 244.4 to 258.6 and cap_b at 221.
 MHz against 208 (runs/io-20261222). Those figures predate the path fixes of
 runs/pnr-full-20261222. The units changed in this round were placed alone again: the
 boxcar unit with the bucket at 167.1 and 170.6 MHz, the sifter with the release by the best
-member's age at 169.6 and 167.4 MHz (2dfdabd), the normalizer at 183.5 MHz and the cutout reader at 175.4 MHz
-(runs/ooc-20261223).
+member's age at 169.6 and 167.4 MHz (2dfdabd) and with the release of the entries left before
+a block out of step at 175.8 and 177.4 MHz (5d4e9a8), the normalizer at 183.5 MHz and, with
+its factor loaded a clock later, at 181.5 MHz (5a3a5b0), the power unit without its long
+enables at 169.9 MHz on chan and 177.6 MHz on sys (5a3a5b0), and the cutout reader at
+175.4 MHz (runs/ooc-20261223). The capture units were not placed alone again after the
+change of `cdc_bus`.
 
 The protocol models pass `make model` (11 min 41 s in all): the register protocol in
 3,576,089 states and the SRAM controller as built, cut down to fit five minutes, in 686,044
@@ -134,28 +140,31 @@ README only. No ECO was made: every layout of this round is a new place and rout
 
 ## Known issues
 
-1. **Timing closure holds on two seeds of four, with thin margins.** On the RTL of this
-   tree (2dfdabd) the committed seed 1 and seed 2 meet every clock, with no hold violation
-   and the crossing, pull and bitstream checks passing, but seed 1 meets sys by only
-   0.025 ns (125.39 MHz), and seeds 3 and 4 miss cap_b (132.4 and 143.4 MHz) and seed 3 sys
-   (122.7 MHz) (runs/pnr-full-20261223, sixth run). No timing fix was made for that run. The
-   RTL differs from the fifth run (07dd292, no seed met every clock, chan 98.4 to 116.1 and
-   sys 114.5 to 130.4 MHz) only in the sifter, so the closure comes from the spread between
-   placements of one flow, and any later RTL change can lose it. Router2, which the flow
-   used before, came within 2 to 1,156 overused wires on the RTL of dc6d6c3 and then
-   diverged on every seed, so the flow routes with router1. Before this round the
-   structural attempt (registered unit boundaries with credit flow control, local reset
-   copies, replicated control, 23-multiplier FFTs and DSP blocks of one clock each) took the
-   committed seed from sys 84.5 and chan 80.6 MHz to 103.9 and 94.8 MHz with router2
-   (runs/pnr-full-20261222), path fixes one at a time stopped converging, and regions for
-   the logic of every unit failed in five variants in nextpnr's static placer
-   (runs/floorplan-20261222). The paths that limit across the recent runs are routing
-   inside the power unit (its read pointer to the enables of the record registers on sys,
-   its polarization flags to the enables of the done registers on chan), the FFT's stage 3
-   to stage 4 multiplier, the capture aligners and the capture trim crossing's reset, with
-   most of each period in routing. Registered enables in the power unit's queue and output,
-   a register between each FFT butterfly and its multipliers, and placement that keeps a
-   unit together would widen the margin.
+1. **Timing closure holds on the committed seed only, so `make full` fails.** On the RTL of
+   this tree (5a3a5b0) the committed seed 1 meets every clock (sys 134.28, chan 111.48,
+   cap_b 165.51 MHz, slack 0.358 ns or more), with no hold violation and the crossing, pull
+   and bitstream checks passing on all four seeds, but seed 2 misses sys and cap_b, seed 3
+   cap_b and seed 4 sys, by 0.036 to 0.406 ns, so `make full` fails its own test that one of
+   seeds 2 to 4 meets every clock as well (runs/pnr-full-20261223, ninth run). Three
+   attempts were made on this RTL line. The release of the entries left before a block out
+   of step alone (5d4e9a8) lost the closure of the sixth run on every seed, through the
+   power unit's long enables (chan 85.6 to 106.9 MHz). Taking those enables off the long
+   routes (d7cbdee) met chan on every seed and every clock on seed 3. Loading the
+   normalizer's factor a clock later and registering the reset in the `cdc_bus` load
+   decision (5a3a5b0) met every clock on seed 1. The paths that limit the other seeds are
+   the capture B aligner's `stable` into `run_length` (one LUT and 4.8 to 5.6 ns of
+   routing, the cap_b limit of the sixth to ninth runs), the SRAM controller's queue head
+   into its issue decision, the boxcar unit's `pair` into `quad`, and the FFT's stage 3 to
+   stage 4 multiplier on chan, with most of each period in routing; any RTL change moves
+   every placement. Router2, which the flow used before, came within 2 to 1,156 overused
+   wires on the RTL of dc6d6c3 and then diverged on every seed, so the flow routes with
+   router1. Before this round the structural attempt (registered unit boundaries with
+   credit flow control, local reset copies, replicated control, 23-multiplier FFTs and DSP
+   blocks of one clock each) took the committed seed from sys 84.5 and chan 80.6 MHz to
+   103.9 and 94.8 MHz with router2 (runs/pnr-full-20261222), and regions for the logic of
+   every unit failed in five variants in nextpnr's static placer
+   (runs/floorplan-20261222). Placement that keeps each unit together would widen the
+   margin.
 2. **Burst recovery within one trial is far below 95 %.** Every injected burst but one is
    found inside a released cluster, but the S/N of the population (median ideal boxcar of 38
    samples) is flat over several trials (finding R11). Over the whole population at the
@@ -218,9 +227,9 @@ README only. No ECO was made: every layout of this round is a new place and rout
    last 18 candidates of a run are not required, and a cutout that waits in the queue
    longer than the reduced ring's 6.7 ms comes back marked lost, which the model cannot
    follow; `top-backlog` therefore runs 4.4 ms, where no cutout waits longer than 2.5 ms,
-   and `top-flood` and `top-drain` run the output at `RATE_LIMIT` 100. The model takes the
-   search settings for the whole run, so `top-drain` ends its flood by stopping the ADC
-   noise rather than by a write of `THRESHOLD`.
+   and `top-flood` and `top-drain` run the output at `RATE_LIMIT` 100. The search settings
+   of each block are taken from the device's own records (`block_settings`), except on the
+   gate-level netlist, where the scenario's settings hold for the whole run.
 9. **Reduced-size trials take about 274 clocks instead of 99**, because the delay stepper
    visits 256 channels one per clock. The full size (483 clocks per trial) is not affected.
 10. **The SRAM model is cut down.** It runs with one or two credits per port instead of
@@ -262,16 +271,17 @@ README only. No ECO was made: every layout of this round is a new place and rout
     clock lost (up to 4.1 µs); `top-powerup` allows the simulation checks of `dedisp_engine`
     and `power_integrate` to fire in the first 10 ns of a random initial state, before any
     reset reaches them.
-13. **Candidate latency across a jump of the written index or a stopped stream.** Every
-    candidate is released within 2 · TBLOCK samples and W(`RAW_BURST`) of the write of its
-    best member's sample (420.3 ms at full size) while the blocks are in step. A chan reset
-    or a count restore that lands between the block that made an entry and the next one
-    leaves the samples from the jump to the next t0 unsearched and delays that block's end
-    by up to TBLOCK + 3 samples, so the bound grows to 433.7 ms, and to 541.7 ms, over the
-    500 ms limit, while a full bucket is spent in the same block. While both polarizations
-    are lost no block ends, and the entries in the table wait until samples resume or a sys
-    reset clears the table. Both cases are derived (*Search backend specification*,
-    section "Candidate latency") and no run covers them. A release that does not wait for
-    a block end would need a timer in the sifter, which is not built.
+13. **Candidate latency while the sample stream stands still.** Every candidate is released
+    within 2 · TBLOCK samples and W(`RAW_BURST`) of the write of its best member's sample
+    (420.3 ms at full size), also across a jump of the written index, where the entries left
+    from the block before leave as soon as the engine moves its next t0 (299.5 ms derived at
+    full size; `top-carry` measured 2.08 reduced block periods against 2.50 derived). While
+    both polarizations are lost no sample is written and no block ends, so the entries in
+    the table wait until samples resume or a sys reset clears the table. That case is derived
+    (*Search backend specification*, section "Candidate latency") and no run covers it. A
+    release that does not wait for the sample stream would need a timer in the sifter, which
+    is not built. `top-carry` does not spend a full bucket in the block after the jump (it
+    sifts 1,126 raw candidates, because the wide boxes that reach before valid-from take no
+    part), and no run covers a count restore followed by a carried entry.
 14. **Not built:** the later release (DM 1,100), and Release 1.0, for which no release run
     has been made.

@@ -1,4 +1,4 @@
-# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3, 56acfce, 07dd292 and 2dfdabd
+# Smoke test of the top-level testbench on the synthesized netlist of dc6d6c3, 56acfce, 07dd292, 2dfdabd, 5d4e9a8 and 5a3a5b0
 
 The `top-smoke` scenario passed all 30 checks on the synthesized netlist of `frb_top` in the
 reduced configuration, with the raw-candidate bucket, the releases that never wait, the
@@ -39,3 +39,11 @@ On 07dd292 (the sifter's carried release added) the scenario again passed all 31
 with 3 released candidates and 48 cutout datagrams equal to the model's, and the planted
 wrong event failed again. On 2dfdabd (the release by the best member's age instead) the
 result was the same: 31 checks passed and the planted wrong event failed.
+
+At 5d4e9a8 (the release of the entries left when the next block is out of step) the first
+build of the gate testbench stopped, because the new `block_settings` probe reads nets of the
+sifter that the netlist does not keep. The probe is now left out under `FRB_GATE` (421bc14),
+so on the netlist the model keeps the scenario's search settings, which `top-smoke` writes
+before its first block. With that fix the scenario passed all 31 checks on 5d4e9a8 and again
+on 5a3a5b0 (the timing changes of the power unit, the normalizer and `cdc_bus`, 14 min), and
+the planted wrong event failed on both.

@@ -1,4 +1,4 @@
-# Full place and route of the raw-candidate bucket, the status mends and the PHY reset
+# Full place and route of the raw-candidate bucket, the status mends, the PHY reset and the sifter releases
 
 These runs placed and routed the whole device on the RTL with the raw-candidate bucket and
 releases that never wait, the NORM_SHIFT path without a block boundary, the status reset
@@ -166,7 +166,7 @@ seeds of four, as in the third and fourth runs.
 
 ![placement, seed 1](placement-07dd292-seed1.png)
 
-## Sixth run, router1 (2dfdabd, the RTL of this tree)
+## Sixth run, router1 (2dfdabd)
 
 This run replaces the carried mask of the fifth run by the release of an entry whose best
 member lies before the block (a 32-bit block start register and one compare in the release
@@ -206,11 +206,125 @@ met ones on seeds 1 and 2:
 
 ![placement, seed 1](placement-2dfdabd-seed1.png)
 
+## Seventh run, router1 (5d4e9a8)
+
+This run adds the release of the entries left from a block when the engine's next t0 lies
+past t0 + TBLOCK (the engine's `next_t0` port and a compare, a flag and a release pass in
+the sifter) to the RTL of the sixth run, with the committed flow and no other change. All
+four seeds routed in 33 min with no hold violation, and the crossing and pull checks pass
+on each. No seed meets every clock: chan misses on every seed, by 0.024 ns on seed 2, and
+`make full` stopped at the committed seed. The bitstreams were not packed.
+
+```
+TRELLIS_COMB 61945/83640 74.1%   TRELLIS_FF 59477/83640 71.1%
+DP16KD 146/208 70.2%             MULT18X18D 126/156 80.8%   DCCA 6/56
+```
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossings | Pulls |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 111.26 | 105.83 | 171.44 | 183.65 | 190.59 | 0 | passes | passes |
+| 2 | 126.84 | 106.87 | 218.91 | 170.42 | 186.50 | 0 | passes | passes |
+| 3 | 124.22 | 85.62 | 185.60 | 141.64 | 187.93 | 0 | passes | passes |
+| 4 | 135.72 | 96.21 | 190.66 | 174.22 | 209.42 | 0 | passes | passes |
+| target | 125.00 | 107.15 | 156.25 | 156.25 | 125.00 | 0 | | |
+
+Router1 took 655, 949, 686 and 796 s. As the earlier runs had warned, the small change
+moved every placement, and the power unit's long enables, the chan limit of the third to
+fifth runs, came back on every seed:
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1 to 4 | chan | `u_power` `final_pairs` or `fresh_4` to the enables of `done_valid_q`, `done_j_q` | 1.06 to 1.18 / 7.79 to 10.11 |
+| 1 | sys | `u_power` `read_ptr` to the enable of `bank` and the header copies | 0.72 / 7.87 |
+| 3 | sys | `u_sram_t` queue head into the issue decision | 0.72 / 6.94 |
+| 3 | cap_b | the aligner's `stable` into `run_length` | 0.36 / 6.02 |
+
+The placed-path estimate of seed 1 put `final_pairs` at (45, 19) and `done_j_q` at
+(123, 77), about 140 tiles apart.
+
+![placement, seed 2](placement-5d4e9a8-seed2.png)
+
+## Eighth run, router1 (d7cbdee)
+
+The power unit's `done_j_q` and `done_valid_q` now follow every pair and are taken by the
+pairing side only with `done`, and the sys side takes a new bank a clock after it sees the
+pointer move, from a registered start and a copy of the pointer. chan meets on all four
+seeds, from 109.95 to 124.49 MHz, against 85.62 to 106.87 MHz in the seventh run, and seed 3
+meets every clock. Seeds 1, 2 and 4 miss sys, and seeds 1 and 2 cap_b, so `make full`
+stopped at the committed seed. All four route with no hold violation and pass the crossing
+and pull checks. The bitstreams were not packed.
+
+```
+TRELLIS_COMB 61924/83640 74.0%   TRELLIS_FF 59479/83640 71.1%
+DP16KD 146/208 70.2%             MULT18X18D 126/156 80.8%   DCCA 6/56
+```
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossings | Pulls |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 123.75 | 109.95 | 193.54 | 141.42 | 180.31 | 0 | passes | passes |
+| 2 | 124.44 | 124.49 | 225.48 | 150.92 | 179.66 | 0 | passes | passes |
+| 3 | 128.68 | 121.86 | 182.82 | 192.12 | 171.03 | 0 | passes | passes |
+| 4 | 117.87 | 117.86 | 227.53 | 185.77 | 164.15 | 0 | passes | passes |
+| target | 125.00 | 107.15 | 156.25 | 156.25 | 125.00 | 0 | | |
+
+Router1 took 1,511, 866, 888 and 1,684 s. The worst paths:
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1 to 3 | chan (met) | FFT B stage 3 commutator into the stage 4 twiddle multiplier | 1.85 to 1.99 / 5.69 to 6.81 |
+| 1 | sys | the normalizer's `record_first` to the enable of `factor` | 0.72 / 6.97 |
+| 2, 4 | sys | `u_sram_t` queue 0 `second_valid` into the issue decision copies | 0.54 / 7.10 to 7.55 |
+| 1 | cap_b | the capture reset copy through the trim crossing's load decision | 0.18 / 6.50 |
+| 2 | cap_b | the aligner's `same_pattern` into `run_length` | 0.54 / 5.40 |
+
+![placement, seed 3](placement-d7cbdee-seed3.png)
+
+## Ninth run, router1 (5a3a5b0, the RTL of this tree)
+
+The normalizer now loads its factor a clock after the pass decision from a kept copy, and
+`cdc_bus` takes its destination reset into the load decision through a register, the two
+limits of seed 1 in the eighth run. The committed seed 1 meets every clock, with 0.553 ns of
+sys slack, 0.363 ns on chan and 0.358 ns on cap_b. Seeds 2 and 3 miss cap_b, and seeds 2 and
+4 sys (by 0.158 and 0.036 ns), so no second seed meets every clock and `make full` stopped at
+its test that one of seeds 2 to 4 passes as well. All four seeds route with no hold
+violation, pass the crossing and pull checks, and their bitstreams were packed by hand with
+`ecppack --compress`. The run took 46 min beside the rate runs, coverage and the gate-level
+smoke test.
+
+```
+TRELLIS_COMB 61941/83640 74.1%   TRELLIS_FF 59485/83640 71.1%
+DP16KD 146/208 70.2%             MULT18X18D 126/156 80.8%   DCCA 6/56
+```
+
+| Seed | sys | chan | cap_a | cap_b | eth_rx | Hold | Crossings | Pulls | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 134.28 | 111.48 | 193.27 | 165.51 | 207.60 | 0 | passes | passes | 1,702,127 bytes |
+| 2 | 122.58 | 126.63 | 207.56 | 149.79 | 197.39 | 0 | passes | passes | 1,710,736 bytes |
+| 3 | 125.20 | 126.23 | 217.77 | 146.93 | 178.89 | 0 | passes | passes | 1,704,882 bytes |
+| 4 | 124.44 | 127.91 | 210.17 | 157.36 | 193.20 | 0 | passes | passes | 1,700,276 bytes |
+| target | 125.00 | 107.15 | 156.25 | 156.25 | 125.00 | 0 | | | |
+
+Router1 took 913, 1,245, 1,491 and 804 s. The worst paths:
+
+| Seed | Clock | Path | Logic / routing ns |
+|---|---|---|---|
+| 1 | sys (met) | the cutout reader's reset copy into `queue_wr` | 1.28 / 5.77 |
+| 1 | chan (met) | FIR B coefficient into the product register | 3.07 / 5.51 |
+| 2 to 4 | chan (met) | FFT B stage 3 commutator into the stage 4 twiddle multiplier | 1.85 to 1.99 / 5.39 to 5.61 |
+| 2, 3 | sys | the boxcar unit's `pair` into `quad` | 1.26 / 6.05 to 6.22 |
+| 4 | sys | `u_sram_t` queue 0 pop copy into the issue decision copies | 0.72 / 6.92 |
+| 1 to 4 | cap_b | the aligner's `stable` into `run_length` (met on seeds 1 and 4) | 0.54 / 4.82 to 5.58 |
+
+The aligner path of cap_b, one LUT with more than 5 ns of routing, now limits cap_b on every
+seed; it is also the cap_b limit of the sixth to eighth runs. No further run was made.
+
+![placement, seed 1](placement-5a3a5b0-seed1.png)
+
 ## Not checked
 
 The router1 runs write no congestion heatmap, so no congestion picture was made. Up to the
 fifth run `make full` stopped after the committed seed's missed clocks, so its bitstream step
 did not run and the bitstreams were packed by hand with `ecppack --compress`; in the sixth
-run it packed seed 1 and the other seeds were packed by hand. No bitstream was loaded on a
-board. Paths inside the multipliers are not timed (README, known issues). The
+run it packed seed 1 and the other seeds were packed by hand. The bitstreams of the seventh and
+eighth runs were not packed. No bitstream was loaded on a board. Paths inside the multipliers are not timed (README, known issues). The
 unit plan's regions drawn in the picture are not applied (*Floorplan*).

@@ -1,4 +1,4 @@
-# Rate runs on dc6d6c3, 439cf7b, 07dd292 and 2dfdabd
+# Rate runs on dc6d6c3, 439cf7b, 07dd292, 2dfdabd, 5d4e9a8 and 5a3a5b0
 
 Every case of `make rates` was run again at full size on the RTL with the raw-candidate
 bucket, the releases that never wait for the cutout reader, the 16 credits toward the
@@ -17,6 +17,13 @@ age of its best member instead, and all eleven cases pass again with the same fi
 latency cases release their one cluster in its own block or the next, which neither rule
 changes.
 
+5d4e9a8 adds the release of the entries left from a block when the engine's next t0 lies
+past t0 + TBLOCK, and 5a3a5b0 the timing changes of the power unit, the normalizer and
+`cdc_bus`. All eleven cases pass on both with every figure unchanged (latency 219.7, 191.4,
+99.3 and 242.7 ms, resume 3.90 ms), in 17.0 and 18.5 min on four cores beside a place and
+route. No latency case has a jump of the written index, so the new release does not act in
+them, and the engine's `enable` in `back_latency` skips blocks only while the table is empty.
+
 ## Run
 
 ```
@@ -28,7 +35,11 @@ git archive 07dd292 | tar -x -C <snapshot>
 make -j3 rates
 git archive 2dfdabd | tar -x -C <snapshot>
 make -j3 rates
+git archive 5a3a5b0 | tar -x -C <snapshot>
+make -j4 rates
 ```
+
+The run of 5d4e9a8 used the working tree at that commit with `make -j4 rates`.
 
 439cf7b adds the candidate that is sent without its cutout when the cutout queue is full
 and the `cdc_bus` load held off at `dst_down`. All eleven cases pass on both commits; the
