@@ -134,8 +134,8 @@ states with resets and 1,900,302 with two credits for the readers; each design s
 turned off gives its counterexample (runs/model-20261222). They were not run again in this
 round, because neither the register protocol nor the SRAM controller changed.
 
-The CI suite (`make test`, 59 tests) passed in 12.4 minutes through `.ci/run` from a clean
-clone with an empty HOME on 15 cores, at commit 1915deb. The commits after it change the
+The CI suite (`make test`, 60 tests) passed in 12.3 minutes through `.ci/run` from a clean
+clone with an empty HOME on 15 cores, at commit c1c8e67. The commits after it change the
 README only. No ECO was made: every layout of this round is a new place and route.
 
 ## Known issues
