@@ -916,11 +916,12 @@ The bound holds across a jump of the written index (a chan reset or a count rest
 The samples from the jump to the next block's t0 are not searched, and the entries left from
 the block before the jump leave without waiting for the next block (section "Sifting"). The
 engine moves its next t0 when it sees valid-from move, at the write of the first sample after
-the jump. That sample lies at most 2 · TBLOCK + 2 samples after the block's t0 (242.0 ms
-at full size), because the next block would otherwise have started in step and a chan
-reset moves the written index by at most four. If the block is still being sifted then, its entries leave at its end, at most
-TBLOCK samples and W(``RAW_BURST``) after the best member's sample. An entry carried over a
-jump is therefore released within 299.5 ms of that write at full size (983.1 µs or 2.34
+the jump. After a chan reset that sample lies at most 2 · TBLOCK + 2 samples after the
+block's t0 (242.0 ms at full size), because the next block would otherwise have started in
+step and a chan reset moves the written index by at most four. A count restore follows a
+stop of both ADC clocks, treated below. If the block is still being sifted when the engine
+moves its t0, its entries leave at its end, at most TBLOCK samples and W(``RAW_BURST``)
+after the best member's sample. An entry carried over a jump is therefore released within 299.5 ms of that write at full size (983.1 µs or 2.34
 block periods reduced), and its datagram leaves within 2.50 reduced block periods. While no
 sample is written at all (both polarizations lost), no block ends and the entries in the
 table wait until the sample stream resumes or a sys reset clears the table. The
