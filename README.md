@@ -136,7 +136,7 @@ round, because neither the register protocol nor the SRAM controller changed.
 
 The CI suite (`make test`, 60 tests) passed in 12.3 minutes through `.ci/run` from a clean
 clone with an empty HOME on 15 cores, at commit c1c8e67. The commits after it change the
-README only. No ECO was made: every layout of this round is a new place and route.
+README and one paragraph of the specification only. No ECO was made: every layout of this round is a new place and route.
 
 ## Known issues
 
